@@ -1,0 +1,191 @@
+=======================
+ds_mapper Design Review
+=======================
+
+1 First review
+==============
+
+The architecture of ds_mapper was reviewed before design work by reviewers who
+had no part in it and worked concrete cases through it. Their findings and the
+outcome of each are listed below. The runs are those of the ds_mapper
+Specification, section 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - Idle words were made only when the output queue ran empty, so an
+       unfilled allocation let the next one start early, and an empty entry 0
+       gave no frame-start word.
+     - serious
+     - Fill descriptors for each unfilled part of an allocation, and a
+       frame-start fill when entry 0 has nothing. Fill pieces were limited to
+       16 words, later to 8 (R2-1). An empty output queue inside an
+       allocation is a design error.
+     - sparse, RTL assertion
+   * - DR-2
+     - With 64-byte frames and four frame slots, a slot returned with the
+       frame's last word gave a credit loop of 27 to 31 cycles against 27
+       words of cover, and fill fell to about 85%.
+     - serious
+     - A slot returns with the first word credit after the scheduler has read
+       the frame's length. The longest credit-to-beat delay for full rate is
+       stated in the ds_mapper Interface, section 3.2.
+     - single
+   * - DR-3
+     - A fragment that ended in the lower half of a 128-bit word left its last
+       8 bytes in the realigner while fill went out, so they left with the
+       next frame.
+     - serious
+     - A valid bit for each 64-bit half up to the output queue. A word with
+       one valid half is sent when nothing follows.
+     - odd_sizes
+   * - DR-4
+     - A one-cycle fec_frame_sync was missed by clk_div4 at three of four
+       phases.
+     - minor
+     - The pulse is held in a clk_core flag until the next clk_div4 edge.
+     - swap
+   * - DR-5
+     - A map of 2-word allocations needed a descriptor every 2 core cycles
+       against one per clk_div4 cycle, and the walk fell 512 cycles behind.
+     - serious
+     - Allocations of at least 4 words, later 8 (R2-2), with smaller shadow
+       writes refused by PSLVERR. Client frames of at least 64 bytes.
+     - min_alloc, apb
+   * - DR-6
+     - Releasing clk_core first opened s_axis_tready about 20 cycles before
+       the scheduler ran, and a mid-traffic rst_n left the traffic manager's
+       credits out of step.
+     - serious
+     - Release order clk_div4, clk_div2, clk_core, with the clk_core ports
+       closed until all three run. rst_n also resets the traffic manager's
+       credit state.
+     - reset_core
+   * - DR-7
+     - presetn or rst_n alone during an access made a write happen twice or
+       not at all, accesses hung during rst_n, and presetn cleared the held
+       address and data mid-request, which wrote 0 to address 0.
+     - serious
+     - Four-phase handshake in which each side starts from the other's
+       synchronized state. presetn clears only the request flop. PREADY
+       stays low after presetn until the sides agree. PSLVERR at once during
+       rst_n. Idempotent writes.
+     - reset_apb, apb
+   * - DR-8
+     - Without a frame length, a map longer than the frame pushed the next
+       frame start past 40 cycles, and cutting the frame dropped announced
+       bytes.
+     - serious
+     - FRAME_WORDS register. The map is clipped 40 words before the frame's
+       end and STATUS.overrun is set. Only open-ended idle is cut by a frame
+       start.
+     - overrun
+   * - DR-9
+     - A dropped transfer lost a spent credit and could merge two frames, and
+       TDEST of NUM_DEST or above addressed beyond the queue at 48
+       destinations.
+     - serious
+     - A violation marks the open frame bad and drops its beats up to TLAST,
+       and dropped units that held a credit return it. Out-of-range TDEST is
+       a violation. Written words are kept and the frame ends aborted
+       (R2-4).
+     - errors
+   * - DR-10
+     - A word split at byte 8 needed three reads for 2.5 cycles of output, so
+       runs of odd-size allocations emptied the output queue above 83% take.
+     - serious
+     - Even and odd words in separate banks, read as a pair in one read slot.
+       DEPTH is even.
+     - workload, odd_sizes
+   * - DR-11
+     - The south macro band needs 142.3 um of core width, but a lighter
+       synthesis at 53% and 1.4:1 gives a core of 139.6 um.
+     - serious
+     - The core width is the larger of the band plus margin (at least
+       143 um) and the width from 1.4:1. The height follows from 53%, and
+       the ratio is recorded.
+     - floorplan check in CI
+   * - DR-12
+     - The east outputs miss the 612 ps budget once the clock insertion delay
+       (225 to 260 ps) is counted inside the 299 ps.
+     - not a fault
+     - None. Port budgets count from the mean clock arrival, which the
+       chip's tree balances, so only the offset of the east registers from
+       the mean counts. Their arrival must be at or below the mean.
+     - sign-off timing (port budgets, clocks)
+   * - DR-13
+     - The 128-bit read buses were bounded at 160 um, but the run from the
+       west macro pair to a realigner near the east pins is 190 to 215 um.
+     - minor
+     - The bound is 220 um, which still leaves 536 ps for the bank mux and
+       the wire. Otherwise the dequeue and realigner move toward the centre.
+     - sign-off timing (read crossing, slow corner)
+
+
+2 Second review
+===============
+
+A second review worked further cases through the architecture after the
+fixes above. Its cases and the fixes taken are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix taken
+     - Covered by
+   * - R2-1
+     - A destination with a full queue and a 500-word allocation got one
+       fragment of 49 words, then 16-word fills until the descriptor queue
+       was full, because no credit had come back yet to let more data in.
+       About 112 idle words followed, and the allocation was about 30%
+       filled.
+     - serious
+     - In-flight limit of 32 words, fill pieces of at most 8 words, and the
+       short-fragment rule. Allocations of several hundred words in the
+       workload.
+     - sparse, workload
+   * - R2-2
+     - 64 destinations with 4-word allocations and 64-byte frames needed two
+       descriptors per allocation in every third round, twice the rate of
+       one per clk_div4 cycle, and the output ran empty inside an
+       allocation.
+     - serious
+     - Minimum allocation of 8 words. One descriptor in every clk_div4 cycle,
+       successive fragments of one destination included.
+     - min_alloc
+   * - R2-3
+     - After reset the scheduler walked a map page that software had never
+       written.
+     - serious
+     - The map is invalid after rst_n, with page 0 active and page 1 shadow.
+       Frames carry only a frame-start idle word and idle until the first
+       swap.
+     - reset_core, swap
+   * - R2-4
+     - Dropping a bad frame raced with the scheduler and could return credits
+       twice.
+     - serious
+     - Published words are never withdrawn. A frame that has any ends with an
+       aborted last fragment, empty if necessary. Credits for published
+       words come only from the dequeue, for unwritten words only from the
+       write side.
+     - errors
+   * - R2-5
+     - With 16 bytes left of a frame and a 4-word allocation, one word was
+       left with no defined use, and the fill goal of 100% failed.
+     - minor
+     - A fragment does not leave exactly one word of its allocation. It
+       carries 8 bytes less, which follow in the next fragment. One lane
+       against 3 words still leaves one idle word.
+     - workload, odd_sizes

@@ -1,0 +1,698 @@
+===================
+ds_mapper Interface
+===================
+
+1 Design
+========
+
+ds_mapper takes client frames for up to 64 destinations on a 64-bit
+AXI4-Stream port, queues them, and sends them as 64-bit words to the FEC
+encoder of one 50G-PON port. Each PON frame is divided into allocations by a
+map that software writes over APB. Each allocation carries fragments of the
+frames of one destination, and each fragment starts with an 8-byte header. The
+client and encoder ports run on clk_core (1062.5 MHz), and the register port
+runs on pclk.
+
+The parameters that the ports depend on are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Name
+     - Value
+     - Meaning
+   * - NUM_DEST
+     - 64
+     - destinations (TDEST 0 to 63)
+   * - DEPTH
+     - 24
+     - word credits per destination, one queue word of 16 bytes each
+   * - SLOTS
+     - 4
+     - frame slots per destination
+   * - MIN_ALLOC
+     - 8 words
+     - smallest allocation in a map entry
+   * - MAX_FRAME
+     - 16383 bytes
+     - longest client frame
+
+
+2 Ports
+=======
+
+The ports are listed below. Ports that carry data are sampled or driven on the
+rising edge of their clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 8 12 51
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - clk_core
+     - in
+     - 1
+     -
+     - 1062.5 MHz reference
+   * - rst_n
+     - in
+     - 1
+     - async
+     - resets the clk_core, clk_div2 and clk_div4 domains, asserted
+       asynchronously and released through synchronizers
+   * - scan_clk, scan_mode, scan_en
+     - in
+     - 1
+     -
+     - scan, with scan_mode = 0 and scan_en = 0 in operation
+   * - scan_in
+     - in
+     - 8
+     - scan_clk
+     - scan chain inputs, stitched after placement
+   * - scan_out
+     - out
+     - 8
+     - scan_clk
+     - scan chain outputs, 0 in the RTL
+   * - s_axis_tdata
+     - in
+     - 64
+     - clk_core
+     - byte i in bits 8i+7 to 8i, byte 0 first
+   * - s_axis_tkeep
+     - in
+     - 8
+     - clk_core
+     - valid bytes of the beat
+   * - s_axis_tdest
+     - in
+     - 6
+     - clk_core
+     - destination, 0 to NUM_DEST - 1
+   * - s_axis_tlast
+     - in
+     - 1
+     - clk_core
+     - last beat of a frame
+   * - s_axis_tvalid
+     - in
+     - 1
+     - clk_core
+     - beat valid
+   * - s_axis_tready
+     - out
+     - 1
+     - clk_core
+     - beat accepted, from a register
+   * - credit_valid
+     - out
+     - 1
+     - clk_core
+     - returns one word credit in each cycle in which it is high
+   * - credit_dest
+     - out
+     - 6
+     - clk_core
+     - destination of the credit
+   * - credit_frame
+     - out
+     - 1
+     - clk_core
+     - the credit also returns one frame slot
+   * - fec_data
+     - out
+     - 64
+     - clk_core
+     - output word, byte i in bits 8i+7 to 8i
+   * - fec_word_type
+     - out
+     - 2
+     - clk_core
+     - type of the output word (section 4.2)
+   * - fec_take
+     - in
+     - 1
+     - clk_core
+     - the encoder takes a word
+   * - fec_frame_sync
+     - in
+     - 1
+     - clk_core
+     - one-cycle pulse at the start of a PON frame
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to clk_core
+   * - presetn
+     - in
+     - 1
+     - async
+     - resets the APB side alone, asserted asynchronously
+   * - psel, penable, pwrite
+     - in
+     - 1
+     - pclk
+     - APB3 control
+   * - paddr
+     - in
+     - 12
+     - pclk
+     - byte address, bits 1:0 ignored
+   * - pwdata
+     - in
+     - 32
+     - pclk
+     - write data
+   * - prdata
+     - out
+     - 32
+     - pclk
+     - read data
+   * - pready
+     - out
+     - 1
+     - pclk
+     - end of the access
+   * - pslverr
+     - out
+     - 1
+     - pclk
+     - access refused
+
+
+3 Client ingress
+================
+
+3.1 Transfers and units
+-----------------------
+
+A beat is transferred in a cycle in which s_axis_tvalid and s_axis_tready are
+both high. s_axis_tkeep is all ones on each beat except a TLAST beat, where
+it is contiguous from bit 0 and marks 1 to 8 bytes.
+
+The traffic manager sends each frame of a destination as 16-byte units of two
+beats with the same TDEST. The beats of a unit may be back to back or have
+idle cycles between them, but no beat of another destination comes inside a
+unit. Units of different destinations interleave freely. Only the unit that
+ends with TLAST may be a single beat of 8 bytes or less, or two beats with a
+partial second beat. Frames are 64 to 16383 bytes long.
+
+3.2 Credits and frame slots
+---------------------------
+
+Each unit uses one word credit of its destination, and each frame uses one
+frame slot. After rst_n the traffic manager holds DEPTH word credits and
+SLOTS frame slots for each destination. rst_n also resets the credit state of
+the traffic manager for this port, and this is part of the interface.
+
+A cycle in which credit_valid is high returns one word credit of credit_dest.
+With credit_frame high in the same cycle it returns one frame slot as well. A
+word credit is returned once the last read of its queue word has passed. A
+frame slot is returned with the first word credit that the block sends for
+that destination after the scheduler has read the frame's length. At most one
+credit is returned per core cycle.
+
+The credit-to-beat delay counts from the cycle in which credit_valid returns
+a credit to the cycle in which the traffic manager presents the beat that
+uses it. The longest delay for which full rate holds is 12 core cycles, to be
+confirmed by the single-destination run.
+
+3.3 Protocol violations
+-----------------------
+
+Each violation below marks the open frame of its destination bad. The beats
+of the bad frame, the violating one included, are dropped up to and including
+the next TLAST beat of that destination. Each dropped beat is counted in
+DROP_BEATS and each bad frame in DROP_FRAMES. The violations are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 44
+
+   * - No.
+     - Violation
+     - Special outcome
+   * - 1
+     - the first beat of a unit for a destination whose queue ring is full (a
+       beat without credit)
+     - the unit held no credit, and none is returned for it
+   * - 2
+     - the second beat of a unit has a different TDEST
+     - the open frames of both destinations are marked bad, and the second
+       beat counts as a beat of its own TDEST
+   * - 3
+     - TDEST of NUM_DEST or above
+     - the beats of that TDEST are dropped and counted up to its TLAST beat,
+       and no credit is returned
+   * - 4
+     - a TLAST beat that ends a frame under 64 bytes
+     -
+   * - 5
+     - s_axis_tkeep not all ones on a beat without TLAST, or not contiguous
+       from bit 0 on a TLAST beat
+     -
+   * - 6
+     - the first beat of a frame for a destination whose SLOTS frame slots
+       are all in use
+     -
+   * - 7
+     - a frame that grows beyond 16383 bytes
+     -
+
+The words of a bad frame that were written before the violation stay in the
+queue and are sent. They are the units before the violating one, 16 bytes
+each. The frame is closed as an aborted frame of these bytes, and its last
+fragment carries aborted = 1. When all of these bytes had already been sent,
+the last fragment is empty, a header with length 0. A bad frame with no
+written word produces nothing at the east pins.
+
+A dropped unit that held a word credit gets it back from the block. This is
+every dropped unit except a unit of violation 1 or 3. A bad frame with no
+written word returns its frame slot with the first of these credits. If its
+first unit held no credit, the slot is not returned, and the traffic manager
+stays out of step until rst_n. A beat that uses a credit still waiting in the
+return queue of the block is not detected as violation 1. The ring has room
+for it, so nothing is lost.
+
+
+4 East output
+=============
+
+4.1 Timing and take
+-------------------
+
+fec_take is registered at the pin. The output register moves to the next word
+on the edge after the registered take is high, so a take in cycle c gives a
+new word in cycle c + 2. Otherwise the word is held. The encoder consumes the
+word on fec_data in cycle c + 2 for each take in cycle c, and the block
+delivers one word for each take. In normal operation take is high in most
+cycles.
+
+4.2 Word types
+--------------
+
+The word types are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - fec_word_type
+     - Type
+     - fec_data
+   * - 0
+     - idle
+     - 0
+   * - 1
+     - payload
+     - 8 payload bytes, byte 0 in bits 7:0, the unused bytes of the last
+       word of a fragment 0
+   * - 2
+     - header
+     - fragment header (section 4.3)
+   * - 3
+     - frame start
+     - the first word of each PON frame, either the header of the first
+       fragment of allocation 0 or the idle word 0
+
+A header is never 0, so a frame-start word of 0 is an idle word.
+
+4.3 Fragment header
+-------------------
+
+A fragment of L bytes is its header followed by ceil(L / 8) payload words.
+The fragments of one frame leave in order, and the bytes of a frame are the
+concatenation of the bytes of its fragments. The header fields are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:58
+     - destination
+     - TDEST of the frame
+   * - 57
+     - last
+     - the fragment ends its client frame
+   * - 56
+     - aborted
+     - the frame was cut by a protocol violation, only with last = 1
+   * - 55:42
+     - length
+     - payload bytes of the fragment, 0 to 16383, 0 only for an empty
+       aborted fragment
+   * - 41:16
+     - zero
+     - 0
+   * - 15:0
+     - header check
+     - CRC-16 of bits 63:16
+
+The header check uses the polynomial x^16 + x^12 + x^5 + 1 (0x1021) with
+initial value 0, no reflection and no final XOR. It is computed over bits
+63:16, taken from bit 63 down to bit 16. Two example headers are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 12 12 50
+
+   * - Destination
+     - last
+     - aborted
+     - length
+     - Header
+   * - 5
+     - 1
+     - 0
+     - 64
+     - 0x1601_0000_0000_3D34
+   * - 0
+     - 1
+     - 1
+     - 0
+     - 0x0300_0000_0000_CEE0
+
+4.4 PON frame and word positions
+--------------------------------
+
+fec_frame_sync marks the start of a PON frame. The frame-start word is on
+fec_data at most 40 core cycles after the cycle in which fec_frame_sync is
+high, at any clk_div4 phase. The bound holds when fec_take is high in every
+cycle from fec_frame_sync on and the map of the previous frame has ended,
+which is the case when FRAME_WORDS is not larger than the words that the
+encoder takes in a frame.
+
+Word positions are counted in taken words from the frame-start word, which is
+position 0. Allocation n of the active map occupies the positions from S(n) to
+S(n) + size(n) - 1, where S(n) is the sum of the sizes of entries 0 to n - 1.
+Each word in allocation n is a header or payload word of the fragments of the
+destination of entry n, or an idle word.
+
+The map is clipped so that the last allocation ends at or before position
+FRAME_WORDS - 40. The allocation that would cross that position is shortened
+to end there, later entries are skipped, and STATUS.overrun is set. After the
+last allocation, clipped or not, idle words follow until the next frame-start
+word. Only these idle words are ever cut by a frame start, so no fragment
+crosses into the next frame.
+
+If fec_frame_sync arrives before the walk of the map has finished, because
+FRAME_WORDS is too large, the walk stops after the fragment or fill piece in
+progress, and the rest of the map is skipped for that frame. STATUS.overrun is
+set, and the 40-cycle bound is not guaranteed for that frame.
+
+When every destination in the map is backlogged, every allocation is filled
+with header and payload words. The one exception is one lane of a frame left
+against 3 words of an allocation, which leaves one idle word.
+
+
+5 Map, superframe and swap
+==========================
+
+The map entry is 32 bits wide, and its fields are listed below. Software
+writes the other bits as 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - size
+     - allocation in 64-bit words, 8 to 65535
+   * - 21:16
+     - destination
+     - below NUM_DEST
+   * - 31
+     - last
+     - the walk ends after this entry
+
+The walk ends after the entry with last = 1, or after entry 255. There are two
+pages of 256 entries. Software writes only the shadow page, through the MAP
+window, and a read of the MAP window returns the shadow page.
+
+After rst_n page 0 is active, page 1 is the shadow page, and the map is
+invalid. While the map is invalid, each frame is one frame-start idle word
+followed by idle words. The map pages are not reset, and their contents are
+unknown after power-up, so software writes all entries that the map uses
+before it requests the first swap.
+
+Writing 1 to CTRL.swap requests a swap. The request is pending until the next
+superframe boundary, where the pages exchange, the map becomes valid, and the
+frame that starts there uses the new active page. After the swap the shadow
+page holds the map that was active before. The superframe boundaries are the
+first frame start after rst_n and every SUPERFRAME frames after it. While a
+swap is pending, MAP writes are refused with PSLVERR and have no effect.
+
+A swap touches no byte state of any destination. A fragment in progress
+continues in the next allocation of its destination under the new map, and no
+byte is lost or repeated.
+
+
+6 Registers
+===========
+
+6.1 Register map
+----------------
+
+The registers are reached over APB3 on pclk. Their values live on the
+clk_div4 side and are reset by rst_n. Bits that are not listed read as 0. The
+register map is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 12 36
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - CTRL
+     - RW
+     - 0
+     - [0] swap
+   * - 0x004
+     - FRAME_WORDS
+     - RW
+     - 132812
+     - [17:0] frame capacity in words
+   * - 0x008
+     - SUPERFRAME
+     - RW
+     - 1
+     - [8:0] frames per superframe
+   * - 0x00C
+     - STATUS
+     - RO, bit 8 W1C
+     - 0
+     - [0] swap pending, [1] map valid, [2] active page, [8] overrun
+   * - 0x010
+     - DROP_BEATS
+     - RO, a write clears
+     - 0
+     - [31:0] dropped beats
+   * - 0x014
+     - DROP_FRAMES
+     - RO, a write clears
+     - 0
+     - [31:0] bad frames
+   * - 0x400 to 0x7FC
+     - MAP[n]
+     - RW
+     - unknown
+     - entry n = paddr[9:2] of the shadow page (section 5)
+
+6.2 Fields
+----------
+
+The fields are described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Field
+     - Meaning
+   * - CTRL.swap
+     - A write of 1 requests a swap, and a write of 0 has no effect. Reads 1
+       while the swap is pending.
+   * - FRAME_WORDS
+     - Frame capacity in words. The reset value is 125 us of clk_core.
+   * - SUPERFRAME
+     - Frames per superframe, 1 to 256. A value of 0 reads as written and
+       acts as 1.
+   * - STATUS.swap pending
+     - The same bit as CTRL.swap.
+   * - STATUS.map valid
+     - 1 once the first swap after rst_n has taken effect.
+   * - STATUS.active page
+     - The page that the scheduler walks, 0 after rst_n.
+   * - STATUS.overrun
+     - Set when the map is clipped or a frame start cuts the walk. It stays
+       set until a write of 1 clears it.
+   * - DROP_BEATS, DROP_FRAMES
+     - Saturate at 2^32 - 1. A write of any value clears them.
+
+All writes are idempotent, so performing one twice has the same effect as
+performing it once.
+
+6.3 Refused accesses
+--------------------
+
+The accesses that end with PSLVERR are listed below. Each has no effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - PRDATA
+   * - any address not in the register map
+     - 0
+   * - MAP write with size below 8 or destination NUM_DEST or above
+     - not used
+   * - MAP write while a swap is pending
+     - not used
+   * - any access while the clk_div4 side is in reset (rst_n low or not yet
+       released)
+     - not used, the access ends at once
+
+
+7 APB timing
+============
+
+All accesses have wait states. PREADY stays low while the request crosses to
+clk_div4 through two-flop synchronizers and the acknowledge crosses back, in
+a four-phase handshake. The number of wait states varies with the phase of
+pclk against clk_div4. PRDATA and PSLVERR are valid in the cycle in which
+PREADY is high.
+
+presetn resets the APB side alone. It clears the request flop, never the held
+address and data, and after presetn PREADY stays low until the two sides
+agree. An access that the clk_div4 side had taken before presetn is performed
+exactly once, and one that it had not taken is not performed. The clk_div4
+side drops a request that it sees while a synchronized APB-reset flag is set.
+
+After rst_n alone, the clk_div4 side starts from the synchronized request
+state of the APB side, so a request in flight is neither repeated nor lost. An
+access during rst_n itself ends at once with PSLVERR.
+
+
+8 Resets
+========
+
+The clk_core, clk_div2 and clk_div4 domains share rst_n, so none of them is
+reset alone. presetn resets the APB domain alone, and rst_n alone leaves the
+APB side running. The outcome of each reset is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Reset
+     - While asserted
+     - After release
+   * - rst_n
+     - s_axis_tready and credit_valid are low, the east pins show idle (type
+       0, data 0), fec_frame_sync and fec_take are ignored, APB accesses end
+       at once with PSLVERR, registers return to their reset values, and the
+       queue contents and credits are discarded
+     - The domains leave reset in the order phase counter, clk_div4,
+       clk_div2, clk_core. s_axis_tready rises only after all three run. The
+       east pins show idle until the first frame start. The map is invalid
+       with page 0 active.
+   * - presetn
+     - PREADY is low and no access is taken
+     - PREADY stays low until the two sides agree. Registers, traffic and
+       credits are not affected.
+   * - scan_mode = 1
+     - the synchronized resets are held inactive
+     -
+
+The release sequence takes a few core cycles. A fec_frame_sync pulse during it
+is either ignored or starts frame 0, depending on the step that the release
+has reached. A pulse after s_axis_tready has first risen is always taken, and
+the first pulse taken starts frame 0 of a superframe. An APB access is refused
+with PSLVERR until the release of the clk_div4 side has been seen on the APB
+side, and is performed normally after that.
+
+
+9 Requests that meet
+====================
+
+The outcome of each case in which two requests meet on one address or
+resource is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - a write and a read of one queue word in one clk_div2 cycle
+     - The read returns the new data, because the write slot comes first.
+       This does not occur in operation, because a word is visible to the
+       scheduler only after its write slot has passed.
+   * - a MAP write while a swap is pending
+     - PSLVERR, no effect.
+   * - a MAP write in the clk_div4 cycle in which the swap takes effect
+     - Cannot occur. A MAP write is checked against the same clk_div4 state
+       that selects the shadow page. It either sees the swap pending and is
+       refused, or sees it done and goes to the new shadow page, which was
+       the active page before.
+   * - a MAP read in the clk_div4 cycle in which the swap takes effect
+     - The read uses the same clk_div4 state. It returns the old shadow entry
+       while the swap is still pending, and the new shadow entry after.
+   * - a write of 1 to CTRL.swap while a swap is pending
+     - No further effect. One swap takes place at the next boundary.
+   * - a swap request at a superframe boundary
+     - A request that reaches the clk_div4 side in an earlier clk_div4 cycle
+       takes effect at this boundary. One that reaches it in the same cycle
+       as the boundary takes effect at the next boundary.
+   * - an APB access during rst_n
+     - Ends at once with PSLVERR, no effect.
+   * - an APB access in flight when rst_n is asserted
+     - Performed at most once. It ends normally or with PSLVERR. Its effect on
+       registers is cleared by the reset, and a MAP write may or may not have
+       reached the shadow page.
+   * - a swap pending when rst_n is asserted
+     - Cancelled. After release page 0 is active and the map is invalid.
+   * - fec_frame_sync while rst_n is low
+     - Ignored.
+   * - a word credit from the read side and a drop credit from the write side
+       in one cycle
+     - The order is free. Both are delivered, one per core cycle.
+   * - a protocol violation while the scheduler is sending words of that
+       frame
+     - Published words are never withdrawn, so the bytes delivered are fixed.
+       They are the units written before the violation, and the last
+       fragment carries aborted = 1. Whether that fragment carries data or is
+       an empty fragment after the data depends on timing, and both are
+       correct.
+   * - a beat that uses a credit still in the return queue
+     - Accepted, not a violation (section 3.3).
+   * - a write to DROP_BEATS or DROP_FRAMES in the clk_div4 cycle of an
+       increment
+     - The order is free. The increment is counted after the clear or lost.
+   * - a write of 1 to STATUS.overrun in the clk_div4 cycle of a new overrun
+     - The order is free. The bit ends set or clear.
+   * - a write to FRAME_WORDS while a frame runs
+     - The frame in progress is clipped against the old or the new value.
+       Later frames use the new value.
+   * - a write to SUPERFRAME while frames run
+     - Software writes SUPERFRAME only while no swap is pending. The new value
+       takes effect at the next superframe boundary.

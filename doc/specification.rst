@@ -1,0 +1,1263 @@
+=======================
+ds_mapper Specification
+=======================
+
+1 Design
+========
+
+ds_mapper is the downstream rate-adjustment mapper of one 50G-PON port of an
+optical line terminal. It is built in ASAP7 for 1062.5 MHz at the slow corner
+(SS, 0.63 V, 100 C), and the chip carries eight of them, one for each port.
+
+Client frames for up to 64 destinations enter on the west edge as a 64-bit
+AXI4-Stream with TKEEP and a 6-bit TDEST, and word credits return to the
+traffic manager on the same edge. The frames are queued per destination in
+six 256x128 SRAM macros. The scheduler walks the active page of the allocation
+map and cuts each destination's frames into fragments that fill its
+allocations. Each fragment leaves on the east edge behind an 8-byte header
+with a header check, and idle words fill what no fragment uses. One 64-bit word
+leaves in every core cycle in which the FEC encoder asserts take. Software
+writes the shadow page of the map over APB on the north edge, and the pages
+swap at a superframe boundary without losing or repeating a byte.
+
+The block is implemented flat, as one level named ds_mapper, with about 48,000
+placed instances and nine SRAM macros. A flat block lets the three synchronous
+clock trees be built and balanced together, which the 128-bit crossings
+between clk_core and clk_div2 need. What is seen at the ports and registers is
+defined in the ds_mapper Interface.
+
+
+2 Clocking
+==========
+
+2.1 Clocks
+----------
+
+The five clocks are listed below under the names that the constraints use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 14 16 30
+
+   * - Clock
+     - Source
+     - Frequency
+     - Period
+     - Setup / hold uncertainty
+     - Logic
+   * - clk_core
+     - pin
+     - 1062.5 MHz
+     - 941.176 ps
+     - 30 / 8 ps
+     - ingress, queue and length macros, output stage, credit port
+   * - clk_div2
+     - gate_div2
+     - 531.25 MHz
+     - 1882.353 ps
+     - 50 / 8 ps
+     - write side, dequeue, realigner, header check
+   * - clk_div4
+     - gate_div4
+     - 265.625 MHz
+     - 3764.706 ps
+     - 90 / 8 ps
+     - scheduler, map pages, control registers
+   * - pclk
+     - pin
+     - 100 MHz
+     - 10 ns
+     - 300 / 8 ps
+     - APB slave
+   * - scan_clk
+     - pin
+     - 100 MHz
+     - 10 ns
+     - 300 / 8 ps
+     - every flop in scan shift
+
+2.2 Divider gates
+-----------------
+
+The divided clocks are made by clock gating, not by toggle flops. A two-bit
+phase counter on clk_core enables gate_div2 in every second core cycle and
+gate_div4 in every fourth, so the rising edges of clk_div2 and clk_div4 are
+rising edges of clk_core. The constraints declare the two as generated clocks
+on the gate outputs, with edges {1 2 5} and {1 2 9} of clk_core.
+
+A third gate, gate_core, drives the clk_core tree. All three trees therefore
+start from one point behind equal gate delays and are balanced as one tree.
+The enable of gate_core comes from a register that is set once the phase
+counter runs, because a gate with a constant enable hides its clock from the
+timer.
+
+The phase counter starts on the first core edge after rst_n is released, so
+its phase against fec_frame_sync is arbitrary. The budgets in section 8 hold
+at all four phases.
+
+clock_reset gives the clk_core logic two registered phase flags.
+div2_edge_next is high in the core cycle that ends with a clk_div2 rising
+edge, and div4_edge_next is the same for clk_div4. A clk_core register that
+feeds clk_div2 or clk_div4 logic either holds its value across the whole
+slower cycle or is loaded on the matching edge by these flags. A slower signal
+seen by clk_core logic is counted once per slower cycle in the same way. The
+crossings between the three clocks are thus timed in one period of the faster
+clock, and no multicycle path, false path or clock group is used among them.
+
+2.3 Root muxes and modes
+------------------------
+
+A clock mux at each root selects scan_clk while scan_mode is 1. clk_root feeds
+the three gates, and pclk_root feeds the APB slave. The test enables of the
+gates are tied to scan_mode, so in shift the dividers are bypassed and all
+flops are clocked by scan_clk. Clock gates, clock muxes and synchronizers are
+instantiated only through the wrappers in rtl/cells.
+
+pclk is asynchronous to the other clocks and meets clk_div4 only in the
+two-flop synchronizers of the APB handshake. Each of these paths is bounded
+by a maximum delay of at most one clk_div4 period, and its hold check is
+removed. No top-level port is timed on a divided clock.
+
+The two modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 10 38 30
+
+   * - Mode
+     - scan_mode
+     - scan_en
+     - Clocks
+     - Use
+   * - func
+     - 0
+     - 0
+     - clk_core, clk_div2, clk_div4, pclk
+     - operation
+   * - shift
+     - 1
+     - 1
+     - scan_clk
+     - shift through the eight scan chains
+
+
+3 Resets
+========
+
+rst_n resets the clk_core, clk_div2 and clk_div4 domains together. By the
+definition of the interface it also resets the traffic manager's credit state
+for this port. It is asserted asynchronously through the reset synchronizers,
+and it is released in the order below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Step
+     - Released
+     - Effect
+   * - 1
+     - phase counter
+     - gate_div2 and gate_div4 start, and gate_core is enabled
+   * - 2
+     - clk_div4 domain (rst_div4)
+     - scheduler, map pages and registers run
+   * - 3
+     - clk_div2 domain (rst_div2)
+     - write side, dequeue and realigner run
+   * - 4
+     - clk_core domain (rst_core)
+     - ingress, output stage and credit port run, and s_axis_tready may rise
+
+The clk_core ports open only when all logic behind them runs. Until then
+s_axis_tready and credit_valid are low, the east pins show idle, and
+fec_frame_sync is ignored. APB accesses end at once with PSLVERR until the
+clk_div4 domain runs.
+
+presetn resets the APB side alone (rst_apb on pclk_root). The control and
+status registers live on the clk_div4 side, so presetn does not change them.
+
+Scan flops in ASAP7 have no asynchronous reset. All registers outside the
+synchronizer wrappers therefore take a synchronous active-high reset from the
+synchronizer of their domain (rst_core, rst_div2, rst_div4 or rst_apb). All
+control state is reset, and datapath registers that are qualified by a valid
+bit may go without a reset. While scan_mode is 1 the synchronized resets are
+held inactive. What each reset does at the ports is given in the ds_mapper
+Interface, section 8.
+
+
+4 Units
+=======
+
+4.1 Unit list
+-------------
+
+Each unit is one module in its own file. The units are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 44 28
+
+   * - Unit
+     - Clock
+     - Function
+     - Main state
+   * - clock_reset
+     - clk_core
+     - phase counter, clock gates and muxes, reset synchronizers, phase flags
+     - 2-bit phase, synchronizer flops
+   * - ingress
+     - clk_core
+     - AXI4-Stream slave, pairs two beats of one destination into a 128-bit
+       unit, finds violations 2, 3 and 5
+     - 2-entry skid buffer, 2-entry word buffer
+   * - write_side
+     - clk_div2
+     - per-destination write state, violations 1, 4, 6 and 7, one queue write
+       and at most one length write per cycle
+     - NUM_DEST x about 30 bits
+   * - queue_memory
+     - clk_core
+     - six 256x128 macros as one 1536-word memory, a write slot and a read
+       slot in each clk_div2 cycle
+     - request and read-data registers
+   * - length_memory
+     - clk_core
+     - one 256x32 macro of frame lengths, same slot plan
+     - request and read-data registers
+   * - scheduler
+     - clk_div4
+     - walks the active map page, holds the read context of each destination,
+       pushes fragment and fill descriptors
+     - NUM_DEST x about 40 bits, 64:1 context mux
+   * - map_pages
+     - clk_div4
+     - two 256x32 macros, active and shadow
+     - entry 0 of both pages in registers
+   * - dequeue
+     - clk_div2
+     - reads the word pairs of each descriptor, returns word credits and drop
+       credits
+     - descriptor queue of 8, credit queue
+   * - realigner
+     - clk_div2
+     - packs payload lanes behind the header slot into 128-bit words of two
+       halves
+     - two stages over a read pair and the held lane
+   * - output_stage
+     - clk_div2 to clk_core
+     - header check, output queue, narrowing to 64 bits, registered take,
+       frame sync flag
+     - output queue of 8 entries of two halves
+   * - apb_regs
+     - pclk to clk_div4
+     - APB3 slave, four-phase handshake, control and status registers, shadow
+       page access
+     - held address and data, handshake flops, registers
+
+4.2 Ingress
+-----------
+
+The ingress drives s_axis_tready from a register and catches the beats still
+in flight in a two-entry skid buffer. It pairs the two beats of a unit into
+128 bits, with the first beat in bits 63:0, and offers at most one unit per
+clk_div2 cycle to the write side. The unit is held stable for the whole
+clk_div2 cycle with its destination, its byte count (1 to 16), TLAST and an
+error flag. The ingress finds violations 2 and 5 of the ds_mapper Interface,
+section 3.3, and drops the beats of violation 3 itself.
+
+4.3 Write side
+--------------
+
+The write side holds in flops, for each destination, the write pointer, the
+byte count of the open frame, the bad-frame flag, the occupancy (written minus
+freed words) and the frame slots in use. It writes one queue word and at most
+one frame length per clk_div2 cycle. It publishes two counts to the scheduler
+for each destination: the words whose write slot has passed (modulo 256) and
+the length entries written (modulo 16). A frame's closed count is updated
+after its last word and no later than the count of any word of the next
+frame.
+
+The write side finds violations 1, 4, 6 and 7, closes a bad frame as an
+aborted frame of the bytes already written, returns the credits of dropped
+units through the credit queue of the dequeue, and counts dropped beats and
+bad frames. A word's place in the ring is freed when the dequeue reports its
+last read.
+
+4.4 Scheduler and map pages
+---------------------------
+
+The scheduler compares the published counts with the counts that it has
+scheduled to find the data available for each destination. It reads frame
+lengths from the length memory ahead of need, so that the first fragment of a
+destination's next frame costs no bubble. It pushes at most one descriptor per
+clk_div4 cycle into the descriptor queue, successive fragments of one
+destination included, under the rules of section 10. The descriptor fields are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 74
+
+   * - Field
+     - Bits
+     - Meaning
+   * - fill
+     - 1
+     - the descriptor is a fill piece of fill_words idle words
+   * - dest
+     - 6
+     - destination
+   * - start_word
+     - 11
+     - global queue word of the first payload lane
+   * - start_lane
+     - 1
+     - the payload starts at byte 0 (0) or byte 8 (1) of start_word
+   * - bytes
+     - 14
+     - payload bytes of the fragment, 0 for an empty aborted fragment
+   * - last, aborted
+     - 2
+     - header flags
+   * - finish_last
+     - 1
+     - the last queue word touched is finished by this fragment
+   * - frame_credits
+     - 2
+     - frame slots to return with the first word credits of this fragment
+   * - fill_words
+     - 4
+     - 1 to 8 for a fill piece
+   * - frame_start
+     - 1
+     - the first word of this descriptor is the frame-start word
+   * - open_after
+     - 1
+     - the output may idle after this descriptor until the next frame start
+
+A fragment descriptor gives 1 + ceil(bytes / 8) output words, and a fill
+descriptor gives fill_words words. All earlier queue words touched by a
+fragment are finished by it, so finish_last alone says whether the last one
+is.
+
+map_pages holds the two 256x32 map pages. Entry 0 of each page is also kept in
+registers, so a frame start needs no SRAM read. The scheduler requests entry n
+of the active page and gets it in the next clk_div4 cycle. The APB side writes
+and reads only the shadow page.
+
+4.5 Dequeue
+-----------
+
+The dequeue takes descriptors from its queue of 8, which is written on
+clk_div4 and read on clk_div2. It requests one read pair per clk_div2 cycle
+and passes data and control to the realigner. It keeps no state per
+destination, so a queue word split over two fragments is simply read twice.
+It returns one word credit for each finished word, with credit_frame on the
+first frame_credits of them, and merges the drop credits of the write side.
+Both go through one credit queue to the credit pins, at most one per core
+cycle. A finished word is reported to the write side as freed once its read
+slot has passed.
+
+4.6 Realigner
+-------------
+
+The realigner packs each fragment's header slot and payload lanes into
+128-bit words of two 64-bit halves, each half with a valid bit and a word
+type. A payload starts at byte 0 or byte 8 of a queue word and may land in
+either half of an output word, and all four combinations run at full rate.
+The last lane is padded with zero bytes to 8 bytes. Fill pieces become idle
+halves, and halves of consecutive descriptors share an output word. A word
+with one valid half is sent when nothing follows it, so the last half of a
+fragment never waits behind fill.
+
+4.7 Output stage
+----------------
+
+The output stage inserts the header check into header halves and writes the
+words into an output queue on clk_core, 8 entries of two halves. Its ready
+signal to the realigner is registered and is high while at least 5 entries are
+free, and the realigner sends at most 4 more words after it falls. The queue
+is narrowed to 64 bits. fec_take is registered at the pin, and the registered
+take advances the output register on the next edge. The registered take drives
+about 70 flops and is buffered from one flop. fec_data and fec_word_type come
+straight from flops.
+
+A half that carries open_after sets the open-fill state, and a frame-start
+half clears it. The output shows idle whenever the queue is empty. An empty
+queue outside open fill is a design error, which an RTL assertion reports.
+The stage counts the descriptor words taken at the pins (taken_words, modulo
+256) for the in-flight count of the scheduler. It also registers
+fec_frame_sync and holds it in a flag until the core edge that coincides with
+the next clk_div4 edge, so the scheduler sees it for one clk_div4 cycle at any
+phase.
+
+4.8 APB registers
+-----------------
+
+apb_regs is an APB3 slave on pclk_root. It holds the address and data of an
+access and raises a request that crosses to clk_div4 through two-flop
+synchronizers. The clk_div4 side performs the access and returns an
+acknowledge the same way, and both sides return to idle in a four-phase
+handshake. The registers live on the clk_div4 side and are reset by rst_n. A
+synchronized copy of rst_div4 on the APB side lets an access during rst_n end
+at once. The drop counters add the increments of the ingress (clk_core) and
+of the write side (clk_div2). The reset rules of the handshake are part of
+the ds_mapper Interface, section 7.
+
+
+5 Memories
+==========
+
+5.1 Macros
+----------
+
+The nine macros are the kit's fakeram views, which have typical-only timing
+(clock to output 218 ps, setup and hold 50 ps, before the 10% derate). Figures
+that rest on these views are estimates. The macros are instantiated through
+the wrappers cell_sram_256x128 and cell_sram_256x32 and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 14 10 28
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Clock
+     - Contents
+   * - u_queue_memory.gen_bank[0..5].u_ram
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - clk_core
+     - queue words (section 5.2)
+   * - u_length_memory.u_ram
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - clk_core
+     - frame length at slot d x SLOTS + index, bytes in bits 13:0, aborted in
+       bit 14
+   * - u_map_pages, pages 0 and 1
+     - fakeram7_256x32
+     - 8.36 x 42.0
+     - clk_div4
+     - map entry n at row n
+
+The kit's simulation model of these macros ORs a write into the old contents
+and returns unknown data when the chip enable is low. Simulation therefore
+uses the project models in tb/models, which write correctly. Read data
+is valid only in the cycle after the read edge, so it is always registered.
+
+5.2 Bank mapping and read pair
+------------------------------
+
+Destination d owns the queue words d x DEPTH to d x DEPTH + DEPTH - 1 as a
+ring. Queue word g (0 to 1535) is stored as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Item
+     - Rule
+     - Range
+   * - bank
+     - 3 x (g mod 2) + floor(g / 512)
+     - 0 to 2 for even words, 3 to 5 for odd words
+   * - row
+     - floor(g / 2) mod 256
+     - 0 to 255
+
+DEPTH is even, so two consecutive words of one ring, across its wrap as well,
+are always one even and one odd word. Each read slot reads such a pair from
+two banks at once and gives 16 bytes from any 8-byte boundary. A fragment that
+starts at byte 8 of a word needs this to keep full rate. Each bank still makes
+at most one write and one read per clk_div2 cycle.
+
+5.3 Slot plan
+-------------
+
+The queue macros run on clk_core and serve one write and one read in each
+clk_div2 cycle. The timing of one request, sampled at clk_div2 edge n, is
+given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Event
+     - Edge
+   * - request sampled
+     - clk_div2 edge n
+   * - write slot
+     - the core edge that coincides with clk_div2 edge n + 1
+   * - read slot
+     - the next core edge, in the middle of clk_div2 cycle n + 1
+   * - read data registered
+     - clk_div2 edge n + 2, valid through clk_div2 cycle n + 2
+
+The write slot comes first, so a read of a word in the cycle of its write
+returns the new data. A word is counted as written, and so becomes visible to
+the scheduler, only after its write slot has passed. Its credit returns only
+after its last read slot has passed. The length memory is written in the same
+way. The scheduler samples a length read at clk_div4 edge m and has the data
+in clk_div4 cycle m + 1.
+
+
+6 Data flow and pipeline
+========================
+
+Data flows from west to east. The ingress pairs beats into 16-byte units,
+one per clk_div2 cycle, and the write side writes them to the queue ring of
+their destination. When a frame ends, its length goes to the length memory
+and its closed count is published.
+
+Frames start at a queue word boundary. A fragment that ends inside a frame
+carries whole 8-byte lanes, so the next fragment of that frame starts at byte
+0 or byte 8 of a queue word. The scheduler turns allocations into fragment
+and fill descriptors. The dequeue reads the word pairs of each fragment, and
+the realigner places the payload behind its header slot at full rate. The
+output stage adds the header check and hands one word to the pins for each
+take.
+
+Credits flow back to the west. A word credit returns when the last read slot
+of its word has passed, and a frame slot returns with the first word credit of
+its destination after the scheduler has read the frame's length. Drop credits
+from the write side share the credit queue.
+
+The pipeline from the scheduler to the pins is listed below. The cycles of
+each stage are those of the frame-sync budget in section 8.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Stage
+     - Clock
+     - Registers
+   * - scheduler
+     - clk_div4
+     - context select, context, descriptor
+   * - descriptor queue
+     - clk_div4 to clk_div2
+     - 8 entries
+   * - queue read
+     - clk_div2 and clk_core
+     - request, macro output, read pair
+   * - realigner
+     - clk_div2
+     - two stages
+   * - header check
+     - clk_div2
+     - one stage
+   * - output queue and narrowing
+     - clk_core
+     - 8 entries, output register
+
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is a rectangle with its long sides east and west. Its core width
+is the larger of two figures: the width of the macro band plus margin, at
+least 143 um, and the width from a ratio of 1.4:1. The height then follows
+from a utilization of 53% of cells and macros. The planned figures are given
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Quantity
+     - Value
+   * - cell area (planned)
+     - 6,000 um2
+   * - macro area (6 x 16.72 x 84.0 + 3 x 8.36 x 42.0)
+     - 9,480 um2
+   * - utilization at start
+     - 53%
+   * - core area
+     - 29,208 um2
+   * - width from 1.4:1
+     - 144.4 um
+   * - macro band (6 x 16.72 + 3 x 14)
+     - 142.3 um
+   * - core width
+     - 144.4 um
+   * - core height
+     - 202.2 um
+   * - ratio
+     - 1.40
+
+A lighter synthesis moves the balance. At 4,980 um2 of cells the ratio of
+1.4:1 gives only 139.6 um, so the band sets the width to 143 um and the ratio
+falls to 1.33. The floorplan script reads the cell area of the synthesized
+netlist and records the outline it derives. The outline is fixed at RTL
+freeze.
+
+7.2 Macros
+----------
+
+The macro placement is listed below. The pins of all macros are on their left
+edges, on M4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 14 16
+
+   * - Macros
+     - Place
+     - Orientation
+     - Pins face
+   * - queue banks 0, 1, 2
+     - south edge, west macro of pairs 0, 1, 2
+     - MY
+     - east
+   * - queue banks 3, 4, 5
+     - south edge, east macro of pairs 0, 1, 2
+     - R0
+     - west
+   * - map page 0
+     - north edge, left of centre, west macro of the pair
+     - MY
+     - east
+   * - map page 1
+     - north edge, east macro of the pair
+     - R0
+     - west
+   * - length memory
+     - north edge, west of the map pages
+     - set by the flow
+     - set by the flow
+
+Pair k holds banks k and k + 3, so both words of a read pair leave through one
+channel. The channel inside each pair is at least 14 um wide and holds the
+request registers of both macros and the hold buffers of their inputs. The
+backs of the pairs abut each other and the west and east core edges, and any
+width above 142.3 um goes to the three channels. A row narrower than 14 um
+beside a macro would get no tap cells, so none is left. The band is 84 um
+tall, and signals cross it on M5 to M7.
+
+7.3 Logic
+---------
+
+The logic follows the data flow above the macro band. The ingress sits at the
+west pins with the write side east of it. The scheduler and registers sit in
+the north centre under the map pages. The dequeue, realigner and output stage
+lie toward the east pins, with the output and take registers within a few
+microns of the east edge. The clock generator sits at the centre of the logic
+region.
+
+7.4 Pins
+--------
+
+The pins are placed by edge as listed below. The east-edge pin order is
+written by the floorplan script and is part of the hand-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 70 20
+
+   * - Edge
+     - Ports
+     - Clock
+   * - east
+     - fec_data[63:0], fec_word_type[1:0], fec_take, fec_frame_sync
+     - clk_core
+   * - west
+     - s_axis_tdata[63:0], s_axis_tkeep[7:0], s_axis_tdest[5:0],
+       s_axis_tlast, s_axis_tvalid, s_axis_tready, credit_valid,
+       credit_dest[5:0], credit_frame
+     - clk_core
+   * - north
+     - pclk, presetn, psel, penable, pwrite, paddr[11:0], pwdata[31:0],
+       prdata[31:0], pready, pslverr
+     - pclk
+   * - north
+     - clk_core, rst_n, scan_clk, scan_mode, scan_en, scan_in[7:0],
+       scan_out[7:0]
+     - none, scan_clk in shift
+
+7.5 Power grid and layers
+-------------------------
+
+The power grid is built from the layers listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - standard cell rails
+   * - M4
+     - macro rails, joined to M5
+   * - M5, M6
+     - straps over the whole core and over the macros
+   * - M8, M9
+     - straps that form the supply pins of the block for the chip grid
+
+Static IR drop is at most 3% on each rail, with 4 mW for each 256x128 macro
+and 0.8 mW for each 256x32 macro. Signals are routed on M2 to M7.
+
+
+8 Budgets
+=========
+
+8.1 Ports
+---------
+
+The port budgets are listed below. Each input is driven by
+BUFx2_ASAP7_75t_R, and each output drives 5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Edge
+     - Ports
+     - Input delay
+     - Output delay
+   * - east
+     - fec_*
+     - 612 ps (65%)
+     - 612 ps (65%)
+   * - west
+     - s_axis_*, credit_*
+     - 424 ps
+     - 424 ps
+   * - north
+     - APB
+     - 5 ns
+     - 5 ns
+   * - north
+     - scan ports, shift mode
+     - 50% of scan_clk
+     - 50% of scan_clk
+
+The port budgets count from the mean clock arrival at the registers, because
+the chip's tree balances the insertion delay of the block. On the east edge
+941 - 612 - 30 = 299 ps remain for the flop, a buffer and the wire. The east
+registers therefore sit at the pins with no logic between, and their clock
+arrival must be at or below the mean.
+
+8.2 Crossings and internal paths
+--------------------------------
+
+The budgets of the paths that shape the design are listed below. Each is to
+be confirmed by the first placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Path
+     - Time
+     - Plan
+   * - clk_div2 to queue macro inputs, macro outputs to clk_div2
+     - 941 ps
+     - request registers in the channels, 128-bit buses of at most 220 um
+   * - read pair from macro to clk_div2
+     - 941 ps
+     - 941 - 240 - 80 - 50 - 35 = 536 ps for the bank mux and the wire,
+       after the derated macro output (240 ps), skew (80 ps), clk_div2
+       uncertainty (50 ps) and setup (35 ps)
+   * - context reads in the write side and the scheduler
+     - 1882 ps
+     - registered select, 64:1 mux, registered result
+   * - east outputs and fec_take
+     - 299 ps
+     - section 8.1
+   * - registered take
+     - 941 ps
+     - next edge, fanout of about 70 buffered from one flop
+   * - clk_core to clk_div2 and clk_div4, and back
+     - 941 ps
+     - one period of the faster clock, skew between trees at most 80 ps at
+       crossing register pairs
+
+A mismatch of insertion delay between two trees lands on setup at one end of
+a crossing and on hold at the other, so the skew limit applies between trees
+as well as within each.
+
+8.3 Frame-sync budget
+---------------------
+
+The frame-start word must be on fec_data at most 40 core cycles after the
+cycle in which fec_frame_sync is high. The phase is the number of core cycles
+from the last clk_div4 edge to the edge at which the input register takes the
+pulse. Only the wait for the clk_div4 edge depends on it. The budget in core
+cycles is given below for each phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14 14
+
+   * - Stage
+     - Phase 0
+     - Phase 1
+     - Phase 2
+     - Phase 3
+   * - input register
+     - 1
+     - 1
+     - 1
+     - 1
+   * - wait for the clk_div4 edge
+     - 4
+     - 3
+     - 2
+     - 1
+   * - scheduler, two clk_div4 cycles (entry 0 from registers)
+     - 8
+     - 8
+     - 8
+     - 8
+   * - descriptor queue, one clk_div2 cycle
+     - 2
+     - 2
+     - 2
+     - 2
+   * - queue read, two clk_div2 cycles
+     - 4
+     - 4
+     - 4
+     - 4
+   * - realigner, two clk_div2 cycles
+     - 4
+     - 4
+     - 4
+     - 4
+   * - header check, one clk_div2 cycle
+     - 2
+     - 2
+     - 2
+     - 2
+   * - output queue, narrowing and output register
+     - 3
+     - 3
+     - 3
+     - 3
+   * - total
+     - 28
+     - 27
+     - 26
+     - 25
+   * - margin to 40
+     - 12
+     - 13
+     - 14
+     - 15
+
+Each clk_div4 edge is also a clk_div2 edge, so no later stage waits for a
+phase. The budget assumes that the descriptor queue and the output queue hold
+nothing ahead of the frame-start word. The clip of the map 40 words before the
+frame's end (section 10.7) ensures this whenever FRAME_WORDS fits the frame.
+
+
+9 Sizes
+=======
+
+9.1 Parameters
+--------------
+
+The sizing parameter is NUM_DEST, the destination count. The parameters and
+the scheduler's constants are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Name
+     - Value at 64
+     - Rule
+   * - NUM_DEST
+     - 64
+     - destinations, accepted 48 to 64
+   * - DEPTH
+     - 24 words
+     - 2 x floor(768 / NUM_DEST) queue words of 16 bytes (384 bytes at 64)
+   * - SLOTS
+     - 4
+     - floor(256 / NUM_DEST) frame slots per destination
+   * - queue words
+     - 1536
+     - six macros of 256 words
+   * - MIN_ALLOC
+     - 8 words
+     - smallest map allocation
+   * - FILL_MAX
+     - 8 words
+     - longest fill piece
+   * - IN_FLIGHT_LIMIT
+     - 32 words
+     - a descriptor is pushed only while fewer words are pushed and not yet
+       taken
+   * - IN_FLIGHT_LOW
+     - 16 words
+     - words in flight needed for a short fragment
+   * - MAX_FRAME
+     - 16383 bytes
+     - longest client frame
+
+DEPTH is even so that a ring alternates between even and odd banks across its
+wrap. TDEST and credit_dest stay 6 bits for all values of NUM_DEST. A count
+above 64 would contradict the 6-bit TDEST and the 64 destinations of the
+block, so NUM_DEST is set within 48 to 64 from the cell count of the first
+synthesis. If
+the block is still off its planned size there, the planned size is corrected
+rather than the design padded or cut. Each destination moves about 260 cells.
+
+9.2 Planned cells
+-----------------
+
+The planned synthesized cells at NUM_DEST = 64 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
+     - Cells
+   * - write side
+     - 6,000
+   * - scheduler
+     - 10,000
+   * - realigner and dequeue
+     - 4,500
+   * - memory request and read-pair registers
+     - 3,000
+   * - the rest
+     - 7,500
+   * - total synthesized
+     - 31,000
+   * - placed instances, with taps, clock tree and repair buffers
+     - 48,000
+
+9.3 Measured sizes
+------------------
+
+The measured sizes are listed below as they become known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 20 20
+
+   * - Build
+     - NUM_DEST
+     - Synthesized cells
+     - Placed instances
+     - Utilization
+   * - first synthesis
+     - see runs
+     - see runs
+     - see runs
+     - see runs
+
+
+10 Scheduler rules
+==================
+
+10.1 Walk
+---------
+
+At each frame start the scheduler walks the active map page from entry 0.
+Allocation n occupies the word positions that follow allocation n - 1, and
+every word in it is a header or payload word of the destination of entry n,
+or idle. The
+walk ends after the entry marked last, or after entry 255. The outcome at the
+pins is defined in the ds_mapper Interface, section 4.4.
+
+10.2 Descriptor rate and minimum allocation
+-------------------------------------------
+
+The scheduler pushes one descriptor in every clk_div4 cycle while the rules
+below allow it, successive fragments of one destination included. A clk_div4
+cycle is 4 core cycles and the pins take a word in each core cycle, so
+descriptors must average at least 4 words.
+
+An allocation in which one frame ends and the next begins needs two
+descriptors. At 4-word allocations, 64 destinations and 64-byte frames, every
+third round needs two descriptors in 4 words, one per 2 core cycles, and the
+output runs empty inside an allocation. The minimum allocation is therefore 8
+words, at which two descriptors average 4 words each. A shadow write of a
+smaller size is refused with PSLVERR.
+
+10.3 In-flight limit
+--------------------
+
+A descriptor is pushed only while fewer than 32 words are pushed and not yet
+taken at the pins. The scheduler counts the words that it pushes and compares
+them with taken_words from the output stage. The limit keeps the scheduler
+close to the pins, so that it decides about fill late and sends data that
+arrives during a long fragment in the same allocation. It still covers the 15
+core cycles from a descriptor push to the pins with room for the next
+descriptor.
+
+10.4 Fill pieces
+----------------
+
+Words of an allocation that its destination cannot fill become fill pieces of
+at most 8 words. A fill piece never leaves exactly one word of the allocation
+when this can be avoided. The short pieces let data that arrives during a
+fill be taken at the next descriptor.
+
+10.5 One-word remainder
+-----------------------
+
+A fragment needs a header and at least one payload word, so a single word left
+at the end of an allocation can only be idle. A fragment therefore does not
+leave exactly one word of its allocation when it can avoid it. If a header and
+k lanes would leave exactly one word and k is at least 2, the fragment carries
+k - 1 lanes. The next fragment, a header with the held lane or more, then
+fills the last two words.
+
+One case remains. When one lane of a frame is left against 3 words of the
+allocation, neither choice fills the allocation and one idle word follows.
+With every destination backlogged, every allocation is filled with header and
+payload words except in this case.
+
+10.6 Short fragments
+--------------------
+
+A fragment shorter than 4 words that ends neither its frame nor its
+allocation is pushed only while at least 16 words are in flight. Otherwise a
+fill piece is pushed instead. Without this rule a destination whose data
+arrives slowly would be sent as a string of short fragments, each taking a
+descriptor cycle for fewer than 4 words, and the output would run empty.
+
+10.7 Frame start, clip and open fill
+------------------------------------
+
+The first descriptor of each frame carries frame_start. It is the first
+fragment of allocation 0, or a fill piece when the destination of entry 0 has
+nothing to send, in which case the frame-start word is idle.
+
+The scheduler clips the map so that the last allocation ends at or before
+position FRAME_WORDS - 40. The allocation that would cross that position is
+shortened to end there, later entries are skipped, and STATUS.overrun is set.
+The last descriptor of the map carries open_after, and idle words follow until
+the next frame start. Only these idle words are ever cut by a frame start, so
+no fragment crosses into the next frame. If fec_frame_sync arrives before the
+walk has finished, the walk stops after the descriptor in progress, the rest
+of the map is skipped for that frame, and STATUS.overrun is set.
+
+10.8 Map validity and swap
+--------------------------
+
+After rst_n page 0 is active, page 1 is the shadow page, and the map is
+invalid. While it is invalid, each frame is one frame-start idle word
+followed by idle. A swap request is pending until the next superframe
+boundary, where the pages exchange and the map becomes valid. A swap touches
+no byte state of any destination, so a fragment in progress continues in the
+next allocation of its destination under the new map.
+
+10.9 Aborted frames
+-------------------
+
+A protocol violation never withdraws a published word. The words of a bad
+frame that were written before the violation stay in the queue and are sent.
+The write side closes the frame as aborted with the bytes written, and the
+last fragment of the frame carries aborted = 1. When all written bytes have
+already been sent, that last fragment is empty, a header with length 0. A
+frame with no written word produces nothing at the pins. Credits for published
+words come only from the dequeue, and credits for units that were never
+written come only from the write side, so no credit returns twice.
+
+10.10 Frame slots
+-----------------
+
+Each frame length that the scheduler reads frees one frame slot. The scheduler
+pulses slot_freed to the write side and attaches the slot as frame_credits to
+the next fragment of that destination that finishes at least one word. The
+dequeue sets credit_frame on the first word credits of that fragment.
+
+
+11 Verification plan
+====================
+
+The self-checking testbench drives only the top ports and compares them with a
+SystemVerilog transaction model of the ds_mapper Interface. It reassembles the
+byte stream of each destination from the fragments at the east pins and
+checks that no byte is lost, repeated or misplaced. It also checks frame
+structure and positions, the header check, the frame-sync latency, the credits
+after traffic drains, and the registers. It is written from the documents, not
+from the RTL. Frames and superframes are shortened through fec_frame_sync, with
+FRAME_WORDS programmed to match, so that each run fits about 40,000 core
+cycles. Each run ends with BENCH PASS or BENCH FAIL and runs in the simulator
+and in Verilator.
+
+The runs are listed below with the review findings that they cover (ds_mapper
+Design Review).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - Covers
+     - Findings
+   * - workload
+     - all 64 destinations backlogged, allocations of 8 to several hundred
+       words with odd sizes, frames of 64 to about 1500 bytes, take always
+       high, with both figures printed and the activity for power
+     - DR-10, R2-1, R2-5
+   * - swap
+     - map swaps under sustained load at all four fec_frame_sync phases
+       against clk_div4, byte exact
+     - DR-4, R2-3
+   * - reset_core
+     - rst_n alone in mid-traffic, then an AXI beat, fec_frame_sync, fec_take
+       and an APB access in the first cycle after release, credits reset
+     - DR-6, R2-3
+   * - reset_apb
+     - presetn alone during a write and a read, an access in the first pclk
+       cycle after it, and rst_n alone during an access
+     - DR-7
+   * - errors
+     - each protocol violation, with counters, credits and aborted fragments,
+       the empty one included
+     - DR-9, R2-4
+   * - min_alloc
+     - 8-word allocations, 64 destinations, 64-byte frames, take always high
+     - DR-5, R2-2
+   * - sparse
+     - partly empty and empty destinations, an empty entry 0, long
+       allocations with data that arrives at the output rate
+     - DR-1, R2-1
+   * - overrun
+     - a map longer than FRAME_WORDS - 40, the clip, STATUS.overrun and the
+       40-cycle bound
+     - DR-8
+   * - single
+     - one destination with 64-byte frames in one long allocation at the
+       longest credit-to-beat delay
+     - DR-2
+   * - odd_sizes
+     - odd allocation sizes, fragments that end in either half, last entries
+       with odd word counts
+     - DR-3, DR-10, R2-5
+   * - take_gaps
+     - a random take pattern (about 84% high) with random frames, byte exact
+     - none
+   * - apb
+     - register access rules, reset values, all PSLVERR cases, repeated
+       writes
+     - DR-5, DR-7
+
+The workload prints two figures, whose goals are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Meaning
+     - Goal
+   * - alloc_fill_pct
+     - header and payload words as a share of allocated words, floor of the
+       percentage, over whole frames after warm-up with every destination
+       backlogged
+     - at least 100
+   * - sync_latency_cycles
+     - the longest time from fec_frame_sync to the frame-start word in the
+       run, in core cycles
+     - at most 40
+
+The idle word of the remaining case in section 10.5 counts against
+alloc_fill_pct. In the RTL, an assertion reports an empty output queue inside
+an allocation.
+
+
+12 Sign-off
+===========
+
+12.1 Sign-off command
+---------------------
+
+The design is signed off with the signoff command on signoff/ds_mapper.toml,
+which includes the limits of this specification in
+signoff/ds_mapper.limits.toml. It checks the testbench on the RTL and the
+netlists, coverage and mutants, equivalence, clock-domain crossings, timing
+with extracted parasitics, the port budgets, electrical limits, placement,
+routing, the power grid with static IR drop, DRC and LVS. Timing is checked in
+both modes at the corners listed below, with 5% on-chip variation on cells
+and nets and 10% on the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - Corner
+     - Role
+     - Modes
+   * - SS
+     - slow
+     - func, shift
+   * - TT
+     - typical
+     - func, shift
+   * - FF
+     - fast
+     - func, shift
+
+12.2 Targets and project scripts
+--------------------------------
+
+Short scripts of the project measure what the sign-off command does not. Each
+fails when it cannot run or cannot read its input. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - Script
+     - Measures
+     - Limit
+   * - clock tree report
+     - insertion delay per clock
+     - 350 ps on clk_core, 420 ps on clk_div2 and clk_div4
+   * - clock tree report
+     - skew within each clock and between trees at crossing register pairs
+     - 80 ps
+   * - cell mix
+     - SLVT share of instances
+     - 25%
+   * - instance count
+     - placed instances, with and without taps and buffers
+     - about 48,000 planned
+   * - instance count
+     - utilization of cells and macros in the core
+     - 53% at floorplan
+   * - floorplan check
+     - utilization, keep-outs, pin sides, macro orientation, scan chains,
+       routing layers
+     - section 7
+   * - scan shift simulation
+     - a pattern shifted through each of the eight chains in shift mode
+     - every chain
+   * - four-state reset simulation
+     - s_axis_tready, credit_valid, credit_dest, credit_frame, fec_word_type,
+       pready and pslverr after rst_n and presetn
+     - none unknown
+
+The block is flat, so no timing across a hierarchy is needed.
+
+12.3 Continuous integration
+---------------------------
+
+Each landing runs the lock, design and bench checks of the sign-off command,
+with mutants from the first landing whose testbench passes and coverage from
+RTL freeze on. It also runs the flow through global placement, which fails on
+an unconstrained endpoint, a constraint that matches nothing, an illegal macro
+or an unconnected supply.
+The last netlist of that flow is proved equal to the RTL, the early check of
+the sign-off command runs on the placed design, and the floorplan check runs
+on it. A full run rebuilds the block from a clean checkout to GDS and runs the
+sign-off command and the scripts above. It runs outside continuous
+integration. Until it passes, each miss stands in signoff/pending with its
+figure.
