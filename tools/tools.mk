@@ -1,0 +1,24 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Tool command lines for synthesis and layout
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Tools
+# ----------------------------------------------------------------------------
+SYNTH_TOOL   := gatesyn
+LAYOUT_TOOL  := laypnr
+
+# ----------------------------------------------------------------------------
+# Command lines
+# ----------------------------------------------------------------------------
+# $(call synthesize,FILE_LIST,SDC,OUT_DIR)
+synthesize    = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
+
+# $(call layout,SCRIPT): runs an OpenROAD Tcl script and exits
+layout        = $(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
+
+# ----------------------------------------------------------------------------
+# Log gates
+# ----------------------------------------------------------------------------
+# A synthesis log with an unread constraint line fails the run.
+synth_log_faults := SDC-002
