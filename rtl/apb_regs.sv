@@ -1,0 +1,399 @@
+// ----------------------------------------------------------------------------
+// apb_regs.sv  APB register file with handshake to clk_div4
+// ----------------------------------------------------------------------------
+module apb_regs #(
+  parameter int NUM_DEST = 64
+) (
+  // APB (pclk_root)
+  input  logic        pclk,
+  input  logic        rst_apb,
+  input  logic        psel,
+  input  logic        penable,
+  input  logic        pwrite,
+  input  logic [11:0] paddr,
+  input  logic [31:0] pwdata,
+  output logic [31:0] prdata,
+  output logic        pready,
+  output logic        pslverr,
+
+  // Register side
+  input  logic        clk_div4,
+  input  logic        rst_div4,
+
+  // Drop counting sources
+  input  logic        clk_core,
+  input  logic        rst_core,
+  input  logic        div4_edge_next,
+  input  logic        clk_div2,
+  input  logic        rst_div2,
+  input  logic        drop_beat,
+  input  logic        drop_frame,
+  input  logic [1:0]  drop_beats_inc,
+  input  logic        drop_frames_inc,
+
+  // Scheduler configuration and status
+  output logic [17:0] frame_words,
+  output logic [8:0]  superframe,
+  output logic        swap_request,
+  input  logic        swap_done,
+  input  logic        map_valid,
+  input  logic        active_page,
+  input  logic        overrun_set,
+
+  // Map shadow page
+  output logic        map_wr_valid,
+  output logic [7:0]  map_wr_index,
+  output logic [31:0] map_wr_data,
+  output logic        map_rd_valid,
+  output logic [7:0]  map_rd_index,
+  input  logic [31:0] map_rd_data,
+  input  logic        map_busy
+);
+
+  // --------------------------------------------------------------------------
+  // Register map
+  // --------------------------------------------------------------------------
+  localparam logic [9:0] WORD_CTRL        = 10'h000;
+  localparam logic [9:0] WORD_FRAME_WORDS = 10'h001;
+  localparam logic [9:0] WORD_SUPERFRAME  = 10'h002;
+  localparam logic [9:0] WORD_STATUS      = 10'h003;
+  localparam logic [9:0] WORD_DROP_BEATS  = 10'h004;
+  localparam logic [9:0] WORD_DROP_FRAMES = 10'h005;
+
+  localparam logic [17:0] FRAME_WORDS_RESET = 18'd132812;
+  localparam int          MIN_ALLOC         = 8;
+
+  // --------------------------------------------------------------------------
+  // APB side (pclk)
+  // --------------------------------------------------------------------------
+  logic        request;
+  logic [11:2] held_addr;
+  logic [22:0] held_wdata;
+  logic        held_write;
+  logic        acknowledge;
+  logic        acknowledge_sync;
+  logic        core_reset_sync;
+  logic        response_error;
+  logic [31:0] response_data;
+  logic        access;
+
+  cell_sync #(.WIDTH(1)) u_sync_acknowledge (
+    .clk (pclk),
+    .d   (acknowledge),
+    .q   (acknowledge_sync)
+  );
+
+  cell_sync #(.WIDTH(1)) u_sync_core_reset (
+    .clk (pclk),
+    .d   (rst_div4),
+    .q   (core_reset_sync)
+  );
+
+  assign access = psel & penable & ~pready;
+
+  // A new request is raised only when both handshake flops are low, which
+  // also holds PREADY low after an APB reset until the sides agree again.
+  always_ff @(posedge pclk) begin
+    if (rst_apb) begin
+      request <= 1'b0;
+      pready  <= 1'b0;
+      pslverr <= 1'b0;
+      prdata  <= 32'd0;
+    end else begin
+      pready <= 1'b0;
+      if (access && !request) begin
+        if (core_reset_sync) begin
+          pready  <= 1'b1;
+          pslverr <= 1'b1;
+          prdata  <= 32'd0;
+        end else if (!acknowledge_sync) begin
+          request <= 1'b1;
+        end
+      end else if (access && request) begin
+        if (acknowledge_sync) begin
+          request <= 1'b0;
+          pready  <= 1'b1;
+          pslverr <= response_error;
+          prdata  <= response_data;
+        end else if (core_reset_sync) begin
+          request <= 1'b0;
+          pready  <= 1'b1;
+          pslverr <= 1'b1;
+          prdata  <= 32'd0;
+        end
+      end
+    end
+  end
+
+  // The held access is never reset: the register side may still be reading
+  // it when an APB reset clears the request.
+  always_ff @(posedge pclk) begin
+    if (access && !request && !core_reset_sync && !acknowledge_sync) begin
+      held_addr  <= paddr[11:2];
+      held_wdata <= {pwdata[31], pwdata[21:0]};
+      held_write <= pwrite;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Handshake, register side (clk_div4)
+  // --------------------------------------------------------------------------
+  logic        request_sync;
+  logic        apb_reset_sync;
+  logic        command_valid;
+  logic        map_reading;
+  logic [11:2] command_addr;
+  logic [22:0] command_wdata;
+  logic        command_write;
+
+  cell_sync #(.WIDTH(1)) u_sync_request (
+    .clk (clk_div4),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  cell_sync #(.WIDTH(1)) u_sync_apb_reset (
+    .clk (clk_div4),
+    .d   (rst_apb),
+    .q   (apb_reset_sync)
+  );
+
+  // --------------------------------------------------------------------------
+  // Command decode
+  // --------------------------------------------------------------------------
+  logic [9:0]  command_word;
+  logic        command_map;
+  logic        map_entry_ok;
+  logic        command_known;
+  logic        command_done;
+  logic        command_error;
+  logic [31:0] command_rdata;
+  logic        swap_pending;
+  logic        overrun;
+  logic [31:0] drop_beats;
+  logic [31:0] drop_frames;
+
+  assign command_word  = command_addr[11:2];
+  assign command_map   = command_addr[11:10] == 2'b01;
+  assign map_entry_ok  = (command_wdata[15:0] >= 16'(MIN_ALLOC))
+                       & ({1'b0, command_wdata[21:16]} < 7'(NUM_DEST))
+                       & ~swap_pending;
+  assign command_known = command_map
+                       | (command_word == WORD_CTRL)
+                       | (command_word == WORD_FRAME_WORDS)
+                       | (command_word == WORD_SUPERFRAME)
+                       | (command_word == WORD_STATUS)
+                       | (command_word == WORD_DROP_BEATS)
+                       | (command_word == WORD_DROP_FRAMES);
+
+  always_comb begin
+    case (command_word)
+      WORD_CTRL:        command_rdata = {31'd0, swap_pending};
+      WORD_FRAME_WORDS: command_rdata = {14'd0, frame_words};
+      WORD_SUPERFRAME:  command_rdata = {23'd0, superframe};
+      WORD_STATUS:      command_rdata = {23'd0, overrun, 5'd0, active_page, map_valid, swap_pending};
+      WORD_DROP_BEATS:  command_rdata = drop_beats;
+      WORD_DROP_FRAMES: command_rdata = drop_frames;
+      default:          command_rdata = 32'd0;
+    endcase
+  end
+
+  // A map access waits while the scheduler reads the shadow page.
+  assign map_wr_valid  = command_valid & ~map_reading & command_map & command_write & map_entry_ok & ~map_busy;
+  assign map_rd_valid  = command_valid & ~map_reading & command_map & ~command_write & ~map_busy;
+  assign map_wr_index  = command_addr[9:2];
+  assign map_rd_index  = command_addr[9:2];
+  assign map_wr_data   = {command_wdata[22], 9'd0, command_wdata[21:0]};
+  assign command_done  = command_valid & ~map_reading & ~(command_map & map_busy & ~(command_write & ~map_entry_ok));
+  assign command_error = ~command_known | (command_map & command_write & ~map_entry_ok);
+
+  // --------------------------------------------------------------------------
+  // Handshake sequence
+  // --------------------------------------------------------------------------
+  // During rst_n the acknowledge follows the synchronized request, so the
+  // access in flight is answered once, with an error if it was not done.
+  // A taken access whose request falls before it is done (APB reset) is
+  // still performed, but not acknowledged, so its answer cannot be taken as
+  // the answer to a later access.
+  logic take;
+  logic request_dropped;
+
+  assign take = request_sync & ~acknowledge & ~command_valid & ~map_reading & ~apb_reset_sync;
+
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4) begin
+      acknowledge     <= request_sync;
+      command_valid   <= 1'b0;
+      map_reading     <= 1'b0;
+      request_dropped <= 1'b0;
+      if (request_sync && !acknowledge) begin
+        response_error <= 1'b1;
+        response_data  <= 32'd0;
+      end
+    end else begin
+      if (!request_sync && acknowledge) begin
+        acknowledge <= 1'b0;
+      end
+      if (take) begin
+        command_valid   <= 1'b1;
+        request_dropped <= 1'b0;
+      end else if ((command_valid || map_reading) && !request_sync) begin
+        request_dropped <= 1'b1;
+      end
+      if (command_done) begin
+        command_valid <= 1'b0;
+        if (command_map && !command_write) begin
+          map_reading <= 1'b1;
+        end else begin
+          acknowledge    <= request_sync & ~request_dropped;
+          response_error <= command_error;
+          response_data  <= command_write ? 32'd0 : command_rdata;
+        end
+      end
+      if (map_reading) begin
+        map_reading    <= 1'b0;
+        acknowledge    <= request_sync & ~request_dropped;
+        response_error <= 1'b0;
+        response_data  <= map_rd_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_div4) begin
+    if (take) begin
+      command_addr  <= held_addr;
+      command_wdata <= held_wdata;
+      command_write <= held_write;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Configuration registers
+  // --------------------------------------------------------------------------
+  logic write_strobe;
+
+  assign write_strobe = command_done & command_write & ~command_map;
+
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4) begin
+      frame_words  <= FRAME_WORDS_RESET;
+      superframe   <= 9'd1;
+      swap_pending <= 1'b0;
+      overrun      <= 1'b0;
+    end else begin
+      if (write_strobe && command_word == WORD_FRAME_WORDS) begin
+        frame_words <= command_wdata[17:0];
+      end
+      if (write_strobe && command_word == WORD_SUPERFRAME) begin
+        superframe <= command_wdata[8:0];
+      end
+      if (write_strobe && command_word == WORD_CTRL && command_wdata[0]) begin
+        swap_pending <= 1'b1;
+      end else if (swap_done) begin
+        swap_pending <= 1'b0;
+      end
+      if (overrun_set) begin
+        overrun <= 1'b1;
+      end else if (write_strobe && command_word == WORD_STATUS && command_wdata[8]) begin
+        overrun <= 1'b0;
+      end
+    end
+  end
+
+  assign swap_request = swap_pending;
+
+  // --------------------------------------------------------------------------
+  // Drop counts, clk_core part
+  // --------------------------------------------------------------------------
+  // Pulses are summed over each clk_div4 cycle and published at the core edge
+  // that is a clk_div4 edge, so every sum is held for one whole clk_div4 cycle.
+  logic [2:0] core_beats_sum;
+  logic [2:0] core_frames_sum;
+  logic [2:0] core_beats_out;
+  logic [2:0] core_frames_out;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      core_beats_sum  <= 3'd0;
+      core_frames_sum <= 3'd0;
+      core_beats_out  <= 3'd0;
+      core_frames_out <= 3'd0;
+    end else if (div4_edge_next) begin
+      core_beats_sum  <= 3'd0;
+      core_frames_sum <= 3'd0;
+      core_beats_out  <= core_beats_sum + 3'(drop_beat);
+      core_frames_out <= core_frames_sum + 3'(drop_frame);
+    end else begin
+      core_beats_sum  <= core_beats_sum + 3'(drop_beat);
+      core_frames_sum <= core_frames_sum + 3'(drop_frame);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drop counts, clk_div2 part
+  // --------------------------------------------------------------------------
+  // div2_first samples div4_edge_next, so it is high in the clk_div2 cycle
+  // that starts on a clk_div4 edge; the other cycle ends on one.
+  logic       div2_first;
+  logic [1:0] div2_beats_sum;
+  logic       div2_frames_sum;
+  logic [2:0] div2_beats_out;
+  logic [1:0] div2_frames_out;
+
+  always_ff @(posedge clk_div2) begin
+    if (rst_div2) begin
+      div2_first      <= 1'b0;
+      div2_beats_sum  <= 2'd0;
+      div2_frames_sum <= 1'b0;
+      div2_beats_out  <= 3'd0;
+      div2_frames_out <= 2'd0;
+    end else begin
+      div2_first <= div4_edge_next;
+      if (div2_first) begin
+        div2_beats_sum  <= drop_beats_inc;
+        div2_frames_sum <= drop_frames_inc;
+      end else begin
+        div2_beats_sum  <= 2'd0;
+        div2_frames_sum <= 1'b0;
+        div2_beats_out  <= 3'(div2_beats_sum) + 3'(drop_beats_inc);
+        div2_frames_out <= 2'(div2_frames_sum) + 2'(drop_frames_inc);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Drop counters (clk_div4)
+  // --------------------------------------------------------------------------
+  logic [2:0]  beats_core_q;
+  logic [2:0]  frames_core_q;
+  logic [2:0]  beats_div2_q;
+  logic [1:0]  frames_div2_q;
+  logic [32:0] beats_total;
+  logic [32:0] frames_total;
+  logic        clear_beats;
+  logic        clear_frames;
+
+  assign clear_beats  = write_strobe & (command_word == WORD_DROP_BEATS);
+  assign clear_frames = write_strobe & (command_word == WORD_DROP_FRAMES);
+  assign beats_total  = (clear_beats ? 33'd0 : {1'b0, drop_beats}) + 33'(beats_core_q) + 33'(beats_div2_q);
+  assign frames_total = (clear_frames ? 33'd0 : {1'b0, drop_frames}) + 33'(frames_core_q) + 33'(frames_div2_q);
+
+  always_ff @(posedge clk_div4) begin
+    if (rst_div4) begin
+      beats_core_q  <= 3'd0;
+      frames_core_q <= 3'd0;
+      beats_div2_q  <= 3'd0;
+      frames_div2_q <= 2'd0;
+      drop_beats    <= 32'd0;
+      drop_frames   <= 32'd0;
+    end else begin
+      beats_core_q  <= core_beats_out;
+      frames_core_q <= core_frames_out;
+      beats_div2_q  <= div2_beats_out;
+      frames_div2_q <= div2_frames_out;
+      drop_beats    <= beats_total[32] ? 32'hFFFF_FFFF : beats_total[31:0];
+      drop_frames   <= frames_total[32] ? 32'hFFFF_FFFF : frames_total[31:0];
+    end
+  end
+
+endmodule

@@ -1,0 +1,1051 @@
+// ----------------------------------------------------------------------------
+// scheduler.sv  Map walk and fragment descriptor issue
+// ----------------------------------------------------------------------------
+module scheduler #(
+  parameter int NUM_DEST = 64
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+
+  // Write side counts and slot release
+  input  logic [NUM_DEST*8-1:0] written_words,
+  input  logic [NUM_DEST*4-1:0] closed_frames,
+  output logic                  slot_freed_valid,
+  output logic [5:0]            slot_freed_dest,
+
+  // Length memory
+  output logic                  lr_valid,
+  output logic [7:0]            lr_slot,
+  input  logic [14:0]           lr_data,
+
+  // Map pages
+  output logic                  rd_valid,
+  output logic                  rd_page,
+  output logic [7:0]            rd_entry,
+  input  logic [31:0]           rd_data,
+  input  logic [31:0]           entry0_active,
+  input  logic [31:0]           entry0_shadow,
+
+  // Output side
+  input  logic [7:0]            taken_words,
+  input  logic                  frame_sync_div4,
+
+  // Descriptors to dequeue
+  output logic                  desc_valid,
+  input  logic                  desc_ready,
+  output logic                  desc_fill,
+  output logic [5:0]            desc_dest,
+  output logic [10:0]           desc_start_word,
+  output logic                  desc_start_lane,
+  output logic [13:0]           desc_bytes,
+  output logic                  desc_last,
+  output logic                  desc_aborted,
+  output logic                  desc_finish_last,
+  output logic [1:0]            desc_frame_credits,
+  output logic [3:0]            desc_fill_words,
+  output logic                  desc_frame_start,
+  output logic                  desc_open_after,
+
+  // Configuration and status
+  input  logic [17:0]           frame_words,
+  input  logic [8:0]            superframe,
+  input  logic                  swap_request,
+  output logic                  swap_done,
+  output logic                  map_valid,
+  output logic                  active_page,
+  output logic                  overrun_set
+);
+
+  // --------------------------------------------------------------------------
+  // Parameters and types
+  // --------------------------------------------------------------------------
+  localparam int DEPTH           = 2 * (768 / NUM_DEST);
+  localparam int SLOTS           = 256 / NUM_DEST;
+  localparam int INDEX_W         = $clog2(DEPTH);
+  localparam int SLOT_W          = $clog2(SLOTS);
+  localparam bit SLOT_FROM_COUNT = (8 % SLOTS) == 0;
+  localparam int IN_FLIGHT_LIMIT = 48;
+  localparam int IN_FLIGHT_LOW   = 32;
+  localparam int FILL_MAX        = 8;
+  localparam int FILL_PENDING    = 4;
+  localparam int MIN_ALLOC       = 8;
+  localparam int FRAME_GUARD     = 40;
+  localparam int LENGTH_LATENCY  = 2;
+  localparam int LOOKAHEAD       = 4;
+  localparam int QUEUE_ENTRIES   = 4;
+
+  // Counts are kept only as wide as their comparisons need: a frame's lanes
+  // still to send always fit the ring, so lanes are counted modulo 128; word
+  // and frame counts are compared with the write side modulo 64 and 8.
+  typedef struct packed {
+    logic [1:0]         credits;
+    logic [SLOT_W-1:0]  slot;
+    logic [2:0]         committed;
+    logic               aborted;
+    logic [2:0]         tail;
+    logic [6:0]         lanes;
+    logic               known;
+    logic               lane;
+    logic [5:0]         word_count;
+    logic [INDEX_W-1:0] index;
+  } context_t;
+
+  typedef struct packed {
+    logic        idle;
+    logic        first;
+    logic        final_map;
+    logic [5:0]  dest;
+    logic [15:0] size;
+  } entry_t;
+
+  localparam int CONTEXT_W = $bits(context_t);
+
+  function automatic logic [SLOT_W-1:0] first_slot(logic [2:0] committed, logic [SLOT_W-1:0] slot);
+    if (SLOT_FROM_COUNT) begin
+      return SLOT_W'(committed % SLOTS);
+    end
+    return slot;
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] slot_after(logic [SLOT_W-1:0] slot);
+    if (slot == SLOT_W'(SLOTS - 1)) begin
+      return '0;
+    end
+    return slot + 1'b1;
+  endfunction
+
+  function automatic entry_t map_entry(logic last, logic [5:0] dest, logic [15:0] size, logic [7:0] index, logic first);
+    entry_t entry;
+    entry.idle      = 1'b0;
+    entry.first     = first;
+    entry.final_map = last | (index == 8'd255);
+    entry.dest      = dest;
+    entry.size      = (size < 16'(MIN_ALLOC)) ? 16'(MIN_ALLOC) : size;
+    return entry;
+  endfunction
+
+  function automatic logic [6:0] saturate7(logic [17:0] value);
+    return (value > 18'd127) ? 7'd127 : value[6:0];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Frame plan
+  // --------------------------------------------------------------------------
+  // Until a frame start is seen the plan predicts the page of the next frame,
+  // so its first allocation can be preloaded; after it the plan is the page
+  // that the frame start has made active. The clip limit is taken with the
+  // plan, so one frame is walked with one FRAME_WORDS value.
+  logic        frame_sync_q;
+  logic        start_pending;
+  logic        first_frame;
+  logic [8:0]  frame_in_superframe;
+  logic        active_page_q;
+  logic        map_valid_q;
+  logic        swap_done_q;
+  logic        frame_open;
+  logic        preload_issued;
+
+  logic [8:0]  superframe_length;
+  logic        boundary_next;
+  logic        swap_next;
+  logic        start_now;
+  logic        plan_page;
+  logic        plan_valid;
+  logic [17:0] frame_limit;
+
+  assign superframe_length = (superframe == 9'd0) ? 9'd1 : superframe;
+  assign boundary_next     = first_frame | (({1'b0, frame_in_superframe} + 10'd1) >= {1'b0, superframe_length});
+  assign swap_next         = boundary_next & swap_request & ~swap_done_q;
+  assign start_now         = start_pending | frame_sync_q;
+  assign plan_page         = start_pending ? active_page_q : (active_page_q ^ swap_next);
+  assign plan_valid        = start_pending ? map_valid_q : (map_valid_q | swap_next);
+  assign frame_limit       = (frame_words > 18'(FRAME_GUARD)) ? (frame_words - 18'(FRAME_GUARD)) : 18'd1;
+
+  // --------------------------------------------------------------------------
+  // Declarations of the walk stages
+  // --------------------------------------------------------------------------
+  // Map fetch
+  logic        fetch_generation;
+  logic        fetch_page;
+  logic        fetch_map_valid;
+  logic [17:0] fetch_limit;
+  logic [7:0]  fetch_index;
+  logic        fetch_reading;
+  logic        fetch_last_seen;
+  logic        read_generation;
+  logic        return_valid;
+  logic        return_generation;
+  logic [7:0]  return_index;
+
+  // Entry queue
+  entry_t      queue_entry [QUEUE_ENTRIES];
+  logic [2:0]  queue_count;
+  entry_t      queue_head;
+
+  // Next allocation
+  logic        next_valid;
+  logic [5:0]  next_dest;
+  logic        next_first;
+  logic        next_idle;
+  logic        next_final;
+  logic        next_overrun;
+  logic [17:0] next_alloc;
+  context_t    next_context;
+  logic        next_settled;
+  logic [5:0]  next_written;
+  logic [2:0]  next_closed;
+  logic [18:0] last_end;
+
+  // Current allocation
+  logic        cur_valid;
+  logic [5:0]  cur_dest;
+  logic        cur_waiting;
+  logic        cur_idle;
+  logic        cur_final;
+  logic [17:0] cur_left;
+  context_t    cur_context;
+  logic [5:0]  cur_written_q;
+  logic [2:0]  cur_closed_q;
+  logic [5:0]  cur_written;
+  logic [2:0]  cur_closed;
+  logic        cur_loaded;
+  logic        expect_first;
+
+  // Length lookahead
+  logic               lookahead_valid   [LOOKAHEAD];
+  logic [5:0]         lookahead_dest    [LOOKAHEAD];
+  logic [SLOT_W-1:0]  lookahead_slot    [LOOKAHEAD];
+  logic [6:0]         lookahead_lanes   [LOOKAHEAD];
+  logic [2:0]         lookahead_tail    [LOOKAHEAD];
+  logic               lookahead_aborted [LOOKAHEAD];
+  logic               request_valid     [LENGTH_LATENCY+1];
+  logic [5:0]         request_dest      [LENGTH_LATENCY+1];
+  logic [SLOT_W-1:0]  request_slot      [LENGTH_LATENCY+1];
+
+  // Issue accounting
+  logic [7:0]  issued_words;
+  logic [7:0]  taken_q;
+  logic        desc_ready_q;
+
+  // --------------------------------------------------------------------------
+  // Context array
+  // --------------------------------------------------------------------------
+  context_t context_next;
+  context_t context_read;
+  logic     writeback_valid;
+
+  assign writeback_valid = cur_valid;
+
+  scheduler_context #(
+    .NUM_DEST (NUM_DEST),
+    .WIDTH    (CONTEXT_W)
+  ) u_context (
+    .clk         (clk),
+    .rst         (rst),
+    .write_valid (writeback_valid),
+    .write_dest  (cur_dest),
+    .write_data  (context_next),
+    .read_dest   (queue_head.dest),
+    .read_data   (context_read)
+  );
+
+  // --------------------------------------------------------------------------
+  // Views of the write side counts
+  // --------------------------------------------------------------------------
+  // Both views are registered every cycle from their own stage's destination.
+  // In the cycle after a load the current stage takes the view that was made
+  // for it while it was the next stage.
+  assign cur_written = cur_loaded ? next_written : cur_written_q;
+  assign cur_closed  = cur_loaded ? next_closed : cur_closed_q;
+
+  always_ff @(posedge clk) begin
+    cur_written_q <= written_words[cur_dest*8 +: 6];
+    cur_closed_q  <= closed_frames[cur_dest*4 +: 3];
+    next_written  <= written_words[next_dest*8 +: 6];
+    next_closed   <= closed_frames[next_dest*4 +: 3];
+  end
+
+  // --------------------------------------------------------------------------
+  // Length lookahead match
+  // --------------------------------------------------------------------------
+  // The length of the current destination's first uncommitted frame is held
+  // in cur_length. Its next value is looked up in parallel for the three keys
+  // the current stage can have in the next cycle, so the fragment path starts
+  // from a register. A length returning from the memory is also used at once.
+  logic [SLOT_W-1:0]    cur_slot;
+  logic [SLOT_W-1:0]    cur_slot_after;
+  logic [SLOT_W-1:0]    next_slot;
+  logic                 cur_length_valid;
+  logic [6:0]           cur_length_lanes;
+  logic [2:0]           cur_length_tail;
+  logic                 cur_length_aborted;
+  logic                 return_hit;
+  logic [6:0]           return_lanes;
+  logic [2:0]           return_tail;
+  logic [LOOKAHEAD-1:0] hit_vector;
+  logic                 hit;
+  logic [6:0]           hit_lanes;
+  logic [2:0]           hit_tail;
+  logic                 hit_aborted;
+
+  typedef struct packed {
+    logic       found;
+    logic [6:0] lanes;
+    logic [2:0] tail;
+    logic       aborted;
+  } length_t;
+
+  length_t length_same;
+  length_t length_after;
+  length_t length_next;
+
+  assign cur_slot       = first_slot(cur_context.committed, cur_context.slot);
+  assign cur_slot_after = slot_after(cur_slot);
+  assign next_slot      = first_slot(next_context.committed, next_context.slot);
+  assign return_lanes   = 7'((15'(lr_data[13:0]) + 15'd7) >> 3);
+  assign return_tail    = lr_data[2:0] - 3'd1;
+  assign return_hit     = request_valid[LENGTH_LATENCY]
+                        & (request_dest[LENGTH_LATENCY] == cur_dest)
+                        & (request_slot[LENGTH_LATENCY] == cur_slot);
+
+  function automatic length_t find_length(logic [5:0] dest, logic [SLOT_W-1:0] slot,
+                                          logic ret_valid, logic [5:0] ret_dest, logic [SLOT_W-1:0] ret_slot,
+                                          logic [6:0] ret_lanes, logic [2:0] ret_tail, logic ret_aborted,
+                                          logic entry_valid [LOOKAHEAD], logic [5:0] entry_dest [LOOKAHEAD],
+                                          logic [SLOT_W-1:0] entry_slot [LOOKAHEAD], logic [6:0] entry_lanes [LOOKAHEAD],
+                                          logic [2:0] entry_tail [LOOKAHEAD], logic entry_aborted [LOOKAHEAD]);
+    length_t result;
+    result.found   = ret_valid && ret_dest == dest && ret_slot == slot;
+    result.lanes   = ret_lanes;
+    result.tail    = ret_tail;
+    result.aborted = ret_aborted;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      if (entry_valid[i] && entry_dest[i] == dest && entry_slot[i] == slot) begin
+        result.found   = 1'b1;
+        result.lanes   = entry_lanes[i];
+        result.tail    = entry_tail[i];
+        result.aborted = entry_aborted[i];
+      end
+    end
+    return result;
+  endfunction
+
+  assign length_same  = find_length(cur_dest, cur_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
+                                    request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
+                                    lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
+  assign length_after = find_length(cur_dest, cur_slot_after, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
+                                    request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
+                                    lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
+  assign length_next  = find_length(next_dest, next_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
+                                    request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
+                                    lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
+
+  always_comb begin
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      hit_vector[i] = lookahead_valid[i] && lookahead_dest[i] == cur_dest && lookahead_slot[i] == cur_slot;
+    end
+  end
+
+  assign hit         = cur_length_valid | return_hit;
+  assign hit_lanes   = cur_length_valid ? (cur_length_lanes - cur_context.lanes) : (return_lanes - cur_context.lanes);
+  assign hit_tail    = cur_length_valid ? cur_length_tail : return_tail;
+  assign hit_aborted = cur_length_valid ? cur_length_aborted : lr_data[14];
+
+  // --------------------------------------------------------------------------
+  // Data available to the current destination
+  // --------------------------------------------------------------------------
+  // An open frame keeps its newest written word back: it may be the partial
+  // last word, and the frame is seen closed only after that word is counted.
+  logic [2:0]  closed_ahead;
+  logic        frame_closed;
+  logic        commit;
+  logic        known;
+  logic [6:0]  known_lanes;
+  logic [2:0]  known_tail;
+  logic        known_aborted;
+  logic [5:0]  words_ahead;
+  logic [6:0]  open_lanes;
+  logic        blocked;
+  logic [6:0]  avail;
+  logic        empty;
+  logic [6:0]  left;
+
+  assign closed_ahead  = cur_closed - cur_context.committed;
+  assign frame_closed  = closed_ahead != 3'd0;
+  assign commit        = cur_valid & ~cur_context.known & hit;
+  assign known         = cur_context.known | commit;
+  assign known_lanes   = cur_context.known ? cur_context.lanes : hit_lanes;
+  assign known_tail    = cur_context.known ? cur_context.tail : hit_tail;
+  assign known_aborted = cur_context.known ? cur_context.aborted : hit_aborted;
+  assign words_ahead   = cur_written - cur_context.word_count;
+  assign open_lanes    = (words_ahead < 6'd2) ? 7'd0 : ({words_ahead, 1'b0} - 7'd2 - 7'(cur_context.lane));
+  assign blocked       = ~known & frame_closed;
+  assign empty         = known & (known_lanes == 7'd0);
+  assign left          = saturate7(cur_left);
+  assign avail         = known ? known_lanes : (blocked ? 7'd0 : open_lanes);
+
+  // --------------------------------------------------------------------------
+  // Fragment and fill sizing
+  // --------------------------------------------------------------------------
+  logic [6:0] left_minus1;
+  logic [6:0] left_minus2;
+  logic       alloc_limited;
+  logic       hold_one;
+  logic [6:0] frag_lanes;
+  logic       frag_last;
+  logic       frag_alloc_end;
+  logic       frag_ok;
+  logic [6:0] frag_words;
+  logic       frag_short;
+  logic [3:0] fill_words;
+
+  assign left_minus1 = left - 7'd1;
+  assign left_minus2 = left - 7'd2;
+
+  always_comb begin
+    alloc_limited  = avail >= left_minus1;
+    hold_one       = ~alloc_limited & (avail == left_minus2) & (avail >= 7'd2);
+    frag_lanes     = avail;
+    frag_last      = known;
+    frag_alloc_end = 1'b0;
+    if (empty) begin
+      frag_lanes     = 7'd0;
+      frag_last      = 1'b1;
+      frag_alloc_end = left == 7'd1;
+    end else if (alloc_limited) begin
+      frag_lanes     = left_minus1;
+      frag_last      = known & (avail == left_minus1);
+      frag_alloc_end = 1'b1;
+    end else if (hold_one) begin
+      frag_lanes     = avail - 7'd1;
+      frag_last      = 1'b0;
+    end
+  end
+
+  assign frag_ok    = empty | (frag_lanes != 7'd0);
+  assign frag_words = frag_lanes + 7'd1;
+  assign frag_short = (frag_words < 7'd4) & ~frag_last & ~frag_alloc_end;
+
+  // While a length read is outstanding the fill covers one clk_div4 cycle of
+  // output only, so the fragment behind it follows as soon as possible.
+  logic [3:0] fill_cap;
+
+  assign fill_cap = blocked ? 4'(FILL_PENDING) : 4'(FILL_MAX);
+
+  always_comb begin
+    if (left > 7'(fill_cap) + 7'd1) begin
+      fill_words = fill_cap;
+    end else if (left == 7'(fill_cap) + 7'd1) begin
+      fill_words = fill_cap - 4'd1;
+    end else begin
+      fill_words = left[3:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue decision
+  // --------------------------------------------------------------------------
+  logic [7:0]  in_flight;
+  logic        room;
+  logic        tag_mismatch;
+  logic        closing;
+  logic        starting;
+  logic        walking;
+  logic        serve;
+  logic        use_frag;
+  logic        issue;
+  logic        issue_frag;
+  logic [6:0]  issue_words;
+  logic [17:0] left_after;
+  logic        alloc_done;
+  logic        open_after;
+
+  assign in_flight    = issued_words - taken_q;
+  assign room         = (in_flight < 8'(IN_FLIGHT_LIMIT)) & desc_ready_q;
+  assign tag_mismatch = preload_issued & ((fetch_page != plan_page) | (fetch_map_valid != plan_valid) | (fetch_limit != frame_limit));
+  assign closing      = start_now & ~frame_open;
+  assign starting     = start_now & frame_open & cur_valid & cur_waiting & preload_issued & ~tag_mismatch;
+  assign walking      = cur_valid & ~cur_waiting;
+  assign serve        = ~closing & (starting | walking);
+  assign use_frag     = ~cur_idle & frag_ok & (~frag_short | (in_flight >= 8'(IN_FLIGHT_LOW)));
+  assign issue        = room & (closing | serve);
+  assign issue_frag   = issue & serve & use_frag;
+  assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
+  assign left_after   = cur_left - 18'(issue_words);
+  assign alloc_done   = issue & serve & (issue_frag ? frag_alloc_end : (left <= 7'(fill_cap)));
+  assign open_after   = closing | (alloc_done & cur_final);
+
+  // --------------------------------------------------------------------------
+  // Fragment position and credits
+  // --------------------------------------------------------------------------
+  logic [7:0]         lane_end;
+  logic [6:0]         words_touched;
+  logic               finish_last;
+  logic [1:0]         finished;
+  logic [2:0]         credits_total;
+  logic [1:0]         credits_attached;
+  logic [6:0]         words_advanced;
+  logic [7:0]         index_sum;
+  logic [INDEX_W-1:0] index_after;
+  logic [13:0]        frag_bytes;
+
+  assign lane_end       = 8'(frag_lanes) + 8'(cur_context.lane);
+  assign words_touched  = 7'((lane_end + 8'd1) >> 1);
+  assign finish_last    = (frag_lanes != 7'd0) & (frag_last | ~lane_end[0]);
+  assign credits_total  = 3'(cur_context.credits) + 3'(commit);
+  assign words_advanced = 7'(lane_end >> 1) + 7'(frag_last & lane_end[0]);
+  assign index_sum      = 8'(cur_context.index) + 8'(words_advanced);
+  assign index_after    = (index_sum >= 8'(DEPTH)) ? INDEX_W'(index_sum - 8'(DEPTH)) : INDEX_W'(index_sum);
+
+  always_comb begin
+    if (words_touched >= 7'd3 || (words_touched == 7'd2 && finish_last)) begin
+      finished = 2'd2;
+    end else if (words_touched == 7'd2 || (words_touched == 7'd1 && finish_last)) begin
+      finished = 2'd1;
+    end else begin
+      finished = 2'd0;
+    end
+  end
+
+  assign credits_attached = (credits_total < 3'(finished)) ? credits_total[1:0] : finished;
+
+  always_comb begin
+    if (!frag_last) begin
+      frag_bytes = {4'd0, frag_lanes, 3'd0};
+    end else if (empty) begin
+      frag_bytes = 14'd0;
+    end else begin
+      frag_bytes = {4'd0, frag_lanes - 7'd1, 3'd0} + 14'(known_tail) + 14'd1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Context update
+  // --------------------------------------------------------------------------
+  logic [2:0] credits_left;
+
+  assign credits_left = issue_frag ? (credits_total - 3'(credits_attached)) : credits_total;
+
+  always_comb begin
+    context_next = cur_context;
+    if (commit) begin
+      context_next.committed = cur_context.committed + 3'd1;
+      context_next.slot      = SLOT_FROM_COUNT ? '0 : cur_slot_after;
+      context_next.known     = 1'b1;
+      context_next.lanes     = known_lanes;
+      context_next.tail      = hit_tail;
+      context_next.aborted   = hit_aborted;
+    end
+    context_next.credits = (credits_left > 3'd3) ? 2'd3 : credits_left[1:0];
+    if (issue_frag) begin
+      context_next.index      = index_after;
+      context_next.word_count = cur_context.word_count + 6'(words_advanced);
+      context_next.lane       = ~frag_last & lane_end[0];
+      if (frag_last) begin
+        context_next.known   = 1'b0;
+        context_next.lanes   = 7'd0;
+        context_next.tail    = 3'd0;
+        context_next.aborted = 1'b0;
+      end else if (known) begin
+        context_next.lanes = known_lanes - frag_lanes;
+      end else begin
+        context_next.lanes = cur_context.lanes + frag_lanes;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Stage movement
+  // --------------------------------------------------------------------------
+  logic need_preload;
+  logic restart;
+  logic drop_current;
+  logic release_current;
+  logic load_current;
+  logic load_next;
+  logic push_return;
+  logic read_issue;
+
+  assign need_preload    = ~preload_issued & (frame_open | (cur_valid & cur_final & ~cur_waiting));
+  assign restart         = need_preload | tag_mismatch | (issue & closing);
+  assign drop_current    = (issue & closing) | (tag_mismatch & cur_waiting);
+  assign release_current = ~cur_valid | alloc_done | drop_current;
+  assign load_current    = release_current & next_valid & ~restart & (~expect_first | next_first);
+  assign load_next       = (~next_valid | load_current) & (queue_count != 3'd0) & ~restart;
+  assign queue_head      = queue_entry[0];
+  assign push_return     = return_valid & (return_generation == fetch_generation) & ~fetch_last_seen & ~restart;
+  assign read_issue      = fetch_reading & ~restart
+                         & ((queue_count + 3'(rd_valid) + 3'(return_valid)) < 3'(QUEUE_ENTRIES));
+
+  // --------------------------------------------------------------------------
+  // Frame start and superframe registers
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_sync_q        <= 1'b0;
+      start_pending       <= 1'b0;
+      first_frame         <= 1'b1;
+      frame_in_superframe <= 9'd0;
+      active_page_q       <= 1'b0;
+      map_valid_q         <= 1'b0;
+      swap_done_q         <= 1'b0;
+      frame_open          <= 1'b1;
+      preload_issued      <= 1'b0;
+      overrun_set         <= 1'b0;
+    end else begin
+      frame_sync_q <= frame_sync_div4;
+      swap_done_q  <= frame_sync_q & swap_next;
+      if (frame_sync_q) begin
+        first_frame         <= 1'b0;
+        frame_in_superframe <= boundary_next ? 9'd0 : (frame_in_superframe + 9'd1);
+        if (swap_next) begin
+          active_page_q <= ~active_page_q;
+          map_valid_q   <= 1'b1;
+        end
+      end
+      start_pending <= start_now & ~(issue & starting);
+      if (issue) begin
+        if (open_after) begin
+          frame_open <= 1'b1;
+        end else if (starting) begin
+          frame_open <= 1'b0;
+        end
+      end
+      if (restart) begin
+        preload_issued <= 1'b1;
+      end else if (issue && starting) begin
+        preload_issued <= 1'b0;
+      end
+      overrun_set <= (load_current & next_overrun) | (issue & closing) | (frame_sync_q & start_pending);
+    end
+  end
+
+  assign swap_done   = swap_done_q;
+  assign map_valid   = map_valid_q;
+  assign active_page = active_page_q;
+
+  // --------------------------------------------------------------------------
+  // Map fetch
+  // --------------------------------------------------------------------------
+  entry_t restart_entry;
+  entry_t return_entry;
+  logic [22:0] restart_word;
+
+  assign restart_word = (plan_page == active_page_q) ? {entry0_active[31], entry0_active[21:0]}
+                                                     : {entry0_shadow[31], entry0_shadow[21:0]};
+  assign return_entry        = map_entry(rd_data[31], rd_data[21:16], rd_data[15:0], return_index, 1'b0);
+
+  always_comb begin
+    if (plan_valid) begin
+      restart_entry = map_entry(restart_word[22], restart_word[21:16], restart_word[15:0], 8'd0, 1'b1);
+    end else begin
+      restart_entry           = '0;
+      restart_entry.idle      = 1'b1;
+      restart_entry.first     = 1'b1;
+      restart_entry.final_map = 1'b1;
+      restart_entry.size      = 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fetch_generation  <= 1'b0;
+      fetch_page        <= 1'b0;
+      fetch_map_valid   <= 1'b0;
+      fetch_limit       <= 18'd1;
+      fetch_index       <= 8'd0;
+      fetch_reading     <= 1'b0;
+      fetch_last_seen   <= 1'b0;
+      rd_valid          <= 1'b0;
+      read_generation   <= 1'b0;
+      return_valid      <= 1'b0;
+      return_generation <= 1'b0;
+    end else begin
+      return_valid      <= rd_valid;
+      return_generation <= read_generation;
+      if (restart) begin
+        fetch_generation <= ~fetch_generation;
+        fetch_page       <= plan_page;
+        fetch_map_valid  <= plan_valid;
+        fetch_limit      <= frame_limit;
+        fetch_index      <= 8'd1;
+        fetch_reading    <= ~restart_entry.final_map;
+        fetch_last_seen  <= restart_entry.final_map;
+        rd_valid         <= 1'b0;
+      end else begin
+        rd_valid <= read_issue;
+        if (read_issue) begin
+          fetch_index <= fetch_index + 8'd1;
+          if (fetch_index == 8'd255) begin
+            fetch_reading <= 1'b0;
+          end
+        end
+        if (push_return && return_entry.final_map) begin
+          fetch_reading   <= 1'b0;
+          fetch_last_seen <= 1'b1;
+        end
+      end
+      read_generation <= fetch_generation;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_issue) begin
+      rd_entry <= fetch_index;
+      rd_page  <= fetch_page;
+    end
+    return_index <= rd_entry;
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry queue
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= 3'd0;
+    end else if (restart) begin
+      queue_count <= 3'd1;
+    end else begin
+      queue_count <= queue_count - 3'(load_next) + 3'(push_return);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      queue_entry[0] <= restart_entry;
+    end else begin
+      for (int i = 0; i < QUEUE_ENTRIES; i++) begin
+        if (push_return && 3'(i) == queue_count - 3'(load_next)) begin
+          queue_entry[i] <= return_entry;
+        end else if (load_next) begin
+          queue_entry[i] <= queue_entry[(i < QUEUE_ENTRIES - 1) ? i + 1 : i];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next allocation
+  // --------------------------------------------------------------------------
+  logic [18:0] head_start;
+  logic [18:0] head_end;
+  logic [18:0] head_clipped;
+
+  assign head_start   = queue_head.first ? 19'd0 : last_end;
+  assign head_end     = head_start + 19'(queue_head.size);
+  assign head_clipped = (head_end > 19'(fetch_limit)) ? 19'(fetch_limit) : head_end;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_valid   <= 1'b0;
+      next_settled <= 1'b0;
+      last_end     <= 19'd0;
+    end else begin
+      next_settled <= next_valid & ~load_next;
+      if (restart) begin
+        next_valid <= 1'b0;
+      end else if (load_next) begin
+        next_valid <= 1'b1;
+        last_end   <= head_end;
+      end else if (load_current) begin
+        next_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_next) begin
+      next_dest    <= queue_head.dest;
+      next_first   <= queue_head.first;
+      next_idle    <= queue_head.idle;
+      next_final   <= queue_head.final_map | queue_head.idle | (head_end >= 19'(fetch_limit));
+      next_overrun <= ~queue_head.idle & ((head_end > 19'(fetch_limit)) | ((head_end == 19'(fetch_limit)) & ~queue_head.final_map));
+      next_alloc   <= queue_head.idle ? 18'd1 : 18'(head_clipped - head_start);
+      if (writeback_valid && cur_dest == queue_head.dest) begin
+        next_context <= context_next;
+      end else begin
+        next_context <= context_read;
+      end
+    end else if (writeback_valid && cur_dest == next_dest) begin
+      next_context <= context_next;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Current allocation
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_valid    <= 1'b0;
+      cur_dest     <= 6'd0;
+      cur_waiting  <= 1'b0;
+      cur_idle     <= 1'b0;
+      cur_final    <= 1'b0;
+      cur_left     <= 18'd0;
+      cur_context  <= '0;
+      cur_loaded   <= 1'b0;
+      expect_first <= 1'b1;
+    end else begin
+      if (load_current) begin
+        cur_valid   <= 1'b1;
+        cur_dest    <= next_dest;
+        cur_waiting <= next_first;
+        cur_idle    <= next_idle;
+        cur_final   <= next_final;
+        cur_left    <= next_alloc;
+        if (writeback_valid && cur_dest == next_dest) begin
+          cur_context <= context_next;
+        end else begin
+          cur_context <= next_context;
+        end
+      end else begin
+        if (release_current) begin
+          cur_valid <= 1'b0;
+        end
+        if (issue && starting) begin
+          cur_waiting <= 1'b0;
+        end
+        if (issue && serve) begin
+          cur_left <= left_after;
+        end
+        cur_context <= context_next;
+      end
+      cur_loaded <= load_current;
+      if (restart) begin
+        expect_first <= 1'b1;
+      end else if (load_current) begin
+        expect_first <= next_final;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Current frame length register
+  // --------------------------------------------------------------------------
+  logic    keep_same;
+  length_t length_chosen;
+
+  assign keep_same = writeback_valid & (cur_dest == next_dest);
+
+  always_comb begin
+    length_chosen.found   = cur_length_valid;
+    length_chosen.lanes   = cur_length_lanes;
+    length_chosen.tail    = cur_length_tail;
+    length_chosen.aborted = cur_length_aborted;
+    if ((load_current && !keep_same) || (!load_current && release_current)) begin
+      length_chosen = load_current ? length_next : '0;
+    end else if (commit) begin
+      length_chosen = length_after;
+    end else if (!cur_length_valid) begin
+      length_chosen = length_same;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_length_valid <= 1'b0;
+    end else begin
+      cur_length_valid <= length_chosen.found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cur_length_lanes   <= length_chosen.lanes;
+    cur_length_tail    <= length_chosen.tail;
+    cur_length_aborted <= length_chosen.aborted;
+  end
+
+  // --------------------------------------------------------------------------
+  // Length reads
+  // --------------------------------------------------------------------------
+  logic              candidate_valid [3];
+  logic [5:0]        candidate_dest  [3];
+  logic [SLOT_W-1:0] candidate_slot  [3];
+  logic              candidate_free  [3];
+  logic              length_issue;
+  logic [5:0]        length_dest;
+  logic [SLOT_W-1:0] length_slot;
+  logic [2:0]        next_ahead;
+
+  assign next_ahead = next_closed - next_context.committed;
+
+  always_comb begin
+    candidate_valid[0] = cur_valid & frame_closed;
+    candidate_dest[0]  = cur_dest;
+    candidate_slot[0]  = cur_slot;
+    candidate_valid[1] = cur_valid & frame_closed & (closed_ahead != 3'd1);
+    candidate_dest[1]  = cur_dest;
+    candidate_slot[1]  = cur_slot_after;
+    candidate_valid[2] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0);
+    candidate_dest[2]  = next_dest;
+    candidate_slot[2]  = next_slot;
+    for (int c = 0; c < 3; c++) begin
+      candidate_free[c] = candidate_valid[c];
+      for (int i = 0; i < LOOKAHEAD; i++) begin
+        if (lookahead_valid[i] && lookahead_dest[i] == candidate_dest[c] && lookahead_slot[i] == candidate_slot[c]) begin
+          candidate_free[c] = 1'b0;
+        end
+      end
+      for (int s = 0; s <= LENGTH_LATENCY; s++) begin
+        if (request_valid[s] && request_dest[s] == candidate_dest[c] && request_slot[s] == candidate_slot[c]) begin
+          candidate_free[c] = 1'b0;
+        end
+      end
+    end
+    length_issue = 1'b1;
+    length_dest  = candidate_dest[1];
+    length_slot  = candidate_slot[1];
+    if (candidate_free[0]) begin
+      length_dest = candidate_dest[0];
+      length_slot = candidate_slot[0];
+    end else if (candidate_free[2]) begin
+      length_dest = candidate_dest[2];
+      length_slot = candidate_slot[2];
+    end else if (!candidate_free[1]) begin
+      length_issue = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s <= LENGTH_LATENCY; s++) begin
+        request_valid[s] <= 1'b0;
+      end
+    end else begin
+      request_valid[0] <= length_issue;
+      for (int s = 1; s <= LENGTH_LATENCY; s++) begin
+        request_valid[s] <= request_valid[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_dest[0] <= length_dest;
+    request_slot[0] <= length_slot;
+    lr_slot         <= 8'(length_dest * SLOTS) + 8'(length_slot);
+    for (int s = 1; s <= LENGTH_LATENCY; s++) begin
+      request_dest[s] <= request_dest[s-1];
+      request_slot[s] <= request_slot[s-1];
+    end
+  end
+
+  assign lr_valid = request_valid[0];
+
+  // --------------------------------------------------------------------------
+  // Lookahead store
+  // --------------------------------------------------------------------------
+  // A returned length is kept only for the current destination's next two
+  // frames or the next allocation's first frame; any other entry may go.
+  logic [5:0]         return_dest;
+  logic [SLOT_W-1:0]  return_slot;
+  logic               return_useful;
+  logic [LOOKAHEAD-1:0] entry_useful;
+  logic [LOOKAHEAD-1:0] victim;
+
+  function automatic logic tag_useful(logic [5:0] dest, logic [SLOT_W-1:0] slot,
+                                      logic cur_ok, logic [5:0] cur_d, logic [SLOT_W-1:0] cur_s0, logic [SLOT_W-1:0] cur_s1,
+                                      logic next_ok, logic [5:0] next_d, logic [SLOT_W-1:0] next_s);
+    return (cur_ok && dest == cur_d && (slot == cur_s0 || slot == cur_s1)) || (next_ok && dest == next_d && slot == next_s);
+  endfunction
+
+  assign return_dest   = request_dest[LENGTH_LATENCY];
+  assign return_slot   = request_slot[LENGTH_LATENCY];
+  assign return_useful = request_valid[LENGTH_LATENCY]
+                       & ~(commit & return_hit)
+                       & tag_useful(return_dest, return_slot, cur_valid, cur_dest, cur_slot, cur_slot_after,
+                                    next_valid, next_dest, next_slot);
+
+  always_comb begin
+    logic found;
+    found = 1'b0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      entry_useful[i] = lookahead_valid[i]
+                      & tag_useful(lookahead_dest[i], lookahead_slot[i], cur_valid, cur_dest, cur_slot, cur_slot_after,
+                                   next_valid, next_dest, next_slot);
+      victim[i] = ~found & ~entry_useful[i];
+      if (!entry_useful[i]) begin
+        found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      if (rst) begin
+        lookahead_valid[i] <= 1'b0;
+      end else if (return_useful && victim[i]) begin
+        lookahead_valid[i] <= 1'b1;
+      end else if (commit && hit_vector[i]) begin
+        lookahead_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      if (return_useful && victim[i]) begin
+        lookahead_dest[i]    <= return_dest;
+        lookahead_slot[i]    <= return_slot;
+        lookahead_lanes[i]   <= return_lanes;
+        lookahead_tail[i]    <= return_tail;
+        lookahead_aborted[i] <= lr_data[14];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Descriptor output
+  // --------------------------------------------------------------------------
+  logic [10:0] ring_base;
+
+  assign ring_base = 11'(cur_dest * DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_valid       <= 1'b0;
+      desc_ready_q     <= 1'b0;
+      issued_words     <= 8'd0;
+      taken_q          <= 8'd0;
+      slot_freed_valid <= 1'b0;
+    end else begin
+      desc_valid       <= issue;
+      desc_ready_q     <= desc_ready;
+      taken_q          <= taken_words;
+      slot_freed_valid <= commit;
+      if (issue) begin
+        issued_words <= issued_words + 8'(issue_words);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_freed_dest <= cur_dest;
+    if (issue) begin
+      desc_fill          <= ~issue_frag;
+      desc_dest          <= closing ? 6'd0 : cur_dest;
+      desc_start_word    <= issue_frag ? (ring_base + 11'(cur_context.index)) : 11'd0;
+      desc_start_lane    <= issue_frag & cur_context.lane;
+      desc_bytes         <= issue_frag ? frag_bytes : 14'd0;
+      desc_last          <= issue_frag & frag_last;
+      desc_aborted       <= issue_frag & frag_last & known_aborted;
+      desc_finish_last   <= issue_frag & finish_last;
+      desc_frame_credits <= issue_frag ? credits_attached : 2'd0;
+      desc_fill_words    <= issue_frag ? 4'd0 : 4'(issue_words);
+      desc_frame_start   <= starting;
+      desc_open_after    <= open_after;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(push_return && queue_count - 3'(load_next) >= 3'(QUEUE_ENTRIES)))
+        else $error("scheduler: map entry queue overflow");
+      assert (!(issue && serve && 18'(issue_words) > cur_left))
+        else $error("scheduler: descriptor exceeds its allocation");
+    end
+  end
+
+endmodule

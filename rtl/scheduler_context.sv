@@ -1,0 +1,32 @@
+// ----------------------------------------------------------------------------
+// scheduler_context.sv  Per-destination read context registers
+// ----------------------------------------------------------------------------
+module scheduler_context #(
+  parameter int NUM_DEST = 64,
+  parameter int WIDTH    = 38
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic             write_valid,
+  input  logic [5:0]       write_dest,
+  input  logic [WIDTH-1:0] write_data,
+  input  logic [5:0]       read_dest,
+  output logic [WIDTH-1:0] read_data
+);
+
+  logic [WIDTH-1:0] context_entry [NUM_DEST];
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < NUM_DEST; d++) begin
+      if (rst) begin
+        context_entry[d] <= '0;
+      end else if (write_valid && write_dest == 6'(d)) begin
+        context_entry[d] <= write_data;
+      end
+    end
+  end
+
+  // Destinations above NUM_DEST are refused by the map checks.
+  assign read_data = ({1'b0, read_dest} < 7'(NUM_DEST)) ? context_entry[read_dest] : '0;
+
+endmodule
