@@ -1,0 +1,88 @@
+# ----------------------------------------------------------------------------
+# config.tcl  Flow settings by stage
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design            ds_mapper
+set platform          $::env(FLOW_HOME)/platforms/asap7
+set site_name         asap7sc7p5t
+set tap_master        TAPCELL_ASAP7_75t_R
+set threads           8
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set target_utilization  0.53
+set target_aspect       1.4
+set core_margin         2.16
+set macro_halo_x        0.432
+set macro_halo_y        0.54
+set min_row_width       14.0
+set queue_channel       15.12
+set page_channel        15.12
+set length_gap          20.0
+set tap_distance        25
+set queue_master        fakeram_256x128
+set small_master        fakeram7_256x32
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_side      M4
+set pin_layer_top       M5
+set pin_corner_keepout  4.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.018
+set rail_pitch          0.54
+set m5_width            0.12
+set m5_spacing          0.072
+set m5_pitch            5.4
+set m5_offset           0.3
+set m6_width            0.288
+set m6_spacing          0.096
+set m6_pitch            5.4
+set m6_offset           0.513
+set m8_width            1.6
+set m8_spacing          0.4
+set m8_pitch            20.0
+set m8_offset           5.0
+set m9_width            1.6
+set m9_spacing          0.4
+set m9_pitch            20.0
+set m9_offset           5.0
+set v6_cut_pitch        {0.34 0.08}
+set v8_cut_pitch        {0.114 0.114}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density       0.62
+set place_seed          1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chains         8
+set scan_cell_pattern   SDFH*
+set scan_stripe_height  5.0
+set scan_clock_order    {clk_core clk_div2 clk_div4 pclk}
+set scan_out_buffer     BUFx2_ASAP7_75t_R
+set scan_flop_map {
+    DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+    DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+    DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+}

@@ -1,0 +1,252 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl  Outline, macros, pins and tap cells
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] load.tcl]
+
+read_verilog $::env(NETLIST)
+link_design $design
+read_sdc $sdc_file
+source $platform/setRC.tcl
+
+set block  [ord::get_db_block]
+set dbu    [$block getDefUnits]
+set site   {}
+foreach lib [[ord::get_db] getLibs] {
+    if {[set found [$lib findSite $site_name]] ne "NULL"} { set site $found; break }
+}
+set site_w [expr {double([$site getWidth]) / $dbu}]
+set row_h  [expr {double([$site getHeight]) / $dbu}]
+
+proc um {value} {
+    return [expr {double($value) / $::dbu}]
+}
+
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-9) * $step}]
+}
+
+# ----------------------------------------------------------------------------
+# Netlist area
+# ----------------------------------------------------------------------------
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macros by index
+# ----------------------------------------------------------------------------
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set index 0
+        regexp {\\?\[(\d+)\\?\]} [$inst getName] -> index
+        lappend found [list $index [$inst getName] $inst]
+    }
+    return [lmap entry [lsort -integer -index 0 [lsort -index 1 $found]] { lindex $entry 2 }]
+}
+
+set queue_banks  [macros_of $queue_master]
+set small_macros [macros_of $small_master]
+set length_macro {}
+set map_pages    {}
+foreach inst $small_macros {
+    if {[string match *length* [$inst getName]]} {
+        set length_macro $inst
+    } else {
+        lappend map_pages $inst
+    }
+}
+if {[llength $queue_banks] != 6 || [llength $map_pages] != 2 || $length_macro eq ""} {
+    error "floorplan: expected 6 queue banks, 2 map pages and 1 length memory"
+}
+
+set queue_master_obj [[ord::get_db] findMaster $queue_master]
+set small_master_obj [[ord::get_db] findMaster $small_master]
+set queue_w [um [$queue_master_obj getWidth]]
+set queue_h [um [$queue_master_obj getHeight]]
+set small_w [um [$small_master_obj getWidth]]
+set small_h [um [$small_master_obj getHeight]]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# The queue band sets the least width: three facing pairs whose channels keep
+# rows of at least min_row_width between the halos.
+set channel_least [expr {max($queue_channel, $min_row_width + 2 * $macro_halo_x)}]
+set band_width    [expr {6 * $queue_w + 3 * $channel_least}]
+set core_area     [expr {($cell_area + $macro_area) / $target_utilization}]
+set ratio_width   [expr {sqrt($core_area / $target_aspect)}]
+set core_width    [snap_up [expr {max($band_width, $ratio_width)}] $site_w]
+set core_height   [snap_up [expr {$core_area / $core_width}] $row_h]
+set queue_channel [expr {($core_width - 6 * $queue_w) / 3.0}]
+
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_urx  [expr {$core_urx + $core_margin}]
+set die_ury  [expr {$core_ury + $core_margin}]
+
+initialize_floorplan -site $site_name \
+    -die_area  [list 0 0 $die_urx $die_ury] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Queue band
+# ----------------------------------------------------------------------------
+# Pair k holds bank k (west, MY) and bank k+3 (east, R0), so both pin edges face
+# the channel between them. The pairs' backs abut each other and the core edges.
+set pair_pitch [expr {2 * $queue_w + $queue_channel}]
+for {set k 0} {$k < 3} {incr k} {
+    set west_x [expr {$core_llx + $k * $pair_pitch}]
+    set east_x [expr {$west_x + $queue_w + $queue_channel}]
+    place_macro -macro_name [[lindex $queue_banks $k] getName] \
+        -location [list $west_x $core_lly] -orientation MY
+    place_macro -macro_name [[lindex $queue_banks [expr {$k + 3}]] getName] \
+        -location [list $east_x $core_lly] -orientation R0
+}
+
+# ----------------------------------------------------------------------------
+# North macros
+# ----------------------------------------------------------------------------
+# The map pages face each other left of the centre line. The length memory sits
+# in the north-west corner with its pins turned east.
+set north_y   [expr {$core_ury - $small_h}]
+set centre_x  [expr {$core_llx + $core_width / 2.0}]
+set page1_x   [expr {$centre_x - $small_w}]
+set page0_x   [expr {$page1_x - $page_channel - $small_w}]
+place_macro -macro_name [[lindex $map_pages 0] getName] -location [list $page0_x $north_y] -orientation MY
+place_macro -macro_name [[lindex $map_pages 1] getName] -location [list $page1_x $north_y] -orientation R0
+place_macro -macro_name [$length_macro getName] -location [list $core_llx $north_y] -orientation MY
+if {$page0_x - ($core_llx + $small_w) < $length_gap} {
+    error "floorplan: the length memory is closer than $length_gap um to the map pages"
+}
+
+foreach inst [concat $queue_banks $small_macros] {
+    $inst setPlacementStatus FIRM
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+# A hard placement blockage rings each macro, so no cell lands against its pin
+# edge even where rows reach it.
+set keepouts {}
+foreach inst [concat $queue_banks $small_macros] {
+    set box [$inst getBBox]
+    set x1 [expr {max($core_llx, [um [$box xMin]] - $macro_halo_x)}]
+    set y1 [expr {max($core_lly, [um [$box yMin]] - $macro_halo_y)}]
+    set x2 [expr {min($core_urx, [um [$box xMax]] + $macro_halo_x)}]
+    set y2 [expr {min($core_ury, [um [$box yMax]] + $macro_halo_y)}]
+    create_blockage -region [list $x1 $y1 $x2 $y2]
+    lappend keepouts [list [$inst getName] $x1 $y1 $x2 $y2]
+}
+
+# ----------------------------------------------------------------------------
+# Tap cells
+# ----------------------------------------------------------------------------
+# Row pieces narrower than min_row_width would get no tap, so they are removed.
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+    -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $min_row_width
+
+# ----------------------------------------------------------------------------
+# Supply connections
+# ----------------------------------------------------------------------------
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc port_names {patterns} {
+    return [lmap port [get_ports $patterns] { get_full_name $port }]
+}
+
+set west_pins   [port_names {s_axis_* credit_*}]
+set north_pins  [port_names {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr
+                             clk_core rst_n scan_clk scan_mode scan_en scan_in[*] scan_out[*]}]
+
+# East pins run in bus order from north to south above the queue band, spread
+# evenly on the M4 tracks.
+set east_order {}
+for {set bit 63} {$bit >= 0} {incr bit -1} { lappend east_order "fec_data\[$bit\]" }
+lappend east_order {fec_word_type[1]} {fec_word_type[0]} fec_take fec_frame_sync
+
+set band_top   [expr {$core_lly + $queue_h + $macro_halo_y + $pin_corner_keepout}]
+set north_foot [expr {$north_y - $macro_halo_y - $pin_corner_keepout}]
+set side_top   [expr {$die_ury - $pin_corner_keepout}]
+
+set track_pitch  0.048
+set track_offset 0.012
+set east_pitch   [expr {floor(($side_top - $band_top) / [llength $east_order] / $track_pitch) * $track_pitch}]
+set east_y       [expr {$side_top - $east_pitch / 2.0}]
+foreach name $east_order {
+    set y [expr {$track_offset + round(($east_y - $track_offset) / $track_pitch) * $track_pitch}]
+    place_pin -pin_name $name -layer $pin_layer_side -location [list $die_urx $y] \
+        -pin_size {0.084 0.024} -force_to_die_boundary
+    set east_y [expr {$east_y - $east_pitch}]
+}
+
+set_io_pin_constraint -pin_names $west_pins  -region left:$band_top-$north_foot
+set_io_pin_constraint -pin_names $north_pins -region top:*
+
+set north_blocked {}
+foreach inst $small_macros {
+    set box [$inst getBBox]
+    lappend north_blocked -exclude top:[expr {[um [$box xMin]] - 1.0}]-[expr {[um [$box xMax]] + 1.0}]
+}
+place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top \
+    -corner_avoidance $pin_corner_keepout {*}$north_blocked
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+file mkdir [file join $build_dir floorplan]
+
+set handle [open [stage_file floorplan east_pins.txt] w]
+puts $handle "# pin y_um (north to south)"
+set placed {}
+foreach bterm [$block getBTerms] {
+    if {![string match fec_* [$bterm getName]]} continue
+    set box [$bterm getBBox]
+    lappend placed [list [$bterm getName] [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $placed] {
+    puts $handle [format "%-18s %9.3f" {*}$entry]
+}
+close $handle
+
+set die_area  [expr {$die_urx * $die_ury}]
+set core_real [expr {$core_width * $core_height}]
+set handle [open [stage_file floorplan outline.rpt] w]
+puts $handle [format "%-22s %10.3f" die_width_um      $die_urx]
+puts $handle [format "%-22s %10.3f" die_height_um     $die_ury]
+puts $handle [format "%-22s %10.1f" die_area_um2      $die_area]
+puts $handle [format "%-22s %10.3f" core_width_um     $core_width]
+puts $handle [format "%-22s %10.3f" core_height_um    $core_height]
+puts $handle [format "%-22s %10.1f" core_area_um2     $core_real]
+puts $handle [format "%-22s %10.3f" aspect_ratio      [expr {$core_height / $core_width}]]
+puts $handle [format "%-22s %10.1f" cell_area_um2     $cell_area]
+puts $handle [format "%-22s %10.1f" macro_area_um2    $macro_area]
+puts $handle [format "%-22s %10.3f" utilization       [expr {($cell_area + $macro_area) / $core_real}]]
+puts $handle [format "%-22s %10.3f" queue_channel_um  $queue_channel]
+foreach entry $keepouts {
+    puts $handle [format "keepout %-36s %8.3f %8.3f %8.3f %8.3f" {*}$entry]
+}
+close $handle
+
+write_stage floorplan
+write_def [stage_file floorplan $design.def]

@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl  Timing-driven global placement
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] load.tcl]
+
+read_stage pdn
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_thread_count $threads
+
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+
+# ----------------------------------------------------------------------------
+# East output registers
+# ----------------------------------------------------------------------------
+# Each fec output register and the buffers or inverters behind it move to the
+# east core edge beside their pin; legalization follows in detailed placement.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+set dbu   [$block getDefUnits]
+
+proc driver_chain {net} {
+    set cells {}
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        lappend cells $inst
+        if {[[$inst getMaster] isSequential]} break
+        set inputs [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $inputs] != 1} { return {} }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return $cells
+}
+
+foreach bterm [$block getBTerms] {
+    if {![string match fec_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
+    set cells [driver_chain [$bterm getNet]]
+    if {![llength $cells] || ![[[lindex $cells end] getMaster] isSequential]} continue
+    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
+    set x [$core xMax]
+    foreach inst $cells {
+        set x [expr {$x - [[$inst getMaster] getWidth]}]
+        $inst setLocation $x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+file mkdir [file join $build_dir global_place]
+estimate_parasitics -placement
+report_worst_slack -max > [stage_file global_place slack.rpt]
+report_tns -max >> [stage_file global_place slack.rpt]
+report_design_area >> [stage_file global_place slack.rpt]
+
+write_stage global_place
