@@ -123,7 +123,9 @@ for {set k 0} {$k < 3} {incr k} {
 # ----------------------------------------------------------------------------
 # The map pages face each other left of the centre line. The length memory sits
 # in the north-west corner with its pins turned east.
-set north_y   [expr {$core_ury - $small_h}]
+# Macro origins snap to the 0.048 um track grid, so round down to stay inside
+# the core rather than stand 6 nm above it.
+set north_y   [expr {floor(($core_ury - $small_h) / 0.048) * 0.048}]
 set centre_x  [expr {$core_llx + $core_width / 2.0}]
 set page1_x   [expr {$centre_x - $small_w}]
 set page0_x   [expr {$page1_x - $page_channel - $small_w}]

@@ -139,7 +139,7 @@ if {[llength $pages] != 2 || $length eq ""} {
         fail "map pages are [$page0 getOrient] and [$page1 getOrient], not MY and R0"
     }
     foreach inst [list $page0 $page1 $length] {
-        if {[[$inst getBBox] yMax] != [$core yMax]} { fail "[$inst getName] is not on the north core edge" }
+        if {abs([[$inst getBBox] yMax] - [$core yMax]) > 48} { fail "[$inst getName] is not on the north core edge" }
     }
     set centre [expr {([$core xMin] + [$core xMax]) / 2}]
     if {[[$page1 getBBox] xMax] > $centre} { fail "the map pages reach east of the centre line" }
