@@ -1,0 +1,89 @@
+{
+  "top": "ds_mapper",
+  "files": [
+    "rtl/cells/cell_clock_gate.sv",
+    "rtl/cells/cell_clock_mux.sv",
+    "rtl/cells/cell_sync.sv",
+    "rtl/cells/cell_sync_reset.sv",
+    "rtl/cells/cell_sram_256x128.sv",
+    "rtl/cells/cell_sram_256x32.sv",
+    "rtl/clock_reset.sv",
+    "rtl/ingress.sv",
+    "rtl/write_side.sv",
+    "rtl/queue_memory.sv",
+    "rtl/length_memory.sv",
+    "rtl/header_check.sv",
+    "rtl/scheduler_context.sv",
+    "rtl/scheduler.sv",
+    "rtl/map_pages.sv",
+    "rtl/apb_regs.sv",
+    "rtl/dequeue.sv",
+    "rtl/realigner.sv",
+    "rtl/output_stage.sv",
+    "rtl/ds_mapper.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ds_mapper_tb",
+    "files": [
+      "tb/ds_mapper_model.sv",
+      "tb/ds_mapper_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/ds_mapper_model.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/ds_mapper_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
