@@ -125,3 +125,10 @@ ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place checks)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# ci.sh  Continuous integration checks with a pass count
+# ----------------------------------------------------------------------------
+set -u
+cd "$(dirname "$0")/.."
+
+THREADS=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "-- $name passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "-- $name FAILED"
+    fi
+}
+
+# Function checks
+step function signoff run signoff/ds_mapper.toml --only lock,design,bench --out build/signoff/ci-function -j "$THREADS"
+
+# Flow through global placement and scan stitching
+step flow make ci-flow THREADS="$THREADS"
+
+# Last netlist of the flow against the RTL
+step equivalence make equiv THREADS="$THREADS"
+
+# Constraints and taps on the placed layout
+step early signoff run signoff/ds_mapper.toml --early build/scan_stitch/ds_mapper.def -j "$THREADS"
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
