@@ -93,7 +93,7 @@ module dequeue #(
   logic [ENTRY_BITS-1:0]  push_entry;
   logic [ENTRY_BITS-1:0]  fifo_entry [FIFO_ENTRIES];
 
-  assign desc_push       = desc_valid & desc_ready;
+  assign desc_push       = desc_valid;
   assign fifo_used_after = desc_write_ptr + {3'd0, desc_push} - desc_read_ptr;
 
   // Ring successor of the start word
@@ -107,13 +107,15 @@ module dequeue #(
   assign push_lanes  = desc_bytes[13:3] + {10'd0, |desc_bytes[2:0]};
   assign push_halves = desc_fill ? HALF_BITS'(desc_fill_words) : HALF_BITS'(push_lanes) + HALF_BITS'(1);
 
+  // The scheduler issues from a registered copy of desc_ready, so up to
+  // three descriptors arrive after the count that desc_ready is made from.
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
       desc_write_ptr <= 4'd0;
       desc_ready     <= 1'b0;
     end else begin
       desc_write_ptr <= desc_write_ptr + {3'd0, desc_push};
-      desc_ready     <= (fifo_used_after < 4'(FIFO_ENTRIES));
+      desc_ready     <= (fifo_used_after < 4'(FIFO_ENTRIES - 2));
     end
   end
 
@@ -131,6 +133,8 @@ module dequeue #(
   // Descriptor checks
   always_ff @(posedge clk_div4) begin
     if (!rst_div4 && desc_push) begin
+      assert (desc_write_ptr - desc_read_ptr < 4'(FIFO_ENTRIES))
+        else $error("dequeue: descriptor queue overflow");
       assert (desc_fill || push_lanes <= 11'(2 * DEPTH))
         else $error("dequeue: fragment of %0d bytes is longer than its ring", desc_bytes);
       assert (!desc_fill || (desc_fill_words != 4'd0 && desc_fill_words <= 4'd8))
@@ -547,20 +551,26 @@ module dequeue #(
   // --------------------------------------------------------------------------
   // The word credit leaves at the middle edge of the clk_div2 cycle and the
   // drop credit at its end, so both slots drain in every clk_div2 cycle.
+  logic credit_valid_q;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
-      credit_valid <= 1'b0;
-      credit_dest  <= 6'd0;
-      credit_frame <= 1'b0;
+      credit_valid_q <= 1'b0;
+      credit_dest    <= 6'd0;
+      credit_frame   <= 1'b0;
     end else if (div2_edge_next) begin
-      credit_valid <= drop_slot_valid;
-      credit_dest  <= drop_slot_dest;
-      credit_frame <= drop_slot_valid & drop_slot_frame;
+      credit_valid_q <= drop_slot_valid;
+      credit_dest    <= drop_slot_dest;
+      credit_frame   <= drop_slot_valid & drop_slot_frame;
     end else begin
-      credit_valid <= word_credit_valid;
-      credit_dest  <= word_credit_dest;
-      credit_frame <= word_credit_valid & word_credit_frame;
+      credit_valid_q <= word_credit_valid;
+      credit_dest    <= word_credit_dest;
+      credit_frame   <= word_credit_valid & word_credit_frame;
     end
   end
+
+  // The reset asserts asynchronously, so no credit leaves in the first cycle
+  // of rst_n.
+  assign credit_valid = credit_valid_q & ~rst_core;
 
 endmodule

@@ -89,6 +89,7 @@ module ds_mapper #(
   logic [4:0]   unit_bytes;
   logic         unit_last;
   logic         unit_error;
+  logic         unit_orphan;
   logic         drop_beat;
   logic         drop_frame;
 
@@ -110,6 +111,7 @@ module ds_mapper #(
     .unit_bytes     (unit_bytes),
     .unit_last      (unit_last),
     .unit_error     (unit_error),
+    .unit_orphan    (unit_orphan),
     .drop_beat      (drop_beat),
     .drop_frame     (drop_frame)
   );
@@ -146,6 +148,7 @@ module ds_mapper #(
     .unit_bytes        (unit_bytes),
     .unit_last         (unit_last),
     .unit_error        (unit_error),
+    .unit_orphan       (unit_orphan),
     .qw_valid          (qw_valid),
     .qw_word           (qw_word),
     .qw_data           (qw_data),

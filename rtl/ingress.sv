@@ -21,6 +21,7 @@ module ingress #(
   output logic [4:0]   unit_bytes,
   output logic         unit_last,
   output logic         unit_error,
+  output logic         unit_orphan,
 
   output logic         drop_beat,
   output logic         drop_frame
@@ -75,19 +76,25 @@ module ingress #(
 
   // TREADY is registered, so it allows for the beat in the input register and
   // one more that may be accepted in the cycle it falls.
+  logic tready_q;
+
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       fifo_count    <= '0;
-      s_axis_tready <= 1'b0;
+      tready_q      <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(in_valid);
       read_pointer  <= read_pointer + 2'(pop);
       fifo_count    <= fifo_count + 3'(in_valid) - 3'(pop);
-      s_axis_tready <= (fifo_count + 3'(in_valid) + 3'(s_axis_tready)) < 3'(FIFO_DEPTH);
+      tready_q      <= (fifo_count + 3'(in_valid) + 3'(tready_q)) < 3'(FIFO_DEPTH);
     end
   end
+
+  // The reset asserts asynchronously, so TREADY falls in the first cycle of
+  // rst_n rather than at the next edge.
+  assign s_axis_tready = tready_q & ~rst_core;
 
   // --------------------------------------------------------------------------
   // Head beat checks
@@ -141,6 +148,7 @@ module ingress #(
   logic [4:0]  emit_bytes;
   logic        emit_last;
   logic        emit_error;
+  logic        emit_orphan;
   logic        emit_pair;
   logic        take_pending;
   logic        clear_pending;
@@ -155,6 +163,7 @@ module ingress #(
     emit_bytes    = 5'd8;
     emit_last     = head_last;
     emit_error    = 1'b1;
+    emit_orphan   = 1'b0;
     emit_pair     = 1'b0;
     take_pending  = 1'b0;
     clear_pending = 1'b0;
@@ -180,6 +189,7 @@ module ingress #(
         if (div2_edge_next) begin
           pop          = 1'b1;
           emit         = 1'b1;
+          emit_orphan  = 1'b1;
           clear_orphan = 1'b1;
         end
       end else if (!pending_valid) begin
@@ -257,6 +267,7 @@ module ingress #(
       unit_bytes        <= emit_bytes;
       unit_last         <= emit_last;
       unit_error        <= emit_error;
+      unit_orphan       <= emit_orphan;
     end
   end
 
@@ -267,11 +278,12 @@ module ingress #(
 
   if (NUM_DEST < 64) begin : gen_invalid
     localparam int INVALID_DESTS = 64 - NUM_DEST;
+    localparam int INVALID_BITS  = (INVALID_DESTS > 1) ? $clog2(INVALID_DESTS) : 1;
 
     logic [INVALID_DESTS-1:0] invalid_open;
-    logic [5:0]               invalid_index;
+    logic [INVALID_BITS-1:0]  invalid_index;
 
-    assign invalid_index     = head_dest - 6'(NUM_DEST);
+    assign invalid_index     = INVALID_BITS'(head_dest - 6'(NUM_DEST));
     assign new_invalid_frame = drop_head & ~invalid_open[invalid_index];
 
     always_ff @(posedge clk_core) begin

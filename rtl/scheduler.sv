@@ -71,7 +71,7 @@ module scheduler #(
   localparam int MIN_ALLOC       = 8;
   localparam int FRAME_GUARD     = 40;
   localparam int LENGTH_LATENCY  = 2;
-  localparam int LOOKAHEAD       = 4;
+  localparam int LOOKAHEAD       = 6;
   localparam int QUEUE_ENTRIES   = 4;
 
   // Counts are kept only as wide as their comparisons need: a frame's lanes
@@ -231,14 +231,19 @@ module scheduler #(
   // Context array
   // --------------------------------------------------------------------------
   context_t context_next;
-  context_t context_read;
-  logic     writeback_valid;
+  localparam int VIEWS = 2;
+
+  context_t                   context_read;
+  logic                       writeback_valid;
+  logic [VIEWS*6-1:0]         upcoming_dest;
+  logic [VIEWS*CONTEXT_W-1:0] upcoming_view;
 
   assign writeback_valid = cur_valid;
 
   scheduler_context #(
     .NUM_DEST (NUM_DEST),
-    .WIDTH    (CONTEXT_W)
+    .WIDTH    (CONTEXT_W),
+    .VIEWS    (VIEWS)
   ) u_context (
     .clk         (clk),
     .rst         (rst),
@@ -246,7 +251,9 @@ module scheduler #(
     .write_dest  (cur_dest),
     .write_data  (context_next),
     .read_dest   (queue_head.dest),
-    .read_data   (context_read)
+    .read_data   (context_read),
+    .view_dest   (upcoming_dest),
+    .view_data   (upcoming_view)
   );
 
   // --------------------------------------------------------------------------
@@ -275,6 +282,7 @@ module scheduler #(
   logic [SLOT_W-1:0]    cur_slot;
   logic [SLOT_W-1:0]    cur_slot_after;
   logic [SLOT_W-1:0]    next_slot;
+  logic [SLOT_W-1:0]    next_slot_after;
   logic                 cur_length_valid;
   logic [6:0]           cur_length_lanes;
   logic [2:0]           cur_length_tail;
@@ -299,12 +307,13 @@ module scheduler #(
   length_t length_after;
   length_t length_next;
 
-  assign cur_slot       = first_slot(cur_context.committed, cur_context.slot);
-  assign cur_slot_after = slot_after(cur_slot);
-  assign next_slot      = first_slot(next_context.committed, next_context.slot);
-  assign return_lanes   = 7'((15'(lr_data[13:0]) + 15'd7) >> 3);
-  assign return_tail    = lr_data[2:0] - 3'd1;
-  assign return_hit     = request_valid[LENGTH_LATENCY]
+  assign cur_slot        = first_slot(cur_context.committed, cur_context.slot);
+  assign cur_slot_after  = slot_after(cur_slot);
+  assign next_slot       = first_slot(next_context.committed, next_context.slot);
+  assign next_slot_after = slot_after(next_slot);
+  assign return_lanes    = 7'((15'(lr_data[13:0]) + 15'd7) >> 3);
+  assign return_tail     = lr_data[2:0] - 3'd1;
+  assign return_hit      = request_valid[LENGTH_LATENCY]
                         & (request_dest[LENGTH_LATENCY] == cur_dest)
                         & (request_slot[LENGTH_LATENCY] == cur_slot);
 
@@ -453,6 +462,7 @@ module scheduler #(
   logic        walking;
   logic        serve;
   logic        use_frag;
+  logic        wait_fill;
   logic        issue;
   logic        issue_frag;
   logic [6:0]  issue_words;
@@ -468,7 +478,12 @@ module scheduler #(
   assign walking      = cur_valid & ~cur_waiting;
   assign serve        = ~closing & (starting | walking);
   assign use_frag     = ~cur_idle & frag_ok & (~frag_short | (in_flight >= 8'(IN_FLIGHT_LOW)));
-  assign issue        = room & (closing | serve);
+
+  // A fill piece is pushed only while the output could run short. With more
+  // words in flight the scheduler waits for data or a length instead, so that
+  // a fragment does not queue behind fill that was pushed too early.
+  assign wait_fill    = walking & ~cur_idle & ~use_frag & (in_flight >= 8'(IN_FLIGHT_LOW));
+  assign issue        = room & (closing | (serve & ~wait_fill));
   assign issue_frag   = issue & serve & use_frag;
   assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
   assign left_after   = cur_left - 18'(issue_words);
@@ -856,12 +871,70 @@ module scheduler #(
   end
 
   // --------------------------------------------------------------------------
+  // Waiting allocation views
+  // --------------------------------------------------------------------------
+  // The first frames of the two allocations that wait at the front of the
+  // entry queue are looked up early, because short allocations pass the next
+  // stage faster than a length read. The views are taken from the entries that
+  // hold the front after this edge. A view is used only while no later stage
+  // holds its destination, so the context read from the array is current.
+  entry_t             upcoming         [VIEWS];
+  context_t           upcoming_context [VIEWS];
+  logic [2:0]         upcoming_count;
+  logic               view_valid       [VIEWS];
+  logic [5:0]         view_dest        [VIEWS];
+  logic [2:0]         view_committed   [VIEWS];
+  logic [SLOT_W-1:0]  view_stored      [VIEWS];
+  logic [2:0]         view_closed      [VIEWS];
+  logic               view_ok          [VIEWS];
+  logic [SLOT_W-1:0]  view_slot        [VIEWS];
+
+  assign upcoming_count = queue_count - 3'(load_next);
+
+  always_comb begin
+    for (int v = 0; v < VIEWS; v++) begin
+      upcoming[v]             = queue_entry[load_next ? v + 1 : v];
+      upcoming_dest[6*v +: 6] = upcoming[v].dest;
+      upcoming_context[v]     = upcoming_view[CONTEXT_W*v +: CONTEXT_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VIEWS; v++) begin
+      if (rst) begin
+        view_valid[v] <= 1'b0;
+      end else begin
+        view_valid[v] <= (upcoming_count > 3'(v)) & ~upcoming[v].idle & ~restart
+                       & ~(cur_valid & (cur_dest == upcoming[v].dest));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int v = 0; v < VIEWS; v++) begin
+      view_dest[v]      <= upcoming[v].dest;
+      view_committed[v] <= upcoming_context[v].committed;
+      view_stored[v]    <= upcoming_context[v].slot;
+      view_closed[v]    <= closed_frames[upcoming[v].dest*4 +: 3];
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < VIEWS; v++) begin
+      view_ok[v]   = view_valid[v] & ~(cur_valid & (cur_dest == view_dest[v])) & ~(next_valid & (next_dest == view_dest[v]));
+      view_slot[v] = first_slot(view_committed[v], view_stored[v]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Length reads
   // --------------------------------------------------------------------------
-  logic              candidate_valid [3];
-  logic [5:0]        candidate_dest  [3];
-  logic [SLOT_W-1:0] candidate_slot  [3];
-  logic              candidate_free  [3];
+  localparam int CANDIDATES = 5 + VIEWS;
+
+  logic              candidate_valid [CANDIDATES];
+  logic [5:0]        candidate_dest  [CANDIDATES];
+  logic [SLOT_W-1:0] candidate_slot  [CANDIDATES];
+  logic              candidate_free  [CANDIDATES];
   logic              length_issue;
   logic [5:0]        length_dest;
   logic [SLOT_W-1:0] length_slot;
@@ -869,17 +942,38 @@ module scheduler #(
 
   assign next_ahead = next_closed - next_context.committed;
 
+  // Candidates in order of priority: the current destination's first frame,
+  // its second frame when the allocation reaches it, the next allocation,
+  // the waiting allocations, then the second frames of the current and the
+  // next allocation in any case.
+  logic second_valid;
+  logic second_urgent;
+
+  assign second_valid  = cur_valid & frame_closed & (closed_ahead != 3'd1);
+  assign second_urgent = ~cur_context.known & cur_length_valid & (left > hit_lanes + 7'd2);
+
   always_comb begin
     candidate_valid[0] = cur_valid & frame_closed;
     candidate_dest[0]  = cur_dest;
     candidate_slot[0]  = cur_slot;
-    candidate_valid[1] = cur_valid & frame_closed & (closed_ahead != 3'd1);
+    candidate_valid[1] = second_valid & second_urgent;
     candidate_dest[1]  = cur_dest;
     candidate_slot[1]  = cur_slot_after;
     candidate_valid[2] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0);
     candidate_dest[2]  = next_dest;
     candidate_slot[2]  = next_slot;
-    for (int c = 0; c < 3; c++) begin
+    for (int v = 0; v < VIEWS; v++) begin
+      candidate_valid[3+v] = view_ok[v] & (view_closed[v] != view_committed[v]);
+      candidate_dest[3+v]  = view_dest[v];
+      candidate_slot[3+v]  = view_slot[v];
+    end
+    candidate_valid[CANDIDATES-2] = second_valid;
+    candidate_dest[CANDIDATES-2]  = cur_dest;
+    candidate_slot[CANDIDATES-2]  = cur_slot_after;
+    candidate_valid[CANDIDATES-1] = candidate_valid[2] & (next_ahead > 3'd1);
+    candidate_dest[CANDIDATES-1]  = next_dest;
+    candidate_slot[CANDIDATES-1]  = next_slot_after;
+    for (int c = 0; c < CANDIDATES; c++) begin
       candidate_free[c] = candidate_valid[c];
       for (int i = 0; i < LOOKAHEAD; i++) begin
         if (lookahead_valid[i] && lookahead_dest[i] == candidate_dest[c] && lookahead_slot[i] == candidate_slot[c]) begin
@@ -892,17 +986,15 @@ module scheduler #(
         end
       end
     end
-    length_issue = 1'b1;
-    length_dest  = candidate_dest[1];
-    length_slot  = candidate_slot[1];
-    if (candidate_free[0]) begin
-      length_dest = candidate_dest[0];
-      length_slot = candidate_slot[0];
-    end else if (candidate_free[2]) begin
-      length_dest = candidate_dest[2];
-      length_slot = candidate_slot[2];
-    end else if (!candidate_free[1]) begin
-      length_issue = 1'b0;
+    length_issue = 1'b0;
+    length_dest  = candidate_dest[0];
+    length_slot  = candidate_slot[0];
+    for (int c = CANDIDATES - 1; c >= 0; c--) begin
+      if (candidate_free[c]) begin
+        length_issue = 1'b1;
+        length_dest  = candidate_dest[c];
+        length_slot  = candidate_slot[c];
+      end
     end
   end
 
@@ -934,8 +1026,9 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // Lookahead store
   // --------------------------------------------------------------------------
-  // A returned length is kept only for the current destination's next two
-  // frames or the next allocation's first frame; any other entry may go.
+  // A returned length is kept only for the next two frames of the current
+  // and the next allocation or the first frame of a waiting allocation; any
+  // other entry may go.
   logic [5:0]         return_dest;
   logic [SLOT_W-1:0]  return_slot;
   logic               return_useful;
@@ -944,8 +1037,15 @@ module scheduler #(
 
   function automatic logic tag_useful(logic [5:0] dest, logic [SLOT_W-1:0] slot,
                                       logic cur_ok, logic [5:0] cur_d, logic [SLOT_W-1:0] cur_s0, logic [SLOT_W-1:0] cur_s1,
-                                      logic next_ok, logic [5:0] next_d, logic [SLOT_W-1:0] next_s);
-    return (cur_ok && dest == cur_d && (slot == cur_s0 || slot == cur_s1)) || (next_ok && dest == next_d && slot == next_s);
+                                      logic next_ok, logic [5:0] next_d, logic [SLOT_W-1:0] next_s0, logic [SLOT_W-1:0] next_s1,
+                                      logic view_ok_in [VIEWS], logic [5:0] view_d [VIEWS], logic [SLOT_W-1:0] view_s [VIEWS]);
+    logic useful;
+    useful = (cur_ok && dest == cur_d && (slot == cur_s0 || slot == cur_s1))
+          || (next_ok && dest == next_d && (slot == next_s0 || slot == next_s1));
+    for (int v = 0; v < VIEWS; v++) begin
+      useful = useful || (view_ok_in[v] && dest == view_d[v] && slot == view_s[v]);
+    end
+    return useful;
   endfunction
 
   assign return_dest   = request_dest[LENGTH_LATENCY];
@@ -953,7 +1053,7 @@ module scheduler #(
   assign return_useful = request_valid[LENGTH_LATENCY]
                        & ~(commit & return_hit)
                        & tag_useful(return_dest, return_slot, cur_valid, cur_dest, cur_slot, cur_slot_after,
-                                    next_valid, next_dest, next_slot);
+                                    next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot);
 
   always_comb begin
     logic found;
@@ -961,7 +1061,7 @@ module scheduler #(
     for (int i = 0; i < LOOKAHEAD; i++) begin
       entry_useful[i] = lookahead_valid[i]
                       & tag_useful(lookahead_dest[i], lookahead_slot[i], cur_valid, cur_dest, cur_slot, cur_slot_after,
-                                   next_valid, next_dest, next_slot);
+                                   next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot);
       victim[i] = ~found & ~entry_useful[i];
       if (!entry_useful[i]) begin
         found = 1'b1;

@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 module scheduler_context #(
   parameter int NUM_DEST = 64,
-  parameter int WIDTH    = 38
+  parameter int WIDTH    = 38,
+  parameter int VIEWS    = 2
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -11,7 +12,9 @@ module scheduler_context #(
   input  logic [5:0]       write_dest,
   input  logic [WIDTH-1:0] write_data,
   input  logic [5:0]       read_dest,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+  input  logic [VIEWS*6-1:0]     view_dest,
+  output logic [VIEWS*WIDTH-1:0] view_data
 );
 
   logic [WIDTH-1:0] context_entry [NUM_DEST];
@@ -28,5 +31,12 @@ module scheduler_context #(
 
   // Destinations above NUM_DEST are refused by the map checks.
   assign read_data = ({1'b0, read_dest} < 7'(NUM_DEST)) ? context_entry[read_dest] : '0;
+
+  for (genvar v = 0; v < VIEWS; v++) begin : gen_view
+    logic [5:0] dest;
+
+    assign dest                        = view_dest[6*v +: 6];
+    assign view_data[WIDTH*v +: WIDTH] = ({1'b0, dest} < 7'(NUM_DEST)) ? context_entry[dest] : '0;
+  end
 
 endmodule

@@ -16,6 +16,7 @@ module write_side #(
   input  logic [4:0]            unit_bytes,
   input  logic                  unit_last,
   input  logic                  unit_error,
+  input  logic                  unit_orphan,
 
   output logic                  qw_valid,
   output logic [10:0]           qw_word,
@@ -59,6 +60,7 @@ module write_side #(
   logic [4:0]          in_bytes;
   logic                in_last;
   logic                in_error;
+  logic                in_orphan;
   logic                freed;
   logic [NUM_DEST-1:0] freed_select;
   logic                slot_freed;
@@ -86,6 +88,7 @@ module write_side #(
     in_bytes          <= unit_bytes;
     in_last           <= unit_last;
     in_error          <= unit_error;
+    in_orphan         <= unit_orphan;
     freed_select      <= NUM_DEST'(1) << freed_dest;
     slot_freed_select <= NUM_DEST'(1) << slot_freed_dest;
   end
@@ -164,8 +167,9 @@ module write_side #(
   assign slot_taken    = write_unit & frame_start;
 
   // A frame that wrote nothing hands its slot back with its first unit's word
-  // credit, unless that unit came without a word credit or without a slot.
-  assign credit_frame  = frame_start & (current_slots != SLOT_BITS'(SLOTS));
+  // credit, unless that unit came without a word credit. A frame refused for
+  // want of a slot still took one at the traffic manager, so it is returned.
+  assign credit_frame  = frame_start;
 
   // --------------------------------------------------------------------------
   // Queue and length writes
@@ -228,13 +232,15 @@ module write_side #(
   // --------------------------------------------------------------------------
   // Drop credits and counts
   // --------------------------------------------------------------------------
+  // A unit that found its ring full, and the stray beat of another
+  // destination inside a unit, came without a word credit of their own.
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
       drop_credit_valid <= 1'b0;
       drop_beats_inc    <= '0;
       drop_frames_inc   <= 1'b0;
     end else begin
-      drop_credit_valid <= drop_unit & ~ring_full;
+      drop_credit_valid <= drop_unit & ~ring_full & ~in_orphan;
       drop_beats_inc    <= drop_unit ? ((in_bytes > 5'd8) ? 2'd2 : 2'd1) : 2'd0;
       drop_frames_inc   <= new_bad_frame;
     end
