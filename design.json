@@ -62,8 +62,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=swap",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=errors",
+      "+test=min_alloc",
+      "+test=sparse",
+      "+test=overrun",
+      "+test=single",
+      "+test=odd_sizes",
+      "+test=take_gaps",
+      "+test=apb"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "tb/ds_mapper_model.sv",
