@@ -15,6 +15,7 @@ module dequeue #(
   // Descriptors from the scheduler (clk_div4)
   input  logic        desc_valid,
   output logic        desc_ready,
+  output logic        desc_backlog,
   input  logic        desc_fill,
   input  logic [5:0]  desc_dest,
   input  logic [10:0] desc_start_word,
@@ -23,7 +24,6 @@ module dequeue #(
   input  logic        desc_last,
   input  logic        desc_aborted,
   input  logic        desc_finish_last,
-  input  logic [1:0]  desc_frame_credits,
   input  logic [3:0]  desc_fill_words,
   input  logic        desc_frame_start,
   input  logic        desc_open_after,
@@ -47,6 +47,10 @@ module dequeue #(
   // Output queue entries released (clk_core count)
   input  logic [3:0]  queue_pops,
 
+  // Frame slots read by the scheduler (clk_div4)
+  input  logic        slot_freed_valid,
+  input  logic [5:0]  slot_freed_dest,
+
   // Write side (clk_div2)
   output logic        freed_valid,
   output logic [5:0]  freed_dest,
@@ -68,7 +72,9 @@ module dequeue #(
   localparam int FINISH_ENTRIES = NUM_DEST / 2 + 4;
   localparam int FINISH_BITS    = $clog2(FINISH_ENTRIES);
   localparam int COUNT_BITS     = $clog2(FINISH_ENTRIES + 1);
-  localparam int ENTRY_BITS     = 1 + 6 + 11 + 11 + OFFSET_BITS + 1 + 14 + 1 + 1 + 2 + 1 + 1
+  localparam int SLOTS          = 256 / NUM_DEST;
+  localparam int PENDING_BITS   = $clog2(SLOTS + 1);
+  localparam int ENTRY_BITS     = 1 + 6 + 11 + 11 + OFFSET_BITS + 1 + 14 + 1 + 1 + 1 + 1
                                 + HALF_BITS + 1;
 
   localparam logic [OFFSET_BITS-1:0] LAST_OFFSET = OFFSET_BITS'(DEPTH - 1);
@@ -113,15 +119,17 @@ module dequeue #(
     if (rst_div4) begin
       desc_write_ptr <= 4'd0;
       desc_ready     <= 1'b0;
+      desc_backlog   <= 1'b0;
     end else begin
       desc_write_ptr <= desc_write_ptr + {3'd0, desc_push};
       desc_ready     <= (fifo_used_after < 4'(FIFO_ENTRIES - 2));
+      desc_backlog   <= (fifo_used_after >= 4'(FIFO_ENTRIES / 2));
     end
   end
 
   // Entry layout, finish_last lowest
   assign push_entry = {desc_fill, desc_dest, desc_start_word, push_start_next, push_next_to_end,
-                       desc_start_lane, desc_bytes, desc_last, desc_aborted, desc_frame_credits,
+                       desc_start_lane, desc_bytes, desc_last, desc_aborted,
                        desc_frame_start, desc_open_after, push_halves, desc_finish_last};
 
   always_ff @(posedge clk_div4) begin
@@ -163,7 +171,6 @@ module dequeue #(
   logic                   head_last;
   logic                   head_aborted;
   logic                   head_finish_last;
-  logic [1:0]             head_frame_credits;
   logic                   head_frame_start;
   logic                   head_open_after;
   logic [HALF_BITS-1:0]   head_halves;
@@ -177,7 +184,6 @@ module dequeue #(
   logic [13:0]            next_bytes;
   logic                   next_last;
   logic                   next_aborted;
-  logic [1:0]             next_frame_credits;
   logic                   next_frame_start;
   logic                   next_open_after;
   logic [HALF_BITS-1:0]   next_halves;
@@ -199,19 +205,19 @@ module dequeue #(
   end
 
   assign {head_fill, head_dest, head_start_word, head_start_next, head_next_to_end,
-          head_start_lane, head_bytes, head_last, head_aborted, head_frame_credits,
+          head_start_lane, head_bytes, head_last, head_aborted,
           head_frame_start, head_open_after, head_halves, head_finish_last} = head_entry;
 
   assign {next_fill, next_dest, next_start_word, next_start_next, next_next_to_end,
-          next_start_lane, next_bytes, next_last, next_aborted, next_frame_credits,
+          next_start_lane, next_bytes, next_last, next_aborted,
           next_frame_start, next_open_after, next_halves} = next_entry;
 
   // --------------------------------------------------------------------------
   // Word planning (clk_div2)
   // --------------------------------------------------------------------------
   logic                   head_fresh;
+  logic                   count_fresh;
   logic [HALF_BITS-1:0]   head_left;
-  logic [1:0]             head_frames;
   logic [10:0]            lane_word;
   logic [10:0]            lane_next;
   logic [OFFSET_BITS-1:0] lane_next_to_end;
@@ -232,7 +238,7 @@ module dequeue #(
 
   assign queue_in_use = words_launched - pops_seen;
   assign queue_room   = (queue_in_use < 4'(QUEUE_ENTRIES));
-  assign remaining    = head_fresh ? head_halves : head_left;
+  assign remaining    = count_fresh ? head_halves : head_left;
 
   // A short frame-start descriptor waits for the one behind it, so that the
   // scheduler's one descriptor per clk_div4 cycle keeps up once the frame runs.
@@ -283,10 +289,6 @@ module dequeue #(
   logic       second_last;
   logic       first_finish;
   logic       second_finish;
-  logic [1:0] frames_available;
-  logic       first_frame;
-  logic       second_frame;
-  logic [1:0] frames_after;
 
   assign first_used    = (lanes_here != 2'd0);
   assign second_used   = (lanes_here == 2'd2);
@@ -294,11 +296,6 @@ module dequeue #(
   assign second_last   = head_done & second_used;
   assign first_finish  = first_used & (first_last ? head_finish_last : base_index);
   assign second_finish = second_used & (second_last ? head_finish_last : ~base_index);
-
-  assign frames_available = head_fresh ? head_frame_credits : head_frames;
-  assign first_frame      = first_finish & (frames_available != 2'd0);
-  assign second_frame     = second_finish & (frames_available > {1'b0, first_frame});
-  assign frames_after     = frames_available - {1'b0, first_frame} - {1'b0, second_frame};
 
   // Word halves
   logic [1:0]  half0_type;
@@ -345,14 +342,16 @@ module dequeue #(
   assign half1_valid  = head_two | next_present;
   assign half0_fields = {head_dest, head_last, head_aborted, head_bytes};
 
-  // Planner state
+  // Planner state. count_fresh is a copy of head_fresh that drives only the
+  // count of halves left, so that the count path does not carry the load of
+  // the wide lane pointer multiplexers.
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
       desc_read_ptr  <= 4'd0;
       head_select    <= FIFO_ENTRIES'(1);
       head_fresh     <= 1'b1;
+      count_fresh    <= 1'b1;
       head_left      <= '0;
-      head_frames    <= 2'd0;
       words_launched <= 4'd0;
       pops_seen      <= 4'd0;
     end else begin
@@ -367,14 +366,15 @@ module dequeue #(
         words_launched <= words_launched + 4'd1;
         if (!head_done) begin
           head_fresh  <= 1'b0;
+          count_fresh <= 1'b0;
           head_left   <= remaining - HALF_BITS'(2);
-          head_frames <= frames_after;
         end else if (next_stays) begin
           head_fresh  <= 1'b0;
+          count_fresh <= 1'b0;
           head_left   <= next_halves - HALF_BITS'(1);
-          head_frames <= next_frame_credits;
         end else begin
           head_fresh  <= 1'b1;
+          count_fresh <= 1'b1;
         end
       end
     end
@@ -427,14 +427,6 @@ module dequeue #(
     plan_half_fields <= {half1_fields, half0_fields};
   end
 
-  // Planner checks
-  always_ff @(posedge clk_div2) begin
-    if (!rst_div2 && plan_go) begin
-      assert (head_fill || !head_done || frames_after == 2'd0)
-        else $error("dequeue: fragment of destination %0d ends with frame credits left", head_dest);
-    end
-  end
-
   // --------------------------------------------------------------------------
   // Finished words (clk_div2)
   // --------------------------------------------------------------------------
@@ -442,7 +434,6 @@ module dequeue #(
   // sampled, so freed_valid rises only after the word's read slot.
   logic [1:0] finish_delay_count;
   logic [5:0] finish_delay_dest;
-  logic [1:0] finish_delay_frame;
 
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
@@ -453,15 +444,13 @@ module dequeue #(
   end
 
   always_ff @(posedge clk_div2) begin
-    finish_delay_dest  <= head_dest;
-    finish_delay_frame <= {second_frame, first_finish ? first_frame : second_frame};
+    finish_delay_dest <= head_dest;
   end
 
   // Words are finished up to two per cycle but freed one per cycle. The
   // backlog stays below half a word per destination, hence NUM_DEST / 2
   // entries and a margin.
-  logic [5:0]             finish_dest  [FINISH_ENTRIES];
-  logic                   finish_frame [FINISH_ENTRIES];
+  logic [5:0]             finish_dest [FINISH_ENTRIES];
   logic [FINISH_BITS-1:0] finish_write_index;
   logic [FINISH_BITS-1:0] finish_write_second;
   logic [FINISH_BITS-1:0] finish_write_after;
@@ -499,12 +488,9 @@ module dequeue #(
 
   always_ff @(posedge clk_div2) begin
     for (int i = 0; i < FINISH_ENTRIES; i++) begin
-      if (finish_delay_count != 2'd0 && finish_write_index == FINISH_BITS'(i)) begin
-        finish_dest[i]  <= finish_delay_dest;
-        finish_frame[i] <= finish_delay_frame[0];
-      end else if (finish_delay_count == 2'd2 && finish_write_second == FINISH_BITS'(i)) begin
-        finish_dest[i]  <= finish_delay_dest;
-        finish_frame[i] <= finish_delay_frame[1];
+      if ((finish_delay_count != 2'd0 && finish_write_index == FINISH_BITS'(i))
+          || (finish_delay_count == 2'd2 && finish_write_second == FINISH_BITS'(i))) begin
+        finish_dest[i] <= finish_delay_dest;
       end
     end
   end
@@ -513,6 +499,68 @@ module dequeue #(
     if (!rst_div2) begin
       assert (finish_count + COUNT_BITS'(finish_delay_count) <= COUNT_BITS'(FINISH_ENTRIES))
         else $error("dequeue: finished word queue overflow");
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pending frame slots (clk_div2)
+  // --------------------------------------------------------------------------
+  // A slot read by the scheduler waits here for the next word credit of its
+  // destination, or goes with one that is registered at the same edge. The
+  // word credit of a cycle leaves before its drop credit, so it takes the slot
+  // first.
+  logic                    slot_read;
+  logic                    slot_seen;
+  logic [NUM_DEST-1:0]     slot_read_select;
+  logic [PENDING_BITS-1:0] slots_pending [NUM_DEST];
+  logic [PENDING_BITS-1:0] slots_ready   [NUM_DEST];
+  logic [5:0]              credit_next_dest;
+  logic [NUM_DEST-1:0]     word_select;
+  logic [NUM_DEST-1:0]     drop_select;
+  logic [NUM_DEST-1:0]     word_takes;
+  logic [NUM_DEST-1:0]     drop_takes;
+
+  // A clk_div4 pulse is seen at two clk_div2 edges and taken at the first.
+  // slot_seen marks the second; the phase flag would put a clk_core register
+  // at the start of this long path.
+  assign slot_read        = slot_freed_valid & ~slot_seen;
+  assign slot_read_select = slot_read ? (NUM_DEST'(1) << slot_freed_dest) : '0;
+  assign credit_next_dest = finish_dest[finish_read_index];
+  assign word_select      = finish_pop ? (NUM_DEST'(1) << credit_next_dest) : '0;
+  assign drop_select      = (drop_credit_valid & ~drop_credit_frame) ? (NUM_DEST'(1) << drop_credit_dest) : '0;
+
+  always_comb begin
+    for (int d = 0; d < NUM_DEST; d++) begin
+      slots_ready[d] = slots_pending[d] + PENDING_BITS'(slot_read_select[d]);
+      word_takes[d]  = word_select[d] & (slots_ready[d] != '0);
+      drop_takes[d]  = drop_select[d] & (slots_ready[d] > PENDING_BITS'(word_select[d]));
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (rst_div2) begin
+      slot_seen <= 1'b0;
+    end else begin
+      slot_seen <= slot_read;
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    for (int d = 0; d < NUM_DEST; d++) begin
+      if (rst_div2) begin
+        slots_pending[d] <= '0;
+      end else begin
+        slots_pending[d] <= slots_ready[d] - PENDING_BITS'(word_takes[d]) - PENDING_BITS'(drop_takes[d]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (!rst_div2) begin
+      for (int d = 0; d < NUM_DEST; d++) begin
+        assert (!(slot_read_select[d] && slots_pending[d] == PENDING_BITS'(SLOTS)))
+          else $error("dequeue: more than %0d frame slots pending for destination %0d", SLOTS, d);
+      end
     end
   end
 
@@ -529,18 +577,19 @@ module dequeue #(
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
       word_credit_valid <= 1'b0;
+      word_credit_dest  <= 6'd0;
+      word_credit_frame <= 1'b0;
       drop_slot_valid   <= 1'b0;
+      drop_slot_dest    <= 6'd0;
+      drop_slot_frame   <= 1'b0;
     end else begin
       word_credit_valid <= finish_pop;
+      word_credit_dest  <= finish_pop ? credit_next_dest : 6'd0;
+      word_credit_frame <= |word_takes;
       drop_slot_valid   <= drop_credit_valid;
+      drop_slot_dest    <= drop_credit_valid ? drop_credit_dest : 6'd0;
+      drop_slot_frame   <= drop_credit_frame | (|drop_takes);
     end
-  end
-
-  always_ff @(posedge clk_div2) begin
-    word_credit_dest  <= finish_dest[finish_read_index];
-    word_credit_frame <= finish_frame[finish_read_index];
-    drop_slot_dest    <= drop_credit_dest;
-    drop_slot_frame   <= drop_credit_frame;
   end
 
   assign freed_valid = word_credit_valid;

@@ -126,6 +126,10 @@ module ds_mapper #(
   logic [NUM_DEST*4-1:0] closed_frames;
   logic                  freed_valid;
   logic [5:0]            freed_dest;
+  logic [1:0]            close_valid;
+  logic [11:0]           close_dest;
+  logic [5:0]            close_frame;
+  logic [29:0]           close_length;
   logic                  slot_freed_valid;
   logic [5:0]            slot_freed_dest;
   logic                  drop_credit_valid;
@@ -157,6 +161,10 @@ module ds_mapper #(
     .lw_data           (lw_data),
     .written_words     (written_words),
     .closed_frames     (closed_frames),
+    .close_valid       (close_valid),
+    .close_dest        (close_dest),
+    .close_frame       (close_frame),
+    .close_length      (close_length),
     .freed_valid       (freed_valid),
     .freed_dest        (freed_dest),
     .slot_freed_valid  (slot_freed_valid),
@@ -205,7 +213,6 @@ module ds_mapper #(
     .clk_div4       (clk_div4),
     .rst_core       (rst_core),
     .rst_div2       (rst_div2),
-    .rst_div4       (rst_div4),
     .div2_edge_next (div2_edge_next),
     .div4_edge_next (div4_edge_next),
     .lw_valid       (lw_valid),
@@ -229,6 +236,7 @@ module ds_mapper #(
   logic        frame_sync_div4;
   logic        desc_valid;
   logic        desc_ready;
+  logic        desc_backlog;
   logic        desc_fill;
   logic [5:0]  desc_dest;
   logic [10:0] desc_start_word;
@@ -237,7 +245,6 @@ module ds_mapper #(
   logic        desc_last;
   logic        desc_aborted;
   logic        desc_finish_last;
-  logic [1:0]  desc_frame_credits;
   logic [3:0]  desc_fill_words;
   logic        desc_frame_start;
   logic        desc_open_after;
@@ -256,6 +263,10 @@ module ds_mapper #(
     .rst                (rst_div4),
     .written_words      (written_words),
     .closed_frames      (closed_frames),
+    .close_valid        (close_valid),
+    .close_dest         (close_dest),
+    .close_frame        (close_frame),
+    .close_length       (close_length),
     .slot_freed_valid   (slot_freed_valid),
     .slot_freed_dest    (slot_freed_dest),
     .lr_valid           (lr_valid),
@@ -271,6 +282,7 @@ module ds_mapper #(
     .frame_sync_div4    (frame_sync_div4),
     .desc_valid         (desc_valid),
     .desc_ready         (desc_ready),
+    .desc_backlog       (desc_backlog),
     .desc_fill          (desc_fill),
     .desc_dest          (desc_dest),
     .desc_start_word    (desc_start_word),
@@ -279,7 +291,6 @@ module ds_mapper #(
     .desc_last          (desc_last),
     .desc_aborted       (desc_aborted),
     .desc_finish_last   (desc_finish_last),
-    .desc_frame_credits (desc_frame_credits),
     .desc_fill_words    (desc_fill_words),
     .desc_frame_start   (desc_frame_start),
     .desc_open_after    (desc_open_after),
@@ -393,6 +404,7 @@ module ds_mapper #(
     .div2_edge_next     (div2_edge_next),
     .desc_valid         (desc_valid),
     .desc_ready         (desc_ready),
+    .desc_backlog       (desc_backlog),
     .desc_fill          (desc_fill),
     .desc_dest          (desc_dest),
     .desc_start_word    (desc_start_word),
@@ -401,7 +413,6 @@ module ds_mapper #(
     .desc_last          (desc_last),
     .desc_aborted       (desc_aborted),
     .desc_finish_last   (desc_finish_last),
-    .desc_frame_credits (desc_frame_credits),
     .desc_fill_words    (desc_fill_words),
     .desc_frame_start   (desc_frame_start),
     .desc_open_after    (desc_open_after),
@@ -418,6 +429,8 @@ module ds_mapper #(
     .plan_half_open     (plan_half_open),
     .plan_half_fields   (plan_half_fields),
     .queue_pops         (queue_pops),
+    .slot_freed_valid   (slot_freed_valid),
+    .slot_freed_dest    (slot_freed_dest),
     .freed_valid        (freed_valid),
     .freed_dest         (freed_dest),
     .drop_credit_valid  (drop_credit_valid),

@@ -37,12 +37,14 @@ module ingress #(
   logic [7:0]  in_keep;
   logic [5:0]  in_dest;
   logic        in_last;
+  logic        tready_q;
+  logic        tready_pin;
 
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= s_axis_tvalid & s_axis_tready;
+      in_valid <= s_axis_tvalid & tready_q;
     end
   end
 
@@ -54,12 +56,42 @@ module ingress #(
   end
 
   // --------------------------------------------------------------------------
+  // Beat checks
+  // --------------------------------------------------------------------------
+  // The checks are made before the beat queue, so that the pairing path
+  // starts from their results.
+  logic       in_in_range;
+  logic       in_keep_ok;
+  logic [3:0] in_bytes;
+
+  assign in_in_range = (7'(in_dest) < 7'(NUM_DEST));
+
+  always_comb begin
+    if (in_last) begin
+      in_keep_ok = (in_keep != 8'h00) && ((in_keep & (in_keep + 8'h01)) == 8'h00);
+    end else begin
+      in_keep_ok = (in_keep == 8'hff);
+    end
+  end
+
+  always_comb begin
+    in_bytes = 4'd0;
+    for (int i = 0; i < 8; i++) begin
+      if (in_keep[i]) begin
+        in_bytes = 4'(i + 1);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Beat queue
   // --------------------------------------------------------------------------
-  logic [63:0] fifo_data [FIFO_DEPTH];
-  logic [7:0]  fifo_keep [FIFO_DEPTH];
-  logic [5:0]  fifo_dest [FIFO_DEPTH];
-  logic        fifo_last [FIFO_DEPTH];
+  logic [63:0] fifo_data     [FIFO_DEPTH];
+  logic [5:0]  fifo_dest     [FIFO_DEPTH];
+  logic        fifo_last     [FIFO_DEPTH];
+  logic        fifo_in_range [FIFO_DEPTH];
+  logic        fifo_keep_ok  [FIFO_DEPTH];
+  logic [3:0]  fifo_bytes    [FIFO_DEPTH];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  fifo_count;
@@ -67,41 +99,43 @@ module ingress #(
 
   always_ff @(posedge clk_core) begin
     if (in_valid) begin
-      fifo_data[write_pointer] <= in_data;
-      fifo_keep[write_pointer] <= in_keep;
-      fifo_dest[write_pointer] <= in_dest;
-      fifo_last[write_pointer] <= in_last;
+      fifo_data[write_pointer]     <= in_data;
+      fifo_dest[write_pointer]     <= in_dest;
+      fifo_last[write_pointer]     <= in_last;
+      fifo_in_range[write_pointer] <= in_in_range;
+      fifo_keep_ok[write_pointer]  <= in_keep_ok;
+      fifo_bytes[write_pointer]    <= in_bytes;
     end
   end
 
   // TREADY is registered, so it allows for the beat in the input register and
-  // one more that may be accepted in the cycle it falls.
-  logic tready_q;
-
+  // one more that may be accepted in the cycle it falls. tready_pin is a copy
+  // of tready_q that drives only the pin, whose output budget is short.
   always_ff @(posedge clk_core) begin
     if (rst_core) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       fifo_count    <= '0;
       tready_q      <= 1'b0;
+      tready_pin    <= 1'b0;
     end else begin
       write_pointer <= write_pointer + 2'(in_valid);
       read_pointer  <= read_pointer + 2'(pop);
       fifo_count    <= fifo_count + 3'(in_valid) - 3'(pop);
       tready_q      <= (fifo_count + 3'(in_valid) + 3'(tready_q)) < 3'(FIFO_DEPTH);
+      tready_pin    <= (fifo_count + 3'(in_valid) + 3'(tready_q)) < 3'(FIFO_DEPTH);
     end
   end
 
   // The reset asserts asynchronously, so TREADY falls in the first cycle of
   // rst_n rather than at the next edge.
-  assign s_axis_tready = tready_q & ~rst_core;
+  assign s_axis_tready = tready_pin & ~rst_core;
 
   // --------------------------------------------------------------------------
-  // Head beat checks
+  // Head beat
   // --------------------------------------------------------------------------
   logic        head_valid;
   logic [63:0] head_data;
-  logic [7:0]  head_keep;
   logic [5:0]  head_dest;
   logic        head_last;
   logic        head_in_range;
@@ -110,27 +144,11 @@ module ingress #(
 
   assign head_valid    = (fifo_count != 3'd0);
   assign head_data     = fifo_data[read_pointer];
-  assign head_keep     = fifo_keep[read_pointer];
   assign head_dest     = fifo_dest[read_pointer];
   assign head_last     = fifo_last[read_pointer];
-  assign head_in_range = (7'(head_dest) < 7'(NUM_DEST));
-
-  always_comb begin
-    if (head_last) begin
-      head_keep_ok = (head_keep != 8'h00) && ((head_keep & (head_keep + 8'h01)) == 8'h00);
-    end else begin
-      head_keep_ok = (head_keep == 8'hff);
-    end
-  end
-
-  always_comb begin
-    head_bytes = 4'd0;
-    for (int i = 0; i < 8; i++) begin
-      if (head_keep[i]) begin
-        head_bytes = 4'(i + 1);
-      end
-    end
-  end
+  assign head_in_range = fifo_in_range[read_pointer];
+  assign head_keep_ok  = fifo_keep_ok[read_pointer];
+  assign head_bytes    = fifo_bytes[read_pointer];
 
   // --------------------------------------------------------------------------
   // Pairing

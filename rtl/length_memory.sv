@@ -7,7 +7,6 @@ module length_memory (
   input  logic        clk_div4,
   input  logic        rst_core,
   input  logic        rst_div2,
-  input  logic        rst_div4,
   input  logic        div2_edge_next,
   input  logic        div4_edge_next,
 
@@ -26,8 +25,6 @@ module length_memory (
   logic        write_valid;
   logic [7:0]  write_slot;
   logic [14:0] write_data;
-  logic        read_valid;
-  logic [7:0]  read_slot;
 
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
@@ -42,24 +39,13 @@ module length_memory (
     write_data <= lw_data;
   end
 
-  always_ff @(posedge clk_div4) begin
-    if (rst_div4) begin
-      read_valid <= 1'b0;
-    end else begin
-      read_valid <= lr_valid;
-    end
-  end
-
-  always_ff @(posedge clk_div4) begin
-    read_slot <= lr_slot;
-  end
-
   // --------------------------------------------------------------------------
   // Macro slots (clk_core)
   // --------------------------------------------------------------------------
-  // Writes use the core edges that are clk_div2 edges. The read is loaded at
-  // the clk_div2 edge in the middle of the clk_div4 cycle and performed at the
-  // core edge before the next clk_div4 edge, where its data is captured.
+  // Writes use the core edges that are clk_div2 edges. The read request is a
+  // clk_div4 register of the scheduler; it is loaded at the clk_div2 edge in
+  // the middle of its clk_div4 cycle and performed at the core edge before the
+  // next clk_div4 edge, where its data is captured.
   logic        ram_ce;
   logic        ram_we;
   logic [7:0]  ram_addr;
@@ -73,13 +59,13 @@ module length_memory (
       ram_ce <= write_valid;
       ram_we <= write_valid;
     end else begin
-      ram_ce <= read_valid & ~div4_edge_next;
+      ram_ce <= lr_valid & ~div4_edge_next;
       ram_we <= 1'b0;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    ram_addr <= div2_edge_next ? read_slot : write_slot;
+    ram_addr <= div2_edge_next ? lr_slot : write_slot;
   end
 
   cell_sram_256x32 u_ram (

@@ -10,6 +10,10 @@ module scheduler #(
   // Write side counts and slot release
   input  logic [NUM_DEST*8-1:0] written_words,
   input  logic [NUM_DEST*4-1:0] closed_frames,
+  input  logic [1:0]            close_valid,
+  input  logic [11:0]           close_dest,
+  input  logic [5:0]            close_frame,
+  input  logic [29:0]           close_length,
   output logic                  slot_freed_valid,
   output logic [5:0]            slot_freed_dest,
 
@@ -33,6 +37,7 @@ module scheduler #(
   // Descriptors to dequeue
   output logic                  desc_valid,
   input  logic                  desc_ready,
+  input  logic                  desc_backlog,
   output logic                  desc_fill,
   output logic [5:0]            desc_dest,
   output logic [10:0]           desc_start_word,
@@ -41,7 +46,6 @@ module scheduler #(
   output logic                  desc_last,
   output logic                  desc_aborted,
   output logic                  desc_finish_last,
-  output logic [1:0]            desc_frame_credits,
   output logic [3:0]            desc_fill_words,
   output logic                  desc_frame_start,
   output logic                  desc_open_after,
@@ -70,7 +74,7 @@ module scheduler #(
   localparam int FILL_PENDING    = 4;
   localparam int MIN_ALLOC       = 8;
   localparam int FRAME_GUARD     = 40;
-  localparam int LENGTH_LATENCY  = 2;
+  localparam int LENGTH_LATENCY  = 1;
   localparam int LOOKAHEAD       = 6;
   localparam int QUEUE_ENTRIES   = 4;
 
@@ -78,7 +82,6 @@ module scheduler #(
   // still to send always fit the ring, so lanes are counted modulo 128; word
   // and frame counts are compared with the write side modulo 64 and 8.
   typedef struct packed {
-    logic [1:0]         credits;
     logic [SLOT_W-1:0]  slot;
     logic [2:0]         committed;
     logic               aborted;
@@ -218,14 +221,18 @@ module scheduler #(
   logic [6:0]         lookahead_lanes   [LOOKAHEAD];
   logic [2:0]         lookahead_tail    [LOOKAHEAD];
   logic               lookahead_aborted [LOOKAHEAD];
+  logic               lookahead_held    [LOOKAHEAD];
   logic               request_valid     [LENGTH_LATENCY+1];
   logic [5:0]         request_dest      [LENGTH_LATENCY+1];
   logic [SLOT_W-1:0]  request_slot      [LENGTH_LATENCY+1];
+  logic               request_release   [LENGTH_LATENCY+1];
+  logic [2:0]         request_frame     [LENGTH_LATENCY+1];
 
   // Issue accounting
   logic [7:0]  issued_words;
   logic [7:0]  taken_q;
   logic        desc_ready_q;
+  logic        desc_backlog_q;
 
   // --------------------------------------------------------------------------
   // Context array
@@ -281,6 +288,7 @@ module scheduler #(
   // from a register. A length returning from the memory is also used at once.
   logic [SLOT_W-1:0]    cur_slot;
   logic [SLOT_W-1:0]    cur_slot_after;
+  logic [SLOT_W-1:0]    cur_slot_third;
   logic [SLOT_W-1:0]    next_slot;
   logic [SLOT_W-1:0]    next_slot_after;
   logic                 cur_length_valid;
@@ -309,6 +317,7 @@ module scheduler #(
 
   assign cur_slot        = first_slot(cur_context.committed, cur_context.slot);
   assign cur_slot_after  = slot_after(cur_slot);
+  assign cur_slot_third  = slot_after(cur_slot_after);
   assign next_slot       = first_slot(next_context.committed, next_context.slot);
   assign next_slot_after = slot_after(next_slot);
   assign return_lanes    = 7'((15'(lr_data[13:0]) + 15'd7) >> 3);
@@ -339,13 +348,72 @@ module scheduler #(
     return result;
   endfunction
 
-  assign length_same  = find_length(cur_dest, cur_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
+  // --------------------------------------------------------------------------
+  // Lengths of frames closed in the last clk_div4 cycle
+  // --------------------------------------------------------------------------
+  // They arrive with the counts that show the closes and are matched by frame
+  // number, since a slot may already hold a later frame of the destination.
+  logic        bypass_valid  [2];
+  logic [5:0]  bypass_dest   [2];
+  logic [2:0]  bypass_frame  [2];
+  logic [14:0] bypass_length [2];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (rst) begin
+        bypass_valid[b] <= 1'b0;
+      end else begin
+        bypass_valid[b] <= close_valid[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      bypass_dest[b]   <= close_dest[6*b +: 6];
+      bypass_frame[b]  <= close_frame[3*b +: 3];
+      bypass_length[b] <= close_length[15*b +: 15];
+    end
+  end
+
+  function automatic length_t find_closed(logic [5:0] dest, logic [2:0] frame,
+                                          logic entry_valid [2], logic [5:0] entry_dest [2],
+                                          logic [2:0] entry_frame [2], logic [14:0] entry_length [2]);
+    length_t result;
+    result = '0;
+    for (int b = 0; b < 2; b++) begin
+      if (entry_valid[b] && entry_dest[b] == dest && entry_frame[b] == frame) begin
+        result.found   = 1'b1;
+        result.lanes   = 7'((15'(entry_length[b][13:0]) + 15'd7) >> 3);
+        result.tail    = entry_length[b][2:0] - 3'd1;
+        result.aborted = entry_length[b][14];
+      end
+    end
+    return result;
+  endfunction
+
+  length_t closed_same;
+  length_t closed_after;
+  length_t closed_next;
+  length_t length_same_read;
+  length_t length_after_read;
+  length_t length_next_read;
+
+  assign closed_same  = find_closed(cur_dest, cur_context.committed, bypass_valid, bypass_dest, bypass_frame, bypass_length);
+  assign closed_after = find_closed(cur_dest, cur_context.committed + 3'd1, bypass_valid, bypass_dest, bypass_frame, bypass_length);
+  assign closed_next  = find_closed(next_dest, next_context.committed, bypass_valid, bypass_dest, bypass_frame, bypass_length);
+
+  assign length_same  = closed_same.found ? closed_same : length_same_read;
+  assign length_after = closed_after.found ? closed_after : length_after_read;
+  assign length_next  = closed_next.found ? closed_next : length_next_read;
+
+  assign length_same_read  = find_length(cur_dest, cur_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
                                     lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
-  assign length_after = find_length(cur_dest, cur_slot_after, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
+  assign length_after_read = find_length(cur_dest, cur_slot_after, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
                                     lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
-  assign length_next  = find_length(next_dest, next_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
+  assign length_next_read  = find_length(next_dest, next_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
                                     lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
 
@@ -355,16 +423,28 @@ module scheduler #(
     end
   end
 
-  assign hit         = cur_length_valid | return_hit;
-  assign hit_lanes   = cur_length_valid ? (cur_length_lanes - cur_context.lanes) : (return_lanes - cur_context.lanes);
-  assign hit_tail    = cur_length_valid ? cur_length_tail : return_tail;
-  assign hit_aborted = cur_length_valid ? cur_length_aborted : lr_data[14];
+  always_comb begin
+    hit         = 1'b1;
+    hit_lanes   = cur_length_lanes - cur_context.lanes;
+    hit_tail    = cur_length_tail;
+    hit_aborted = cur_length_aborted;
+    if (!cur_length_valid && return_hit) begin
+      hit_lanes   = return_lanes - cur_context.lanes;
+      hit_tail    = return_tail;
+      hit_aborted = lr_data[14];
+    end else if (!cur_length_valid) begin
+      hit         = closed_same.found;
+      hit_lanes   = closed_same.lanes - cur_context.lanes;
+      hit_tail    = closed_same.tail;
+      hit_aborted = closed_same.aborted;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Data available to the current destination
   // --------------------------------------------------------------------------
-  // An open frame keeps its newest written word back: it may be the partial
-  // last word, and the frame is seen closed only after that word is counted.
+  // Every written word of an open frame is full, because the write side counts
+  // a frame's last word and its close at the same edge.
   logic [2:0]  closed_ahead;
   logic        frame_closed;
   logic        commit;
@@ -387,7 +467,7 @@ module scheduler #(
   assign known_tail    = cur_context.known ? cur_context.tail : hit_tail;
   assign known_aborted = cur_context.known ? cur_context.aborted : hit_aborted;
   assign words_ahead   = cur_written - cur_context.word_count;
-  assign open_lanes    = (words_ahead < 6'd2) ? 7'd0 : ({words_ahead, 1'b0} - 7'd2 - 7'(cur_context.lane));
+  assign open_lanes    = (words_ahead == 6'd0) ? 7'd0 : ({words_ahead, 1'b0} - 7'(cur_context.lane));
   assign blocked       = ~known & frame_closed;
   assign empty         = known & (known_lanes == 7'd0);
   assign left          = saturate7(cur_left);
@@ -406,6 +486,8 @@ module scheduler #(
   logic       frag_ok;
   logic [6:0] frag_words;
   logic       frag_short;
+  logic       frag_small;
+  logic       frag_tiny;
   logic [3:0] fill_words;
 
   assign left_minus1 = left - 7'd1;
@@ -434,6 +516,8 @@ module scheduler #(
   assign frag_ok    = empty | (frag_lanes != 7'd0);
   assign frag_words = frag_lanes + 7'd1;
   assign frag_short = (frag_words < 7'd4) & ~frag_last & ~frag_alloc_end;
+  assign frag_small = (frag_words <= 7'(FILL_MAX)) & ~frag_last & ~frag_alloc_end;
+  assign frag_tiny  = (frag_words < 7'd5) & ~frag_last & ~frag_alloc_end;
 
   // While a length read is outstanding the fill covers one clk_div4 cycle of
   // output only, so the fragment behind it follows as soon as possible.
@@ -481,8 +565,14 @@ module scheduler #(
 
   // A fill piece is pushed only while the output could run short. With more
   // words in flight the scheduler waits for data or a length instead, so that
-  // a fragment does not queue behind fill that was pushed too early.
-  assign wait_fill    = walking & ~cur_idle & ~use_frag & (in_flight >= 8'(IN_FLIGHT_LOW));
+  // a fragment does not queue behind fill that was pushed too early. A small
+  // fragment inside a frame also waits while the words in flight or the
+  // descriptors queued are many: the data grows meanwhile, and a queue full
+  // of small descriptors would stop the scheduler while the output drains.
+  // The last word of an allocation can only be fill, so it never waits.
+  assign wait_fill    = walking & ~cur_idle & (in_flight >= 8'(IN_FLIGHT_LOW)) & (left > 7'd1)
+                      & (~use_frag | (frag_small & (in_flight >= 8'(IN_FLIGHT_LOW + FILL_MAX)))
+                         | (frag_tiny & desc_backlog_q));
   assign issue        = room & (closing | (serve & ~wait_fill));
   assign issue_frag   = issue & serve & use_frag;
   assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
@@ -491,38 +581,20 @@ module scheduler #(
   assign open_after   = closing | (alloc_done & cur_final);
 
   // --------------------------------------------------------------------------
-  // Fragment position and credits
+  // Fragment position
   // --------------------------------------------------------------------------
   logic [7:0]         lane_end;
-  logic [6:0]         words_touched;
   logic               finish_last;
-  logic [1:0]         finished;
-  logic [2:0]         credits_total;
-  logic [1:0]         credits_attached;
   logic [6:0]         words_advanced;
   logic [7:0]         index_sum;
   logic [INDEX_W-1:0] index_after;
   logic [13:0]        frag_bytes;
 
   assign lane_end       = 8'(frag_lanes) + 8'(cur_context.lane);
-  assign words_touched  = 7'((lane_end + 8'd1) >> 1);
   assign finish_last    = (frag_lanes != 7'd0) & (frag_last | ~lane_end[0]);
-  assign credits_total  = 3'(cur_context.credits) + 3'(commit);
   assign words_advanced = 7'(lane_end >> 1) + 7'(frag_last & lane_end[0]);
   assign index_sum      = 8'(cur_context.index) + 8'(words_advanced);
   assign index_after    = (index_sum >= 8'(DEPTH)) ? INDEX_W'(index_sum - 8'(DEPTH)) : INDEX_W'(index_sum);
-
-  always_comb begin
-    if (words_touched >= 7'd3 || (words_touched == 7'd2 && finish_last)) begin
-      finished = 2'd2;
-    end else if (words_touched == 7'd2 || (words_touched == 7'd1 && finish_last)) begin
-      finished = 2'd1;
-    end else begin
-      finished = 2'd0;
-    end
-  end
-
-  assign credits_attached = (credits_total < 3'(finished)) ? credits_total[1:0] : finished;
 
   always_comb begin
     if (!frag_last) begin
@@ -537,10 +609,6 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // Context update
   // --------------------------------------------------------------------------
-  logic [2:0] credits_left;
-
-  assign credits_left = issue_frag ? (credits_total - 3'(credits_attached)) : credits_total;
-
   always_comb begin
     context_next = cur_context;
     if (commit) begin
@@ -551,7 +619,6 @@ module scheduler #(
       context_next.tail      = hit_tail;
       context_next.aborted   = hit_aborted;
     end
-    context_next.credits = (credits_left > 3'd3) ? 2'd3 : credits_left[1:0];
     if (issue_frag) begin
       context_next.index      = index_after;
       context_next.word_count = cur_context.word_count + 6'(words_advanced);
@@ -929,15 +996,19 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // Length reads
   // --------------------------------------------------------------------------
-  localparam int CANDIDATES = 5 + VIEWS;
+  localparam int CANDIDATES = 6 + VIEWS;
 
   logic              candidate_valid [CANDIDATES];
   logic [5:0]        candidate_dest  [CANDIDATES];
   logic [SLOT_W-1:0] candidate_slot  [CANDIDATES];
   logic              candidate_free  [CANDIDATES];
+  logic              candidate_release [CANDIDATES];
+  logic [2:0]        candidate_frame [CANDIDATES];
   logic              length_issue;
   logic [5:0]        length_dest;
   logic [SLOT_W-1:0] length_slot;
+  logic              length_release;
+  logic [2:0]        length_frame;
   logic [2:0]        next_ahead;
 
   assign next_ahead = next_closed - next_context.committed;
@@ -945,21 +1016,34 @@ module scheduler #(
   // Candidates in order of priority: the current destination's first frame,
   // its second frame when the allocation reaches it, the next allocation,
   // the waiting allocations, then the second frames of the current and the
-  // next allocation in any case.
+  // next allocation in any case, and last the current destination's third
+  // frame, so that short frames can be committed one per cycle.
   logic second_valid;
   logic second_urgent;
+  logic cur_first_held;
+  logic first_releasing;
+
+  always_comb begin
+    cur_first_held = 1'b0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      if (lookahead_valid[i] && lookahead_held[i] && lookahead_dest[i] == cur_dest && lookahead_slot[i] == cur_slot) begin
+        cur_first_held = 1'b1;
+      end
+    end
+  end
 
   assign second_valid  = cur_valid & frame_closed & (closed_ahead != 3'd1);
   assign second_urgent = ~cur_context.known & cur_length_valid & (left > hit_lanes + 7'd2);
 
   always_comb begin
-    candidate_valid[0] = cur_valid & frame_closed;
+    candidate_valid[0] = cur_valid & frame_closed & ~closed_same.found;
     candidate_dest[0]  = cur_dest;
     candidate_slot[0]  = cur_slot;
-    candidate_valid[1] = second_valid & second_urgent;
+    candidate_valid[1] = second_valid & second_urgent & ~closed_after.found;
     candidate_dest[1]  = cur_dest;
     candidate_slot[1]  = cur_slot_after;
-    candidate_valid[2] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0);
+    candidate_valid[2] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0)
+                       & ~closed_next.found;
     candidate_dest[2]  = next_dest;
     candidate_slot[2]  = next_slot;
     for (int v = 0; v < VIEWS; v++) begin
@@ -967,12 +1051,30 @@ module scheduler #(
       candidate_dest[3+v]  = view_dest[v];
       candidate_slot[3+v]  = view_slot[v];
     end
-    candidate_valid[CANDIDATES-2] = second_valid;
-    candidate_dest[CANDIDATES-2]  = cur_dest;
-    candidate_slot[CANDIDATES-2]  = cur_slot_after;
-    candidate_valid[CANDIDATES-1] = candidate_valid[2] & (next_ahead > 3'd1);
-    candidate_dest[CANDIDATES-1]  = next_dest;
-    candidate_slot[CANDIDATES-1]  = next_slot_after;
+    candidate_valid[CANDIDATES-3] = second_valid & ~closed_after.found;
+    candidate_dest[CANDIDATES-3]  = cur_dest;
+    candidate_slot[CANDIDATES-3]  = cur_slot_after;
+    candidate_valid[CANDIDATES-2] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead > 3'd1);
+    candidate_dest[CANDIDATES-2]  = next_dest;
+    candidate_slot[CANDIDATES-2]  = next_slot_after;
+    candidate_valid[CANDIDATES-1] = cur_valid & (closed_ahead > 3'd2);
+    candidate_dest[CANDIDATES-1]  = cur_dest;
+    candidate_slot[CANDIDATES-1]  = cur_slot_third;
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_release[c] = 1'b0;
+    end
+    candidate_frame[0]            = cur_context.committed;
+    candidate_frame[1]            = cur_context.committed + 3'd1;
+    candidate_frame[2]            = next_context.committed;
+    for (int v = 0; v < VIEWS; v++) begin
+      candidate_frame[3+v] = view_committed[v];
+    end
+    candidate_frame[CANDIDATES-3] = cur_context.committed + 3'd1;
+    candidate_frame[CANDIDATES-2] = next_context.committed + 3'd1;
+    candidate_frame[CANDIDATES-1] = cur_context.committed + 3'd2;
+    candidate_release[0]            = 1'b1;
+    candidate_release[1]            = cur_first_held | first_releasing | commit;
+    candidate_release[CANDIDATES-3] = cur_first_held | first_releasing | commit;
     for (int c = 0; c < CANDIDATES; c++) begin
       candidate_free[c] = candidate_valid[c];
       for (int i = 0; i < LOOKAHEAD; i++) begin
@@ -986,14 +1088,18 @@ module scheduler #(
         end
       end
     end
-    length_issue = 1'b0;
-    length_dest  = candidate_dest[0];
-    length_slot  = candidate_slot[0];
+    length_issue   = 1'b0;
+    length_dest    = candidate_dest[0];
+    length_slot    = candidate_slot[0];
+    length_release = 1'b0;
+    length_frame   = candidate_frame[0];
     for (int c = CANDIDATES - 1; c >= 0; c--) begin
       if (candidate_free[c]) begin
-        length_issue = 1'b1;
-        length_dest  = candidate_dest[c];
-        length_slot  = candidate_slot[c];
+        length_issue   = 1'b1;
+        length_dest    = candidate_dest[c];
+        length_slot    = candidate_slot[c];
+        length_release = candidate_release[c];
+        length_frame   = candidate_frame[c];
       end
     end
   end
@@ -1012,12 +1118,16 @@ module scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    request_dest[0] <= length_dest;
-    request_slot[0] <= length_slot;
-    lr_slot         <= 8'(length_dest * SLOTS) + 8'(length_slot);
+    request_dest[0]    <= length_dest;
+    request_slot[0]    <= length_slot;
+    request_release[0] <= length_release;
+    request_frame[0]   <= length_frame;
+    lr_slot            <= 8'(length_dest * SLOTS) + 8'(length_slot);
     for (int s = 1; s <= LENGTH_LATENCY; s++) begin
-      request_dest[s] <= request_dest[s-1];
-      request_slot[s] <= request_slot[s-1];
+      request_dest[s]    <= request_dest[s-1];
+      request_slot[s]    <= request_slot[s-1];
+      request_release[s] <= request_release[s-1];
+      request_frame[s]   <= request_frame[s-1];
     end
   end
 
@@ -1026,9 +1136,9 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // Lookahead store
   // --------------------------------------------------------------------------
-  // A returned length is kept only for the next two frames of the current
-  // and the next allocation or the first frame of a waiting allocation; any
-  // other entry may go.
+  // A returned length is kept only for the next three frames of the current
+  // allocation, the next two of the next allocation or the first frame of a
+  // waiting allocation; any other entry may go, except a held one.
   logic [5:0]         return_dest;
   logic [SLOT_W-1:0]  return_slot;
   logic               return_useful;
@@ -1037,10 +1147,11 @@ module scheduler #(
 
   function automatic logic tag_useful(logic [5:0] dest, logic [SLOT_W-1:0] slot,
                                       logic cur_ok, logic [5:0] cur_d, logic [SLOT_W-1:0] cur_s0, logic [SLOT_W-1:0] cur_s1,
+                                      logic [SLOT_W-1:0] cur_s2,
                                       logic next_ok, logic [5:0] next_d, logic [SLOT_W-1:0] next_s0, logic [SLOT_W-1:0] next_s1,
                                       logic view_ok_in [VIEWS], logic [5:0] view_d [VIEWS], logic [SLOT_W-1:0] view_s [VIEWS]);
     logic useful;
-    useful = (cur_ok && dest == cur_d && (slot == cur_s0 || slot == cur_s1))
+    useful = (cur_ok && dest == cur_d && (slot == cur_s0 || slot == cur_s1 || slot == cur_s2))
           || (next_ok && dest == next_d && (slot == next_s0 || slot == next_s1));
     for (int v = 0; v < VIEWS; v++) begin
       useful = useful || (view_ok_in[v] && dest == view_d[v] && slot == view_s[v]);
@@ -1050,9 +1161,37 @@ module scheduler #(
 
   assign return_dest   = request_dest[LENGTH_LATENCY];
   assign return_slot   = request_slot[LENGTH_LATENCY];
+  // A length is kept only while its frame is still uncommitted. The frame
+  // number is checked as well as the slot, because commits while the read
+  // was under way may have moved the slot on to a later frame.
+  logic       return_pending;
+  logic [2:0] return_frame;
+  logic [2:0] return_after_cur;
+  logic [2:0] return_after_next;
+
+  assign return_frame      = request_frame[LENGTH_LATENCY];
+  assign return_after_cur  = return_frame - cur_context.committed;
+  assign return_after_next = return_frame - next_context.committed;
+
+  always_comb begin
+    return_pending = 1'b0;
+    if (cur_valid && return_dest == cur_dest) begin
+      return_pending = (return_after_cur < 3'd3) & ~(commit & (return_after_cur == 3'd0));
+    end else if (next_valid && return_dest == next_dest) begin
+      return_pending = (return_after_next < 3'd2);
+    end else begin
+      for (int v = 0; v < VIEWS; v++) begin
+        if (view_ok[v] && return_dest == view_dest[v] && return_frame == view_committed[v]) begin
+          return_pending = 1'b1;
+        end
+      end
+    end
+  end
+
   assign return_useful = request_valid[LENGTH_LATENCY]
                        & ~(commit & return_hit)
-                       & tag_useful(return_dest, return_slot, cur_valid, cur_dest, cur_slot, cur_slot_after,
+                       & return_pending
+                       & tag_useful(return_dest, return_slot, cur_valid, cur_dest, cur_slot, cur_slot_after, cur_slot_third,
                                     next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot);
 
   always_comb begin
@@ -1060,8 +1199,9 @@ module scheduler #(
     found = 1'b0;
     for (int i = 0; i < LOOKAHEAD; i++) begin
       entry_useful[i] = lookahead_valid[i]
-                      & tag_useful(lookahead_dest[i], lookahead_slot[i], cur_valid, cur_dest, cur_slot, cur_slot_after,
-                                   next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot);
+                      & (lookahead_held[i]
+                         | tag_useful(lookahead_dest[i], lookahead_slot[i], cur_valid, cur_dest, cur_slot, cur_slot_after, cur_slot_third,
+                                      next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot));
       victim[i] = ~found & ~entry_useful[i];
       if (!entry_useful[i]) begin
         found = 1'b1;
@@ -1077,6 +1217,47 @@ module scheduler #(
         lookahead_valid[i] <= 1'b1;
       end else if (commit && hit_vector[i]) begin
         lookahead_valid[i] <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame slot release
+  // --------------------------------------------------------------------------
+  // A frame's slot is released when its length is read and kept, so the write
+  // side may reuse the length entry. A length read ahead is kept in a held
+  // entry until the frame is committed, and it is released only when every
+  // earlier frame of its destination has been, because the write side reuses
+  // the entries in order. Any other frame is released at its commit, which
+  // wins when both fall in one cycle.
+  localparam int HELD_MAX = 2;
+
+  logic                 store_found;
+  logic [2:0]           held_count;
+  logic                 release_at_commit;
+  logic                 release_at_store;
+
+  always_comb begin
+    store_found       = 1'b0;
+    held_count        = 3'd0;
+    release_at_commit = commit;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      store_found = store_found | victim[i];
+      held_count  = held_count + 3'(lookahead_valid[i] & lookahead_held[i]);
+      if (hit_vector[i] && lookahead_held[i]) begin
+        release_at_commit = 1'b0;
+      end
+    end
+  end
+
+  assign release_at_store = return_useful & store_found & request_release[LENGTH_LATENCY]
+                          & (held_count < 3'(HELD_MAX)) & ~release_at_commit;
+  assign first_releasing  = release_at_store & (return_dest == cur_dest) & (return_slot == cur_slot);
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      if (return_useful && victim[i]) begin
+        lookahead_held[i] <= release_at_store;
       end
     end
   end
@@ -1104,14 +1285,16 @@ module scheduler #(
     if (rst) begin
       desc_valid       <= 1'b0;
       desc_ready_q     <= 1'b0;
+      desc_backlog_q   <= 1'b0;
       issued_words     <= 8'd0;
       taken_q          <= 8'd0;
       slot_freed_valid <= 1'b0;
     end else begin
       desc_valid       <= issue;
       desc_ready_q     <= desc_ready;
+      desc_backlog_q   <= desc_backlog;
       taken_q          <= taken_words;
-      slot_freed_valid <= commit;
+      slot_freed_valid <= release_at_commit | release_at_store;
       if (issue) begin
         issued_words <= issued_words + 8'(issue_words);
       end
@@ -1119,7 +1302,7 @@ module scheduler #(
   end
 
   always_ff @(posedge clk) begin
-    slot_freed_dest <= cur_dest;
+    slot_freed_dest <= release_at_commit ? cur_dest : return_dest;
     if (issue) begin
       desc_fill          <= ~issue_frag;
       desc_dest          <= closing ? 6'd0 : cur_dest;
@@ -1129,7 +1312,6 @@ module scheduler #(
       desc_last          <= issue_frag & frag_last;
       desc_aborted       <= issue_frag & frag_last & known_aborted;
       desc_finish_last   <= issue_frag & finish_last;
-      desc_frame_credits <= issue_frag ? credits_attached : 2'd0;
       desc_fill_words    <= issue_frag ? 4'd0 : 4'(issue_words);
       desc_frame_start   <= starting;
       desc_open_after    <= open_after;

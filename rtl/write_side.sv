@@ -28,6 +28,10 @@ module write_side #(
 
   output logic [NUM_DEST*8-1:0] written_words,
   output logic [NUM_DEST*4-1:0] closed_frames,
+  output logic [1:0]            close_valid,
+  output logic [11:0]           close_dest,
+  output logic [5:0]            close_frame,
+  output logic [29:0]           close_length,
 
   input  logic                  freed_valid,
   input  logic [5:0]            freed_dest,
@@ -254,26 +258,12 @@ module write_side #(
   // --------------------------------------------------------------------------
   // Published counts
   // --------------------------------------------------------------------------
-  // The counts move at the clk_div2 edge that is the memories' write slot.
-  logic       publish_word;
-  logic       publish_close;
-  logic [5:0] publish_dest;
+  // The counts move at the clk_div2 edge that samples the write requests. The
+  // memories write one core cycle later, long before any read that the
+  // scheduler can derive from the counts. A frame's last word and its close
+  // are counted at the same edge.
   logic [7:0] written_count [NUM_DEST];
   logic [3:0] closed_count  [NUM_DEST];
-
-  always_ff @(posedge clk_div2) begin
-    if (rst_div2) begin
-      publish_word  <= 1'b0;
-      publish_close <= 1'b0;
-    end else begin
-      publish_word  <= write_unit;
-      publish_close <= lw_valid;
-    end
-  end
-
-  always_ff @(posedge clk_div2) begin
-    publish_dest <= in_dest;
-  end
 
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
@@ -283,11 +273,51 @@ module write_side #(
       end
     end else begin
       for (int d = 0; d < NUM_DEST; d++) begin
-        if (publish_dest == 6'(d)) begin
-          written_count[d] <= written_count[d] + 8'(publish_word);
-          closed_count[d]  <= closed_count[d] + 4'(publish_close);
+        if (in_select[d]) begin
+          written_count[d] <= written_count[d] + 8'(write_unit);
+          closed_count[d]  <= closed_count[d] + 4'(lw_valid);
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Closed frame lengths
+  // --------------------------------------------------------------------------
+  // Each close is also published with its length for one clk_div4 cycle, so
+  // the scheduler need not wait for a length read. The upper fields hold the
+  // close of the clk_div2 cycle that ends with a clk_div4 edge, the lower ones
+  // that of the other cycle; the scheduler samples both with the counts.
+  logic [3:0] current_closed;
+
+  always_comb begin
+    current_closed = '0;
+    for (int d = 0; d < NUM_DEST; d++) begin
+      if (in_select[d]) begin
+        current_closed = current_closed | closed_count[d];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (rst_div2) begin
+      close_valid <= 2'b00;
+    end else if (div4_edge_next) begin
+      close_valid[1] <= lw_valid;
+    end else begin
+      close_valid[0] <= lw_valid;
+    end
+  end
+
+  always_ff @(posedge clk_div2) begin
+    if (div4_edge_next) begin
+      close_dest[11:6]    <= in_dest;
+      close_frame[5:3]    <= current_closed[2:0];
+      close_length[29:15] <= lw_data;
+    end else begin
+      close_dest[5:0]     <= in_dest;
+      close_frame[2:0]    <= current_closed[2:0];
+      close_length[14:0]  <= lw_data;
     end
   end
 
