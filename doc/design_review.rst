@@ -34,9 +34,10 @@ Specification, section 11.
        frame's last word gave a credit loop of 27 to 31 cycles against 27
        words of cover, and fill fell to about 85%.
      - serious
-     - A slot returns with the first word credit after the scheduler has read
-       the frame's length. The longest credit-to-beat delay for full rate is
-       stated in the ds_mapper Interface, section 3.2.
+     - A slot returns with the first word credit or drop credit after the
+       scheduler has committed the frame's length. The longest
+       credit-to-beat delay for full rate is stated in the ds_mapper
+       Interface, section 3.2, and its limit is F-1.
      - single
    * - DR-3
      - A fragment that ended in the lower half of a 128-bit word left its last
@@ -75,8 +76,9 @@ Specification, section 11.
      - serious
      - Four-phase handshake in which each side starts from the other's
        synchronized state. presetn clears only the request flop. PREADY
-       stays low after presetn until the sides agree. PSLVERR at once during
-       rst_n. Idempotent writes.
+       stays low after presetn until the sides agree. During rst_n, PSLVERR
+       after at most two wait states without the handshake. Idempotent
+       writes.
      - reset_apb, apb
    * - DR-8
      - Without a frame length, a map longer than the frame pushed the next
@@ -151,9 +153,9 @@ fixes above. Its cases and the fixes taken are listed below.
        About 112 idle words followed, and the allocation was about 30%
        filled.
      - serious
-     - In-flight limit of 32 words, fill pieces of at most 8 words, and the
-       short-fragment rule. Allocations of several hundred words in the
-       workload.
+     - In-flight limit of 32 words, later 48 with a low mark of 32, fill
+       pieces of at most 8 words, and the short-fragment rules. Allocations
+       of several hundred words in the workload.
      - sparse, workload
    * - R2-2
      - 64 destinations with 4-word allocations and 64-byte frames needed two
@@ -170,16 +172,17 @@ fixes above. Its cases and the fixes taken are listed below.
      - serious
      - The map is invalid after rst_n, with page 0 active and page 1 shadow.
        Frames carry only a frame-start idle word and idle until the first
-       swap.
+       swap. Both pages are undefined after rst_n, and software writes the
+       shadow page in full before it requests a swap.
      - reset_core, swap
    * - R2-4
      - Dropping a bad frame raced with the scheduler and could return credits
        twice.
      - serious
      - Published words are never withdrawn. A frame that has any ends with an
-       aborted last fragment, empty if necessary. Credits for published
-       words come only from the dequeue, for unwritten words only from the
-       write side.
+       aborted last fragment, empty if necessary, which does occur. Credits
+       for published words come only from the dequeue, for unwritten words
+       only from the write side.
      - errors
    * - R2-5
      - With 16 bytes left of a frame and a 4-word allocation, one word was
@@ -189,3 +192,34 @@ fixes above. Its cases and the fixes taken are listed below.
        carries 8 bytes less, which follow in the next fragment. One lane
        against 3 words still leaves one idle word.
      - workload, odd_sizes
+
+
+3 Findings from the runs
+========================
+
+The bench runs of the built design found the case below. It is stated in the
+ds_mapper Specification, section 10.10, and the ds_mapper Interface, section
+3.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 36 9 32 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F-1
+     - One destination with 64-byte frames and one 1500-word allocation per
+       PON frame left 4 to 24 idle words after each frame start at a
+       credit-to-beat delay of 6 to 12 core cycles (98.4% fill at 12), and
+       4 idle words at an allocation end in 4 of 15 frames at 2 and 3
+       cycles. The destination gets no word credits during the open-ended
+       fill, so its released slots wait until its data flows again. The
+       credit loop itself is DR-2.
+     - minor
+     - None. Full rate is stated for a delay of at most 1 core cycle in this
+       case. The workload with 64 destinations filled 16,469 of 16,470
+       allocated words.
+     - single

@@ -215,14 +215,37 @@ the traffic manager for this port, and this is part of the interface.
 A cycle in which credit_valid is high returns one word credit of credit_dest.
 With credit_frame high in the same cycle it returns one frame slot as well. A
 word credit is returned once the last read of its queue word has passed. A
-frame slot is returned with the first word credit that the block sends for
-that destination after the scheduler has read the frame's length. At most one
-credit is returned per core cycle.
+frame slot is returned with the first word credit or drop credit that the
+block sends for that destination after the scheduler has committed the
+frame's length. At most one credit is returned per core cycle.
 
 The credit-to-beat delay counts from the cycle in which credit_valid returns
 a credit to the cycle in which the traffic manager presents the beat that
-uses it. The longest delay for which full rate holds is 12 core cycles, to be
-confirmed by the single-destination run.
+uses it. Full rate holds for a credit-to-beat delay of at most 1 core cycle
+with 64-byte frames to one destination. This was measured by the single run,
+with one destination, 64-byte frames, one allocation of 1500 words in each
+PON frame and take always high. The fill that it gives at each delay is
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Delay (core cycles)
+     - Fill
+   * - 0, 1
+     - 100%
+   * - 2, 3
+     - 4 idle words at the end of the allocation in 4 of 15 PON frames
+   * - 4, 5
+     - 100%
+   * - 6 to 12
+     - 4 to 24 idle words in each PON frame, right after the frame start
+       (98.4% at 12)
+
+Other traffic was measured only in the workload run, with 64 destinations,
+frames of 64 to about 1500 bytes and the bench's credit-to-beat delay of 1
+core cycle. It filled 16,469 of 16,470 allocated words.
 
 3.3 Protocol violations
 -----------------------
@@ -445,9 +468,10 @@ window, and a read of the MAP window returns the shadow page.
 
 After rst_n page 0 is active, page 1 is the shadow page, and the map is
 invalid. While the map is invalid, each frame is one frame-start idle word
-followed by idle words. The map pages are not reset, and their contents are
-unknown after power-up, so software writes all entries that the map uses
-before it requests the first swap.
+followed by idle words. After rst_n the contents of both map pages are
+undefined, because the SRAM keeps what it held and the registers of entry 0
+are reset. Software writes the shadow page in full before it requests a swap,
+and a read of a MAP entry not written since rst_n returns undefined data.
 
 Writing 1 to CTRL.swap requests a swap. The request is pending until the next
 superframe boundary, where the pages exchange, the map becomes valid, and the
@@ -513,7 +537,7 @@ register map is given below.
    * - 0x400 to 0x7FC
      - MAP[n]
      - RW
-     - unknown
+     - undefined
      - entry n = paddr[9:2] of the shadow page (section 5)
 
 6.2 Fields
@@ -569,7 +593,7 @@ The accesses that end with PSLVERR are listed below. Each has no effect.
      - not used
    * - any access while the clk_div4 side is in reset (rst_n low or not yet
        released)
-     - not used, the access ends at once
+     - not used, the access ends without the handshake (section 7)
 
 
 7 APB timing
@@ -589,7 +613,9 @@ side drops a request that it sees while a synchronized APB-reset flag is set.
 
 After rst_n alone, the clk_div4 side starts from the synchronized request
 state of the APB side, so a request in flight is neither repeated nor lost. An
-access during rst_n itself ends at once with PSLVERR.
+access while the clk_div4 side is in reset ends with PSLVERR after at most two
+wait states, without the handshake. PREADY, PRDATA and PSLVERR are driven from
+registers.
 
 
 8 Resets
@@ -609,8 +635,8 @@ APB side running. The outcome of each reset is given below.
    * - rst_n
      - s_axis_tready and credit_valid are low, the east pins show idle (type
        0, data 0), fec_frame_sync and fec_take are ignored, APB accesses end
-       at once with PSLVERR, registers return to their reset values, and the
-       queue contents and credits are discarded
+       with PSLVERR (section 7), registers return to their reset values, and
+       the queue contents and credits are discarded
      - The domains leave reset in the order phase counter, clk_div4,
        clk_div2, clk_core. s_axis_tready rises only after all three run. The
        east pins show idle until the first frame start. The map is invalid
@@ -623,12 +649,11 @@ APB side running. The outcome of each reset is given below.
      - the synchronized resets are held inactive
      -
 
-The release sequence takes a few core cycles. A fec_frame_sync pulse during it
-is either ignored or starts frame 0, depending on the step that the release
-has reached. A pulse after s_axis_tready has first risen is always taken, and
-the first pulse taken starts frame 0 of a superframe. An APB access is refused
-with PSLVERR until the release of the clk_div4 side has been seen on the APB
-side, and is performed normally after that.
+The release sequence takes a few core cycles. A fec_frame_sync pulse during it,
+before s_axis_tready first rises, may be ignored. A pulse after that is always
+taken, and the first pulse taken starts frame 0 of a superframe. An APB access
+is refused with PSLVERR until the release of the clk_div4 side has been seen
+on the APB side, and is performed normally after that.
 
 
 9 Requests that meet
@@ -645,8 +670,8 @@ resource is given below.
      - Outcome
    * - a write and a read of one queue word in one clk_div2 cycle
      - The read returns the new data, because the write slot comes first.
-       This does not occur in operation, because a word is visible to the
-       scheduler only after its write slot has passed.
+       This does not occur in operation, because any read that follows from
+       a word's written count comes long after that word's write slot.
    * - a MAP write while a swap is pending
      - PSLVERR, no effect.
    * - a MAP write in the clk_div4 cycle in which the swap takes effect
@@ -664,7 +689,7 @@ resource is given below.
        takes effect at this boundary. One that reaches it in the same cycle
        as the boundary takes effect at the next boundary.
    * - an APB access during rst_n
-     - Ends at once with PSLVERR, no effect.
+     - Ends with PSLVERR without the handshake (section 7), no effect.
    * - an APB access in flight when rst_n is asserted
      - Performed at most once. It ends normally or with PSLVERR. Its effect on
        registers is cleared by the reset, and a MAP write may or may not have
@@ -682,7 +707,8 @@ resource is given below.
        They are the units written before the violation, and the last
        fragment carries aborted = 1. Whether that fragment carries data or is
        an empty fragment after the data depends on timing, and both are
-       correct.
+       correct. A frame whose written bytes were all sent before the
+       violation ends with an empty aborted fragment.
    * - a beat that uses a credit still in the return queue
      - Accepted, not a violation (section 3.3).
    * - a write to DROP_BEATS or DROP_FRAMES in the clk_div4 cycle of an

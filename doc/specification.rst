@@ -20,8 +20,9 @@ leaves in every core cycle in which the FEC encoder asserts take. Software
 writes the shadow page of the map over APB on the north edge, and the pages
 swap at a superframe boundary without losing or repeating a byte.
 
-The block is implemented flat, as one level named ds_mapper, with about 48,000
-placed instances and nine SRAM macros. A flat block lets the three synchronous
+The block is implemented flat, as one level named ds_mapper, with about 37,000
+synthesized cells, about 43,500 placed instances before the clock tree and
+hold buffers, and nine SRAM macros. A flat block lets the three synchronous
 clock trees be built and balanced together, which the 128-bit crossings
 between clk_core and clk_div2 need. What is seen at the ports and registers is
 defined in the ds_mapper Interface.
@@ -171,8 +172,9 @@ and it is released in the order below.
 
 The clk_core ports open only when all logic behind them runs. Until then
 s_axis_tready and credit_valid are low, the east pins show idle, and
-fec_frame_sync is ignored. APB accesses end at once with PSLVERR until the
-clk_div4 domain runs.
+fec_frame_sync may be ignored. A pulse after s_axis_tready has first risen is
+always taken. Until the clk_div4 domain runs, an APB access ends with PSLVERR
+after at most two wait states, without the handshake.
 
 presetn resets the APB side alone (rst_apb on pclk_root). The control and
 status registers live on the clk_div4 side, so presetn does not change them.
@@ -273,10 +275,13 @@ The write side holds in flops, for each destination, the write pointer, the
 byte count of the open frame, the bad-frame flag, the occupancy (written minus
 freed words) and the frame slots in use. It writes one queue word and at most
 one frame length per clk_div2 cycle. It publishes two counts to the scheduler
-for each destination: the words whose write slot has passed (modulo 256) and
-the length entries written (modulo 16). A frame's closed count is updated
-after its last word and no later than the count of any word of the next
-frame.
+for each destination: the words written (modulo 256) and the length entries
+written (modulo 16). A frame's last word and its close are counted at the same
+edge. At that edge the write side also publishes the closed frame's
+destination, closed count and length (close_valid, close_dest, close_frame,
+close_length) for one clk_div4 cycle, so that the scheduler can commit the
+frame without a length read. The newest word of an open frame is published
+like any other.
 
 The write side finds violations 1, 4, 6 and 7, closes a bad frame as an
 aborted frame of the bytes already written, returns the credits of dropped
@@ -288,9 +293,13 @@ last read.
 ---------------------------
 
 The scheduler compares the published counts with the counts that it has
-scheduled to find the data available for each destination. It reads frame
-lengths from the length memory ahead of need, so that the first fragment of a
-destination's next frame costs no bubble. It pushes at most one descriptor per
+scheduled to find the data available for each destination. When the
+destination of a close published by the write side is being served, the
+scheduler takes the length from the close and commits the frame without
+waiting for a length read. The length memory still stores every length. A
+length that was not caught at close is read from it ahead of need and kept in
+a lookahead of six entries, so that the first fragment of a destination's next
+frame costs no bubble. It pushes at most one descriptor per
 clk_div4 cycle into the descriptor queue, successive fragments of one
 destination included, under the rules of section 10. The descriptor fields are
 listed below.
@@ -323,9 +332,6 @@ listed below.
    * - finish_last
      - 1
      - the last queue word touched is finished by this fragment
-   * - frame_credits
-     - 2
-     - frame slots to return with the first word credits of this fragment
    * - fill_words
      - 4
      - 1 to 8 for a fill piece
@@ -350,14 +356,20 @@ and reads only the shadow page.
 -----------
 
 The dequeue takes descriptors from its queue of 8, which is written on
-clk_div4 and read on clk_div2. It requests one read pair per clk_div2 cycle
-and passes data and control to the realigner. It keeps no state per
-destination, so a queue word split over two fragments is simply read twice.
-It returns one word credit for each finished word, with credit_frame on the
-first frame_credits of them, and merges the drop credits of the write side.
-Both go through one credit queue to the credit pins, at most one per core
-cycle. A finished word is reported to the write side as freed once its read
-slot has passed.
+clk_div4 and read on clk_div2. Its ready signal is high while at most 5 of
+the 8 entries are used, because the scheduler pushes from a registered copy
+of it and up to three more descriptors can arrive. The dequeue requests one
+read pair per clk_div2 cycle and passes data and control to the realigner.
+It keeps no read state per destination, so a queue word split over two
+fragments is simply read twice.
+
+The dequeue returns one word credit for each finished word, which waits in a
+queue of finished words, and merges the drop credits of the write side. A word
+credit leaves at the middle core edge of a clk_div2 cycle and a drop credit at
+its end, so the credit pins carry at most one credit per core cycle. It also
+keeps a count of pending frame slots for each destination, which section 10.10
+describes. A finished word is reported to the write side as freed once its
+read slot has passed.
 
 4.6 Realigner
 -------------
@@ -375,13 +387,14 @@ fragment never waits behind fill.
 ----------------
 
 The output stage inserts the header check into header halves and writes the
-words into an output queue on clk_core, 8 entries of two halves. Its ready
-signal to the realigner is registered and is high while at least 5 entries are
-free, and the realigner sends at most 4 more words after it falls. The queue
-is narrowed to 64 bits. fec_take is registered at the pin, and the registered
-take advances the output register on the next edge. The registered take drives
-about 70 flops and is buffered from one flop. fec_data and fec_word_type come
-straight from flops.
+words into an output queue on clk_core, 8 entries of two halves. Flow control
+is exact credit counting rather than a ready signal. The output stage returns
+a count of released entries (queue_pops), and the dequeue launches a word
+toward the queue only while fewer than 8 of its launched words are not yet
+released. The queue is narrowed to 64 bits. fec_take is registered at the pin,
+and the registered take advances the output register on the next edge. The
+registered take drives about 70 flops and is buffered from one flop. fec_data
+and fec_word_type come straight from flops.
 
 A half that carries open_after sets the open-fill state, and a frame-start
 half clears it. The output shows idle whenever the queue is empty. An empty
@@ -401,9 +414,9 @@ synchronizers. The clk_div4 side performs the access and returns an
 acknowledge the same way, and both sides return to idle in a four-phase
 handshake. The registers live on the clk_div4 side and are reset by rst_n. A
 synchronized copy of rst_div4 on the APB side lets an access during rst_n end
-at once. The drop counters add the increments of the ingress (clk_core) and
-of the write side (clk_div2). The reset rules of the handshake are part of
-the ds_mapper Interface, section 7.
+with PSLVERR without the handshake. The drop counters add the increments of
+the ingress (clk_core) and of the write side (clk_div2). The reset rules of
+the handshake are part of the ds_mapper Interface, section 7.
 
 
 5 Memories
@@ -497,11 +510,12 @@ given below.
      - clk_div2 edge n + 2, valid through clk_div2 cycle n + 2
 
 The write slot comes first, so a read of a word in the cycle of its write
-returns the new data. A word is counted as written, and so becomes visible to
-the scheduler, only after its write slot has passed. Its credit returns only
-after its last read slot has passed. The length memory is written in the same
-way. The scheduler samples a length read at clk_div4 edge m and has the data
-in clk_div4 cycle m + 1.
+returns the new data. The written count of a word moves at the clk_div2 edge
+that samples its write request, and the write slot follows at the next
+clk_div2 edge, long before any read that the scheduler can derive from the
+count. A word's credit returns only after its last read slot has passed. The
+length memory is written in the same way. The scheduler samples a length read
+at clk_div4 edge m and has the data in clk_div4 cycle m + 1.
 
 
 6 Data flow and pipeline
@@ -509,8 +523,8 @@ in clk_div4 cycle m + 1.
 
 Data flows from west to east. The ingress pairs beats into 16-byte units,
 one per clk_div2 cycle, and the write side writes them to the queue ring of
-their destination. When a frame ends, its length goes to the length memory
-and its closed count is published.
+their destination. When a frame ends, its length goes to the length memory,
+and its closed count is published together with the length.
 
 Frames start at a queue word boundary. A fragment that ends inside a frame
 carries whole 8-byte lanes, so the next fragment of that frame starts at byte
@@ -521,9 +535,10 @@ output stage adds the header check and hands one word to the pins for each
 take.
 
 Credits flow back to the west. A word credit returns when the last read slot
-of its word has passed, and a frame slot returns with the first word credit of
-its destination after the scheduler has read the frame's length. Drop credits
-from the write side share the credit queue.
+of its word has passed, and a frame slot returns with the first word credit or
+drop credit of its destination after the scheduler has committed the frame's
+length (section 10.10). Drop credits from the write side share the credit
+pins.
 
 The pipeline from the scheduler to the pins is listed below. The cycles of
 each stage are those of the frame-sync budget in section 8.3.
@@ -595,8 +610,9 @@ below.
 A lighter synthesis moves the balance. At 4,980 um2 of cells the ratio of
 1.4:1 gives only 139.6 um, so the band sets the width to 143 um and the ratio
 falls to 1.33. The floorplan script reads the cell area of the synthesized
-netlist and records the outline it derives. The outline is fixed at RTL
-freeze.
+netlist and records the outline it derives. For the netlist of section 9.3 it
+derived a core of 145.692 um by 192.510 um (die 150.012 um by 196.830 um), a
+ratio of 1.32, at 52.9% utilization. The outline is fixed at RTL freeze.
 
 7.2 Macros
 ----------
@@ -784,6 +800,24 @@ A mismatch of insertion delay between two trees lands on setup at one end of
 a crossing and on hold at the other, so the skew limit applies between trees
 as well as within each.
 
+The setup slack after detailed placement of the netlist of section 9.3, at the
+slow corner with ideal clocks, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - Clock
+     - Setup slack
+   * - clk_core
+     - +139.9 ps
+   * - clk_div2
+     - +349.3 ps
+   * - clk_div4
+     - +573.2 ps
+   * - pclk
+     - +4311.5 ps
+
 8.3 Frame-sync budget
 ---------------------
 
@@ -858,6 +892,10 @@ phase. The budget assumes that the descriptor queue and the output queue hold
 nothing ahead of the frame-start word. The clip of the map 40 words before the
 frame's end (section 10.7) ensures this whenever FRAME_WORDS fits the frame.
 
+The table is the plan. The bench runs measure 27 to 31 core cycles from
+fec_frame_sync to the frame-start word, up to three cycles more than planned
+and within the bound of 40.
+
 
 9 Sizes
 =======
@@ -894,28 +932,27 @@ the scheduler's constants are listed below.
      - 8 words
      - longest fill piece
    * - IN_FLIGHT_LIMIT
-     - 32 words
+     - 48 words
      - a descriptor is pushed only while fewer words are pushed and not yet
        taken
    * - IN_FLIGHT_LOW
-     - 16 words
-     - words in flight needed for a short fragment
+     - 32 words
+     - words in flight needed for a short fragment, and below which fill is
+       pushed
    * - MAX_FRAME
      - 16383 bytes
      - longest client frame
 
 DEPTH is even so that a ring alternates between even and odd banks across its
-wrap. TDEST and credit_dest stay 6 bits for all values of NUM_DEST. A count
-above 64 would contradict the 6-bit TDEST and the 64 destinations of the
-block, so NUM_DEST is set within 48 to 64 from the cell count of the first
-synthesis. If
-the block is still off its planned size there, the planned size is corrected
-rather than the design padded or cut. Each destination moves about 260 cells.
+wrap. TDEST and credit_dest stay 6 bits for all values of NUM_DEST. NUM_DEST
+stays 64, the largest count that a 6-bit TDEST allows. Each destination moves
+about 260 cells.
 
-9.2 Planned cells
------------------
+9.2 Planned size
+----------------
 
-The planned synthesized cells at NUM_DEST = 64 are listed below.
+The first estimate of synthesized cells at NUM_DEST = 64 is listed below by
+part.
 
 .. list-table::
    :header-rows: 1
@@ -935,28 +972,42 @@ The planned synthesized cells at NUM_DEST = 64 are listed below.
      - 7,500
    * - total synthesized
      - 31,000
-   * - placed instances, with taps, clock tree and repair buffers
-     - 48,000
+
+The estimate of 48,000 placed instances, with taps, clock tree and repair
+buffers, is not reached at 64 destinations, and the block is not padded to
+reach it. The planned size is therefore corrected to about 37,000 synthesized
+cells and, before the clock tree and hold buffers, about 43,500 placed
+instances.
 
 9.3 Measured sizes
 ------------------
 
-The measured sizes are listed below as they become known.
+The measured sizes are listed below. The synthesis is make synth at commit
+6bc2cc0, and the placement is the detailed placement of that netlist, before
+the clock tree and hold buffers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 20 20 20
+   :widths: 60 40
 
-   * - Build
-     - NUM_DEST
-     - Synthesized cells
-     - Placed instances
-     - Utilization
-   * - first synthesis
-     - see runs
-     - see runs
-     - see runs
-     - see runs
+   * - Quantity
+     - Value
+   * - NUM_DEST
+     - 64
+   * - synthesized cells
+     - 36,631
+   * - registers
+     - 8,932
+   * - synthesized area
+     - 14,652 um2
+   * - of which macros
+     - 9,480 um2
+   * - placed instances
+     - 43,495
+   * - of which tap and end cells
+     - 4,159
+   * - utilization after placement
+     - 0.561
 
 
 10 Scheduler rules
@@ -990,21 +1041,29 @@ smaller size is refused with PSLVERR.
 10.3 In-flight limit
 --------------------
 
-A descriptor is pushed only while fewer than 32 words are pushed and not yet
+A descriptor is pushed only while fewer than 48 words are pushed and not yet
 taken at the pins. The scheduler counts the words that it pushes and compares
 them with taken_words from the output stage. The limit keeps the scheduler
 close to the pins, so that it decides about fill late and sends data that
-arrives during a long fragment in the same allocation. It still covers the 15
-core cycles from a descriptor push to the pins with room for the next
-descriptor.
+arrives during a long fragment in the same allocation. It still covers the
+loop of about 27 core cycles from the push decision to the pins, with room
+for the next descriptor. The low mark of 32 words in flight governs fill and
+short fragments (sections 10.4 and 10.6).
 
 10.4 Fill pieces
 ----------------
 
 Words of an allocation that its destination cannot fill become fill pieces of
-at most 8 words. A fill piece never leaves exactly one word of the allocation
+at most 8 words. While the length of a closed frame of the destination is
+still awaited, a fill piece is at most 4 words, so that the fragment behind it
+follows soon. A fill piece never leaves exactly one word of the allocation
 when this can be avoided. The short pieces let data that arrives during a
 fill be taken at the next descriptor.
+
+When nothing can be sent, a fill piece waits while at least 32 words are in
+flight and is pushed once fewer are. Data that arrives meanwhile then leaves
+as a fragment instead of queueing behind fill that was pushed early. The last
+single word of an allocation can only be fill and is pushed at once.
 
 10.5 One-word remainder
 -----------------------
@@ -1024,11 +1083,28 @@ payload words except in this case.
 10.6 Short fragments
 --------------------
 
-A fragment shorter than 4 words that ends neither its frame nor its
-allocation is pushed only while at least 16 words are in flight. Otherwise a
-fill piece is pushed instead. Without this rule a destination whose data
-arrives slowly would be sent as a string of short fragments, each taking a
-descriptor cycle for fewer than 4 words, and the output would run empty.
+The rules below apply to a fragment that ends neither its frame nor its
+allocation. Sizes are in output words, the header included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fragment
+     - Rule
+   * - shorter than 4 words
+     - pushed only while at least 32 words are in flight, otherwise a fill
+       piece is pushed instead
+   * - 8 words or fewer
+     - waits while 40 or more words are in flight
+   * - shorter than 5 words
+     - also waits while the descriptor queue is at least half full (4 of 8
+       entries)
+
+Without these rules a destination whose data arrives slowly would be sent as a
+string of short fragments, each taking a descriptor cycle for few words, and a
+descriptor queue full of them would stop the scheduler while the output
+drains. While a fragment waits, its data grows.
 
 10.7 Frame start, clip and open fill
 ------------------------------------
@@ -1056,6 +1132,10 @@ boundary, where the pages exchange and the map becomes valid. A swap touches
 no byte state of any destination, so a fragment in progress continues in the
 next allocation of its destination under the new map.
 
+The map pages are not cleared by rst_n. The SRAM keeps what it held and the
+entry-0 registers are reset, so the contents of both pages are undefined after
+rst_n. Software writes the shadow page in full before it requests a swap.
+
 10.9 Aborted frames
 -------------------
 
@@ -1063,18 +1143,36 @@ A protocol violation never withdraws a published word. The words of a bad
 frame that were written before the violation stay in the queue and are sent.
 The write side closes the frame as aborted with the bytes written, and the
 last fragment of the frame carries aborted = 1. When all written bytes have
-already been sent, that last fragment is empty, a header with length 0. A
-frame with no written word produces nothing at the pins. Credits for published
+already been sent, that last fragment is empty, a header with length 0. The
+newest word of an open frame is not held back from the scheduler, so empty
+aborted fragments do occur in operation. A frame with no written word
+produces nothing at the pins. Credits for published
 words come only from the dequeue, and credits for units that were never
 written come only from the write side, so no credit returns twice.
 
 10.10 Frame slots
 -----------------
 
-Each frame length that the scheduler reads frees one frame slot. The scheduler
-pulses slot_freed to the write side and attaches the slot as frame_credits to
-the next fragment of that destination that finishes at least one word. The
-dequeue sets credit_frame on the first word credits of that fragment.
+Each frame length that the scheduler takes frees one frame slot. The slot is
+released when the frame is committed, or earlier when a length read ahead is
+kept in the lookahead for a later frame. At most two kept lengths have
+released their slots at a time, and they are released in frame order, because
+the write side reuses the length entries in order. The scheduler pulses
+slot_freed to the write side and to the dequeue.
+
+The dequeue keeps a count of pending slots for each destination. A pending
+slot leaves with the next word credit or drop credit that the block returns for
+that destination, which then carries credit_frame = 1. When both fall in one
+cycle, the word credit leaves first and takes the slot.
+
+With 64-byte frames, the four frame slots of one destination cover 36 output
+words. In steady state the slot loop takes about 24 + N core cycles for a
+credit-to-beat delay of N, which the 36 words cover up to about N = 12. At the
+start of each PON frame, however, the destination has had no word credits
+during the open-ended fill, so its released slots cannot return until its
+data flows again. For one destination with 64-byte frames, full rate is
+therefore measured to hold only up to a delay of 1 core cycle. The figures
+are given in the ds_mapper Interface, section 3.2.
 
 
 11 Verification plan
@@ -1134,9 +1232,10 @@ Design Review).
        40-cycle bound
      - DR-8
    * - single
-     - one destination with 64-byte frames in one long allocation at the
-       longest credit-to-beat delay
-     - DR-2
+     - one destination with 64-byte frames in one allocation of 1500 words,
+       take always high, at a credit-to-beat delay of 1 core cycle, with the
+       fill recorded at 12 cycles
+     - DR-2, F-1
    * - odd_sizes
      - odd allocation sizes, fragments that end in either half, last entries
        with odd word counts
@@ -1171,6 +1270,11 @@ The workload prints two figures, whose goals are listed below.
 The idle word of the remaining case in section 10.5 counts against
 alloc_fill_pct. In the RTL, an assertion reports an empty output queue inside
 an allocation.
+
+The fill goal is an open item. The bench's workload run, seed 1, filled
+16,469 of 16,470 allocated words (99.99%), so alloc_fill_pct is 99 and misses
+the goal of 100 by one word. That word is the idle word of the case above, a
+1-lane frame end against a 3-word rest of an allocation.
 
 
 12 Sign-off
@@ -1229,7 +1333,7 @@ fails when it cannot run or cannot read its input. They are listed below.
      - 25%
    * - instance count
      - placed instances, with and without taps and buffers
-     - about 48,000 planned
+     - about 43,500 planned before the clock tree and hold buffers
    * - instance count
      - utilization of cells and macros in the core
      - 53% at floorplan
