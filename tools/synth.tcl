@@ -57,7 +57,7 @@ set_thread_count $threads
 # Constraints and build
 # ----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize
+synthesize -stages [file join $out_dir stages]
 
 # ----------------------------------------------------------------------------
 # Results

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# equivalence.sh  Netlist of ds_mapper proved against the RTL
+# ----------------------------------------------------------------------------
+# Usage: tools/equivalence.sh FILE_LIST NETLIST STAGES_DIR WORK_DIR
+set -euo pipefail
+
+# A step that fails before the proof must not look like a proven difference.
+trap 'exit 5' ERR
+
+file_list=$1
+netlist=$2
+stages=$(realpath "$3")
+top=ds_mapper
+threads=${THREADS:-4}
+budget_seconds=${EQUIV_BUDGET:-1800}
+
+# The checker refuses paths through a symbolic link and inputs in its own
+# folder, so it runs in the resolved work folder with the inputs one below.
+mkdir -p "$4"
+work=$(realpath "$4")
+rm -rf "$work/inputs" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
+mkdir -p "$work/inputs"
+[ -f "$stages/hints.lec" ] || { echo "equivalence: no synthesis stages in $stages"; exit 5; }
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+lib_dir=$(realpath "$FLOW_HOME/platforms/asap7/lib/NLDM")
+libraries=()
+for vt in R L; do
+  libraries+=("$lib_dir/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib")
+  libraries+=("$lib_dir/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz")
+  libraries+=("$lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz")
+  libraries+=("$lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz")
+  libraries+=("$lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz")
+done
+libraries+=("$lib_dir/fakeram_256x128.lib" "$lib_dir/fakeram7_256x32.lib")
+
+# ----------------------------------------------------------------------------
+# Reference and netlist copy
+# ----------------------------------------------------------------------------
+# The RTL ties scan_out low and the stitched chains drive it, so the port
+# leaves both sides. scan_en is held low below, which keeps the chains out of
+# every other output.
+library_flags=()
+for library in "${libraries[@]}"; do
+  library_flags+=(--lib "$library")
+done
+gatesyn ref --top "$top" "${library_flags[@]}" --remove-port scan_out \
+  -o "$work/inputs/reference.v" --findings "$work/inputs/reference.findings" \
+  -f "$file_list" > "$work/reference.log" 2>&1 \
+  || { tail -20 "$work/reference.log"; exit 4; }
+
+python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/inputs/netlist.v" \
+  --top "$top" --port scan_out
+
+# ----------------------------------------------------------------------------
+# Job
+# ----------------------------------------------------------------------------
+quoted=$(printf "'%s', " "${libraries[@]}")
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['inputs/reference.v', 'inputs/reference.v.boxes']
+  - ['inputs/netlist.v', 'inputs/reference.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk_core', 'pclk', 'scan_clk']
+control_rule: off
+constants: {scan_en: 0, scan_mode: 0}
+reset: {rst_n: 0, presetn: 0}
+reset_cycles: 8
+unset_registers: chosen_after_reset
+ignored_cells: ['TAPCELL_ASAP7_75t_R']
+hints: ['$stages']
+budget_wall_s: $budget_seconds
+threads: $threads
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+EOF
+
+# ----------------------------------------------------------------------------
+# Proof
+# ----------------------------------------------------------------------------
+cd "$work"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+grep -E 'Verdict' run.log || tail -5 run.log
+exit $status
