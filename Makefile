@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# Makefile  ds_mapper synthesis and layout through placement
+# Makefile  ds_mapper synthesis, layout and sign-off views
 # ----------------------------------------------------------------------------
 include tools/tools.mk
 
@@ -17,7 +17,9 @@ export BUILD_DIR NETLIST
 export SDC_FILE := $(SDC_FUNC)
 
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
-        check-stages check-floorplan check-floorplan-placed test-floorplan-check count ci-flow clean FORCE
+        cts shift_hold route eco final layout-picture clock-report test-clock-report \
+        check-stages check-floorplan check-floorplan-placed test-floorplan-check count ci-flow \
+        equiv test-equiv-check clean FORCE
 
 all: place
 
@@ -72,6 +74,53 @@ $(eval $(call stage,detail_place,$(call STAGE_DB,scan_stitch) flow/detail_place.
 
 place: detail_place check-floorplan-placed count
 
+$(eval $(call stage,cts,$(call STAGE_DB,detail_place) flow/cts.tcl $(FLOW_BASE) $(SDC_FUNC)))
+
+# Hold in scan shift is repaired with the shift constraints, which the stages
+# before it must not inherit.
+$(eval $(call stage,shift_hold,$(call STAGE_DB,cts) flow/shift_hold.tcl $(FLOW_BASE) $(SDC_SHIFT)))
+$(call STAGE_DB,shift_hold): private SDC_FILE := $(SDC_SHIFT)
+
+$(eval $(call stage,route,$(call STAGE_DB,shift_hold) flow/route.tcl $(FLOW_BASE) $(SDC_FUNC)))
+
+# A round of fixes on the routed layout, in scan shift: with extracted wires
+# a few scan inputs miss hold that the estimate at shift_hold passed.
+$(eval $(call stage,eco,$(call STAGE_DB,route) flow/eco.tcl $(FLOW_BASE) $(SDC_SHIFT)))
+$(call STAGE_DB,eco): private SDC_FILE := $(SDC_SHIFT)
+
+$(eval $(call stage,final,$(call STAGE_DB,eco) flow/final.tcl scripts/def_to_gds.py $(FLOW_BASE) $(SDC_FUNC)))
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+layout-picture: doc/layout.png
+
+doc/layout.png: $(call STAGE_DB,final) scripts/layout_picture.tcl
+	@echo "== layout picture"
+	@LAYOUT_DEF=$(BUILD_DIR)/final/ds_mapper.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1 || \
+	    { tail -20 $(BUILD_DIR)/final/picture.log; exit 1; }
+	@test -s $@ || { echo "FAIL layout-picture: no $@ written"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+CLOCK_LOG      := $(BUILD_DIR)/final/clock_report.log
+CLOCK_TEST_LOG := $(BUILD_DIR)/final/clock_report_broken.log
+
+clock-report: $(call STAGE_DB,final)
+	@CLOCK_STAGE=final $(call layout,scripts/clock_report.tcl) > $(CLOCK_LOG) 2>&1; \
+	    status=$$?; sed -n '/^Parasitics/,$$p' $(CLOCK_LOG) | grep . || tail -20 $(CLOCK_LOG); \
+	    exit $$status
+
+# A skew limit of 1 ps must fail the report, and for its skew.
+test-clock-report: $(call STAGE_DB,final)
+	@if CLOCK_STAGE=final SKEW_LIMIT=1 $(call layout,scripts/clock_report.tcl) > $(CLOCK_TEST_LOG) 2>&1; then \
+	    echo "FAIL test-clock-report: the report passed a skew limit of 1 ps"; exit 1; fi
+	@grep -q '^FAIL clk_core skew .* over 1 ps' $(CLOCK_TEST_LOG) || \
+	    { echo "FAIL test-clock-report: no skew failure reported"; tail -5 $(CLOCK_TEST_LOG); exit 1; }
+	@echo "PASS test-clock-report: a skew limit of 1 ps failed the report"
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -114,6 +163,32 @@ test-floorplan-check: $(call STAGE_DB,scan_stitch)
 	done
 	@echo "PASS test-floorplan-check: the broken case failed on each of its faults"
 
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The stitched netlist is the last one of the CI flow. Synthesis leaves its
+# inner stages beside its netlist to guide the proof.
+LAST_NETLIST := $(BUILD_DIR)/scan_stitch/ds_mapper.v
+STAGES_DIR   := $(BUILD_DIR)/synth/stages
+
+equiv: $(call STAGE_DB,scan_stitch)
+	@$(call equivalence,$(RTL_LIST),$(LAST_NETLIST),$(STAGES_DIR),$(BUILD_DIR)/equiv) || \
+	    { echo "FAIL equiv: the stitched netlist is not proved equal to the RTL"; exit 1; }
+	@echo "PASS equiv: the stitched netlist is equal to the RTL"
+
+# One gate of a copy is changed, and the check must prove the difference.
+BROKEN_DIR := $(BUILD_DIR)/equiv_broken
+
+test-equiv-check: $(call STAGE_DB,scan_stitch)
+	@mkdir -p $(BROKEN_DIR)
+	@sed -z -f tests/cases/equiv_broken.sed $(LAST_NETLIST) > $(BROKEN_DIR)/ds_mapper.v
+	@! cmp -s $(LAST_NETLIST) $(BROKEN_DIR)/ds_mapper.v || \
+	    { echo "FAIL test-equiv-check: the case changed no gate"; exit 1; }
+	@$(call equivalence,$(RTL_LIST),$(BROKEN_DIR)/ds_mapper.v,$(STAGES_DIR),$(BROKEN_DIR)/check); \
+	    status=$$?; [ $$status -eq $(equivalence_differs) ] || \
+	    { echo "FAIL test-equiv-check: exit $$status, not a proven difference"; exit 1; }
+	@echo "PASS test-equiv-check: the changed gate was found"
+
 count: $(call STAGE_DB,detail_place)
 	@COUNT_DB=$< $(call layout,scripts/count_instances.tcl) 2>&1 | tee $(BUILD_DIR)/detail_place/count.rpt | \
 	    sed -n '/^item/,$$p'
@@ -124,7 +199,8 @@ count: $(call STAGE_DB,detail_place)
 ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place checks)
+	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \
+	    equiv equiv_broken)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -132,3 +208,73 @@ clean:
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# ----------------------------------------------------------------------------
+# Scan shift, reset and cell mix checks
+# ----------------------------------------------------------------------------
+.PHONY: scan-shift test-scan-shift reset-xcheck test-reset-xcheck vt-share test-vt-share
+
+# The latest layout netlist and layout are taken unless named on the command
+# line. The chain list of the stitch stage gives the chain lengths.
+LATEST_STAGES  := final detail_place scan_stitch
+SCAN_NETLIST   ?= $(firstword $(wildcard $(foreach stage,$(LATEST_STAGES),$(BUILD_DIR)/$(stage)/ds_mapper.v)))
+SCAN_CHAINS    ?= $(BUILD_DIR)/scan_stitch/chains.txt
+SCAN_DIR       := $(BUILD_DIR)/scan_shift
+RESET_NETLIST  ?=
+RESET_DIR      := $(BUILD_DIR)/reset_xcheck
+VT_DESIGN      ?= $(firstword $(wildcard $(foreach stage,$(LATEST_STAGES),$(BUILD_DIR)/$(stage)/ds_mapper.def)))
+VT_LIMIT       ?= 25
+VT_DIR         := $(BUILD_DIR)/vt_share
+SIM_SEED       ?= 1
+
+scan-shift:
+	@scripts/scan_shift.sh "$(SCAN_NETLIST)" $(SCAN_CHAINS) $(SCAN_DIR)/check $(SIM_SEED)
+
+# Chain 3 with its head flop bypassed must fail, and on chain 3 alone.
+test-scan-shift:
+	@mkdir -p $(SCAN_DIR)/broken
+	@tests/cases/scan_chain_cut.py "$(SCAN_NETLIST)" $(SCAN_DIR)/broken/ds_mapper.v 3
+	@if scripts/scan_shift.sh $(SCAN_DIR)/broken/ds_mapper.v $(SCAN_CHAINS) $(SCAN_DIR)/broken/check $(SIM_SEED) \
+	        > $(SCAN_DIR)/broken/check.log 2>&1; then \
+	    echo "FAIL test-scan-shift: the cut chain passed"; exit 1; fi
+	@sed -n '/^ *chain /,/^FAIL/p' $(SCAN_DIR)/broken/check.log
+	@failed=$$(awk '$$1 ~ /^[0-7]$$/ && $$5 + $$6 > 0 { print $$1 }' $(SCAN_DIR)/broken/check.log | tr '\n' ' '); \
+	    [ "$$failed" = "3 " ] || { echo "FAIL test-scan-shift: failing chains '$$failed', not chain 3 alone"; exit 1; }
+	@echo "PASS test-scan-shift: the cut chain 3 failed the shift"
+
+# The netlist runs only when RESET_NETLIST names one.
+reset-xcheck:
+	@status=0; \
+	    scripts/reset_xcheck.sh rtl $(RTL_LIST) $(RESET_DIR)/rtl $(SIM_SEED) || status=1; \
+	    if [ -n "$(RESET_NETLIST)" ]; then \
+	        scripts/reset_xcheck.sh netlist $(RESET_NETLIST) $(RESET_DIR)/netlist $(SIM_SEED) || status=1; \
+	    fi; \
+	    exit $$status
+
+# The RTL with the reset of pslverr removed must fail, and on pslverr.
+test-reset-xcheck:
+	@tests/cases/reset_drop.py $(RTL_LIST) $(RESET_DIR)/broken
+	@if scripts/reset_xcheck.sh rtl $(RESET_DIR)/broken/files.f $(RESET_DIR)/broken/check $(SIM_SEED) \
+	        > $(RESET_DIR)/broken/check.log 2>&1; then \
+	    echo "FAIL test-reset-xcheck: the RTL without the pslverr reset passed"; exit 1; fi
+	@sed -n '/^ *output /,/^FAIL/p' $(RESET_DIR)/broken/check.log
+	@awk '$$1 == "pslverr" && $$5 > 0 { found = 1 } END { exit !found }' $(RESET_DIR)/broken/check.log || \
+	    { echo "FAIL test-reset-xcheck: pslverr was not reported unknown"; exit 1; }
+	@echo "PASS test-reset-xcheck: the unreset pslverr failed the check"
+
+vt-share:
+	@mkdir -p $(VT_DIR)
+	@VT_DESIGN="$(VT_DESIGN)" VT_LIMIT=$(VT_LIMIT) $(call layout,scripts/vt_share.tcl) > $(VT_DIR)/vt_share.log 2>&1; \
+	    status=$$?; sed -n '/^flavour/,$$p' $(VT_DIR)/vt_share.log | grep . || \
+	    { tail -5 $(VT_DIR)/vt_share.log; echo "FAIL vt-share: no report from $(VT_DESIGN)"; }; \
+	    [ $$status -eq 0 ] && grep -q '^PASS vt share' $(VT_DIR)/vt_share.log
+
+# Two inverters, one of them SLVT, must fail the 25% limit.
+test-vt-share:
+	@mkdir -p $(VT_DIR)
+	@if VT_DESIGN=tests/cases/vt_share_half.def VT_LIMIT=25 $(call layout,scripts/vt_share.tcl) \
+	        > $(VT_DIR)/vt_share_half.log 2>&1; then \
+	    echo "FAIL test-vt-share: half SLVT passed"; exit 1; fi
+	@grep -q '^FAIL vt share: SLVT is 50.00%' $(VT_DIR)/vt_share_half.log || \
+	    { echo "FAIL test-vt-share: no SLVT share failure reported"; tail -5 $(VT_DIR)/vt_share_half.log; exit 1; }
+	@echo "PASS test-vt-share: half SLVT failed the limit"

@@ -48,11 +48,11 @@ set m6_spacing          0.096
 set m6_pitch            5.4
 set m6_offset           0.513
 set m8_width            1.6
-set m8_spacing          0.4
+set m8_spacing          1.0
 set m8_pitch            20.0
 set m8_offset           5.0
 set m9_width            1.6
-set m9_spacing          0.4
+set m9_spacing          1.0
 set m9_pitch            20.0
 set m9_offset           5.0
 set v6_cut_pitch        {0.34 0.08}
@@ -86,3 +86,67 @@ set scan_flop_map {
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
 }
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+set port_buffer         BUFx2_ASAP7_75t_R
+set cts_root_buffer     BUFx12f_ASAP7_75t_L
+set cts_buffers         {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew        40
+set cts_cluster_size    24
+set cts_cluster_span    40
+set clock_wire_layer    M5
+set memory_clock_pin    clk
+set memory_clock_buffer BUFx6f_ASAP7_75t_L
+set pclk_delay_cell     HB4xp67_ASAP7_75t_R
+set pclk_delay_limit    12
+set hold_margin         15
+set setup_margin        10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set layer_adjustments {
+    M2  0.45
+    M3  0.30
+    M4  0.25
+    M5  0.20
+    M6  0.15
+    M7  0.15
+}
+set antenna_margin      10
+set route_seed          0
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+set fill_masters {
+    FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_R
+    DECAPx1_ASAP7_75t_R
+    DECAPx2_ASAP7_75t_R
+    DECAPx4_ASAP7_75t_R
+    DECAPx6_ASAP7_75t_R
+    DECAPx10_ASAP7_75t_R
+    FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_L
+    DECAPx1_ASAP7_75t_L
+    DECAPx2_ASAP7_75t_L
+    DECAPx4_ASAP7_75t_L
+    DECAPx6_ASAP7_75t_L
+    DECAPx10_ASAP7_75t_L
+}
+
+# ----------------------------------------------------------------------------
+# Changes on the routed layout
+# ----------------------------------------------------------------------------
+# Hold repair pads every end under its margin. The routed layout is timed from
+# extraction, so the smaller margin serves there and spares buffers.
+set eco_hold_margin     5
+
+# ----------------------------------------------------------------------------
+# Streaming and pictures
+# ----------------------------------------------------------------------------
+set gds_pin_datatype    251
+set picture_width       480

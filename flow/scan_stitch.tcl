@@ -133,3 +133,4 @@ foreach tie [lsort -unique $ties] {
 global_connect
 write_stage scan_stitch
 write_def [stage_file scan_stitch $design.def]
+write_verilog [stage_file scan_stitch $design.v]

@@ -1,0 +1,152 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# run_bench.sh  Bench runs in both simulators with a pass summary
+# ----------------------------------------------------------------------------
+# Usage: scripts/run_bench.sh [--verilator-only|--EVENT-only] [--design] [--jobs N]
+#                             [--plusargs 'EXTRA'] [TEST ...]
+# EVENT is the event-driven simulator that tools/simulators.sh names.
+set -u
+cd "$(dirname "$0")/.."
+source tools/simulators.sh
+
+ROOT=$PWD
+OUT=$ROOT/build/tb/runs
+PERIOD_NS=0.941176
+JOBS=4
+SIMULATORS="verilator $EVENT_SIMULATOR"
+SELECT=()
+DESIGN=0
+EXTRA=""
+
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --verilator-only) SIMULATORS="verilator" ;;
+    --"$EVENT_SIMULATOR"-only) SIMULATORS="$EVENT_SIMULATOR" ;;
+    --jobs)           shift; JOBS=$1 ;;
+    --design)         DESIGN=1 ;;
+    --plusargs)       shift; EXTRA="$1" ;;
+    *)                SELECT+=("$1") ;;
+  esac
+  shift
+done
+
+# ============================================================================
+# Run list: the bench entry of design.json with --design
+# ============================================================================
+PLUSARGS=()
+if [ "$DESIGN" -eq 1 ]; then
+  while IFS= read -r line; do
+    PLUSARGS+=("$line")
+  done < <(python3 -c 'import json; [print(p) for p in (json.load(open("design.json")).get("bench") or {}).get("plusargs") or []]')
+fi
+if [ ${#PLUSARGS[@]} -eq 0 ]; then
+  for test in workload swap reset_core reset_apb errors min_alloc sparse overrun single odd_sizes take_gaps apb; do
+    PLUSARGS+=("+test=$test")
+  done
+fi
+if [ ${#SELECT[@]} -gt 0 ]; then
+  CHOSEN=()
+  for entry in "${PLUSARGS[@]}"; do
+    for name in "${SELECT[@]}"; do
+      case " $entry " in *"+test=$name "*) CHOSEN+=("$entry") ;; esac
+    done
+  done
+  PLUSARGS=("${CHOSEN[@]}")
+fi
+
+mkdir -p "$OUT"
+PASSED=0
+FAILED=0
+
+run_name() {
+  echo "$1" | sed -e 's/^+//' -e 's/ +/,/g' -e 's/[^A-Za-z0-9=,_.-]/_/g'
+}
+
+# Passes when the last line printed by the bench is BENCH PASS and no error
+# line or failed assertion appears.
+judge() {
+  local log=$1
+  local last
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -n 1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -qE 'BENCH FAIL|%Error|^ERROR|Assertion failed|\$error' "$log"; then
+    return 0
+  fi
+  return 1
+}
+
+# ============================================================================
+# Verilator
+# ============================================================================
+if [[ " $SIMULATORS " == *" verilator "* ]]; then
+  BUILD=$ROOT/build/tb/verilator
+  mkdir -p "$BUILD"
+  start=$(date +%s.%N)
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+       --top-module ds_mapper_tb -f tb/bench.f -Mdir "$BUILD" -o ds_mapper_tb \
+       -j "$JOBS" > "$OUT/verilator_build.log" 2>&1; then
+    echo "verilator build failed, see $OUT/verilator_build.log"
+    FAILED=$((FAILED + ${#PLUSARGS[@]}))
+  else
+    printf 'verilator build %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+    total=0
+    for entry in "${PLUSARGS[@]}"; do
+      name=$(run_name "$entry")
+      log=$OUT/verilator_$name.log
+      start=$(date +%s.%N)
+      # shellcheck disable=SC2086
+      timeout 300 "$BUILD/ds_mapper_tb" $entry $EXTRA +period_ns=$PERIOD_NS > "$log" 2>&1
+      seconds=$(echo "$(date +%s.%N) - $start" | bc)
+      total=$(echo "$total + $seconds" | bc)
+      if judge "$log"; then
+        result=pass
+        PASSED=$((PASSED + 1))
+      else
+        result=FAIL
+        FAILED=$((FAILED + 1))
+      fi
+      printf 'verilator %-28s %-4s %6.2f s  %s\n' "$name" "$result" "$seconds" \
+        "$(grep -E '^FIGURE' "$log" | tr '\n' ' ')"
+    done
+    printf 'verilator all runs %.2f s\n' "$total"
+  fi
+fi
+
+# ============================================================================
+# Event-driven simulator
+# ============================================================================
+if [[ " $SIMULATORS " == *" $EVENT_SIMULATOR "* ]]; then
+  running=0
+  for entry in "${PLUSARGS[@]}"; do
+    name=$(run_name "$entry")
+    (
+      log=$OUT/${EVENT_SIMULATOR}_$name.log
+      start=$(date +%s.%N)
+      # shellcheck disable=SC2086
+      event_simulate 3600 tb/bench.f ds_mapper_tb 1 \
+        $entry $EXTRA +period_ns=$PERIOD_NS > "$log" 2>&1
+      echo "$(echo "$(date +%s.%N) - $start" | bc)" > "$log.seconds"
+    ) &
+    running=$((running + 1))
+    if [ "$running" -ge "$JOBS" ]; then
+      wait -n
+      running=$((running - 1))
+    fi
+  done
+  wait
+  for entry in "${PLUSARGS[@]}"; do
+    name=$(run_name "$entry")
+    log=$OUT/${EVENT_SIMULATOR}_$name.log
+    if judge "$log"; then
+      result=pass
+      PASSED=$((PASSED + 1))
+    else
+      result=FAIL
+      FAILED=$((FAILED + 1))
+    fi
+    printf '%-9s %-28s %-4s %6.1f s  %s\n' "$EVENT_SIMULATOR" "$name" "$result" "$(cat "$log.seconds")" \
+      "$(grep -E '^FIGURE' "$log" | tr '\n' ' ')"
+  done
+fi
+
+echo "$PASSED passed, $FAILED failed"
+[ "$FAILED" -eq 0 ]
