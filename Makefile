@@ -122,6 +122,66 @@ test-clock-report: $(call STAGE_DB,final)
 	@echo "PASS test-clock-report: a skew limit of 1 ps failed the report"
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+.PHONY: handoff
+
+HANDOFF_DIR     := $(BUILD_DIR)/handoff
+HANDOFF_WORK    := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_SDC     := $(HANDOFF_WORK)/ds_mapper_func_views.sdc
+HANDOFF_LAYOUT  := $(addprefix $(HANDOFF_DIR)/,ds_mapper.gds ds_mapper.v ds_mapper.spef)
+HANDOFF_SDCS    := $(addprefix $(HANDOFF_DIR)/,ds_mapper_func.sdc ds_mapper_shift.sdc)
+HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ds_mapper_$(corner).lib)
+HANDOFF_FILES   := $(HANDOFF_LAYOUT) $(HANDOFF_SDCS) $(HANDOFF_DIR)/east_pins.txt \
+                   $(HANDOFF_DIR)/ds_mapper.lef $(HANDOFF_VIEWS)
+HANDOFF_SCRIPTS := flow/handoff.tcl flow/config.tcl
+
+export HANDOFF_DIR
+
+handoff: $(HANDOFF_FILES)
+	@for file in $(HANDOFF_FILES); do \
+	    test -s $$file || { echo "FAIL handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	@HANDOFF_STEP=readback $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/readback.log 2>&1; \
+	    status=$$?; grep -E '^(abstract|PASS|FAIL)' $(HANDOFF_WORK)/readback.log || tail -5 $(HANDOFF_WORK)/readback.log; \
+	    [ $$status -eq 0 ] && grep -q '^PASS handoff' $(HANDOFF_WORK)/readback.log
+
+$(HANDOFF_LAYOUT): $(HANDOFF_DIR)/%: $(call STAGE_DB,final)
+	@mkdir -p $(@D)
+	@cp $(BUILD_DIR)/final/$* $@
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/%: constraints/%
+	@mkdir -p $(@D)
+	@cp $< $@
+
+$(HANDOFF_DIR)/east_pins.txt: $(call STAGE_DB,final)
+	@mkdir -p $(@D)
+	@cp $(BUILD_DIR)/floorplan/east_pins.txt $@
+
+# The views are written from the functional constraints less their
+# set_driving_cell commands, continuation lines included. The chip sets its
+# own drivers, and a driving cell at the clock port can be counted into
+# every arc of the views.
+$(HANDOFF_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	@awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } !/\\$$/ { skip = 0 }' $< > $@
+	@! grep -q set_driving_cell $@ || { echo "FAIL handoff: set_driving_cell left in $@"; exit 1; }
+
+$(HANDOFF_DIR)/ds_mapper.lef: $(call STAGE_DB,final) $(HANDOFF_SCRIPTS)
+	@echo "== handoff abstract"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_STEP=abstract $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/abstract.log 2>&1 || \
+	    { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+# One session for each corner, which CORNER names
+$(HANDOFF_DIR)/ds_mapper_%.lib: $(call STAGE_DB,final) $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)
+	@echo "== handoff $* view"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_STEP=timing CORNER=$* SDC_FILE=$(HANDOFF_SDC) $(call layout,flow/handoff.tcl) \
+	    > $(HANDOFF_WORK)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 # Constraints in both modes, macros and supplies, before the scan swap, on the
@@ -177,6 +237,8 @@ equiv: $(call STAGE_DB,scan_stitch)
 	@echo "PASS equiv: the stitched netlist is equal to the RTL"
 
 # One gate of a copy is changed, and the check must prove the difference.
+# The checker reports a difference only after most of its budget has run, so
+# this case gets 300 s in place of the default budget of the proof.
 BROKEN_DIR := $(BUILD_DIR)/equiv_broken
 
 test-equiv-check: $(call STAGE_DB,scan_stitch)
@@ -184,7 +246,7 @@ test-equiv-check: $(call STAGE_DB,scan_stitch)
 	@sed -z -f tests/cases/equiv_broken.sed $(LAST_NETLIST) > $(BROKEN_DIR)/ds_mapper.v
 	@! cmp -s $(LAST_NETLIST) $(BROKEN_DIR)/ds_mapper.v || \
 	    { echo "FAIL test-equiv-check: the case changed no gate"; exit 1; }
-	@$(call equivalence,$(RTL_LIST),$(BROKEN_DIR)/ds_mapper.v,$(STAGES_DIR),$(BROKEN_DIR)/check); \
+	@$(call equivalence,$(RTL_LIST),$(BROKEN_DIR)/ds_mapper.v,$(STAGES_DIR),$(BROKEN_DIR)/check,300); \
 	    status=$$?; [ $$status -eq $(equivalence_differs) ] || \
 	    { echo "FAIL test-equiv-check: exit $$status, not a proven difference"; exit 1; }
 	@echo "PASS test-equiv-check: the changed gate was found"

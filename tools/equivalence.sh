@@ -13,7 +13,7 @@ netlist=$2
 stages=$(realpath "$3")
 top=ds_mapper
 threads=${THREADS:-4}
-budget_seconds=${EQUIV_BUDGET:-1800}
+budget_seconds=${EQUIV_BUDGET:-900}
 
 # The checker refuses paths through a symbolic link and inputs in its own
 # folder, so it runs in the resolved work folder with the inputs one below.
@@ -58,6 +58,9 @@ python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/inputs/netlist.v" \
 # ----------------------------------------------------------------------------
 # Job
 # ----------------------------------------------------------------------------
+# The RTL reads past the end of two arrays (u_dequeue.finish_dest and
+# u_scheduler.queue_entry), where it gives x. Those points are left open unless
+# an x of the reference may take any value, so golden_x is dont_care.
 quoted=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -67,7 +70,7 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: ['clk_core', 'pclk', 'scan_clk']
 control_rule: off

@@ -17,8 +17,8 @@ synthesize    = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
 # $(call layout,SCRIPT): runs an OpenROAD Tcl script and exits
 layout        = $(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
 
-# $(call equivalence,FILE_LIST,NETLIST,STAGES_DIR,WORK_DIR): exits 0 only on a proof
-equivalence   = THREADS=$(THREADS) tools/equivalence.sh $(1) $(2) $(3) $(4)
+# $(call equivalence,FILE_LIST,NETLIST,STAGES_DIR,WORK_DIR[,BUDGET_SECONDS]): exits 0 only on a proof
+equivalence   = THREADS=$(THREADS) $(if $(5),EQUIV_BUDGET=$(5)) tools/equivalence.sh $(1) $(2) $(3) $(4)
 
 # Exit status of a proven difference, as against no answer
 equivalence_differs := 1
