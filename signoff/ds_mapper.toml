@@ -49,3 +49,46 @@ name      = ["fec_*", "s_axis_*", "credit_*", "paddr*", "psel", "penable", "pwri
 modes     = ["shift"]
 input_ns  = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["paddr[0]", "paddr[1]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]"]
+reason = "word addresses ignore the byte bits, and map entry bits 30 to 22 are reserved and not stored"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_clock_reset.u_sync_phase.u_first", "u_clock_reset.u_sync_phase.u_second"]
+reason = "block reset, asserted asynchronously and released through the phase synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_clock_reset.u_sync_apb.u_first", "u_clock_reset.u_sync_apb.u_second"]
+reason = "APB reset, asserted asynchronously and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clock_reset.u_sync_apb.u_second", "u_clock_reset.u_sync_div4.u_second"]
+reason = "each side of the APB handshake sees the other side's reset through a synchronizer, so that it can start from the other side's state"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
+reason = "four-phase request and acknowledge between pclk and clk_div4"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.held_addr", "u_apb_regs.held_wdata", "u_apb_regs.held_write"]
+reason = "held on the pclk side while the request is up, taken on the clk_div4 side after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
+reason = "held on the clk_div4 side while the acknowledge is up, taken on the pclk side after the synchronized acknowledge"
