@@ -267,9 +267,13 @@ clean:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+# Whole rebuild to GDS, the sign-off run and the project's own checks
+signoff:
+	THREADS=$(THREADS) scripts/signoff.sh
 
 # ----------------------------------------------------------------------------
 # Scan shift, reset and cell mix checks

@@ -25,13 +25,19 @@ step() {
 }
 
 # Function checks
-step function signoff run signoff/ds_mapper.toml --only lock,design,bench --out build/signoff/ci-function -j "$THREADS"
+step function signoff run signoff/ds_mapper.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$THREADS"
 
 # Flow through global placement and scan stitching
 step flow make ci-flow THREADS="$THREADS"
 
+# Scan shift through the stitched chains and unknowns after reset
+step scan-shift make scan-shift THREADS="$THREADS"
+step reset-xcheck make reset-xcheck
+
 # Last netlist of the flow against the RTL
 step equivalence make equiv THREADS="$THREADS"
+
+step equivalence-fault make test-equiv-check THREADS="$THREADS"
 
 # Constraints and taps on the placed layout
 step early signoff run signoff/ds_mapper.toml --early build/scan_stitch/ds_mapper.def -j "$THREADS"
