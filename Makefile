@@ -262,7 +262,7 @@ ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \
-	    equiv equiv_broken)
+	    equiv equiv_broken handoff)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

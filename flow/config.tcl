@@ -47,13 +47,17 @@ set m6_width            0.288
 set m6_spacing          0.096
 set m6_pitch            5.4
 set m6_offset           0.513
+set m7_width            0.544
+set m7_spacing          0.544
+set m7_pitch            10.8
+set m7_offset           2.0
 set m8_width            1.6
 set m8_spacing          1.0
-set m8_pitch            20.0
+set m8_pitch            10.0
 set m8_offset           5.0
 set m9_width            1.6
 set m9_spacing          1.0
-set m9_pitch            20.0
+set m9_pitch            10.0
 set m9_offset           5.0
 set v6_cut_pitch        {0.34 0.08}
 set v8_cut_pitch        {0.114 0.114}

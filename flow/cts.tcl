@@ -16,6 +16,28 @@ set block [ord::get_db_block]
 # Every switching port meets a buffer first; ports that drove a single gate
 # had none after placement.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# buffer_ports passes over some inputs, rst_n among them, which then meets the
+# reset synchronizer directly. Each such input gets its buffer here.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set net  [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} continue
+    if {[lsearch -exact $clock_ports $port] >= 0} continue
+    set unbuffered 0
+    foreach iterm [$net getITerms] {
+        if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+    }
+    if {!$unbuffered} continue
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    puts "cts: buffer after input $port"
+}
 detailed_placement
 
 # Clock wires are routed on the upper layers; the platform's average for them

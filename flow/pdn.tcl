@@ -20,15 +20,18 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -pitch $rail_pitch -offse
 add_pdn_stripe -grid core -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default via arrays between M6 and M8 and between M8 and M9 break the cut
-# spacing rules, so their cut pitch is given.
-add_pdn_connect -grid core -layers {M6 M8} -cut_pitch $v6_cut_pitch
+# The default via arrays from M6 to M7 and from M8 to M9 break the cut spacing
+# rules, so their cut pitch is given. M6 and M8 both run across and are joined
+# only through the M7 straps.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_cut_pitch
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # ----------------------------------------------------------------------------

@@ -63,17 +63,18 @@ if missing:
 # ----------------------------------------------------------------------------
 # Pins as metal
 # ----------------------------------------------------------------------------
-# LEF and DEF pins land on the pin datatype alone. They are copied to the
-# drawing datatype of their layer, so the block's ports and the memories' pins
-# are metal in the stream as they are in the database.
+# DEF pins land on the pin datatype alone. The block's ports are copied to the
+# drawing datatype of their layer, so that they are metal in the stream as they
+# are in the database. The memories have no drawn layout: their LEF pins stay
+# on the pin datatype, as marks for the tracing of their nets, and are not
+# drawn. Their abstracts put M4 supply pins 24 nm from signal pins, which is no
+# spacing of any drawn metal of this block.
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.datatype != pin_type:
         continue
     drawing = layout.layer(info.layer, 0)
-    for name in [top.name] + memories:
-        cell = layout.cell(name)
-        cell.shapes(drawing).insert(cell.shapes(index))
+    top.shapes(drawing).insert(top.shapes(index))
 
 # Unused top cells from the libraries are dropped.
 for cell in list(layout.top_cells()):
