@@ -73,7 +73,7 @@
       "+test=single",
       "+test=odd_sizes",
       "+test=take_gaps",
-      "+test=apb"
+      "+test=apb +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1042,8 +1042,10 @@ module scheduler #(
     candidate_valid[1] = second_valid & second_urgent & ~closed_after.found;
     candidate_dest[1]  = cur_dest;
     candidate_slot[1]  = cur_slot_after;
+    // A close caught for the next allocation is kept only if that allocation
+    // loads in the same cycle, so only then is its length read skipped.
     candidate_valid[2] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0)
-                       & ~closed_next.found;
+                       & ~(closed_next.found & load_current);
     candidate_dest[2]  = next_dest;
     candidate_slot[2]  = next_slot;
     for (int v = 0; v < VIEWS; v++) begin
