@@ -262,7 +262,7 @@ ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \
-	    equiv equiv_broken handoff)
+	    equiv equiv_broken handoff memory_pins)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -344,3 +344,42 @@ test-vt-share:
 	@grep -q '^FAIL vt share: SLVT is 50.00%' $(VT_DIR)/vt_share_half.log || \
 	    { echo "FAIL test-vt-share: no SLVT share failure reported"; tail -5 $(VT_DIR)/vt_share_half.log; exit 1; }
 	@echo "PASS test-vt-share: half SLVT failed the limit"
+
+# ----------------------------------------------------------------------------
+# Bench seeds
+# ----------------------------------------------------------------------------
+# Every bench run at bench seeds 1 to BENCH_SEEDS, in Verilator. Outside CI.
+BENCH_SEEDS ?= 20
+
+.PHONY: bench-seeds
+bench-seeds:
+	@scripts/run_bench.sh --verilator-only --design --seeds $(BENCH_SEEDS)
+
+# ----------------------------------------------------------------------------
+# Memory pin spacing
+# ----------------------------------------------------------------------------
+# Stands in for the M4.S.2 markers that the DRC puts between a memory
+# abstract's own pins and supply straps: block wires outside the pins must
+# keep the rule's 40 nm from every memory pin shape.
+MEMORY_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+MEMORY_GDS     ?= $(BUILD_DIR)/final/ds_mapper.gds
+MEMORY_DIR     := $(BUILD_DIR)/memory_pins
+
+.PHONY: memory-pin-spacing test-memory-pin-spacing
+memory-pin-spacing:
+	@mkdir -p $(MEMORY_DIR)
+	@klayout -b -r scripts/memory_pin_spacing.py -rd gds_file=$(MEMORY_GDS) -rd lef_files="$(MEMORY_LEFS)" \
+	    -rd report=$(MEMORY_DIR)/spacing.rpt
+
+# A wire end run past a pin to 10 nm of a supply strap must fail.
+test-memory-pin-spacing:
+	@mkdir -p $(MEMORY_DIR)
+	@klayout -b -r tests/cases/memory_pin_overrun.py -rd gds_file=$(MEMORY_GDS) \
+	    -rd out_file=$(MEMORY_DIR)/overrun.gds > $(MEMORY_DIR)/overrun.log 2>&1 || \
+	    { cat $(MEMORY_DIR)/overrun.log; echo "FAIL test-memory-pin-spacing: no bad copy written"; exit 1; }
+	@if klayout -b -r scripts/memory_pin_spacing.py -rd gds_file=$(MEMORY_DIR)/overrun.gds \
+	        -rd lef_files="$(MEMORY_LEFS)" -rd report=$(MEMORY_DIR)/overrun.rpt > $(MEMORY_DIR)/overrun_check.log 2>&1; then \
+	    echo "FAIL test-memory-pin-spacing: the overrun passed"; exit 1; fi
+	@grep -q '^FAIL memory-pin-spacing: 1 places' $(MEMORY_DIR)/overrun_check.log || \
+	    { echo "FAIL test-memory-pin-spacing: no marker reported"; cat $(MEMORY_DIR)/overrun_check.log; exit 1; }
+	@echo "PASS test-memory-pin-spacing: the overrun failed"

@@ -3,7 +3,7 @@
 # run_bench.sh  Bench runs in both simulators with a pass summary
 # ----------------------------------------------------------------------------
 # Usage: scripts/run_bench.sh [--verilator-only|--EVENT-only] [--design] [--jobs N]
-#                             [--plusargs 'EXTRA'] [TEST ...]
+#                             [--plusargs 'EXTRA'] [--seeds N] [TEST ...]
 # EVENT is the event-driven simulator that tools/simulators.sh names.
 set -u
 cd "$(dirname "$0")/.."
@@ -17,6 +17,7 @@ SIMULATORS="verilator $EVENT_SIMULATOR"
 SELECT=()
 DESIGN=0
 EXTRA=""
+SEEDS=0
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -25,6 +26,7 @@ while [ $# -gt 0 ]; do
     --jobs)           shift; JOBS=$1 ;;
     --design)         DESIGN=1 ;;
     --plusargs)       shift; EXTRA="$1" ;;
+    --seeds)          shift; SEEDS=$1 ;;
     *)                SELECT+=("$1") ;;
   esac
   shift
@@ -52,6 +54,18 @@ if [ ${#SELECT[@]} -gt 0 ]; then
     done
   done
   PLUSARGS=("${CHOSEN[@]}")
+fi
+
+# With --seeds N every run is repeated at bench seeds 1 to N.
+if [ "$SEEDS" -gt 0 ]; then
+  SEEDED=()
+  for entry in "${PLUSARGS[@]}"; do
+    base=$(echo "$entry" | sed -e 's/ *+seed=[0-9]*//')
+    for seed in $(seq 1 "$SEEDS"); do
+      SEEDED+=("$base +seed=$seed")
+    done
+  done
+  PLUSARGS=("${SEEDED[@]}")
 fi
 
 mkdir -p "$OUT"
