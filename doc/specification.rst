@@ -1272,8 +1272,8 @@ alloc_fill_pct. In the RTL, an assertion reports an empty output queue inside
 an allocation.
 
 The fill goal is an open item. The bench's workload run, seed 1, filled
-16,469 of 16,470 allocated words (99.99%), so alloc_fill_pct is 99 and misses
-the goal of 100 by one word. That word is the idle word of the case above, a
+16,469 of 16,470 allocated words, so alloc_fill_pct is 99.99 and misses the
+goal of 100 by one word. That word is the idle word of the case above, a
 1-lane frame end against a 3-word rest of an allocation.
 
 
