@@ -251,8 +251,10 @@ test-equiv-check: $(call STAGE_DB,scan_stitch)
 	    { echo "FAIL test-equiv-check: exit $$status, not a proven difference"; exit 1; }
 	@echo "PASS test-equiv-check: the changed gate was found"
 
-count: $(call STAGE_DB,detail_place)
-	@COUNT_DB=$< $(call layout,scripts/count_instances.tcl) 2>&1 | tee $(BUILD_DIR)/detail_place/count.rpt | \
+COUNT_STAGE ?= detail_place
+
+count: $(call STAGE_DB,$(COUNT_STAGE))
+	@COUNT_DB=$< $(call layout,scripts/count_instances.tcl) 2>&1 | tee $(BUILD_DIR)/$(COUNT_STAGE)/count.rpt | \
 	    sed -n '/^item/,$$p'
 
 # ----------------------------------------------------------------------------

@@ -30,7 +30,7 @@ proc is_buffer {master} {
 # ----------------------------------------------------------------------------
 # Count
 # ----------------------------------------------------------------------------
-foreach kind {all macros taps buffers flops logic unplaced} {
+foreach kind {all fill macros taps buffers flops logic unplaced} {
     set count($kind) 0
     set area($kind) 0.0
 }
@@ -39,6 +39,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set kind macros
+    } elseif {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+        set kind fill
     } elseif {[$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST} || [string match TAPCELL* [$master getName]]} {
         set kind taps
     } elseif {[$master isSequential]} {
@@ -54,8 +56,11 @@ foreach inst [$block getInsts] {
     set area(all) [expr {$area(all) + $cell_area}]
     if {![$inst isPlaced]} { incr count(unplaced) }
 }
-set count(core_cells) [expr {$count(all) - $count(taps) - $count(buffers) - $count(macros)}]
-set area(core_cells)  [expr {$area(all) - $area(taps) - $area(buffers) - $area(macros)}]
+# Fill and decap cells are counted apart and left out of every other figure.
+set count(placed)     [expr {$count(all) - $count(fill)}]
+set area(placed)      [expr {$area(all) - $area(fill)}]
+set count(core_cells) [expr {$count(placed) - $count(taps) - $count(buffers) - $count(macros)}]
+set area(core_cells)  [expr {$area(placed) - $area(taps) - $area(buffers) - $area(macros)}]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
 # ----------------------------------------------------------------------------
@@ -64,6 +69,8 @@ set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 puts [format "%-40s %10s %12s" item count area_um2]
 foreach {label kind} {
     "all instances"                          all
+    "fill and decap cells"                   fill
+    "placed instances without fill"          placed
     "macros"                                 macros
     "tap and end cells"                      taps
     "buffers and inverters"                  buffers
@@ -75,5 +82,5 @@ foreach {label kind} {
 }
 puts [format "%-40s %10d" "unplaced instances" $count(unplaced)]
 puts [format "%-40s %23.1f" "core area" $core_area]
-puts [format "%-40s %23.3f" "utilization (all over core)" [expr {$area(all) / $core_area}]]
-puts [format "%-40s %23.3f" "utilization (no taps or buffers)" [expr {($area(all) - $area(taps) - $area(buffers)) / $core_area}]]
+puts [format "%-40s %23.3f" "utilization (without fill)" [expr {$area(placed) / $core_area}]]
+puts [format "%-40s %23.3f" "utilization (no fill, taps or buffers)" [expr {($area(placed) - $area(taps) - $area(buffers)) / $core_area}]]

@@ -35,7 +35,7 @@ step reset-xcheck make reset-xcheck RESET_NETLIST=build/final/ds_mapper.v
 step vt-share     make vt-share
 step clocks       make clock-report THREADS="$THREADS"
 step floorplan    make check-floorplan-placed THREADS="$THREADS"
-step instances    make count THREADS="$THREADS"
+step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 step memory-pins  make memory-pin-spacing
 
 echo

@@ -1,0 +1,96 @@
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. The table
+gives the furthest stage that each reached and its main figures. Setup is
+the worst slack at the slow corner, hold the worst at the fast corner, both
+in the functional mode unless the run had no such figure. Overflow is the
+global router's, in tracks, after its own iterations. DRC counts the
+markers that sign-off judges. Area is that of all placed instances without
+fill, macros included. A dash marks a figure that the run did not produce.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 8 10 16 9 7 9 9 9 11 22
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01
+     - 67726c6
+     - synthesis
+     - +38.9 (estimate)
+     - 0
+     - \-
+     - \-
+     - \-
+     - 14,313.6
+     - r01_first_synthesis.rst
+   * - r02
+     - d81a97b
+     - placement, floorplan check failed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r02_north_macros.rst
+   * - r03
+     - 351cc82
+     - placement, ideal clocks
+     - +143.7
+     - 0
+     - -7.9 (before repair)
+     - \-
+     - \-
+     - 15,464.3
+     - r03_first_placement.rst
+   * - r04
+     - 351cc82
+     - early sign-off on the placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r04_early_shift_ports.rst
+   * - r05
+     - 15433eb
+     - bench on the RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r05_bench_bring_up.rst
+   * - r06
+     - 5cc1f53
+     - GDS, whole sign-off
+     - +113.0
+     - 0
+     - +13.5
+     - \-
+     - 207
+     - \-
+     - r06_first_signoff.rst
+   * - r07
+     - 8c68ab6
+     - GDS, sign-off of the failed groups
+     - +96.6
+     - 0
+     - +14.1
+     - 26
+     - 184
+     - \-
+     - r07_grid_and_open_checks.rst
