@@ -73,4 +73,11 @@ registers are listed under [[retimed]], and the rtl check then passed:
    FAIL  rtl          6 of 7 items passed, 422 s
            fail pending/*: nothing fails under the pending row ds_mapper:rtl: remove the row
 
-The cause of the difference inside those seven registers was not found.
+The cause of the difference inside those seven registers was not found. As
+a further look, the errors and workload runs of the bench were simulated on
+the RTL and on the synthesized netlist with a monitor that printed the seven
+registers and lr_data[14] at every clk_core edge (a one-off monitor, not
+kept in the project). From the first edge after reset on, the two traces
+were equal in both runs (32,413 and 40,630 edges); they differed only at the
+first edge, before reset, where the RTL shows 0 and the netlist x for
+cur_length_aborted.
