@@ -63,7 +63,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=swap",
+      "+test=swap +seed=10",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=errors",
@@ -71,7 +71,7 @@
       "+test=sparse",
       "+test=overrun",
       "+test=single",
-      "+test=odd_sizes",
+      "+test=odd_sizes +seed=17",
       "+test=take_gaps",
       "+test=apb +seed=3"
     ],

@@ -356,10 +356,12 @@ and reads only the shadow page.
 -----------
 
 The dequeue takes descriptors from its queue of 8, which is written on
-clk_div4 and read on clk_div2. Its ready signal is high while at most 5 of
-the 8 entries are used, because the scheduler pushes from a registered copy
-of it and up to three more descriptors can arrive. The dequeue requests one
-read pair per clk_div2 cycle and passes data and control to the realigner.
+clk_div4 and read on clk_div2. It returns the number of entries in use,
+which reaches the scheduler two clk_div4 cycles late. The scheduler adds the
+descriptors that it pushed in those two cycles and pushes only while the sum
+is below 8. Reads only lower the count, so the sum is never below the true
+occupancy. The same sum decides the short-fragment rule of section 10.6. The
+dequeue requests one read pair per clk_div2 cycle and passes data and control to the realigner.
 It keeps no read state per destination, so a queue word split over two
 fragments is simply read twice.
 
@@ -1077,7 +1079,9 @@ at the end of an allocation can only be idle. A fragment therefore does not
 leave exactly one word of its allocation when it can avoid it. If a header and
 k lanes would leave exactly one word and k is at least 2, the fragment carries
 k - 1 lanes. The next fragment, a header with the held lane or more, then
-fills the last two words.
+fills the last two words. A fragment that holds back a lane is never replaced
+by a fill piece under section 10.6, because the fill would take the two words
+of the held lane.
 
 One case remains. When one lane of a frame is left against 3 words of the
 allocation, neither choice fills the allocation and one idle word follows.

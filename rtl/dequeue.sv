@@ -14,8 +14,7 @@ module dequeue #(
 
   // Descriptors from the scheduler (clk_div4)
   input  logic        desc_valid,
-  output logic        desc_ready,
-  output logic        desc_backlog,
+  output logic [3:0]  desc_used,
   input  logic        desc_fill,
   input  logic [5:0]  desc_dest,
   input  logic [10:0] desc_start_word,
@@ -113,17 +112,14 @@ module dequeue #(
   assign push_lanes  = desc_bytes[13:3] + {10'd0, |desc_bytes[2:0]};
   assign push_halves = desc_fill ? HALF_BITS'(desc_fill_words) : HALF_BITS'(push_lanes) + HALF_BITS'(1);
 
-  // The scheduler issues from a registered copy of desc_ready, so up to
-  // three descriptors arrive after the count that desc_ready is made from.
+  // Queue count for the scheduler
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
       desc_write_ptr <= 4'd0;
-      desc_ready     <= 1'b0;
-      desc_backlog   <= 1'b0;
+      desc_used      <= 4'd0;
     end else begin
       desc_write_ptr <= desc_write_ptr + {3'd0, desc_push};
-      desc_ready     <= (fifo_used_after < 4'(FIFO_ENTRIES - 2));
-      desc_backlog   <= (fifo_used_after >= 4'(FIFO_ENTRIES / 2));
+      desc_used      <= fifo_used_after;
     end
   end
 

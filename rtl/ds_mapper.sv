@@ -235,8 +235,7 @@ module ds_mapper #(
   logic [7:0]  taken_words;
   logic        frame_sync_div4;
   logic        desc_valid;
-  logic        desc_ready;
-  logic        desc_backlog;
+  logic [3:0]  desc_used;
   logic        desc_fill;
   logic [5:0]  desc_dest;
   logic [10:0] desc_start_word;
@@ -281,8 +280,7 @@ module ds_mapper #(
     .taken_words        (taken_words),
     .frame_sync_div4    (frame_sync_div4),
     .desc_valid         (desc_valid),
-    .desc_ready         (desc_ready),
-    .desc_backlog       (desc_backlog),
+    .desc_used          (desc_used),
     .desc_fill          (desc_fill),
     .desc_dest          (desc_dest),
     .desc_start_word    (desc_start_word),
@@ -403,8 +401,7 @@ module ds_mapper #(
     .rst_div4           (rst_div4),
     .div2_edge_next     (div2_edge_next),
     .desc_valid         (desc_valid),
-    .desc_ready         (desc_ready),
-    .desc_backlog       (desc_backlog),
+    .desc_used          (desc_used),
     .desc_fill          (desc_fill),
     .desc_dest          (desc_dest),
     .desc_start_word    (desc_start_word),

@@ -36,8 +36,7 @@ module scheduler #(
 
   // Descriptors to dequeue
   output logic                  desc_valid,
-  input  logic                  desc_ready,
-  input  logic                  desc_backlog,
+  input  logic [3:0]            desc_used,
   output logic                  desc_fill,
   output logic [5:0]            desc_dest,
   output logic [10:0]           desc_start_word,
@@ -77,6 +76,7 @@ module scheduler #(
   localparam int LENGTH_LATENCY  = 1;
   localparam int LOOKAHEAD       = 6;
   localparam int QUEUE_ENTRIES   = 4;
+  localparam int DESC_ENTRIES    = 8;
 
   // Counts are kept only as wide as their comparisons need: a frame's lanes
   // still to send always fit the ring, so lanes are counted modulo 128; word
@@ -231,8 +231,8 @@ module scheduler #(
   // Issue accounting
   logic [7:0]  issued_words;
   logic [7:0]  taken_q;
-  logic        desc_ready_q;
-  logic        desc_backlog_q;
+  logic [3:0]  desc_used_q;
+  logic        desc_valid_prior;
 
   // --------------------------------------------------------------------------
   // Context array
@@ -539,6 +539,8 @@ module scheduler #(
   // Issue decision
   // --------------------------------------------------------------------------
   logic [7:0]  in_flight;
+  logic [3:0]  desc_queued;
+  logic        desc_backlog;
   logic        room;
   logic        tag_mismatch;
   logic        closing;
@@ -554,14 +556,19 @@ module scheduler #(
   logic        alloc_done;
   logic        open_after;
 
+  // The queue count from the dequeue is two cycles old and misses the two
+  // descriptors pushed since, so they are added. Pops only lower the count,
+  // so the sum never understates the queue.
   assign in_flight    = issued_words - taken_q;
-  assign room         = (in_flight < 8'(IN_FLIGHT_LIMIT)) & desc_ready_q;
+  assign desc_queued  = desc_used_q + 4'(desc_valid) + 4'(desc_valid_prior);
+  assign desc_backlog = desc_queued >= 4'(DESC_ENTRIES / 2);
+  assign room         = (in_flight < 8'(IN_FLIGHT_LIMIT)) & (desc_queued < 4'(DESC_ENTRIES));
   assign tag_mismatch = preload_issued & ((fetch_page != plan_page) | (fetch_map_valid != plan_valid) | (fetch_limit != frame_limit));
   assign closing      = start_now & ~frame_open;
   assign starting     = start_now & frame_open & cur_valid & cur_waiting & preload_issued & ~tag_mismatch;
   assign walking      = cur_valid & ~cur_waiting;
   assign serve        = ~closing & (starting | walking);
-  assign use_frag     = ~cur_idle & frag_ok & (~frag_short | (in_flight >= 8'(IN_FLIGHT_LOW)));
+  assign use_frag     = ~cur_idle & frag_ok & (~frag_short | hold_one | (in_flight >= 8'(IN_FLIGHT_LOW)));
 
   // A fill piece is pushed only while the output could run short. With more
   // words in flight the scheduler waits for data or a length instead, so that
@@ -570,9 +577,11 @@ module scheduler #(
   // descriptors queued are many: the data grows meanwhile, and a queue full
   // of small descriptors would stop the scheduler while the output drains.
   // The last word of an allocation can only be fill, so it never waits.
+  // A fragment that holds back one lane is never replaced by fill, because
+  // the fill would cover the two words that the held lane is to fill.
   assign wait_fill    = walking & ~cur_idle & (in_flight >= 8'(IN_FLIGHT_LOW)) & (left > 7'd1)
                       & (~use_frag | (frag_small & (in_flight >= 8'(IN_FLIGHT_LOW + FILL_MAX)))
-                         | (frag_tiny & desc_backlog_q));
+                         | (frag_tiny & desc_backlog));
   assign issue        = room & (closing | (serve & ~wait_fill));
   assign issue_frag   = issue & serve & use_frag;
   assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
@@ -1286,15 +1295,15 @@ module scheduler #(
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_valid       <= 1'b0;
-      desc_ready_q     <= 1'b0;
-      desc_backlog_q   <= 1'b0;
+      desc_used_q      <= 4'd0;
+      desc_valid_prior <= 1'b0;
       issued_words     <= 8'd0;
       taken_q          <= 8'd0;
       slot_freed_valid <= 1'b0;
     end else begin
       desc_valid       <= issue;
-      desc_ready_q     <= desc_ready;
-      desc_backlog_q   <= desc_backlog;
+      desc_used_q      <= desc_used;
+      desc_valid_prior <= desc_valid;
       taken_q          <= taken_words;
       slot_freed_valid <= release_at_commit | release_at_store;
       if (issue) begin
