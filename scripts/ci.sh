@@ -27,6 +27,9 @@ step() {
 # Function checks
 step function signoff run signoff/ds_mapper.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j "$THREADS"
 
+# Every bench run at bench seeds 1 to 20
+step bench-seeds make bench-seeds
+
 # Flow through global placement and scan stitching
 step flow make ci-flow THREADS="$THREADS"
 
