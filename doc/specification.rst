@@ -1217,8 +1217,9 @@ Design Review).
        against clk_div4, byte exact
      - DR-4, R2-3
    * - reset_core
-     - rst_n alone in mid-traffic, then an AXI beat, fec_frame_sync, fec_take
-       and an APB access in the first cycle after release, credits reset
+     - rst_n alone in mid-traffic, then an AXI beat, fec_frame_sync and
+       fec_take in the first cycle in which s_axis_tready is high, an APB
+       access right after release, credits reset
      - DR-6, R2-3
    * - reset_apb
      - presetn alone during a write and a read, an access in the first pclk
@@ -1278,6 +1279,49 @@ The workload prints two figures, whose goals are listed below.
 The idle word of the remaining case in section 10.5 counts against
 alloc_fill_pct. In the RTL, an assertion reports an empty output queue inside
 an allocation.
+
+Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
+swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
+at which faults of the scheduler were found and fixed.
+
+Five mutants of the sign-off command's draw survive the testbench. None of
+them changes a byte, a length or a register value at the ports. They are
+listed below with the reason that no check of the testbench fails on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - scheduler context, the reset of one context entry loses its priority
+       over a context write
+     - A context write can fall only at the first clk_div4 edge of a reset,
+       because that edge clears the current allocation. rst_div4 is held for
+       at least two clk_div4 edges, so the next edge clears the entry. The
+       mutant is equivalent.
+   * - the first flop of the clk_core reset synchronizer on the falling edge
+     - rst_core is released one core cycle earlier, still after rst_div2, so
+       s_axis_tready first rises one cycle earlier. The ds_mapper Interface,
+       section 8, leaves the length of the release sequence open.
+   * - scheduler, a kept length never releases its frame slot early
+     - Every frame slot is then released at its commit and returns with a
+       later word credit, which the ds_mapper Interface, section 3.2, allows.
+       The fill of the single run is unchanged at every credit delay of its
+       table.
+   * - scheduler, a lookahead entry of the next allocation is never replaced
+     - Only the choice of which unneeded length a returned length replaces
+       changes, never a length that is used. No run showed a returned length
+       dropped or a difference at the ports. This rests on runs, not on a
+       proof.
+   * - APB registers, the command is reloaded from the held access in every
+       cycle without a take
+     - The two differ only when presetn ends a MAP read that waits while the
+       scheduler reads the shadow page and the next access starts before
+       that read is done. That access is then performed once early without
+       an answer and again when taken. Writes are idempotent and an
+       unanswered read has no effect, so only the number of wait states
+       changes.
 
 The fill goal is an open item. The bench's workload run, seed 1, filled
 16,469 of 16,470 allocated words, so alloc_fill_pct is 99.99 and misses the
