@@ -86,8 +86,18 @@ set channel_least [expr {max($queue_channel, $min_row_width + 2 * $macro_halo_x)
 set band_width    [expr {6 * $queue_w + 3 * $channel_least}]
 set core_area     [expr {($cell_area + $macro_area) / $target_utilization}]
 set ratio_width   [expr {sqrt($core_area / $target_aspect)}]
-set core_width    [snap_up [expr {max($band_width, $ratio_width)}] $site_w]
-set core_height   [snap_up [expr {$core_area / $core_width}] $row_h]
+set derived_width  [snap_up [expr {max($band_width, $ratio_width)}] $site_w]
+set derived_height [snap_up [expr {$core_area / $derived_width}] $row_h]
+puts [format "floorplan: derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+    $derived_width $derived_height $frozen_core_width $frozen_core_height]
+
+# The frozen outline holds from RTL freeze on; a netlist that no longer fits
+# it at the target utilization stops the flow.
+set core_width    $frozen_core_width
+set core_height   $frozen_core_height
+if {$core_width < $band_width || ($cell_area + $macro_area) / ($core_width * $core_height) > $target_utilization + 0.01} {
+    error "floorplan: the netlist does not fit the frozen core of $core_width x $core_height um"
+}
 set queue_channel [expr {($core_width - 6 * $queue_w) / 3.0}]
 
 set core_llx $core_margin
