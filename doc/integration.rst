@@ -145,18 +145,19 @@ abstract written by ``make handoff``. Positions are lower left edges.
    * - M9
      - vertical, y 2.151 to 194.679 um
      - 1.6 um
-     - 7 straps, x = 8.96 um and every 20 um to 128.96 um
-     - 8 straps, x = 6.36 um and every 20 um to 146.36 um
+     - 14 straps, x = 8.96 um and every 10 um to 138.96 um
+     - 15 straps, x = 6.36 um and every 10 um to 146.36 um
    * - M8
      - horizontal, x 2.16 to 147.852 um
      - 1.6 um
-     - 10 straps, y = 8.96 um and every 20 um to 188.96 um
-     - 10 straps, y = 6.36 um and every 20 um to 186.36 um
+     - 19 straps, y = 8.96 um and every 10 um to 188.96 um
+     - 19 straps, y = 6.36 um and every 10 um to 186.36 um
 
 The block's sign-off limits its static IR drop to 3% of the supply on each
-rail (ds_mapper Specification, section 7.5). In a hierarchy the drops of the levels add, so the limit of the chip is shared out
-between them. The chip must budget the drop of its own grid to these straps
-on top of the block's 3%.
+rail (ds_mapper Specification, section 7.5). In a hierarchy the drops of the
+levels add, so the limit of the chip is shared out between them. The chip
+must budget the drop of its own grid to these straps on top of the block's
+3%. The block's own drop, fed over all its M9 straps, is 0.63% (run r07).
 
 
 5 Clocks
@@ -347,3 +348,9 @@ views of section 2 come from a layout that has not passed sign-off, and are
 to be written again from the one that does. No check of the project compares
 the timing models with the layout, so the chip should also be timed once
 flat, with ds_mapper.v and ds_mapper.spef in place of the models.
+
+The memories are the kit's abstracts and have no drawn layout, so the GDS
+holds their outlines and their pins on the pin datatype only. Their abstracts
+place some M4 signal pins 24 nm from their own M4 supply straps, below the
+40 nm of rule M4.S.2, and the block's wires land on those pins. The chip's
+DRC with the real memory layouts must judge these places again.
