@@ -352,5 +352,6 @@ flat, with ds_mapper.v and ds_mapper.spef in place of the models.
 The memories are the kit's abstracts and have no drawn layout, so the GDS
 holds their outlines and their pins on the pin datatype only. Their abstracts
 place some M4 signal pins 24 nm from their own M4 supply straps, below the
-40 nm of rule M4.S.2, and the block's wires land on those pins. The chip's
+40 nm of rule M4.S.2, and draw the pins as 24 nm squares, below the 44 nm
+width of rule M4.W.5. The block's wires land on those pins. The chip's
 DRC with the real memory layouts must judge these places again.

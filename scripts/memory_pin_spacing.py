@@ -1,18 +1,21 @@
 # ----------------------------------------------------------------------------
-# memory_pin_spacing.py  M4 spacing of block wires to memory pins
+# memory_pin_spacing.py  M4 spacing and width at memory pins
 # ----------------------------------------------------------------------------
 # Run as: klayout -b -r scripts/memory_pin_spacing.py -rd gds_file=GDS
 #         -rd lef_files="A.lef B.lef" -rd report=FILE
 #
 # The memory abstracts place some M4 signal pins 24 nm from their own M4
-# supply straps, below the 40 nm spacing of M4.S.2. The block's wires land on
-# those pins. This check holds the block's own M4 outside the signal pins to
-# 40 nm from every memory pin shape that it does not cover.
+# supply straps, below the 40 nm spacing of M4.S.2, and their pins are 24 nm
+# squares, below the 44 nm horizontal width of M4.W.5. The block's wires land
+# on those pins. This check holds the block's own M4 outside the signal pins
+# to 40 nm from every memory pin shape that it does not cover, and the block's
+# M4 with the pins that it covers to 44 nm of horizontal width.
 import sys
 
 import pya
 
 spacing_um = 0.040
+width_um = 0.044
 metal = (40, 0)
 
 # ----------------------------------------------------------------------------
@@ -105,14 +108,24 @@ markers = wires.separation_check(supply, distance)
 markers += wires.separation_check(signal - block_metal, distance)
 markers += grid.separation_check(signal, distance)
 
+# Horizontal width, measured between vertical edges
+covered = (block_metal + signal.interacting(block_metal)).merged()
+narrow = covered.width_check(int(round(width_um / dbu)), False, pya.Region.Projection)
+narrow = [pair for pair in narrow.each() if pair.first.dx() == 0]
+
 with open(report, "w") as handle:
     handle.write("memories %d, supply shapes %d, signal pins %d, grid connections %d\n" % (placed, supply.count(), signal.count(), grid.count()))
-    handle.write("spacing markers %d\n" % markers.count())
+    handle.write("spacing markers %d, width markers %d\n" % (markers.count(), len(narrow)))
     for pair in markers.each():
         first = pair.first.to_dtype(dbu)
-        handle.write("marker %.3f %.3f %.3f %.3f\n" % (first.x1, first.y1, first.x2, first.y2))
+        handle.write("spacing %.3f %.3f %.3f %.3f\n" % (first.x1, first.y1, first.x2, first.y2))
+    for pair in narrow:
+        first = pair.first.to_dtype(dbu)
+        handle.write("width %.3f %.3f %.3f %.3f\n" % (first.x1, first.y1, first.x2, first.y2))
 
-if markers.count():
-    print("FAIL memory-pin-spacing: %d places where block M4 comes within %.0f nm of a memory pin shape" % (markers.count(), spacing_um * 1000))
+if markers.count() or narrow:
+    print("FAIL memory-pin-spacing: %d places within %.0f nm of a memory pin shape, %d places narrower than %.0f nm"
+          % (markers.count(), spacing_um * 1000, len(narrow), width_um * 1000))
     sys.exit(1)
-print("PASS memory-pin-spacing: block M4 outside the pins keeps %.0f nm from %d memory pin shapes of %d memories" % (spacing_um * 1000, supply.count() + signal.count(), placed))
+print("PASS memory-pin-spacing: block M4 keeps %.0f nm from %d memory pin shapes of %d memories and %.0f nm of width at the pins it covers"
+      % (spacing_um * 1000, supply.count() + signal.count(), placed, width_um * 1000))
