@@ -614,7 +614,10 @@ A lighter synthesis moves the balance. At 4,980 um2 of cells the ratio of
 falls to 1.33. The floorplan script reads the cell area of the synthesized
 netlist and records the outline it derives. For the netlist of section 9.3 it
 derived a core of 145.692 um by 192.510 um (die 150.012 um by 196.830 um), a
-ratio of 1.32, at 52.9% utilization. The outline is fixed at RTL freeze.
+ratio of 1.32, at 52.9% utilization. At RTL freeze this outline was fixed
+in the flow's settings: a core of 145.692 um by 192.510 um (28,047 um2) in a
+die of 150.012 um by 196.830 um (29,527 um2), ratio 1.32. The floorplan
+reports the outline that the derivation gives beside it.
 
 7.2 Macros
 ----------

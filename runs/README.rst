@@ -94,3 +94,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 184
      - \-
      - r07_grid_and_open_checks.rst
+   * - r08
+     - a8f86fa
+     - GDS, whole sign-off, recorded
+     - +97.6
+     - 0
+     - +13.6
+     - 26
+     - 280
+     - 15,865.2
+     - r08_frozen_rtl_signoff.rst
