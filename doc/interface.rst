@@ -221,11 +221,12 @@ frame's length. At most one credit is returned per core cycle.
 
 The credit-to-beat delay counts from the cycle in which credit_valid returns
 a credit to the cycle in which the traffic manager presents the beat that
-uses it. Full rate holds for a credit-to-beat delay of at most 1 core cycle
-with 64-byte frames to one destination. This was measured by the single run,
-with one destination, 64-byte frames, one allocation of 1500 words in each
-PON frame and take always high. The fill that it gives at each delay is
-listed below.
+uses it. Full rate holds for a credit-to-beat delay of at most 9 core cycles
+with 64-byte frames to one destination. This was measured by the single run
+at bench seed 1, with one destination, 64-byte frames and take always high,
+first in one allocation of 1500 words in each PON frame and then in
+allocations of 40, 24 and 16 words, over 19 PON frames of 24,720 allocated
+words. The fill that it gives at each delay is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -233,15 +234,14 @@ listed below.
 
    * - Delay (core cycles)
      - Fill
-   * - 0, 1
+   * - 0 to 9
      - 100%
-   * - 2, 3
-     - 4 idle words at the end of the allocation in 4 of 15 PON frames
-   * - 4, 5
-     - 100%
-   * - 6 to 12
-     - 4 to 24 idle words in each PON frame, right after the frame start
-       (98.4% at 12)
+   * - 10, 11
+     - 24,616 of 24,720 words (99.58%)
+   * - 12
+     - 24,528 of 24,720 words (99.22%)
+
+The sign-off bench runs the single run at a delay of 1 core cycle.
 
 Other traffic was measured only in the workload run, with 64 destinations,
 frames of 64 to about 1500 bytes and the bench's credit-to-beat delay of 1

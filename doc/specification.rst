@@ -1182,8 +1182,8 @@ credit-to-beat delay of N, which the 36 words cover up to about N = 12. At the
 start of each PON frame, however, the destination has had no word credits
 during the open-ended fill, so its released slots cannot return until its
 data flows again. For one destination with 64-byte frames, full rate is
-therefore measured to hold only up to a delay of 1 core cycle. The figures
-are given in the ds_mapper Interface, section 3.2.
+measured to hold up to a delay of 9 core cycles. The figures are given in
+the ds_mapper Interface, section 3.2.
 
 
 11 Verification plan
@@ -1233,7 +1233,9 @@ Design Review).
        the empty one included
      - DR-9, R2-4
    * - min_alloc
-     - 8-word allocations, 64 destinations, 64-byte frames, take always high
+     - seven destinations in 12- and 16-word allocations from an invalid map,
+       then 8-word allocations, 64 destinations, 64-byte frames, take always
+       high
      - DR-5, R2-2
    * - sparse
      - partly empty and empty destinations, an empty entry 0, long
@@ -1245,8 +1247,9 @@ Design Review).
      - DR-8
    * - single
      - one destination with 64-byte frames in one allocation of 1500 words,
-       take always high, at a credit-to-beat delay of 1 core cycle, with the
-       fill recorded at 12 cycles
+       then in allocations of 40, 24 and 16 words, take always high, at a
+       credit-to-beat delay of 1 core cycle, with the fill recorded at 12
+       cycles
      - DR-2, F-1
    * - odd_sizes
      - odd allocation sizes, fragments that end in either half, last entries

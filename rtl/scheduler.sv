@@ -447,6 +447,7 @@ module scheduler #(
   // a frame's last word and its close at the same edge.
   logic [2:0]  closed_ahead;
   logic        frame_closed;
+  logic        cur_serves;
   logic        commit;
   logic        known;
   logic [6:0]  known_lanes;
@@ -459,9 +460,14 @@ module scheduler #(
   logic        empty;
   logic [6:0]  left;
 
+  // The idle entry of an invalid map carries destination 0 but sends
+  // nothing, so it neither commits nor reads a length. The lengths that it
+  // read would be kept with their slots released and hold two lookahead
+  // entries for as long as destination 0 stays out of the map.
+  assign cur_serves    = cur_valid & ~cur_idle;
   assign closed_ahead  = cur_closed - cur_context.committed;
   assign frame_closed  = closed_ahead != 3'd0;
-  assign commit        = cur_valid & ~cur_context.known & hit;
+  assign commit        = cur_serves & ~cur_context.known & hit;
   assign known         = cur_context.known | commit;
   assign known_lanes   = cur_context.known ? cur_context.lanes : hit_lanes;
   assign known_tail    = cur_context.known ? cur_context.tail : hit_tail;
@@ -1024,9 +1030,12 @@ module scheduler #(
 
   // Candidates in order of priority: the current destination's first frame,
   // its second frame when the allocation reaches it, the next allocation,
-  // the waiting allocations, then the second frames of the current and the
-  // next allocation in any case, and last the current destination's third
-  // frame, so that short frames can be committed one per cycle.
+  // the waiting allocations, then the second frames of the next and the
+  // current allocation in any case, and last the current destination's third
+  // frame, so that short frames can be committed one per cycle. The next
+  // allocation's second frame goes first, because a short allocation needs
+  // it one cycle after it loads, while the current one does not reach its
+  // own second frame unless the read is urgent.
   logic second_valid;
   logic second_urgent;
   logic cur_first_held;
@@ -1041,14 +1050,16 @@ module scheduler #(
     end
   end
 
-  assign second_valid  = cur_valid & frame_closed & (closed_ahead != 3'd1);
+  assign second_valid  = cur_serves & frame_closed & (closed_ahead != 3'd1);
   assign second_urgent = ~cur_context.known & cur_length_valid & (left > hit_lanes + 7'd2);
 
   always_comb begin
-    candidate_valid[0] = cur_valid & frame_closed & ~closed_same.found;
+    candidate_valid[0] = cur_serves & frame_closed & ~closed_same.found;
     candidate_dest[0]  = cur_dest;
     candidate_slot[0]  = cur_slot;
-    candidate_valid[1] = second_valid & second_urgent & ~closed_after.found;
+    // A close caught for the current allocation's second frame is kept only
+    // at a commit in the same cycle, so only then is its length read skipped.
+    candidate_valid[1] = second_valid & second_urgent & ~(closed_after.found & commit);
     candidate_dest[1]  = cur_dest;
     candidate_slot[1]  = cur_slot_after;
     // A close caught for the next allocation is kept only if that allocation
@@ -1062,13 +1073,13 @@ module scheduler #(
       candidate_dest[3+v]  = view_dest[v];
       candidate_slot[3+v]  = view_slot[v];
     end
-    candidate_valid[CANDIDATES-3] = second_valid & ~closed_after.found;
-    candidate_dest[CANDIDATES-3]  = cur_dest;
-    candidate_slot[CANDIDATES-3]  = cur_slot_after;
-    candidate_valid[CANDIDATES-2] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead > 3'd1);
-    candidate_dest[CANDIDATES-2]  = next_dest;
-    candidate_slot[CANDIDATES-2]  = next_slot_after;
-    candidate_valid[CANDIDATES-1] = cur_valid & (closed_ahead > 3'd2);
+    candidate_valid[CANDIDATES-3] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead > 3'd1);
+    candidate_dest[CANDIDATES-3]  = next_dest;
+    candidate_slot[CANDIDATES-3]  = next_slot_after;
+    candidate_valid[CANDIDATES-2] = second_valid & ~(closed_after.found & commit);
+    candidate_dest[CANDIDATES-2]  = cur_dest;
+    candidate_slot[CANDIDATES-2]  = cur_slot_after;
+    candidate_valid[CANDIDATES-1] = cur_serves & (closed_ahead > 3'd2);
     candidate_dest[CANDIDATES-1]  = cur_dest;
     candidate_slot[CANDIDATES-1]  = cur_slot_third;
     for (int c = 0; c < CANDIDATES; c++) begin
@@ -1080,12 +1091,12 @@ module scheduler #(
     for (int v = 0; v < VIEWS; v++) begin
       candidate_frame[3+v] = view_committed[v];
     end
-    candidate_frame[CANDIDATES-3] = cur_context.committed + 3'd1;
-    candidate_frame[CANDIDATES-2] = next_context.committed + 3'd1;
+    candidate_frame[CANDIDATES-3] = next_context.committed + 3'd1;
+    candidate_frame[CANDIDATES-2] = cur_context.committed + 3'd1;
     candidate_frame[CANDIDATES-1] = cur_context.committed + 3'd2;
     candidate_release[0]            = 1'b1;
     candidate_release[1]            = cur_first_held | first_releasing | commit;
-    candidate_release[CANDIDATES-3] = cur_first_held | first_releasing | commit;
+    candidate_release[CANDIDATES-2] = cur_first_held | first_releasing | commit;
     for (int c = 0; c < CANDIDATES; c++) begin
       candidate_free[c] = candidate_valid[c];
       for (int i = 0; i < LOOKAHEAD; i++) begin
@@ -1205,17 +1216,54 @@ module scheduler #(
                        & tag_useful(return_dest, return_slot, cur_valid, cur_dest, cur_slot, cur_slot_after, cur_slot_third,
                                     next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot);
 
+  // The useful tags can outnumber the entries. A length read ahead for a
+  // later allocation then replaces one of the current destination's frames
+  // that its allocation does not reach. Those are read last and can be read
+  // again.
+  logic                 return_needed;
+  logic [LOOKAHEAD-1:0] entry_needed;
+  logic                 second_unreached;
+  logic [SLOT_W-1:0]    cur_slot_reached;
+
+  always_comb begin
+    if (!cur_length_valid) begin
+      second_unreached = 1'b0;
+    end else if (cur_context.known) begin
+      second_unreached = {1'b0, left} <= 8'(cur_context.lanes) + 8'(cur_length_lanes) + 8'd3;
+    end else begin
+      second_unreached = {1'b0, left} <= 8'(hit_lanes) + 8'd2;
+    end
+  end
+
+  assign cur_slot_reached = second_unreached ? cur_slot : cur_slot_after;
+  assign return_needed    = tag_useful(return_dest, return_slot, cur_valid, cur_dest, cur_slot, cur_slot_reached, cur_slot,
+                                       next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot);
+
   always_comb begin
     logic found;
-    found = 1'b0;
+    logic spare_found;
+    found       = 1'b0;
+    spare_found = 1'b0;
     for (int i = 0; i < LOOKAHEAD; i++) begin
       entry_useful[i] = lookahead_valid[i]
                       & (lookahead_held[i]
                          | tag_useful(lookahead_dest[i], lookahead_slot[i], cur_valid, cur_dest, cur_slot, cur_slot_after, cur_slot_third,
                                       next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot));
+      entry_needed[i] = lookahead_valid[i]
+                      & (lookahead_held[i]
+                         | tag_useful(lookahead_dest[i], lookahead_slot[i], cur_valid, cur_dest, cur_slot, cur_slot_reached, cur_slot,
+                                      next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot));
       victim[i] = ~found & ~entry_useful[i];
       if (!entry_useful[i]) begin
         found = 1'b1;
+      end
+    end
+    if (!found && return_needed) begin
+      for (int i = 0; i < LOOKAHEAD; i++) begin
+        victim[i] = ~spare_found & ~entry_needed[i];
+        if (!entry_needed[i]) begin
+          spare_found = 1'b1;
+        end
       end
     end
   end
