@@ -1290,7 +1290,7 @@ Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
 swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
 at which faults of the scheduler were found and fixed.
 
-Five mutants of the sign-off command's draw survive the testbench. None of
+Four mutants of the sign-off command's draw survive the testbench. None of
 them changes a byte, a length or a register value at the ports. They are
 listed below with the reason that no check of the testbench fails on them.
 
@@ -1315,11 +1315,6 @@ listed below with the reason that no check of the testbench fails on them.
        later word credit, which the ds_mapper Interface, section 3.2, allows.
        The fill of the single run is unchanged at every credit delay of its
        table.
-   * - scheduler, a lookahead entry of the next allocation is never replaced
-     - Only the choice of which unneeded length a returned length replaces
-       changes, never a length that is used. No run showed a returned length
-       dropped or a difference at the ports. This rests on runs, not on a
-       proof.
    * - APB registers, the command is reloaded from the held access in every
        cycle without a take
      - The two differ only when presetn ends a MAP read that waits while the

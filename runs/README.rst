@@ -104,3 +104,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 280
      - 15,865.2
      - r08_frozen_rtl_signoff.rst
+   * - r09
+     - eec4ce5
+     - GDS, whole sign-off, recorded
+     - +132.1
+     - 0
+     - +13.2
+     - 7
+     - 230
+     - 15,858.0
+     - r09_short_allocations.rst
