@@ -157,7 +157,7 @@ The block's sign-off limits its static IR drop to 3% of the supply on each
 rail (ds_mapper Specification, section 7.5). In a hierarchy the drops of the
 levels add, so the limit of the chip is shared out between them. The chip
 must budget the drop of its own grid to these straps on top of the block's
-3%. The block's own drop, fed over all its M9 straps, is 0.63% (run r07).
+3%. The block's own drop, fed over all its M9 straps, is 0.89% (run r09).
 
 
 5 Clocks
