@@ -350,8 +350,5 @@ the timing models with the layout, so the chip should also be timed once
 flat, with ds_mapper.v and ds_mapper.spef in place of the models.
 
 The memories are the kit's abstracts and have no drawn layout, so the GDS
-holds their outlines and their pins on the pin datatype only. Their abstracts
-place some M4 signal pins 24 nm from their own M4 supply straps, below the
-40 nm of rule M4.S.2, and draw the pins as 24 nm squares, below the 44 nm
-width of rule M4.W.5. The block's wires land on those pins. The chip's
-DRC with the real memory layouts must judge these places again.
+holds each as an empty cell with its name and placement. The chip's GDS
+merge must put the memories' own layouts into these cells.

@@ -1401,22 +1401,13 @@ fails when it cannot run or cannot read its input. They are listed below.
      - s_axis_tready, credit_valid, credit_dest, credit_frame, fec_word_type,
        pready and pslverr after rst_n and presetn
      - none unknown
-   * - memory pin spacing
-     - distance from the block's own M4 outside the memory pins to every
-       memory pin shape of the abstracts, and horizontal width of the block's
-       M4 with the pins that it covers
-     - 40 nm (M4.S.2), 44 nm (M4.W.5)
 
 The block is flat, so no timing across a hierarchy is needed.
 
-The kit's memory abstracts place some M4 signal pins 24 nm from their own M4
-supply straps, below the 40 nm of rule M4.S.2, and draw every pin as a 24 nm
-square, below the 44 nm horizontal width of rule M4.W.5. The DRC of the
-sign-off command adds the memories' pin metal to the layout and counts these
-places against the block, the width markers at pins that nothing connects,
-so that item stays open as the command's. The memory pin spacing script
-stands in for it on the block's own wires, which cover the pins and come no
-closer to the straps.
+The memories have no drawn layout in the kit. The GDS holds each of them as
+an empty cell with its name and placement, so that the DRC of the sign-off
+command takes it as a black box, compares its pins from the abstract and
+checks the block's spacing to them (run r10).
 
 The rtl check of the sign-off command compares the final netlist with the RTL
 register by register. Its random comparison finds the next state of seven

@@ -114,3 +114,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 230
      - 15,858.0
      - r09_short_allocations.rst
+   * - r10
+     - eec4ce5
+     - DRC and LVS on the routed layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - r10_memory_black_boxes.rst

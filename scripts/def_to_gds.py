@@ -39,7 +39,7 @@ top = layout.top_cell()
 # Cell layouts
 # ----------------------------------------------------------------------------
 # Each library cell's LEF view gives way to its layout. The memories have no
-# layout and keep their LEF pins and outline.
+# layout; they are emptied below.
 gds_options = pya.LoadLayoutOptions()
 gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 replaced = set()
@@ -61,14 +61,22 @@ if missing:
     sys.exit(1)
 
 # ----------------------------------------------------------------------------
+# Memories as black boxes
+# ----------------------------------------------------------------------------
+# The memories have no layout in the kit. Each is streamed as an empty cell
+# that keeps its name and its placement, as stock layouts of this kit stream
+# them, so that sign-off takes it as a black box and compares its pins from
+# its abstract. Shapes on the pin datatype count as metal there, so none of
+# the abstract's pins or obstructions is written into the cell.
+for name in memories:
+    layout.cell(name).clear_shapes()
+
+# ----------------------------------------------------------------------------
 # Pins as metal
 # ----------------------------------------------------------------------------
 # DEF pins land on the pin datatype alone. The block's ports are copied to the
 # drawing datatype of their layer, so that they are metal in the stream as they
-# are in the database. The memories have no drawn layout: their LEF pins stay
-# on the pin datatype, as marks for the tracing of their nets, and are not
-# drawn. Their abstracts put M4 supply pins 24 nm from signal pins, which is no
-# spacing of any drawn metal of this block.
+# are in the database.
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     if info.datatype != pin_type:

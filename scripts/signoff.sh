@@ -36,7 +36,6 @@ step vt-share     make vt-share
 step clocks       make clock-report THREADS="$THREADS"
 step floorplan    make check-floorplan-placed THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
-step memory-pins  make memory-pin-spacing
 
 echo
 for name in "${failures[@]}"; do
