@@ -115,7 +115,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 15,858.0
      - r09_short_allocations.rst
    * - r10
-     - eec4ce5
+     - 7d2c98c
      - DRC and LVS on the routed layout
      - \-
      - \-

@@ -11,8 +11,8 @@ DRC took the nine memories as drawn macros and judged the spacing between
 their own signal pins and supply straps.
 
 The GDS merge now streams each memory as an empty cell, with its name and
-placement only, as stock layouts of this kit do. The layout of commit
-eec4ce5 was streamed again (the final stage alone reran) and DRC and LVS
+placement only, as stock layouts of this kit do (commit 7d2c98c). The
+routed layout of commit eec4ce5 was streamed again (the final stage alone reran) and DRC and LVS
 were run on it with ``signoff run --only drc,lvs``.
 
 .. code-block:: text
