@@ -1185,6 +1185,13 @@ data flows again. For one destination with 64-byte frames, full rate is
 measured to hold up to a delay of 9 core cycles. The figures are given in
 the ds_mapper Interface, section 3.2.
 
+A kept length whose slot was released early stays in the lookahead until its
+frame is committed. If a swap removes that destination from the map, the
+entry stays held until the destination is served again, and while two such
+entries are held no other length is released early. Bytes and credits are
+not affected, but the slot loop of the other destinations then waits for
+commits. This case was found by reading the RTL, and no bench run covers it.
+
 
 11 Verification plan
 ====================
