@@ -484,8 +484,10 @@ module scheduler #(
   // --------------------------------------------------------------------------
   logic [6:0] left_minus1;
   logic [6:0] left_minus2;
+  logic [6:0] left_minus4;
   logic       alloc_limited;
   logic       hold_one;
+  logic       hold_open;
   logic [6:0] frag_lanes;
   logic       frag_last;
   logic       frag_alloc_end;
@@ -498,10 +500,16 @@ module scheduler #(
 
   assign left_minus1 = left - 7'd1;
   assign left_minus2 = left - 7'd2;
+  assign left_minus4 = left - 7'd4;
 
+  // A fragment of an open frame holds back one lane rather than leave exactly
+  // 3 words, because the frame may end with one lane, and one lane against
+  // 3 words leaves an idle word. A rest of 4 words against 2 lanes or more
+  // is always filled.
   always_comb begin
     alloc_limited  = avail >= left_minus1;
     hold_one       = ~alloc_limited & (avail == left_minus2) & (avail >= 7'd2);
+    hold_open      = ~alloc_limited & ~known & (left > 7'd4) & (avail == left_minus4) & (avail >= 7'd2);
     frag_lanes     = avail;
     frag_last      = known;
     frag_alloc_end = 1'b0;
@@ -513,7 +521,7 @@ module scheduler #(
       frag_lanes     = left_minus1;
       frag_last      = known & (avail == left_minus1);
       frag_alloc_end = 1'b1;
-    end else if (hold_one) begin
+    end else if (hold_one || hold_open) begin
       frag_lanes     = avail - 7'd1;
       frag_last      = 1'b0;
     end
@@ -574,7 +582,7 @@ module scheduler #(
   assign starting     = start_now & frame_open & cur_valid & cur_waiting & preload_issued & ~tag_mismatch;
   assign walking      = cur_valid & ~cur_waiting;
   assign serve        = ~closing & (starting | walking);
-  assign use_frag     = ~cur_idle & frag_ok & (~frag_short | hold_one | (in_flight >= 8'(IN_FLIGHT_LOW)));
+  assign use_frag     = ~cur_idle & frag_ok & (~frag_short | hold_one | hold_open | (in_flight >= 8'(IN_FLIGHT_LOW)));
 
   // A fill piece is pushed only while the output could run short. With more
   // words in flight the scheduler waits for data or a length instead, so that
