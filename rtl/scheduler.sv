@@ -484,8 +484,10 @@ module scheduler #(
   // --------------------------------------------------------------------------
   logic [6:0] left_minus1;
   logic [6:0] left_minus2;
+  logic [6:0] left_minus4;
   logic       alloc_limited;
   logic       hold_one;
+  logic       hold_open;
   logic [6:0] frag_lanes;
   logic       frag_last;
   logic       frag_alloc_end;
@@ -498,10 +500,16 @@ module scheduler #(
 
   assign left_minus1 = left - 7'd1;
   assign left_minus2 = left - 7'd2;
+  assign left_minus4 = left - 7'd4;
 
+  // A fragment of an open frame holds back one lane rather than leave exactly
+  // 3 words, because the frame may end with one lane, and one lane against
+  // 3 words leaves an idle word. A rest of 4 words against 2 lanes or more
+  // is always filled.
   always_comb begin
     alloc_limited  = avail >= left_minus1;
     hold_one       = ~alloc_limited & (avail == left_minus2) & (avail >= 7'd2);
+    hold_open      = ~alloc_limited & ~known & (left > 7'd4) & (avail == left_minus4) & (avail >= 7'd2);
     frag_lanes     = avail;
     frag_last      = known;
     frag_alloc_end = 1'b0;
@@ -513,7 +521,7 @@ module scheduler #(
       frag_lanes     = left_minus1;
       frag_last      = known & (avail == left_minus1);
       frag_alloc_end = 1'b1;
-    end else if (hold_one) begin
+    end else if (hold_one || hold_open) begin
       frag_lanes     = avail - 7'd1;
       frag_last      = 1'b0;
     end
@@ -524,14 +532,6 @@ module scheduler #(
   assign frag_short = (frag_words < 7'd4) & ~frag_last & ~frag_alloc_end;
   assign frag_small = (frag_words <= 7'(FILL_MAX)) & ~frag_last & ~frag_alloc_end;
   assign frag_tiny  = (frag_words < 7'd5) & ~frag_last & ~frag_alloc_end;
-
-  // A fragment of an open frame that would leave exactly 3 words waits for
-  // the frame's length, because one lane against 3 words leaves an idle
-  // word. With the length known, the rules above split the rest so that
-  // the allocation is filled.
-  logic leave_three;
-
-  assign leave_three = ~known & ~frag_alloc_end & (frag_words == left - 7'd3);
 
   // While a length read is outstanding the fill covers one clk_div4 cycle of
   // output only, so the fragment behind it follows as soon as possible.
@@ -582,7 +582,7 @@ module scheduler #(
   assign starting     = start_now & frame_open & cur_valid & cur_waiting & preload_issued & ~tag_mismatch;
   assign walking      = cur_valid & ~cur_waiting;
   assign serve        = ~closing & (starting | walking);
-  assign use_frag     = ~cur_idle & frag_ok & (~frag_short | hold_one | (in_flight >= 8'(IN_FLIGHT_LOW)));
+  assign use_frag     = ~cur_idle & frag_ok & (~frag_short | hold_one | hold_open | (in_flight >= 8'(IN_FLIGHT_LOW)));
 
   // A fill piece is pushed only while the output could run short. With more
   // words in flight the scheduler waits for data or a length instead, so that
@@ -595,7 +595,7 @@ module scheduler #(
   // the fill would cover the two words that the held lane is to fill.
   assign wait_fill    = walking & ~cur_idle & (in_flight >= 8'(IN_FLIGHT_LOW)) & (left > 7'd1)
                       & (~use_frag | (frag_small & (in_flight >= 8'(IN_FLIGHT_LOW + FILL_MAX)))
-                         | (frag_tiny & desc_backlog) | leave_three);
+                         | (frag_tiny & desc_backlog));
   assign issue        = room & (closing | (serve & ~wait_fill));
   assign issue_frag   = issue & serve & use_frag;
   assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
