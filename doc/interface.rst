@@ -245,7 +245,7 @@ The sign-off bench runs the single run at a delay of 1 core cycle.
 
 Other traffic was measured only in the workload run, with 64 destinations,
 frames of 64 to about 1500 bytes and the bench's credit-to-beat delay of 1
-core cycle. It filled 16,469 of 16,470 allocated words.
+core cycle. It filled 16,470 of 16,470 allocated words (run r12).
 
 3.3 Protocol violations
 -----------------------
@@ -435,8 +435,9 @@ progress, and the rest of the map is skipped for that frame. STATUS.overrun is
 set, and the 40-cycle bound is not guaranteed for that frame.
 
 When every destination in the map is backlogged, every allocation is filled
-with header and payload words. The one exception is one lane of a frame left
-against 3 words of an allocation, which leaves one idle word.
+with header and payload words. The one exception is a frame still arriving
+with a single lane queued against 5 words of an allocation, which one more
+lane ends. One idle word then follows.
 
 
 5 Map, superframe and swap

@@ -1082,14 +1082,28 @@ at the end of an allocation can only be idle. A fragment therefore does not
 leave exactly one word of its allocation when it can avoid it. If a header and
 k lanes would leave exactly one word and k is at least 2, the fragment carries
 k - 1 lanes. The next fragment, a header with the held lane or more, then
-fills the last two words. A fragment that holds back a lane is never replaced
-by a fill piece under section 10.6, because the fill would take the two words
-of the held lane.
+fills the last two words.
 
-One case remains. When one lane of a frame is left against 3 words of the
-allocation, neither choice fills the allocation and one idle word follows.
+One lane of a frame against 3 words of the allocation cannot be filled
+either way, because the lane's fragment leaves one word and a fragment of
+the next frame needs two. The split of a frame whose length is known never
+leads to this case, because the rule above applies to its rest. A fragment
+of a frame that is still open can, because the frame may end with one more
+lane. If a header and k lanes of an open frame would leave exactly 3 words
+and k is at least 2, the fragment therefore carries k - 1 lanes. The 4 words
+left then face at least 2 lanes of the frame, which fill them under the
+rules of this section.
+
+A fragment that holds back a lane under either rule is never replaced by a
+fill piece under section 10.6, because the fill would take the words that
+the held lane is to fill.
+
 With every destination backlogged, every allocation is filled with header and
-payload words except in this case.
+payload words. One case is left open. An open frame with a single lane
+available against 5 words cannot hold back a lane, and if that lane's
+fragment is pushed and the frame then ends with one more lane, one idle word
+follows. An empty aborted fragment (section 10.9) is a header without
+payload, so it counts as idle, not as fill.
 
 10.6 Short fragments
 --------------------
@@ -1282,9 +1296,11 @@ The workload prints two figures, whose goals are listed below.
        run, in core cycles
      - at most 40
 
-The idle word of the remaining case in section 10.5 counts against
-alloc_fill_pct. In the RTL, an assertion reports an empty output queue inside
-an allocation.
+An idle word of the case left open in section 10.5 counts against
+alloc_fill_pct. The bench counts the header of an empty aborted fragment as
+a filled word, although section 10.5 counts it as idle. The workload has no
+aborted frames, so its figure is not affected. In the RTL, an assertion
+reports an empty output queue inside an allocation.
 
 Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
 swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
@@ -1324,10 +1340,37 @@ listed below with the reason that no check of the testbench fails on them.
        unanswered read has no effect, so only the number of wait states
        changes.
 
-The fill goal is an open item. The bench's workload run, seed 1, filled
-16,469 of 16,470 allocated words, so alloc_fill_pct is 99.99 and misses the
-goal of 100 by one word. That word is the idle word of the case above, a
-1-lane frame end against a 3-word rest of an allocation.
+The fill goal is met in the bench. The workload run, seed 1, fills 16,470 of
+16,470 allocated words, so alloc_fill_pct is 100.00, and the workload gives
+100.00 at every bench seed from 1 to 20 (run r12). Finding R3-5 of the
+ds_mapper Design Review named the one idle word left before, a 1-lane frame
+end against a 3-word rest of an allocation. The three attempts made on it
+are listed below with the workload's fill at seed 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 16 24
+
+   * - Attempt
+     - Change
+     - Filled words
+     - Outcome
+   * - 1
+     - a fragment does not leave exactly one word of its allocation (first
+       rule of section 10.5)
+     - 16,469 of 16,470
+     - kept, one idle word left
+   * - 2
+     - a fragment of an open frame holds back a lane rather than leave
+       exactly 3 words (second rule of section 10.5)
+     - 16,470 of 16,470
+     - kept
+   * - 3
+     - that fragment waits for the frame's length while 32 or more words
+       are in flight, in place of attempt 2
+     - 16,470 of 16,470
+     - replaced by attempt 2, because below 32 words in flight the case
+       still occurs (swap run, 3 of 20 seeds)
 
 
 12 Sign-off

@@ -114,3 +114,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 230
      - 15,858.0
      - r09_short_allocations.rst
+   * - r12
+     - 776b08b
+     - GDS, bench, coverage and mutants
+     - +92.1 (flow report)
+     - 0
+     - +14.3 (flow report)
+     - 29
+     - \-
+     - 15,877.3
+     - r12_fill_attempts.rst
