@@ -28,3 +28,7 @@ equivalence_differs := 1
 # ----------------------------------------------------------------------------
 # A synthesis log with an unread constraint line fails the run.
 synth_log_faults := SDC-002
+
+# A read-back log with a constraint that matches nothing fails the hand-off:
+# an object not found, or an exception left with an empty list.
+timing_log_unmatched := not found|STA-0471
