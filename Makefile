@@ -124,46 +124,72 @@ test-clock-report: $(call STAGE_DB,final)
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-.PHONY: handoff
+.PHONY: handoff test-handoff
 
-HANDOFF_DIR     := $(BUILD_DIR)/handoff
-HANDOFF_WORK    := $(HANDOFF_DIR)/work
-HANDOFF_CORNERS := SS TT FF
-HANDOFF_SDC     := $(HANDOFF_WORK)/ds_mapper_func_views.sdc
-HANDOFF_LAYOUT  := $(addprefix $(HANDOFF_DIR)/,ds_mapper.gds ds_mapper.v ds_mapper.spef)
-HANDOFF_SDCS    := $(addprefix $(HANDOFF_DIR)/,ds_mapper_func.sdc ds_mapper_shift.sdc)
-HANDOFF_VIEWS   := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ds_mapper_$(corner).lib)
-HANDOFF_FILES   := $(HANDOFF_LAYOUT) $(HANDOFF_SDCS) $(HANDOFF_DIR)/east_pins.txt \
-                   $(HANDOFF_DIR)/ds_mapper.lef $(HANDOFF_VIEWS)
-HANDOFF_SCRIPTS := flow/handoff.tcl flow/config.tcl
+HANDOFF_DIR      := $(BUILD_DIR)/handoff
+HANDOFF_WORK     := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS  := SS TT FF
+HANDOFF_MODES    := func shift
+HANDOFF_SCRIPTS  := flow/handoff.tcl flow/config.tcl
+HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/ds_mapper_func_views.sdc
+HANDOFF_COPIES   := $(addprefix $(HANDOFF_DIR)/,ds_mapper.gds ds_mapper.spef)
+HANDOFF_NETLISTS := $(addprefix $(HANDOFF_DIR)/,ds_mapper.v ds_mapper_pg.v)
+HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ds_mapper_$(mode).sdc)
+HANDOFF_VIEWS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ds_mapper_$(corner).lib)
+HANDOFF_FILES    := $(HANDOFF_COPIES) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_VIEWS) \
+                    $(HANDOFF_DIR)/east_pins.txt $(HANDOFF_DIR)/ds_mapper.lef
+HANDOFF_SLACK    := $(HANDOFF_DIR)/readback_slack.txt
+HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 
 export HANDOFF_DIR
 
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF_FILES) $(HANDOFF_SLACK)
 	@for file in $(HANDOFF_FILES); do \
 	    test -s $$file || { echo "FAIL handoff: $$file is missing or empty"; exit 1; }; \
 	done
 	@HANDOFF_STEP=readback $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/readback.log 2>&1; \
-	    status=$$?; grep -E '^(abstract|PASS|FAIL)' $(HANDOFF_WORK)/readback.log || tail -5 $(HANDOFF_WORK)/readback.log; \
+	    status=$$?; grep -E '^(abstract|netlists|PASS|FAIL)' $(HANDOFF_WORK)/readback.log || tail -5 $(HANDOFF_WORK)/readback.log; \
 	    [ $$status -eq 0 ] && grep -q '^PASS handoff' $(HANDOFF_WORK)/readback.log
+	@cat $(HANDOFF_SLACK)
 
-$(HANDOFF_LAYOUT): $(HANDOFF_DIR)/%: $(call STAGE_DB,final)
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(call STAGE_DB,final)
 	@mkdir -p $(@D)
 	@cp $(BUILD_DIR)/final/$* $@
-
-$(HANDOFF_SDCS): $(HANDOFF_DIR)/%: constraints/%
-	@mkdir -p $(@D)
-	@cp $< $@
 
 $(HANDOFF_DIR)/east_pins.txt: $(call STAGE_DB,final)
 	@mkdir -p $(@D)
 	@cp $(BUILD_DIR)/floorplan/east_pins.txt $@
 
+# Both netlists come from one session.
+$(HANDOFF_DIR)/ds_mapper_pg.v: $(HANDOFF_DIR)/ds_mapper.v
+
+$(HANDOFF_DIR)/ds_mapper.v: $(call STAGE_DB,final) $(HANDOFF_SCRIPTS)
+	@echo "== handoff netlists"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_STEP=netlist $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/netlist.log 2>&1 || \
+	    { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
+
+# $(call all_matched,LOG): fails on a constraint that matched nothing
+all_matched = ! grep -E '$(timing_log_unmatched)' $(1) || \
+              { echo "FAIL handoff: constraints that match nothing, in $(1)"; exit 1; }
+
+# Written by the timer from the project's SDC, which sources a file of the
+# sign-off installation. The written file must name no file at all.
+names_file = grep -nE '^[[:space:]]*(source|read_[a-z_]+|include)\b|(^|[[:space:]{"])/[A-Za-z]' $(1)
+
+$(HANDOFF_DIR)/ds_mapper_%.sdc: constraints/ds_mapper_%.sdc $(call STAGE_DB,final) $(HANDOFF_SCRIPTS)
+	@echo "== handoff $* constraints"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_STEP=constraints MODE=$* SDC_FILE=$< $(call layout,flow/handoff.tcl) \
+	    > $(HANDOFF_WORK)/constraints_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
+	@$(call all_matched,$(HANDOFF_WORK)/constraints_$*.log)
+	@! $(call names_file,$@) || { echo "FAIL handoff: $@ names a file"; rm -f $@; exit 1; }
+
 # The views are written from the functional constraints less their
 # set_driving_cell commands, continuation lines included. The chip sets its
 # own drivers, and a driving cell at the clock port can be counted into
 # every arc of the views.
-$(HANDOFF_SDC): $(SDC_FUNC)
+$(HANDOFF_VIEW_SDC): $(HANDOFF_DIR)/ds_mapper_func.sdc
 	@mkdir -p $(@D)
 	@awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } !/\\$$/ { skip = 0 }' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "FAIL handoff: set_driving_cell left in $@"; exit 1; }
@@ -175,11 +201,71 @@ $(HANDOFF_DIR)/ds_mapper.lef: $(call STAGE_DB,final) $(HANDOFF_SCRIPTS)
 	    { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
 # One session for each corner, which CORNER names
-$(HANDOFF_DIR)/ds_mapper_%.lib: $(call STAGE_DB,final) $(HANDOFF_SDC) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/ds_mapper_%.lib: $(call STAGE_DB,final) $(HANDOFF_VIEW_SDC) $(HANDOFF_SCRIPTS)
 	@echo "== handoff $* view"
 	@mkdir -p $(HANDOFF_WORK)
-	@HANDOFF_STEP=timing CORNER=$* SDC_FILE=$(HANDOFF_SDC) $(call layout,flow/handoff.tcl) \
+	@HANDOFF_STEP=timing CORNER=$* SDC_FILE=$(HANDOFF_VIEW_SDC) $(call layout,flow/handoff.tcl) \
 	    > $(HANDOFF_WORK)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+	@$(call all_matched,$(HANDOFF_WORK)/timing_$*.log)
+
+# ----------------------------------------------------------------------------
+# Hand-off timing read-back
+# ----------------------------------------------------------------------------
+# Each mode and corner is timed in a fresh session from the hand-off netlist,
+# parasitics and constraints alone. A constraint that matches nothing, or a
+# loaded net without parasitics, stops it.
+# $(call readback,MODE,CORNER,SDC,SPEF,SLACK_FILE,LOG)
+readback = HANDOFF_STEP=slack MODE=$(1) CORNER=$(2) READBACK_SDC=$(3) READBACK_SPEF=$(4) READBACK_OUT=$(5) \
+           $(call layout,flow/handoff.tcl) > $(6) 2>&1 || { tail -5 $(6); exit 1; }; \
+           $(call all_matched,$(6))
+
+define readback_session
+$(HANDOFF_WORK)/slack_$(1)_$(2).txt: $(HANDOFF_DIR)/ds_mapper_$(1).sdc $(HANDOFF_DIR)/ds_mapper.v \
+        $(HANDOFF_DIR)/ds_mapper.spef $(HANDOFF_SCRIPTS)
+	@echo "== handoff read-back $(1) $(2)"
+	@rm -f $$@
+	@$$(call readback,$(1),$(2),$(HANDOFF_DIR)/ds_mapper_$(1).sdc,$(HANDOFF_DIR)/ds_mapper.spef,$$@,$(HANDOFF_WORK)/slack_$(1)_$(2).log)
+endef
+
+$(foreach session,$(HANDOFF_SESSIONS),$(eval $(call readback_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+
+$(HANDOFF_SLACK): $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/slack_$(session).txt)
+	@{ printf '%-6s %-6s %9s %9s\n' mode corner setup_ps hold_ps; cat $^; } > $@
+
+# Each bad copy must fail its own check: an output delay on a port that the
+# block lacks, a source line in the SDC, parasitics without their first net,
+# and a fill cell in the timing netlist with the TT view marked as an estimate.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+test-handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views/work
+	@cat $(HANDOFF_DIR)/ds_mapper_func.sdc tests/cases/handoff_bad_port.sdc > $(HANDOFF_BAD)/port.sdc
+	@if ( $(call readback,func,SS,$(HANDOFF_BAD)/port.sdc,$(HANDOFF_DIR)/ds_mapper.spef,$(HANDOFF_BAD)/port.txt,$(HANDOFF_BAD)/port.log) ); then \
+	    echo "FAIL test-handoff: the read-back passed a constraint on a missing port"; exit 1; fi
+	@grep -q "'fec_parity'" $(HANDOFF_BAD)/port.log || \
+	    { echo "FAIL test-handoff: the missing port fec_parity was not reported"; exit 1; }
+	@{ cat $(HANDOFF_DIR)/ds_mapper_func.sdc; echo 'source port_budgets.tcl'; } > $(HANDOFF_BAD)/source.sdc
+	@$(call names_file,$(HANDOFF_BAD)/source.sdc) | grep -q port_budgets.tcl || \
+	    { echo "FAIL test-handoff: the source line was not found"; exit 1; }
+	@awk '/^\*D_NET/ && !seen { seen = 1; skip = 1 } !skip { print } /^\*END/ { skip = 0 }' \
+	    $(HANDOFF_DIR)/ds_mapper.spef > $(HANDOFF_BAD)/short.spef
+	@if ( $(call readback,func,SS,$(HANDOFF_DIR)/ds_mapper_func.sdc,$(HANDOFF_BAD)/short.spef,$(HANDOFF_BAD)/short.txt,$(HANDOFF_BAD)/short.log) ); then \
+	    echo "FAIL test-handoff: the read-back passed parasitics without a net"; exit 1; fi
+	@grep -q '^FAIL handoff: 1 loaded drivers without parasitics' $(HANDOFF_BAD)/short.log || \
+	    { echo "FAIL test-handoff: the missing net was not reported"; exit 1; }
+	@cp $(HANDOFF_DIR)/ds_mapper.lef $(HANDOFF_DIR)/ds_mapper_pg.v $(HANDOFF_DIR)/east_pins.txt \
+	    $(HANDOFF_DIR)/ds_mapper_SS.lib $(HANDOFF_DIR)/ds_mapper_FF.lib $(HANDOFF_BAD)/views
+	@cp $(HANDOFF_WORK)/ports.txt $(HANDOFF_BAD)/views/work
+	@sed '0,/comment : "";/s//comment : "Estimate at TT";/' $(HANDOFF_DIR)/ds_mapper_TT.lib > $(HANDOFF_BAD)/views/ds_mapper_TT.lib
+	@{ sed '/^endmodule/,$$d' $(HANDOFF_DIR)/ds_mapper.v; echo ' TAPCELL_ASAP7_75t_R TAP_extra ();'; echo 'endmodule'; } \
+	    > $(HANDOFF_BAD)/views/ds_mapper.v
+	@if HANDOFF_DIR=$(HANDOFF_BAD)/views HANDOFF_STEP=readback $(call layout,flow/handoff.tcl) > $(HANDOFF_BAD)/views.log 2>&1; then \
+	    echo "FAIL test-handoff: the read-back passed the bad views"; exit 1; fi
+	@for fault in 'ds_mapper_TT.lib is marked as an estimate' 'ds_mapper.v holds 1 fill'; do \
+	    grep -q "$$fault" $(HANDOFF_BAD)/views.log || \
+	        { echo "FAIL test-handoff: no report of '$$fault'"; exit 1; }; \
+	done
+	@echo "PASS test-handoff: a missing port, a source line, a missing net, a fill cell and a marked TT view each failed"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# handoff.tcl  Abstract, timing views and their read-back check
+# handoff.tcl  Hand-off views and their read-back
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] config.tcl]
 
@@ -11,9 +11,11 @@ set lef_dir      $platform/lef
 set lib_dir      $platform/lib/NLDM
 set tech_lef     $lef_dir/asap7_tech_1x_201209.lef
 set final_db     [file join $build_dir final $design.odb]
+set final_spef   [file join $build_dir final $design.spef]
 set block_lef    [file join $handoff_dir $design.lef]
 set port_list    [file join $work_dir ports.txt]
 set corners      {SS TT FF}
+set modes        {func shift}
 
 file mkdir $work_dir
 
@@ -25,8 +27,41 @@ proc read_physical_views {} {
     read_lef $::lef_dir/$::small_master.lef
 }
 
+# The memories have a typical view only, read at every corner.
+proc read_timing_views {corner {scene ""}} {
+    set option [expr {$scene eq "" ? {} : [list -corner $scene]}]
+    foreach vt {R L} {
+        read_liberty {*}$option $::lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+        read_liberty {*}$option $::lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
+        read_liberty {*}$option $::lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$option $::lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
+        read_liberty {*}$option $::lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+    }
+    read_liberty {*}$option $::lib_dir/$::queue_master.lib
+    read_liberty {*}$option $::lib_dir/$::small_master.lib
+}
+
+proc check_choice {name value choices} {
+    if {$value ni $choices} {
+        error "handoff: $name is '$value', not one of $choices"
+    }
+}
+
 proc plain {name} {
     return [string map {\\ ""} $name]
+}
+
+proc read_lines {path} {
+    set handle [open $path r]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    return $lines
+}
+
+proc write_lines {path lines} {
+    set handle [open $path w]
+    puts $handle [join $lines "\n"]
+    close $handle
 }
 
 # ----------------------------------------------------------------------------
@@ -75,38 +110,153 @@ if {$step eq "abstract"} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing view of one corner
+# Netlists
 # ----------------------------------------------------------------------------
-# One corner a session: with several loaded, every view would get the slow
-# clock-to-output. The memories have a typical view only, read at each corner.
-if {$step eq "timing"} {
-    set corner $::env(CORNER)
-    if {$corner ni $corners} {
-        error "handoff: CORNER is '$corner', not one of $corners"
-    }
+# ds_mapper.v holds the cells that have a timing view, for timing, simulation
+# and equivalence. ds_mapper_pg.v adds the fill, decap and tap cells and the
+# supply connections of every cell, for LVS.
+if {$step eq "netlist"} {
+    read_physical_views
+    read_db $final_db
+
+    write_verilog -remove_cells [concat $fill_masters $tap_master] [file join $handoff_dir $design.v]
+    write_verilog -include_pwr_gnd [file join $handoff_dir ${design}_pg.v]
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode
+# ----------------------------------------------------------------------------
+# The project's SDC counts the port budgets from the mean register clock
+# arrival, which a procedure of the sign-off installation finds once the tree
+# is marked as built. Written back by the timer, each budget becomes a number
+# against the clock arrival at one register (-reference_pin), picked with all
+# three corners loaded.
+if {$step eq "constraints"} {
+    set mode $::env(MODE)
+    check_choice MODE $mode $modes
 
     read_physical_views
-    foreach vt {R L} {
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_${corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_${corner}_nldm_211120.lib.gz
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_timing_views $corner $corner
     }
-    read_liberty $lib_dir/$queue_master.lib
-    read_liberty $lib_dir/$small_master.lib
-
     read_db $final_db
-    read_spef [file join $build_dir final $design.spef]
+    foreach corner $corners {
+        read_spef -corner $corner $final_spef
+    }
 
-    # The port budgets refer to the mean register clock arrival, which the
-    # constraints find only once the tree is marked as built.
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
 
-    write_timing_model -library_name ${design}_$corner -cell_name $design \
-        [file join $handoff_dir ${design}_$corner.lib]
+    set raw_sdc [file join $work_dir ${design}_$mode.raw.sdc]
+    write_sdc -digits 4 $raw_sdc
+
+    # The driving cell's library would name the SS view at every corner, so
+    # only the cell is kept. The writer repeats each memory derate once for
+    # every corner's copy of the view.
+    set title [dict get {func "Functional mode" shift "Scan shift mode"} $mode]
+    set kept [list \
+        "# [string repeat - 76]" \
+        "# ${design}_$mode.sdc  $title constraints of the routed block" \
+        "# [string repeat - 76]" \
+        "# Written by the timer from the routed layout with the clock trees built." \
+        "# Port delays count from the clock arrival at each -reference_pin."]
+    set derates {}
+    set in_header 1
+    foreach line [read_lines $raw_sdc] {
+        if {$in_header && [string match "#*" $line] && ![string match "####*" $line]} continue
+        set in_header 0
+        if {[string match "set_timing_derate *" $line]} {
+            if {$line in $derates} continue
+            lappend derates $line
+        }
+        lappend kept [regsub {^(set_driving_cell .*)-library \S+ } $line {\1}]
+    }
+    write_lines [file join $handoff_dir ${design}_$mode.sdc] $kept
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------------------
+# One corner a session: with several loaded, every view would get the slow
+# clock-to-output.
+if {$step eq "timing"} {
+    set corner $::env(CORNER)
+    check_choice CORNER $corner $corners
+
+    read_physical_views
+    read_timing_views $corner
+    read_db $final_db
+    read_sdc $::env(SDC_FILE)
+    read_spef $final_spef
+
+    set view [file join $handoff_dir ${design}_$corner.lib]
+    write_timing_model -library_name ${design}_$corner -cell_name $design $view
+
+    # The memories' typical view is right at TT alone, so the other corners'
+    # views are marked as estimates in the library's comment.
+    if {$corner ne "TT"} {
+        set note "Estimate at $corner: the memories have a typical (TT) timing view only, which this view uses."
+        set lines [read_lines $view]
+        set at [lsearch -glob $lines {*comment : "";}]
+        if {$at < 0} {
+            error "handoff: $view has no empty comment to mark"
+        }
+        lset lines $at [string map [list {""} "\"$note\""] [lindex $lines $at]]
+        write_lines $view $lines
+    }
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Timing read-back of one mode and corner
+# ----------------------------------------------------------------------------
+# A fresh session reads only the hand-off netlist, parasitics and constraints,
+# as the chip will. Loads are set before the parasitics are read.
+if {$step eq "slack"} {
+    set mode   $::env(MODE)
+    set corner $::env(CORNER)
+    check_choice MODE $mode $modes
+    check_choice CORNER $corner $corners
+
+    read_timing_views $corner
+    read_verilog [file join $handoff_dir $design.v]
+    link_design $design
+    read_sdc $::env(READBACK_SDC)
+    read_spef $::env(READBACK_SPEF)
+
+    # Every driver with a load must have parasitics. Memory outputs and adder
+    # carries that drive nothing are passed.
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    set missing {}
+    foreach line [split $report "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match "Found *" $name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            lappend missing $name
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            lappend missing $name
+        }
+    }
+
+    set setup [expr {[worst_slack -max]}]
+    set hold  [expr {[worst_slack -min]}]
+    set handle [open $::env(READBACK_OUT) w]
+    puts $handle [format "%-6s %-6s %9.1f %9.1f" $mode $corner $setup $hold]
+    close $handle
+    puts [format "slack %s %s setup %.1f ps hold %.1f ps" $mode $corner $setup $hold]
+
+    if {[llength $missing]} {
+        puts "FAIL handoff: [llength $missing] loaded drivers without parasitics, first [lindex $missing 0]"
+        exit 1
+    }
     exit 0
 }
 
@@ -114,20 +264,13 @@ if {$step eq "timing"} {
 # Read-back check
 # ----------------------------------------------------------------------------
 if {$step ne "readback"} {
-    error "handoff: HANDOFF_STEP is '$step', not abstract, timing or readback"
+    error "handoff: HANDOFF_STEP is '$step', not abstract, netlist, constraints, timing, slack or readback"
 }
 
 set failures {}
 
 proc fail {text} {
     lappend ::failures $text
-}
-
-proc read_lines {path} {
-    set handle [open $path r]
-    set lines [split [string trim [read $handle]] "\n"]
-    close $handle
-    return $lines
 }
 
 read_lef $tech_lef
@@ -256,13 +399,46 @@ foreach corner $corners {
     }
 }
 
+# Estimate notes, at SS and FF alone
+foreach corner $corners {
+    set view [file join $handoff_dir ${design}_$corner.lib]
+    set marked [expr {[lsearch -glob [read_lines $view] {*comment : "Estimate at*}] >= 0}]
+    if {$marked != ($corner ne "TT")} {
+        fail "$view is [expr {$marked ? {} : {not }}]marked as an estimate"
+    }
+}
+
+# Netlists: physical cells in the LVS netlist alone
+set physical_masters [concat $fill_masters $tap_master]
+foreach name [list $design.v ${design}_pg.v] {
+    set counts($name) {0 0}
+    set handle [open [file join $handoff_dir $name] r]
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^\s+(\S+)\s+\S+\s+\(} $line -> cell_master]} {
+            lassign $counts($name) cells physical
+            set counts($name) [list [incr cells] [expr {$physical + ($cell_master in $physical_masters)}]]
+        }
+    }
+    close $handle
+}
+lassign $counts($design.v) logical_cells logical_physical
+lassign $counts(${design}_pg.v) pg_cells pg_physical
+if {$logical_physical > 0} {
+    fail "$design.v holds $logical_physical fill, decap or tap cells"
+}
+if {$pg_cells - $pg_physical != $logical_cells} {
+    fail "${design}_pg.v has [expr {$pg_cells - $pg_physical}] cells besides fill and taps, $design.v $logical_cells"
+}
+
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 puts [format "abstract %.3f x %.3f um, %d pins, %d east pins, obstructions on %s" \
     $width $height [llength $pins] [llength $east_pins] [join [lsort $blocked] ,]]
+puts [format "netlists %d cells, %d more fill, decap and tap cells in the LVS netlist" \
+    $logical_cells $pg_physical]
 if {[llength $failures]} {
     foreach failure $failures { puts "FAIL handoff: $failure" }
     exit 1
 }
-puts "PASS handoff: abstract size, pins, layers and east order, and the timing views of $corners"
+puts "PASS handoff: abstract size, pins, layers and east order, the netlists, and the timing views of $corners"
