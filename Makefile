@@ -322,6 +322,14 @@ equiv: $(call STAGE_DB,scan_stitch)
 	    { echo "FAIL equiv: the stitched netlist is not proved equal to the RTL"; exit 1; }
 	@echo "PASS equiv: the stitched netlist is equal to the RTL"
 
+# The hand-off timing netlist, with the clock trees and every repair, against
+# the same RTL. test-equiv-check shows the proof failing on a changed gate.
+.PHONY: equiv-handoff
+equiv-handoff: $(HANDOFF_DIR)/ds_mapper.v
+	@$(call equivalence,$(RTL_LIST),$<,$(STAGES_DIR),$(BUILD_DIR)/equiv_handoff) || \
+	    { echo "FAIL equiv-handoff: the hand-off netlist is not proved equal to the RTL"; exit 1; }
+	@echo "PASS equiv-handoff: the hand-off netlist is equal to the RTL"
+
 # One gate of a copy is changed, and the check must prove the difference.
 # The checker reports a difference only after most of its budget has run, so
 # this case gets 300 s in place of the default budget of the proof.
@@ -350,7 +358,7 @@ ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \
-	    equiv equiv_broken handoff memory_pins)
+	    equiv equiv_broken equiv_handoff handoff memory_pins)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

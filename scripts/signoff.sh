@@ -25,6 +25,8 @@ step() {
 
 # Layout to GDS and the hand-off views
 step layout make final handoff layout-picture THREADS="$THREADS"
+step handoff-faults make test-handoff THREADS="$THREADS"
+step handoff-equivalence make equiv-handoff THREADS="$THREADS"
 
 # Sign-off
 step signoff signoff run signoff/ds_mapper.toml -j "$THREADS" ${SIGNOFF_ARGS:-}
