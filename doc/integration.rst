@@ -21,7 +21,7 @@ The figures below come from the routed layout of ``make final`` at commit
 =======
 
 ``make handoff`` runs after ``make final`` and writes the views listed below
-into build/handoff/.
+into build/handoff/, each from the routed layout.
 
 .. list-table::
    :header-rows: 1
@@ -34,39 +34,313 @@ into build/handoff/.
    * - ds_mapper.lef
      - abstract with the signal pins on M4 and M5, the supply pins on M8 and
        M9, and obstructions over the whole die on M1 to M7
+   * - ds_mapper.v
+     - routed netlist with the scan chains stitched, without fill, decap and
+       tap cells, for timing, simulation and equivalence
+   * - ds_mapper_pg.v
+     - the same netlist with the fill, decap and tap cells and the supply
+       connections of every cell, for LVS
+   * - ds_mapper.spef
+     - parasitics extracted from the routed wires, for SS, TT and FF
+   * - ds_mapper_func.sdc, ds_mapper_shift.sdc
+     - constraints of each mode, standalone (section 2.2)
    * - ds_mapper_SS.lib
-     - timing model of the functional mode at SS (0.63 V, 100 C)
+     - timing model of the functional mode at SS (0.63 V, 100 C), an estimate
    * - ds_mapper_TT.lib
      - timing model of the functional mode at TT (0.70 V, 25 C)
    * - ds_mapper_FF.lib
-     - timing model of the functional mode at FF (0.77 V, 0 C)
-   * - ds_mapper.v
-     - routed netlist
-   * - ds_mapper.spef
-     - parasitics extracted from the routed wires, one extraction for all
-       corners
-   * - ds_mapper_func.sdc, ds_mapper_shift.sdc
-     - constraints of the block in each mode (section 6)
+     - timing model of the functional mode at FF (0.77 V, 0 C), an estimate
    * - east_pins.txt
      - east pin order from north to south, with the centre of each pin in um
+       (section 2.4)
+   * - readback_slack.txt
+     - worst setup and hold slack of each mode and corner in the read-back
+       (section 2.3)
+
+
+2.1 Netlists and models
+-----------------------
+
+Both netlists are the one on the layout, with the scan chains stitched. The
+block is in functional mode while scan_mode and scan_en are held at 0, and in
+shift mode while both are at 1 (section 6). No netlist without scan is handed
+over, because none is on the layout. ``make equiv-handoff`` proves
+ds_mapper.v equal to the RTL in functional mode. The kit's extraction rules
+have one corner, so a single extraction serves SS, TT and FF.
 
 Each timing model is written in a session with its corner alone loaded, from
-the routed layout and its extracted parasitics. With several corners loaded,
-every model would take the slow corner's clock-to-output. The sessions read
-the functional constraints without their set_driving_cell command, so that no
-input driver is counted into the arcs of the clock ports. The copy is made by
-``make handoff`` in build/handoff/work. The memories have a typical timing
-view only, which all three models use.
+the routed layout, its extracted parasitics and the functional SDC of section
+2.2 without its set_driving_cell commands. With several corners loaded, every
+model would take the slow corner's clock-to-output, and a driving cell at a
+clock port would be counted into every arc. The memories have a typical (TT)
+timing view only, which all three models use. The SS and FF models are
+therefore estimates, and their library comment says so.
 
 Path exceptions that end at a port are not carried into the models, so
 scan_out is timed there as a plain output. It is quiet in functional mode.
 Shift mode has no model and is covered by the block's own sign-off.
 
+
+2.2 Constraints
+---------------
+
+Each mode's SDC is written by the timer from the routed layout, with the
+clock trees built and every clock propagated. The project's own constraints
+count each port budget from the mean clock arrival at the block's registers,
+which a procedure of the sign-off tool finds when the SDC is read. In the
+handed-over SDC every budget is resolved to a number against the clock
+arrival at one register of the block, which ``-reference_pin`` names. That
+register is the one closest to the mean arrival at all three corners taken
+together, so that the file holds at each corner. The driving cell is named
+without its library for the same reason. The file sources and reads no other
+file, and ``make handoff`` fails if it does.
+
+Shift mode needs a timer that passes the clock through a clock gate whose
+test enable is held at 1. OpenSTA 3.1 passes none, and left 17,307 endpoints
+of that mode unconstrained on these files (run r10).
+
+
+2.3 Read-back
+-------------
+
 ``make handoff`` fails unless every file is present and not empty and the
-abstract reads back in a fresh session. The read-back compares the size of
-the abstract with the floorplan's outline, its pins with the ports of the
-routed layout and with the pins of each timing model, its pin and obstruction
-layers with the table above, and its east pins with east_pins.txt.
+views read back in fresh sessions. The read-back compares the size of the
+abstract with the floorplan's outline, its pins with the ports of the routed
+layout and with the pins of each timing model, its pin and obstruction layers
+with the table above, and its east pins with east_pins.txt. It checks that
+ds_mapper.v holds no fill, decap or tap cell and that ds_mapper_pg.v holds the
+same cells besides them, and that only the SS and FF models are marked as
+estimates.
+
+Each mode is then timed at each corner in a session of its own, from
+ds_mapper.v, ds_mapper.spef and the mode's SDC alone. A constraint that
+matches nothing, or a driver with a load and without parasitics, stops the
+run. The worst slack of each session goes to readback_slack.txt. In run r10
+it was within 5 ps of the block's sign-off run in each mode and corner, with
+up to 3.5 ps more hold slack. ``make test-handoff`` shows each check failing
+on a bad copy of its input.
+
+
+2.4 East pin order
+------------------
+
+The east pins are listed below from north to south, as east_pins.txt gives
+them for the routed layout of run r10. Neighbouring pins are 1.488 um apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 18 8 24 18
+
+   * - No.
+     - Pin
+     - Centre y (um)
+     - No.
+     - Pin
+     - Centre y (um)
+   * - 1
+     - fec_data[63]
+     - 192.108
+     - 35
+     - fec_data[29]
+     - 141.516
+   * - 2
+     - fec_data[62]
+     - 190.620
+     - 36
+     - fec_data[28]
+     - 140.028
+   * - 3
+     - fec_data[61]
+     - 189.132
+     - 37
+     - fec_data[27]
+     - 138.540
+   * - 4
+     - fec_data[60]
+     - 187.644
+     - 38
+     - fec_data[26]
+     - 137.052
+   * - 5
+     - fec_data[59]
+     - 186.156
+     - 39
+     - fec_data[25]
+     - 135.564
+   * - 6
+     - fec_data[58]
+     - 184.668
+     - 40
+     - fec_data[24]
+     - 134.076
+   * - 7
+     - fec_data[57]
+     - 183.180
+     - 41
+     - fec_data[23]
+     - 132.588
+   * - 8
+     - fec_data[56]
+     - 181.692
+     - 42
+     - fec_data[22]
+     - 131.100
+   * - 9
+     - fec_data[55]
+     - 180.204
+     - 43
+     - fec_data[21]
+     - 129.612
+   * - 10
+     - fec_data[54]
+     - 178.716
+     - 44
+     - fec_data[20]
+     - 128.124
+   * - 11
+     - fec_data[53]
+     - 177.228
+     - 45
+     - fec_data[19]
+     - 126.636
+   * - 12
+     - fec_data[52]
+     - 175.740
+     - 46
+     - fec_data[18]
+     - 125.148
+   * - 13
+     - fec_data[51]
+     - 174.252
+     - 47
+     - fec_data[17]
+     - 123.660
+   * - 14
+     - fec_data[50]
+     - 172.764
+     - 48
+     - fec_data[16]
+     - 122.172
+   * - 15
+     - fec_data[49]
+     - 171.276
+     - 49
+     - fec_data[15]
+     - 120.684
+   * - 16
+     - fec_data[48]
+     - 169.788
+     - 50
+     - fec_data[14]
+     - 119.196
+   * - 17
+     - fec_data[47]
+     - 168.300
+     - 51
+     - fec_data[13]
+     - 117.708
+   * - 18
+     - fec_data[46]
+     - 166.812
+     - 52
+     - fec_data[12]
+     - 116.220
+   * - 19
+     - fec_data[45]
+     - 165.324
+     - 53
+     - fec_data[11]
+     - 114.732
+   * - 20
+     - fec_data[44]
+     - 163.836
+     - 54
+     - fec_data[10]
+     - 113.244
+   * - 21
+     - fec_data[43]
+     - 162.348
+     - 55
+     - fec_data[9]
+     - 111.756
+   * - 22
+     - fec_data[42]
+     - 160.860
+     - 56
+     - fec_data[8]
+     - 110.268
+   * - 23
+     - fec_data[41]
+     - 159.372
+     - 57
+     - fec_data[7]
+     - 108.780
+   * - 24
+     - fec_data[40]
+     - 157.884
+     - 58
+     - fec_data[6]
+     - 107.292
+   * - 25
+     - fec_data[39]
+     - 156.396
+     - 59
+     - fec_data[5]
+     - 105.804
+   * - 26
+     - fec_data[38]
+     - 154.908
+     - 60
+     - fec_data[4]
+     - 104.316
+   * - 27
+     - fec_data[37]
+     - 153.420
+     - 61
+     - fec_data[3]
+     - 102.828
+   * - 28
+     - fec_data[36]
+     - 151.932
+     - 62
+     - fec_data[2]
+     - 101.340
+   * - 29
+     - fec_data[35]
+     - 150.444
+     - 63
+     - fec_data[1]
+     - 99.852
+   * - 30
+     - fec_data[34]
+     - 148.956
+     - 64
+     - fec_data[0]
+     - 98.364
+   * - 31
+     - fec_data[33]
+     - 147.468
+     - 65
+     - fec_word_type[1]
+     - 96.876
+   * - 32
+     - fec_data[32]
+     - 145.980
+     - 66
+     - fec_word_type[0]
+     - 95.388
+   * - 33
+     - fec_data[31]
+     - 144.492
+     - 67
+     - fec_take
+     - 93.900
+   * - 34
+     - fec_data[30]
+     - 143.004
+     - 68
+     - fec_frame_sync
+     - 92.412
 
 
 3 Outline and pins

@@ -114,3 +114,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 230
      - 15,858.0
      - r09_short_allocations.rst
+   * - r10
+     - 65c531d
+     - hand-off views of r09's layout, read back
+     - +127.2
+     - 0
+     - +14.7
+     - \-
+     - \-
+     - \-
+     - r10_handoff_readback.rst
