@@ -124,6 +124,16 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - \-
      - r10_memory_black_boxes.rst
+   * - r11
+     - 65c531d
+     - hand-off views of r09's layout, read back
+     - +127.2
+     - 0
+     - +14.7
+     - \-
+     - \-
+     - \-
+     - r11_handoff_readback.rst
    * - r12
      - 776b08b
      - GDS, bench, coverage and mutants
