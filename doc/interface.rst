@@ -477,7 +477,7 @@ Writing 1 to CTRL.swap requests a swap. The request is pending until the next
 superframe boundary, where the pages exchange, the map becomes valid, and the
 frame that starts there uses the new active page. After the swap the shadow
 page holds the map that was active before. The superframe boundaries are the
-first frame start after rst_n and every SUPERFRAME frames after it. While a
+first frame start taken after rst_n and every SUPERFRAME frames after it. While a
 swap is pending, MAP writes are refused with PSLVERR and have no effect.
 
 A swap touches no byte state of any destination. A fragment in progress
@@ -558,7 +558,8 @@ The fields are described below.
      - Frame capacity in words. The reset value is 125 us of clk_core.
    * - SUPERFRAME
      - Frames per superframe, 1 to 256. A value of 0 reads as written and
-       acts as 1.
+       acts as 1. A new value applies to the superframe in progress
+       (section 9).
    * - STATUS.swap pending
      - The same bit as CTRL.swap.
    * - STATUS.map valid
@@ -660,47 +661,93 @@ on the APB side, and is performed normally after that.
 ====================
 
 The outcome of each case in which two requests meet on one address or
-resource is given below.
+resource is given below, with the testbench run that checks it. Where the
+order is free, the outcome holds either way. A case is checked in its exact
+cycle where the run forces it by a sweep or a scripted event, and otherwise
+only the outcome away from that cycle is checked. Times from an APB access
+count from the cycle in which its setup phase starts to the cycle in which
+PREADY is high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 26 44 30
 
    * - Requests
      - Outcome
-   * - a write and a read of one queue word in one clk_div2 cycle
-     - The read returns the new data, because the write slot comes first.
-       This does not occur in operation, because any read that follows from
-       a word's written count comes long after that word's write slot.
+     - Check
    * - a MAP write while a swap is pending
      - PSLVERR, no effect.
-   * - a MAP write in the clk_div4 cycle in which the swap takes effect
-     - Cannot occur. A MAP write is checked against the same clk_div4 state
-       that selects the shadow page. It either sees the swap pending and is
-       refused, or sees it done and goes to the new shadow page, which was
-       the active page before.
-   * - a MAP read in the clk_div4 cycle in which the swap takes effect
-     - The read uses the same clk_div4 state. It returns the old shadow entry
-       while the swap is still pending, and the new shadow entry after.
+     - apb, a write after the request, and writes swept across 16 swaps
+   * - a MAP access while the scheduler reads the shadow page
+     - The scheduler reads the shadow page only while it preloads the frame
+       that a pending swap starts, so a MAP write cannot meet that read
+       and is refused. A MAP read waits until the scheduler's read is done
+       and returns the shadow entry.
+     - apb, MAP reads swept across the preload of 16 swaps, with the
+       entries of both pages known
+   * - a MAP access in the clk_div4 cycle in which the swap takes effect
+     - A MAP read returns the entry of the old shadow page before the swap
+       and of the new shadow page from the swap on. CTRL.swap clears one
+       clk_div4 cycle after the pages exchange, so a MAP write is refused
+       until then and goes to the new shadow page after. A write never
+       reaches the page that has become active.
+     - apb, each read of the sweep in one of the two pages, the pages
+       switched once, every accepted write read back from the new shadow
+       page
    * - a write of 1 to CTRL.swap while a swap is pending
      - No further effect. One swap takes place at the next boundary.
+     - apb
    * - a swap request at a superframe boundary
-     - A request that reaches the clk_div4 side in an earlier clk_div4 cycle
-       takes effect at this boundary. One that reaches it in the same cycle
-       as the boundary takes effect at the next boundary.
+     - A request performed by the clk_div4 side before the clk_div4 cycle
+       in which the frame start reaches the scheduler takes effect at this
+       boundary. One performed in that cycle or later takes effect at the
+       next boundary. At the ports, a CTRL.swap write whose PREADY comes
+       before the fec_frame_sync pulse takes effect at this boundary, and
+       one whose setup phase starts after the pulse at the next one. The
+       swap is never lost or repeated.
+     - apb, 13 writes from 110 cycles before to 10 cycles after the pulse,
+       both outcomes required
+   * - a write to SUPERFRAME inside a superframe
+     - The new value applies to the superframe in progress. The next
+       boundary is the first frame start at which the frames since the
+       last boundary reach the new value, or the next frame start if they
+       already have. Software writes SUPERFRAME only while no swap is
+       pending.
+     - apb, SUPERFRAME from 1 to 4 and then 2 inside one superframe
    * - an APB access during rst_n
-     - Ends with PSLVERR without the handshake (section 7), no effect.
+     - PSLVERR after at most two wait states, without the handshake, no
+       effect.
+     - reset_apb and apb, and 8 rounds of back-to-back accesses in
+       reset_apb
+   * - an APB access in the first pclk cycle after the rst_n release
+     - PSLVERR until the release of the clk_div4 side has been seen on the
+       APB side, then performed normally. A refused access has no effect,
+       and after the first accepted access every access is accepted.
+     - reset_apb, 8 rounds of SUPERFRAME writes and reads across the
+       release, 4 of them started in its first pclk cycle
    * - an APB access in flight when rst_n is asserted
-     - Performed at most once. It ends normally or with PSLVERR. Its effect on
-       registers is cleared by the reset, and a MAP write may or may not have
-       reached the shadow page.
+     - Performed at most once. It ends normally or with PSLVERR. Its effect
+       on registers is cleared by the reset, and a MAP write may or may not
+       have reached the shadow page.
+     - reset_apb
    * - a swap pending when rst_n is asserted
      - Cancelled. After release page 0 is active and the map is invalid.
+     - reset_apb
    * - fec_frame_sync while rst_n is low
      - Ignored.
-   * - a word credit from the read side and a drop credit from the write side
-       in one cycle
-     - The order is free. Both are delivered, one per core cycle.
+     - reset_core
+   * - fec_frame_sync during the rst_n release
+     - A pulse before s_axis_tready first rises may be ignored. The first
+       pulse taken starts frame 0 of a superframe, also when it comes
+       before s_axis_tready rises.
+     - reset_apb, a pulse in each cycle from 4 cycles before to 1 cycle
+       after the rise, then SUPERFRAME = 2 and a swap
+   * - a word credit from the read side and a drop credit from the write
+       side for one destination in one clk_div2 cycle
+     - Both are returned, in two consecutive core cycles. Which of the two
+       comes first is not part of the interface.
+     - errors, word and drop credits of a violation under read counted
+       apart by core cycle, meetings required
    * - a protocol violation while the scheduler is sending words of that
        frame
      - Published words are never withdrawn, so the bytes delivered are fixed.
@@ -709,16 +756,41 @@ resource is given below.
        an empty fragment after the data depends on timing, and both are
        correct. A frame whose written bytes were all sent before the
        violation ends with an empty aborted fragment.
-   * - a beat that uses a credit still in the return queue
-     - Accepted, not a violation (section 3.3).
+     - errors, a violation started while the allocation of its destination
+       is read, and frames already partly sent
+   * - a read of DROP_BEATS or DROP_FRAMES in the clk_div4 cycle of an
+       increment
+     - The read returns the count before the increment, and the increment
+       is kept. At the ports, the count read lies between the counts of
+       dropped beats at the start and at the end of the access.
+     - errors, 22 reads while beats are dropped, and the exact count after
    * - a write to DROP_BEATS or DROP_FRAMES in the clk_div4 cycle of an
        increment
-     - The order is free. The increment is counted after the clear or lost.
-   * - a write of 1 to STATUS.overrun in the clk_div4 cycle of a new overrun
-     - The order is free. The bit ends set or clear.
+     - The increment is counted after the clear. At the ports the order is
+       free, because an increment reaches the register side a few
+       clk_div4 cycles after its beat, so beats dropped shortly before the
+       write may be counted after the clear.
+     - errors, clears while beats are dropped, the count after within the
+       bounds of the clear
+   * - increments of DROP_BEATS or DROP_FRAMES from clk_core and clk_div2
+       in one clk_div4 cycle
+     - Both are added.
+     - errors, totals only, the cycle is not forced
+   * - a write of 1 to STATUS.overrun in the clk_div4 cycle of a new
+       overrun
+     - The bit ends set. At the ports the order is free.
+     - overrun, a clear and the next clip in separate frames, the cycle is
+       not forced
    * - a write to FRAME_WORDS while a frame runs
      - The frame in progress is clipped against the old or the new value.
        Later frames use the new value.
-   * - a write to SUPERFRAME while frames run
-     - Software writes SUPERFRAME only while no swap is pending. The new value
-       takes effect at the next superframe boundary.
+     - overrun and apb, writes away from frame starts, the frame start is
+       not forced
+   * - a beat that uses a credit still in the return queue
+     - Accepted, not a violation (section 3.3).
+     - not checked, the traffic manager of the testbench uses only credits
+       returned at the pins
+   * - a write and a read of one queue word in one clk_div2 cycle
+     - The read returns the new data, because the write slot comes first.
+     - not reachable at the ports, because any read that follows from a
+       word's written count comes long after that word's write slot

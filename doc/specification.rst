@@ -1226,11 +1226,15 @@ Design Review).
      - DR-6, R2-3
    * - reset_apb
      - presetn alone during a write and a read, an access in the first pclk
-       cycle after it, and rst_n alone during an access
+       cycle after it, and rst_n alone during an access, then accesses and
+       frame syncs swept across the rst_n release and a swap pending at
+       rst_n
      - DR-7
    * - errors
      - each protocol violation, with counters, credits and aborted fragments,
-       the empty one included
+       the empty one included, and a violation on a destination under read
+       with its word and drop credits counted apart and DROP_BEATS read and
+       cleared while it counts
      - DR-9, R2-4
    * - min_alloc
      - seven destinations in 12- and 16-word allocations from an invalid map,
@@ -1260,7 +1264,9 @@ Design Review).
      - none
    * - apb
      - register access rules, reset values, all PSLVERR cases, repeated
-       writes
+       writes, MAP accesses swept across the preload and the swap, CTRL.swap
+       swept across the frame sync of a boundary, SUPERFRAME written inside
+       a superframe
      - DR-5, DR-7
 
 The workload prints two figures, whose goals are listed below.
