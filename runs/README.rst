@@ -144,3 +144,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - \-
      - 15,877.3
      - r12_fill_attempts.rst
+   * - r13
+     - 71ad859
+     - bench, coverage and mutants on the RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r13_interface_rules.rst
