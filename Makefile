@@ -151,6 +151,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_SLACK)
 	    status=$$?; grep -E '^(abstract|netlists|PASS|FAIL)' $(HANDOFF_WORK)/readback.log || tail -5 $(HANDOFF_WORK)/readback.log; \
 	    [ $$status -eq 0 ] && grep -q '^PASS handoff' $(HANDOFF_WORK)/readback.log
 	@cat $(HANDOFF_SLACK)
+	@$(call slack_met,$(HANDOFF_SLACK))
 
 $(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(call STAGE_DB,final)
 	@mkdir -p $(@D)
@@ -229,12 +230,18 @@ endef
 
 $(foreach session,$(HANDOFF_SESSIONS),$(eval $(call readback_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
 
+# A negative slack, a missing session or an unread line fails the hand-off.
+slack_met = awk 'NR > 1 && NF != 4 { print "FAIL handoff: unread line in $(1): " $$0; bad = 1 } \
+                 NR > 1 && NF == 4 && ($$3 + 0 < 0 || $$4 + 0 < 0) { print "FAIL handoff: negative read-back slack, " $$1 " " $$2; bad = 1 } \
+                 END { if (NR != 7) { print "FAIL handoff: " NR - 1 " read-back sessions of 6"; bad = 1 }; exit bad }' $(1)
+
 $(HANDOFF_SLACK): $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/slack_$(session).txt)
 	@{ printf '%-6s %-6s %9s %9s\n' mode corner setup_ps hold_ps; cat $^; } > $@
 
 # Each bad copy must fail its own check: an output delay on a port that the
 # block lacks, a source line in the SDC, parasitics without their first net,
-# and a fill cell in the timing netlist with the TT view marked as an estimate.
+# a fill cell in the timing netlist with the TT view marked as an estimate,
+# and a negative slack in the read-back table.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 test-handoff: $(HANDOFF_FILES)
@@ -265,7 +272,12 @@ test-handoff: $(HANDOFF_FILES)
 	    grep -q "$$fault" $(HANDOFF_BAD)/views.log || \
 	        { echo "FAIL test-handoff: no report of '$$fault'"; exit 1; }; \
 	done
-	@echo "PASS test-handoff: a missing port, a source line, a missing net, a fill cell and a marked TT view each failed"
+	@sed '$$s/[0-9.]*$$/-0.5/' $(HANDOFF_SLACK) > $(HANDOFF_BAD)/slack.txt
+	@if $(call slack_met,$(HANDOFF_BAD)/slack.txt) > $(HANDOFF_BAD)/slack.log; then \
+	    echo "FAIL test-handoff: a negative read-back hold slack passed"; exit 1; fi
+	@grep -q '^FAIL handoff: negative read-back slack' $(HANDOFF_BAD)/slack.log || \
+	    { echo "FAIL test-handoff: the negative slack was not reported"; exit 1; }
+	@echo "PASS test-handoff: a missing port, a source line, a missing net, a fill cell, a marked TT view and a negative slack each failed"
 
 # ----------------------------------------------------------------------------
 # Checks
