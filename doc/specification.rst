@@ -1296,7 +1296,7 @@ The workload prints two figures, whose goals are listed below.
    * - alloc_fill_pct
      - header and payload words as a share of allocated words, floor of the
        percentage, over whole frames after warm-up with every destination
-       backlogged
+       backlogged. The header of an empty aborted fragment counts as idle.
      - at least 100
    * - sync_latency_cycles
      - the longest time from fec_frame_sync to the frame-start word in the
@@ -1304,10 +1304,27 @@ The workload prints two figures, whose goals are listed below.
      - at most 40
 
 An idle word of the case left open in section 10.5 counts against
-alloc_fill_pct. The bench counts the header of an empty aborted fragment as
-a filled word, although section 10.5 counts it as idle. The workload has no
-aborted frames, so its figure is not affected. In the RTL, an assertion
-reports an empty output queue inside an allocation.
+alloc_fill_pct, as does the header of an empty aborted fragment. The
+workload has no aborted frames, so only the first can lower its figure. In
+the RTL, an assertion reports an empty output queue inside an allocation.
+
+An allocation whose only idle word lies in its last 3 positions fails the
+run in every test, unless that word is the last of the allocation and
+follows one of the two cases below. Each accepted word is printed, and the
+count of each case is given at the end of the run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Words before the idle word
+   * - open frame, one lane against 5 words (section 10.5)
+     - a header and one lane of a frame, then a header and one lane that end
+       the same frame
+   * - empty aborted fragment (section 10.9)
+     - the header of the empty fragment, one word before the end, after
+       which a single word can only be idle
 
 Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
 swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
