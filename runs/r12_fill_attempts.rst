@@ -165,3 +165,95 @@ ran in Verilator. On the kept RTL the twelve runs of the sign-off bench also
 passed in the event-driven simulator, the workload with alloc_fill_pct
 100.00. Attempt 2 leaves one case open, which no run reached. An open frame
 with a single lane available against 5 words cannot hold back a lane.
+
+Bench check of the one-word remainder
+=====================================
+
+The bench of the attempts above passed every allocation whose only idle
+word lay in its last 3 positions, in every run and without its checks for
+waiting data. It also counted the header of an empty aborted fragment as a
+filled word. On a later commit the bench accepts such an idle word only
+when it is the last word of its allocation and follows one of the two
+cases that the ds_mapper Specification, section 11, lists: an open frame's
+single lane against 5 words, then one lane that ends the frame, or an empty
+aborted fragment one word before the end. Any other such word fails the run
+with its frame, allocation and position. Each accepted word is printed, and
+the end of the run gives the count of each case. The header of an empty
+aborted fragment now counts as idle in alloc_fill_pct and in the fill of
+each destination.
+
+Three scratch copies in the build folder, none committed, showed the
+changes at work. The first holds the scheduler of commit 2bfaecb (attempt 1
+only) and ran every bench run at seeds 1 to 20 under both benches. The
+second is a copy of the bench that measures the fill of the errors run from
+its first swap on. The third is a scheduler that, with 5 words left, sends
+one lane of an open frame, or of a closed frame with 2 lanes or more, so
+that the pattern of the open-lane case appears, which no run of the kept
+RTL reaches. The results are listed below.
+
+.. list-table:: The checks on the scratch copies
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Input
+     - Bench before the change
+     - Bench after the change
+   * - scheduler of 2bfaecb, 240 runs
+     - 240 pass, 42 exception words
+     - 205 pass, 35 fail on 41 words, 1 accepted (errors, seed 13)
+   * - errors run measured, seed 13
+     - 7,406 of 17,760 words filled
+     - 7,404 of 17,760, the 2 empty aborted headers counted idle
+   * - one lane sent against 5 words, swap, seeds 1 to 3
+     - not run
+     - 7 words accepted as the open-lane case, seed 2 fails on a frame
+       that stays open after its second lane (position 865)
+
+The first failure of the scheduler of 2bfaecb is the case of this record,
+which the earlier bench had passed, and the open-lane case was accepted
+where the trace shows its pattern:
+
+.. code-block:: text
+
+   ERROR cycle 20110: one-word remainder: idle word at position 250 of frame 7 allocation 0 (destination 31, positions 0..250) outside the stated cases
+   BENCH FAIL (1 errors)
+
+   trace 4597: position 418 header destination 15 length 8 last 0 aborted 0
+   trace 4599: position 420 header destination 15 length 8 last 1 aborted 0
+   note cycle 4602: idle word at position 422 of frame 2 allocation 6 (destination 15) after an open frame's lane against 5 words
+
+On the kept RTL every run of make bench-seeds passes (240 of 240, 123 s of
+runs). The one accepted word is position 949 of allocation 6 in frame 2 of
+the errors run at seed 13 (destination 15), after the empty aborted
+fragment at position 948. The workload fill is unchanged, 16,470 of 16,470
+words at seed 1 and 100.00 at every seed from 1 to 20, because the workload
+has no aborted frames. The twelve runs of the sign-off bench also pass in
+the event-driven simulator, where the errors run at seed 13 accepts the
+same word.
+
+The sign-off command's bench, coverage and mutants checks pass with the
+changed bench. The twelve runs take 5.8 s together, and the figures are
+those of attempt 2.
+
+.. list-table:: Sign-off function checks with the changed bench
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - bench
+     - 12 of 12 runs pass, alloc_fill_pct 100, 40,629 cycles
+   * - coverage
+     - lines 99.18 %, branches 98.92 %
+   * - mutants
+     - 27 of 30 and 19 of 20 caught, survivors 6, 12, 25 and 92 as before
+
+The open-lane case was seen only on the third scratch copy, whose fragment
+sizes the kept scheduler never chooses, so its acceptance on the kept RTL
+is untested. The bench knows the case by its words alone and cannot tell
+whether the frame was still open when the scheduler decided. A first form
+of the copy, which split open frames only, gave no accepted word in 160
+runs (8 tests at seeds 1 to 20), so the accepted words most likely came
+from frames whose length was known, a split that the kept scheduler never
+makes. An allocation that the map clip shortens to
+fewer than 3 words is not among the accepted cases, and no run makes one.
