@@ -437,7 +437,9 @@ set, and the 40-cycle bound is not guaranteed for that frame.
 When every destination in the map is backlogged, every allocation is filled
 with header and payload words. The one exception is a frame still arriving
 with a single lane queued against 5 words of an allocation, which one more
-lane ends. One idle word then follows.
+lane ends. One idle word then follows. The header of an aborted fragment
+without payload counts as an idle word, not as fill, and the word after it
+is idle when it is the last but one of its allocation.
 
 
 5 Map, superframe and swap
