@@ -214,10 +214,18 @@ the traffic manager for this port, and this is part of the interface.
 
 A cycle in which credit_valid is high returns one word credit of credit_dest.
 With credit_frame high in the same cycle it returns one frame slot as well. A
-word credit is returned once the last read of its queue word has passed. A
-frame slot is returned with the first word credit or drop credit that the
-block sends for that destination after the scheduler has committed the
-frame's length. At most one credit is returned per core cycle.
+word credit is returned once the last read of its queue word has passed. At
+most one credit is returned per core cycle.
+
+A frame slot is freed when the scheduler takes the frame's length, which it
+does when it commits the frame or earlier, when it reads the length ahead
+for a later allocation. The freed slot is returned with the first word credit
+or drop credit that the block sends for that destination after that. Slots
+return in frame order. A frame's first queue word is read only after its
+commit, so the slot of a frame is returned at the latest with the word credit
+of the frame's own first queue word, and often several frames earlier. Which
+lengths are read ahead depends on the scheduler's timing, so the exact credit
+that carries a slot is not part of the interface.
 
 The credit-to-beat delay counts from the cycle in which credit_valid returns
 a credit to the cycle in which the traffic manager presents the beat that
@@ -608,8 +616,11 @@ PREADY is high.
 presetn resets the APB side alone. It clears the request flop, never the held
 address and data, and after presetn PREADY stays low until the two sides
 agree. An access that the clk_div4 side had taken before presetn is performed
-exactly once, and one that it had not taken is not performed. The clk_div4
-side drops a request that it sees while a synchronized APB-reset flag is set.
+exactly once, with its own address and data, and one that it had not taken is
+not performed. This holds also for a MAP read that waits while the scheduler
+reads the shadow page. The bus is ignored while presetn is low, so an access
+presented then has no effect. The clk_div4 side drops a request that it sees
+while a synchronized APB-reset flag is set.
 
 After rst_n alone, the clk_div4 side starts from the synchronized request
 state of the APB side, so a request in flight is neither repeated nor lost. An
@@ -638,9 +649,9 @@ APB side running. The outcome of each reset is given below.
        with PSLVERR (section 7), registers return to their reset values, and
        the queue contents and credits are discarded
      - The domains leave reset in the order phase counter, clk_div4,
-       clk_div2, clk_core. s_axis_tready rises only after all three run. The
-       east pins show idle until the first frame start. The map is invalid
-       with page 0 active.
+       clk_div2, clk_core, at the edges given below. s_axis_tready rises
+       only after all three run. The east pins show idle until the first
+       frame start. The map is invalid with page 0 active.
    * - presetn
      - PREADY is low and no access is taken
      - PREADY stays low until the two sides agree. Registers, traffic and
@@ -649,11 +660,52 @@ APB side running. The outcome of each reset is given below.
      - the synchronized resets are held inactive
      -
 
-The release sequence takes a few core cycles. A fec_frame_sync pulse during it,
-before s_axis_tready first rises, may be ignored. A pulse after that is always
-taken, and the first pulse taken starts frame 0 of a superframe. An APB access
-is refused with PSLVERR until the release of the clk_div4 side has been seen
-on the APB side, and is performed normally after that.
+The release sequence is counted in rising clk_core edges. Edge 0 is the first
+rising edge at which rst_n is sampled high, so rst_n must meet the setup time
+of that edge. The domains leave reset at the edges given below, and the
+numbers are exact in the RTL. In silicon a release of rst_n close to an edge
+can resolve one edge later in the first synchronizer, which moves every row
+by one edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Event
+     - Edge
+     - Ports
+   * - phase counter released, clk_div2 and clk_div4 start to divide
+     - 1
+     -
+   * - clk_div4 domain released (registers, scheduler, map pages)
+     - 5
+     - first clk_div4 edge out of reset at edge 9
+   * - clk_div2 domain released (write side, dequeue, realigner)
+     - 9
+     - first clk_div2 edge out of reset at edge 11
+   * - clk_core domain released (ingress, output stage, credits)
+     - 11
+     -
+   * - s_axis_tready first high
+     - 12
+     - high in the cycle after edge 12, never before
+   * - fec_frame_sync taken
+     - 12
+     - a pulse in the cycle after edge 12 or later is taken
+
+s_axis_tready and credit_valid stay low up to edge 12. A fec_frame_sync
+pulse before the cycle in which s_axis_tready first rises may be ignored. A
+pulse from that cycle on is always taken, and the first pulse taken starts
+frame 0 of a superframe. The east pins show idle until the first frame
+start.
+
+The APB side sees the release of the clk_div4 domain through a two-flop
+synchronizer on pclk. An access that the APB side first samples at one of the
+first two rising pclk edges after edge 5, or earlier, is refused with
+PSLVERR. From the third rising pclk edge after edge 5 on, 20 to 30 ns after
+it at 100 MHz, accesses are performed normally. presetn releases only the APB
+side, two rising pclk edges after it rises, and leaves the clk_core, clk_div2
+and clk_div4 domains running.
 
 
 9 Requests that meet
