@@ -264,7 +264,7 @@ ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \
-	    equiv equiv_broken handoff memory_pins)
+	    equiv equiv_broken handoff memory_pins mutant_proof)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -356,6 +356,38 @@ BENCH_SEEDS ?= 20
 .PHONY: bench-seeds
 bench-seeds:
 	@scripts/run_bench.sh --verilator-only --design --seeds $(BENCH_SEEDS)
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+# A mutant that the bench cannot reach is proved equal to the RTL from reset.
+# Its RTL copy is synthesized, and the netlist is proved equal to the copy and
+# to the RTL, so the two versions agree at every output and memory pin.
+MUTANT_DIR := $(BUILD_DIR)/mutant_proof
+
+# $(call prove_mutant,CHANGE,BUDGET_SECONDS): exits with the status of the second proof
+define prove_mutant
+( tests/cases/context_priority.py $(1) $(RTL_LIST) $(MUTANT_DIR)/$(1) && \
+    mkdir -p $(MUTANT_DIR)/$(1)/synth && \
+    { $(call synthesize,$(MUTANT_DIR)/$(1)/files.f,$(SDC_FUNC),$(MUTANT_DIR)/$(1)/synth) \
+        > $(MUTANT_DIR)/$(1)/synth/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$(1)/synth/synth.log; exit 5; }; } && \
+    { $(call equivalence,$(MUTANT_DIR)/$(1)/files.f,$(MUTANT_DIR)/$(1)/synth/ds_mapper.v,$(MUTANT_DIR)/$(1)/synth/stages,$(MUTANT_DIR)/$(1)/own,$(2)) || \
+        { echo "FAIL mutant-proof: the $(1) netlist is not proved equal to its own RTL"; exit 5; }; } && \
+    $(call equivalence,$(RTL_LIST),$(MUTANT_DIR)/$(1)/synth/ds_mapper.v,$(MUTANT_DIR)/$(1)/synth/stages,$(MUTANT_DIR)/$(1)/against_rtl,$(2)) )
+endef
+
+.PHONY: mutant-proof test-mutant-proof
+mutant-proof:
+	@$(call prove_mutant,write_first,900) || \
+	    { echo "FAIL mutant-proof: context entry 10 with its write ahead of its reset is not proved equal to the RTL"; exit 1; }
+	@echo "PASS mutant-proof: context entry 10 with its write ahead of its reset is equal to the RTL"
+
+# An entry that takes the writes of every destination must be found different.
+test-mutant-proof:
+	@$(call prove_mutant,any_dest,600); \
+	    status=$$?; [ $$status -eq $(equivalence_differs) ] || \
+	    { echo "FAIL test-mutant-proof: exit $$status, not a proven difference"; exit 1; }
+	@echo "PASS test-mutant-proof: the entry that takes every write was found different"
 
 # ----------------------------------------------------------------------------
 # Memory pin spacing
