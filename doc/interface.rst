@@ -662,8 +662,8 @@ APB side running. The outcome of each reset is given below.
 
 The release sequence is counted in rising clk_core edges. Edge 0 is the first
 rising edge at which rst_n is sampled high, so rst_n must meet the setup time
-of that edge. The domains leave reset at the edges given below, and the
-numbers are exact in the RTL. In silicon a release of rst_n close to an edge
+of that edge. The table below gives the edge after which each step holds,
+and the numbers are exact in the RTL. In silicon a release of rst_n close to an edge
 can resolve one edge later in the first synchronizer, which moves every row
 by one edge.
 

@@ -1222,7 +1222,8 @@ Design Review).
    * - reset_core
      - rst_n alone in mid-traffic, then an AXI beat, fec_frame_sync and
        fec_take in the first cycle in which s_axis_tready is high, an APB
-       access right after release, credits reset
+       access right after release, credits reset, s_axis_tready first high
+       after edge 12 of each of the three releases
      - DR-6, R2-3
    * - reset_apb
      - presetn alone during a write and a read, an access in the first pclk
@@ -1249,7 +1250,8 @@ Design Review).
      - one destination with 64-byte frames in one allocation of 1500 words,
        then in allocations of 40, 24 and 16 words, take always high, at a
        credit-to-beat delay of 1 core cycle, with the fill recorded at 12
-       cycles
+       cycles, each frame slot returned by the word credit of its frame's
+       first queue word
      - DR-2, F-1
    * - odd_sizes
      - odd allocation sizes, fragments that end in either half, last entries
@@ -1260,7 +1262,8 @@ Design Review).
      - none
    * - apb
      - register access rules, reset values, all PSLVERR cases, repeated
-       writes
+       writes, presetn while a MAP read waits for the swap preload with a
+       FRAME_WORDS write on the bus, in ten PON frames
      - DR-5, DR-7
 
 The workload prints two figures, whose goals are listed below.
@@ -1290,39 +1293,45 @@ Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
 swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
 at which faults of the scheduler were found and fixed.
 
-Four mutants of the sign-off command's draw survive the testbench. None of
-them changes a byte, a length or a register value at the ports. They are
-listed below with the reason that no check of the testbench fails on them.
+Three mutants of the sign-off command's draw survive the testbench (run
+r11). None of them changes a byte, a length or a register value at the
+ports. They are listed below with the reason that no check fails on them and
+the attempt made to catch each.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Mutant
-     - Reason
-   * - scheduler context, the reset of one context entry loses its priority
-       over a context write
+     - Reason and attempt
+   * - scheduler context, the reset of context entry 10 loses its
+       priority over a context write
      - A context write can fall only at the first clk_div4 edge of a reset,
        because that edge clears the current allocation. rst_div4 is held for
        at least two clk_div4 edges, so the next edge clears the entry. The
-       mutant is equivalent.
-   * - the first flop of the clk_core reset synchronizer on the falling edge
-     - rst_core is released one core cycle earlier, still after rst_div2, so
-       s_axis_tready first rises one cycle earlier. The ds_mapper Interface,
-       section 8, leaves the length of the release sequence open.
+       proof from reset (make mutant-proof) found no answer in 900 s. The
+       entry's registers differ for one clk_div4 cycle inside a reset, and
+       the equivalence checker finds no relation between them. The mutant's
+       netlist is proved equal to the mutant's own RTL.
    * - scheduler, a kept length never releases its frame slot early
-     - Every frame slot is then released at its commit and returns with a
-       later word credit, which the ds_mapper Interface, section 3.2, allows.
-       The fill of the single run is unchanged at every credit delay of its
-       table.
-   * - APB registers, the command is reloaded from the held access in every
-       cycle without a take
-     - The two differ only when presetn ends a MAP read that waits while the
-       scheduler reads the shadow page and the next access starts before
-       that read is done. That access is then performed once early without
-       an answer and again when taken. Writes are idempotent and an
-       unanswered read has no effect, so only the number of wait states
-       changes.
+     - Every frame slot is then released at its commit. The ds_mapper
+       Interface, section 3.2, now bounds the return: at the latest with the
+       word credit of the frame's first queue word. The single run checks
+       this for its 3,246 slots, and the mutant meets it. In the single run
+       the mutant returns one slot two word credits later, across the idle
+       end of one PON frame. The RTL returns slots as late at other frame
+       ends, so no rule at the ports tells the two apart.
+   * - APB registers, the command address is reloaded from the held access
+       in every cycle without a take
+     - Only the address is reloaded, not the write bit. A MAP read that
+       waits while the scheduler reads the shadow page becomes a read of the
+       address on the bus after presetn, and reads have no side effect. The
+       preload holds a MAP read for at most five clk_div4 cycles, so at a
+       pclk of 100 MHz the next access after presetn is taken in the same
+       clk_div4 cycle as in the RTL, except in a pclk phase window of about
+       0.1 ns. Its wait states do not change either. The apb run now checks
+       that an access on the bus during presetn has no effect, which fails
+       when the whole held command is reloaded, but not on this mutant.
 
 The fill goal is an open item. The bench's workload run, seed 1, filled
 16,469 of 16,470 allocated words, so alloc_fill_pct is 99.99 and misses the

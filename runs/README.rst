@@ -114,3 +114,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 230
      - 15,858.0
      - r09_short_allocations.rst
+   * - r11
+     - b632d36
+     - bench, coverage and mutants on the RTL, mutant proofs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r11_mutant_proofs.rst
