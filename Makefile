@@ -370,7 +370,7 @@ ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \
-	    equiv equiv_broken equiv_handoff handoff)
+	    equiv equiv_broken equiv_handoff handoff mutant_proof)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -462,3 +462,72 @@ BENCH_SEEDS ?= 20
 .PHONY: bench-seeds
 bench-seeds:
 	@scripts/run_bench.sh --verilator-only --design --seeds $(BENCH_SEEDS)
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+# A mutant that the bench cannot reach is proved equal to the RTL from reset.
+# Its RTL copy is synthesized, and the netlist is proved equal to the copy and
+# to the RTL, so the two versions agree at every output and memory pin.
+MUTANT_DIR := $(BUILD_DIR)/mutant_proof
+
+# $(call prove_mutant,CHANGE,BUDGET_SECONDS): exits with the status of the second proof
+define prove_mutant
+( tests/cases/context_priority.py $(1) $(RTL_LIST) $(MUTANT_DIR)/$(1) && \
+    mkdir -p $(MUTANT_DIR)/$(1)/synth && \
+    { $(call synthesize,$(MUTANT_DIR)/$(1)/files.f,$(SDC_FUNC),$(MUTANT_DIR)/$(1)/synth) \
+        > $(MUTANT_DIR)/$(1)/synth/synth.log 2>&1 || { tail -20 $(MUTANT_DIR)/$(1)/synth/synth.log; exit 5; }; } && \
+    { $(call equivalence,$(MUTANT_DIR)/$(1)/files.f,$(MUTANT_DIR)/$(1)/synth/ds_mapper.v,$(MUTANT_DIR)/$(1)/synth/stages,$(MUTANT_DIR)/$(1)/own,$(2)) || \
+        { echo "FAIL mutant-proof: the $(1) netlist is not proved equal to its own RTL"; exit 5; }; } && \
+    $(call equivalence,$(RTL_LIST),$(MUTANT_DIR)/$(1)/synth/ds_mapper.v,$(MUTANT_DIR)/$(1)/synth/stages,$(MUTANT_DIR)/$(1)/against_rtl,$(2)) )
+endef
+
+.PHONY: mutant-proof test-mutant-proof
+mutant-proof:
+	@$(call prove_mutant,write_first,900) || \
+	    { echo "FAIL mutant-proof: context entry 10 with its write ahead of its reset is not proved equal to the RTL"; exit 1; }
+	@echo "PASS mutant-proof: context entry 10 with its write ahead of its reset is equal to the RTL"
+
+# An entry that takes the writes of every destination must be found different.
+test-mutant-proof:
+	@$(call prove_mutant,any_dest,600); \
+	    status=$$?; [ $$status -eq $(equivalence_differs) ] || \
+	    { echo "FAIL test-mutant-proof: exit $$status, not a proven difference"; exit 1; }
+	@echo "PASS test-mutant-proof: the entry that takes every write was found different"
+
+# ----------------------------------------------------------------------------
+# Memory pin spacing
+# ----------------------------------------------------------------------------
+# Stands in for the M4.S.2 and M4.W.5 markers that the DRC puts on the memory
+# abstracts' own pins: block wires outside the pins keep 40 nm from every
+# memory pin shape, and block M4 with the pins it covers is 44 nm wide.
+MEMORY_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+MEMORY_GDS     ?= $(BUILD_DIR)/final/ds_mapper.gds
+MEMORY_DIR     := $(BUILD_DIR)/memory_pins
+
+.PHONY: memory-pin-spacing test-memory-pin-spacing
+memory-pin-spacing:
+	@mkdir -p $(MEMORY_DIR)
+	@klayout -b -r scripts/memory_pin_spacing.py -rd gds_file=$(MEMORY_GDS) -rd lef_files="$(MEMORY_LEFS)" \
+	    -rd report=$(MEMORY_DIR)/spacing.rpt
+
+# A wire end run past a pin to 10 nm of a supply strap must fail.
+test-memory-pin-spacing:
+	@mkdir -p $(MEMORY_DIR)
+	@klayout -b -r tests/cases/memory_pin_overrun.py -rd gds_file=$(MEMORY_GDS) \
+	    -rd out_file=$(MEMORY_DIR)/overrun.gds > $(MEMORY_DIR)/overrun.log 2>&1 || \
+	    { cat $(MEMORY_DIR)/overrun.log; echo "FAIL test-memory-pin-spacing: no bad copy written"; exit 1; }
+	@if klayout -b -r scripts/memory_pin_spacing.py -rd gds_file=$(MEMORY_DIR)/overrun.gds \
+	        -rd lef_files="$(MEMORY_LEFS)" -rd report=$(MEMORY_DIR)/overrun.rpt > $(MEMORY_DIR)/overrun_check.log 2>&1; then \
+	    echo "FAIL test-memory-pin-spacing: the overrun passed"; exit 1; fi
+	@grep -q '^FAIL memory-pin-spacing: 1 places within' $(MEMORY_DIR)/overrun_check.log || \
+	    { echo "FAIL test-memory-pin-spacing: no spacing marker reported"; cat $(MEMORY_DIR)/overrun_check.log; exit 1; }
+	@klayout -b -r tests/cases/memory_pin_stub.py -rd gds_file=$(MEMORY_GDS) \
+	    -rd out_file=$(MEMORY_DIR)/stub.gds > $(MEMORY_DIR)/stub.log 2>&1 || \
+	    { cat $(MEMORY_DIR)/stub.log; echo "FAIL test-memory-pin-spacing: no stub copy written"; exit 1; }
+	@if klayout -b -r scripts/memory_pin_spacing.py -rd gds_file=$(MEMORY_DIR)/stub.gds \
+	        -rd lef_files="$(MEMORY_LEFS)" -rd report=$(MEMORY_DIR)/stub.rpt > $(MEMORY_DIR)/stub_check.log 2>&1; then \
+	    echo "FAIL test-memory-pin-spacing: the stub passed"; exit 1; fi
+	@grep -q ', 1 places narrower than' $(MEMORY_DIR)/stub_check.log || \
+	    { echo "FAIL test-memory-pin-spacing: no width marker reported"; cat $(MEMORY_DIR)/stub_check.log; exit 1; }
+	@echo "PASS test-memory-pin-spacing: the overrun and the stub failed"

@@ -154,3 +154,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r13_interface_rules.rst
+   * - r14
+     - b632d36
+     - bench, coverage and mutants on the RTL, mutant proofs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r14_mutant_proofs.rst
