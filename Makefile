@@ -105,17 +105,30 @@ doc/layout.png: $(call STAGE_DB,final) scripts/layout_picture.tcl
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
-CLOCK_LOG      := $(BUILD_DIR)/final/clock_report.log
-CLOCK_TEST_LOG := $(BUILD_DIR)/final/clock_report_broken.log
+# One session a corner writes its figures, and the tables are drawn from all
+# three. A corner whose session fails leaves no figures, which fails the tables.
+CLOCK_CORNERS  := SS TT FF
+CLOCK_DIR      := $(BUILD_DIR)/final/clock_report
+CLOCK_LOG      := $(CLOCK_DIR)/tables.log
+CLOCK_TEST_LOG := $(CLOCK_DIR)/tables_broken.log
 
-clock-report: $(call STAGE_DB,final)
-	@CLOCK_STAGE=final $(call layout,scripts/clock_report.tcl) > $(CLOCK_LOG) 2>&1; \
-	    status=$$?; sed -n '/^Parasitics/,$$p' $(CLOCK_LOG) | grep . || tail -20 $(CLOCK_LOG); \
-	    exit $$status
+.PHONY: clock-figures
+clock-figures: $(call STAGE_DB,final)
+	@mkdir -p $(CLOCK_DIR)
+	@rm -f $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).txt)
+	@for corner in $(CLOCK_CORNERS); do \
+	    CLOCK_STAGE=final CLOCK_CORNER=$$corner CLOCK_FIGURES=$(CLOCK_DIR)/$$corner.txt \
+	        $(call layout,scripts/clock_report.tcl) > $(CLOCK_DIR)/$$corner.log 2>&1 || \
+	        { tail -20 $(CLOCK_DIR)/$$corner.log; echo "FAIL clock-report: no figures at $$corner"; exit 1; }; \
+	done
 
-# A skew limit of 1 ps must fail the report, and for its skew.
-test-clock-report: $(call STAGE_DB,final)
-	@if CLOCK_STAGE=final SKEW_LIMIT=1 $(call layout,scripts/clock_report.tcl) > $(CLOCK_TEST_LOG) 2>&1; then \
+clock-report: clock-figures
+	@tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_LOG) 2>&1; \
+	    status=$$?; cat $(CLOCK_LOG); exit $$status
+
+# A skew limit of 1 ps must fail the tables, and for its skew.
+test-clock-report: clock-figures
+	@if SKEW_LIMIT=1 tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_TEST_LOG) 2>&1; then \
 	    echo "FAIL test-clock-report: the report passed a skew limit of 1 ps"; exit 1; fi
 	@grep -q '^FAIL clk_core skew .* over 1 ps' $(CLOCK_TEST_LOG) || \
 	    { echo "FAIL test-clock-report: no skew failure reported"; tail -5 $(CLOCK_TEST_LOG); exit 1; }

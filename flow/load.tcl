@@ -20,9 +20,13 @@ read_lef $lef_dir/$small_master.lef
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-# The memories have a typical view only; both corners read it.
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# The memories have a typical view only; every corner reads it. A script that
+# times one corner a session sets timing_corners before it sources this file.
+if {![info exists timing_corners]} {
+    set timing_corners {slow SS fast FF}
+}
+define_corners {*}[dict keys $timing_corners]
+foreach {corner process} $timing_corners {
     foreach vt {R L} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz

@@ -1,9 +1,6 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl  Clock insertion, skew and port register arrival
+# clock_report.tcl  Clock arrivals of one corner for the clock tables
 # ----------------------------------------------------------------------------
-source [file join [file dirname [info script]] .. flow config.tcl]
-source [file join [file dirname [info script]] .. flow load.tcl]
-
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
     return $default
@@ -11,22 +8,24 @@ proc setting {name default} {
 
 set stage       [setting CLOCK_STAGE final]
 set spef_dir    [setting CLOCK_SPEF_DIR ""]
-set corners     {slow fast}
+set corner      [setting CLOCK_CORNER ""]
+set output      [setting CLOCK_FIGURES ""]
 
-# ----------------------------------------------------------------------------
-# Limits (ps)
-# ----------------------------------------------------------------------------
-set insertion_limit  [dict create \
-    clk_core [setting CORE_INSERTION_LIMIT    350] \
-    clk_div2 [setting DIVIDED_INSERTION_LIMIT 420] \
-    clk_div4 [setting DIVIDED_INSERTION_LIMIT 420]]
-set skew_limit       [setting SKEW_LIMIT        80]
-set crossing_limit   [setting CROSSING_LIMIT    80]
-set east_late_limit  [setting EAST_LATE_LIMIT    0]
-set east_early_limit [setting EAST_EARLY_LIMIT  47]
+if {$corner ni {SS TT FF}} {
+    error "clock report: CLOCK_CORNER is '$corner', not SS, TT or FF"
+}
+if {$output eq ""} {
+    error "clock report: CLOCK_FIGURES names no file"
+}
 
-set clocks           {clk_core clk_div2 clk_div4 pclk}
-set crossings        {{clk_core clk_div2} {clk_div2 clk_div4} {clk_core clk_div4}}
+# One corner a session: with several loaded, a generated clock takes the slow
+# corner's latency up to its gate at the others too.
+set timing_corners [list $corner $corner]
+source [file join [file dirname [info script]] .. flow config.tcl]
+source [file join [file dirname [info script]] .. flow load.tcl]
+
+set clocks      {clk_core clk_div2 clk_div4 pclk}
+set crossings   {{clk_core clk_div2} {clk_div2 clk_div4} {clk_core clk_div4}}
 
 # ----------------------------------------------------------------------------
 # Layout and parasitics
@@ -36,11 +35,9 @@ set ::clock_tree_built 1
 read_stage $stage
 set_propagated_clock [all_clocks]
 
-# Sign-off writes its parasitics as SS.spef and FF.spef into one folder.
+# Sign-off writes its parasitics as SS.spef, TT.spef and FF.spef into one folder.
 if {$spef_dir ne ""} {
-    foreach corner $corners spef_name {SS FF} {
-        read_spef -corner $corner [file join $spef_dir $spef_name.spef]
-    }
+    read_spef -corner $corner [file join $spef_dir $corner.spef]
     set parasitics "sign-off SPEF from $spef_dir"
 } elseif {$stage in {cts}} {
     estimate_parasitics -placement
@@ -49,24 +46,23 @@ if {$spef_dir ne ""} {
     set spef [stage_file $stage clock_report.spef]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
-    foreach corner $corners {
-        read_spef -corner $corner $spef
-    }
+    read_spef -corner $corner $spef
     set parasitics "extracted from the routed wires"
 }
 
 # ----------------------------------------------------------------------------
-# Register clock arrivals
+# Register and memory clock arrivals
 # ----------------------------------------------------------------------------
 # An arrival is the midpoint of the early and late arrival of the rising edge
-# at a register clock pin, so the derates cancel, as in the port budgets.
-# Memories and clock gates are not registers of the tree and are left out.
+# at a clock pin, so the derates cancel, as in the port budgets. Clock gates
+# are not registers of the tree and are left out. The memory views carry no
+# macro flag, so memories are told by their layout masters and kept apart.
 proc plain {name} {
     return [string map {\\ ""} $name]
 }
 
-proc rise_arrival {pin clock corner} {
-    with_output_to_variable text { report_arrival -scene $corner -digits 4 $pin }
+proc rise_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -scene $::corner -digits 4 $pin }
     set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0} { return "" }
@@ -74,6 +70,15 @@ proc rise_arrival {pin clock corner} {
         return ""
     }
     return [expr {($early + $late) / 2.0}]
+}
+
+set block    [ord::get_db_block]
+set memories [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { dict set memories [plain [$inst getName]] [$inst getName] }
+}
+if {![dict size $memories]} {
+    error "clock report: no memory found in the layout"
 }
 
 set arrival  [dict create]
@@ -85,71 +90,76 @@ set failures {}
 foreach clock $clocks {
     foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
         set cell [get_property $pin instance]
-        if {[get_property $cell is_macro]} continue
+        set name [plain [get_full_name $cell]]
+        if {[dict exists $memories $name]} continue
         set gate 0
-        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-            if {[get_property $output is_clock]} { set gate 1 }
+        foreach pin_out [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[get_property $pin_out is_clock]} { set gate 1 }
         }
         if {$gate} continue
-        set name  [plain [get_full_name $cell]]
-        set times {}
-        foreach corner $corners {
-            lappend times [rise_arrival $pin $clock $corner]
-        }
-        if {"" in $times} continue
+        set time [rise_arrival $pin $clock]
+        if {$time eq ""} continue
         if {[dict exists $clock_of $name]} {
             lappend failures "$name is clocked by both [dict get $clock_of $name] and $clock"
         }
-        foreach corner $corners time $times {
-            dict set arrival $corner $name $time
-        }
+        dict set arrival $name $time
         dict set clock_of $name $clock
     }
+}
+
+set memory_arrival [dict create]
+dict for {name raw_name} $memories {
+    set pin [get_pins -quiet "$raw_name/$memory_clock_pin"]
+    if {![llength $pin]} {
+        lappend failures "memory $name has no pin $memory_clock_pin"
+        continue
+    }
+    set found {}
+    foreach clock $clocks {
+        set time [rise_arrival $pin $clock]
+        if {$time ne ""} { lappend found $clock $time }
+    }
+    if {[llength $found] != 2} {
+        lappend failures "memory $name is reached by [expr {[llength $found] / 2}] clocks, not one"
+        continue
+    }
+    dict set memory_arrival $name $found
 }
 
 proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-proc clock_times {corner clock} {
-    set times {}
-    dict for {name time} [dict get $::arrival $corner] {
-        if {[dict get $::clock_of $name] eq $clock} { lappend times $time }
-    }
-    return $times
-}
-
 # ----------------------------------------------------------------------------
 # Insertion delay and skew within each clock
 # ----------------------------------------------------------------------------
-puts ""
-puts "Parasitics: $parasitics ($stage)"
-puts ""
-puts [format "%-6s %-9s %9s %14s %15s %9s  %s" corner clock registers insertion_max insertion_mean skew verdict]
-set clock_mean [dict create]
-foreach corner $corners {
-    foreach clock $clocks {
-        set times [clock_times $corner $clock]
-        if {![llength $times]} {
-            lappend failures "$clock reaches no register ($corner)"
-            continue
-        }
-        set latest   [tcl::mathfunc::max {*}$times]
-        set earliest [tcl::mathfunc::min {*}$times]
-        set average  [mean $times]
-        set skew     [expr {$latest - $earliest}]
-        dict set clock_mean $corner $clock $average
-        set verdict PASS
-        if {[dict exists $insertion_limit $clock] && $latest > [dict get $insertion_limit $clock]} {
-            set verdict FAIL
-            lappend failures [format "%s insertion %.1f ps over %s ps (%s)" $clock $latest [dict get $insertion_limit $clock] $corner]
-        }
-        if {$skew > $skew_limit} {
-            set verdict FAIL
-            lappend failures [format "%s skew %.1f ps over %s ps (%s)" $clock $skew $skew_limit $corner]
-        }
-        puts [format "%-6s %-9s %9d %14.1f %15.1f %9.1f  %s" $corner $clock [llength $times] $latest $average $skew $verdict]
+set figures [dict create corner $corner stage $stage parasitics $parasitics]
+foreach clock $clocks {
+    set times {}
+    set names {}
+    dict for {name time} $arrival {
+        if {[dict get $clock_of $name] ne $clock} continue
+        lappend times [list $time $name]
     }
+    if {![llength $times]} {
+        lappend failures "$clock reaches no register"
+        continue
+    }
+    set times [lsort -real -index 0 $times]
+    lassign [lindex $times 0] earliest earliest_name
+    lassign [lindex $times end] latest latest_name
+    dict set figures clock $clock [dict create \
+        registers     [llength $times] \
+        latest        $latest \
+        latest_name   $latest_name \
+        earliest      $earliest \
+        earliest_name $earliest_name \
+        mean          [mean [lmap item $times { lindex $item 0 }]]]
+}
+
+dict for {name found} $memory_arrival {
+    lassign $found clock time
+    dict set figures memory $name [dict create clock $clock arrival $time]
 }
 
 # ----------------------------------------------------------------------------
@@ -157,8 +167,7 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 # The launch registers behind each net are found by walking back through the
 # logic in the layout database. Each net keeps the earliest and latest launch
-# arrival per clock and corner, so every pair is covered without listing it.
-set block [ord::get_db_block]
+# arrival per clock, so every pair is covered without listing it.
 set clock_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
     dict set clock_pins [plain [get_full_name $pin]] 1
@@ -186,11 +195,8 @@ proc launch_ranges {net} {
     set name [plain [$inst getName]]
     set ranges {}
     if {[dict exists $::clock_of $name]} {
-        set clock [dict get $::clock_of $name]
-        foreach corner $::corners {
-            set time [dict get $::arrival $corner $name]
-            dict set ranges [list $clock $corner] [list $time $time]
-        }
+        set time [dict get $::arrival $name]
+        dict set ranges [dict get $::clock_of $name] [list $time $time]
     } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
@@ -213,43 +219,34 @@ foreach inst [$block getInsts] {
         if {[dict exists $clock_pins "$name/[[$iterm getMTerm] getName]"]} continue
         set ranges [merge_ranges $ranges [launch_ranges [$iterm getNet]]]
     }
-    dict for {key range} $ranges {
-        lassign $key launch_clock corner
+    dict for {launch_clock range} $ranges {
         lassign $range low high
         foreach crossing $crossings {
             if {[lsort $crossing] ne [lsort [list $launch_clock $capture_clock]]} continue
-            set capture [dict get $arrival $corner $name]
+            set capture    [dict get $arrival $name]
             set difference [expr {max(abs($high - $capture), abs($capture - $low))}]
-            set label [join $crossing /]
-            if {![dict exists $largest $corner $label] || $difference > [dict get $largest $corner $label]} {
-                dict set largest $corner $label $difference
+            set label      [join $crossing /]
+            if {![dict exists $largest $label] || $difference > [dict get $largest $label]} {
+                dict set largest $label $difference
             }
-            if {$corner eq [lindex $corners 0]} { dict incr pairs $label }
+            dict incr pairs $label
         }
     }
 }
 
-puts ""
-puts [format "%-6s %-19s %18s %19s  %s" corner clocks capture_registers largest_difference verdict]
-foreach corner $corners {
-    foreach crossing $crossings {
-        set label [join $crossing /]
-        if {![dict exists $largest $corner $label]} {
-            lappend failures "no register pair between $label ($corner)"
-            continue
-        }
-        set difference [dict get $largest $corner $label]
-        set verdict PASS
-        if {$difference > $crossing_limit} {
-            set verdict FAIL
-            lappend failures [format "%s differ by %.1f ps at crossing registers, over %s ps (%s)" $label $difference $crossing_limit $corner]
-        }
-        puts [format "%-6s %-19s %18d %19.1f  %s" $corner $label [dict get $pairs $label] $difference $verdict]
+foreach crossing $crossings {
+    set label [join $crossing /]
+    if {![dict exists $largest $label]} {
+        lappend failures "no register pair between $label"
+        continue
     }
+    dict set figures crossing $label [dict create \
+        registers  [dict get $pairs $label] \
+        difference [dict get $largest $label]]
 }
 
 # ----------------------------------------------------------------------------
-# Port registers against the mean arrival
+# East port registers against the mean arrival
 # ----------------------------------------------------------------------------
 proc start_registers {net} {
     set found {}
@@ -314,38 +311,29 @@ if {![llength $east_registers]} {
     lappend failures "no register found on the east ports"
 }
 
-puts ""
-puts [format "%-6s %-9s %9s %9s %14s %16s  %s" corner clock registers mean latest_offset earliest_offset verdict]
-foreach corner $corners {
-    foreach clock [lsort -unique [lmap name $east_registers { dict get $clock_of $name }]] {
-        set average [dict get $clock_mean $corner $clock]
-        set offsets {}
-        foreach name $east_registers {
-            if {[dict get $clock_of $name] ne $clock} continue
-            lappend offsets [list [expr {[dict get $arrival $corner $name] - $average}] $name]
-        }
-        set offsets  [lsort -real -index 0 $offsets]
-        lassign [lindex $offsets end] latest last_name
-        lassign [lindex $offsets 0] earliest first_name
-        set verdict PASS
-        if {$latest > $east_late_limit} {
-            set verdict FAIL
-            lappend failures [format "east register %s is clocked %.1f ps after the %s mean (%s)" $last_name $latest $clock $corner]
-        }
-        if {$earliest < -$east_early_limit} {
-            set verdict FAIL
-            lappend failures [format "east register %s is clocked %.1f ps before the %s mean (%s)" $first_name [expr {-$earliest}] $clock $corner]
-        }
-        puts [format "%-6s %-9s %9d %9.1f %14.1f %16.1f  %s" $corner $clock [llength $offsets] $average $latest $earliest $verdict]
+foreach clock [lsort -unique [lmap name $east_registers { dict get $clock_of $name }]] {
+    set average [dict get $figures clock $clock mean]
+    set offsets {}
+    foreach name $east_registers {
+        if {[dict get $clock_of $name] ne $clock} continue
+        lappend offsets [list [expr {[dict get $arrival $name] - $average}] $name]
     }
+    set offsets [lsort -real -index 0 $offsets]
+    lassign [lindex $offsets 0] earliest earliest_name
+    lassign [lindex $offsets end] latest latest_name
+    dict set figures east $clock [dict create \
+        registers     [llength $offsets] \
+        latest        $latest \
+        latest_name   $latest_name \
+        earliest      $earliest \
+        earliest_name $earliest_name]
 }
 
 # ----------------------------------------------------------------------------
-# Verdict
+# Figures file
 # ----------------------------------------------------------------------------
-puts ""
-if {[llength $failures]} {
-    foreach failure $failures { puts "FAIL $failure" }
-    exit 1
-}
-puts "PASS clock report: insertion, skew, crossings and east registers within limits"
+dict set figures failures $failures
+set handle [open $output w]
+puts $handle $figures
+close $handle
+puts "clock report: $corner figures written to $output, [llength $failures] faults"
