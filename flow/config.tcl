@@ -105,7 +105,7 @@ set cts_cluster_size    24
 set cts_cluster_span    40
 set clock_wire_layer    M5
 set memory_clock_pin    clk
-set memory_clock_buffer BUFx6f_ASAP7_75t_L
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set pclk_delay_cell     HB4xp67_ASAP7_75t_R
 set pclk_delay_limit    12
 set hold_margin         15

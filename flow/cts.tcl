@@ -76,10 +76,14 @@ clock_tree_synthesis \
 # ----------------------------------------------------------------------------
 # Memory clock pins on the register tree
 # ----------------------------------------------------------------------------
-# Each memory gets a clock buffer of its own beside the nearest leaf buffer of
-# the tree that clocked it before, fed from the same net as that leaf. Hung on
-# the leaf net itself, a memory's pin and wire slowed the edges of the
-# registers there to twice the slew limit.
+# Each memory gets a clock buffer of its own, fed from the net above the
+# nearest leaf buffer of the tree that clocked it before. Hung on the leaf net
+# itself, a memory's pin and wire slowed the edges of the registers there to
+# twice the slew limit. The buffer has the root's size for the 25 fF clock pin
+# and stands at that pin, so that the net above drives the way there. Smaller
+# and beside the leaf, it drove up to 69 um and clocked the memory 35 ps after
+# the registers at SS. The driver of the net above is raised to the root's
+# size as well, for the load and wire it takes on.
 proc leaf_nets {net} {
     set leaves {}
     set pending [list $net]
@@ -118,6 +122,7 @@ proc single_input {inst} {
 }
 
 set memory_master [[ord::get_db] findMaster $memory_clock_buffer]
+set root_master   [[ord::get_db] findMaster $cts_root_buffer]
 foreach {inst root} $memory_clocks {
     set iterm    [$inst findITerm $memory_clock_pin]
     lassign [pin_centre $iterm] pin_x pin_y
@@ -144,10 +149,20 @@ foreach {inst root} $memory_clocks {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation {*}[$leaf_driver getLocation]
+    set parent_driver [[$parent getFirstOutput] getInst]
+    if {[[$parent_driver getMaster] getName] ne $cts_root_buffer} { $parent_driver swapMaster $root_master }
+    set macro [$inst getBBox]
+    set gap_x [expr {round($macro_halo_x * [$block getDefUnits])}]
+    if {$pin_x - [$macro xMin] > [$macro xMax] - $pin_x} {
+        set x [expr {[$macro xMax] + $gap_x}]
+    } else {
+        set x [expr {[$macro xMin] - $gap_x - [$memory_master getWidth]}]
+    }
+    set y [expr {min($pin_y, [[$block getCoreArea] yMax] - [$memory_master getHeight])}]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked beside %s, %.1f um from it" [$inst getName] [$leaf_driver getName] \
-        [expr {$distance / double([$block getDefUnits])}]]
+    puts [format "cts: %s clocked at its pin from the net above %s, %.1f um away" [$inst getName] \
+        [$leaf_driver getName] [expr {$distance / double([$block getDefUnits])}]]
 }
 detailed_placement
 
@@ -224,7 +239,6 @@ foreach leaf [lsort -unique $east_leaves] {
 }
 
 # The nets above take the extra leaves with a driver of the root's size.
-set root_master [[ord::get_db] findMaster $cts_root_buffer]
 foreach driver [lsort -unique $drivers] {
     if {[[$driver getMaster] getName] ne $cts_root_buffer} { $driver swapMaster $root_master }
 }
