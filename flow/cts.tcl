@@ -258,11 +258,10 @@ foreach parent [lsort -unique $parents] {
 # The constraints are read again so that port delays count from the mean clock
 # arrival of the built tree.
 set ::clock_tree_built 1
-read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-
 file mkdir [file join $build_dir cts]
 estimate_parasitics -placement
+read_constraints_on_wires { estimate_parasitics -placement }
 
 # ----------------------------------------------------------------------------
 # pclk tree in step with the core trees

@@ -20,15 +20,22 @@ set block [ord::get_db_block]
 # slow.spef and fast.spef), so the fixes aim at the slack that sign-off reads.
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach corner {slow fast} {
-        read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
+        dict set spef_files $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
     }
 } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef [stage_file eco before.spef]
     foreach corner {slow fast} {
-        read_spef -corner $corner [stage_file eco before.spef]
+        dict set spef_files $corner [stage_file eco before.spef]
     }
 }
+set read_wires {
+    dict for {corner spef} $spef_files {
+        read_spef -corner $corner $spef
+    }
+}
+eval $read_wires
+read_constraints_on_wires $read_wires
 report_checks -path_delay max -corner slow -group_path_count 1 -format end > [stage_file eco before.rpt]
 report_checks -path_delay min -corner fast -group_path_count 1 -format end >> [stage_file eco before.rpt]
 

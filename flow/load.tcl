@@ -51,6 +51,17 @@ proc read_stage {stage} {
     source $::platform/setRC.tcl
 }
 
+# Port budgets count from the register nearest the mean clock arrival, picked
+# when the constraints are read. Read before any wire was estimated, the pick
+# lay up to 10 ps ahead of the mean, and hold repair put delay cells on the
+# east inputs. A stage therefore reads them again on its wires, and then times
+# the wires again, because a load set after them is timed wrongly.
+proc read_constraints_on_wires {wires} {
+    read_sdc $::sdc_file
+    set_propagated_clock [all_clocks]
+    uplevel 1 $wires
+}
+
 proc write_stage {stage} {
     file mkdir [file join $::build_dir $stage]
     write_db [stage_file $stage $::design.odb]

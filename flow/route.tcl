@@ -32,6 +32,7 @@ report_wire_length -summary -global_route > [stage_file route wire_global.rpt]
 # Repair on global routes
 # ----------------------------------------------------------------------------
 estimate_parasitics -global_routing
+read_constraints_on_wires { estimate_parasitics -global_routing }
 report_checks -path_delay max -corner slow -group_path_count 1 -format end > [stage_file route global_timing.rpt]
 report_checks -path_delay min -corner fast -group_path_count 1 -format end >> [stage_file route global_timing.rpt]
 

@@ -16,6 +16,7 @@ set_thread_count $threads
 file mkdir [file join $build_dir shift_hold]
 
 estimate_parasitics -placement
+read_constraints_on_wires { estimate_parasitics -placement }
 report_checks -path_delay min -corner fast -group_path_count 1 -format end > [stage_file shift_hold timing.rpt]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
