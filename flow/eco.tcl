@@ -53,7 +53,12 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
+# Slew and load are repaired first on the extracted wires. A hold buffer that
+# the route stage put on a long net to two memories' write data drove it at
+# 0.36 ns at SS, over the 0.32 ns limit, which the global route estimate had
+# not shown.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
