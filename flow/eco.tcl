@@ -60,7 +60,31 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The repair sees shift mode alone. fec_take and fec_frame_sync meet hold there
+# by about 13 ps, under what the repair keeps in hand, and padding them swapped
+# a port buffer for a delay cell: 50 ps of setup in function. Their cells and
+# nets up to the east registers are kept as they are while hold is repaired.
+set east_input_objects {}
+foreach port {fec_take fec_frame_sync} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend east_input_objects $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} continue
+            lappend east_input_objects $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+}
+foreach object $east_input_objects { $object setDoNotTouch 1 }
 repair_timing -hold -hold_margin $eco_hold_margin
+foreach object $east_input_objects { $object setDoNotTouch 0 }
 
 # Cells that kept their master are locked, so that legalization moves only new
 # and resized cells.
