@@ -187,46 +187,59 @@ made inside the block from clk_core by clock gates.
      - shift
      - clocks every register while scan_mode is 1
 
-The block adds about 280 ps of insertion delay at SS from its clock port to
-the latest register, and about 257 ps to the mean register of the synchronous
-clocks. The figures are listed below, from ``make clock-report`` on the routed
-layout at commit 5cc1f53, with parasitics extracted from the routed wires.
-Insertion in shift mode is not reported.
+The block adds about 267 ps of insertion delay at SS from its clock port to
+the latest register of the synchronous clocks, and about 254 ps to their mean
+register. The figures are listed below, from ``make clock-report`` on the
+routed layout of run r14, one corner a session, with parasitics extracted
+from the routed wires. Insertion in shift mode is not reported.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 17 17 18 18
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Clock
      - Registers
      - SS mean (ps)
      - SS latest (ps)
+     - TT mean (ps)
+     - TT latest (ps)
      - FF mean (ps)
      - FF latest (ps)
    * - clk_core
-     - 1886
-     - 256.8
-     - 282.6
-     - 151.2
-     - 170.6
+     - 1879
+     - 256.7
+     - 265.7
+     - 188.8
+     - 196.0
+     - 150.4
+     - 157.5
    * - clk_div2
      - 3891
-     - 254.8
-     - 264.6
-     - 150.5
-     - 161.3
+     - 251.7
+     - 258.7
+     - 185.5
+     - 192.4
+     - 148.0
+     - 155.1
    * - clk_div4
-     - 3089
-     - 256.4
-     - 277.3
-     - 150.6
-     - 164.4
+     - 3092
+     - 254.7
+     - 266.9
+     - 187.2
+     - 197.6
+     - 148.8
+     - 158.3
    * - pclk
      - 75
-     - 279.9
-     - 280.5
-     - 146.0
-     - 146.7
+     - 278.1
+     - 278.7
+     - 191.8
+     - 192.3
+     - 144.4
+     - 144.8
+
+The memory clock pins are clocked between 6 ps before and 16 ps after the
+mean register of their clock at SS.
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers

@@ -1376,10 +1376,11 @@ fails when it cannot run or cannot read its input. They are listed below.
      - Measures
      - Limit
    * - clock tree report
-     - insertion delay per clock
+     - insertion delay per clock at SS, TT and FF, one corner a session
      - 350 ps on clk_core, 420 ps on clk_div2 and clk_div4
    * - clock tree report
-     - skew within each clock and between trees at crossing register pairs
+     - skew within each clock, over its registers and with its memories, and
+       between trees at crossing register pairs, at SS, TT and FF
      - 80 ps
    * - cell mix
      - SLVT share of instances

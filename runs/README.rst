@@ -114,3 +114,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 230
      - 15,858.0
      - r09_short_allocations.rst
+   * - r14
+     - bee7098
+     - GDS, sign-off timing, clocks and crossings
+     - +132.9
+     - 0
+     - +11.6
+     - 2
+     - \-
+     - 15,857.9
+     - r14_clock_corners.rst
