@@ -20,15 +20,22 @@ set block [ord::get_db_block]
 # slow.spef and fast.spef), so the fixes aim at the slack that sign-off reads.
 if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
     foreach corner {slow fast} {
-        read_spef -corner $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
+        dict set spef_files $corner [file join $::env(ECO_SPEF_DIR) $corner.spef]
     }
 } else {
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef [stage_file eco before.spef]
     foreach corner {slow fast} {
-        read_spef -corner $corner [stage_file eco before.spef]
+        dict set spef_files $corner [stage_file eco before.spef]
     }
 }
+set read_wires {
+    dict for {corner spef} $spef_files {
+        read_spef -corner $corner $spef
+    }
+}
+eval $read_wires
+read_constraints_on_wires $read_wires
 report_checks -path_delay max -corner slow -group_path_count 1 -format end > [stage_file eco before.rpt]
 report_checks -path_delay min -corner fast -group_path_count 1 -format end >> [stage_file eco before.rpt]
 
@@ -46,9 +53,38 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Edits
 # ----------------------------------------------------------------------------
+# Slew and load are repaired first on the extracted wires. A hold buffer that
+# the route stage put on a long net to two memories' write data drove it at
+# 0.36 ns at SS, over the 0.32 ns limit, which the global route estimate had
+# not shown.
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The repair sees shift mode alone. fec_take and fec_frame_sync meet hold there
+# by about 13 ps, under what the repair keeps in hand, and padding them swapped
+# a port buffer for a delay cell: 50 ps of setup in function. Their cells and
+# nets up to the east registers are kept as they are while hold is repaired.
+set east_input_objects {}
+foreach port {fec_take fec_frame_sync} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        lappend east_input_objects $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} continue
+            lappend east_input_objects $inst
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+            }
+        }
+    }
+}
+foreach object $east_input_objects { $object setDoNotTouch 1 }
 repair_timing -hold -hold_margin $eco_hold_margin
+foreach object $east_input_objects { $object setDoNotTouch 0 }
 
 # Cells that kept their master are locked, so that legalization moves only new
 # and resized cells.

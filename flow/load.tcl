@@ -20,9 +20,13 @@ read_lef $lef_dir/$small_master.lef
 # ----------------------------------------------------------------------------
 # Timing views
 # ----------------------------------------------------------------------------
-# The memories have a typical view only; both corners read it.
-define_corners slow fast
-foreach {corner process} {slow SS fast FF} {
+# The memories have a typical view only; every corner reads it. A script that
+# times one corner a session sets timing_corners before it sources this file.
+if {![info exists timing_corners]} {
+    set timing_corners {slow SS fast FF}
+}
+define_corners {*}[dict keys $timing_corners]
+foreach {corner process} $timing_corners {
     foreach vt {R L} {
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${process}_nldm_220123.lib
         read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${process}_nldm_220122.lib.gz
@@ -45,6 +49,17 @@ proc read_stage {stage} {
     read_db [stage_file $stage $::design.odb]
     read_sdc $::sdc_file
     source $::platform/setRC.tcl
+}
+
+# Port budgets count from the register nearest the mean clock arrival, picked
+# when the constraints are read. Read before any wire was estimated, the pick
+# lay up to 10 ps ahead of the mean, and hold repair put delay cells on the
+# east inputs. A stage therefore reads them again on its wires, and then times
+# the wires again, because a load set after them is timed wrongly.
+proc read_constraints_on_wires {wires} {
+    read_sdc $::sdc_file
+    set_propagated_clock [all_clocks]
+    uplevel 1 $wires
 }
 
 proc write_stage {stage} {

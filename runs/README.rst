@@ -164,3 +164,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r14_mutant_proofs.rst
+   * - r15
+     - bee7098
+     - GDS, sign-off timing, clocks and crossings
+     - +132.9
+     - 0
+     - +11.6
+     - 2
+     - \-
+     - 15,857.9
+     - r15_clock_corners.rst
