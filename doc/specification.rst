@@ -1419,13 +1419,17 @@ stands in for it on the block's own wires, which cover the pins and come no
 closer to the straps.
 
 The rtl check of the sign-off command compares the final netlist with the RTL
-register by register. Its random comparison finds the next state of seven
-scheduler registers (cur_length_aborted and lookahead_aborted[0] to [5])
-different from the RTL's, although synthesis keeps them by name and polarity.
-The equivalence proof from reset proves every output and memory input of the
-stitched netlist equal to the RTL, so these registers are listed in the
-sign-off configuration as compared from reset only. The cause inside the
-seven registers is not known.
+register by register. It reports the next state of seven scheduler registers
+(cur_length_aborted and lookahead_aborted[0] to [5]) as different from the
+RTL's. These registers store the aborted bit of a length read
+(lr_data[14]), and synthesis keeps all seven by name and polarity. A SAT
+proof of their next-state logic in the final netlist against the RTL, with
+every register of that logic paired by name and left free, finds them equal
+from any start state, and finds a difference once lr_data[14] is read
+inverted (run r10). The cause of the check's result is not known, so its
+registers item stays open in signoff/pending. The equivalence proof from
+reset proves every output and memory input of the stitched netlist equal to
+the RTL.
 
 12.3 Continuous integration
 ---------------------------

@@ -41,19 +41,6 @@ stage  = "layout"
 reason = "scan flops and chains are put in after the floorplan"
 
 # ----------------------------------------------------------------------------
-# Registers whose next state rests on the state from reset
-# ----------------------------------------------------------------------------
-# Synthesis keeps every register by name and polarity. The random comparison of
-# the rtl check still finds the next state of these seven, which take the
-# aborted bit of a length read, different from the RTL's from some start
-# states (run r07). The project's equivalence proof starts from reset and
-# proves every output and memory input of the stitched netlist equal to the
-# RTL's; it does not pair registers one to one.
-[[retimed]]
-registers = ["u_scheduler.cur_length_aborted", "u_scheduler.lookahead_aborted"]
-reason    = "the random comparison finds their next state different from the RTL's; the equivalence proof from reset proves every output and memory input of the stitched netlist equal to the RTL's, so the difference reaches none of them from reset"
-
-# ----------------------------------------------------------------------------
 # Shift mode port budgets
 # ----------------------------------------------------------------------------
 # In shift every port is timed against scan_clk at half its period.
