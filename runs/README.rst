@@ -114,3 +114,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 230
      - 15,858.0
      - r09_short_allocations.rst
+   * - r10
+     - 2bfaecb
+     - GDS, rtl check only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r10_aborted_bit.rst
