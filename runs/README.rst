@@ -174,3 +174,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - \-
      - 15,857.9
      - r15_clock_corners.rst
+   * - r16
+     - 9148690
+     - GDS, rtl check only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r16_aborted_bit.rst
