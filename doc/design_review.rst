@@ -223,3 +223,86 @@ ds_mapper Specification, section 10.10, and the ds_mapper Interface, section
        case. The workload with 64 destinations filled 16,469 of 16,470
        allocated words.
      - single
+
+
+4 Review of the first full pass
+===============================
+
+The repository was reviewed after the first whole sign-off run on a routed
+layout (run r09). The review read the constraints, floorplan and flow
+scripts, the run records, the pending list, the verification section of the
+ds_mapper Specification and the layout picture, and ran no flow. Its
+findings and the outcome of each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - The DRC item was listed as a fault of the sign-off command. The GDS
+       merge wrote the memories' abstract pins into their cells on the pin
+       datatype, so the DRC took the nine memories as drawn macros and
+       counted 230 markers of M4.S.2 and 34 of M4.W.5 between their own
+       signal pins and supply straps.
+     - serious
+     - Each memory is streamed as an empty cell with its name and
+       placement. DRC and LVS pass on the same layout. The pending row, the
+       memory pin spacing script and its bad-input cases are removed.
+     - run r10, whole sign-off run
+   * - R3-2
+     - The [[retimed]] entry for the seven registers that store the aborted
+       bit of a length read was not true, since synthesis moved nothing,
+       and its reason described the failure and not a cause.
+     - serious
+     - The entry is removed. No difference was found in the memory
+       wrapper's read path, the memory model or synthesis, and a comparison
+       of the seven next-state functions against the RTL from any start
+       state, run by hand, found them equal. The cause of the check's result
+       is not known, and its registers item is open in the pending list.
+     - run r16, open
+   * - R3-3
+     - Four mutants survived: the first flop of the clk_core reset
+       synchronizer on the falling edge, a kept length that never releases
+       its frame slot early, the APB command reloaded in every cycle
+       without a take, and the context reset priority.
+     - serious
+     - The release sequence is stated in core cycles (ds_mapper Interface,
+       section 8) and checked exactly in reset_core, which catches the
+       first. The slot return bound (section 3.2) is checked for every slot
+       in single, and an access on the bus during presetn is checked to
+       have no effect in apb, but the drawn mutants meet both rules. The
+       proof from reset of the fourth ends without an answer. Three
+       survive and are listed with these attempts.
+     - reset_core, single, apb, run r14, open
+   * - R3-4
+     - Two rows of the pending list were not true: one said the RTL was not
+       frozen, and one took the cells limit, a ceiling, for the size target.
+     - moderate
+     - Both rows are removed.
+     - pending list
+   * - R3-5
+     - The fill goal missed by one idle word in 16,470, a frame end of one
+       lane against a 3-word rest of an allocation.
+     - moderate
+     - Attempt 2 of the three is kept: a fragment of a frame that is still
+       arriving carries one lane fewer rather than leave exactly 3 words.
+       The workload fills 16,470 of 16,470 words at seed 1 and 100% at
+       seeds 1 to 20. The bench now counts a fragment without payload as
+       idle and fails any other one-word rest.
+     - workload, bench seeds, run r12
+   * - R3-6
+     - Skew within clk_core was 72.9 ps against 80 ps at SS, and the clock
+       report showed the slow corner only.
+     - moderate
+     - The report gives SS, TT and FF, one corner a session. The 72.9 ps
+       was the spread to the memories' clock pins, which the report counted
+       as registers. Each memory's clock buffer is now placed at its clock
+       pin, and the spread with memories is 55.0 ps at SS (48.0 ps over the
+       registers alone). The worst hold at FF fell by 1.6 ps, on the
+       fec_take input.
+     - run r15, clock report
