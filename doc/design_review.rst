@@ -219,9 +219,9 @@ ds_mapper Specification, section 10.10, and the ds_mapper Interface, section
        fill, so its released slots wait until its data flows again. The
        credit loop itself is DR-2.
      - minor
-     - None. Full rate is stated for a delay of at most 1 core cycle in this
-       case. The workload with 64 destinations filled 16,469 of 16,470
-       allocated words.
+     - None. Full rate is stated for a delay of at most 9 core cycles in
+       this case (ds_mapper Interface, section 3.2). The workload with 64
+       destinations fills 16,470 of 16,470 allocated words (run r12).
      - single
 
 
