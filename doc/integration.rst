@@ -117,8 +117,9 @@ ds_mapper.v, ds_mapper.spef and the mode's SDC alone. A constraint that
 matches nothing, or a driver with a load and without parasitics, stops the
 run. The worst slack of each session goes to readback_slack.txt. In run r11
 it was within 5 ps of the block's sign-off run in each mode and corner, with
-up to 3.5 ps more hold slack. ``make test-handoff`` shows each check failing
-on a bad copy of its input.
+up to 3.5 ps more hold slack. A negative slack in any session fails
+``make handoff``. ``make test-handoff`` shows each check failing on a bad copy
+of its input.
 
 
 2.4 East pin order
@@ -399,6 +400,48 @@ fec_frame_sync, 1.488 um apart. The encoder's pins should follow the same
 order, so that the bus reaches the block without crossings.
 
 
+3.1 Ratio
+---------
+
+The die is 1.32 times as tall as it is wide, against the 1.4 that the
+ds_mapper Specification, section 7.1, plans. The width is set by the band of
+queue memories along the south edge (6 x 16.72 um plus 3 x 14 um, with
+margin at least 143 um). The height then follows from a starting
+utilization of 53% of the frozen netlist's cells and macros. The outline was
+fixed at RTL freeze and is a goal of the block's sign-off (die area at most
+29,530 um2).
+
+
+3.2 Eight instances
+-------------------
+
+A chip with eight PON ports places eight instances of the same abstract, all
+in orientation R0, so that every instance has the same pin sides, supply
+straps and timing. The rules below follow from the abstract.
+
+* The abstract blocks M1 to M7 over the whole die, and M8 and M9 carry the
+  block's supply straps, so no chip signal crosses an instance.
+* The south edge has no pins. A neighbour may abut it with its own cells or
+  with the north side of a channel.
+* The west, east and north edges have pins. Each needs a routing channel
+  for its wires to the traffic manager, the FEC encoder and the APB, clock,
+  reset and scan nets. The east and west pin rows take 68 and 89 wires at a
+  1.488 um pitch, and the north row 104 wires on M5.
+* The supply straps of section 4 repeat every 10 um in x and y from the
+  block's origin. An instance origin on the chip's 10 um strap grid lets the
+  chip's M8 and M9 straps continue into every instance at the same
+  positions.
+
+Placed side by side in one row, the instances stand at an x pitch of a
+multiple of 10 um that leaves a channel for the east pins of one instance
+and the west pins of the next, for example 170 um for a 20 um channel, and
+the traffic manager and FEC encoders sit north or south of the row. Placed
+in a column, the north pins of each instance face the pinless south edge of
+the next, and one channel above each instance, for example a y pitch of
+210 um, takes its north pins. The block's sign-off does not cover the
+channel widths, which the chip's global route must confirm.
+
+
 4 Supply
 ========
 
@@ -431,14 +474,39 @@ The block's sign-off limits its static IR drop to 3% of the supply on each
 rail (ds_mapper Specification, section 7.5). In a hierarchy the drops of the
 levels add, so the limit of the chip is shared out between them. The chip
 must budget the drop of its own grid to these straps on top of the block's
-3%. The block's own drop, fed over all its M9 straps, is 0.89% (run r09).
+3%. The share and the block's own figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Quantity
+     - Value
+     - Run
+   * - IR-drop limit of the block, each rail
+     - 3% of VDD
+     - limit
+   * - block's own static drop, fed over all its M9 straps
+     - 0.89%
+     - r09
+   * - share of the chip's drop limit left for the chip's grid
+     - chip limit less 3%
+     - limit
+   * - power at the workload, TT
+     - 59.9 mW
+     - r09
+
+The power is that of the sign-off command's power check at TT, with the
+activity of the bench's workload run on the final netlist, memories at
+4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro.
 
 
 5 Clocks
 ========
 
 The chip provides the three clocks listed below. clk_div2 and clk_div4 are
-made inside the block from clk_core by clock gates.
+made inside the block from clk_core by clock gates, and are defined as
+generated clocks at the gates' outputs, as listed in the second table.
 
 .. list-table::
    :header-rows: 1
@@ -460,6 +528,20 @@ made inside the block from clk_core by clock gates.
      - 100 MHz
      - shift
      - clocks every register while scan_mode is 1
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Clock
+     - Defined at
+     - Edges of clk_core
+   * - clk_div2
+     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx4_ASAP7_75t_L)
+     - 1, 2, 5: every second rising edge
+   * - clk_div4
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
+     - 1, 2, 9: every fourth rising edge
 
 The block adds about 267 ps of insertion delay at SS from its clock port to
 the latest register of the synchronous clocks, and about 254 ps to their mean
@@ -545,12 +627,52 @@ The block is timed in two modes, each with its own SDC, as listed below.
      - 1
      - scan_clk
 
-The port budgets are given in the ds_mapper Specification, section 8.1. They
-count from the mean clock arrival at the block's registers, not from the
-clock port. The chip's registers that talk to the block must therefore be
-clocked at that mean arrival, and the chip's paths to and from the block get
-what remains of each period. The block is timed with BUFx2_ASAP7_75t_R
-driving each input and 5 fF on each output.
+The port budgets are listed below, from the ds_mapper Specification, section
+8.1. Each is the share of the period that the block takes inside its edge.
+They count from the mean clock arrival at the block's registers, not from
+the clock port. The chip's registers that talk to the block must therefore
+be clocked at that mean arrival, and the chip's paths to and from the block
+get what remains of each period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 14 14 28
+
+   * - Edge
+     - Ports
+     - Input delay
+     - Output delay
+     - Clock
+   * - east
+     - fec_*
+     - 612 ps
+     - 612 ps
+     - clk_core (65% of 941 ps)
+   * - west
+     - s_axis_*, credit_*
+     - 424 ps
+     - 424 ps
+     - clk_core
+   * - north
+     - APB
+     - 5 ns
+     - 5 ns
+     - pclk
+   * - north
+     - scan ports, shift mode
+     - 5 ns
+     - 5 ns
+     - scan_clk
+
+The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
+each output, at every port.
+
+The traffic manager returns beats against the credits on credit_valid. For
+one destination with 64-byte frames the block runs at full rate for a
+credit-to-beat delay of at most 9 core cycles, from the cycle in which
+credit_valid returns a credit to the cycle in which the beat that uses it is
+presented (ds_mapper Interface, section 3.2). At 12 cycles it fills 99.22%
+of that destination's allocation.
 
 The chip's SDC must keep the following rules for a flat run and for the
 block's registers:
@@ -589,6 +711,42 @@ any time without a running clock, and their release is synchronized inside.
    * - presetn
      - APB side on pclk
      - through the reset synchronizer on pclk
+
+The release of rst_n is counted in rising clk_core edges from edge 0, the
+first at which rst_n is sampled high. Its sequence is listed below, as the
+ds_mapper Interface, section 8, states it and the reset_core bench run
+checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Event
+     - Edge
+     - Ports
+   * - phase counter released, clk_div2 and clk_div4 start
+     - 1
+     -
+   * - clk_div4 domain released
+     - 5
+     -
+   * - clk_div2 domain released
+     - 9
+     -
+   * - clk_core domain released
+     - 11
+     -
+   * - s_axis_tready first high, fec_frame_sync taken from then on
+     - 12
+     - s_axis_tready, fec_frame_sync
+   * - APB accesses performed
+     - third pclk edge after edge 5
+     - pready, pslverr
+
+A release of rst_n close to an edge can resolve one edge later in the first
+synchronizer, which moves every row by one edge. presetn releases the APB
+side two rising pclk edges after it rises and leaves the other domains
+running.
 
 While scan_mode is 1 the synchronized resets are held inactive, so neither
 reset disturbs a shift. What each reset does at the ports is given in the
