@@ -13,8 +13,9 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-The figures below come from the routed layout of ``make final`` at commit
-5cc1f53, and each names the run or report that gave it.
+The figures below come from the routed layout of run r17, ``make signoff``
+from a clean checkout at the closing commit named in the runs table, and
+each names the run or report that gave it.
 
 
 2 Views
@@ -487,14 +488,14 @@ must budget the drop of its own grid to these straps on top of the block's
      - 3% of VDD
      - limit
    * - block's own static drop, fed over all its M9 straps
-     - 0.89%
-     - r09
+     - 0.94%
+     - r17
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 59.9 mW
-     - r09
+     - 59.7 mW
+     - r17
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
@@ -543,10 +544,10 @@ generated clocks at the gates' outputs, as listed in the second table.
      - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 267 ps of insertion delay at SS from its clock port to
+The block adds about 268 ps of insertion delay at SS from its clock port to
 the latest register of the synchronous clocks, and about 254 ps to their mean
 register. The figures are listed below, from ``make clock-report`` on the
-routed layout of run r15, one corner a session, with parasitics extracted
+routed layout of run r17, one corner a session, with parasitics extracted
 from the routed wires. Insertion in shift mode is not reported.
 
 .. list-table::
@@ -563,39 +564,40 @@ from the routed wires. Insertion in shift mode is not reported.
      - FF latest (ps)
    * - clk_core
      - 1879
-     - 256.7
-     - 265.7
-     - 188.8
-     - 196.0
-     - 150.4
-     - 157.5
+     - 256.3
+     - 265.6
+     - 188.0
+     - 195.2
+     - 149.7
+     - 156.0
    * - clk_div2
      - 3891
-     - 251.7
-     - 258.7
-     - 185.5
-     - 192.4
-     - 148.0
-     - 155.1
+     - 252.0
+     - 262.1
+     - 185.3
+     - 193.5
+     - 147.8
+     - 154.7
    * - clk_div4
      - 3092
-     - 254.7
-     - 266.9
-     - 187.2
-     - 197.6
-     - 148.8
-     - 158.3
+     - 253.9
+     - 267.7
+     - 186.8
+     - 198.7
+     - 149.1
+     - 160.4
    * - pclk
      - 75
+     - 277.5
      - 278.1
-     - 278.7
-     - 191.8
-     - 192.3
-     - 144.4
-     - 144.8
+     - 191.5
+     - 192.0
+     - 144.2
+     - 144.7
 
-The memory clock pins are clocked between 6 ps before and 16 ps after the
-mean register of their clock at SS.
+The memory clock pins are clocked between 1.4 ps before and 16.7 ps after
+the mean register of their clock at SS. Skew within clk_core is 44.1 ps
+over its registers and 48.1 ps with its memories, at SS, against 80 ps.
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
@@ -766,8 +768,7 @@ The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths of ``make final`` at commit 5cc1f53
-are listed below.
+build/scan_stitch/chains.txt. The lengths of run r17 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -776,10 +777,10 @@ are listed below.
    * - Chains
      - Stages
      - scan_out against scan_in
-   * - 0, 1, 2, 4, 5, 6
+   * - 0
      - 1115
      - inverted
-   * - 3, 7
+   * - 1 to 7
      - 1116
      - same polarity
 
@@ -787,10 +788,10 @@ are listed below.
 9 Sign-off status
 =================
 
-The block is not signed off. Its status and open items are given in the
-ds_mapper README, at its head and in its section Targets and results. The
-views of section 2 come from a layout that has not passed sign-off, and are
-to be written again from the one that does. No check of the project compares
+The block is not signed off. Its sign-off run ends SIGNOFF OPEN on the rtl
+check's registers item alone, and its status and open items are given in the
+ds_mapper README. The views of section 2 come from that layout, which passes
+every other check. No check of the project compares
 the timing models with the layout, so the chip should also be timed once
 flat, with ds_mapper.v and ds_mapper.spef in place of the models.
 
