@@ -303,6 +303,6 @@ findings and the outcome of each are listed below.
        was the spread to the memories' clock pins, which the report counted
        as registers. Each memory's clock buffer is now placed at its clock
        pin, and the spread with memories is 55.0 ps at SS (48.0 ps over the
-       registers alone). The worst hold at FF fell by 1.6 ps, on the
+       registers alone), and 48.1 ps in run r17. The worst hold at FF fell by 1.6 ps, on the
        fec_take input.
-     - run r15, clock report
+     - runs r15 and r17, clock report
