@@ -103,3 +103,11 @@ were not rerun, because no RTL, constraint or script of the flow changed. The pr
 project. An equivalence run with registers paired one to one was refused,
 because an x of the reference may match any value only without pairing, and
 a second run without that setting was stopped unfinished.
+
+The closing run (r17) repeated the result on the same RTL. Its logs hold
+the RTL as the check reads it. In that reading, as in the synthesized
+netlist, lr_data[13:10] are removed because no length computation reads
+them, and lookahead_aborted[i] takes lr_data[14] through the same
+multiplexer and enable as lookahead_tail[i] takes its bits of lr_data. The
+tail registers pass and the aborted registers do not, so the reading of the
+RTL shows no difference between the two paths either.
