@@ -184,3 +184,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r16_aborted_bit.rst
+   * - r17
+     - a94e1b8
+     - whole sign-off from a clean checkout, recorded
+     - +111.0
+     - 0
+     - +13.6
+     - 8
+     - 0
+     - 15,841.9
+     - r17_closing_signoff.rst
