@@ -194,3 +194,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 15,841.9
      - r17_closing_signoff.rst
+   * - r18
+     - a94e1b8
+     - release sign-off run on the r17 build
+     - +111.0
+     - 0
+     - +13.6
+     - 8
+     - 0
+     - 15,841.9
+     - r18_release.rst
