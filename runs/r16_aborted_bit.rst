@@ -111,3 +111,13 @@ them, and lookahead_aborted[i] takes lr_data[14] through the same
 multiplexer and enable as lookahead_tail[i] takes its bits of lr_data. The
 tail registers pass and the aborted registers do not, so the reading of the
 RTL shows no difference between the two paths either.
+
+The rtl check was run once more on the r17 build with another draw
+(``signoff run --only rtl --seed 2``, 9 minutes). It reports the same seven
+registers, so the result does not rest on one draw of the check's random
+runs.
+
+.. code-block:: text
+
+   OPEN  rtl          5 of 6 items passed, 534 s
+           fail registers: 7 of 8933 registers' next states differ from the RTL: ...
