@@ -262,9 +262,13 @@ findings and the outcome of each are listed below.
      - The entry is removed. No difference was found in the memory
        wrapper's read path, the memory model or synthesis, and a comparison
        of the seven next-state functions against the RTL from any start
-       state, run by hand, found them equal. The cause of the check's result
-       is not known, and its registers item is open in the pending list.
-     - run r16, open
+       state, run by hand, found them equal (run r16). The check proves the
+       seven on the same netlist once lookahead_aborted, a one-bit unpacked
+       array, is declared as a packed vector, a form proved equal to the
+       RTL's (run r19). The result is a fault of the sign-off command: its
+       registers item is a 'tool:' row in the pending list, and the
+       equivalence proof from reset stands in. The RTL is not changed.
+     - runs r16 and r19; make equiv; open as a 'tool:' row
    * - R3-3
      - Four mutants survived: the first flop of the clk_core reset
        synchronizer on the falling edge, a kept length that never releases

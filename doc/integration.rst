@@ -789,8 +789,10 @@ build/scan_stitch/chains.txt. The lengths of run r17 are listed below.
 =================
 
 The block is not signed off. Its sign-off run ends SIGNOFF OPEN on the rtl
-check's registers item alone, and its status and open items are given in the
-ds_mapper README. The views of section 2 come from that layout, which passes
+check's registers item alone, which is listed as a fault of the sign-off
+command; the equivalence proof from reset of the netlist against the RTL
+stands in for it. Its status and open items are given in the ds_mapper
+README. The views of section 2 come from that layout, which passes
 every other check. No check of the project compares
 the timing models with the layout, so the chip should also be timed once
 flat, with ds_mapper.v and ds_mapper.spef in place of the models.

@@ -1501,10 +1501,14 @@ proof of their next-state logic in the final netlist against the RTL, with
 every register of that logic paired by name and left free, finds them equal
 from any start state, and finds a difference once lr_data[14] is read
 inverted (run r16). That proof was run by hand and is not kept as a project
-script. The cause of the check's result is not known, so its
-registers item stays open in signoff/pending. The equivalence proof from
-reset proves every output and memory input of the stitched netlist equal to
-the RTL.
+script. The same check on the same netlist proves the seven registers when
+lookahead_aborted, a one-bit unpacked array, is declared as a packed vector
+of the same bits; the two forms of the scheduler are proved equal with each
+element paired to its bit (run r19). The check's result therefore follows
+the form of a declaration and not the logic, and its registers item is
+listed in signoff/pending as a fault of the sign-off command. The RTL keeps
+its form. The equivalence proof from reset, which stands in, proves every
+output and memory input of the stitched netlist equal to the RTL.
 
 12.3 Continuous integration
 ---------------------------

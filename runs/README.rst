@@ -204,3 +204,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 15,841.9
      - r18_release.rst
+   * - r19
+     - 656d534
+     - rtl check only, on the RTL and on a copy with a packed array
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r19_aborted_declaration.rst
