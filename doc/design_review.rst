@@ -268,7 +268,7 @@ findings and the outcome of each are listed below.
        RTL's (run r19). The result is a fault of the sign-off command: its
        registers item is a 'tool:' row in the pending list, and the
        equivalence proof from reset stands in. The RTL is not changed.
-     - runs r16 and r19; make equiv; open as a 'tool:' row
+     - runs r16 and r19; make equiv-handoff; open as a 'tool:' row
    * - R3-3
      - Four mutants survived: the first flop of the clk_core reset
        synchronizer on the falling edge, a kept length that never releases

@@ -1507,8 +1507,9 @@ of the same bits; the two forms of the scheduler are proved equal with each
 element paired to its bit (run r19). The check's result therefore follows
 the form of a declaration and not the logic, and its registers item is
 listed in signoff/pending as a fault of the sign-off command. The RTL keeps
-its form. The equivalence proof from reset, which stands in, proves every
-output and memory input of the stitched netlist equal to the RTL.
+its form. The equivalence proof from reset of the final netlist (make
+equiv-handoff), which stands in, proves every output and memory input equal
+to the RTL.
 
 12.3 Continuous integration
 ---------------------------

@@ -96,8 +96,9 @@ packed form, since that would only route round the check. The pending row
 ds_mapper:rtl:registers now begins with 'tool:' and names this run.
 
 The project's own check that stands in is the equivalence proof from reset
-of ``make equiv``, which proves every output and memory input of the
-stitched netlist equal to the RTL (with the seven registers in its logic).
+of ``make equiv-handoff``, a step of ``make signoff``, which proves every
+output and memory input of the final netlist (clock trees and repairs
+included) equal to the RTL, with the seven registers in its logic.
 The sign-off command's equiv check proves all 8939 registers' next states
 of the final netlist equal to the synthesized netlist (run r16) and passes
 in run r17.
