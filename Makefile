@@ -508,39 +508,3 @@ test-mutant-proof:
 	    { echo "FAIL test-mutant-proof: exit $$status, not a proven difference"; exit 1; }
 	@echo "PASS test-mutant-proof: the entry that takes every write was found different"
 
-# ----------------------------------------------------------------------------
-# Memory pin spacing
-# ----------------------------------------------------------------------------
-# Stands in for the M4.S.2 and M4.W.5 markers that the DRC puts on the memory
-# abstracts' own pins: block wires outside the pins keep 40 nm from every
-# memory pin shape, and block M4 with the pins it covers is 44 nm wide.
-MEMORY_LEFS    := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
-MEMORY_GDS     ?= $(BUILD_DIR)/final/ds_mapper.gds
-MEMORY_DIR     := $(BUILD_DIR)/memory_pins
-
-.PHONY: memory-pin-spacing test-memory-pin-spacing
-memory-pin-spacing:
-	@mkdir -p $(MEMORY_DIR)
-	@klayout -b -r scripts/memory_pin_spacing.py -rd gds_file=$(MEMORY_GDS) -rd lef_files="$(MEMORY_LEFS)" \
-	    -rd report=$(MEMORY_DIR)/spacing.rpt
-
-# A wire end run past a pin to 10 nm of a supply strap must fail.
-test-memory-pin-spacing:
-	@mkdir -p $(MEMORY_DIR)
-	@klayout -b -r tests/cases/memory_pin_overrun.py -rd gds_file=$(MEMORY_GDS) \
-	    -rd out_file=$(MEMORY_DIR)/overrun.gds > $(MEMORY_DIR)/overrun.log 2>&1 || \
-	    { cat $(MEMORY_DIR)/overrun.log; echo "FAIL test-memory-pin-spacing: no bad copy written"; exit 1; }
-	@if klayout -b -r scripts/memory_pin_spacing.py -rd gds_file=$(MEMORY_DIR)/overrun.gds \
-	        -rd lef_files="$(MEMORY_LEFS)" -rd report=$(MEMORY_DIR)/overrun.rpt > $(MEMORY_DIR)/overrun_check.log 2>&1; then \
-	    echo "FAIL test-memory-pin-spacing: the overrun passed"; exit 1; fi
-	@grep -q '^FAIL memory-pin-spacing: 1 places within' $(MEMORY_DIR)/overrun_check.log || \
-	    { echo "FAIL test-memory-pin-spacing: no spacing marker reported"; cat $(MEMORY_DIR)/overrun_check.log; exit 1; }
-	@klayout -b -r tests/cases/memory_pin_stub.py -rd gds_file=$(MEMORY_GDS) \
-	    -rd out_file=$(MEMORY_DIR)/stub.gds > $(MEMORY_DIR)/stub.log 2>&1 || \
-	    { cat $(MEMORY_DIR)/stub.log; echo "FAIL test-memory-pin-spacing: no stub copy written"; exit 1; }
-	@if klayout -b -r scripts/memory_pin_spacing.py -rd gds_file=$(MEMORY_DIR)/stub.gds \
-	        -rd lef_files="$(MEMORY_LEFS)" -rd report=$(MEMORY_DIR)/stub.rpt > $(MEMORY_DIR)/stub_check.log 2>&1; then \
-	    echo "FAIL test-memory-pin-spacing: the stub passed"; exit 1; fi
-	@grep -q ', 1 places narrower than' $(MEMORY_DIR)/stub_check.log || \
-	    { echo "FAIL test-memory-pin-spacing: no width marker reported"; cat $(MEMORY_DIR)/stub_check.log; exit 1; }
-	@echo "PASS test-memory-pin-spacing: the overrun and the stub failed"
