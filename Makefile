@@ -13,7 +13,12 @@ FLOW_BASE  := flow/config.tcl flow/load.tcl
 
 RTL_FILES   = $(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST) 2>/dev/null)
 
-export BUILD_DIR NETLIST
+# The installation's flow platforms and process kits, where the environment
+# does not name them (a CI job started with a bare environment)
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+
+export BUILD_DIR NETLIST FLOW_HOME PDK_ROOT
 export SDC_FILE := $(SDC_FUNC)
 
 .PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
