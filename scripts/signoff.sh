@@ -39,6 +39,10 @@ step clocks       make clock-report THREADS="$THREADS"
 step floorplan    make check-floorplan-placed THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 
+# Proof that the context reset priority mutant is equivalent, and its bad case
+step mutant-proof      make mutant-proof
+step mutant-proof-bad  make test-mutant-proof
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
