@@ -280,9 +280,12 @@ findings and the outcome of each are listed below.
        first. The slot return bound (section 3.2) is checked for every slot
        in single, and an access on the bus during presetn is checked to
        have no effect in apb, but the drawn mutants meet both rules. The
-       proof from reset of the fourth ends without an answer. Three
-       survive and are listed with these attempts.
-     - reset_core, single, apb, run r14, open
+       fourth is proved equivalent for the scheduler, with the two-cycle
+       reset that the block gives it, from a start of zeros, after a proof
+       of the whole block ended without an answer. Three survive in the
+       sign-off count and are listed with these attempts.
+     - reset_core, single, apb, runs r14 and r20, make mutant-proof;
+       open for mutants 25 and 92
    * - R3-4
      - Two rows of the pending list were not true: one said the RTL was not
        frozen, and one took the cells limit, a ceiling, for the size target.

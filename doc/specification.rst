@@ -1354,11 +1354,13 @@ the attempt made to catch each.
        priority over a context write
      - A context write can fall only at the first clk_div4 edge of a reset,
        because that edge clears the current allocation. rst_div4 is held for
-       at least two clk_div4 edges, so the next edge clears the entry. The
-       proof from reset (make mutant-proof) found no answer in 900 s. The
-       entry's registers differ for one clk_div4 cycle inside a reset, and
-       the equivalence checker finds no relation between them. The mutant's
-       netlist is proved equal to the mutant's own RTL.
+       at least two clk_div4 edges, so the next edge clears the entry. A
+       proof of the whole block from reset found no answer in 900 s (run
+       r14). make mutant-proof proves the scheduler with the mutant equal
+       to the RTL's scheduler, every output in every cycle, for any inputs
+       whose reset pulses last two cycles or more, from a start of zeros
+       (run r20). The sign-off command's own proof does not decide it, so
+       it still counts as a survivor.
    * - scheduler, a kept length never releases its frame slot early
      - Every frame slot is then released at its commit. The ds_mapper
        Interface, section 3.2, now bounds the return: at the latest with the

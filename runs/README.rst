@@ -214,3 +214,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r19_aborted_declaration.rst
+   * - r20
+     - 6d962db
+     - mutant proof of the scheduler context
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r20_mutant_proof.rst
