@@ -57,7 +57,7 @@ The reset wrapper matters by reasoning: with a reset of one cycle, a write
 in that cycle leaves the mutant's entry 10 holding the written value after
 the reset, while the RTL's holds 0. A bounded search for that difference on
 the scheduler without the wrapper (bmc3, 900 s) found none within 8 cycles
-of the start, which is shorter than the scheduler needs to have a frame of
+of the start, probably too short for the scheduler to have a frame of
 destination 10 under way; the run therefore shows no counterexample for it.
 
 Scope
