@@ -224,3 +224,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r20_mutant_proof.rst
+   * - r21
+     - 798a939
+     - bench runs apb and reset_apb at seeds 1 to 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r21_apb_refusal.rst
