@@ -13,7 +13,7 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-The figures below come from the routed layout of run r17, ``make signoff``
+The figures below come from the routed layout of run r22, ``make signoff``
 from a clean checkout at the closing commit named in the runs table, and
 each names the run or report that gave it.
 
@@ -489,13 +489,13 @@ must budget the drop of its own grid to these straps on top of the block's
      - limit
    * - block's own static drop, fed over all its M9 straps
      - 0.94%
-     - r17
+     - r22
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
      - 59.7 mW
-     - r17
+     - r22
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
@@ -547,7 +547,7 @@ generated clocks at the gates' outputs, as listed in the second table.
 The block adds about 268 ps of insertion delay at SS from its clock port to
 the latest register of the synchronous clocks, and about 254 ps to their mean
 register. The figures are listed below, from ``make clock-report`` on the
-routed layout of run r17, one corner a session, with parasitics extracted
+routed layout of run r22, one corner a session, with parasitics extracted
 from the routed wires. Insertion in shift mode is not reported.
 
 .. list-table::
@@ -768,7 +768,7 @@ The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths of run r17 are listed below.
+build/scan_stitch/chains.txt. The lengths of run r22 are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -234,3 +234,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r21_apb_refusal.rst
+   * - r22
+     - 4c32089
+     - whole sign-off from a clean checkout, recorded
+     - +111.0
+     - 0
+     - +13.6
+     - 8
+     - 0
+     - 15,841.9
+     - r22_closing_signoff.rst
