@@ -482,6 +482,26 @@ bench-seeds:
 	@scripts/run_bench.sh --verilator-only --design --seeds $(BENCH_SEEDS)
 
 # ----------------------------------------------------------------------------
+# Flag vector form against release 1.0
+# ----------------------------------------------------------------------------
+# Release 1.1 declares the one-bit flag arrays that a function takes whole as
+# packed vectors. The scheduler is proved equal to release 1.0's, register by
+# register, with each element of an old array paired to its bit.
+FORM_DIR := $(BUILD_DIR)/flag_form_proof
+
+.PHONY: flag-form-proof test-flag-form-proof
+flag-form-proof:
+	@scripts/flag_form_proof.sh paired $(FORM_DIR)/paired
+
+# Elements 0 and 1 of lookahead_aborted paired with the wrong bits must stay
+# unproven.
+test-flag-form-proof:
+	@scripts/flag_form_proof.sh swapped $(FORM_DIR)/swapped; \
+	    status=$$?; [ $$status -eq 1 ] || \
+	    { echo "FAIL test-flag-form-proof: exit $$status, not unproven points"; exit 1; }
+	@echo "PASS test-flag-form-proof: the pairing with two elements swapped was not proved"
+
+# ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
 # A mutant that the bench cannot reach is proved equal to the RTL: the

@@ -215,12 +215,12 @@ module scheduler #(
   logic        expect_first;
 
   // Length lookahead
-  logic               lookahead_valid   [LOOKAHEAD];
+  logic [LOOKAHEAD-1:0] lookahead_valid;
   logic [5:0]         lookahead_dest    [LOOKAHEAD];
   logic [SLOT_W-1:0]  lookahead_slot    [LOOKAHEAD];
   logic [6:0]         lookahead_lanes   [LOOKAHEAD];
   logic [2:0]         lookahead_tail    [LOOKAHEAD];
-  logic               lookahead_aborted [LOOKAHEAD];
+  logic [LOOKAHEAD-1:0] lookahead_aborted;
   logic               lookahead_held    [LOOKAHEAD];
   logic               request_valid     [LENGTH_LATENCY+1];
   logic [5:0]         request_dest      [LENGTH_LATENCY+1];
@@ -329,9 +329,9 @@ module scheduler #(
   function automatic length_t find_length(logic [5:0] dest, logic [SLOT_W-1:0] slot,
                                           logic ret_valid, logic [5:0] ret_dest, logic [SLOT_W-1:0] ret_slot,
                                           logic [6:0] ret_lanes, logic [2:0] ret_tail, logic ret_aborted,
-                                          logic entry_valid [LOOKAHEAD], logic [5:0] entry_dest [LOOKAHEAD],
+                                          logic [LOOKAHEAD-1:0] entry_valid, logic [5:0] entry_dest [LOOKAHEAD],
                                           logic [SLOT_W-1:0] entry_slot [LOOKAHEAD], logic [6:0] entry_lanes [LOOKAHEAD],
-                                          logic [2:0] entry_tail [LOOKAHEAD], logic entry_aborted [LOOKAHEAD]);
+                                          logic [2:0] entry_tail [LOOKAHEAD], logic [LOOKAHEAD-1:0] entry_aborted);
     length_t result;
     result.found   = ret_valid && ret_dest == dest && ret_slot == slot;
     result.lanes   = ret_lanes;
@@ -353,7 +353,7 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // They arrive with the counts that show the closes and are matched by frame
   // number, since a slot may already hold a later frame of the destination.
-  logic        bypass_valid  [2];
+  logic [1:0]  bypass_valid;
   logic [5:0]  bypass_dest   [2];
   logic [2:0]  bypass_frame  [2];
   logic [14:0] bypass_length [2];
@@ -377,7 +377,7 @@ module scheduler #(
   end
 
   function automatic length_t find_closed(logic [5:0] dest, logic [2:0] frame,
-                                          logic entry_valid [2], logic [5:0] entry_dest [2],
+                                          logic [1:0] entry_valid, logic [5:0] entry_dest [2],
                                           logic [2:0] entry_frame [2], logic [14:0] entry_length [2]);
     length_t result;
     result = '0;
@@ -976,7 +976,7 @@ module scheduler #(
   logic [2:0]         view_committed   [VIEWS];
   logic [SLOT_W-1:0]  view_stored      [VIEWS];
   logic [2:0]         view_closed      [VIEWS];
-  logic               view_ok          [VIEWS];
+  logic [VIEWS-1:0]   view_ok;
   logic [SLOT_W-1:0]  view_slot        [VIEWS];
 
   assign upcoming_count = queue_count - 3'(load_next);
@@ -1179,7 +1179,7 @@ module scheduler #(
                                       logic cur_ok, logic [5:0] cur_d, logic [SLOT_W-1:0] cur_s0, logic [SLOT_W-1:0] cur_s1,
                                       logic [SLOT_W-1:0] cur_s2,
                                       logic next_ok, logic [5:0] next_d, logic [SLOT_W-1:0] next_s0, logic [SLOT_W-1:0] next_s1,
-                                      logic view_ok_in [VIEWS], logic [5:0] view_d [VIEWS], logic [SLOT_W-1:0] view_s [VIEWS]);
+                                      logic [VIEWS-1:0] view_ok_in, logic [5:0] view_d [VIEWS], logic [SLOT_W-1:0] view_s [VIEWS]);
     logic useful;
     useful = (cur_ok && dest == cur_d && (slot == cur_s0 || slot == cur_s1 || slot == cur_s2))
           || (next_ok && dest == next_d && (slot == next_s0 || slot == next_s1));

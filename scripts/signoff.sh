@@ -76,6 +76,10 @@ step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 step mutant-proof      make mutant-proof
 step mutant-proof-bad  make test-mutant-proof
 
+# Proof that the packed flag vectors equal release 1.0's arrays, and its bad case
+step flag-form-proof      make flag-form-proof
+step flag-form-proof-bad  make test-flag-form-proof
+
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
