@@ -501,6 +501,20 @@ test-flag-form-proof:
 	    { echo "FAIL test-flag-form-proof: exit $$status, not unproven points"; exit 1; }
 	@echo "PASS test-flag-form-proof: the pairing with two elements swapped was not proved"
 
+# The same two schedulers from reset: the release 1.0 RTL against the new
+# scheduler's netlist, every output in every cycle, with the equivalence tool.
+# Its case reads the aborted bit of the neighbouring entry and must be found
+# different.
+.PHONY: flag-form-equiv test-flag-form-equiv
+flag-form-equiv:
+	@tools/flag_form_equivalence.sh rtl $(FORM_DIR)/equiv_rtl
+
+test-flag-form-equiv:
+	@tools/flag_form_equivalence.sh swapped $(FORM_DIR)/equiv_swapped; \
+	    status=$$?; [ $$status -eq 1 ] || \
+	    { echo "FAIL test-flag-form-equiv: exit $$status, not a proven difference"; exit 1; }
+	@echo "PASS test-flag-form-equiv: the copy that reads a neighbour's aborted bit was found different"
+
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------

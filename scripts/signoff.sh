@@ -79,6 +79,8 @@ step mutant-proof-bad  make test-mutant-proof
 # Proof that the packed flag vectors equal release 1.0's arrays, and its bad case
 step flag-form-proof      make flag-form-proof
 step flag-form-proof-bad  make test-flag-form-proof
+step flag-form-equiv      make flag-form-equiv THREADS="$THREADS"
+step flag-form-equiv-bad  make test-flag-form-equiv THREADS="$THREADS"
 
 echo
 for name in "${failures[@]}"; do
