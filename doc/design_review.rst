@@ -313,3 +313,60 @@ findings and the outcome of each are listed below.
        registers alone), and 48.1 ps in run r17. The worst hold at FF fell by 1.6 ps, on the
        fec_take input.
      - runs r15 and r17, clock report
+
+5 Review of release 1.0
+=======================
+
+Release 1.0 (commit a94e1b8) and the closing run r22 were reviewed for the
+hand-off. The review also ran ``make signoff`` from a clean checkout of
+commit 4c60564 on another machine of the same kind. Its findings and the
+outcome of each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R4-1
+     - The names of the lookahead_aborted flops depended on the tool that
+       reads the RTL. One reading of a one-bit unpacked array that a
+       function takes whole holds element i at bit N-1-i, while synthesis
+       names the flop of element i by i, so an equivalence tool that reads
+       the RTL that way could not pair seven registers, and the hand-off
+       carried an equivalence item that only the project's own proof
+       closed.
+     - serious
+     - Every one-bit flag array that a function takes whole
+       (lookahead_valid, lookahead_aborted, bypass_valid, view_ok) is a
+       packed vector, with the matching function arguments; the logic is
+       unchanged. The rule stands in the ds_mapper Specification, section
+       4.9. The scheduler is proved equal to release 1.0's with each
+       element paired to its bit (3655 of 3655 points), and the proof
+       leaves points unproven when two elements are paired to the wrong
+       bits. The rtl check passes, and its pending row is removed.
+     - run r23, make flag-form-proof and make test-flag-form-proof
+       (in make signoff), rtl check
+   * - R4-2
+     - make signoff printed "12 passed, 0 failed" and exited 0 when the
+       sign-off run ended SIGNOFF OPEN, since the sign-off step counted as
+       passed on the command's exit status.
+     - moderate
+     - The summary prints the verdict line as printed, counts the sign-off
+       step as passed only on SIGNOFF PASS, reports OPEN as open and then
+       exits 1.
+     - run r24 (an OPEN verdict before the RTL change)
+   * - R4-3
+     - The same clean-checkout make signoff on another machine ended
+       SIGNOFF FAIL: the rtl check left 20 macro inputs of the map pages
+       and four APB registers undecided, which rest on the random runs only
+       while no other point differs, and the seven registers of R4-1
+       differed.
+     - serious
+     - R4-1 removes the differing registers. The rtl check is run twice on
+       the release build, the second time with another seed, and both
+       runs are recorded with their macros item.
+     - runs r25 and r26

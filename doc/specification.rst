@@ -420,6 +420,28 @@ with PSLVERR without the handshake. The drop counters add the increments of
 the ingress (clk_core) and of the write side (clk_div2). The reset rules of
 the handshake are part of the ds_mapper Interface, section 7.
 
+4.9 RTL conventions
+-------------------
+
+The RTL keeps to these rules.
+
+* Each unit is one module in its own file (section 4.1).
+* Clock gates, clock muxes, synchronizers and memories are instantiated only
+  through the wrappers in rtl/cells (sections 2.3 and 5.1).
+* A one-bit flag array that a function takes whole is declared as a packed
+  vector, ``logic [N-1:0]``, and the function's argument likewise, so that
+  element i is bit i for every tool that reads the RTL. Readers differ on
+  the bit order of a one-bit unpacked array passed whole: one of them holds
+  element i at bit N-1-i while synthesis names the register of element i by
+  i, which left the rtl check of the sign-off command unable to pair seven
+  registers of release 1.0 (run r19, and finding R4-1 of the design
+  review). In the scheduler this covers lookahead_valid, lookahead_aborted,
+  bypass_valid and view_ok. Release 1.1 changed them from unpacked arrays,
+  with no change of logic; the scheduler is proved equal to release 1.0's
+  with each element paired to its bit (make flag-form-proof, run r23).
+  Arrays of multi-bit elements, and one-bit arrays that are only indexed,
+  keep the unpacked form.
+
 
 5 Memories
 ==========
@@ -1495,23 +1517,16 @@ command takes it as a black box, compares its pins from the abstract and
 checks the block's spacing to them (run r10).
 
 The rtl check of the sign-off command compares the final netlist with the RTL
-register by register. It reports the next state of seven scheduler registers
-(cur_length_aborted and lookahead_aborted[0] to [5]) as different from the
-RTL's. These registers store the aborted bit of a length read
-(lr_data[14]), and synthesis keeps all seven by name and polarity. A SAT
-proof of their next-state logic in the final netlist against the RTL, with
-every register of that logic paired by name and left free, finds them equal
-from any start state, and finds a difference once lr_data[14] is read
-inverted (run r16). That proof was run by hand and is not kept as a project
-script. The same check on the same netlist proves the seven registers when
-lookahead_aborted, a one-bit unpacked array, is declared as a packed vector
-of the same bits; the two forms of the scheduler are proved equal with each
-element paired to its bit (run r19). The check's result therefore follows
-the form of a declaration and not the logic, and its registers item is
-listed in signoff/pending as a fault of the sign-off command. The RTL keeps
-its form. The equivalence proof from reset of the final netlist (make
-equiv-handoff), which stands in, proves every output and memory input equal
-to the RTL.
+register by register. Up to release 1.0 it reported the next state of seven
+scheduler registers (cur_length_aborted and lookahead_aborted[0] to [5]),
+which store the aborted bit of a length read, as different from the RTL's,
+without a counterexample (runs r16 and r19). The check's reading held
+element i of the one-bit unpacked array lookahead_aborted at bit 5-i, while
+synthesis names the flop of element i by i. Release 1.1 declares such arrays
+as packed vectors (section 4.9), and the check proves every register but
+one, u_dequeue.drop_slot_frame, whose next state rests on its random runs,
+and all 963 memory inputs (run r23). The equivalence proof from reset of the
+final netlist against the RTL (make equiv-handoff) stays in make signoff.
 
 12.3 Continuous integration
 ---------------------------

@@ -244,3 +244,23 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 15,841.9
      - r22_closing_signoff.rst
+   * - r23
+     - b55667e
+     - GDS, rtl check, bench, coverage and mutants on the packed flag vectors
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r23_flag_vectors.rst
+   * - r24
+     - 8944673
+     - whole sign-off from a clean checkout, the summary on OPEN
+     - +111.0
+     - 0
+     - +13.6
+     - \-
+     - 0
+     - 15,841.9
+     - r24_open_summary.rst
