@@ -4,6 +4,12 @@
 include = "signoff/ds_mapper.limits.toml"
 design  = "design.json"
 
+# Every tool's time-out is multiplied by three. In a whole run beside other
+# jobs, the rtl check's proof ran out of time and left 8935 of 27885 compare
+# points, the map pages' address inputs among them, to its random runs; alone
+# on the same layout it proved all of them (run r25).
+patience = 3
+
 [files]
 synth = "build/synth/ds_mapper.v"
 def   = "build/final/ds_mapper.def"
