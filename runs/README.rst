@@ -260,7 +260,37 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - +111.0
      - 0
      - +13.6
-     - \-
+     - 8
      - 0
      - 15,841.9
      - r24_open_summary.rst
+   * - r25
+     - fff0982
+     - whole sign-off from a clean checkout, recorded
+     - +90.7
+     - 0
+     - +13.6
+     - 4
+     - 0
+     - 15,850.5
+     - r25_first_pass.rst
+   * - r26
+     - c6be7c3
+     - whole sign-off of release 1.1 from a clean checkout, recorded
+     - +90.7
+     - 0
+     - +13.6
+     - 4
+     - 0
+     - 15,850.5
+     - r26_release_signoff.rst
+   * - r27
+     - c6be7c3
+     - release sign-off run on the r26 build
+     - +90.7
+     - 0
+     - +13.6
+     - 4
+     - 0
+     - 15,850.5
+     - r27_release.rst
