@@ -103,11 +103,11 @@ destination, which is not equivalent.
 
 .. code-block:: text
 
-   mutant netlist against its own RTL    EQUIVALENT (exit 0), 15 s
-   mutant netlist against the RTL        INCONCLUSIVE (exit 2), 900 s, no relation between the registers was found
+   mutant netlist against its own RTL    proved equal (exit 0), 15 s
+   mutant netlist against the RTL        no answer (exit 2), 900 s, no relation between the registers was found
    the same, hints of the RTL's own synthesis
-                                         INCONCLUSIVE (exit 2), 600 s
-   not equivalent case against the RTL   INCONCLUSIVE (exit 2), 600 s
+                                         no answer (exit 2), 600 s
+   not equivalent case against the RTL   no answer (exit 2), 600 s
 
    FAIL mutant-proof: context entry 10 with its write ahead of its reset is not proved equal to the RTL
    FAIL test-mutant-proof: exit 2, not a proven difference

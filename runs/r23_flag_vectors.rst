@@ -84,27 +84,34 @@ cases run in ``make signoff``; the third was run by hand with
 Proof from reset with the equivalence tool
 ==========================================
 
-The equivalence tool of the team takes a netlist as candidate: given the new
-scheduler's RTL, written as a reference, it refused it (REJECTED,
-candidate-unparsable). With registers paired one to one, the new
-scheduler's netlist against the release 1.0 reference ended INCONCLUSIVE
-(unmatched-registers), since the reference holds the scheduler's arrays as
-registers without names. It therefore does not give the pairing above,
-which Yosys proves, but it does prove the two equal from reset with free
-registers. ``make flag-form-equiv`` writes the release 1.0 scheduler as the
-reference, synthesizes the new scheduler with every register kept, and
-proves every output equal in every cycle after four cycles of reset:
+The equivalence tool of the team takes a netlist as candidate: it refused
+the new scheduler's RTL in that place. With registers paired one to one,
+the new scheduler's netlist against the release 1.0 reference ended without
+an answer, since the reference holds the scheduler's arrays as registers
+without names. It therefore does not give the pairing above, which Yosys
+proves, but it does prove the two equal from reset with free registers.
+``make flag-form-equiv`` writes the release 1.0 scheduler as the reference,
+synthesizes the new scheduler with every register kept, and proves every
+output equal in every cycle after four cycles of reset:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
 
-   make flag-form-equiv         EQUIVALENT (exit 0), mode replace,
-                                registers free, 42 s
-   make test-flag-form-equiv    NOT-EQUIVALENT (exit 1), 2 min: the copy
-                                whose length lookup reads entry i ^ 1's
-                                aborted bit
+   * - Target
+     - Result
+     - Time
+   * - ``make flag-form-equiv``
+     - proved equal from reset, registers free (exit 0)
+     - 42 s
+   * - ``make test-flag-form-equiv``: the copy whose length lookup reads
+       entry i ^ 1's aborted bit
+     - found different (exit 1)
+     - 2 min
 
-Both run in ``make signoff``. Which tool runs each step is listed in the
-tools folder's README.
+Both run in ``make signoff``. Which tool runs each step, and the tool's own
+words for the two attempts that did not serve, are in the tools folder's
+README.
 
 Rebuild and rtl check
 =====================
