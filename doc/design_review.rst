@@ -366,7 +366,11 @@ outcome of each are listed below.
        while no other point differs, and the seven registers of R4-1
        differed.
      - serious
-     - R4-1 removes the differing registers. The rtl check is run twice on
-       the release build, the second time with another seed, and both
-       runs are recorded with their macros item.
-     - runs r25 and r26
+     - R4-1 removes the differing registers. In a whole run beside a CI
+       run the check still left 8,935 points, the map pages' inputs among
+       them, to its random runs, and passed; alone on the same layout it
+       proved them all, so the cause is its time-out. The configuration
+       sets patience = 3, the command's means for this. On the release
+       build the check then proved all 963 memory inputs at the default
+       seed and at seed 2, and in the release run.
+     - runs r25, r26 and r27

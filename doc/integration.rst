@@ -13,9 +13,9 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-The figures below come from the routed layout of run r22, ``make signoff``
-from a clean checkout at the closing commit named in the runs table, and
-each names the run or report that gave it.
+The figures below come from the routed layout of run r26, ``make signoff``
+from a clean checkout of the release 1.1 commit c6be7c3, and each names the
+run or report that gave it.
 
 
 2 Views
@@ -116,9 +116,9 @@ estimates.
 Each mode is then timed at each corner in a session of its own, from
 ds_mapper.v, ds_mapper.spef and the mode's SDC alone. A constraint that
 matches nothing, or a driver with a load and without parasitics, stops the
-run. The worst slack of each session goes to readback_slack.txt. In run r11
-it was within 5 ps of the block's sign-off run in each mode and corner, with
-up to 3.5 ps more hold slack. A negative slack in any session fails
+run. The worst slack of each session goes to readback_slack.txt. In run r26
+it was within 4 ps of the block's sign-off run in each mode and corner, with
+up to 3.3 ps more hold slack (shift mode, SS). A negative slack in any session fails
 ``make handoff``. ``make test-handoff`` shows each check failing on a bad copy
 of its input.
 
@@ -127,7 +127,8 @@ of its input.
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for the routed layout of run r11. Neighbouring pins are 1.488 um apart.
+them for the routed layout of run r26, the same order as in run r11.
+Neighbouring pins are 1.488 um apart.
 
 .. list-table::
    :header-rows: 1
@@ -488,14 +489,14 @@ must budget the drop of its own grid to these straps on top of the block's
      - 3% of VDD
      - limit
    * - block's own static drop, fed over all its M9 straps
-     - 0.94%
-     - r22
+     - 1.08%
+     - r26
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 59.7 mW
-     - r22
+     - 59.8 mW
+     - r26
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
@@ -544,10 +545,10 @@ generated clocks at the gates' outputs, as listed in the second table.
      - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 268 ps of insertion delay at SS from its clock port to
-the latest register of the synchronous clocks, and about 254 ps to their mean
+The block adds about 282 ps of insertion delay at SS from its clock port to
+the latest register of the synchronous clocks, and about 266 ps to their mean
 register. The figures are listed below, from ``make clock-report`` on the
-routed layout of run r22, one corner a session, with parasitics extracted
+routed layout of run r26, one corner a session, with parasitics extracted
 from the routed wires. Insertion in shift mode is not reported.
 
 .. list-table::
@@ -564,40 +565,40 @@ from the routed wires. Insertion in shift mode is not reported.
      - FF latest (ps)
    * - clk_core
      - 1879
-     - 256.3
-     - 265.6
-     - 188.0
-     - 195.2
-     - 149.7
-     - 156.0
+     - 266.2
+     - 281.6
+     - 195.5
+     - 207.4
+     - 155.1
+     - 166.5
    * - clk_div2
      - 3891
-     - 252.0
-     - 262.1
-     - 185.3
-     - 193.5
-     - 147.8
-     - 154.7
+     - 265.9
+     - 274.4
+     - 195.7
+     - 202.9
+     - 156.1
+     - 162.4
    * - clk_div4
      - 3092
-     - 253.9
-     - 267.7
-     - 186.8
-     - 198.7
-     - 149.1
-     - 160.4
+     - 266.5
+     - 274.7
+     - 196.3
+     - 203.6
+     - 156.1
+     - 163.0
    * - pclk
      - 75
-     - 277.5
-     - 278.1
-     - 191.5
-     - 192.0
-     - 144.2
-     - 144.7
+     - 280.1
+     - 280.6
+     - 193.0
+     - 193.4
+     - 145.2
+     - 145.5
 
-The memory clock pins are clocked between 1.4 ps before and 16.7 ps after
-the mean register of their clock at SS. Skew within clk_core is 44.1 ps
-over its registers and 48.1 ps with its memories, at SS, against 80 ps.
+The memory clock pins are clocked between 9.2 ps before and 8.2 ps after
+the mean register of their clock at SS. Skew within clk_core is 55.8 ps
+over its registers and 55.8 ps with its memories, at SS, against 80 ps.
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
@@ -768,7 +769,7 @@ The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths of run r22 are listed below.
+build/scan_stitch/chains.txt. The lengths of run r26 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -788,12 +789,11 @@ build/scan_stitch/chains.txt. The lengths of run r22 are listed below.
 9 Sign-off status
 =================
 
-The block is not signed off. Its sign-off run ends SIGNOFF OPEN on the rtl
-check's registers item alone, which is listed as a fault of the sign-off
-command; the equivalence proof from reset of the netlist against the RTL
-stands in for it. Its status and open items are given in the ds_mapper
-README. The views of section 2 come from that layout, which passes
-every other check. No check of the project compares
+Release 1.1 is signed off. Its sign-off run from a clean checkout ends
+SIGNOFF PASS (run r26), as does the release run on the same build (run
+r27). Its status and the project's own open items are given in the ds_mapper
+README. The views of section 2 come from that layout. No check of the
+project compares
 the timing models with the layout, so the chip should also be timed once
 flat, with ds_mapper.v and ds_mapper.spef in place of the models.
 

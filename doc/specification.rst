@@ -1362,7 +1362,8 @@ swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
 at which faults of the scheduler were found and fixed.
 
 Three mutants of the sign-off command's draw survive the testbench (run
-r14). None of them changes a byte, a length or a register value at the
+r14), and the same three survive on the RTL of release 1.1, whose draw did
+not move (runs r23 and r26). None of them changes a byte, a length or a register value at the
 ports. They are listed below with the reason that no check fails on them and
 the attempt made to catch each.
 
