@@ -294,3 +294,13 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 15,850.5
      - r27_release.rst
+   * - r28
+     - 8ccf890
+     - whole sign-off from a clean checkout, record judged
+     - +90.7
+     - 0
+     - +13.6
+     - 4
+     - 0
+     - 15,850.5
+     - r28_plain_signoff.rst
