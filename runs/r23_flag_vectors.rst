@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run r23: packed flag vectors and the rtl check passing
-=====================================================
+======================================================
 
 Finding R4-1 of the design review (ds_mapper design review, section 5) asks
 that a one-bit flag array that a function takes whole have one bit order for

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run r24: the summary of make signoff on an OPEN verdict
-=====================================================
+=======================================================
 
 Finding R4-2 of the design review (ds_mapper design review, section 5): make
 signoff printed "12 passed, 0 failed" and exited 0 when the sign-off run

@@ -1,6 +1,6 @@
-==========================================================
+================================================================
 Run r25: whole sign-off of the packed flag vectors, SIGNOFF PASS
-==========================================================
+================================================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit
 fff0982, build/ empty, 37 minutes. A CI run (``.ci/run``, 6 threads) ran

@@ -1,6 +1,6 @@
-=================================================================
+==================================================================
 Run r26: whole sign-off of release 1.1 from a clean checkout, PASS
-=================================================================
+==================================================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` in a fresh clone of commit
 c6be7c3, the release 1.1 commit, build/ empty, 31 minutes. A CI run

@@ -1,6 +1,6 @@
-============================================================
+==============================================================
 Run r28: a plain make signoff after release 1.1's record, PASS
-============================================================
+==============================================================
 
 Run r26 ran ``make signoff`` at the release commit c6be7c3 with
 ``SIGNOFF_ARGS=--record``, which writes the run's figures to
