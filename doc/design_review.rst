@@ -347,9 +347,11 @@ outcome of each are listed below.
        4.9. The scheduler is proved equal to release 1.0's with each
        element paired to its bit (3655 of 3655 points), and the proof
        leaves points unproven when two elements are paired to the wrong
-       bits. The rtl check passes, and its pending row is removed.
-     - run r23, make flag-form-proof and make test-flag-form-proof
-       (in make signoff), rtl check
+       bits. The equivalence tool proves the two equal from reset and
+       finds a copy with crossed aborted bits different. The rtl check
+       passes, and its pending row is removed.
+     - run r23, make flag-form-proof, make flag-form-equiv and their
+       test- targets (in make signoff), rtl check
    * - R4-2
      - make signoff printed "12 passed, 0 failed" and exited 0 when the
        sign-off run ended SIGNOFF OPEN, since the sign-off step counted as
