@@ -1,0 +1,656 @@
+`timescale 1ns/1ps
+// ----------------------------------------------------------------------------
+// held_swap_tb.sv  Map swaps that remove destinations with held lengths
+// ----------------------------------------------------------------------------
+
+module held_swap_tb;
+
+  localparam int NUM_DEST  = 64;
+  localparam int LOOKAHEAD = 6;
+  localparam int PERIOD    = 1600;
+  localparam int ATTEMPTS  = 6;
+
+  // Bits of a context entry of the scheduler with parked lengths
+  localparam int PARKED_BIT    = 40;
+  localparam int PARKED_TOP    = 39;
+  localparam int PARKED_BOTTOM = 29;
+  localparam int COMMITTED_LOW = 24;
+
+  // ==========================================================================
+  // Clocks and pins
+  // ==========================================================================
+  real         period_ns;
+  logic        clk_core = 0;
+  logic        pclk     = 0;
+  logic        presetn  = 0;
+  logic        psel     = 0;
+  logic        penable  = 0;
+  logic        pwrite   = 0;
+  logic [11:0] paddr    = '0;
+  logic [31:0] pwdata   = '0;
+  wire  [31:0] prdata;
+  wire         pready;
+  wire         pslverr;
+
+  wire         rst_n;
+  wire  [63:0] s_axis_tdata;
+  wire  [7:0]  s_axis_tkeep;
+  wire  [5:0]  s_axis_tdest;
+  wire         s_axis_tlast;
+  wire         s_axis_tvalid;
+  wire         s_axis_tready;
+  wire         credit_valid;
+  wire  [5:0]  credit_dest;
+  wire         credit_frame;
+  wire  [63:0] fec_data;
+  wire  [1:0]  fec_word_type;
+  wire         fec_take;
+  wire         fec_frame_sync;
+  wire  [7:0]  scan_out;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.941176;
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  // APB clock at an unrelated phase
+  initial begin
+    #3.217;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  ds_mapper dut (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .scan_clk       (1'b0),
+    .scan_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tdest   (s_axis_tdest),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .credit_valid   (credit_valid),
+    .credit_dest    (credit_dest),
+    .credit_frame   (credit_frame),
+    .fec_data       (fec_data),
+    .fec_word_type  (fec_word_type),
+    .fec_take       (fec_take),
+    .fec_frame_sync (fec_frame_sync),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .psel           (psel),
+    .penable        (penable),
+    .pwrite         (pwrite),
+    .paddr          (paddr),
+    .pwdata         (pwdata),
+    .prdata         (prdata),
+    .pready         (pready),
+    .pslverr        (pslverr)
+  );
+
+  ds_mapper_model model (
+    .clk_core       (clk_core),
+    .rst_n          (rst_n),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tkeep   (s_axis_tkeep),
+    .s_axis_tdest   (s_axis_tdest),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .credit_valid   (credit_valid),
+    .credit_dest    (credit_dest),
+    .credit_frame   (credit_frame),
+    .fec_data       (fec_data),
+    .fec_word_type  (fec_word_type),
+    .fec_take       (fec_take),
+    .fec_frame_sync (fec_frame_sync)
+  );
+
+  // ==========================================================================
+  // Scheduler probes and checker
+  // ==========================================================================
+  logic [NUM_DEST-1:0]    page_mask [2] = '{'0, '0};
+  logic [NUM_DEST-1:0]    present;
+  logic [LOOKAHEAD-1:0]   entry_valid;
+  logic [LOOKAHEAD-1:0]   entry_held;
+  logic [6*LOOKAHEAD-1:0] entry_dest;
+  logic [2*LOOKAHEAD-1:0] entry_slot;
+  logic [7*LOOKAHEAD-1:0] entry_lanes;
+  logic [3*LOOKAHEAD-1:0] entry_tail;
+  logic [LOOKAHEAD-1:0]   entry_aborted;
+  logic [NUM_DEST-1:0]    parked;
+  logic [11*NUM_DEST-1:0] parked_length;
+  logic [2*NUM_DEST-1:0]  parked_slot;
+  logic [NUM_DEST-1:0]    held_dests;
+  logic [NUM_DEST-1:0]    released_dests;
+
+  assign present = dut.u_scheduler.map_valid_q ? page_mask[dut.u_scheduler.active_page_q] : '0;
+
+  for (genvar i = 0; i < LOOKAHEAD; i++) begin : gen_entry
+    assign entry_valid[i]        = dut.u_scheduler.lookahead_valid[i];
+    assign entry_held[i]         = dut.u_scheduler.lookahead_held[i];
+    assign entry_dest[6*i +: 6]  = dut.u_scheduler.lookahead_dest[i];
+    assign entry_slot[2*i +: 2]  = dut.u_scheduler.lookahead_slot[i];
+    assign entry_lanes[7*i +: 7] = dut.u_scheduler.lookahead_lanes[i];
+    assign entry_tail[3*i +: 3]  = dut.u_scheduler.lookahead_tail[i];
+    assign entry_aborted[i]      = dut.u_scheduler.lookahead_aborted[i];
+  end
+
+`ifdef HELD_SWAP_PARKED
+  for (genvar d = 0; d < NUM_DEST; d++) begin : gen_parked
+    assign parked[d]                 = dut.u_scheduler.u_context.context_entry[d][PARKED_BIT];
+    assign parked_length[11*d +: 11] = dut.u_scheduler.u_context.context_entry[d][PARKED_TOP:PARKED_BOTTOM];
+    assign parked_slot[2*d +: 2]     = dut.u_scheduler.u_context.context_entry[d][COMMITTED_LOW +: 2];
+  end
+`else
+  assign parked        = '0;
+  assign parked_length = '0;
+  assign parked_slot   = '0;
+`endif
+
+  held_swap_check #(
+    .NUM_DEST  (NUM_DEST),
+    .LOOKAHEAD (LOOKAHEAD)
+  ) check (
+    .clk              (dut.u_scheduler.clk),
+    .rst              (dut.u_scheduler.rst),
+    .clk_div2         (dut.clk_div2),
+    .core_cycle       (model.cycle),
+    .active_page      (dut.u_scheduler.active_page_q),
+    .present          (present),
+    .entry_valid      (entry_valid),
+    .entry_held       (entry_held),
+    .entry_dest       (entry_dest),
+    .entry_slot       (entry_slot),
+    .entry_lanes      (entry_lanes),
+    .entry_tail       (entry_tail),
+    .entry_aborted    (entry_aborted),
+    .held_count       (dut.u_scheduler.held_count),
+    .release_at_store (dut.u_scheduler.release_at_store),
+    .return_dest      (dut.u_scheduler.return_dest),
+    .length_write     (dut.lw_valid),
+    .length_slot      (dut.lw_slot),
+    .parked           (parked),
+    .parked_length    (parked_length),
+    .parked_slot      (parked_slot),
+    .held_dests       (held_dests),
+    .released_dests   (released_dests)
+  );
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+  // Accesses keep clear of frame starts, because the model predicts the
+  // registers between them. Signals change at the falling pclk edge and are
+  // sampled 1 ns later, before the rising edge that completes the transfer.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data);
+    bit          expect_error;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int          waits;
+
+    while (model.sync_period > 0 &&
+           (model.sync_next - model.cycle < 500 || model.cycle - model.last_sync < 80))
+      @(posedge clk_core);
+    expect_error = model.register_error(write, address, data);
+    expected     = model.register_value(address);
+    mask         = model.register_mask(address);
+
+    @(negedge pclk);
+    psel    = 1;
+    penable = 0;
+    pwrite  = write;
+    paddr   = address;
+    pwdata  = write ? data : 32'h0;
+    @(negedge pclk);
+    penable = 1;
+    waits   = 0;
+    forever begin
+      #1.0;
+      if (pready === 1'b1)
+        break;
+      @(negedge pclk);
+      waits++;
+      if (waits > 400) begin
+        model.fail($sformatf("APB access to %h does not complete", address));
+        break;
+      end
+    end
+
+    if (pslverr !== expect_error)
+      model.fail($sformatf("APB %s %h: pslverr %b, expected %b", write ? "write" : "read",
+                           address, pslverr, expect_error));
+    else if (!write && !pslverr && (prdata & mask) !== (expected & mask))
+      model.fail($sformatf("APB read %h: %h, expected %h (mask %h)", address, prdata, expected, mask));
+    else if (write && !pslverr)
+      model.register_write(address, data);
+
+    @(negedge pclk);
+    psel    = 0;
+    penable = 0;
+    pwrite  = 0;
+  endtask
+
+  task automatic check_all_registers();
+    for (int address = 0; address <= 12'h014; address += 4)
+      apb_access(0, 12'(address), 32'h0);
+  endtask
+
+  // ==========================================================================
+  // Maps
+  // ==========================================================================
+  int map_dest [16];
+  int map_size [16];
+  int map_length;
+
+  function automatic void map_clear();
+    map_length = 0;
+  endfunction
+
+  function automatic void map_add(int dest, int size);
+    map_dest[map_length] = dest;
+    map_size[map_length] = size;
+    map_length++;
+  endfunction
+
+  // The checker's page contents change only once the writes have landed on
+  // the shadow page, which is after the last swap has reached the scheduler.
+  task automatic write_map();
+    logic [NUM_DEST-1:0] mask;
+    logic [31:0]         entry;
+    mask = '0;
+    for (int index = 0; index < map_length; index++) begin
+      entry        = '0;
+      entry[15:0]  = 16'(map_size[index]);
+      entry[21:16] = 6'(map_dest[index]);
+      entry[31]    = (index == map_length - 1);
+      apb_access(1, 12'h400 + 12'(4 * index), entry);
+      mask[map_dest[index]] = 1'b1;
+    end
+    page_mask[!model.active_page] = mask;
+  endtask
+
+  task automatic request_swap();
+    apb_access(1, 12'h000, 32'h1);
+  endtask
+
+  task automatic wait_swapped();
+    int start;
+    start = model.cycle;
+    while (model.swap_pending && model.cycle - start < 3 * PERIOD)
+      @(posedge clk_core);
+    if (model.swap_pending)
+      model.fail("swap request not taken");
+    wait_cycles(40);
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  int phase;
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_model();
+    @(posedge clk_core);
+    @(posedge clk_core);
+  endtask
+
+  task automatic wait_frames(int count);
+    int target;
+    target = model.frames_seen + count;
+    while (model.frames_seen < target)
+      @(posedge clk_core);
+  endtask
+
+  task automatic wait_frame_start();
+    int sync;
+    sync = model.last_sync;
+    while (model.last_sync == sync)
+      @(posedge clk_core);
+  endtask
+
+  task automatic bring_up();
+    model.reset_request = 1;
+    presetn = 0;
+    repeat (3) @(negedge pclk);
+    presetn = 1;
+    wait_cycles(4);
+    model.reset_request = 0;
+    wait (model.rst_n === 1'b1);
+    wait_cycles(40);
+  endtask
+
+  task automatic configure();
+    apb_access(1, 12'h004, PERIOD - 4);
+    apb_access(1, 12'h008, 1);
+  endtask
+
+  // The period is a multiple of 4, so every frame sync, and with it every
+  // swap, falls at the same phase against clk_div4.
+  task automatic start_syncs();
+    int next;
+    next = model.cycle + 60;
+    next += (phase - (next - model.release_cycle) % 4 + 4) % 4;
+    model.sync_next   = next;
+    model.sync_period = PERIOD;
+  endtask
+
+  task automatic traffic(int dest, int count, int length_min, int length_max);
+    model.gen_min[dest]   = length_min;
+    model.gen_max[dest]   = length_max;
+    model.gen_count[dest] = count;
+  endtask
+
+  task automatic drain(int limit_cycles);
+    int start;
+    model.measure = 0;
+    model.command_queue.push_back('{3, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0});
+    wait_model();
+    start = model.cycle;
+    while (!model.idle_now && model.cycle - start < limit_cycles)
+      @(posedge clk_core);
+    while (!model.drained_now && model.cycle - start < limit_cycles)
+      @(posedge clk_core);
+    wait_cycles(400);
+    model.command_queue.push_back('{4, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0});
+    wait_model();
+    check_all_registers();
+  endtask
+
+  // ==========================================================================
+  // Maps of the scenarios
+  // ==========================================================================
+  // Destinations that stay in the map, in walk order
+  int rest_dest [$];
+  int rest_size [$];
+
+  function automatic void rest_clear();
+    rest_dest.delete();
+    rest_size.delete();
+  endfunction
+
+  function automatic void rest_add(int dest, int size);
+    rest_dest.push_back(dest);
+    rest_size.push_back(size);
+  endfunction
+
+  // A front entry of -1 is left out. The spacer is a destination without traffic,
+  // whose idle words give the scheduler time to read the lengths of the
+  // destination behind it.
+  localparam int SPACER = 20;
+
+  function automatic void map_front(int first, int first_size, int second, int second_size, int spacer_size = 0);
+    map_clear();
+    if (first >= 0)
+      map_add(first, first_size);
+    if (second >= 0)
+      map_add(second, second_size);
+    if (spacer_size > 0)
+      map_add(SPACER, spacer_size);
+    foreach (rest_dest[index])
+      map_add(rest_dest[index], rest_size[index]);
+  endfunction
+
+  function automatic void rest_of_all();
+    rest_clear();
+    rest_add(10, 100);
+    rest_add(11, 100);
+    rest_add(14, 100);
+    rest_add(15, 100);
+    rest_add(8, 100);
+    rest_add(9, 100);
+  endfunction
+
+  function automatic void map_all();
+    rest_of_all();
+    map_front(12, 48, 13, 48);
+  endfunction
+
+  // ==========================================================================
+  // Removal of two destinations with held lengths
+  // ==========================================================================
+  // A frame that closes while its destination waits for the frame start,
+  // with a committed frame of its own, has its length read ahead and its
+  // slot released early. The scenario builds this for two destinations.
+  // first is the active map's first entry and second follows it, both
+  // ending reach words into the frame. They are paused until their
+  // allocations have emptied their rings, then get one 64-byte frame each,
+  // which waits. The walk's end loads first for the next frame and commits
+  // its frame, and one more frame is released to it. The swap request then
+  // loads the shadow page's first entry, second, for the same treatment.
+  // That page (B) starts with second and first in 8-word allocations, which
+  // send 7 lanes of the committed frames and leave the held ones
+  // uncommitted. The page after it (C) has neither of them.
+  bit scheduler_waits;
+
+  assign scheduler_waits = dut.u_scheduler.cur_valid & dut.u_scheduler.cur_waiting
+                         & dut.u_scheduler.cur_context.known;
+
+  function automatic bit sync_near(int margin);
+    return model.sync_next - model.cycle < margin;
+  endfunction
+
+  // A swap request needs 500 cycles before the frame sync, and the APB
+  // access some more.
+  localparam int REQUEST_MARGIN = 560;
+
+  task automatic wait_waiting(int dest, int margin, output bit seen);
+    while (!(scheduler_waits && dut.u_scheduler.cur_dest == 6'(dest)) && !sync_near(margin))
+      @(posedge clk_core);
+    seen = !sync_near(margin);
+  endtask
+
+  task automatic release_one(int dest, int margin, output bit seen);
+    traffic(dest, 1, 64, 64);
+    while (!released_dests[dest] && !sync_near(margin))
+      @(posedge clk_core);
+    seen = released_dests[dest];
+  endtask
+
+  task automatic remove_pair(int first, int second, int reach);
+    bit seen;
+    bit held;
+
+    held = 0;
+    map_front(second, 8, first, 8, 24);
+    write_map();
+    traffic(first, 0, 64, 64);
+    traffic(second, 0, 64, 64);
+    wait_frame_start();
+
+    // first at the walk's end
+    for (int attempt = 0; attempt < ATTEMPTS && !held; attempt++) begin
+      wait_frame_start();
+      while (model.cycle - model.last_sync < reach + 100)
+        @(posedge clk_core);
+      traffic(first, 1, 64, 64);
+      traffic(second, 1, 64, 64);
+      wait_waiting(first, REQUEST_MARGIN, seen);
+      if (seen && held_dests == '0)
+        release_one(first, REQUEST_MARGIN, seen);
+      else
+        seen = 0;
+      if (seen && !sync_near(REQUEST_MARGIN)) begin
+        request_swap();
+        held = 1;
+      end else begin
+        $display("note cycle %0d: destination %0d has no released length at the end of the walk, attempt %0d",
+                 model.cycle, first, attempt);
+      end
+    end
+    // second after the request
+    if (!held) begin
+      request_swap();
+      wait_swapped();
+    end else begin
+      wait_waiting(second, 20, seen);
+      if (seen)
+        release_one(second, 20, seen);
+      wait_swapped();
+    end
+
+    // page C
+    map_front(-1, 0, -1, 0);
+    write_map();
+    while (model.cycle - model.last_sync < 16 + 100)
+      @(posedge clk_core);
+    held = held && released_dests[first] && released_dests[second];
+    if (!held)
+      $display("note cycle %0d: released lengths of %0d and %0d before the swap: %0d %0d", model.cycle,
+               first, second, released_dests[first], released_dests[second]);
+    request_swap();
+    wait_swapped();
+  endtask
+
+  // The first destination of the active map, paused for two frames, gets
+  // one 64-byte frame after its allocation and one more while the walk's
+  // end holds it for the next frame. The second frame's slot is released
+  // early unless two held lengths are in the way.
+  task automatic probe_early_release(int dest, int size, int frames);
+    bit seen;
+    traffic(dest, 0, 64, 64);
+    wait_frame_start();
+    wait_frame_start();
+    for (int frame = 0; frame < frames; frame++) begin
+      wait_frame_start();
+      while (model.cycle - model.last_sync < size + 100)
+        @(posedge clk_core);
+      traffic(dest, 1, 64, 64);
+      wait_waiting(dest, 100, seen);
+      if (seen)
+        traffic(dest, 1, 64, 64);
+    end
+    wait_frame_start();
+    traffic(dest, -1, 256, 384);
+  endtask
+
+  // ==========================================================================
+  // Scenarios
+  // ==========================================================================
+  task automatic first_map();
+    bring_up();
+    configure();
+    for (int dest = 8; dest < 16; dest++)
+      traffic(dest, -1, 256, 384);
+    map_all();
+    write_map();
+    request_swap();
+    start_syncs();
+    wait_swapped();
+    wait_frames(3);
+  endtask
+
+  task automatic closing_map();
+    map_all();
+    write_map();
+    request_swap();
+    wait_swapped();
+    wait_frames(2);
+    drain(20000);
+  endtask
+
+  // 12 and 13 leave together. 12 is offered five 64-byte frames while it
+  // is out, and the four that fit its ring rewrite the length entry of its
+  // held frame. It then returns alone, and 13 stays out until the closing map.
+  task automatic scenario_return();
+    first_map();
+
+    rest_of_all();
+    remove_pair(12, 13, 96);
+    traffic(12, 5, 64, 64);
+    traffic(13, -1, 256, 384);
+    probe_early_release(10, 100, 3);
+
+    map_front(SPACER, 24, 12, 24);
+    write_map();
+    request_swap();
+    wait_swapped();
+    traffic(12, -1, 256, 384);
+    wait_frames(4);
+
+    closing_map();
+  endtask
+
+  // Three removals of two destinations each, none of which comes back
+  // before the closing map.
+  task automatic scenario_cascade();
+    first_map();
+
+    rest_clear();
+    rest_add(10, 48);
+    rest_add(11, 48);
+    rest_add(14, 100);
+    rest_add(15, 100);
+    rest_add(8, 100);
+    rest_add(9, 100);
+    remove_pair(12, 13, 96);
+    probe_early_release(10, 48, 3);
+
+    rest_clear();
+    rest_add(14, 48);
+    rest_add(15, 48);
+    rest_add(8, 100);
+    rest_add(9, 100);
+    remove_pair(10, 11, 96);
+    probe_early_release(14, 48, 3);
+
+    rest_clear();
+    rest_add(8, 200);
+    rest_add(9, 200);
+    remove_pair(14, 15, 96);
+    probe_early_release(8, 200, 3);
+
+    closing_map();
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+  initial begin
+    string       scenario;
+    int unsigned seed_value;
+    bit          pass;
+    bit          phase_only;
+
+    if (!$value$plusargs("scenario=%s", scenario))
+      scenario = "return";
+    if (!$value$plusargs("phase=%d", phase))
+      phase = 0;
+    if (phase < 0 || phase > 3)
+      model.fail($sformatf("sync phase %0d, expected 0 to 3", phase));
+    if (!$value$plusargs("seed=%d", seed_value))
+      seed_value = 1;
+    model.seed(seed_value);
+    model.cycle_limit = 90000;
+    model.trace = $test$plusargs("trace");
+    $display("held_swap scenario %s phase %0d seed %0d period %0.6f ns", scenario, phase, seed_value, period_ns);
+
+    case (scenario)
+      "return":  scenario_return();
+      "cascade": scenario_cascade();
+      default:   model.fail($sformatf("unknown scenario %s", scenario));
+    endcase
+
+    // swap phases
+    phase_only = 1;
+    for (int other = 0; other < 4; other++)
+      if (model.swap_phase[other] != (other == phase))
+        phase_only = 0;
+    $display("swap phases seen: %0d %0d %0d %0d, swaps %0d", model.swap_phase[0], model.swap_phase[1],
+             model.swap_phase[2], model.swap_phase[3], model.swaps);
+    if (!phase_only)
+      model.fail($sformatf("swaps not all at sync phase %0d", phase));
+
+    check.report(scenario == "return", (scenario == "cascade") ? 3 : 1, pass);
+    model.finish_run();
+  end
+
+endmodule
