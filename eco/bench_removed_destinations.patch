@@ -17,16 +17,26 @@ while out of the map, so that its ring fills and its length entries are
 written again, and it returns before a final page with every destination
 drains the block. +removed=control runs the same pages and swaps with
 nothing kept and prints FIGURE removed_control_fill_pct. The case and the
-control are two simulations of the single run.
+control are two simulations of the single run. Both end with a page of
+all 64 destinations, on which each destination sends two 64-byte frames
+before and after a rst_n, so that a read context that the reset leaves
+standing shows at the pins.
 
-Probes into u_scheduler time the swap requests and print the held
-lookahead entries and parked lengths. A case that cannot be set up in
-four attempts fails with a "bench:" error. Every other failure comes from
-the existing port checks, and release 1.1 fails the case with "fill:"
-errors on destination 5. The frame-slot check of the single run stops
-when the case starts (+removed_slot_check keeps it on), because
-destination 5 is read before its frame closes at the end of some
-allocations. Without +removed the bench runs as before.
+The case sees only the ports, as it must on a gate-level netlist, so each
+swap request is timed from what the model knows. A leaving destination's
+late frames are queued 16 output words after the end of its walk, and
+the request is made 120 core cycles later. It is made only if at least
+560 cycles are then left before the next fec_frame_sync, so that the
+swap is taken there, and only if the model shows the destination's
+fourth frame partly sent at the east pins with every late frame written
+behind it (nothing queued in the control). Otherwise the destination
+drains, is given its frames again and is tried one frame later. A case
+that cannot be set up in four attempts fails with a "bench:" error.
+Every other failure comes from the existing port checks, and release 1.1
+fails the case with "fill:" errors on destination 5. The frame-slot
+check of the single run stops when the case starts (+removed_slot_check
+keeps it on), because destination 5 is read before its frame closes at
+the end of some allocations. Without +removed the bench runs as before.
 
 --- a/tb/ds_mapper_tb.sv
 +++ b/tb/ds_mapper_tb.sv
@@ -42,7 +52,7 @@ allocations. Without +removed the bench runs as before.
      period = 1601;
      model.cycle_limit = 48000;
      // The Interface's credit section states full rate up to a 9-cycle
-@@ -1273,6 +1274,311 @@
+@@ -1273,6 +1274,330 @@
      if (slot_frames == 0)
        model.fail("no frame slot returned");
      report_fill();
@@ -65,55 +75,48 @@ allocations. Without +removed the bench runs as before.
 +  //   measure    5 in single-test sizes         5 sustained
 +  //   return     A, 5                           A scripted while out
 +  //   final      every destination              drained
++  //   reset      all 64, before and after rst_n two frames each, drained
 +  //
 +  // In release 1.1 a length is kept past a frame end by the first
 +  // destination of the next frame's page, while its last frame is still
 +  // open, for a frame that closes after the walk has ended. A leaving
 +  // destination therefore gets four frames for its 32 words, which leave
-+  // the fourth one open, then one frame after the walk (two for C and D),
-+  // and the swap request follows. Probes into the scheduler only choose the
-+  // moment of a request and print what is kept. Apart from a case that
-+  // cannot be set up, every failure comes from the port checks.
++  // the fourth one in progress at the pins, then one frame after the walk
++  // (two for C and D), and the swap request follows. The bench sees only
++  // the pins, so the moment of a request is taken from the model. The late
++  // frames are queued 16 words after the walk's end and must have entered
++  // the block 120 cycles later. The request is made only while at least 560
++  // cycles are left before the next fec_frame_sync, so that the swap takes
++  // effect there. Apart from a case that cannot be set up, every failure
++  // comes from the port checks.
 +  localparam int REMOVED_STAY    = 5;
 +  localparam int REMOVED_SIZE    = 32;
 +  localparam int REMOVED_TRIES   = 4;
 +  localparam int REMOVED_MEASURE = 7;
-+  localparam int CONTEXT_BITS_RELEASE = 29;
++  localparam int REMOVED_MARGIN  = 560;
 +
 +  int removed_dest        [4];
 +  int removed_late_frames [4] = '{1, 1, 2, 2};
 +
-+  function automatic int held_entries(int dest);
-+    int count;
-+    count = 0;
-+    for (int index = 0; index < 6; index++)
-+      if (dut.u_scheduler.lookahead_valid[index] === 1'b1 && dut.u_scheduler.lookahead_held[index] === 1'b1 &&
-+          (dest < 0 || dut.u_scheduler.lookahead_dest[index] == dest))
-+        count++;
-+    return count;
-+  endfunction
-+
-+  // A context wider than release 1.1's carries a parked length, flagged by
-+  // its top bit.
-+  function automatic int parked_lengths(int dest);
-+    logic [63:0] entry;
-+    int          width;
-+    width = $bits(dut.u_scheduler.u_context.context_entry[0]);
-+    entry = 64'(dut.u_scheduler.u_context.context_entry[dest]);
-+    return (width > CONTEXT_BITS_RELEASE && entry[width - 1] === 1'b1) ? 1 : 0;
-+  endfunction
-+
-+  function automatic int kept_lengths(int dest);
-+    return held_entries(dest) + parked_lengths(dest);
-+  endfunction
-+
-+  function automatic string kept_line();
++  // Frames of each leaving destination still expected at the pins
++  function automatic string removed_queued();
 +    string line;
 +    line = "";
 +    foreach (removed_dest[index])
-+      line = {line, $sformatf(" %0d:%0d/%0d", removed_dest[index], held_entries(removed_dest[index]),
-+                              parked_lengths(removed_dest[index]))};
-+    return $sformatf("held/parked%s, %0d held entries in all", line, held_entries(-1));
++      line = {line, $sformatf(" %0d:%0d", removed_dest[index], model.expect_queue[removed_dest[index]].size())};
++    return $sformatf("frames queued%s", line);
++  endfunction
++
++  // A leaving destination of the case has a frame in progress at the pins
++  // and every late frame written behind it. In the control it has nothing
++  // queued.
++  function automatic bit removed_set_up(int index, bit control);
++    int dest;
++    dest = removed_dest[index];
++    if (control)
++      return model.expect_queue[dest].size() == 0;
++    return model.script_queue[index].size() == 0 && model.open_bytes[dest] == 0 && model.frame_offset[dest] > 0 &&
++           model.expect_queue[dest].size() == removed_late_frames[index] + 1;
 +  endfunction
 +
 +  // Waits for a frame whose next fec_frame_sync falls at a phase against
@@ -149,9 +152,10 @@ allocations. Without +removed the bench runs as before.
 +
 +  // The page of one leaving destination has become active with its four
 +  // frames queued. After the walk it gets its late frames and the next one
-+  // gets four frames. In the case the length must be kept before the request
-+  // is made, or the destination drains, gets four frames again and is tried
-+  // in the frame after.
++  // gets four frames. A request that would come too late for the next frame
++  // start, or for a case not set up at the pins, is not made. The
++  // destination then drains, gets four frames again and is tried in the
++  // frame after.
 +  task automatic removed_leave(int index, bit control, int period);
 +    int dest;
 +    bit ready;
@@ -167,16 +171,10 @@ allocations. Without +removed the bench runs as before.
 +          removed_frames(index + 1, 4);
 +      end
 +      wait_cycles(120);
-+      $display("removed: destination %0d leaving, attempt %0d, sync phase %0d next: %s", dest, attempt,
-+               (model.sync_next - model.release_cycle) % 4, kept_line());
-+
-+      // The request must be taken before the next frame start.
-+      if (model.sync_next - model.cycle < 560)
-+        ready = 0;
-+      else if (control)
-+        ready = kept_lengths(dest) == 0;
-+      else
-+        ready = index >= 2 || kept_lengths(dest) > 0;
++      ready = model.sync_next - model.cycle >= REMOVED_MARGIN && removed_set_up(index, control);
++      $display("removed: destination %0d leaving, attempt %0d, sync phase %0d in %0d cycles, %0d bytes of its frame sent, %s",
++               dest, attempt, (model.sync_next - model.release_cycle) % 4, model.sync_next - model.cycle,
++               model.frame_offset[dest], removed_queued());
 +      if (!ready && !control) begin
 +        wait_frames(1);
 +        removed_after_walk(REMOVED_SIZE);
@@ -184,8 +182,7 @@ allocations. Without +removed the bench runs as before.
 +      end
 +    end
 +    if (!ready)
-+      model.fail($sformatf("bench: destination %0d leaves without the intended kept length after %0d attempts",
-+                           dest, REMOVED_TRIES));
++      model.fail($sformatf("bench: destination %0d not set up to leave after %0d attempts", dest, REMOVED_TRIES));
 +  endtask
 +
 +  task automatic test_removed(string mode, int period);
@@ -274,11 +271,11 @@ allocations. Without +removed the bench runs as before.
 +      removed_frames(0, 4);
 +    removed_swap(period);
 +
-+    // Four successive swaps, each at a late request after the leaving
-+    // destination has kept its length. The first one takes frames while it
-+    // is out of the map: a frame dropped for its first beat, whose drop
-+    // credits return the slot of its kept length, then four frames that
-+    // fill the ring and write every length entry again.
++    // Four successive swaps, each requested after the walk of a leaving
++    // destination whose last frame is still in progress. The first one takes
++    // frames while it is out of the map, a frame dropped for its first beat,
++    // whose drop credits return the slot of its kept length, then four
++    // frames that fill the ring and write every length entry again.
 +    for (int index = 0; index < 4; index++) begin
 +      map_clear();
 +      if (index < 3)
@@ -302,7 +299,7 @@ allocations. Without +removed the bench runs as before.
 +        frame(0, removed_dest[0], 80);
 +      end
 +    end
-+    $display("removed: measure page active: %s", kept_line());
++    $display("removed: measure page active, %s", removed_queued());
 +
 +    // measured fill of the remaining destination
 +    wait_frames(1);
@@ -325,9 +322,9 @@ allocations. Without +removed the bench runs as before.
 +    queued = 0;
 +    for (int index = 0; index < model.expect_queue[removed_dest[0]].size(); index++)
 +      queued += model.expect_queue[removed_dest[0]][index].length;
-+    $display("removed: destination %0d returns with %0d frames of %0d bytes queued, %0d of 24 queue words in use: %s",
++    $display("removed: destination %0d returns with %0d frames of %0d bytes queued, %0d of 24 queue words in use",
 +             removed_dest[0], model.expect_queue[removed_dest[0]].size(), queued,
-+             24 - model.word_credit[removed_dest[0]] - model.word_waiting[removed_dest[0]], kept_line());
++             24 - model.word_credit[removed_dest[0]] - model.word_waiting[removed_dest[0]]);
 +    map_clear();
 +    map_add(removed_dest[0], 40);
 +    map_add(REMOVED_STAY, 1200);
@@ -351,6 +348,38 @@ allocations. Without +removed the bench runs as before.
 +        model.fail($sformatf("removed: swap at sync phase %0d (mod 4 from reset release) not seen", phase));
 +    $display("removed: swap phases seen: %0d %0d %0d %0d", model.swap_phase[0], model.swap_phase[1],
 +             model.swap_phase[2], model.swap_phase[3]);
++    removed_reset(period);
++  endtask
++
++  // Every destination sends the same frames on a page of all 64 before and
++  // after a rst_n. Before it, each read context leaves its reset value. A
++  // context that the reset leaves standing then counts data that the new
++  // frames never wrote, and sends too little or too much after the rst_n.
++  task automatic removed_reset(int period);
++    model.cycle_limit = model.cycle + 40000;
++    map_clear();
++    for (int dest = 0; dest < NUM_DEST; dest++)
++      map_add(dest, 16);
++    for (int round = 0; round < 2; round++) begin
++      if (round == 1) begin
++        model.reset_hold    = 10;
++        model.reset_request = 1;
++        wait (model.rst_n === 1'b0);
++        model.reset_request = 0;
++        wait (model.rst_n === 1'b1);
++        slot_words  = 0;
++        slot_frames = 0;
++        wait_cycles(60);
++        configure(period - 4, 1);
++      end
++      write_map();
++      request_swap();
++      wait_swapped(3 * period);
++      generate_frames(0, NUM_DEST, 2, 64, 64);
++      wait_frames(2);
++      drain(8000);
++    end
++    $display("removed: every destination sent two frames before and after a rst_n");
    endtask
  
    // ==========================================================================
