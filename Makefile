@@ -11,6 +11,11 @@ SDC_SHIFT  := constraints/ds_mapper_shift.sdc
 NETLIST    := $(BUILD_DIR)/synth/ds_mapper.v
 FLOW_BASE  := flow/config.tcl flow/load.tcl
 
+# Routed layout that the picture, clock report and hand-off views are made
+# from. The ECO section names its own build here.
+LAYOUT_DIR ?= $(BUILD_DIR)
+LAYOUT_DB  := $(LAYOUT_DIR)/final/ds_mapper.odb
+
 RTL_FILES   = $(shell sed -e 's://.*::' -e 's:\#.*::' $(RTL_LIST) 2>/dev/null)
 
 # The installation's flow platforms and process kits, where the environment
@@ -98,13 +103,15 @@ $(eval $(call stage,final,$(call STAGE_DB,eco) flow/final.tcl scripts/def_to_gds
 # ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
-layout-picture: doc/layout.png
+LAYOUT_PICTURE ?= doc/layout.png
 
-doc/layout.png: $(call STAGE_DB,final) scripts/layout_picture.tcl
+layout-picture: $(LAYOUT_PICTURE)
+
+$(LAYOUT_PICTURE): $(LAYOUT_DB) scripts/layout_picture.tcl
 	@echo "== layout picture"
-	@LAYOUT_DEF=$(BUILD_DIR)/final/ds_mapper.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(BUILD_DIR)/final/picture.log 2>&1 || \
-	    { tail -20 $(BUILD_DIR)/final/picture.log; exit 1; }
+	@LAYOUT_DEF=$(LAYOUT_DIR)/final/ds_mapper.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -no_splash -exit scripts/layout_picture.tcl > $(LAYOUT_DIR)/final/picture.log 2>&1 || \
+	    { tail -20 $(LAYOUT_DIR)/final/picture.log; exit 1; }
 	@test -s $@ || { echo "FAIL layout-picture: no $@ written"; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -113,16 +120,16 @@ doc/layout.png: $(call STAGE_DB,final) scripts/layout_picture.tcl
 # One session a corner writes its figures, and the tables are drawn from all
 # three. A corner whose session fails leaves no figures, which fails the tables.
 CLOCK_CORNERS  := SS TT FF
-CLOCK_DIR      := $(BUILD_DIR)/final/clock_report
+CLOCK_DIR      := $(LAYOUT_DIR)/final/clock_report
 CLOCK_LOG      := $(CLOCK_DIR)/tables.log
 CLOCK_TEST_LOG := $(CLOCK_DIR)/tables_broken.log
 
 .PHONY: clock-figures
-clock-figures: $(call STAGE_DB,final)
+clock-figures: $(LAYOUT_DB)
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).txt)
 	@for corner in $(CLOCK_CORNERS); do \
-	    CLOCK_STAGE=final CLOCK_CORNER=$$corner CLOCK_FIGURES=$(CLOCK_DIR)/$$corner.txt \
+	    BUILD_DIR=$(LAYOUT_DIR) CLOCK_STAGE=final CLOCK_CORNER=$$corner CLOCK_FIGURES=$(CLOCK_DIR)/$$corner.txt \
 	        $(call layout,scripts/clock_report.tcl) > $(CLOCK_DIR)/$$corner.log 2>&1 || \
 	        { tail -20 $(CLOCK_DIR)/$$corner.log; echo "FAIL clock-report: no figures at $$corner"; exit 1; }; \
 	done
@@ -144,7 +151,7 @@ test-clock-report: clock-figures
 # ----------------------------------------------------------------------------
 .PHONY: handoff test-handoff
 
-HANDOFF_DIR      := $(BUILD_DIR)/handoff
+HANDOFF_DIR      := $(LAYOUT_DIR)/handoff
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
@@ -165,27 +172,27 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_SLACK)
 	@for file in $(HANDOFF_FILES); do \
 	    test -s $$file || { echo "FAIL handoff: $$file is missing or empty"; exit 1; }; \
 	done
-	@HANDOFF_STEP=readback $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/readback.log 2>&1; \
+	@HANDOFF_STEP=readback BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/readback.log 2>&1; \
 	    status=$$?; grep -E '^(abstract|netlists|PASS|FAIL)' $(HANDOFF_WORK)/readback.log || tail -5 $(HANDOFF_WORK)/readback.log; \
 	    [ $$status -eq 0 ] && grep -q '^PASS handoff' $(HANDOFF_WORK)/readback.log
 	@cat $(HANDOFF_SLACK)
 	@$(call slack_met,$(HANDOFF_SLACK))
 
-$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(call STAGE_DB,final)
+$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(LAYOUT_DB)
 	@mkdir -p $(@D)
-	@cp $(BUILD_DIR)/final/$* $@
+	@cp $(LAYOUT_DIR)/final/$* $@
 
-$(HANDOFF_DIR)/east_pins.txt: $(call STAGE_DB,final)
+$(HANDOFF_DIR)/east_pins.txt: $(LAYOUT_DB)
 	@mkdir -p $(@D)
-	@cp $(BUILD_DIR)/floorplan/east_pins.txt $@
+	@cp $(LAYOUT_DIR)/floorplan/east_pins.txt $@
 
 # Both netlists come from one session.
 $(HANDOFF_DIR)/ds_mapper_pg.v: $(HANDOFF_DIR)/ds_mapper.v
 
-$(HANDOFF_DIR)/ds_mapper.v: $(call STAGE_DB,final) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/ds_mapper.v: $(LAYOUT_DB) $(HANDOFF_SCRIPTS)
 	@echo "== handoff netlists"
 	@mkdir -p $(HANDOFF_WORK)
-	@HANDOFF_STEP=netlist $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/netlist.log 2>&1 || \
+	@HANDOFF_STEP=netlist BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/netlist.log 2>&1 || \
 	    { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 
 # $(call all_matched,LOG): fails on a constraint that matched nothing
@@ -196,10 +203,10 @@ all_matched = ! grep -E '$(timing_log_unmatched)' $(1) || \
 # sign-off installation. The written file must name no file at all.
 names_file = grep -nE '^[[:space:]]*(source|read_[a-z_]+|include)\b|(^|[[:space:]{"])/[A-Za-z]' $(1)
 
-$(HANDOFF_DIR)/ds_mapper_%.sdc: constraints/ds_mapper_%.sdc $(call STAGE_DB,final) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/ds_mapper_%.sdc: constraints/ds_mapper_%.sdc $(LAYOUT_DB) $(HANDOFF_SCRIPTS)
 	@echo "== handoff $* constraints"
 	@mkdir -p $(HANDOFF_WORK)
-	@HANDOFF_STEP=constraints MODE=$* SDC_FILE=$< $(call layout,flow/handoff.tcl) \
+	@HANDOFF_STEP=constraints MODE=$* SDC_FILE=$< BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) \
 	    > $(HANDOFF_WORK)/constraints_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
 	@$(call all_matched,$(HANDOFF_WORK)/constraints_$*.log)
 	@! $(call names_file,$@) || { echo "FAIL handoff: $@ names a file"; rm -f $@; exit 1; }
@@ -213,17 +220,17 @@ $(HANDOFF_VIEW_SDC): $(HANDOFF_DIR)/ds_mapper_func.sdc
 	@awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } !/\\$$/ { skip = 0 }' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "FAIL handoff: set_driving_cell left in $@"; exit 1; }
 
-$(HANDOFF_DIR)/ds_mapper.lef: $(call STAGE_DB,final) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/ds_mapper.lef: $(LAYOUT_DB) $(HANDOFF_SCRIPTS)
 	@echo "== handoff abstract"
 	@mkdir -p $(HANDOFF_WORK)
-	@HANDOFF_STEP=abstract $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/abstract.log 2>&1 || \
+	@HANDOFF_STEP=abstract BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/abstract.log 2>&1 || \
 	    { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
 # One session for each corner, which CORNER names
-$(HANDOFF_DIR)/ds_mapper_%.lib: $(call STAGE_DB,final) $(HANDOFF_VIEW_SDC) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/ds_mapper_%.lib: $(LAYOUT_DB) $(HANDOFF_VIEW_SDC) $(HANDOFF_SCRIPTS)
 	@echo "== handoff $* view"
 	@mkdir -p $(HANDOFF_WORK)
-	@HANDOFF_STEP=timing CORNER=$* SDC_FILE=$(HANDOFF_VIEW_SDC) $(call layout,flow/handoff.tcl) \
+	@HANDOFF_STEP=timing CORNER=$* SDC_FILE=$(HANDOFF_VIEW_SDC) BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) \
 	    > $(HANDOFF_WORK)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 	@$(call all_matched,$(HANDOFF_WORK)/timing_$*.log)
 
@@ -235,7 +242,7 @@ $(HANDOFF_DIR)/ds_mapper_%.lib: $(call STAGE_DB,final) $(HANDOFF_VIEW_SDC) $(HAN
 # loaded net without parasitics, stops it.
 # $(call readback,MODE,CORNER,SDC,SPEF,SLACK_FILE,LOG)
 readback = HANDOFF_STEP=slack MODE=$(1) CORNER=$(2) READBACK_SDC=$(3) READBACK_SPEF=$(4) READBACK_OUT=$(5) \
-           $(call layout,flow/handoff.tcl) > $(6) 2>&1 || { tail -5 $(6); exit 1; }; \
+           BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) > $(6) 2>&1 || { tail -5 $(6); exit 1; }; \
            $(call all_matched,$(6))
 
 define readback_session
@@ -284,7 +291,7 @@ test-handoff: $(HANDOFF_FILES)
 	@sed '0,/comment : "";/s//comment : "Estimate at TT";/' $(HANDOFF_DIR)/ds_mapper_TT.lib > $(HANDOFF_BAD)/views/ds_mapper_TT.lib
 	@{ sed '/^endmodule/,$$d' $(HANDOFF_DIR)/ds_mapper.v; echo ' TAPCELL_ASAP7_75t_R TAP_extra ();'; echo 'endmodule'; } \
 	    > $(HANDOFF_BAD)/views/ds_mapper.v
-	@if HANDOFF_DIR=$(HANDOFF_BAD)/views HANDOFF_STEP=readback $(call layout,flow/handoff.tcl) > $(HANDOFF_BAD)/views.log 2>&1; then \
+	@if HANDOFF_DIR=$(HANDOFF_BAD)/views HANDOFF_STEP=readback BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) > $(HANDOFF_BAD)/views.log 2>&1; then \
 	    echo "FAIL test-handoff: the read-back passed the bad views"; exit 1; fi
 	@for fault in 'ds_mapper_TT.lib is marked as an estimate' 'ds_mapper.v holds 1 fill'; do \
 	    grep -q "$$fault" $(HANDOFF_BAD)/views.log || \
@@ -397,7 +404,8 @@ clean:
 ci:
 	scripts/ci.sh
 
-# Whole rebuild to GDS, the sign-off run and the project's own checks
+# Release 1.1 and the ECO rebuilt to GDS, both sign-off runs and the
+# project's own checks
 signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
 
@@ -536,3 +544,262 @@ test-mutant-proof:
 	    { echo "FAIL test-mutant-proof: exit $$status, not a found difference"; exit 1; }
 	@echo "PASS test-mutant-proof: the entry that takes every write was found different"
 
+
+# ----------------------------------------------------------------------------
+# Functional ECO
+# ----------------------------------------------------------------------------
+# The ECO is laid on the routed layout of release 1.1, whose sources and
+# scripts stay as they are. Its RTL and bench changes are patches, applied in
+# this order to a copy of rtl/ and tb/. The release's hold repair stage is
+# also named eco and keeps its files in the same folder, so make eco builds
+# that stage and then the functional ECO on top of it.
+ECO_DIR        := $(BUILD_DIR)/eco
+ECO_PATCHES    := eco/scheduler_parked_length.patch eco/bench_removed_destinations.patch
+ECO_SOURCE     := $(ECO_DIR)/source
+ECO_RTL_LIST   := $(ECO_SOURCE)/rtl/files.f
+ECO_SYNTH_DIR  := $(ECO_DIR)/synth
+ECO_NETLIST    := $(ECO_SYNTH_DIR)/ds_mapper.v
+ECO_START_DB   := $(call STAGE_DB,final)
+ECO_START_DEF  := $(BUILD_DIR)/final/ds_mapper.def
+ECO_FINAL_DB   := $(ECO_DIR)/final/ds_mapper.odb
+ECO_CHAINS     := $(ECO_DIR)/eco_patch/chains.txt
+ECO_VIEWS      := $(addprefix $(ECO_DIR)/final/ds_mapper.,def v spef gds)
+ECO_MAKE       := $(MAKE) --no-print-directory
+
+.PHONY: eco-source eco-synth eco-patch eco-route eco-final \
+        eco-scan-shift test-eco-scan-shift eco-check-floorplan test-eco-floorplan-check \
+        eco-reset-xcheck test-eco-reset-xcheck eco-vt-share eco-count \
+        eco-handoff test-eco-handoff eco-equiv-handoff eco-clock-report test-eco-clock-report \
+        eco-layout-picture eco-held-swap test-eco-held-swap
+
+eco: $(ECO_VIEWS) $(ECO_CHAINS)
+
+# ----------------------------------------------------------------------------
+# ECO sources
+# ----------------------------------------------------------------------------
+# The copy is made again whenever a patch or a file under rtl/ or tb/ changes.
+# It is patched in a folder of its own and moved into place only when every
+# patch has applied without a reject or fuzz. Its file lists name the copy.
+ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(sort $(shell find rtl tb -type f))
+ECO_SOURCE_NEW    := $(ECO_SOURCE)/new
+
+$(ECO_SOURCE)/inputs.sha256: FORCE
+	@$(call refresh,$@,$(ECO_SOURCE_INPUTS))
+
+$(ECO_RTL_LIST): $(ECO_SOURCE)/inputs.sha256
+	@echo "== eco source"
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE_NEW) $(ECO_SOURCE)/patch.log
+	@mkdir -p $(ECO_SOURCE_NEW)
+	@cp -R rtl tb $(ECO_SOURCE_NEW)
+	@for patch in $(ECO_PATCHES); do \
+	    echo "-- $$patch" >> $(ECO_SOURCE)/patch.log; \
+	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_NEW) < $$patch \
+	        >> $(ECO_SOURCE)/patch.log 2>&1 || \
+	        { cat $(ECO_SOURCE)/patch.log; echo "FAIL eco-source: $$patch does not apply"; exit 1; }; \
+	done
+	@find $(ECO_SOURCE_NEW) -name '*.f' -exec sed -i -E 's:^(-f[[:space:]]+)?(rtl|tb)/:\1$(ECO_SOURCE)/\2/:' {} +
+	@mv $(ECO_SOURCE_NEW)/rtl $(ECO_SOURCE_NEW)/tb $(ECO_SOURCE)/
+	@rmdir $(ECO_SOURCE_NEW)
+	@for file in $$(sed -e 's://.*::' -e 's:#.*::' $@); do \
+	    test -f $$file || { echo "FAIL eco-source: $@ names $$file, which is missing"; rm -f $@; exit 1; }; \
+	done
+
+eco-source: $(ECO_RTL_LIST)
+
+# ----------------------------------------------------------------------------
+# ECO synthesis
+# ----------------------------------------------------------------------------
+# Release settings and constraints. The stamp holds the patched files that the
+# list names, so a change of the bench alone does not synthesize again.
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL_LIST) FORCE
+	@$(call refresh,$@,$(ECO_RTL_LIST) $$(sed -e 's://.*::' -e 's:#.*::' $(ECO_RTL_LIST)) \
+	    $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
+	@echo "== eco synth"
+	@$(call synthesize,$(ECO_RTL_LIST),$(SDC_FUNC),$(ECO_SYNTH_DIR)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
+	    { tail -20 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
+	@! grep -E '$(synth_log_faults)' $(ECO_SYNTH_DIR)/synth.log || { rm -f $@; exit 1; }
+
+eco-synth: $(ECO_NETLIST)
+
+# ----------------------------------------------------------------------------
+# ECO layout stages
+# ----------------------------------------------------------------------------
+# Every stage reads the start layout and both netlists, so a new release
+# layout or a new netlist runs all three again. A stage that fails or writes
+# no database leaves none behind.
+ECO_CONES  := $(wildcard scripts/eco_cones.py)
+ECO_INPUTS := $(FLOW_BASE) flow/eco_config.tcl $(ECO_CONES) $(ECO_START_DB) $(ECO_START_DEF) \
+              $(ECO_NETLIST) $(NETLIST)
+ECO_ENV    := BUILD_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START_DB) ECO_START_DEF=$(ECO_START_DEF) \
+              ECO_NETLIST=$(ECO_NETLIST) ECO_REFERENCE_NETLIST=$(NETLIST)
+
+# $(call eco_stage,NAME,SCRIPT,INPUTS)
+define eco_stage
+$(ECO_DIR)/$(1)/inputs.sha256: $(3) FORCE
+	@$$(call refresh,$$@,$(3))
+
+$(ECO_DIR)/$(1)/ds_mapper.odb: $(ECO_DIR)/$(1)/inputs.sha256
+	@echo "== eco $(1)"
+	@rm -f $$@
+	@$(ECO_ENV) $$(call layout,$(2)) > $(ECO_DIR)/$(1)/$(1).log 2>&1 || \
+	    { tail -20 $(ECO_DIR)/$(1)/$(1).log; rm -f $$@; exit 1; }
+	@test -s $$@ || { echo "FAIL eco $(1): no $$@ written"; exit 1; }
+endef
+
+$(eval $(call eco_stage,eco_patch,flow/eco_patch.tcl,$(ECO_INPUTS) flow/eco_patch.tcl))
+$(eval $(call eco_stage,eco_route,flow/eco_route.tcl,$(ECO_INPUTS) flow/eco_route.tcl $(ECO_DIR)/eco_patch/ds_mapper.odb))
+$(eval $(call eco_stage,final,flow/eco_final.tcl,$(ECO_INPUTS) flow/eco_final.tcl scripts/def_to_gds.py \
+    $(ECO_DIR)/eco_route/ds_mapper.odb))
+
+# Files that a stage writes beside its database
+$(ECO_START_DEF): $(ECO_START_DB)
+	@test -s $@ || { echo "FAIL eco: no release layout $@"; exit 1; }
+
+$(ECO_CHAINS): $(ECO_DIR)/eco_patch/ds_mapper.odb
+	@test -s $@ || { echo "FAIL eco-patch: no chain list $@"; exit 1; }
+
+$(ECO_VIEWS): $(ECO_FINAL_DB)
+	@test -s $@ || { echo "FAIL eco-final: no $@ written"; exit 1; }
+
+eco-patch: $(ECO_DIR)/eco_patch/ds_mapper.odb $(ECO_CHAINS)
+eco-route: $(ECO_DIR)/eco_route/ds_mapper.odb
+eco-final: $(ECO_VIEWS)
+
+# ----------------------------------------------------------------------------
+# ECO checks
+# ----------------------------------------------------------------------------
+# Where a release rule takes its inputs from variables, it runs again in a
+# second make with the ECO's netlist, chain list or layout on its command line.
+ECO_FINAL_NETLIST := $(ECO_DIR)/final/ds_mapper.v
+
+eco-scan-shift: $(ECO_FINAL_DB) $(ECO_CHAINS)
+	@$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS) SCAN_DIR=$(ECO_DIR)/scan_shift
+
+test-eco-scan-shift: $(ECO_FINAL_DB) $(ECO_CHAINS)
+	@$(ECO_MAKE) test-scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS) SCAN_DIR=$(ECO_DIR)/scan_shift
+
+eco-reset-xcheck: $(ECO_RTL_LIST) $(ECO_FINAL_DB)
+	@$(ECO_MAKE) reset-xcheck RTL_LIST=$(ECO_RTL_LIST) RESET_NETLIST=$(ECO_FINAL_NETLIST) RESET_DIR=$(ECO_DIR)/reset_xcheck
+
+test-eco-reset-xcheck: $(ECO_RTL_LIST)
+	@$(ECO_MAKE) test-reset-xcheck RTL_LIST=$(ECO_RTL_LIST) RESET_DIR=$(ECO_DIR)/reset_xcheck
+
+eco-vt-share: $(ECO_VIEWS)
+	@$(ECO_MAKE) vt-share VT_DESIGN=$(ECO_DIR)/final/ds_mapper.def VT_DIR=$(ECO_DIR)/vt_share
+
+eco-count: $(ECO_FINAL_DB)
+	@COUNT_DB=$< $(call layout,scripts/count_instances.tcl) > $(ECO_DIR)/final/count.rpt 2>&1 || \
+	    { tail -20 $(ECO_DIR)/final/count.rpt; exit 1; }
+	@sed -n '/^item/,$$p' $(ECO_DIR)/final/count.rpt
+
+# The floorplan and the chains on the routed ECO, and the release's broken
+# case on it
+ECO_CHECKS := $(ECO_DIR)/checks
+
+eco-check-floorplan: $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_CHECKS)
+	@CHECK_DB=$< $(call layout,scripts/check_floorplan.tcl) > $(ECO_CHECKS)/floorplan.log 2>&1; \
+	    status=$$?; grep -E '^(utilization|PASS|FAIL)' $(ECO_CHECKS)/floorplan.log || tail -5 $(ECO_CHECKS)/floorplan.log; \
+	    exit $$status
+
+test-eco-floorplan-check: $(ECO_FINAL_DB)
+	@mkdir -p $(ECO_CHECKS)
+	@if CHECK_DB=$< CHECK_CASE=tests/cases/floorplan_broken.tcl $(call layout,scripts/check_floorplan.tcl) \
+	        > $(ECO_CHECKS)/floorplan_broken.log 2>&1; then \
+	    echo "FAIL test-eco-floorplan-check: the broken case passed"; exit 1; fi
+	@for fault in 'is R0, not MY' 'M2-M8' 'no placement keep-out' 'chain 3'; do \
+	    grep -q -- "$$fault" $(ECO_CHECKS)/floorplan_broken.log || \
+	        { echo "FAIL test-eco-floorplan-check: no report of '$$fault'"; exit 1; }; \
+	done
+	@echo "PASS test-eco-floorplan-check: the broken case failed on each of its faults"
+
+# The hand-off read-back compares the abstract with the floorplan's outline and
+# east pin order, which the ECO keeps from the release.
+ECO_FLOORPLAN := $(addprefix $(ECO_DIR)/floorplan/,outline.rpt east_pins.txt)
+
+$(ECO_FLOORPLAN): $(ECO_DIR)/floorplan/%: $(call STAGE_DB,floorplan)
+	@mkdir -p $(@D)
+	@cp $(BUILD_DIR)/floorplan/$* $@
+
+eco-handoff: $(ECO_FINAL_DB) $(ECO_FLOORPLAN)
+	@$(ECO_MAKE) handoff LAYOUT_DIR=$(ECO_DIR)
+
+test-eco-handoff: $(ECO_FINAL_DB) $(ECO_FLOORPLAN)
+	@$(ECO_MAKE) test-handoff LAYOUT_DIR=$(ECO_DIR)
+
+# The hand-off netlist against the patched RTL, guided by the ECO synthesis
+eco-equiv-handoff: $(ECO_FINAL_DB) $(ECO_FLOORPLAN) $(ECO_NETLIST)
+	@$(ECO_MAKE) $(ECO_DIR)/handoff/ds_mapper.v LAYOUT_DIR=$(ECO_DIR)
+	@$(call equivalence,$(ECO_RTL_LIST),$(ECO_DIR)/handoff/ds_mapper.v,$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equiv_handoff) || \
+	    { echo "FAIL eco-equiv-handoff: the ECO hand-off netlist is not proved equal to the patched RTL"; exit 1; }
+	@echo "PASS eco-equiv-handoff: the ECO hand-off netlist is equal to the patched RTL"
+
+eco-clock-report: $(ECO_FINAL_DB)
+	@$(ECO_MAKE) clock-report LAYOUT_DIR=$(ECO_DIR)
+
+test-eco-clock-report: $(ECO_FINAL_DB)
+	@$(ECO_MAKE) test-clock-report LAYOUT_DIR=$(ECO_DIR)
+
+eco-layout-picture: $(ECO_VIEWS)
+	@$(ECO_MAKE) layout-picture LAYOUT_DIR=$(ECO_DIR) LAYOUT_PICTURE=doc/layout_eco.png
+
+# ----------------------------------------------------------------------------
+# Held lookahead entries after a swap
+# ----------------------------------------------------------------------------
+# The patched RTL must pass. Release 1.1's RTL keeps the held entries of
+# removed destinations, and each of its runs must fail for that reason.
+HELD_DIR := $(ECO_DIR)/held_swap
+HELD_RTL := $(HELD_DIR)/rtl
+
+# The simulation takes a folder laid out like rtl/, whose list names its files
+# under rtl/, so the patched copy is given to it with such a list.
+$(HELD_RTL)/files.f: $(ECO_RTL_LIST)
+	@rm -rf $(HELD_RTL)
+	@mkdir -p $(HELD_DIR)
+	@cp -R $(ECO_SOURCE)/rtl $(HELD_RTL)
+	@sed 's:^$(ECO_SOURCE)/rtl/:rtl/:' $< > $@
+
+eco-held-swap: $(HELD_RTL)/files.f
+	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_DIR)/eco
+
+test-eco-held-swap:
+	@mkdir -p $(HELD_DIR)
+	@if scripts/held_swap.sh --rtl rtl --out $(HELD_DIR)/release > $(HELD_DIR)/release.log 2>&1; then \
+	    echo "FAIL test-eco-held-swap: release 1.1's RTL passed"; exit 1; fi
+	@tail -1 $(HELD_DIR)/release.log
+	@runs=$$(grep -cE ' phase [0-3] ' $(HELD_DIR)/release.log); \
+	    held=$$(grep -cE ' phase [0-3] +FAIL .*HELD SWAP FAIL: [0-9]+ held lookahead entries of absent destinations' $(HELD_DIR)/release.log); \
+	    [ "$$runs" -gt 0 ] && [ "$$held" -eq "$$runs" ] || \
+	    { echo "FAIL test-eco-held-swap: $$held of $$runs runs failed on held entries of absent destinations"; exit 1; }
+	@echo "PASS test-eco-held-swap: every run on release 1.1's RTL failed on held entries of absent destinations"
+
+# ----------------------------------------------------------------------------
+# ECO start layout and bench control
+# ----------------------------------------------------------------------------
+# A start layout other than the released one must stop the change stage.
+ECO_START_CHECK := $(ECO_DIR)/start_check
+
+test-eco-start-check: $(ECO_START_DEF) $(ECO_NETLIST)
+	@mkdir -p $(ECO_START_CHECK)
+	@{ echo '# changed copy'; cat $(ECO_START_DEF); } > $(ECO_START_CHECK)/ds_mapper.def
+	@if $(ECO_ENV) BUILD_DIR=$(ECO_START_CHECK) ECO_START_DEF=$(ECO_START_CHECK)/ds_mapper.def \
+	        $(call layout,flow/eco_patch.tcl) > $(ECO_START_CHECK)/eco_patch.log 2>&1; then \
+	    echo "FAIL test-eco-start-check: a changed start layout was taken"; exit 1; fi
+	@grep -q 'not that of the released layout' $(ECO_START_CHECK)/eco_patch.log || \
+	    { tail -5 $(ECO_START_CHECK)/eco_patch.log; echo "FAIL test-eco-start-check: no report of the start layout's hash"; exit 1; }
+	@echo "PASS test-eco-start-check: a changed start layout was refused"
+
+# The control of the removed-destination case: the same pages and traffic
+# with nothing kept, whose fill the case's is compared with.
+ECO_CONTROL_DIR := $(ECO_DIR)/bench_control
+
+eco-bench-control: $(ECO_RTL_LIST)
+	@scripts/run_bench.sh --verilator-only --files $(ECO_SOURCE)/tb/bench.f --out $(ECO_CONTROL_DIR) \
+	    --plusargs '+removed=control' single | tee $(ECO_CONTROL_DIR).log
+	@grep -q '^1 passed, 0 failed' $(ECO_CONTROL_DIR).log
+	@grep -q 'FIGURE removed_control_fill_pct' $(ECO_CONTROL_DIR).log || \
+	    { echo "FAIL eco-bench-control: no FIGURE removed_control_fill_pct"; exit 1; }
+
+.PHONY: test-eco-start-check eco-bench-control

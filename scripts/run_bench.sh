@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # run_bench.sh  Bench runs in both simulators with a pass summary
 # ----------------------------------------------------------------------------
-# Usage: scripts/run_bench.sh [--verilator-only|--EVENT-only] [--design] [--jobs N]
+# Usage: scripts/run_bench.sh [--verilator-only|--EVENT-only] [--design] [--files LIST] [--out DIR] [--jobs N]
 #                             [--plusargs 'EXTRA'] [--seeds N] [TEST ...]
 # EVENT is the event-driven simulator that tools/simulators.sh names.
 set -u
@@ -18,6 +18,7 @@ SELECT=()
 DESIGN=0
 EXTRA=""
 SEEDS=0
+BENCH_LIST=tb/bench.f
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -27,6 +28,8 @@ while [ $# -gt 0 ]; do
     --design)         DESIGN=1 ;;
     --plusargs)       shift; EXTRA="$1" ;;
     --seeds)          shift; SEEDS=$1 ;;
+    --files)          shift; BENCH_LIST=$1 ;;
+    --out)            shift; OUT=$1 ;;
     *)                SELECT+=("$1") ;;
   esac
   shift
@@ -92,11 +95,11 @@ judge() {
 # Verilator
 # ============================================================================
 if [[ " $SIMULATORS " == *" verilator "* ]]; then
-  BUILD=$ROOT/build/tb/verilator
+  BUILD=$OUT/verilator
   mkdir -p "$BUILD"
   start=$(date +%s.%N)
   if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-       --top-module ds_mapper_tb -f tb/bench.f -Mdir "$BUILD" -o ds_mapper_tb \
+       --top-module ds_mapper_tb -f "$BENCH_LIST" -Mdir "$BUILD" -o ds_mapper_tb \
        -j "$JOBS" > "$OUT/verilator_build.log" 2>&1; then
     echo "verilator build failed, see $OUT/verilator_build.log"
     FAILED=$((FAILED + ${#PLUSARGS[@]}))
@@ -136,7 +139,7 @@ if [[ " $SIMULATORS " == *" $EVENT_SIMULATOR "* ]]; then
       log=$OUT/${EVENT_SIMULATOR}_$name.log
       start=$(date +%s.%N)
       # shellcheck disable=SC2086
-      event_simulate 3600 tb/bench.f ds_mapper_tb 1 \
+      event_simulate 3600 "$BENCH_LIST" ds_mapper_tb 1 \
         $entry $EXTRA +period_ns=$PERIOD_NS > "$log" 2>&1
       echo "$(echo "$(date +%s.%N) - $start" | bc)" > "$log.seconds"
     ) &
