@@ -376,3 +376,81 @@ outcome of each are listed below.
        build the check then proved all 963 memory inputs at the default
        seed and at seed 2, and in the release run.
      - runs r25, r26 and r27
+
+6 Review of the release 1.2 plan
+================================
+
+The plan for release 1.2, a functional ECO on the release 1.1 layout for the
+held lengths of destinations that a swap removes (ds_mapper Specification,
+section 10.10), was reviewed by reading before any work. Its findings and the
+outcome of each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R5-1
+     - A run that sees only the ports may meet one held entry at the swap or
+       none, record no loss and leave the weakness unshown, and a fill
+       figure without a control compares different traffic.
+     - serious
+     - The held-entry simulation watches u_scheduler and counts held
+       entries of destinations outside the active page at and after the
+       swap, at each fec_frame_sync phase. The bench case runs inside the
+       single run under +removed=1 and is compared with a control of the
+       same pages and traffic (+removed=control), each printed as a FIGURE
+       line of its own.
+     - run r29, make eco-held-swap and test-eco-held-swap, single run with +removed=1, make eco-bench-control
+   * - R5-2
+     - A fix that drops a held entry and reads it again on return takes a
+       length that a later frame has written, and a fix that stops counting
+       absent destinations fills all lookahead entries after three
+       removals. Neither fails a case in which only the remaining
+       destination has traffic.
+     - serious
+     - Release 1.2 never drops a kept length and never reads it again;
+       a held entry of a destination outside the walk's stages is parked in
+       the destination's context, one length a destination (ds_mapper
+       Specification, section 10.10). The case takes frames for a removed
+       destination while it is out, so that its length entries are written
+       again, and removes destinations at successive swaps that never
+       return. Trial schedulers that drop and re-read, or stop counting,
+       fail it.
+     - run r29, single run with +removed=1, held-entry simulation (cascade scenario)
+   * - R5-3
+     - Registers added by synthesis come as plain flops off the chains, a
+       removed register breaks its chain, and the scan and reset scripts
+       read the release build.
+     - serious
+     - The ECO stage gives each of the 794 added registers the release
+       flow's scan flop and stitches it into the eight chains within the
+       balance rule (1,215 or 1,216 flops a chain), and writes a new chain
+       list. No register is removed. Scan shift, the floorplan and chain
+       check and the reset x-check run on the ECO netlist, each with its
+       failing case.
+     - make eco-scan-shift, eco-check-floorplan, eco-reset-xcheck and their test- targets, run r31
+   * - R5-4
+     - Repair upsizes a start driver, legalization moves it, and the
+       [frozen] placement check fails.
+     - moderate
+     - Every start cell stays locked through placement and repair, and
+       repair inserts buffers only, with the start nets outside the change
+       held. No start cell is resized or moved; the [frozen] check keeps
+       ports, pins, pin order, outline, placement and clock tree, and its
+       except list names the 244 removed gates and the 794 added registers.
+     - frozen check of the ECO configuration, runs r30 and r31
+   * - R5-5
+     - A bench or model change in tb/ alters release 1.1's runs, the record
+       of figures has no ECO rows, and make signoff leaves the ECO out.
+     - moderate
+     - The RTL change and the bench case are patches in eco/, applied by
+       make to a copy under build/eco/source; rtl/, tb/, constraints/ and
+       flow/ are as release 1.1 built them, and release 1.1 still signs off.
+       The ECO's recorded figures are committed before the release commit.
+       make signoff builds and judges both.
+     - runs r30 and r31 (clean checkout of the release commit)

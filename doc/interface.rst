@@ -221,11 +221,13 @@ A frame slot is freed when the scheduler takes the frame's length, which it
 does when it commits the frame or earlier, when it reads the length ahead
 for a later allocation. The freed slot is returned with the first word credit
 or drop credit that the block sends for that destination after that. Slots
-return in frame order. A frame's first queue word is read only after its
-commit, so the slot of a frame is returned at the latest with the word credit
-of the frame's own first queue word, and often several frames earlier. Which
-lengths are read ahead depends on the scheduler's timing, so the exact credit
-that carries a slot is not part of the interface.
+return in frame order. The slot of a frame whose length is known before its
+first fragment is returned at the latest with the word credit of the frame's
+own first queue word, and often several frames earlier. A frame that is sent
+while it is still open has its first queue word read before its commit, and
+its slot leaves with the first credit of its destination after the commit.
+Which lengths are read ahead depends on the scheduler's timing, so the exact
+credit that carries a slot is not part of the interface.
 
 The credit-to-beat delay counts from the cycle in which credit_valid returns
 a credit to the cycle in which the traffic manager presents the beat that

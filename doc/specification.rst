@@ -1202,10 +1202,38 @@ written come only from the write side, so no credit returns twice.
 
 Each frame length that the scheduler takes frees one frame slot. The slot is
 released when the frame is committed, or earlier when a length read ahead is
-kept in the lookahead for a later frame. At most two kept lengths have
-released their slots at a time, and they are released in frame order, because
-the write side reuses the length entries in order. The scheduler pulses
-slot_freed to the write side and to the dequeue.
+kept for a later frame. Slots are released in frame order, because the write
+side reuses the length entries in order. The scheduler pulses slot_freed to
+the write side and to the dequeue.
+
+Once its slot is released, a frame's length entry may be rewritten by a later
+frame of the destination, so the kept length is the only copy. Release 1.2
+keeps it under these rules.
+
+* A kept length is never dropped and never read again from the length
+  memory. It stays until its frame is committed, and its slot is not
+  released a second time at the commit.
+* Only the first uncommitted frame of a destination can have released its
+  slot early. A second frame is released early only together with the
+  commit of the first.
+* While its destination is in one of the walk's stages (the entry queue, the
+  two views, the next or the current allocation), a kept length is held in
+  a lookahead entry. At most two lookahead entries are held at a time.
+* A held entry whose destination is in none of these stages is parked in
+  the destination's context, one entry a clk_div4 cycle, and its lookahead
+  entry is freed. The parked length is used for the frame's commit when the
+  destination is served again, and no length read is issued for that frame.
+* The parked store is one length a destination (valid, aborted, tail and
+  lanes, 12 bits), 768 bits for 64 destinations. It cannot overflow,
+  because a destination has at most one early-released length.
+
+A destination that a swap removes from the active page is therefore out of
+the walk's stages from the first frame of the new page on, and its held
+entry is parked within a few clk_div4 cycles. After any sequence of swaps,
+held entries of destinations outside the active page keep no destination in
+the map from early release or from the lookahead entries. Release 1.1 kept
+such an entry held until the destination was served again, and while two
+were held no other length was released early.
 
 The dequeue keeps a count of pending slots for each destination. A pending
 slot leaves with the next word credit or drop credit that the block returns for
@@ -1221,12 +1249,12 @@ data flows again. For one destination with 64-byte frames, full rate is
 measured to hold up to a delay of 9 core cycles. The figures are given in
 the ds_mapper Interface, section 3.2.
 
-A kept length whose slot was released early stays in the lookahead until its
-frame is committed. If a swap removes that destination from the map, the
-entry stays held until the destination is served again, and while two such
-entries are held no other length is released early. Bytes and credits are
-not affected, but the slot loop of the other destinations then waits for
-commits. This case was found by reading the RTL, and no bench run covers it.
+Release 1.1 kept such an entry held until the destination was served again.
+With two removed destinations holding lengths, one remaining destination of
+64-byte frames filled 99.16 % of its allocated words at a credit-to-beat
+delay of 9 core cycles, against 100.00 % for a control of the same pages and
+traffic with nothing kept, and 99.68 % at a delay of 1 (run r29). Release 1.2
+fills 100.00 % in the same case.
 
 
 11 Verification plan
