@@ -803,3 +803,16 @@ eco-bench-control: $(ECO_RTL_LIST)
 	    { echo "FAIL eco-bench-control: no FIGURE removed_control_fill_pct"; exit 1; }
 
 .PHONY: test-eco-start-check eco-bench-control
+
+# ----------------------------------------------------------------------------
+# Listed miss: underflow with held lengths at the front of the map
+# ----------------------------------------------------------------------------
+# The cascade without its spacer allocation puts two destinations that hold
+# lengths in 8-word allocations at the front of the map, and the allocation
+# behind them underflows on both releases. The target fails while the miss
+# stands; it is not part of make signoff.
+held-swap-front-miss: $(HELD_RTL)/files.f
+	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_DIR)/front_miss --verilator-only \
+	    --scenarios cascade --plusargs '+spacer=0'
+
+.PHONY: held-swap-front-miss

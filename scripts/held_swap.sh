@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 # Usage: scripts/held_swap.sh [--rtl DIR] [--out DIR] [--verilator-only|--EVENT-only]
 #                             [--jobs N] [--seed N] [--phases 'P ...'] [--scenarios 'S ...']
+#                             [--plusargs 'EXTRA']
 # EVENT is the event-driven simulator that tools/simulators.sh names.
 set -u
 cd "$(dirname "$0")/.."
@@ -18,6 +19,7 @@ JOBS=4
 SEED=1
 PHASES="0 1 2 3"
 SCENARIOS="return cascade"
+EXTRA=""
 PERIOD_NS=0.941176
 
 fail() {
@@ -35,6 +37,7 @@ while [ $# -gt 0 ]; do
     --seed)           shift; SEED=$1 ;;
     --phases)         shift; PHASES=$1 ;;
     --scenarios)      shift; SCENARIOS=$1 ;;
+    --plusargs)       shift; EXTRA=$1 ;;
     *)                fail "unknown option $1" ;;
   esac
   shift
@@ -134,8 +137,9 @@ if [[ " $SIMULATORS " == *" verilator "* ]]; then
       read -r scenario phase <<< "$run"
       log=$OUT/verilator_${scenario}_$phase.log
       start=$(date +%s.%N)
+      # shellcheck disable=SC2086
       timeout 600 "$BUILD/held_swap_tb" +scenario="$scenario" +phase="$phase" +seed="$SEED" \
-        +period_ns=$PERIOD_NS > "$log" 2>&1
+        $EXTRA +period_ns=$PERIOD_NS > "$log" 2>&1
       status=$?
       report verilator "$scenario" "$phase" "$log" "$status" "$(echo "$(date +%s.%N) - $start" | bc)"
     done
@@ -152,8 +156,9 @@ if [[ " $SIMULATORS " == *" $EVENT_SIMULATOR "* ]]; then
     read -r scenario phase <<< "$run"
     log=$OUT/${EVENT_SIMULATOR}_${scenario}_$phase.log
     start=$(date +%s.%N)
+    # shellcheck disable=SC2086
     rtl_simulate 1800 "$LIST" held_swap_tb "$SEED" +scenario="$scenario" +phase="$phase" \
-      +seed="$SEED" +period_ns=$PERIOD_NS > "$log" 2>&1
+      +seed="$SEED" $EXTRA +period_ns=$PERIOD_NS > "$log" 2>&1
     status=$?
     report "$EVENT_SIMULATOR" "$scenario" "$phase" "$log" "$status" "$(echo "$(date +%s.%N) - $start" | bc)"
   done

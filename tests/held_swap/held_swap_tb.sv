@@ -387,6 +387,10 @@ module held_swap_tb;
   // destination behind it.
   localparam int SPACER = 20;
 
+  // Without the spacer (+spacer=0) the cascade underflows on both releases,
+  // which is a listed miss of the scheduler.
+  int pair_spacer = 24;
+
   function automatic void map_front(int first, int first_size, int second, int second_size, int spacer_size = 0);
     map_clear();
     if (first >= 0)
@@ -460,7 +464,7 @@ module held_swap_tb;
     bit held;
 
     held = 0;
-    map_front(second, 8, first, 8, 24);
+    map_front(second, 8, first, 8, pair_spacer);
     write_map();
     traffic(first, 0, 64, 64);
     traffic(second, 0, 64, 64);
@@ -622,6 +626,8 @@ module held_swap_tb;
 
     if (!$value$plusargs("scenario=%s", scenario))
       scenario = "return";
+    if (!$value$plusargs("spacer=%d", pair_spacer))
+      pair_spacer = 24;
     if (!$value$plusargs("phase=%d", phase))
       phase = 0;
     if (phase < 0 || phase > 3)
