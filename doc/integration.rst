@@ -789,7 +789,9 @@ build/scan_stitch/chains.txt. The lengths of run r26 are listed below.
 9 Sign-off status
 =================
 
-Release 1.1 is signed off. Its sign-off run from a clean checkout ends
+Release 1.2, the current design, is not signed off: its sign-off ends
+SIGNOFF OPEN on the mutants bar alone (run r31, section 10). Release 1.1 is
+signed off. Its sign-off run from a clean checkout ends
 SIGNOFF PASS (run r26), as does the release run on the same build (run
 r27). Its status and the project's own open items are given in the ds_mapper
 README. The views of section 2 come from that layout. No check of the
@@ -800,3 +802,54 @@ flat, with ds_mapper.v and ds_mapper.spef in place of the models.
 The memories are the kit's abstracts and have no drawn layout, so the GDS
 holds each as an empty cell with its name and placement. The chip's GDS
 merge must put the memories' own layouts into these cells.
+
+
+10 Release 1.2
+==============
+
+Release 1.2 changes the scheduler by an ECO on the routed layout of release
+1.1. ``make eco-handoff`` writes the views of section 2 from the ECO's
+layout into build/eco/handoff/, and reads them back. The changes that a chip
+sees are listed below, from run r31.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.2
+     - Release 1.1
+   * - Outline, pins, pin order, supply straps
+     - unchanged (frozen check)
+     - as section 3 and 4
+   * - East pin order
+     - unchanged
+     - section 2.4
+   * - Netlist
+     - 794 registers more in the scheduler, 48,618 placed instances
+       without fill
+     - 44,714
+   * - Scan chains
+     - eight chains of 1,215 or 1,216 flops, same ports
+     - eight chains
+   * - clk_div4 latest insertion, SS/TT/FF
+     - 289.6 / 213.5 / 170.6 ps
+     - 274.7 / 203.6 / 163.0 ps
+   * - clk_div4 mean register arrival, SS/TT/FF
+     - 278.5 / 204.3 / 162.2 ps
+     - 266.5 / 196.3 / 156.1 ps
+   * - clk_core and pclk insertion
+     - within 0.2 ps of release 1.1
+     - section 5
+   * - Read-back worst setup and hold
+     - 87.1 ps (SS), 13.6 ps (FF)
+     - section 2.3
+   * - Power at the workload, TT
+     - 60.25 mW
+     - 59.8 mW
+   * - Static IR drop
+     - 1.08 %
+     - 1.08 %
+
+clk_div4 reaches no port register, so the chip's balance with the block,
+which the timing models give for clk_core and pclk, does not change.
