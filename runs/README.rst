@@ -304,3 +304,45 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 15,850.5
      - r28_plain_signoff.rst
+   * - r29
+     - 593a7f9
+     - held lengths of removed destinations on release 1.1, bench case and
+       held-entry simulation
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r29_removed_destinations.rst
+   * - r30
+     - 834fa9a
+     - first whole sign-off of the ECO, recorded (SIGNOFF OPEN, mutants)
+     - +90.9
+     - 0
+     - +12.9
+     - \-
+     - 0
+     - 16,475.3
+     - r30_eco_record.rst
+   * - r31
+     - a71f485
+     - whole sign-off of release 1.1 and the ECO from a clean checkout
+     - +90.9
+     - 0
+     - +12.9
+     - \-
+     - 0
+     - 16,475.3
+     - r31_release_signoff.rst
+   * - r32
+     - a71f485
+     - release sign-off run of the ECO on the r31 build (SIGNOFF FAIL,
+       mutants)
+     - +90.9
+     - 0
+     - +12.9
+     - \-
+     - 0
+     - 16,475.3
+     - r32_release.rst
