@@ -570,7 +570,7 @@ ECO_MAKE       := $(MAKE) --no-print-directory
         eco-scan-shift test-eco-scan-shift eco-check-floorplan test-eco-floorplan-check \
         eco-reset-xcheck test-eco-reset-xcheck eco-vt-share eco-count \
         eco-handoff test-eco-handoff eco-equiv-handoff eco-clock-report test-eco-clock-report \
-        eco-layout-picture eco-held-swap test-eco-held-swap
+        eco-layout-picture eco-held-swap test-eco-held-swap test-eco-held-assert
 
 eco: $(ECO_VIEWS) $(ECO_CHAINS)
 
@@ -774,6 +774,36 @@ test-eco-held-swap:
 	    [ "$$runs" -gt 0 ] && [ "$$held" -eq "$$runs" ] || \
 	    { echo "FAIL test-eco-held-swap: $$held of $$runs runs failed on held entries of absent destinations"; exit 1; }
 	@echo "PASS test-eco-held-swap: every run on release 1.1's RTL failed on held entries of absent destinations"
+
+# The scheduler's assertion on held entries outside the walk's stages must
+# fail a run of both simulators on a copy of the patched RTL whose parking
+# is turned off.
+HELD_OFF_DIR := $(HELD_DIR)/parking_off
+HELD_OFF_RTL := $(HELD_OFF_DIR)/rtl
+HELD_ASSERT  := held length outside the walk's stages
+
+$(HELD_OFF_RTL)/files.f: $(HELD_RTL)/files.f
+	@rm -rf $(HELD_OFF_RTL)
+	@mkdir -p $(HELD_OFF_DIR)
+	@cp -R $(HELD_RTL) $(HELD_OFF_RTL)
+	@sed -i 's/park_select\[i\] = park_ready\[i\] & ~found;/park_select[i] = 1'"'"'b0;/' $(HELD_OFF_RTL)/scheduler.sv
+	@grep -q "park_select\[i\] = 1'b0;" $(HELD_OFF_RTL)/scheduler.sv || \
+	    { echo "FAIL test-eco-held-assert: parking not turned off in the copy"; rm -f $@; exit 1; }
+
+test-eco-held-assert: $(HELD_OFF_RTL)/files.f
+	@rm -f $(HELD_OFF_DIR)/runs/*.log
+	@if scripts/held_swap.sh --rtl $(HELD_OFF_RTL) --out $(HELD_OFF_DIR)/runs --scenarios cut_next --phases 0 \
+	        > $(HELD_OFF_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-eco-held-assert: the runs without parking passed"; exit 1; fi
+	@logs=$$(ls $(HELD_OFF_DIR)/runs/*_cut_next_0.log 2>/dev/null); \
+	    [ $$(echo $$logs | wc -w) -eq 2 ] || \
+	        { echo "FAIL test-eco-held-assert: not one run of each simulator"; tail -3 $(HELD_OFF_DIR)/runs.log; exit 1; }; \
+	    for log in $$logs; do \
+	        grep -q "$(HELD_ASSERT)" $$log || \
+	            { echo "FAIL test-eco-held-assert: no assertion in $$log"; tail -3 $(HELD_OFF_DIR)/runs.log; exit 1; }; \
+	        echo "$$(basename $$log): $$(grep -m 1 "$(HELD_ASSERT)" $$log)"; \
+	    done
+	@echo "PASS test-eco-held-assert: the assertion failed the runs of both simulators without parking"
 
 # ----------------------------------------------------------------------------
 # ECO start layout and bench control

@@ -21,13 +21,17 @@ Change:
   commit of its first, so that a destination never has more than one
   released length uncommitted. The storage is one length per destination,
   64 x 12 bits.
+- An assertion reports a held entry that has been ready to park, its
+  destination in none of the walk's stages, for three clk_div4 cycles.
+  One entry is parked a cycle and at most two are held, so two cycles is
+  the bound. It adds no cell to the netlist.
 
 Bytes, credits and the slot order are unchanged. Which credit carries a
 slot changes, as the Interface, section 3.2, allows.
 
 diff -ru a/rtl/scheduler.sv b/rtl/scheduler.sv
---- a/rtl/scheduler.sv	2026-12-23 07:29:12.268014782 +0000
-+++ b/rtl/scheduler.sv	2026-12-23 07:29:12.270019983 +0000
+--- a/rtl/scheduler.sv	2026-12-23 13:40:15.527970996 +0000
++++ b/rtl/scheduler.sv	2026-12-23 14:21:40.018330684 +0000
 @@ -81,7 +81,13 @@
    // Counts are kept only as wide as their comparisons need: a frame's lanes
    // still to send always fit the ring, so lanes are counted modulo 128; word
@@ -275,9 +279,20 @@ diff -ru a/rtl/scheduler.sv b/rtl/scheduler.sv
  
    always_ff @(posedge clk) begin
      for (int i = 0; i < LOOKAHEAD; i++) begin
+@@ -1394,6 +1459,10 @@
+         else $error("scheduler: map entry queue overflow");
+       assert (!(issue && serve && 18'(issue_words) > cur_left))
+         else $error("scheduler: descriptor exceeds its allocation");
++      // One held entry is parked a cycle and at most two are held, so an
++      // entry may be outside the walk's stages for two cycles, never three.
++      assert ((park_ready & $past(park_ready) & $past(park_ready, 2)) == '0)
++        else $error("scheduler: held length outside the walk's stages for three cycles, entries %b", park_ready);
+     end
+   end
+ 
 diff -ru a/rtl/scheduler_context.sv b/rtl/scheduler_context.sv
---- a/rtl/scheduler_context.sv	2026-12-23 07:29:12.268042855 +0000
-+++ b/rtl/scheduler_context.sv	2026-12-23 07:29:12.270050620 +0000
+--- a/rtl/scheduler_context.sv	2026-12-23 13:40:15.528010690 +0000
++++ b/rtl/scheduler_context.sv	2026-12-23 13:40:15.531940210 +0000
 @@ -4,15 +4,19 @@
  module scheduler_context #(
    parameter int NUM_DEST = 64,

@@ -132,9 +132,10 @@ step eco-start-bad        make test-eco-start-check THREADS="$THREADS"
 step eco-bench-control make eco-bench-control
 
 # Held lookahead entries after a swap: the patched RTL passes, release 1.1's
-# must fail
-step held-swap      make eco-held-swap
-step held-swap-bad  make test-eco-held-swap
+# must fail, and so must the patched RTL's assertion without parking
+step held-swap        make eco-held-swap
+step held-swap-bad    make test-eco-held-swap
+step held-assert-bad  make test-eco-held-assert
 
 # ----------------------------------------------------------------------------
 # Summary
