@@ -18,7 +18,15 @@ SIMULATORS="verilator $EVENT_SIMULATOR"
 JOBS=4
 SEED=1
 PHASES="0 1 2 3"
-SCENARIOS="return cascade"
+# Removals at a swap, at a cut walk by the stage that holds the destination,
+# by the lookahead entry of its length and by the queue position that
+# decides its parking, and removals timed from the pins alone. Queue
+# position 3 never decides a parking. A held destination reaches it only
+# while it is also the current allocation, and it leaves its last stage only
+# when the current allocation changes, after which the queue holds at most
+# three entries.
+SCENARIOS="return cascade cut_current cut_next cut_view cut_queue entry0 entry1 entry2 entry3 entry4 entry5
+           neighbour0 neighbour1 neighbour2 only0 only2 fill0 fill1 fill2 fill3 fill4"
 EXTRA=""
 PERIOD_NS=0.941176
 
@@ -117,8 +125,11 @@ report() {
   fi
   verdict=$(grep -E '^HELD SWAP (PASS|FAIL)' "$log" | head -n 1)
   [ -z "$verdict" ] && verdict="no verdict, exit $status: $(tail -n 1 "$log")"
-  printf '%-9s %-8s phase %s  %-4s %6.1f s  %s  [%s]\n' "$simulator" "$scenario" "$phase" "$result" "$seconds" \
-    "$verdict" "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)"
+  stages=$(sed -n 's/^held_swap: cut stages: //p' "$log" | head -n 1)
+  positions=$(sed -n 's/^held_swap: positions: //p' "$log" | head -n 1)
+  printf '%-9s %-11s phase %s  %-4s %6.1f s  stages %-24s %-36s %s  [%s]\n' "$simulator" "$scenario" "$phase" \
+    "$result" "$seconds" "${stages:-unknown}" "${positions:-unknown}" "$verdict" \
+    "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)"
 }
 
 # ============================================================================

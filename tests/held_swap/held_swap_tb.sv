@@ -7,6 +7,8 @@ module held_swap_tb;
 
   localparam int NUM_DEST  = 64;
   localparam int LOOKAHEAD = 6;
+  localparam int QUEUE     = 4;
+  localparam int VIEWS     = 2;
   localparam int PERIOD    = 1600;
   localparam int ATTEMPTS  = 6;
 
@@ -128,6 +130,9 @@ module held_swap_tb;
   logic [2*NUM_DEST-1:0]  parked_slot;
   logic [NUM_DEST-1:0]    held_dests;
   logic [NUM_DEST-1:0]    released_dests;
+  logic [6*QUEUE-1:0]     queue_dest;
+  logic [VIEWS-1:0]       view_valid;
+  logic [6*VIEWS-1:0]     view_dest;
 
   assign present = dut.u_scheduler.map_valid_q ? page_mask[dut.u_scheduler.active_page_q] : '0;
 
@@ -139,6 +144,15 @@ module held_swap_tb;
     assign entry_lanes[7*i +: 7] = dut.u_scheduler.lookahead_lanes[i];
     assign entry_tail[3*i +: 3]  = dut.u_scheduler.lookahead_tail[i];
     assign entry_aborted[i]      = dut.u_scheduler.lookahead_aborted[i];
+  end
+
+  for (genvar q = 0; q < QUEUE; q++) begin : gen_queue
+    assign queue_dest[6*q +: 6] = dut.u_scheduler.queue_entry[q].dest;
+  end
+
+  for (genvar v = 0; v < VIEWS; v++) begin : gen_view
+    assign view_valid[v]       = dut.u_scheduler.view_valid[v];
+    assign view_dest[6*v +: 6] = dut.u_scheduler.view_dest[v];
   end
 
 `ifdef HELD_SWAP_PARKED
@@ -173,6 +187,17 @@ module held_swap_tb;
     .held_count       (dut.u_scheduler.held_count),
     .release_at_store (dut.u_scheduler.release_at_store),
     .return_dest      (dut.u_scheduler.return_dest),
+    .frame_open       (dut.u_scheduler.frame_open),
+    .start_pending    (dut.u_scheduler.start_pending),
+    .closing_issue    (dut.u_scheduler.closing & dut.u_scheduler.issue),
+    .cur_valid        (dut.u_scheduler.cur_valid),
+    .cur_dest         (dut.u_scheduler.cur_dest),
+    .next_valid       (dut.u_scheduler.next_valid),
+    .next_dest        (dut.u_scheduler.next_dest),
+    .queue_count      (dut.u_scheduler.queue_count),
+    .queue_dest       (queue_dest),
+    .view_valid       (view_valid),
+    .view_dest        (view_dest),
     .length_write     (dut.lw_valid),
     .length_slot      (dut.lw_slot),
     .parked           (parked),
@@ -552,8 +577,12 @@ module held_swap_tb;
     wait_frames(3);
   endtask
 
+  int closing_extra [$];
+
   task automatic closing_map();
     map_all();
+    foreach (closing_extra[index])
+      map_add(closing_extra[index], 48);
     write_map();
     request_swap();
     wait_swapped();
@@ -616,10 +645,349 @@ module held_swap_tb;
   endtask
 
   // ==========================================================================
+  // Removal at a walk cut by the frame start
+  // ==========================================================================
+  // FRAME_WORDS is 400 words above the frame, so fec_frame_sync cuts a walk
+  // that is longer than the frame. Page A, whose walk is cut, has the
+  // destination under test where the stage under test will find it at the
+  // cut, and page P, a short map without it, follows at the swap of that
+  // frame start.
+  //
+  // For the next, view and queue stages 12 is entry 0 of page A, in an
+  // 8-word allocation in front of the 1900 words of 14, which span the cut.
+  // While P is active, the request for A preloads 12, which then waits for
+  // the frame start with one frame committed and the length of a second one
+  // kept, as in the removals above. Its allocation sends 7 of the 8 lanes of
+  // the committed frame, and a second entry of 12 behind 14 keeps it in the
+  // stages up to the cut: next to 14, behind one allocation (queue
+  // position 0, a view) or behind three (queue position 2).
+  //
+  // For the current stage 12 has a 600-word allocation across the cut. The
+  // pins stop taking words once it is walked, so that the in-flight limit
+  // holds back its committed frame while the next one closes and is kept.
+  // The closing piece then waits for room as well, and the pins resume 40
+  // cycles after fec_frame_sync.
+  localparam int CUT_DEST        = 12;
+  localparam int CUT_FRAME_WORDS = PERIOD + 400;
+  localparam int CUT_FRAMES      = 6;
+  localparam int CUT_RESUME      = 40;
+
+  // Variants for the lookahead entries and queue positions
+  //   entryK      12 keeps its length at the stall behind K useful entries:
+  //               two frames of the next allocation (15), one of each view
+  //               (9, 10), and for K = 5 the kept length of 13. 13 is
+  //               entry 0 of page A, and while it waits for the frame start
+  //               the queue fills up to its second entry, which is then at
+  //               queue position 2 behind 12, 15, 9 and 10.
+  //   neighbourQ  12 leaves the stages after its allocation at the frame
+  //               start while 8, equal to 12 but for bit 2, is at queue
+  //               position Q
+  //   only0       16 waits as entry 0 with a kept length, and a FRAME_WORDS
+  //               write makes the scheduler preload it again, so that for
+  //               one cycle queue position 0 is its only stage
+  //   only2       16 keeps its length as entry 0 and is at queue position 2,
+  //               and in no view, behind 14 until the cut
+  // Bit 2 of 16 is clear, and page P does not have it.
+  localparam int ENTRY_HELD = 13;
+  localparam int ONLY_DEST  = 16;
+
+  string cut_variant = "";
+  int    cut_number  = 0;
+
+  function automatic void map_short();
+    map_clear();
+    map_add(8, 100);
+    map_add(9, 100);
+    map_add(10, 100);
+    map_add(11, 100);
+    map_add(14, 100);
+    map_add(15, 100);
+  endfunction
+
+  function automatic void map_cut(string stage);
+    map_clear();
+    if (stage == "entry" && cut_number == 5) begin
+      map_add(ENTRY_HELD, 8);
+      map_add(CUT_DEST, 1900);
+      map_add(15, 8);
+      map_add(9, 8);
+      map_add(10, 8);
+      map_add(ENTRY_HELD, 8);
+      map_add(11, 100);
+      return;
+    end
+    if (stage == "current" || stage == "entry") begin
+      map_add(8, 260);
+      map_add(9, 260);
+      map_add(10, 260);
+      map_add(11, 260);
+      map_add(14, 260);
+      map_add(CUT_DEST, 600);
+      map_add(15, (stage == "entry") ? 8 : 100);
+      if (stage == "entry") begin
+        map_add(9, 8);
+        map_add(10, 8);
+        map_add(11, 8);
+        map_add(8, 100);
+      end
+      return;
+    end
+    if (stage == "neighbour") begin
+      map_add(CUT_DEST, 8);
+      map_add(14, 1900);
+      map_add(15, 8);
+      for (int index = 0, filler = 9; index < 4; index++) begin
+        if (index == cut_number) begin
+          map_add(8, 8);
+        end else begin
+          map_add(filler, 8);
+          filler++;
+        end
+      end
+      map_add(11, 100);
+      return;
+    end
+    if (stage == "only") begin
+      map_add(ONLY_DEST, 8);
+      map_add(14, 1900);
+      map_add(15, 8);
+      map_add(8, 8);
+      map_add(10, 8);
+      if (cut_number == 2)
+        map_add(ONLY_DEST, 8);
+      map_add(11, 100);
+      return;
+    end
+    map_add(CUT_DEST, 8);
+    map_add(14, 1900);
+    if (stage != "next")
+      map_add(15, 8);
+    if (stage == "queue") begin
+      map_add(8, 8);
+      map_add(9, 8);
+    end
+    map_add(CUT_DEST, 8);
+    map_add(10, 100);
+  endfunction
+
+  bit scheduler_preloaded;
+
+  assign scheduler_preloaded = dut.u_scheduler.cur_valid & dut.u_scheduler.cur_waiting;
+
+  // dest waits at the front of page A with a kept length.
+  task automatic cut_preload(int dest, int first_bytes, bit repeat_preload);
+    bit seen;
+    request_swap();
+    while (!(scheduler_preloaded && dut.u_scheduler.cur_dest == 6'(dest)) && !sync_near(100))
+      @(posedge clk_core);
+    traffic(dest, 1, first_bytes, first_bytes);
+    wait_waiting(dest, 100, seen);
+    if (seen)
+      release_one(dest, 100, seen);
+    if (!seen)
+      $display("note cycle %0d: destination %0d has no released length before page A", model.cycle, dest);
+    if (repeat_preload)
+      apb_access(1, 12'h004, CUT_FRAME_WORDS + 4);
+    wait_swapped();
+  endtask
+
+  // 12 is walked with the pins stopped and gets one frame at a time until
+  // it keeps a length. The next allocation and the views get their frames
+  // first.
+  task automatic cut_stall(int fill, int lead);
+    int sync;
+    while (!(dut.u_scheduler.cur_valid && dut.u_scheduler.cur_dest == 6'(CUT_DEST) && sync_near(lead))
+           && !sync_near(200))
+      @(posedge clk_core);
+    model.take_pct = 0;
+    if (fill > 0) begin
+      traffic(15, (fill == 1) ? 1 : 2, 64, 64);
+      if (fill >= 3)
+        traffic(9, 1, 64, 64);
+      if (fill >= 4)
+        traffic(10, 1, 64, 64);
+      wait_cycles(80);
+    end
+    for (int frame = 0; frame < CUT_FRAMES && !released_dests[CUT_DEST] && !sync_near(40); frame++) begin
+      traffic(CUT_DEST, 1, 64, 64);
+      wait_cycles(24);
+    end
+    if (!released_dests[CUT_DEST])
+      $display("note cycle %0d: destination %0d has no released length at the cut", model.cycle, CUT_DEST);
+    sync = model.last_sync;
+    while (model.last_sync == sync)
+      @(posedge clk_core);
+    wait_cycles(CUT_RESUME);
+    model.take_pct = 100;
+  endtask
+
+  task automatic scenario_cut(string stage);
+    int paused [$];
+    first_map();
+    paused = '{CUT_DEST};
+    if (stage == "entry")
+      paused = '{CUT_DEST, ENTRY_HELD, 15, 9, 10};
+    if (stage == "only") begin
+      paused        = '{ONLY_DEST};
+      closing_extra = '{ONLY_DEST};
+    end
+    foreach (paused[index])
+      traffic(paused[index], 0, 64, 64);
+    wait_frames(2);
+    model.cut_allowed     = 1;
+    model.relaxed_latency = 1;
+    apb_access(1, 12'h004, CUT_FRAME_WORDS);
+    map_short();
+    write_map();
+    request_swap();
+    wait_swapped();
+    map_cut(stage);
+    write_map();
+
+    // A active for one frame, then P again at the cut
+    if (stage == "current" || (stage == "entry" && cut_number < 5)) begin
+      request_swap();
+      wait_swapped();
+      request_swap();
+      cut_stall((stage == "entry") ? cut_number : 0, PERIOD);
+    end else if (stage == "entry") begin
+      cut_preload(ENTRY_HELD, 64, 0);
+      request_swap();
+      cut_stall(4, 300);
+    end else if (stage == "only") begin
+      cut_preload(ONLY_DEST, 64, cut_number == 0);
+      request_swap();
+    end else begin
+      cut_preload(CUT_DEST, 64, 0);
+      request_swap();
+    end
+    wait_swapped();
+    probe_early_release(8, 100, 3);
+
+    // frames that fit again, then the closing map with all back
+    apb_access(1, 12'h004, PERIOD - 4);
+    foreach (paused[index])
+      traffic(paused[index], -1, 256, 384);
+    wait_frames(2);
+    model.cut_allowed     = 0;
+    model.relaxed_latency = 0;
+    closing_map();
+  endtask
+
+  // ==========================================================================
+  // Removal ahead of a measured page, timed from the pins
+  // ==========================================================================
+  // The steps of this case are timed from what the model knows, as a bench
+  // that sees only the ports would time them. Page A is 12, 9, 10 and 11 in
+  // allocations that empty their rings, then 14. Once the pins have passed
+  // 11, and well before A's walk ends, 9 gets up to two 64-byte frames and
+  // 10 and 11 one each, K frames in all, whose lengths fill K lookahead
+  // entries while 12 waits for the next frame start. After the walk 12 gets
+  // one frame, and a second one once the first has entered the block, which
+  // is kept in entry K. The swap request to page M follows while at least
+  // REQUEST_MARGIN cycles are left, and its preload drops 12, whose kept
+  // length must then be parked. Page M is the measured page of the bench's
+  // removed-destination case, 5 in 64-byte frames at a credit-to-beat delay
+  // of 9 cycles under the strict fill check.
+  localparam int FILL_DEST    = 12;
+  localparam int FILL_PASSED  = 4 * 60 + 8;
+  localparam int FILL_WALK    = 4 * 60 + 300;
+  localparam int FILL_SETTLE  = 40;
+  localparam int FILL_DELAY   = 9;
+  localparam int FILL_FRAMES  = 6;
+
+  function automatic bit written(int dest);
+    return model.dest_queue[dest].size() == 0 && model.open_bytes[dest] == 0 && model.gen_count[dest] == 0;
+  endfunction
+
+  task automatic wait_written(int dest);
+    while (!written(dest) && !sync_near(REQUEST_MARGIN))
+      @(posedge clk_core);
+    wait_cycles(FILL_SETTLE);
+  endtask
+
+  task automatic scenario_fill(int useful);
+    bit     ready;
+    longint words;
+    longint alloc;
+
+    first_map();
+    traffic(FILL_DEST, 0, 64, 64);
+    traffic(9, 0, 64, 64);
+    traffic(10, 0, 64, 64);
+    traffic(11, 0, 64, 64);
+    map_clear();
+    map_add(FILL_DEST, 60);
+    map_add(9, 60);
+    map_add(10, 60);
+    map_add(11, 60);
+    map_add(14, 300);
+    write_map();
+    request_swap();
+    wait_swapped();
+    wait_frames(2);
+
+    map_clear();
+    map_add(5, 1200);
+    map_add(5, 40);
+    map_add(5, 24);
+    map_add(5, 16);
+    write_map();
+
+    // The request is made only in a frame whose walk and frames fit.
+    ready = 0;
+    for (int attempt = 0; attempt < 4 && !ready; attempt++) begin
+      wait_frames(1);
+      while (model.position < FILL_PASSED)
+        @(posedge clk_core);
+      traffic(9, (useful >= 2) ? 2 : useful, 64, 64);
+      traffic(10, (useful >= 3) ? 1 : 0, 64, 64);
+      traffic(11, (useful >= 4) ? 1 : 0, 64, 64);
+      while (model.position < FILL_WALK + 16)
+        @(posedge clk_core);
+      traffic(FILL_DEST, 1, 64, 64);
+      wait_written(FILL_DEST);
+      traffic(FILL_DEST, 1, 64, 64);
+      wait_written(FILL_DEST);
+      ready = !sync_near(REQUEST_MARGIN);
+      if (!ready)
+        $display("note cycle %0d: no request in this frame, attempt %0d", model.cycle, attempt);
+    end
+    if (!ready)
+      model.fail("bench: the request before page M was not made");
+    request_swap();
+    traffic(5, -1, 64, 64);
+    model.credit_delay = FILL_DELAY;
+    wait_swapped();
+
+    // fill of 5
+    wait_frames(2);
+    model.strict_dest[5] = 1;
+    words = model.dest_fill_words[5];
+    alloc = model.dest_fill_alloc[5];
+    model.measure = 1;
+    wait_frames(FILL_FRAMES);
+    model.measure = 0;
+    model.strict_dest[5] = 0;
+    $display("held_swap: destination 5 filled %0d of %0d words at a credit-to-beat delay of %0d cycles",
+             model.dest_fill_words[5] - words, model.dest_fill_alloc[5] - alloc, FILL_DELAY);
+    model.credit_delay = 1;
+
+    traffic(FILL_DEST, -1, 256, 384);
+    traffic(9, -1, 256, 384);
+    traffic(10, -1, 256, 384);
+    traffic(11, -1, 256, 384);
+    closing_extra = '{5};
+    closing_map();
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
   initial begin
     string       scenario;
+    string       cut_stage;
+    string       variants [4] = '{"entry", "neighbour", "only", "fill"};
     int unsigned seed_value;
     bit          pass;
     bit          phase_only;
@@ -639,11 +1007,33 @@ module held_swap_tb;
     model.trace = $test$plusargs("trace");
     $display("held_swap scenario %s phase %0d seed %0d period %0.6f ns", scenario, phase, seed_value, period_ns);
 
-    case (scenario)
-      "return":  scenario_return();
-      "cascade": scenario_cascade();
-      default:   model.fail($sformatf("unknown scenario %s", scenario));
-    endcase
+    // cut_STAGE, entryK, neighbourQ and onlyQ
+    cut_stage = "";
+    if (scenario.len() > 4 && scenario.substr(0, 3) == "cut_")
+      cut_stage = scenario.substr(4, scenario.len() - 1);
+    foreach (variants[index]) begin
+      string name;
+      name = variants[index];
+      if (scenario.len() == name.len() + 1 && scenario.substr(0, name.len() - 1) == name &&
+          scenario[name.len()] >= "0" && scenario[name.len()] <= "5") begin
+        cut_variant = name;
+        cut_number  = scenario[name.len()] - "0";
+      end
+    end
+    if (cut_variant == "fill")
+      scenario_fill(cut_number);
+    else if (cut_variant != "")
+      scenario_cut(cut_variant);
+    else if (cut_stage != "" && cut_stage != "current" && cut_stage != "next" && cut_stage != "view" && cut_stage != "queue")
+      model.fail($sformatf("unknown scenario %s", scenario));
+    else if (cut_stage != "")
+      scenario_cut(cut_stage);
+    else if (scenario == "return")
+      scenario_return();
+    else if (scenario == "cascade")
+      scenario_cascade();
+    else
+      model.fail($sformatf("unknown scenario %s", scenario));
 
     // swap phases
     phase_only = 1;
@@ -655,7 +1045,10 @@ module held_swap_tb;
     if (!phase_only)
       model.fail($sformatf("swaps not all at sync phase %0d", phase));
 
-    check.report(scenario == "return", (scenario == "cascade") ? 3 : 1, pass);
+    check.report(scenario == "return", (scenario == "cascade") ? 3 : 1, (cut_stage != "" || cut_variant != "") ? 1 : 2,
+                 cut_stage, (cut_variant == "entry") ? cut_number : -1, (cut_variant == "fill") ? cut_number : -1,
+                 (cut_variant == "only") ? cut_number : -1,
+                 (cut_variant == "neighbour") ? cut_number : -1, pass);
     model.finish_run();
   end
 
