@@ -124,6 +124,9 @@ CLOCK_DIR      := $(LAYOUT_DIR)/final/clock_report
 CLOCK_LOG      := $(CLOCK_DIR)/tables.log
 CLOCK_TEST_LOG := $(CLOCK_DIR)/tables_broken.log
 
+# Figures of another layout whose start sinks are compared with this one's
+CLOCK_REFERENCE_DIR ?=
+
 .PHONY: clock-figures
 clock-figures: $(LAYOUT_DB)
 	@mkdir -p $(CLOCK_DIR)
@@ -135,16 +138,22 @@ clock-figures: $(LAYOUT_DB)
 	done
 
 clock-report: clock-figures
-	@tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_LOG) 2>&1; \
+	@CLOCK_REFERENCE_DIR=$(CLOCK_REFERENCE_DIR) tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_LOG) 2>&1; \
 	    status=$$?; cat $(CLOCK_LOG); exit $$status
 
-# A skew limit of 1 ps must fail the tables, and for its skew.
+# A skew limit of 1 ps must fail the tables, and for its skew, and so must a
+# clock slew limit of 1 ps, for its slew.
 test-clock-report: clock-figures
 	@if SKEW_LIMIT=1 tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_TEST_LOG) 2>&1; then \
 	    echo "FAIL test-clock-report: the report passed a skew limit of 1 ps"; exit 1; fi
 	@grep -q '^FAIL clk_core skew .* over 1 ps' $(CLOCK_TEST_LOG) || \
 	    { echo "FAIL test-clock-report: no skew failure reported"; tail -5 $(CLOCK_TEST_LOG); exit 1; }
 	@echo "PASS test-clock-report: a skew limit of 1 ps failed the report"
+	@if CLOCK_SLEW_LIMIT=1 tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_TEST_LOG) 2>&1; then \
+	    echo "FAIL test-clock-report: the report passed a clock slew limit of 1 ps"; exit 1; fi
+	@grep -q '^FAIL clk_core clock slew .* over 1 ps (TT)' $(CLOCK_TEST_LOG) || \
+	    { echo "FAIL test-clock-report: no clock slew failure reported"; tail -5 $(CLOCK_TEST_LOG); exit 1; }
+	@echo "PASS test-clock-report: a clock slew limit of 1 ps failed the report"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -736,11 +745,28 @@ eco-equiv-handoff: $(ECO_FINAL_DB) $(ECO_FLOORPLAN) $(ECO_NETLIST)
 	    { echo "FAIL eco-equiv-handoff: the ECO hand-off netlist is not proved equal to the patched RTL"; exit 1; }
 	@echo "PASS eco-equiv-handoff: the ECO hand-off netlist is equal to the patched RTL"
 
-eco-clock-report: $(ECO_FINAL_DB)
-	@$(ECO_MAKE) clock-report LAYOUT_DIR=$(ECO_DIR)
+# Start sinks are compared with release 1.1's routed layout, timed the same
+# way at the corners of the shift table.
+ECO_CLOCK_REFERENCE := $(BUILD_DIR)/final/clock_report
+ECO_CLOCK_DIR       := $(ECO_DIR)/final/clock_report
+ECO_SHIFT_TEST_LOG  := $(ECO_CLOCK_DIR)/tables_shift_broken.log
 
-test-eco-clock-report: $(ECO_FINAL_DB)
+.PHONY: eco-clock-reference
+eco-clock-reference: $(ECO_START_DB)
+	@$(ECO_MAKE) clock-figures CLOCK_CORNERS="SS FF"
+
+eco-clock-report: $(ECO_FINAL_DB) eco-clock-reference
+	@$(ECO_MAKE) clock-report LAYOUT_DIR=$(ECO_DIR) CLOCK_REFERENCE_DIR=$(ECO_CLOCK_REFERENCE)
+
+# A shift limit of 0.01 ps must fail the ECO's start sinks.
+test-eco-clock-report: $(ECO_FINAL_DB) eco-clock-reference
 	@$(ECO_MAKE) test-clock-report LAYOUT_DIR=$(ECO_DIR)
+	@if SHIFT_LIMIT=0.01 CLOCK_REFERENCE_DIR=$(ECO_CLOCK_REFERENCE) tclsh scripts/clock_tables.tcl $(ECO_CLOCK_DIR) \
+	        > $(ECO_SHIFT_TEST_LOG) 2>&1; then \
+	    echo "FAIL test-eco-clock-report: the report passed a shift limit of 0.01 ps"; exit 1; fi
+	@grep -q '^FAIL start sink .* shifted by .* beyond 0.01 ps' $(ECO_SHIFT_TEST_LOG) || \
+	    { echo "FAIL test-eco-clock-report: no shift failure reported"; tail -5 $(ECO_SHIFT_TEST_LOG); exit 1; }
+	@echo "PASS test-eco-clock-report: a shift limit of 0.01 ps failed the start sinks"
 
 eco-layout-picture: $(ECO_VIEWS)
 	@$(ECO_MAKE) layout-picture LAYOUT_DIR=$(ECO_DIR) LAYOUT_PICTURE=doc/layout_eco.png

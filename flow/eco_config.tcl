@@ -31,8 +31,9 @@ set eco_place_net_pins    12
 # ----------------------------------------------------------------------------
 # Clock leaves
 # ----------------------------------------------------------------------------
-# A new register joins the nearest leaf of its clock that still has room under
-# the tree's own limits: the sink count of a cluster and its span.
+# New registers are clustered by place under the tree's own limits, the sink
+# count of a cluster and its span across both axes, and each cluster gets a
+# leaf buffer of its own.
 set eco_leaf_sinks        $cts_cluster_size
 set eco_leaf_reach        $cts_cluster_span
 

@@ -477,7 +477,21 @@ unlock $locked
 # ----------------------------------------------------------------------------
 # Clock leaves
 # ----------------------------------------------------------------------------
-proc sink_count {net} {
+# The new registers of each clock are cut into clusters by place, within the
+# start tree's cluster size and span, and each cluster gets a leaf buffer of
+# the start tree's leaf type. Start registers stay on their leaves.
+proc distance {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+proc single_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+    }
+    error "eco_patch: [$inst getName] has no connected input"
+}
+
+proc load_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { incr count }
@@ -485,89 +499,157 @@ proc sink_count {net} {
     return $count
 }
 
-proc distance {first second} {
-    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+proc most_common {names} {
+    set counts [dict create]
+    foreach name $names { dict incr counts $name }
+    return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
 }
 
-# Where no leaf within reach has room, the register joins the least loaded
-# leaf within reach, or of the nearest few, and the report says so.
-set leaf_limit [expr {round($eco_leaf_reach * $dbu)}]
-set sinks      [dict create]
-set leaf_place [dict create]
-set room       [dict create]
-dict for {clock names} $eco_clock_leaves {
-    dict set room $clock 0
-    foreach name $names {
-        set net [net_named $name]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        dict set sinks $name [sink_count $net]
-        dict set leaf_place $name [cell_centre [$driver getInst]]
-        dict incr room $clock [expr {max(0, $eco_leaf_sinks - [sink_count $net])}]
-    }
+proc span_of {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+         [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
-set sinks_before $sinks
-set clock_rows {}
-set over_limit 0
-foreach entry $added_registers {
-    lassign $entry inst clock
-    set here [cell_centre $inst]
-    set rows {}
-    foreach name [dict get $eco_clock_leaves $clock] {
-        if {![dict exists $leaf_place $name]} continue
-        lappend rows [list [distance $here [dict get $leaf_place $name]] $name]
-    }
-    set rows   [lsort -real -index 0 $rows]
-    set choice ""
-    set note   within
-    foreach row $rows {
-        lassign $row length name
-        if {$length > $leaf_limit} break
-        if {[dict get $sinks $name] < $eco_leaf_sinks} {
-            set choice $row
-            break
-        }
-    }
-    if {$choice eq ""} {
-        set near [lmap row $rows { expr {[lindex $row 0] <= $leaf_limit ? $row : [continue]} }]
-        if {[llength $near] == 0} { set near [lrange $rows 0 3] }
-        set choice [lindex $near 0]
-        foreach row $near {
-            if {[dict get $sinks [lindex $row 1]] < [dict get $sinks [lindex $choice 1]]} { set choice $row }
-        }
-        set note over
-        incr over_limit
-    }
-    lassign $choice length name
-    [$inst findITerm CLK] connect [net_named $name]
-    dict incr sinks $name
-    lappend clock_rows [list [$inst getName] $name [expr {$length / double($dbu)}] [dict get $sinks $name] $note]
+
+# Points are lists of x, y and an item. A group over the size or the span is
+# cut across its longer side, in the ratio of the clusters that each part will
+# hold, so that the clusters of one group come out nearly equal.
+proc split_points {points size reach} {
+    set count [llength $points]
+    lassign [span_of $points] width height
+    if {$count <= 1 || ($count <= $size && $width + $height <= $reach)} { return [list $points] }
+    set parts  [expr {max(2, ($count + $size - 1) / $size)}]
+    set cut    [expr {max(1, round($count * ($parts / 2) / double($parts)))}]
+    set points [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
+    concat [split_points [lrange $points 0 [expr {$cut - 1}]] $size $reach] \
+           [split_points [lrange $points $cut end] $size $reach]
 }
-set handle [open [file join $work_dir clock.rpt] w]
-puts $handle [format "%-8s %-32s %8s %8s %8s" tree first_leaf leaves room new]
+
+proc centre_of {points} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+    }
+    list [expr {round($sum_x / [llength $points])}] [expr {round($sum_y / [llength $points])}]
+}
+
+proc place_centred {inst point} {
+    set core   [$::block getCoreArea]
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [lindex $point 0] - [$master getWidth] / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [lindex $point 1] - [$master getHeight] / 2))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+proc clock_buffer {master name} {
+    set inst [odb::dbInst_create $::block $master $name]
+    set net  [odb::dbNet_create $::block "${name}_net"]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    lappend ::clock_buffers $inst
+    return [list $inst $net]
+}
+
+proc driven_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+    error "eco_patch: [$inst getName] drives no net"
+}
+
+# The buffers above a leaf net, leaf buffer first, up to the tree's root buffer
+# below the clock gate or port
+proc buffer_chain {net} {
+    set chain {}
+    while {[$net getFirstOutput] ne "NULL"} {
+        set inst [[$net getFirstOutput] getInst]
+        if {![is_pass_cell $inst]} break
+        lappend chain $inst
+        set net [[single_input $inst] getNet]
+    }
+    return $chain
+}
+
+# The new leaves get a tree of their own, with the start tree's depth, buffer
+# type and largest fanout at each level, hung on the net of the start tree's
+# root buffer. Hung on a start branch net instead, each new branch added a pin
+# and a rerouted wire there and delayed the start registers below it by up to
+# 7.7 ps at SS. On the root net the start tree gains one pin and a short wire,
+# because the new top buffer stands beside the root buffer. The other new
+# buffers stand at the centre of what they drive.
+set leaf_reach    [expr {round($eco_leaf_reach * $dbu)}]
+set clock_buffers {}
+set leaf_rows     {}
+set branch_rows   {}
 dict for {clock names} $eco_clock_leaves {
-    set count 0
+    set paths  [lmap name $names { buffer_chain [net_named $name] }]
+    set depth  [most_common [lmap path $paths { llength $path }]]
+    set paths  [lmap path $paths { expr {[llength $path] == $depth ? $path : [continue]} }]
+    set roots  [lsort -unique [lmap path $paths { lindex $path end }]]
+    if {$depth < 2 || [llength $roots] != 1} {
+        error "eco_patch: the $clock tree has no single root buffer above its leaf buffers"
+    }
+    set root     [lindex $roots 0]
+    set root_net [driven_net $root]
+
+    set points {}
     foreach entry $added_registers {
-        if {[lindex $entry 1] eq $clock} { incr count }
+        lassign $entry inst register_clock
+        if {$register_clock eq $clock} { lappend points [list {*}[cell_centre $inst] $inst] }
     }
-    puts $handle [format "%-8s %-32s %8d %8d %8d" $clock [lindex $names 0] [llength $names] [dict get $room $clock] $count]
-}
-puts $handle ""
-puts $handle [format "%-32s %8s %8s" leaf before after]
-dict for {name count} $sinks {
-    if {$count != [dict get $sinks_before $name]} {
-        puts $handle [format "%-32s %8d %8d" $name [dict get $sinks_before $name] $count]
+    if {![llength $points]} continue
+
+    set leaf_master [$db findMaster [most_common [lmap path $paths { [[lindex $path 0] getMaster] getName }]]]
+    set items {}
+    foreach cluster [split_points $points $eco_leaf_sinks $leaf_reach] {
+        lassign [clock_buffer $leaf_master "eco_clock_leaf_[llength $clock_buffers]"] leaf net
+        foreach point $cluster { [[lindex $point 2] findITerm CLK] connect $net }
+        set centre [centre_of $cluster]
+        place_centred $leaf $centre
+        lappend items [list {*}$centre $leaf]
+        lappend leaf_rows [list $clock [$leaf getName] [llength $cluster] \
+            [expr {[tcl::mathop::+ {*}[span_of $cluster]] / double($dbu)}]]
     }
+
+    for {set level 1} {$level < $depth - 1} {incr level} {
+        set master [$db findMaster [most_common [lmap path $paths { [[lindex $path $level] getMaster] getName }]]]
+        set fanout [tcl::mathfunc::max {*}[lmap path $paths { load_count [driven_net [lindex $path $level]] }]]
+        set next   {}
+        foreach group [split_points $items $fanout inf] {
+            lassign [clock_buffer $master "eco_clock_branch_[llength $clock_buffers]"] branch net
+            foreach item $group { [[lindex $item 2] findITerm A] connect $net }
+            set centre [centre_of $group]
+            if {$level == $depth - 2} {
+                place_centred $branch [cell_centre $root]
+            } else {
+                place_centred $branch $centre
+            }
+            lappend next [list {*}$centre $branch]
+            lappend branch_rows [list $clock [$branch getName] $level [llength $group] \
+                [expr {[distance [cell_centre $branch] $centre] / double($dbu)}]]
+        }
+        set items $next
+    }
+    foreach item $items { [[lindex $item 2] findITerm A] connect $root_net }
 }
+
+# Only new cells move in legalization.
+set locked [lock_start_cells]
+detailed_placement
+unlock $locked
+
+set handle [open [file join $work_dir clock.rpt] w]
+puts $handle [format "%-10s %-28s %8s %10s" clock leaf sinks span_um]
+foreach row $leaf_rows { puts $handle [format "%-10s %-28s %8d %10.1f" {*}$row] }
 puts $handle ""
-puts $handle [format "%-60s %-32s %10s %6s %s" register leaf um sinks limits]
-foreach row $clock_rows { puts $handle [format "%-60s %-32s %10.1f %6d %s" {*}$row] }
+puts $handle [format "%-10s %-28s %6s %8s %10s" clock branch level loads reach_um]
+foreach row $branch_rows { puts $handle [format "%-10s %-28s %6d %8d %10.1f" {*}$row] }
 close $handle
-if {$over_limit} {
-    puts "eco_patch: WARNING $over_limit new registers found no leaf with room under $eco_leaf_sinks sinks within $eco_leaf_reach um; each joins the least loaded leaf within reach (clock.rpt)"
-} else {
-    puts "eco_patch: every new register joins a leaf under $eco_leaf_sinks sinks within $eco_leaf_reach um"
-}
+puts "eco_patch: [llength $leaf_rows] clock leaves under [llength $branch_rows] branch buffers for [llength $added_registers] new registers, at most $eco_leaf_sinks sinks within $eco_leaf_reach um"
 
 # ----------------------------------------------------------------------------
 # Scan enable and reused nets
@@ -761,9 +843,9 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
-# Start cells are kept from the repair, which then buffers only. Hold is
-# repaired in function and then in scan shift, where the new chain links are
-# timed.
+# Start cells and the new clock buffers are kept from the repair, which then
+# buffers only. Hold is repaired in function and then in scan shift, where the
+# new chain links are timed.
 estimate_parasitics -global_routing
 read_constraints_on_wires { estimate_parasitics -global_routing }
 report_checks -path_delay max -corner slow -group_path_count 1 -format end > [file join $work_dir before_repair.rpt]
@@ -773,6 +855,7 @@ proc keep_start_cells {value} {
     foreach inst [$::block getInsts] {
         if {[dict exists $::start_cells [$inst getName]]} { $inst setDoNotTouch $value }
     }
+    foreach inst $::clock_buffers { $inst setDoNotTouch $value }
 }
 
 # Repair keeps to the nets of the change: a net it did not touch keeps its
@@ -867,7 +950,8 @@ puts $handle [format "%-28s %8d" registers_added [llength $added_registers]]
 puts $handle [format "%-28s %8d" registers_removed [llength $removed_registers]]
 puts $handle [format "%-28s %8d" cells_resized [llength $resized]]
 puts $handle [format "%-28s %8d" cells_moved [llength $moved]]
-puts $handle [format "%-28s %8d" leaves_over_limits $over_limit]
+puts $handle [format "%-28s %8d" clock_leaves_added [llength $leaf_rows]]
+puts $handle [format "%-28s %8d" clock_branches_added [llength $branch_rows]]
 puts $handle [format "%-28s %8d" nets_of_change [dict size $change_names]]
 puts $handle [format "%-28s %8d" nets_of_repair $repair_count]
 puts $handle [format "%-28s %8d" start_nets_of_repair $repair_outside]

@@ -162,6 +162,39 @@ dict for {name found} $memory_arrival {
     dict set figures memory $name [dict create clock $clock arrival $time]
 }
 
+# Every sink's arrival is kept, so that another layout's sinks can be compared
+# with it one by one.
+dict set figures arrival $arrival
+dict set figures clock_of $clock_of
+
+# ----------------------------------------------------------------------------
+# Clock slew at the registers
+# ----------------------------------------------------------------------------
+# The slowest edge at each register clock pin, rise or fall
+set slowest [dict create]
+foreach clock $clocks {
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [plain [get_full_name [get_property $pin instance]]]
+        if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne $clock} continue
+        set slew [get_property $pin slew_max]
+        if {![string is double -strict $slew]} {
+            lappend failures "no slew at [plain [get_full_name $pin]]"
+            continue
+        }
+        if {![dict exists $slowest $clock] || $slew > [lindex [dict get $slowest $clock] 0]} {
+            dict set slowest $clock [list $slew [plain [get_full_name $pin]]]
+        }
+    }
+}
+foreach clock $clocks {
+    if {![dict exists $slowest $clock]} {
+        lappend failures "no clock slew measured for $clock"
+        continue
+    }
+    lassign [dict get $slowest $clock] slew pin
+    dict set figures slew $clock [dict create slew $slew pin $pin]
+}
+
 # ----------------------------------------------------------------------------
 # Skew between trees at crossing register pairs
 # ----------------------------------------------------------------------------

@@ -101,7 +101,8 @@ reason = "held on the clk_div4 side while the acknowledge is up, taken on the pc
 # Frozen layout
 # ----------------------------------------------------------------------------
 # The ECO starts from the routed layout of release 1.1. Each cell that it
-# removes and each register that it adds is listed as the check prints it.
+# removes and each register and clock buffer that it adds is listed as the
+# check prints it.
 [frozen]
 start  = "build/final/ds_mapper.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -144,6 +145,10 @@ except = [
     "u_scheduler.next_context[39]$_DFFE_PP_",
     "u_scheduler.next_context[40]$_DFFE_PP_",
     "u_scheduler.view_parked[*]$_DFF_P_",
+    # leaf and branch buffers of the added registers' own tree, which hangs
+    # on the net of the start tree's root buffer
+    "eco_clock_leaf_*",
+    "eco_clock_branch_*",
     # gates of the old cones that no longer drive anything
     "_40663_", "_41717_", "_41739_", "_41751_", "_41767_", "_41816_",
     "_41826_", "_41827_", "_41838_", "_41839_", "_41842_", "_41843_",
@@ -188,4 +193,4 @@ except = [
     "remap4333", "remap4496", "remap4499", "remap4502", "remap4503",
     "remap4504", "remap4505", "remap4506", "remap4507"
 ]
-reason = "the scheduler's parked lengths add registers whose clock pins join the existing leaf nets, and the gates of the changed cones that drive nothing are removed"
+reason = "the scheduler's parked lengths add registers, which get leaf buffers of their own under new branch buffers on the root net of their clock, so that no start leaf takes more sinks and no start driver is resized, and the gates of the changed cones that drive nothing are removed"
