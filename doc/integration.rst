@@ -810,7 +810,7 @@ merge must put the memories' own layouts into these cells.
 Release 1.2 changes the scheduler by an ECO on the routed layout of release
 1.1. ``make eco-handoff`` writes the views of section 2 from the ECO's
 layout into build/eco/handoff/, and reads them back. The changes that a chip
-sees are listed below, from run r31.
+sees are listed below, from run r33.
 
 .. list-table::
    :header-rows: 1
@@ -826,26 +826,26 @@ sees are listed below, from run r31.
      - unchanged
      - section 2.4
    * - Netlist
-     - 794 registers more in the scheduler, 48,618 placed instances
-       without fill
+     - 794 registers more in the scheduler, on clock leaves of their own,
+       48,857 placed instances without fill
      - 44,714
    * - Scan chains
      - eight chains of 1,215 or 1,216 flops, same ports
      - eight chains
    * - clk_div4 latest insertion, SS/TT/FF
-     - 289.6 / 213.5 / 170.6 ps
+     - 281.6 / 207.0 / 164.7 ps
      - 274.7 / 203.6 / 163.0 ps
    * - clk_div4 mean register arrival, SS/TT/FF
-     - 278.5 / 204.3 / 162.2 ps
+     - 272.1 / 200.0 / 159.0 ps
      - 266.5 / 196.3 / 156.1 ps
    * - clk_core and pclk insertion
      - within 0.2 ps of release 1.1
      - section 5
    * - Read-back worst setup and hold
-     - 87.1 ps (SS), 13.6 ps (FF)
+     - 86.8 ps (SS), 14.2 ps (FF)
      - section 2.3
    * - Power at the workload, TT
-     - 60.25 mW
+     - 60.2 mW
      - 59.8 mW
    * - Static IR drop
      - 1.08 %

@@ -346,3 +346,14 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,475.3
      - r32_release.rst
+   * - r33
+     - after 6b253e4
+     - ECO with clock leaves of its own for the added registers, judged
+       with frozen, timing, layout and drc
+     - +90.7
+     - 0
+     - +13.7
+     - \-
+     - 0
+     - 16,493.1
+     - r33_eco_clock_leaves.rst
