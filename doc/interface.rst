@@ -229,6 +229,57 @@ its slot leaves with the first credit of its destination after the commit.
 Which lengths are read ahead depends on the scheduler's timing, so the exact
 credit that carries a slot is not part of the interface.
 
+The commit of a frame is not seen at the pins, so the slot of an open frame
+is bounded by the header of the frame's last fragment on fec_data. The
+commit comes at least 14 core cycles before that header, and a slot freed at
+the commit can leave with any credit of its destination from 3 core cycles
+after the commit. The slot of every frame, open or not, is therefore
+returned at the latest with the later of two credits: the word credit of the
+frame's first queue word, and the first credit of its destination in or
+after the 11th core cycle before that header. The two latencies come from
+the pipeline as listed below, in core cycles after the clk_div4 edge that
+ends the commit's cycle. Queueing, a second half word and fec_take low only
+make the data path longer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Path
+     - Step
+     - Cycle
+   * - slot
+     - slot_freed registered by the scheduler
+     - 0
+   * - slot
+     - pending count read, word credit registered at the next clk_div2 edge
+     - 2
+   * - slot
+     - word credit on credit_valid
+     - 3
+   * - data
+     - descriptor of the last fragment registered, at the earliest (a
+       fragment that ends a frame needs its length)
+     - 0
+   * - data
+     - descriptor queue written at the next clk_div4 edge
+     - 4
+   * - data
+     - word planned and queue read requested
+     - 6
+   * - data
+     - through the realigner's two clk_div2 stages
+     - 10
+   * - data
+     - header check register
+     - 12
+   * - data
+     - output queue written
+     - 13
+   * - data
+     - header on fec_data, with fec_take high and the output queue empty
+     - 14
+
 The credit-to-beat delay counts from the cycle in which credit_valid returns
 a credit to the cycle in which the traffic manager presents the beat that
 uses it. Full rate holds for a credit-to-beat delay of at most 9 core cycles
@@ -252,6 +303,16 @@ words. The fill that it gives at each delay is listed below.
      - 24,528 of 24,720 words (99.22%)
 
 The sign-off bench runs the single run at a delay of 1 core cycle.
+
+Full rate up to a delay of 9 core cycles for one destination rests on the
+early release of frame slots. With early release turned off in a trial copy
+of the scheduler, the same single run loses fill from a delay of 1 core
+cycle (24,664 of 24,720 words, and 24,446 at 8 and 9). Where other
+destinations of 64-byte frames share the map, early release changed no fill
+at any delay from 1 to 20. A destination of 1,200 words at the head of the
+map then lost fill at each frame start from a delay of 2 core cycles with
+one other destination of 36 words, and from 1 with two others, with or
+without early release (run r34).
 
 Other traffic was measured only in the workload run, with 64 destinations,
 frames of 64 to about 1500 bytes and the bench's credit-to-beat delay of 1

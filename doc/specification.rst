@@ -1227,9 +1227,23 @@ keeps it under these rules.
   lanes, 12 bits), 768 bits for 64 destinations. It cannot overflow,
   because a destination has at most one early-released length.
 
-A destination that a swap removes from the active page is therefore out of
-the walk's stages from the first frame of the new page on, and its held
-entry is parked within a few clk_div4 cycles. After any sequence of swaps,
+A held entry is parked by the end of the second clk_div4 cycle in which its
+destination is in none of the stages, because one entry is parked a cycle
+and at most two are held. An assertion in the scheduler fails a simulation
+in which an entry stays ready to park for three cycles.
+
+A destination that a swap removes from the active page is out of the walk's
+stages once the old page's walk has ended and the new page is active. Either
+restart of the walk, by the swap request's preload or by the closing piece of
+a walk that fec_frame_sync cuts (section 10.7), loads only the new page's
+first entry and clears the next allocation, the views and the current
+allocation. No held entry of an old destination is added after that, because
+a length is kept only for a destination in one of the stages when its read
+returns. The held entry of a removed destination is therefore parked within
+the first two clk_div4 cycles in which the new page is active and the old
+page's walk has ended. The bound counts from the walk's end and not from the
+frame start, because the closing piece of a cut walk waits for room under the
+in-flight limit and in the descriptor queue. After any sequence of swaps,
 held entries of destinations outside the active page keep no destination in
 the map from early release or from the lookahead entries. Release 1.1 kept
 such an entry held until the destination was served again, and while two
@@ -1255,6 +1269,17 @@ With two removed destinations holding lengths, one remaining destination of
 delay of 9 core cycles, against 100.00 % for a control of the same pages and
 traffic with nothing kept, and 99.68 % at a delay of 1 (run r29). Release 1.2
 fills 100.00 % in the same case.
+
+A second frame released early together with the first frame's commit
+changed no fill and no credit in any run. In the single run, 3,224 slots
+were released at a commit and 22 when a length read ahead was kept, because
+a frame's length mostly arrives with its close while the destination is
+served. A trial copy of the scheduler without that release filled exactly
+as release 1.2 at credit-to-beat delays of 10, 11 and 12 core cycles
+(24,616, 24,616 and 24,528 of 24,720 words), and at 13, 14, 16 and 20, and
+in the removed-destination case at delays of 1 to 16 its credits matched
+release 1.2's cycle for cycle (run r34). The rule is kept, because it is
+what bounds the parked store to one length a destination.
 
 
 11 Verification plan
