@@ -357,3 +357,24 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,493.1
      - r33_eco_clock_leaves.rst
+   * - r34
+     - a2c01b5
+     - held-entry simulation and bench case: cut walks, each held
+       position, slot check of open frames, mutant attempts
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r34_held_positions.rst
+   * - r35
+     - 4c20561
+     - whole sign-off of the final ECO, recorded (SIGNOFF OPEN, mutants)
+     - +90.7
+     - 0
+     - +13.7
+     - \-
+     - 0
+     - 16,493.1
+     - r35_eco_record.rst
