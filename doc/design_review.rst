@@ -454,3 +454,76 @@ outcome of each are listed below.
        The ECO's recorded figures are committed before the release commit.
        make signoff builds and judges both.
      - runs r30 and r31 (clean checkout of the release commit)
+
+7 Review of the release 1.2 completion
+======================================
+
+Reading release 1.2 after run r32 found a path to the release 1.1 weakness
+that no run exercised, a slot check turned off in the case, survivors that
+no test had tried to reach and a clock tree near its slew limit. The plan
+to finish the release was reviewed by reading, and its findings and the
+outcome of each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R6-1
+     - A fill FIGURE or a separate control run catches no mutant. Only a
+       failing or hanging run counts, and the bench already has its twelve
+       runs.
+     - moderate
+     - Each new case is a check that fails inside the single run under
+       ``+removed=1``: the slot check of open frames, the removal at a cut
+       walk and the replay of each held position. The twelve runs take
+       5.8 s together. The attempts leave mutants 24, 27 and 29 standing,
+       for the reasons in signoff/pending.
+     - run r34 (hand copies of each mutant), run r35 (mutants check and the
+       survivors' command files)
+   * - R6-2
+     - A slot check left failing in a sign-off bench run stops the bench,
+       gate-level and mutants checks, so the bar can never be judged.
+     - serious
+     - The slot check follows the ds_mapper Interface, section 3.2, for
+       open frames, bounded by the header of the frame's last fragment
+       with a latency from the pipeline. The design meets it, so no failing
+       form is needed; a dequeue with a delayed slot release fails it.
+     - run r34, run r35 (bench 17 of 17, gatesim 24 of 24)
+   * - R6-3
+     - A pins-only case cannot confirm which queue position or lookahead
+       entry held a length, so "each position in turn" is unshown.
+     - moderate
+     - The held-entry simulation prints the lookahead entry and queue
+       position of each scenario, and its traffic, timed from the model,
+       is replayed in the bench case. Queue position 3 cannot decide a
+       parking.
+     - ``make eco-held-swap`` (176 runs), run r34
+   * - R6-4
+     - New leaf buffers on start clock nets whose drivers cannot be
+       resized clock the start sinks later, moving hold and the crossing
+       skews.
+     - serious
+     - The added registers get 34 leaves of their own under a small tree
+       hung on clk_div4's root net, so no start leaf or branch takes load.
+       The clock report gives every start sink's arrival shift against
+       release 1.1 at SS and FF, with a bound of 8 ps; the worst is +7.4 ps
+       at SS. Hold is +13.7 ps on routed parasitics in both modes.
+     - ``make eco-clock-report`` and ``test-eco-clock-report``, runs r33
+       and r35
+   * - R6-5
+     - A change to the scheduler patch after the mutant attempts redraws
+       the mutants and changes the registers that the exceptions and leaf
+       clusters assume; the pending row then names mutants that no longer
+       exist.
+     - moderate
+     - The cut walk needed no change to the parking logic; the patch gained
+       only an assertion, which adds no cell. The mutants, exceptions and
+       clusters were judged on the final patch, recorded, and the record
+       committed before the release commit.
+     - runs r35 and r36 (``make signoff`` from a clean checkout of the
+       release commit)

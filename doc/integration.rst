@@ -853,3 +853,11 @@ sees are listed below, from run r33.
 
 clk_div4 reaches no port register, so the chip's balance with the block,
 which the timing models give for clk_core and pclk, does not change.
+
+The credit pins behave as in release 1.1, except which credit carries a
+frame slot, which the ds_mapper Interface, section 3.2, leaves open. A frame
+that is sent while still open returns its slot after its commit. The
+Interface bounds that slot by the header of the frame's last fragment on
+fec_data: it leaves at the latest with the first credit of its destination
+11 core cycles before that header, or with its frame's first word credit if
+that comes later. A traffic manager that counts slots needs no change.
