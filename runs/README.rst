@@ -378,3 +378,25 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,493.1
      - r35_eco_record.rst
+   * - r36
+     - 174224a
+     - whole sign-off of release 1.1 and the final ECO from a clean
+       checkout (SIGNOFF PASS and SIGNOFF OPEN, mutants)
+     - +90.7
+     - 0
+     - +13.7
+     - \-
+     - 0
+     - 16,493.1
+     - r36_release_signoff.rst
+   * - r37
+     - 174224a
+     - release sign-off run of the final ECO on the r36 build (SIGNOFF
+       FAIL, mutants)
+     - +90.7
+     - 0
+     - +13.7
+     - \-
+     - 0
+     - 16,493.1
+     - r37_release.rst
