@@ -141,7 +141,7 @@ module dequeue #(
         else $error("dequeue: descriptor queue overflow");
       assert (desc_fill || push_lanes <= 11'(2 * DEPTH))
         else $error("dequeue: fragment of %0d bytes is longer than its ring", desc_bytes);
-      assert (!desc_fill || (desc_fill_words != 4'd0 && desc_fill_words <= 4'd8))
+      assert (!desc_fill || (desc_fill_words != 4'd0 && desc_fill_words <= 4'd9))
         else $error("dequeue: fill piece of %0d words", desc_fill_words);
     end
   end

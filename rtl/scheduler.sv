@@ -62,26 +62,34 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // Parameters and types
   // --------------------------------------------------------------------------
-  localparam int DEPTH           = 2 * (768 / NUM_DEST);
-  localparam int SLOTS           = 256 / NUM_DEST;
-  localparam int INDEX_W         = $clog2(DEPTH);
-  localparam int SLOT_W          = $clog2(SLOTS);
-  localparam bit SLOT_FROM_COUNT = (8 % SLOTS) == 0;
-  localparam int IN_FLIGHT_LIMIT = 48;
-  localparam int IN_FLIGHT_LOW   = 32;
-  localparam int FILL_MAX        = 8;
-  localparam int FILL_PENDING    = 4;
-  localparam int MIN_ALLOC       = 8;
-  localparam int FRAME_GUARD     = 40;
-  localparam int LENGTH_LATENCY  = 1;
-  localparam int LOOKAHEAD       = 6;
-  localparam int QUEUE_ENTRIES   = 4;
-  localparam int DESC_ENTRIES    = 8;
+  localparam int DEPTH            = 2 * (768 / NUM_DEST);
+  localparam int SLOTS            = 256 / NUM_DEST;
+  localparam int INDEX_W          = $clog2(DEPTH);
+  localparam int SLOT_W           = $clog2(SLOTS);
+  localparam bit SLOT_FROM_COUNT  = (8 % SLOTS) == 0;
+  localparam int IN_FLIGHT_LIMIT  = 48;
+  localparam int IN_FLIGHT_LOW    = 32;
+  localparam int FILL_MAX         = 8;
+  localparam int FILL_PENDING     = 4;
+  localparam int LENGTH_WAIT      = 26;
+  localparam int LENGTH_WAIT_NEXT = 22;
+  localparam int MIN_ALLOC        = 8;
+  localparam int FRAME_GUARD      = 40;
+  localparam int LENGTH_LATENCY   = 1;
+  localparam int LOOKAHEAD        = 6;
+  localparam int QUEUE_ENTRIES    = 4;
+  localparam int DESC_ENTRIES     = 8;
 
   // Counts are kept only as wide as their comparisons need: a frame's lanes
   // still to send always fit the ring, so lanes are counted modulo 128; word
   // and frame counts are compared with the write side modulo 64 and 8.
+  // A parked length is the first uncommitted frame's, with its slot released
+  // while the destination was outside the walk's stages.
   typedef struct packed {
+    logic               parked;
+    logic               parked_aborted;
+    logic [2:0]         parked_tail;
+    logic [6:0]         parked_lanes;
     logic [SLOT_W-1:0]  slot;
     logic [2:0]         committed;
     logic               aborted;
@@ -102,6 +110,7 @@ module scheduler #(
   } entry_t;
 
   localparam int CONTEXT_W = $bits(context_t);
+  localparam int PARKED_W  = 12;
 
   function automatic logic [SLOT_W-1:0] first_slot(logic [2:0] committed, logic [SLOT_W-1:0] slot);
     if (SLOT_FROM_COUNT) begin
@@ -242,6 +251,9 @@ module scheduler #(
 
   context_t                   context_read;
   logic                       writeback_valid;
+  logic                       park_valid;
+  logic [5:0]                 park_dest;
+  logic [PARKED_W-1:0]        park_data;
   logic [VIEWS*6-1:0]         upcoming_dest;
   logic [VIEWS*CONTEXT_W-1:0] upcoming_view;
 
@@ -250,6 +262,7 @@ module scheduler #(
   scheduler_context #(
     .NUM_DEST (NUM_DEST),
     .WIDTH    (CONTEXT_W),
+    .PARKED_W (PARKED_W),
     .VIEWS    (VIEWS)
   ) u_context (
     .clk         (clk),
@@ -257,6 +270,9 @@ module scheduler #(
     .write_valid (writeback_valid),
     .write_dest  (cur_dest),
     .write_data  (context_next),
+    .park_valid  (park_valid),
+    .park_dest   (park_dest),
+    .park_data   (park_data),
     .read_dest   (queue_head.dest),
     .read_data   (context_read),
     .view_dest   (upcoming_dest),
@@ -407,13 +423,28 @@ module scheduler #(
   assign length_after = closed_after.found ? closed_after : length_after_read;
   assign length_next  = closed_next.found ? closed_next : length_next_read;
 
-  assign length_same_read  = find_length(cur_dest, cur_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
+  function automatic length_t parked_length(context_t entry);
+    length_t result;
+    result.found   = 1'b1;
+    result.lanes   = entry.parked_lanes;
+    result.tail    = entry.parked_tail;
+    result.aborted = entry.parked_aborted;
+    return result;
+  endfunction
+
+  length_t length_same_found;
+  length_t length_next_found;
+
+  assign length_same_read  = cur_context.parked ? parked_length(cur_context) : length_same_found;
+  assign length_next_read  = next_context.parked ? parked_length(next_context) : length_next_found;
+
+  assign length_same_found = find_length(cur_dest, cur_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
                                     lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
   assign length_after_read = find_length(cur_dest, cur_slot_after, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
                                     lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
-  assign length_next_read  = find_length(next_dest, next_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
+  assign length_next_found = find_length(next_dest, next_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
                                     lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
 
@@ -535,6 +566,9 @@ module scheduler #(
 
   // While a length read is outstanding the fill covers one clk_div4 cycle of
   // output only, so the fragment behind it follows as soon as possible.
+  // Otherwise the last 9 words of an allocation go as one piece: split as 7
+  // and 2 behind a one-lane fragment, an 11-word allocation would take three
+  // descriptors, fewer than 4 words each, and the output would run dry.
   logic [3:0] fill_cap;
 
   assign fill_cap = blocked ? 4'(FILL_PENDING) : 4'(FILL_MAX);
@@ -543,7 +577,7 @@ module scheduler #(
     if (left > 7'(fill_cap) + 7'd1) begin
       fill_words = fill_cap;
     end else if (left == 7'(fill_cap) + 7'd1) begin
-      fill_words = fill_cap - 4'd1;
+      fill_words = blocked ? fill_cap - 4'd1 : left[3:0];
     end else begin
       fill_words = left[3:0];
     end
@@ -563,6 +597,8 @@ module scheduler #(
   logic        serve;
   logic        use_frag;
   logic        wait_fill;
+  logic        length_arriving;
+  logic        wait_length;
   logic        issue;
   logic        issue_frag;
   logic [6:0]  issue_words;
@@ -596,11 +632,18 @@ module scheduler #(
   assign wait_fill    = walking & ~cur_idle & (in_flight >= 8'(IN_FLIGHT_LOW)) & (left > 7'd1)
                       & (~use_frag | (frag_small & (in_flight >= 8'(IN_FLIGHT_LOW + FILL_MAX)))
                          | (frag_tiny & desc_backlog));
-  assign issue        = room & (closing | (serve & ~wait_fill));
+  // An awaited length is read at once and arrives within two cycles, so the
+  // scheduler waits for it while the words in flight cover the wait and the
+  // 14 core cycles from a descriptor to the pins, rather than push fill in
+  // front of data that is already in the block.
+  assign length_arriving = request_valid[0] & (request_dest[0] == cur_dest) & (request_slot[0] == cur_slot);
+  assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1)
+                         & (in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT)));
+  assign issue        = room & (closing | (serve & ~wait_fill & ~wait_length));
   assign issue_frag   = issue & serve & use_frag;
   assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
   assign left_after   = cur_left - 18'(issue_words);
-  assign alloc_done   = issue & serve & (issue_frag ? frag_alloc_end : (left <= 7'(fill_cap)));
+  assign alloc_done   = issue & serve & (issue_frag ? frag_alloc_end : (7'(fill_words) == left));
   assign open_after   = closing | (alloc_done & cur_final);
 
   // --------------------------------------------------------------------------
@@ -635,6 +678,7 @@ module scheduler #(
   always_comb begin
     context_next = cur_context;
     if (commit) begin
+      context_next.parked    = 1'b0;
       context_next.committed = cur_context.committed + 3'd1;
       context_next.slot      = SLOT_FROM_COUNT ? '0 : cur_slot_after;
       context_next.known     = 1'b1;
@@ -976,6 +1020,7 @@ module scheduler #(
   logic [2:0]         view_committed   [VIEWS];
   logic [SLOT_W-1:0]  view_stored      [VIEWS];
   logic [2:0]         view_closed      [VIEWS];
+  logic [VIEWS-1:0]   view_parked;
   logic [VIEWS-1:0]   view_ok;
   logic [SLOT_W-1:0]  view_slot        [VIEWS];
 
@@ -1005,6 +1050,7 @@ module scheduler #(
       view_dest[v]      <= upcoming[v].dest;
       view_committed[v] <= upcoming_context[v].committed;
       view_stored[v]    <= upcoming_context[v].slot;
+      view_parked[v]    <= upcoming_context[v].parked;
       view_closed[v]    <= closed_frames[upcoming[v].dest*4 +: 3];
     end
   end
@@ -1019,7 +1065,7 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // Length reads
   // --------------------------------------------------------------------------
-  localparam int CANDIDATES = 6 + VIEWS;
+  localparam int CANDIDATES = 7 + 2 * VIEWS;
 
   logic              candidate_valid [CANDIDATES];
   logic [5:0]        candidate_dest  [CANDIDATES];
@@ -1036,75 +1082,93 @@ module scheduler #(
 
   assign next_ahead = next_closed - next_context.committed;
 
-  // Candidates in order of priority: the current destination's first frame,
-  // its second frame when the allocation reaches it, the next allocation,
-  // the waiting allocations, then the second frames of the next and the
-  // current allocation in any case, and last the current destination's third
-  // frame, so that short frames can be committed one per cycle. The next
-  // allocation's second frame goes first, because a short allocation needs
-  // it one cycle after it loads, while the current one does not reach its
-  // own second frame unless the read is urgent.
-  logic second_valid;
-  logic second_urgent;
-  logic cur_first_held;
-  logic first_releasing;
+  logic [2:0] view_ahead [VIEWS];
 
   always_comb begin
-    cur_first_held = 1'b0;
-    for (int i = 0; i < LOOKAHEAD; i++) begin
-      if (lookahead_valid[i] && lookahead_held[i] && lookahead_dest[i] == cur_dest && lookahead_slot[i] == cur_slot) begin
-        cur_first_held = 1'b1;
-      end
+    for (int v = 0; v < VIEWS; v++) begin
+      view_ahead[v] = view_closed[v] - view_committed[v];
     end
   end
 
-  assign second_valid  = cur_serves & frame_closed & (closed_ahead != 3'd1);
-  assign second_urgent = ~cur_context.known & cur_length_valid & (left > hit_lanes + 7'd2);
+  // The current allocation reaches its destination's second uncommitted
+  // frame unless the first frame's known length fills it.
+  logic second_unreached;
+  logic cur_reach;
 
   always_comb begin
-    candidate_valid[0] = cur_serves & frame_closed & ~closed_same.found;
+    if (!cur_length_valid) begin
+      second_unreached = 1'b0;
+    end else if (cur_context.known) begin
+      second_unreached = {1'b0, left} <= 8'(cur_context.lanes) + 8'(cur_length_lanes) + 8'd3;
+    end else begin
+      second_unreached = {1'b0, left} <= 8'(hit_lanes) + 8'd2;
+    end
+  end
+
+  assign cur_reach = cur_length_valid & ~second_unreached;
+
+  // Candidates in the walk's order of need: the current destination's first
+  // uncommitted frame, its second and third when the allocation reaches
+  // them, the next allocation's first two frames, the waiting allocations'
+  // first frames, and last the current destination's later frames in any
+  // case.
+  logic second_valid;
+  logic third_valid;
+
+  assign second_valid = cur_serves & frame_closed & (closed_ahead != 3'd1) & ~(closed_after.found & commit);
+  assign third_valid  = cur_serves & (closed_ahead > 3'd2);
+
+  always_comb begin
+    candidate_valid[0] = cur_serves & frame_closed & ~closed_same.found & ~cur_context.parked;
     candidate_dest[0]  = cur_dest;
     candidate_slot[0]  = cur_slot;
     // A close caught for the current allocation's second frame is kept only
     // at a commit in the same cycle, so only then is its length read skipped.
-    candidate_valid[1] = second_valid & second_urgent & ~(closed_after.found & commit);
+    candidate_valid[1] = second_valid & cur_reach;
     candidate_dest[1]  = cur_dest;
     candidate_slot[1]  = cur_slot_after;
+    candidate_valid[2] = third_valid & cur_reach;
+    candidate_dest[2]  = cur_dest;
+    candidate_slot[2]  = cur_slot_third;
     // A close caught for the next allocation is kept only if that allocation
     // loads in the same cycle, so only then is its length read skipped.
-    candidate_valid[2] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0)
-                       & ~(closed_next.found & load_current);
-    candidate_dest[2]  = next_dest;
-    candidate_slot[2]  = next_slot;
+    candidate_valid[3] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0)
+                       & ~(closed_next.found & load_current) & ~next_context.parked;
+    candidate_dest[3]  = next_dest;
+    candidate_slot[3]  = next_slot;
+    candidate_valid[4] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead > 3'd1);
+    candidate_dest[4]  = next_dest;
+    candidate_slot[4]  = next_slot_after;
     for (int v = 0; v < VIEWS; v++) begin
-      candidate_valid[3+v] = view_ok[v] & (view_closed[v] != view_committed[v]);
-      candidate_dest[3+v]  = view_dest[v];
-      candidate_slot[3+v]  = view_slot[v];
+      candidate_valid[5+2*v] = view_ok[v] & (view_ahead[v] != 3'd0) & ~view_parked[v];
+      candidate_dest[5+2*v]  = view_dest[v];
+      candidate_slot[5+2*v]  = view_slot[v];
+      candidate_valid[6+2*v] = view_ok[v] & (view_ahead[v] > 3'd1);
+      candidate_dest[6+2*v]  = view_dest[v];
+      candidate_slot[6+2*v]  = slot_after(view_slot[v]);
     end
-    candidate_valid[CANDIDATES-3] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead > 3'd1);
-    candidate_dest[CANDIDATES-3]  = next_dest;
-    candidate_slot[CANDIDATES-3]  = next_slot_after;
-    candidate_valid[CANDIDATES-2] = second_valid & ~(closed_after.found & commit);
+    candidate_valid[CANDIDATES-2] = second_valid;
     candidate_dest[CANDIDATES-2]  = cur_dest;
     candidate_slot[CANDIDATES-2]  = cur_slot_after;
-    candidate_valid[CANDIDATES-1] = cur_serves & (closed_ahead > 3'd2);
+    candidate_valid[CANDIDATES-1] = third_valid;
     candidate_dest[CANDIDATES-1]  = cur_dest;
     candidate_slot[CANDIDATES-1]  = cur_slot_third;
-    for (int c = 0; c < CANDIDATES; c++) begin
-      candidate_release[c] = 1'b0;
-    end
     candidate_frame[0]            = cur_context.committed;
     candidate_frame[1]            = cur_context.committed + 3'd1;
-    candidate_frame[2]            = next_context.committed;
+    candidate_frame[2]            = cur_context.committed + 3'd2;
+    candidate_frame[3]            = next_context.committed;
+    candidate_frame[4]            = next_context.committed + 3'd1;
     for (int v = 0; v < VIEWS; v++) begin
-      candidate_frame[3+v] = view_committed[v];
+      candidate_frame[5+2*v] = view_committed[v];
+      candidate_frame[6+2*v] = view_committed[v] + 3'd1;
     end
-    candidate_frame[CANDIDATES-3] = next_context.committed + 3'd1;
     candidate_frame[CANDIDATES-2] = cur_context.committed + 3'd1;
     candidate_frame[CANDIDATES-1] = cur_context.committed + 3'd2;
-    candidate_release[0]            = 1'b1;
-    candidate_release[1]            = cur_first_held | first_releasing | commit;
-    candidate_release[CANDIDATES-2] = cur_first_held | first_releasing | commit;
+    // Only the first uncommitted frame's slot is released at a read, so that
+    // a destination never has more than one released length uncommitted.
+    for (int c = 0; c < CANDIDATES; c++) begin
+      candidate_release[c] = c == 0;
+    end
     for (int c = 0; c < CANDIDATES; c++) begin
       candidate_free[c] = candidate_valid[c];
       for (int i = 0; i < LOOKAHEAD; i++) begin
@@ -1167,27 +1231,13 @@ module scheduler #(
   // Lookahead store
   // --------------------------------------------------------------------------
   // A returned length is kept only for the next three frames of the current
-  // allocation, the next two of the next allocation or the first frame of a
-  // waiting allocation; any other entry may go, except a held one.
+  // allocation or the next two of the next or a waiting allocation; any other
+  // entry may go, except a held one.
   logic [5:0]         return_dest;
   logic [SLOT_W-1:0]  return_slot;
   logic               return_useful;
-  logic [LOOKAHEAD-1:0] entry_useful;
   logic [LOOKAHEAD-1:0] victim;
 
-  function automatic logic tag_useful(logic [5:0] dest, logic [SLOT_W-1:0] slot,
-                                      logic cur_ok, logic [5:0] cur_d, logic [SLOT_W-1:0] cur_s0, logic [SLOT_W-1:0] cur_s1,
-                                      logic [SLOT_W-1:0] cur_s2,
-                                      logic next_ok, logic [5:0] next_d, logic [SLOT_W-1:0] next_s0, logic [SLOT_W-1:0] next_s1,
-                                      logic [VIEWS-1:0] view_ok_in, logic [5:0] view_d [VIEWS], logic [SLOT_W-1:0] view_s [VIEWS]);
-    logic useful;
-    useful = (cur_ok && dest == cur_d && (slot == cur_s0 || slot == cur_s1 || slot == cur_s2))
-          || (next_ok && dest == next_d && (slot == next_s0 || slot == next_s1));
-    for (int v = 0; v < VIEWS; v++) begin
-      useful = useful || (view_ok_in[v] && dest == view_d[v] && slot == view_s[v]);
-    end
-    return useful;
-  endfunction
 
   assign return_dest   = request_dest[LENGTH_LATENCY];
   assign return_slot   = request_slot[LENGTH_LATENCY];
@@ -1211,67 +1261,119 @@ module scheduler #(
       return_pending = (return_after_next < 3'd2);
     end else begin
       for (int v = 0; v < VIEWS; v++) begin
-        if (view_ok[v] && return_dest == view_dest[v] && return_frame == view_committed[v]) begin
+        if (view_ok[v] && return_dest == view_dest[v] && (return_frame - view_committed[v]) < 3'd2) begin
           return_pending = 1'b1;
         end
       end
     end
   end
 
-  assign return_useful = request_valid[LENGTH_LATENCY]
-                       & ~(commit & return_hit)
-                       & return_pending
-                       & tag_useful(return_dest, return_slot, cur_valid, cur_dest, cur_slot, cur_slot_after, cur_slot_third,
-                                    next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot);
 
-  // The useful tags can outnumber the entries. A length read ahead for a
-  // later allocation then replaces one of the current destination's frames
-  // that its allocation does not reach. Those are read last and can be read
-  // again.
-  logic                 return_needed;
-  logic [LOOKAHEAD-1:0] entry_needed;
-  logic                 second_unreached;
-  logic [SLOT_W-1:0]    cur_slot_reached;
+  // The useful tags can outnumber the entries. Each tag is ranked by the
+  // walk's order of need, and a returned length replaces the entry needed
+  // last, if that one is needed later than the return. A held entry is never
+  // replaced.
+  logic [3:0]           return_rank;
+  logic [3:0]           entry_rank [LOOKAHEAD];
+  logic [3:0]           worst_rank;
 
-  always_comb begin
-    if (!cur_length_valid) begin
-      second_unreached = 1'b0;
-    end else if (cur_context.known) begin
-      second_unreached = {1'b0, left} <= 8'(cur_context.lanes) + 8'(cur_length_lanes) + 8'd3;
-    end else begin
-      second_unreached = {1'b0, left} <= 8'(hit_lanes) + 8'd2;
+  localparam logic [3:0] RANK_FREE = 4'd15;
+
+  function automatic logic [3:0] need_rank(logic [5:0] dest, logic [SLOT_W-1:0] slot,
+                                           logic cur_ok, logic [5:0] cur_d, logic [SLOT_W-1:0] cur_s0,
+                                           logic [SLOT_W-1:0] cur_s1, logic [SLOT_W-1:0] cur_s2, logic reached,
+                                           logic next_ok, logic [5:0] next_d, logic [SLOT_W-1:0] next_s0, logic [SLOT_W-1:0] next_s1,
+                                           logic [VIEWS-1:0] view_ok_in, logic [5:0] view_d [VIEWS], logic [SLOT_W-1:0] view_s [VIEWS]);
+    logic [3:0] rank;
+    rank = RANK_FREE;
+    for (int v = VIEWS - 1; v >= 0; v--) begin
+      if (view_ok_in[v] && dest == view_d[v] && slot == slot_after(view_s[v])) begin
+        rank = 4'(7 + 2 * v);
+      end
+      if (view_ok_in[v] && dest == view_d[v] && slot == view_s[v]) begin
+        rank = 4'(6 + 2 * v);
+      end
     end
-  end
+    if (next_ok && dest == next_d && slot == next_s1) rank = 4'd5;
+    if (next_ok && dest == next_d && slot == next_s0) rank = 4'd4;
+    if (cur_ok && dest == cur_d && slot == cur_s2)    rank = reached ? 4'd3 : 4'd10;
+    if (cur_ok && dest == cur_d && slot == cur_s1)    rank = reached ? 4'd2 : 4'd10;
+    if (cur_ok && dest == cur_d && slot == cur_s0)    rank = 4'd1;
+    return rank;
+  endfunction
 
-  assign cur_slot_reached = second_unreached ? cur_slot : cur_slot_after;
-  assign return_needed    = tag_useful(return_dest, return_slot, cur_valid, cur_dest, cur_slot, cur_slot_reached, cur_slot,
-                                       next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot);
+  assign return_rank = need_rank(return_dest, return_slot, cur_valid, cur_dest, cur_slot, cur_slot_after, cur_slot_third,
+                                 cur_reach, next_valid, next_dest, next_slot, next_slot_after,
+                                 view_ok, view_dest, view_slot);
+
+  assign return_useful = request_valid[LENGTH_LATENCY] & ~(commit & return_hit) & return_pending
+                       & (return_rank != RANK_FREE);
 
   always_comb begin
     logic found;
-    logic spare_found;
-    found       = 1'b0;
-    spare_found = 1'b0;
+    worst_rank = return_rank;
     for (int i = 0; i < LOOKAHEAD; i++) begin
-      entry_useful[i] = lookahead_valid[i]
-                      & (lookahead_held[i]
-                         | tag_useful(lookahead_dest[i], lookahead_slot[i], cur_valid, cur_dest, cur_slot, cur_slot_after, cur_slot_third,
-                                      next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot));
-      entry_needed[i] = lookahead_valid[i]
-                      & (lookahead_held[i]
-                         | tag_useful(lookahead_dest[i], lookahead_slot[i], cur_valid, cur_dest, cur_slot, cur_slot_reached, cur_slot,
-                                      next_valid, next_dest, next_slot, next_slot_after, view_ok, view_dest, view_slot));
-      victim[i] = ~found & ~entry_useful[i];
-      if (!entry_useful[i]) begin
-        found = 1'b1;
+      if (!lookahead_valid[i]) begin
+        entry_rank[i] = RANK_FREE;
+      end else if (lookahead_held[i]) begin
+        entry_rank[i] = 4'd0;
+      end else begin
+        entry_rank[i] = need_rank(lookahead_dest[i], lookahead_slot[i], cur_valid, cur_dest, cur_slot, cur_slot_after,
+                                  cur_slot_third, cur_reach, next_valid, next_dest, next_slot, next_slot_after,
+                                  view_ok, view_dest, view_slot);
+      end
+      if (entry_rank[i] > worst_rank) begin
+        worst_rank = entry_rank[i];
       end
     end
-    if (!found && return_needed) begin
-      for (int i = 0; i < LOOKAHEAD; i++) begin
-        victim[i] = ~spare_found & ~entry_needed[i];
-        if (!entry_needed[i]) begin
-          spare_found = 1'b1;
-        end
+    found = 1'b0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      victim[i] = ~found & (entry_rank[i] == worst_rank) & (worst_rank > return_rank);
+      found     = found | victim[i];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Parking of held lengths
+  // --------------------------------------------------------------------------
+  // A held length whose destination has left the walk's stages moves into
+  // that destination's context, so that a destination removed by a swap
+  // keeps no lookahead entry and no share of the held limit. Its slot is
+  // already released, so the length is never read again from the memory. A
+  // destination in the current or next stage, a view or the first three queue
+  // positions is left alone, because its context is being read or has a copy
+  // there. The last queue position is read by no stage, and a held
+  // destination stands there only while it is also the current allocation.
+  logic [LOOKAHEAD-1:0] park_ready;
+  logic [LOOKAHEAD-1:0] park_select;
+
+  always_comb begin
+    logic found;
+    logic staged;
+    found = 1'b0;
+    for (int i = 0; i < LOOKAHEAD; i++) begin
+      staged = (cur_valid && cur_dest == lookahead_dest[i]) || (next_valid && next_dest == lookahead_dest[i]);
+      for (int q = 0; q < QUEUE_ENTRIES - 1; q++) begin
+        staged = staged || (3'(q) < queue_count && queue_entry[q].dest == lookahead_dest[i]);
+      end
+      for (int v = 0; v < VIEWS; v++) begin
+        staged = staged || (view_valid[v] && view_dest[v] == lookahead_dest[i]);
+      end
+      park_ready[i]  = lookahead_valid[i] & lookahead_held[i] & ~staged;
+      park_select[i] = park_ready[i] & ~found;
+      found          = found | park_ready[i];
+    end
+  end
+
+  always_comb begin
+    park_valid = 1'b0;
+    park_dest  = lookahead_dest[0];
+    park_data  = {1'b1, lookahead_aborted[0], lookahead_tail[0], lookahead_lanes[0]};
+    for (int i = LOOKAHEAD - 1; i >= 0; i--) begin
+      if (park_select[i]) begin
+        park_valid = 1'b1;
+        park_dest  = lookahead_dest[i];
+        park_data  = {1'b1, lookahead_aborted[i], lookahead_tail[i], lookahead_lanes[i]};
       end
     end
   end
@@ -1282,7 +1384,7 @@ module scheduler #(
         lookahead_valid[i] <= 1'b0;
       end else if (return_useful && victim[i]) begin
         lookahead_valid[i] <= 1'b1;
-      end else if (commit && hit_vector[i]) begin
+      end else if ((commit && hit_vector[i]) || park_select[i]) begin
         lookahead_valid[i] <= 1'b0;
       end
     end
@@ -1293,10 +1395,10 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // A frame's slot is released when its length is read and kept, so the write
   // side may reuse the length entry. A length read ahead is kept in a held
-  // entry until the frame is committed, and it is released only when every
-  // earlier frame of its destination has been, because the write side reuses
-  // the entries in order. Any other frame is released at its commit, which
-  // wins when both fall in one cycle.
+  // entry, or parked, until the frame is committed, and it is released only
+  // when every earlier frame of its destination has been, because the write
+  // side reuses the entries in order. Any other frame is released at its
+  // commit, which wins when both fall in one cycle.
   localparam int HELD_MAX = 2;
 
   logic                 store_found;
@@ -1307,7 +1409,7 @@ module scheduler #(
   always_comb begin
     store_found       = 1'b0;
     held_count        = 3'd0;
-    release_at_commit = commit;
+    release_at_commit = commit & ~cur_context.parked;
     for (int i = 0; i < LOOKAHEAD; i++) begin
       store_found = store_found | victim[i];
       held_count  = held_count + 3'(lookahead_valid[i] & lookahead_held[i]);
@@ -1319,7 +1421,6 @@ module scheduler #(
 
   assign release_at_store = return_useful & store_found & request_release[LENGTH_LATENCY]
                           & (held_count < 3'(HELD_MAX)) & ~release_at_commit;
-  assign first_releasing  = release_at_store & (return_dest == cur_dest) & (return_slot == cur_slot);
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < LOOKAHEAD; i++) begin
@@ -1394,7 +1495,13 @@ module scheduler #(
         else $error("scheduler: map entry queue overflow");
       assert (!(issue && serve && 18'(issue_words) > cur_left))
         else $error("scheduler: descriptor exceeds its allocation");
+      // One held entry is parked a cycle and at most two are held, so an
+      // entry may be outside the walk's stages for two cycles, never three.
+      assert ((park_ready & $past(park_ready) & $past(park_ready, 2)) == '0)
+        else $error("scheduler: held length outside the walk's stages for three cycles, entries %b", park_ready);
     end
   end
+
+
 
 endmodule

@@ -4,15 +4,19 @@
 module scheduler_context #(
   parameter int NUM_DEST = 64,
   parameter int WIDTH    = 38,
+  parameter int PARKED_W = 12,
   parameter int VIEWS    = 2
 ) (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             write_valid,
-  input  logic [5:0]       write_dest,
-  input  logic [WIDTH-1:0] write_data,
-  input  logic [5:0]       read_dest,
-  output logic [WIDTH-1:0] read_data,
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   write_valid,
+  input  logic [5:0]             write_dest,
+  input  logic [WIDTH-1:0]       write_data,
+  input  logic                   park_valid,
+  input  logic [5:0]             park_dest,
+  input  logic [PARKED_W-1:0]    park_data,
+  input  logic [5:0]             read_dest,
+  output logic [WIDTH-1:0]       read_data,
   input  logic [VIEWS*6-1:0]     view_dest,
   output logic [VIEWS*WIDTH-1:0] view_data
 );
@@ -25,6 +29,8 @@ module scheduler_context #(
         context_entry[d] <= '0;
       end else if (write_valid && write_dest == 6'(d)) begin
         context_entry[d] <= write_data;
+      end else if (park_valid && park_dest == 6'(d)) begin
+        context_entry[d][WIDTH-1 -: PARKED_W] <= park_data;
       end
     end
   end
