@@ -84,19 +84,37 @@ set small_h [um [$small_master_obj getHeight]]
 # rows of at least min_row_width between the halos.
 set channel_least [expr {max($queue_channel, $min_row_width + 2 * $macro_halo_x)}]
 set band_width    [expr {6 * $queue_w + 3 * $channel_least}]
-set core_area     [expr {($cell_area + $macro_area) / $target_utilization}]
+set used_area     [expr {$cell_area + $macro_area}]
+set core_area     [expr {$used_area / $target_utilization}]
 set ratio_width   [expr {sqrt($core_area / $target_aspect)}]
 set derived_width  [snap_up [expr {max($band_width, $ratio_width)}] $site_w]
 set derived_height [snap_up [expr {$core_area / $derived_width}] $row_h]
-puts [format "floorplan: derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
-    $derived_width $derived_height $frozen_core_width $frozen_core_height]
 
-# The frozen outline holds from RTL freeze on; a netlist that no longer fits
-# it at the target utilization stops the flow.
-set core_width    $frozen_core_width
-set core_height   $frozen_core_height
-if {$core_width < $band_width || ($cell_area + $macro_area) / ($core_width * $core_height) > $target_utilization + 0.01} {
-    error "floorplan: the netlist does not fit the frozen core of $core_width x $core_height um"
+# ----------------------------------------------------------------------------
+# Frozen outline
+# ----------------------------------------------------------------------------
+# Once frozen, the outline must still hold the netlist within the tolerance of
+# the target utilization and keep the band's width, so a grown or shrunk
+# netlist stops here rather than in a crowded or half-empty placement.
+set frozen [expr {$frozen_core_width ne "" && $frozen_core_height ne ""}]
+if {$frozen} {
+    puts [format "floorplan: derived core %.3f x %.3f um, frozen core %.3f x %.3f um" \
+        $derived_width $derived_height $frozen_core_width $frozen_core_height]
+    set frozen_utilization [expr {$used_area / ($frozen_core_width * $frozen_core_height)}]
+    if {$frozen_core_width < $band_width} {
+        error [format "floorplan: the frozen core width %.3f um is under the band's %.3f um" \
+            $frozen_core_width $band_width]
+    }
+    if {abs($frozen_utilization - $target_utilization) > $outline_tolerance} {
+        error [format "floorplan: the netlist fills %.3f of the frozen core, outside %.2f +- %.2f; derived core %.3f x %.3f um" \
+            $frozen_utilization $target_utilization $outline_tolerance $derived_width $derived_height]
+    }
+    set core_width  $frozen_core_width
+    set core_height $frozen_core_height
+} else {
+    puts [format "floorplan: derived core %.3f x %.3f um, no frozen core" $derived_width $derived_height]
+    set core_width  $derived_width
+    set core_height $derived_height
 }
 set queue_channel [expr {($core_width - 6 * $queue_w) / 3.0}]
 
@@ -253,7 +271,13 @@ puts $handle [format "%-22s %10.1f" core_area_um2     $core_real]
 puts $handle [format "%-22s %10.3f" aspect_ratio      [expr {$core_height / $core_width}]]
 puts $handle [format "%-22s %10.1f" cell_area_um2     $cell_area]
 puts $handle [format "%-22s %10.1f" macro_area_um2    $macro_area]
-puts $handle [format "%-22s %10.3f" utilization       [expr {($cell_area + $macro_area) / $core_real}]]
+puts $handle [format "%-22s %10.3f" utilization       [expr {$used_area / $core_real}]]
+puts $handle [format "%-22s %10.3f" band_width_um     $band_width]
+puts $handle [format "%-22s %10.3f" ratio_width_um    $ratio_width]
+puts $handle [format "%-22s %10.3f" derived_width_um  $derived_width]
+puts $handle [format "%-22s %10.3f" derived_height_um $derived_height]
+puts $handle [format "%-22s %10s" frozen_width_um  [expr {$frozen ? [format %.3f $frozen_core_width] : "none"}]]
+puts $handle [format "%-22s %10s" frozen_height_um [expr {$frozen ? [format %.3f $frozen_core_height] : "none"}]]
 puts $handle [format "%-22s %10.3f" queue_channel_um  $queue_channel]
 foreach entry $keepouts {
     puts $handle [format "keepout %-36s %8.3f %8.3f %8.3f %8.3f" {*}$entry]

@@ -34,7 +34,11 @@ proc fail {text} {
 # Targets
 # ----------------------------------------------------------------------------
 set want_utilization  0.53
-set utilization_low   0.50
+set want_tolerance    0.01
+# The outline starts the netlist at the target within the tolerance, and
+# placement only adds taps, scan twins and buffers, so a placed design under
+# that start has lost cells.
+set utilization_low   [expr {$want_utilization - $want_tolerance}]
 set utilization_high  0.60
 set want_layers       {M2 M7}
 set want_chains       8
@@ -47,6 +51,9 @@ set most_tap_distance 30.0
 # ----------------------------------------------------------------------------
 if {abs($target_utilization - $want_utilization) > 0.001} {
     fail "setting target_utilization is $target_utilization, not $want_utilization"
+}
+if {$outline_tolerance > $want_tolerance} {
+    fail "setting outline_tolerance $outline_tolerance exceeds $want_tolerance"
 }
 if {$signal_layers ne [join $want_layers -]} {
     fail "setting signal_layers is $signal_layers, not [join $want_layers -]"
