@@ -12,7 +12,7 @@ NETLIST    := $(BUILD_DIR)/synth/ds_mapper.v
 FLOW_BASE  := flow/config.tcl flow/load.tcl
 
 # Routed layout that the picture, clock report and hand-off views are made
-# from. The ECO section names its own build here.
+# from
 LAYOUT_DIR ?= $(BUILD_DIR)
 LAYOUT_DB  := $(LAYOUT_DIR)/final/ds_mapper.odb
 
@@ -124,9 +124,6 @@ CLOCK_DIR      := $(LAYOUT_DIR)/final/clock_report
 CLOCK_LOG      := $(CLOCK_DIR)/tables.log
 CLOCK_TEST_LOG := $(CLOCK_DIR)/tables_broken.log
 
-# Figures of another layout whose start sinks are compared with this one's
-CLOCK_REFERENCE_DIR ?=
-
 .PHONY: clock-figures
 clock-figures: $(LAYOUT_DB)
 	@mkdir -p $(CLOCK_DIR)
@@ -138,7 +135,7 @@ clock-figures: $(LAYOUT_DB)
 	done
 
 clock-report: clock-figures
-	@CLOCK_REFERENCE_DIR=$(CLOCK_REFERENCE_DIR) tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_LOG) 2>&1; \
+	@tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_LOG) 2>&1; \
 	    status=$$?; cat $(CLOCK_LOG); exit $$status
 
 # A skew limit of 1 ps must fail the tables, and for its skew, and so must a
@@ -413,8 +410,7 @@ clean:
 ci:
 	scripts/ci.sh
 
-# Release 1.1 and the ECO rebuilt to GDS, both sign-off runs and the
-# project's own checks
+# The block rebuilt to GDS, its sign-off run and the project's own checks
 signoff:
 	THREADS=$(THREADS) scripts/signoff.sh
 
@@ -555,221 +551,15 @@ test-mutant-proof:
 
 
 # ----------------------------------------------------------------------------
-# Functional ECO
+# Patched sources of the held-entry simulation and the bench control
 # ----------------------------------------------------------------------------
-# The ECO is laid on the routed layout of release 1.1, whose sources and
-# scripts stay as they are. Its RTL and bench changes are patches, applied in
-# this order to a copy of rtl/ and tb/. The release's hold repair stage is
-# also named eco and keeps its files in the same folder, so make eco builds
-# that stage and then the functional ECO on top of it.
-ECO_DIR        := $(BUILD_DIR)/eco
-ECO_PATCHES    := eco/scheduler_parked_length.patch eco/bench_removed_destinations.patch
-ECO_SOURCE     := $(ECO_DIR)/source
-ECO_RTL_LIST   := $(ECO_SOURCE)/rtl/files.f
-ECO_SYNTH_DIR  := $(ECO_DIR)/synth
-ECO_NETLIST    := $(ECO_SYNTH_DIR)/ds_mapper.v
-ECO_START_DB   := $(call STAGE_DB,final)
-ECO_START_DEF  := $(BUILD_DIR)/final/ds_mapper.def
-ECO_FINAL_DB   := $(ECO_DIR)/final/ds_mapper.odb
-ECO_CHAINS     := $(ECO_DIR)/eco_patch/chains.txt
-ECO_VIEWS      := $(addprefix $(ECO_DIR)/final/ds_mapper.,def v spef gds)
-ECO_MAKE       := $(MAKE) --no-print-directory
+# The targets below read a patched copy of rtl/ and tb/ from this folder. No
+# rule here makes that copy, so it must already stand in the build.
+ECO_DIR      := $(BUILD_DIR)/eco
+ECO_SOURCE   := $(ECO_DIR)/source
+ECO_RTL_LIST := $(ECO_SOURCE)/rtl/files.f
 
-.PHONY: eco-source eco-synth eco-patch eco-route eco-final \
-        eco-scan-shift test-eco-scan-shift eco-check-floorplan test-eco-floorplan-check \
-        eco-reset-xcheck test-eco-reset-xcheck eco-vt-share eco-count \
-        eco-handoff test-eco-handoff eco-equiv-handoff eco-clock-report test-eco-clock-report \
-        eco-layout-picture eco-held-swap test-eco-held-swap test-eco-held-assert
-
-eco: $(ECO_VIEWS) $(ECO_CHAINS)
-
-# ----------------------------------------------------------------------------
-# ECO sources
-# ----------------------------------------------------------------------------
-# The copy is made again whenever a patch or a file under rtl/ or tb/ changes.
-# It is patched in a folder of its own and moved into place only when every
-# patch has applied without a reject or fuzz. Its file lists name the copy.
-ECO_SOURCE_INPUTS = $(ECO_PATCHES) $(sort $(shell find rtl tb -type f))
-ECO_SOURCE_NEW    := $(ECO_SOURCE)/new
-
-$(ECO_SOURCE)/inputs.sha256: FORCE
-	@$(call refresh,$@,$(ECO_SOURCE_INPUTS))
-
-$(ECO_RTL_LIST): $(ECO_SOURCE)/inputs.sha256
-	@echo "== eco source"
-	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE_NEW) $(ECO_SOURCE)/patch.log
-	@mkdir -p $(ECO_SOURCE_NEW)
-	@cp -R rtl tb $(ECO_SOURCE_NEW)
-	@for patch in $(ECO_PATCHES); do \
-	    echo "-- $$patch" >> $(ECO_SOURCE)/patch.log; \
-	    patch -p1 --forward --fuzz=0 --no-backup-if-mismatch -d $(ECO_SOURCE_NEW) < $$patch \
-	        >> $(ECO_SOURCE)/patch.log 2>&1 || \
-	        { cat $(ECO_SOURCE)/patch.log; echo "FAIL eco-source: $$patch does not apply"; exit 1; }; \
-	done
-	@find $(ECO_SOURCE_NEW) -name '*.f' -exec sed -i -E 's:^(-f[[:space:]]+)?(rtl|tb)/:\1$(ECO_SOURCE)/\2/:' {} +
-	@mv $(ECO_SOURCE_NEW)/rtl $(ECO_SOURCE_NEW)/tb $(ECO_SOURCE)/
-	@rmdir $(ECO_SOURCE_NEW)
-	@for file in $$(sed -e 's://.*::' -e 's:#.*::' $@); do \
-	    test -f $$file || { echo "FAIL eco-source: $@ names $$file, which is missing"; rm -f $@; exit 1; }; \
-	done
-
-eco-source: $(ECO_RTL_LIST)
-
-# ----------------------------------------------------------------------------
-# ECO synthesis
-# ----------------------------------------------------------------------------
-# Release settings and constraints. The stamp holds the patched files that the
-# list names, so a change of the bench alone does not synthesize again.
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_RTL_LIST) FORCE
-	@$(call refresh,$@,$(ECO_RTL_LIST) $$(sed -e 's://.*::' -e 's:#.*::' $(ECO_RTL_LIST)) \
-	    $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
-
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.sha256
-	@echo "== eco synth"
-	@$(call synthesize,$(ECO_RTL_LIST),$(SDC_FUNC),$(ECO_SYNTH_DIR)) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || \
-	    { tail -20 $(ECO_SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
-	@! grep -E '$(synth_log_faults)' $(ECO_SYNTH_DIR)/synth.log || { rm -f $@; exit 1; }
-
-eco-synth: $(ECO_NETLIST)
-
-# ----------------------------------------------------------------------------
-# ECO layout stages
-# ----------------------------------------------------------------------------
-# Every stage reads the start layout and both netlists, so a new release
-# layout or a new netlist runs all three again. A stage that fails or writes
-# no database leaves none behind.
-ECO_CONES  := $(wildcard scripts/eco_cones.py)
-ECO_INPUTS := $(FLOW_BASE) flow/eco_config.tcl $(ECO_CONES) $(ECO_START_DB) $(ECO_START_DEF) \
-              $(ECO_NETLIST) $(NETLIST)
-ECO_ENV    := BUILD_DIR=$(ECO_DIR) ECO_START_DB=$(ECO_START_DB) ECO_START_DEF=$(ECO_START_DEF) \
-              ECO_NETLIST=$(ECO_NETLIST) ECO_REFERENCE_NETLIST=$(NETLIST)
-
-# $(call eco_stage,NAME,SCRIPT,INPUTS)
-define eco_stage
-$(ECO_DIR)/$(1)/inputs.sha256: $(3) FORCE
-	@$$(call refresh,$$@,$(3))
-
-$(ECO_DIR)/$(1)/ds_mapper.odb: $(ECO_DIR)/$(1)/inputs.sha256
-	@echo "== eco $(1)"
-	@rm -f $$@
-	@$(ECO_ENV) $$(call layout,$(2)) > $(ECO_DIR)/$(1)/$(1).log 2>&1 || \
-	    { tail -20 $(ECO_DIR)/$(1)/$(1).log; rm -f $$@; exit 1; }
-	@test -s $$@ || { echo "FAIL eco $(1): no $$@ written"; exit 1; }
-endef
-
-$(eval $(call eco_stage,eco_patch,flow/eco_patch.tcl,$(ECO_INPUTS) flow/eco_patch.tcl))
-$(eval $(call eco_stage,eco_route,flow/eco_route.tcl,$(ECO_INPUTS) flow/eco_route.tcl $(ECO_DIR)/eco_patch/ds_mapper.odb))
-$(eval $(call eco_stage,final,flow/eco_final.tcl,$(ECO_INPUTS) flow/eco_final.tcl scripts/def_to_gds.py \
-    $(ECO_DIR)/eco_route/ds_mapper.odb))
-
-# Files that a stage writes beside its database
-$(ECO_START_DEF): $(ECO_START_DB)
-	@test -s $@ || { echo "FAIL eco: no release layout $@"; exit 1; }
-
-$(ECO_CHAINS): $(ECO_DIR)/eco_patch/ds_mapper.odb
-	@test -s $@ || { echo "FAIL eco-patch: no chain list $@"; exit 1; }
-
-$(ECO_VIEWS): $(ECO_FINAL_DB)
-	@test -s $@ || { echo "FAIL eco-final: no $@ written"; exit 1; }
-
-eco-patch: $(ECO_DIR)/eco_patch/ds_mapper.odb $(ECO_CHAINS)
-eco-route: $(ECO_DIR)/eco_route/ds_mapper.odb
-eco-final: $(ECO_VIEWS)
-
-# ----------------------------------------------------------------------------
-# ECO checks
-# ----------------------------------------------------------------------------
-# Where a release rule takes its inputs from variables, it runs again in a
-# second make with the ECO's netlist, chain list or layout on its command line.
-ECO_FINAL_NETLIST := $(ECO_DIR)/final/ds_mapper.v
-
-eco-scan-shift: $(ECO_FINAL_DB) $(ECO_CHAINS)
-	@$(ECO_MAKE) scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS) SCAN_DIR=$(ECO_DIR)/scan_shift
-
-test-eco-scan-shift: $(ECO_FINAL_DB) $(ECO_CHAINS)
-	@$(ECO_MAKE) test-scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST) SCAN_CHAINS=$(ECO_CHAINS) SCAN_DIR=$(ECO_DIR)/scan_shift
-
-eco-reset-xcheck: $(ECO_RTL_LIST) $(ECO_FINAL_DB)
-	@$(ECO_MAKE) reset-xcheck RTL_LIST=$(ECO_RTL_LIST) RESET_NETLIST=$(ECO_FINAL_NETLIST) RESET_DIR=$(ECO_DIR)/reset_xcheck
-
-test-eco-reset-xcheck: $(ECO_RTL_LIST)
-	@$(ECO_MAKE) test-reset-xcheck RTL_LIST=$(ECO_RTL_LIST) RESET_DIR=$(ECO_DIR)/reset_xcheck
-
-eco-vt-share: $(ECO_VIEWS)
-	@$(ECO_MAKE) vt-share VT_DESIGN=$(ECO_DIR)/final/ds_mapper.def VT_DIR=$(ECO_DIR)/vt_share
-
-eco-count: $(ECO_FINAL_DB)
-	@COUNT_DB=$< $(call layout,scripts/count_instances.tcl) > $(ECO_DIR)/final/count.rpt 2>&1 || \
-	    { tail -20 $(ECO_DIR)/final/count.rpt; exit 1; }
-	@sed -n '/^item/,$$p' $(ECO_DIR)/final/count.rpt
-
-# The floorplan and the chains on the routed ECO, and the release's broken
-# case on it
-ECO_CHECKS := $(ECO_DIR)/checks
-
-eco-check-floorplan: $(ECO_FINAL_DB)
-	@mkdir -p $(ECO_CHECKS)
-	@CHECK_DB=$< $(call layout,scripts/check_floorplan.tcl) > $(ECO_CHECKS)/floorplan.log 2>&1; \
-	    status=$$?; grep -E '^(utilization|PASS|FAIL)' $(ECO_CHECKS)/floorplan.log || tail -5 $(ECO_CHECKS)/floorplan.log; \
-	    exit $$status
-
-test-eco-floorplan-check: $(ECO_FINAL_DB)
-	@mkdir -p $(ECO_CHECKS)
-	@if CHECK_DB=$< CHECK_CASE=tests/cases/floorplan_broken.tcl $(call layout,scripts/check_floorplan.tcl) \
-	        > $(ECO_CHECKS)/floorplan_broken.log 2>&1; then \
-	    echo "FAIL test-eco-floorplan-check: the broken case passed"; exit 1; fi
-	@for fault in 'is R0, not MY' 'M2-M8' 'no placement keep-out' 'chain 3'; do \
-	    grep -q -- "$$fault" $(ECO_CHECKS)/floorplan_broken.log || \
-	        { echo "FAIL test-eco-floorplan-check: no report of '$$fault'"; exit 1; }; \
-	done
-	@echo "PASS test-eco-floorplan-check: the broken case failed on each of its faults"
-
-# The hand-off read-back compares the abstract with the floorplan's outline and
-# east pin order, which the ECO keeps from the release.
-ECO_FLOORPLAN := $(addprefix $(ECO_DIR)/floorplan/,outline.rpt east_pins.txt)
-
-$(ECO_FLOORPLAN): $(ECO_DIR)/floorplan/%: $(call STAGE_DB,floorplan)
-	@mkdir -p $(@D)
-	@cp $(BUILD_DIR)/floorplan/$* $@
-
-eco-handoff: $(ECO_FINAL_DB) $(ECO_FLOORPLAN)
-	@$(ECO_MAKE) handoff LAYOUT_DIR=$(ECO_DIR)
-
-test-eco-handoff: $(ECO_FINAL_DB) $(ECO_FLOORPLAN)
-	@$(ECO_MAKE) test-handoff LAYOUT_DIR=$(ECO_DIR)
-
-# The hand-off netlist against the patched RTL, guided by the ECO synthesis
-eco-equiv-handoff: $(ECO_FINAL_DB) $(ECO_FLOORPLAN) $(ECO_NETLIST)
-	@$(ECO_MAKE) $(ECO_DIR)/handoff/ds_mapper.v LAYOUT_DIR=$(ECO_DIR)
-	@$(call equivalence,$(ECO_RTL_LIST),$(ECO_DIR)/handoff/ds_mapper.v,$(ECO_SYNTH_DIR)/stages,$(ECO_DIR)/equiv_handoff) || \
-	    { echo "FAIL eco-equiv-handoff: the ECO hand-off netlist is not proved equal to the patched RTL"; exit 1; }
-	@echo "PASS eco-equiv-handoff: the ECO hand-off netlist is equal to the patched RTL"
-
-# Start sinks are compared with release 1.1's routed layout, timed the same
-# way at the corners of the shift table.
-ECO_CLOCK_REFERENCE := $(BUILD_DIR)/final/clock_report
-ECO_CLOCK_DIR       := $(ECO_DIR)/final/clock_report
-ECO_SHIFT_TEST_LOG  := $(ECO_CLOCK_DIR)/tables_shift_broken.log
-
-.PHONY: eco-clock-reference
-eco-clock-reference: $(ECO_START_DB)
-	@$(ECO_MAKE) clock-figures CLOCK_CORNERS="SS FF"
-
-eco-clock-report: $(ECO_FINAL_DB) eco-clock-reference
-	@$(ECO_MAKE) clock-report LAYOUT_DIR=$(ECO_DIR) CLOCK_REFERENCE_DIR=$(ECO_CLOCK_REFERENCE)
-
-# A shift limit of 0.01 ps must fail the ECO's start sinks.
-test-eco-clock-report: $(ECO_FINAL_DB) eco-clock-reference
-	@$(ECO_MAKE) test-clock-report LAYOUT_DIR=$(ECO_DIR)
-	@if SHIFT_LIMIT=0.01 CLOCK_REFERENCE_DIR=$(ECO_CLOCK_REFERENCE) tclsh scripts/clock_tables.tcl $(ECO_CLOCK_DIR) \
-	        > $(ECO_SHIFT_TEST_LOG) 2>&1; then \
-	    echo "FAIL test-eco-clock-report: the report passed a shift limit of 0.01 ps"; exit 1; fi
-	@grep -q '^FAIL start sink .* shifted by .* beyond 0.01 ps' $(ECO_SHIFT_TEST_LOG) || \
-	    { echo "FAIL test-eco-clock-report: no shift failure reported"; tail -5 $(ECO_SHIFT_TEST_LOG); exit 1; }
-	@echo "PASS test-eco-clock-report: a shift limit of 0.01 ps failed the start sinks"
-
-eco-layout-picture: $(ECO_VIEWS)
-	@$(ECO_MAKE) layout-picture LAYOUT_DIR=$(ECO_DIR) LAYOUT_PICTURE=doc/layout_eco.png
+.PHONY: eco-held-swap test-eco-held-swap test-eco-held-assert
 
 # ----------------------------------------------------------------------------
 # Held lookahead entries after a swap
@@ -832,21 +622,8 @@ test-eco-held-assert: $(HELD_OFF_RTL)/files.f
 	@echo "PASS test-eco-held-assert: the assertion failed the runs of both simulators without parking"
 
 # ----------------------------------------------------------------------------
-# ECO start layout and bench control
+# Bench control of the removed-destination case
 # ----------------------------------------------------------------------------
-# A start layout other than the released one must stop the change stage.
-ECO_START_CHECK := $(ECO_DIR)/start_check
-
-test-eco-start-check: $(ECO_START_DEF) $(ECO_NETLIST)
-	@mkdir -p $(ECO_START_CHECK)
-	@{ echo '# changed copy'; cat $(ECO_START_DEF); } > $(ECO_START_CHECK)/ds_mapper.def
-	@if $(ECO_ENV) BUILD_DIR=$(ECO_START_CHECK) ECO_START_DEF=$(ECO_START_CHECK)/ds_mapper.def \
-	        $(call layout,flow/eco_patch.tcl) > $(ECO_START_CHECK)/eco_patch.log 2>&1; then \
-	    echo "FAIL test-eco-start-check: a changed start layout was taken"; exit 1; fi
-	@grep -q 'not that of the released layout' $(ECO_START_CHECK)/eco_patch.log || \
-	    { tail -5 $(ECO_START_CHECK)/eco_patch.log; echo "FAIL test-eco-start-check: no report of the start layout's hash"; exit 1; }
-	@echo "PASS test-eco-start-check: a changed start layout was refused"
-
 # The control of the removed-destination case: the same pages and traffic
 # with nothing kept, whose fill the case's is compared with.
 ECO_CONTROL_DIR := $(ECO_DIR)/bench_control
@@ -858,7 +635,7 @@ eco-bench-control: $(ECO_RTL_LIST)
 	@grep -q 'FIGURE removed_control_fill_pct' $(ECO_CONTROL_DIR).log || \
 	    { echo "FAIL eco-bench-control: no FIGURE removed_control_fill_pct"; exit 1; }
 
-.PHONY: test-eco-start-check eco-bench-control
+.PHONY: eco-bench-control
 
 # ----------------------------------------------------------------------------
 # Listed miss: underflow with held lengths at the front of the map

@@ -808,8 +808,8 @@ merge must put the memories' own layouts into these cells.
 ==============
 
 Release 1.2 changes the scheduler by an ECO on the routed layout of release
-1.1. ``make eco-handoff`` writes the views of section 2 from the ECO's
-layout into build/eco/handoff/, and reads them back. The changes that a chip
+1.1. The views of section 2 were written from the ECO's layout and read
+back. The changes that a chip
 sees are listed below, from run r33.
 
 .. list-table::

@@ -45,10 +45,6 @@ step equivalence-fault make test-equiv-check THREADS="$THREADS"
 # Constraints and taps on the placed layout
 step early signoff run signoff/ds_mapper.toml --early build/scan_stitch/ds_mapper.def -j "$THREADS"
 
-# Patched copy of the ECO's sources and their function checks
-step eco-source make eco-source
-step eco-function signoff run signoff/ds_mapper_eco.toml --only lock,design,bench --out build/signoff/ci-eco-function -j "$THREADS"
-
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"

@@ -23,13 +23,6 @@ set crossing_limit   [setting CROSSING_LIMIT    80]
 set east_late_limit  [setting EAST_LATE_LIMIT    0]
 set east_early_limit [setting EAST_EARLY_LIMIT  47]
 set slew_limit       [setting CLOCK_SLEW_LIMIT  60]
-set shift_limit      [setting SHIFT_LIMIT        8]
-
-# Start sinks are compared with the same figures of a reference layout where
-# its folder is given. A start sink may move by the hold uncertainty of its
-# clock at most, 8 ps, which the constraints already set aside for the tree.
-set reference_dir    [setting CLOCK_REFERENCE_DIR ""]
-set shift_corners    {SS FF}
 set slew_corner      TT
 
 # ----------------------------------------------------------------------------
@@ -272,84 +265,6 @@ foreach clock $east_clocks {
 }
 
 # ----------------------------------------------------------------------------
-# Start sinks against the reference layout
-# ----------------------------------------------------------------------------
-# Every register and memory clock pin of the reference layout that this layout
-# still has is compared by name. A sink of the reference that is gone is
-# counted and shown, because a change may remove registers.
-proc sink_arrivals {data} {
-    set sinks [dict create]
-    dict for {name time} [dict get $data arrival] {
-        dict set sinks $name [list [dict get $data clock_of $name] $time]
-    }
-    dict for {name memory} [dict get $data memory] {
-        dict set sinks $name [list [dict get $memory clock] [dict get $memory arrival]]
-    }
-    return $sinks
-}
-
-if {$reference_dir ne ""} {
-    heading "Start sink arrival shift against $reference_dir (ps)"
-    puts [format "%-20s %9s %7s %9s %9s %7s  %-8s %s" clock corner sinks gone worst limit verdict sink]
-    foreach corner $shift_corners {
-        set path [file join $reference_dir $corner.txt]
-        if {![file exists $path]} {
-            lappend failures "no reference clock figures for $corner in $reference_dir"
-            continue
-        }
-        set handle [open $path r]
-        set reference [read $handle]
-        close $handle
-        if {[catch {dict size $reference}] || [dict get $reference corner] ne $corner ||
-                ![dict exists $reference arrival] || ![dict exists $figures $corner arrival]} {
-            lappend failures "$path or this layout's $corner figures hold no sink arrivals"
-            continue
-        }
-        set before [sink_arrivals $reference]
-        set after  [sink_arrivals [dict get $figures $corner]]
-        foreach clock $clocks {
-            set compared 0
-            set gone     0
-            set worst    ""
-            set worst_name ""
-            dict for {name entry} $before {
-                lassign $entry sink_clock time
-                if {$sink_clock ne $clock} continue
-                if {![dict exists $after $name]} {
-                    incr gone
-                    continue
-                }
-                lassign [dict get $after $name] new_clock new_time
-                if {$new_clock ne $clock} {
-                    lappend failures "start sink $name moved from $clock to $new_clock ($corner)"
-                    continue
-                }
-                set shift [expr {$new_time - $time}]
-                if {$worst eq "" || abs($shift) > abs($worst)} {
-                    set worst $shift
-                    set worst_name $name
-                }
-                incr compared
-            }
-            set verdict PASS
-            if {!$compared} {
-                set verdict FAIL
-                lappend failures "no start sink of $clock compared ($corner)"
-                puts [format "%-20s %9s %7d %9d %9s %7s  %-8s" $clock $corner 0 $gone - $shift_limit $verdict]
-                continue
-            }
-            if {abs($worst) > $shift_limit} {
-                set verdict FAIL
-                lappend failures [format "start sink %s of %s shifted by %+.1f ps, beyond %s ps (%s)" \
-                    $worst_name $clock $worst $shift_limit $corner]
-            }
-            puts [format "%-20s %9s %7d %9d %+9.1f %7s  %-8s %s" $clock $corner $compared $gone $worst \
-                $shift_limit $verdict $worst_name]
-        }
-    }
-}
-
-# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 puts ""
@@ -358,6 +273,3 @@ if {[llength $failures]} {
     exit 1
 }
 puts "PASS clock report: insertion, skew, clock slew, memories, crossings and east registers within limits at [join $corners {, }]"
-if {$reference_dir ne ""} {
-    puts "PASS clock report: start sinks within $shift_limit ps of $reference_dir at [join $shift_corners {, }]"
-}

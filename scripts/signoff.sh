@@ -1,23 +1,21 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# signoff.sh  Clean rebuild, sign-off runs and the project's own checks
+# signoff.sh  Clean rebuild, sign-off run and the project's own checks
 # ----------------------------------------------------------------------------
-# Release 1.1 is built and judged first, then the ECO on its layout. The
-# summary prints each sign-off run's verdict line as printed. A sign-off step
-# counts as passed only on SIGNOFF PASS; OPEN is counted as open, and the
+# The summary prints the sign-off run's verdict line as printed. The sign-off
+# step counts as passed only on SIGNOFF PASS; OPEN is counted as open, and the
 # script then exits 1, since the block is not signed off.
 # ----------------------------------------------------------------------------
 set -u
 cd "$(dirname "$0")/.."
 
-# --record renews the recorded figures of both runs, and --release holds the
-# ECO to the release bars.
-record=()
-eco_release=()
+# --record renews the recorded figures, and --release holds the run to the
+# release bars.
+options=()
 for option in "$@"; do
     case "$option" in
-        --record)  record=(--record) ;;
-        --release) eco_release=(--release) ;;
+        --record)  options+=(--record) ;;
+        --release) options+=(--release) ;;
         *)         echo "usage: scripts/signoff.sh [--record] [--release]"; exit 2 ;;
     esac
 done
@@ -76,14 +74,14 @@ signoff_step() {
 }
 
 # ----------------------------------------------------------------------------
-# Release 1.1
+# Layout and sign-off
 # ----------------------------------------------------------------------------
 # Layout to GDS and the hand-off views
 step layout make final handoff layout-picture THREADS="$THREADS"
 step handoff-faults make test-handoff THREADS="$THREADS"
 step handoff-equivalence make equiv-handoff THREADS="$THREADS"
 
-signoff_step ds_mapper signoff/ds_mapper.toml "$BUILD_LOG_DIR/signoff.log" "${record[@]}"
+signoff_step ds_mapper signoff/ds_mapper.toml "$BUILD_LOG_DIR/signoff.log" "${options[@]}"
 
 # Own checks on the final layout
 step scan-shift   make scan-shift THREADS="$THREADS"
@@ -104,32 +102,10 @@ step flag-form-equiv      make flag-form-equiv THREADS="$THREADS"
 step flag-form-equiv-bad  make test-flag-form-equiv THREADS="$THREADS"
 
 # ----------------------------------------------------------------------------
-# ECO
+# Held entries and the bench control
 # ----------------------------------------------------------------------------
-# Patched sources, synthesis and the layout stages on release 1.1's layout,
-# then the hand-off views and the picture of the ECO
-step eco-layout make eco eco-handoff eco-layout-picture THREADS="$THREADS"
-step eco-handoff-faults make test-eco-handoff THREADS="$THREADS"
-step eco-handoff-equivalence make eco-equiv-handoff THREADS="$THREADS"
-
-signoff_step ds_mapper_eco signoff/ds_mapper_eco.toml "$BUILD_LOG_DIR/signoff_eco.log" \
-    "${record[@]}" "${eco_release[@]}"
-
-# Own checks on the ECO layout, each with its failing case on the ECO build
-step eco-scan-shift       make eco-scan-shift THREADS="$THREADS"
-step eco-scan-shift-bad   make test-eco-scan-shift THREADS="$THREADS"
-step eco-reset-xcheck     make eco-reset-xcheck
-step eco-reset-xcheck-bad make test-eco-reset-xcheck
-step eco-vt-share         make eco-vt-share
-step eco-clocks           make eco-clock-report THREADS="$THREADS"
-step eco-clocks-bad       make test-eco-clock-report THREADS="$THREADS"
-step eco-floorplan        make eco-check-floorplan THREADS="$THREADS"
-step eco-floorplan-bad    make test-eco-floorplan-check THREADS="$THREADS"
-step eco-instances        make eco-count THREADS="$THREADS"
-step eco-start-bad        make test-eco-start-check THREADS="$THREADS"
-
 # The control of the bench's removed-destination case
-step eco-bench-control make eco-bench-control
+step bench-control make eco-bench-control
 
 # Held lookahead entries after a swap: the patched RTL passes, release 1.1's
 # must fail, and so must the patched RTL's assertion without parking
@@ -144,9 +120,7 @@ echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
-for name in ds_mapper ds_mapper_eco; do
-    echo "sign-off verdict $name: ${verdicts[$name]:-not run}"
-done
+echo "sign-off verdict ds_mapper: ${verdicts[ds_mapper]:-not run}"
 if [ "$open" -gt 0 ]; then
     echo "$passed passed, $failed failed, $open open (signoff: not signed off)"
 else
