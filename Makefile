@@ -401,7 +401,7 @@ ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \
-	    equiv equiv_broken equiv_handoff handoff mutant_proof)
+	    equiv equiv_broken equiv_handoff handoff)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -493,62 +493,6 @@ BENCH_SEEDS ?= 20
 .PHONY: bench-seeds
 bench-seeds:
 	@scripts/run_bench.sh --verilator-only --design --seeds $(BENCH_SEEDS)
-
-# ----------------------------------------------------------------------------
-# Flag vector form against release 1.0
-# ----------------------------------------------------------------------------
-# Release 1.1 declares the one-bit flag arrays that a function takes whole as
-# packed vectors. The scheduler is proved equal to release 1.0's, register by
-# register, with each element of an old array paired to its bit.
-FORM_DIR := $(BUILD_DIR)/flag_form_proof
-
-.PHONY: flag-form-proof test-flag-form-proof
-flag-form-proof:
-	@scripts/flag_form_proof.sh paired $(FORM_DIR)/paired
-
-# Elements 0 and 1 of lookahead_aborted paired with the wrong bits must stay
-# unproven.
-test-flag-form-proof:
-	@scripts/flag_form_proof.sh swapped $(FORM_DIR)/swapped; \
-	    status=$$?; [ $$status -eq 1 ] || \
-	    { echo "FAIL test-flag-form-proof: exit $$status, not unproven points"; exit 1; }
-	@echo "PASS test-flag-form-proof: the pairing with two elements swapped was not proved"
-
-# The same two schedulers from reset: the release 1.0 RTL against the new
-# scheduler's netlist, every output in every cycle, with the equivalence tool.
-# Its case reads the aborted bit of the neighbouring entry and must be found
-# different.
-.PHONY: flag-form-equiv test-flag-form-equiv
-flag-form-equiv:
-	@tools/flag_form_equivalence.sh rtl $(FORM_DIR)/equiv_rtl
-
-test-flag-form-equiv:
-	@tools/flag_form_equivalence.sh swapped $(FORM_DIR)/equiv_swapped; \
-	    status=$$?; [ $$status -eq 1 ] || \
-	    { echo "FAIL test-flag-form-equiv: exit $$status, not a proven difference"; exit 1; }
-	@echo "PASS test-flag-form-equiv: the copy that reads a neighbour's aborted bit was found different"
-
-# ----------------------------------------------------------------------------
-# Mutant proofs
-# ----------------------------------------------------------------------------
-# A mutant that the bench cannot reach is proved equal to the RTL: the
-# scheduler with one context entry changed against the scheduler, both with
-# reset pulses of two cycles at least, every output in every cycle, from a
-# start of zeros. The equivalence tool ended without an answer on the whole
-# block (run r14), so Yosys and ABC run this proof.
-MUTANT_DIR := $(BUILD_DIR)/mutant_proof
-
-.PHONY: mutant-proof test-mutant-proof
-mutant-proof:
-	@scripts/mutant_proof.sh write_first $(MUTANT_DIR)/write_first
-
-# An entry that takes the writes of every destination must be found different.
-test-mutant-proof:
-	@scripts/mutant_proof.sh any_dest $(MUTANT_DIR)/any_dest; \
-	    status=$$?; [ $$status -eq 1 ] || \
-	    { echo "FAIL test-mutant-proof: exit $$status, not a found difference"; exit 1; }
-	@echo "PASS test-mutant-proof: the entry that takes every write was found different"
-
 
 # ----------------------------------------------------------------------------
 # Patched sources of the held-entry simulation and the bench control

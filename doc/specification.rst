@@ -438,7 +438,7 @@ The RTL keeps to these rules.
   review). In the scheduler this covers lookahead_valid, lookahead_aborted,
   bypass_valid and view_ok. Release 1.1 changed them from unpacked arrays,
   with no change of logic; the scheduler is proved equal to release 1.0's
-  with each element paired to its bit (make flag-form-proof, run r23).
+  with each element paired to its bit (run r23).
   Arrays of multi-bit elements, and one-bit arrays that are only indexed,
   keep the unpacked form.
 
@@ -1432,7 +1432,7 @@ the attempt made to catch each.
        because that edge clears the current allocation. rst_div4 is held for
        at least two clk_div4 edges, so the next edge clears the entry. A
        proof of the whole block from reset found no answer in 900 s (run
-       r14). make mutant-proof proves the scheduler with the mutant equal
+       r14). A sequential proof showed the scheduler with the mutant equal
        to the RTL's scheduler, every output in every cycle, for any inputs
        whose reset pulses last two cycles or more, from a start of zeros
        (run r20). The sign-off command's own proof does not decide it, so

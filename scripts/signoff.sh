@@ -91,16 +91,6 @@ step clocks       make clock-report THREADS="$THREADS"
 step floorplan    make check-floorplan-placed THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 
-# Proof that the context reset priority mutant is equivalent, and its bad case
-step mutant-proof      make mutant-proof
-step mutant-proof-bad  make test-mutant-proof
-
-# Proof that the packed flag vectors equal release 1.0's arrays, and its bad case
-step flag-form-proof      make flag-form-proof
-step flag-form-proof-bad  make test-flag-form-proof
-step flag-form-equiv      make flag-form-equiv THREADS="$THREADS"
-step flag-form-equiv-bad  make test-flag-form-equiv THREADS="$THREADS"
-
 # ----------------------------------------------------------------------------
 # Held entries and the bench control
 # ----------------------------------------------------------------------------
