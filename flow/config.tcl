@@ -19,8 +19,8 @@ set target_aspect       1.4
 set outline_tolerance   0.01
 # Core outline fixed at RTL freeze, from the derivation on that netlist. While
 # both are empty the outline is derived from each new netlist.
-set frozen_core_width   {}
-set frozen_core_height  {}
+set frozen_core_width   145.692
+set frozen_core_height  199.530
 set core_margin         2.16
 set macro_halo_x        0.432
 set macro_halo_y        0.54
