@@ -14,6 +14,9 @@ LAYOUT_TOOL  := laypnr
 # $(call synthesize,FILE_LIST,SDC,OUT_DIR)
 synthesize    = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
 
+# $(call synthesize_unit,FILE_LIST,TOP,PERIOD_PS,OUT_DIR): one unit alone
+synthesize_unit = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth_unit.tcl $(1) $(2) $(3) $(4)
+
 # $(call layout,SCRIPT): runs an OpenROAD Tcl script and exits
 layout        = $(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
 
