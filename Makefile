@@ -57,6 +57,19 @@ $(NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 
 synth: $(NETLIST)
 
+# The scheduler alone at the clk_div4 period, for the cells and area that a
+# change of it adds
+UNIT_DIR := $(BUILD_DIR)/unit_scheduler
+
+unit-scheduler:
+	@mkdir -p $(UNIT_DIR)
+	@printf '%s\n' rtl/scheduler_context.sv rtl/scheduler.sv > $(UNIT_DIR)/files.f
+	@$(call synthesize_unit,$(UNIT_DIR)/files.f,scheduler,3764.7,$(UNIT_DIR)) > $(UNIT_DIR)/synth.log 2>&1 || \
+	    { tail -20 $(UNIT_DIR)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack) ' $(UNIT_DIR)/results.rpt
+
+.PHONY: unit-scheduler
+
 # ----------------------------------------------------------------------------
 # Layout stages
 # ----------------------------------------------------------------------------
