@@ -299,7 +299,8 @@ scheduler takes the length from the close and commits the frame without
 waiting for a length read. The length memory still stores every length. A
 length that was not caught at close is read from it ahead of need and kept in
 a lookahead of six entries, so that the first fragment of a destination's next
-frame costs no bubble. It pushes at most one descriptor per
+frame costs no bubble. Lengths are read in the order in which the walk needs
+them (section 10.11). It pushes at most one descriptor per
 clk_div4 cycle into the descriptor queue, successive fragments of one
 destination included, under the rules of section 10. The descriptor fields are
 listed below.
@@ -334,7 +335,7 @@ listed below.
      - the last queue word touched is finished by this fragment
    * - fill_words
      - 4
-     - 1 to 8 for a fill piece
+     - 1 to 9 for a fill piece
    * - frame_start
      - 1
      - the first word of this descriptor is the frame-start word
@@ -1089,7 +1090,11 @@ at most 8 words. While the length of a closed frame of the destination is
 still awaited, a fill piece is at most 4 words, so that the fragment behind it
 follows soon. A fill piece never leaves exactly one word of the allocation
 when this can be avoided. The short pieces let data that arrives during a
-fill be taken at the next descriptor.
+fill be taken at the next descriptor. The last 9 words of an allocation are
+one piece of 9 words, because a split into 7 and 2 would give an 11-word
+allocation that ends a frame with one lane three descriptors of fewer than 4
+words each (section 10.2), and a map of such allocations would drain the
+output queue (run r38).
 
 When nothing can be sent, a fill piece waits while at least 32 words are in
 flight and is pushed once fewer are. Data that arrives meanwhile then leaves
@@ -1207,18 +1212,20 @@ side reuses the length entries in order. The scheduler pulses slot_freed to
 the write side and to the dequeue.
 
 Once its slot is released, a frame's length entry may be rewritten by a later
-frame of the destination, so the kept length is the only copy. Release 1.2
-keeps it under these rules.
+frame of the destination, so the kept length is the only copy. It is kept
+under these rules, which release 1.2 added as an ECO and release 2.0 carries
+in the RTL.
 
 * A kept length is never dropped and never read again from the length
   memory. It stays until its frame is committed, and its slot is not
   released a second time at the commit.
 * Only the first uncommitted frame of a destination can have released its
-  slot early. A second frame is released early only together with the
-  commit of the first.
-* While its destination is in one of the walk's stages (the entry queue, the
-  two views, the next or the current allocation), a kept length is held in
-  a lookahead entry. At most two lookahead entries are held at a time.
+  slot early, when its own length read returns. A length read for a later
+  frame of the destination is kept without releasing its slot.
+* While its destination is in one of the walk's stages (the first three
+  positions of the entry queue, the two views, the next or the current
+  allocation), a kept length is held in a lookahead entry. At most two
+  lookahead entries are held at a time.
 * A held entry whose destination is in none of these stages is parked in
   the destination's context, one entry a clk_div4 cycle, and its lookahead
   entry is freed. The parked length is used for the frame's commit when the
@@ -1270,16 +1277,112 @@ delay of 9 core cycles, against 100.00 % for a control of the same pages and
 traffic with nothing kept, and 99.68 % at a delay of 1 (run r29). Release 1.2
 fills 100.00 % in the same case.
 
-A second frame released early together with the first frame's commit
-changed no fill and no credit in any run. In the single run, 3,224 slots
-were released at a commit and 22 when a length read ahead was kept, because
-a frame's length mostly arrives with its close while the destination is
-served. A trial copy of the scheduler without that release filled exactly
-as release 1.2 at credit-to-beat delays of 10, 11 and 12 core cycles
-(24,616, 24,616 and 24,528 of 24,720 words), and at 13, 14, 16 and 20, and
-in the removed-destination case at delays of 1 to 16 its credits matched
-release 1.2's cycle for cycle (run r34). The rule is kept, because it is
-what bounds the parked store to one length a destination.
+The last position of the entry queue is not a stage. No stage reads the
+context of a destination there, so a parking at that position loses nothing,
+and a held destination stands there only while it is also the current
+allocation, because it leaves its last stage only when the current
+allocation changes, after which the queue holds at most three entries. In
+release 1.2 the comparison at that position could never decide a parking
+(run r34, mutant 24), so release 2.0 leaves it out.
+
+Release 1.2 also released a second frame early together with the first
+frame's commit. That release changed no fill and no credit in any run. In
+the single run, 3,224 slots were released at a commit and 22 when a length
+read ahead was kept, because a frame's length mostly arrives with its close
+while the destination is served. A trial copy of the scheduler without that
+release filled exactly as release 1.2 at credit-to-beat delays of 10, 11 and
+12 core cycles (24,616, 24,616 and 24,528 of 24,720 words), and at 13, 14,
+16 and 20, and in the removed-destination case at delays of 1 to 16 its
+credits matched release 1.2's cycle for cycle (run r34). Release 2.0 leaves
+it out. Without it the parked store is bounded by the first rule alone,
+since only the read of a destination's first uncommitted frame releases a
+slot, and the logic has no term whose outcome no run can see.
+
+
+10.11 Length reads and the lookahead
+------------------------------------
+
+A length is needed when the walk reaches a closed frame whose length was not
+taken at its close. One length read can be issued in each clk_div4 cycle, and
+its length can be used two cycles later. A destination of 64-byte frames can
+need a new length in every clk_div4 cycle, since each frame is one descriptor
+of 9 words. The reads must therefore stay two cycles ahead of the walk. They
+are issued in the walk's order of need, listed below, and a candidate is
+skipped while its length is in the lookahead or on its way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Rank
+     - Length
+   * - 1
+     - the current destination's first uncommitted frame
+   * - 2, 3
+     - its second and third uncommitted frames, while the allocation reaches
+       the second (the first frame's known length leaves room)
+   * - 4, 5
+     - the next allocation's first two frames
+   * - 6 to 9
+     - the first two frames of each of the two waiting allocations (views)
+   * - 10
+     - the current destination's second and third frames when the
+       allocation does not reach them
+
+The six lookahead entries hold the lengths of the lowest ranks. A returned
+length replaces the entry of the highest rank if that rank is higher than
+its own, and is dropped otherwise. A held entry is never replaced. Each rank
+is taken afresh in every cycle as the stages move.
+
+10.12 Awaited lengths and underflow
+-----------------------------------
+
+While the length of a closed frame is awaited, the scheduler waits for it
+rather than push fill, as long as the words in flight cover the wait. The
+read of the current destination's first frame has the first rank, so it is
+issued in the first cycle of the wait, if it is not already on its way, and
+its length can be used two cycles later. A descriptor pushed then is
+registered at the next clk_div4 edge and reaches fec_data 14 core cycles
+later (ds_mapper Interface, section 3.2). The words in flight must cover
+4 core cycles for each cycle of the wait and 18 more, so the scheduler waits
+while at least 26 words are in flight, or 22 when the length arrives in the
+next cycle. Below that it pushes a fill piece of at most 4 words (section
+10.4). The low mark of 32 words still governs fill while the destination has
+no data (section 10.4).
+
+Release 1.1 pushed fill for an awaited length below 32 words in flight, and
+read lengths in a fixed order: the first frames of the next and the waiting
+allocations came before the current allocation's second and third frames,
+the next allocation's second frame only one cycle after it had loaded, and
+the waiting allocations' second frames not at all. At the frame start the
+words in flight rise from zero, so an allocation reached within a few cycles
+of the start needed lengths that had not been read. Three cases were read
+cycle by cycle (run r38).
+
+* Two 8-word allocations at the front of the map were each the current
+  allocation for one cycle. The allocation behind them, with 64-byte frames,
+  became current two cycles after the frame start with its first frame's
+  length in the lookahead but not its second, because it had been a waiting
+  allocation until the cycle before. The second frame's read was issued
+  then and arrived two cycles later, with 25 words in flight, and a 4-word
+  fill piece was pushed in front of data that had waited for over 200
+  cycles.
+* In the middle of a frame, the current allocation's second and third
+  frames ranked behind a waiting allocation's first frame and the next
+  allocation's second frame, and their reads came too late with 29 words in
+  flight.
+* At the frame start the six entries held a held length, the next
+  allocation's two frames, two waiting allocations' first frames and the
+  current allocation's second frame. The current allocation's third frame,
+  needed two cycles after the start, was dropped on return and read again
+  in every second cycle, and the fill came with 21 words in flight.
+
+Release 2.0 reads in the order of the table in section 10.11, keeps the
+lengths of the lowest ranks, and waits for an awaited length as stated
+above. In trial maps of 64 backlogged destinations with runs of 8-word and
+24- to 64-word allocations at the frame start, and with frames of 64 bytes
+or of 64 to 128 or 1500 bytes, release 1.2 left 983 underflow words in 48
+runs, and release 2.0 none in 360 runs (run r38).
 
 
 11 Verification plan
