@@ -508,101 +508,89 @@ bench-seeds:
 	@scripts/run_bench.sh --verilator-only --design --seeds $(BENCH_SEEDS)
 
 # ----------------------------------------------------------------------------
-# Patched sources of the held-entry simulation and the bench control
-# ----------------------------------------------------------------------------
-# The targets below read a patched copy of rtl/ and tb/ from this folder. No
-# rule here makes that copy, so it must already stand in the build.
-ECO_DIR      := $(BUILD_DIR)/eco
-ECO_SOURCE   := $(ECO_DIR)/source
-ECO_RTL_LIST := $(ECO_SOURCE)/rtl/files.f
-
-.PHONY: eco-held-swap test-eco-held-swap test-eco-held-assert
-
-# ----------------------------------------------------------------------------
 # Held lookahead entries after a swap
 # ----------------------------------------------------------------------------
-# The patched RTL must pass. Release 1.1's RTL keeps the held entries of
-# removed destinations, and each of its runs must fail for that reason.
-HELD_DIR := $(ECO_DIR)/held_swap
-HELD_RTL := $(HELD_DIR)/rtl
+# The held-entry simulation runs on rtl/ and must pass. HELD_RTL names another
+# folder laid out like rtl/.
+HELD_RTL ?= rtl
+HELD_DIR := $(BUILD_DIR)/held_swap
 
-# The simulation takes a folder laid out like rtl/, whose list names its files
-# under rtl/, so the patched copy is given to it with such a list.
-$(HELD_RTL)/files.f: $(ECO_RTL_LIST)
-	@rm -rf $(HELD_RTL)
-	@mkdir -p $(HELD_DIR)
-	@cp -R $(ECO_SOURCE)/rtl $(HELD_RTL)
-	@sed 's:^$(ECO_SOURCE)/rtl/:rtl/:' $< > $@
+.PHONY: held-swap test-held-swap test-held-assert held-swap-front
 
-eco-held-swap: $(HELD_RTL)/files.f
-	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_DIR)/eco
+held-swap:
+	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_DIR)/runs
 
-test-eco-held-swap:
-	@mkdir -p $(HELD_DIR)
-	@if scripts/held_swap.sh --rtl rtl --out $(HELD_DIR)/release > $(HELD_DIR)/release.log 2>&1; then \
-	    echo "FAIL test-eco-held-swap: release 1.1's RTL passed"; exit 1; fi
-	@tail -1 $(HELD_DIR)/release.log
-	@runs=$$(grep -cE ' phase [0-3] ' $(HELD_DIR)/release.log); \
-	    held=$$(grep -cE ' phase [0-3] +FAIL .*HELD SWAP FAIL: [0-9]+ held lookahead entries of absent destinations' $(HELD_DIR)/release.log); \
+# Release 1.1's RTL keeps the held entries of removed destinations, and each of
+# its runs must fail for that reason. Its RTL is no longer in the tree and is
+# taken from the repository's history, so the check fails in a checkout
+# without commit c6be7c3.
+HELD_RELEASE     := c6be7c3
+HELD_RELEASE_DIR := $(HELD_DIR)/release_1_1
+
+$(HELD_RELEASE_DIR)/rtl/files.f:
+	@rm -rf $(HELD_RELEASE_DIR)
+	@mkdir -p $(HELD_RELEASE_DIR)
+	@git archive -o $(HELD_RELEASE_DIR)/rtl.tar $(HELD_RELEASE) rtl && tar -xf $(HELD_RELEASE_DIR)/rtl.tar -C $(HELD_RELEASE_DIR) || \
+	    { echo "FAIL test-held-swap: no RTL of release 1.1 at commit $(HELD_RELEASE)"; rm -rf $(HELD_RELEASE_DIR)/rtl; exit 1; }
+	@test -f $@ || { echo "FAIL test-held-swap: commit $(HELD_RELEASE) has no rtl/files.f"; exit 1; }
+
+test-held-swap: $(HELD_RELEASE_DIR)/rtl/files.f
+	@if scripts/held_swap.sh --rtl $(HELD_RELEASE_DIR)/rtl --out $(HELD_RELEASE_DIR)/runs > $(HELD_RELEASE_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-held-swap: release 1.1's RTL passed"; exit 1; fi
+	@tail -1 $(HELD_RELEASE_DIR)/runs.log
+	@runs=$$(grep -cE ' phase [0-3] ' $(HELD_RELEASE_DIR)/runs.log); \
+	    held=$$(grep -cE ' phase [0-3] +FAIL .*HELD SWAP FAIL: [0-9]+ held lookahead entries of absent destinations' $(HELD_RELEASE_DIR)/runs.log); \
 	    [ "$$runs" -gt 0 ] && [ "$$held" -eq "$$runs" ] || \
-	    { echo "FAIL test-eco-held-swap: $$held of $$runs runs failed on held entries of absent destinations"; exit 1; }
-	@echo "PASS test-eco-held-swap: every run on release 1.1's RTL failed on held entries of absent destinations"
+	    { echo "FAIL test-held-swap: $$held of $$runs runs failed on held entries of absent destinations"; exit 1; }
+	@echo "PASS test-held-swap: every run on release 1.1's RTL failed on held entries of absent destinations"
 
 # The scheduler's assertion on held entries outside the walk's stages must
-# fail a run of both simulators on a copy of the patched RTL whose parking
-# is turned off.
+# fail a run of both simulators on a copy of the RTL whose parking is turned
+# off. The copy is made again on every run, so a change of the RTL is seen.
 HELD_OFF_DIR := $(HELD_DIR)/parking_off
 HELD_OFF_RTL := $(HELD_OFF_DIR)/rtl
 HELD_ASSERT  := held length outside the walk's stages
 
-$(HELD_OFF_RTL)/files.f: $(HELD_RTL)/files.f
-	@rm -rf $(HELD_OFF_RTL)
+test-held-assert:
+	@rm -rf $(HELD_OFF_DIR)
 	@mkdir -p $(HELD_OFF_DIR)
 	@cp -R $(HELD_RTL) $(HELD_OFF_RTL)
 	@sed -i 's/park_select\[i\] = park_ready\[i\] & ~found;/park_select[i] = 1'"'"'b0;/' $(HELD_OFF_RTL)/scheduler.sv
 	@grep -q "park_select\[i\] = 1'b0;" $(HELD_OFF_RTL)/scheduler.sv || \
-	    { echo "FAIL test-eco-held-assert: parking not turned off in the copy"; rm -f $@; exit 1; }
-
-test-eco-held-assert: $(HELD_OFF_RTL)/files.f
-	@rm -f $(HELD_OFF_DIR)/runs/*.log
+	    { echo "FAIL test-held-assert: parking not turned off in the copy of $(HELD_RTL)"; exit 1; }
 	@if scripts/held_swap.sh --rtl $(HELD_OFF_RTL) --out $(HELD_OFF_DIR)/runs --scenarios cut_next --phases 0 \
 	        > $(HELD_OFF_DIR)/runs.log 2>&1; then \
-	    echo "FAIL test-eco-held-assert: the runs without parking passed"; exit 1; fi
+	    echo "FAIL test-held-assert: the runs without parking passed"; exit 1; fi
 	@logs=$$(ls $(HELD_OFF_DIR)/runs/*_cut_next_0.log 2>/dev/null); \
 	    [ $$(echo $$logs | wc -w) -eq 2 ] || \
-	        { echo "FAIL test-eco-held-assert: not one run of each simulator"; tail -3 $(HELD_OFF_DIR)/runs.log; exit 1; }; \
+	        { echo "FAIL test-held-assert: not one run of each simulator"; tail -3 $(HELD_OFF_DIR)/runs.log; exit 1; }; \
 	    for log in $$logs; do \
 	        grep -q "$(HELD_ASSERT)" $$log || \
-	            { echo "FAIL test-eco-held-assert: no assertion in $$log"; tail -3 $(HELD_OFF_DIR)/runs.log; exit 1; }; \
+	            { echo "FAIL test-held-assert: no assertion in $$log"; tail -3 $(HELD_OFF_DIR)/runs.log; exit 1; }; \
 	        echo "$$(basename $$log): $$(grep -m 1 "$(HELD_ASSERT)" $$log)"; \
 	    done
-	@echo "PASS test-eco-held-assert: the assertion failed the runs of both simulators without parking"
+	@echo "PASS test-held-assert: the assertion failed the runs of both simulators without parking"
+
+# Underflow at the map's front: the cascade without its spacer allocation puts
+# two destinations that hold lengths in 8-word allocations at the front of the
+# map, with backlogged allocations behind them, and must pass at every phase.
+# Releases 1.1 and 1.2 leave idle words in the allocation behind them.
+held-swap-front:
+	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_DIR)/front --scenarios cascade --plusargs '+spacer=0'
+
 
 # ----------------------------------------------------------------------------
 # Bench control of the removed-destination case
 # ----------------------------------------------------------------------------
-# The control of the removed-destination case: the same pages and traffic
-# with nothing kept, whose fill the case's is compared with.
-ECO_CONTROL_DIR := $(ECO_DIR)/bench_control
+# The control of the bench's removed-destination case: the same pages and
+# traffic with nothing kept, whose fill the case's is compared with.
+BENCH_CONTROL_DIR := $(BUILD_DIR)/bench_control
 
-eco-bench-control: $(ECO_RTL_LIST)
-	@scripts/run_bench.sh --verilator-only --files $(ECO_SOURCE)/tb/bench.f --out $(ECO_CONTROL_DIR) \
-	    --plusargs '+removed=control' single | tee $(ECO_CONTROL_DIR).log
-	@grep -q '^1 passed, 0 failed' $(ECO_CONTROL_DIR).log
-	@grep -q 'FIGURE removed_control_fill_pct' $(ECO_CONTROL_DIR).log || \
-	    { echo "FAIL eco-bench-control: no FIGURE removed_control_fill_pct"; exit 1; }
+bench-control:
+	@scripts/run_bench.sh --verilator-only --out $(BENCH_CONTROL_DIR) \
+	    --plusargs '+removed=control' single | tee $(BENCH_CONTROL_DIR).log
+	@grep -q '^1 passed, 0 failed' $(BENCH_CONTROL_DIR).log
+	@grep -q 'FIGURE removed_control_fill_pct' $(BENCH_CONTROL_DIR).log || \
+	    { echo "FAIL bench-control: no FIGURE removed_control_fill_pct"; exit 1; }
 
-.PHONY: eco-bench-control
-
-# ----------------------------------------------------------------------------
-# Listed miss: underflow with held lengths at the front of the map
-# ----------------------------------------------------------------------------
-# The cascade without its spacer allocation puts two destinations that hold
-# lengths in 8-word allocations at the front of the map, and the allocation
-# behind them underflows on both releases. The target fails while the miss
-# stands; it is not part of make signoff.
-held-swap-front-miss: $(HELD_RTL)/files.f
-	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_DIR)/front_miss --verilator-only \
-	    --scenarios cascade --plusargs '+spacer=0'
-
-.PHONY: held-swap-front-miss
+.PHONY: bench-control

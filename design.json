@@ -67,10 +67,10 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=errors",
-      "+test=min_alloc",
+      "+test=min_alloc +front_runs=1",
       "+test=sparse",
       "+test=overrun",
-      "+test=single",
+      "+test=single +removed=1 +slot_loop=1",
       "+test=odd_sizes +seed=17",
       "+test=take_gaps",
       "+test=apb +seed=3"

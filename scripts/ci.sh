@@ -30,6 +30,9 @@ step function signoff run signoff/ds_mapper.toml --only lock,design,bench,covera
 # Every bench run at bench seeds 1 to 20
 step bench-seeds make bench-seeds
 
+# Held-entry simulation with held lengths at the map's front, both simulators
+step held-swap-front make held-swap-front
+
 # Flow through global placement and scan stitching
 step flow make ci-flow THREADS="$THREADS"
 

@@ -54,8 +54,9 @@ done
 # ============================================================================
 # File list
 # ============================================================================
-# The RTL list names its files under rtl/, which is replaced by the chosen
-# folder. A scheduler with parked lengths turns on the checks of them.
+# Each file of the folder's list is taken from the folder itself, by its path
+# below the last rtl/ of the line, so that a copy runs its own files. A
+# scheduler with parked lengths turns on the checks of them.
 RTL=$(cd "$RTL" 2>/dev/null && pwd) || fail "no RTL folder $RTL"
 [ -f "$RTL/files.f" ] || fail "no $RTL/files.f"
 [ -f "$RTL/scheduler.sv" ] || fail "no $RTL/scheduler.sv"
@@ -74,8 +75,8 @@ echo "-f $ROOT/tb/models/models.f" >> "$LIST"
 while IFS= read -r line; do
   [ -z "$line" ] && continue
   case "$line" in
-    rtl/*) echo "$RTL/${line#rtl/}" >> "$LIST" ;;
-    *)     fail "unparsed line in $RTL/files.f: $line" ;;
+    rtl/*|*/rtl/*) echo "$RTL/${line##*rtl/}" >> "$LIST" ;;
+    *)             fail "unparsed line in $RTL/files.f: $line" ;;
   esac
 done < "$RTL/files.f"
 for file in tb/ds_mapper_model.sv tests/held_swap/held_swap_check.sv tests/held_swap/held_swap_tb.sv; do
@@ -101,6 +102,7 @@ done
 
 PASSED=0
 FAILED=0
+: > "$OUT/positions.txt"
 
 # A run passes when the simulator exits 0, the checker prints HELD SWAP PASS,
 # the bench's last line is BENCH PASS and no error line appears.
@@ -130,6 +132,7 @@ report() {
   printf '%-9s %-11s phase %s  %-4s %6.1f s  stages %-24s %-36s %s  [%s]\n' "$simulator" "$scenario" "$phase" \
     "$result" "$seconds" "${stages:-unknown}" "${positions:-unknown}" "$verdict" \
     "$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -n 1)"
+  echo "$scenario|${stages:-unknown}|${positions:-unknown}" >> "$OUT/positions.txt"
 }
 
 # ============================================================================
@@ -174,6 +177,18 @@ if [[ " $SIMULATORS " == *" $EVENT_SIMULATOR "* ]]; then
     report "$EVENT_SIMULATOR" "$scenario" "$phase" "$log" "$status" "$(echo "$(date +%s.%N) - $start" | bc)"
   done
 fi
+
+# ============================================================================
+# Position table
+# ============================================================================
+# The walk stage at a cut, the lookahead entries and the queue positions that
+# each scenario reached, one row for each variant seen over its runs
+echo "position table"
+printf '  %-11s %-24s %s\n' scenario "cut stages" "lookahead entries and queue positions"
+for scenario in $SCENARIOS; do
+  grep "^$scenario|" "$OUT/positions.txt" | sort | uniq -c |
+    awk -F'|' '{ split($1, head, " "); printf "  %-11s %-24s %s (%s runs)\n", head[2], $2, $3, head[1] }'
+done
 
 echo "$PASSED passed, $FAILED failed"
 [ "$FAILED" -eq 0 ] && [ "$PASSED" -gt 0 ]

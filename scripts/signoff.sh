@@ -94,14 +94,16 @@ step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 # ----------------------------------------------------------------------------
 # Held entries and the bench control
 # ----------------------------------------------------------------------------
-# The control of the bench's removed-destination case
-step bench-control make eco-bench-control
+# Held lookahead entries after a swap on rtl/: the simulation and the map's
+# front case pass, release 1.1's RTL must fail, and so must the assertion
+# without parking
+step held-swap        make held-swap
+step held-swap-front  make held-swap-front
+step held-swap-bad    make test-held-swap
+step held-assert-bad  make test-held-assert
 
-# Held lookahead entries after a swap: the patched RTL passes, release 1.1's
-# must fail, and so must the patched RTL's assertion without parking
-step held-swap        make eco-held-swap
-step held-swap-bad    make test-eco-held-swap
-step held-assert-bad  make test-eco-held-assert
+# The control of the bench's removed-destination case
+step bench-control make bench-control
 
 # ----------------------------------------------------------------------------
 # Summary
