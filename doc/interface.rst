@@ -309,10 +309,56 @@ early release of frame slots. With early release turned off in a trial copy
 of the scheduler, the same single run loses fill from a delay of 1 core
 cycle (24,664 of 24,720 words, and 24,446 at 8 and 9). Where other
 destinations of 64-byte frames share the map, early release changed no fill
-at any delay from 1 to 20. A destination of 1,200 words at the head of the
-map then lost fill at each frame start from a delay of 2 core cycles with
-one other destination of 36 words, and from 1 with two others, with or
-without early release (run r34).
+at any delay from 1 to 20 (run r34).
+
+At the start of a PON frame the traffic manager can refill a destination
+only after its first word credit of that frame, because a freed slot leaves
+only with a credit of its own destination and none flows during the
+open-ended fill. A destination at the head of the map therefore starts its
+allocation with at most SLOTS frames in the block, Q = SLOTS x (1 + ceil(F /
+8)) words for F-byte frames (36 words for 64-byte frames), and idle words
+follow when these run out before the refilled frame reaches the scheduler.
+The bound below is derived from the pipeline, with the latencies read at the
+frame start in run r40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 64 36
+
+   * - Step
+     - Core cycles, relative to the frame-start word on fec_data
+   * - first word credit of the destination, with its slot
+     - -1 at the latest
+   * - first beat of the refilled frame
+     - -1 + N
+   * - that beat in the scheduler's view of written words (unit pairing,
+       write side, published count, clk_div4 edge)
+     - -1 + N + 16 at the latest
+   * - fewer than 32 words in flight, so the scheduler may push fill for a
+       destination without data
+     - Q - 31 at the earliest
+
+The scheduler pushes an 8-word fill piece in the first cycle in which the
+destination has no data in view and fewer than 32 words are in flight, and
+after it at most one piece in every 8 core cycles, since a piece lifts the
+words in flight by 8 and the output takes 8 in that time. With a gap of G =
+N + 16 - 1 - (Q - 31) core cycles, an allocation longer than Q therefore
+loses at most 8 x ceil(G / 8) words at its start, and none when G is not
+positive. For 64-byte frames G = N + 10, which allows 16 idle words up to a
+delay of 6 core cycles and 24 up to 14. In run r34's map, a 1,200-word
+allocation of 64-byte frames at the head with two 36-word allocations behind
+it, the single run measures 8 idle words at each frame start at a delay of 1
+and 8 or 16 at a delay of 2 (run r40), the same on release 1.1 and release
+2.0, and the bench holds the design to the bound. The idle words are whole
+fill pieces, so the loss is counted in steps of 8 words.
+
+No change of the scheduler within this credit protocol removes the loss. The
+first credit of a destination follows the read of its first queue word at
+the frame start, and the refilled frame cannot reach the pins before the
+steps above, whatever the scheduler releases early. A traffic manager that
+needs full rate at the frame start for a destination at the head of the map
+keeps G at 0 or below, by a shorter credit-to-beat delay or larger frames.
+Other placements of the destination in the map were not measured.
 
 Other traffic was measured only in the workload run, with 64 destinations,
 frames of 64 to about 1500 bytes and the bench's credit-to-beat delay of 1
@@ -366,6 +412,14 @@ each. The frame is closed as an aborted frame of these bytes, and its last
 fragment carries aborted = 1. When all of these bytes had already been sent,
 the last fragment is empty, a header with length 0. A bad frame with no
 written word produces nothing at the east pins.
+
+A frame whose last fragment is empty has no queue word left to read when its
+slot is freed at the commit, so the slot leaves with the next credit of its
+destination (section 3.2). While the destination sends nothing more, that
+slot stays in the block, and the traffic manager holds SLOTS - 1 slots for
+it. The next frame of the destination brings it back with its first credit.
+Whether a frame ends so depends on timing: the bench met it in 3 of 20
+seeds of the errors run (run r40).
 
 A dropped unit that held a word credit gets it back from the block. This is
 every dropped unit except a unit of violation 1 or 3. A bad frame with no
