@@ -527,3 +527,91 @@ outcome of each are listed below.
        committed before the release commit.
      - runs r35 and r36 (``make signoff`` from a clean checkout of the
        release commit)
+
+8 Review of the release 2.0 plan
+================================
+
+Release 2.0 moves the rules of release 1.2 into the RTL, removes the
+scheduler's underflow at the front of the map and is implemented again
+from synthesis. The plan to take it to RTL freeze and a first full pass was
+reviewed by reading, and its findings and the outcome of each are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R7-1
+     - Fill is also lost at the frame start by the credit and frame-slot
+       loop: a 1,200-word allocation of 64-byte frames at the map's head
+       with two 36-word destinations behind it filled 17,880 of 18,000
+       words at a delay of 1, with or without early release (run r34).
+     - serious
+     - Idle words are classed by where their data waited. The scheduler's
+       underflow (data in the block) is removed by the rules of the
+       Specification, sections 10.11 and 10.12, and the slot loop's bound
+       is derived from the pipeline in the Interface, section 3.2: a slot
+       rides a credit of its own destination, so no change within the
+       credit protocol starts the loop earlier. The workload keeps frames
+       of 64 to 1500 bytes.
+     - single run ``+slot_loop=1`` at delays 1 and 2: 8 and 16 idle words
+       against a bound of 16, none in the block, the same on release 1.1;
+       runs r38 and r40
+   * - R7-2
+     - Release 1.1's outline cannot take the new netlist, which would start
+       at 54.8 % of its core.
+     - serious
+     - The outline follows from 53 % of the frozen netlist (Specification,
+       section 7.1): a die of 150.012 x 203.850 um (30,580 um2), fixed at
+       freeze. The lock's die-area goal is release 1.1's, so its item
+       stands in signoff/pending with the derived area.
+     - synthesis and floorplan on the frozen RTL, the placed utilization
+       check (0.563); run r39
+   * - R7-3
+     - The ECO's form of section 10.10 holds terms that can never decide an
+       outcome, such as queue position 3 of the parking condition.
+     - moderate
+     - The last queue position is left out, and so is the second frame's
+       early release at the first's commit, which changed no fill or
+       credit in any run (Specification, section 10.10). The draw on the
+       first landing catches 26 of 30 and 19 of 20. Survivors 23, 24 and
+       28 are new; each has a case or the reason why none exists.
+     - the mutants check, runs r38 and r39
+   * - R7-4
+     - The flag-form proofs and the mutant proof rest on release 1.0's and
+       1.1's RTL and fail on any new scheduler.
+     - moderate
+     - They leave HEAD's make signoff and the tree and stay with commit
+       174224a. The new draw holds a survivor of the same kind (7, the
+       reset condition of the context array, which release 2.0 gave a
+       second write port). The proof was not run again on the new array,
+       so it is not kept, and survivor 7 stands in the project's pending
+       row.
+     - make signoff's own checks at HEAD
+   * - R7-5
+     - A bench that fails on the RTL in the tree fails CI, so new checks
+       cannot land ahead of the RTL that passes them.
+     - moderate
+     - Each new check was shown failing on release 1.1's RTL by hand and
+       landed in one commit with the tree whose RTL passes it.
+     - run r40; CI at the landing
+   * - R7-6
+     - The removed-destination case times its swaps from release 1.2's
+       behaviour and cannot see kept lengths at the pins.
+     - moderate
+     - The held-entry simulation runs on rtl/, prints each scenario's cut
+       stage, lookahead entry and queue position, and must pass, with its
+       front-of-map case.
+     - ``make held-swap``, ``make held-swap-front``, run r40
+   * - R7-7
+     - A locked ECO limits file with no ECO configuration at HEAD would be
+       a stale lock entry.
+     - minor
+     - The ECO's configuration, limits copy, scripts and pending row left
+       the tree. Release 1.2 keeps them at commit 174224a.
+     - the lock check in CI

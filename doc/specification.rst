@@ -639,8 +639,17 @@ netlist and records the outline it derives. For the netlist of section 9.3 it
 derived a core of 145.692 um by 192.510 um (die 150.012 um by 196.830 um), a
 ratio of 1.32, at 52.9% utilization. At RTL freeze this outline was fixed
 in the flow's settings: a core of 145.692 um by 192.510 um (28,047 um2) in a
-die of 150.012 um by 196.830 um (29,527 um2), ratio 1.32. The floorplan
-reports the outline that the derivation gives beside it.
+die of 150.012 um by 196.830 um (29,527 um2), ratio 1.32. This is release
+1.1's outline.
+
+Release 2.0's scheduler adds 794 registers, and its netlist has 5,907.6 um2
+of cells. The same rule gives a core of 145.692 um by 199.530 um (29,070 um2)
+in a die of 150.012 um by 203.850 um (30,580 um2), ratio 1.37, at 52.9%, with
+the width still set by the macro band. This outline is fixed in the flow's
+settings at release 2.0's RTL freeze. The floorplan reports the outline that
+the derivation gives beside the fixed one, and stops when the netlist fills
+the fixed core outside 53% +- 1%, or when the core is narrower than the
+band. Release 1.1's outline would start release 2.0's netlist at 54.8%.
 
 7.2 Macros
 ----------
