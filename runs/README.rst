@@ -400,3 +400,34 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,493.1
      - r37_release.rst
+   * - r38
+     - 7d1662a
+     - bench and trial maps on the new scheduler, scheduler unit synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r38_front_underflow.rst
+   * - r39
+     - c4d90cc
+     - first full pass of release 2.0, whole sign-off run, recorded
+       (SIGNOFF FAIL, die-area goal)
+     - +95.9
+     - 0
+     - +10.3
+     - 44
+     - 0
+     - 16,540.7
+     - r39_first_pass.rst
+   * - r40
+     - 02fc6f0
+     - bench cases on releases 1.1, 1.2 and 2.0, bench seeds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r40_bench_cases.rst

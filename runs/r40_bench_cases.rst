@@ -1,6 +1,6 @@
-=====================================================================
+==========================================================================
 Run r40: release 2.0 bench cases, their failures on release 1.1, slot loop
-=====================================================================
+==========================================================================
 
 The bench gained the cases of release 2.0 and the held-entry simulation
 moved to rtl/. Each new check was run by hand on release 1.1's RTL
