@@ -431,3 +431,14 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r40_bench_cases.rst
+   * - r41
+     - 41d138a
+     - make signoff of release 2.0 from a clean checkout, recorded
+       (SIGNOFF OPEN, die-area goal)
+     - +95.9
+     - 0
+     - +10.3
+     - 44
+     - 0
+     - 16,540.7
+     - r41_release_signoff.rst

@@ -1,6 +1,9 @@
 name,figure,value
 ds_mapper,bench_alloc_fill_pct,100
-ds_mapper,bench_cycles,40629
+ds_mapper,bench_cycles,48432
+ds_mapper,bench_removed_fill_pct,100
+ds_mapper,bench_slot_loop_start_idle_delay1,8
+ds_mapper,bench_slot_loop_start_idle_delay2,16
 ds_mapper,bench_sync_latency_cycles,31
 ds_mapper,cell_area_um2,6935.75
 ds_mapper,core_area_um2,29069.9
@@ -10,7 +13,7 @@ ds_mapper,exceptions,18
 ds_mapper,hold_slack_ns,0.010322
 ds_mapper,max_delays_ns,14.7059
 ds_mapper,period_ns,0.941176
-ds_mapper,power_mw,60.3336
+ds_mapper,power_mw,60.7727
 ds_mapper,setup_slack_ns,0.095897
 ds_mapper,synth_cells,40293
 ds_mapper,timed_endpoints,40974
