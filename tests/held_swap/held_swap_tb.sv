@@ -612,6 +612,51 @@ module held_swap_tb;
     closing_map();
   endtask
 
+  // ==========================================================================
+  // Lone destination after a removal
+  // ==========================================================================
+  // After 12 and 13 have left with released lengths (+alone_fill), 5 is the
+  // only destination, in a 1,500-word allocation with 64-byte frames at a
+  // credit-to-beat delay of 9 cycles. Full rate at that delay needs its
+  // slots released early, which two held entries of absent destinations
+  // would block, so every idle word with data at the traffic manager fails.
+  localparam int ALONE_DEST    = 5;
+  localparam int ALONE_SIZE    = 1500;
+  localparam int ALONE_DELAY   = 9;
+  localparam int ALONE_MEASURE = 6;
+
+  bit alone_fill;
+
+  task automatic lone_fill();
+    longint words;
+    longint alloc;
+    map_clear();
+    map_add(ALONE_DEST, ALONE_SIZE);
+    write_map();
+    traffic(ALONE_DEST, -1, 64, 64);
+    request_swap();
+    model.credit_delay = ALONE_DELAY;
+    wait_swapped();
+    wait_frames(2);
+
+    model.strict_dest[ALONE_DEST] = 1;
+    words         = model.dest_fill_words[ALONE_DEST];
+    alloc         = model.dest_fill_alloc[ALONE_DEST];
+    model.measure = 1;
+    wait_frames(ALONE_MEASURE);
+    model.measure = 0;
+    model.strict_dest[ALONE_DEST] = 0;
+    $display("held_swap: destination %0d alone filled %0d of %0d words at a credit-to-beat delay of %0d cycles",
+             ALONE_DEST, model.dest_fill_words[ALONE_DEST] - words, model.dest_fill_alloc[ALONE_DEST] - alloc,
+             ALONE_DELAY);
+    if (model.dest_fill_alloc[ALONE_DEST] == alloc)
+      model.fail("held_swap: no measured allocation of the lone destination");
+    model.credit_delay = 1;
+
+    closing_extra = '{ALONE_DEST};
+    closing_map();
+  endtask
+
   // Three removals of two destinations each, none of which comes back
   // before the closing map.
   task automatic scenario_cascade();
@@ -626,6 +671,10 @@ module held_swap_tb;
     rest_add(9, 100);
     remove_pair(12, 13, 96);
     probe_early_release(10, 48, 3);
+    if (alone_fill) begin
+      lone_fill();
+      return;
+    end
 
     rest_clear();
     rest_add(14, 48);
@@ -1005,6 +1054,7 @@ module held_swap_tb;
     model.seed(seed_value);
     model.cycle_limit = 90000;
     model.trace = $test$plusargs("trace");
+    alone_fill  = $test$plusargs("alone_fill");
     $display("held_swap scenario %s phase %0d seed %0d period %0.6f ns", scenario, phase, seed_value, period_ns);
 
     // cut_STAGE, entryK, neighbourQ and onlyQ
@@ -1045,7 +1095,7 @@ module held_swap_tb;
     if (!phase_only)
       model.fail($sformatf("swaps not all at sync phase %0d", phase));
 
-    check.report(scenario == "return", (scenario == "cascade") ? 3 : 1, (cut_stage != "" || cut_variant != "") ? 1 : 2,
+    check.report(scenario == "return", (scenario == "cascade" && !alone_fill) ? 3 : 1, (cut_stage != "" || cut_variant != "") ? 1 : 2,
                  cut_stage, (cut_variant == "entry") ? cut_number : -1, (cut_variant == "fill") ? cut_number : -1,
                  (cut_variant == "only") ? cut_number : -1,
                  (cut_variant == "neighbour") ? cut_number : -1, pass);
