@@ -579,6 +579,36 @@ held-swap-front:
 	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_DIR)/front --scenarios cascade --plusargs '+spacer=0'
 
 
+# A lone destination of 64-byte frames at a credit-to-beat delay of 9 cycles
+# right after two destinations left with released lengths must fill every
+# word at every phase. With parking turned off the two held entries block
+# early release, and each run must fail on fill at the pins.
+HELD_ALONE_DIR := $(HELD_DIR)/alone
+HELD_STUCK_DIR := $(HELD_DIR)/parking_stuck
+HELD_STUCK_RTL := $(HELD_STUCK_DIR)/rtl
+
+.PHONY: held-swap-alone test-held-swap-alone
+
+held-swap-alone:
+	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_ALONE_DIR) --scenarios cascade --plusargs '+alone_fill'
+
+test-held-swap-alone:
+	@rm -rf $(HELD_STUCK_DIR)
+	@mkdir -p $(HELD_STUCK_DIR)
+	@cp -R $(HELD_RTL) $(HELD_STUCK_RTL)
+	@sed -i 's/park_ready\[i\]  = lookahead_valid\[i\] & lookahead_held\[i\] & ~staged;/park_ready[i]  = 1'"'"'b0;/' $(HELD_STUCK_RTL)/scheduler.sv
+	@grep -q "park_ready\[i\]  = 1'b0;" $(HELD_STUCK_RTL)/scheduler.sv || \
+	    { echo "FAIL test-held-swap-alone: parking not turned off in the copy of $(HELD_RTL)"; exit 1; }
+	@if scripts/held_swap.sh --rtl $(HELD_STUCK_RTL) --out $(HELD_STUCK_DIR)/runs --scenarios cascade --plusargs '+alone_fill' \
+	        > $(HELD_STUCK_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-held-swap-alone: the runs without parking passed"; exit 1; fi
+	@runs=$$(ls $(HELD_STUCK_DIR)/runs/*_cascade_*.log 2>/dev/null | wc -l); \
+	    filled=$$(grep -l 'ERROR .*fill: [0-9]* idle words in allocation 0 (destination 5' $(HELD_STUCK_DIR)/runs/*_cascade_*.log 2>/dev/null | wc -l); \
+	    [ "$$runs" -eq 8 ] && [ "$$filled" -eq 8 ] || \
+	    { echo "FAIL test-held-swap-alone: $$filled of $$runs runs failed on the fill of destination 5, 8 expected"; exit 1; }
+	@echo "PASS test-held-swap-alone: every run without parking failed on the fill of the lone destination"
+
+
 # ----------------------------------------------------------------------------
 # Bench control of the removed-destination case
 # ----------------------------------------------------------------------------
