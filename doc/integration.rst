@@ -13,9 +13,10 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-The figures below come from the routed layout of run r26, ``make signoff``
-from a clean checkout of the release 1.1 commit c6be7c3, and each names the
-run or report that gave it.
+These notes describe release 2.0. Its figures come from the routed layout of
+run r39, the first full pass of release 2.0, and from the views that
+``make handoff`` writes from that layout (final DEF with SHA-256
+3d21f3b6...). Each figure names the run or report that gave it.
 
 
 2 Views
@@ -116,19 +117,73 @@ estimates.
 Each mode is then timed at each corner in a session of its own, from
 ds_mapper.v, ds_mapper.spef and the mode's SDC alone. A constraint that
 matches nothing, or a driver with a load and without parasitics, stops the
-run. The worst slack of each session goes to readback_slack.txt. In run r26
-it was within 4 ps of the block's sign-off run in each mode and corner, with
-up to 3.3 ps more hold slack (shift mode, SS). A negative slack in any session fails
-``make handoff``. ``make test-handoff`` shows each check failing on a bad copy
-of its input.
+run. The worst slack of each session goes to readback_slack.txt. A negative
+slack in any session fails ``make handoff``. ``make test-handoff`` shows each
+check failing on a bad copy of its input.
+
+The read-back of the views of run r39's layout is listed below beside that
+run's sign-off, in ps. It is within 4.0 ps of the sign-off in functional
+mode. In shift mode it is up to 8.7 ps lower, against more than 4 ns of
+slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 19 19 19 19
+
+   * - Mode
+     - Corner
+     - Setup, read-back
+     - Setup, sign-off
+     - Hold, read-back
+     - Hold, sign-off
+   * - func
+     - SS
+     - +99.9
+     - +95.9
+     - +41.2
+     - +40.2
+   * - func
+     - TT
+     - +164.2
+     - +161.8
+     - +24.2
+     - +23.9
+   * - func
+     - FF
+     - +198.0
+     - +196.3
+     - +14.3
+     - +14.2
+   * - shift
+     - SS
+     - +4122.3
+     - +4131.0
+     - +34.0
+     - +33.5
+   * - shift
+     - TT
+     - +4312.6
+     - +4317.5
+     - +18.8
+     - +18.6
+   * - shift
+     - FF
+     - +4413.5
+     - +4416.8
+     - +10.4
+     - +10.3
+
+The abstract read back as 150.012 um by 203.850 um with 263 pins, 68 of them
+on the east edge. ds_mapper.v holds 45,416 cells, and ds_mapper_pg.v 80,396
+fill, decap and tap cells more.
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for the routed layout of run r26, the same order as in run r11.
-Neighbouring pins are 1.488 um apart.
+them for the routed layout of run r39. The order is that of release 1.1.
+Neighbouring pins are 1.584 um apart (release 1.1: 1.488 um).
 
 .. list-table::
    :header-rows: 1
@@ -142,208 +197,208 @@ Neighbouring pins are 1.488 um apart.
      - Centre y (um)
    * - 1
      - fec_data[63]
-     - 192.108
+     - 199.068
      - 35
      - fec_data[29]
-     - 141.516
+     - 145.212
    * - 2
      - fec_data[62]
-     - 190.620
+     - 197.484
      - 36
      - fec_data[28]
-     - 140.028
+     - 143.628
    * - 3
      - fec_data[61]
-     - 189.132
+     - 195.900
      - 37
      - fec_data[27]
-     - 138.540
+     - 142.044
    * - 4
      - fec_data[60]
-     - 187.644
+     - 194.316
      - 38
      - fec_data[26]
-     - 137.052
+     - 140.460
    * - 5
      - fec_data[59]
-     - 186.156
+     - 192.732
      - 39
      - fec_data[25]
-     - 135.564
+     - 138.876
    * - 6
      - fec_data[58]
-     - 184.668
+     - 191.148
      - 40
      - fec_data[24]
-     - 134.076
+     - 137.292
    * - 7
      - fec_data[57]
-     - 183.180
+     - 189.564
      - 41
      - fec_data[23]
-     - 132.588
+     - 135.708
    * - 8
      - fec_data[56]
-     - 181.692
+     - 187.980
      - 42
      - fec_data[22]
-     - 131.100
+     - 134.124
    * - 9
      - fec_data[55]
-     - 180.204
+     - 186.396
      - 43
      - fec_data[21]
-     - 129.612
+     - 132.540
    * - 10
      - fec_data[54]
-     - 178.716
+     - 184.812
      - 44
      - fec_data[20]
-     - 128.124
+     - 130.956
    * - 11
      - fec_data[53]
-     - 177.228
+     - 183.228
      - 45
      - fec_data[19]
-     - 126.636
+     - 129.372
    * - 12
      - fec_data[52]
-     - 175.740
+     - 181.644
      - 46
      - fec_data[18]
-     - 125.148
+     - 127.788
    * - 13
      - fec_data[51]
-     - 174.252
+     - 180.060
      - 47
      - fec_data[17]
-     - 123.660
+     - 126.204
    * - 14
      - fec_data[50]
-     - 172.764
+     - 178.476
      - 48
      - fec_data[16]
-     - 122.172
+     - 124.620
    * - 15
      - fec_data[49]
-     - 171.276
+     - 176.892
      - 49
      - fec_data[15]
-     - 120.684
+     - 123.036
    * - 16
      - fec_data[48]
-     - 169.788
+     - 175.308
      - 50
      - fec_data[14]
-     - 119.196
+     - 121.452
    * - 17
      - fec_data[47]
-     - 168.300
+     - 173.724
      - 51
      - fec_data[13]
-     - 117.708
+     - 119.868
    * - 18
      - fec_data[46]
-     - 166.812
+     - 172.140
      - 52
      - fec_data[12]
-     - 116.220
+     - 118.284
    * - 19
      - fec_data[45]
-     - 165.324
+     - 170.556
      - 53
      - fec_data[11]
-     - 114.732
+     - 116.700
    * - 20
      - fec_data[44]
-     - 163.836
+     - 168.972
      - 54
      - fec_data[10]
-     - 113.244
+     - 115.116
    * - 21
      - fec_data[43]
-     - 162.348
+     - 167.388
      - 55
      - fec_data[9]
-     - 111.756
+     - 113.532
    * - 22
      - fec_data[42]
-     - 160.860
+     - 165.804
      - 56
      - fec_data[8]
-     - 110.268
+     - 111.948
    * - 23
      - fec_data[41]
-     - 159.372
+     - 164.220
      - 57
      - fec_data[7]
-     - 108.780
+     - 110.364
    * - 24
      - fec_data[40]
-     - 157.884
+     - 162.636
      - 58
      - fec_data[6]
-     - 107.292
+     - 108.780
    * - 25
      - fec_data[39]
-     - 156.396
+     - 161.052
      - 59
      - fec_data[5]
-     - 105.804
+     - 107.196
    * - 26
      - fec_data[38]
-     - 154.908
+     - 159.468
      - 60
      - fec_data[4]
-     - 104.316
+     - 105.612
    * - 27
      - fec_data[37]
-     - 153.420
+     - 157.884
      - 61
      - fec_data[3]
-     - 102.828
+     - 104.028
    * - 28
      - fec_data[36]
-     - 151.932
+     - 156.300
      - 62
      - fec_data[2]
-     - 101.340
+     - 102.444
    * - 29
      - fec_data[35]
-     - 150.444
+     - 154.716
      - 63
      - fec_data[1]
-     - 99.852
+     - 100.860
    * - 30
      - fec_data[34]
-     - 148.956
+     - 153.132
      - 64
      - fec_data[0]
-     - 98.364
+     - 99.276
    * - 31
      - fec_data[33]
-     - 147.468
+     - 151.548
      - 65
      - fec_word_type[1]
-     - 96.876
+     - 97.692
    * - 32
      - fec_data[32]
-     - 145.980
+     - 149.964
      - 66
      - fec_word_type[0]
-     - 95.388
+     - 96.108
    * - 33
      - fec_data[31]
-     - 144.492
+     - 148.380
      - 67
      - fec_take
-     - 93.900
+     - 94.524
    * - 34
      - fec_data[30]
-     - 143.004
+     - 146.796
      - 68
      - fec_frame_sync
-     - 92.412
+     - 92.940
 
 
 3 Outline and pins
@@ -360,9 +415,10 @@ layout gives the same die.
    * - Quantity
      - Value
    * - die
-     - 150.012 um by 196.830 um, origin at the lower left corner
+     - 150.012 um by 203.850 um (30,580 um2), origin at the lower left
+       corner
    * - core
-     - 145.692 um by 192.510 um
+     - 145.692 um by 199.530 um (29,070 um2)
    * - core inset
      - 2.16 um on each side
 
@@ -398,20 +454,22 @@ pin lies on the south edge, where the queue memories sit.
 The east pins face the FEC encoder, and their order is given in
 east_pins.txt. They run from fec_data[63] at the north end down to
 fec_data[0], followed by fec_word_type[1], fec_word_type[0], fec_take and
-fec_frame_sync, 1.488 um apart. The encoder's pins should follow the same
+fec_frame_sync, 1.584 um apart. The encoder's pins should follow the same
 order, so that the bus reaches the block without crossings.
 
 
 3.1 Ratio
 ---------
 
-The die is 1.32 times as tall as it is wide, against the 1.4 that the
+The core is 1.37 times as tall as it is wide, against the 1.4 that the
 ds_mapper Specification, section 7.1, plans. The width is set by the band of
 queue memories along the south edge (6 x 16.72 um plus 3 x 14 um, with
-margin at least 143 um). The height then follows from a starting
-utilization of 53% of the frozen netlist's cells and macros. The outline was
-fixed at RTL freeze and is a goal of the block's sign-off (die area at most
-29,530 um2).
+margin at least 143 um), which needs 145.680 um against 144.008 um from the
+ratio. The height then follows from a starting utilization of 53% of the
+frozen netlist's 5,907.6 um2 of cells and 9,480.2 um2 of macros (52.9%, run
+r39). The outline was fixed at release 2.0's RTL freeze and is 7.02 um
+taller than release 1.1's. The block's sign-off still holds release 1.1's
+goal of a die area of at most 29,530 um2 (section 9).
 
 
 3.2 Eight instances
@@ -427,8 +485,9 @@ straps and timing. The rules below follow from the abstract.
   with the north side of a channel.
 * The west, east and north edges have pins. Each needs a routing channel
   for its wires to the traffic manager, the FEC encoder and the APB, clock,
-  reset and scan nets. The east and west pin rows take 68 and 89 wires at a
-  1.488 um pitch, and the north row 104 wires on M5.
+  reset and scan nets. The east row takes 68 wires at a 1.584 um pitch,
+  the west row 89 wires between y = 90.7 um and y = 155.1 um, and the north
+  row 104 wires on M5.
 * The supply straps of section 4 repeat every 10 um in x and y from the
   block's origin. An instance origin on the chip's 10 um strap grid lets the
   chip's M8 and M9 straps continue into every instance at the same
@@ -440,7 +499,7 @@ and the west pins of the next, for example 170 um for a 20 um channel, and
 the traffic manager and FEC encoders sit north or south of the row. Placed
 in a column, the north pins of each instance face the pinless south edge of
 the next, and one channel above each instance, for example a y pitch of
-210 um, takes its north pins. The block's sign-off does not cover the
+220 um, takes its north pins. The block's sign-off does not cover the
 channel widths, which the chip's global route must confirm.
 
 
@@ -462,15 +521,15 @@ abstract written by ``make handoff``. Positions are lower left edges.
      - VDD
      - VSS
    * - M9
-     - vertical, y 2.151 to 194.679 um
+     - vertical, y 2.151 to 201.699 um
      - 1.6 um
      - 14 straps, x = 8.96 um and every 10 um to 138.96 um
      - 15 straps, x = 6.36 um and every 10 um to 146.36 um
    * - M8
      - horizontal, x 2.16 to 147.852 um
      - 1.6 um
-     - 19 straps, y = 8.96 um and every 10 um to 188.96 um
-     - 19 straps, y = 6.36 um and every 10 um to 186.36 um
+     - 20 straps, y = 8.96 um and every 10 um to 198.96 um
+     - 20 straps, y = 6.36 um and every 10 um to 196.36 um
 
 The block's sign-off limits its static IR drop to 3% of the supply on each
 rail (ds_mapper Specification, section 7.5). In a hierarchy the drops of the
@@ -489,14 +548,14 @@ must budget the drop of its own grid to these straps on top of the block's
      - 3% of VDD
      - limit
    * - block's own static drop, fed over all its M9 straps
-     - 1.08%
-     - r26
+     - 0.78%
+     - r39
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 59.8 mW
-     - r26
+     - 60.3 mW
+     - r39
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
@@ -539,16 +598,16 @@ generated clocks at the gates' outputs, as listed in the second table.
      - Defined at
      - Edges of clk_core
    * - clk_div2
-     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx4_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx3_ASAP7_75t_L)
      - 1, 2, 5: every second rising edge
    * - clk_div4
-     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx5_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 282 ps of insertion delay at SS from its clock port to
-the latest register of the synchronous clocks, and about 266 ps to their mean
+The block adds about 271 ps of insertion delay at SS from its clock port to
+the latest register of the synchronous clocks, and about 258 ps to their mean
 register. The figures are listed below, from ``make clock-report`` on the
-routed layout of run r26, one corner a session, with parasitics extracted
+routed layout of run r39, one corner a session, with parasitics extracted
 from the routed wires. Insertion in shift mode is not reported.
 
 .. list-table::
@@ -565,40 +624,40 @@ from the routed wires. Insertion in shift mode is not reported.
      - FF latest (ps)
    * - clk_core
      - 1879
-     - 266.2
-     - 281.6
-     - 195.5
-     - 207.4
-     - 155.1
-     - 166.5
+     - 258.0
+     - 270.5
+     - 191.5
+     - 200.1
+     - 154.0
+     - 160.9
    * - clk_div2
      - 3891
-     - 265.9
-     - 274.4
-     - 195.7
-     - 202.9
-     - 156.1
-     - 162.4
+     - 257.4
+     - 267.6
+     - 190.5
+     - 199.7
+     - 152.6
+     - 160.9
    * - clk_div4
-     - 3092
-     - 266.5
-     - 274.7
-     - 196.3
-     - 203.6
-     - 156.1
-     - 163.0
+     - 3886
+     - 255.6
+     - 262.7
+     - 188.6
+     - 195.5
+     - 150.7
+     - 157.8
    * - pclk
      - 75
-     - 280.1
-     - 280.6
-     - 193.0
-     - 193.4
-     - 145.2
-     - 145.5
+     - 277.9
+     - 278.6
+     - 192.2
+     - 192.9
+     - 145.0
+     - 145.7
 
-The memory clock pins are clocked between 9.2 ps before and 8.2 ps after
-the mean register of their clock at SS. Skew within clk_core is 55.8 ps
-over its registers and 55.8 ps with its memories, at SS, against 80 ps.
+The memory clock pins are clocked between 2.8 ps and 14.1 ps after the mean
+register of their clock at SS. Skew within clk_core is 40.5 ps over its
+registers and 42.1 ps with its memories, at SS, against 80 ps.
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
@@ -675,7 +734,7 @@ one destination with 64-byte frames the block runs at full rate for a
 credit-to-beat delay of at most 9 core cycles, from the cycle in which
 credit_valid returns a credit to the cycle in which the beat that uses it is
 presented (ds_mapper Interface, section 3.2). At 12 cycles it fills 99.22%
-of that destination's allocation.
+of that destination's allocation (run r40).
 
 The chip's SDC must keep the following rules for a flat run and for the
 block's registers:
@@ -769,7 +828,7 @@ The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths of run r26 are listed below.
+build/scan_stitch/chains.txt. The lengths of run r39 are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -778,26 +837,35 @@ build/scan_stitch/chains.txt. The lengths of run r26 are listed below.
    * - Chains
      - Stages
      - scan_out against scan_in
-   * - 0
-     - 1115
+   * - 0 to 6
+     - 1215
      - inverted
-   * - 1 to 7
-     - 1116
+   * - 7
+     - 1216
      - same polarity
 
 
 9 Sign-off status
 =================
 
-Release 1.2, the current design, is not signed off: its sign-off ends
-SIGNOFF OPEN on the mutants bar alone (run r31, section 10). Release 1.1 is
-signed off. Its sign-off run from a clean checkout ends
-SIGNOFF PASS (run r26), as does the release run on the same build (run
-r27). Its status and the project's own open items are given in the ds_mapper
-README. The views of section 2 come from that layout. No check of the
-project compares
-the timing models with the layout, so the chip should also be timed once
-flat, with ds_mapper.v and ds_mapper.spef in place of the models.
+Release 2.0, the current design, is not signed off. The sign-off run of its
+first full pass covered both modes and ended SIGNOFF FAIL on the die-area
+goal alone, with every other check passing (run r39). The goal still holds
+release 1.1's outline, at most 29,530 um2 against the 30,580 um2 of
+release 2.0's die, and stands open in ``signoff/pending`` until the goal
+takes release 2.0's outline. The hand-off views, the equivalence of the
+hand-off netlist and the project's own checks are covered by ``make
+signoff`` at the closing commit, which is run r41.
+
+Release 1.1 (commit c6be7c3) stays signed off. Its sign-off run from a clean
+checkout ends SIGNOFF PASS (run r26), as does the release run on the same
+build (run r27). Release 1.2 was never signed off (section 10). The status
+of each release and the project's open items are given in the ds_mapper
+README.
+
+No check of the project compares the timing models with the layout, so the
+chip should also be timed once flat, with ds_mapper.v and ds_mapper.spef in
+place of the models.
 
 The memories are the kit's abstracts and have no drawn layout, so the GDS
 holds each as an empty cell with its name and placement. The chip's GDS
@@ -807,10 +875,20 @@ merge must put the memories' own layouts into these cells.
 10 Release 1.2
 ==============
 
-Release 1.2 changes the scheduler by an ECO on the routed layout of release
-1.1. The views of section 2 were written from the ECO's layout and read
-back. The changes that a chip
-sees are listed below, from run r33.
+Release 1.2 changed the scheduler by an ECO on the routed layout of release
+1.1 and kept release 1.1's outline, pins and supply straps. Its sign-off run
+ended SIGNOFF OPEN on the mutants bar (run r35), so it was never signed off.
+Release 2.0 replaces it. The scheduler rules of the ECO are carried in the
+RTL (ds_mapper Specification, sections 10.10 to 10.12), and the block is
+synthesized and laid out again in the taller outline of section 3.
+
+The ECO, its scripts and its sign-off configuration are no longer in the
+tree, so release 1.2's views are built from commit 174224a. In a clean
+checkout of that commit, ``make eco-handoff`` builds release 1.1's routed
+layout, checks that its DEF is the one of run r26 (SHA-256 05446f81...),
+lays the ECO on it and writes the views of section 2 into
+build/eco/handoff/, read back as in section 2.3. The changes that a chip
+sees against release 1.1 are listed below, from run r33.
 
 .. list-table::
    :header-rows: 1
@@ -821,17 +899,14 @@ sees are listed below, from run r33.
      - Release 1.1
    * - Outline, pins, pin order, supply straps
      - unchanged (frozen check)
-     - as section 3 and 4
-   * - East pin order
-     - unchanged
-     - section 2.4
+     - 150.012 um by 196.830 um, east pins 1.488 um apart
    * - Netlist
      - 794 registers more in the scheduler, on clock leaves of their own,
        48,857 placed instances without fill
      - 44,714
    * - Scan chains
      - eight chains of 1,215 or 1,216 flops, same ports
-     - eight chains
+     - eight chains of 1,115 or 1,116 flops
    * - clk_div4 latest insertion, SS/TT/FF
      - 281.6 / 207.0 / 164.7 ps
      - 274.7 / 203.6 / 163.0 ps
@@ -840,10 +915,10 @@ sees are listed below, from run r33.
      - 266.5 / 196.3 / 156.1 ps
    * - clk_core and pclk insertion
      - within 0.2 ps of release 1.1
-     - section 5
+     - 281.6 ps and 280.6 ps, SS
    * - Read-back worst setup and hold
      - 86.8 ps (SS), 14.2 ps (FF)
-     - section 2.3
+     - within 4 ps of the sign-off (run r26)
    * - Power at the workload, TT
      - 60.2 mW
      - 59.8 mW
@@ -851,13 +926,7 @@ sees are listed below, from run r33.
      - 1.08 %
      - 1.08 %
 
-clk_div4 reaches no port register, so the chip's balance with the block,
-which the timing models give for clk_core and pclk, does not change.
-
-The credit pins behave as in release 1.1, except which credit carries a
-frame slot, which the ds_mapper Interface, section 3.2, leaves open. A frame
-that is sent while still open returns its slot after its commit. The
-Interface bounds that slot by the header of the frame's last fragment on
-fec_data: it leaves at the latest with the first credit of its destination
-11 core cycles before that header, or with its frame's first word credit if
-that comes later. A traffic manager that counts slots needs no change.
+The credit pins of release 2.0 behave as in release 1.1, except which
+credit carries a frame slot, which the ds_mapper Interface, section 3.2,
+leaves open and bounds for a frame that is sent while still open. A traffic
+manager that counts slots needs no change.
