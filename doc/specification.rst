@@ -1023,32 +1023,45 @@ instances.
 9.3 Measured sizes
 ------------------
 
-The measured sizes are listed below. The synthesis is make synth at commit
-6bc2cc0, and the placement is the detailed placement of that netlist, before
-the clock tree and hold buffers.
+The measured sizes are listed below at NUM_DEST = 64. Release 2.0's
+synthesis is that of the RTL of commit 7d1662a, which rtl/ still holds (run
+r38), and its placement is the detailed placement of run r39's layout,
+before the clock tree and hold buffers. Release 1.1's column is make synth at
+commit 6bc2cc0 and the detailed placement of that netlist. Cell counts are
+those of the synthesis report, which counts the nine macros as cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 50 25 25
 
    * - Quantity
-     - Value
-   * - NUM_DEST
-     - 64
+     - Release 2.0
+     - Release 1.1
    * - synthesized cells
+     - 40,302
      - 36,631
    * - registers
+     - 9,731
      - 8,932
    * - synthesized area
+     - 15,195 um2
      - 14,652 um2
    * - of which macros
      - 9,480 um2
+     - 9,480 um2
    * - placed instances
+     - 47,597
      - 43,495
    * - of which tap and end cells
+     - 4,276
      - 4,159
    * - utilization after placement
+     - 0.563
      - 0.561
+
+After the clock tree, hold repair and routing, release 2.0 has 49,692
+placed instances without fill (16,540.7 um2, utilization 0.569), above the
+planned 48,000 (run r39).
 
 
 10 Scheduler rules
@@ -1421,7 +1434,8 @@ Design Review).
    * - workload
      - all 64 destinations backlogged, allocations of 8 to several hundred
        words with odd sizes, frames of 64 to about 1500 bytes, take always
-       high, with both figures printed and the activity for power
+       high, with both figures printed and the activity for power, in two
+       maps drawn from the seed, the second swapped in under load
      - DR-10, R2-1, R2-5
    * - swap
      - map swaps under sustained load at all four fec_frame_sync phases
@@ -1445,10 +1459,12 @@ Design Review).
        with its word and drop credits counted apart and DROP_BEATS read and
        cleared while it counts
      - DR-9, R2-4
-   * - min_alloc
+   * - min_alloc ``+front_runs=1``
      - seven destinations in 12- and 16-word allocations from an invalid map,
        then 8-word allocations, 64 destinations, 64-byte frames, take always
-       high
+       high, then runs of 8-word and of 24- to 64-word allocations of
+       64-byte frames at the frame start, without an underflow word
+       (section 10.12, run r40)
      - DR-5, R2-2
    * - sparse
      - partly empty and empty destinations, an empty entry 0, long
@@ -1458,12 +1474,18 @@ Design Review).
      - a map longer than FRAME_WORDS - 40, the clip, STATUS.overrun and the
        40-cycle bound
      - DR-8
-   * - single
+   * - single ``+removed=1 +slot_loop=1``
      - one destination with 64-byte frames in one allocation of 1500 words,
        then in allocations of 40, 24 and 16 words, take always high, at a
        credit-to-beat delay of 1 core cycle, with the fill recorded at 12
        cycles, each frame slot returned by the word credit of its frame's
-       first queue word
+       first queue word. The traffic manager's slot loop at the frame start
+       at delays of 1 and 2 core cycles, against the bound of the ds_mapper
+       Interface, section 3.2. Four destinations with kept lengths removed
+       by swaps, one of them at a walk that fec_frame_sync cuts, with every
+       frame slot held to the same bound and the fill of the remaining
+       destination compared with the case's control (section 10.10, runs
+       r29 and r40)
      - DR-2, F-1
    * - odd_sizes
      - odd allocation sizes, fragments that end in either half, last entries
@@ -1526,9 +1548,45 @@ Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
 swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
 at which faults of the scheduler were found and fixed.
 
+The held lookahead entries of section 10.10 are checked by a simulation of
+the block on rtl/ in both simulators, apart from the bench, and by the bench
+control of the removed-destination case. The targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Target
+     - Runs
+     - Passes when
+   * - held-swap
+     - 22 scenarios of removals (at a swap, at a cut walk by the stage that
+       holds the destination, by lookahead entry and queue position, and
+       timed from the pins alone) at the four phases of fec_frame_sync
+       against clk_div4
+     - no held entry of an absent destination stays past the bound of
+       section 10.10
+   * - held-swap-front
+     - the cascade scenario without its spacer allocation, two destinations
+       holding lengths in 8-word allocations at the front of the map, at
+       each phase
+     - no underflow word
+   * - test-held-swap
+     - held-swap on release 1.1's RTL, taken from commit c6be7c3
+     - every run fails on held entries of absent destinations
+   * - test-held-assert
+     - one scenario on a copy of rtl/ with parking turned off
+     - the scheduler's assertion fails the run in both simulators
+   * - bench-control
+     - the single run with ``+removed=control``, the same pages and traffic
+       with no length kept
+     - the run passes and prints its fill
+
 Three mutants of the sign-off command's draw survive the testbench (run
 r14), and the same three survive on the RTL of release 1.1, whose draw did
-not move (runs r23 and r26). None of them changes a byte, a length or a register value at the
+not move (runs r23 and r26). On release 2.0 the draw catches 26 of 30
+mutants and 19 of 20 in control logic, and the mutants check passes (run
+r39). Its survivors have not yet been compared with the three below. None of them changes a byte, a length or a register value at the
 ports. They are listed below with the reason that no check fails on them and
 the attempt made to catch each.
 
@@ -1610,7 +1668,9 @@ are listed below with the workload's fill at seed 1.
 
 The design is signed off with the signoff command on signoff/ds_mapper.toml,
 which includes the limits of this specification in
-signoff/ds_mapper.limits.toml. It checks the testbench on the RTL and the
+signoff/ds_mapper.limits.toml. This is the only sign-off configuration, and
+make signoff builds release 2.0 alone. Release 1.2's ECO configuration
+stays at commit 174224a. It checks the testbench on the RTL and the
 netlists, coverage and mutants, equivalence, clock-domain crossings, timing
 with extracted parasitics, the port budgets, electrical limits, placement,
 routing, the power grid with static IR drop, DRC and LVS. Timing is checked in
@@ -1637,43 +1697,63 @@ and nets and 10% on the macros.
 12.2 Targets and project scripts
 --------------------------------
 
-Short scripts of the project measure what the sign-off command does not. Each
-fails when it cannot run or cannot read its input. They are listed below.
+make signoff rebuilds the block from a clean checkout, runs the sign-off
+command and then the project's own checks, which measure what the command
+does not. Each check fails when it cannot run or cannot read its input. The
+checks are listed below in the order in which make signoff runs them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 46 26
+   :widths: 30 44 26
 
-   * - Script
+   * - Target
      - Measures
      - Limit
-   * - clock tree report
+   * - final, handoff, layout-picture
+     - layout to GDS, the hand-off views and their read-back in fresh
+       sessions, the layout picture
+     - every view read back, no negative slack
+   * - test-handoff
+     - each read-back check on a bad copy of its input
+     - every check fails
+   * - equiv-handoff
+     - the hand-off netlist against the RTL, from reset
+     - proved equal
+   * - scan-shift
+     - a pattern shifted through each of the eight chains in shift mode
+     - every chain
+   * - reset-xcheck
+     - s_axis_tready, credit_valid, credit_dest, credit_frame, fec_word_type,
+       pready and pslverr after rst_n and presetn, four-state
+     - none unknown
+   * - vt-share
+     - SLVT share of instances
+     - 25%
+   * - clock-report
      - insertion delay per clock at SS, TT and FF, one corner a session
      - 350 ps on clk_core, 420 ps on clk_div2 and clk_div4
-   * - clock tree report
+   * - clock-report
      - skew within each clock, over its registers and with its memories, and
        between trees at crossing register pairs, at SS, TT and FF
      - 80 ps
-   * - cell mix
-     - SLVT share of instances
-     - 25%
-   * - instance count
-     - placed instances without fill, with and without taps and buffers
-     - about 48,000
-   * - instance count
-     - utilization of cells and macros in the core
-     - 53% at floorplan
-   * - floorplan check
+   * - check-floorplan-placed
      - utilization, keep-outs, pin sides, macro orientation, scan chains,
        routing layers
      - section 7
-   * - scan shift simulation
-     - a pattern shifted through each of the eight chains in shift mode
-     - every chain
-   * - four-state reset simulation
-     - s_axis_tready, credit_valid, credit_dest, credit_frame, fec_word_type,
-       pready and pslverr after rst_n and presetn
-     - none unknown
+   * - count
+     - placed instances without fill of the final layout, with and without
+       taps and buffers, and the utilization of cells and macros in the core
+     - about 48,000, 53% at floorplan
+   * - held-swap, held-swap-front
+     - held lookahead entries and the map's front on rtl/ (section 11)
+     - every run passes
+   * - test-held-swap, test-held-assert
+     - the same simulation on release 1.1's RTL and without parking
+       (section 11)
+     - every run fails
+   * - bench-control
+     - the control of the removed-destination case (section 11)
+     - the run passes
 
 The block is flat, so no timing across a hierarchy is needed.
 
@@ -1691,8 +1771,7 @@ element i of the one-bit unpacked array lookahead_aborted at bit 5-i, while
 synthesis names the flop of element i by i. Release 1.1 declares such arrays
 as packed vectors (section 4.9), and the check proves every register but
 one, u_dequeue.drop_slot_frame, whose next state rests on its random runs,
-and all 963 memory inputs (run r23). The equivalence proof from reset of the
-final netlist against the RTL (make equiv-handoff) stays in make signoff.
+and all 963 memory inputs (run r23).
 
 12.3 Continuous integration
 ---------------------------
