@@ -1582,50 +1582,66 @@ control of the removed-destination case. The targets are listed below.
        with no length kept
      - the run passes and prints its fill
 
-Three mutants of the sign-off command's draw survive the testbench (run
-r14), and the same three survive on the RTL of release 1.1, whose draw did
-not move (runs r23 and r26). On release 2.0 the draw catches 26 of 30
-mutants and 19 of 20 in control logic, and the mutants check passes (run
-r39). Its survivors have not yet been compared with the three below. None of them changes a byte, a length or a register value at the
-ports. They are listed below with the reason that no check fails on them and
-the attempt made to catch each.
+On release 2.0 the sign-off command's draw catches 26 of 30 mutants over
+all modules and 19 of 20 in control logic, at the bars of 26 and 14 (runs
+r39 and r41). Five survive the testbench. Two are of the kinds that
+releases 1.0 and 1.1 left too, and three are in the new scheduler. They are
+listed below with the rule that each breaks, if any, and the case tried on
+each (hand copies of the mutant and the command's mutated netlist, both
+simulators).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - Mutant
-     - Reason and attempt
-   * - scheduler context, the reset of context entry 10 loses its
-       priority over a context write
+     - Reason and case
+   * - 28, scheduler: a held length never parks
+     - Two held entries of destinations that a swap removed then stay, and
+       no other destination's slot is released early, which this section's
+       rule on held entries of absent destinations forbids. The held-entry
+       case ``make held-swap-alone`` runs one destination of 64-byte frames
+       alone in a 1,500-word allocation at a credit-to-beat delay of 9
+       after two such removals. It fills 7,500 of 7,500 words on rtl/ at
+       every phase in both simulators, and 7,428 on a copy without parking,
+       which ``make test-held-swap-alone`` requires to fail. The removals
+       of that case are timed from the scheduler's own signals, which the
+       sign-off bench may not read, so the command does not count it. Two
+       forms inside the single run timed from the model alone left no two
+       held entries and filled 100 % on the mutant.
+   * - 23, scheduler: the lookahead is never searched for the current
+       destination's first frame
+     - That search fills the current frame-length register only when the
+       register is empty while the length already stands in the lookahead.
+       A length in the lookahead is found by the next allocation's search
+       when its allocation loads, and one that returns later is taken from
+       the read's return, so no case tried reached the searched path: the
+       removed-destination case, the lone-destination case and the single
+       run pass on the mutant. No proof was made, so it is not shown that
+       the path can never decide an outcome.
+   * - 24, scheduler: one destination bit of queue position 0 held at 1 in
+       the parking condition
+     - A held destination at queue position 0 whose number has that bit
+       clear could be parked while staged. Position 0 is also view 0 when
+       the view is valid, which counts it as staged on its own, and the
+       held-entry scenarios at position 0 and the single run's replay at
+       position 0 pass on the mutant. Release 1.2's form of the same fault
+       failed at the pins ("frame slots 5 above SLOTS", run r34); why
+       release 2.0 hides it was not found.
+   * - 7, scheduler context: a context write wins over the reset of one
+       entry
      - A context write can fall only at the first clk_div4 edge of a reset,
-       because that edge clears the current allocation. rst_div4 is held for
-       at least two clk_div4 edges, so the next edge clears the entry. A
-       proof of the whole block from reset found no answer in 900 s (run
-       r14). A sequential proof showed the scheduler with the mutant equal
-       to the RTL's scheduler, every output in every cycle, for any inputs
-       whose reset pulses last two cycles or more, from a start of zeros
-       (run r20). The sign-off command's own proof does not decide it, so
-       it still counts as a survivor.
-   * - scheduler, a kept length never releases its frame slot early
-     - Every frame slot is then released at its commit. The ds_mapper
-       Interface, section 3.2, now bounds the return: at the latest with the
-       word credit of the frame's first queue word. The single run checks
-       this for its 3,246 slots, and the mutant meets it. In the single run
-       the mutant returns one slot two word credits later, across the idle
-       end of one PON frame. The RTL returns slots as late at other frame
-       ends, so no rule at the ports tells the two apart.
-   * - APB registers, the command address is reloaded from the held access
-       in every cycle without a take
-     - Only the address is reloaded, not the write bit. A MAP read that
-       waits while the scheduler reads the shadow page becomes a read of the
-       address on the bus after presetn, and reads have no side effect. The
-       preload holds a MAP read for at most five clk_div4 cycles, so at a
-       pclk of 100 MHz the next access after presetn is taken in the same
-       clk_div4 cycle as in the RTL, except in a pclk phase window of about
-       0.1 ns. Its wait states do not change either. The apb run now checks
-       that an access on the bus during presetn has no effect, which fails
-       when the whole held command is reloaded, but not on this mutant.
+       and rst_div4 is held for at least two edges, so the next edge clears
+       the entry. Run r20 proved the same fault on another entry of release
+       1.1's context array equivalent for such resets. The proof was not
+       repeated on release 2.0's array, which has a second write port.
+   * - 92, APB registers: the command address is reloaded from the held
+       access in every cycle without a take
+     - Only the address is reloaded. It changes only after presetn has
+       dropped the request, so the redirected read is never answered, and
+       a read has no side effect. The remaining pclk phase window of about
+       0.1 ns (run r14) was not swept. The apb and reset_apb runs pass on
+       the mutant.
 
 The fill goal is met in the bench. The workload run, seed 1, fills 16,470 of
 16,470 allocated words, so alloc_fill_pct is 100.00, and the workload gives

@@ -102,6 +102,11 @@ step held-swap-front  make held-swap-front
 step held-swap-bad    make test-held-swap
 step held-assert-bad  make test-held-assert
 
+# A lone destination after removals keeps full rate only if held entries
+# park, which the same case without parking must fail
+step held-alone       make held-swap-alone
+step held-alone-bad   make test-held-swap-alone
+
 # The control of the bench's removed-destination case
 step bench-control make bench-control
 
