@@ -1577,6 +1577,11 @@ control of the removed-destination case. The targets are listed below.
    * - test-held-assert
      - one scenario on a copy of rtl/ with parking turned off
      - the scheduler's assertion fails the run in both simulators
+   * - held-swap-alone, test-held-swap-alone
+     - the cascade scenario with ``+alone_fill``: one destination of
+       64-byte frames alone in a 1,500-word allocation at a credit-to-beat
+       delay of 9 after two removals, on rtl/ and on a copy without parking
+     - full fill on rtl/; every run of the copy fails on that fill
    * - bench-control
      - the single run with ``+removed=control``, the same pages and traffic
        with no length kept
@@ -1760,10 +1765,11 @@ checks are listed below in the order in which make signoff runs them.
      - placed instances without fill of the final layout, with and without
        taps and buffers, and the utilization of cells and macros in the core
      - about 48,000, 53% at floorplan
-   * - held-swap, held-swap-front
-     - held lookahead entries and the map's front on rtl/ (section 11)
+   * - held-swap, held-swap-front, held-swap-alone
+     - held lookahead entries, the map's front and a lone destination after
+       removals on rtl/ (section 11)
      - every run passes
-   * - test-held-swap, test-held-assert
+   * - test-held-swap, test-held-assert, test-held-swap-alone
      - the same simulation on release 1.1's RTL and without parking
        (section 11)
      - every run fails
