@@ -442,3 +442,14 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,540.7
      - r41_release_signoff.rst
+   * - r42
+     - 89db6b7
+     - plain make signoff of release 2.0 at the closing commit (SIGNOFF
+       OPEN, die-area goal; record judged)
+     - +95.9
+     - 0
+     - +10.3
+     - 44
+     - 0
+     - 16,540.7
+     - r42_plain_signoff.rst
