@@ -388,7 +388,9 @@ equiv-handoff: $(HANDOFF_DIR)/ds_mapper.v
 
 # One gate of a copy is changed, and the check must prove the difference.
 # The checker reports a difference only after most of its budget has run, so
-# this case gets 300 s in place of the default budget of the proof.
+# this case gets 600 s in place of the default budget of the proof. On
+# release 2.0's netlist the difference came after 288 s, and one CI run beside
+# no other job ran out of a budget of 300 s.
 BROKEN_DIR := $(BUILD_DIR)/equiv_broken
 
 test-equiv-check: $(call STAGE_DB,scan_stitch)
@@ -396,7 +398,7 @@ test-equiv-check: $(call STAGE_DB,scan_stitch)
 	@sed -z -f tests/cases/equiv_broken.sed $(LAST_NETLIST) > $(BROKEN_DIR)/ds_mapper.v
 	@! cmp -s $(LAST_NETLIST) $(BROKEN_DIR)/ds_mapper.v || \
 	    { echo "FAIL test-equiv-check: the case changed no gate"; exit 1; }
-	@$(call equivalence,$(RTL_LIST),$(BROKEN_DIR)/ds_mapper.v,$(STAGES_DIR),$(BROKEN_DIR)/check,300); \
+	@$(call equivalence,$(RTL_LIST),$(BROKEN_DIR)/ds_mapper.v,$(STAGES_DIR),$(BROKEN_DIR)/check,600); \
 	    status=$$?; [ $$status -eq $(equivalence_differs) ] || \
 	    { echo "FAIL test-equiv-check: exit $$status, not a proven difference"; exit 1; }
 	@echo "PASS test-equiv-check: the changed gate was found"
