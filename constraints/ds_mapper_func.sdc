@@ -129,13 +129,20 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # ----------------------------------------------------------------------------
 # Clock domain crossings
 # ----------------------------------------------------------------------------
-# pclk is asynchronous to the core clocks, and bits cross between pclk and
-# clk_div4 only through synchronizers, whose first stage is the endpoint. Each
-# direction is bounded by one clk_div4 period.
+# pclk is asynchronous to the core clocks. Bits cross between pclk and
+# clk_div4 in two ways: the request and acknowledge through two-stage
+# synchronizers, whose first stage is the endpoint, and the held address,
+# write data and write flag (to clk_div4) and the response data and error (to
+# pclk) as qualified data. Qualified data is launched with or before its
+# qualifier and held until the receiving side has taken it, which it does
+# only after the qualifier has passed that side's synchronizer. Each direction
+# is bounded by one clk_div4 period, shorter than that synchronizer's delay,
+# so the data has settled when it is taken.
 set_max_delay -ignore_clock_latency $div4_period -from [get_clocks pclk] -to [get_clocks clk_div4]
-# No hold check into the clk_div4 synchronizers.
+# No hold check into clk_div4: the synchronizers resolve, and the qualified
+# data is held.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_div4]
 # The clk_div4 to pclk direction, bounded the same way.
 set_max_delay -ignore_clock_latency $div4_period -from [get_clocks clk_div4] -to [get_clocks pclk]
-# No hold check into the pclk synchronizers.
+# No hold check into pclk, for the same reasons.
 set_false_path -hold -from [get_clocks clk_div4] -to [get_clocks pclk]
