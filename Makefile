@@ -130,22 +130,28 @@ $(LAYOUT_PICTURE): $(LAYOUT_DB) scripts/layout_picture.tcl
 # ----------------------------------------------------------------------------
 # Clock report
 # ----------------------------------------------------------------------------
-# One session a corner writes its figures, and the tables are drawn from all
-# three. A corner whose session fails leaves no figures, which fails the tables.
+# One session a mode and corner writes its figures, and the tables are drawn
+# from all six. A session that fails leaves no figures, which fails the tables.
+# CLOCK_DIR may point away from the layout's folder, which is then only read.
 CLOCK_CORNERS  := SS TT FF
-CLOCK_DIR      := $(LAYOUT_DIR)/final/clock_report
+CLOCK_MODES    := func shift
+CLOCK_DIR      ?= $(LAYOUT_DIR)/final/clock_report
 CLOCK_LOG      := $(CLOCK_DIR)/tables.log
-CLOCK_TEST_LOG := $(CLOCK_DIR)/tables_broken.log
+CLOCK_TEST_DIR := $(CLOCK_DIR)/broken
+CLOCK_TEST_LOG := $(CLOCK_TEST_DIR)/tables.log
+CLOCK_SDC_func  := $(SDC_FUNC)
+CLOCK_SDC_shift := $(SDC_SHIFT)
 
 .PHONY: clock-figures
 clock-figures: $(LAYOUT_DB)
 	@mkdir -p $(CLOCK_DIR)
-	@rm -f $(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(corner).txt)
-	@for corner in $(CLOCK_CORNERS); do \
-	    BUILD_DIR=$(LAYOUT_DIR) CLOCK_STAGE=final CLOCK_CORNER=$$corner CLOCK_FIGURES=$(CLOCK_DIR)/$$corner.txt \
-	        $(call layout,scripts/clock_report.tcl) > $(CLOCK_DIR)/$$corner.log 2>&1 || \
-	        { tail -20 $(CLOCK_DIR)/$$corner.log; echo "FAIL clock-report: no figures at $$corner"; exit 1; }; \
-	done
+	@rm -f $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).txt))
+	@$(foreach mode,$(CLOCK_MODES),for corner in $(CLOCK_CORNERS); do \
+	    BUILD_DIR=$(LAYOUT_DIR) SDC_FILE=$(CLOCK_SDC_$(mode)) CLOCK_MODE=$(mode) CLOCK_STAGE=final CLOCK_CORNER=$$corner \
+	        CLOCK_FIGURES=$(CLOCK_DIR)/$(mode)_$$corner.txt CLOCK_SPEF=$(CLOCK_DIR)/$$corner.spef \
+	        $(call layout,scripts/clock_report.tcl) > $(CLOCK_DIR)/$(mode)_$$corner.log 2>&1 || \
+	        { tail -20 $(CLOCK_DIR)/$(mode)_$$corner.log; echo "FAIL clock-report: no $(mode) figures at $$corner"; exit 1; }; \
+	done;)
 
 clock-report: clock-figures
 	@tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_LOG) 2>&1; \
@@ -154,6 +160,7 @@ clock-report: clock-figures
 # A skew limit of 1 ps must fail the tables, and for its skew, and so must a
 # clock slew limit of 1 ps, for its slew.
 test-clock-report: clock-figures
+	@mkdir -p $(CLOCK_TEST_DIR)
 	@if SKEW_LIMIT=1 tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_TEST_LOG) 2>&1; then \
 	    echo "FAIL test-clock-report: the report passed a skew limit of 1 ps"; exit 1; fi
 	@grep -q '^FAIL clk_core skew .* over 1 ps' $(CLOCK_TEST_LOG) || \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_report.tcl  Clock arrivals of one corner for the clock tables
+# clock_report.tcl  Clock arrivals of one mode and corner
 # ----------------------------------------------------------------------------
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -9,13 +9,21 @@ proc setting {name default} {
 set stage       [setting CLOCK_STAGE final]
 set spef_dir    [setting CLOCK_SPEF_DIR ""]
 set corner      [setting CLOCK_CORNER ""]
+set mode        [setting CLOCK_MODE func]
 set output      [setting CLOCK_FIGURES ""]
+set gate_clocks [setting CLOCK_GATE_CLOCKS missing]
 
 if {$corner ni {SS TT FF}} {
     error "clock report: CLOCK_CORNER is '$corner', not SS, TT or FF"
 }
+if {$mode ni {func shift}} {
+    error "clock report: CLOCK_MODE is '$mode', not func or shift"
+}
 if {$output eq ""} {
     error "clock report: CLOCK_FIGURES names no file"
+}
+if {$gate_clocks ni {missing all}} {
+    error "clock report: CLOCK_GATE_CLOCKS is '$gate_clocks', not missing or all"
 }
 
 # One corner a session: with several loaded, a generated clock takes the slow
@@ -24,8 +32,14 @@ set timing_corners [list $corner $corner]
 source [file join [file dirname [info script]] .. flow config.tcl]
 source [file join [file dirname [info script]] .. flow load.tcl]
 
-set clocks      {clk_core clk_div2 clk_div4 pclk}
-set crossings   {{clk_core clk_div2} {clk_div2 clk_div4} {clk_core clk_div4}}
+if {$mode eq "func"} {
+    set clocks    {clk_core clk_div2 clk_div4 pclk}
+    set crossings {{clk_core clk_div2} {clk_div2 clk_div4} {clk_core clk_div4}}
+} else {
+    set clocks    {scan_clk}
+    set crossings {}
+}
+set spef [setting CLOCK_SPEF [file join [file dirname $output] $corner.spef]]
 
 # ----------------------------------------------------------------------------
 # Layout and parasitics
@@ -35,6 +49,12 @@ set ::clock_tree_built 1
 read_stage $stage
 set_propagated_clock [all_clocks]
 
+foreach clock $clocks {
+    if {![llength [get_clocks -quiet $clock]]} {
+        error "clock report: $::sdc_file defines no clock $clock for mode $mode"
+    }
+}
+
 # Sign-off writes its parasitics as SS.spef, TT.spef and FF.spef into one folder.
 if {$spef_dir ne ""} {
     read_spef -corner $corner [file join $spef_dir $corner.spef]
@@ -43,7 +63,6 @@ if {$spef_dir ne ""} {
     estimate_parasitics -placement
     set parasitics "placement estimate"
 } else {
-    set spef [stage_file $stage clock_report.spef]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $spef
     read_spef -corner $corner $spef
@@ -51,79 +70,146 @@ if {$spef_dir ne ""} {
 }
 
 # ----------------------------------------------------------------------------
-# Register and memory clock arrivals
+# Clock pins of the netlist
 # ----------------------------------------------------------------------------
-# An arrival is the midpoint of the early and late arrival of the rising edge
-# at a clock pin, so the derates cancel, as in the port budgets. Clock gates
-# are not registers of the tree and are left out. The memory views carry no
-# macro flag, so memories are told by their layout masters and kept apart.
+# Every register, clock gate and memory of the layout database is listed with
+# its clock pin, so that a sink the timer leaves without a clock is counted.
+# The memory views carry no macro flag, so memories are told by their layout
+# masters and kept apart.
 proc plain {name} {
     return [string map {\\ ""} $name]
 }
 
-proc rise_arrival {pin clock} {
-    with_output_to_variable text { report_arrival -scene $::corner -digits 4 $pin }
-    set head "($clock ^) r "
-    set at [string first $head $text]
-    if {$at < 0} { return "" }
-    if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-        return ""
+proc is_gate {master} {
+    if {![info exists ::gate_master($master)]} {
+        set cells [get_lib_cells -quiet */$master]
+        set ::gate_master($master) [expr {[llength $cells] && [get_property [lindex $cells 0] is_clock_gate]}]
     }
-    return [expr {($early + $late) / 2.0}]
+    return $::gate_master($master)
 }
 
-set block    [ord::get_db_block]
-set memories [dict create]
+set block     [ord::get_db_block]
+set registers [dict create]
+set memories  [dict create]
+set memory_inst [dict create]
+set gates     [dict create]
+set failures  {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { dict set memories [plain [$inst getName]] [$inst getName] }
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isSequential]} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { lappend pins [[$iterm getMTerm] getName] }
+    }
+    set name [plain [$inst getName]]
+    if {[llength $pins] != 1} {
+        lappend failures "$name has [llength $pins] clock pins, not one"
+        continue
+    }
+    set pin "[$inst getName]/[lindex $pins 0]"
+    if {[$master isBlock]} {
+        dict set memories $name $pin
+        dict set memory_inst $name $inst
+    } elseif {[is_gate [$master getName]]} {
+        dict set gates $name $pin
+    } else {
+        dict set registers $name $pin
+    }
 }
 if {![dict size $memories]} {
     error "clock report: no memory found in the layout"
 }
 
-set arrival  [dict create]
-set clock_of [dict create]
-set failures {}
+# ----------------------------------------------------------------------------
+# Clocks through the gates in shift mode
+# ----------------------------------------------------------------------------
+# In shift the gates' test enable is held at 1 by case analysis. A gate that
+# the timer then passes no rising edge through gets a generated clock of
+# scan_clk on its output, so that its registers are still timed. Its name maps
+# back to scan_clk. CLOCK_GATE_CLOCKS=all puts one on every gate, which must
+# give the same figures as the plain tree.
+proc rise_arrivals {pin} {
+    with_output_to_variable text { report_arrival -scene $::corner -digits 4 [get_pins $pin] }
+    set found {}
+    foreach {- clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+        dict set found $clock [expr {($early + $late) / 2.0}]
+    }
+    return $found
+}
 
-# A register that a master clock reaches only through a generated clock shows
-# no arrival of the master and is left to the generated clock.
-foreach clock $clocks {
-    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        set cell [get_property $pin instance]
-        set name [plain [get_full_name $cell]]
-        if {[dict exists $memories $name]} continue
-        set gate 0
-        foreach pin_out [get_pins -of_objects $cell -filter "direction == output"] {
-            if {[get_property $pin_out is_clock]} { set gate 1 }
-        }
-        if {$gate} continue
-        set time [rise_arrival $pin $clock]
-        if {$time eq ""} continue
-        if {[dict exists $clock_of $name]} {
-            lappend failures "$name is clocked by both [dict get $clock_of $name] and $clock"
-        }
-        dict set arrival $name $time
-        dict set clock_of $name $clock
+proc output_pin {name} {
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        return [get_full_name $pin]
+    }
+    return ""
+}
+
+set master_of [dict create]
+foreach clock $clocks { dict set master_of $clock $clock }
+set gate_clock_count 0
+if {$mode eq "shift"} {
+    dict for {name pin} $gates {
+        set out [output_pin $name]
+        if {$gate_clocks ne "all" && [dict exists [rise_arrivals $out] scan_clk]} continue
+        set clock scan_clk_gate_$gate_clock_count
+        create_generated_clock -name $clock -source [get_pins $pin] -master_clock scan_clk \
+            -combinational -divide_by 1 [get_pins $out]
+        set_propagated_clock [get_clocks $clock]
+        dict set master_of $clock scan_clk
+        incr gate_clock_count
+        puts "clock report: $clock on $out"
     }
 }
 
+# ----------------------------------------------------------------------------
+# Register and memory clock arrivals
+# ----------------------------------------------------------------------------
+# An arrival is the midpoint of the early and late arrival of the rising edge
+# at a clock pin, so the derates cancel, as in the port budgets. A register
+# that a master clock reaches only through a generated clock shows no arrival
+# of the master and is left to the generated clock.
+proc sink_arrival {name pin} {
+    set found [dict create]
+    dict for {clock time} [rise_arrivals $pin] {
+        if {![dict exists $::master_of $clock]} continue
+        dict set found [dict get $::master_of $clock] $time
+    }
+    if {[dict size $found] == 0} {
+        lappend ::failures "$name has no rising edge of [join $::clocks { or }] at its clock pin"
+        return {}
+    }
+    if {[dict size $found] > 1} {
+        lappend ::failures "$name is clocked by [join [dict keys $found] { and }]"
+        return {}
+    }
+    return [list {*}[dict keys $found] {*}[dict values $found]]
+}
+
+set arrival  [dict create]
+set clock_of [dict create]
+dict for {name pin} $registers {
+    set found [sink_arrival $name $pin]
+    if {![llength $found]} continue
+    dict set clock_of $name [lindex $found 0]
+    dict set arrival  $name [lindex $found 1]
+}
+
 set memory_arrival [dict create]
-dict for {name raw_name} $memories {
-    set pin [get_pins -quiet "$raw_name/$memory_clock_pin"]
-    if {![llength $pin]} {
-        lappend failures "memory $name has no pin $memory_clock_pin"
-        continue
-    }
-    set found {}
-    foreach clock $clocks {
-        set time [rise_arrival $pin $clock]
-        if {$time ne ""} { lappend found $clock $time }
-    }
-    if {[llength $found] != 2} {
-        lappend failures "memory $name is reached by [expr {[llength $found] / 2}] clocks, not one"
-        continue
-    }
+dict for {name pin} $memories {
+    set found [sink_arrival $name $pin]
+    if {![llength $found]} continue
     dict set memory_arrival $name $found
+}
+
+# The gates' clock pins are timed as well, and are no sinks of the tree.
+dict for {name pin} $gates {
+    set timed 0
+    foreach clock [dict keys [rise_arrivals $pin]] {
+        if {[dict exists $master_of $clock]} { set timed 1 }
+    }
+    if {!$timed} {
+        lappend failures "clock gate $name has no rising edge at its clock pin"
+    }
 }
 
 proc mean {values} {
@@ -133,10 +219,11 @@ proc mean {values} {
 # ----------------------------------------------------------------------------
 # Insertion delay and skew within each clock
 # ----------------------------------------------------------------------------
-set figures [dict create corner $corner stage $stage parasitics $parasitics]
+set figures [dict create corner $corner mode $mode stage $stage parasitics $parasitics \
+    netlist [dict create registers [dict size $registers] memories [dict size $memories] \
+        gates [dict size $gates] gate_clocks $gate_clock_count]]
 foreach clock $clocks {
     set times {}
-    set names {}
     dict for {name time} $arrival {
         if {[dict get $clock_of $name] ne $clock} continue
         lappend times [list $time $name]
@@ -157,9 +244,59 @@ foreach clock $clocks {
         mean          [mean [lmap item $times { lindex $item 0 }]]]
 }
 
+# ----------------------------------------------------------------------------
+# Sinks by clock root
+# ----------------------------------------------------------------------------
+# Each sink is traced up its clock net through buffers and the gates' clock
+# inputs to the first cell with more than one input, a root mux, or to a port.
+# In shift both muxes pass scan_clk, and their trees are shown apart.
+proc clock_root {net} {
+    if {[info exists ::root_memo($net)]} { return $::root_memo($net) }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set root "port [[lindex [$net getBTerms] 0] getName]"
+    } else {
+        set inst   [$driver getInst]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[is_gate [[$inst getMaster] getName]] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            lappend inputs $iterm
+        }
+        if {[llength $inputs] == 1} {
+            set root [clock_root [[lindex $inputs 0] getNet]]
+        } else {
+            set root [plain [$inst getName]]
+        }
+    }
+    set ::root_memo($net) $root
+    return $root
+}
+
+proc sink_root {pin} {
+    lassign [split $pin /] inst_name pin_name
+    set iterm [[$::block findInst $inst_name] findITerm $pin_name]
+    if {[$iterm getNet] eq "NULL"} { return "" }
+    return [clock_root [$iterm getNet]]
+}
+
+set by_root [dict create]
+dict for {name time} $arrival {
+    dict lappend by_root [sink_root [dict get $registers $name]] $time
+}
+dict for {name found} $memory_arrival {
+    dict lappend by_root [sink_root [dict get $memories $name]] [lindex $found 1]
+}
+dict for {root times} $by_root {
+    set times [lsort -real $times]
+    dict set figures root $root [dict create sinks [llength $times] \
+        earliest [lindex $times 0] latest [lindex $times end] mean [mean $times]]
+}
+
 dict for {name found} $memory_arrival {
     lassign $found clock time
-    dict set figures memory $name [dict create clock $clock arrival $time]
+    set master [[[dict get $memory_inst $name] getMaster] getName]
+    dict set figures memory $name [dict create clock $clock arrival $time master $master]
 }
 
 # Every sink's arrival is kept, so that another layout's sinks can be compared
@@ -172,18 +309,15 @@ dict set figures clock_of $clock_of
 # ----------------------------------------------------------------------------
 # The slowest edge at each register clock pin, rise or fall
 set slowest [dict create]
-foreach clock $clocks {
-    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
-        set name [plain [get_full_name [get_property $pin instance]]]
-        if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne $clock} continue
-        set slew [get_property $pin slew_max]
-        if {![string is double -strict $slew]} {
-            lappend failures "no slew at [plain [get_full_name $pin]]"
-            continue
-        }
-        if {![dict exists $slowest $clock] || $slew > [lindex [dict get $slowest $clock] 0]} {
-            dict set slowest $clock [list $slew [plain [get_full_name $pin]]]
-        }
+dict for {name clock} $clock_of {
+    set pin [get_pins [dict get $registers $name]]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+        lappend failures "no slew at [plain [get_full_name $pin]]"
+        continue
+    }
+    if {![dict exists $slowest $clock] || $slew > [lindex [dict get $slowest $clock] 0]} {
+        dict set slowest $clock [list $slew [plain [get_full_name $pin]]]
     }
 }
 foreach clock $clocks {
@@ -201,11 +335,6 @@ foreach clock $clocks {
 # The launch registers behind each net are found by walking back through the
 # logic in the layout database. Each net keeps the earliest and latest launch
 # arrival per clock, so every pair is covered without listing it.
-set clock_pins [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-    dict set clock_pins [plain [get_full_name $pin]] 1
-}
-
 proc merge_ranges {into from} {
     dict for {key range} $from {
         lassign $range low high
@@ -242,27 +371,29 @@ proc launch_ranges {net} {
 
 set largest [dict create]
 set pairs   [dict create]
-foreach inst [$block getInsts] {
-    set name [plain [$inst getName]]
-    if {![dict exists $clock_of $name]} continue
-    set capture_clock [dict get $clock_of $name]
-    set ranges {}
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        if {[dict exists $clock_pins "$name/[[$iterm getMTerm] getName]"]} continue
-        set ranges [merge_ranges $ranges [launch_ranges [$iterm getNet]]]
-    }
-    dict for {launch_clock range} $ranges {
-        lassign $range low high
-        foreach crossing $crossings {
-            if {[lsort $crossing] ne [lsort [list $launch_clock $capture_clock]]} continue
-            set capture    [dict get $arrival $name]
-            set difference [expr {max(abs($high - $capture), abs($capture - $low))}]
-            set label      [join $crossing /]
-            if {![dict exists $largest $label] || $difference > [dict get $largest $label]} {
-                dict set largest $label $difference
+if {[llength $crossings]} {
+    foreach inst [$block getInsts] {
+        set name [plain [$inst getName]]
+        if {![dict exists $clock_of $name]} continue
+        set capture_clock [dict get $clock_of $name]
+        set ranges {}
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+            set ranges [merge_ranges $ranges [launch_ranges [$iterm getNet]]]
+        }
+        dict for {launch_clock range} $ranges {
+            lassign $range low high
+            foreach crossing $crossings {
+                if {[lsort $crossing] ne [lsort [list $launch_clock $capture_clock]]} continue
+                set capture    [dict get $arrival $name]
+                set difference [expr {max(abs($high - $capture), abs($capture - $low))}]
+                set label      [join $crossing /]
+                if {![dict exists $largest $label] || $difference > [dict get $largest $label]} {
+                    dict set largest $label $difference
+                }
+                dict incr pairs $label
             }
-            dict incr pairs $label
         }
     }
 }
@@ -276,6 +407,107 @@ foreach crossing $crossings {
     dict set figures crossing $label [dict create \
         registers  [dict get $pairs $label] \
         difference [dict get $largest $label]]
+}
+
+# ----------------------------------------------------------------------------
+# Registers at the memory pins
+# ----------------------------------------------------------------------------
+# Each memory input is walked back to the registers that launch it, and each
+# output forward to the registers that capture it, through logic alone. The
+# registers are kept by pin class and clock with their earliest and latest
+# arrival, and the tables set them against the memory's own clock arrival.
+proc launch_registers {net} {
+    if {[info exists ::launch_set($net)]} { return $::launch_set($net) }
+    set ::launch_set($net) {}
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return {} }
+    set inst [$driver getInst]
+    set name [plain [$inst getName]]
+    set found {}
+    if {[dict exists $::clock_of $name]} {
+        set found [list $name]
+    } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            lappend found {*}[launch_registers [$iterm getNet]]
+        }
+        set found [lsort -unique $found]
+    }
+    set ::launch_set($net) $found
+    return $found
+}
+
+proc capture_registers {net} {
+    if {[info exists ::capture_set($net)]} { return $::capture_set($net) }
+    set ::capture_set($net) {}
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [plain [$inst getName]]
+        if {[dict exists $::clock_of $name]} {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK"} { lappend found $name }
+        } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[capture_registers [$output getNet]]
+                }
+            }
+        }
+    }
+    set found [lsort -unique $found]
+    set ::capture_set($net) $found
+    return $found
+}
+
+# Memory pin names by class; a pin of no class fails the report.
+set pin_classes {
+    address    {^addr}
+    write_data {^(wd|wdata|din)}
+    enable     {^(ce|we|cs|en)}
+}
+
+proc pin_class {iterm} {
+    if {[$iterm isOutputSignal]} { return read_data }
+    set pin [[$iterm getMTerm] getName]
+    foreach {class pattern} $::pin_classes {
+        if {[regexp $pattern $pin]} { return $class }
+    }
+    return ""
+}
+
+dict for {name pin} $memories {
+    if {![dict exists $memory_arrival $name]} continue
+    set inst   [dict get $memory_inst $name]
+    set groups [dict create]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set class [pin_class $iterm]
+        if {$class eq ""} {
+            lappend failures "memory $name pin [[$iterm getMTerm] getName] is of no known class"
+            continue
+        }
+        if {$class eq "read_data"} {
+            set direction from
+            set found [capture_registers $net]
+        } else {
+            set direction to
+            set found [launch_registers $net]
+        }
+        foreach register $found {
+            dict set groups [list $direction $class [dict get $clock_of $register]] $register 1
+        }
+    }
+    set entries {}
+    dict for {key members} $groups {
+        set times [lsort -real [lmap register [dict keys $members] { dict get $arrival $register }]]
+        lappend entries [list {*}$key [lindex $times 0] [lindex $times end] [llength $times]]
+    }
+    if {![llength $entries]} {
+        lappend failures "memory $name meets no register"
+    }
+    dict set figures memory $name pairs $entries
 }
 
 # ----------------------------------------------------------------------------
@@ -328,38 +560,41 @@ proc end_registers {net} {
     return [lsort -unique $found]
 }
 
-set east_registers {}
-foreach bterm [$block getBTerms] {
-    set port [$bterm getName]
-    set net  [$bterm getNet]
-    if {$net eq "NULL"} continue
-    if {[string match fec_data* $port] || [string match fec_word_type* $port]} {
-        lappend east_registers {*}[start_registers $net]
-    } elseif {$port eq "fec_take"} {
-        lappend east_registers {*}[end_registers $net]
+# The east port budgets hold in function only.
+if {$mode eq "func"} {
+    set east_registers {}
+    foreach bterm [$block getBTerms] {
+        set port [$bterm getName]
+        set net  [$bterm getNet]
+        if {$net eq "NULL"} continue
+        if {[string match fec_data* $port] || [string match fec_word_type* $port]} {
+            lappend east_registers {*}[start_registers $net]
+        } elseif {$port eq "fec_take"} {
+            lappend east_registers {*}[end_registers $net]
+        }
     }
-}
-set east_registers [lsort -unique $east_registers]
-if {![llength $east_registers]} {
-    lappend failures "no register found on the east ports"
-}
+    set east_registers [lsort -unique $east_registers]
+    if {![llength $east_registers]} {
+        lappend failures "no register found on the east ports"
+    }
 
-foreach clock [lsort -unique [lmap name $east_registers { dict get $clock_of $name }]] {
-    set average [dict get $figures clock $clock mean]
-    set offsets {}
-    foreach name $east_registers {
-        if {[dict get $clock_of $name] ne $clock} continue
-        lappend offsets [list [expr {[dict get $arrival $name] - $average}] $name]
+    foreach clock [lsort -unique [lmap name $east_registers { dict get $clock_of $name }]] {
+        set average [dict get $figures clock $clock mean]
+        set offsets {}
+        foreach name $east_registers {
+            if {[dict get $clock_of $name] ne $clock} continue
+            lappend offsets [list [expr {[dict get $arrival $name] - $average}] $name]
+        }
+        set offsets [lsort -real -index 0 $offsets]
+        lassign [lindex $offsets 0] earliest earliest_name
+        lassign [lindex $offsets end] latest latest_name
+        dict set figures east $clock [dict create \
+            registers     [llength $offsets] \
+            latest        $latest \
+            latest_name   $latest_name \
+            earliest      $earliest \
+            earliest_name $earliest_name]
     }
-    set offsets [lsort -real -index 0 $offsets]
-    lassign [lindex $offsets 0] earliest earliest_name
-    lassign [lindex $offsets end] latest latest_name
-    dict set figures east $clock [dict create \
-        registers     [llength $offsets] \
-        latest        $latest \
-        latest_name   $latest_name \
-        earliest      $earliest \
-        earliest_name $earliest_name]
 }
 
 # ----------------------------------------------------------------------------
@@ -369,4 +604,4 @@ dict set figures failures $failures
 set handle [open $output w]
 puts $handle $figures
 close $handle
-puts "clock report: $corner figures written to $output, [llength $failures] faults"
+puts "clock report: $mode $corner figures written to $output, [llength $failures] faults"
