@@ -157,8 +157,10 @@ clock-report: clock-figures
 	@tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_LOG) 2>&1; \
 	    status=$$?; cat $(CLOCK_LOG); exit $$status
 
-# A skew limit of 1 ps must fail the tables, and for its skew, and so must a
-# clock slew limit of 1 ps, for its slew.
+# Each case must fail the tables, and for its own fault: a skew limit of 1 ps,
+# a clock slew limit of 1 ps, a memory clocked 100 ps away from the registers
+# of another clock at its pins, a shift skew limit of 1 ps on scan_clk alone,
+# and a register without a shift arrival.
 test-clock-report: clock-figures
 	@mkdir -p $(CLOCK_TEST_DIR)
 	@if SKEW_LIMIT=1 tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_TEST_LOG) 2>&1; then \
@@ -171,6 +173,31 @@ test-clock-report: clock-figures
 	@grep -q '^FAIL clk_core clock slew .* over 1 ps (TT)' $(CLOCK_TEST_LOG) || \
 	    { echo "FAIL test-clock-report: no clock slew failure reported"; tail -5 $(CLOCK_TEST_LOG); exit 1; }
 	@echo "PASS test-clock-report: a clock slew limit of 1 ps failed the report"
+	@rm -rf $(CLOCK_TEST_DIR)/memory_moved
+	@memory=$$(tclsh tests/cases/clock_memory_moved.tcl $(CLOCK_DIR) $(CLOCK_TEST_DIR)/memory_moved) || \
+	    { echo "FAIL test-clock-report: $$memory"; exit 1; }; \
+	    if tclsh scripts/clock_tables.tcl $(CLOCK_TEST_DIR)/memory_moved > $(CLOCK_TEST_LOG) 2>&1; then \
+	        echo "FAIL test-clock-report: the report passed $$memory clocked 100 ps off"; exit 1; fi; \
+	    grep -F "$$memory differs by" $(CLOCK_TEST_LOG) | grep -E '^FAIL memory pins (clk_div2 -> clk_core .* write data|clk_core .* read data -> clk_div2): .* over 80 ps \(SS\)$$' || \
+	        { echo "FAIL test-clock-report: no crossing failure at $$memory"; tail -5 $(CLOCK_TEST_LOG); exit 1; }
+	@echo "PASS test-clock-report: a memory clocked 100 ps off failed its crossings"
+	@if SHIFT_SKEW_LIMIT=1 tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_TEST_LOG) 2>&1; then \
+	    echo "FAIL test-clock-report: the report passed a shift skew limit of 1 ps"; exit 1; fi
+	@for corner in $(CLOCK_CORNERS); do \
+	    grep -q "^FAIL scan_clk skew .* over 1 ps (shift, $$corner)" $(CLOCK_TEST_LOG) || \
+	        { echo "FAIL test-clock-report: no scan_clk skew failure at $$corner"; tail -5 $(CLOCK_TEST_LOG); exit 1; }; \
+	done
+	@! grep '^FAIL clk_[a-z0-9]* skew' $(CLOCK_TEST_LOG) || \
+	    { echo "FAIL test-clock-report: the shift limit failed a functional clock"; exit 1; }
+	@echo "PASS test-clock-report: a shift skew limit of 1 ps failed the shift table"
+	@rm -rf $(CLOCK_TEST_DIR)/arrival_dropped
+	@register=$$(tclsh tests/cases/clock_arrival_dropped.tcl $(CLOCK_DIR) $(CLOCK_TEST_DIR)/arrival_dropped) || \
+	    { echo "FAIL test-clock-report: $$register"; exit 1; }; \
+	    if tclsh scripts/clock_tables.tcl $(CLOCK_TEST_DIR)/arrival_dropped > $(CLOCK_TEST_LOG) 2>&1; then \
+	        echo "FAIL test-clock-report: the report passed without the shift arrival of $$register"; exit 1; fi; \
+	    grep -E '^FAIL 1 of [0-9]+ registers have no clock arrival \(shift, SS\)$$' $(CLOCK_TEST_LOG) || \
+	        { echo "FAIL test-clock-report: no missing arrival reported"; tail -5 $(CLOCK_TEST_LOG); exit 1; }
+	@echo "PASS test-clock-report: a register without a shift arrival failed the count"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
