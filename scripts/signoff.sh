@@ -88,6 +88,7 @@ step scan-shift   make scan-shift THREADS="$THREADS"
 step reset-xcheck make reset-xcheck RESET_NETLIST=build/final/ds_mapper.v
 step vt-share     make vt-share
 step clocks       make clock-report THREADS="$THREADS"
+step clocks-bad   make test-clock-report THREADS="$THREADS"
 step floorplan    make check-floorplan-placed THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 
