@@ -11,7 +11,7 @@ set spef_dir    [setting CLOCK_SPEF_DIR ""]
 set corner      [setting CLOCK_CORNER ""]
 set mode        [setting CLOCK_MODE func]
 set output      [setting CLOCK_FIGURES ""]
-set gate_clocks [setting CLOCK_GATE_CLOCKS missing]
+set gate_case   [setting CLOCK_GATE_CASE missing]
 
 if {$corner ni {SS TT FF}} {
     error "clock report: CLOCK_CORNER is '$corner', not SS, TT or FF"
@@ -22,8 +22,8 @@ if {$mode ni {func shift}} {
 if {$output eq ""} {
     error "clock report: CLOCK_FIGURES names no file"
 }
-if {$gate_clocks ni {missing all}} {
-    error "clock report: CLOCK_GATE_CLOCKS is '$gate_clocks', not missing or all"
+if {$gate_case ni {missing all}} {
+    error "clock report: CLOCK_GATE_CASE is '$gate_case', not missing or all"
 }
 
 # One corner a session: with several loaded, a generated clock takes the slow
@@ -123,11 +123,13 @@ if {![dict size $memories]} {
 # ----------------------------------------------------------------------------
 # Clocks through the gates in shift mode
 # ----------------------------------------------------------------------------
-# In shift the gates' test enable is held at 1 by case analysis. A gate that
-# the timer then passes no rising edge through gets a generated clock of
-# scan_clk on its output, so that its registers are still timed. Its name maps
-# back to scan_clk. CLOCK_GATE_CLOCKS=all puts one on every gate, which must
-# give the same figures as the plain tree.
+# In shift the gates' test enable is held at 1 by case analysis, and a gate
+# whose test enable or enable is held so may pass no rising edge in the
+# layout tool's timer. For such a gate the held pins are set to 0 in this
+# session alone, so that the free pin decides, as its register does in the
+# layout. The clock arc through the gate and its delay stay the same. With
+# CLOCK_GATE_CASE=all every gate is treated so, which must give the same
+# figures as the plain session.
 proc rise_arrivals {pin} {
     with_output_to_variable text { report_arrival -scene $::corner -digits 4 [get_pins $pin] }
     set found {}
@@ -137,27 +139,25 @@ proc rise_arrivals {pin} {
     return $found
 }
 
-proc output_pin {name} {
-    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
-        return [get_full_name $pin]
-    }
-    return ""
-}
-
-set master_of [dict create]
-foreach clock $clocks { dict set master_of $clock $clock }
-set gate_clock_count 0
+set released {}
 if {$mode eq "shift"} {
     dict for {name pin} $gates {
-        set out [output_pin $name]
-        if {$gate_clocks ne "all" && [dict exists [rise_arrivals $out] scan_clk]} continue
-        set clock scan_clk_gate_$gate_clock_count
-        create_generated_clock -name $clock -source [get_pins $pin] -master_clock scan_clk \
-            -combinational -divide_by 1 [get_pins $out]
-        set_propagated_clock [get_clocks $clock]
-        dict set master_of $clock scan_clk
-        incr gate_clock_count
-        puts "clock report: $clock on $out"
+        set cell [get_cells [lindex [split $pin /] 0]]
+        set out  [get_full_name [get_pins -of_objects $cell -filter "direction == output"]]
+        if {$gate_case ne "all" && [dict exists [rise_arrivals $out] scan_clk]} continue
+        set held {}
+        set free {}
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_full_name $input] eq [get_full_name [get_pins $pin]]} continue
+            switch [sta::pin_sim_logic_value $input] {
+                1       { lappend held $input }
+                X       { lappend free $input }
+            }
+        }
+        if {![llength $held] || ![llength $free]} continue
+        set_case_analysis 0 $held
+        foreach input $held { lappend released [plain [get_full_name $input]] }
+        puts "clock report: [join [lmap input $held { plain [get_full_name $input] }] { and }] set to 0 for this session"
     }
 }
 
@@ -171,8 +171,8 @@ if {$mode eq "shift"} {
 proc sink_arrival {name pin} {
     set found [dict create]
     dict for {clock time} [rise_arrivals $pin] {
-        if {![dict exists $::master_of $clock]} continue
-        dict set found [dict get $::master_of $clock] $time
+        if {$clock ni $::clocks} continue
+        dict set found $clock $time
     }
     if {[dict size $found] == 0} {
         lappend ::failures "$name has no rising edge of [join $::clocks { or }] at its clock pin"
@@ -205,7 +205,7 @@ dict for {name pin} $memories {
 dict for {name pin} $gates {
     set timed 0
     foreach clock [dict keys [rise_arrivals $pin]] {
-        if {[dict exists $master_of $clock]} { set timed 1 }
+        if {$clock in $clocks} { set timed 1 }
     }
     if {!$timed} {
         lappend failures "clock gate $name has no rising edge at its clock pin"
@@ -221,7 +221,7 @@ proc mean {values} {
 # ----------------------------------------------------------------------------
 set figures [dict create corner $corner mode $mode stage $stage parasitics $parasitics \
     netlist [dict create registers [dict size $registers] memories [dict size $memories] \
-        gates [dict size $gates] gate_clocks $gate_clock_count]]
+        gates [dict size $gates]] released $released]
 foreach clock $clocks {
     set times {}
     dict for {name time} $arrival {

@@ -397,6 +397,13 @@ foreach corner $corners high $latest low $earliest {
 }
 puts [format "%-34s %9s%s %7s  %s" "skew, registers and memories" $shift_sinks [cells $values] $shift_skew_limit $verdict]
 
+foreach corner $corners {
+    set released [figure shift $corner released]
+    if {[llength $released]} {
+        puts "gate pins set to 0 for the session at $corner: [join $released {, }]"
+    }
+}
+
 heading "Scan shift, scan_clk by root mux (ps)"
 puts [format "%-44s %9s%8s%8s%8s" "root and figure" sinks {*}$corners]
 foreach root [lsort [dict keys [figure shift $first root]]] {
