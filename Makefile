@@ -178,9 +178,10 @@ test-clock-report: clock-figures
 	    { echo "FAIL test-clock-report: $$memory"; exit 1; }; \
 	    if tclsh scripts/clock_tables.tcl $(CLOCK_TEST_DIR)/memory_moved > $(CLOCK_TEST_LOG) 2>&1; then \
 	        echo "FAIL test-clock-report: the report passed $$memory clocked 100 ps off"; exit 1; fi; \
-	    grep -F "$$memory differs by" $(CLOCK_TEST_LOG) | grep -E '^FAIL memory pins (clk_div2 -> clk_core .* write data|clk_core .* read data -> clk_div2): .* over 80 ps \(SS\)$$' || \
-	        { echo "FAIL test-clock-report: no crossing failure at $$memory"; tail -5 $(CLOCK_TEST_LOG); exit 1; }
-	@echo "PASS test-clock-report: a memory clocked 100 ps off failed its crossings"
+	    grep -F "$$memory differs by" $(CLOCK_TEST_LOG) | \
+	        grep -qE '^FAIL memory pins (clk_div2 -> clk_core .* write data|clk_core .* read data -> clk_div2): .* over 80 ps \(SS\)$$' || \
+	        { echo "FAIL test-clock-report: no crossing failure at $$memory"; tail -5 $(CLOCK_TEST_LOG); exit 1; }; \
+	    echo "PASS test-clock-report: $$memory clocked 100 ps off failed its crossings with clk_div2"
 	@if SHIFT_SKEW_LIMIT=1 tclsh scripts/clock_tables.tcl $(CLOCK_DIR) > $(CLOCK_TEST_LOG) 2>&1; then \
 	    echo "FAIL test-clock-report: the report passed a shift skew limit of 1 ps"; exit 1; fi
 	@for corner in $(CLOCK_CORNERS); do \
@@ -195,9 +196,9 @@ test-clock-report: clock-figures
 	    { echo "FAIL test-clock-report: $$register"; exit 1; }; \
 	    if tclsh scripts/clock_tables.tcl $(CLOCK_TEST_DIR)/arrival_dropped > $(CLOCK_TEST_LOG) 2>&1; then \
 	        echo "FAIL test-clock-report: the report passed without the shift arrival of $$register"; exit 1; fi; \
-	    grep -E '^FAIL 1 of [0-9]+ registers have no clock arrival \(shift, SS\)$$' $(CLOCK_TEST_LOG) || \
-	        { echo "FAIL test-clock-report: no missing arrival reported"; tail -5 $(CLOCK_TEST_LOG); exit 1; }
-	@echo "PASS test-clock-report: a register without a shift arrival failed the count"
+	    grep -qE '^FAIL 1 of [0-9]+ registers have no clock arrival \(shift, SS\)$$' $(CLOCK_TEST_LOG) || \
+	        { echo "FAIL test-clock-report: no missing arrival reported"; tail -5 $(CLOCK_TEST_LOG); exit 1; }; \
+	    echo "PASS test-clock-report: $$register without a shift arrival failed the count"
 
 # ----------------------------------------------------------------------------
 # Hand-off views
