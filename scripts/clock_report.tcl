@@ -480,6 +480,7 @@ dict for {name pin} $memories {
     if {![dict exists $memory_arrival $name]} continue
     set inst   [dict get $memory_inst $name]
     set groups [dict create]
+    set classes_seen {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
@@ -488,6 +489,7 @@ dict for {name pin} $memories {
             lappend failures "memory $name pin [[$iterm getMTerm] getName] is of no known class"
             continue
         }
+        if {$class ni $classes_seen} { lappend classes_seen $class }
         if {$class eq "read_data"} {
             set direction from
             set found [capture_registers $net]
@@ -499,13 +501,19 @@ dict for {name pin} $memories {
             dict set groups [list $direction $class [dict get $clock_of $register]] $register 1
         }
     }
+    foreach class $classes_seen {
+        set found 0
+        dict for {key members} $groups {
+            if {[lindex $key 1] eq $class} { set found 1 }
+        }
+        if {!$found} {
+            lappend failures "memory $name meets no register at its [string map {_ " "} $class] pins"
+        }
+    }
     set entries {}
     dict for {key members} $groups {
         set times [lsort -real [lmap register [dict keys $members] { dict get $arrival $register }]]
         lappend entries [list {*}$key [lindex $times 0] [lindex $times end] [llength $times]]
-    }
-    if {![llength $entries]} {
-        lappend failures "memory $name meets no register"
     }
     dict set figures memory $name pairs $entries
 }
