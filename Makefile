@@ -168,22 +168,28 @@ test-clock-report: clock-figures
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-.PHONY: handoff test-handoff
+.PHONY: handoff test-handoff handoff-signoff-figures
 
-HANDOFF_DIR      := $(LAYOUT_DIR)/handoff
+# The views may be written outside the layout's folder, which then is only
+# read.
+HANDOFF_DIR      ?= $(LAYOUT_DIR)/handoff
 HANDOFF_WORK     := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS  := SS TT FF
 HANDOFF_MODES    := func shift
 HANDOFF_SCRIPTS  := flow/handoff.tcl flow/config.tcl
-HANDOFF_VIEW_SDC := $(HANDOFF_WORK)/ds_mapper_func_views.sdc
-HANDOFF_COPIES   := $(addprefix $(HANDOFF_DIR)/,ds_mapper.gds ds_mapper.spef)
-HANDOFF_NETLISTS := $(addprefix $(HANDOFF_DIR)/,ds_mapper.v ds_mapper_pg.v)
-HANDOFF_SDCS     := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/ds_mapper_$(mode).sdc)
-HANDOFF_VIEWS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ds_mapper_$(corner).lib)
-HANDOFF_FILES    := $(HANDOFF_COPIES) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) $(HANDOFF_VIEWS) \
-                    $(HANDOFF_DIR)/east_pins.txt $(HANDOFF_DIR)/ds_mapper.lef
-HANDOFF_SLACK    := $(HANDOFF_DIR)/readback_slack.txt
 HANDOFF_SESSIONS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SPEF     := $(HANDOFF_DIR)/ds_mapper.spef
+HANDOFF_NETLISTS := $(addprefix $(HANDOFF_DIR)/,ds_mapper.v ds_mapper_pg.v)
+HANDOFF_SDCS     := $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_DIR)/ds_mapper_$(session).sdc)
+HANDOFF_VIEWS    := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/ds_mapper_$(corner).lib)
+HANDOFF_FILES    := $(HANDOFF_DIR)/ds_mapper.gds $(HANDOFF_SPEF) $(HANDOFF_NETLISTS) $(HANDOFF_SDCS) \
+                    $(HANDOFF_VIEWS) $(HANDOFF_DIR)/east_pins.txt $(HANDOFF_DIR)/ds_mapper.lef
+HANDOFF_SLACK    := $(HANDOFF_DIR)/readback_slack.txt
+
+# Sign-off's worst slack of each mode and corner, and how far the read-back
+# may lie above it
+HANDOFF_SIGNOFF  := tests/cases/handoff_signoff_slack.txt
+HANDOFF_MARGIN   := 2.0
 
 export HANDOFF_DIR
 
@@ -196,10 +202,11 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_SLACK)
 	    [ $$status -eq 0 ] && grep -q '^PASS handoff' $(HANDOFF_WORK)/readback.log
 	@cat $(HANDOFF_SLACK)
 	@$(call slack_met,$(HANDOFF_SLACK))
+	@$(call within_signoff,$(HANDOFF_SLACK))
 
-$(HANDOFF_COPIES): $(HANDOFF_DIR)/%: $(LAYOUT_DB)
+$(HANDOFF_DIR)/ds_mapper.gds: $(LAYOUT_DB)
 	@mkdir -p $(@D)
-	@cp $(LAYOUT_DIR)/final/$* $@
+	@cp $(LAYOUT_DIR)/final/ds_mapper.gds $@
 
 $(HANDOFF_DIR)/east_pins.txt: $(LAYOUT_DB)
 	@mkdir -p $(@D)
@@ -214,6 +221,13 @@ $(HANDOFF_DIR)/ds_mapper.v: $(LAYOUT_DB) $(HANDOFF_SCRIPTS)
 	@HANDOFF_STEP=netlist BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/netlist.log 2>&1 || \
 	    { tail -20 $(HANDOFF_WORK)/netlist.log; exit 1; }
 
+# Extracted from the routed DEF in OpenROAD, as sign-off extracts
+$(HANDOFF_SPEF): $(LAYOUT_DB) $(HANDOFF_SCRIPTS)
+	@echo "== handoff parasitics"
+	@mkdir -p $(HANDOFF_WORK)
+	@HANDOFF_STEP=extract BUILD_DIR=$(LAYOUT_DIR) openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/extract.log 2>&1 || { tail -20 $(HANDOFF_WORK)/extract.log; rm -f $@; exit 1; }
+
 # $(call all_matched,LOG): fails on a constraint that matched nothing
 all_matched = ! grep -E '$(timing_log_unmatched)' $(1) || \
               { echo "FAIL handoff: constraints that match nothing, in $(1)"; exit 1; }
@@ -222,19 +236,26 @@ all_matched = ! grep -E '$(timing_log_unmatched)' $(1) || \
 # sign-off installation. The written file must name no file at all.
 names_file = grep -nE '^[[:space:]]*(source|read_[a-z_]+|include)\b|(^|[[:space:]{"])/[A-Za-z]' $(1)
 
-$(HANDOFF_DIR)/ds_mapper_%.sdc: constraints/ds_mapper_%.sdc $(LAYOUT_DB) $(HANDOFF_SCRIPTS)
-	@echo "== handoff $* constraints"
+# One session for each mode and corner, with that corner alone loaded
+define constraints_session
+$(HANDOFF_DIR)/ds_mapper_$(1)_$(2).sdc: constraints/ds_mapper_$(1).sdc $(LAYOUT_DB) $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS)
+	@echo "== handoff $(1) constraints at $(2)"
 	@mkdir -p $(HANDOFF_WORK)
-	@HANDOFF_STEP=constraints MODE=$* SDC_FILE=$< BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) \
-	    > $(HANDOFF_WORK)/constraints_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$*.log; exit 1; }
-	@$(call all_matched,$(HANDOFF_WORK)/constraints_$*.log)
-	@! $(call names_file,$@) || { echo "FAIL handoff: $@ names a file"; rm -f $@; exit 1; }
+	@HANDOFF_STEP=constraints MODE=$(1) CORNER=$(2) SDC_FILE=$$< BUILD_DIR=$(LAYOUT_DIR) $$(call layout,flow/handoff.tcl) \
+	    > $(HANDOFF_WORK)/constraints_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$(1)_$(2).log; exit 1; }
+	@$$(call all_matched,$(HANDOFF_WORK)/constraints_$(1)_$(2).log)
+	@! $$(call names_file,$$@) || { echo "FAIL handoff: $$@ names a file"; rm -f $$@; exit 1; }
+endef
 
-# The views are written from the functional constraints less their
-# set_driving_cell commands, continuation lines included. The chip sets its
-# own drivers, and a driving cell at the clock port can be counted into
+$(foreach session,$(HANDOFF_SESSIONS),$(eval $(call constraints_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
+
+# Each corner's view is written from that corner's functional constraints less
+# their set_driving_cell commands, continuation lines included. The chip sets
+# its own drivers, and a driving cell at the clock port can be counted into
 # every arc of the views.
-$(HANDOFF_VIEW_SDC): $(HANDOFF_DIR)/ds_mapper_func.sdc
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ds_mapper_func_$(corner)_views.sdc)
+
+$(HANDOFF_WORK)/ds_mapper_func_%_views.sdc: $(HANDOFF_DIR)/ds_mapper_func_%.sdc
 	@mkdir -p $(@D)
 	@awk '/^[ \t]*set_driving_cell/ { skip = 1 } !skip { print } !/\\$$/ { skip = 0 }' $< > $@
 	@! grep -q set_driving_cell $@ || { echo "FAIL handoff: set_driving_cell left in $@"; exit 1; }
@@ -246,30 +267,33 @@ $(HANDOFF_DIR)/ds_mapper.lef: $(LAYOUT_DB) $(HANDOFF_SCRIPTS)
 	    { tail -20 $(HANDOFF_WORK)/abstract.log; exit 1; }
 
 # One session for each corner, which CORNER names
-$(HANDOFF_DIR)/ds_mapper_%.lib: $(LAYOUT_DB) $(HANDOFF_VIEW_SDC) $(HANDOFF_SCRIPTS)
+$(HANDOFF_DIR)/ds_mapper_%.lib: $(LAYOUT_DB) $(HANDOFF_WORK)/ds_mapper_func_%_views.sdc $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS)
 	@echo "== handoff $* view"
 	@mkdir -p $(HANDOFF_WORK)
-	@HANDOFF_STEP=timing CORNER=$* SDC_FILE=$(HANDOFF_VIEW_SDC) BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) \
-	    > $(HANDOFF_WORK)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
+	@HANDOFF_STEP=timing CORNER=$* SDC_FILE=$(HANDOFF_WORK)/ds_mapper_func_$*_views.sdc BUILD_DIR=$(LAYOUT_DIR) \
+	    $(call layout,flow/handoff.tcl) > $(HANDOFF_WORK)/timing_$*.log 2>&1 || { tail -20 $(HANDOFF_WORK)/timing_$*.log; exit 1; }
 	@$(call all_matched,$(HANDOFF_WORK)/timing_$*.log)
 
 # ----------------------------------------------------------------------------
 # Hand-off timing read-back
 # ----------------------------------------------------------------------------
-# Each mode and corner is timed in a fresh session from the hand-off netlist,
-# parasitics and constraints alone. A constraint that matches nothing, or a
-# loaded net without parasitics, stops it.
+# Each mode and corner is timed in a fresh OpenSTA session from the hand-off
+# netlist, parasitics and that mode's and corner's constraints alone. A
+# constraint that matches nothing, a loaded net without parasitics, an
+# unconstrained endpoint or an unclocked register stops it.
+readback_unmatched := not found|Warning 471:
+
 # $(call readback,MODE,CORNER,SDC,SPEF,SLACK_FILE,LOG)
 readback = HANDOFF_STEP=slack MODE=$(1) CORNER=$(2) READBACK_SDC=$(3) READBACK_SPEF=$(4) READBACK_OUT=$(5) \
-           BUILD_DIR=$(LAYOUT_DIR) $(call layout,flow/handoff.tcl) > $(6) 2>&1 || { tail -5 $(6); exit 1; }; \
-           $(call all_matched,$(6))
+           BUILD_DIR=$(LAYOUT_DIR) sta -no_init -no_splash -exit flow/handoff.tcl > $(6) 2>&1 || { grep '^FAIL' $(6) || tail -5 $(6); exit 1; }; \
+           ! grep -E '$(readback_unmatched)' $(6) || { echo "FAIL handoff: constraints that match nothing, in $(6)"; exit 1; }
 
 define readback_session
-$(HANDOFF_WORK)/slack_$(1)_$(2).txt: $(HANDOFF_DIR)/ds_mapper_$(1).sdc $(HANDOFF_DIR)/ds_mapper.v \
-        $(HANDOFF_DIR)/ds_mapper.spef $(HANDOFF_SCRIPTS)
+$(HANDOFF_WORK)/slack_$(1)_$(2).txt: $(HANDOFF_DIR)/ds_mapper_$(1)_$(2).sdc $(HANDOFF_DIR)/ds_mapper.v \
+        $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS)
 	@echo "== handoff read-back $(1) $(2)"
 	@rm -f $$@
-	@$$(call readback,$(1),$(2),$(HANDOFF_DIR)/ds_mapper_$(1).sdc,$(HANDOFF_DIR)/ds_mapper.spef,$$@,$(HANDOFF_WORK)/slack_$(1)_$(2).log)
+	@$$(call readback,$(1),$(2),$(HANDOFF_DIR)/ds_mapper_$(1)_$(2).sdc,$(HANDOFF_SPEF),$$@,$(HANDOFF_WORK)/slack_$(1)_$(2).log)
 endef
 
 $(foreach session,$(HANDOFF_SESSIONS),$(eval $(call readback_session,$(word 1,$(subst _, ,$(session))),$(word 2,$(subst _, ,$(session))))))
@@ -279,28 +303,69 @@ slack_met = awk 'NR > 1 && NF != 4 { print "FAIL handoff: unread line in $(1): "
                  NR > 1 && NF == 4 && ($$3 + 0 < 0 || $$4 + 0 < 0) { print "FAIL handoff: negative read-back slack, " $$1 " " $$2; bad = 1 } \
                  END { if (NR != 7) { print "FAIL handoff: " NR - 1 " read-back sessions of 6"; bad = 1 }; exit bad }' $(1)
 
+# A read-back slack more than HANDOFF_MARGIN above sign-off's fails the
+# hand-off. The sign-off figures must hold the record's worst setup and hold
+# slack, so that they are renewed with it.
+within_signoff = awk -v margin=$(HANDOFF_MARGIN) -v figures=$(HANDOFF_SIGNOFF) -v readback=$(1) ' \
+    function gap(a, b) { return a > b ? a - b : b - a } \
+    FILENAME == "runs/signoff.csv" { split($$0, field, ","); \
+        if (field[2] == "setup_slack_ns") record_setup = field[3] * 1000; \
+        if (field[2] == "hold_slack_ns")  record_hold  = field[3] * 1000; next } \
+    FILENAME == figures && /^(func|shift) / { setup[$$1 " " $$2] = $$3; hold[$$1 " " $$2] = $$4; \
+        if (worst_setup == "" || $$3 < worst_setup) worst_setup = $$3; \
+        if (worst_hold == ""  || $$4 < worst_hold)  worst_hold  = $$4; next } \
+    FILENAME == readback && /^(func|shift) / { key = $$1 " " $$2; compared++; \
+        if (!(key in setup)) { print "FAIL handoff: " figures " has no figures for " key; bad = 1; next } \
+        if ($$3 - setup[key] > margin) { printf "FAIL handoff: %s read-back setup %+.1f ps is more than %s ps above sign-off'"'"'s %+.1f ps\n", key, $$3, margin, setup[key]; bad = 1 } \
+        if ($$4 - hold[key] > margin)  { printf "FAIL handoff: %s read-back hold %+.1f ps is more than %s ps above sign-off'"'"'s %+.1f ps\n", key, $$4, margin, hold[key]; bad = 1 } } \
+    END { if (record_setup == "" || record_hold == "") { print "FAIL handoff: runs/signoff.csv holds no setup_slack_ns and hold_slack_ns"; exit 1 } \
+          if (gap(worst_setup, record_setup) > 0.01 || gap(worst_hold, record_hold) > 0.01) { \
+              printf "FAIL handoff: %s gives worst setup %s and hold %s ps, the record %.3f and %.3f ps\n", figures, worst_setup, worst_hold, record_setup, record_hold; bad = 1 } \
+          if (!compared) { print "FAIL handoff: no read-back session in " readback; bad = 1 } \
+          if (!bad) printf "PASS handoff: %d read-back sessions none more than %s ps above sign-off\n", compared, margin; \
+          exit bad }' runs/signoff.csv $(HANDOFF_SIGNOFF) $(1)
+
 $(HANDOFF_SLACK): $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_WORK)/slack_$(session).txt)
 	@{ printf '%-6s %-6s %9s %9s\n' mode corner setup_ps hold_ps; cat $^; } > $@
 
+# Renews the sign-off figures from a sign-off run's report.json, which
+# SIGNOFF_REPORT names, after the record is renewed.
+handoff-signoff-figures:
+	@test -s "$(SIGNOFF_REPORT)" || { echo "FAIL handoff-signoff-figures: SIGNOFF_REPORT names no report.json"; exit 1; }
+	@{ printf '# %s\n' $$(printf -- '-%.0s' $$(seq 76)); \
+	   echo '# handoff_signoff_slack.txt  Sign-off worst slack by mode and corner'; \
+	   printf '# %s\n' $$(printf -- '-%.0s' $$(seq 76)); \
+	   echo '# Generated by make handoff-signoff-figures from the figures'; \
+	   echo '# setup_slack_MODE_CORNER_ns and hold_slack_MODE_CORNER_ns of a sign-off'; \
+	   echo '# run (report.json), in ps.'; \
+	   printf '%-6s %-6s %9s %9s\n' mode corner setup_ps hold_ps; \
+	   python3 -c 'import json, sys; figures = json.load(open(sys.argv[1]))["figures"]; \
+	       [print("%-6s %-6s %9.3f %9.3f" % (mode, corner, 1000 * figures["setup_slack_%s_%s_ns" % (mode, corner)], \
+	              1000 * figures["hold_slack_%s_%s_ns" % (mode, corner)])) for mode in ("func", "shift") for corner in ("SS", "TT", "FF")]' \
+	       "$(SIGNOFF_REPORT)"; } > $(HANDOFF_SIGNOFF).new && mv $(HANDOFF_SIGNOFF).new $(HANDOFF_SIGNOFF) || \
+	    { rm -f $(HANDOFF_SIGNOFF).new; echo "FAIL handoff-signoff-figures: $(SIGNOFF_REPORT) lacks a figure"; exit 1; }
+	@cat $(HANDOFF_SIGNOFF)
+
 # Each bad copy must fail its own check: an output delay on a port that the
 # block lacks, a source line in the SDC, parasitics without their first net,
-# a fill cell in the timing netlist with the TT view marked as an estimate,
-# and a negative slack in the read-back table.
+# a fill cell in the timing netlist with the TT view marked as an estimate, a
+# negative slack in the read-back table, shift constraints without one gate
+# clock, and parasitics with half of every capacitance.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 test-handoff: $(HANDOFF_FILES)
 	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)/views/work
-	@cat $(HANDOFF_DIR)/ds_mapper_func.sdc tests/cases/handoff_bad_port.sdc > $(HANDOFF_BAD)/port.sdc
-	@if ( $(call readback,func,SS,$(HANDOFF_BAD)/port.sdc,$(HANDOFF_DIR)/ds_mapper.spef,$(HANDOFF_BAD)/port.txt,$(HANDOFF_BAD)/port.log) ); then \
+	@cat $(HANDOFF_DIR)/ds_mapper_func_SS.sdc tests/cases/handoff_bad_port.sdc > $(HANDOFF_BAD)/port.sdc
+	@if ( $(call readback,func,SS,$(HANDOFF_BAD)/port.sdc,$(HANDOFF_SPEF),$(HANDOFF_BAD)/port.txt,$(HANDOFF_BAD)/port.log) ); then \
 	    echo "FAIL test-handoff: the read-back passed a constraint on a missing port"; exit 1; fi
 	@grep -q "'fec_parity'" $(HANDOFF_BAD)/port.log || \
 	    { echo "FAIL test-handoff: the missing port fec_parity was not reported"; exit 1; }
-	@{ cat $(HANDOFF_DIR)/ds_mapper_func.sdc; echo 'source port_budgets.tcl'; } > $(HANDOFF_BAD)/source.sdc
+	@{ cat $(HANDOFF_DIR)/ds_mapper_func_SS.sdc; echo 'source port_budgets.tcl'; } > $(HANDOFF_BAD)/source.sdc
 	@$(call names_file,$(HANDOFF_BAD)/source.sdc) | grep -q port_budgets.tcl || \
 	    { echo "FAIL test-handoff: the source line was not found"; exit 1; }
 	@awk '/^\*D_NET/ && !seen { seen = 1; skip = 1 } !skip { print } /^\*END/ { skip = 0 }' \
-	    $(HANDOFF_DIR)/ds_mapper.spef > $(HANDOFF_BAD)/short.spef
-	@if ( $(call readback,func,SS,$(HANDOFF_DIR)/ds_mapper_func.sdc,$(HANDOFF_BAD)/short.spef,$(HANDOFF_BAD)/short.txt,$(HANDOFF_BAD)/short.log) ); then \
+	    $(HANDOFF_SPEF) > $(HANDOFF_BAD)/short.spef
+	@if ( $(call readback,func,SS,$(HANDOFF_DIR)/ds_mapper_func_SS.sdc,$(HANDOFF_BAD)/short.spef,$(HANDOFF_BAD)/short.txt,$(HANDOFF_BAD)/short.log) ); then \
 	    echo "FAIL test-handoff: the read-back passed parasitics without a net"; exit 1; fi
 	@grep -q '^FAIL handoff: 1 loaded drivers without parasitics' $(HANDOFF_BAD)/short.log || \
 	    { echo "FAIL test-handoff: the missing net was not reported"; exit 1; }
@@ -321,7 +386,24 @@ test-handoff: $(HANDOFF_FILES)
 	    echo "FAIL test-handoff: a negative read-back hold slack passed"; exit 1; fi
 	@grep -q '^FAIL handoff: negative read-back slack' $(HANDOFF_BAD)/slack.log || \
 	    { echo "FAIL test-handoff: the negative slack was not reported"; exit 1; }
-	@echo "PASS test-handoff: a missing port, a source line, a missing net, a fill cell, a marked TT view and a negative slack each failed"
+	@gate=$$(for gate in core div2 div4; do \
+	    grep -q "^set_input_delay .*scan_clk_gate_$$gate" $(HANDOFF_DIR)/ds_mapper_shift_SS.sdc || { echo $$gate; break; }; done); \
+	    test -n "$$gate" && grep -q "^create_generated_clock -name scan_clk_gate_$$gate " $(HANDOFF_DIR)/ds_mapper_shift_SS.sdc || \
+	        { echo "FAIL test-handoff: no gate clock to remove from ds_mapper_shift_SS.sdc"; exit 1; }; \
+	    grep -v "scan_clk_gate_$$gate\b" $(HANDOFF_DIR)/ds_mapper_shift_SS.sdc > $(HANDOFF_BAD)/gate.sdc
+	@if ( $(call readback,shift,SS,$(HANDOFF_BAD)/gate.sdc,$(HANDOFF_SPEF),$(HANDOFF_BAD)/gate.txt,$(HANDOFF_BAD)/gate.log) ); then \
+	    echo "FAIL test-handoff: the read-back passed shift constraints without a gate clock"; exit 1; fi
+	@grep -q '^FAIL handoff: [0-9]* unconstrained endpoints' $(HANDOFF_BAD)/gate.log || \
+	    { echo "FAIL test-handoff: no unconstrained endpoints reported without a gate clock"; exit 1; }
+	@awk '/^\*D_NET/ { $$3 = $$3 * 0.5 } /^\*(CONN|RES|END)/ { in_cap = 0 } in_cap && NF >= 3 { $$NF = $$NF * 0.5 } \
+	      /^\*CAP/ { in_cap = 1 } { print }' $(HANDOFF_SPEF) > $(HANDOFF_BAD)/half.spef
+	@$(call readback,func,SS,$(HANDOFF_DIR)/ds_mapper_func_SS.sdc,$(HANDOFF_BAD)/half.spef,$(HANDOFF_BAD)/half.txt,$(HANDOFF_BAD)/half.log)
+	@if $(call within_signoff,$(HANDOFF_BAD)/half.txt) > $(HANDOFF_BAD)/half_signoff.log; then \
+	    echo "FAIL test-handoff: parasitics with half the capacitance passed"; exit 1; fi
+	@grep -q '^FAIL handoff: func SS read-back .* above sign-off' $(HANDOFF_BAD)/half_signoff.log || \
+	    { echo "FAIL test-handoff: half the capacitance was not reported above sign-off"; cat $(HANDOFF_BAD)/half_signoff.log; exit 1; }
+	@echo "PASS test-handoff: a missing port, a source line, a missing net, a fill cell, a marked TT view, a negative slack," \
+	    "a missing gate clock and half the capacitance each failed"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -11,7 +11,7 @@ set lef_dir      $platform/lef
 set lib_dir      $platform/lib/NLDM
 set tech_lef     $lef_dir/asap7_tech_1x_201209.lef
 set final_db     [file join $build_dir final $design.odb]
-set final_spef   [file join $build_dir final $design.spef]
+set handoff_spef [file join $handoff_dir $design.spef]
 set block_lef    [file join $handoff_dir $design.lef]
 set port_list    [file join $work_dir ports.txt]
 set corners      {SS TT FF}
@@ -125,64 +125,165 @@ if {$step eq "netlist"} {
 }
 
 # ----------------------------------------------------------------------------
-# Constraints of one mode
+# Parasitics
+# ----------------------------------------------------------------------------
+# Run in OpenROAD from the routed DEF, with the extraction that sign-off uses:
+# the layout tool's own extraction read 1.3 ps more setup slack at SS. The
+# kit's LEF gives the cuts no resistance, so each cut takes the platform's via
+# resistance (setRC.tcl, in kohm per cut) first. The kit has one set of
+# extraction rules, so one file serves SS, TT and FF.
+if {$step eq "extract"} {
+    read_physical_views
+    read_def [file join $build_dir final $design.def]
+
+    set tech [ord::get_db_tech]
+    set cuts {}
+    foreach line [read_lines $platform/setRC.tcl] {
+        if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+            [$tech findLayer $cut] setResistance [expr {$kilohms * 1000.0}]
+            lappend cuts $cut
+        }
+    }
+    if {[llength $cuts] < 7} {
+        error "handoff: $platform/setRC.tcl gives via resistances for [llength $cuts] cuts ($cuts), not V1 to V7 at least"
+    }
+    puts "via resistance set on $cuts"
+
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef [file join $handoff_dir $design.spef]
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Constraints of one mode and corner
 # ----------------------------------------------------------------------------
 # The project's SDC counts the port budgets from the mean register clock
 # arrival, which a procedure of the sign-off installation finds once the tree
 # is marked as built. Written back by the timer, each budget becomes a number
-# against the clock arrival at one register (-reference_pin), picked with all
-# three corners loaded.
+# against the clock arrival at one register (-reference_pin). Sign-off picks
+# that register at each corner alone, so each corner gets a file of its own,
+# written with that corner and the hand-off parasitics loaded.
+set gates {core div2 div4}
+
+proc gate_pin {gate} {
+    return "u_clock_reset.u_gate_$gate.u_icg/GCLK"
+}
+
 if {$step eq "constraints"} {
-    set mode $::env(MODE)
+    set mode   $::env(MODE)
+    set corner $::env(CORNER)
     check_choice MODE $mode $modes
+    check_choice CORNER $corner $corners
 
     read_physical_views
-    define_corners {*}$corners
-    foreach corner $corners {
-        read_timing_views $corner $corner
-    }
+    read_timing_views $corner
     read_db $final_db
-    foreach corner $corners {
-        read_spef -corner $corner $final_spef
-    }
+    read_spef $handoff_spef
 
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
 
-    set raw_sdc [file join $work_dir ${design}_$mode.raw.sdc]
+    set raw_sdc [file join $work_dir ${design}_${mode}_$corner.raw.sdc]
     write_sdc -digits 4 $raw_sdc
+    set raw_lines [read_lines $raw_sdc]
 
-    # The driving cell's library would name the SS view at every corner, so
-    # only the cell is kept. The writer repeats each memory derate once for
-    # every corner's copy of the view.
+    # Gate clocks of shift mode
+    # scan_mode holds each clock gate's test enable at 1. OpenSTA 3.1 then
+    # passes no rising edge through the gate and leaves every register behind
+    # it unclocked, and it finds no path through the gate for a generated
+    # clock's source latency either. This timer passes the edge, so each
+    # gate's early and late scan_clk arrival is read here.
+    set gate_clocks {}
+    if {$mode eq "shift"} {
+        foreach gate $gates {
+            with_output_to_variable text {report_arrival [gate_pin $gate]}
+            if {![regexp {\(scan_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "handoff: no rising scan_clk arrival at [gate_pin $gate]: $text"
+            }
+            dict set gate_clocks $gate [list early $early late $late]
+        }
+
+        set reference ""
+        foreach line $raw_lines {
+            if {[regexp {^set_input_delay .*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> reference]} break
+        }
+        if {$reference eq ""} {
+            error "handoff: no -reference_pin in the shift constraints"
+        }
+        set reference_gate ""
+        foreach cell [get_fanin -to [get_nets -of_objects [get_pins $reference]] -flat -only_cells] {
+            if {[regexp {^u_clock_reset\.u_gate_(\w+)\.u_icg$} [plain [get_full_name $cell]] -> gate]} {
+                set reference_gate $gate
+            }
+        }
+        if {$reference_gate ni $gates} {
+            error "handoff: the reference register $reference is behind none of the clock gates"
+        }
+        puts "reference register $reference behind gate $reference_gate"
+    }
+
+    # The driving cell's library would tie the file to one set of views, so
+    # only the cell is kept.
     set title [dict get {func "Functional mode" shift "Scan shift mode"} $mode]
     set kept [list \
         "# [string repeat - 76]" \
-        "# ${design}_$mode.sdc  $title constraints of the routed block" \
+        "# ${design}_${mode}_$corner.sdc  $title constraints of the routed block at $corner" \
         "# [string repeat - 76]" \
         "# Written by the timer from the routed layout with the clock trees built." \
         "# Port delays count from the clock arrival at each -reference_pin."]
-    set derates {}
     set in_header 1
-    foreach line [read_lines $raw_sdc] {
+    foreach line $raw_lines {
         if {$in_header && [string match "#*" $line] && ![string match "####*" $line]} continue
         set in_header 0
-        if {[string match "set_timing_derate *" $line]} {
-            if {$line in $derates} continue
-            lappend derates $line
+        set line [regsub {^(set_driving_cell .*)-library \S+ } $line {\1}]
+
+        if {[dict size $gate_clocks] && [regexp {^set_(input|output)_delay .*-reference_pin} $line]} {
+            set line [string map [list {[get_clocks {scan_clk}]} "\[get_clocks {scan_clk_gate_$reference_gate}\]"] $line]
         }
-        lappend kept [regsub {^(set_driving_cell .*)-library \S+ } $line {\1}]
+        lappend kept $line
+
+        if {[dict size $gate_clocks] && $line eq {set_propagated_clock [get_clocks {scan_clk}]}} {
+            lappend kept \
+                "# [string repeat - 76]" \
+                "# Clock gates" \
+                "# [string repeat - 76]" \
+                "# scan_mode holds the test enable of each clock gate at 1, and a timer that" \
+                "# passes no rising edge through a gate held open that way leaves every" \
+                "# register behind it unclocked (OpenSTA 3.1 does). Each gate's output is" \
+                "# therefore a clock of its own, scan_clk divided by 1. Such a timer finds no" \
+                "# path through the gate for the source latency either, so each clock takes" \
+                "# the early and late arrival of scan_clk at its gate at $corner, as timed on" \
+                "# the routed layout. The port delays count from the reference register's" \
+                "# own gate clock."
+            dict for {gate values} $gate_clocks {
+                set clock scan_clk_gate_$gate
+                lappend kept \
+                    "create_generated_clock -name $clock -source \[get_ports {scan_clk}\] -master_clock \[get_clocks {scan_clk}\] -divide_by 1 \[get_pins {[gate_pin $gate]}\]" \
+                    "set_clock_latency -source -early [dict get $values early] \[get_clocks {$clock}\]" \
+                    "set_clock_latency -source -late [dict get $values late] \[get_clocks {$clock}\]"
+                foreach uncertainty $raw_lines {
+                    if {[regexp {^set_clock_uncertainty (.*) scan_clk$} $uncertainty -> value]} {
+                        lappend kept "set_clock_uncertainty $value $clock"
+                    }
+                }
+                lappend kept "set_propagated_clock \[get_clocks {$clock}\]"
+            }
+        }
     }
-    write_lines [file join $handoff_dir ${design}_$mode.sdc] $kept
+    if {[dict size $gate_clocks] && [lsearch -glob $kept {create_generated_clock -name scan_clk_gate_*}] < 0} {
+        error "handoff: the gate clocks found no place after scan_clk's set_propagated_clock"
+    }
+    write_lines [file join $handoff_dir ${design}_${mode}_$corner.sdc] $kept
     exit 0
 }
 
 # ----------------------------------------------------------------------------
 # Timing view of one corner
 # ----------------------------------------------------------------------------
-# One corner a session: with several loaded, every view would get the slow
-# clock-to-output.
+# One corner a session: with several loaded, the fast view got the slow
+# clock-to-output, which hides hold misses at the chip. The session stops if
+# a cell library of another corner is loaded.
 if {$step eq "timing"} {
     set corner $::env(CORNER)
     check_choice CORNER $corner $corners
@@ -191,7 +292,14 @@ if {$step eq "timing"} {
     read_timing_views $corner
     read_db $final_db
     read_sdc $::env(SDC_FILE)
-    read_spef $final_spef
+    read_spef $handoff_spef
+
+    set libraries [lmap library [get_libs *] { get_name $library }]
+    set others [lsearch -all -inline -regexp $libraries "_(?!${corner}_)(SS|TT|FF)_"]
+    if {[llength $others]} {
+        error "handoff: the $corner view session holds libraries of other corners: $others"
+    }
+    puts "libraries of the $corner view: [join [lsort $libraries] {, }]"
 
     set view [file join $handoff_dir ${design}_$corner.lib]
     write_timing_model -library_name ${design}_$corner -cell_name $design $view
@@ -214,8 +322,9 @@ if {$step eq "timing"} {
 # ----------------------------------------------------------------------------
 # Timing read-back of one mode and corner
 # ----------------------------------------------------------------------------
-# A fresh session reads only the hand-off netlist, parasitics and constraints,
-# as the chip will. Loads are set before the parasitics are read.
+# A fresh OpenSTA session reads only the hand-off netlist, parasitics and
+# constraints, as the chip will, with the kit's own views. Loads are set
+# before the parasitics are read.
 if {$step eq "slack"} {
     set mode   $::env(MODE)
     set corner $::env(CORNER)
@@ -236,13 +345,29 @@ if {$step eq "slack"} {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name]} continue
         set pin [get_pins -quiet $name]
-        if {$pin eq ""} {
+        if {$pin eq "" && [get_ports -quiet $name] ne ""} {
+            set net [get_nets -quiet $name]
+        } elseif {$pin ne ""} {
+            set net [get_nets -quiet -of_objects $pin]
+        } else {
             lappend missing $name
             continue
         }
-        set net [get_nets -quiet -of_objects $pin]
         if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             lappend missing $name
+        }
+    }
+
+    # Every endpoint must be constrained and every register clocked.
+    with_output_to_variable report {check_setup -unconstrained_endpoints -no_clock -verbose}
+    set unchecked 0
+    set first ""
+    foreach line [split $report "\n"] {
+        if {[regexp {There (?:are|is) (\d+) (.*)\.$} $line -> count kind]} {
+            incr unchecked $count
+            lappend kinds "$count $kind"
+        } elseif {$first eq "" && [regexp {^\s+(\S+)} $line -> name]} {
+            set first $name
         }
     }
 
@@ -253,11 +378,16 @@ if {$step eq "slack"} {
     close $handle
     puts [format "slack %s %s setup %.1f ps hold %.1f ps" $mode $corner $setup $hold]
 
+    set status 0
     if {[llength $missing]} {
         puts "FAIL handoff: [llength $missing] loaded drivers without parasitics, first [lindex $missing 0]"
-        exit 1
+        set status 1
     }
-    exit 0
+    if {$unchecked} {
+        puts "FAIL handoff: [join $kinds {, }] in $mode at $corner, first $first"
+        set status 1
+    }
+    exit $status
 }
 
 # ----------------------------------------------------------------------------
