@@ -44,8 +44,9 @@ into build/handoff/, each from the routed layout.
        connections of every cell, for LVS
    * - ds_mapper.spef
      - parasitics extracted from the routed wires, for SS, TT and FF
-   * - ds_mapper_func.sdc, ds_mapper_shift.sdc
-     - constraints of each mode, standalone (section 2.2)
+   * - ds_mapper_MODE_CORNER.sdc
+     - constraints of each mode (func, shift) at each corner (SS, TT, FF),
+       standalone, six files (section 2.2)
    * - ds_mapper_SS.lib
      - timing model of the functional mode at SS (0.63 V, 100 C), an estimate
    * - ds_mapper_TT.lib
@@ -67,14 +68,19 @@ Both netlists are the one on the layout, with the scan chains stitched. The
 block is in functional mode while scan_mode and scan_en are held at 0, and in
 shift mode while both are at 1 (section 6). No netlist without scan is handed
 over, because none is on the layout. ``make equiv-handoff`` proves
-ds_mapper.v equal to the RTL in functional mode. The kit's extraction rules
-have one corner, so a single extraction serves SS, TT and FF.
+ds_mapper.v equal to the RTL in functional mode.
+
+ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
+platform's via resistances, as sign-off extracts it. For the layout of run
+r39 it equals sign-off's own file line for line below the header. The kit's
+extraction rules have one corner, so the one file serves SS, TT and FF.
 
 Each timing model is written in a session with its corner alone loaded, from
-the routed layout, its extracted parasitics and the functional SDC of section
-2.2 without its set_driving_cell commands. With several corners loaded, every
-model would take the slow corner's clock-to-output, and a driving cell at a
-clock port would be counted into every arc. The memories have a typical (TT)
+the routed layout, ds_mapper.spef and that corner's functional SDC of section
+2.2 without its set_driving_cell commands. The session stops if a library of
+another corner is loaded. With several corners loaded, the fast model would
+take the slow corner's clock-to-output and hide hold misses at the chip, and a
+driving cell at a clock port would be counted into every arc. The memories have a typical (TT)
 timing view only, which all three models use. The SS and FF models are
 therefore estimates, and their library comment says so.
 
@@ -86,20 +92,44 @@ Shift mode has no model and is covered by the block's own sign-off.
 2.2 Constraints
 ---------------
 
-Each mode's SDC is written by the timer from the routed layout, with the
-clock trees built and every clock propagated. The project's own constraints
-count each port budget from the mean clock arrival at the block's registers,
-which a procedure of the sign-off tool finds when the SDC is read. In the
-handed-over SDC every budget is resolved to a number against the clock
+Each mode's SDC is written by the timer from the routed layout once for each
+corner, in a session with that corner and ds_mapper.spef alone loaded, with
+the clock trees built and every clock propagated. The project's own
+constraints count each port budget from the mean clock arrival at the block's
+registers, which a procedure of the sign-off tool finds when the SDC is read.
+In the handed-over SDC every budget is resolved to a number against the clock
 arrival at one register of the block, which ``-reference_pin`` names. That
-register is the one closest to the mean arrival at all three corners taken
-together, so that the file holds at each corner. The driving cell is named
-without its library for the same reason. The file sources and reads no other
-file, and ``make handoff`` fails if it does.
+register is the one closest to the mean arrival at that corner, as sign-off
+picks it, so the chip reads the file of the corner that it times. The driving
+cell is named without its library. The file sources and reads no other file,
+and ``make handoff`` fails if it does.
 
-Shift mode needs a timer that passes the clock through a clock gate whose
-test enable is held at 1. OpenSTA 3.1 passes none, and left 17,307 endpoints
-of that mode unconstrained on these files (run r11).
+In shift mode scan_mode holds the test enable of each clock gate at 1.
+OpenSTA 3.1 passes no rising edge through a gate held so, and left 17,307
+endpoints of that mode unconstrained on the files of run r11. The shift files
+therefore define a clock at the output of each gate, scan_clk divided by 1, as
+listed below. OpenSTA also finds no path through the gate for such a clock's
+source latency, so each takes the early and late arrival of scan_clk at its
+gate at that corner, from the routed layout. The port delays count from the
+clock of the gate behind which the reference register lies. These clocks are
+in the handed-over files only, and the block's sign-off keeps scan_clk alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Clock
+     - Defined at
+     - Registers
+   * - scan_clk_gate_core
+     - u_clock_reset.u_gate_core.u_icg/GCLK
+     - those of clk_core
+   * - scan_clk_gate_div2
+     - u_clock_reset.u_gate_div2.u_icg/GCLK
+     - those of clk_div2
+   * - scan_clk_gate_div4
+     - u_clock_reset.u_gate_div4.u_icg/GCLK
+     - those of clk_div4
 
 
 2.3 Read-back
@@ -114,17 +144,28 @@ ds_mapper.v holds no fill, decap or tap cell and that ds_mapper_pg.v holds the
 same cells besides them, and that only the SS and FF models are marked as
 estimates.
 
-Each mode is then timed at each corner in a session of its own, from
-ds_mapper.v, ds_mapper.spef and the mode's SDC alone. A constraint that
-matches nothing, or a driver with a load and without parasitics, stops the
-run. The worst slack of each session goes to readback_slack.txt. A negative
-slack in any session fails ``make handoff``. ``make test-handoff`` shows each
-check failing on a bad copy of its input.
+Each mode is then timed at each corner in a fresh OpenSTA session, with the
+kit's timing views, from ds_mapper.v, ds_mapper.spef and the SDC of that mode
+and corner alone. A constraint that matches nothing, a driver with a load and
+without parasitics, an unconstrained endpoint or an unclocked register fails
+the session. The worst slack of each session goes to readback_slack.txt.
+
+``make handoff`` fails on a negative slack, and on a setup or hold slack that
+lies more than 2.0 ps above sign-off's for the same mode and corner. The
+sign-off slacks are kept in tests/cases/handoff_signoff_slack.txt, written by
+``make handoff-signoff-figures`` from a sign-off run's report. Its worst setup
+and hold slack must equal the sign-off record in runs/signoff.csv, so the two
+are renewed together. ``make test-handoff`` shows each check failing on a bad
+copy of its input. Shift constraints without one gate clock leave 2,744
+endpoints unconstrained at SS, and parasitics with every capacitance halved
+read +121.5 ps of setup slack in functional mode at SS, against +95.9 ps.
 
 The read-back of the views of run r39's layout is listed below beside that
-run's sign-off, in ps. It is within 4.0 ps of the sign-off in functional
-mode. In shift mode it is up to 8.7 ps lower, against more than 4 ns of
-slack.
+layout's sign-off, in ps. In functional mode it equals the sign-off. In shift
+mode the setup slack lies up to 0.8 ps above the sign-off, and the hold slack
+up to 11.3 ps below it. A shift path between two gate clocks, or between a
+gate clock and scan_clk, gets no credit for the clock path that both share
+ahead of the gates, because the source latencies stand in for that path.
 
 .. list-table::
    :header-rows: 1
@@ -138,39 +179,39 @@ slack.
      - Hold, sign-off
    * - func
      - SS
-     - +99.9
      - +95.9
-     - +41.2
+     - +95.9
+     - +40.2
      - +40.2
    * - func
      - TT
-     - +164.2
      - +161.8
-     - +24.2
+     - +161.8
+     - +23.9
      - +23.9
    * - func
      - FF
-     - +198.0
      - +196.3
-     - +14.3
+     - +196.3
+     - +14.2
      - +14.2
    * - shift
      - SS
-     - +4122.3
+     - +4131.4
      - +4131.0
-     - +34.0
+     - +22.2
      - +33.5
    * - shift
      - TT
-     - +4312.6
+     - +4318.3
      - +4317.5
-     - +18.8
+     - +15.3
      - +18.6
    * - shift
      - FF
-     - +4413.5
+     - +4417.0
      - +4416.8
-     - +10.4
+     - +9.6
      - +10.3
 
 The abstract read back as 150.012 um by 203.850 um with 263 pins, 68 of them
