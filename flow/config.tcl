@@ -9,7 +9,8 @@ set design            ds_mapper
 set platform          $::env(FLOW_HOME)/platforms/asap7
 set site_name         asap7sc7p5t
 set tap_master        TAPCELL_ASAP7_75t_R
-set threads           8
+# The make command's THREADS binds the layout steps too.
+set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Floorplan
