@@ -359,7 +359,7 @@ test-floorplan-check: $(call STAGE_DB,scan_stitch)
 	@if CHECK_DB=$< CHECK_CASE=tests/cases/floorplan_broken.tcl $(call layout,scripts/check_floorplan.tcl) \
 	        > $(BUILD_DIR)/checks/floorplan_broken.log 2>&1; then \
 	    echo "FAIL test-floorplan-check: the broken case passed"; exit 1; fi
-	@for fault in 'is R0, not MY' 'M2-M8' 'no placement keep-out' 'chain 3'; do \
+	@for fault in 'bank 0 is R0, not R180' 'bank 3 is R0, not MX' 'M2-M8' 'no placement keep-out' 'chain 3'; do \
 	    grep -q -- "$$fault" $(BUILD_DIR)/checks/floorplan_broken.log || \
 	        { echo "FAIL test-floorplan-check: no report of '$$fault'"; exit 1; }; \
 	done

@@ -134,16 +134,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Queue band
 # ----------------------------------------------------------------------------
-# Pair k holds bank k (west, MY) and bank k+3 (east, R0), so both pin edges face
-# the channel between them. The pairs' backs abut each other and the core edges.
+# Pair k holds bank k (west, R180) and bank k+3 (east, MX), so both pin edges face
+# the channel between them. Both turns put the read outputs at the north end of
+# the pin edge, next to the logic above the band, and the address pins at the
+# south end. The pairs' backs abut each other and the core edges. Turned over
+# in y, a bank's pins fall between M4 tracks at the core edge, so the macro
+# snaps 24 nm up from it.
 set pair_pitch [expr {2 * $queue_w + $queue_channel}]
 for {set k 0} {$k < 3} {incr k} {
     set west_x [expr {$core_llx + $k * $pair_pitch}]
     set east_x [expr {$west_x + $queue_w + $queue_channel}]
     place_macro -macro_name [[lindex $queue_banks $k] getName] \
-        -location [list $west_x $core_lly] -orientation MY
+        -location [list $west_x $core_lly] -orientation R180
     place_macro -macro_name [[lindex $queue_banks [expr {$k + 3}]] getName] \
-        -location [list $east_x $core_lly] -orientation R0
+        -location [list $east_x $core_lly] -orientation MX
 }
 
 # ----------------------------------------------------------------------------

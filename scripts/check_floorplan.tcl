@@ -116,8 +116,8 @@ if {[llength $banks] != 6} {
     for {set k 0} {$k < 3} {incr k} {
         set west [lindex $banks $k]
         set east [lindex $banks [expr {$k + 3}]]
-        if {[$west getOrient] ne "MY"} { fail "bank $k is [$west getOrient], not MY" }
-        if {[$east getOrient] ne "R0"} { fail "bank [expr {$k + 3}] is [$east getOrient], not R0" }
+        if {[$west getOrient] ne "R180"} { fail "bank $k is [$west getOrient], not R180" }
+        if {[$east getOrient] ne "MX"} { fail "bank [expr {$k + 3}] is [$east getOrient], not MX" }
         set channel [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
         if {$channel < $least_channel} {
             fail [format "pair %d has a channel of %.3f um" $k $channel]
@@ -126,8 +126,10 @@ if {[llength $banks] != 6} {
             fail "pair $k does not abut pair [expr {$k + 1}]"
         }
     }
+    # Turned banks snap up by part of an M4 track to keep their pins on tracks.
     foreach inst $banks {
-        if {[[$inst getBBox] yMin] != [$core yMin]} { fail "[$inst getName] is not on the south core edge" }
+        set rise [expr {[[$inst getBBox] yMin] - [$core yMin]}]
+        if {$rise < 0 || $rise >= 48} { fail "[$inst getName] is not on the south core edge" }
     }
     if {[[[lindex $banks 0] getBBox] xMin] != [$core xMin]} { fail "bank 0 does not abut the west core edge" }
     if {[[[lindex $banks 5] getBBox] xMax] != [$core xMax]} { fail "bank 5 does not abut the east core edge" }

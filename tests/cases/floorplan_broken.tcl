@@ -4,12 +4,16 @@
 # Sourced by check_floorplan.tcl after loading, which must then fail on each.
 set block [ord::get_db_block]
 
-# First queue bank turned with its pins to the core edge
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [regexp {\\?\[0\\?\]} [$inst getName]]} {
-        $inst setPlacementStatus PLACED
-        $inst setOrient R0
-        $inst setPlacementStatus FIRM
+# Bank 0 turned with its pins to the core edge, and bank 3 with its read
+# outputs to the south
+foreach {bank orient} {0 R0 3 R0} {
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x128" &&
+            [regexp [format {\\?\[%d\\?\]} $bank] [$inst getName]]} {
+            $inst setPlacementStatus PLACED
+            $inst setOrient $orient
+            $inst setPlacementStatus FIRM
+        }
     }
 }
 
