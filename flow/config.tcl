@@ -126,6 +126,12 @@ set layer_adjustments {
     M7  0.15
 }
 set antenna_margin      10
+# Global-route overflow in tracks over the adjusted capacity, after the
+# router's own rounds and again after the incremental route. Release 1.1 and the
+# queue band with its read outputs to the north both leave 4 tracks, and run
+# r39's band, read outputs to the south, left 44 around one bank's pins. The
+# limit keeps room for another placement draw and stops a band like r39's.
+set route_overflow_limit 12
 set route_seed          0
 
 # ----------------------------------------------------------------------------

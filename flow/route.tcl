@@ -19,12 +19,46 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Without -allow_congestion the route stops on overflow, before any detailed
-# routing is spent on it.
+# The router fails only where a gcell edge has no free track left. Overflow of
+# the adjusted capacity, with free tracks on every edge, passes it, so the stage
+# sums that overflow itself and stops above route_overflow_limit.
+set congestion_report [stage_file route congestion.rpt]
+
+# The router writes the report only when some edge overflows. Each entry holds
+# one excess in tracks (congestion:N), and they add up to the logged overflow.
+# An entry that cannot be read fails the stage.
+proc global_overflow {report} {
+    if {![file exists $report]} { return 0 }
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set entries [regexp -all {violation type:} $text]
+    set overflow 0
+    set counted 0
+    foreach {-> excess} [regexp -all -inline {congestion:(\d+)} $text] {
+        incr overflow $excess
+        incr counted
+    }
+    if {$counted != $entries} {
+        error "route: read $counted of $entries entries of $report"
+    }
+    return $overflow
+}
+
+proc check_overflow {report step} {
+    set overflow [global_overflow $report]
+    puts "route: $step global route overflow $overflow tracks, limit $::route_overflow_limit"
+    if {$overflow > $::route_overflow_limit} {
+        error "route: $step global route overflow $overflow tracks is over the limit of $::route_overflow_limit; see $report"
+    }
+}
+
+file delete -force $congestion_report
 global_route \
     -guide_file              [stage_file route $design.guide] \
-    -congestion_report_file  [stage_file route congestion.rpt] \
+    -congestion_report_file  $congestion_report \
     -verbose
+check_overflow $congestion_report first
 
 report_wire_length -summary -global_route > [stage_file route wire_global.rpt]
 
@@ -41,7 +75,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+file delete -force $congestion_report
 global_route -end_incremental
+check_overflow $congestion_report incremental
 
 estimate_parasitics -global_routing
 report_checks -path_delay max -corner slow -group_path_count 1 -format end >> [stage_file route global_timing.rpt]
