@@ -11,10 +11,12 @@ set_thread_count $threads
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # ----------------------------------------------------------------------------
-# East output registers
+# East registers
 # ----------------------------------------------------------------------------
-# Each fec output register and the buffers or inverters behind it move to the
-# east core edge beside their pin; legalization follows in detailed placement.
+# Each fec output register and the buffers or inverters behind it, and each fec
+# input register (fec_take, fec_frame_sync) and the gates ahead of it, move to
+# the east core edge beside their pin; legalization follows in detailed
+# placement.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set dbu   [$block getDefUnits]
@@ -34,10 +36,35 @@ proc driver_chain {net} {
     return $cells
 }
 
+# An input register may sit behind a gate with other inputs, such as its reset
+# term, so the chain follows the one load of each net rather than single-input
+# cells alone.
+proc load_chain {net} {
+    set cells {}
+    while {$net ne "NULL" && [llength $cells] < 4} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} { return {} }
+        set inst [[lindex $loads 0] getInst]
+        lappend cells $inst
+        if {[[$inst getMaster] isSequential]} break
+        set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+        if {[llength $outputs] != 1} { return {} }
+        set net [[lindex $outputs 0] getNet]
+    }
+    return $cells
+}
+
 foreach bterm [$block getBTerms] {
-    if {![string match fec_* [$bterm getName]] || [$bterm getIoType] ne "OUTPUT"} continue
-    set cells [driver_chain [$bterm getNet]]
-    if {![llength $cells] || ![[[lindex $cells end] getMaster] isSequential]} continue
+    if {![string match fec_* [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "OUTPUT"} {
+        set cells [driver_chain [$bterm getNet]]
+    } else {
+        set cells [load_chain [$bterm getNet]]
+    }
+    if {![llength $cells] || ![[[lindex $cells end] getMaster] isSequential]} {
+        puts "global_place: [$bterm getName] has no register within reach of its pin"
+        continue
+    }
     set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
     set x [$core xMax]
     foreach inst $cells {
