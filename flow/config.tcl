@@ -127,10 +127,10 @@ set layer_adjustments {
 }
 set antenna_margin      10
 # Global-route overflow in tracks over the adjusted capacity, after the
-# router's own rounds and again after the incremental route. Release 1.1 and the
-# queue band with its read outputs to the north both leave 4 tracks, and run
-# r39's band, read outputs to the south, left 44 around one bank's pins. The
-# limit keeps room for another placement draw and stops a band like r39's.
+# router's own rounds and again after the incremental route. Release 1.1 left 4.
+# Over placement seeds 1 to 3, the queue band with its read outputs to the north
+# left 0 to 4 tracks, and run r39's band, read outputs to the south, 23 to 44 at
+# bank 4's pins. The limit lies between the two.
 set route_overflow_limit 12
 set route_seed          0
 
