@@ -667,11 +667,11 @@ edges, on M4.
      - Pins face
    * - queue banks 0, 1, 2
      - south edge, west macro of pairs 0, 1, 2
-     - MY
+     - R180
      - east
    * - queue banks 3, 4, 5
      - south edge, east macro of pairs 0, 1, 2
-     - R0
+     - MX
      - west
    * - map page 0
      - north edge, left of centre, west macro of the pair
@@ -687,12 +687,16 @@ edges, on M4.
      - set by the flow
 
 Pair k holds banks k and k + 3, so both words of a read pair leave through one
-channel. The channel inside each pair is at least 14 um wide and holds the
-request registers of both macros and the hold buffers of their inputs. The
-backs of the pairs abut each other and the west and east core edges, and any
-width above 142.3 um goes to the three channels. A row narrower than 14 um
-beside a macro would get no tap cells, so none is left. The band is 84 um
-tall, and signals cross it on M5 to M7.
+channel. Both orientations put the read outputs (rd_out) at the north end of
+the pin edge, next to the logic above the band, and the address, enable and
+clock pins at the south end. With the read outputs at the south end, the read
+select of all six banks gathered low in the middle channel, and global routing
+left 44 tracks of overflow at bank 4's pins (run r39). The channel inside each
+pair is at least 14 um wide and holds the request registers of both macros and
+the hold buffers of their inputs. The backs of the pairs abut each other and
+the west and east core edges, and any width above 142.3 um goes to the three
+channels. A row narrower than 14 um beside a macro would get no tap cells, so
+none is left. The band is 84 um tall, and signals cross it on M5 to M7.
 
 7.3 Logic
 ---------
@@ -700,9 +704,9 @@ tall, and signals cross it on M5 to M7.
 The logic follows the data flow above the macro band. The ingress sits at the
 west pins with the write side east of it. The scheduler and registers sit in
 the north centre under the map pages. The dequeue, realigner and output stage
-lie toward the east pins, with the output and take registers within a few
-microns of the east edge. The clock generator sits at the centre of the logic
-region.
+lie toward the east pins, with the output, take and frame sync registers
+within a few microns of the east edge, each beside its pin. The clock
+generator sits at the centre of the logic region.
 
 7.4 Pins
 --------
