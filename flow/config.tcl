@@ -9,7 +9,8 @@ set design            ds_mapper
 set platform          $::env(FLOW_HOME)/platforms/asap7
 set site_name         asap7sc7p5t
 set tap_master        TAPCELL_ASAP7_75t_R
-set threads           8
+# The make command's THREADS binds the layout steps too.
+set threads           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -125,6 +126,12 @@ set layer_adjustments {
     M7  0.15
 }
 set antenna_margin      10
+# Global-route overflow in tracks over the adjusted capacity, after the
+# router's own rounds and again after the incremental route. Release 1.1 left 4.
+# Over placement seeds 1 to 3, the queue band with its read outputs to the north
+# left 0 to 4 tracks, and run r39's band, read outputs to the south, 23 to 44 at
+# bank 4's pins. The limit lies between the two.
+set route_overflow_limit 12
 set route_seed          0
 
 # ----------------------------------------------------------------------------
