@@ -35,3 +35,12 @@ synth_log_faults := SDC-002
 # A read-back log with a constraint that matches nothing fails the hand-off:
 # an object not found, or an exception left with an empty list.
 timing_log_unmatched := not found|STA-0471
+
+# The router writes no congestion report when nothing overflows, so the route
+# stage's own count of the first global route is held against the router's
+# final congestion table, which must be in the log.
+# $(call route_overflow_agrees,LOG)
+route_overflow_agrees = table=$$(awk '/Final congestion report/ { seen = 1 } seen && $$1 == "Total" { print $$NF; exit }' $(1)); \
+    own=$$(awk '/^route: first global route overflow/ { print $$6; exit }' $(1)); \
+    [ -n "$$table" ] && [ "$$table" = "$$own" ] || \
+    { echo "FAIL route: first global route overflow '$$own' in the stage, '$$table' in the router's table of $(1)"; exit 1; }
