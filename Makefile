@@ -82,6 +82,7 @@ $(BUILD_DIR)/$(1)/ds_mapper.odb: $(BUILD_DIR)/$(1)/inputs.sha256
 	@echo "== $(1)"
 	@$$(call layout,flow/$(1).tcl) > $(BUILD_DIR)/$(1)/$(1).log 2>&1 || \
 	    { tail -20 $(BUILD_DIR)/$(1)/$(1).log; exit 1; }
+	$$(STAGE_CHECK_$(1))
 
 $(1): $(BUILD_DIR)/$(1)/ds_mapper.odb
 endef
@@ -103,6 +104,11 @@ $(eval $(call stage,cts,$(call STAGE_DB,detail_place) flow/cts.tcl $(FLOW_BASE) 
 # before it must not inherit.
 $(eval $(call stage,shift_hold,$(call STAGE_DB,cts) flow/shift_hold.tcl $(FLOW_BASE) $(SDC_SHIFT)))
 $(call STAGE_DB,shift_hold): private SDC_FILE := $(SDC_SHIFT)
+
+# The router writes no congestion report when nothing overflows, so the
+# stage's count of zero must agree with the router's own table.
+STAGE_CHECK_route = @( $(call route_overflow_agrees,$(BUILD_DIR)/route/route.log) ) || \
+                    { rm -f $(call STAGE_DB,route); exit 1; }
 
 $(eval $(call stage,route,$(call STAGE_DB,shift_hold) flow/route.tcl $(FLOW_BASE) $(SDC_FUNC)))
 
@@ -481,6 +487,25 @@ test-floorplan-check: $(call STAGE_DB,scan_stitch)
 	        { echo "FAIL test-floorplan-check: no report of '$$fault'"; exit 1; }; \
 	done
 	@echo "PASS test-floorplan-check: the broken case failed on each of its faults"
+
+# The route stage on the placed layout with an overflow limit of 0 must stop
+# after the first global route, for its overflow, before detailed routing.
+# The layout tool needs some overflow left there, which the band leaves (4
+# tracks at placement seed 1).
+ROUTE_GATE_DIR := $(BUILD_DIR)/route_gate
+
+test-route-gate: $(call STAGE_DB,shift_hold)
+	@rm -rf $(ROUTE_GATE_DIR) && mkdir -p $(ROUTE_GATE_DIR)
+	@ln -s $(abspath $(BUILD_DIR)/shift_hold) $(ROUTE_GATE_DIR)/shift_hold
+	@if BUILD_DIR=$(ROUTE_GATE_DIR) ROUTE_OVERFLOW_LIMIT=0 $(call layout,flow/route.tcl) > $(ROUTE_GATE_DIR)/route.log 2>&1; then \
+	    echo "FAIL test-route-gate: the route stage passed an overflow limit of 0"; exit 1; fi
+	@grep -q 'route: first global route overflow [1-9][0-9]* tracks is over the limit of 0' $(ROUTE_GATE_DIR)/route.log || \
+	    { echo "FAIL test-route-gate: no overflow stop reported"; tail -5 $(ROUTE_GATE_DIR)/route.log; exit 1; }
+	@! test -e $(ROUTE_GATE_DIR)/route/ds_mapper.odb || \
+	    { echo "FAIL test-route-gate: the stage wrote a routed layout"; exit 1; }
+	@echo "PASS test-route-gate: an overflow limit of 0 stopped the route stage before detailed routing"
+
+.PHONY: test-route-gate
 
 # ----------------------------------------------------------------------------
 # Equivalence

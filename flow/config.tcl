@@ -131,7 +131,8 @@ set antenna_margin      10
 # Over placement seeds 1 to 3, the queue band with its read outputs to the north
 # left 0 to 4 tracks, and run r39's band, read outputs to the south, 23 to 44 at
 # bank 4's pins. The limit lies between the two.
-set route_overflow_limit 12
+# ROUTE_OVERFLOW_LIMIT overrides it only for the stop's failing form.
+set route_overflow_limit [expr {[info exists ::env(ROUTE_OVERFLOW_LIMIT)] ? $::env(ROUTE_OVERFLOW_LIMIT) : 12}]
 set route_seed          0
 
 # ----------------------------------------------------------------------------

@@ -90,6 +90,7 @@ step vt-share     make vt-share
 step clocks       make clock-report THREADS="$THREADS"
 step clocks-bad   make test-clock-report THREADS="$THREADS"
 step floorplan    make check-floorplan-placed THREADS="$THREADS"
+step route-gate-bad make test-route-gate THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 
 # ----------------------------------------------------------------------------
