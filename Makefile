@@ -282,7 +282,8 @@ define constraints_session
 $(HANDOFF_DIR)/ds_mapper_$(1)_$(2).sdc: constraints/ds_mapper_$(1).sdc $(LAYOUT_DB) $(HANDOFF_SPEF) $(HANDOFF_SCRIPTS)
 	@echo "== handoff $(1) constraints at $(2)"
 	@mkdir -p $(HANDOFF_WORK)
-	@HANDOFF_STEP=constraints MODE=$(1) CORNER=$(2) SDC_FILE=$$< BUILD_DIR=$(LAYOUT_DIR) $$(call layout,flow/handoff.tcl) \
+	@HANDOFF_STEP=constraints MODE=$(1) CORNER=$(2) SDC_FILE=$$< BUILD_DIR=$(LAYOUT_DIR) \
+	    $(if $(filter func,$(1)),openroad -no_init -no_splash -threads $(THREADS) -exit flow/handoff.tcl,$$(call layout,flow/handoff.tcl)) \
 	    > $(HANDOFF_WORK)/constraints_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_WORK)/constraints_$(1)_$(2).log; exit 1; }
 	@$$(call all_matched,$(HANDOFF_WORK)/constraints_$(1)_$(2).log)
 	@! $$(call names_file,$$@) || { echo "FAIL handoff: $$@ names a file"; rm -f $$@; exit 1; }

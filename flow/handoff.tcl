@@ -175,9 +175,18 @@ if {$step eq "constraints"} {
     check_choice MODE $mode $modes
     check_choice CORNER $corner $corners
 
+    # The functional files are written in OpenROAD from the routed DEF, as
+    # sign-off reads the layout: in the layout tool's timer the mean arrival
+    # fell on another register, and the read-back of release 2.0's layout then
+    # came out 2.1 ps more optimistic than sign-off at func SS. The shift files
+    # need the layout tool, whose timer passes scan_clk through the gates.
     read_physical_views
     read_timing_views $corner
-    read_db $final_db
+    if {$mode eq "func"} {
+        read_def [file join $build_dir final $design.def]
+    } else {
+        read_db $final_db
+    }
     read_spef $handoff_spef
 
     set ::clock_tree_built 1
