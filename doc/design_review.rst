@@ -615,3 +615,82 @@ below.
      - The ECO's configuration, limits copy, scripts and pending row left
        the tree. Release 1.2 keeps them at commit 174224a.
      - the lock check in CI
+
+9 Review of the first pass of release 2.0
+=========================================
+
+The first full pass of release 2.0 and its closing runs (runs r39 to r42)
+were reviewed, and the findings and the outcome of each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-1
+     - The shift constraints carried scan_clk through the clock gates only
+       by case analysis on their test enables. A timer that passes no clock
+       through a held test enable left 17,307 shift endpoints unconstrained
+       on the hand-off files (run r11), and the read-back passed.
+     - serious
+     - The handed-over shift constraints define a clock at each gate's
+       output with its source latency from the layout. The read-back runs
+       in such a timer and fails on an unconstrained endpoint.
+     - make test-handoff (a gate clock removed), run r45
+   * - R8-2
+     - The hand-off parasitics were the flow's own extraction, and the SDC
+       took one reference register for all corners. The read-back lay above
+       sign-off (func SS +99.9 against +95.9 ps).
+     - serious
+     - The parasitics come from sign-off's extraction and the SDC is written
+       for each corner. The read-back fails when it is more than 2.0 ps
+       above the sign-off record.
+     - make test-handoff (capacitance halved), run r45
+   * - R8-3
+     - The skew between trees at crossings left out the macros, so a
+       memory clocked away from the registers of another clock at its pins
+       passed.
+     - serious
+     - The memories' clock pins are sinks of their clocks, and register and
+       memory pairs are classed by clock and pin group and held to 80 ps.
+     - make test-clock-report (a memory clocked 100 ps off), run r44
+   * - R8-4
+     - Skew and insertion of scan_clk in shift mode were not measured, and
+       the pclk tree was matched to the core trees at SS only.
+     - serious
+     - The clock report times shift mode at SS, TT and FF, with each root
+       mux tree apart, in make signoff and in the integration notes.
+     - make test-clock-report (a shift limit of 1 ps, a register without
+       an arrival), run r44
+   * - R8-5
+     - The queue banks' read outputs stood at the south end of their pin
+       edges, and global routing left 106 % at (83.2, 4.6) um, 44 tracks
+       against 4. The route script said that global routing stopped on
+       overflow, yet detailed routing ran at 26, 29 and 44 tracks (runs r08,
+       r12 and r39).
+     - serious
+     - The banks are turned so that their read outputs face north. The
+       route stage stops above a stated overflow limit of 12 tracks, and the
+       comments are corrected.
+     - make test-route-gate, make test-floorplan-check, run r43
+   * - R8-6
+     - The reason of the pclk and clk_div4 bounds said that bits cross only
+       through synchronizers.
+     - minor
+     - The reason names the buses that the handshake qualifies (commit
+       4908551).
+     - the functional constraints beside the crossing list of the sign-off
+       configuration
+   * - R8-7
+     - The README gave 60.3 mW of power against the record's 60.77 mW, the
+       hold column of the runs table held shift figures under a functional
+       label, and the fall of the IR drop was unexplained.
+     - minor
+     - Figures are taken from the recorded run and name it. The runs
+       table's columns name their mode and corner. Run r46 explains the IR
+       drop.
+     - the README and runs table at the release commit, run r46
