@@ -663,7 +663,8 @@ were reviewed, and the findings and the outcome of each are listed below.
        the pclk tree was matched to the core trees at SS only.
      - serious
      - The clock report times shift mode at SS, TT and FF, with each root
-       mux tree apart, in make signoff and in the integration notes.
+       mux tree apart. make signoff runs it, and the README gives its
+       figures.
      - make test-clock-report (a shift limit of 1 ps, a register without
        an arrival), run r44
    * - R8-5
