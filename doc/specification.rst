@@ -1734,13 +1734,21 @@ checks are listed below in the order in which make signoff runs them.
    * - Target
      - Measures
      - Limit
-   * - final, handoff, layout-picture
-     - layout to GDS, the hand-off views and their read-back in fresh
-       sessions, the layout picture
-     - every view read back, no negative slack
+   * - final
+     - layout to GDS, with the route stage's global-route overflow after
+       the first and the incremental route, held against the router's own
+       table
+     - 12 tracks, else the stage stops before detailed routing
+   * - handoff, layout-picture
+     - the hand-off views, each mode and corner timed again in a fresh
+       OpenSTA session from the views alone, the layout picture
+     - every view read back, no unconstrained endpoint, no negative slack,
+       none more than 2.0 ps above the sign-off record
    * - test-handoff
-     - each read-back check on a bad copy of its input
-     - every check fails
+     - each read-back check on a bad copy of its input, among them shift
+       constraints without one gate clock and parasitics with every
+       capacitance halved
+     - every check fails for its own fault
    * - equiv-handoff
      - the hand-off netlist against the RTL, from reset
      - proved equal
@@ -1755,16 +1763,36 @@ checks are listed below in the order in which make signoff runs them.
      - SLVT share of instances
      - 25%
    * - clock-report
-     - insertion delay per clock at SS, TT and FF, one corner a session
+     - a clock arrival at every register and memory, in both modes at SS,
+       TT and FF, one mode and corner a session
+     - none missing
+   * - clock-report
+     - insertion delay per clock to the latest register or memory
      - 350 ps on clk_core, 420 ps on clk_div2 and clk_div4
    * - clock-report
-     - skew within each clock, over its registers and with its memories, and
-       between trees at crossing register pairs, at SS, TT and FF
+     - skew within each clock over its registers and memories, and between
+       trees at crossing register pairs
      - 80 ps
+   * - clock-report
+     - registers against the memory pins that they launch or capture, by
+       clock and pin group
+     - 80 ps
+   * - clock-report
+     - scan_clk in shift mode at every register and memory: insertion,
+       skew, and the tree behind each root mux
+     - 80 ps of skew
+   * - test-clock-report
+     - the tables with a skew limit of 1 ps, a clock slew limit of 1 ps, a
+       memory clocked 100 ps off, a shift skew limit of 1 ps and a register
+       without a shift arrival
+     - every case fails for its own fault
    * - check-floorplan-placed
      - utilization, keep-outs, pin sides, macro orientation, scan chains,
        routing layers
      - section 7
+   * - test-route-gate
+     - the route stage on the placed layout with an overflow limit of 0
+     - stops after the first global route, no routed layout
    * - count
      - placed instances without fill of the final layout, with and without
        taps and buffers, and the utilization of cells and macros in the core
