@@ -649,7 +649,7 @@ The block adds about 271 ps of insertion delay at SS from its clock port to
 the latest register of the synchronous clocks, and about 258 ps to their mean
 register. The figures are listed below, from ``make clock-report`` on the
 routed layout of run r39, one corner a session, with parasitics extracted
-from the routed wires. Insertion in shift mode is not reported.
+from the routed wires.
 
 .. list-table::
    :header-rows: 1
@@ -699,6 +699,39 @@ from the routed wires. Insertion in shift mode is not reported.
 The memory clock pins are clocked between 2.8 ps and 14.1 ps after the mean
 register of their clock at SS. Skew within clk_core is 40.5 ps over its
 registers and 42.1 ps with its memories, at SS, against 80 ps.
+
+In shift mode scan_clk passes both root muxes and reaches all 9,731
+registers and 9 memories. Its figures are listed below, from ``make
+clock-report`` on the routed layout of run r43, whose queue banks face
+north (run r44). Skew is held to 80 ps. The tree behind the pclk root mux
+holds 75 registers, the tree behind the core root mux the others and the
+memories, and
+their mean arrivals differ by 17.5 ps at SS and 9.4 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - scan_clk, shift mode
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - insertion, latest sink
+     - 305.0
+     - 220.3
+     - 176.1
+   * - insertion, earliest sink
+     - 251.4
+     - 182.2
+     - 143.1
+   * - mean register arrival
+     - 287.2
+     - 208.1
+     - 163.3
+   * - skew, registers and memories
+     - 53.6
+     - 38.2
+     - 33.0
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
