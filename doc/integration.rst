@@ -704,9 +704,9 @@ In shift mode scan_clk passes both root muxes and reaches all 9,731
 registers and 9 memories. Its figures are listed below, from ``make
 clock-report`` on the routed layout of run r43, whose queue banks face
 north (run r44). Skew is held to 80 ps. The tree behind the pclk root mux
-holds 75 registers, the tree behind the core root mux the others and the
-memories, and
-their mean arrivals differ by 17.5 ps at SS and 9.4 ps at FF.
+holds 75 registers, and the tree behind the core root mux holds the others
+and the memories. Their mean arrivals differ by 17.5 ps at SS and 9.4 ps at
+FF.
 
 .. list-table::
    :header-rows: 1
