@@ -4,11 +4,18 @@ Runs
 
 Each run that decided something has a record in this folder. The table
 gives the furthest stage that each reached and its main figures. Setup is
-the worst slack at the slow corner, hold the worst at the fast corner, both
-in the functional mode unless the run had no such figure. Overflow is the
-global router's, in tracks, after its own iterations. DRC counts the
-markers that sign-off judges. Area is that of all placed instances without
-fill, macros included. A dash marks a figure that the run did not produce.
+the worst slack of the functional mode at SS. Runs r06 and r07 recorded
+only the worst setup over both modes and all corners. Hold is the worst
+slack at FF over the modes that the run timed. The cell names the mode
+when it is not the functional mode alone: shift where the shift mode held
+the worst figure, both modes where the two were equal, and mode not
+recorded where the record gives only the worst of both. A hold figure
+without a mode comes from a run that timed the functional mode alone. The
+figures of runs r11 and r45 are the hand-off read-back, not sign-off's.
+Overflow is that of the first global route, in tracks, after the router's
+own rounds, before repair and the incremental route. DRC counts the markers
+that sign-off judges. Area is that of all placed instances without fill,
+macros included. A dash marks a figure that the run did not produce.
 
 .. list-table:: Runs
    :header-rows: 1
@@ -17,10 +24,10 @@ fill, macros included. A dash marks a figure that the run did not produce.
    * - Run
      - Commit
      - Stage reached
-     - Setup WNS (ps)
-     - TNS (ps)
-     - Hold WNS (ps)
-     - Overflow
+     - Setup WNS, func SS (ps)
+     - Setup TNS, func SS (ps)
+     - Hold WNS, worst mode at FF (ps)
+     - Overflow, first global route (tracks)
      - DRC
      - Area (um2)
      - Record
@@ -79,7 +86,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - GDS, whole sign-off
      - +113.0
      - 0
-     - +13.5
+     - +13.5 (mode not recorded)
      - \-
      - 207
      - \-
@@ -89,7 +96,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - GDS, sign-off of the failed groups
      - +96.6
      - 0
-     - +14.1
+     - +14.1 (mode not recorded)
      - 26
      - 184
      - \-
@@ -99,7 +106,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - GDS, whole sign-off, recorded
      - +97.6
      - 0
-     - +13.6
+     - +13.6 (both modes)
      - 26
      - 280
      - 15,865.2
@@ -109,7 +116,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - GDS, whole sign-off, recorded
      - +132.1
      - 0
-     - +13.2
+     - +13.2 (shift)
      - 7
      - 230
      - 15,858.0
@@ -127,9 +134,9 @@ fill, macros included. A dash marks a figure that the run did not produce.
    * - r11
      - 65c531d
      - hand-off views of r09's layout, read back
-     - +127.2
+     - +127.2 (read-back)
      - 0
-     - +14.7
+     - +14.7 (read-back, both modes)
      - \-
      - \-
      - \-
@@ -169,7 +176,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - GDS, sign-off timing, clocks and crossings
      - +132.9
      - 0
-     - +11.6
+     - +11.6 (shift)
      - 2
      - \-
      - 15,857.9
@@ -189,7 +196,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - whole sign-off from a clean checkout, recorded
      - +111.0
      - 0
-     - +13.6
+     - +13.6 (both modes)
      - 8
      - 0
      - 15,841.9
@@ -199,7 +206,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - release sign-off run on the r17 build
      - +111.0
      - 0
-     - +13.6
+     - +13.6 (both modes)
      - 8
      - 0
      - 15,841.9
@@ -239,7 +246,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - whole sign-off from a clean checkout, recorded
      - +111.0
      - 0
-     - +13.6
+     - +13.6 (both modes)
      - 8
      - 0
      - 15,841.9
@@ -259,7 +266,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - whole sign-off from a clean checkout, the summary on OPEN
      - +111.0
      - 0
-     - +13.6
+     - +13.6 (both modes)
      - 8
      - 0
      - 15,841.9
@@ -269,7 +276,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - whole sign-off from a clean checkout, recorded
      - +90.7
      - 0
-     - +13.6
+     - +13.6 (both modes)
      - 4
      - 0
      - 15,850.5
@@ -279,7 +286,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - whole sign-off of release 1.1 from a clean checkout, recorded
      - +90.7
      - 0
-     - +13.6
+     - +13.6 (both modes)
      - 4
      - 0
      - 15,850.5
@@ -289,7 +296,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - release sign-off run on the r26 build
      - +90.7
      - 0
-     - +13.6
+     - +13.6 (both modes)
      - 4
      - 0
      - 15,850.5
@@ -299,7 +306,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - whole sign-off from a clean checkout, record judged
      - +90.7
      - 0
-     - +13.6
+     - +13.6 (both modes)
      - 4
      - 0
      - 15,850.5
@@ -320,7 +327,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - first whole sign-off of the ECO, recorded (SIGNOFF OPEN, mutants)
      - +90.9
      - 0
-     - +12.9
+     - +12.9 (mode not recorded)
      - \-
      - 0
      - 16,475.3
@@ -330,7 +337,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - whole sign-off of release 1.1 and the ECO from a clean checkout
      - +90.9
      - 0
-     - +12.9
+     - +12.9 (mode not recorded)
      - \-
      - 0
      - 16,475.3
@@ -341,7 +348,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
        mutants)
      - +90.9
      - 0
-     - +12.9
+     - +12.9 (mode not recorded)
      - \-
      - 0
      - 16,475.3
@@ -352,7 +359,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
        with frozen, timing, layout and drc
      - +90.7
      - 0
-     - +13.7
+     - +13.7 (both modes)
      - \-
      - 0
      - 16,493.1
@@ -373,7 +380,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
      - whole sign-off of the final ECO, recorded (SIGNOFF OPEN, mutants)
      - +90.7
      - 0
-     - +13.7
+     - +13.7 (both modes)
      - \-
      - 0
      - 16,493.1
@@ -384,7 +391,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
        checkout (SIGNOFF PASS and SIGNOFF OPEN, mutants)
      - +90.7
      - 0
-     - +13.7
+     - +13.7 (both modes)
      - \-
      - 0
      - 16,493.1
@@ -395,7 +402,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
        FAIL, mutants)
      - +90.7
      - 0
-     - +13.7
+     - +13.7 (both modes)
      - \-
      - 0
      - 16,493.1
@@ -416,7 +423,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
        (SIGNOFF FAIL, die-area goal)
      - +95.9
      - 0
-     - +10.3
+     - +10.3 (shift)
      - 44
      - 0
      - 16,540.7
@@ -437,7 +444,7 @@ fill, macros included. A dash marks a figure that the run did not produce.
        (SIGNOFF OPEN, die-area goal)
      - +95.9
      - 0
-     - +10.3
+     - +10.3 (shift)
      - 44
      - 0
      - 16,540.7
@@ -448,8 +455,50 @@ fill, macros included. A dash marks a figure that the run did not produce.
        OPEN, die-area goal; record judged)
      - +95.9
      - 0
-     - +10.3
+     - +10.3 (shift)
      - 44
      - 0
      - 16,540.7
      - r42_plain_signoff.rst
+   * - r43
+     - 677e560
+     - GDS at 4 and 8 threads with the queue banks turned, sign-off
+       slack, electrical, clocks and layout items
+     - +111.9
+     - 0
+     - +14.2 (both modes)
+     - 4
+     - 0
+     - 16,526.3
+     - r43_bank_orientation.rst
+   * - r44
+     - 677e560
+     - clock report in both modes on r43's layout, and on r39's
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r44_clock_figures.rst
+   * - r45
+     - 29c6566
+     - hand-off views of r39's layout, read back in OpenSTA
+     - +95.9 (read-back)
+     - 0
+     - +9.6 (read-back, shift)
+     - \-
+     - \-
+     - \-
+     - r45_handoff_readback.rst
+   * - r46
+     - 4908551
+     - power and IR drop on r39's layout and on release 1.1's
+       (rebuilt at 174224a)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r46_ir_drop.rst
