@@ -200,8 +200,8 @@ Weaknesses and checks not run
 The read path did not gain. Its data path improved at placement, but at
 global route it lost 10.7 ps, mostly in clock, because the banks' clock pins
 now sit at the south end of the channel, where few registers remain, and the
-memory clock buffers are fed from nets 4 to 56 um away (run r39: 3 to
-12 um). The path keeps more than 340 ps of slack. The clock figures of this
+memory clock buffers are fed from nets 4 to 56 um away (3 to 12 um in
+run r39). The path keeps more than 340 ps of slack. The clock figures of this
 layout are given in run r44.
 
 The read select still gathers in the middle channel, and pair 2's words

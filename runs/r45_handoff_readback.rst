@@ -9,15 +9,15 @@ layout the shift SDC as handed over left 18,895 endpoints unconstrained in
 OpenSTA at SS, with a setup slack of +9142.9 ps, while the layout tool left
 11, the unread inputs (finding R8-1). A chip timed with these files in such
 a timer sees no shift paths. Generated clocks at the gate outputs alone did
-not cure it: OpenSTA gives them no source latency through the gate, which
-gave a hold slack of -186.7 ps and 89 unconstrained endpoints, and a
+not cure it, because OpenSTA gives them no source latency through the gate.
+They gave a hold slack of -186.7 ps and 89 unconstrained endpoints, and a
 reference pin on a gated register with scan_clk as its clock constrained
 nothing.
 
 In functional mode the read-back lay above sign-off (finding R8-2): +99.9
 against +95.9 ps of setup at SS. Three causes added up. The SDC took one
 reference register for all corners, picked with all three loaded. The
-handed-over parasitics were the flow's own extraction, not sign-off's:
+handed-over parasitics were the flow's own extraction, not sign-off's, and
 OpenSTA on the same SDC gave +98.3 ps with them and +97.0 ps with sign-off's.
 The layout tool's timer gave +99.9 ps on the same files where OpenSTA gave
 +98.3 ps.
@@ -152,7 +152,7 @@ Weaknesses and checks not run
 * The gate clocks carry fixed source latencies taken from this layout at
   each corner, so the shift files hold for this layout alone and are
   written again with it.
-* The tolerance is one-sided: a read-back more than 2.0 ps above sign-off
+* The tolerance is one-sided. A read-back more than 2.0 ps above sign-off
   fails, but one below it passes by any amount, as the shift hold does.
 * The corner guard of the model step was tried only by its expression in a
   Tcl shell, not by a session with two corners loaded.

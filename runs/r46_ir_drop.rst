@@ -3,12 +3,12 @@ Run r46: static IR drop of releases 1.1 and 2.0
 ==================================================
 
 The static IR drop fell from 1.08 % in release 1.1 (run r26) to 0.78 % in
-release 2.0 (run r39), while power at the workload rose from 59.8 to
-60.77 mW. Run r39 left the fall unexplained. Both layouts were rebuilt and
-judged with ``signoff run ... --only power,ir``: run r39's at commit
-4908551 (final DEF 3d21f3b6...) and release 1.1's at commit 174224a (final
-DEF 05446f81..., that of runs r25 and r26). Each rebuilt layout gave its
-run's drop again.
+release 2.0 (run r39), while power at the workload rose. Run r39 left the
+fall unexplained. Run r39's layout was rebuilt at commit 4908551 (final DEF
+3d21f3b6...) and release 1.1's at commit 174224a (final DEF 05446f81...,
+that of runs r25 and r26), and each was judged with ``signoff run ...
+--only power,ir`` at its own commit. Each gave its run's drop again, and
+power rose from 59.81 to 60.77 mW.
 
 .. code-block:: text
 
@@ -95,8 +95,8 @@ The totals of both runs are listed below.
      - 0.95 % (6.68 mV)
      - 0.78 % (5.43 mV)
 
-Notes
-=====
+Rail and model
+==============
 
 Run r39 gave its drop as 0.78 % (5.4 mV), which is the VSS figure. The
 worst rail is VDD at 0.787 %. Both lie far below the limit of 3 %.
