@@ -22,8 +22,8 @@ route after repair rewrites it.
 Fix
 ===
 
-The layout at commit 677e560 takes three changes, on the synthesized netlist
-of run r39, which is unchanged.
+The layout at commit 677e560 differs from run r39's in the three changes
+below. The synthesized netlist is that of run r39.
 
 * The west banks are placed R180 and the east banks MX (commit 760a9fc). The
   pins still face the channel, with rd_out at the north end (y 47.4 to
@@ -54,8 +54,8 @@ e7965dac...). The route stage reports:
 
 ``make test-route-gate`` runs the stage on the placed layout with a limit of
 0 and must see it stop before detailed routing, with no routed layout
-written. On run r39's layout before routing, the stage stops at the default
-limit:
+written. Its stop on this layout is the first line below. The second is the
+stage at the default limit on run r39's layout before routing.
 
 .. code-block:: text
 
@@ -66,8 +66,8 @@ Global route
 ============
 
 The global route of the same netlist is compared below in three layouts:
-run r39's, the turned banks alone and this run's. Slacks are from the route
-stage's extraction at SS.
+run r39's, the turned banks alone and this run's. Slacks are timed on the
+global routes at SS.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +214,16 @@ the router's table. repair_antennas after the incremental route can reroute
 nets without a further overflow check, although it had nothing to repair
 here.
 
+The hand-off views of this layout, written with ``make handoff`` at commit
+677e560, fail their read-back, because the sign-off slacks that it compares
+with are still run r39's. Against this run's sign-off the read-back also
+lies 2.1 ps above it at func SS setup (+114.0 against +111.9 ps), over the
+2.0 ps allowed, while on run r39's layout it equalled sign-off (run r45).
+Every other mode and corner is within the tolerance. The cause was not
+examined.
+
 The whole sign-off run, the record, LVS, IR drop, power, corners,
-parasitics, the bench, the hand-off views with their read-back, scan shift
-and the equivalence of the new netlist were not run on this layout.
-runs/signoff.csv still holds run r39's figures, and the new setup slack of
-+111.9 ps lies 16.0 ps above the recorded +95.9 ps. doc/layout.png still
-shows run r39's layout.
+parasitics, the bench, scan shift and the equivalence of the new netlist
+were not run on this layout. runs/signoff.csv still holds run r39's
+figures, and the new setup slack of +111.9 ps lies 16.0 ps above the
+recorded +95.9 ps. doc/layout.png still shows run r39's layout.
