@@ -14,8 +14,8 @@ They gave a hold slack of -186.7 ps and 89 unconstrained endpoints, and a
 reference pin on a gated register with scan_clk as its clock constrained
 nothing.
 
-In functional mode the read-back lay above sign-off (finding R8-2): +99.9
-against +95.9 ps of setup at SS. Three causes added up. The SDC took one
+In functional mode the read-back lay above sign-off, with +99.9 against
++95.9 ps of setup at SS (finding R8-2). Three causes added up. The SDC took one
 reference register for all corners, picked with all three loaded. The
 handed-over parasitics were the flow's own extraction, not sign-off's, and
 OpenSTA on the same SDC gave +98.3 ps with them and +97.0 ps with sign-off's.
@@ -46,10 +46,10 @@ Commits 2a885ef to 9569058 (merged in 29c6566) change the views as below.
 
 The views of run r39's layout (final DEF 3d21f3b6...) were written with
 ``make handoff test-handoff``, 4 threads, at commit 2a885ef, whose hand-off
-steps commit 29c6566 holds unchanged. The sign-off
-figures came from ``signoff run ... --only slack -j 4`` on the same layout,
-which passed in 255 s with the recorded slacks of run r39 (setup
-0.095897 ns, hold 0.010322 ns).
+steps commit 29c6566 holds unchanged. The sign-off figures came from
+``signoff run ... --only slack -j 4`` on the same layout, which passed in
+255 s with the recorded slacks of run r39 (setup 0.095897 ns, hold
+0.010322 ns).
 
 .. code-block:: text
 
