@@ -22,19 +22,21 @@ Cause
 
 The worst point of either release is a single BUFx12f clock buffer at the
 west end of a row piece in a bank channel, at x 117.07 um in release 1.1 and
-x 19.93 um in release 2.0. The M5 straps stand at x = 2.46 + 5.4k um. The
-straps just west of these buffers (x 115.86 and 18.66 um) lie over the
+x 19.93 um in release 2.0. The M5 straps stand every 5.4 um from x =
+2.46 um. The straps just west of these buffers (x 115.86 and 18.66 um) lie over the
 banks, where there are no rails, so the current of each buffer flows about
 4.2 um along the 18 nm M1 and M2 rails to the via stack of the next strap
 east (x 121.26 and 24.06 um). The drop there follows that one buffer's
 current and its distance from the strap, not the block's total power.
 
-In release 1.1 that row end held clkbuf_3_3, with 26.9 uW, 20.4 uW of it
-switching. In release 2.0 the buffer at the same row end draws 14.4 uW and
-drops 5.21 mV (VSS), and the worst point moved to a memory clock buffer at
-the west channel's row end with 19.4 uW. The extra 1 mW of release 2.0 is
-spread over the block, and the macros take 49.3 mW of the 60.77 mW. The
-grid is unchanged, and the taller core does not explain the fall.
+In release 1.1 the row end at x 117.07 um held clkbuf_3_3, with 26.9 uW,
+20.4 uW of it switching. In release 2.0 the clock buffer at that row end
+draws 14.4 uW and drops 5.21 mV (VSS), and the worst point moved to a
+memory clock buffer at the west row end with 19.4 uW. The extra 1 mW of
+release 2.0 is spread over the block, and the macros take 49.3 mW of the
+60.77 mW. The grid is unchanged, and the worst points of both releases lie
+the same 4.2 um from their straps, so the added straps of the taller core
+play no part in the fall.
 
 The worst points of both releases are listed below, with each instance's
 power at the workload (TT) and its drop on each rail.
