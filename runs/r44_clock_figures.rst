@@ -45,8 +45,8 @@ run r39's layout and again on run r43's:
    PASS test-clock-report: a shift skew limit of 1 ps failed the shift table
    PASS test-clock-report: u_apb_regs.acknowledge$_DFFE_PP_ without a shift arrival failed the count
 
-Figures
-=======
+Figures of both layouts
+=======================
 
 The report ran on run r39's layout at commit 0fdb91e and on run r43's
 layout at commit 677e560, with the same report scripts. Both end:
