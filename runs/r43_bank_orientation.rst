@@ -219,8 +219,12 @@ The hand-off views of this layout, written with ``make handoff`` at commit
 with are still run r39's. Against this run's sign-off the read-back also
 lies 2.1 ps above it at func SS setup (+114.0 against +111.9 ps), over the
 2.0 ps allowed, while on run r39's layout it equalled sign-off (run r45).
-Every other mode and corner is within the tolerance. The cause was not
-examined.
+The worst setup path of this layout starts at a port, fec_frame_sync, and
+the layout tool's timer, which wrote the functional files, took another
+register as the mean clock arrival (u_clock_reset.div2_edge_next) than
+sign-off (u_ingress.in_data[25]). The functional files are now written in
+OpenROAD from the routed DEF, as sign-off reads the layout, and give
++111.9 ps, equal to sign-off.
 
 The whole sign-off run, the record, LVS, IR drop, power, corners,
 parasitics, the bench, scan shift and the equivalence of the new netlist

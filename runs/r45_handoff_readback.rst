@@ -156,7 +156,7 @@ Weaknesses and checks not run
   fails, but one below it passes by any amount, as the shift hold does.
 * The corner guard of the model step was tried only by its expression in a
   Tcl shell, not by a session with two corners loaded.
-* The sign-off slacks that the read-back compares with are still run
-  r39's. On run r43's layout the read-back lies 2.1 ps above that layout's
-  own sign-off at func SS setup (run r43), so the tolerance is met on run
-  r39's layout only.
+* On run r43's layout the read-back first lay 2.1 ps above that layout's
+  own sign-off at func SS setup, on a port path whose reference register
+  the layout tool's timer chose differently. The functional files are now
+  written in OpenROAD, and the read-back equals sign-off there (run r43).
