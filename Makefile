@@ -626,3 +626,58 @@ bench-control:
 	    { echo "FAIL bench-control: no FIGURE removed_control_fill_pct"; exit 1; }
 
 .PHONY: bench-control
+
+# ----------------------------------------------------------------------------
+# Bench cases on bad copies
+# ----------------------------------------------------------------------------
+# The sign-off bench's single run must fail in both simulators on a copy of
+# rtl/ whose lookahead entry 0 never parks its held length, on the frame
+# slots of the second of two destinations that keep lengths while 12 is out
+# of the map (+held_pair). The copy is made again on every run.
+BENCH_PARKING_DIR := $(BUILD_DIR)/bench_parking
+BENCH_PARKING_RTL := $(BENCH_PARKING_DIR)/rtl
+BENCH_PARKING_ERR := removed: destination 18 holds 3 frame slots after its allocation
+
+.PHONY: test-bench-parking test-slot-loop
+
+test-bench-parking:
+	@rm -rf $(BENCH_PARKING_DIR)
+	@mkdir -p $(BENCH_PARKING_DIR)
+	@cp -R rtl $(BENCH_PARKING_RTL)
+	@sed -i -f tests/cases/parking_entry0.sed $(BENCH_PARKING_RTL)/scheduler.sv
+	@if cmp -s rtl/scheduler.sv $(BENCH_PARKING_RTL)/scheduler.sv; then \
+	    echo "FAIL test-bench-parking: parking of entry 0 not turned off in the copy"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(BENCH_PARKING_RTL)/#' rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(BENCH_PARKING_DIR)/bench.f
+	@if scripts/run_bench.sh --design --files $(BENCH_PARKING_DIR)/bench.f --out $(BENCH_PARKING_DIR)/runs single \
+	        > $(BENCH_PARKING_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-bench-parking: the single run passed without parking in entry 0"; exit 1; fi
+	@runs=$$(ls $(BENCH_PARKING_DIR)/runs/*_test=single*.log 2>/dev/null | wc -l); \
+	    caught=$$(grep -l 'ERROR .*$(BENCH_PARKING_ERR)' $(BENCH_PARKING_DIR)/runs/*_test=single*.log 2>/dev/null | wc -l); \
+	    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
+	    { echo "FAIL test-bench-parking: $$caught of $$runs runs failed on the frame slots of destination 18, 2 expected"; \
+	      tail -3 $(BENCH_PARKING_DIR)/runs.log; exit 1; }
+	@echo "PASS test-bench-parking: both simulators failed the single run without parking in entry 0"
+
+# With the model's slot loop bound at zero, the single run's slot loop must
+# fail at each placement of destination 5 (allocation 0, 1 and 2 of the map)
+# and at both delays.
+SLOT_LOOP_DIR := $(BUILD_DIR)/slot_loop_zero
+
+test-slot-loop:
+	@rm -rf $(SLOT_LOOP_DIR)
+	@mkdir -p $(SLOT_LOOP_DIR)
+	@sed -f tests/cases/slot_loop_zero.sed tb/ds_mapper_model.sv > $(SLOT_LOOP_DIR)/ds_mapper_model.sv
+	@if cmp -s tb/ds_mapper_model.sv $(SLOT_LOOP_DIR)/ds_mapper_model.sv; then \
+	    echo "FAIL test-slot-loop: bound not lowered in the copy of the model"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; echo "-f rtl/files.f"; echo $(SLOT_LOOP_DIR)/ds_mapper_model.sv; \
+	    echo tb/ds_mapper_tb.sv; } > $(SLOT_LOOP_DIR)/bench.f
+	@if scripts/run_bench.sh --verilator-only --files $(SLOT_LOOP_DIR)/bench.f --out $(SLOT_LOOP_DIR)/runs \
+	        --plusargs '+slot_loop=1 +errors_shown=400' single > $(SLOT_LOOP_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-slot-loop: the slot loop passed with a bound of 0"; exit 1; fi
+	@log=$(SLOT_LOOP_DIR)/runs/verilator_test=single.log; \
+	    for allocation in 0 1 2; do for delay in 1 2; do \
+	        grep -qE "ERROR .*slot loop: [0-9]+ idle words in frame [0-9]+ allocation $$allocation \(destination 5, 1200 words, 64-byte frames, credit-to-beat delay $$delay\)" $$log || \
+	        { echo "FAIL test-slot-loop: no failure at allocation $$allocation, delay $$delay"; exit 1; }; \
+	    done; done
+	@echo "PASS test-slot-loop: every placement and delay failed with a bound of 0"
