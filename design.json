@@ -70,7 +70,7 @@
       "+test=min_alloc +front_runs=1",
       "+test=sparse",
       "+test=overrun",
-      "+test=single +removed=1 +slot_loop=1 +held_pair=1",
+      "+test=single +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1",
       "+test=odd_sizes +seed=17",
       "+test=take_gaps",
       "+test=apb +seed=3"
