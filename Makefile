@@ -630,34 +630,46 @@ bench-control:
 # ----------------------------------------------------------------------------
 # Bench cases on bad copies
 # ----------------------------------------------------------------------------
-# The sign-off bench's single run must fail in both simulators on a copy of
-# rtl/ whose lookahead entry 0 never parks its held length, on the frame
-# slots of the second of two destinations that keep lengths while 12 is out
-# of the map (+held_pair). The copy is made again on every run.
-BENCH_PARKING_DIR := $(BUILD_DIR)/bench_parking
-BENCH_PARKING_RTL := $(BENCH_PARKING_DIR)/rtl
-BENCH_PARKING_ERR := removed: destination 18 holds 3 frame slots after its allocation
+# The sign-off bench's single run must fail in both simulators on copies of
+# rtl/ with faults of the parking condition. With lookahead entry 0 never
+# parked, the second of two destinations that keep lengths while 12 is out
+# of the map gets no early release (+held_pair). With queue position 0
+# misread in entry 5's test, a length held there at a preload is parked and
+# released a second time (+held_restart). Each copy is made again on every
+# run.
+BENCH_BAD_DIR := $(BUILD_DIR)/bench_bad
 
-.PHONY: test-bench-parking test-slot-loop
+# bench_bad NAME SED ERROR
+define bench_bad
+	@rm -rf $(BENCH_BAD_DIR)/$(1)
+	@mkdir -p $(BENCH_BAD_DIR)/$(1)
+	@cp -R rtl $(BENCH_BAD_DIR)/$(1)/rtl
+	@sed -i -f $(2) $(BENCH_BAD_DIR)/$(1)/rtl/scheduler.sv
+	@if cmp -s rtl/scheduler.sv $(BENCH_BAD_DIR)/$(1)/rtl/scheduler.sv; then \
+	    echo "FAIL test-bench-$(1): $(2) changed nothing in the copy"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(BENCH_BAD_DIR)/$(1)/rtl/#' rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(BENCH_BAD_DIR)/$(1)/bench.f
+	@if scripts/run_bench.sh --design --files $(BENCH_BAD_DIR)/$(1)/bench.f --out $(BENCH_BAD_DIR)/$(1)/runs single \
+	        > $(BENCH_BAD_DIR)/$(1)/runs.log 2>&1; then \
+	    echo "FAIL test-bench-$(1): the single run passed on the copy"; exit 1; fi
+	@runs=$$(ls $(BENCH_BAD_DIR)/$(1)/runs/*_test=single*.log 2>/dev/null | wc -l); \
+	    caught=$$(grep -l 'ERROR .*$(3)' $(BENCH_BAD_DIR)/$(1)/runs/*_test=single*.log 2>/dev/null | wc -l); \
+	    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
+	    { echo "FAIL test-bench-$(1): $$caught of $$runs runs failed with '$(3)', 2 expected"; \
+	      tail -3 $(BENCH_BAD_DIR)/$(1)/runs.log; exit 1; }
+	@echo "PASS test-bench-$(1): both simulators failed the single run with '$(3)'"
+endef
+
+PARKING_ERROR := removed: destination 18 holds 3 frame slots after its allocation
+RESTART_ERROR := destination 24: frame slots 5 above SLOTS
+
+.PHONY: test-bench-parking test-bench-restart test-slot-loop
 
 test-bench-parking:
-	@rm -rf $(BENCH_PARKING_DIR)
-	@mkdir -p $(BENCH_PARKING_DIR)
-	@cp -R rtl $(BENCH_PARKING_RTL)
-	@sed -i -f tests/cases/parking_entry0.sed $(BENCH_PARKING_RTL)/scheduler.sv
-	@if cmp -s rtl/scheduler.sv $(BENCH_PARKING_RTL)/scheduler.sv; then \
-	    echo "FAIL test-bench-parking: parking of entry 0 not turned off in the copy"; exit 1; fi
-	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(BENCH_PARKING_RTL)/#' rtl/files.f; \
-	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(BENCH_PARKING_DIR)/bench.f
-	@if scripts/run_bench.sh --design --files $(BENCH_PARKING_DIR)/bench.f --out $(BENCH_PARKING_DIR)/runs single \
-	        > $(BENCH_PARKING_DIR)/runs.log 2>&1; then \
-	    echo "FAIL test-bench-parking: the single run passed without parking in entry 0"; exit 1; fi
-	@runs=$$(ls $(BENCH_PARKING_DIR)/runs/*_test=single*.log 2>/dev/null | wc -l); \
-	    caught=$$(grep -l 'ERROR .*$(BENCH_PARKING_ERR)' $(BENCH_PARKING_DIR)/runs/*_test=single*.log 2>/dev/null | wc -l); \
-	    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
-	    { echo "FAIL test-bench-parking: $$caught of $$runs runs failed on the frame slots of destination 18, 2 expected"; \
-	      tail -3 $(BENCH_PARKING_DIR)/runs.log; exit 1; }
-	@echo "PASS test-bench-parking: both simulators failed the single run without parking in entry 0"
+	$(call bench_bad,parking,tests/cases/parking_entry0.sed,$(PARKING_ERROR))
+
+test-bench-restart:
+	$(call bench_bad,restart,tests/cases/parking_position0.sed,$(RESTART_ERROR))
 
 # With the model's slot loop bound at zero, the single run's slot loop must
 # fail at each placement of destination 5 (allocation 0, 1 and 2 of the map)
