@@ -769,3 +769,70 @@ bench-control:
 	    { echo "FAIL bench-control: no FIGURE removed_control_fill_pct"; exit 1; }
 
 .PHONY: bench-control
+
+# ----------------------------------------------------------------------------
+# Bench cases on bad copies
+# ----------------------------------------------------------------------------
+# The sign-off bench's single run must fail in both simulators on copies of
+# rtl/ with faults of the parking condition. With lookahead entry 0 never
+# parked, the second of two destinations that keep lengths while 12 is out
+# of the map gets no early release (+held_pair). With queue position 0
+# misread in entry 5's test, a length held there at a preload is parked and
+# released a second time (+held_restart). Each copy is made again on every
+# run.
+BENCH_BAD_DIR := $(BUILD_DIR)/bench_bad
+
+# bench_bad NAME SED ERROR
+define bench_bad
+	@rm -rf $(BENCH_BAD_DIR)/$(1)
+	@mkdir -p $(BENCH_BAD_DIR)/$(1)
+	@cp -R rtl $(BENCH_BAD_DIR)/$(1)/rtl
+	@sed -i -f $(2) $(BENCH_BAD_DIR)/$(1)/rtl/scheduler.sv
+	@if cmp -s rtl/scheduler.sv $(BENCH_BAD_DIR)/$(1)/rtl/scheduler.sv; then \
+	    echo "FAIL test-bench-$(1): $(2) changed nothing in the copy"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(BENCH_BAD_DIR)/$(1)/rtl/#' rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(BENCH_BAD_DIR)/$(1)/bench.f
+	@if scripts/run_bench.sh --design --files $(BENCH_BAD_DIR)/$(1)/bench.f --out $(BENCH_BAD_DIR)/$(1)/runs single \
+	        > $(BENCH_BAD_DIR)/$(1)/runs.log 2>&1; then \
+	    echo "FAIL test-bench-$(1): the single run passed on the copy"; exit 1; fi
+	@runs=$$(ls $(BENCH_BAD_DIR)/$(1)/runs/*_test=single*.log 2>/dev/null | wc -l); \
+	    caught=$$(grep -l 'ERROR .*$(3)' $(BENCH_BAD_DIR)/$(1)/runs/*_test=single*.log 2>/dev/null | wc -l); \
+	    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
+	    { echo "FAIL test-bench-$(1): $$caught of $$runs runs failed with '$(3)', 2 expected"; \
+	      tail -3 $(BENCH_BAD_DIR)/$(1)/runs.log; exit 1; }
+	@echo "PASS test-bench-$(1): both simulators failed the single run with '$(3)'"
+endef
+
+PARKING_ERROR := removed: destination 18 holds 3 frame slots after its allocation
+RESTART_ERROR := destination 24: frame slots 5 above SLOTS
+
+.PHONY: test-bench-parking test-bench-restart test-slot-loop
+
+test-bench-parking:
+	$(call bench_bad,parking,tests/cases/parking_entry0.sed,$(PARKING_ERROR))
+
+test-bench-restart:
+	$(call bench_bad,restart,tests/cases/parking_position0.sed,$(RESTART_ERROR))
+
+# With the model's slot loop bound at zero, the single run's slot loop must
+# fail at each placement of destination 5 (allocation 0, 1 and 2 of the map)
+# and at both delays.
+SLOT_LOOP_DIR := $(BUILD_DIR)/slot_loop_zero
+
+test-slot-loop:
+	@rm -rf $(SLOT_LOOP_DIR)
+	@mkdir -p $(SLOT_LOOP_DIR)
+	@sed -f tests/cases/slot_loop_zero.sed tb/ds_mapper_model.sv > $(SLOT_LOOP_DIR)/ds_mapper_model.sv
+	@if cmp -s tb/ds_mapper_model.sv $(SLOT_LOOP_DIR)/ds_mapper_model.sv; then \
+	    echo "FAIL test-slot-loop: bound not lowered in the copy of the model"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; echo "-f rtl/files.f"; echo $(SLOT_LOOP_DIR)/ds_mapper_model.sv; \
+	    echo tb/ds_mapper_tb.sv; } > $(SLOT_LOOP_DIR)/bench.f
+	@if scripts/run_bench.sh --verilator-only --files $(SLOT_LOOP_DIR)/bench.f --out $(SLOT_LOOP_DIR)/runs \
+	        --plusargs '+slot_loop=1 +errors_shown=400' single > $(SLOT_LOOP_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-slot-loop: the slot loop passed with a bound of 0"; exit 1; fi
+	@log=$(SLOT_LOOP_DIR)/runs/verilator_test=single.log; \
+	    for allocation in 0 1 2; do for delay in 1 2; do \
+	        grep -qE "ERROR .*slot loop: [0-9]+ idle words in frame [0-9]+ allocation $$allocation \(destination 5, 1200 words, 64-byte frames, credit-to-beat delay $$delay\)" $$log || \
+	        { echo "FAIL test-slot-loop: no failure at allocation $$allocation, delay $$delay"; exit 1; }; \
+	    done; done
+	@echo "PASS test-slot-loop: every placement and delay failed with a bound of 0"
