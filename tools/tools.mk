@@ -23,6 +23,10 @@ layout        = $(LAYOUT_TOOL) -threads $(THREADS) -exit $(1)
 # $(call equivalence,FILE_LIST,NETLIST,STAGES_DIR,WORK_DIR[,BUDGET_SECONDS]): exits 0 only on a proof
 equivalence   = THREADS=$(THREADS) $(if $(5),EQUIV_BUDGET=$(5)) tools/equivalence.sh $(1) $(2) $(3) $(4)
 
+# $(call mutant_equivalence,SCOPE,RTL_FILE,SED_FILE,WORK_DIR[,BUDGET_SECONDS]): one
+# unit against its mutated copy, exits 0 only on a proof
+mutant_equivalence = THREADS=$(THREADS) $(if $(5),EQUIV_BUDGET=$(5)) tools/mutant_equivalence.sh $(1) $(2) $(3) $(4)
+
 # Exit status of a proven difference, as against no answer
 equivalence_differs := 1
 
