@@ -836,3 +836,52 @@ test-slot-loop:
 	        { echo "FAIL test-slot-loop: no failure at allocation $$allocation, delay $$delay"; exit 1; }; \
 	    done; done
 	@echo "PASS test-slot-loop: every placement and delay failed with a bound of 0"
+
+# ----------------------------------------------------------------------------
+# Mutant proofs
+# ----------------------------------------------------------------------------
+# Each survivor of the sign-off draw is proved equal to rtl/ from reset, on
+# the unit that holds it, with every output of the unit compared in every
+# cycle. An entry is NUMBER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. Outside CI.
+MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
+MUTANT_PROOFS    := 7:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
+                    23:scheduler:rtl/scheduler.sv:tests/mutants/m23_lookahead_search.sed:1800 \
+                    24:scheduler:rtl/scheduler.sv:tests/mutants/m24_park_position.sed:1800 \
+                    92:apb_regs:rtl/apb_regs.sv:tests/mutants/m92_command_address.sed:600
+
+# Mutants that the bench catches, each of which must be found different
+MUTANT_CAUGHT    := 90:scheduler:rtl/scheduler.sv:tests/mutants/m90_plan_page.sed:900 \
+                    107:apb_regs:rtl/apb_regs.sv:tests/mutants/m107_command_write.sed:600
+
+# $(call mutant_table,ENTRIES,OUT_DIR): one line a mutant, exit 1 unless each
+# ended with the status that MUTANT_EXPECT names
+define mutant_table
+( mkdir -p $(2); failed=0; \
+for entry in $(1); do \
+    set -- $$(echo $$entry | tr : ' '); \
+    start=$$(date +%s); \
+    $(call mutant_equivalence,$$2,$$3,$$4,$(2)/$$1,$$5) > $(2)/$$1.log 2>&1; \
+    status=$$?; seconds=$$(( $$(date +%s) - start )); \
+    case $$status in \
+        0) verdict=proved ;; \
+        $(equivalence_differs)) verdict=differs ;; \
+        2) verdict=undecided ;; \
+        *) verdict="not run" ;; \
+    esac; \
+    printf '%-8s %-10s %-10s exit %s, %s s of %s, %s\n' "mutant $$1" $$2 "$$verdict" $$status $$seconds $$5 $(2)/$$1; \
+    [ "$$verdict" = "$$MUTANT_EXPECT" ] || failed=1; \
+done; \
+exit $$failed )
+endef
+
+.PHONY: mutant-proofs test-mutant-proofs
+
+mutant-proofs:
+	@MUTANT_EXPECT=proved; $(call mutant_table,$(MUTANT_PROOFS),$(MUTANT_PROOF_DIR)) || \
+	    { echo "FAIL mutant-proofs: not every listed mutant is proved equal"; exit 1; }
+	@echo "PASS mutant-proofs: every listed mutant is proved equal to the RTL"
+
+test-mutant-proofs:
+	@MUTANT_EXPECT=differs; $(call mutant_table,$(MUTANT_CAUGHT),$(MUTANT_PROOF_DIR)/caught) || \
+	    { echo "FAIL test-mutant-proofs: a caught mutant was not found different"; exit 1; }
+	@echo "PASS test-mutant-proofs: every caught mutant was found different"
