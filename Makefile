@@ -842,33 +842,40 @@ test-slot-loop:
 # ----------------------------------------------------------------------------
 # Each survivor of the sign-off draw is proved equal to rtl/ from reset, on
 # the unit that holds it, with every output of the unit compared in every
-# cycle. An entry is NUMBER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. Outside CI.
+# cycle. An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
+# equivalence checker gave no answer on mutants 7 and 23 in 900 s, so Yosys
+# and ABC prove the scheduler's three, with the budget for each of their two
+# steps (proof, then a bounded search for a difference). Outside CI.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
-MUTANT_PROOFS    := 7:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
-                    23:scheduler:rtl/scheduler.sv:tests/mutants/m23_lookahead_search.sed:1800 \
-                    24:scheduler:rtl/scheduler.sv:tests/mutants/m24_park_position.sed:1800 \
-                    92:apb_regs:rtl/apb_regs.sv:tests/mutants/m92_command_address.sed:600
+MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
+                    23:abc:scheduler:rtl/scheduler.sv:tests/mutants/m23_lookahead_search.sed:1800 \
+                    24:abc:scheduler:rtl/scheduler.sv:tests/mutants/m24_park_position.sed:900 \
+                    92:checker:apb_regs:rtl/apb_regs.sv:tests/mutants/m92_command_address.sed:600
 
 # Mutants that the bench catches, each of which must be found different
-MUTANT_CAUGHT    := 90:scheduler:rtl/scheduler.sv:tests/mutants/m90_plan_page.sed:900 \
-                    107:apb_regs:rtl/apb_regs.sv:tests/mutants/m107_command_write.sed:600
+MUTANT_CAUGHT    := 90:abc:scheduler:rtl/scheduler.sv:tests/mutants/m90_plan_page.sed:1800 \
+                    107:checker:apb_regs:rtl/apb_regs.sv:tests/mutants/m107_command_write.sed:600
+
+# $(call mutant_prove,PROVER,SCOPE,FILE,CHANGE,WORK_DIR,BUDGET_SECONDS)
+mutant_prove = if [ $(1) = checker ]; then $(call mutant_equivalence,$(2),$(3),$(4),$(5),$(6)); \
+               else PROOF_LIMIT=$(6) scripts/mutant_proof.sh $(2) $(3) $(4) $(5); fi
 
 # $(call mutant_table,ENTRIES,OUT_DIR): one line a mutant, exit 1 unless each
-# ended with the status that MUTANT_EXPECT names
+# ended as MUTANT_EXPECT names
 define mutant_table
 ( mkdir -p $(2); failed=0; \
 for entry in $(1); do \
     set -- $$(echo $$entry | tr : ' '); \
     start=$$(date +%s); \
-    $(call mutant_equivalence,$$2,$$3,$$4,$(2)/$$1,$$5) > $(2)/$$1.log 2>&1; \
+    ( $(call mutant_prove,$$2,$$3,$$4,$$5,$(2)/$$1,$$6) ) > $(2)/$$1.log 2>&1; \
     status=$$?; seconds=$$(( $$(date +%s) - start )); \
     case $$status in \
         0) verdict=proved ;; \
-        $(equivalence_differs)) verdict=differs ;; \
+        1) verdict=differs ;; \
         2) verdict=undecided ;; \
         *) verdict="not run" ;; \
     esac; \
-    printf '%-8s %-10s %-10s exit %s, %s s of %s, %s\n' "mutant $$1" $$2 "$$verdict" $$status $$seconds $$5 $(2)/$$1; \
+    printf '%-10s %-8s %-10s %-10s exit %s, %s s of %s, %s.log\n' "mutant $$1" $$2 $$3 "$$verdict" $$status $$seconds $$6 $(2)/$$1; \
     [ "$$verdict" = "$$MUTANT_EXPECT" ] || failed=1; \
 done; \
 exit $$failed )
