@@ -50,6 +50,9 @@ def main():
             base, bit = (match.group(1), int(match.group(2))) if match else (name, 0)
             if wanted and not base.startswith(wanted + "."):
                 continue
+            # Unnamed nets of the reference say nothing to a reader.
+            if base.rsplit(".", 1)[-1][:1] in "_$":
+                continue
             buses[base][bit] = code
 
     previous = {}
