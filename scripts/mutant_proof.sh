@@ -78,9 +78,11 @@ grep -E '^Networks are' abc.log
 grep -q '^Networks are equivalent' abc.log && exit 0
 grep -q '^Networks are NOT EQUIVALENT' abc.log && exit 1
 
-timeout "$limit_seconds" yosys-abc -c "miter rtl.aig mutant.aig; bmc3 -F 200 -T $limit_seconds; write_cex -n cex.txt" > bmc.log 2>&1
+# The search stops itself at the budget, so its log is written out in full.
+timeout $((limit_seconds + 120)) yosys-abc -c "miter rtl.aig mutant.aig; bmc3 -F 200 -T $limit_seconds; write_cex -n cex.txt" > bmc.log 2>&1
 if grep -qE 'was asserted in frame [0-9]+' bmc.log; then
     grep -E 'was asserted in frame' bmc.log
     exit 1
 fi
+grep -E 'No output asserted|Reached timeout|frames' bmc.log | tail -2
 fail "no answer (dsec exit $status, logs $out/abc.log and $out/bmc.log)"
