@@ -1478,18 +1478,23 @@ Design Review).
      - a map longer than FRAME_WORDS - 40, the clip, STATUS.overrun and the
        40-cycle bound
      - DR-8
-   * - single ``+removed=1 +slot_loop=1``
+   * - single ``+removed=1 +slot_loop=1 +held_pair=1 +held_restart=1``
      - one destination with 64-byte frames in one allocation of 1500 words,
        then in allocations of 40, 24 and 16 words, take always high, at a
        credit-to-beat delay of 1 core cycle, with the fill recorded at 12
        cycles, each frame slot returned by the word credit of its frame's
        first queue word. The traffic manager's slot loop at the frame start
-       at delays of 1 and 2 core cycles, against the bound of the ds_mapper
-       Interface, section 3.2. Four destinations with kept lengths removed
-       by swaps, one of them at a walk that fec_frame_sync cuts, with every
-       frame slot held to the same bound and the fill of the remaining
-       destination compared with the case's control (section 10.10, runs
-       r29 and r40)
+       with the destination at the head, in the middle and at the end of
+       the map, at delays of 1 and 2 core cycles, against the bound of the
+       ds_mapper Interface, section 3.2. Four destinations with kept lengths
+       removed by swaps, one of them at a walk that fec_frame_sync cuts,
+       with every frame slot held to the same bound and the fill of the
+       remaining destination compared with the case's control. Two
+       destinations that keep lengths after a swap has removed a
+       destination with a held length (held pair), and a held length in
+       the last lookahead entry at a swap request's preload (held
+       restart), each with its frame slots counted (section 10.10, runs
+       r29, r40 and r47)
      - DR-2, F-1
    * - odd_sizes
      - odd allocation sizes, fragments that end in either half, last entries
@@ -1591,13 +1596,51 @@ control of the removed-destination case. The targets are listed below.
        with no length kept
      - the run passes and prints its fill
 
-On release 2.0 the sign-off command's draw catches 26 of 30 mutants over
-all modules and 19 of 20 in control logic, at the bars of 26 and 14 (runs
-r39 and r41). Five survive the testbench. Two are of the kinds that
-releases 1.0 and 1.1 left too, and three are in the new scheduler. They are
-listed below with the rule that each breaks, if any, and the case tried on
-each (hand copies of the mutant and the command's mutated netlist, both
-simulators).
+The single run's checks of the held pair, the held restart and the slot
+loop are each seen to fail on a bad input. make signoff runs the targets
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 54 20
+
+   * - Target
+     - Runs
+     - Passes when
+   * - test-bench-parking
+     - the single run on a copy of rtl/ in which lookahead entry 0 never
+       parks, in both simulators
+     - both runs fail on the held pair's frame slots
+   * - test-bench-restart
+     - the single run on a copy of rtl/ in which the parking test of
+       lookahead entry 5 reads destination bit 2 of queue position 0 as 1,
+       in both simulators
+     - both runs fail on the held restart's frame slots
+   * - test-slot-loop
+     - the single run with the model's slot-loop bound lowered to 0, in
+       the cycle-based simulator
+     - the slot loop fails at each placement and at both delays
+
+The held-pair and held-restart checks follow the read order of section
+10.11 and are therefore tighter than the ds_mapper Interface, which leaves
+open the credit that carries a slot (section 3.2). The held pair counts
+destination 18's frame slots while 18 is held back with a committed frame,
+and its slot leaves early only because the scheduler reads 18's next length
+in that window. A scheduler that read the length later would fail the check
+without breaking the Interface. Both cases also rely on each returned length
+taking the lowest free lookahead entry, which puts the removed destination's
+length in entry 0 and destination 24's in entry 5. That placement was seen
+only in a trace of the scheduler's internal signals, which the bench does
+not read.
+
+On release 2.0 the sign-off command's draw catches 28 of 30 mutants over
+all modules and 19 of 20 in control logic, at the bars of 26 and 14 (run
+r48). Mutants 28 and 24, which survived the bench of runs r39 and r41, are
+caught by the single run (run r47). Three survive: 7 and 23 in the
+scheduler, which are proved unable to change an output from reset, and 92
+in the APB registers, which has neither a case nor a proof. The five
+survivors of the first landing are listed below with the rule that each
+breaks, if any, and the case or proof that holds it.
 
 .. list-table::
    :header-rows: 1
@@ -1605,52 +1648,69 @@ simulators).
 
    * - Mutant
      - Reason and case
-   * - 28, scheduler: a held length never parks
-     - Two held entries of destinations that a swap removed then stay, and
-       no other destination's slot is released early, which this section's
-       rule on held entries of absent destinations forbids. The held-entry
-       case ``make held-swap-alone`` runs one destination of 64-byte frames
-       alone in a 1,500-word allocation at a credit-to-beat delay of 9
-       after two such removals. It fills 7,500 of 7,500 words on rtl/ at
-       every phase in both simulators, and 7,428 on a copy without parking,
-       which ``make test-held-swap-alone`` requires to fail. The removals
-       of that case are timed from the scheduler's own signals, which the
-       sign-off bench may not read, so the command does not count it. Two
-       forms inside the single run timed from the model alone left no two
-       held entries and filled 100 % on the mutant.
-   * - 23, scheduler: the lookahead is never searched for the current
-       destination's first frame
-     - That search fills the current frame-length register only when the
-       register is empty while the length already stands in the lookahead.
-       A length in the lookahead is found by the next allocation's search
-       when its allocation loads, and one that returns later is taken from
-       the read's return, so no case tried reached the searched path: the
-       removed-destination case, the lone-destination case and the single
-       run pass on the mutant. No proof was made, so it is not shown that
-       the path can never decide an outcome.
-   * - 24, scheduler: one destination bit of queue position 0 held at 1 in
-       the parking condition
-     - A held destination at queue position 0 whose number has that bit
-       clear could be parked while staged. Position 0 is also view 0 when
-       the view is valid, which counts it as staged on its own, and the
-       held-entry scenarios at position 0 and the single run's replay at
-       position 0 pass on the mutant. Release 1.2's form of the same fault
-       failed at the pins ("frame slots 5 above SLOTS", run r34); why
-       release 2.0 hides it was not found.
-   * - 7, scheduler context: a context write wins over the reset of one
-       entry
-     - A context write can fall only at the first clk_div4 edge of a reset,
-       and rst_div4 is held for at least two edges, so the next edge clears
-       the entry. Run r20 proved the same fault on another entry of release
-       1.1's context array equivalent for such resets. The proof was not
-       repeated on release 2.0's array, which has a second write port.
+   * - 28, scheduler: lookahead entry 0's held length never parks
+     - Caught by the single run (``+held_pair=1``). With the length of a
+       removed destination stuck in entry 0, the second of two
+       destinations with kept lengths gets no early release and holds 3
+       frame slots after its first 8-word allocation, where 4 are
+       expected. The copy without parking in any entry, which make
+       test-held-swap-alone uses, is a stronger fault and fails the single
+       run's fill as well.
+   * - 24, scheduler: destination bit 2 of queue position 0 held at 1 in
+       the parking test of lookahead entry 5
+     - Caught by the single run (``+held_restart=1``). A swap request's
+       preload leaves destination 24 alone at queue position 0 for one
+       cycle with its kept length in entry 5. The mutant parks it there, so
+       the length is read and its slot released a second time, and 24
+       holds 5 frame slots, above SLOTS.
+   * - 7, scheduler context: a context write wins over the reset of entry
+       37
+     - Proved (make mutant-proofs), not counted by the command. A context
+       write can fall only at the first clk_div4 edge of a reset, and
+       rst_div4 is held for at least two edges, so the next edge clears
+       the entry. The proof covers every reset sequence of that kind (run
+       r47). Run r20 proved the same fault on another entry of release
+       1.1's context array.
+   * - 23, scheduler: lookahead entry 5 never found by the current-frame
+       search
+     - Proved (make mutant-proofs), not counted by the command. That search
+       fills the current frame-length register only when the register is
+       empty while the length already stands in the lookahead. A length in
+       the lookahead is found by the next allocation's search when its
+       allocation loads, and one that returns later is taken from the
+       read's return. No case tried reached the searched path, and the
+       proof shows that no input sequence from reset can make it change a
+       scheduler output (run r47).
    * - 92, APB registers: the command address is reloaded from the held
        access in every cycle without a take
      - Only the address is reloaded. It changes only after presetn has
        dropped the request, so the redirected read is never answered, and
        a read has no side effect. The remaining pclk phase window of about
        0.1 ns (run r14) was not swept. The apb and reset_apb runs pass on
-       the mutant.
+       the mutant. The equivalence checker finds a difference on the APB
+       registers alone, but its trace needs one-cycle reset pulses, map_busy
+       without a swap request and all four clocks in phase, which the block
+       cannot produce. A search with the clock and reset unit and a pclk
+       period of 10 to 11 core cycles reached 77 of the about 150 steps
+       that a presetn during a read needs, without a difference (run r47).
+
+The proofs compare the unit that holds the mutant with its mutated copy,
+every output in every cycle, with every input but the reset free. The scheduler
+reaches the block's outputs only through its own ports, and the rest of the
+block is the same on both sides, so equal scheduler outputs give equal block
+outputs. Both copies stand in a wrapper that holds every reset pulse for at
+least two clk_div4 cycles, which gives exactly the reset sequences of the
+block's two-stage reset synchronizer. Yosys writes both from a start of
+zeros, and ABC's sequential equivalence (dsec) proves them equal in about 5
+minutes each. The proofs do not cover power-up values other than zero in
+registers without reset, x values (set to 0 on both sides) or scan mode. The
+equivalence checker gave no answer on mutants 7, 23 and 24 within 900 s,
+although it proves an unchanged copy of the scheduler in 10 s.
+
+make mutant-proofs fails while mutant 92 is not proved, and stays in as a
+listed miss. It runs outside make signoff and CI. Its failing form, make
+test-mutant-proofs, requires that the caught mutants 90 (with ABC) and 107
+(with the equivalence checker) are found different.
 
 The fill goal is met in the bench. The workload run, seed 1, fills 16,470 of
 16,470 allocated words, so alloc_fill_pct is 100.00, and the workload gives
