@@ -345,12 +345,42 @@ words in flight by 8 and the output takes 8 in that time. With a gap of G =
 N + 16 - 1 - (Q - 31) core cycles, an allocation longer than Q therefore
 loses at most 8 x ceil(G / 8) words at its start, and none when G is not
 positive. For 64-byte frames G = N + 10, which allows 16 idle words up to a
-delay of 6 core cycles and 24 up to 14. In run r34's map, a 1,200-word
-allocation of 64-byte frames at the head with two 36-word allocations behind
-it, the single run measures 8 idle words at each frame start at a delay of 1
-and 8 or 16 at a delay of 2 (run r40), the same on release 1.1 and release
-2.0, and the bench holds the design to the bound. The idle words are whole
-fill pieces, so the loss is counted in steps of 8 words.
+delay of 6 core cycles and 24 up to 14. The idle words are whole fill pieces,
+so the loss is counted in steps of 8 words.
+
+The single run measures the loss in run r34's map, a 1,200-word allocation of
+64-byte frames for destination 5 and two 36-word allocations for destinations
+6 and 7, with destination 5 placed at the head, in the middle and at the end
+of the map. The idle words at each of six frame starts are listed below
+(run r47). At the head, release 1.1 gave the same (run r40). The bench holds
+every placement to the bound of 16 words at both delays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 24 36
+
+   * - Placement
+     - Map order
+     - Delay of 1 core cycle
+     - Delay of 2 core cycles
+   * - head
+     - 5, 6, 7
+     - 8 at each
+     - 16 and 8, alternating
+   * - middle
+     - 6, 5, 7
+     - 8 at each
+     - 8 and 16, alternating
+   * - end
+     - 6, 7, 5
+     - 8 at each
+     - 16 and 8, alternating
+
+The steps above count from the destination's own first credit, but the
+table times that credit from the frame-start word, as read with the
+destination at the head, and Q - 31 counts from the same word. The bound is
+therefore derived for the head of the map only. For the middle and the end
+it was measured, not derived.
 
 No change of the scheduler within this credit protocol removes the loss. The
 first credit of a destination follows the read of its first queue word at
@@ -358,7 +388,6 @@ the frame start, and the refilled frame cannot reach the pins before the
 steps above, whatever the scheduler releases early. A traffic manager that
 needs full rate at the frame start for a destination at the head of the map
 keeps G at 0 or below, by a shorter credit-to-beat delay or larger frames.
-Other placements of the destination in the map were not measured.
 
 Other traffic was measured only in the workload run, with 64 destinations,
 frames of 64 to about 1500 bytes and the bench's credit-to-beat delay of 1
