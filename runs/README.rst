@@ -502,3 +502,13 @@ macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r46_ir_drop.rst
+   * - r47
+     - bd9f389
+     - bench cases and mutant proofs on the frozen RTL
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r47_mutant_cases.rst
