@@ -589,10 +589,10 @@ below.
      - They leave HEAD's make signoff and the tree and stay with commit
        174224a. The new draw holds a survivor of the same kind (7, the
        reset condition of the context array, which release 2.0 gave a
-       second write port). The proof was not run again on the new array,
-       so it is not kept, and survivor 7 stands in the project's pending
-       row.
-     - make signoff's own checks at HEAD
+       second write port). A new proof on release 2.0's scheduler shows
+       that survivor 7 changes no output from reset (run r47), and it
+       stays in the project's pending row, since the command counts it.
+     - make signoff's own checks at HEAD, make mutant-proofs
    * - R7-5
      - A bench that fails on the RTL in the tree fails CI, so new checks
        cannot land ahead of the RTL that passes them.
