@@ -1868,6 +1868,10 @@ checks are listed below in the order in which make signoff runs them.
    * - bench-control
      - the control of the removed-destination case (section 11)
      - the run passes
+   * - test-bench-parking, test-bench-restart, test-slot-loop
+     - the single run on copies of rtl/ with mutants 28 and 24, and with a
+       slot-loop bound of 0 (section 11)
+     - every run fails on its own check
 
 The block is flat, so no timing across a hierarchy is needed.
 
