@@ -512,3 +512,14 @@ macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r47_mutant_cases.rst
+   * - r48
+     - f41e807
+     - whole sign-off run of the turned-bank layout, recorded (SIGNOFF
+       PASS)
+     - +111.9
+     - 0
+     - +14.2 (both modes)
+     - 4
+     - 0
+     - 16,526.3
+     - r48_record_signoff.rst
