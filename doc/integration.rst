@@ -13,10 +13,12 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-These notes describe release 2.0. Its figures come from the routed layout of
-run r39, the first full pass of release 2.0, and from the views that
-``make handoff`` writes from that layout (final DEF with SHA-256
-3d21f3b6...). Each figure names the run or report that gave it.
+These notes describe release 2.0, which is signed off (section 9). Its
+figures come from the routed layout that the whole sign-off run r48 judged
+(final DEF with SHA-256 e7965dac..., built as in run r43), and from the views
+that ``make handoff`` writes from that layout. Each figure names the run or
+report that gave it. The changes against release 1.1 are listed in section
+11.
 
 
 2 Views
@@ -71,8 +73,9 @@ over, because none is on the layout. ``make equiv-handoff`` proves
 ds_mapper.v equal to the RTL in functional mode.
 
 ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
-platform's via resistances, as sign-off extracts it. For the layout of run
-r39 it equals sign-off's own file line for line below the header. The kit's
+platform's via resistances, as sign-off extracts it. For release 2.0's
+layout it equals the SS parasitics of sign-off run r48 line for line below
+the header. The kit's
 extraction rules have one corner, so the one file serves SS, TT and FF.
 
 Each timing model is written in a session with its corner alone loaded, from
@@ -156,16 +159,19 @@ sign-off slacks are kept in tests/cases/handoff_signoff_slack.txt, written by
 ``make handoff-signoff-figures`` from a sign-off run's report. Its worst setup
 and hold slack must equal the sign-off record in runs/signoff.csv, so the two
 are renewed together. ``make test-handoff`` shows each check failing on a bad
-copy of its input. Shift constraints without one gate clock leave 2,744
-endpoints unconstrained at SS, and parasitics with every capacitance halved
-read +121.5 ps of setup slack in functional mode at SS, against +95.9 ps.
+copy of its input. On release 2.0's layout, shift constraints without one
+gate clock leave 2,744 endpoints unconstrained at SS, and parasitics with
+every capacitance halved read +119.8 ps of setup slack in functional mode at
+SS, against +111.9 ps (run r49).
 
-The read-back of the views of run r39's layout is listed below beside that
-layout's sign-off, in ps. In functional mode it equals the sign-off. In shift
-mode the setup slack lies up to 0.8 ps above the sign-off, and the hold slack
-up to 11.3 ps below it. A shift path between two gate clocks, or between a
-gate clock and scan_clk, gets no credit for the clock path that both share
-ahead of the gates, because the source latencies stand in for that path.
+The read-back of the views of release 2.0's layout, as ``make signoff``
+writes them from a clean checkout (run r49), is listed below beside the
+sign-off of that layout (run r48), in ps. In functional mode it equals the
+sign-off. In shift mode the setup slack lies up to 1.1 ps above the
+sign-off, and the hold slack lies between 0.2 ps above and 3.3 ps below it.
+A shift path between two gate clocks, or between a gate clock and scan_clk,
+gets no credit for the clock path that both share ahead of the gates,
+because the source latencies stand in for that path.
 
 .. list-table::
    :header-rows: 1
@@ -179,52 +185,52 @@ ahead of the gates, because the source latencies stand in for that path.
      - Hold, sign-off
    * - func
      - SS
-     - +95.9
-     - +95.9
-     - +40.2
-     - +40.2
+     - +111.9
+     - +111.9
+     - +40.5
+     - +40.5
    * - func
      - TT
-     - +161.8
-     - +161.8
-     - +23.9
-     - +23.9
+     - +171.3
+     - +171.3
+     - +22.6
+     - +22.6
    * - func
      - FF
-     - +196.3
-     - +196.3
+     - +200.7
+     - +200.7
      - +14.2
      - +14.2
    * - shift
      - SS
-     - +4131.4
-     - +4131.0
-     - +22.2
-     - +33.5
+     - +4184.9
+     - +4183.8
+     - +27.4
+     - +27.2
    * - shift
      - TT
-     - +4318.3
-     - +4317.5
-     - +15.3
-     - +18.6
+     - +4346.1
+     - +4345.3
+     - +21.3
+     - +24.6
    * - shift
      - FF
-     - +4417.0
-     - +4416.8
-     - +9.6
-     - +10.3
+     - +4438.6
+     - +4438.3
+     - +11.1
+     - +14.2
 
 The abstract read back as 150.012 um by 203.850 um with 263 pins, 68 of them
-on the east edge. ds_mapper.v holds 45,416 cells, and ds_mapper_pg.v 80,396
-fill, decap and tap cells more.
+on the east edge. ds_mapper.v holds 45,586 cells, and ds_mapper_pg.v 80,098
+fill, decap and tap cells more (run r49).
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for the routed layout of run r39. The order is that of release 1.1.
-Neighbouring pins are 1.584 um apart (release 1.1: 1.488 um).
+them for release 2.0's routed layout (run r48). The order is that of release
+1.1, and neighbouring pins are 1.584 um apart (section 11).
 
 .. list-table::
    :header-rows: 1
@@ -446,8 +452,9 @@ Neighbouring pins are 1.584 um apart (release 1.1: 1.488 um).
 ==================
 
 The outline is a rectangle with its long sides east and west. Its sizes are
-listed below, from the floorplan's outline report, and the DEF of the routed
-layout gives the same die.
+listed below, from the floorplan's outline report. The DEF of the routed
+layout gives the same die, and sign-off gives the same die and core areas
+(run r48).
 
 .. list-table::
    :header-rows: 1
@@ -464,7 +471,7 @@ layout gives the same die.
      - 2.16 um on each side
 
 The signal pins lie on three edges as listed below, with counts from the
-routed DEF. Each pin is a shape of 0.084 um by 0.024 um at the die edge. No
+routed DEF of run r48. Each pin is a shape of 0.084 um by 0.024 um at the die edge. No
 pin lies on the south edge, where the queue memories sit.
 
 .. list-table::
@@ -508,9 +515,10 @@ queue memories along the south edge (6 x 16.72 um plus 3 x 14 um, with
 margin at least 143 um), which needs 145.680 um against 144.008 um from the
 ratio. The height then follows from a starting utilization of 53% of the
 frozen netlist's 5,907.6 um2 of cells and 9,480.2 um2 of macros (52.9%, run
-r39). The outline was fixed at release 2.0's RTL freeze and is 7.02 um
-taller than release 1.1's. The block's sign-off still holds release 1.1's
-goal of a die area of at most 29,530 um2 (section 9).
+r39, whose synthesized netlist the signed-off layout keeps). The outline was
+fixed at release 2.0's RTL freeze and is 7.02 um taller than release 1.1's.
+The block's sign-off goal of a die area of at most 30,600 um2 holds this
+outline, and the die of 30,580 um2 meets it (run r48).
 
 
 3.2 Eight instances
@@ -527,7 +535,7 @@ straps and timing. The rules below follow from the abstract.
 * The west, east and north edges have pins. Each needs a routing channel
   for its wires to the traffic manager, the FEC encoder and the APB, clock,
   reset and scan nets. The east row takes 68 wires at a 1.584 um pitch,
-  the west row 89 wires between y = 90.7 um and y = 155.1 um, and the north
+  the west row 89 wires between y = 90.7 um and y = 154.6 um, and the north
   row 104 wires on M5.
 * The supply straps of section 4 repeat every 10 um in x and y from the
   block's origin. An instance origin on the chip's 10 um strap grid lets the
@@ -588,15 +596,15 @@ must budget the drop of its own grid to these straps on top of the block's
    * - IR-drop limit of the block, each rail
      - 3% of VDD
      - limit
-   * - block's own static drop, fed over all its M9 straps
-     - 0.78%
-     - r39
+   * - block's own static drop, fed over all its M9 straps, worst rail (VSS)
+     - 0.99%
+     - r48
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 60.3 mW
-     - r39
+     - 60.63 mW
+     - r48
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
@@ -645,11 +653,13 @@ generated clocks at the gates' outputs, as listed in the second table.
      - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx5_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 271 ps of insertion delay at SS from its clock port to
-the latest register of the synchronous clocks, and about 258 ps to their mean
-register. The figures are listed below, from ``make clock-report`` on the
-routed layout of run r39, one corner a session, with parasitics extracted
-from the routed wires.
+The block adds about 282 ps of insertion delay at SS from its clock port to
+the latest sink of the synchronous clocks, the length memory on clk_core,
+and 267 ps to 269 ps to their mean register. The figures are listed below,
+from ``make clock-report`` on release 2.0's routed layout, one mode and
+corner a session, with parasitics extracted from the routed wires (run
+r44). The latest sink is taken over the registers and the memories of each
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -665,45 +675,44 @@ from the routed wires.
      - FF latest (ps)
    * - clk_core
      - 1879
-     - 258.0
-     - 270.5
-     - 191.5
-     - 200.1
-     - 154.0
-     - 160.9
+     - 269.0
+     - 282.2
+     - 198.6
+     - 210.3
+     - 159.0
+     - 171.0
    * - clk_div2
      - 3891
-     - 257.4
-     - 267.6
-     - 190.5
-     - 199.7
-     - 152.6
-     - 160.9
+     - 266.8
+     - 273.3
+     - 196.7
+     - 202.6
+     - 157.0
+     - 162.6
    * - clk_div4
      - 3886
-     - 255.6
-     - 262.7
-     - 188.6
-     - 195.5
-     - 150.7
-     - 157.8
+     - 269.4
+     - 275.9
+     - 199.1
+     - 203.9
+     - 159.0
+     - 163.0
    * - pclk
      - 75
-     - 277.9
-     - 278.6
-     - 192.2
-     - 192.9
-     - 145.0
-     - 145.7
+     - 277.4
+     - 277.8
+     - 191.9
+     - 192.3
+     - 144.7
+     - 145.1
 
-The memory clock pins are clocked between 2.8 ps and 14.1 ps after the mean
-register of their clock at SS. Skew within clk_core is 40.5 ps over its
-registers and 42.1 ps with its memories, at SS, against 80 ps.
+The memory clock pins are clocked between 0.7 ps and 13.2 ps after the mean
+register of their clock at SS. Skew within clk_core is 42.7 ps over its
+registers and 49.6 ps with its memories, at SS, against 80 ps.
 
 In shift mode scan_clk passes both root muxes and reaches all 9,731
-registers and 9 memories. Its figures are listed below, from ``make
-clock-report`` on the routed layout of run r43, whose queue banks face
-north (run r44). Skew is held to 80 ps. The tree behind the pclk root mux
+registers and 9 memories. Its figures are listed below, from the same
+report (run r44). Skew is held to 80 ps. The tree behind the pclk root mux
 holds 75 registers, and the tree behind the core root mux holds the others
 and the memories. Their mean arrivals differ by 17.5 ps at SS and 9.4 ps at
 FF.
@@ -799,6 +808,45 @@ get what remains of each period.
      - 5 ns
      - 5 ns
      - scan_clk
+
+The mean arrivals from which sign-off counts the budgets are listed below
+(run r48). The handed-over SDC resolves each budget against the register
+closest to them (section 2.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - Clock
+     - Mode
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - clk_core
+     - func
+     - 272.3
+     - 201.4
+     - 161.5
+   * - clk_div2
+     - func
+     - 270.1
+     - 199.3
+     - 159.3
+   * - clk_div4
+     - func
+     - 272.4
+     - 201.6
+     - 161.1
+   * - pclk
+     - func
+     - 277.1
+     - 191.4
+     - 144.4
+   * - scan_clk
+     - shift
+     - 289.7
+     - 210.0
+     - 165.0
 
 The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output, at every port.
@@ -902,7 +950,8 @@ The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths of run r39 are listed below.
+build/scan_stitch/chains.txt. The lengths in release 2.0's layout (run
+r48) are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -922,14 +971,20 @@ build/scan_stitch/chains.txt. The lengths of run r39 are listed below.
 9 Sign-off status
 =================
 
-Release 2.0, the current design, is not signed off. The sign-off run of its
-first full pass covered both modes and ended SIGNOFF FAIL on the die-area
-goal alone, with every other check passing (run r39). The goal still holds
-release 1.1's outline, at most 29,530 um2 against the 30,580 um2 of
-release 2.0's die, and stands open in ``signoff/pending`` until the goal
-takes release 2.0's outline. The hand-off views, the equivalence of the
-hand-off netlist and the project's own checks are covered by ``make
-signoff`` at the closing commit, which is run r41.
+Release 2.0, the current design, is signed off by the three runs below.
+
+* The whole sign-off run on its layout, with ``--record``, ended SIGNOFF
+  PASS with 28 checks passed, and frozen, antenna, rebuilt, levels, faults
+  and record not applicable (run r48).
+* ``make signoff`` from a clean checkout of the release commit rebuilt the
+  layout and the hand-off views, read the views back, proved the hand-off
+  netlist equal to the RTL, and ran the project's own checks and the
+  sign-off command (run r49).
+* ``signoff run --release`` on that build applied the release bars (run
+  r50).
+
+The die-area goal holds release 2.0's outline, at most 30,600 um2 against
+the 30,580 um2 of its die (run r48).
 
 Release 1.1 (commit c6be7c3) stays signed off. Its sign-off run from a clean
 checkout ends SIGNOFF PASS (run r26), as does the release run on the same
