@@ -1059,3 +1059,203 @@ The credit pins of release 2.0 behave as in release 1.1, except which
 credit carries a frame slot, which the ds_mapper Interface, section 3.2,
 leaves open and bounds for a frame that is sent while still open. A traffic
 manager that counts slots needs no change.
+
+
+11 Changes against release 1.1
+==============================
+
+Release 2.0 keeps release 1.1's ports, pin edges and layers, east pin order
+and supply grid, in an outline 7.02 um taller. The changes that a chip sees
+are listed below. Release 1.1's figures come from its layout of run r26
+(final DEF with SHA-256 05446f81...), rebuilt at commit 174224a with its
+hand-off views, and release 2.0's from the layout of run r48, unless a row
+names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - die
+     - 150.012 um by 196.830 um (29,527 um2)
+     - 150.012 um by 203.850 um (30,580 um2)
+   * - core
+     - 145.692 um by 192.510 um (28,047 um2)
+     - 145.692 um by 199.530 um (29,070 um2)
+   * - east pins, centres
+     - y = 92.412 um to 192.108 um, 1.488 um apart
+     - y = 92.940 um to 199.068 um, 1.584 um apart
+   * - east pin order
+     - fec_data[63] at the north end to fec_frame_sync
+     - unchanged
+   * - west pins, centres
+     - y = 90.732 um to 136.620 um
+     - y = 90.732 um to 154.572 um, 88 of 89 moved
+   * - north pins
+     - y = 196.788 um
+     - y = 203.808 um, 80 of 104 moved in x
+   * - scan chains
+     - chain 0 of 1,115 flops, chains 1 to 7 of 1,116
+     - chains 0 to 6 of 1,215 flops, chain 7 of 1,216
+   * - chains inverting at scan_out
+     - chain 0
+     - chains 0 to 6
+   * - power at the workload, TT
+     - 59.8 mW (run r26)
+     - 60.63 mW
+   * - of it in the memories
+     - 49.20 mW, 82% (run r46)
+     - 49.28 mW, 81%
+   * - static IR drop, worst rail
+     - 1.08% (run r26)
+     - 0.99%
+   * - M8 supply straps
+     - 19 VDD, 19 VSS
+     - 20 VDD, 20 VSS
+   * - M9 supply straps
+     - 14 VDD, 15 VSS, y = 2.151 um to 194.679 um
+     - 14 VDD, 15 VSS, y = 2.151 um to 201.699 um
+   * - abstract
+     - 150.012 um by 196.830 um, 263 pins, obstructions on M1 to M7
+     - 150.012 um by 203.850 um, 263 pins, obstructions on M1 to M7
+   * - hand-off netlist
+     - 40,555 cells, 75,849 fill, decap and tap cells more
+     - 45,586 cells, 80,098 fill, decap and tap cells more (run r49)
+   * - hand-off constraints
+     - one SDC for each mode, two files
+     - one SDC for each mode and corner, six files, gate clocks in shift
+       mode
+   * - read-back against sign-off
+     - setup up to 3.9 ps below, hold up to 3.3 ps above, in the layout
+       tool's timer (run r26)
+     - equal in functional mode, shift setup at most 1.1 ps above, in
+       OpenSTA (run r49)
+
+The clock figures of both releases at SS are listed below, in ps.
+Insertion runs to the latest register or memory of each clock, and skew is
+taken over both. Release 1.1's insertion and skew come from ``make
+clock-report`` on its rebuilt layout, which gives run r26's figures again,
+and release 2.0's from run r44. The port arrival is the mean arrival from
+which sign-off counts the port budgets (section 6), for release 1.1 from
+the sign-off clocks item on its rebuilt layout and for release 2.0 from run
+r48.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Insertion, 1.1
+     - Insertion, 2.0
+     - Skew, 1.1
+     - Skew, 2.0
+     - Port arrival, 1.1
+     - Port arrival, 2.0
+   * - clk_core
+     - 281.6
+     - 282.2
+     - 55.8
+     - 49.6
+     - 267.5
+     - 272.3
+   * - clk_div2
+     - 274.4
+     - 273.3
+     - 14.6
+     - 11.7
+     - 267.4
+     - 270.1
+   * - clk_div4
+     - 274.7
+     - 275.9
+     - 12.5
+     - 12.1
+     - 267.7
+     - 272.4
+   * - pclk
+     - 280.6
+     - 277.8
+     - 1.2
+     - 0.8
+     - 279.0
+     - 277.1
+   * - scan_clk, shift
+     - not measured
+     - 305.0
+     - not measured
+     - 53.6
+     - 277.3
+     - 289.7
+
+Outline. The core keeps the width that the band of queue memories sets and
+grows by 7.02 um in height for release 2.0's larger netlist (section 3.1).
+The die grows by 1,053 um2. In a column of instances at a y pitch of
+220 um (section 3.2), the channel above each instance narrows from 23.17 um
+to 16.15 um.
+
+Pin positions. Every pin stays on its edge and layer. The east pins are
+spread evenly from the queue band to the north corner, so the taller edge
+widens their pitch, and fec_data[63] moves 6.960 um north while
+fec_frame_sync moves 0.528 um. The west and north pins are placed by the
+layout tool's pin placer within their edges, after the netlist, and most of
+them moved. On the west edge s_axis_tdata now fills y = 90.732 um to
+96.780 um (release 1.1: 90.732 um to 111.564 um). s_axis_tdest,
+s_axis_tkeep, s_axis_tlast and s_axis_tvalid follow up to y = 99.180 um,
+up to 25.0 um further south than before, and credit_frame and credit_dest
+up to 105.036 um. s_axis_tready and credit_valid stand alone at the north
+end of the row, at y = 154.476 um and 154.572 um (release 1.1: 136.620 um
+and 131.148 um). The north pins rise 7.02 um with the edge. Of the 80 that
+also move in x, 79 move by at most 5.6 um, and clk_core moves 12.96 um west
+to x = 42.156 um. scan_in, scan_en, scan_out[7:5], paddr[1:0] and ten of the
+pwdata pins keep their x. The chip must take every pin position from
+release 2.0's abstract.
+
+East pin order. Both east_pins.txt files list the same 68 pins in the same
+order, so the FEC encoder's pin order needs no change.
+
+Clocks. The insertion to the latest sink changes by at most 2.8 ps (pclk)
+and skew within clk_core falls by 6.2 ps. The port arrivals of the three
+core clocks move 2.7 ps to 4.8 ps later, and that of pclk 1.9 ps earlier.
+The chip's registers that talk to the block should follow them. The memory
+clock pins lie 0.7 ps to 13.2 ps after the register mean of their clock,
+against 9.2 ps before to 8.2 ps after it in release 1.1. Release 2.0's
+report adds two figures that release 1.1 did not measure: the memory pins
+against the registers that drive and capture them (at most 16.9 ps, queue
+read data to clk_div2) and scan_clk at every sink in shift mode (section
+5). scan_clk reaches the port registers 12.4 ps later than in release 1.1.
+
+Scan chains. The eight chains keep their ports and grow by 99 or 100 flops
+each, for the 794 registers that release 2.0 adds (9,731 against 8,937).
+Because every stage inverts, the polarity at scan_out changes with the
+lengths. In release 1.1 chain 0 inverts, and in release 2.0 chains 0 to 6
+invert (section 8). The chip's scan patterns must follow release 2.0's
+chain lengths.
+
+Power. The power at the workload rises by 0.8 mW. The memories take about
+the same in both releases, so the rise lies in the standard cells, which
+draw 11.35 mW against 10.61 mW (run r46). The static drop stays far below
+the limit of 3% on both rails.
+
+Supply. The power grid keeps the width, pitch and offset of every layer,
+which the flow configuration sets alike at commit 174224a and at release
+2.0. The M9 straps stand at the same x positions and grow by 7.02 um in
+length, and the taller core adds one VDD and one VSS strap on M8, at
+y = 198.96 um and 196.36 um. The chip's grid lands on the same 10 um strap
+grid.
+
+Abstract. Both abstracts hold the same 263 pins with the same directions
+and layers: 157 signal pins on M4, 104 on M5, and VDD and VSS on M8 and
+M9. Both block M1 to M7 over the whole die. Only the size and the pin
+positions differ.
+
+Hand-off files. Release 1.1 handed over one SDC for each mode, with every
+port budget resolved against one reference register for all corners.
+Read in OpenSTA, its shift file left the registers behind the clock gates
+unconstrained (17,307 endpoints on the files of run r11). Release 2.0 hands
+over one SDC for each mode and corner, with the reference register of that
+corner, and defines a clock at the output of each clock gate in shift mode
+(section 2.2). Each file is read back in OpenSTA in a session of its own,
+and ``make handoff`` fails on a slack more than 2.0 ps above sign-off's
+(section 2.3).
