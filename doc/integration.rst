@@ -17,8 +17,7 @@ These notes describe release 2.0, which is signed off (section 9). Its
 figures come from the routed layout that the whole sign-off run r48 judged
 (final DEF with SHA-256 e7965dac..., built as in run r43), and from the views
 that ``make handoff`` writes from that layout. Each figure names the run or
-report that gave it. The changes against release 1.1 are listed in section
-11.
+report that gave it.
 
 
 2 Views
