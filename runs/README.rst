@@ -523,3 +523,24 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,526.3
      - r48_record_signoff.rst
+   * - r49
+     - 77fe028
+     - make signoff of release 2.0 at the release commit from a clean
+       checkout, record judged (SIGNOFF PASS, 22 own checks passing)
+     - +111.9
+     - 0
+     - +14.2 (both modes)
+     - 4
+     - 0
+     - 16,526.3
+     - r49_release_signoff.rst
+   * - r50
+     - 77fe028
+     - release bars on the r49 build (SIGNOFF PASS)
+     - +111.9
+     - 0
+     - +14.2 (both modes)
+     - 4
+     - 0
+     - 16,526.3
+     - r50_release.rst
