@@ -1063,9 +1063,9 @@ those of the synthesis report, which counts the nine macros as cells.
      - 0.563
      - 0.561
 
-After the clock tree, hold repair and routing, release 2.0 has 49,692
-placed instances without fill (16,540.7 um2, utilization 0.569), above the
-planned 48,000 (run r39).
+After the clock tree, hold repair and routing, release 2.0 has 49,862
+placed instances without fill (16,526.3 um2, utilization 0.569), above the
+planned 48,000 (run r49; run r39 before the banks were turned: 49,692).
 
 
 10 Scheduler rules
