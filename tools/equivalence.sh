@@ -23,6 +23,22 @@ rm -rf "$work/inputs" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/inputs"
 [ -f "$stages/hints.lec" ] || { echo "equivalence: no synthesis stages in $stages"; exit 5; }
 
+# With clock gating the stages hold the reset synchronizers as black boxes
+# (tools/views); a copy of the stages gets their cells. Hints are only a guide
+# to the search, so the copy can't make a difference pass.
+rm -rf "$work/stages"
+cp -r "$stages" "$work/stages"
+for stage in "$work"/stages/*.v; do
+  if grep -q '^ *cell_sync_reset ' "$stage"; then
+    cat "$(dirname "$0")/views/cell_sync_reset.v" >> "$stage"
+  fi
+done
+stages="$work/stages"
+gate_setting=""
+if grep -q '^# the job needs clock_gates: as_enables' "$stages/hints.lec"; then
+  gate_setting="clock_gates: as_enables"
+fi
+
 # ----------------------------------------------------------------------------
 # Libraries
 # ----------------------------------------------------------------------------
@@ -74,6 +90,7 @@ golden_x: dont_care
 coarse_cells: true
 clock: ['clk_core', 'pclk', 'scan_clk']
 control_rule: off
+$gate_setting
 constants: {scan_en: 0, scan_mode: 0}
 reset: {rst_n: 0, presetn: 0}
 reset_cycles: 8

@@ -1,12 +1,26 @@
 # ----------------------------------------------------------------------------
 # synth.tcl  Synthesis of ds_mapper with gatesyn
 # ----------------------------------------------------------------------------
-lassign $argv file_list sdc_file out_dir
+lassign $argv file_list sdc_file out_dir settings_file
 
 set platform    $::env(FLOW_HOME)/platforms/asap7
 set lib_dir     $platform/lib/NLDM
 set lef_dir     $platform/lef
 set threads     [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set view_dir    [file join [file dirname [file normalize [info script]]] views]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+# The flow's synthesis settings turn clock gating on and name the gate cell
+# and the registers that keep their multiplexers. Without them nothing is
+# gated.
+set clock_gating 0
+if {$settings_file ne ""} {
+    source $settings_file
+}
+file mkdir $out_dir
+file delete -force [file join $out_dir views.v] [file join $out_dir ds_mapper.v]
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -19,6 +33,9 @@ foreach vt {R L} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
 }
+if {$clock_gating} {
+    read_liberty $view_dir/cell_sync_reset.lib
+}
 read_liberty $lib_dir/fakeram_256x128.lib
 read_liberty $lib_dir/fakeram7_256x32.lib
 
@@ -29,8 +46,12 @@ read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeram7_256x32.lef
 
 # DFFHQx4 and DFFLQx4 have no scan twin, so every flop maps to a cell that the
-# scan swap can replace. Scan flops and clock gates come only from the RTL.
+# scan swap can replace. Scan flops come only from the RTL, and clock gates
+# from the RTL or, with gating on, the one gate cell of the settings.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+if {$clock_gating} {
+    unset_dont_use $clock_gate_cell
+}
 
 # ----------------------------------------------------------------------------
 # Sources
@@ -43,6 +64,24 @@ foreach line [split [read $handle] \n] {
     lappend sources $line
 }
 close $handle
+
+# With gating on, the clock multiplexers are read as buffers and the reset
+# synchronizers as black boxes (see views/); expand_views.py writes their
+# cells back into the netlist.
+if {$clock_gating} {
+    set read {}
+    foreach source $sources {
+        switch -glob -- $source {
+            */cell_clock_mux.sv  { lappend read $view_dir/cell_clock_mux.sv }
+            */cell_sync_reset.sv { }
+            default              { lappend read $source }
+        }
+    }
+    if {[llength $read] != [llength $sources] - 1} {
+        error "synth: the file list lacks the clock multiplexer or the reset synchronizer"
+    }
+    set sources $read
+}
 read_rtl -top ds_mapper {*}$sources
 
 # ----------------------------------------------------------------------------
@@ -57,13 +96,19 @@ set_thread_count $threads
 # Constraints and build
 # ----------------------------------------------------------------------------
 read_sdc -read_dir /opt/signoff $sdc_file
+if {$clock_gating} {
+    set_clock_gating -cells $clock_gate_cell -except $ungated_registers
+}
 synthesize -stages [file join $out_dir stages]
+if {$clock_gating} {
+    write_hints [file join $out_dir stages]
+}
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-file mkdir $out_dir
-write_netlist -flat $out_dir/ds_mapper.v
+write_netlist -flat [file join $out_dir [expr {$clock_gating ? "views.v" : "ds_mapper.v"}]]
+write_register_record -flat $out_dir/registers.txt
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

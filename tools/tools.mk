@@ -11,8 +11,11 @@ LAYOUT_TOOL  := laypnr
 # ----------------------------------------------------------------------------
 # Command lines
 # ----------------------------------------------------------------------------
-# $(call synthesize,FILE_LIST,SDC,OUT_DIR)
-synthesize    = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)
+# $(call synthesize,FILE_LIST,SDC,OUT_DIR[,SETTINGS]): the settings may turn
+# clock gating on; the cells of the synthesis views then go back into the
+# netlist.
+synthesize    = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) && \
+                { [ ! -f $(3)/views.v ] || python3 tools/expand_views.py $(3)/views.v $(3)/ds_mapper.v; }
 
 # $(call synthesize_unit,FILE_LIST,TOP,PERIOD_PS,OUT_DIR): one unit alone
 synthesize_unit = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth_unit.tcl $(1) $(2) $(3) $(4)
