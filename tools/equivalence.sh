@@ -23,9 +23,25 @@ rm -rf "$work/inputs" "$work/job.yaml" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/inputs"
 [ -f "$stages/hints.lec" ] || { echo "equivalence: no synthesis stages in $stages"; exit 5; }
 
-# With clock gating the stages hold the reset synchronizers as black boxes
-# (tools/views); a copy of the stages gets their cells. Hints are only a guide
-# to the search, so the copy can't make a difference pass.
+# With clock gating, synthesis also builds the same netlist without gates
+# (ungated/, beside the stages). The proof then goes in two steps: the RTL
+# against that netlist, guided by its stages, and that netlist against the
+# given one register by register, with each clock gate read as the enable of
+# its flops. In one step the checker found no relation between the registers
+# within 1,500 s.
+ungated=$(dirname "$stages")/ungated
+gated=0
+if grep -q '^# the job needs clock_gates: as_enables' "$stages/hints.lec"; then
+  gated=1
+  [ -f "$ungated/ds_mapper.v" ] && [ -f "$ungated/stages/hints.lec" ] || \
+    { echo "equivalence: gated netlist, but no ungated netlist and stages in $ungated"; exit 5; }
+  stages="$ungated/stages"
+fi
+rm -f "$work/run2.log" "$work/job2.yaml" "$work/report2.json" "$work/eqcheck2.log"
+
+# Where synthesis used its views, the stages hold the reset synchronizers as
+# black boxes (tools/views); a copy of the stages gets their cells. Hints only
+# guide the search, so the copy can't make a difference pass.
 rm -rf "$work/stages"
 cp -r "$stages" "$work/stages"
 for stage in "$work"/stages/*.v; do
@@ -34,10 +50,6 @@ for stage in "$work"/stages/*.v; do
   fi
 done
 stages="$work/stages"
-gate_setting=""
-if grep -q '^# the job needs clock_gates: as_enables' "$stages/hints.lec"; then
-  gate_setting="clock_gates: as_enables"
-fi
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -68,8 +80,15 @@ gatesyn ref --top "$top" "${library_flags[@]}" --remove-port scan_out \
   -f "$file_list" > "$work/reference.log" 2>&1 \
   || { tail -20 "$work/reference.log"; exit 4; }
 
-python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/inputs/netlist.v" \
-  --top "$top" --port scan_out
+if [ "$gated" = 1 ]; then
+  python3 "$(dirname "$0")/remove_ports.py" "$ungated/ds_mapper.v" "$work/inputs/netlist.v" \
+    --top "$top" --port scan_out
+  python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/inputs/gated.v" \
+    --top "$top" --port scan_out
+else
+  python3 "$(dirname "$0")/remove_ports.py" "$netlist" "$work/inputs/netlist.v" \
+    --top "$top" --port scan_out
+fi
 
 # ----------------------------------------------------------------------------
 # Job
@@ -90,7 +109,6 @@ golden_x: dont_care
 coarse_cells: true
 clock: ['clk_core', 'pclk', 'scan_clk']
 control_rule: off
-$gate_setting
 constants: {scan_en: 0, scan_mode: 0}
 reset: {rst_n: 0, presetn: 0}
 reset_cycles: 8
@@ -103,11 +121,42 @@ report_json: 'report.json'
 log_file: 'eqcheck.log'
 EOF
 
+# The second step compares two netlists with paired registers, so no x of the
+# RTL is in it, and the reset and power-up settings of the first are not
+# needed.
+cat > "$work/job2.yaml" <<JOB
+input_paths:
+  - ['inputs/netlist.v']
+  - ['inputs/gated.v']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${quoted%, }]
+registers: paired
+clock: ['clk_core', 'pclk', 'scan_clk']
+control_rule: off
+clock_gates: as_enables
+constants: {scan_en: 0, scan_mode: 0}
+ignored_cells: ['TAPCELL_ASAP7_75t_R']
+budget_wall_s: $budget_seconds
+threads: $threads
+report_json: 'report2.json'
+log_file: 'eqcheck2.log'
+JOB
+
 # ----------------------------------------------------------------------------
 # Proof
 # ----------------------------------------------------------------------------
 cd "$work"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-grep -E 'Verdict' run.log || tail -5 run.log
+if [ "$gated" = 1 ]; then
+  echo "step 1, the RTL against the ungated netlist:"
+  grep -E 'Verdict' run.log || tail -5 run.log
+  [ "$status" -eq 0 ] || exit $status
+  eqcheck --config job2.yaml > run2.log 2>&1 || status=$?
+  echo "step 2, the ungated against the given netlist:"
+  grep -E 'Verdict' run2.log || tail -5 run2.log
+else
+  grep -E 'Verdict' run.log || tail -5 run.log
+fi
 exit $status

@@ -19,8 +19,18 @@ set clock_gating 0
 if {$settings_file ne ""} {
     source $settings_file
 }
+# The ungated reference (SYNTH_REFERENCE=1) is the same build with gating off
+# but the views kept: the equivalence proof steps from the RTL to it and from
+# it to the gated netlist, register by register.
+set views $clock_gating
+if {[info exists ::env(SYNTH_REFERENCE)] && $::env(SYNTH_REFERENCE)} {
+    set clock_gating 0
+}
 file mkdir $out_dir
 file delete -force [file join $out_dir views.v] [file join $out_dir ds_mapper.v]
+if {![info exists ::env(SYNTH_REFERENCE)] || !$::env(SYNTH_REFERENCE)} {
+    file delete -force [file join $out_dir ungated]
+}
 
 # ----------------------------------------------------------------------------
 # Libraries
@@ -33,7 +43,7 @@ foreach vt {R L} {
     read_liberty $lib_dir/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
     read_liberty $lib_dir/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
 }
-if {$clock_gating} {
+if {$views} {
     read_liberty $view_dir/cell_sync_reset.lib
 }
 read_liberty $lib_dir/fakeram_256x128.lib
@@ -68,7 +78,7 @@ close $handle
 # With gating on, the clock multiplexers are read as buffers and the reset
 # synchronizers as black boxes (see views/); expand_views.py writes their
 # cells back into the netlist.
-if {$clock_gating} {
+if {$views} {
     set read {}
     foreach source $sources {
         switch -glob -- $source {
@@ -100,14 +110,14 @@ if {$clock_gating} {
     set_clock_gating -cells $clock_gate_cell -except $ungated_registers
 }
 synthesize -stages [file join $out_dir stages]
-if {$clock_gating} {
+if {$views} {
     write_hints [file join $out_dir stages]
 }
 
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-write_netlist -flat [file join $out_dir [expr {$clock_gating ? "views.v" : "ds_mapper.v"}]]
+write_netlist -flat [file join $out_dir [expr {$views ? "views.v" : "ds_mapper.v"}]]
 write_register_record -flat $out_dir/registers.txt
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
