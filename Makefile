@@ -8,6 +8,8 @@ RTL_LIST   ?= rtl/files.f
 THREADS    ?= 8
 SDC_FUNC   := constraints/ds_mapper_func.sdc
 SDC_SHIFT  := constraints/ds_mapper_shift.sdc
+SDC_SYNTH  := constraints/ds_mapper_synth.sdc
+SYNTH_SETTINGS := flow/synthesis.tcl
 NETLIST    := $(BUILD_DIR)/synth/ds_mapper.v
 FLOW_BASE  := flow/config.tcl flow/load.tcl
 
@@ -44,16 +46,17 @@ refresh = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
-SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk
+SYNTH_INPUTS = $(RTL_LIST) $(RTL_FILES) $(SDC_SYNTH) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk \
+               tools/expand_views.py $(wildcard tools/views/*)
 
 $(BUILD_DIR)/synth/inputs.sha256: FORCE
 	@$(call refresh,$@,$(SYNTH_INPUTS))
 
 $(NETLIST): $(BUILD_DIR)/synth/inputs.sha256
 	@echo "== synth"
-	@$(call synthesize,$(RTL_LIST),$(SDC_FUNC),$(BUILD_DIR)/synth) > $(BUILD_DIR)/synth/synth.log 2>&1 || \
+	@$(call synthesize,$(RTL_LIST),$(SDC_SYNTH),$(BUILD_DIR)/synth,$(SYNTH_SETTINGS)) > $(BUILD_DIR)/synth/synth.log 2>&1 || \
 	    { tail -20 $(BUILD_DIR)/synth/synth.log; exit 1; }
-	@! grep -E '$(synth_log_faults)' $(BUILD_DIR)/synth/synth.log
+	@! grep -E '$(synth_log_faults)' $(BUILD_DIR)/synth/synth.log $$(ls $(BUILD_DIR)/synth/ungated.log 2>/dev/null)
 
 synth: $(NETLIST)
 
@@ -489,6 +492,25 @@ test-floorplan-check: $(call STAGE_DB,scan_stitch)
 	done
 	@echo "PASS test-floorplan-check: the broken case failed on each of its faults"
 
+# The stitch stage with one inferred clock gate left on its tie must stop, and
+# name that gate.
+SCAN_GATE_DIR  := $(BUILD_DIR)/scan_gate
+SCAN_GATE_CASE := clockgate$$_1
+
+test-scan-gates: $(call STAGE_DB,global_place)
+	@rm -rf $(SCAN_GATE_DIR) && mkdir -p $(SCAN_GATE_DIR)
+	@ln -s $(abspath $(BUILD_DIR)/global_place) $(SCAN_GATE_DIR)/global_place
+	@if BUILD_DIR=$(SCAN_GATE_DIR) SCAN_GATE_HELD='$(SCAN_GATE_CASE)' $(call layout,flow/scan_stitch.tcl) \
+	        > $(SCAN_GATE_DIR)/scan_stitch.log 2>&1; then \
+	    echo "FAIL test-scan-gates: the stitch stage passed a gate with a tied test enable"; exit 1; fi
+	@grep -qF 'scan_stitch: FAIL $(SCAN_GATE_CASE) test enable on' $(SCAN_GATE_DIR)/scan_stitch.log || \
+	    { echo "FAIL test-scan-gates: no report of the tied gate"; tail -5 $(SCAN_GATE_DIR)/scan_stitch.log; exit 1; }
+	@! test -e $(SCAN_GATE_DIR)/scan_stitch/ds_mapper.odb || \
+	    { echo "FAIL test-scan-gates: the stage wrote a stitched layout"; exit 1; }
+	@echo "PASS test-scan-gates: a gate left on its tie stopped the stitch stage"
+
+.PHONY: test-scan-gates
+
 # The route stage on the placed layout with an overflow limit of 0 must stop
 # after the first global route, for its overflow, before detailed routing.
 # The layout tool needs some overflow left there, which the band leaves (4
@@ -555,7 +577,7 @@ count: $(call STAGE_DB,$(COUNT_STAGE))
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check
+ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check test-scan-gates
 
 clean:
 	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \

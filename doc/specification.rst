@@ -651,6 +651,14 @@ the derivation gives beside the fixed one, and stops when the netlist fills
 the fixed core outside 53% +- 1%, or when the core is narrower than the
 band. Release 1.1's outline would start release 2.0's netlist at 54.8%.
 
+Release 2.1 gates the register clocks (section 2.4). About 7,400 enable
+multiplexers go, and the gated netlist has 5,318.4 um2 of cells; release 2.0's
+outline would start it at 50.9%, outside the band that the floorplan allows.
+The same rule gives a core of 145.692 um by 191.700 um (27,929 um2) in a die of
+150.012 um by 196.020 um (29,405 um2), ratio 1.32, at 53.0%, with the width set
+by the macro band. This outline is fixed in the flow's settings in the commit
+that turns gating on, and is the die-area goal of release 2.1 (29,410 um2).
+
 7.2 Macros
 ----------
 

@@ -19,9 +19,11 @@ set target_utilization  0.53
 set target_aspect       1.4
 set outline_tolerance   0.01
 # Core outline fixed at RTL freeze, from the derivation on that netlist. While
-# both are empty the outline is derived from each new netlist.
+# both are empty the outline is derived from each new netlist. Release 2.1's
+# gated netlist (cells 5,318.4 um2, macros 9,480.2 um2) derives a core of
+# 145.692 x 191.700 um at 53 %, in a die of 150.012 x 196.020 um.
 set frozen_core_width   145.692
-set frozen_core_height  199.530
+set frozen_core_height  191.700
 set core_margin         2.16
 set macro_halo_x        0.432
 set macro_halo_y        0.54
@@ -88,6 +90,12 @@ set scan_cell_pattern   SDFH*
 set scan_stripe_height  5.0
 set scan_clock_order    {clk_core clk_div2 clk_div4 pclk}
 set scan_out_buffer     BUFx2_ASAP7_75t_R
+set clock_gate_pattern  ICG*
+set divider_gates {
+    u_clock_reset.u_gate_core.u_icg
+    u_clock_reset.u_gate_div2.u_icg
+    u_clock_reset.u_gate_div4.u_icg
+}
 set scan_flop_map {
     DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
     DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R

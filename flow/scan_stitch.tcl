@@ -118,6 +118,58 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $handle
 
 # Ties that now drive nothing are removed.
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+# Synthesis ties the test enable of each gate that it infers low. In shift
+# every gate must pass scan_clk, so each takes scan_en. The divider gates of
+# the RTL keep scan_mode (Specification, sections 2.2 and 2.4).
+# SCAN_GATE_HELD names one gate that keeps its tie, for the check's failing
+# form.
+set scan_en_net   [$block findNet scan_en]
+set scan_mode_net [$block findNet scan_mode]
+set held_gate     [expr {[info exists ::env(SCAN_GATE_HELD)] ? $::env(SCAN_GATE_HELD) : ""}]
+set gate_count    0
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {$name in $divider_gates} continue
+    incr gate_count
+    if {$name eq $held_gate} continue
+    set test_enable [$inst findITerm SE]
+    set net [$test_enable getNet]
+    if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL" && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+            lappend ties [$driver getInst]
+        }
+        $test_enable disconnect
+    }
+    $test_enable connect $scan_en_net
+}
+puts "scan_stitch: $gate_count inferred clock gates take scan_en"
+
+# Each gate's test enable must now be scan_en, or scan_mode at a divider gate:
+# a tied or open one stops the stage.
+set faults {}
+foreach inst [$block getInsts] {
+    if {![string match $clock_gate_pattern [[$inst getMaster] getName]]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    set net  [[$inst findITerm SE] getNet]
+    set want [expr {$name in $divider_gates ? $scan_mode_net : $scan_en_net}]
+    if {$net eq "NULL"} {
+        lappend faults "$name test enable open"
+    } elseif {$net ne $want} {
+        set driver [$net getFirstOutput]
+        set from [expr {$driver eq "NULL" ? "nothing" : [[[$driver getInst] getMaster] getName]}]
+        lappend faults "$name test enable on [$net getName] (driven by $from), not [$want getName]"
+    }
+}
+if {[llength $faults]} {
+    foreach fault $faults { puts "scan_stitch: FAIL $fault" }
+    error "scan_stitch: [llength $faults] clock gates without their test enable"
+}
+
 foreach tie [lsort -unique $ties] {
     set loads 0
     foreach iterm [$tie getITerms] {

@@ -91,6 +91,7 @@ step clocks       make clock-report THREADS="$THREADS"
 step clocks-bad   make test-clock-report THREADS="$THREADS"
 step floorplan    make check-floorplan-placed THREADS="$THREADS"
 step route-gate-bad make test-route-gate THREADS="$THREADS"
+step scan-gates-bad make test-scan-gates THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 
 # ----------------------------------------------------------------------------
