@@ -210,6 +210,81 @@ test-clock-report: clock-figures
 	    echo "PASS test-clock-report: $$register without a shift arrival failed the count"
 
 # ----------------------------------------------------------------------------
+# Clock gating table
+# ----------------------------------------------------------------------------
+# Register record of synthesis against the power table of a sign-off run
+# (power/instances.tsv of its folder, whose report.json must name the netlist
+# beside the record). Release 2.0's side comes from GATING_BASE, or from its
+# own record and table when BASE_REGISTERS and BASE_POWER_TABLE name them.
+.PHONY: gating-table test-gating-table gating-base-figures
+
+POWER_TABLE      ?= $(BUILD_DIR)/signoff/ds_mapper/power/instances.tsv
+GATING_REGISTERS ?= $(BUILD_DIR)/synth/registers.txt
+GATING_BASE      := tests/gating/release_2_0.tsv
+GATING_DIR       := $(BUILD_DIR)/gating
+GATING_BAD       := $(GATING_DIR)/bad
+BASE_REGISTERS   ?=
+BASE_POWER_TABLE ?=
+
+gating_base = $(if $(BASE_POWER_TABLE)$(BASE_REGISTERS),--base-registers "$(BASE_REGISTERS)" --base-power "$(BASE_POWER_TABLE)",--base $(GATING_BASE))
+
+gating-table:
+	@mkdir -p $(GATING_DIR)
+	@python3 scripts/gating_table.py --registers $(GATING_REGISTERS) --power "$(POWER_TABLE)" $(gating_base) \
+	    > $(GATING_DIR)/table.log 2>&1; status=$$?; cat $(GATING_DIR)/table.log; exit $$status
+
+# Release 2.0's record comes from a synthesis of its netlist (commit 919e70b,
+# its script and functional constraints) that writes the register record as
+# well, and its power table from the power check alone on its layout.
+gating-base-figures:
+	@python3 scripts/gating_table.py --registers "$(BASE_REGISTERS)" --power "$(BASE_POWER_TABLE)" --write-base $(GATING_BASE) \
+	    --source "register record: synthesis at commit 919e70b with that commit's script and functional" \
+	    --source "constraints, the register record written after the netlist" \
+	    --source "power table: the sign-off power check alone (--only power) on release 2.0's routed" \
+	    --source "layout, the final DEF of run r48" \
+	    --source "command: make gating-base-figures" \
+	    --source "  BASE_REGISTERS=$(BASE_REGISTERS)" \
+	    --source "  BASE_POWER_TABLE=$(BASE_POWER_TABLE)"
+	@cat $(GATING_BASE)
+
+# Each bad copy must fail the table, and for its own fault: a power table
+# without one gated register, a power table line with a word for a figure, a
+# record line cut short, a memory line given twice (the class totals then
+# differ from the table's sum), no power table at all, and a record beside
+# another netlist than the power run read.
+# $(call gating_bad,CASE,REGISTERS,POWER_TABLE,MESSAGE)
+define gating_bad
+	@if python3 scripts/gating_table.py --registers $(2) --power $(3) --base $(GATING_BASE) \
+	        > $(GATING_BAD)/$(1).log 2>&1; then \
+	    echo "FAIL test-gating-table: the table passed $(1)"; exit 1; fi
+	@grep -E '^FAIL gating table: $(4)' $(GATING_BAD)/$(1).log || \
+	    { echo "FAIL test-gating-table: no report of $(1)"; tail -3 $(GATING_BAD)/$(1).log; exit 1; }
+endef
+
+test-gating-table:
+	@rm -rf $(GATING_BAD) && mkdir -p $(GATING_BAD)/record $(GATING_BAD)/run/power
+	@test -s "$(POWER_TABLE)" && test -s $(dir $(POWER_TABLE))../report.json && test -s $(GATING_REGISTERS) || \
+	    { echo "FAIL test-gating-table: no power table, report.json or register record to copy"; exit 1; }
+	@cp $(dir $(POWER_TABLE))../report.json $(GATING_BAD)/run
+	@cp $(dir $(GATING_REGISTERS))ds_mapper.v $(GATING_BAD)/record
+	@register=$$(awk -F'\t' '$$6 ~ /clock gate clockgate/ { print $$3; exit }' $(GATING_REGISTERS)); \
+	    test -n "$$register" || { echo "FAIL test-gating-table: no gated register in $(GATING_REGISTERS)"; exit 1; }; \
+	    awk -F'\t' -v name="$$register" '$$1 != name' "$(POWER_TABLE)" > $(GATING_BAD)/run/power/instances.tsv
+	$(call gating_bad,cut,$(GATING_REGISTERS),$(GATING_BAD)/run/power/instances.tsv,1 of [0-9]+ registers of .* are not in)
+	@awk -F'\t' -v OFS='\t' 'NR == 100 { $$6 = "n/a" } { print }' "$(POWER_TABLE)" > $(GATING_BAD)/run/power/instances.tsv
+	$(call gating_bad,word,$(GATING_REGISTERS),$(GATING_BAD)/run/power/instances.tsv,unparsed line 100 of)
+	@awk -F'\t' -v OFS='\t' '!/^#/ && !done { NF = 4; done = 1 } { print }' $(GATING_REGISTERS) > $(GATING_BAD)/record/registers.txt
+	$(call gating_bad,short,$(GATING_BAD)/record/registers.txt,"$(POWER_TABLE)",unparsed line 3 of)
+	@awk -F'\t' '{ print } $$2 ~ /^fakeram/ && !done { print; done = 1 }' "$(POWER_TABLE)" > $(GATING_BAD)/run/power/instances.tsv
+	$(call gating_bad,twice,$(GATING_REGISTERS),$(GATING_BAD)/run/power/instances.tsv,class totals .* differ from the sum)
+	$(call gating_bad,missing,$(GATING_REGISTERS),$(GATING_BAD)/run/power/none.tsv,no power table at)
+	@cp $(GATING_REGISTERS) $(GATING_BAD)/record/registers.txt
+	@echo '// changed' >> $(GATING_BAD)/record/ds_mapper.v
+	$(call gating_bad,netlist,$(GATING_BAD)/record/registers.txt,"$(POWER_TABLE)",.* is not the netlist of the power run)
+	@echo "PASS test-gating-table: a cut power table, a word for a figure, a short record line, a line given twice," \
+	    "a missing table and another netlist each failed"
+
+# ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 .PHONY: handoff test-handoff handoff-signoff-figures
