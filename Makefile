@@ -210,6 +210,55 @@ test-clock-report: clock-figures
 	    echo "PASS test-clock-report: $$register without a shift arrival failed the count"
 
 # ----------------------------------------------------------------------------
+# Clock-gating checks
+# ----------------------------------------------------------------------------
+# Setup and hold at the enable pins of the inferred gates, one session a
+# corner in function, as the clock report times. A session that fails leaves
+# no figures, which fails the tables.
+GATING_CORNERS    := SS TT FF
+GATING_REPORT_DIR ?= $(LAYOUT_DIR)/final/gating_report
+GATING_REPORT_BAD := $(GATING_REPORT_DIR)/bad
+
+.PHONY: gating-figures gating-report test-gating-report
+
+gating-figures: $(LAYOUT_DB)
+	@mkdir -p $(GATING_REPORT_DIR)
+	@rm -f $(foreach corner,$(GATING_CORNERS),$(GATING_REPORT_DIR)/func_$(corner).txt)
+	@for corner in $(GATING_CORNERS); do \
+	    BUILD_DIR=$(LAYOUT_DIR) SDC_FILE=$(SDC_FUNC) GATING_CORNER=$$corner \
+	        GATING_FIGURES=$(GATING_REPORT_DIR)/func_$$corner.txt GATING_SPEF=$(GATING_REPORT_DIR)/$$corner.spef \
+	        $(call layout,scripts/gating_report.tcl) > $(GATING_REPORT_DIR)/func_$$corner.log 2>&1 || \
+	        { tail -20 $(GATING_REPORT_DIR)/func_$$corner.log; echo "FAIL gating-report: no figures at $$corner"; exit 1; }; \
+	done
+
+gating-report: gating-figures
+	@tclsh scripts/gating_tables.tcl $(GATING_REPORT_DIR) > $(GATING_REPORT_DIR)/tables.log 2>&1; \
+	    status=$$?; cat $(GATING_REPORT_DIR)/tables.log; exit $$status
+
+# Each case must fail the tables, and for its own fault: a margin of 1000 ps
+# at every corner, one gate without its hold check at SS, and no figures at FF.
+test-gating-report: gating-figures
+	@rm -rf $(GATING_REPORT_BAD) && mkdir -p $(GATING_REPORT_BAD)
+	@if GATING_MARGIN=1000 tclsh scripts/gating_tables.tcl $(GATING_REPORT_DIR) > $(GATING_REPORT_BAD)/margin.log 2>&1; then \
+	    echo "FAIL test-gating-report: the report passed a margin of 1000 ps"; exit 1; fi
+	@for corner in $(GATING_CORNERS); do \
+	    grep -E "^FAIL setup slack .* below the margin of 1000 ps \($$corner\)$$" $(GATING_REPORT_BAD)/margin.log || \
+	        { echo "FAIL test-gating-report: no setup failure at $$corner"; tail -5 $(GATING_REPORT_BAD)/margin.log; exit 1; }; \
+	done
+	@gate=$$(tclsh tests/cases/gating_check_dropped.tcl $(GATING_REPORT_DIR) $(GATING_REPORT_BAD)/dropped) || \
+	    { echo "FAIL test-gating-report: $$gate"; exit 1; }; \
+	    if tclsh scripts/gating_tables.tcl $(GATING_REPORT_BAD)/dropped > $(GATING_REPORT_BAD)/dropped.log 2>&1; then \
+	        echo "FAIL test-gating-report: the report passed $$gate without a hold check"; exit 1; fi; \
+	    grep -E '^FAIL 1 of [0-9]+ inferred gates have no hold check \(SS\)$$' $(GATING_REPORT_BAD)/dropped.log || \
+	        { echo "FAIL test-gating-report: no missing check reported"; tail -5 $(GATING_REPORT_BAD)/dropped.log; exit 1; }
+	@mkdir -p $(GATING_REPORT_BAD)/corner && cp $(GATING_REPORT_DIR)/func_SS.txt $(GATING_REPORT_DIR)/func_TT.txt $(GATING_REPORT_BAD)/corner
+	@if tclsh scripts/gating_tables.tcl $(GATING_REPORT_BAD)/corner > $(GATING_REPORT_BAD)/corner.log 2>&1; then \
+	    echo "FAIL test-gating-report: the report passed without FF figures"; exit 1; fi
+	@grep -E '^FAIL no gating figures for FF' $(GATING_REPORT_BAD)/corner.log || \
+	    { echo "FAIL test-gating-report: no missing corner reported"; tail -5 $(GATING_REPORT_BAD)/corner.log; exit 1; }
+	@echo "PASS test-gating-report: a margin of 1000 ps, a gate without its hold check and a missing corner each failed"
+
+# ----------------------------------------------------------------------------
 # Clock gating table
 # ----------------------------------------------------------------------------
 # Register record of synthesis against the power table of a sign-off run
