@@ -89,10 +89,17 @@ step reset-xcheck make reset-xcheck RESET_NETLIST=build/final/ds_mapper.v
 step vt-share     make vt-share
 step clocks       make clock-report THREADS="$THREADS"
 step clocks-bad   make test-clock-report THREADS="$THREADS"
+step gating       make gating-report THREADS="$THREADS"
+step gating-bad   make test-gating-report THREADS="$THREADS"
 step floorplan    make check-floorplan-placed THREADS="$THREADS"
 step route-gate-bad make test-route-gate THREADS="$THREADS"
 step scan-gates-bad make test-scan-gates THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
+
+# Clock gating by unit and class from the power table of the run above
+POWER_TABLE=build/signoff/ds_mapper/power/instances.tsv
+step gating-table     make gating-table POWER_TABLE="$POWER_TABLE"
+step gating-table-bad make test-gating-table POWER_TABLE="$POWER_TABLE"
 
 # ----------------------------------------------------------------------------
 # Held entries and the bench control
