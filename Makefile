@@ -323,7 +323,7 @@ test-gating-table:
 	@awk -F'\t' -v OFS='\t' 'NR == 100 { $$6 = "n/a" } { print }' "$(POWER_TABLE)" > $(GATING_BAD)/run/power/instances.tsv
 	$(call gating_bad,word,$(GATING_REGISTERS),$(GATING_BAD)/run/power/instances.tsv,unparsed line 100 of)
 	@awk -F'\t' -v OFS='\t' '!/^#/ && !done { NF = 4; done = 1 } { print }' $(GATING_REGISTERS) > $(GATING_BAD)/record/registers.txt
-	$(call gating_bad,short,$(GATING_BAD)/record/registers.txt,"$(POWER_TABLE)",unparsed line 3 of)
+	$(call gating_bad,short,$(GATING_BAD)/record/registers.txt,"$(POWER_TABLE)",unparsed line [0-9]+ of .*/registers.txt)
 	@awk -F'\t' '{ print } $$2 ~ /^fakeram/ && !done { print; done = 1 }' "$(POWER_TABLE)" > $(GATING_BAD)/run/power/instances.tsv
 	$(call gating_bad,twice,$(GATING_REGISTERS),$(GATING_BAD)/run/power/instances.tsv,class totals .* differ from the sum)
 	$(call gating_bad,missing,$(GATING_REGISTERS),$(GATING_BAD)/run/power/none.tsv,no power table at)

@@ -197,7 +197,8 @@ def figures(record_path, power_path, memory_cells, tolerance_mw):
     class_sum = sum(power for _count, power in classes.values())
     if abs(milliwatts(class_sum - table_sum)) > tolerance_mw:
         raise Fail(f"class totals {milliwatts(class_sum):.3f} mW differ from the sum of {power_path}, "
-                   f"{milliwatts(table_sum):.3f} mW, by more than {tolerance_mw} mW")
+                   f"{milliwatts(table_sum):.3f} mW, by more than {tolerance_mw} mW "
+                   f"({len(rows)} instances in {lines} lines)")
 
     # Registers and gates by unit
     units = {}
