@@ -143,6 +143,9 @@ $(LAYOUT_PICTURE): $(LAYOUT_DB) scripts/layout_picture.tcl
 # from all six. A session that fails leaves no figures, which fails the tables.
 # CLOCK_DIR may point away from the layout's folder, which is then only read.
 CLOCK_CORNERS  := SS TT FF
+# The stage whose database is read; cts reads the placed tree with estimated
+# wires, final the routed layout with extracted ones.
+CLOCK_STAGE    ?= final
 CLOCK_MODES    := func shift
 CLOCK_DIR      ?= $(LAYOUT_DIR)/final/clock_report
 CLOCK_LOG      := $(CLOCK_DIR)/tables.log
@@ -156,7 +159,7 @@ clock-figures: $(LAYOUT_DB)
 	@mkdir -p $(CLOCK_DIR)
 	@rm -f $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(CLOCK_DIR)/$(mode)_$(corner).txt))
 	@$(foreach mode,$(CLOCK_MODES),for corner in $(CLOCK_CORNERS); do \
-	    BUILD_DIR=$(LAYOUT_DIR) SDC_FILE=$(CLOCK_SDC_$(mode)) CLOCK_MODE=$(mode) CLOCK_STAGE=final CLOCK_CORNER=$$corner \
+	    BUILD_DIR=$(LAYOUT_DIR) SDC_FILE=$(CLOCK_SDC_$(mode)) CLOCK_MODE=$(mode) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_CORNER=$$corner \
 	        CLOCK_FIGURES=$(CLOCK_DIR)/$(mode)_$$corner.txt CLOCK_SPEF=$(CLOCK_DIR)/$$corner.spef \
 	        $(call layout,scripts/clock_report.tcl) > $(CLOCK_DIR)/$(mode)_$$corner.log 2>&1 || \
 	        { tail -20 $(CLOCK_DIR)/$(mode)_$$corner.log; echo "FAIL clock-report: no $(mode) figures at $$corner"; exit 1; }; \
