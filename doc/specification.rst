@@ -110,7 +110,7 @@ clock, and no multicycle path, false path or clock group is used among them.
 
 A clock mux at each root selects scan_clk while scan_mode is 1. clk_root feeds
 the three gates, and pclk_root feeds the APB slave. The test enables of the
-gates are tied to scan_mode, so in shift the dividers are bypassed and all
+divider gates are tied to scan_mode, so in shift the dividers are bypassed and all
 flops are clocked by scan_clk. Clock gates, clock muxes and synchronizers are
 instantiated only through the wrappers in rtl/cells.
 
@@ -141,6 +141,68 @@ The two modes are listed below.
      - scan_clk
      - shift through the eight scan chains
 
+
+2.4 Register clock gates
+------------------------
+
+From release 2.1 synthesis turns the enables of the registers into integrated
+clock gates of the kit (ICGx2, RVT). The RTL does not change: a register that
+loads under a condition keeps that condition as the gate's enable, and the
+gate passes the clock only in cycles in which the register loads. Synthesis
+gives each enable its own gates, of up to about 12 registers each, and the
+synchronous resets are terms of the enables, so the gates open in reset and
+the reset acts as before. The divider gates of section 2.2 are not touched.
+
+Three settings of synthesis make this possible, each for a case in which the
+synthesis tool would otherwise keep the multiplexer:
+
+- Its constraints declare no divided clocks, so clk_div2 and clk_div4 run as
+  clk_core there. An enable term launched by another clock, as the output
+  queue's write enable from the clk_div2 check register, is not gated
+  otherwise. The divided-clock logic is then built for one core period, which
+  only makes it faster; layout and sign-off keep the constraints of
+  section 2.1.
+- The scan clock multiplexer is read as a buffer and each reset synchronizer
+  as a black box with its clock-to-output timing. Their cells are written back
+  into the netlist after synthesis, under the same names.
+- scan_mode and scan_en get input delays beside their case analysis.
+
+The registers below keep their enable multiplexers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Registers
+     - Reason
+   * - output stage fec_data, fec_word_type
+     - They load on every registered take, high in every cycle of the
+       workload, so a gate saves nothing. A gate would also put the east
+       registers one clock level behind the other core registers, against the
+       east port budget (section 8.1).
+   * - output stage take_registered, sync_registered, sync_held,
+       frame_sync_div4
+     - The take and frame-sync registers: no enable, or one that is high
+       most of the time; they feed the east timing.
+   * - output stage queue_read_ptr, half_select, taken_words, open_fill
+     - The take counters and the open-fill flag load on the take, as the east
+       registers do.
+   * - output stage queue_write_ptr
+     - Loads on every write of the queue, every second core cycle at the
+       workload.
+   * - registers without an enable, or whose enable synthesis finds in sets
+       too small to share a gate (section 12.2 gives the count)
+     - No gate is possible or worth its cell.
+
+The ingress registers load in about half of the core cycles at the workload
+and are gated all the same: their gates add no skew that the clock report
+shows (section 12.2), and they save power.
+
+Each gate's test enable is scan_en, connected by the scan stitching stage,
+which stops on a gate whose test enable is tied or open; in shift every gate
+passes scan_clk. The clock tree builder hangs each gate on the tree in place
+of a leaf buffer, near the middle of its registers, so that gated and free
+registers of a clock arrive alike.
 
 3 Resets
 ========

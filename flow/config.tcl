@@ -120,6 +120,9 @@ set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set pclk_delay_cell     HB4xp67_ASAP7_75t_R
 set pclk_delay_limit    12
 set hold_margin         15
+# An east leaf whose registers come within this of the core mean (SS) goes one
+# more level up the tree.
+set east_lead           15
 set setup_margin        10
 
 # ----------------------------------------------------------------------------

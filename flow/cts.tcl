@@ -264,6 +264,69 @@ estimate_parasitics -placement
 read_constraints_on_wires { estimate_parasitics -placement }
 
 # ----------------------------------------------------------------------------
+# Late east leaves one more level up
+# ----------------------------------------------------------------------------
+# With the register clocks gated, most core registers hang on a gate where a
+# leaf buffer stood, and the core mean arrives earlier against the east
+# leaves: one level up brought the latest east register only to 4.9 ps ahead
+# of the mean at SS, where release 2.0 had 25.4 ps. An east leaf whose east
+# registers still come within east_lead of the mean at SS is fed from one
+# level further up. All east leaves two levels up took the earliest east
+# register 67 ps ahead and the core skew to 89 ps, so only the late ones go.
+proc rise_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 [get_pins $pin] }
+    foreach {- name early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+        if {$name eq $clock} { return [expr {($early + $late) / 2.0}] }
+    }
+    error "cts: no rising clk_core edge at $pin"
+}
+
+set core_mean  [mean_clock_arrival clk_core slow]
+set late_leaves {}
+foreach leaf [lsort -unique $east_leaves] {
+    set latest -inf
+    foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+        set register [$iterm getInst]
+        if {$register ni $east_registers} continue
+        set time [rise_arrival "[$register getName]/CLK" clk_core]
+        set latest [expr {max($latest, $time)}]
+    }
+    if {$latest > $core_mean - $east_lead} {
+        lappend late_leaves $leaf
+        puts [format "cts: east leaf %s at %.1f ps against the mean %.1f ps (SS)" [$leaf getName] $latest $core_mean]
+    }
+}
+set late_drivers {}
+set late_parents {}
+foreach leaf $late_leaves {
+    set input  [single_input $leaf]
+    set parent [[[$input getNet] getFirstOutput] getInst]
+    set upper  [single_input $parent]
+    if {$upper eq "NULL" || [$upper getNet] eq "NULL"} continue
+    set above  [$upper getNet]
+    $input disconnect
+    $input connect $above
+    lappend late_parents $parent
+    lappend late_drivers [[$above getFirstOutput] getInst]
+    puts "cts: late east leaf [$leaf getName] fed from [$above getName]"
+}
+foreach driver [lsort -unique $late_drivers] {
+    if {[[$driver getMaster] isSequential] || ![string match BUF* [[$driver getMaster] getName]]} continue
+    if {[[$driver getMaster] getName] ne $cts_root_buffer} { $driver swapMaster $root_master }
+}
+foreach parent [lsort -unique $late_parents] {
+    set output [[$parent findITerm Y] getNet]
+    if {[llength [$output getITerms]] > 1} continue
+    puts "cts: removed [$parent getName], which drove no more loads"
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $output
+}
+if {[llength $late_leaves]} {
+    estimate_parasitics -placement
+    read_constraints_on_wires { estimate_parasitics -placement }
+}
+
+# ----------------------------------------------------------------------------
 # pclk tree in step with the core trees
 # ----------------------------------------------------------------------------
 # In scan shift scan_clk runs through both clock muxes, so the short pclk tree
