@@ -304,6 +304,31 @@ gating-base-figures:
 # record line cut short, a memory line given twice (the class totals then
 # differ from the table's sum), no power table at all, and a record beside
 # another netlist than the power run read.
+# The queue entries' saving: their flip-flops and the share of their clock
+# leaves, against release 2.0's figures (tests/gating/entries_release_2_0.txt,
+# made by entry-power-base from release 2.0's final netlist and power table).
+# Specification, section 2.4: at least 1.3 mW.
+ENTRY_NETLIST ?= $(BUILD_DIR)/final/ds_mapper.v
+ENTRY_BASE    := tests/gating/entries_release_2_0.txt
+ENTRY_LIMIT   ?= 1.3
+.PHONY: entry-power test-entry-power entry-power-base
+
+entry-power:
+	@python3 scripts/entry_power.py --netlist $(ENTRY_NETLIST) --power "$(POWER_TABLE)" --base $(ENTRY_BASE) --limit $(ENTRY_LIMIT)
+
+# A limit above the saving must fail the check.
+test-entry-power:
+	@if python3 scripts/entry_power.py --netlist $(ENTRY_NETLIST) --power "$(POWER_TABLE)" --base $(ENTRY_BASE) \
+	        --limit 5 > $(BUILD_DIR)/entry_power_bad.log 2>&1; then \
+	    echo "FAIL test-entry-power: a limit of 5 mW passed"; exit 1; fi
+	@grep -q '^FAIL entry power: the entries save .* under 5.000 mW' $(BUILD_DIR)/entry_power_bad.log || \
+	    { echo "FAIL test-entry-power: no saving failure reported"; tail -3 $(BUILD_DIR)/entry_power_bad.log; exit 1; }
+	@echo "PASS test-entry-power: a limit of 5 mW failed the entries' saving"
+
+entry-power-base:
+	@python3 scripts/entry_power.py --netlist "$(BASE_NETLIST)" --power "$(BASE_POWER_TABLE)" --base $(ENTRY_BASE) \
+	    --write-base --source "release 2.0: final netlist of run r48's layout (final DEF e7965dac...) and the sign-off power check alone on it"
+
 # $(call gating_bad,CASE,REGISTERS,POWER_TABLE,MESSAGE)
 define gating_bad
 	@if python3 scripts/gating_table.py --registers $(2) --power $(3) --base $(GATING_BASE) \

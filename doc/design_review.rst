@@ -695,3 +695,78 @@ were reviewed, and the findings and the outcome of each are listed below.
        table's columns name their mode and corner. Run r46 explains the IR
        drop.
      - the README and runs table at the release commit, run r46
+
+10 Review of the release 2.1 plan
+=================================
+
+The plan of release 2.1, clock gating of the frozen RTL, was reviewed before
+work began, and the findings and the outcome of each are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10-1
+     - The power goal needs the output stage's entries gated. At the
+       workload take is high every cycle and every destination is busy, so
+       the east output registers and take counters save nothing; the
+       entries (1,080 flops) load one core cycle in 16.
+     - serious
+     - The entries are gated; the ungated list follows enable activity at
+       the workload and the east rule (Specification, section 2.4). Their
+       write enable comes from a clk_div2 register, which synthesis gates
+       only with the divided clocks timed as clk_core in its constraints.
+     - make entry-power in make signoff: on run r52 the entries' flip-flops
+       fall from 1.305 to 0.209 mW and their clock leaves from 0.481 to
+       0.080 mW, 1.497 mW saved (at least 1.3); the gating table by unit
+       (runs r52 and r54)
+   * - R10-2
+     - A gate level on the clk_core side of the clk_div2 to clk_core
+       crossing breaks crossing and clk_core skew unbalanced, and pushes
+       clk_core insertion past 350 ps balanced by delay. Hold into the
+       entries loses 28 to 44 ps at FF.
+     - serious
+     - Each gate stands in place of a leaf buffer, near the middle of its
+       registers, so that gated and free registers arrive alike; the east
+       leaves that came late against the new core mean go one more level
+       up.
+     - the clock report at CTS and on the routed layout (runs r52 and
+       r54), hold at FF with the hold-cell count (run r52)
+   * - R10-3
+     - The east output registers would be gated for no saving, and the
+       clock tree script's pull of the east registers skips registers
+       behind a gate, which would put the latest east register 35 to 75 ps
+       behind the mean at SS.
+     - serious
+     - The east output, take, frame-sync and queue pointer registers and the
+       take counters keep their multiplexers, with reasons
+       (flow/synthesis.tcl, Specification, section 2.4).
+     - the clock report's east rows and the sign-off port budgets (runs
+       r52 and r54)
+   * - R10-4
+     - The read-back's timer passes no clock through a gate whose test
+       enable is held at 1, and the hand-off shift files clock only the
+       divider gates, so every register behind an inferred gate would be
+       unconstrained there.
+     - serious
+     - The hand-off shift files time every register behind the inferred
+       gates with the credit of the shared clock path, and the flow's own
+       shift stages stop on a register without a scan_clk arrival
+       (run r53).
+     - make handoff, make test-handoff (an inferred gate left unclocked),
+       make test-shift-clocks
+   * - R10-5
+     - Without the enable multiplexers the cells fall by about 890 um2, and
+       release 2.0's outline would start the netlist near 50 %, where the
+       floorplan stage and CI stop.
+     - serious
+     - The gated netlist's outline is derived at 53 % and fixed in the
+       flow's settings in the commit that turns gating on (3a700f0), with a
+       die-area goal in the sign-off configuration.
+     - CI at commit 3a700f0 (9 passed), the outline report at 53.0 %
+       (run r51, Specification, section 7.1)

@@ -100,6 +100,8 @@ step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 POWER_TABLE=build/signoff/ds_mapper/power/instances.tsv
 step gating-table     make gating-table POWER_TABLE="$POWER_TABLE"
 step gating-table-bad make test-gating-table POWER_TABLE="$POWER_TABLE"
+step entry-power      make entry-power POWER_TABLE="$POWER_TABLE"
+step entry-power-bad  make test-entry-power POWER_TABLE="$POWER_TABLE"
 
 # ----------------------------------------------------------------------------
 # Held entries and the bench control
