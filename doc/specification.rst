@@ -1923,10 +1923,34 @@ checks are listed below in the order in which make signoff runs them.
    * - test-route-gate
      - the route stage on the placed layout with an overflow limit of 0
      - stops after the first global route, no routed layout
+   * - test-scan-gates
+     - the scan stitching stage with one inferred clock gate left on its
+       tied test enable (section 2.4)
+     - the stage stops and names the gate
+   * - gating-report
+     - the clock-gating setup and hold checks of every inferred gate's
+       enable against its clock pin, func mode at SS, TT and FF, and the
+       five worst enable paths at SS
+     - every gate checked, no negative slack
+   * - test-gating-report
+     - the tables with a margin of 1,000 ps, a gate without its hold check
+       and a missing corner
+     - every case fails for its own fault
+   * - gating-table, test-gating-table
+     - enabled flip-flops, gated bits, gates and bits per gate by unit, and
+       the power of flip-flops, gates, clock tree and logic at the workload
+       beside release 2.0, from the sign-off power table; bad copies of its
+       inputs
+     - the table's classes add up to the power table; every bad copy fails
+   * - entry-power, test-entry-power
+     - the saving of the queue entries: their flip-flops and the share of
+       their clock leaves, against release 2.0; a limit of 5 mW
+     - at least 1.3 mW; the limit of 5 mW fails
    * - count
      - placed instances without fill of the final layout, with and without
        taps and buffers, and the utilization of cells and macros in the core
-     - about 48,000, 53% at floorplan
+     - about 48,000 up to release 2.0 (about 40,000 with the gates of
+       release 2.1, run r52), 53% at floorplan
    * - held-swap, held-swap-front, held-swap-alone
      - held lookahead entries, the map's front and a lone destination after
        removals on rtl/ (section 11)
