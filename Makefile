@@ -682,6 +682,29 @@ test-route-gate: $(call STAGE_DB,shift_hold)
 
 .PHONY: test-route-gate
 
+# The shift hold stage and the routed ECO, given shift constraints that stop
+# scan_clk at one inferred clock gate, must each stop and write no layout.
+SHIFT_CLOCK_DIR := $(BUILD_DIR)/shift_clocks
+
+test-shift-clocks: $(call STAGE_DB,cts) $(call STAGE_DB,route)
+	@rm -rf $(SHIFT_CLOCK_DIR) && mkdir -p $(SHIFT_CLOCK_DIR)
+	@ln -s $(abspath $(BUILD_DIR)/cts) $(SHIFT_CLOCK_DIR)/cts
+	@ln -s $(abspath $(BUILD_DIR)/route) $(SHIFT_CLOCK_DIR)/route
+	@cat $(SDC_SHIFT) tests/cases/shift_gate_blocked.sdc > $(SHIFT_CLOCK_DIR)/shift.sdc
+	@for stage in shift_hold eco; do \
+	    if BUILD_DIR=$(SHIFT_CLOCK_DIR) SDC_FILE=$(SHIFT_CLOCK_DIR)/shift.sdc $(call layout,flow/$$stage.tcl) \
+	            > $(SHIFT_CLOCK_DIR)/$$stage.log 2>&1; then \
+	        echo "FAIL test-shift-clocks: the $$stage stage passed with scan_clk stopped at a gate"; exit 1; fi; \
+	    grep -E "^$$stage: FAIL [1-9][0-9]* of [0-9]+ registers and memories have no rising scan_clk arrival" \
+	        $(SHIFT_CLOCK_DIR)/$$stage.log || \
+	        { echo "FAIL test-shift-clocks: no missing arrival reported by $$stage"; tail -5 $(SHIFT_CLOCK_DIR)/$$stage.log; exit 1; }; \
+	    ! test -e $(SHIFT_CLOCK_DIR)/$$stage/ds_mapper.odb || \
+	        { echo "FAIL test-shift-clocks: the $$stage stage wrote a layout"; exit 1; }; \
+	done
+	@echo "PASS test-shift-clocks: scan_clk stopped at a gate stopped the shift hold stage and the routed ECO"
+
+.PHONY: test-shift-clocks
+
 # ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------

@@ -36,6 +36,7 @@ set read_wires {
 }
 eval $read_wires
 read_constraints_on_wires $read_wires
+require_clock_arrivals eco scan_clk
 report_checks -path_delay max -corner slow -group_path_count 1 -format end > [stage_file eco before.rpt]
 report_checks -path_delay min -corner fast -group_path_count 1 -format end >> [stage_file eco before.rpt]
 

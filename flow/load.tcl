@@ -66,3 +66,43 @@ proc write_stage {stage} {
     file mkdir [file join $::build_dir $stage]
     write_db [stage_file $stage $::design.odb]
 }
+
+# ----------------------------------------------------------------------------
+# Clock arrivals
+# ----------------------------------------------------------------------------
+# Repair sees a register or memory only where the clock reaches it. A clock
+# gate that the timer does not pass leaves every sink behind it untimed
+# without a word, so a stage that repairs in one clock stops on such a sink.
+proc require_clock_arrivals {stage clock} {
+    set scene [lindex $::timing_corners 0]
+    set sinks 0
+    set missing {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && ![$master isSequential]} continue
+        if {[string match $::clock_gate_pattern [$master getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            incr sinks
+            set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+            sta::redirect_string_begin
+            set status [catch { report_arrival -scene $scene $pin } message]
+            set text [sta::redirect_string_end]
+            if {$status} {
+                error "$stage: no arrival report at [get_full_name $pin]: $message"
+            }
+            if {![regexp "\\($clock \\^\\) r \[-0-9.\]+" $text]} {
+                lappend missing [string map {\\ ""} [$inst getName]]
+            }
+        }
+    }
+    if {$sinks == 0} {
+        error "$stage: no register or memory found"
+    }
+    if {[llength $missing]} {
+        puts "$stage: FAIL [llength $missing] of $sinks registers and memories have no rising $clock arrival,\
+            first [join [lrange $missing 0 2] {, }]"
+        error "$stage: [llength $missing] registers and memories without $clock"
+    }
+    puts "$stage: $clock arrives at all $sinks registers and memories"
+}

@@ -17,6 +17,7 @@ file mkdir [file join $build_dir shift_hold]
 
 estimate_parasitics -placement
 read_constraints_on_wires { estimate_parasitics -placement }
+require_clock_arrivals shift_hold scan_clk
 report_checks -path_delay min -corner fast -group_path_count 1 -format end > [stage_file shift_hold timing.rpt]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -93,6 +93,7 @@ step gating       make gating-report THREADS="$THREADS"
 step gating-bad   make test-gating-report THREADS="$THREADS"
 step floorplan    make check-floorplan-placed THREADS="$THREADS"
 step route-gate-bad make test-route-gate THREADS="$THREADS"
+step shift-clocks-bad make test-shift-clocks THREADS="$THREADS"
 step scan-gates-bad make test-scan-gates THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 
