@@ -347,7 +347,8 @@ if {$step eq "slack"} {
     read_spef $::env(READBACK_SPEF)
 
     # Every driver with a load must have parasitics. Memory outputs and adder
-    # carries that drive nothing are passed.
+    # carries that drive nothing are passed. The timer names a pin without a
+    # net NULL.
     with_output_to_variable report {report_parasitic_annotation -report_unannotated}
     set missing {}
     foreach line [split $report "\n"] {
@@ -362,7 +363,7 @@ if {$step eq "slack"} {
             lappend missing $name
             continue
         }
-        if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             lappend missing $name
         }
     }
