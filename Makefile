@@ -547,7 +547,9 @@ handoff-signoff-figures:
 # block lacks, a source line in the SDC, parasitics without their first net,
 # a fill cell in the timing netlist with the TT view marked as an estimate, a
 # negative slack in the read-back table, shift constraints without one gate
-# clock, and parasitics with half of every capacitance.
+# clock, shift constraints that hold the test enable of one inferred gate at
+# 1 (tests/cases/handoff_gate_held.sdc names it), and parasitics with half of
+# every capacitance.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 test-handoff: $(HANDOFF_FILES)
@@ -592,6 +594,15 @@ test-handoff: $(HANDOFF_FILES)
 	    echo "FAIL test-handoff: the read-back passed shift constraints without a gate clock"; exit 1; fi
 	@grep -q '^FAIL handoff: [0-9]* unconstrained endpoints' $(HANDOFF_BAD)/gate.log || \
 	    { echo "FAIL test-handoff: no unconstrained endpoints reported without a gate clock"; exit 1; }
+	@cat $(HANDOFF_DIR)/ds_mapper_shift_SS.sdc tests/cases/handoff_gate_held.sdc > $(HANDOFF_BAD)/held.sdc
+	@if ( $(call readback,shift,SS,$(HANDOFF_BAD)/held.sdc,$(HANDOFF_SPEF),$(HANDOFF_BAD)/held.txt,$(HANDOFF_BAD)/held.log) ); then \
+	    echo "FAIL test-handoff: the read-back passed shift constraints with an inferred gate held open"; exit 1; fi
+	@gate=$$(sed -n 's/^set_case_analysis 1 \[get_pins {\(.*\)\/SE}\]$$/\1/p' tests/cases/handoff_gate_held.sdc); \
+	    grep '^unconstrained endpoints behind' $(HANDOFF_BAD)/held.log > $(HANDOFF_BAD)/held_gates.log; \
+	    cat $(HANDOFF_BAD)/held_gates.log; \
+	    test -n "$$gate" && grep -qF "unconstrained endpoints behind $$gate: " $(HANDOFF_BAD)/held_gates.log && \
+	    [ $$(wc -l < $(HANDOFF_BAD)/held_gates.log) -eq 1 ] || \
+	    { echo "FAIL test-handoff: no unconstrained endpoints reported behind the held gate '$$gate' alone"; exit 1; }
 	@awk '/^\*D_NET/ { $$3 = $$3 * 0.5 } /^\*(CONN|RES|END)/ { in_cap = 0 } in_cap && NF >= 3 { $$NF = $$NF * 0.5 } \
 	      /^\*CAP/ { in_cap = 1 } { print }' $(HANDOFF_SPEF) > $(HANDOFF_BAD)/half.spef
 	@$(call readback,func,SS,$(HANDOFF_DIR)/ds_mapper_func_SS.sdc,$(HANDOFF_BAD)/half.spef,$(HANDOFF_BAD)/half.txt,$(HANDOFF_BAD)/half.log)
@@ -600,7 +611,7 @@ test-handoff: $(HANDOFF_FILES)
 	@grep -q '^FAIL handoff: func SS read-back .* above sign-off' $(HANDOFF_BAD)/half_signoff.log || \
 	    { echo "FAIL test-handoff: half the capacitance was not reported above sign-off"; cat $(HANDOFF_BAD)/half_signoff.log; exit 1; }
 	@echo "PASS test-handoff: a missing port, a source line, a missing net, a fill cell, a marked TT view, a negative slack," \
-	    "a missing gate clock and half the capacitance each failed"
+	    "a missing gate clock, an inferred gate held open and half the capacitance each failed"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -193,12 +193,31 @@ if {$step eq "constraints"} {
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
 
+    # Test enables of the inferred gates
+    # scan_en is held at 1 at the test enable of each scan flop, not at its
+    # port, so that the gates that synthesis inferred keep a free test enable
+    # and OpenSTA passes scan_clk through them.
+    if {$mode eq "shift"} {
+        set flop_enables {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[string match $scan_cell_pattern [[$inst getMaster] getName]]} {
+                lappend flop_enables "[$inst getName]/SE"
+            }
+        }
+        if {![llength $flop_enables]} {
+            error "handoff: no scan flop matches $scan_cell_pattern"
+        }
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 1 [get_pins $flop_enables]
+        puts "scan_en held at [llength $flop_enables] scan flops"
+    }
+
     set raw_sdc [file join $work_dir ${design}_${mode}_$corner.raw.sdc]
     write_sdc -digits 4 $raw_sdc
     set raw_lines [read_lines $raw_sdc]
 
     # Gate clocks of shift mode
-    # scan_mode holds each clock gate's test enable at 1. OpenSTA 3.1 then
+    # scan_mode holds each divider gate's test enable at 1. OpenSTA 3.1 then
     # passes no rising edge through the gate and leaves every register behind
     # it unclocked, and it finds no path through the gate for a generated
     # clock's source latency either. This timer passes the edge, so each
@@ -242,6 +261,8 @@ if {$step eq "constraints"} {
         "# Written by the timer from the routed layout with the clock trees built." \
         "# Port delays count from the clock arrival at each -reference_pin."]
     set in_header 1
+    set scan_enable_delays 0
+    set flop_cases 0
     foreach line $raw_lines {
         if {$in_header && [string match "#*" $line] && ![string match "####*" $line]} continue
         set in_header 0
@@ -250,21 +271,41 @@ if {$step eq "constraints"} {
         if {[dict size $gate_clocks] && [regexp {^set_(input|output)_delay .*-reference_pin} $line]} {
             set line [string map [list {[get_clocks {scan_clk}]} "\[get_clocks {scan_clk_gate_$reference_gate}\]"] $line]
         }
+        if {$mode eq "shift" && !$flop_cases && [string match {set_case_analysis 1 \[get_pins *} $line]} {
+            lappend kept \
+                "# scan_en is held at the test enable of each scan flop, not at its port." \
+                "# The clock gates that synthesis inferred keep a free test enable, so that" \
+                "# scan_clk passes them and the registers behind them are timed."
+            set flop_cases 1
+        }
         lappend kept $line
+
+        # scan_en is timed at the inferred gates' test enables with the
+        # budget of the scan inputs.
+        if {$mode eq "shift" && [regexp {^set_input_delay .* \[get_ports \{scan_in\[0\]\}\]$} $line]} {
+            if {!$scan_enable_delays} {
+                lappend kept "# scan_en takes the delays of scan_in\[0\] and is timed at the test enable" \
+                    "# of each inferred clock gate."
+            }
+            lappend kept [string map [list {[get_ports {scan_in[0]}]} {[get_ports {scan_en}]}] $line]
+            incr scan_enable_delays
+        }
 
         if {[dict size $gate_clocks] && $line eq {set_propagated_clock [get_clocks {scan_clk}]}} {
             lappend kept \
                 "# [string repeat - 76]" \
                 "# Clock gates" \
                 "# [string repeat - 76]" \
-                "# scan_mode holds the test enable of each clock gate at 1, and a timer that" \
-                "# passes no rising edge through a gate held open that way leaves every" \
-                "# register behind it unclocked (OpenSTA 3.1 does). Each gate's output is" \
-                "# therefore a clock of its own, scan_clk divided by 1. Such a timer finds no" \
-                "# path through the gate for the source latency either, so each clock takes" \
-                "# the early and late arrival of scan_clk at its gate at $corner, as timed on" \
-                "# the routed layout. The port delays count from the reference register's" \
-                "# own gate clock."
+                "# scan_mode holds the test enable of each of the three divider gates at 1," \
+                "# and a timer that passes no rising edge through a gate held open that way" \
+                "# leaves every register behind it unclocked (OpenSTA 3.1 does). Each divider" \
+                "# gate's output is therefore a clock of its own, scan_clk divided by 1. Such" \
+                "# a timer finds no path through the gate for the source latency either, so" \
+                "# each clock takes the early and late arrival of scan_clk at its gate at" \
+                "# $corner, as timed on the routed layout. The port delays count from the" \
+                "# reference register's own divider gate clock. The gates that synthesis" \
+                "# inferred pass these clocks, because scan_en is held at 1 at the scan" \
+                "# flops and not at those gates."
             dict for {gate values} $gate_clocks {
                 set clock scan_clk_gate_$gate
                 lappend kept \
@@ -282,6 +323,12 @@ if {$step eq "constraints"} {
     }
     if {[dict size $gate_clocks] && [lsearch -glob $kept {create_generated_clock -name scan_clk_gate_*}] < 0} {
         error "handoff: the gate clocks found no place after scan_clk's set_propagated_clock"
+    }
+    if {$mode eq "shift" && !$flop_cases} {
+        error "handoff: the written shift constraints hold no scan flop's test enable"
+    }
+    if {$mode eq "shift" && $scan_enable_delays != 2} {
+        error "handoff: scan_en took $scan_enable_delays input delays from scan_in\[0\], not a -min and a -max"
     }
     write_lines [file join $handoff_dir ${design}_${mode}_$corner.sdc] $kept
     exit 0
@@ -331,6 +378,47 @@ if {$step eq "timing"} {
 # ----------------------------------------------------------------------------
 # Timing read-back of one mode and corner
 # ----------------------------------------------------------------------------
+# Where an unconstrained endpoint lies: behind the inferred clock gate ahead
+# of its register when that register sees no rising clock edge, else at a
+# clocked register, which a register without a clock launches into, or at a
+# port.
+proc endpoint_place {name} {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        return "at ports"
+    }
+    set clock_pin ""
+    foreach candidate [get_pins -of_objects [get_cells -of_objects $pin]] {
+        if {[get_property $candidate is_register_clock]} {
+            set clock_pin $candidate
+        }
+    }
+    if {$clock_pin eq ""} {
+        return "at other cells"
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e30} {
+        return "at clocked registers"
+    }
+    set net [get_nets -quiet -of_objects $clock_pin]
+    if {$net in {"" NULL}} {
+        return "at registers without a clock net"
+    }
+    set key [get_full_name $net]
+    if {![info exists ::gates_ahead($key)]} {
+        set found {}
+        foreach cell [get_fanin -to $net -flat -only_cells] {
+            set cell_name [plain [get_full_name $cell]]
+            if {$cell_name eq "" || $cell_name in $::divider_gates} continue
+            if {[string match $::clock_gate_pattern [get_property $cell ref_name]]} {
+                lappend found $cell_name
+            }
+        }
+        set ::gates_ahead($key) [expr {[llength $found] ? "behind [join [lsort $found] ,]" : "behind no inferred gate"}]
+    }
+    return $::gates_ahead($key)
+}
+
 # A fresh OpenSTA session reads only the hand-off netlist, parasitics and
 # constraints, as the chip will, with the kit's own views. Loads are set
 # before the parasitics are read.
@@ -372,12 +460,19 @@ if {$step eq "slack"} {
     with_output_to_variable report {check_setup -unconstrained_endpoints -no_clock -verbose}
     set unchecked 0
     set first ""
+    set kind ""
+    set unconstrained {}
     foreach line [split $report "\n"] {
         if {[regexp {There (?:are|is) (\d+) (.*)\.$} $line -> count kind]} {
             incr unchecked $count
             lappend kinds "$count $kind"
-        } elseif {$first eq "" && [regexp {^\s+(\S+)} $line -> name]} {
-            set first $name
+        } elseif {[regexp {^\s+(\S+)} $line -> name]} {
+            if {$first eq ""} {
+                set first $name
+            }
+            if {[string match "unconstrained endpoint*" $kind]} {
+                lappend unconstrained $name
+            }
         }
     }
 
@@ -396,6 +491,14 @@ if {$step eq "slack"} {
     if {$unchecked} {
         puts "FAIL handoff: [join $kinds {, }] in $mode at $corner, first $first"
         set status 1
+    }
+    # A gate that passes no clock is named by the endpoints behind it.
+    set places [dict create]
+    foreach name $unconstrained {
+        dict incr places [endpoint_place $name]
+    }
+    foreach {place count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $places] 0 19] {
+        puts "unconstrained endpoints $place: $count"
     }
     exit $status
 }
