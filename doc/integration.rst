@@ -106,15 +106,16 @@ picks it, so the chip reads the file of the corner that it times. The driving
 cell is named without its library. The file sources and reads no other file,
 and ``make handoff`` fails if it does.
 
-In shift mode scan_mode holds the test enable of each clock gate at 1.
-OpenSTA 3.1 passes no rising edge through a gate held so, and left 17,307
-endpoints of that mode unconstrained on the files of run r11. The shift files
-therefore define a clock at the output of each gate, scan_clk divided by 1, as
-listed below. OpenSTA also finds no path through the gate for such a clock's
-source latency, so each takes the early and late arrival of scan_clk at its
-gate at that corner, from the routed layout. The port delays count from the
-clock of the gate behind which the reference register lies. These clocks are
-in the handed-over files only, and the block's sign-off keeps scan_clk alone.
+In shift mode scan_mode holds the test enable of each of the three divider
+gates at 1. OpenSTA 3.1 passes no rising edge through a gate held so, and
+left 17,307 endpoints of that mode unconstrained on the files of run r11. The
+shift files therefore define a clock at the output of each divider gate,
+scan_clk divided by 1, as listed below. OpenSTA also finds no path through the
+gate for such a clock's source latency, so each takes the early and late
+arrival of scan_clk at its gate at that corner, from the routed layout. The
+port delays count from the clock of the divider gate behind which the
+reference register lies. These clocks are in the handed-over files only, and
+the block's sign-off keeps scan_clk alone.
 
 .. list-table::
    :header-rows: 1
@@ -133,6 +134,18 @@ in the handed-over files only, and the block's sign-off keeps scan_clk alone.
      - u_clock_reset.u_gate_div4.u_icg/GCLK
      - those of clk_div4
 
+The clock gates that synthesis infers for register enables take scan_en as
+their test enable. The block's shift SDC holds scan_en at 1 at its port,
+which would hold these gates open in the same way. The shift files therefore
+hold scan_en at 1 at the test enable of each scan flop instead, one
+``set_case_analysis`` for each, and leave the test enables of the inferred
+gates free. The clock of the divider gate ahead then passes each inferred
+gate, and a path between two registers behind inferred gates gets the credit
+for the clock path that both share. With its port free, scan_en takes the
+input delays of scan_in[0], so it is timed at the test enable of every
+inferred gate by a clock gating check. The block's sign-off makes no such
+check, because scan_en is constant there.
+
 
 2.3 Read-back
 -------------
@@ -150,7 +163,12 @@ Each mode is then timed at each corner in a fresh OpenSTA session, with the
 kit's timing views, from ds_mapper.v, ds_mapper.spef and the SDC of that mode
 and corner alone. A constraint that matches nothing, a driver with a load and
 without parasitics, an unconstrained endpoint or an unclocked register fails
-the session. The worst slack of each session goes to readback_slack.txt.
+the session. The worst slack of each session goes to readback_slack.txt. The
+unconstrained endpoints are counted by where they lie, and those of a
+register without a rising clock edge by the inferred gate ahead of it, so
+that a gate which passes no clock is named. Note that OpenSTA lists a
+register behind such a gate only where a clocked register launches into it,
+so the count is lower than the number of registers behind the gate.
 
 ``make handoff`` fails on a negative slack, and on a setup or hold slack that
 lies more than 2.0 ps above sign-off's for the same mode and corner. The
@@ -158,19 +176,27 @@ sign-off slacks are kept in tests/cases/handoff_signoff_slack.txt, written by
 ``make handoff-signoff-figures`` from a sign-off run's report. Its worst setup
 and hold slack must equal the sign-off record in runs/signoff.csv, so the two
 are renewed together. ``make test-handoff`` shows each check failing on a bad
-copy of its input. On release 2.0's layout, shift constraints without one
-gate clock leave 2,744 endpoints unconstrained at SS, and parasitics with
-every capacitance halved read +119.8 ps of setup slack in functional mode at
-SS, against +111.9 ps (run r49).
+copy of its input. Among the copies, shift constraints that hold the test
+enable of one inferred gate at 1 must leave unconstrained endpoints behind
+that gate and behind no other. On release 2.0's layout, shift constraints
+without one gate clock leave 2,744 endpoints unconstrained at SS, and
+parasitics with every capacitance halved read +119.8 ps of setup slack in
+functional mode at SS, against +111.9 ps (run r49).
+
+In shift mode the worst setup slack of the read-back can fall on scan_en at
+the test enable of an inferred gate. Sign-off makes no such check, so the
+read-back then lies below sign-off's worst shift setup slack, and the
+comparison with sign-off bears only on the shift hold slack and on the
+functional mode.
 
 The read-back of the views of release 2.0's layout, as ``make signoff``
 writes them from a clean checkout (run r49), is listed below beside the
 sign-off of that layout (run r48), in ps. In functional mode it equals the
 sign-off. In shift mode the setup slack lies up to 1.1 ps above the
 sign-off, and the hold slack lies between 0.2 ps above and 3.3 ps below it.
-A shift path between two gate clocks, or between a gate clock and scan_clk,
-gets no credit for the clock path that both share ahead of the gates,
-because the source latencies stand in for that path.
+A shift path between two divider gate clocks, or between a divider gate
+clock and scan_clk, gets no credit for the clock path that both share ahead
+of the gates, because the source latencies stand in for that path.
 
 .. list-table::
    :header-rows: 1
@@ -944,6 +970,9 @@ from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
 Specification, section 8.1). scan_en drives a buffer tree inside the block,
 so the chip drives it as one pin, whose load is given in the timing models.
+It also drives the test enable of every clock gate that synthesis infers, and
+the shift files time it there with the budget of the scan inputs (section
+2.2).
 
 The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the

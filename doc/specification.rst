@@ -1867,8 +1867,10 @@ checks are listed below in the order in which make signoff runs them.
    * - final
      - layout to GDS, with the route stage's global-route overflow after
        the first and the incremental route, held against the router's own
-       table
-     - 12 tracks, else the stage stops before detailed routing
+       table, and a scan_clk arrival at every register and memory in the
+       shift hold repair and the routed ECO
+     - 12 tracks, else the stage stops before detailed routing; none
+       missing, else the shift stage stops
    * - handoff, layout-picture
      - the hand-off views, each mode and corner timed again in a fresh
        OpenSTA session from the views alone, the layout picture
@@ -1876,8 +1878,9 @@ checks are listed below in the order in which make signoff runs them.
        none more than 2.0 ps above the sign-off record
    * - test-handoff
      - each read-back check on a bad copy of its input, among them shift
-       constraints without one gate clock and parasitics with every
-       capacitance halved
+       constraints without one gate clock, shift constraints that hold the
+       test enable of one inferred clock gate at 1, and parasitics with
+       every capacitance halved
      - every check fails for its own fault
    * - equiv-handoff
      - the hand-off netlist against the RTL, from reset
@@ -1946,6 +1949,10 @@ checks are listed below in the order in which make signoff runs them.
      - the saving of the queue entries: their flip-flops and the share of
        their clock leaves, against release 2.0; a limit of 5 mW
      - at least 1.3 mW; the limit of 5 mW fails
+   * - test-shift-clocks
+     - the shift hold repair and the routed ECO with scan_clk stopped at
+       one inferred clock gate
+     - each stage stops, no layout
    * - count
      - placed instances without fill of the final layout, with and without
        taps and buffers, and the utilization of cells and macros in the core
