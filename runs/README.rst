@@ -544,3 +544,45 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,526.3
      - r50_release.rst
+   * - r51
+     - 45f4b80
+     - synthesis and layout trials of clock gating, power, slack and
+       clocks checks alone
+     - +120.5
+     - \-
+     - +12.4 (shift)
+     - \-
+     - \-
+     - \-
+     - r51_gating_trials.rst
+   * - r52
+     - 4ed1fd5
+     - first full pass of release 2.1 (SIGNOFF FAIL on the record of
+       release 2.0 alone)
+     - +72.2
+     - 0
+     - +12.6 (both modes)
+     - 0
+     - 0
+     - 15,893.2
+     - r52_first_pass.rst
+   * - r53
+     - 87a5e21
+     - shift stages and hand-off shift files behind the inferred gates
+     - +98.2
+     - 0
+     - +13.4 (both modes)
+     - \-
+     - \-
+     - \-
+     - r53_shift_handoff.rst
+   * - r54
+     - 4ed1fd5
+     - whole sign-off run of release 2.1, recorded (SIGNOFF PASS)
+     - +72.2
+     - 0
+     - +12.6 (both modes)
+     - 0
+     - 0
+     - 15,893.2
+     - r54_record_signoff.rst
