@@ -1097,7 +1097,9 @@ instances.
 9.3 Measured sizes
 ------------------
 
-The measured sizes are listed below at NUM_DEST = 64. Release 2.0's
+The measured sizes are listed below at NUM_DEST = 64. Release 2.1's column
+is the gated synthesis of the same RTL and the detailed placement of run
+r54's layout (section 2.4). Release 2.0's
 synthesis is that of the RTL of commit 7d1662a, which rtl/ still holds (run
 r38), and its placement is the detailed placement of run r39's layout,
 before the clock tree and hold buffers. Release 1.1's column is make synth at
@@ -1106,36 +1108,46 @@ those of the synthesis report, which counts the nine macros as cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
    * - Quantity
+     - Release 2.1
      - Release 2.0
      - Release 1.1
    * - synthesized cells
+     - 31,749
      - 40,302
      - 36,631
    * - registers
      - 9,731
+     - 9,731
      - 8,932
    * - synthesized area
+     - 14,605 um2
      - 15,195 um2
      - 14,652 um2
    * - of which macros
      - 9,480 um2
      - 9,480 um2
+     - 9,480 um2
    * - placed instances
+     - 37,518
      - 47,597
      - 43,495
    * - of which tap and end cells
+     - 4,147
      - 4,276
      - 4,159
    * - utilization after placement
+     - 0.560
      - 0.563
      - 0.561
 
 After the clock tree, hold repair and routing, release 2.0 has 49,862
 placed instances without fill (16,526.3 um2, utilization 0.569), above the
 planned 48,000 (run r49; run r39 before the banks were turned: 49,692).
+Release 2.1 has 40,421 (15,893.2 um2, utilization 0.569 of its smaller core;
+run r54's layout): the gates take some 7,400 enable multiplexers out.
 
 
 10 Scheduler rules
