@@ -15,11 +15,13 @@ LAYOUT_TOOL  := laypnr
 # clock gating on; the cells of the synthesis views then go back into the
 # netlist, and the same build without gates (OUT_DIR/ungated) is the middle
 # step of the equivalence proof.
-synthesize    = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) && \
+# The whole line is one group, so that a redirection of the call takes the
+# synthesis log too.
+synthesize    = { THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) && \
                 { [ ! -f $(3)/views.v ] || { python3 tools/expand_views.py $(3)/views.v $(3)/ds_mapper.v && \
                   SYNTH_REFERENCE=1 THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3)/ungated $(4) \
                       > $(3)/ungated.log 2>&1 && \
-                  python3 tools/expand_views.py $(3)/ungated/views.v $(3)/ungated/ds_mapper.v; }; }
+                  python3 tools/expand_views.py $(3)/ungated/views.v $(3)/ungated/ds_mapper.v; }; }; }
 
 # $(call synthesize_unit,FILE_LIST,TOP,PERIOD_PS,OUT_DIR): one unit alone
 synthesize_unit = THREADS=$(THREADS) $(SYNTH_TOOL) tools/synth_unit.tcl $(1) $(2) $(3) $(4)
