@@ -190,10 +190,25 @@ The registers below keep their enable multiplexers.
    * - output stage queue_write_ptr
      - Loads on every write of the queue, every second core cycle at the
        workload.
-   * - registers without an enable, or whose enable synthesis finds in sets
-       too small to share a gate (section 12.2 gives the count)
-     - No gate is possible or worth its cell.
+   * - write side frame_bad (64 bits) and length_index (128), one or two
+       bits per destination, and close_valid (2)
+     - Each enable loads one or two bits, too few to pay for a gate, which
+       synthesis leaves out (small sets).
+   * - scheduler frame_open, cur_valid, cur_waiting, next_valid,
+       expect_first, fetch_reading, fetch_last_seen, preload_issued,
+       active_page_q, map_valid_q and lookahead_valid (6)
+     - Single flags with an enable of their own (small sets).
+   * - APB registers prdata (32), pslverr and the flags acknowledge,
+       request, request_dropped, command_valid, map_reading, overrun and
+       swap_pending
+     - Flags with enables of their own, and a read word whose bits load under
+       conditions of their own (small sets).
+   * - ingress unit_valid, pending_valid, orphan; dequeue lane_index
+     - Single flags (small sets).
 
+Of the 7,405 enabled register bits, 349 keep their multiplexers as listed
+above, and 7,056 are gated, with 15 bits whose load synthesis found to be an
+enable of the same kind (7,071 bits behind 747 gates, run r54's netlist).
 The ingress registers load in about half of the core cycles at the workload
 and are gated all the same: their gates add no skew that the clock report
 shows (section 12.2), and they save power.
