@@ -13,11 +13,14 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-These notes describe release 2.0, which is signed off (section 9). Its
-figures come from the routed layout that the whole sign-off run r48 judged
-(final DEF with SHA-256 e7965dac..., built as in run r43), and from the views
-that ``make handoff`` writes from that layout. Each figure names the run or
-report that gave it.
+These notes describe release 2.1, which is signed off (section 9). It keeps
+release 2.0's RTL, gates the register clocks in synthesis (ds_mapper
+Specification, section 2.4) and is laid out in a lower outline. Its figures
+come from the routed layout that the whole sign-off run r54 judged (final DEF
+with SHA-256 306209b7...), and from the views that ``make handoff`` writes
+from that layout. The release commit is signed off again from a clean
+checkout by runs r55 and r56. Each figure names the run or report that gave
+it, and section 12 lists what changed against release 2.0.
 
 
 2 Views
@@ -68,13 +71,16 @@ into build/handoff/, each from the routed layout.
 Both netlists are the one on the layout, with the scan chains stitched. The
 block is in functional mode while scan_mode and scan_en are held at 0, and in
 shift mode while both are at 1 (section 6). No netlist without scan is handed
-over, because none is on the layout. ``make equiv-handoff`` proves
-ds_mapper.v equal to the RTL in functional mode.
+over, because none is on the layout. Both netlists hold the 747 clock gates
+that synthesis infers (section 5.1). ``make equiv-handoff`` proves
+ds_mapper.v equal to the RTL in functional mode. With the gates the proof
+goes in two steps, through the same netlist built without gates, and reads
+each gate as the enable of its registers.
 
 ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
-platform's via resistances, as sign-off extracts it. For release 2.0's
-layout it equals the SS parasitics of sign-off run r48 line for line below
-the header. The kit's
+platform's via resistances, as sign-off extracts it. For release 2.1's
+layout it equals the SS, TT and FF parasitics of sign-off run r54 line for
+line below the header. The kit's
 extraction rules have one corner, so the one file serves SS, TT and FF.
 
 Each timing model is written in a session with its corner alone loaded, from
@@ -135,10 +141,10 @@ the block's sign-off keeps scan_clk alone.
      - those of clk_div4
 
 The clock gates that synthesis infers for register enables take scan_en as
-their test enable. The block's shift SDC holds scan_en at 1 at its port,
-which would hold these gates open in the same way. The shift files therefore
-hold scan_en at 1 at the test enable of each scan flop instead, one
-``set_case_analysis`` for each, and leave the test enables of the inferred
+their test enable. The block's shift SDC holds scan_en at 1 at its port, which
+would hold these gates open in the same way. The shift files therefore hold
+scan_en at 1 at the test enable of each of the 9,721 scan flops instead, one
+``set_case_analysis`` for each, and leave the test enables of the 747 inferred
 gates free. The clock of the divider gate ahead then passes each inferred
 gate, and a path between two registers behind inferred gates gets the credit
 for the clock path that both share. With its port free, scan_en takes the
@@ -178,10 +184,11 @@ and hold slack must equal the sign-off record in runs/signoff.csv, so the two
 are renewed together. ``make test-handoff`` shows each check failing on a bad
 copy of its input. Among the copies, shift constraints that hold the test
 enable of one inferred gate at 1 must leave unconstrained endpoints behind
-that gate and behind no other. On release 2.0's layout, shift constraints
-without one gate clock leave 2,744 endpoints unconstrained at SS, and
-parasitics with every capacitance halved read +119.8 ps of setup slack in
-functional mode at SS, against +111.9 ps (run r49).
+that gate and behind no other. On run r54's layout, shift constraints
+without one gate clock leave 9,070 endpoints unconstrained at SS, shift
+constraints that hold the test enable of clockgate$_1 at 1 leave 12, and
+parasitics with every capacitance halved read +77.6 ps of setup slack in
+functional mode at SS, against +72.2 ps.
 
 In shift mode the worst setup slack of the read-back can fall on scan_en at
 the test enable of an inferred gate. Sign-off makes no such check, so the
@@ -189,14 +196,14 @@ read-back then lies below sign-off's worst shift setup slack, and the
 comparison with sign-off bears only on the shift hold slack and on the
 functional mode.
 
-The read-back of the views of release 2.0's layout, as ``make signoff``
-writes them from a clean checkout (run r49), is listed below beside the
-sign-off of that layout (run r48), in ps. In functional mode it equals the
-sign-off. In shift mode the setup slack lies up to 1.1 ps above the
-sign-off, and the hold slack lies between 0.2 ps above and 3.3 ps below it.
-A shift path between two divider gate clocks, or between a divider gate
-clock and scan_clk, gets no credit for the clock path that both share ahead
-of the gates, because the source latencies stand in for that path.
+The read-back of the views of release 2.1's layout is listed below beside the
+sign-off of that layout, in ps (run r54). In functional mode it equals the
+sign-off. In shift mode the hold slack lies between 0.9 ps above and 4.1 ps
+below the sign-off. The shift setup slack lies 48.5 ps to 112.0 ps below the
+sign-off, because its worst check is the clock gating check of scan_en at an
+inferred gate. A shift path between two divider gate clocks, or between a
+divider gate clock and scan_clk, gets no credit for the clock path that both
+share ahead of the gates, because the source latencies stand in for that path.
 
 .. list-table::
    :header-rows: 1
@@ -210,52 +217,53 @@ of the gates, because the source latencies stand in for that path.
      - Hold, sign-off
    * - func
      - SS
-     - +111.9
-     - +111.9
-     - +40.5
-     - +40.5
+     - +72.2
+     - +72.2
+     - +37.8
+     - +37.8
    * - func
      - TT
-     - +171.3
-     - +171.3
-     - +22.6
-     - +22.6
+     - +148.6
+     - +148.6
+     - +22.7
+     - +22.7
    * - func
      - FF
-     - +200.7
-     - +200.7
-     - +14.2
-     - +14.2
+     - +188.0
+     - +188.0
+     - +12.6
+     - +12.6
    * - shift
      - SS
-     - +4184.9
-     - +4183.8
-     - +27.4
-     - +27.2
+     - +4080.4
+     - +4192.4
+     - +20.3
+     - +19.4
    * - shift
      - TT
-     - +4346.1
-     - +4345.3
-     - +21.3
-     - +24.6
+     - +4275.7
+     - +4349.4
+     - +18.6
+     - +22.7
    * - shift
      - FF
-     - +4438.6
-     - +4438.3
-     - +11.1
-     - +14.2
+     - +4386.5
+     - +4435.0
+     - +10.7
+     - +12.6
 
-The abstract read back as 150.012 um by 203.850 um with 263 pins, 68 of them
-on the east edge. ds_mapper.v holds 45,586 cells, and ds_mapper_pg.v 80,098
-fill, decap and tap cells more (run r49).
+The abstract read back as 150.012 um by 196.020 um with 263 pins, 68 of them
+on the east edge. ds_mapper.v holds 36,274 cells, counted as instances of kit
+cells and macros, and ds_mapper_pg.v 71,555 fill, decap and tap cells more
+(run r54).
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for release 2.0's routed layout (run r48). The order is that of release
-1.1, and neighbouring pins are 1.584 um apart (section 11).
+them for release 2.1's routed layout (run r54). The order is that of releases
+1.1 and 2.0, and neighbouring pins are 1.488 um apart (section 12).
 
 .. list-table::
    :header-rows: 1
@@ -269,208 +277,208 @@ them for release 2.0's routed layout (run r48). The order is that of release
      - Centre y (um)
    * - 1
      - fec_data[63]
-     - 199.068
+     - 191.292
      - 35
      - fec_data[29]
-     - 145.212
+     - 140.700
    * - 2
      - fec_data[62]
-     - 197.484
+     - 189.804
      - 36
      - fec_data[28]
-     - 143.628
+     - 139.212
    * - 3
      - fec_data[61]
-     - 195.900
+     - 188.316
      - 37
      - fec_data[27]
-     - 142.044
+     - 137.724
    * - 4
      - fec_data[60]
-     - 194.316
+     - 186.828
      - 38
      - fec_data[26]
-     - 140.460
+     - 136.236
    * - 5
      - fec_data[59]
-     - 192.732
+     - 185.340
      - 39
      - fec_data[25]
-     - 138.876
+     - 134.748
    * - 6
      - fec_data[58]
-     - 191.148
+     - 183.852
      - 40
      - fec_data[24]
-     - 137.292
+     - 133.260
    * - 7
      - fec_data[57]
-     - 189.564
+     - 182.364
      - 41
      - fec_data[23]
-     - 135.708
+     - 131.772
    * - 8
      - fec_data[56]
-     - 187.980
+     - 180.876
      - 42
      - fec_data[22]
-     - 134.124
+     - 130.284
    * - 9
      - fec_data[55]
-     - 186.396
+     - 179.388
      - 43
      - fec_data[21]
-     - 132.540
+     - 128.796
    * - 10
      - fec_data[54]
-     - 184.812
+     - 177.900
      - 44
      - fec_data[20]
-     - 130.956
+     - 127.308
    * - 11
      - fec_data[53]
-     - 183.228
+     - 176.412
      - 45
      - fec_data[19]
-     - 129.372
+     - 125.820
    * - 12
      - fec_data[52]
-     - 181.644
+     - 174.924
      - 46
      - fec_data[18]
-     - 127.788
+     - 124.332
    * - 13
      - fec_data[51]
-     - 180.060
+     - 173.436
      - 47
      - fec_data[17]
-     - 126.204
+     - 122.844
    * - 14
      - fec_data[50]
-     - 178.476
+     - 171.948
      - 48
      - fec_data[16]
-     - 124.620
+     - 121.356
    * - 15
      - fec_data[49]
-     - 176.892
+     - 170.460
      - 49
      - fec_data[15]
-     - 123.036
+     - 119.868
    * - 16
      - fec_data[48]
-     - 175.308
+     - 168.972
      - 50
      - fec_data[14]
-     - 121.452
+     - 118.380
    * - 17
      - fec_data[47]
-     - 173.724
+     - 167.484
      - 51
      - fec_data[13]
-     - 119.868
+     - 116.892
    * - 18
      - fec_data[46]
-     - 172.140
+     - 165.996
      - 52
      - fec_data[12]
-     - 118.284
+     - 115.404
    * - 19
      - fec_data[45]
-     - 170.556
+     - 164.508
      - 53
      - fec_data[11]
-     - 116.700
+     - 113.916
    * - 20
      - fec_data[44]
-     - 168.972
+     - 163.020
      - 54
      - fec_data[10]
-     - 115.116
+     - 112.428
    * - 21
      - fec_data[43]
-     - 167.388
+     - 161.532
      - 55
      - fec_data[9]
-     - 113.532
+     - 110.940
    * - 22
      - fec_data[42]
-     - 165.804
+     - 160.044
      - 56
      - fec_data[8]
-     - 111.948
+     - 109.452
    * - 23
      - fec_data[41]
-     - 164.220
+     - 158.556
      - 57
      - fec_data[7]
-     - 110.364
+     - 107.964
    * - 24
      - fec_data[40]
-     - 162.636
+     - 157.068
      - 58
      - fec_data[6]
-     - 108.780
+     - 106.476
    * - 25
      - fec_data[39]
-     - 161.052
+     - 155.580
      - 59
      - fec_data[5]
-     - 107.196
+     - 104.988
    * - 26
      - fec_data[38]
-     - 159.468
+     - 154.092
      - 60
      - fec_data[4]
-     - 105.612
+     - 103.500
    * - 27
      - fec_data[37]
-     - 157.884
+     - 152.604
      - 61
      - fec_data[3]
-     - 104.028
+     - 102.012
    * - 28
      - fec_data[36]
-     - 156.300
+     - 151.116
      - 62
      - fec_data[2]
-     - 102.444
+     - 100.524
    * - 29
      - fec_data[35]
-     - 154.716
+     - 149.628
      - 63
      - fec_data[1]
-     - 100.860
+     - 99.036
    * - 30
      - fec_data[34]
-     - 153.132
+     - 148.140
      - 64
      - fec_data[0]
-     - 99.276
+     - 97.548
    * - 31
      - fec_data[33]
-     - 151.548
+     - 146.652
      - 65
      - fec_word_type[1]
-     - 97.692
+     - 96.060
    * - 32
      - fec_data[32]
-     - 149.964
+     - 145.164
      - 66
      - fec_word_type[0]
-     - 96.108
+     - 94.572
    * - 33
      - fec_data[31]
-     - 148.380
+     - 143.676
      - 67
      - fec_take
-     - 94.524
+     - 93.084
    * - 34
      - fec_data[30]
-     - 146.796
+     - 142.188
      - 68
      - fec_frame_sync
-     - 92.940
+     - 91.596
 
 
 3 Outline and pins
@@ -479,7 +487,7 @@ them for release 2.0's routed layout (run r48). The order is that of release
 The outline is a rectangle with its long sides east and west. Its sizes are
 listed below, from the floorplan's outline report. The DEF of the routed
 layout gives the same die, and sign-off gives the same die and core areas
-(run r48).
+(run r54).
 
 .. list-table::
    :header-rows: 1
@@ -488,15 +496,15 @@ layout gives the same die, and sign-off gives the same die and core areas
    * - Quantity
      - Value
    * - die
-     - 150.012 um by 203.850 um (30,580 um2), origin at the lower left
+     - 150.012 um by 196.020 um (29,405 um2), origin at the lower left
        corner
    * - core
-     - 145.692 um by 199.530 um (29,070 um2)
+     - 145.692 um by 191.700 um (27,929 um2)
    * - core inset
      - 2.16 um on each side
 
 The signal pins lie on three edges as listed below, with counts from the
-routed DEF of run r48. Each pin is a shape of 0.084 um by 0.024 um at the die edge. No
+routed DEF of run r54. Each pin is a shape of 0.084 um by 0.024 um at the die edge. No
 pin lies on the south edge, where the queue memories sit.
 
 .. list-table::
@@ -527,23 +535,26 @@ pin lies on the south edge, where the queue memories sit.
 The east pins face the FEC encoder, and their order is given in
 east_pins.txt. They run from fec_data[63] at the north end down to
 fec_data[0], followed by fec_word_type[1], fec_word_type[0], fec_take and
-fec_frame_sync, 1.584 um apart. The encoder's pins should follow the same
+fec_frame_sync, 1.488 um apart. The encoder's pins should follow the same
 order, so that the bus reaches the block without crossings.
 
 
 3.1 Ratio
 ---------
 
-The core is 1.37 times as tall as it is wide, against the 1.4 that the
+The core is 1.32 times as tall as it is wide, against the 1.4 that the
 ds_mapper Specification, section 7.1, plans. The width is set by the band of
 queue memories along the south edge (6 x 16.72 um plus 3 x 14 um, with
-margin at least 143 um), which needs 145.680 um against 144.008 um from the
+margin at least 143 um), which needs 145.680 um against 141.224 um from the
 ratio. The height then follows from a starting utilization of 53% of the
-frozen netlist's 5,907.6 um2 of cells and 9,480.2 um2 of macros (52.9%, run
-r39, whose synthesized netlist the signed-off layout keeps). The outline was
-fixed at release 2.0's RTL freeze and is 7.02 um taller than release 1.1's.
-The block's sign-off goal of a die area of at most 30,600 um2 holds this
-outline, and the die of 30,580 um2 meets it (run r48).
+gated netlist's 5,318.4 um2 of cells and 9,480.2 um2 of macros (53.0%, from
+the floorplan's outline report of run r54's layout). The outline was fixed in
+the flow's settings when clock gating was turned on, and is 7.83 um lower
+than release 2.0's. Release 2.0's outline, which the same rule gave for its
+5,907.6 um2 of cells without gates (52.9%, run r39), would start the gated
+netlist at 50.9%, outside the 53% +- 1% that the floorplan accepts. The
+block's sign-off goal of a die area of at most 29,410 um2 holds this outline,
+and the die of 29,405 um2 meets it (run r54).
 
 
 3.2 Eight instances
@@ -559,8 +570,8 @@ straps and timing. The rules below follow from the abstract.
   with the north side of a channel.
 * The west, east and north edges have pins. Each needs a routing channel
   for its wires to the traffic manager, the FEC encoder and the APB, clock,
-  reset and scan nets. The east row takes 68 wires at a 1.584 um pitch,
-  the west row 89 wires between y = 90.7 um and y = 154.6 um, and the north
+  reset and scan nets. The east row takes 68 wires at a 1.488 um pitch,
+  the west row 89 wires between y = 90.7 um and y = 109.6 um, and the north
   row 104 wires on M5.
 * The supply straps of section 4 repeat every 10 um in x and y from the
   block's origin. An instance origin on the chip's 10 um strap grid lets the
@@ -583,7 +594,8 @@ channel widths, which the chip's global route must confirm.
 The block has one supply net, VDD, and one ground net, VSS. Both come out as
 straps on M8 and M9, which are the supply pins of the abstract and the
 landing points of the chip grid. The straps are listed below, from the
-abstract written by ``make handoff``. Positions are lower left edges.
+abstract that ``make handoff`` writes from run r54's layout. Positions are
+lower left edges.
 
 .. list-table::
    :header-rows: 1
@@ -595,15 +607,15 @@ abstract written by ``make handoff``. Positions are lower left edges.
      - VDD
      - VSS
    * - M9
-     - vertical, y 2.151 to 201.699 um
+     - vertical, y 2.151 to 193.869 um
      - 1.6 um
      - 14 straps, x = 8.96 um and every 10 um to 138.96 um
      - 15 straps, x = 6.36 um and every 10 um to 146.36 um
    * - M8
      - horizontal, x 2.16 to 147.852 um
      - 1.6 um
-     - 20 straps, y = 8.96 um and every 10 um to 198.96 um
-     - 20 straps, y = 6.36 um and every 10 um to 196.36 um
+     - 19 straps, y = 8.96 um and every 10 um to 188.96 um
+     - 19 straps, y = 6.36 um and every 10 um to 186.36 um
 
 The block's sign-off limits its static IR drop to 3% of the supply on each
 rail (ds_mapper Specification, section 7.5). In a hierarchy the drops of the
@@ -622,18 +634,22 @@ must budget the drop of its own grid to these straps on top of the block's
      - 3% of VDD
      - limit
    * - block's own static drop, fed over all its M9 straps, worst rail (VSS)
-     - 0.99%
-     - r48
+     - 1.05%
+     - r54
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 60.63 mW
-     - r48
+     - 56.17 mW
+     - r54
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
-4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro.
+4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.1
+has a sign-off goal of at most 58.0 mW. Because the register clocks are
+gated, the flip-flop and clock power follow how often the registers load,
+so traffic that loads them more often than the workload draws more than
+this figure.
 
 
 5 Clocks
@@ -672,19 +688,20 @@ generated clocks at the gates' outputs, as listed in the second table.
      - Defined at
      - Edges of clk_core
    * - clk_div2
-     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx3_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx5_ASAP7_75t_L)
      - 1, 2, 5: every second rising edge
    * - clk_div4
-     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx5_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 282 ps of insertion delay at SS from its clock port to
-the latest sink of the synchronous clocks, the length memory on clk_core,
-and 267 ps to 269 ps to their mean register. The figures are listed below,
-from ``make clock-report`` on release 2.0's routed layout, one mode and
-corner a session, with parasitics extracted from the routed wires (run
-r44). The latest sink is taken over the registers and the memories of each
-clock.
+The block adds about 277 ps of insertion delay at SS from its clock port to
+the latest sink of the synchronous clocks, queue bank 0 on clk_core, and
+253 ps to 255 ps to their mean register. The figures are listed below, from
+``make clock-report`` on release 2.1's routed layout, one mode and corner a
+session, with parasitics extracted from the routed wires (run r54's layout).
+The latest sink is taken over the registers and the memories of each clock,
+and the registers behind the inferred clock gates of section 5.1 are counted
+with the others.
 
 .. list-table::
    :header-rows: 1
@@ -700,47 +717,47 @@ clock.
      - FF latest (ps)
    * - clk_core
      - 1879
-     - 269.0
-     - 282.2
-     - 198.6
-     - 210.3
-     - 159.0
-     - 171.0
+     - 253.0
+     - 276.6
+     - 186.0
+     - 206.5
+     - 148.6
+     - 167.8
    * - clk_div2
      - 3891
-     - 266.8
-     - 273.3
-     - 196.7
-     - 202.6
-     - 157.0
-     - 162.6
+     - 254.5
+     - 262.3
+     - 186.3
+     - 191.9
+     - 147.9
+     - 154.0
    * - clk_div4
      - 3886
-     - 269.4
-     - 275.9
-     - 199.1
-     - 203.9
-     - 159.0
-     - 163.0
+     - 254.3
+     - 266.6
+     - 187.0
+     - 197.5
+     - 149.1
+     - 158.9
    * - pclk
      - 75
-     - 277.4
-     - 277.8
-     - 191.9
-     - 192.3
-     - 144.7
-     - 145.1
+     - 280.4
+     - 282.6
+     - 193.6
+     - 195.3
+     - 145.8
+     - 147.2
 
-The memory clock pins are clocked between 0.7 ps and 13.2 ps after the mean
-register of their clock at SS. Skew within clk_core is 42.7 ps over its
-registers and 49.6 ps with its memories, at SS, against 80 ps.
+The memory clock pins are clocked between 10.9 ps and 23.5 ps after the
+mean register of their clock at SS. Skew within clk_core is 52.1 ps over its
+registers and 52.9 ps with its memories, at SS, against 80 ps.
 
-In shift mode scan_clk passes both root muxes and reaches all 9,731
-registers and 9 memories. Its figures are listed below, from the same
-report (run r44). Skew is held to 80 ps. The tree behind the pclk root mux
-holds 75 registers, and the tree behind the core root mux holds the others
-and the memories. Their mean arrivals differ by 17.5 ps at SS and 9.4 ps at
-FF.
+In shift mode scan_clk passes both root muxes and the inferred clock gates,
+and reaches all 9,731 registers and 9 memories. Its figures are listed
+below, from the same report (run r54's layout). Skew is held to 80 ps. The
+tree behind the pclk root mux holds 75 registers, and the tree behind the
+core root mux holds the others and the memories. Their mean arrivals differ
+by 31.3 ps at SS and 1.2 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -751,25 +768,124 @@ FF.
      - TT (ps)
      - FF (ps)
    * - insertion, latest sink
-     - 305.0
-     - 220.3
-     - 176.1
+     - 328.9
+     - 230.0
+     - 181.3
    * - insertion, earliest sink
-     - 251.4
-     - 182.2
-     - 143.1
+     - 264.9
+     - 188.8
+     - 146.2
    * - mean register arrival
-     - 287.2
-     - 208.1
-     - 163.3
+     - 295.6
+     - 210.1
+     - 161.9
    * - skew, registers and memories
-     - 53.6
-     - 38.2
-     - 33.0
+     - 64.0
+     - 41.2
+     - 35.0
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
 against those of the block.
+
+
+5.1 Register clock gates
+------------------------
+
+Synthesis turns the load enables of the registers into 747 integrated clock
+gates of the kit, without a change of the RTL (ds_mapper Specification,
+section 2.4), and 7,071 registers of the layout lie behind them. A gate
+passes its clock only in the cycles in which its registers load. The
+synchronous resets are terms of the enables, so the gates open in reset and
+the reset sequence of section 7 is unchanged. The divider gates of section 5
+are not touched. The inferred gates of the three core clocks lie behind
+them, and those of pclk behind the pclk root mux.
+
+The clock tree builder hangs each gate on its tree in place of a leaf
+buffer, near the middle of its registers. A gate clocks up to 12 registers,
+10 at the median. 745 gates drive their registers directly, and
+clockgate$_1 and clockgate$_7 drive their 12 registers each through leaf
+buffers of their own. Synthesis maps every gate to ICGx2 RVT, and the layout
+resizes them, so the hand-off netlist holds them as 12 cell types from ICGx1
+to ICGx8DC, 710 of them LVT and 37 RVT. The gates are listed by clock below
+(run r54's layout). The arrivals at their clock pins were read in a timing
+session of the clock report's kind, with the parasitics of ``make
+gating-report``, and no make target reports them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 20 20 32
+
+   * - Clock
+     - Gates
+     - Registers behind a gate
+     - Registers without a gate
+     - Arrival at the gates' clock pins, SS (ps)
+   * - clk_core
+     - 143
+     - 1,591
+     - 288
+     - 186.7 to 238.4
+   * - clk_div2
+     - 240
+     - 1,852
+     - 2,039
+     - 216.3 to 226.2
+   * - clk_div4
+     - 361
+     - 3,594
+     - 292
+     - 213.1 to 228.1
+   * - pclk
+     - 3
+     - 34
+     - 41
+     - 252.6 to 252.7
+
+A gate adds 19.6 ps to 40.7 ps at SS between its clock pin and its
+registers. The registers behind the gates arrive with the others, and the
+mean arrival of the gated registers of each clock lies within 1.7 ps of the
+mean register arrival of section 5 at SS. The insertion and skew figures of
+section 5 include them.
+
+The test enable of every gate is scan_en, through the scan_en buffer tree,
+so in shift mode every gate passes scan_clk (section 8).
+
+The hand-off views already hold the gates. Both netlists and ds_mapper.spef
+contain them, the timing models are written from the layout with them, and
+the handed-over constraints need no line for them in functional mode. The
+shift files leave their test enables free (section 2.2). A chip that times
+the block flat in shift mode must do the same, or use a timer that passes a
+clock through a gate whose test enable is held at 1 (section 6).
+
+The timer checks the enable pin of every gate against its clock pin, for
+setup and hold. ``make gating-report`` times these checks on the routed
+layout, one functional session a corner, and fails on a gate without both
+checks or on a slack below 0 ps. Every one of the 747 gates has both checks
+at SS, TT and FF, and the worst slacks are listed below (run r54).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock gating check
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - setup, worst gate
+     - +279.9
+     - +491.7
+     - +605.6
+   * - hold, worst gate
+     - +106.3
+     - +71.7
+     - +51.0
+
+The worst setup check at SS is that of clockgate$_13, enabled from
+u_ingress.read_pointer[1]. The worst hold check at SS is that of
+clockgate$_745, one of the three pclk gates, on a path from the penable
+port. The APB input budget of section 6 therefore holds at these gates as at
+the registers.
 
 
 6 Constraints
@@ -835,7 +951,7 @@ get what remains of each period.
      - scan_clk
 
 The mean arrivals from which sign-off counts the budgets are listed below
-(run r48). The handed-over SDC resolves each budget against the register
+(run r54). The handed-over SDC resolves each budget against the register
 closest to them (section 2.2).
 
 .. list-table::
@@ -849,29 +965,29 @@ closest to them (section 2.2).
      - FF (ps)
    * - clk_core
      - func
-     - 272.3
-     - 201.4
-     - 161.5
+     - 255.6
+     - 188.0
+     - 150.3
    * - clk_div2
      - func
-     - 270.1
-     - 199.3
-     - 159.3
+     - 255.4
+     - 187.0
+     - 148.5
    * - clk_div4
      - func
-     - 272.4
-     - 201.6
-     - 161.1
+     - 255.8
+     - 188.0
+     - 150.0
    * - pclk
      - func
-     - 277.1
-     - 191.4
-     - 144.4
+     - 280.6
+     - 193.5
+     - 145.7
    * - scan_clk
      - shift
-     - 289.7
-     - 210.0
-     - 165.0
+     - 298.8
+     - 212.3
+     - 163.7
 
 The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output, at every port.
@@ -881,7 +997,8 @@ one destination with 64-byte frames the block runs at full rate for a
 credit-to-beat delay of at most 9 core cycles, from the cycle in which
 credit_valid returns a credit to the cycle in which the beat that uses it is
 presented (ds_mapper Interface, section 3.2). At 12 cycles it fills 99.22%
-of that destination's allocation (run r40).
+of that destination's allocation (run r40, on the RTL that release 2.1
+keeps).
 
 The chip's SDC must keep the following rules for a flat run and for the
 block's registers:
@@ -897,7 +1014,11 @@ block's registers:
 * rst_n and presetn are bounded by one period of clk_core and pclk, without
   a hold check (section 7).
 * scan_mode and scan_en are held at 0 by case analysis in functional mode and
-  at 1 in shift mode.
+  at 1 in shift mode. In shift mode a timer that passes no clock through a
+  gate whose test enable is held at 1, as OpenSTA, needs scan_en held at the
+  test enables of the scan flops rather than at its port, as the shift files
+  do (section 2.2). Held at the port, it stops scan_clk at the 747 inferred
+  gates.
 
 
 7 Resets
@@ -969,17 +1090,19 @@ The block has eight scan chains, each from scan_in[k] to scan_out[k] for k
 from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
 Specification, section 8.1). scan_en drives a buffer tree inside the block,
-so the chip drives it as one pin, whose load is given in the timing models.
-It also drives the test enable of every clock gate that synthesis infers, and
-the shift files time it there with the budget of the scan inputs (section
-2.2).
+so the chip drives it as one pin, whose load is given in the timing models
+(10.95 fF at TT). It also drives the test enable of each of the 747 clock
+gates that synthesis infers, and the shift files time it there with the
+budget of the scan inputs (section 2.2).
 
 The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths in release 2.0's layout (run
-r48) are listed below.
+build/scan_stitch/chains.txt. The lengths in release 2.1's layout (run
+r54) are listed below. The eight chains hold 9,721 scan flops, in an order
+that the stitch stage takes from the placement, so the chip's scan patterns
+must be generated from release 2.1's netlist (section 12).
 
 .. list-table::
    :header-rows: 1
@@ -999,20 +1122,27 @@ r48) are listed below.
 9 Sign-off status
 =================
 
-Release 2.0, the current design, is signed off by the three runs below.
+Release 2.1, the current design, is signed off by the three runs below.
 
 * The whole sign-off run on its layout, with ``--record``, ended SIGNOFF
   PASS with 28 checks passed, and frozen, antenna, rebuilt, levels, faults
-  and record not applicable (run r48).
-* ``make signoff`` from a clean checkout of the release commit rebuilt the
-  layout and the hand-off views, read the views back, proved the hand-off
-  netlist equal to the RTL, and ran the project's own checks and the
-  sign-off command (run r49).
-* ``signoff run --release`` on that build applied the release bars (run
-  r50).
+  and record not applicable (run r54).
+* ``make signoff`` from a clean checkout of the release commit rebuilds the
+  layout and the hand-off views, reads the views back, proves the hand-off
+  netlist equal to the RTL, and runs the project's own checks, among them
+  the gating report and the gating table, and the sign-off command (run
+  r55).
+* ``signoff run --release`` on that build applies the release bars (run
+  r56).
 
-The die-area goal holds release 2.0's outline, at most 30,600 um2 against
-the 30,580 um2 of its die (run r48).
+The goals of release 2.1 hold its outline and its power: a die area of at
+most 29,410 um2 against the 29,405 um2 of its die, and a power at the
+workload of at most 58.0 mW against 56.17 mW (run r54).
+
+Release 2.0 (commit 77fe028) stays signed off. Its whole sign-off run with
+``--record`` ends SIGNOFF PASS (run r48), as do ``make signoff`` from a clean
+checkout of its release commit (run r49) and the release run on that build
+(run r50). Section 12 lists what changed against it.
 
 Release 1.1 (commit c6be7c3) stays signed off. Its sign-off run from a clean
 checkout ends SIGNOFF PASS (run r26), as does the release run on the same
@@ -1037,7 +1167,8 @@ Release 1.2 changed the scheduler by an ECO on the routed layout of release
 ended SIGNOFF OPEN on the mutants bar (run r35), so it was never signed off.
 Release 2.0 replaces it. The scheduler rules of the ECO are carried in the
 RTL (ds_mapper Specification, sections 10.10 to 10.12), and the block is
-synthesized and laid out again in the taller outline of section 3.
+synthesized and laid out again in the taller outline of release 2.0
+(section 11).
 
 The ECO, its scripts and its sign-off configuration are no longer in the
 tree, so release 1.2's views are built from commit 174224a. In a clean
@@ -1083,7 +1214,7 @@ sees against release 1.1 are listed below, from run r33.
      - 1.08 %
      - 1.08 %
 
-The credit pins of release 2.0 behave as in release 1.1, except which
+The credit pins of releases 2.0 and 2.1 behave as in release 1.1, except which
 credit carries a frame slot, which the ds_mapper Interface, section 3.2,
 leaves open and bounds for a frame that is sent while still open. A traffic
 manager that counts slots needs no change.
@@ -1287,3 +1418,270 @@ corner, and defines a clock at the output of each clock gate in shift mode
 (section 2.2). Each file is read back in OpenSTA in a session of its own,
 and ``make handoff`` fails on a slack more than 2.0 ps above sign-off's
 (section 2.3).
+
+
+12 Changes against release 2.0
+==============================
+
+Release 2.1 keeps release 2.0's RTL, ports, pin edges and layers, east pin
+order and supply grid. Synthesis gates the register clocks, and the block is
+laid out again in an outline 7.83 um lower. The changes that a chip sees are
+listed below. Release 2.0's figures come from its layout of run r48 (final
+DEF with SHA-256 e7965dac...) and the hand-off views built from it, and
+release 2.1's from the layout of run r54 (final DEF with SHA-256
+306209b7...) and its hand-off views, unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.0
+     - Release 2.1
+   * - die
+     - 150.012 um by 203.850 um (30,580 um2)
+     - 150.012 um by 196.020 um (29,405 um2)
+   * - core
+     - 145.692 um by 199.530 um (29,070 um2)
+     - 145.692 um by 191.700 um (27,929 um2)
+   * - east pins, centres
+     - y = 92.940 um to 199.068 um, 1.584 um apart
+     - y = 91.596 um to 191.292 um, 1.488 um apart
+   * - east pin order
+     - fec_data[63] at the north end to fec_frame_sync
+     - unchanged
+   * - west pins, centres
+     - y = 90.732 um to 154.572 um
+     - y = 90.732 um to 109.644 um, 63 of 89 moved
+   * - north pins
+     - y = 203.808 um
+     - y = 195.978 um, 82 of 104 moved in x
+   * - register clock gates
+     - none
+     - 747 inferred gates in the clock trees, 7,071 registers behind them
+   * - clock-tree buffers
+     - 495
+     - 264
+   * - scan chains
+     - chains 0 to 6 of 1,215 flops, chain 7 of 1,216
+     - same lengths and polarities, flops in another order
+   * - power at the workload, TT
+     - 60.63 mW
+     - 56.17 mW
+   * - of it in the memories
+     - 49.28 mW, 81%
+     - 49.30 mW, 88%
+   * - static IR drop, worst rail
+     - 0.99% (VSS)
+     - 1.05% (VSS)
+   * - M8 supply straps
+     - 20 VDD, 20 VSS
+     - 19 VDD, 19 VSS
+   * - M9 supply straps
+     - 14 VDD, 15 VSS, y = 2.151 um to 201.699 um
+     - 14 VDD, 15 VSS, y = 2.151 um to 193.869 um
+   * - abstract
+     - 150.012 um by 203.850 um, 263 pins, obstructions on M1 to M7
+     - 150.012 um by 196.020 um, 263 pins, obstructions on M1 to M7
+   * - hand-off netlist
+     - 45,586 cells, 80,098 fill, decap and tap cells more
+     - 36,274 cells, 71,555 fill, decap and tap cells more
+   * - hand-off constraints
+     - six files, gate clocks in shift mode, scan_en held at its port
+     - six files, gate clocks in shift mode, scan_en held at the 9,721
+       scan flops, inferred gates free
+   * - read-back against sign-off
+     - equal in functional mode, shift setup at most 1.1 ps above (run
+       r49)
+     - equal in functional mode, shift hold at most 0.9 ps above, shift
+       setup below sign-off on the gating checks of scan_en
+
+The clock figures of both releases at SS are listed below, in ps.
+Insertion runs to the latest register or memory of each clock, and skew is
+taken over both. They come from ``make clock-report`` on each routed layout,
+for release 2.0 in run r44 and for release 2.1 on run r54's layout. The port
+arrival is the mean arrival from which sign-off counts the port budgets
+(section 6), from runs r48 and r54.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Insertion, 2.0
+     - Insertion, 2.1
+     - Skew, 2.0
+     - Skew, 2.1
+     - Port arrival, 2.0
+     - Port arrival, 2.1
+   * - clk_core
+     - 282.2
+     - 276.6
+     - 49.6
+     - 52.9
+     - 272.3
+     - 255.6
+   * - clk_div2
+     - 273.3
+     - 262.3
+     - 11.7
+     - 16.1
+     - 270.1
+     - 255.4
+   * - clk_div4
+     - 275.9
+     - 266.6
+     - 12.1
+     - 19.8
+     - 272.4
+     - 255.8
+   * - pclk
+     - 277.8
+     - 282.6
+     - 0.8
+     - 4.3
+     - 277.1
+     - 280.6
+   * - scan_clk, shift
+     - 305.0
+     - 328.9
+     - 53.6
+     - 64.0
+     - 289.7
+     - 298.8
+
+Outline. The core keeps the width that the band of queue memories sets and
+is 7.83 um lower, because the gated netlist has 5,318.4 um2 of cells against
+5,907.6 um2 (section 3.1). The die shrinks by 1,175 um2. In a column of
+instances at a y pitch of 220 um (section 3.2), the channel above each
+instance widens from 16.15 um to 23.98 um.
+
+Pin positions. Every pin stays on its edge and layer. The east pins are
+spread evenly from the queue band to the north corner, so the lower edge
+narrows their pitch to 1.488 um, that of release 1.1. fec_data[63] moves
+7.776 um south and fec_frame_sync 1.344 um south. The west and north pins
+are placed by the layout tool's pin placer within their edges, after the
+netlist. On the west edge s_axis_tdata keeps y = 90.732 um to 96.780 um, with
+46 of its 64 pins moved by at most 3.84 um, and s_axis_tdest, s_axis_tkeep,
+s_axis_tlast and s_axis_tvalid follow up to y = 98.412 um. s_axis_tready and
+credit_valid no longer stand alone at the north end of the row.
+s_axis_tready moves 56.160 um south to y = 98.316 um, and credit_valid
+45.696 um south to y = 108.876 um, among credit_frame and credit_dest, which
+move up to 4.9 um north to y = 107.052 um to 109.644 um. The north pins fall
+7.83 um with the edge. Of the 82 that also move in x, 73 move by at most
+2.4 um. clk_core moves 10.464 um east to x = 52.620 um, next to pclk and
+scan_clk, and scan_out[7:0] move 24.4 um to 40.4 um east, to x = 64.620 um
+to 65.196 um and scan_out[7] to x = 79.596 um. scan_in, scan_en, psel,
+paddr[1:0], prdata[6] and nine of the pwdata pins keep their x. The chip
+must take every pin position from release 2.1's abstract.
+
+East pin order. Both east_pins.txt files list the same 68 pins in the same
+order, so the FEC encoder's pin order needs no change.
+
+Clocks. The 747 inferred gates stand in the clock trees in place of leaf
+buffers (section 5.1), and the trees hold 264 clock buffers against 495
+(``make gating-table``, run r54). At SS the three core clocks reach their mean
+register 12.3 ps to 16.0 ps earlier, and their port arrivals move 14.7 ps to
+16.7 ps earlier, that of pclk 3.5 ps later and that of scan_clk 9.1 ps later.
+The chip's registers that talk to the block should follow them. Insertion to
+the latest sink falls by 5.6 ps to 11.0 ps on the three core clocks and rises
+by 4.8 ps on pclk, and skew within each clock rises by 3.3 ps to 7.7 ps,
+within 80 ps. The memory clock pins lie 10.9 ps to 23.5 ps after the register
+mean of their clock, against 0.7 ps to 13.2 ps, and the memory pins differ
+from the registers that drive and capture them by at most 25.3 ps (queue read
+data to clk_div2), against 16.9 ps. In shift mode scan_clk passes the inferred
+gates, and its insertion rises by 23.9 ps and its skew by 10.4 ps.
+
+Scan chains. The eight chains keep their ports, lengths and polarities, so
+chains 0 to 6 still invert at scan_out (section 8). The stitch stage orders
+the flops by their new placement. Of the 9,721 scan flops, 5,973 stay in
+the same chain and 35 keep their position in it, as the hand-off netlists
+of both layouts show. The chip's scan patterns must be generated again from
+release 2.1's netlist.
+
+Power. The power at the workload falls by 4.460 mW. Its classes are listed
+below, from ``make gating-table`` with the power table of run r54, beside
+the power check on run r48's layout, in mW at TT. The power table holds the
+memories' Liberty power, and the sign-off figure adds the power that the
+configuration states for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 2.0
+     - Release 2.1
+     - Change
+   * - memories, Liberty
+     - 22.882
+     - 22.900
+     - +0.018
+   * - memories, stated power
+     - 26.400
+     - 26.400
+     - 0
+   * - flip-flops
+     - 6.607
+     - 3.022
+     - -3.584
+   * - clock-tree buffers
+     - 2.900
+     - 1.894
+     - -1.006
+   * - clock gates, inferred
+     - 0
+     - 0.350
+     - +0.350
+   * - clock gates, divider
+     - 0.008
+     - 0.007
+     - -0.001
+   * - other logic
+     - 1.831
+     - 1.594
+     - -0.237
+   * - total
+     - 60.627
+     - 56.167
+     - -4.460
+
+The flip-flops draw less because their clocks stop while they hold, and the
+clock-tree buffers because fewer of them drive the leaves. The other logic
+loses the enable multiplexers. The memories take about the same in both
+releases, so their share rises from 81% to 88%. The goal of release 2.1, at
+most 58.0 mW, holds.
+
+Supply. The power grid keeps the width, pitch and offset of every layer, which
+the flow configuration sets alike at commit 77fe028 and at commit 4ed1fd5. The
+M9 straps stand at the same x positions and are 7.83 um shorter. The lower
+core loses the top strap of each net on M8, at y = 198.96 um (VDD) and 196.36
+um (VSS), so 19 of each remain. The straps of both releases are counted in
+their abstracts in the same way, one shape a strap. The chip's grid lands on
+the same 10 um strap grid. The static drop rises to 1.05% on VSS and 0.97% on
+VDD, against 0.99% and 0.89% in release 2.0, far below the limit of 3%.
+
+Abstract. Both abstracts hold the same 263 pins with the same directions
+and layers: 157 signal pins on M4, 104 on M5, and VDD and VSS on M8 and M9.
+Both block M1 to M7 over the whole die. Only the size and the pin positions
+differ.
+
+Hand-off files. ds_mapper.v holds 36,274 instances of kit cells and macros
+against 45,586, the 747 inferred gates among them, and ds_mapper_pg.v
+71,555 fill, decap and tap cells more against 80,098. The timing models give
+scan_en a load of 10.95 fF at TT against 6.50 fF, because it also drives the
+gates' test enables. The six constraint files keep their form. In shift mode
+they hold scan_en at 1 at the test enables of the 9,721 scan flops instead
+of at its port, leave the test enables of the inferred gates free, and give
+scan_en the input delays of scan_in[0], so that it is timed at each gate
+(section 2.2). Release 2.0's shift files, read with release 2.1's netlist in
+OpenSTA, would leave the registers behind the inferred gates without a
+clock.
+
+Read-back against sign-off. In functional mode the read-back equals the
+sign-off in both releases. In shift mode the hold slack lies between 0.9 ps
+above and 4.1 ps below the sign-off, against 0.2 ps above and 3.3 ps below
+in release 2.0. The shift setup slack lies 48.5 ps to 112.0 ps below the
+sign-off, where release 2.0's lay up to 1.1 ps above it, because the
+read-back's worst shift setup check is now the clock gating check of scan_en
+at an inferred gate, which sign-off does not make (section 2.3).
