@@ -12,8 +12,9 @@ Clock trees
 ===========
 
 The tree builder hangs each inferred gate on the tree as a sink, in place of
-a leaf buffer, and builds nothing below it: every one of the 747 gates
-drives its registers directly (10 a gate at the median, 12 at most), and
+a leaf buffer, and mostly builds nothing below it: 745 of the 747 gates
+drive their registers directly and two (clockgate$_1 and clockgate$_7) through
+a leaf buffer (10 registers a gate at the median, 12 at most), and
 stands 2.9 um from the middle of its registers' box at the median (14.7 um
 at most). Gated and free registers of a clock arrive alike: at SS the mean of
 the gated registers of each unit lies within 10 ps of its free ones

@@ -33,7 +33,7 @@ at 4 threads with the later shift-stage stop gives the same DEF). The record
      - 30,580
    * - synthesized cells
      - 31,749
-     - 40,302
+     - 40,293
    * - routed wire (um)
      - 283,526
      - 305,223
