@@ -674,22 +674,23 @@ test-scan-gates: $(call STAGE_DB,global_place)
 
 .PHONY: test-scan-gates
 
-# The route stage on the placed layout with an overflow limit of 0 must stop
-# after the first global route, for its overflow, before detailed routing.
-# The layout tool needs some overflow left there, which the band leaves (4
-# tracks at placement seed 1).
-ROUTE_GATE_DIR := $(BUILD_DIR)/route_gate
+# The route stage on the placed layout with an overflow limit under its count
+# must stop after the first global route, for its overflow, before detailed
+# routing. Release 2.0's band left 4 tracks there and the case took a limit of
+# 0; release 2.1's placed layout leaves none (run r52), so it takes -1.
+ROUTE_GATE_DIR   := $(BUILD_DIR)/route_gate
+ROUTE_GATE_LIMIT := -1
 
 test-route-gate: $(call STAGE_DB,shift_hold)
 	@rm -rf $(ROUTE_GATE_DIR) && mkdir -p $(ROUTE_GATE_DIR)
 	@ln -s $(abspath $(BUILD_DIR)/shift_hold) $(ROUTE_GATE_DIR)/shift_hold
-	@if BUILD_DIR=$(ROUTE_GATE_DIR) ROUTE_OVERFLOW_LIMIT=0 $(call layout,flow/route.tcl) > $(ROUTE_GATE_DIR)/route.log 2>&1; then \
-	    echo "FAIL test-route-gate: the route stage passed an overflow limit of 0"; exit 1; fi
-	@grep -q 'route: first global route overflow [1-9][0-9]* tracks is over the limit of 0' $(ROUTE_GATE_DIR)/route.log || \
+	@if BUILD_DIR=$(ROUTE_GATE_DIR) ROUTE_OVERFLOW_LIMIT=$(ROUTE_GATE_LIMIT) $(call layout,flow/route.tcl) > $(ROUTE_GATE_DIR)/route.log 2>&1; then \
+	    echo "FAIL test-route-gate: the route stage passed an overflow limit of $(ROUTE_GATE_LIMIT)"; exit 1; fi
+	@grep -q -- 'route: first global route overflow [0-9][0-9]* tracks is over the limit of $(ROUTE_GATE_LIMIT)' $(ROUTE_GATE_DIR)/route.log || \
 	    { echo "FAIL test-route-gate: no overflow stop reported"; tail -5 $(ROUTE_GATE_DIR)/route.log; exit 1; }
 	@! test -e $(ROUTE_GATE_DIR)/route/ds_mapper.odb || \
 	    { echo "FAIL test-route-gate: the stage wrote a routed layout"; exit 1; }
-	@echo "PASS test-route-gate: an overflow limit of 0 stopped the route stage before detailed routing"
+	@echo "PASS test-route-gate: an overflow limit of $(ROUTE_GATE_LIMIT) stopped the route stage before detailed routing"
 
 .PHONY: test-route-gate
 

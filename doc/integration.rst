@@ -19,7 +19,7 @@ Specification, section 2.4) and is laid out in a lower outline. Its figures
 come from the routed layout that the whole sign-off run r54 judged (final DEF
 with SHA-256 306209b7...), and from the views that ``make handoff`` writes
 from that layout. The release commit is signed off again from a clean
-checkout by runs r55 and r56. Each figure names the run or report that gave
+checkout by runs r56 and r57. Each figure names the run or report that gave
 it, and section 12 lists what changed against release 2.0.
 
 
@@ -1131,9 +1131,9 @@ Release 2.1, the current design, is signed off by the three runs below.
   layout and the hand-off views, reads the views back, proves the hand-off
   netlist equal to the RTL, and runs the project's own checks, among them
   the gating report and the gating table, and the sign-off command (run
-  r55).
-* ``signoff run --release`` on that build applies the release bars (run
   r56).
+* ``signoff run --release`` on that build applies the release bars (run
+  r57).
 
 The goals of release 2.1 hold its outline and its power: a die area of at
 most 29,410 um2 against the 29,405 um2 of its die, and a power at the

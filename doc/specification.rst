@@ -1953,7 +1953,8 @@ checks are listed below in the order in which make signoff runs them.
        routing layers
      - section 7
    * - test-route-gate
-     - the route stage on the placed layout with an overflow limit of 0
+     - the route stage on the placed layout with an overflow limit under its
+       count (-1 tracks, as release 2.1's layout leaves none)
      - stops after the first global route, no routed layout
    * - test-scan-gates
      - the scan stitching stage with one inferred clock gate left on its

@@ -586,3 +586,14 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 15,893.2
      - r54_record_signoff.rst
+   * - r55
+     - 3ad5bf8
+     - make signoff from a clean checkout (SIGNOFF PASS, record judged; own
+       checks 29 passed, the route gate's failing form failed)
+     - +72.2
+     - 0
+     - +12.6 (both modes)
+     - 0
+     - 0
+     - 15,893.2
+     - r55_release_signoff_route_gate.rst
