@@ -18,9 +18,9 @@ release 2.0's RTL, gates the register clocks in synthesis (ds_mapper
 Specification, section 2.4) and is laid out in a lower outline. Its figures
 come from the routed layout that the whole sign-off run r54 judged (final DEF
 with SHA-256 306209b7...), and from the views that ``make handoff`` writes
-from that layout. The release commit is signed off again from a clean
-checkout by runs r56 and r57. Each figure names the run or report that gave
-it, and section 12 lists what changed against release 2.0.
+from that layout. The release commit, 0871f37, is signed off again from a
+clean checkout by runs r56 and r57. Each figure names the run or report that
+gave it, and section 12 lists what changed against release 2.0.
 
 
 2 Views

@@ -597,3 +597,24 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 15,893.2
      - r55_release_signoff_route_gate.rst
+   * - r56
+     - 0871f37
+     - make signoff of release 2.1 at the release commit from a clean
+       checkout, record judged (SIGNOFF PASS, 30 own checks passing)
+     - +72.2
+     - 0
+     - +12.6 (both modes)
+     - 0
+     - 0
+     - 15,893.2
+     - r56_release_signoff.rst
+   * - r57
+     - 0871f37
+     - release bars on the r56 build (SIGNOFF PASS)
+     - +72.2
+     - 0
+     - +12.6 (both modes)
+     - 0
+     - 0
+     - 15,893.2
+     - r57_release.rst
