@@ -98,14 +98,3 @@ reason = "held on the pclk side while the request is up, taken on the clk_div4 s
 scheme = "qualified"
 from   = ["u_apb_regs.response_data", "u_apb_regs.response_error"]
 reason = "held on the clk_div4 side while the acknowledge is up, taken on the pclk side after the synchronized acknowledge"
-
-# ----------------------------------------------------------------------------
-# Goals of this release
-# ----------------------------------------------------------------------------
-# Outline of release 2.1 at its netlist freeze: the 53 % starting utilization
-# of the gated netlist (cells 5,318.4 um2, macros 9,480.2 um2) gives a core of
-# 145.692 x 191.700 um in a die of 150.012 x 196.020 um (29,405.4 um2). The
-# limit is that die area rounded up to ten.
-[[goal]]
-figure = "die_area_um2"
-max = 29410
