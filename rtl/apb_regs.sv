@@ -59,9 +59,15 @@ module apb_regs #(
   localparam logic [9:0] WORD_STATUS      = 10'h003;
   localparam logic [9:0] WORD_DROP_BEATS  = 10'h004;
   localparam logic [9:0] WORD_DROP_FRAMES = 10'h005;
+  localparam logic [9:0] WORD_ID          = 10'h006;
 
   localparam logic [17:0] FRAME_WORDS_RESET = 18'd132812;
   localparam int          MIN_ALLOC         = 8;
+
+  // Identification
+  localparam logic [15:0] BLOCK_CODE        = 16'h5D4D;
+  localparam logic [3:0]  BASE_REVISION     = 4'd1;
+  localparam logic [3:0]  METAL_REVISION    = 4'h0;
 
   // --------------------------------------------------------------------------
   // APB side (pclk)
@@ -172,6 +178,7 @@ module apb_regs #(
   logic        overrun;
   logic [31:0] drop_beats;
   logic [31:0] drop_frames;
+  logic [31:0] identification;
 
   assign command_word  = command_addr[11:2];
   assign command_map   = command_addr[11:10] == 2'b01;
@@ -184,7 +191,8 @@ module apb_regs #(
                        | (command_word == WORD_SUPERFRAME)
                        | (command_word == WORD_STATUS)
                        | (command_word == WORD_DROP_BEATS)
-                       | (command_word == WORD_DROP_FRAMES);
+                       | (command_word == WORD_DROP_FRAMES)
+                       | (command_word == WORD_ID);
 
   always_comb begin
     case (command_word)
@@ -194,6 +202,7 @@ module apb_regs #(
       WORD_STATUS:      command_rdata = {23'd0, overrun, 5'd0, active_page, map_valid, swap_pending};
       WORD_DROP_BEATS:  command_rdata = drop_beats;
       WORD_DROP_FRAMES: command_rdata = drop_frames;
+      WORD_ID:          command_rdata = identification;
       default:          command_rdata = 32'd0;
     endcase
   end
@@ -205,7 +214,24 @@ module apb_regs #(
   assign map_rd_index  = command_addr[9:2];
   assign map_wr_data   = {command_wdata[22], 9'd0, command_wdata[21:0]};
   assign command_done  = command_valid & ~map_reading & ~(command_map & map_busy & ~(command_write & ~map_entry_ok));
-  assign command_error = ~command_known | (command_map & command_write & ~map_entry_ok);
+  assign command_error = ~command_known | (command_map & command_write & ~map_entry_ok)
+                       | ((command_word == WORD_ID) & command_write);
+
+  // --------------------------------------------------------------------------
+  // Identification
+  // --------------------------------------------------------------------------
+  // Each metal-revision bit is a net from its own pair of ties, kept through
+  // synthesis and layout, so that a metal-only change can move it to the
+  // other tie.
+  (* keep *) logic [3:0] metal_revision;
+
+  for (genvar i = 0; i < 4; i++) begin : gen_metal_revision
+    cell_tie_bit #(.VALUE(METAL_REVISION[i])) u_tie (
+      .tie (metal_revision[i])
+    );
+  end
+
+  assign identification = {BLOCK_CODE, 8'(NUM_DEST), BASE_REVISION, metal_revision};
 
   // --------------------------------------------------------------------------
   // Handshake sequence

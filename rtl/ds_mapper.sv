@@ -483,4 +483,37 @@ module ds_mapper #(
     .frame_sync_div4 (frame_sync_div4)
   );
 
+  // --------------------------------------------------------------------------
+  // Spare cells
+  // --------------------------------------------------------------------------
+  // One group for each tile of the standard-cell area and one beside the APB
+  // registers, the output stage, the east take and frame-sync registers and
+  // the ingress. Each group's flip-flops take the clocks of the logic around
+  // its site.
+  cell_spare_group spare_u00     (.clk_a (clk_div2),        .clk_b (clk_core_gated));
+  cell_spare_group spare_u01     (.clk_a (clk_div2),        .clk_b (clk_core_gated));
+  cell_spare_group spare_u02     (.clk_a (clk_div2),        .clk_b (clk_div4));
+  cell_spare_group spare_u03     (.clk_a (clk_core_gated),  .clk_b (clk_div2));
+  cell_spare_group spare_u04     (.clk_a (clk_core_gated),  .clk_b (clk_div4));
+  cell_spare_group spare_u10     (.clk_a (clk_div2),        .clk_b (clk_div4));
+  cell_spare_group spare_u11     (.clk_a (clk_div2),        .clk_b (clk_div4));
+  cell_spare_group spare_u12     (.clk_a (clk_div4),        .clk_b (clk_div2));
+  cell_spare_group spare_u13     (.clk_a (clk_div4),        .clk_b (clk_div4));
+  cell_spare_group spare_u14     (.clk_a (clk_div4),        .clk_b (clk_core_gated));
+  cell_spare_group spare_u20     (.clk_a (clk_div2),        .clk_b (clk_core_gated));
+  cell_spare_group spare_u21     (.clk_a (clk_div4),        .clk_b (pclk_root));
+  cell_spare_group spare_u22     (.clk_a (clk_div4),        .clk_b (pclk_root));
+  cell_spare_group spare_u23     (.clk_a (clk_div4),        .clk_b (clk_div4));
+  cell_spare_group spare_u24     (.clk_a (clk_div4),        .clk_b (clk_core_gated));
+  cell_spare_group spare_c00     (.clk_a (clk_div2),        .clk_b (clk_core_gated));
+  cell_spare_group spare_c01     (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
+  cell_spare_group spare_c10     (.clk_a (clk_core_gated),  .clk_b (clk_div2));
+  cell_spare_group spare_c11     (.clk_a (clk_div4),        .clk_b (clk_div2));
+  cell_spare_group spare_c20     (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
+  cell_spare_group spare_c21     (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
+  cell_spare_group spare_apb     (.clk_a (clk_div4),        .clk_b (pclk_root));
+  cell_spare_group spare_output  (.clk_a (clk_core_gated),  .clk_b (clk_div2));
+  cell_spare_group spare_east    (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
+  cell_spare_group spare_ingress (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
+
 endmodule

@@ -2,6 +2,8 @@ rtl/cells/cell_clock_gate.sv
 rtl/cells/cell_clock_mux.sv
 rtl/cells/cell_sync.sv
 rtl/cells/cell_sync_reset.sv
+rtl/cells/cell_spare_group.sv
+rtl/cells/cell_tie_bit.sv
 rtl/cells/cell_sram_256x128.sv
 rtl/cells/cell_sram_256x32.sv
 rtl/clock_reset.sv
