@@ -43,7 +43,13 @@ module cell_spare_group (
   // Complex gates
   (* keep *) AOI22xp33_ASAP7_75t_R u_aoi22_0 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
   (* keep *) OAI22xp33_ASAP7_75t_R u_oai22_0 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
+  (* keep *) AOI22xp33_ASAP7_75t_R u_aoi22_1 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
+  (* keep *) OAI22xp33_ASAP7_75t_R u_oai22_1 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
   (* keep *) AO21x1_ASAP7_75t_R    u_ao21_0 (.A1 (tie_low), .A2 (tie_low), .B (tie_low), .Y ());
+  (* keep *) AO21x1_ASAP7_75t_R    u_ao21_1 (.A1 (tie_low), .A2 (tie_low), .B (tie_low), .Y ());
+  (* keep *) OA21x2_ASAP7_75t_R    u_oa21_0 (.A1 (tie_low), .A2 (tie_low), .B (tie_low), .Y ());
+  (* keep *) OA22x2_ASAP7_75t_R    u_oa22_0 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
   (* keep *) AO32x1_ASAP7_75t_R    u_ao32_0 (.A1 (tie_low), .A2 (tie_low), .A3 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
+  (* keep *) XOR2xp5_ASAP7_75t_R   u_xor2_0 (.A (tie_low), .B (tie_low), .Y ());
 
 endmodule
