@@ -92,7 +92,7 @@ endef
 
 STAGE_DB = $(BUILD_DIR)/$(1)/ds_mapper.odb
 
-$(eval $(call stage,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_BASE) $(SDC_FUNC)))
+$(eval $(call stage,floorplan,$(NETLIST) flow/floorplan.tcl flow/pins_release_2_1.tsv $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,scan_swap,$(call STAGE_DB,floorplan) flow/scan_swap.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,pdn,$(call STAGE_DB,scan_swap) flow/pdn.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,global_place,$(call STAGE_DB,pdn) flow/global_place.tcl $(FLOW_BASE) $(SDC_FUNC)))

@@ -40,7 +40,8 @@ set small_master        fakeram7_256x32
 # ----------------------------------------------------------------------------
 set pin_layer_side      M4
 set pin_layer_top       M5
-set pin_corner_keepout  4.0
+set pin_table           [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) :
+                               [file join [file dirname [info script]] pins_release_2_1.tsv]}]
 
 # ----------------------------------------------------------------------------
 # Power grid

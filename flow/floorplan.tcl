@@ -205,45 +205,67 @@ global_connect
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
-proc port_names {patterns} {
-    return [lmap port [get_ports $patterns] { get_full_name $port }]
+# Every signal pin takes its layer, shape and location from release 2.1's pin
+# table, because the chip keeps release 2.1's abstract. The table's supply
+# pins are made by the grid stage and are not placed here.
+set table_pins [dict create]
+set handle [open $pin_table]
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string match #* $line] || [string match "name\t*" $line]} continue
+    set fields [split $line \t]
+    if {[llength $fields] != 11} { error "floorplan: unparsed line in $pin_table: $line" }
+    lassign $fields name direction use edge layer x y x1 y1 x2 y2
+    if {$use ne "SIGNAL"} continue
+    if {[dict exists $table_pins $name]} { error "floorplan: $name has more than one row in $pin_table" }
+    dict set table_pins $name [list $direction $layer $x $y $x1 $y1 $x2 $y2]
+}
+close $handle
+
+# Table against netlist
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    lappend ports $name
+    if {![dict exists $table_pins $name]} {
+        error "floorplan: port $name has no row in $pin_table"
+    }
+    if {[$bterm getIoType] ne [lindex [dict get $table_pins $name] 0]} {
+        error "floorplan: port $name is [$bterm getIoType], $pin_table has [lindex [dict get $table_pins $name] 0]"
+    }
+}
+foreach name [dict keys $table_pins] {
+    if {$name ni $ports} { error "floorplan: $pin_table has a row for $name, which is no port of the netlist" }
 }
 
-set west_pins   [port_names {s_axis_* credit_*}]
-set north_pins  [port_names {pclk presetn psel penable pwrite paddr[*] pwdata[*] prdata[*] pready pslverr
-                             clk_core rst_n scan_clk scan_mode scan_en scan_in[*] scan_out[*]}]
-
-# East pins run in bus order from north to south above the queue band, spread
-# evenly on the M4 tracks.
-set east_order {}
-for {set bit 63} {$bit >= 0} {incr bit -1} { lappend east_order "fec_data\[$bit\]" }
-lappend east_order {fec_word_type[1]} {fec_word_type[0]} fec_take fec_frame_sync
-
-set band_top   [expr {$core_lly + $queue_h + $macro_halo_y + $pin_corner_keepout}]
-set north_foot [expr {$north_y - $macro_halo_y - $pin_corner_keepout}]
-set side_top   [expr {$die_ury - $pin_corner_keepout}]
-
-set track_pitch  0.048
-set track_offset 0.012
-set east_pitch   [expr {floor(($side_top - $band_top) / [llength $east_order] / $track_pitch) * $track_pitch}]
-set east_y       [expr {$side_top - $east_pitch / 2.0}]
-foreach name $east_order {
-    set y [expr {$track_offset + round(($east_y - $track_offset) / $track_pitch) * $track_pitch}]
-    place_pin -pin_name $name -layer $pin_layer_side -location [list $die_urx $y] \
-        -pin_size {0.084 0.024} -force_to_die_boundary
-    set east_y [expr {$east_y - $east_pitch}]
+# Placement
+dict for {name row} $table_pins {
+    lassign $row direction layer x y x1 y1 x2 y2
+    place_pin -pin_name $name -layer $layer \
+        -location  [list [expr {$x + ($x1 + $x2) / 2.0}] [expr {$y + ($y1 + $y2) / 2.0}]] \
+        -pin_size  [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 }
 
-set_io_pin_constraint -pin_names $west_pins  -region left:$band_top-$north_foot
-set_io_pin_constraint -pin_names $north_pins -region top:*
-
-set north_blocked {}
-foreach inst $small_macros {
-    set box [$inst getBBox]
-    lappend north_blocked -exclude top:[expr {[um [$box xMin]] - 1.0}]-[expr {[um [$box xMax]] + 1.0}]
+# The placer may snap a pin to a track or to the edge, so each pin is read
+# back and must match its row to the database unit.
+proc dbu_of {value} {
+    return [expr {round($value * $::dbu)}]
 }
-place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_top \
-    -corner_avoidance $pin_corner_keepout {*}$north_blocked
+dict for {name row} $table_pins {
+    lassign $row direction layer x y x1 y1 x2 y2
+    set want [list $layer [dbu_of [expr {$x + $x1}]] [dbu_of [expr {$y + $y1}]] \
+                  [dbu_of [expr {$x + $x2}]] [dbu_of [expr {$y + $y2}]]]
+    set shapes {}
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {$shapes ne [list $want]} {
+        error "floorplan: pin $name was placed as {$shapes}, release 2.1 has {$want}"
+    }
+}
+puts "floorplan: [dict size $table_pins] pins placed at release 2.1's shapes"
 
 # ----------------------------------------------------------------------------
 # Reports
