@@ -718,6 +718,40 @@ test-shift-clocks: $(call STAGE_DB,cts) $(call STAGE_DB,route)
 .PHONY: test-shift-clocks
 
 # ----------------------------------------------------------------------------
+# Pins against release 2.1
+# ----------------------------------------------------------------------------
+# The hand-off abstract and the final DEF's outline against the pin table of
+# release 2.1. PIN_LEF and PIN_DEF may name another layout's files.
+PIN_TABLE := flow/pins_release_2_1.tsv
+PIN_LEF   ?= $(HANDOFF_DIR)/ds_mapper.lef
+PIN_DEF   ?= $(LAYOUT_DIR)/final/ds_mapper.def
+PIN_BAD   := $(BUILD_DIR)/pin_bad
+
+pin_check = python3 scripts/pin_check.py --lef $(1) --def $(PIN_DEF) --table $(PIN_TABLE)
+
+.PHONY: pin-check test-pin-check
+
+pin-check: $(PIN_LEF)
+	@$(call pin_check,$(PIN_LEF))
+
+# Copies of the abstract with s_axis_tready one track north, fec_take on M5
+# and scan_out[7] removed must each fail and name that pin.
+test-pin-check: $(PIN_LEF)
+	@rm -rf $(PIN_BAD) && mkdir -p $(PIN_BAD)
+	@python3 tests/cases/pin_bad.py $(PIN_LEF) $(PIN_BAD)
+	@for case in 'moved:pin s_axis_tready moved by +0.000 um in x and +0.048 um in y' \
+	             'layer:pin fec_take is on M5, release 2.1 on M4' \
+	             'removed:pin scan_out[7] of the north edge is missing'; do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    if $(call pin_check,$(PIN_BAD)/$$name.lef) > $(PIN_BAD)/$$name.log 2>&1; then \
+	        echo "FAIL test-pin-check: the $$name copy passed"; exit 1; fi; \
+	    grep -qF "FAIL $$fault" $(PIN_BAD)/$$name.log || \
+	        { echo "FAIL test-pin-check: no '$$fault' for the $$name copy"; tail -3 $(PIN_BAD)/$$name.log; exit 1; }; \
+	    grep -F "FAIL $$fault" $(PIN_BAD)/$$name.log; \
+	done
+	@echo "PASS test-pin-check: a pin moved by one track, a pin on another layer and a missing pin each failed"
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # The stitched netlist is the last one of the CI flow. Synthesis leaves its
