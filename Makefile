@@ -752,6 +752,38 @@ test-pin-check: $(PIN_LEF)
 	@echo "PASS test-pin-check: a pin moved by one track, a pin on another layer and a missing pin each failed"
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARE_DEF     ?= $(LAYOUT_DIR)/final/ds_mapper.def
+SPARE_NETLIST ?= $(LAYOUT_DIR)/final/ds_mapper.v
+SPARE_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef)
+SPARE_BAD     := $(BUILD_DIR)/spare_bad
+
+spare_report = python3 scripts/spare_report.py --def $(1) --netlist $(SPARE_NETLIST) --sites flow/spare_sites.tsv \
+               --group-cell rtl/cells/cell_spare_group.sv $(addprefix --lef ,$(SPARE_LEFS))
+
+.PHONY: spare-report test-spare-report
+
+spare-report: $(LAYOUT_DB)
+	@$(call spare_report,$(SPARE_DEF))
+
+# A copy of the DEF without spare_c11 and one with revision bit 2's low tie
+# 50 um east must each fail for that fault.
+test-spare-report: $(LAYOUT_DB)
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@python3 tests/cases/spare_bad.py $(SPARE_DEF) $(SPARE_BAD)
+	@for case in 'group:spare group spare_c11 has none of its 25 cells' \
+	             'tie:revision bit 2: u_apb_regs.gen_metal_revision[2].u_tie.u_tie_lo is'; do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    if $(call spare_report,$(SPARE_BAD)/$$name.def) > $(SPARE_BAD)/$$name.log 2>&1; then \
+	        echo "FAIL test-spare-report: the $$name copy passed"; exit 1; fi; \
+	    grep -qF "FAIL $$fault" $(SPARE_BAD)/$$name.log || \
+	        { echo "FAIL test-spare-report: no '$$fault' for the $$name copy"; tail -3 $(SPARE_BAD)/$$name.log; exit 1; }; \
+	    grep -F "FAIL $$fault" $(SPARE_BAD)/$$name.log; \
+	done
+	@echo "PASS test-spare-report: a missing group and a revision tie 50 um from its load each failed"
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # The stitched netlist is the last one of the CI flow. Synthesis leaves its
