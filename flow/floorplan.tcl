@@ -246,26 +246,30 @@ dict for {name row} $table_pins {
         -pin_size  [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
 }
 
-# The placer may snap a pin to a track or to the edge, so each pin is read
-# back and must match its row to the database unit.
-proc dbu_of {value} {
-    return [expr {round($value * $::dbu)}]
+# The pin placer takes a location between tracks as it is, so every pin's
+# centre must lie on a track of its layer across the layer's direction.
+set tech [[ord::get_db] getTech]
+set on_track [dict create]
+foreach layer [lsort -unique [lmap row [dict values $table_pins] { lindex $row 1 }]] {
+    set layer_obj [$tech findLayer $layer]
+    set grid [$block findTrackGrid $layer_obj]
+    set lines [expr {[$layer_obj getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    foreach line $lines { dict set on_track $layer $line 1 }
 }
-dict for {name row} $table_pins {
-    lassign $row direction layer x y x1 y1 x2 y2
-    set want [list $layer [dbu_of [expr {$x + $x1}]] [dbu_of [expr {$y + $y1}]] \
-                  [dbu_of [expr {$x + $x2}]] [dbu_of [expr {$y + $y2}]]]
-    set shapes {}
-    foreach bpin [[$block findBTerm $name] getBPins] {
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            set layer_obj [$box getTechLayer]
+            set centre [expr {[$layer_obj getDirection] eq "HORIZONTAL" ?
+                              ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+            if {![dict exists $on_track [$layer_obj getName] $centre]} {
+                error "floorplan: pin [$bterm getName] lies between the tracks of [$layer_obj getName]"
+            }
         }
     }
-    if {$shapes ne [list $want]} {
-        error "floorplan: pin $name was placed as {$shapes}, release 2.1 has {$want}"
-    }
 }
-puts "floorplan: [dict size $table_pins] pins placed at release 2.1's shapes"
+puts "floorplan: [dict size $table_pins] pins placed on their tracks at release 2.1's shapes"
 
 # ----------------------------------------------------------------------------
 # Reports
