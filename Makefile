@@ -751,6 +751,30 @@ test-pin-check: $(PIN_LEF)
 	done
 	@echo "PASS test-pin-check: a pin moved by one track, a pin on another layer and a missing pin each failed"
 
+# The floorplan must stop on a copy of the pin table without the row of
+# credit_valid, on one with a row for fec_parity, which is no port, and on one
+# with s_axis_tready 10 nm off its track, and write no layout.
+PIN_TABLE_BAD := $(BUILD_DIR)/pin_table_bad
+
+.PHONY: test-pin-table
+
+test-pin-table: $(NETLIST)
+	@rm -rf $(PIN_TABLE_BAD) && mkdir -p $(PIN_TABLE_BAD)
+	@python3 tests/cases/pin_table_bad.py $(PIN_TABLE) $(PIN_TABLE_BAD)
+	@for case in 'missing:floorplan: port credit_valid has no row in' \
+	             'extra:has a row for fec_parity, which is no port of the netlist' \
+	             'offtrack:floorplan: pin s_axis_tready lies between the tracks of M4'; do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    if PIN_TABLE=$(PIN_TABLE_BAD)/$$name.tsv BUILD_DIR=$(PIN_TABLE_BAD)/$$name $(call layout,flow/floorplan.tcl) \
+	            > $(PIN_TABLE_BAD)/$$name.log 2>&1; then \
+	        echo "FAIL test-pin-table: the floorplan passed the $$name table"; exit 1; fi; \
+	    grep -F "$$fault" $(PIN_TABLE_BAD)/$$name.log || \
+	        { echo "FAIL test-pin-table: no '$$fault' for the $$name table"; tail -3 $(PIN_TABLE_BAD)/$$name.log; exit 1; }; \
+	    ! test -e $(PIN_TABLE_BAD)/$$name/floorplan/ds_mapper.odb || \
+	        { echo "FAIL test-pin-table: the floorplan wrote a layout from the $$name table"; exit 1; }; \
+	done
+	@echo "PASS test-pin-table: a port without a row, a row without a port and a pin off its track each stopped the floorplan"
+
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
