@@ -97,6 +97,13 @@ step shift-clocks-bad make test-shift-clocks THREADS="$THREADS"
 step scan-gates-bad make test-scan-gates THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 
+# Pins and outline at release 2.1's, and the spare cells
+step pins           make pin-check THREADS="$THREADS"
+step pins-bad       make test-pin-check THREADS="$THREADS"
+step pin-table-bad  make test-pin-table THREADS="$THREADS"
+step spares         make spare-report THREADS="$THREADS"
+step spares-bad     make test-spare-report THREADS="$THREADS"
+
 # Clock gating by unit and class from the power table of the run above
 POWER_TABLE=build/signoff/ds_mapper/power/instances.tsv
 step gating-table     make gating-table POWER_TABLE="$POWER_TABLE"
