@@ -73,7 +73,6 @@ if {[llength $queue_banks] != 6 || [llength $map_pages] != 2 || $length_macro eq
 set queue_master_obj [[ord::get_db] findMaster $queue_master]
 set small_master_obj [[ord::get_db] findMaster $small_master]
 set queue_w [um [$queue_master_obj getWidth]]
-set queue_h [um [$queue_master_obj getHeight]]
 set small_w [um [$small_master_obj getWidth]]
 set small_h [um [$small_master_obj getHeight]]
 
