@@ -5,7 +5,8 @@ With clock gating on, gatesyn reads the clock multiplexers as one buffer and
 the reset synchronizers as black boxes (tools/views). This writes each back as
 the cells that the RTL instantiates, under the names that a flat synthesis
 gives them, and fails on a view that it does not find exactly once or that is
-left over.
+left over. The synchronizers' constant input comes from a tie cell of their
+own (u_clock_reset.u_view_tie_hi).
 
 Usage: expand_views.py VIEWS_NETLIST NETLIST
 """
@@ -16,6 +17,8 @@ MUXES = ("u_clock_reset.u_mux_core", "u_clock_reset.u_mux_apb")
 SYNCS = ("u_clock_reset.u_sync_phase", "u_clock_reset.u_sync_div4",
          "u_clock_reset.u_sync_div2", "u_clock_reset.u_sync_core",
          "u_clock_reset.u_sync_apb")
+TIE_CELL = "u_clock_reset.u_view_tie_hi"
+TIE_NET = "u_clock_reset.view_tie_high"
 
 
 def fail(message):
@@ -38,15 +41,14 @@ def escaped(name):
 
 def main(source, target):
     text = open(source).read()
-    ties = re.findall(r"^  TIEHIx1_ASAP7_75t_[RL] \S+ \(\n    \.H\(([^()]*)\)\n  \);", text, re.M)
-    wires = []
-    extra = []
-    if ties:
-        high = ties[0].strip()
-    else:
-        high = escaped("u_clock_reset.view_tie_high")
-        wires.append(high)
-        extra.append(f"  TIEHIx1_ASAP7_75t_R \\u_clock_reset.view_tie_high  (\n    .H({high})\n  );\n")
+    # The synchronizers get a tie of their own, so that no tie of synthesis,
+    # of a spare group or of the ID register is shared with them.
+    for name in (TIE_CELL, TIE_NET):
+        if escaped(name) in text:
+            fail(f"{name} is already in the netlist")
+    high = escaped(TIE_NET)
+    wires = [high]
+    extra = [f"  TIEHIx1_ASAP7_75t_R {escaped(TIE_CELL)} (\n    .H({high})\n  );\n"]
     for mux in MUXES:
         match, pins = instance(text, "BUFx2_ASAP7_75t_R", mux + ".u_view")
         select_n = escaped(mux + ".select_n")
