@@ -4,7 +4,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] load.tcl]
 
-read_stage pdn
+read_stage spare_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
 

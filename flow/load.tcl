@@ -106,3 +106,108 @@ proc require_clock_arrivals {stage clock} {
     }
     puts "$stage: $clock arrives at all $sinks registers and memories"
 }
+
+# ----------------------------------------------------------------------------
+# Fixed cells on rows
+# ----------------------------------------------------------------------------
+# Cells that must keep their place are set side by side on free sites of one
+# or two rows near a point, and fixed there. A site is free when no fixed or
+# firm cell, macro or placement blockage covers it; cells that legalization
+# still moves do not count. The database calls DEF's FIXED status FIRM.
+proc fixed_spans {y1 y2} {
+    set block [ord::get_db_block]
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {![$inst isFixed]} continue
+        set box [$inst getBBox]
+        if {[$box yMin] < $y2 && [$box yMax] > $y1} { lappend spans [list [$box xMin] [$box xMax]] }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box yMin] < $y2 && [$box yMax] > $y1} { lappend spans [list [$box xMin] [$box xMax]] }
+    }
+    return $spans
+}
+
+# The free place of a given width nearest to x on the rows at one height, or
+# an empty list.
+proc free_place {rows width x reach} {
+    lassign [[lindex $rows 0] getOrigin] - y
+    set site [[[lindex $rows 0] getSite] getWidth]
+    set spans [fixed_spans $y [expr {$y + [[[lindex $rows 0] getSite] getHeight]}]]
+    set best {}
+    foreach row $rows {
+        set box [$row getBBox]
+        set low  [$box xMin]
+        set high [expr {[$box xMax] - $width}]
+        if {$high < $low} continue
+        set start [expr {$low + round(($x - $width / 2.0 - $low) / double($site)) * $site}]
+        for {set step 0} {$step * $site <= $reach} {incr step} {
+            foreach left [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                if {$left < $low || $left > $high} continue
+                set clear 1
+                foreach span $spans {
+                    if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} { set clear 0; break }
+                }
+                if {!$clear} continue
+                set distance [expr {abs($left + $width / 2.0 - $x)}]
+                if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $row $left] }
+                break
+            }
+            if {$best ne ""} break
+        }
+    }
+    return [lrange $best 1 end]
+}
+
+# Places the cells on up to row_count rows around (x, y), in DBU, with
+# about equal widths on each, and fixes them.
+proc place_fixed {cells x y row_count reach} {
+    set block [ord::get_db_block]
+    set levels [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] - row_y
+        dict lappend levels $row_y $row
+    }
+    set ordered [lsort -integer -index 1 [lmap row_y [dict keys $levels] {
+        set height [[[lindex [dict get $levels $row_y] 0] getSite] getHeight]
+        list $row_y [expr {abs($row_y + $height / 2 - $y)}]
+    }]]
+
+    set loads [lrepeat $row_count 0]
+    set parts [lrepeat $row_count {}]
+    foreach cell [lsort -decreasing -command {apply {{a b} {
+            expr {[[$a getMaster] getWidth] - [[$b getMaster] getWidth]}}}} $cells] {
+        set lightest 0
+        for {set k 1} {$k < $row_count} {incr k} {
+            if {[lindex $loads $k] < [lindex $loads $lightest]} { set lightest $k }
+        }
+        lset loads $lightest [expr {[lindex $loads $lightest] + [[$cell getMaster] getWidth]}]
+        lset parts $lightest [concat [lindex $parts $lightest] [list $cell]]
+    }
+
+    set used {}
+    foreach part $parts load $loads {
+        if {![llength $part]} continue
+        set found {}
+        foreach entry $ordered {
+            set row_y [lindex $entry 0]
+            if {$row_y in $used} continue
+            set found [free_place [dict get $levels $row_y] $load $x $reach]
+            if {[llength $found]} break
+        }
+        if {![llength $found]} {
+            set dbu [$block getDefUnits]
+            error [format "place_fixed: no free place for %d cells near %.3f %.3f um" [llength $part] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        }
+        lassign $found row left
+        lappend used [lindex [$row getOrigin] 1]
+        foreach cell $part {
+            $cell setOrient [$row getOrient]
+            $cell setLocation $left [lindex [$row getOrigin] 1]
+            $cell setPlacementStatus FIRM
+            set left [expr {$left + [[$cell getMaster] getWidth]}]
+        }
+    }
+}
