@@ -28,7 +28,7 @@ PDK_ROOT  ?= /opt/pdk
 export BUILD_DIR NETLIST FLOW_HOME PDK_ROOT
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
+.PHONY: all synth floorplan scan_swap pdn spare_place global_place scan_stitch place \
         cts shift_hold route eco final layout-picture clock-report test-clock-report \
         check-stages check-floorplan check-floorplan-placed test-floorplan-check count ci-flow \
         equiv test-equiv-check clean FORCE
@@ -95,7 +95,8 @@ STAGE_DB = $(BUILD_DIR)/$(1)/ds_mapper.odb
 $(eval $(call stage,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,scan_swap,$(call STAGE_DB,floorplan) flow/scan_swap.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,pdn,$(call STAGE_DB,scan_swap) flow/pdn.tcl $(FLOW_BASE) $(SDC_FUNC)))
-$(eval $(call stage,global_place,$(call STAGE_DB,pdn) flow/global_place.tcl $(FLOW_BASE) $(SDC_FUNC)))
+$(eval $(call stage,spare_place,$(call STAGE_DB,pdn) flow/spare_place.tcl flow/spare_sites.tsv $(FLOW_BASE) $(SDC_FUNC)))
+$(eval $(call stage,global_place,$(call STAGE_DB,spare_place) flow/global_place.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,scan_stitch,$(call STAGE_DB,global_place) flow/scan_stitch.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,detail_place,$(call STAGE_DB,scan_stitch) flow/detail_place.tcl $(FLOW_BASE) $(SDC_FUNC)))
 
@@ -718,6 +719,81 @@ test-shift-clocks: $(call STAGE_DB,cts) $(call STAGE_DB,route)
 .PHONY: test-shift-clocks
 
 # ----------------------------------------------------------------------------
+# Spare cells and metal-revision ties
+# ----------------------------------------------------------------------------
+# Each metal-revision bit is traced from its tie in use to the D pin of its
+# read register. With TIE_REFERENCE the tie nets must keep the loads that
+# they have there, so that the layout has not buffered them.
+TIE_NETLIST   ?= $(NETLIST)
+TIE_REFERENCE ?=
+TIE_DIR       := $(BUILD_DIR)/tie_check
+TIE_BAD_BIT   := 2
+TIE_LIBERTY    = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+
+# $(call tie_check,NETLIST[,REFERENCE])
+tie_check = python3 scripts/tie_check.py --netlist $(1) $(if $(2),--reference $(2)) --rtl rtl/apb_regs.sv \
+            --spare-group rtl/cells/cell_spare_group.sv --top rtl/ds_mapper.sv --liberty $(TIE_LIBERTY)
+
+.PHONY: tie-check test-tie-check spare-check test-spare-check
+
+tie-check:
+	@mkdir -p $(TIE_DIR)
+	@$(call tie_check,$(TIE_NETLIST),$(TIE_REFERENCE)) > $(TIE_DIR)/check.log 2>&1; \
+	    status=$$?; cat $(TIE_DIR)/check.log; exit $$status
+
+# Each bad copy must fail, and for its own fault: bit TIE_BAD_BIT with its load
+# pin moved onto a constant (that bit alone), a line that is no Verilog, and no
+# netlist at all.
+test-tie-check:
+	@rm -rf $(TIE_DIR)/bad && mkdir -p $(TIE_DIR)/bad
+	@python3 tests/cases/tie_bit_constant.py $(TIE_NETLIST) $(TIE_DIR)/bad/constant.v $(TIE_BAD_BIT)
+	@if $(call tie_check,$(TIE_DIR)/bad/constant.v) > $(TIE_DIR)/bad/constant.log 2>&1; then \
+	    echo "FAIL test-tie-check: the netlist with bit $(TIE_BAD_BIT) built as a constant passed"; exit 1; fi
+	@grep '^FAIL tie check: bit ' $(TIE_DIR)/bad/constant.log
+	@grep -q '^FAIL tie check: bit $(TIE_BAD_BIT) not reached' $(TIE_DIR)/bad/constant.log && \
+	    [ $$(grep -c '^FAIL tie check: bit ' $(TIE_DIR)/bad/constant.log) -eq 1 ] || \
+	    { echo "FAIL test-tie-check: bit $(TIE_BAD_BIT) alone was not reported"; exit 1; }
+	@{ cat $(TIE_NETLIST); echo 'assign = ;'; } > $(TIE_DIR)/bad/unparsed.v
+	@if $(call tie_check,$(TIE_DIR)/bad/unparsed.v) > $(TIE_DIR)/bad/unparsed.log 2>&1; then \
+	    echo "FAIL test-tie-check: a netlist with a line that is no Verilog passed"; exit 1; fi
+	@grep -q '^FAIL tie check: unparsed line [0-9]* of ' $(TIE_DIR)/bad/unparsed.log || \
+	    { echo "FAIL test-tie-check: no unparsed line reported"; tail -3 $(TIE_DIR)/bad/unparsed.log; exit 1; }
+	@if $(call tie_check,$(TIE_DIR)/bad/none.v) > $(TIE_DIR)/bad/none.log 2>&1; then \
+	    echo "FAIL test-tie-check: a missing netlist passed"; exit 1; fi
+	@grep -q '^FAIL tie check: no netlist ' $(TIE_DIR)/bad/none.log || \
+	    { echo "FAIL test-tie-check: no missing netlist reported"; tail -3 $(TIE_DIR)/bad/none.log; exit 1; }
+	@echo "PASS test-tie-check: bit $(TIE_BAD_BIT) built as a constant, an unparsed line and a missing netlist each failed"
+
+# Every spare cell and revision tie must stand in the final layout with the
+# master, place and orientation that its placing stage gave it, fixed and kept
+# from repair.
+SPARE_DB      ?= $(LAYOUT_DB)
+SPARE_RECORDS := $(LAYOUT_DIR)/spare_place/spares.txt $(LAYOUT_DIR)/detail_place/revision_ties.txt
+SPARE_DIR     := $(BUILD_DIR)/spare_check
+
+spare-check:
+	@mkdir -p $(SPARE_DIR)
+	@CHECK_DB=$(SPARE_DB) SPARE_RECORDS="$(SPARE_RECORDS)" $(call layout,scripts/spare_check.tcl) > $(SPARE_DIR)/check.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(SPARE_DIR)/check.log || tail -5 $(SPARE_DIR)/check.log; \
+	    [ $$status -eq 0 ] && grep -q '^PASS spare check' $(SPARE_DIR)/check.log
+
+# A record with one spare cell 0.54 um off its place must fail on that cell.
+test-spare-check:
+	@rm -rf $(SPARE_DIR)/bad && mkdir -p $(SPARE_DIR)/bad
+	@awk '!/^#/ && !done { $$4 = sprintf("%.3f", $$4 + 0.54); print $$1 > "$(SPARE_DIR)/bad/moved.txt"; done = 1 } { print }' \
+	    $(firstword $(SPARE_RECORDS)) > $(SPARE_DIR)/bad/spares.txt
+	@cell=$$(cat $(SPARE_DIR)/bad/moved.txt); \
+	    if CHECK_DB=$(SPARE_DB) SPARE_RECORDS="$(SPARE_DIR)/bad/spares.txt $(lastword $(SPARE_RECORDS))" \
+	            $(call layout,scripts/spare_check.tcl) > $(SPARE_DIR)/bad/check.log 2>&1; then \
+	        echo "FAIL test-spare-check: the record with $$cell moved passed"; exit 1; fi; \
+	    grep -F "FAIL spare check: $$cell stands at" $(SPARE_DIR)/bad/check.log && \
+	    [ $$(grep -c '^FAIL spare check' $(SPARE_DIR)/bad/check.log) -eq 1 ] || \
+	    { echo "FAIL test-spare-check: $$cell alone was not reported"; tail -3 $(SPARE_DIR)/bad/check.log; exit 1; }; \
+	    echo "PASS test-spare-check: $$cell 0.54 um off its place failed the check"
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # The stitched netlist is the last one of the CI flow. Synthesis leaves its
@@ -767,7 +843,7 @@ count: $(call STAGE_DB,$(COUNT_STAGE))
 ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check test-scan-gates
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \
+	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn spare_place global_place scan_stitch detail_place cts shift_hold route final eco checks \
 	    equiv equiv_broken equiv_handoff handoff)
 
 # ----------------------------------------------------------------------------
