@@ -8,6 +8,56 @@ read_stage scan_stitch
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
 
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+file mkdir [file join $build_dir detail_place]
+
+# ----------------------------------------------------------------------------
+# Metal-revision ties
+# ----------------------------------------------------------------------------
+# Each bit's pair of ties is fixed side by side beside the cell that its net
+# drives, so that a metal change moves that pin between two ties a few
+# microns away. Of each pair, the tie that drives a load is the one in use.
+set ties [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_apb_regs\.gen_metal_revision\[(\d)\]\.u_tie\.u_tie_(hi|lo)$} $name -> bit kind]} {
+        dict set ties $bit $kind $inst
+    }
+}
+
+set handle [open [stage_file detail_place revision_ties.txt] w]
+puts $handle "# cell master x_um y_um orient bit load (detail_place)"
+for {set bit 0} {$bit < 4} {incr bit} {
+    set pair {}
+    set load NULL
+    foreach kind {hi lo} {
+        if {![dict exists $ties $bit $kind]} {
+            error "detail_place: no u_tie_$kind for metal-revision bit $bit"
+        }
+        set inst [dict get $ties $bit $kind]
+        lappend pair $inst
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach other [[$iterm getNet] getITerms] {
+                if {$load eq "NULL" && [$other isInputSignal]} { set load $other }
+            }
+        }
+    }
+    if {$load eq "NULL"} {
+        error "detail_place: metal-revision bit $bit drives no load"
+    }
+    set box [[$load getInst] getBBox]
+    place_fixed $pair [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] 1 [expr {10 * $dbu}]
+    foreach inst $pair {
+        lassign [$inst getLocation] x y
+        puts $handle [format "%-44s %-20s %9.3f %9.3f %-3s %d %s" [string map {\\ ""} [$inst getName]] \
+            [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$inst getOrient] \
+            $bit [string map {\\ ""} [[$load getInst] getName]]/[[$load getMTerm] getName]]
+    }
+}
+close $handle
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -24,7 +74,6 @@ global_connect
 # ----------------------------------------------------------------------------
 # Checks and reports
 # ----------------------------------------------------------------------------
-file mkdir [file join $build_dir detail_place]
 check_placement -verbose -report_file_name [stage_file detail_place placement.rpt]
 estimate_parasitics -placement
 
