@@ -36,6 +36,10 @@ step held-swap-front make held-swap-front
 # Flow through global placement and scan stitching
 step flow make ci-flow THREADS="$THREADS"
 
+# Metal-revision ties of the synthesized netlist traced to their read bits
+step ties make tie-check
+step ties-bad make test-tie-check
+
 # Scan shift through the stitched chains and unknowns after reset
 step scan-shift make scan-shift THREADS="$THREADS"
 step reset-xcheck make reset-xcheck

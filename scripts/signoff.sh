@@ -97,6 +97,13 @@ step shift-clocks-bad make test-shift-clocks THREADS="$THREADS"
 step scan-gates-bad make test-scan-gates THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 
+# Metal-revision ties traced to their read bits with the loads of synthesis,
+# and every spare cell and tie fixed in place
+step ties         make tie-check TIE_NETLIST=build/final/ds_mapper.v TIE_REFERENCE=build/synth/ds_mapper.v
+step ties-bad     make test-tie-check TIE_NETLIST=build/final/ds_mapper.v
+step spares       make spare-check THREADS="$THREADS"
+step spares-bad   make test-spare-check THREADS="$THREADS"
+
 # Clock gating by unit and class from the power table of the run above
 POWER_TABLE=build/signoff/ds_mapper/power/instances.tsv
 step gating-table     make gating-table POWER_TABLE="$POWER_TABLE"
