@@ -1988,6 +1988,21 @@ checks are listed below in the order in which make signoff runs them.
        taps and buffers, and the utilization of cells and macros in the core
      - about 48,000 up to release 2.0 (about 40,000 with the gates of
        release 2.1, run r52), 53% at floorplan
+   * - tie-check
+     - each metal-revision bit of the final netlist from its tie in use
+       through logic cells to the D pin of its response_data register, the
+       other tie of the pair unloaded, the tie net's loads against the
+       synthesized netlist, and every spare cell by name and master
+     - every bit reached with the loads of synthesis, every spare present
+   * - test-tie-check
+     - the check on a copy with bit 2 built as a constant, a copy with a
+       line that is no Verilog, and no netlist
+     - every case fails, the first on bit 2 alone
+   * - spare-check, test-spare-check
+     - every spare cell and revision tie of the final layout against the
+       master, place and orientation that its placing stage recorded,
+       fixed and kept from repair; a record with one cell 0.54 um off
+     - none moved or changed; the moved cell alone fails
    * - held-swap, held-swap-front, held-swap-alone
      - held lookahead entries, the map's front and a lone destination after
        removals on rtl/ (section 11)
