@@ -79,7 +79,11 @@ set clock_layers        M4-M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density       0.62
+# Release 2.2's netlist, with the ID register and the spare groups, left 14
+# to 22 tracks of first global-route overflow at 0.62 (seeds 1 to 3), all at
+# the north mouth of the middle channel by bank 4's read outputs. At 0.58
+# seeds 1 and 3 left 6 and 11 tracks, and at 0.55 seed 1 left 3.
+set place_density       0.55
 set place_seed          1
 
 # ----------------------------------------------------------------------------
