@@ -15,10 +15,17 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Every switching port meets a buffer first; ports that drove a single gate
 # had none after placement.
+set earlier [dict create]
+foreach inst [$block getInsts] {
+    dict set earlier [$inst getName] 1
+}
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # buffer_ports passes over some inputs, rst_n among them, which then meets the
-# reset synchronizer directly. Each such input gets its buffer here.
+# reset synchronizer directly or through a buffer of placement repair. Timing
+# repair can remove such a buffer, as it did after rst_n in a layout of
+# release 2.2 (RSZ-0059), so each such input gets a port buffer of its own
+# here, kept from repair.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -32,10 +39,13 @@ foreach bterm [$block getBTerms] {
     if {[lsearch -exact $clock_ports $port] >= 0} continue
     set unbuffered 0
     foreach iterm [$net getITerms] {
-        if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} { set unbuffered 1 }
+        if {[dict exists $earlier [[$iterm getInst] getName]]} { set unbuffered 1 }
     }
     if {!$unbuffered} continue
     insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    foreach iterm [[$bterm getNet] getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+    }
     puts "cts: buffer after input $port"
 }
 detailed_placement
