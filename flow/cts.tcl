@@ -42,7 +42,11 @@ foreach bterm [$block getBTerms] {
         if {[dict exists $earlier [[$iterm getInst] getName]]} { set unbuffered 1 }
     }
     if {!$unbuffered} continue
-    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+    # Names are taken without brackets (scan_in_0 for scan_in[0]): sign-off
+    # found the nets at a buffer named scan_in[0]_port_buffer without
+    # parasitics.
+    set stem [string map {[ _ ] {}} $port]
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${stem}_port_buffer -net_name ${stem}_buffered
     foreach iterm [[$bterm getNet] getITerms] {
         [$iterm getInst] setDoNotTouch 1
     }
