@@ -1,0 +1,12 @@
+// ----------------------------------------------------------------------------
+// OR2x2_ASAP7_75t_R.sv  Model of the kit two-input OR gate
+// ----------------------------------------------------------------------------
+module OR2x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A,
+  input  logic B
+);
+
+  assign Y = A | B;
+
+endmodule
