@@ -1047,6 +1047,53 @@ test-slot-loop:
 	@echo "PASS test-slot-loop: every placement and delay failed with a bound of 0"
 
 # ----------------------------------------------------------------------------
+# ID register cases on bad copies
+# ----------------------------------------------------------------------------
+# With a model that expects metal revision 0xF, the ID reads of the workload
+# run (under load) and of the apb run (after the first rst_n) must fail in
+# both simulators. With a copy of rtl/ whose ID writes end without PSLVERR,
+# the apb run must fail in both simulators on the write of ones. Each copy is
+# made again on every run.
+ID_BAD_DIR     := $(BUILD_DIR)/bench_id
+ID_LOAD_ERROR  := ID read under load: 5d4d4010 (pslverr 0), expected 5d4d401f
+ID_RESET_ERROR := ID read after the first rst_n: 5d4d4010 (pslverr 0), expected 5d4d401f
+ID_WRITE_ERROR := APB write 018: pslverr 0, expected 1
+
+# $(call id_caught,LOG_PATTERN,ERROR): exit 1 unless both simulators' logs hold the error
+id_caught = runs=$$(ls $(1) 2>/dev/null | wc -l); \
+    caught=$$(grep -lF 'ERROR' $(1) 2>/dev/null | xargs -r grep -lF '$(2)' | wc -l); \
+    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
+    { echo "FAIL test-bench-id: $$caught of $$runs runs failed with '$(2)', 2 expected"; exit 1; }
+
+.PHONY: test-bench-id
+
+test-bench-id:
+	@rm -rf $(ID_BAD_DIR)
+	@mkdir -p $(ID_BAD_DIR)/revision $(ID_BAD_DIR)/write
+	@sed -f tests/cases/id_metal_revision.sed tb/ds_mapper_model.sv > $(ID_BAD_DIR)/revision/ds_mapper_model.sv
+	@if cmp -s tb/ds_mapper_model.sv $(ID_BAD_DIR)/revision/ds_mapper_model.sv; then \
+	    echo "FAIL test-bench-id: metal revision not changed in the copy of the model"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; echo "-f rtl/files.f"; echo $(ID_BAD_DIR)/revision/ds_mapper_model.sv; \
+	    echo tb/ds_mapper_tb.sv; } > $(ID_BAD_DIR)/revision/bench.f
+	@if scripts/run_bench.sh --design --files $(ID_BAD_DIR)/revision/bench.f --out $(ID_BAD_DIR)/revision/runs \
+	        workload apb > $(ID_BAD_DIR)/revision/runs.log 2>&1; then \
+	    echo "FAIL test-bench-id: the workload and apb runs passed with metal revision 0xF expected"; exit 1; fi
+	@$(call id_caught,$(ID_BAD_DIR)/revision/runs/*_test=workload.log,$(ID_LOAD_ERROR))
+	@$(call id_caught,$(ID_BAD_DIR)/revision/runs/*_test=apb*.log,$(ID_RESET_ERROR))
+	@echo "PASS test-bench-id: both simulators failed the workload and apb runs with metal revision 0xF expected"
+	@cp -R rtl $(ID_BAD_DIR)/write/rtl
+	@sed -i -f tests/cases/id_write_accepted.sed $(ID_BAD_DIR)/write/rtl/apb_regs.sv
+	@if cmp -s rtl/apb_regs.sv $(ID_BAD_DIR)/write/rtl/apb_regs.sv; then \
+	    echo "FAIL test-bench-id: ID writes not changed in the copy of rtl/"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(ID_BAD_DIR)/write/rtl/#' rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(ID_BAD_DIR)/write/bench.f
+	@if scripts/run_bench.sh --design --files $(ID_BAD_DIR)/write/bench.f --out $(ID_BAD_DIR)/write/runs apb \
+	        > $(ID_BAD_DIR)/write/runs.log 2>&1; then \
+	    echo "FAIL test-bench-id: the apb run passed with ID writes accepted"; exit 1; fi
+	@$(call id_caught,$(ID_BAD_DIR)/write/runs/*_test=apb*.log,$(ID_WRITE_ERROR))
+	@echo "PASS test-bench-id: both simulators failed the apb run with ID writes accepted"
+
+# ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
 # Each survivor of the sign-off draw is proved equal to rtl/ from reset, on

@@ -123,11 +123,12 @@ step held-alone-bad   make test-held-swap-alone
 # The control of the bench's removed-destination case
 step bench-control make bench-control
 
-# The bench's held-pair, held-restart and slot-loop checks must fail on their
-# bad copies
+# The bench's held-pair, held-restart, slot-loop and ID checks must fail on
+# their bad copies
 step bench-parking-bad  make test-bench-parking
 step bench-restart-bad  make test-bench-restart
 step slot-loop-bad      make test-slot-loop
+step bench-id-bad       make test-bench-id
 
 # ----------------------------------------------------------------------------
 # Summary
