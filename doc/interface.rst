@@ -649,8 +649,8 @@ byte is lost or repeated.
 ----------------
 
 The registers are reached over APB3 on pclk. Their values live on the
-clk_div4 side and are reset by rst_n. Bits that are not listed read as 0. The
-register map is given below.
+clk_div4 side and are reset by rst_n, except ID, which is a constant. Bits
+that are not listed read as 0. The register map is given below.
 
 .. list-table::
    :header-rows: 1
@@ -691,6 +691,12 @@ register map is given below.
      - RO, a write clears
      - 0
      - [31:0] bad frames
+   * - 0x018
+     - ID
+     - RO
+     - 0x5D4D4010
+     - [31:16] block code, [15:8] destinations, [7:4] base revision,
+       [3:0] metal revision (section 6.4)
    * - 0x400 to 0x7FC
      - MAP[n]
      - RW
@@ -728,6 +734,9 @@ The fields are described below.
        set until a write of 1 clears it.
    * - DROP_BEATS, DROP_FRAMES
      - Saturate at 2^32 - 1. A write of any value clears them.
+   * - ID
+     - Identifies the block and its revision (section 6.4). A write ends
+       with PSLVERR and leaves the value.
 
 All writes are idempotent, so performing one twice has the same effect as
 performing it once.
@@ -749,9 +758,47 @@ The accesses that end with PSLVERR are listed below. Each has no effect.
      - not used
    * - MAP write while a swap is pending
      - not used
+   * - ID write
+     - not used
    * - any access while the clk_div4 side is in reset (rst_n low or not yet
        released)
      - not used, the access ends without the handshake (section 7)
+
+6.4 Identification
+------------------
+
+ID tells software which block it addresses and which masks the silicon was
+made from. Its fields are listed below with their values in release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 14 58
+
+   * - Bits
+     - Field
+     - Value
+     - Meaning
+   * - 31:16
+     - block code
+     - 0x5D4D
+     - identifies ds_mapper
+   * - 15:8
+     - destinations
+     - 64
+     - NUM_DEST
+   * - 7:4
+     - base revision
+     - 1
+     - the revision of the base, all mask layers, 1 for release 2.2
+   * - 3:0
+     - metal revision
+     - 0
+     - the revision of the metal layers on that base
+
+The metal revision is 0 in the base. It changes only with a metal-only
+change, which leaves every base layer as it is and moves the bits of the
+field between tie cells that the base already holds (ds_mapper
+Specification, section 4.8). ID reads 0x5D4D4010 on the base of release 2.2.
 
 
 7 APB timing
@@ -777,6 +824,10 @@ state of the APB side, so a request in flight is neither repeated nor lost. An
 access while the clk_div4 side is in reset ends with PSLVERR after at most two
 wait states, without the handshake. PREADY, PRDATA and PSLVERR are driven from
 registers.
+
+An ID access takes the same handshake as any other register, although its
+value is constant. Its wait states are those of the other registers, and
+during rst_n it ends with PSLVERR like them (section 6.3).
 
 
 8 Resets
