@@ -332,8 +332,8 @@ Each unit is one module in its own file. The units are listed below.
      - output queue of 8 entries of two halves
    * - apb_regs
      - pclk to clk_div4
-     - APB3 slave, four-phase handshake, control and status registers, shadow
-       page access
+     - APB3 slave, four-phase handshake, control, status and ID registers,
+       shadow page access
      - held address and data, handshake flops, registers
 
 4.2 Ingress
@@ -500,14 +500,77 @@ with PSLVERR without the handshake. The drop counters add the increments of
 the ingress (clk_core) and of the write side (clk_div2). The reset rules of
 the handshake are part of the ds_mapper Interface, section 7.
 
+The clk_div4 side decodes the word address of the held access, paddr[11:2],
+as listed below. Any other word ends with PSLVERR (ds_mapper Interface,
+section 6.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Word
+     - Byte address
+     - Register
+   * - 0x000
+     - 0x000
+     - CTRL
+   * - 0x001
+     - 0x004
+     - FRAME_WORDS
+   * - 0x002
+     - 0x008
+     - SUPERFRAME
+   * - 0x003
+     - 0x00C
+     - STATUS
+   * - 0x004
+     - 0x010
+     - DROP_BEATS
+   * - 0x005
+     - 0x014
+     - DROP_FRAMES
+   * - 0x006
+     - 0x018
+     - ID
+   * - 0x100 to 0x1FF
+     - 0x400 to 0x7FC
+     - MAP window, paddr[11:10] = 01, entry paddr[9:2] of the shadow page
+
+ID is put together in apb_regs from the block code 0x5D4D, NUM_DEST, the
+base revision (BASE_REVISION, 1) and four metal-revision nets,
+metal_revision[3:0]. Each of these nets is driven by its own tie wrapper,
+u_apb_regs.gen_metal_revision[i].u_tie, whose VALUE is bit i of
+METAL_REVISION (0 in the base). The read multiplexer selects ID like any
+other register, and the answer reaches PRDATA through the response register
+and the handshake. A write to ID sets the command error, so it ends with
+PSLVERR, and no register takes its data.
+
+The block code, NUM_DEST and the base revision are plain constants, and
+synthesis may fold them into the read multiplexer. The metal-revision bits
+must not fold. Each is marked keep in apb_regs and inside its wrapper, so
+that synthesis leaves the tie cell, its net and the multiplexer input that
+it drives, and the layout keeps them. A metal-only change can then move a
+bit to the other tie of its pair by rewiring that one net. A folded
+constant would be spread over the gates of the multiplexer and the response
+register, and changing it would need new cells in the base layers.
+
 4.9 RTL conventions
 -------------------
 
 The RTL keeps to these rules.
 
 * Each unit is one module in its own file (section 4.1).
-* Clock gates, clock muxes, synchronizers and memories are instantiated only
-  through the wrappers in rtl/cells (sections 2.3 and 5.1).
+* Clock gates, clock muxes, synchronizers, memories, tie cells and spare
+  cells are instantiated only through the wrappers in rtl/cells (sections
+  2.3, 4.8, 4.10 and 5.1).
+* A constant that a metal-only change may alter is taken from cell_tie_bit,
+  one instance a bit, and the net of each bit is marked keep. The wrapper
+  holds a TIEHIx1 and a TIELOx1 side by side, both kept with their nets, and
+  drives its output from the one that its parameter VALUE picks. The other
+  tie stays in the layout for the change (section 4.8).
+* Spare cells come only in groups of cell_spare_group (section 4.10). Every
+  cell of the group and both of its tie nets are marked keep, every input
+  is held by the group's own tie, and every output is left open.
 * A one-bit flag array that a function takes whole is declared as a packed
   vector, ``logic [N-1:0]``, and the function's argument likewise, so that
   element i is bit i for every tool that reads the RTL. Readers differ on
@@ -521,6 +584,71 @@ The RTL keeps to these rules.
   with each element paired to its bit (run r23).
   Arrays of multi-bit elements, and one-bit arrays that are only indexed,
   keep the unpacked form.
+
+4.10 Spare cells
+----------------
+
+The block carries 25 groups of spare cells for metal-only fixes. They are
+instantiated in the RTL at the top, as cell_spare_group instances, so that
+every check reads them: the bench, synthesis, the equivalence proof, the
+layout and the sign-off command all see the same cells. Each group holds the
+cells listed below (rtl/cells/cell_spare_group.sv), whose areas are taken
+from the kit's cell sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - the group's own ties
+   * - DFFHQNx1
+     - 2
+     - flip-flops on the two clocks of the site
+   * - INVxp33
+     - 3
+     - inverters
+   * - BUFx2, HB1xp67
+     - 2 each
+     - buffers and hold buffers
+   * - NAND2xp33, NOR2xp33
+     - 3 each
+     - two-input gates
+   * - AND2x2, OR2x2
+     - 2 each
+     - two-input gates
+   * - AOI22xp33, OAI22xp33, AO21x1, AO32x1
+     - 1 each
+     - complex gates
+   * - group
+     - 25
+     - 2.143 um2; 625 cells and 53.6 um2 in the 25 groups
+
+Every input of a spare cell, the flip-flops' D pins included, is held by the
+group's own TIELOx1, and the TIEHIx1 is there for a fix that needs a 1. A
+fix thus moves one pin off a tie without touching a supply rail. Every
+output is left open. The flip-flops' clock pins are connected, so that the
+clock trees are built to them and a fix needs no new clock wiring.
+
+One group stands in each tile of the standard-cell area: five columns by
+three rows above the macro band (spare_u00 to spare_u24, row then column),
+each tile 29.1 um by 35.7 um, and two tiles in each of the three channels
+between the macro pairs (spare_c00 to spare_c21, channel then row), each
+14.3 um by 42.3 um. Four more stand at the centroid of the registers of the
+APB registers (spare_apb), the output stage (spare_output), the east take
+and frame-sync registers (spare_east) and the ingress (spare_ingress). A
+group's two flip-flops take the two clocks that clock the most registers of
+its tile or unit. A tile with one clock gives both flip-flops that clock,
+and a tile without registers takes the clocks of its nearest neighbour,
+which is the case for spare_c20.
+
+The sites and clocks are taken from release 2.1's routed layout (final DEF
+306209b7...) and its clock report at TT in function. scripts/spare_sites.py
+derives them and writes flow/spare_sites.tsv, and the clock connections in
+the RTL follow that table.
 
 
 5 Memories
@@ -1538,7 +1666,8 @@ Design Review).
      - all 64 destinations backlogged, allocations of 8 to several hundred
        words with odd sizes, frames of 64 to about 1500 bytes, take always
        high, with both figures printed and the activity for power, in two
-       maps drawn from the seed, the second swapped in under load
+       maps drawn from the seed, the second swapped in under load, and ID
+       read under load
      - DR-10, R2-1, R2-5
    * - swap
      - map swaps under sustained load at all four fec_frame_sync phases
@@ -1607,7 +1736,10 @@ Design Review).
        writes, MAP accesses swept across the preload and the swap, CTRL.swap
        swept across the frame sync of a boundary, SUPERFRAME written inside
        a superframe, presetn while a MAP read waits for the swap preload
-       with a FRAME_WORDS write on the bus, in ten PON frames
+       with a FRAME_WORDS write on the bus, in ten PON frames. ID read
+       after each rst_n and during traffic, ID writes at several byte
+       offsets and back to back, each refused with its value kept, and ID
+       accesses during rst_n
      - DR-5, DR-7
 
 The workload prints two figures, whose goals are listed below.
@@ -1651,6 +1783,10 @@ count of each case is given at the end of the run.
    * - empty aborted fragment (section 10.9)
      - the header of the empty fragment, one word before the end, after
        which a single word can only be idle
+
+Every ID read is compared with the whole expected value, whose metal
+revision is one line of the model (METAL_REVISION). A metal-only change that
+alters the revision changes that line alone.
 
 Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
 swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
@@ -1696,8 +1832,8 @@ control of the removed-destination case. The targets are listed below.
      - the run passes and prints its fill
 
 The single run's checks of the held pair, the held restart and the slot
-loop are each seen to fail on a bad input. make signoff runs the targets
-listed below.
+loop, and the ID checks of the workload and apb runs, are each seen to fail
+on a bad input. make signoff runs the targets listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1719,6 +1855,11 @@ listed below.
      - the single run with the model's slot-loop bound lowered to 0, in
        the cycle-based simulator
      - the slot loop fails at each placement and at both delays
+   * - test-bench-id
+     - the workload and apb runs with the model's metal revision set to
+       0xF, and the apb run on a copy of rtl/ whose ID writes end without
+       PSLVERR, in both simulators
+     - every run fails on its ID read or ID write
 
 The held-pair and held-restart checks follow the read order of section
 10.11 and are therefore tighter than the ds_mapper Interface, which leaves
@@ -1999,9 +2140,11 @@ checks are listed below in the order in which make signoff runs them.
    * - bench-control
      - the control of the removed-destination case (section 11)
      - the run passes
-   * - test-bench-parking, test-bench-restart, test-slot-loop
+   * - test-bench-parking, test-bench-restart, test-slot-loop,
+       test-bench-id
      - the single run on copies of rtl/ with mutants 28 and 24, and with a
-       slot-loop bound of 0 (section 11)
+       slot-loop bound of 0, and the ID checks on a model and a copy of
+       rtl/ with an ID fault (section 11)
      - every run fails on its own check
 
 The block is flat, so no timing across a hierarchy is needed.
