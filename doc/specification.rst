@@ -494,8 +494,8 @@ apb_regs is an APB3 slave on pclk_root. It holds the address and data of an
 access and raises a request that crosses to clk_div4 through two-flop
 synchronizers. The clk_div4 side performs the access and returns an
 acknowledge the same way, and both sides return to idle in a four-phase
-handshake. The registers live on the clk_div4 side and are reset by rst_n. A
-synchronized copy of rst_div4 on the APB side lets an access during rst_n end
+handshake. The registers live on the clk_div4 side and are reset by rst_n,
+except ID, which is a constant. A synchronized copy of rst_div4 on the APB side lets an access during rst_n end
 with PSLVERR without the handshake. The drop counters add the increments of
 the ingress (clk_core) and of the write side (clk_div2). The reset rules of
 the handshake are part of the ds_mapper Interface, section 7.
@@ -536,7 +536,7 @@ section 6.3).
      - 0x400 to 0x7FC
      - MAP window, paddr[11:10] = 01, entry paddr[9:2] of the shadow page
 
-ID is put together in apb_regs from the block code 0x5D4D, NUM_DEST, the
+apb_regs builds ID from the block code 0x5D4D, NUM_DEST, the
 base revision (BASE_REVISION, 1) and four metal-revision nets,
 metal_revision[3:0]. Each of these nets is driven by its own tie wrapper,
 u_apb_regs.gen_metal_revision[i].u_tie, whose VALUE is bit i of
@@ -623,9 +623,12 @@ from the kit's cell sizes.
    * - AOI22xp33, OAI22xp33, AO21x1, AO32x1
      - 1 each
      - complex gates
-   * - group
+   * - one group
      - 25
-     - 2.143 um2; 625 cells and 53.6 um2 in the 25 groups
+     - 2.143 um2
+   * - all 25 groups
+     - 625
+     - 53.6 um2
 
 Every input of a spare cell, the flip-flops' D pins included, is held by the
 group's own TIELOx1, and the TIEHIx1 is there for a fix that needs a 1. A
