@@ -92,7 +92,7 @@ endef
 
 STAGE_DB = $(BUILD_DIR)/$(1)/ds_mapper.odb
 
-$(eval $(call stage,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_BASE) $(SDC_FUNC)))
+$(eval $(call stage,floorplan,$(NETLIST) flow/floorplan.tcl flow/pins_release_2_1.tsv $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,scan_swap,$(call STAGE_DB,floorplan) flow/scan_swap.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,pdn,$(call STAGE_DB,scan_swap) flow/pdn.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,global_place,$(call STAGE_DB,pdn) flow/global_place.tcl $(FLOW_BASE) $(SDC_FUNC)))
@@ -716,6 +716,96 @@ test-shift-clocks: $(call STAGE_DB,cts) $(call STAGE_DB,route)
 	@echo "PASS test-shift-clocks: scan_clk stopped at a gate stopped the shift hold stage and the routed ECO"
 
 .PHONY: test-shift-clocks
+
+# ----------------------------------------------------------------------------
+# Pins against release 2.1
+# ----------------------------------------------------------------------------
+# The hand-off abstract and the final DEF's outline against the pin table of
+# release 2.1. PIN_LEF and PIN_DEF may name another layout's files.
+PIN_TABLE := flow/pins_release_2_1.tsv
+PIN_LEF   ?= $(HANDOFF_DIR)/ds_mapper.lef
+PIN_DEF   ?= $(LAYOUT_DIR)/final/ds_mapper.def
+PIN_BAD   := $(BUILD_DIR)/pin_bad
+
+pin_check = python3 scripts/pin_check.py --lef $(1) --def $(PIN_DEF) --table $(PIN_TABLE)
+
+.PHONY: pin-check test-pin-check
+
+pin-check: $(PIN_LEF)
+	@$(call pin_check,$(PIN_LEF))
+
+# Copies of the abstract with s_axis_tready one track north, fec_take on M5
+# and scan_out[7] removed must each fail and name that pin.
+test-pin-check: $(PIN_LEF)
+	@rm -rf $(PIN_BAD) && mkdir -p $(PIN_BAD)
+	@python3 tests/cases/pin_bad.py $(PIN_LEF) $(PIN_BAD)
+	@for case in 'moved:pin s_axis_tready moved by +0.000 um in x and +0.048 um in y' \
+	             'layer:pin fec_take is on M5, release 2.1 on M4' \
+	             'removed:pin scan_out[7] of the north edge is missing'; do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    if $(call pin_check,$(PIN_BAD)/$$name.lef) > $(PIN_BAD)/$$name.log 2>&1; then \
+	        echo "FAIL test-pin-check: the $$name copy passed"; exit 1; fi; \
+	    grep -qF "FAIL $$fault" $(PIN_BAD)/$$name.log || \
+	        { echo "FAIL test-pin-check: no '$$fault' for the $$name copy"; tail -3 $(PIN_BAD)/$$name.log; exit 1; }; \
+	    grep -F "FAIL $$fault" $(PIN_BAD)/$$name.log; \
+	done
+	@echo "PASS test-pin-check: a pin moved by one track, a pin on another layer and a missing pin each failed"
+
+# The floorplan must stop on a copy of the pin table without the row of
+# credit_valid, on one with a row for fec_parity, which is no port, and on one
+# with s_axis_tready 10 nm off its track, and write no layout.
+PIN_TABLE_BAD := $(BUILD_DIR)/pin_table_bad
+
+.PHONY: test-pin-table
+
+test-pin-table: $(NETLIST)
+	@rm -rf $(PIN_TABLE_BAD) && mkdir -p $(PIN_TABLE_BAD)
+	@python3 tests/cases/pin_table_bad.py $(PIN_TABLE) $(PIN_TABLE_BAD)
+	@for case in 'missing:floorplan: port credit_valid has no row in' \
+	             'extra:has a row for fec_parity, which is no port of the netlist' \
+	             'offtrack:floorplan: pin s_axis_tready lies between the tracks of M4'; do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    if PIN_TABLE=$(PIN_TABLE_BAD)/$$name.tsv BUILD_DIR=$(PIN_TABLE_BAD)/$$name $(call layout,flow/floorplan.tcl) \
+	            > $(PIN_TABLE_BAD)/$$name.log 2>&1; then \
+	        echo "FAIL test-pin-table: the floorplan passed the $$name table"; exit 1; fi; \
+	    grep -F "$$fault" $(PIN_TABLE_BAD)/$$name.log || \
+	        { echo "FAIL test-pin-table: no '$$fault' for the $$name table"; tail -3 $(PIN_TABLE_BAD)/$$name.log; exit 1; }; \
+	    ! test -e $(PIN_TABLE_BAD)/$$name/floorplan/ds_mapper.odb || \
+	        { echo "FAIL test-pin-table: the floorplan wrote a layout from the $$name table"; exit 1; }; \
+	done
+	@echo "PASS test-pin-table: a port without a row, a row without a port and a pin off its track each stopped the floorplan"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARE_DEF     ?= $(LAYOUT_DIR)/final/ds_mapper.def
+SPARE_NETLIST ?= $(LAYOUT_DIR)/final/ds_mapper.v
+SPARE_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef)
+SPARE_BAD     := $(BUILD_DIR)/spare_bad
+
+spare_report = python3 scripts/spare_report.py --def $(1) --netlist $(SPARE_NETLIST) --sites flow/spare_sites.tsv \
+               --group-cell rtl/cells/cell_spare_group.sv $(addprefix --lef ,$(SPARE_LEFS))
+
+.PHONY: spare-report test-spare-report
+
+spare-report: $(LAYOUT_DB)
+	@$(call spare_report,$(SPARE_DEF))
+
+# A copy of the DEF without spare_c11 and one with revision bit 2's low tie
+# 50 um east must each fail for that fault.
+test-spare-report: $(LAYOUT_DB)
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@python3 tests/cases/spare_bad.py $(SPARE_DEF) $(SPARE_BAD)
+	@for case in 'group:spare group spare_c11 has none of its 25 cells' \
+	             'tie:revision bit 2: u_apb_regs.gen_metal_revision[2].u_tie.u_tie_lo is'; do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    if $(call spare_report,$(SPARE_BAD)/$$name.def) > $(SPARE_BAD)/$$name.log 2>&1; then \
+	        echo "FAIL test-spare-report: the $$name copy passed"; exit 1; fi; \
+	    grep -qF "FAIL $$fault" $(SPARE_BAD)/$$name.log || \
+	        { echo "FAIL test-spare-report: no '$$fault' for the $$name copy"; tail -3 $(SPARE_BAD)/$$name.log; exit 1; }; \
+	    grep -F "FAIL $$fault" $(SPARE_BAD)/$$name.log; \
+	done
+	@echo "PASS test-spare-report: a missing group and a revision tie 50 um from its load each failed"
 
 # ----------------------------------------------------------------------------
 # Equivalence
