@@ -1,0 +1,14 @@
+// ----------------------------------------------------------------------------
+// OA22x2_ASAP7_75t_R.sv  Model of the kit two-by-two OR-AND gate
+// ----------------------------------------------------------------------------
+module OA22x2_ASAP7_75t_R (
+  output logic Y,
+  input  logic A1,
+  input  logic A2,
+  input  logic B1,
+  input  logic B2
+);
+
+  assign Y = (A1 | A2) & (B1 | B2);
+
+endmodule
