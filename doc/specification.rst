@@ -620,15 +620,21 @@ from the kit's cell sizes.
    * - AND2x2, OR2x2
      - 2 each
      - two-input gates
-   * - AOI22xp33, OAI22xp33, AO21x1, AO32x1
+   * - XOR2xp5
+     - 1
+     - two-input gate
+   * - AOI22xp33, OAI22xp33, AO21x1
+     - 2 each
+     - complex gates
+   * - AO32x1, OA21x2, OA22x2
      - 1 each
      - complex gates
    * - one group
-     - 25
-     - 2.143 um2
+     - 31
+     - 2.785 um2
    * - all 25 groups
-     - 625
-     - 53.6 um2
+     - 775
+     - 69.6 um2
 
 Every input of a spare cell, the flip-flops' D pins included, is held by the
 group's own TIELOx1, and the TIEHIx1 is there for a fix that needs a 1. A
