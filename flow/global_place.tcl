@@ -8,7 +8,12 @@ read_stage spare_place
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_thread_count $threads
 
+# The divider gates take scan_mode at their test enable, which the stitch
+# stage holds them to, and the placer's timing repair had buffered that net
+# (release 2.2's netlist at a density of 0.55), so it stays whole here.
+set_dont_touch [get_nets scan_mode]
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
+unset_dont_touch [get_nets scan_mode]
 
 # ----------------------------------------------------------------------------
 # East registers
