@@ -114,6 +114,11 @@ set scan_flop_map {
 # Clock trees
 # ----------------------------------------------------------------------------
 set port_buffer         BUFx2_ASAP7_75t_R
+# The port buffers that the clock tree stage adds itself are kept from
+# repair, and repair builds no tree behind an input held by case analysis:
+# scan_mode's 16 loads behind a BUFx2 came to 0.40 ns of slew at SS, over
+# the 0.32 ns limit.
+set held_port_buffer    BUFx6f_ASAP7_75t_R
 set cts_root_buffer     BUFx12f_ASAP7_75t_L
 set cts_buffers         {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew        40

@@ -46,7 +46,7 @@ foreach bterm [$block getBTerms] {
     # found the nets at a buffer named scan_in[0]_port_buffer without
     # parasitics.
     set stem [string map {[ _ ] {}} $port]
-    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${stem}_port_buffer -net_name ${stem}_buffered
+    insert_buffer -net $port -buffer_cell $held_port_buffer -buffer_name ${stem}_port_buffer -net_name ${stem}_buffered
     foreach iterm [[$bterm getNet] getITerms] {
         [$iterm getInst] setDoNotTouch 1
     }
