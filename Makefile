@@ -123,6 +123,63 @@ $(call STAGE_DB,eco): private SDC_FILE := $(SDC_SHIFT)
 $(eval $(call stage,final,$(call STAGE_DB,eco) flow/final.tcl scripts/def_to_gds.py $(FLOW_BASE) $(SDC_FUNC)))
 
 # ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+# A change list applied to the final layout in the metal layers alone, into a
+# folder of its own. The base layout must hash as recorded in METAL_BASE_HASH.
+METAL_CHANGES   ?= eco/rehearsal.changes
+METAL_BASE_HASH ?= eco/base_layout.sha256
+METAL_DIR       := $(BUILD_DIR)/metal_change
+METAL_DB        := $(METAL_DIR)/ds_mapper.odb
+METAL_INPUTS     = $(call STAGE_DB,final) $(BUILD_DIR)/final/ds_mapper.def $(METAL_CHANGES) $(METAL_BASE_HASH) \
+                   flow/metal_change.tcl scripts/def_to_gds.py $(FLOW_BASE) $(SDC_FUNC)
+
+# $(call metal_change,OUT_DIR,HASH_FILE[,SETTINGS]): runs the stage, log in OUT_DIR
+metal_change = mkdir -p $(1) && $(3) METAL_CHANGES=$(METAL_CHANGES) METAL_BASE_HASH=$(2) METAL_CHANGE_DIR=$(1) \
+               $(call layout,flow/metal_change.tcl) > $(1)/metal_change.log 2>&1
+
+.PHONY: metal-change test-metal-change
+
+$(METAL_DIR)/inputs.sha256: FORCE
+	@$(call refresh,$@,$(METAL_INPUTS))
+
+$(METAL_DB): $(METAL_DIR)/inputs.sha256
+	@echo "== metal_change"
+	@$(call metal_change,$(METAL_DIR),$(METAL_BASE_HASH)) || \
+	    { grep '^metal_change: FAIL' $(METAL_DIR)/metal_change.log || tail -20 $(METAL_DIR)/metal_change.log; exit 1; }
+	@grep -E '^metal_change: ' $(METAL_DIR)/metal_change.log
+
+metal-change: $(METAL_DB)
+
+# Each case must stop the stage for its own fault: a recorded hash of other
+# content stops it before any change (R11-3), and the layout tool's hold
+# repair left on adds cells, which the cell comparison must name (R11-6).
+METAL_TEST_DIR  := $(BUILD_DIR)/metal_change_tests
+METAL_TEST_HOLD := 20
+
+test-metal-change: $(call STAGE_DB,final)
+	@rm -rf $(METAL_TEST_DIR) && mkdir -p $(METAL_TEST_DIR)/hash $(METAL_TEST_DIR)/hold
+	@sha256sum $(METAL_CHANGES) | sed 's:  .*:  $(BUILD_DIR)/final/ds_mapper.def:' > $(METAL_TEST_DIR)/base_layout.sha256
+	@if $(call metal_change,$(METAL_TEST_DIR)/hash,$(METAL_TEST_DIR)/base_layout.sha256); then \
+	    echo "FAIL test-metal-change: the stage passed a wrong base hash"; exit 1; fi
+	@grep -E '^metal_change: FAIL .* has sha256 [0-9a-f]+, the release recorded .*nothing was changed$$' \
+	        $(METAL_TEST_DIR)/hash/metal_change.log || \
+	    { echo "FAIL test-metal-change: no hash failure reported"; tail -5 $(METAL_TEST_DIR)/hash/metal_change.log; exit 1; }
+	@! grep -E '^metal_change: [0-9]+ changes from' $(METAL_TEST_DIR)/hash/metal_change.log || \
+	    { echo "FAIL test-metal-change: changes were made after a wrong base hash"; exit 1; }
+	@! ls $(METAL_TEST_DIR)/hash/ds_mapper.* 2>/dev/null || \
+	    { echo "FAIL test-metal-change: views were written after a wrong base hash"; exit 1; }
+	@echo "PASS test-metal-change: a wrong base hash stopped the stage before any change"
+	@if $(call metal_change,$(METAL_TEST_DIR)/hold,$(METAL_BASE_HASH),METAL_CHANGE_HOLD_REPAIR=$(METAL_TEST_HOLD)); then \
+	    echo "FAIL test-metal-change: the stage passed with hold repair on"; exit 1; fi
+	@grep -E '^metal_change: FAIL [0-9]+ cell differences from the base \([1-9][0-9]* added, .*first: .* added \(' \
+	        $(METAL_TEST_DIR)/hold/metal_change.log || \
+	    { echo "FAIL test-metal-change: no added cell reported"; tail -5 $(METAL_TEST_DIR)/hold/metal_change.log; exit 1; }
+	@test ! -e $(METAL_TEST_DIR)/hold/ds_mapper.odb || \
+	    { echo "FAIL test-metal-change: a database was written with added cells"; exit 1; }
+	@echo "PASS test-metal-change: the cells that hold repair added stopped the stage"
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 LAYOUT_PICTURE ?= doc/layout.png
