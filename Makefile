@@ -180,6 +180,67 @@ test-metal-change: $(call STAGE_DB,final)
 	@echo "PASS test-metal-change: the cells that hold repair added stopped the stage"
 
 # ----------------------------------------------------------------------------
+# Metal rehearsal
+# ----------------------------------------------------------------------------
+# The rehearsal's RTL, bench and model are a patch on a copy of rtl/, tb/ and
+# design.json, whose paths are then pointed at the copy. Its synthesis is the
+# netlist that the rehearsal's sign-off compares the changed layout with.
+REHEARSAL_DIR     := $(BUILD_DIR)/rehearsal
+REHEARSAL_SRC     := $(REHEARSAL_DIR)/src
+REHEARSAL_PATCH   := eco/rehearsal.patch
+REHEARSAL_NETLIST := $(REHEARSAL_DIR)/synth/ds_mapper.v
+REHEARSAL_CHECKS  := rtl,equiv,structure,bench,gatesim,frozen,timing
+REHEARSAL_LOG     := $(BUILD_DIR)/logs/rehearsal_signoff.log
+REHEARSAL_SOURCES  = design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/models/*)
+
+.PHONY: rehearsal rehearsal-src rehearsal-synth rehearsal-signoff rehearsal-clocks
+
+$(REHEARSAL_DIR)/sources.sha256: FORCE
+	@$(call refresh,$@,$(REHEARSAL_SOURCES) $(REHEARSAL_PATCH))
+
+$(REHEARSAL_SRC)/design.json: $(REHEARSAL_DIR)/sources.sha256
+	@rm -rf $(REHEARSAL_SRC) && mkdir -p $(REHEARSAL_SRC)
+	@cp -r rtl tb design.json $(REHEARSAL_SRC)/
+	@patch -d $(REHEARSAL_SRC) -p1 --no-backup-if-mismatch -r - < $(REHEARSAL_PATCH) > $(REHEARSAL_DIR)/patch.log 2>&1 || \
+	    { cat $(REHEARSAL_DIR)/patch.log; rm -f $@; echo "FAIL rehearsal: $(REHEARSAL_PATCH) does not apply"; exit 1; }
+	@sed -i -e 's:^\(-f \)\{0,1\}\(rtl\|tb\)/:\1$(REHEARSAL_SRC)/\2/:' \
+	    $(REHEARSAL_SRC)/rtl/files.f $(REHEARSAL_SRC)/tb/bench.f $(REHEARSAL_SRC)/tb/models/models.f
+	@sed -i -e 's:"\(rtl\|tb\)/:"$(REHEARSAL_SRC)/\1/:' $(REHEARSAL_SRC)/design.json
+	@! grep -hE '^(-f )?(rtl|tb)/|"(rtl|tb)/' $(REHEARSAL_SRC)/design.json $(REHEARSAL_SRC)/rtl/files.f $(REHEARSAL_SRC)/tb/*.f \
+	        $(REHEARSAL_SRC)/tb/models/models.f || { rm -f $@; echo "FAIL rehearsal: paths left outside the copy"; exit 1; }
+	@echo "== rehearsal sources in $(REHEARSAL_SRC)"
+
+rehearsal-src: $(REHEARSAL_SRC)/design.json
+
+$(REHEARSAL_NETLIST): $(REHEARSAL_SRC)/design.json $(SDC_SYNTH) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk
+	@echo "== rehearsal synth"
+	@mkdir -p $(REHEARSAL_DIR)/synth
+	@$(call synthesize,$(REHEARSAL_SRC)/rtl/files.f,$(SDC_SYNTH),$(REHEARSAL_DIR)/synth,$(SYNTH_SETTINGS)) \
+	        > $(REHEARSAL_DIR)/synth/synth.log 2>&1 || \
+	    { tail -20 $(REHEARSAL_DIR)/synth/synth.log; rm -f $@; exit 1; }
+	@! grep -E '$(synth_log_faults)' $(REHEARSAL_DIR)/synth/synth.log || { rm -f $@; exit 1; }
+
+rehearsal-synth: $(REHEARSAL_NETLIST)
+
+# The sign-off checks that a metal-only change must pass. With --only the
+# verdict is SIGNOFF PARTIAL, which counts only with a zero exit and no
+# failed check in the run.
+rehearsal-signoff: $(METAL_DB) $(REHEARSAL_NETLIST)
+	@mkdir -p $(dir $(REHEARSAL_LOG))
+	@signoff run signoff/rehearsal.toml --only $(REHEARSAL_CHECKS) --out $(BUILD_DIR)/signoff/rehearsal -j $(THREADS) \
+	    > $(REHEARSAL_LOG) 2>&1; status=$$?; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(REHEARSAL_LOG) | tail -1); \
+	    grep -E '^(PASS|FAIL|N/A|note:)' $(REHEARSAL_LOG); echo "$${verdict:-no verdict line (exit $$status)}"; \
+	    [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PARTIAL" ] && ! grep -qE '^FAIL' $(REHEARSAL_LOG)
+
+# The clock report of the changed layout, in a folder beside it
+rehearsal-clocks: $(METAL_DB)
+	@$(MAKE) --no-print-directory clock-report LAYOUT_DIR=$(BUILD_DIR) CLOCK_STAGE=metal_change \
+	    CLOCK_DIR=$(METAL_DIR)/clock_report THREADS=$(THREADS)
+
+rehearsal: metal-change rehearsal-synth rehearsal-signoff rehearsal-clocks
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 LAYOUT_PICTURE ?= doc/layout.png
