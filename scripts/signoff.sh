@@ -130,6 +130,15 @@ step bench-restart-bad  make test-bench-restart
 step slot-loop-bad      make test-slot-loop
 
 # ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+# The rehearsal of a change in the metal layers alone, on the final layout
+# above, with its own sign-off checks and clock report, and the stage's
+# failing forms: a wrong base hash and hold repair left on
+step rehearsal        make rehearsal THREADS="$THREADS"
+step metal-change-bad make test-metal-change THREADS="$THREADS"
+
+# ----------------------------------------------------------------------------
 # Summary
 # ----------------------------------------------------------------------------
 echo
@@ -137,6 +146,8 @@ for name in "${failures[@]}"; do
     echo "failed: $name"
 done
 echo "sign-off verdict ds_mapper: ${verdicts[ds_mapper]:-not run}"
+rehearsal_verdict=$(grep -E '^SIGNOFF [A-Z]+' "$BUILD_LOG_DIR/rehearsal_signoff.log" 2>/dev/null | tail -1)
+echo "sign-off verdict rehearsal: ${rehearsal_verdict:-not run}"
 if [ "$open" -gt 0 ]; then
     echo "$passed passed, $failed failed, $open open (signoff: not signed off)"
 else
