@@ -362,22 +362,33 @@ proc def_nets {path} {
 
 set nets_before [def_nets $base_def]
 set nets_after  [def_nets $out_def]
+# A touched net counts as rerouted where its wires differ from the base; a
+# tie's spare output net has none before or after.
 set rerouted {}
+set unrouted {}
 set neighbours {}
 set unlisted {}
 dict for {name after} $nets_after {
     set listed [dict exists $touched $name]
     if {![dict exists $nets_before $name]} {
-        if {$listed} { lappend rerouted $name } else { lappend unlisted "$name (new)" }
+        if {!$listed} {
+            lappend unlisted "$name (new)"
+        } elseif {[llength [lindex $after 1]]} {
+            lappend rerouted $name
+        } else {
+            lappend unrouted $name
+        }
         continue
     }
     set before [dict get $nets_before $name]
     if {[lindex $before 0] ne [lindex $after 0] && !$listed} {
         lappend unlisted $name
     }
-    if {$listed} {
+    if {[lindex $before 1] eq [lindex $after 1]} {
+        if {$listed} { lappend unrouted $name }
+    } elseif {$listed} {
         lappend rerouted $name
-    } elseif {[lindex $before 1] ne [lindex $after 1]} {
+    } else {
         lappend neighbours $name
     }
 }
@@ -393,10 +404,15 @@ set channel [open $report w]
 puts $channel "# Nets of the metal-only change against the base DEF $base_def"
 puts $channel "rerouted [llength $rerouted]"
 foreach name [lsort $rerouted] { puts $channel "  $name" }
+puts $channel "touched_same_wires [llength $unrouted]"
+foreach name [lsort $unrouted] { puts $channel "  $name" }
 puts $channel "untouched_changed [llength $neighbours]"
 foreach name [lsort $neighbours] { puts $channel "  $name" }
 close $channel
 puts "metal_change: [llength $rerouted] nets rerouted: [join [lsort $rerouted] {, }]"
+if {[llength $unrouted]} {
+    puts "metal_change: [llength $unrouted] touched nets with the same wires as in the base: [join [lsort $unrouted] {, }]"
+}
 puts "metal_change: [llength $neighbours] untouched nets of [dict size $nets_after] have other wires than in the base"
 
 # ----------------------------------------------------------------------------
@@ -438,4 +454,5 @@ report_tns -min >> $report
 # The database is written last, so that it stands only for a change that
 # passed every comparison.
 write_db [file join $out_dir $design.odb]
-puts "metal_change: PASS [llength $resolved] changes, [llength $rerouted] nets rerouted, cells and fill as in the base"
+puts "metal_change: PASS [llength $resolved] changes, [llength $rerouted] nets rerouted,\
+    [llength $neighbours] untouched nets with other wires, cells and fill as in the base"
