@@ -28,7 +28,7 @@ PDK_ROOT  ?= /opt/pdk
 export BUILD_DIR NETLIST FLOW_HOME PDK_ROOT
 export SDC_FILE := $(SDC_FUNC)
 
-.PHONY: all synth floorplan scan_swap pdn global_place scan_stitch place \
+.PHONY: all synth floorplan scan_swap pdn spare_place global_place scan_stitch place \
         cts shift_hold route eco final layout-picture clock-report test-clock-report \
         check-stages check-floorplan check-floorplan-placed test-floorplan-check count ci-flow \
         equiv test-equiv-check clean FORCE
@@ -92,10 +92,11 @@ endef
 
 STAGE_DB = $(BUILD_DIR)/$(1)/ds_mapper.odb
 
-$(eval $(call stage,floorplan,$(NETLIST) flow/floorplan.tcl $(FLOW_BASE) $(SDC_FUNC)))
+$(eval $(call stage,floorplan,$(NETLIST) flow/floorplan.tcl flow/pins_release_2_1.tsv $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,scan_swap,$(call STAGE_DB,floorplan) flow/scan_swap.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,pdn,$(call STAGE_DB,scan_swap) flow/pdn.tcl $(FLOW_BASE) $(SDC_FUNC)))
-$(eval $(call stage,global_place,$(call STAGE_DB,pdn) flow/global_place.tcl $(FLOW_BASE) $(SDC_FUNC)))
+$(eval $(call stage,spare_place,$(call STAGE_DB,pdn) flow/spare_place.tcl flow/spare_sites.tsv $(FLOW_BASE) $(SDC_FUNC)))
+$(eval $(call stage,global_place,$(call STAGE_DB,spare_place) flow/global_place.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,scan_stitch,$(call STAGE_DB,global_place) flow/scan_stitch.tcl $(FLOW_BASE) $(SDC_FUNC)))
 $(eval $(call stage,detail_place,$(call STAGE_DB,scan_stitch) flow/detail_place.tcl $(FLOW_BASE) $(SDC_FUNC)))
 
@@ -836,6 +837,171 @@ test-shift-clocks: $(call STAGE_DB,cts) $(call STAGE_DB,route)
 .PHONY: test-shift-clocks
 
 # ----------------------------------------------------------------------------
+# Pins against release 2.1
+# ----------------------------------------------------------------------------
+# The hand-off abstract and the final DEF's outline against the pin table of
+# release 2.1. PIN_LEF and PIN_DEF may name another layout's files.
+PIN_TABLE := flow/pins_release_2_1.tsv
+PIN_LEF   ?= $(HANDOFF_DIR)/ds_mapper.lef
+PIN_DEF   ?= $(LAYOUT_DIR)/final/ds_mapper.def
+PIN_BAD   := $(BUILD_DIR)/pin_bad
+
+pin_check = python3 scripts/pin_check.py --lef $(1) --def $(PIN_DEF) --table $(PIN_TABLE)
+
+.PHONY: pin-check test-pin-check
+
+pin-check: $(PIN_LEF)
+	@$(call pin_check,$(PIN_LEF))
+
+# Copies of the abstract with s_axis_tready one track north, fec_take on M5
+# and scan_out[7] removed must each fail and name that pin.
+test-pin-check: $(PIN_LEF)
+	@rm -rf $(PIN_BAD) && mkdir -p $(PIN_BAD)
+	@python3 tests/cases/pin_bad.py $(PIN_LEF) $(PIN_BAD)
+	@for case in 'moved:pin s_axis_tready moved by +0.000 um in x and +0.048 um in y' \
+	             'layer:pin fec_take is on M5, release 2.1 on M4' \
+	             'removed:pin scan_out[7] of the north edge is missing'; do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    if $(call pin_check,$(PIN_BAD)/$$name.lef) > $(PIN_BAD)/$$name.log 2>&1; then \
+	        echo "FAIL test-pin-check: the $$name copy passed"; exit 1; fi; \
+	    grep -qF "FAIL $$fault" $(PIN_BAD)/$$name.log || \
+	        { echo "FAIL test-pin-check: no '$$fault' for the $$name copy"; tail -3 $(PIN_BAD)/$$name.log; exit 1; }; \
+	    grep -F "FAIL $$fault" $(PIN_BAD)/$$name.log; \
+	done
+	@echo "PASS test-pin-check: a pin moved by one track, a pin on another layer and a missing pin each failed"
+
+# The floorplan must stop on a copy of the pin table without the row of
+# credit_valid, on one with a row for fec_parity, which is no port, and on one
+# with s_axis_tready 10 nm off its track, and write no layout.
+PIN_TABLE_BAD := $(BUILD_DIR)/pin_table_bad
+
+.PHONY: test-pin-table
+
+test-pin-table: $(NETLIST)
+	@rm -rf $(PIN_TABLE_BAD) && mkdir -p $(PIN_TABLE_BAD)
+	@python3 tests/cases/pin_table_bad.py $(PIN_TABLE) $(PIN_TABLE_BAD)
+	@for case in 'missing:floorplan: port credit_valid has no row in' \
+	             'extra:has a row for fec_parity, which is no port of the netlist' \
+	             'offtrack:floorplan: pin s_axis_tready lies between the tracks of M4'; do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    if PIN_TABLE=$(PIN_TABLE_BAD)/$$name.tsv BUILD_DIR=$(PIN_TABLE_BAD)/$$name $(call layout,flow/floorplan.tcl) \
+	            > $(PIN_TABLE_BAD)/$$name.log 2>&1; then \
+	        echo "FAIL test-pin-table: the floorplan passed the $$name table"; exit 1; fi; \
+	    grep -F "$$fault" $(PIN_TABLE_BAD)/$$name.log || \
+	        { echo "FAIL test-pin-table: no '$$fault' for the $$name table"; tail -3 $(PIN_TABLE_BAD)/$$name.log; exit 1; }; \
+	    ! test -e $(PIN_TABLE_BAD)/$$name/floorplan/ds_mapper.odb || \
+	        { echo "FAIL test-pin-table: the floorplan wrote a layout from the $$name table"; exit 1; }; \
+	done
+	@echo "PASS test-pin-table: a port without a row, a row without a port and a pin off its track each stopped the floorplan"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARE_DEF     ?= $(LAYOUT_DIR)/final/ds_mapper.def
+SPARE_NETLIST ?= $(LAYOUT_DIR)/final/ds_mapper.v
+SPARE_LEFS    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef)
+SPARE_BAD     := $(BUILD_DIR)/spare_bad
+
+spare_report = python3 scripts/spare_report.py --def $(1) --netlist $(SPARE_NETLIST) --sites flow/spare_sites.tsv \
+               --group-cell rtl/cells/cell_spare_group.sv $(addprefix --lef ,$(SPARE_LEFS))
+
+.PHONY: spare-report test-spare-report
+
+spare-report: $(LAYOUT_DB)
+	@$(call spare_report,$(SPARE_DEF))
+
+# A copy of the DEF without spare_c11 and one with revision bit 2's low tie
+# 50 um east must each fail for that fault.
+test-spare-report: $(LAYOUT_DB)
+	@rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	@python3 tests/cases/spare_bad.py $(SPARE_DEF) $(SPARE_BAD)
+	@for case in 'group:spare group spare_c11 has none of its 31 cells' \
+	             'tie:revision bit 2: u_apb_regs.gen_metal_revision[2].u_tie.u_tie_lo is'; do \
+	    name=$${case%%:*}; fault=$${case#*:}; \
+	    if $(call spare_report,$(SPARE_BAD)/$$name.def) > $(SPARE_BAD)/$$name.log 2>&1; then \
+	        echo "FAIL test-spare-report: the $$name copy passed"; exit 1; fi; \
+	    grep -qF "FAIL $$fault" $(SPARE_BAD)/$$name.log || \
+	        { echo "FAIL test-spare-report: no '$$fault' for the $$name copy"; tail -3 $(SPARE_BAD)/$$name.log; exit 1; }; \
+	    grep -F "FAIL $$fault" $(SPARE_BAD)/$$name.log; \
+	done
+	@echo "PASS test-spare-report: a missing group and a revision tie 50 um from its load each failed"
+
+# ----------------------------------------------------------------------------
+# Spare cells and metal-revision ties
+# ----------------------------------------------------------------------------
+# Each metal-revision bit is traced from its tie in use to the D pin of its
+# read register. With TIE_REFERENCE the tie nets must keep the loads that
+# they have there, so that the layout has not buffered them.
+TIE_NETLIST   ?= $(NETLIST)
+TIE_REFERENCE ?=
+TIE_DIR       := $(BUILD_DIR)/tie_check
+TIE_BAD_BIT   := 2
+TIE_LIBERTY    = $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib*) \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                 $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+
+# $(call tie_check,NETLIST[,REFERENCE])
+tie_check = python3 scripts/tie_check.py --netlist $(1) $(if $(2),--reference $(2)) --rtl rtl/apb_regs.sv \
+            --spare-group rtl/cells/cell_spare_group.sv --top rtl/ds_mapper.sv --liberty $(TIE_LIBERTY)
+
+.PHONY: tie-check test-tie-check spare-check test-spare-check
+
+tie-check:
+	@mkdir -p $(TIE_DIR)
+	@$(call tie_check,$(TIE_NETLIST),$(TIE_REFERENCE)) > $(TIE_DIR)/check.log 2>&1; \
+	    status=$$?; cat $(TIE_DIR)/check.log; exit $$status
+
+# Each bad copy must fail, and for its own fault: bit TIE_BAD_BIT with its load
+# pin moved onto a constant (that bit alone), a line that is no Verilog, and no
+# netlist at all.
+test-tie-check:
+	@rm -rf $(TIE_DIR)/bad && mkdir -p $(TIE_DIR)/bad
+	@python3 tests/cases/tie_bit_constant.py $(TIE_NETLIST) $(TIE_DIR)/bad/constant.v $(TIE_BAD_BIT)
+	@if $(call tie_check,$(TIE_DIR)/bad/constant.v) > $(TIE_DIR)/bad/constant.log 2>&1; then \
+	    echo "FAIL test-tie-check: the netlist with bit $(TIE_BAD_BIT) built as a constant passed"; exit 1; fi
+	@grep '^FAIL tie check: bit ' $(TIE_DIR)/bad/constant.log
+	@grep -q '^FAIL tie check: bit $(TIE_BAD_BIT) not reached' $(TIE_DIR)/bad/constant.log && \
+	    [ $$(grep -c '^FAIL tie check: bit ' $(TIE_DIR)/bad/constant.log) -eq 1 ] || \
+	    { echo "FAIL test-tie-check: bit $(TIE_BAD_BIT) alone was not reported"; exit 1; }
+	@{ cat $(TIE_NETLIST); echo 'assign = ;'; } > $(TIE_DIR)/bad/unparsed.v
+	@if $(call tie_check,$(TIE_DIR)/bad/unparsed.v) > $(TIE_DIR)/bad/unparsed.log 2>&1; then \
+	    echo "FAIL test-tie-check: a netlist with a line that is no Verilog passed"; exit 1; fi
+	@grep -q '^FAIL tie check: unparsed line [0-9]* of ' $(TIE_DIR)/bad/unparsed.log || \
+	    { echo "FAIL test-tie-check: no unparsed line reported"; tail -3 $(TIE_DIR)/bad/unparsed.log; exit 1; }
+	@if $(call tie_check,$(TIE_DIR)/bad/none.v) > $(TIE_DIR)/bad/none.log 2>&1; then \
+	    echo "FAIL test-tie-check: a missing netlist passed"; exit 1; fi
+	@grep -q '^FAIL tie check: no netlist ' $(TIE_DIR)/bad/none.log || \
+	    { echo "FAIL test-tie-check: no missing netlist reported"; tail -3 $(TIE_DIR)/bad/none.log; exit 1; }
+	@echo "PASS test-tie-check: bit $(TIE_BAD_BIT) built as a constant, an unparsed line and a missing netlist each failed"
+
+# Every spare cell and revision tie must stand in the final layout with the
+# master, place and orientation that its placing stage gave it, fixed and kept
+# from repair.
+SPARE_DB      ?= $(LAYOUT_DB)
+SPARE_RECORDS := $(LAYOUT_DIR)/spare_place/spares.txt $(LAYOUT_DIR)/detail_place/revision_ties.txt
+SPARE_DIR     := $(BUILD_DIR)/spare_check
+
+spare-check:
+	@mkdir -p $(SPARE_DIR)
+	@CHECK_DB=$(SPARE_DB) SPARE_RECORDS="$(SPARE_RECORDS)" $(call layout,scripts/spare_check.tcl) > $(SPARE_DIR)/check.log 2>&1; \
+	    status=$$?; grep -E '^(PASS|FAIL)' $(SPARE_DIR)/check.log || tail -5 $(SPARE_DIR)/check.log; \
+	    [ $$status -eq 0 ] && grep -q '^PASS spare check' $(SPARE_DIR)/check.log
+
+# A record with one spare cell 0.54 um off its place must fail on that cell.
+test-spare-check:
+	@rm -rf $(SPARE_DIR)/bad && mkdir -p $(SPARE_DIR)/bad
+	@awk '!/^#/ && !done { $$4 = sprintf("%.3f", $$4 + 0.54); print $$1 > "$(SPARE_DIR)/bad/moved.txt"; done = 1 } { print }' \
+	    $(firstword $(SPARE_RECORDS)) > $(SPARE_DIR)/bad/spares.txt
+	@cell=$$(cat $(SPARE_DIR)/bad/moved.txt); \
+	    if CHECK_DB=$(SPARE_DB) SPARE_RECORDS="$(SPARE_DIR)/bad/spares.txt $(lastword $(SPARE_RECORDS))" \
+	            $(call layout,scripts/spare_check.tcl) > $(SPARE_DIR)/bad/check.log 2>&1; then \
+	        echo "FAIL test-spare-check: the record with $$cell moved passed"; exit 1; fi; \
+	    grep -F "FAIL spare check: $$cell stands at" $(SPARE_DIR)/bad/check.log && \
+	    [ $$(grep -c '^FAIL spare check' $(SPARE_DIR)/bad/check.log) -eq 1 ] || \
+	    { echo "FAIL test-spare-check: $$cell alone was not reported"; tail -3 $(SPARE_DIR)/bad/check.log; exit 1; }; \
+	    echo "PASS test-spare-check: $$cell 0.54 um off its place failed the check"
+
+# ----------------------------------------------------------------------------
 # Equivalence
 # ----------------------------------------------------------------------------
 # The stitched netlist is the last one of the CI flow. Synthesis leaves its
@@ -885,7 +1051,7 @@ count: $(call STAGE_DB,$(COUNT_STAGE))
 ci-flow: scan_stitch check-stages check-floorplan test-floorplan-check test-scan-gates
 
 clean:
-	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn global_place scan_stitch detail_place cts shift_hold route final eco checks \
+	rm -rf $(addprefix $(BUILD_DIR)/,synth floorplan scan_swap pdn spare_place global_place scan_stitch detail_place cts shift_hold route final eco checks \
 	    equiv equiv_broken equiv_handoff handoff)
 
 # ----------------------------------------------------------------------------
@@ -1163,6 +1329,53 @@ test-slot-loop:
 	        { echo "FAIL test-slot-loop: no failure at allocation $$allocation, delay $$delay"; exit 1; }; \
 	    done; done
 	@echo "PASS test-slot-loop: every placement and delay failed with a bound of 0"
+
+# ----------------------------------------------------------------------------
+# ID register cases on bad copies
+# ----------------------------------------------------------------------------
+# With a model that expects metal revision 0xF, the ID reads of the workload
+# run (under load) and of the apb run (after the first rst_n) must fail in
+# both simulators. With a copy of rtl/ whose ID writes end without PSLVERR,
+# the apb run must fail in both simulators on the write of ones. Each copy is
+# made again on every run.
+ID_BAD_DIR     := $(BUILD_DIR)/bench_id
+ID_LOAD_ERROR  := ID read under load: 5d4d4010 (pslverr 0), expected 5d4d401f
+ID_RESET_ERROR := ID read after the first rst_n: 5d4d4010 (pslverr 0), expected 5d4d401f
+ID_WRITE_ERROR := APB write 018: pslverr 0, expected 1
+
+# $(call id_caught,LOG_PATTERN,ERROR): exit 1 unless both simulators' logs hold the error
+id_caught = runs=$$(ls $(1) 2>/dev/null | wc -l); \
+    caught=$$(grep -lF 'ERROR' $(1) 2>/dev/null | xargs -r grep -lF '$(2)' | wc -l); \
+    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
+    { echo "FAIL test-bench-id: $$caught of $$runs runs failed with '$(2)', 2 expected"; exit 1; }
+
+.PHONY: test-bench-id
+
+test-bench-id:
+	@rm -rf $(ID_BAD_DIR)
+	@mkdir -p $(ID_BAD_DIR)/revision $(ID_BAD_DIR)/write
+	@sed -f tests/cases/id_metal_revision.sed tb/ds_mapper_model.sv > $(ID_BAD_DIR)/revision/ds_mapper_model.sv
+	@if cmp -s tb/ds_mapper_model.sv $(ID_BAD_DIR)/revision/ds_mapper_model.sv; then \
+	    echo "FAIL test-bench-id: metal revision not changed in the copy of the model"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; echo "-f rtl/files.f"; echo $(ID_BAD_DIR)/revision/ds_mapper_model.sv; \
+	    echo tb/ds_mapper_tb.sv; } > $(ID_BAD_DIR)/revision/bench.f
+	@if scripts/run_bench.sh --design --files $(ID_BAD_DIR)/revision/bench.f --out $(ID_BAD_DIR)/revision/runs \
+	        workload apb > $(ID_BAD_DIR)/revision/runs.log 2>&1; then \
+	    echo "FAIL test-bench-id: the workload and apb runs passed with metal revision 0xF expected"; exit 1; fi
+	@$(call id_caught,$(ID_BAD_DIR)/revision/runs/*_test=workload.log,$(ID_LOAD_ERROR))
+	@$(call id_caught,$(ID_BAD_DIR)/revision/runs/*_test=apb*.log,$(ID_RESET_ERROR))
+	@echo "PASS test-bench-id: both simulators failed the workload and apb runs with metal revision 0xF expected"
+	@cp -R rtl $(ID_BAD_DIR)/write/rtl
+	@sed -i -f tests/cases/id_write_accepted.sed $(ID_BAD_DIR)/write/rtl/apb_regs.sv
+	@if cmp -s rtl/apb_regs.sv $(ID_BAD_DIR)/write/rtl/apb_regs.sv; then \
+	    echo "FAIL test-bench-id: ID writes not changed in the copy of rtl/"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(ID_BAD_DIR)/write/rtl/#' rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(ID_BAD_DIR)/write/bench.f
+	@if scripts/run_bench.sh --design --files $(ID_BAD_DIR)/write/bench.f --out $(ID_BAD_DIR)/write/runs apb \
+	        > $(ID_BAD_DIR)/write/runs.log 2>&1; then \
+	    echo "FAIL test-bench-id: the apb run passed with ID writes accepted"; exit 1; fi
+	@$(call id_caught,$(ID_BAD_DIR)/write/runs/*_test=apb*.log,$(ID_WRITE_ERROR))
+	@echo "PASS test-bench-id: both simulators failed the apb run with ID writes accepted"
 
 # ----------------------------------------------------------------------------
 # Mutant proofs
