@@ -1,1 +1,1 @@
-f6c6264df62a0cc9eaf42787cced0dd9f7e03712d6dede8faef72da3ac9b826c  build/final/ds_mapper.def
+90b89f534e62021b3bd410d450f2b095af49130b42ca9374e9bb8a1b13cbf527  build/final/ds_mapper.def
