@@ -202,6 +202,23 @@ proc touch {net} {
     if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
 }
 
+# Spare cells, revision ties and their tie nets are kept from repair, which
+# odb also enforces on a connection. Each cell or net that a change edits is
+# released first and kept again once every change is in.
+set released_cells {}
+set released_nets  {}
+proc release {args} {
+    foreach object $args {
+        if {$object eq "NULL" || ![$object isDoNotTouch]} continue
+        $object setDoNotTouch 0
+        if {[string match *dbInst* $object]} {
+            lappend ::released_cells [$object getName]
+        } else {
+            lappend ::released_nets [$object getName]
+        }
+    }
+}
+
 foreach change $resolved {
     set args [lassign $change where verb]
     switch -- $verb {
@@ -213,6 +230,7 @@ foreach change $resolved {
         connect {
             lassign $args iterm net
             if {[dict exists $created $net]} { set net [dict get $created $net] }
+            release [$iterm getInst] [$iterm getNet] $net
             touch [$iterm getNet]
             $iterm disconnect
             $iterm connect $net
@@ -220,6 +238,7 @@ foreach change $resolved {
         }
         disconnect {
             set iterm [lindex $args 0]
+            release [$iterm getInst] [$iterm getNet]
             touch [$iterm getNet]
             $iterm disconnect
         }
@@ -229,6 +248,7 @@ foreach change $resolved {
             lassign $args from to
             set moved [$from getNet]
             set spare [$to getNet]
+            release [$from getInst] [$to getInst] $moved $spare
             touch $moved
             touch $spare
             $from disconnect
@@ -253,6 +273,15 @@ foreach name $removed { dict unset touched $name }
 if {[llength $removed]} {
     puts "metal_change: [llength $removed] nets left without pins removed: [join $removed {, }]"
 }
+
+foreach name [lsort -unique $released_cells] {
+    [$block findInst $name] setDoNotTouch 1
+}
+foreach name [lsort -unique $released_nets] {
+    if {$name ni $removed} { [$block findNet $name] setDoNotTouch 1 }
+}
+puts "metal_change: [llength [lsort -unique $released_cells]] kept cells and\
+    [llength [lsort -unique $released_nets]] kept nets released for the changes and kept again"
 
 # ----------------------------------------------------------------------------
 # Routing of the touched nets
