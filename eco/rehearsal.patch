@@ -3,8 +3,7 @@
 # ----------------------------------------------------------------------------
 # Applied by make to a copy of rtl/, tb/ and design.json (patch -p1).
 
-diff --git a/design.json b/design.json
-index 7194093..852304b 100644
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -6,6 +6,7 @@
@@ -15,11 +14,10 @@ index 7194093..852304b 100644
      "rtl/cells/cell_tie_bit.sv",
      "rtl/cells/cell_sram_256x128.sv",
      "rtl/cells/cell_sram_256x32.sv",
-diff --git a/rtl/apb_regs.sv b/rtl/apb_regs.sv
-index 99610c9..768e48b 100644
+diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 --- a/rtl/apb_regs.sv
 +++ b/rtl/apb_regs.sv
-@@ -39,6 +39,7 @@ module apb_regs #(
+@@ -39,6 +39,7 @@
    input  logic        map_valid,
    input  logic        active_page,
    input  logic        overrun_set,
@@ -27,7 +25,7 @@ index 99610c9..768e48b 100644
  
    // Map shadow page
    output logic        map_wr_valid,
-@@ -67,7 +68,7 @@ module apb_regs #(
+@@ -67,7 +68,7 @@
    // Identification
    localparam logic [15:0] BLOCK_CODE        = 16'h5D4D;
    localparam logic [3:0]  BASE_REVISION     = 4'd1;
@@ -36,7 +34,7 @@ index 99610c9..768e48b 100644
  
    // --------------------------------------------------------------------------
    // APB side (pclk)
-@@ -199,7 +200,7 @@ module apb_regs #(
+@@ -199,7 +200,7 @@
        WORD_CTRL:        command_rdata = {31'd0, swap_pending};
        WORD_FRAME_WORDS: command_rdata = {14'd0, frame_words};
        WORD_SUPERFRAME:  command_rdata = {23'd0, superframe};
@@ -45,14 +43,12 @@ index 99610c9..768e48b 100644
        WORD_DROP_BEATS:  command_rdata = drop_beats;
        WORD_DROP_FRAMES: command_rdata = drop_frames;
        WORD_ID:          command_rdata = identification;
-diff --git b/rtl/cells/cell_spare_status.sv b/rtl/cells/cell_spare_status.sv
-new file mode 100644
-index 0000000..a68d584
+diff -ruN a/rtl/cells/cell_spare_status.sv b/rtl/cells/cell_spare_status.sv
 --- /dev/null
 +++ b/rtl/cells/cell_spare_status.sv
-@@ -0,0 +1,60 @@
+@@ -0,0 +1,66 @@
 +// ----------------------------------------------------------------------------
-+// cell_spare_status.sv  Spare group with its flop on STATUS bit 3
++// cell_spare_status.sv  Spare group holding STATUS bit 3
 +// ----------------------------------------------------------------------------
 +module cell_spare_status (
 +  input  logic clk_a,
@@ -71,10 +67,10 @@ index 0000000..a68d584
 +  (* keep *) TIELOx1_ASAP7_75t_R u_tie_lo (.L (tie_low));
 +
 +  // Flip-flops
-+  // u_flop_a holds the register bit that source_n gives inverted, through
-+  // u_nor2_0 with both inputs on it. The gates that qualify the read of
-+  // STATUS are spare gates of this group and spare_u21 in the layout, and
-+  // are given here by the STATUS item of the register read.
++  // u_flop_a takes the register bit that source_n gives inverted, through
++  // u_inv_0. The gates that put it on the read of STATUS are other spare gates
++  // of this group in the layout, and the RTL gives them as the STATUS item of
++  // the register read in apb_regs.
 +  logic flop_d;
 +  logic flop_qn;
 +
@@ -82,7 +78,7 @@ index 0000000..a68d584
 +  (* keep *) DFFHQNx1_ASAP7_75t_R u_flop_b (.CLK (clk_b), .D (tie_low), .QN ());
 +
 +  // Inverters and buffers
-+  (* keep *) INVxp33_ASAP7_75t_R u_inv_0 (.A (tie_low), .Y ());
++  (* keep *) INVxp33_ASAP7_75t_R u_inv_0 (.A (source_n), .Y (flop_d));
 +  (* keep *) INVxp33_ASAP7_75t_R u_inv_1 (.A (tie_low), .Y ());
 +  (* keep *) INVxp33_ASAP7_75t_R u_inv_2 (.A (tie_low), .Y ());
 +  (* keep *) BUFx2_ASAP7_75t_R   u_buf_0 (.A (tie_low), .Y ());
@@ -94,7 +90,7 @@ index 0000000..a68d584
 +  (* keep *) NAND2xp33_ASAP7_75t_R u_nand2_0 (.A (tie_low), .B (tie_low), .Y ());
 +  (* keep *) NAND2xp33_ASAP7_75t_R u_nand2_1 (.A (tie_low), .B (tie_low), .Y ());
 +  (* keep *) NAND2xp33_ASAP7_75t_R u_nand2_2 (.A (tie_low), .B (tie_low), .Y ());
-+  (* keep *) NOR2xp33_ASAP7_75t_R  u_nor2_0 (.A (source_n), .B (source_n), .Y (flop_d));
++  (* keep *) NOR2xp33_ASAP7_75t_R  u_nor2_0 (.A (tie_low), .B (tie_low), .Y ());
 +  (* keep *) NOR2xp33_ASAP7_75t_R  u_nor2_1 (.A (tie_low), .B (tie_low), .Y ());
 +  (* keep *) NOR2xp33_ASAP7_75t_R  u_nor2_2 (.A (tie_low), .B (tie_low), .Y ());
 +  (* keep *) AND2x2_ASAP7_75t_R    u_and2_0 (.A (tie_low), .B (tie_low), .Y ());
@@ -105,17 +101,22 @@ index 0000000..a68d584
 +  // Complex gates
 +  (* keep *) AOI22xp33_ASAP7_75t_R u_aoi22_0 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
 +  (* keep *) OAI22xp33_ASAP7_75t_R u_oai22_0 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
++  (* keep *) AOI22xp33_ASAP7_75t_R u_aoi22_1 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
++  (* keep *) OAI22xp33_ASAP7_75t_R u_oai22_1 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
 +  (* keep *) AO21x1_ASAP7_75t_R    u_ao21_0 (.A1 (tie_low), .A2 (tie_low), .B (tie_low), .Y ());
++  (* keep *) AO21x1_ASAP7_75t_R    u_ao21_1 (.A1 (tie_low), .A2 (tie_low), .B (tie_low), .Y ());
++  (* keep *) OA21x2_ASAP7_75t_R    u_oa21_0 (.A1 (tie_low), .A2 (tie_low), .B (tie_low), .Y ());
++  (* keep *) OA22x2_ASAP7_75t_R    u_oa22_0 (.A1 (tie_low), .A2 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
 +  (* keep *) AO32x1_ASAP7_75t_R    u_ao32_0 (.A1 (tie_low), .A2 (tie_low), .A3 (tie_low), .B1 (tie_low), .B2 (tie_low), .Y ());
++  (* keep *) XOR2xp5_ASAP7_75t_R   u_xor2_0 (.A (tie_low), .B (tie_low), .Y ());
 +
 +  assign status = ~flop_qn;
 +
 +endmodule
-diff --git a/rtl/ds_mapper.sv b/rtl/ds_mapper.sv
-index 46aa876..a732ba7 100644
+diff -ruN a/rtl/ds_mapper.sv b/rtl/ds_mapper.sv
 --- a/rtl/ds_mapper.sv
 +++ b/rtl/ds_mapper.sv
-@@ -254,6 +254,7 @@ module ds_mapper #(
+@@ -254,6 +254,7 @@
    logic        map_valid;
    logic        active_page;
    logic        overrun_set;
@@ -123,7 +124,7 @@ index 46aa876..a732ba7 100644
  
    scheduler #(
      .NUM_DEST (NUM_DEST)
-@@ -362,6 +363,7 @@ module ds_mapper #(
+@@ -362,6 +363,7 @@
      .map_valid       (map_valid),
      .active_page     (active_page),
      .overrun_set     (overrun_set),
@@ -131,7 +132,7 @@ index 46aa876..a732ba7 100644
      .map_wr_valid    (map_wr_valid),
      .map_wr_index    (map_wr_index),
      .map_wr_data     (map_wr_data),
-@@ -511,7 +513,8 @@ module ds_mapper #(
+@@ -511,7 +513,8 @@
    cell_spare_group spare_c11     (.clk_a (clk_div4),        .clk_b (clk_div2));
    cell_spare_group spare_c20     (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
    cell_spare_group spare_c21     (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
@@ -141,11 +142,10 @@ index 46aa876..a732ba7 100644
    cell_spare_group spare_output  (.clk_a (clk_core_gated),  .clk_b (clk_div2));
    cell_spare_group spare_east    (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
    cell_spare_group spare_ingress (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
-diff --git a/rtl/files.f b/rtl/files.f
-index d2ce8f2..2c39ad7 100644
+diff -ruN a/rtl/files.f b/rtl/files.f
 --- a/rtl/files.f
 +++ b/rtl/files.f
-@@ -3,6 +3,7 @@ rtl/cells/cell_clock_mux.sv
+@@ -3,6 +3,7 @@
  rtl/cells/cell_sync.sv
  rtl/cells/cell_sync_reset.sv
  rtl/cells/cell_spare_group.sv
@@ -153,27 +153,19 @@ index d2ce8f2..2c39ad7 100644
  rtl/cells/cell_tie_bit.sv
  rtl/cells/cell_sram_256x128.sv
  rtl/cells/cell_sram_256x32.sv
-diff --git a/tb/ds_mapper_model.sv b/tb/ds_mapper_model.sv
-index c44aa61..9aace98 100644
+diff -ruN a/tb/ds_mapper_model.sv b/tb/ds_mapper_model.sv
 --- a/tb/ds_mapper_model.sv
 +++ b/tb/ds_mapper_model.sv
-@@ -34,6 +34,7 @@ module ds_mapper_model (
-   localparam int BACKLOG_MIN  = 32;
-   localparam int STALE_AGE    = 3000;
-   localparam int FW_RESET     = 132812;
-+  localparam logic [3:0] METAL_REVISION = 4'hF;
+@@ -59,7 +59,7 @@
+   // A metal-only change edits METAL_REVISION alone, to the value its ties give.
+   localparam logic [15:0] BLOCK_CODE     = 16'h5D4D;
+   localparam logic [3:0]  BASE_REVISION  = 4'd1;
+-  localparam logic [3:0]  METAL_REVISION = 4'h0;
++  localparam logic [3:0]  METAL_REVISION = 4'hF;
+   localparam logic [31:0] ID_VALUE       = {BLOCK_CODE, 8'(NUM_DEST), BASE_REVISION, METAL_REVISION};
  
-   localparam int TYPE_IDLE    = 0;
-   localparam int TYPE_PAYLOAD = 1;
-@@ -1400,6 +1401,7 @@ module ds_mapper_model (
-     end
-     case (word_address)
-       12'h000, 12'h004, 12'h008, 12'h00c, 12'h010, 12'h014: return 0;
-+      12'h018: return write;
-       default: return 1;
-     endcase
-   endfunction
-@@ -1435,9 +1437,10 @@ module ds_mapper_model (
+   // ==========================================================================
+@@ -1443,7 +1443,7 @@
        12'h000: return {31'h0, swap_pending};
        12'h004: return frame_words;
        12'h008: return superframe;
@@ -181,19 +173,36 @@ index c44aa61..9aace98 100644
 +      12'h00c: return {23'h0, overrun, 4'h0, frame_words[0], active_page, map_valid, swap_pending};
        12'h010: return (drop_beats  > 32'hffff_ffff) ? 32'hffff_ffff : drop_beats[31:0];
        12'h014: return (drop_frames > 32'hffff_ffff) ? 32'hffff_ffff : drop_frames[31:0];
-+      12'h018: return {16'h5D4D, 8'(NUM_DEST), 4'd1, METAL_REVISION};
-       default: return 32'h0;
-     endcase
-   endfunction
-diff --git a/tb/ds_mapper_tb.sv b/tb/ds_mapper_tb.sv
-index d2b1f0d..4b7d52f 100644
+       12'h018: return ID_VALUE;
+diff -ruN a/tb/ds_mapper_tb.sv b/tb/ds_mapper_tb.sv
 --- a/tb/ds_mapper_tb.sv
 +++ b/tb/ds_mapper_tb.sv
-@@ -272,6 +272,7 @@ module ds_mapper_tb;
-     reg_check(12'h00c);
-     reg_check(12'h010);
-     reg_check(12'h014);
-+    reg_check(12'h018);
+@@ -277,6 +277,18 @@
+       $display("ID read %s: %h", moment, read_data);
    endtask
  
-   // ==========================================================================
++  // STATUS bit 3 against FRAME_WORDS bit 0
++  task automatic status_spare_check(input string moment);
++    logic [31:0] read_data;
++    logic        error;
++    reg_read(12'h00c, read_data, error);
++    if (error !== 1'b0 || read_data[3] !== model.frame_words[0])
++      model.fail($sformatf("STATUS bit 3 %s: %h (pslverr %b), FRAME_WORDS bit 0 is %0d", moment, read_data,
++                           error, model.frame_words[0]));
++    else
++      $display("STATUS bit 3 %s: %0d", moment, read_data[3]);
++  endtask
++
+   task automatic check_all_registers();
+     reg_check(12'h000);
+     reg_check(12'h004);
+@@ -1094,7 +1106,9 @@
+     model.cycle_limit = 52000;
+     model.unit_gap_pct = 30;
+     bring_up();
++    status_spare_check("after reset");
+     configure(period - 4, 1);
++    status_spare_check("after an odd FRAME_WORDS");
+ 
+     // map A leaves destinations 60 and 61 out
+     map_clear();
