@@ -2170,6 +2170,15 @@ checks are listed below in the order in which make signoff runs them.
        slot-loop bound of 0, and the ID checks on a model and a copy of
        rtl/ with an ID fault (section 11)
      - every run fails on its own check
+   * - rehearsal
+     - the metal rehearsal on the final layout: the change, the sign-off
+       command's rtl, equiv, structure, bench, gatesim, frozen and timing
+       checks, and the clock report of the changed layout (section 12.5)
+     - cells and fill as in the base, every check passes
+   * - test-metal-change
+     - the metal-only change with a wrong base hash and with hold repair
+       on (section 12.4)
+     - each case stops the stage for its own fault
 
 The block is flat, so no timing across a hierarchy is needed.
 
@@ -2203,3 +2212,189 @@ on it. A full run rebuilds the block from a clean checkout to GDS and runs the
 sign-off command and the scripts above. It runs outside continuous
 integration. Until it passes, each miss stands in signoff/pending with its
 figure.
+
+12.4 Metal-only change
+----------------------
+
+A fix after tape-out is made in the metal layers alone, with the spare cells
+of section 4.10 and the revision ties of section 4.8. The stage
+flow/metal_change.tcl (make metal-change) applies a change list to the final
+layout and writes the changed layout to a folder of its own
+(build/metal_change), so the base layout is only read.
+
+The stage starts only from the released layout. The final DEF must have the
+sha256 recorded in eco/base_layout.sha256, and the database must write that
+same DEF again. The hash recorded now is that of a development build, and
+the release records its own. Every cell, pin and net that the list names is
+looked up before the first change is made, so a faulty list changes nothing.
+The base flow keeps spare cells, revision ties and their tie nets from
+repair. The stage lifts that only for the cells and nets that a change edits,
+and sets it again once the changes are in.
+
+Only the nets that the changes touch lose their wires, and they are routed
+again by an incremental global route and the detailed router. Hold repair
+stays off, because it adds cells. The stage then compares every cell
+(master, place, orientation and placement status) and the fill count with
+the base, and stops on any difference. It also reads every net's pins and
+wires from both DEFs, stops on a net whose pins changed outside the list, and
+reports the touched nets rerouted, the touched nets with the same wires and
+the untouched nets with other wires (nets.rpt). The DEF, netlist, GDS,
+parasitics and a timing summary follow, and the database is written last.
+
+The change list holds one change a line, and # starts a comment. Its verbs
+are listed below. A net is given by its name, or as CELL/PIN for the net on
+that pin before any change. Names are written as in the DEF, with brackets
+escaped. A net that the changes leave without pins is removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Verb
+     - Operands
+     - Effect
+   * - net
+     - NAME
+     - creates a net
+   * - connect
+     - CELL PIN NET
+     - moves the pin from its net to NET
+   * - disconnect
+     - CELL PIN
+     - leaves the pin open
+   * - tie
+     - FROM TO
+     - moves the net of tie cell FROM to tie cell TO, and TO's own net to
+       FROM, so no tie output is left open; the two must be ties of
+       opposite value
+
+make test-metal-change runs the stage on two faulty inputs. A recorded hash
+of other content must stop it before any change, and hold repair left on
+with a 20 ps margin must stop it on the cells that it added, with no
+database written.
+
+12.5 Metal rehearsal
+--------------------
+
+The rehearsal (make rehearsal) takes a metal-only change through the flow
+and the sign-off command on a development build. It moves the metal
+revision from 0x0 to 0xF, and puts bit 0 of FRAME_WORDS into bit 3 of STATUS
+through a spare flip-flop, so a tie change and a logic change with a new
+register are both tried. It is not part of the release.
+
+eco/rehearsal.patch is applied to a copy of rtl/, tb/ and design.json in
+build/rehearsal/src. In the RTL METAL_REVISION becomes 4'hF and spare_apb
+becomes a cell_spare_status, which holds the 31 cells of a group under the
+same names, with u_flop_a fed through u_inv_0. The read of STATUS takes the
+flip-flop's value at bit 3. The model expects 0xF in ID and bit 0 of
+FRAME_WORDS in STATUS bit 3. The errors run reads STATUS bit 3 after reset
+(0) and after an odd FRAME_WORDS (1). The copy is synthesized with the
+block's settings, and that netlist is the reference of the sign-off command
+on signoff/rehearsal.toml. That configuration also freezes the base layers,
+pins, pin order and outline of the final DEF.
+
+eco/rehearsal.changes holds 69 changes. Four tie changes move the revision
+nets to their high ties, and each net keeps the name that synthesis gave it
+(u_tie.tie_low). The STATUS bit takes the 15 cells of spare_apb listed
+below. The group stands about 8 um from the APB registers, so no other group
+is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cells of spare_apb
+     - Function
+   * - u_inv_0, u_flop_a
+     - frame_words[0] into the flip-flop on clk_div4
+   * - u_nor2_0
+     - command_addr[3:2] both set
+   * - u_nand2_0 to u_nand2_2, u_oai22_0
+     - a pair of command_addr[11:4] not clear (OAI22 with paired inputs)
+   * - u_nor2_2, u_aoi22_0
+     - command_addr[7:4] and [11:8] clear (AOI22 with paired inputs)
+   * - u_nor2_1
+     - command_valid and the flip-flop's value
+   * - u_ao21_0, u_oa21_0
+     - no map read, no write and the clk_div4 reset released
+   * - u_and2_0, u_and2_1
+     - partial products
+   * - u_ao32_0
+     - the product or the old next value, into D of response_data[3]
+
+The figures of the run "rehearsal on the development build" are given
+below. The base is the final DEF 90b89f53... of r22 at 2594ed2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - changes applied
+     - 69 (4 tie, 14 net, 51 connect)
+   * - cells compared with the base
+     - 112,307, 70,524 of them fill, none added, moved or changed
+   * - kept cells and nets released and kept again
+     - 22 cells, 9 nets
+   * - touched nets rerouted
+     - 36
+   * - touched nets with the base's wires
+     - 4 (the revision ties' spare nets, which have no wires)
+   * - spare output nets removed
+     - 14
+   * - untouched nets with other wires
+     - 0 of 39,103
+   * - sign-off checks
+     - 13 passed, electrical failed as on the base (below)
+
+The worst slacks of the changed layout are given below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Worst setup
+     - Worst hold
+   * - func
+     - SS
+     - 75.5
+     - 37.9
+   * - func
+     - TT
+     - 150.7
+     - 22.7
+   * - func
+     - FF
+     - 190.0
+     - 13.0
+   * - shift
+     - SS
+     - 4,147.5
+     - 35.5
+   * - shift
+     - TT
+     - 4,314.7
+     - 22.7
+   * - shift
+     - FF
+     - 4,406.6
+     - 13.0
+
+The two new endpoints keep a wide margin in function. The D pin of
+response_data[3] has 2,877 ps of setup slack at SS and 57 ps of hold slack
+at FF, and the D pin of spare_apb.u_flop_a has 3,393 ps and 66 ps. No hold
+repair was needed, so no spare buffer was connected.
+
+The clock report of the changed layout passes at SS, TT and FF in both
+modes. The clk_core skew is 54.8, 42.2 and 35.5 ps at SS, TT and FF against
+a limit of 80 ps, and the scan_clk skew in shift is the same.
+
+The electrical check fails on the slew of the scan_mode tree at SS in both
+modes. The 17 pins over the limit of 320 ps are the port buffer
+scan_mode_port_buffer2851 and its 16 loads on one net
+(scan_mode_buffered2704), the worst being u_clock_reset.u_gate_core.u_icg/SE
+at 401.5 ps. The base layout fails in the same way, with 401.2 ps at the
+same pin, and the change list touches no net of that tree.
