@@ -124,6 +124,124 @@ $(call STAGE_DB,eco): private SDC_FILE := $(SDC_SHIFT)
 $(eval $(call stage,final,$(call STAGE_DB,eco) flow/final.tcl scripts/def_to_gds.py $(FLOW_BASE) $(SDC_FUNC)))
 
 # ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+# A change list applied to the final layout in the metal layers alone, into a
+# folder of its own. The base layout must hash as recorded in METAL_BASE_HASH.
+METAL_CHANGES   ?= eco/rehearsal.changes
+METAL_BASE_HASH ?= eco/base_layout.sha256
+METAL_DIR       := $(BUILD_DIR)/metal_change
+METAL_DB        := $(METAL_DIR)/ds_mapper.odb
+METAL_INPUTS     = $(call STAGE_DB,final) $(BUILD_DIR)/final/ds_mapper.def $(METAL_CHANGES) $(METAL_BASE_HASH) \
+                   flow/metal_change.tcl scripts/def_to_gds.py $(FLOW_BASE) $(SDC_FUNC)
+
+# $(call metal_change,OUT_DIR,HASH_FILE[,SETTINGS]): runs the stage, log in OUT_DIR
+metal_change = mkdir -p $(1) && $(3) METAL_CHANGES=$(METAL_CHANGES) METAL_BASE_HASH=$(2) METAL_CHANGE_DIR=$(1) \
+               $(call layout,flow/metal_change.tcl) > $(1)/metal_change.log 2>&1
+
+.PHONY: metal-change test-metal-change
+
+$(METAL_DIR)/inputs.sha256: FORCE
+	@$(call refresh,$@,$(METAL_INPUTS))
+
+$(METAL_DB): $(METAL_DIR)/inputs.sha256
+	@echo "== metal_change"
+	@$(call metal_change,$(METAL_DIR),$(METAL_BASE_HASH)) || \
+	    { grep '^metal_change: FAIL' $(METAL_DIR)/metal_change.log || tail -20 $(METAL_DIR)/metal_change.log; exit 1; }
+	@grep -E '^metal_change: ' $(METAL_DIR)/metal_change.log
+
+metal-change: $(METAL_DB)
+
+# Each case must stop the stage for its own fault: a recorded hash of other
+# content stops it before any change (R11-3), and the layout tool's hold
+# repair left on adds cells, which the cell comparison must name (R11-6).
+METAL_TEST_DIR  := $(BUILD_DIR)/metal_change_tests
+METAL_TEST_HOLD := 20
+
+test-metal-change: $(call STAGE_DB,final)
+	@rm -rf $(METAL_TEST_DIR) && mkdir -p $(METAL_TEST_DIR)/hash $(METAL_TEST_DIR)/hold
+	@sha256sum $(METAL_CHANGES) | sed 's:  .*:  $(BUILD_DIR)/final/ds_mapper.def:' > $(METAL_TEST_DIR)/base_layout.sha256
+	@if $(call metal_change,$(METAL_TEST_DIR)/hash,$(METAL_TEST_DIR)/base_layout.sha256); then \
+	    echo "FAIL test-metal-change: the stage passed a wrong base hash"; exit 1; fi
+	@grep -E '^metal_change: FAIL .* has sha256 [0-9a-f]+, the release recorded .*nothing was changed$$' \
+	        $(METAL_TEST_DIR)/hash/metal_change.log || \
+	    { echo "FAIL test-metal-change: no hash failure reported"; tail -5 $(METAL_TEST_DIR)/hash/metal_change.log; exit 1; }
+	@! grep -E '^metal_change: [0-9]+ changes from' $(METAL_TEST_DIR)/hash/metal_change.log || \
+	    { echo "FAIL test-metal-change: changes were made after a wrong base hash"; exit 1; }
+	@! ls $(METAL_TEST_DIR)/hash/ds_mapper.* 2>/dev/null || \
+	    { echo "FAIL test-metal-change: views were written after a wrong base hash"; exit 1; }
+	@echo "PASS test-metal-change: a wrong base hash stopped the stage before any change"
+	@if $(call metal_change,$(METAL_TEST_DIR)/hold,$(METAL_BASE_HASH),METAL_CHANGE_HOLD_REPAIR=$(METAL_TEST_HOLD)); then \
+	    echo "FAIL test-metal-change: the stage passed with hold repair on"; exit 1; fi
+	@grep -E '^metal_change: FAIL [0-9]+ cell differences from the base \([1-9][0-9]* added, .*first: .* added \(' \
+	        $(METAL_TEST_DIR)/hold/metal_change.log || \
+	    { echo "FAIL test-metal-change: no added cell reported"; tail -5 $(METAL_TEST_DIR)/hold/metal_change.log; exit 1; }
+	@test ! -e $(METAL_TEST_DIR)/hold/ds_mapper.odb || \
+	    { echo "FAIL test-metal-change: a database was written with added cells"; exit 1; }
+	@echo "PASS test-metal-change: the cells that hold repair added stopped the stage"
+
+# ----------------------------------------------------------------------------
+# Metal rehearsal
+# ----------------------------------------------------------------------------
+# The rehearsal's RTL, bench and model are a patch on a copy of rtl/, tb/ and
+# design.json, whose paths are then pointed at the copy. Its synthesis is the
+# netlist that the rehearsal's sign-off compares the changed layout with.
+REHEARSAL_DIR     := $(BUILD_DIR)/rehearsal
+REHEARSAL_SRC     := $(REHEARSAL_DIR)/src
+REHEARSAL_PATCH   := eco/rehearsal.patch
+REHEARSAL_NETLIST := $(REHEARSAL_DIR)/synth/ds_mapper.v
+REHEARSAL_CHECKS  := rtl,equiv,structure,bench,gatesim,frozen,timing
+REHEARSAL_LOG     := $(BUILD_DIR)/logs/rehearsal_signoff.log
+REHEARSAL_SOURCES  = design.json $(RTL_LIST) $(RTL_FILES) $(wildcard tb/*.sv tb/*.f tb/models/*)
+
+.PHONY: rehearsal rehearsal-src rehearsal-synth rehearsal-signoff rehearsal-clocks
+
+$(REHEARSAL_DIR)/sources.sha256: FORCE
+	@$(call refresh,$@,$(REHEARSAL_SOURCES) $(REHEARSAL_PATCH))
+
+$(REHEARSAL_SRC)/design.json: $(REHEARSAL_DIR)/sources.sha256
+	@rm -rf $(REHEARSAL_SRC) && mkdir -p $(REHEARSAL_SRC)
+	@cp -r rtl tb design.json $(REHEARSAL_SRC)/
+	@patch -d $(REHEARSAL_SRC) -p1 --no-backup-if-mismatch -r - < $(REHEARSAL_PATCH) > $(REHEARSAL_DIR)/patch.log 2>&1 || \
+	    { cat $(REHEARSAL_DIR)/patch.log; rm -f $@; echo "FAIL rehearsal: $(REHEARSAL_PATCH) does not apply"; exit 1; }
+	@sed -i -e 's:^\(-f \)\{0,1\}\(rtl\|tb\)/:\1$(REHEARSAL_SRC)/\2/:' \
+	    $(REHEARSAL_SRC)/rtl/files.f $(REHEARSAL_SRC)/tb/bench.f $(REHEARSAL_SRC)/tb/models/models.f
+	@sed -i -e 's:"\(rtl\|tb\)/:"$(REHEARSAL_SRC)/\1/:' $(REHEARSAL_SRC)/design.json
+	@! grep -hE '^(-f )?(rtl|tb)/|"(rtl|tb)/' $(REHEARSAL_SRC)/design.json $(REHEARSAL_SRC)/rtl/files.f $(REHEARSAL_SRC)/tb/*.f \
+	        $(REHEARSAL_SRC)/tb/models/models.f || { rm -f $@; echo "FAIL rehearsal: paths left outside the copy"; exit 1; }
+	@echo "== rehearsal sources in $(REHEARSAL_SRC)"
+
+rehearsal-src: $(REHEARSAL_SRC)/design.json
+
+$(REHEARSAL_NETLIST): $(REHEARSAL_SRC)/design.json $(SDC_SYNTH) $(SYNTH_SETTINGS) tools/synth.tcl tools/tools.mk
+	@echo "== rehearsal synth"
+	@mkdir -p $(REHEARSAL_DIR)/synth
+	@$(call synthesize,$(REHEARSAL_SRC)/rtl/files.f,$(SDC_SYNTH),$(REHEARSAL_DIR)/synth,$(SYNTH_SETTINGS)) \
+	        > $(REHEARSAL_DIR)/synth/synth.log 2>&1 || \
+	    { tail -20 $(REHEARSAL_DIR)/synth/synth.log; rm -f $@; exit 1; }
+	@! grep -E '$(synth_log_faults)' $(REHEARSAL_DIR)/synth/synth.log || { rm -f $@; exit 1; }
+
+rehearsal-synth: $(REHEARSAL_NETLIST)
+
+# The sign-off checks that a metal-only change must pass. With --only the
+# verdict is SIGNOFF PARTIAL, which counts only with a zero exit and no
+# failed check in the run.
+rehearsal-signoff: $(METAL_DB) $(REHEARSAL_NETLIST)
+	@mkdir -p $(dir $(REHEARSAL_LOG))
+	@signoff run signoff/rehearsal.toml --only $(REHEARSAL_CHECKS) --out $(BUILD_DIR)/signoff/rehearsal -j $(THREADS) \
+	    > $(REHEARSAL_LOG) 2>&1; status=$$?; \
+	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(REHEARSAL_LOG) | tail -1); \
+	    grep -E '^(PASS|FAIL|N/A|note:)' $(REHEARSAL_LOG); echo "$${verdict:-no verdict line (exit $$status)}"; \
+	    [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PARTIAL" ] && ! grep -qE '^FAIL' $(REHEARSAL_LOG)
+
+# The clock report of the changed layout, in a folder beside it
+rehearsal-clocks: $(METAL_DB)
+	@$(MAKE) --no-print-directory clock-report LAYOUT_DIR=$(BUILD_DIR) CLOCK_STAGE=metal_change \
+	    CLOCK_DIR=$(METAL_DIR)/clock_report THREADS=$(THREADS)
+
+rehearsal: metal-change rehearsal-synth rehearsal-signoff rehearsal-clocks
+
+# ----------------------------------------------------------------------------
 # Layout picture
 # ----------------------------------------------------------------------------
 LAYOUT_PICTURE ?= doc/layout.png
