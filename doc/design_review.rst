@@ -770,3 +770,104 @@ work began, and the findings and the outcome of each are listed below.
        die-area goal in the sign-off configuration.
      - CI at commit 3a700f0 (9 passed), the outline report at 53.0 %
        (run r51, Specification, section 7.1)
+
+11 Review of the release 2.2 plan
+=================================
+
+The plan of release 2.2, an identification register and spare cells in
+release 2.1's outline with a prepared stage for metal-only changes, was
+reviewed before work began. The findings and the outcome of each are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 35 16
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11-1
+     - About 44 to 56 spare scan flip-flops with clock and scan pins tied
+       stop the flow: scan stitching stops on a scan flop clocked by no
+       clock, the shift stages and the clock report stop on a register
+       without a scan_clk arrival, the scan shift count no longer matches
+       the chains, and the two-step equivalence proof finds spares without
+       a partner.
+     - serious
+     - The spares are groups of kit cells instantiated in the RTL and
+       kept through synthesis, so every check reads them. Their 50
+       flip-flops are clocked from the clock of their site, swapped and
+       stitched like every register, and no check leaves them out
+       (Specification, section 4.10).
+     - make scan-shift (8 chains of 1,221 or 1,222 flops), the clock
+       report in both modes (9,781 registers with an arrival), make
+       test-shift-clocks, make equiv and the sign-off run (runs r58 and
+       r60)
+   * - R11-2
+     - A metal-revision change makes the ID read differ from the frozen
+       RTL, so the rtl and equiv checks of the change fail, and a
+       rehearsal that runs only the frozen check and the bench never shows
+       that a metal-only change can reach SIGNOFF PASS.
+     - serious
+     - Each revision bit is a parameter of its own tie wrapper. The
+       rehearsal is a patch in eco/ applied to a copy of the RTL and bench,
+       with a sign-off configuration of its own (signoff/rehearsal.toml).
+     - make rehearsal: the rehearsal's rtl, equiv, structure, bench,
+       gatesim, frozen and timing checks and the clock report of the
+       changed layout (run r61)
+   * - R11-3
+     - A rehearsal that builds base and change from one scratch build
+       passes base_layers against itself, even when a rebuild of the base
+       differs from the released layout whose masks a metal-only change
+       must fit.
+     - serious
+     - The release records its final DEF's hash (eco/base_layout.sha256),
+       and the metal-only stage stops unless its rebuilt start has that
+       hash.
+     - make signoff at the release commit, the rebuild's hash against the
+       record (run r61); make test-metal-change (a wrong hash stops the
+       stage before any change)
+   * - R11-4
+     - Kept tie cells do not keep the read path reading them: synthesis
+       can build the ID word with constant 0 in bits 3:0 and leave the
+       ties driving unread nets, and every check passes because the value
+       is 0 either way. The opposite ties leave synthesis with no load and
+       land anywhere, and a rehearsal of bit 0 alone misses bits 1 to 3.
+     - serious
+     - The revision nets stay nets through synthesis and layout. Each tie
+       pair is fixed beside its load, and the rehearsal moves all four
+       bits.
+     - make tie-check after synthesis (in CI) and on the final layout,
+       with make test-tie-check (bit 2 built as a constant); the spare
+       report's tie distances (at most 0.41 um, run r60); the rehearsal's
+       read of 0xF (run r61)
+   * - R11-5
+     - Only the east pins are placed by position: between releases 2.0 and
+       2.1, with the same RTL and die width, 82 north pins moved (clk_core
+       by 10.5 um, scan_out by up to 40.4 um) and west pins by up to
+       56.2 um, so a netlist change moves the pins and the chip cannot keep
+       release 2.1's abstract.
+     - serious
+     - Every pin is placed at release 2.1's position from a pin table
+       taken from that layout (flow/pins_release_2_1.tsv, made by
+       scripts/pin_table.py).
+     - make pin-check on the hand-off abstract (263 pins and the outline
+       equal to release 2.1's) with make test-pin-check (a pin one track
+       off, a pin on another layer, a missing pin) and make
+       test-pin-table (runs r60 and r61)
+   * - R11-6
+     - A tie move has no timing, clock or scan, so a stage built from the
+       routed timing stage (repair, fill placed again) passes the
+       rehearsal and adds a hold buffer on the first real fix, after
+       tape-out.
+     - serious
+     - The rehearsal is representative: a spare flip-flop fed through
+       spare gates and read through the APB read path, hold mended by
+       spare buffers only, timing and the clock report at every corner in
+       both modes. The stage compares cells, masters, places and fill
+       before and after and stops on a difference.
+     - the rehearsal's timing checks and clock report (run r61); make
+       test-metal-change (hold repair left on stops the stage on the
+       cells that it added)

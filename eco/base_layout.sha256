@@ -1,1 +1,1 @@
-90b89f534e62021b3bd410d450f2b095af49130b42ca9374e9bb8a1b13cbf527  build/final/ds_mapper.def
+ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b  build/final/ds_mapper.def
