@@ -667,8 +667,13 @@ handoff-signoff-figures:
 # a fill cell in the timing netlist with the TT view marked as an estimate, a
 # negative slack in the read-back table, shift constraints without one gate
 # clock, shift constraints that hold the test enable of one inferred gate at
-# 1 (tests/cases/handoff_gate_held.sdc names it), and parasitics with half of
-# every capacitance.
+# 1 (tests/cases/handoff_gate_held.sdc names it), and functional constraints
+# without their clock uncertainty, whose read-back lies above sign-off.
+# Parasitics with half of every capacitance served as the last case up to
+# release 2.1; on release 2.2's layout they lower the worst func SS slack
+# (97.6 against 98.9 ps), because the worst path comes from the
+# fec_frame_sync input and a faster tree clocks its register earlier (run
+# r59).
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 test-handoff: $(HANDOFF_FILES)
@@ -722,15 +727,16 @@ test-handoff: $(HANDOFF_FILES)
 	    test -n "$$gate" && grep -qF "unconstrained endpoints behind $$gate: " $(HANDOFF_BAD)/held_gates.log && \
 	    [ $$(wc -l < $(HANDOFF_BAD)/held_gates.log) -eq 1 ] || \
 	    { echo "FAIL test-handoff: no unconstrained endpoints reported behind the held gate '$$gate' alone"; exit 1; }
-	@awk '/^\*D_NET/ { $$3 = $$3 * 0.5 } /^\*(CONN|RES|END)/ { in_cap = 0 } in_cap && NF >= 3 { $$NF = $$NF * 0.5 } \
-	      /^\*CAP/ { in_cap = 1 } { print }' $(HANDOFF_SPEF) > $(HANDOFF_BAD)/half.spef
-	@$(call readback,func,SS,$(HANDOFF_DIR)/ds_mapper_func_SS.sdc,$(HANDOFF_BAD)/half.spef,$(HANDOFF_BAD)/half.txt,$(HANDOFF_BAD)/half.log)
-	@if $(call within_signoff,$(HANDOFF_BAD)/half.txt) > $(HANDOFF_BAD)/half_signoff.log; then \
-	    echo "FAIL test-handoff: parasitics with half the capacitance passed"; exit 1; fi
-	@grep -q '^FAIL handoff: func SS read-back .* above sign-off' $(HANDOFF_BAD)/half_signoff.log || \
-	    { echo "FAIL test-handoff: half the capacitance was not reported above sign-off"; cat $(HANDOFF_BAD)/half_signoff.log; exit 1; }
+	@grep -v '^set_clock_uncertainty' $(HANDOFF_DIR)/ds_mapper_func_SS.sdc > $(HANDOFF_BAD)/margin.sdc
+	@! cmp -s $(HANDOFF_DIR)/ds_mapper_func_SS.sdc $(HANDOFF_BAD)/margin.sdc || \
+	    { echo "FAIL test-handoff: ds_mapper_func_SS.sdc holds no clock uncertainty to remove"; exit 1; }
+	@$(call readback,func,SS,$(HANDOFF_BAD)/margin.sdc,$(HANDOFF_SPEF),$(HANDOFF_BAD)/margin.txt,$(HANDOFF_BAD)/margin.log)
+	@if $(call within_signoff,$(HANDOFF_BAD)/margin.txt) > $(HANDOFF_BAD)/margin_signoff.log; then \
+	    echo "FAIL test-handoff: constraints without clock uncertainty passed"; exit 1; fi
+	@grep -q '^FAIL handoff: func SS read-back .* above sign-off' $(HANDOFF_BAD)/margin_signoff.log || \
+	    { echo "FAIL test-handoff: the missing uncertainty was not reported above sign-off"; cat $(HANDOFF_BAD)/margin_signoff.log; exit 1; }
 	@echo "PASS test-handoff: a missing port, a source line, a missing net, a fill cell, a marked TT view, a negative slack," \
-	    "a missing gate clock, an inferred gate held open and half the capacitance each failed"
+	    "a missing gate clock, an inferred gate held open and constraints without clock uncertainty each failed"
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -803,7 +803,7 @@ listed below.
        (Specification, section 4.10).
      - make scan-shift (8 chains of 1,221 or 1,222 flops), the clock
        report in both modes (9,781 registers with an arrival), make
-       test-shift-clocks, make equiv and the sign-off run (runs r58 and
+       test-shift-clocks, make equiv and the sign-off run (runs r59 and
        r60)
    * - R11-2
      - A metal-revision change makes the ID read differ from the frozen
@@ -816,7 +816,7 @@ listed below.
        with a sign-off configuration of its own (signoff/rehearsal.toml).
      - make rehearsal: the rehearsal's rtl, equiv, structure, bench,
        gatesim, frozen and timing checks and the clock report of the
-       changed layout (run r61)
+       changed layout (run r60)
    * - R11-3
      - A rehearsal that builds base and change from one scratch build
        passes base_layers against itself, even when a rebuild of the base
@@ -827,7 +827,7 @@ listed below.
        and the metal-only stage stops unless its rebuilt start has that
        hash.
      - make signoff at the release commit, the rebuild's hash against the
-       record (run r61); make test-metal-change (a wrong hash stops the
+       record (run r60); make test-metal-change (a wrong hash stops the
        stage before any change)
    * - R11-4
      - Kept tie cells do not keep the read path reading them: synthesis
@@ -841,8 +841,8 @@ listed below.
        bits.
      - make tie-check after synthesis (in CI) and on the final layout,
        with make test-tie-check (bit 2 built as a constant); the spare
-       report's tie distances (at most 0.41 um, run r60); the rehearsal's
-       read of 0xF (run r61)
+       report's tie distances (at most 0.41 um, run r59); the rehearsal's
+       read of 0xF (run r60)
    * - R11-5
      - Only the east pins are placed by position: between releases 2.0 and
        2.1, with the same RTL and die width, 82 north pins moved (clk_core
@@ -856,7 +856,7 @@ listed below.
      - make pin-check on the hand-off abstract (263 pins and the outline
        equal to release 2.1's) with make test-pin-check (a pin one track
        off, a pin on another layer, a missing pin) and make
-       test-pin-table (runs r60 and r61)
+       test-pin-table (runs r59 and r60)
    * - R11-6
      - A tie move has no timing, clock or scan, so a stage built from the
        routed timing stage (repair, fill placed again) passes the
@@ -868,6 +868,6 @@ listed below.
        spare buffers only, timing and the clock report at every corner in
        both modes. The stage compares cells, masters, places and fill
        before and after and stops on a difference.
-     - the rehearsal's timing checks and clock report (run r61); make
+     - the rehearsal's timing checks and clock report (run r60); make
        test-metal-change (hold repair left on stops the stage on the
        cells that it added)
