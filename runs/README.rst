@@ -618,3 +618,24 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 15,893.2
      - r57_release.rst
+   * - r58
+     - 2594ed2
+     - first full pass of release 2.2 (SIGNOFF FAIL on the slew after
+       scan_mode and the record of release 2.1)
+     - +75.5
+     - 0
+     - +13.0 (both modes)
+     - 5
+     - 0
+     - \-
+     - r58_first_pass.rst
+   * - r59
+     - a4ec58b
+     - whole sign-off run of release 2.2, recorded (SIGNOFF PASS)
+     - +98.9
+     - 0
+     - +13.3 (both modes)
+     - 5
+     - 0
+     - AREA59
+     - r59_record_signoff.rst
