@@ -224,15 +224,20 @@ $(REHEARSAL_NETLIST): $(REHEARSAL_SRC)/design.json $(SDC_SYNTH) $(SYNTH_SETTINGS
 rehearsal-synth: $(REHEARSAL_NETLIST)
 
 # The sign-off checks that a metal-only change must pass. With --only the
-# verdict is SIGNOFF PARTIAL, which counts only with a zero exit and no
-# failed check in the run.
+# verdict is SIGNOFF PARTIAL, which counts only with a zero exit, no failed
+# check in the run and a PASS line for each check that the run must hold.
+REHEARSAL_PASSES := rtl equiv structure bench gatesim frozen parasitics electrical slack corners constrained clocks sdc exceptions
 rehearsal-signoff: $(METAL_DB) $(REHEARSAL_NETLIST)
 	@mkdir -p $(dir $(REHEARSAL_LOG))
 	@signoff run signoff/rehearsal.toml --only $(REHEARSAL_CHECKS) --out $(BUILD_DIR)/signoff/rehearsal -j $(THREADS) \
 	    > $(REHEARSAL_LOG) 2>&1; status=$$?; \
 	    verdict=$$(grep -E '^SIGNOFF [A-Z]+' $(REHEARSAL_LOG) | tail -1); \
 	    grep -E '^(PASS|FAIL|N/A|note:)' $(REHEARSAL_LOG); echo "$${verdict:-no verdict line (exit $$status)}"; \
-	    [ $$status -eq 0 ] && [ "$$verdict" = "SIGNOFF PARTIAL" ] && ! grep -qE '^FAIL' $(REHEARSAL_LOG)
+	    case "$$verdict" in "SIGNOFF PARTIAL "*) ;; *) exit 1 ;; esac; \
+	    [ $$status -eq 0 ] && ! grep -qE '^FAIL' $(REHEARSAL_LOG) || exit 1; \
+	    for check in $(REHEARSAL_PASSES); do \
+	        grep -qE "^PASS +$$check " $(REHEARSAL_LOG) || { echo "FAIL rehearsal: no PASS line for $$check"; exit 1; }; \
+	    done
 
 # The clock report of the changed layout, in a folder beside it
 rehearsal-clocks: $(METAL_DB)
