@@ -13,14 +13,20 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-These notes describe release 2.1, which is signed off (section 9). It keeps
-release 2.0's RTL, gates the register clocks in synthesis (ds_mapper
-Specification, section 2.4) and is laid out in a lower outline. Its figures
-come from the routed layout that the whole sign-off run r54 judged (final DEF
-with SHA-256 306209b7...), and from the views that ``make handoff`` writes
-from that layout. The release commit, 0871f37, is signed off again from a
-clean checkout by runs r56 and r57. Each figure names the run or report that
-gave it, and section 12 lists what changed against release 2.0.
+These notes describe release 2.2, the base that the chip tapes out. It keeps
+release 2.1's function, ports, outline, pins and east pin order, and adds a
+read-only ID register at 0x018 (ds_mapper Interface, section 6.4), 25 groups
+of spare cells fixed at sites taken from release 2.1's layout (ds_mapper
+Specification, section 4.10) and a prepared stage that changes the metal
+layers alone (ds_mapper Specification, sections 12.4 and 12.5). Every pin
+stands at its release 2.1 position, so the chip keeps release 2.1's
+abstract. The figures come from the routed layout that the whole sign-off
+run r59 judged (final DEF with SHA-256 ea7b43a8...), and from the views that
+``make handoff`` writes from that layout. ``make signoff`` from a clean
+checkout of the release commit and the release bars on that build are runs
+r60 and r61 (section 9). Each figure names the run or report that gave it.
+Section 13 lists what changed against release 2.1, and section 12 what
+release 2.1 changed against release 2.0.
 
 
 2 Views
@@ -1122,27 +1128,33 @@ must be generated from release 2.1's netlist (section 12).
 9 Sign-off status
 =================
 
-Release 2.1, the current design, is signed off by the three runs below.
+Release 2.2 is the current design. Its sign-off rests on the three runs
+below.
 
-* The whole sign-off run on its layout, with ``--record``, ended SIGNOFF
-  PASS with 28 checks passed, and frozen, antenna, rebuilt, levels, faults
-  and record not applicable (run r54).
+* The whole sign-off run on its layout, with ``--record`` at commit a4ec58b,
+  ended SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt,
+  levels, faults and record not applicable (run r59).
 * ``make signoff`` from a clean checkout of the release commit rebuilds the
   layout and the hand-off views, reads the views back, proves the hand-off
   netlist equal to the RTL, and runs the project's own checks, among them
-  the gating report and the gating table, and the sign-off command (run
-  r56).
+  the gating report, the pin check, the spare and tie checks and the metal
+  rehearsal, and the sign-off command (run r60).
 * ``signoff run --release`` on that build applies the release bars (run
-  r57).
+  r61).
 
-The goals of release 2.1 hold its outline and its power: a die area of at
+The goals of release 2.2 hold its outline and its power: a die area of at
 most 29,410 um2 against the 29,405 um2 of its die, and a power at the
-workload of at most 58.0 mW against 56.17 mW (run r54).
+workload of at most 58.0 mW against 56.42 mW (run r59).
+
+Release 2.1 (commit 0871f37) stays signed off. Its whole sign-off run with
+``--record`` ends SIGNOFF PASS (run r54), as do ``make signoff`` from a clean
+checkout of its release commit (run r56) and the release run on that build
+(run r57). Section 13 lists what changed against it.
 
 Release 2.0 (commit 77fe028) stays signed off. Its whole sign-off run with
 ``--record`` ends SIGNOFF PASS (run r48), as do ``make signoff`` from a clean
 checkout of its release commit (run r49) and the release run on that build
-(run r50). Section 12 lists what changed against it.
+(run r50). Section 12 lists what release 2.1 changed against it.
 
 Release 1.1 (commit c6be7c3) stays signed off. Its sign-off run from a clean
 checkout ends SIGNOFF PASS (run r26), as does the release run on the same
