@@ -84,8 +84,8 @@ goes in two steps, through the same netlist built without gates, and reads
 each gate as the enable of its registers.
 
 ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
-platform's via resistances, as sign-off extracts it. For release 2.1's
-layout it equals the SS, TT and FF parasitics of sign-off run r54 line for
+platform's via resistances, as sign-off extracts it. For release 2.2's
+layout it equals the SS, TT and FF parasitics of sign-off run r59 line for
 line below the header. The kit's
 extraction rules have one corner, so the one file serves SS, TT and FF.
 
@@ -149,7 +149,7 @@ the block's sign-off keeps scan_clk alone.
 The clock gates that synthesis infers for register enables take scan_en as
 their test enable. The block's shift SDC holds scan_en at 1 at its port, which
 would hold these gates open in the same way. The shift files therefore hold
-scan_en at 1 at the test enable of each of the 9,721 scan flops instead, one
+scan_en at 1 at the test enable of each of the 9,771 scan flops instead, one
 ``set_case_analysis`` for each, and leave the test enables of the 747 inferred
 gates free. The clock of the divider gate ahead then passes each inferred
 gate, and a path between two registers behind inferred gates gets the credit
@@ -190,11 +190,12 @@ and hold slack must equal the sign-off record in runs/signoff.csv, so the two
 are renewed together. ``make test-handoff`` shows each check failing on a bad
 copy of its input. Among the copies, shift constraints that hold the test
 enable of one inferred gate at 1 must leave unconstrained endpoints behind
-that gate and behind no other. On run r54's layout, shift constraints
-without one gate clock leave 9,070 endpoints unconstrained at SS, shift
-constraints that hold the test enable of clockgate$_1 at 1 leave 12, and
-parasitics with every capacitance halved read +77.6 ps of setup slack in
-functional mode at SS, against +72.2 ps.
+that gate and behind no other, and functional constraints without their
+clock uncertainty must read more than 2.0 ps above sign-off. On run r59's
+layout, shift constraints without one gate clock leave 2,875 endpoints
+unconstrained at SS, shift constraints that hold the test enable of
+clockgate$_1 at 1 leave 12, and functional constraints without their clock
+uncertainty read +128.9 ps of setup slack at SS, against +98.9 ps.
 
 In shift mode the worst setup slack of the read-back can fall on scan_en at
 the test enable of an inferred gate. Sign-off makes no such check, so the
@@ -202,14 +203,14 @@ read-back then lies below sign-off's worst shift setup slack, and the
 comparison with sign-off bears only on the shift hold slack and on the
 functional mode.
 
-The read-back of the views of release 2.1's layout is listed below beside the
-sign-off of that layout, in ps (run r54). In functional mode it equals the
-sign-off. In shift mode the hold slack lies between 0.9 ps above and 4.1 ps
-below the sign-off. The shift setup slack lies 48.5 ps to 112.0 ps below the
-sign-off, because its worst check is the clock gating check of scan_en at an
-inferred gate. A shift path between two divider gate clocks, or between a
-divider gate clock and scan_clk, gets no credit for the clock path that both
-share ahead of the gates, because the source latencies stand in for that path.
+The read-back of the views of release 2.2's layout is listed below beside the
+sign-off of that layout, in ps (run r59). In functional mode it equals the
+sign-off. In shift mode the hold slack lies 1.0 ps to 4.4 ps below the
+sign-off, and the setup slack 110.2 ps to 265.6 ps below it, because the
+read-back also times scan_en at the test enables of the inferred gates. A
+shift path between two divider gate clocks, or between a divider gate clock
+and scan_clk, gets no credit for the clock path that both share ahead of the
+gates, because the source latencies stand in for that path.
 
 .. list-table::
    :header-rows: 1
@@ -223,52 +224,54 @@ share ahead of the gates, because the source latencies stand in for that path.
      - Hold, sign-off
    * - func
      - SS
-     - +72.2
-     - +72.2
-     - +37.8
-     - +37.8
+     - +98.9
+     - +98.9
+     - +43.2
+     - +43.2
    * - func
      - TT
-     - +148.6
-     - +148.6
-     - +22.7
-     - +22.7
+     - +163.1
+     - +163.1
+     - +25.9
+     - +25.9
    * - func
      - FF
-     - +188.0
-     - +188.0
-     - +12.6
-     - +12.6
+     - +197.3
+     - +197.3
+     - +13.3
+     - +13.3
    * - shift
      - SS
-     - +4080.4
-     - +4192.4
-     - +20.3
-     - +19.4
+     - +3857.9
+     - +4123.5
+     - +34.3
+     - +35.3
    * - shift
      - TT
-     - +4275.7
-     - +4349.4
-     - +18.6
-     - +22.7
+     - +4137.7
+     - +4302.6
+     - +21.5
+     - +25.9
    * - shift
      - FF
-     - +4386.5
-     - +4435.0
-     - +10.7
-     - +12.6
+     - +4291.5
+     - +4401.7
+     - +11.0
+     - +13.3
 
 The abstract read back as 150.012 um by 196.020 um with 263 pins, 68 of them
-on the east edge. ds_mapper.v holds 36,274 cells, counted as instances of kit
-cells and macros, and ds_mapper_pg.v 71,555 fill, decap and tap cells more
-(run r54).
+on the east edge, and ds_mapper.lef is the same file as release 2.1's, byte
+for byte. ds_mapper.v holds 37,810 cells, counted as instances of kit cells
+and macros, and ds_mapper_pg.v 74,670 fill, decap and tap cells more (run
+r59's layout).
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for release 2.1's routed layout (run r54). The order is that of releases
+them for release 2.2's routed layout (run r59). The file equals release
+2.1's, so order and positions are unchanged. The order is that of releases
 1.1 and 2.0, and neighbouring pins are 1.488 um apart (section 12).
 
 .. list-table::
