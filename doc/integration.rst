@@ -496,7 +496,7 @@ them for release 2.2's routed layout (run r59). The file equals release
 The outline is a rectangle with its long sides east and west. Its sizes are
 listed below, from the floorplan's outline report. The DEF of the routed
 layout gives the same die, and sign-off gives the same die and core areas
-(run r54).
+(run r59). They are release 2.1's, which the flow's settings keep.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +513,14 @@ layout gives the same die, and sign-off gives the same die and core areas
      - 2.16 um on each side
 
 The signal pins lie on three edges as listed below, with counts from the
-routed DEF of run r54. Each pin is a shape of 0.084 um by 0.024 um at the die edge. No
-pin lies on the south edge, where the queue memories sit.
+routed DEF of run r59. Each pin is a shape of 0.084 um by 0.024 um at the die
+edge. No pin lies on the south edge, where the queue memories sit. The
+floorplan places every pin at its layer, shape and position in release
+2.1's routed layout, from a pin table taken from that layout
+(flow/pins_release_2_1.tsv). ``make pin-check`` compares the pins and the
+outline of the hand-off abstract, and the die and core of the final DEF,
+with that table. On run r59's layout all 263 pins and the outline equal
+release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -559,11 +565,14 @@ ratio. The height then follows from a starting utilization of 53% of the
 gated netlist's 5,318.4 um2 of cells and 9,480.2 um2 of macros (53.0%, from
 the floorplan's outline report of run r54's layout). The outline was fixed in
 the flow's settings when clock gating was turned on, and is 7.83 um lower
-than release 2.0's. Release 2.0's outline, which the same rule gave for its
+than release 2.0's. Release 2.2 keeps it. With the ID register and the spare
+cells the netlist has 5,429.5 um2 of cells and starts at 53.4% (floorplan's
+outline report of run r59's layout), within the 53% +- 1% that the floorplan
+accepts. Release 2.0's outline, which the same rule gave for its
 5,907.6 um2 of cells without gates (52.9%, run r39), would start the gated
 netlist at 50.9%, outside the 53% +- 1% that the floorplan accepts. The
 block's sign-off goal of a die area of at most 29,410 um2 holds this outline,
-and the die of 29,405 um2 meets it (run r54).
+and the die of 29,405 um2 meets it (runs r54 and r59).
 
 
 3.2 Eight instances
