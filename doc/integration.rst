@@ -612,8 +612,8 @@ channel widths, which the chip's global route must confirm.
 The block has one supply net, VDD, and one ground net, VSS. Both come out as
 straps on M8 and M9, which are the supply pins of the abstract and the
 landing points of the chip grid. The straps are listed below, from the
-abstract that ``make handoff`` writes from run r54's layout. Positions are
-lower left edges.
+abstract that ``make handoff`` writes from run r59's layout. They are
+release 2.1's straps, unchanged. Positions are lower left edges.
 
 .. list-table::
    :header-rows: 1
@@ -652,22 +652,25 @@ must budget the drop of its own grid to these straps on top of the block's
      - 3% of VDD
      - limit
    * - block's own static drop, fed over all its M9 straps, worst rail (VSS)
-     - 1.05%
-     - r54
+     - 1.15%
+     - r59
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 56.17 mW
-     - r54
+     - 56.42 mW
+     - r59
+
+The drop on VDD is 1.07% (run r59).
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
-4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.1
+4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.2
 has a sign-off goal of at most 58.0 mW. Because the register clocks are
 gated, the flip-flop and clock power follow how often the registers load,
 so traffic that loads them more often than the workload draws more than
-this figure.
+this figure. The 50 spare flip-flops are clocked at their clocks' full
+rate, although their D pins are tied.
 
 
 5 Clocks
