@@ -1110,9 +1110,10 @@ ds_mapper Interface, section 8.
 The block has eight scan chains, each from scan_in[k] to scan_out[k] for k
 from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
-Specification, section 8.1). scan_en drives a buffer tree inside the block,
-so the chip drives it as one pin, whose load is given in the timing models
-(10.95 fF at TT). It also drives the test enable of each of the 747 clock
+Specification, section 8.1). scan_en enters through a port buffer of its
+own and drives a buffer tree inside the block, so the chip drives it as one
+pin, whose load is given in the timing models (1.44 fF at TT). It also
+drives the test enable of each of the 747 clock
 gates that synthesis infers, and the shift files time it there with the
 budget of the scan inputs (section 2.2).
 
@@ -1120,10 +1121,11 @@ The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths in release 2.1's layout (run
-r54) are listed below. The eight chains hold 9,721 scan flops, in an order
-that the stitch stage takes from the placement, so the chip's scan patterns
-must be generated from release 2.1's netlist (section 12).
+build/scan_stitch/chains.txt. The lengths in release 2.2's layout (run
+r59) are listed below. The eight chains hold 9,771 scan flops, the 50
+spare flip-flops among them, in an order that the stitch stage takes from
+the placement, so the chip's scan patterns must be generated from release
+2.2's netlist (section 13).
 
 .. list-table::
    :header-rows: 1
@@ -1132,12 +1134,15 @@ must be generated from release 2.1's netlist (section 12).
    * - Chains
      - Stages
      - scan_out against scan_in
-   * - 0 to 6
-     - 1215
+   * - 0, 1, 3, 4, 6
+     - 1221
      - inverted
-   * - 7
-     - 1216
+   * - 2, 5, 7
+     - 1222
      - same polarity
+
+Chains 2 and 5 inverted in release 2.1 and keep the polarity in release
+2.2.
 
 
 9 Sign-off status
