@@ -815,7 +815,8 @@ against those of the block.
 
 Synthesis turns the load enables of the registers into 747 integrated clock
 gates of the kit, without a change of the RTL (ds_mapper Specification,
-section 2.4), and 7,071 registers of the layout lie behind them. A gate
+section 2.4), and 7,071 registers of the layout lie behind them (``make
+gating-table`` on the power table of run r59). A gate
 passes its clock only in the cycles in which its registers load. The
 synchronous resets are terms of the enables, so the gates open in reset and
 the reset sequence of section 7 is unchanged. The divider gates of section 5
@@ -824,14 +825,17 @@ them, and those of pclk behind the pclk root mux.
 
 The clock tree builder hangs each gate on its tree in place of a leaf
 buffer, near the middle of its registers. A gate clocks up to 12 registers,
-10 at the median. 745 gates drive their registers directly, and
-clockgate$_1 and clockgate$_7 drive their 12 registers each through leaf
-buffers of their own. Synthesis maps every gate to ICGx2 RVT, and the layout
-resizes them, so the hand-off netlist holds them as 12 cell types from ICGx1
-to ICGx8DC, 710 of them LVT and 37 RVT. The gates are listed by clock below
-(run r54's layout). The arrivals at their clock pins were read in a timing
-session of the clock report's kind, with the parasitics of ``make
-gating-report``, and no make target reports them.
+10 at the median. In the hand-off netlist of run r59's layout 746 gates
+drive their registers directly, and clockgate$_18 drives its registers
+through leaf buffers of its own. Synthesis maps every gate to ICGx2 RVT, and
+the layout resizes them, so that netlist holds them as 15 cell types from
+ICGx1 to ICGx8DC, 702 of them LVT and 45 RVT. The gates are listed by clock
+below, as measured on release 2.1's layout (run r54). The arrivals at their
+clock pins were read in a timing session of the clock report's kind, with
+the parasitics of ``make gating-report``, and no make target reports them.
+They were not measured again on release 2.2's layout. Release 2.2 adds the
+50 spare flip-flops to the registers without a gate: 20 on clk_core, 12 on
+clk_div2, 15 on clk_div4 and 3 on pclk (flow/spare_sites.tsv).
 
 .. list-table::
    :header-rows: 1
@@ -863,11 +867,11 @@ gating-report``, and no make target reports them.
      - 41
      - 252.6 to 252.7
 
-A gate adds 19.6 ps to 40.7 ps at SS between its clock pin and its
-registers. The registers behind the gates arrive with the others, and the
-mean arrival of the gated registers of each clock lies within 1.7 ps of the
-mean register arrival of section 5 at SS. The insertion and skew figures of
-section 5 include them.
+On release 2.1's layout a gate added 19.6 ps to 40.7 ps at SS between its
+clock pin and its registers, and the mean arrival of the gated registers of
+each clock lay within 1.7 ps of the mean register arrival at SS (run r54).
+The registers behind the gates arrive with the others, and the insertion
+and skew figures of section 5 include them.
 
 The test enable of every gate is scan_en, through the scan_en buffer tree,
 so in shift mode every gate passes scan_clk (section 8).
@@ -883,7 +887,8 @@ The timer checks the enable pin of every gate against its clock pin, for
 setup and hold. ``make gating-report`` times these checks on the routed
 layout, one functional session a corner, and fails on a gate without both
 checks or on a slack below 0 ps. Every one of the 747 gates has both checks
-at SS, TT and FF, and the worst slacks are listed below (run r54).
+at SS, TT and FF, and the worst slacks are listed below (the report's script
+on run r59's layout).
 
 .. list-table::
    :header-rows: 1
@@ -894,15 +899,15 @@ at SS, TT and FF, and the worst slacks are listed below (run r54).
      - TT (ps)
      - FF (ps)
    * - setup, worst gate
-     - +279.9
-     - +491.7
-     - +605.6
+     - +172.1
+     - +414.9
+     - +550.8
    * - hold, worst gate
-     - +106.3
-     - +71.7
-     - +51.0
+     - +88.6
+     - +58.2
+     - +42.2
 
-The worst setup check at SS is that of clockgate$_13, enabled from
+The worst setup check at SS is that of clockgate$_18, enabled from
 u_ingress.read_pointer[1]. The worst hold check at SS is that of
 clockgate$_745, one of the three pclk gates, on a path from the penable
 port. The APB input budget of section 6 therefore holds at these gates as at
