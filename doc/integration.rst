@@ -977,7 +977,7 @@ get what remains of each period.
      - scan_clk
 
 The mean arrivals from which sign-off counts the budgets are listed below
-(run r54). The handed-over SDC resolves each budget against the register
+(run r59). The handed-over SDC resolves each budget against the register
 closest to them (section 2.2).
 
 .. list-table::
@@ -991,29 +991,29 @@ closest to them (section 2.2).
      - FF (ps)
    * - clk_core
      - func
-     - 255.6
-     - 188.0
-     - 150.3
+     - 280.9
+     - 205.1
+     - 162.8
    * - clk_div2
      - func
-     - 255.4
-     - 187.0
-     - 148.5
+     - 279.8
+     - 204.5
+     - 162.7
    * - clk_div4
      - func
-     - 255.8
-     - 188.0
-     - 150.0
+     - 280.2
+     - 205.5
+     - 164.0
    * - pclk
      - func
-     - 280.6
-     - 193.5
-     - 145.7
+     - 284.3
+     - 196.1
+     - 147.7
    * - scan_clk
      - shift
-     - 298.8
-     - 212.3
-     - 163.7
+     - 306.2
+     - 220.5
+     - 173.0
 
 The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output, at every port.
@@ -1023,8 +1023,8 @@ one destination with 64-byte frames the block runs at full rate for a
 credit-to-beat delay of at most 9 core cycles, from the cycle in which
 credit_valid returns a credit to the cycle in which the beat that uses it is
 presented (ds_mapper Interface, section 3.2). At 12 cycles it fills 99.22%
-of that destination's allocation (run r40, on the RTL that release 2.1
-keeps).
+of that destination's allocation (run r40, on the scheduler that releases
+2.1 and 2.2 keep).
 
 The chip's SDC must keep the following rules for a flat run and for the
 block's registers:
