@@ -1722,3 +1722,165 @@ in release 2.0. The shift setup slack lies 48.5 ps to 112.0 ps below the
 sign-off, where release 2.0's lay up to 1.1 ps above it, because the
 read-back's worst shift setup check is now the clock gating check of scan_en
 at an inferred gate, which sign-off does not make (section 2.3).
+
+
+13 Changes against release 2.1
+==============================
+
+Release 2.2 keeps release 2.1's function, ports, outline, pins, east pin
+order and supply grid. It adds the ID register, 25 groups of spare cells and
+the metal-revision ties, and is laid out again with every pin fixed at its
+release 2.1 position. The changes that a chip sees are listed below.
+Release 2.1's figures come from its layout of run r54 (final DEF with
+SHA-256 306209b7...) and the hand-off views built from it, and release
+2.2's from the layout of run r59 (final DEF with SHA-256 ea7b43a8...) and
+its hand-off views, unless a row names another source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - die
+     - 150.012 um by 196.020 um (29,405 um2)
+     - unchanged
+   * - core
+     - 145.692 um by 191.700 um (27,929 um2)
+     - unchanged
+   * - pins
+     - 263 pins, 157 signal pins on M4, 104 on M5, VDD and VSS on M8 and M9
+     - unchanged, every pin at release 2.1's layer, shape and position
+       (``make pin-check``)
+   * - abstract
+     - 150.012 um by 196.020 um, 263 pins, obstructions on M1 to M7
+     - the same ds_mapper.lef, byte for byte
+   * - east pin order
+     - fec_data[63] at the north end to fec_frame_sync, 1.488 um apart
+     - unchanged, the same east_pins.txt
+   * - register at 0x018
+     - none, an access ends with PSLVERR
+     - ID, read-only, 0x5D4D4010 in the base (ds_mapper Interface, section
+       6.4)
+   * - spare cells
+     - none
+     - 25 groups of 31 kit cells, 775 cells and 69.6 um2, each group fixed
+       at its site from release 2.1's layout (flow/spare_sites.tsv)
+   * - metal-revision ties
+     - none
+     - four TIEHIx1 and TIELOx1 pairs, one for each bit of the metal
+       revision, fixed beside their loads
+   * - registers
+     - 9,731
+     - 9,781, the 50 spare flip-flops on the clock trees
+   * - scan chains
+     - chains 0 to 6 of 1,215 flops, chain 7 of 1,216
+     - chains 0, 1, 3, 4 and 6 of 1,221 flops, chains 2, 5 and 7 of 1,222
+   * - chains inverting at scan_out
+     - chains 0 to 6
+     - chains 0, 1, 3, 4 and 6
+   * - clock-tree buffers
+     - 264
+     - 326 (``make gating-table`` on the power table of run r59)
+   * - power at the workload, TT
+     - 56.167 mW
+     - 56.420 mW
+   * - static IR drop, worst rail
+     - 1.05% (VSS)
+     - 1.15% (VSS)
+   * - scan_en load in the timing models, TT
+     - 10.95 fF
+     - 1.44 fF, behind a port buffer of its own
+   * - hand-off netlist
+     - 36,274 cells, 71,555 fill, decap and tap cells more
+     - 37,810 cells, 74,670 fill, decap and tap cells more
+   * - hand-off constraints
+     - six files, scan_en held at the 9,721 scan flops
+     - six files, scan_en held at the 9,771 scan flops
+   * - read-back against sign-off
+     - equal in functional mode, shift hold at most 0.9 ps above, shift
+       setup 48.5 ps to 112.0 ps below
+     - equal in functional mode, shift hold 1.0 ps to 4.4 ps below, shift
+       setup 110.2 ps to 265.6 ps below
+
+Pins and abstract. ``make pin-check`` compares the name, direction, layer,
+shape and position of every pin of the hand-off abstract, and its size, with
+the pin table of release 2.1's layout, and the die and core of the final
+DEF with the table's outline. On run r59's layout it reports all 89 west,
+104 north, 68 east and 2 supply pins equal, and the abstract, die and core
+the same, and passes. The chip can therefore keep release 2.1's abstract and
+pin positions.
+
+Power. The power at the workload rises by 0.253 mW. Its classes are listed
+below in mW at TT, from ``make gating-table`` with the power tables of runs
+r54 and r59. The rise lies in the clock-tree buffers, whose trees now also
+reach the 50 spare flip-flops. The goal of at most 58.0 mW holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 2.1
+     - Release 2.2
+     - Change
+   * - memories, Liberty
+     - 22.900
+     - 22.889
+     - -0.011
+   * - memories, stated power
+     - 26.400
+     - 26.400
+     - 0
+   * - flip-flops
+     - 3.022
+     - 2.969
+     - -0.053
+   * - clock-tree buffers
+     - 1.894
+     - 2.140
+     - +0.246
+   * - clock gates, inferred
+     - 0.350
+     - 0.357
+     - +0.007
+   * - clock gates, divider
+     - 0.007
+     - 0.015
+     - +0.008
+   * - other logic
+     - 1.594
+     - 1.651
+     - +0.057
+   * - total
+     - 56.167
+     - 56.420
+     - +0.253
+
+Base layout. The final DEF of release 2.2's layout has the SHA-256
+ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b, and that
+hash is recorded as the base of the metal-only stage. The stage checks the
+final DEF against it before it changes anything, and stops on any other
+layout, so a metal-only change always starts from exactly the layout that
+run r59 signed off and that the hand-off views were made from.
+
+Metal-only change. A fix after tape-out moves pins of the spare cells and
+the revision ties in the metal layers alone (ds_mapper Specification,
+section 12.4). It is written as a change list of net, connect, disconnect
+and tie changes, which ``make metal-change`` applies to the base layout in
+a folder of its own. Only the touched nets are routed again, and the stage
+stops on any cell or fill that differs from the base. The fix also goes into
+a patched copy of the sources, with the new metal revision, and the changed
+layout is signed off against the synthesis of that copy, with the base
+layers, pins, pin order and outline of the final DEF frozen. The metal
+rehearsal takes a tie change and a logic change with a spare flip-flop
+through these steps (ds_mapper Specification, section 12.5). The abstract,
+the pins and the place of every cell stay as they are, and software reads
+the new metal revision in ID (ds_mapper Interface, section 6.4).
+
+Scan patterns. The 50 spare flip-flops are scan flops in the chains, which
+grow by six or seven stages each. Chains 2 and 5 now have an even number of
+stages and no longer invert at scan_out, and the stitch stage orders every
+chain by the new placement. The chip's scan patterns must be generated from
+release 2.2's netlist.
