@@ -1146,8 +1146,8 @@ the placement, so the chip's scan patterns must be generated from release
      - 1222
      - same polarity
 
-Chains 2 and 5 inverted in release 2.1 and keep the polarity in release
-2.2.
+Chains 2 and 5 inverted in release 2.1, and in release 2.2 they give at
+scan_out the value that entered at scan_in.
 
 
 9 Sign-off status
