@@ -678,7 +678,8 @@ rate, although their D pins are tied.
 
 The chip provides the three clocks listed below. clk_div2 and clk_div4 are
 made inside the block from clk_core by clock gates, and are defined as
-generated clocks at the gates' outputs, as listed in the second table.
+generated clocks at the gates' outputs, as listed in the second table with
+the gate cells of run r59's layout.
 
 .. list-table::
    :header-rows: 1
@@ -709,17 +710,18 @@ generated clocks at the gates' outputs, as listed in the second table.
      - Defined at
      - Edges of clk_core
    * - clk_div2
-     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx5_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx8DC_ASAP7_75t_L)
      - 1, 2, 5: every second rising edge
    * - clk_div4
-     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx5_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 277 ps of insertion delay at SS from its clock port to
-the latest sink of the synchronous clocks, queue bank 0 on clk_core, and
-253 ps to 255 ps to their mean register. The figures are listed below, from
-``make clock-report`` on release 2.1's routed layout, one mode and corner a
-session, with parasitics extracted from the routed wires (run r54's layout).
+The block adds about 302 ps of insertion delay at SS from its clock port to
+the latest sink of the synchronous clocks, the length memory on clk_core, and
+278.6 ps to 280.5 ps to their mean register. The figures are listed below,
+from ``make clock-report`` on release 2.2's routed layout, one mode and
+corner a session, with parasitics extracted from the routed wires (run r59's
+layout).
 The latest sink is taken over the registers and the memories of each clock,
 and the registers behind the inferred clock gates of section 5.1 are counted
 with the others.
@@ -737,48 +739,48 @@ with the others.
      - FF mean (ps)
      - FF latest (ps)
    * - clk_core
-     - 1879
-     - 253.0
-     - 276.6
-     - 186.0
-     - 206.5
-     - 148.6
-     - 167.8
+     - 1899
+     - 280.5
+     - 302.3
+     - 204.6
+     - 221.9
+     - 162.0
+     - 176.8
    * - clk_div2
-     - 3891
-     - 254.5
-     - 262.3
-     - 186.3
-     - 191.9
-     - 147.9
-     - 154.0
+     - 3903
+     - 278.6
+     - 285.8
+     - 203.5
+     - 209.4
+     - 161.8
+     - 167.4
    * - clk_div4
-     - 3886
-     - 254.3
-     - 266.6
-     - 187.0
-     - 197.5
-     - 149.1
-     - 158.9
+     - 3901
+     - 279.3
+     - 290.0
+     - 204.8
+     - 213.4
+     - 163.3
+     - 170.8
    * - pclk
-     - 75
-     - 280.4
-     - 282.6
-     - 193.6
-     - 195.3
-     - 145.8
-     - 147.2
+     - 78
+     - 285.8
+     - 287.4
+     - 197.3
+     - 198.7
+     - 148.4
+     - 149.8
 
-The memory clock pins are clocked between 10.9 ps and 23.5 ps after the
-mean register of their clock at SS. Skew within clk_core is 52.1 ps over its
-registers and 52.9 ps with its memories, at SS, against 80 ps.
+The memory clock pins are clocked between 2.1 ps and 21.8 ps after the
+mean register of their clock at SS. Skew within clk_core is 39.0 ps over its
+registers and 49.3 ps with its memories, at SS, against 80 ps.
 
 In shift mode scan_clk passes both root muxes and the inferred clock gates,
-and reaches all 9,731 registers and 9 memories. Its figures are listed
-below, from the same report (run r54's layout). Skew is held to 80 ps. The
-tree behind the pclk root mux holds 75 registers, and the tree behind the
+and reaches all 9,781 registers and 9 memories. Its figures are listed
+below, from the same report (run r59's layout). Skew is held to 80 ps. The
+tree behind the pclk root mux holds 78 registers, and the tree behind the
 core root mux holds the others and the memories. Their mean arrivals differ
-by 31.3 ps at SS and 1.2 ps at FF.
+by 15.1 ps at SS and 10.6 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -789,21 +791,21 @@ by 31.3 ps at SS and 1.2 ps at FF.
      - TT (ps)
      - FF (ps)
    * - insertion, latest sink
-     - 328.9
-     - 230.0
-     - 181.3
+     - 329.7
+     - 238.2
+     - 187.1
    * - insertion, earliest sink
-     - 264.9
-     - 188.8
-     - 146.2
+     - 280.4
+     - 201.1
+     - 156.8
    * - mean register arrival
-     - 295.6
-     - 210.1
-     - 161.9
+     - 306.8
+     - 220.6
+     - 172.7
    * - skew, registers and memories
-     - 64.0
-     - 41.2
-     - 35.0
+     - 49.3
+     - 37.2
+     - 30.3
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
