@@ -1806,6 +1806,59 @@ its hand-off views, unless a row names another source.
      - equal in functional mode, shift hold 1.0 ps to 4.4 ps below, shift
        setup 110.2 ps to 265.6 ps below
 
+The clock figures of both releases at SS are listed below, in ps.
+Insertion runs to the latest register or memory of each clock, and skew is
+taken over both. They come from ``make clock-report`` on the routed layouts
+of runs r54 and r59. The port arrival is the mean arrival from which sign-off
+counts the port budgets (section 6), from runs r54 and r59.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Insertion, 2.1
+     - Insertion, 2.2
+     - Skew, 2.1
+     - Skew, 2.2
+     - Port arrival, 2.1
+     - Port arrival, 2.2
+   * - clk_core
+     - 276.6
+     - 302.3
+     - 52.9
+     - 49.3
+     - 255.6
+     - 280.9
+   * - clk_div2
+     - 262.3
+     - 285.8
+     - 16.1
+     - 18.8
+     - 255.4
+     - 279.8
+   * - clk_div4
+     - 266.6
+     - 290.0
+     - 19.8
+     - 20.7
+     - 255.8
+     - 280.2
+   * - pclk
+     - 282.6
+     - 287.4
+     - 4.3
+     - 4.2
+     - 280.6
+     - 284.3
+   * - scan_clk, shift
+     - 328.9
+     - 329.7
+     - 64.0
+     - 49.3
+     - 298.8
+     - 306.2
+
 Pins and abstract. ``make pin-check`` compares the name, direction, layer,
 shape and position of every pin of the hand-off abstract, and its size, with
 the pin table of release 2.1's layout, and the die and core of the final
@@ -1813,6 +1866,17 @@ DEF with the table's outline. On run r59's layout it reports all 89 west,
 104 north, 68 east and 2 supply pins equal, and the abstract, die and core
 the same, and passes. The chip can therefore keep release 2.1's abstract and
 pin positions.
+
+Clocks. At SS the three core clocks reach their mean register 24.1 ps to
+27.5 ps later than in release 2.1, and their port arrivals move 24.4 ps to
+25.3 ps later, that of pclk 3.7 ps later and that of scan_clk 7.4 ps later.
+The chip's registers that talk to the block must follow them. Insertion to
+the latest sink rises by 23.4 ps to 25.7 ps on the core clocks and by 4.8 ps
+on pclk, within the limits of 350 ps and 420 ps. Skew within clk_core falls
+to 49.3 ps, and the memory pins differ from the registers that drive and
+capture them by at most 23.7 ps (queue read data to clk_div2), against
+25.3 ps. In shift mode the insertion of scan_clk stays within 1 ps, and its
+skew falls from 64.0 ps to 49.3 ps.
 
 Power. The power at the workload rises by 0.253 mW. Its classes are listed
 below in mW at TT, from ``make gating-table`` with the power tables of runs
