@@ -1149,7 +1149,9 @@ the placement, so the chip's scan patterns must be generated from release
      - same polarity
 
 Chains 2 and 5 inverted in release 2.1, and in release 2.2 they give at
-scan_out the value that entered at scan_in.
+scan_out the value that entered at scan_in. ``make scan-shift`` shifts a
+pattern through every chain of release 2.2's final netlist in the simulator
+and finds these lengths and polarities.
 
 
 9 Sign-off status
@@ -1767,12 +1769,17 @@ its hand-off views, unless a row names another source.
        6.4)
    * - spare cells
      - none
-     - 25 groups of 31 kit cells, 775 cells and 69.6 um2, each group fixed
-       at its site from release 2.1's layout (flow/spare_sites.tsv)
+     - 25 groups of 31 kit cells, 775 cells, each group fixed at its site
+       from release 2.1's layout (flow/spare_sites.tsv), 73.3 um2 or 1.14%
+       of the standard-cell area (``make spare-report``)
    * - metal-revision ties
      - none
      - four TIEHIx1 and TIELOx1 pairs, one for each bit of the metal
-       revision, fixed beside their loads
+       revision, fixed within 0.41 um of their loads (``make
+       spare-report``)
+   * - placed instances without fill
+     - 40,421
+     - 41,957 (``make count``)
    * - registers
      - 9,731
      - 9,781, the 50 spare flip-flops on the clock trees
