@@ -1935,8 +1935,8 @@ Base layout. The final DEF of release 2.2's layout has the SHA-256
 ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b, and that
 hash is recorded as the base of the metal-only stage. The stage checks the
 final DEF against it before it changes anything, and stops on any other
-layout, so a metal-only change always starts from exactly the layout that
-run r59 signed off and that the hand-off views were made from.
+layout, so a metal-only change starts from exactly the layout that run r59
+judged and that the hand-off views were made from.
 
 Metal-only change. A fix after tape-out moves pins of the spare cells and
 the revision ties in the metal layers alone (ds_mapper Specification,
