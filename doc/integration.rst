@@ -15,9 +15,10 @@ ds_mapper Interface, and the design in the ds_mapper Specification.
 
 These notes describe release 2.2, the base that the chip tapes out. It keeps
 release 2.1's function, ports, outline, pins and east pin order, and adds a
-read-only ID register at 0x018 (ds_mapper Interface, section 6.4), 25 groups
-of spare cells fixed at sites taken from release 2.1's layout (ds_mapper
-Specification, section 4.10) and a prepared stage that changes the metal
+read-only ID register at 0x018 (ds_mapper Interface, section 6.4, and
+ds_mapper Specification, section 4.8), 25 groups of spare cells fixed at
+sites taken from release 2.1's layout (ds_mapper Specification, section
+4.10) and a prepared stage that changes the metal
 layers alone (ds_mapper Specification, sections 12.4 and 12.5). Every pin
 stands at its release 2.1 position, so the chip keeps release 2.1's
 abstract. The figures come from the routed layout that the whole sign-off
