@@ -13,14 +13,21 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-These notes describe release 2.1, which is signed off (section 9). It keeps
-release 2.0's RTL, gates the register clocks in synthesis (ds_mapper
-Specification, section 2.4) and is laid out in a lower outline. Its figures
-come from the routed layout that the whole sign-off run r54 judged (final DEF
-with SHA-256 306209b7...), and from the views that ``make handoff`` writes
-from that layout. The release commit, 0871f37, is signed off again from a
-clean checkout by runs r56 and r57. Each figure names the run or report that
-gave it, and section 12 lists what changed against release 2.0.
+These notes describe release 2.2, the base that the chip tapes out. It keeps
+release 2.1's function, ports, outline, pins and east pin order, and adds a
+read-only ID register at 0x018 (ds_mapper Interface, section 6.4, and
+ds_mapper Specification, section 4.8), 25 groups of spare cells fixed at
+sites taken from release 2.1's layout (ds_mapper Specification, section
+4.10) and a prepared stage that changes the metal
+layers alone (ds_mapper Specification, sections 12.4 and 12.5). Every pin
+stands at its release 2.1 position, so the chip keeps release 2.1's
+abstract. The figures come from the routed layout that the whole sign-off
+run r59 judged (final DEF with SHA-256 ea7b43a8...), and from the views that
+``make handoff`` writes from that layout. ``make signoff`` from a clean
+checkout of the release commit and the release bars on that build are runs
+r60 and r61 (section 9). Each figure names the run or report that gave it.
+Section 13 lists what changed against release 2.1, and section 12 what
+release 2.1 changed against release 2.0.
 
 
 2 Views
@@ -78,8 +85,8 @@ goes in two steps, through the same netlist built without gates, and reads
 each gate as the enable of its registers.
 
 ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
-platform's via resistances, as sign-off extracts it. For release 2.1's
-layout it equals the SS, TT and FF parasitics of sign-off run r54 line for
+platform's via resistances, as sign-off extracts it. For release 2.2's
+layout it equals the SS, TT and FF parasitics of sign-off run r59 line for
 line below the header. The kit's
 extraction rules have one corner, so the one file serves SS, TT and FF.
 
@@ -143,7 +150,7 @@ the block's sign-off keeps scan_clk alone.
 The clock gates that synthesis infers for register enables take scan_en as
 their test enable. The block's shift SDC holds scan_en at 1 at its port, which
 would hold these gates open in the same way. The shift files therefore hold
-scan_en at 1 at the test enable of each of the 9,721 scan flops instead, one
+scan_en at 1 at the test enable of each of the 9,771 scan flops instead, one
 ``set_case_analysis`` for each, and leave the test enables of the 747 inferred
 gates free. The clock of the divider gate ahead then passes each inferred
 gate, and a path between two registers behind inferred gates gets the credit
@@ -184,11 +191,12 @@ and hold slack must equal the sign-off record in runs/signoff.csv, so the two
 are renewed together. ``make test-handoff`` shows each check failing on a bad
 copy of its input. Among the copies, shift constraints that hold the test
 enable of one inferred gate at 1 must leave unconstrained endpoints behind
-that gate and behind no other. On run r54's layout, shift constraints
-without one gate clock leave 9,070 endpoints unconstrained at SS, shift
-constraints that hold the test enable of clockgate$_1 at 1 leave 12, and
-parasitics with every capacitance halved read +77.6 ps of setup slack in
-functional mode at SS, against +72.2 ps.
+that gate and behind no other, and functional constraints without their
+clock uncertainty must read more than 2.0 ps above sign-off. On run r59's
+layout, shift constraints without one gate clock leave 2,875 endpoints
+unconstrained at SS, shift constraints that hold the test enable of
+clockgate$_1 at 1 leave 12, and functional constraints without their clock
+uncertainty read +128.9 ps of setup slack at SS, against +98.9 ps.
 
 In shift mode the worst setup slack of the read-back can fall on scan_en at
 the test enable of an inferred gate. Sign-off makes no such check, so the
@@ -196,14 +204,14 @@ read-back then lies below sign-off's worst shift setup slack, and the
 comparison with sign-off bears only on the shift hold slack and on the
 functional mode.
 
-The read-back of the views of release 2.1's layout is listed below beside the
-sign-off of that layout, in ps (run r54). In functional mode it equals the
-sign-off. In shift mode the hold slack lies between 0.9 ps above and 4.1 ps
-below the sign-off. The shift setup slack lies 48.5 ps to 112.0 ps below the
-sign-off, because its worst check is the clock gating check of scan_en at an
-inferred gate. A shift path between two divider gate clocks, or between a
-divider gate clock and scan_clk, gets no credit for the clock path that both
-share ahead of the gates, because the source latencies stand in for that path.
+The read-back of the views of release 2.2's layout is listed below beside the
+sign-off of that layout, in ps (run r59). In functional mode it equals the
+sign-off. In shift mode the hold slack lies 1.0 ps to 4.4 ps below the
+sign-off, and the setup slack 110.2 ps to 265.6 ps below it, because the
+read-back also times scan_en at the test enables of the inferred gates. A
+shift path between two divider gate clocks, or between a divider gate clock
+and scan_clk, gets no credit for the clock path that both share ahead of the
+gates, because the source latencies stand in for that path.
 
 .. list-table::
    :header-rows: 1
@@ -217,52 +225,54 @@ share ahead of the gates, because the source latencies stand in for that path.
      - Hold, sign-off
    * - func
      - SS
-     - +72.2
-     - +72.2
-     - +37.8
-     - +37.8
+     - +98.9
+     - +98.9
+     - +43.2
+     - +43.2
    * - func
      - TT
-     - +148.6
-     - +148.6
-     - +22.7
-     - +22.7
+     - +163.1
+     - +163.1
+     - +25.9
+     - +25.9
    * - func
      - FF
-     - +188.0
-     - +188.0
-     - +12.6
-     - +12.6
+     - +197.3
+     - +197.3
+     - +13.3
+     - +13.3
    * - shift
      - SS
-     - +4080.4
-     - +4192.4
-     - +20.3
-     - +19.4
+     - +3857.9
+     - +4123.5
+     - +34.3
+     - +35.3
    * - shift
      - TT
-     - +4275.7
-     - +4349.4
-     - +18.6
-     - +22.7
+     - +4137.7
+     - +4302.6
+     - +21.5
+     - +25.9
    * - shift
      - FF
-     - +4386.5
-     - +4435.0
-     - +10.7
-     - +12.6
+     - +4291.5
+     - +4401.7
+     - +11.0
+     - +13.3
 
 The abstract read back as 150.012 um by 196.020 um with 263 pins, 68 of them
-on the east edge. ds_mapper.v holds 36,274 cells, counted as instances of kit
-cells and macros, and ds_mapper_pg.v 71,555 fill, decap and tap cells more
-(run r54).
+on the east edge, and ds_mapper.lef is the same file as release 2.1's, byte
+for byte. ds_mapper.v holds 37,810 cells, counted as instances of kit cells
+and macros, and ds_mapper_pg.v 74,670 fill, decap and tap cells more (run
+r59's layout).
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for release 2.1's routed layout (run r54). The order is that of releases
+them for release 2.2's routed layout (run r59). The file equals release
+2.1's, so order and positions are unchanged. The order is that of releases
 1.1 and 2.0, and neighbouring pins are 1.488 um apart (section 12).
 
 .. list-table::
@@ -487,7 +497,7 @@ them for release 2.1's routed layout (run r54). The order is that of releases
 The outline is a rectangle with its long sides east and west. Its sizes are
 listed below, from the floorplan's outline report. The DEF of the routed
 layout gives the same die, and sign-off gives the same die and core areas
-(run r54).
+(run r59). They are release 2.1's, which the flow's settings keep.
 
 .. list-table::
    :header-rows: 1
@@ -504,8 +514,14 @@ layout gives the same die, and sign-off gives the same die and core areas
      - 2.16 um on each side
 
 The signal pins lie on three edges as listed below, with counts from the
-routed DEF of run r54. Each pin is a shape of 0.084 um by 0.024 um at the die edge. No
-pin lies on the south edge, where the queue memories sit.
+routed DEF of run r59. Each pin is a shape of 0.084 um by 0.024 um at the die
+edge. No pin lies on the south edge, where the queue memories sit. The
+floorplan places every pin at its layer, shape and position in release
+2.1's routed layout, from a pin table taken from that layout
+(flow/pins_release_2_1.tsv). ``make pin-check`` compares the pins and the
+outline of the hand-off abstract, and the die and core of the final DEF,
+with that table. On run r59's layout all 263 pins and the outline equal
+release 2.1's.
 
 .. list-table::
    :header-rows: 1
@@ -550,11 +566,14 @@ ratio. The height then follows from a starting utilization of 53% of the
 gated netlist's 5,318.4 um2 of cells and 9,480.2 um2 of macros (53.0%, from
 the floorplan's outline report of run r54's layout). The outline was fixed in
 the flow's settings when clock gating was turned on, and is 7.83 um lower
-than release 2.0's. Release 2.0's outline, which the same rule gave for its
+than release 2.0's. Release 2.2 keeps it. With the ID register and the spare
+cells the netlist has 5,429.5 um2 of cells and starts at 53.4% (floorplan's
+outline report of run r59's layout), within the 53% +- 1% that the floorplan
+accepts. Release 2.0's outline, which the same rule gave for its
 5,907.6 um2 of cells without gates (52.9%, run r39), would start the gated
 netlist at 50.9%, outside the 53% +- 1% that the floorplan accepts. The
 block's sign-off goal of a die area of at most 29,410 um2 holds this outline,
-and the die of 29,405 um2 meets it (run r54).
+and the die of 29,405 um2 meets it (runs r54 and r59).
 
 
 3.2 Eight instances
@@ -594,8 +613,8 @@ channel widths, which the chip's global route must confirm.
 The block has one supply net, VDD, and one ground net, VSS. Both come out as
 straps on M8 and M9, which are the supply pins of the abstract and the
 landing points of the chip grid. The straps are listed below, from the
-abstract that ``make handoff`` writes from run r54's layout. Positions are
-lower left edges.
+abstract that ``make handoff`` writes from run r59's layout. They are
+release 2.1's straps, unchanged. Positions are lower left edges.
 
 .. list-table::
    :header-rows: 1
@@ -634,22 +653,25 @@ must budget the drop of its own grid to these straps on top of the block's
      - 3% of VDD
      - limit
    * - block's own static drop, fed over all its M9 straps, worst rail (VSS)
-     - 1.05%
-     - r54
+     - 1.15%
+     - r59
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 56.17 mW
-     - r54
+     - 56.42 mW
+     - r59
+
+The drop on VDD is 1.07% (run r59).
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
-4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.1
+4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.2
 has a sign-off goal of at most 58.0 mW. Because the register clocks are
 gated, the flip-flop and clock power follow how often the registers load,
 so traffic that loads them more often than the workload draws more than
-this figure.
+this figure. The 50 spare flip-flops are clocked at their clocks' full
+rate, although their D pins are tied.
 
 
 5 Clocks
@@ -657,7 +679,8 @@ this figure.
 
 The chip provides the three clocks listed below. clk_div2 and clk_div4 are
 made inside the block from clk_core by clock gates, and are defined as
-generated clocks at the gates' outputs, as listed in the second table.
+generated clocks at the gates' outputs, as listed in the second table with
+the gate cells of run r59's layout.
 
 .. list-table::
    :header-rows: 1
@@ -688,17 +711,18 @@ generated clocks at the gates' outputs, as listed in the second table.
      - Defined at
      - Edges of clk_core
    * - clk_div2
-     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx5_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx8DC_ASAP7_75t_L)
      - 1, 2, 5: every second rising edge
    * - clk_div4
-     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx5_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 277 ps of insertion delay at SS from its clock port to
-the latest sink of the synchronous clocks, queue bank 0 on clk_core, and
-253 ps to 255 ps to their mean register. The figures are listed below, from
-``make clock-report`` on release 2.1's routed layout, one mode and corner a
-session, with parasitics extracted from the routed wires (run r54's layout).
+The block adds about 302 ps of insertion delay at SS from its clock port to
+the latest sink of the synchronous clocks, the length memory on clk_core, and
+278.6 ps to 280.5 ps to their mean register. The figures are listed below,
+from ``make clock-report`` on release 2.2's routed layout, one mode and
+corner a session, with parasitics extracted from the routed wires (run r59's
+layout).
 The latest sink is taken over the registers and the memories of each clock,
 and the registers behind the inferred clock gates of section 5.1 are counted
 with the others.
@@ -716,48 +740,48 @@ with the others.
      - FF mean (ps)
      - FF latest (ps)
    * - clk_core
-     - 1879
-     - 253.0
-     - 276.6
-     - 186.0
-     - 206.5
-     - 148.6
-     - 167.8
+     - 1899
+     - 280.5
+     - 302.3
+     - 204.6
+     - 221.9
+     - 162.0
+     - 176.8
    * - clk_div2
-     - 3891
-     - 254.5
-     - 262.3
-     - 186.3
-     - 191.9
-     - 147.9
-     - 154.0
+     - 3903
+     - 278.6
+     - 285.8
+     - 203.5
+     - 209.4
+     - 161.8
+     - 167.4
    * - clk_div4
-     - 3886
-     - 254.3
-     - 266.6
-     - 187.0
-     - 197.5
-     - 149.1
-     - 158.9
+     - 3901
+     - 279.3
+     - 290.0
+     - 204.8
+     - 213.4
+     - 163.3
+     - 170.8
    * - pclk
-     - 75
-     - 280.4
-     - 282.6
-     - 193.6
-     - 195.3
-     - 145.8
-     - 147.2
+     - 78
+     - 285.8
+     - 287.4
+     - 197.3
+     - 198.7
+     - 148.4
+     - 149.8
 
-The memory clock pins are clocked between 10.9 ps and 23.5 ps after the
-mean register of their clock at SS. Skew within clk_core is 52.1 ps over its
-registers and 52.9 ps with its memories, at SS, against 80 ps.
+The memory clock pins are clocked between 2.1 ps and 21.8 ps after the
+mean register of their clock at SS. Skew within clk_core is 39.0 ps over its
+registers and 49.3 ps with its memories, at SS, against 80 ps.
 
 In shift mode scan_clk passes both root muxes and the inferred clock gates,
-and reaches all 9,731 registers and 9 memories. Its figures are listed
-below, from the same report (run r54's layout). Skew is held to 80 ps. The
-tree behind the pclk root mux holds 75 registers, and the tree behind the
+and reaches all 9,781 registers and 9 memories. Its figures are listed
+below, from the same report (run r59's layout). Skew is held to 80 ps. The
+tree behind the pclk root mux holds 78 registers, and the tree behind the
 core root mux holds the others and the memories. Their mean arrivals differ
-by 31.3 ps at SS and 1.2 ps at FF.
+by 15.1 ps at SS and 10.6 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -768,21 +792,21 @@ by 31.3 ps at SS and 1.2 ps at FF.
      - TT (ps)
      - FF (ps)
    * - insertion, latest sink
-     - 328.9
-     - 230.0
-     - 181.3
+     - 329.7
+     - 238.2
+     - 187.1
    * - insertion, earliest sink
-     - 264.9
-     - 188.8
-     - 146.2
+     - 280.4
+     - 201.1
+     - 156.8
    * - mean register arrival
-     - 295.6
-     - 210.1
-     - 161.9
+     - 306.8
+     - 220.6
+     - 172.7
    * - skew, registers and memories
-     - 64.0
-     - 41.2
-     - 35.0
+     - 49.3
+     - 37.2
+     - 30.3
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
@@ -794,7 +818,8 @@ against those of the block.
 
 Synthesis turns the load enables of the registers into 747 integrated clock
 gates of the kit, without a change of the RTL (ds_mapper Specification,
-section 2.4), and 7,071 registers of the layout lie behind them. A gate
+section 2.4), and 7,071 registers of the layout lie behind them (``make
+gating-table`` on the power table of run r59). A gate
 passes its clock only in the cycles in which its registers load. The
 synchronous resets are terms of the enables, so the gates open in reset and
 the reset sequence of section 7 is unchanged. The divider gates of section 5
@@ -803,14 +828,17 @@ them, and those of pclk behind the pclk root mux.
 
 The clock tree builder hangs each gate on its tree in place of a leaf
 buffer, near the middle of its registers. A gate clocks up to 12 registers,
-10 at the median. 745 gates drive their registers directly, and
-clockgate$_1 and clockgate$_7 drive their 12 registers each through leaf
-buffers of their own. Synthesis maps every gate to ICGx2 RVT, and the layout
-resizes them, so the hand-off netlist holds them as 12 cell types from ICGx1
-to ICGx8DC, 710 of them LVT and 37 RVT. The gates are listed by clock below
-(run r54's layout). The arrivals at their clock pins were read in a timing
-session of the clock report's kind, with the parasitics of ``make
-gating-report``, and no make target reports them.
+10 at the median. In the hand-off netlist of run r59's layout 746 gates
+drive their registers directly, and clockgate$_18 drives its registers
+through leaf buffers of its own. Synthesis maps every gate to ICGx2 RVT, and
+the layout resizes them, so that netlist holds them as 15 cell types from
+ICGx1 to ICGx8DC, 702 of them LVT and 45 RVT. The gates are listed by clock
+below, as measured on release 2.1's layout (run r54). The arrivals at their
+clock pins were read in a timing session of the clock report's kind, with
+the parasitics of ``make gating-report``, and no make target reports them.
+They were not measured again on release 2.2's layout. Release 2.2 adds the
+50 spare flip-flops to the registers without a gate: 20 on clk_core, 12 on
+clk_div2, 15 on clk_div4 and 3 on pclk (flow/spare_sites.tsv).
 
 .. list-table::
    :header-rows: 1
@@ -842,11 +870,11 @@ gating-report``, and no make target reports them.
      - 41
      - 252.6 to 252.7
 
-A gate adds 19.6 ps to 40.7 ps at SS between its clock pin and its
-registers. The registers behind the gates arrive with the others, and the
-mean arrival of the gated registers of each clock lies within 1.7 ps of the
-mean register arrival of section 5 at SS. The insertion and skew figures of
-section 5 include them.
+On release 2.1's layout a gate added 19.6 ps to 40.7 ps at SS between its
+clock pin and its registers, and the mean arrival of the gated registers of
+each clock lay within 1.7 ps of the mean register arrival at SS (run r54).
+The registers behind the gates arrive with the others, and the insertion
+and skew figures of section 5 include them.
 
 The test enable of every gate is scan_en, through the scan_en buffer tree,
 so in shift mode every gate passes scan_clk (section 8).
@@ -862,7 +890,8 @@ The timer checks the enable pin of every gate against its clock pin, for
 setup and hold. ``make gating-report`` times these checks on the routed
 layout, one functional session a corner, and fails on a gate without both
 checks or on a slack below 0 ps. Every one of the 747 gates has both checks
-at SS, TT and FF, and the worst slacks are listed below (run r54).
+at SS, TT and FF, and the worst slacks are listed below (the report's script
+on run r59's layout).
 
 .. list-table::
    :header-rows: 1
@@ -873,15 +902,15 @@ at SS, TT and FF, and the worst slacks are listed below (run r54).
      - TT (ps)
      - FF (ps)
    * - setup, worst gate
-     - +279.9
-     - +491.7
-     - +605.6
+     - +172.1
+     - +414.9
+     - +550.8
    * - hold, worst gate
-     - +106.3
-     - +71.7
-     - +51.0
+     - +88.6
+     - +58.2
+     - +42.2
 
-The worst setup check at SS is that of clockgate$_13, enabled from
+The worst setup check at SS is that of clockgate$_18, enabled from
 u_ingress.read_pointer[1]. The worst hold check at SS is that of
 clockgate$_745, one of the three pclk gates, on a path from the penable
 port. The APB input budget of section 6 therefore holds at these gates as at
@@ -951,7 +980,7 @@ get what remains of each period.
      - scan_clk
 
 The mean arrivals from which sign-off counts the budgets are listed below
-(run r54). The handed-over SDC resolves each budget against the register
+(run r59). The handed-over SDC resolves each budget against the register
 closest to them (section 2.2).
 
 .. list-table::
@@ -965,29 +994,29 @@ closest to them (section 2.2).
      - FF (ps)
    * - clk_core
      - func
-     - 255.6
-     - 188.0
-     - 150.3
+     - 280.9
+     - 205.1
+     - 162.8
    * - clk_div2
      - func
-     - 255.4
-     - 187.0
-     - 148.5
+     - 279.8
+     - 204.5
+     - 162.7
    * - clk_div4
      - func
-     - 255.8
-     - 188.0
-     - 150.0
+     - 280.2
+     - 205.5
+     - 164.0
    * - pclk
      - func
-     - 280.6
-     - 193.5
-     - 145.7
+     - 284.3
+     - 196.1
+     - 147.7
    * - scan_clk
      - shift
-     - 298.8
-     - 212.3
-     - 163.7
+     - 306.2
+     - 220.5
+     - 173.0
 
 The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output, at every port.
@@ -997,8 +1026,8 @@ one destination with 64-byte frames the block runs at full rate for a
 credit-to-beat delay of at most 9 core cycles, from the cycle in which
 credit_valid returns a credit to the cycle in which the beat that uses it is
 presented (ds_mapper Interface, section 3.2). At 12 cycles it fills 99.22%
-of that destination's allocation (run r40, on the RTL that release 2.1
-keeps).
+of that destination's allocation (run r40, on the scheduler that releases
+2.1 and 2.2 keep).
 
 The chip's SDC must keep the following rules for a flat run and for the
 block's registers:
@@ -1089,9 +1118,10 @@ ds_mapper Interface, section 8.
 The block has eight scan chains, each from scan_in[k] to scan_out[k] for k
 from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
-Specification, section 8.1). scan_en drives a buffer tree inside the block,
-so the chip drives it as one pin, whose load is given in the timing models
-(10.95 fF at TT). It also drives the test enable of each of the 747 clock
+Specification, section 8.1). scan_en enters through a port buffer of its
+own and drives a buffer tree inside the block, so the chip drives it as one
+pin, whose load is given in the timing models (1.44 fF at TT). It also
+drives the test enable of each of the 747 clock
 gates that synthesis infers, and the shift files time it there with the
 budget of the scan inputs (section 2.2).
 
@@ -1099,10 +1129,11 @@ The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths in release 2.1's layout (run
-r54) are listed below. The eight chains hold 9,721 scan flops, in an order
-that the stitch stage takes from the placement, so the chip's scan patterns
-must be generated from release 2.1's netlist (section 12).
+build/scan_stitch/chains.txt. The lengths in release 2.2's layout (run
+r59) are listed below. The eight chains hold 9,771 scan flops, the 50
+spare flip-flops among them, in an order that the stitch stage takes from
+the placement, so the chip's scan patterns must be generated from release
+2.2's netlist (section 13).
 
 .. list-table::
    :header-rows: 1
@@ -1111,38 +1142,49 @@ must be generated from release 2.1's netlist (section 12).
    * - Chains
      - Stages
      - scan_out against scan_in
-   * - 0 to 6
-     - 1215
+   * - 0, 1, 3, 4, 6
+     - 1221
      - inverted
-   * - 7
-     - 1216
+   * - 2, 5, 7
+     - 1222
      - same polarity
+
+Chains 2 and 5 inverted in release 2.1, and in release 2.2 they give at
+scan_out the value that entered at scan_in. ``make scan-shift`` shifts a
+pattern through every chain of release 2.2's final netlist in the simulator
+and finds these lengths and polarities.
 
 
 9 Sign-off status
 =================
 
-Release 2.1, the current design, is signed off by the three runs below.
+Release 2.2 is the current design. Its sign-off rests on the three runs
+below.
 
-* The whole sign-off run on its layout, with ``--record``, ended SIGNOFF
-  PASS with 28 checks passed, and frozen, antenna, rebuilt, levels, faults
-  and record not applicable (run r54).
+* The whole sign-off run on its layout, with ``--record`` at commit a4ec58b,
+  ended SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt,
+  levels, faults and record not applicable (run r59).
 * ``make signoff`` from a clean checkout of the release commit rebuilds the
   layout and the hand-off views, reads the views back, proves the hand-off
   netlist equal to the RTL, and runs the project's own checks, among them
-  the gating report and the gating table, and the sign-off command (run
-  r56).
+  the gating report, the pin check, the spare and tie checks and the metal
+  rehearsal, and the sign-off command (run r60).
 * ``signoff run --release`` on that build applies the release bars (run
-  r57).
+  r61).
 
-The goals of release 2.1 hold its outline and its power: a die area of at
+The goals of release 2.2 hold its outline and its power: a die area of at
 most 29,410 um2 against the 29,405 um2 of its die, and a power at the
-workload of at most 58.0 mW against 56.17 mW (run r54).
+workload of at most 58.0 mW against 56.42 mW (run r59).
+
+Release 2.1 (commit 0871f37) stays signed off. Its whole sign-off run with
+``--record`` ends SIGNOFF PASS (run r54), as do ``make signoff`` from a clean
+checkout of its release commit (run r56) and the release run on that build
+(run r57). Section 13 lists what changed against it.
 
 Release 2.0 (commit 77fe028) stays signed off. Its whole sign-off run with
 ``--record`` ends SIGNOFF PASS (run r48), as do ``make signoff`` from a clean
 checkout of its release commit (run r49) and the release run on that build
-(run r50). Section 12 lists what changed against it.
+(run r50). Section 12 lists what release 2.1 changed against it.
 
 Release 1.1 (commit c6be7c3) stays signed off. Its sign-off run from a clean
 checkout ends SIGNOFF PASS (run r26), as does the release run on the same
@@ -1685,3 +1727,234 @@ in release 2.0. The shift setup slack lies 48.5 ps to 112.0 ps below the
 sign-off, where release 2.0's lay up to 1.1 ps above it, because the
 read-back's worst shift setup check is now the clock gating check of scan_en
 at an inferred gate, which sign-off does not make (section 2.3).
+
+
+13 Changes against release 2.1
+==============================
+
+Release 2.2 keeps release 2.1's function, ports, outline, pins, east pin
+order and supply grid. It adds the ID register, 25 groups of spare cells and
+the metal-revision ties, and is laid out again with every pin fixed at its
+release 2.1 position. The changes that a chip sees are listed below.
+Release 2.1's figures come from its layout of run r54 (final DEF with
+SHA-256 306209b7...) and the hand-off views built from it, and release
+2.2's from the layout of run r59 (final DEF with SHA-256 ea7b43a8...) and
+its hand-off views, unless a row names another source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - die
+     - 150.012 um by 196.020 um (29,405 um2)
+     - unchanged
+   * - core
+     - 145.692 um by 191.700 um (27,929 um2)
+     - unchanged
+   * - pins
+     - 263 pins, 157 signal pins on M4, 104 on M5, VDD and VSS on M8 and M9
+     - unchanged, every pin at release 2.1's layer, shape and position
+       (``make pin-check``)
+   * - abstract
+     - 150.012 um by 196.020 um, 263 pins, obstructions on M1 to M7
+     - the same ds_mapper.lef, byte for byte
+   * - east pin order
+     - fec_data[63] at the north end to fec_frame_sync, 1.488 um apart
+     - unchanged, the same east_pins.txt
+   * - register at 0x018
+     - none, an access ends with PSLVERR
+     - ID, read-only, 0x5D4D4010 in the base (ds_mapper Interface, section
+       6.4)
+   * - spare cells
+     - none
+     - 25 groups of 31 kit cells, 775 cells, each group fixed at its site
+       from release 2.1's layout (flow/spare_sites.tsv), 73.3 um2 or 1.14%
+       of the standard-cell area (``make spare-report``)
+   * - metal-revision ties
+     - none
+     - four TIEHIx1 and TIELOx1 pairs, one for each bit of the metal
+       revision, fixed within 0.41 um of their loads (``make
+       spare-report``)
+   * - placed instances without fill
+     - 40,421
+     - 41,957 (``make count``)
+   * - registers
+     - 9,731
+     - 9,781, the 50 spare flip-flops on the clock trees
+   * - scan chains
+     - chains 0 to 6 of 1,215 flops, chain 7 of 1,216
+     - chains 0, 1, 3, 4 and 6 of 1,221 flops, chains 2, 5 and 7 of 1,222
+   * - chains inverting at scan_out
+     - chains 0 to 6
+     - chains 0, 1, 3, 4 and 6
+   * - clock-tree buffers
+     - 264
+     - 326 (``make gating-table`` on the power table of run r59)
+   * - power at the workload, TT
+     - 56.167 mW
+     - 56.420 mW
+   * - static IR drop, worst rail
+     - 1.05% (VSS)
+     - 1.15% (VSS)
+   * - scan_en load in the timing models, TT
+     - 10.95 fF
+     - 1.44 fF, behind a port buffer of its own
+   * - hand-off netlist
+     - 36,274 cells, 71,555 fill, decap and tap cells more
+     - 37,810 cells, 74,670 fill, decap and tap cells more
+   * - hand-off constraints
+     - six files, scan_en held at the 9,721 scan flops
+     - six files, scan_en held at the 9,771 scan flops
+   * - read-back against sign-off
+     - equal in functional mode, shift hold at most 0.9 ps above, shift
+       setup 48.5 ps to 112.0 ps below
+     - equal in functional mode, shift hold 1.0 ps to 4.4 ps below, shift
+       setup 110.2 ps to 265.6 ps below
+
+The clock figures of both releases at SS are listed below, in ps.
+Insertion runs to the latest register or memory of each clock, and skew is
+taken over both. They come from ``make clock-report`` on the routed layouts
+of runs r54 and r59. The port arrival is the mean arrival from which sign-off
+counts the port budgets (section 6), from runs r54 and r59.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Insertion, 2.1
+     - Insertion, 2.2
+     - Skew, 2.1
+     - Skew, 2.2
+     - Port arrival, 2.1
+     - Port arrival, 2.2
+   * - clk_core
+     - 276.6
+     - 302.3
+     - 52.9
+     - 49.3
+     - 255.6
+     - 280.9
+   * - clk_div2
+     - 262.3
+     - 285.8
+     - 16.1
+     - 18.8
+     - 255.4
+     - 279.8
+   * - clk_div4
+     - 266.6
+     - 290.0
+     - 19.8
+     - 20.7
+     - 255.8
+     - 280.2
+   * - pclk
+     - 282.6
+     - 287.4
+     - 4.3
+     - 4.2
+     - 280.6
+     - 284.3
+   * - scan_clk, shift
+     - 328.9
+     - 329.7
+     - 64.0
+     - 49.3
+     - 298.8
+     - 306.2
+
+Pins and abstract. ``make pin-check`` compares the name, direction, layer,
+shape and position of every pin of the hand-off abstract, and its size, with
+the pin table of release 2.1's layout, and the die and core of the final
+DEF with the table's outline. On run r59's layout it reports all 89 west,
+104 north, 68 east and 2 supply pins equal, and the abstract, die and core
+the same, and passes. The chip can therefore keep release 2.1's abstract and
+pin positions.
+
+Clocks. At SS the three core clocks reach their mean register 24.1 ps to
+27.5 ps later than in release 2.1, and their port arrivals move 24.4 ps to
+25.3 ps later, that of pclk 3.7 ps later and that of scan_clk 7.4 ps later.
+The chip's registers that talk to the block must follow them. Insertion to
+the latest sink rises by 23.4 ps to 25.7 ps on the core clocks and by 4.8 ps
+on pclk, within the limits of 350 ps and 420 ps. Skew within clk_core falls
+to 49.3 ps, and the memory pins differ from the registers that drive and
+capture them by at most 23.7 ps (queue read data to clk_div2), against
+25.3 ps. In shift mode the insertion of scan_clk stays within 1 ps, and its
+skew falls from 64.0 ps to 49.3 ps.
+
+Power. The power at the workload rises by 0.253 mW. Its classes are listed
+below in mW at TT, from ``make gating-table`` with the power tables of runs
+r54 and r59. The rise lies in the clock-tree buffers, whose trees now also
+reach the 50 spare flip-flops. The goal of at most 58.0 mW holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 2.1
+     - Release 2.2
+     - Change
+   * - memories, Liberty
+     - 22.900
+     - 22.889
+     - -0.011
+   * - memories, stated power
+     - 26.400
+     - 26.400
+     - 0
+   * - flip-flops
+     - 3.022
+     - 2.969
+     - -0.053
+   * - clock-tree buffers
+     - 1.894
+     - 2.140
+     - +0.246
+   * - clock gates, inferred
+     - 0.350
+     - 0.357
+     - +0.007
+   * - clock gates, divider
+     - 0.007
+     - 0.015
+     - +0.008
+   * - other logic
+     - 1.594
+     - 1.651
+     - +0.057
+   * - total
+     - 56.167
+     - 56.420
+     - +0.253
+
+Base layout. The final DEF of release 2.2's layout has the SHA-256
+ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b, and that
+hash is recorded as the base of the metal-only stage. The stage checks the
+final DEF against it before it changes anything, and stops on any other
+layout, so a metal-only change starts from exactly the layout that run r59
+judged and that the hand-off views were made from.
+
+Metal-only change. A fix after tape-out moves pins of the spare cells and
+the revision ties in the metal layers alone (ds_mapper Specification,
+section 12.4). It is written as a change list of net, connect, disconnect
+and tie changes, which ``make metal-change`` applies to the base layout in
+a folder of its own. Only the touched nets are routed again, and the stage
+stops on any cell or fill that differs from the base. The fix also goes into
+a patched copy of the sources, with the new metal revision, and the changed
+layout is signed off against the synthesis of that copy, with the base
+layers, pins, pin order and outline of the final DEF frozen. The metal
+rehearsal takes a tie change and a logic change with a spare flip-flop
+through these steps (ds_mapper Specification, section 12.5). The abstract,
+the pins and the place of every cell stay as they are, and software reads
+the new metal revision in ID (ds_mapper Interface, section 6.4).
+
+Scan patterns. The 50 spare flip-flops are scan flops in the chains, which
+grow by six or seven stages each. Chains 2 and 5 now have an even number of
+stages and no longer invert at scan_out, and the stitch stage orders every
+chain by the new placement. The chip's scan patterns must be generated from
+release 2.2's netlist.
