@@ -351,16 +351,16 @@ def print_units(new, base):
     cells = ", ".join(f"{name} {entry['cells']}" for name, entry in sorted(new["units"].items()) if entry["cells"])
     print(f"Release 2.0 had {base_flops} flip-flops, {base_enabled} of them enabled, and no inferred gate.")
     if cells:
-        print(f"The flip-flops include {totals['cells']} instantiated synchronizer cells, which the register record "
+        print(f"The flip-flops include {totals['cells']} instantiated flip-flops (synchronizers and spare flip-flops), which the register record "
               f"does not list ({cells}).")
-    print("The change is release 2.1's flip-flops and gates against release 2.0's flip-flops. Release 2.0's")
+    print("The change is this layout's flip-flops and gates against release 2.0's flip-flops. Release 2.0's")
     print("enable multiplexers are other logic and are not given by unit.")
 
 
 def print_classes(new, base):
     print("Power by class at the workload (TT, mW)")
     print()
-    header = f"{'class':<24} {'instances':>9} {'release 2.1':>12} {'instances':>9} {'release 2.0':>12} {'change':>8}"
+    header = f"{'class':<24} {'instances':>9} {'this layout':>12} {'instances':>9} {'release 2.0':>12} {'change':>8}"
     print(header)
     print("-" * len(header))
     for key, label in CLASSES:
@@ -379,7 +379,7 @@ def print_classes(new, base):
     print(f"{'sign-off power figure':<24} {'':>9} {new_mw:12.3f} {'':>9} {base_mw:12.3f} {new_mw - base_mw:+8.3f}")
     print()
     print("The power table holds the memories' Liberty power alone. The sign-off figure adds the memories'")
-    print(f"stated power of the configuration, {new_mw - milliwatts(new['table_sum']):.3f} mW in release 2.1 and "
+    print(f"stated power of the configuration, {new_mw - milliwatts(new['table_sum']):.3f} mW in this layout and "
           f"{base_mw - milliwatts(base['table_sum']):.3f} mW in release 2.0.")
 
 
