@@ -637,5 +637,5 @@ macros included. A dash marks a figure that the run did not produce.
      - +13.3 (both modes)
      - 5
      - 0
-     - AREA59
+     - 16,030.0
      - r59_record_signoff.rst
