@@ -2224,8 +2224,8 @@ layout and writes the changed layout to a folder of its own
 
 The stage starts only from the released layout. The final DEF must have the
 sha256 recorded in eco/base_layout.sha256, and the database must write that
-same DEF again. The hash recorded now is that of a development build, and
-the release records its own. Every cell, pin and net that the list names is
+same DEF again. The hash recorded is that of release 2.2's layout,
+ea7b43a8..., the layout of the recorded sign-off run r59. Every cell, pin and net that the list names is
 looked up before the first change is made, so a faulty list changes nothing.
 The base flow keeps spare cells, revision ties and their tie nets from
 repair. The stage lifts that only for the cells and nets that a change edits,
@@ -2277,7 +2277,7 @@ database written.
 --------------------
 
 The rehearsal (make rehearsal) takes a metal-only change through the flow
-and the sign-off command on a development build. It moves the metal
+and the sign-off command on the released base layout. It moves the metal
 revision from 0x0 to 0xF, and puts bit 0 of FRAME_WORDS into bit 3 of STATUS
 through a spare flip-flop, so a tie change and a logic change with a new
 register are both tried. It is not part of the release.
@@ -2322,8 +2322,9 @@ is needed.
    * - u_ao32_0
      - the product or the old next value, into D of response_data[3]
 
-The figures of the run "rehearsal on the development build" are given
-below. The base is the final DEF 90b89f53... of r22 at 2594ed2.
+The figures of the rehearsal on the layout of run r59 (final DEF
+ea7b43a8...) are given below, from make rehearsal on that layout. make
+signoff repeats it at the release commit (run r60).
 
 .. list-table::
    :header-rows: 1
@@ -2334,7 +2335,7 @@ below. The base is the final DEF 90b89f53... of r22 at 2594ed2.
    * - changes applied
      - 69 (4 tie, 14 net, 51 connect)
    * - cells compared with the base
-     - 112,307, 70,524 of them fill, none added, moved or changed
+     - 112,480, 70,523 of them fill, none added, moved or changed
    * - kept cells and nets released and kept again
      - 22 cells, 9 nets
    * - touched nets rerouted
@@ -2344,11 +2345,17 @@ below. The base is the final DEF 90b89f53... of r22 at 2594ed2.
    * - spare output nets removed
      - 14
    * - untouched nets with other wires
-     - 0 of 39,103
+     - 0 of 39,277
    * - sign-off checks
-     - 13 passed, electrical failed as on the base (below)
+     - 14 passed (rtl, equiv, structure, bench, gatesim, frozen and the
+       timing group), none failed
+   * - clock report of the changed layout
+     - passes in both modes at SS, TT and FF, with the base's figures
 
-The worst slacks of the changed layout are given below in ps.
+The worst slacks of the changed layout are given below in ps. They equal
+the base's but for shift hold at SS and shift setup at FF, which differ by
+less than 0.6 ps. The two new endpoints keep large margins, so
+no spare buffer is connected for hold.
 
 .. list-table::
    :header-rows: 1
@@ -2360,41 +2367,25 @@ The worst slacks of the changed layout are given below in ps.
      - Worst hold
    * - func
      - SS
-     - 75.5
-     - 37.9
+     - 98.9
+     - 43.2
    * - func
      - TT
-     - 150.7
-     - 22.7
+     - 163.1
+     - 25.9
    * - func
      - FF
-     - 190.0
-     - 13.0
+     - 197.3
+     - 13.3
    * - shift
      - SS
-     - 4,147.5
-     - 35.5
+     - 4,123.5
+     - 35.2
    * - shift
      - TT
-     - 4,314.7
-     - 22.7
+     - 4,302.6
+     - 25.9
    * - shift
      - FF
-     - 4,406.6
-     - 13.0
-
-The two new endpoints keep a wide margin in function. The D pin of
-response_data[3] has 2,877 ps of setup slack at SS and 57 ps of hold slack
-at FF, and the D pin of spare_apb.u_flop_a has 3,393 ps and 66 ps. No hold
-repair was needed, so no spare buffer was connected.
-
-The clock report of the changed layout passes at SS, TT and FF in both
-modes. The clk_core skew is 54.8, 42.2 and 35.5 ps at SS, TT and FF against
-a limit of 80 ps, and the scan_clk skew in shift is the same.
-
-The electrical check fails on the slew of the scan_mode tree at SS in both
-modes. The 17 pins over the limit of 320 ps are the port buffer
-scan_mode_port_buffer2851 and its 16 loads on one net
-(scan_mode_buffered2704), the worst being u_clock_reset.u_gate_core.u_icg/SE
-at 401.5 ps. The base layout fails in the same way, with 401.2 ps at the
-same pin, and the change list touches no net of that tree.
+     - 4,401.2
+     - 13.3
