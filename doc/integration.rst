@@ -24,8 +24,8 @@ stands at its release 2.1 position, so the chip keeps release 2.1's
 abstract. The figures come from the routed layout that the whole sign-off
 run r59 judged (final DEF with SHA-256 ea7b43a8...), and from the views that
 ``make handoff`` writes from that layout. ``make signoff`` from a clean
-checkout of the release commit and the release bars on that build are runs
-r60 and r61 (section 9). Each figure names the run or report that gave it.
+checkout of the release commit, 98a683a, and the release bars on that build
+end SIGNOFF PASS (runs r60 and r61, section 9). Each figure names the run or report that gave it.
 Section 13 lists what changed against release 2.1, and section 12 what
 release 2.1 changed against release 2.0.
 

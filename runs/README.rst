@@ -639,3 +639,25 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,030.0
      - r59_record_signoff.rst
+   * - r60
+     - 98a683a
+     - make signoff of release 2.2 at the release commit from a clean
+       checkout, record judged (SIGNOFF PASS, 42 own steps passing, the
+       rehearsal among them)
+     - +98.9
+     - 0
+     - +13.3 (both modes)
+     - 5
+     - 0
+     - 16,030.0
+     - r60_release_signoff.rst
+   * - r61
+     - 98a683a
+     - release bars on the r60 build (SIGNOFF PASS)
+     - +98.9
+     - 0
+     - +13.3 (both modes)
+     - 5
+     - 0
+     - 16,030.0
+     - r61_release.rst
