@@ -332,8 +332,8 @@ Each unit is one module in its own file. The units are listed below.
      - output queue of 8 entries of two halves
    * - apb_regs
      - pclk to clk_div4
-     - APB3 slave, four-phase handshake, control and status registers, shadow
-       page access
+     - APB3 slave, four-phase handshake, control, status and ID registers,
+       shadow page access
      - held address and data, handshake flops, registers
 
 4.2 Ingress
@@ -494,11 +494,65 @@ apb_regs is an APB3 slave on pclk_root. It holds the address and data of an
 access and raises a request that crosses to clk_div4 through two-flop
 synchronizers. The clk_div4 side performs the access and returns an
 acknowledge the same way, and both sides return to idle in a four-phase
-handshake. The registers live on the clk_div4 side and are reset by rst_n. A
-synchronized copy of rst_div4 on the APB side lets an access during rst_n end
+handshake. The registers live on the clk_div4 side and are reset by rst_n,
+except ID, which is a constant. A synchronized copy of rst_div4 on the APB side lets an access during rst_n end
 with PSLVERR without the handshake. The drop counters add the increments of
 the ingress (clk_core) and of the write side (clk_div2). The reset rules of
 the handshake are part of the ds_mapper Interface, section 7.
+
+The clk_div4 side decodes the word address of the held access, paddr[11:2],
+as listed below. Any other word ends with PSLVERR (ds_mapper Interface,
+section 6.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Word
+     - Byte address
+     - Register
+   * - 0x000
+     - 0x000
+     - CTRL
+   * - 0x001
+     - 0x004
+     - FRAME_WORDS
+   * - 0x002
+     - 0x008
+     - SUPERFRAME
+   * - 0x003
+     - 0x00C
+     - STATUS
+   * - 0x004
+     - 0x010
+     - DROP_BEATS
+   * - 0x005
+     - 0x014
+     - DROP_FRAMES
+   * - 0x006
+     - 0x018
+     - ID
+   * - 0x100 to 0x1FF
+     - 0x400 to 0x7FC
+     - MAP window, paddr[11:10] = 01, entry paddr[9:2] of the shadow page
+
+apb_regs builds ID from the block code 0x5D4D, NUM_DEST, the
+base revision (BASE_REVISION, 1) and four metal-revision nets,
+metal_revision[3:0]. Each of these nets is driven by its own tie wrapper,
+u_apb_regs.gen_metal_revision[i].u_tie, whose VALUE is bit i of
+METAL_REVISION (0 in the base). The read multiplexer selects ID like any
+other register, and the answer reaches PRDATA through the response register
+and the handshake. A write to ID sets the command error, so it ends with
+PSLVERR, and no register takes its data.
+
+The block code, NUM_DEST and the base revision are plain constants, and
+synthesis may fold them into the read multiplexer. The metal-revision bits
+must not fold. Each is marked keep in apb_regs and inside its wrapper, so
+that synthesis leaves the tie cell, its net and the multiplexer input that
+it drives, and the layout keeps them. A metal-only change can then move a
+bit to the other tie of its pair by rewiring that one net. A folded
+constant would be spread over the gates of the multiplexer and the response
+register, and changing it would need new cells in the base layers.
 
 4.9 RTL conventions
 -------------------
@@ -506,8 +560,17 @@ the handshake are part of the ds_mapper Interface, section 7.
 The RTL keeps to these rules.
 
 * Each unit is one module in its own file (section 4.1).
-* Clock gates, clock muxes, synchronizers and memories are instantiated only
-  through the wrappers in rtl/cells (sections 2.3 and 5.1).
+* Clock gates, clock muxes, synchronizers, memories, tie cells and spare
+  cells are instantiated only through the wrappers in rtl/cells (sections
+  2.3, 4.8, 4.10 and 5.1).
+* A constant that a metal-only change may alter is taken from cell_tie_bit,
+  one instance a bit, and the net of each bit is marked keep. The wrapper
+  holds a TIEHIx1 and a TIELOx1 side by side, both kept with their nets, and
+  drives its output from the one that its parameter VALUE picks. The other
+  tie stays in the layout for the change (section 4.8).
+* Spare cells come only in groups of cell_spare_group (section 4.10). Every
+  cell of the group and both of its tie nets are marked keep, every input
+  is held by the group's own tie, and every output is left open.
 * A one-bit flag array that a function takes whole is declared as a packed
   vector, ``logic [N-1:0]``, and the function's argument likewise, so that
   element i is bit i for every tool that reads the RTL. Readers differ on
@@ -521,6 +584,80 @@ The RTL keeps to these rules.
   with each element paired to its bit (run r23).
   Arrays of multi-bit elements, and one-bit arrays that are only indexed,
   keep the unpacked form.
+
+4.10 Spare cells
+----------------
+
+The block carries 25 groups of spare cells for metal-only fixes. They are
+instantiated in the RTL at the top, as cell_spare_group instances, so that
+every check reads them: the bench, synthesis, the equivalence proof, the
+layout and the sign-off command all see the same cells. Each group holds the
+cells listed below (rtl/cells/cell_spare_group.sv), whose areas are taken
+from the kit's cell sizes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Use
+   * - TIEHIx1, TIELOx1
+     - 1 each
+     - the group's own ties
+   * - DFFHQNx1
+     - 2
+     - flip-flops on the two clocks of the site
+   * - INVxp33
+     - 3
+     - inverters
+   * - BUFx2, HB1xp67
+     - 2 each
+     - buffers and hold buffers
+   * - NAND2xp33, NOR2xp33
+     - 3 each
+     - two-input gates
+   * - AND2x2, OR2x2
+     - 2 each
+     - two-input gates
+   * - XOR2xp5
+     - 1
+     - two-input gate
+   * - AOI22xp33, OAI22xp33, AO21x1
+     - 2 each
+     - complex gates
+   * - AO32x1, OA21x2, OA22x2
+     - 1 each
+     - complex gates
+   * - one group
+     - 31
+     - 2.785 um2
+   * - all 25 groups
+     - 775
+     - 69.6 um2
+
+Every input of a spare cell, the flip-flops' D pins included, is held by the
+group's own TIELOx1, and the TIEHIx1 is there for a fix that needs a 1. A
+fix thus moves one pin off a tie without touching a supply rail. Every
+output is left open. The flip-flops' clock pins are connected, so that the
+clock trees are built to them and a fix needs no new clock wiring.
+
+One group stands in each tile of the standard-cell area: five columns by
+three rows above the macro band (spare_u00 to spare_u24, row then column),
+each tile 29.1 um by 35.7 um, and two tiles in each of the three channels
+between the macro pairs (spare_c00 to spare_c21, channel then row), each
+14.3 um by 42.3 um. Four more stand at the centroid of the registers of the
+APB registers (spare_apb), the output stage (spare_output), the east take
+and frame-sync registers (spare_east) and the ingress (spare_ingress). A
+group's two flip-flops take the two clocks that clock the most registers of
+its tile or unit. A tile with one clock gives both flip-flops that clock,
+and a tile without registers takes the clocks of its nearest neighbour,
+which is the case for spare_c20.
+
+The sites and clocks are taken from release 2.1's routed layout (final DEF
+306209b7...) and its clock report at TT in function. scripts/spare_sites.py
+derives them and writes flow/spare_sites.tsv, and the clock connections in
+the RTL follow that table.
 
 
 5 Memories
@@ -1538,7 +1675,8 @@ Design Review).
      - all 64 destinations backlogged, allocations of 8 to several hundred
        words with odd sizes, frames of 64 to about 1500 bytes, take always
        high, with both figures printed and the activity for power, in two
-       maps drawn from the seed, the second swapped in under load
+       maps drawn from the seed, the second swapped in under load, and ID
+       read under load
      - DR-10, R2-1, R2-5
    * - swap
      - map swaps under sustained load at all four fec_frame_sync phases
@@ -1607,7 +1745,10 @@ Design Review).
        writes, MAP accesses swept across the preload and the swap, CTRL.swap
        swept across the frame sync of a boundary, SUPERFRAME written inside
        a superframe, presetn while a MAP read waits for the swap preload
-       with a FRAME_WORDS write on the bus, in ten PON frames
+       with a FRAME_WORDS write on the bus, in ten PON frames. ID read
+       after each rst_n and during traffic, ID writes at several byte
+       offsets and back to back, each refused with its value kept, and ID
+       accesses during rst_n
      - DR-5, DR-7
 
 The workload prints two figures, whose goals are listed below.
@@ -1651,6 +1792,10 @@ count of each case is given at the end of the run.
    * - empty aborted fragment (section 10.9)
      - the header of the empty fragment, one word before the end, after
        which a single word can only be idle
+
+Every ID read is compared with the whole expected value, whose metal
+revision is one line of the model (METAL_REVISION). A metal-only change that
+alters the revision changes that line alone.
 
 Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
 swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
@@ -1696,8 +1841,8 @@ control of the removed-destination case. The targets are listed below.
      - the run passes and prints its fill
 
 The single run's checks of the held pair, the held restart and the slot
-loop are each seen to fail on a bad input. make signoff runs the targets
-listed below.
+loop, and the ID checks of the workload and apb runs, are each seen to fail
+on a bad input. make signoff runs the targets listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1719,6 +1864,11 @@ listed below.
      - the single run with the model's slot-loop bound lowered to 0, in
        the cycle-based simulator
      - the slot loop fails at each placement and at both delays
+   * - test-bench-id
+     - the workload and apb runs with the model's metal revision set to
+       0xF, and the apb run on a copy of rtl/ whose ID writes end without
+       PSLVERR, in both simulators
+     - every run fails on its ID read or ID write
 
 The held-pair and held-restart checks follow the read order of section
 10.11 and are therefore tighter than the ds_mapper Interface, which leaves
@@ -1988,6 +2138,21 @@ checks are listed below in the order in which make signoff runs them.
        taps and buffers, and the utilization of cells and macros in the core
      - about 48,000 up to release 2.0 (about 40,000 with the gates of
        release 2.1, run r52), 53% at floorplan
+   * - tie-check
+     - each metal-revision bit of the final netlist from its tie in use
+       through logic cells to the D pin of its response_data register, the
+       other tie of the pair unloaded, the tie net's loads against the
+       synthesized netlist, and every spare cell by name and master
+     - every bit reached with the loads of synthesis, every spare present
+   * - test-tie-check
+     - the check on a copy with bit 2 built as a constant, a copy with a
+       line that is no Verilog, and no netlist
+     - every case fails, the first on bit 2 alone
+   * - spare-check, test-spare-check
+     - every spare cell and revision tie of the final layout against the
+       master, place and orientation that its placing stage recorded,
+       fixed and kept from repair; a record with one cell 0.54 um off
+     - none moved or changed; the moved cell alone fails
    * - held-swap, held-swap-front, held-swap-alone
      - held lookahead entries, the map's front and a lone destination after
        removals on rtl/ (section 11)
@@ -1999,10 +2164,21 @@ checks are listed below in the order in which make signoff runs them.
    * - bench-control
      - the control of the removed-destination case (section 11)
      - the run passes
-   * - test-bench-parking, test-bench-restart, test-slot-loop
+   * - test-bench-parking, test-bench-restart, test-slot-loop,
+       test-bench-id
      - the single run on copies of rtl/ with mutants 28 and 24, and with a
-       slot-loop bound of 0 (section 11)
+       slot-loop bound of 0, and the ID checks on a model and a copy of
+       rtl/ with an ID fault (section 11)
      - every run fails on its own check
+   * - rehearsal
+     - the metal rehearsal on the final layout: the change, the sign-off
+       command's rtl, equiv, structure, bench, gatesim, frozen and timing
+       checks, and the clock report of the changed layout (section 12.5)
+     - cells and fill as in the base, every check passes
+   * - test-metal-change
+     - the metal-only change with a wrong base hash and with hold repair
+       on (section 12.4)
+     - each case stops the stage for its own fault
 
 The block is flat, so no timing across a hierarchy is needed.
 
@@ -2036,3 +2212,180 @@ on it. A full run rebuilds the block from a clean checkout to GDS and runs the
 sign-off command and the scripts above. It runs outside continuous
 integration. Until it passes, each miss stands in signoff/pending with its
 figure.
+
+12.4 Metal-only change
+----------------------
+
+A fix after tape-out is made in the metal layers alone, with the spare cells
+of section 4.10 and the revision ties of section 4.8. The stage
+flow/metal_change.tcl (make metal-change) applies a change list to the final
+layout and writes the changed layout to a folder of its own
+(build/metal_change), so the base layout is only read.
+
+The stage starts only from the released layout. The final DEF must have the
+sha256 recorded in eco/base_layout.sha256, and the database must write that
+same DEF again. The hash recorded is that of release 2.2's layout,
+ea7b43a8..., the layout of the recorded sign-off run r59. Every cell, pin and net that the list names is
+looked up before the first change is made, so a faulty list changes nothing.
+The base flow keeps spare cells, revision ties and their tie nets from
+repair. The stage lifts that only for the cells and nets that a change edits,
+and sets it again once the changes are in.
+
+Only the nets that the changes touch lose their wires, and they are routed
+again by an incremental global route and the detailed router. Hold repair
+stays off, because it adds cells. The stage then compares every cell
+(master, place, orientation and placement status) and the fill count with
+the base, and stops on any difference. It also reads every net's pins and
+wires from both DEFs, stops on a net whose pins changed outside the list, and
+reports the touched nets rerouted, the touched nets with the same wires and
+the untouched nets with other wires (nets.rpt). The DEF, netlist, GDS,
+parasitics and a timing summary follow, and the database is written last.
+
+The change list holds one change a line, and # starts a comment. Its verbs
+are listed below. A net is given by its name, or as CELL/PIN for the net on
+that pin before any change. Names are written as in the DEF, with brackets
+escaped. A net that the changes leave without pins is removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Verb
+     - Operands
+     - Effect
+   * - net
+     - NAME
+     - creates a net
+   * - connect
+     - CELL PIN NET
+     - moves the pin from its net to NET
+   * - disconnect
+     - CELL PIN
+     - leaves the pin open
+   * - tie
+     - FROM TO
+     - moves the net of tie cell FROM to tie cell TO, and TO's own net to
+       FROM, so no tie output is left open; the two must be ties of
+       opposite value
+
+make test-metal-change runs the stage on two faulty inputs. A recorded hash
+of other content must stop it before any change, and hold repair left on
+with a 20 ps margin must stop it on the cells that it added, with no
+database written.
+
+12.5 Metal rehearsal
+--------------------
+
+The rehearsal (make rehearsal) takes a metal-only change through the flow
+and the sign-off command on the released base layout. It moves the metal
+revision from 0x0 to 0xF, and puts bit 0 of FRAME_WORDS into bit 3 of STATUS
+through a spare flip-flop, so a tie change and a logic change with a new
+register are both tried. It is not part of the release.
+
+eco/rehearsal.patch is applied to a copy of rtl/, tb/ and design.json in
+build/rehearsal/src. In the RTL METAL_REVISION becomes 4'hF and spare_apb
+becomes a cell_spare_status, which holds the 31 cells of a group under the
+same names, with u_flop_a fed through u_inv_0. The read of STATUS takes the
+flip-flop's value at bit 3. The model expects 0xF in ID and bit 0 of
+FRAME_WORDS in STATUS bit 3. The errors run reads STATUS bit 3 after reset
+(0) and after an odd FRAME_WORDS (1). The copy is synthesized with the
+block's settings, and that netlist is the reference of the sign-off command
+on signoff/rehearsal.toml. That configuration also freezes the base layers,
+pins, pin order and outline of the final DEF.
+
+eco/rehearsal.changes holds 69 changes. Four tie changes move the revision
+nets to their high ties, and each net keeps the name that synthesis gave it
+(u_tie.tie_low). The STATUS bit takes the 15 cells of spare_apb listed
+below. The group stands about 8 um from the APB registers, so no other group
+is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Cells of spare_apb
+     - Function
+   * - u_inv_0, u_flop_a
+     - frame_words[0] into the flip-flop on clk_div4
+   * - u_nor2_0
+     - command_addr[3:2] both set
+   * - u_nand2_0 to u_nand2_2, u_oai22_0
+     - a pair of command_addr[11:4] not clear (OAI22 with paired inputs)
+   * - u_nor2_2, u_aoi22_0
+     - command_addr[7:4] and [11:8] clear (AOI22 with paired inputs)
+   * - u_nor2_1
+     - command_valid and the flip-flop's value
+   * - u_ao21_0, u_oa21_0
+     - no map read, no write and the clk_div4 reset released
+   * - u_and2_0, u_and2_1
+     - partial products
+   * - u_ao32_0
+     - the product or the old next value, into D of response_data[3]
+
+The figures of the rehearsal on the layout of run r59 (final DEF
+ea7b43a8...) are given below, from make rehearsal on that layout. make
+signoff repeats it at the release commit (run r60).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - changes applied
+     - 69 (4 tie, 14 net, 51 connect)
+   * - cells compared with the base
+     - 112,480, 70,523 of them fill, none added, moved or changed
+   * - kept cells and nets released and kept again
+     - 22 cells, 9 nets
+   * - touched nets rerouted
+     - 36
+   * - touched nets with the base's wires
+     - 4 (the revision ties' spare nets, which have no wires)
+   * - spare output nets removed
+     - 14
+   * - untouched nets with other wires
+     - 0 of 39,277
+   * - sign-off checks
+     - 14 passed (rtl, equiv, structure, bench, gatesim, frozen and the
+       timing group), none failed
+   * - clock report of the changed layout
+     - passes in both modes at SS, TT and FF, with the base's figures
+
+The worst slacks of the changed layout are given below in ps. They equal
+the base's but for shift hold at SS and shift setup at FF, which differ by
+less than 0.6 ps. The two new endpoints keep large margins, so
+no spare buffer is connected for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Mode
+     - Corner
+     - Worst setup
+     - Worst hold
+   * - func
+     - SS
+     - 98.9
+     - 43.2
+   * - func
+     - TT
+     - 163.1
+     - 25.9
+   * - func
+     - FF
+     - 197.3
+     - 13.3
+   * - shift
+     - SS
+     - 4,123.5
+     - 35.2
+   * - shift
+     - TT
+     - 4,302.6
+     - 25.9
+   * - shift
+     - FF
+     - 4,401.2
+     - 13.3

@@ -40,7 +40,8 @@ set small_master        fakeram7_256x32
 # ----------------------------------------------------------------------------
 set pin_layer_side      M4
 set pin_layer_top       M5
-set pin_corner_keepout  4.0
+set pin_table           [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) :
+                               [file join [file dirname [info script]] pins_release_2_1.tsv]}]
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -79,7 +80,11 @@ set clock_layers        M4-M7
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density       0.62
+# Release 2.2's netlist, with the ID register and the spare groups, left 14
+# to 22 tracks of first global-route overflow at 0.62 (seeds 1 to 3), all at
+# the north mouth of the middle channel by bank 4's read outputs. At 0.58
+# seeds 1 and 3 left 6 and 11 tracks, and at 0.55 seed 1 left 3.
+set place_density       0.55
 set place_seed          1
 
 # ----------------------------------------------------------------------------
@@ -109,6 +114,11 @@ set scan_flop_map {
 # Clock trees
 # ----------------------------------------------------------------------------
 set port_buffer         BUFx2_ASAP7_75t_R
+# The port buffers that the clock tree stage adds itself are kept from
+# repair, and repair builds no tree behind an input held by case analysis:
+# scan_mode's 16 loads behind a BUFx2 came to 0.40 ns of slew at SS, over
+# the 0.32 ns limit.
+set held_port_buffer    BUFx6f_ASAP7_75t_R
 set cts_root_buffer     BUFx12f_ASAP7_75t_L
 set cts_buffers         {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_max_skew        40

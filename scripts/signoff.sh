@@ -97,6 +97,20 @@ step shift-clocks-bad make test-shift-clocks THREADS="$THREADS"
 step scan-gates-bad make test-scan-gates THREADS="$THREADS"
 step instances    make count COUNT_STAGE=final THREADS="$THREADS"
 
+# Pins and outline at release 2.1's, and the spare cells
+step pins           make pin-check THREADS="$THREADS"
+step pins-bad       make test-pin-check THREADS="$THREADS"
+step pin-table-bad  make test-pin-table THREADS="$THREADS"
+step spares         make spare-report THREADS="$THREADS"
+step spares-bad     make test-spare-report THREADS="$THREADS"
+
+# Metal-revision ties traced to their read bits with the loads of synthesis,
+# and every spare cell and tie fixed in place
+step ties             make tie-check TIE_NETLIST=build/final/ds_mapper.v TIE_REFERENCE=build/synth/ds_mapper.v
+step ties-bad         make test-tie-check TIE_NETLIST=build/final/ds_mapper.v
+step spare-places     make spare-check THREADS="$THREADS"
+step spare-places-bad make test-spare-check THREADS="$THREADS"
+
 # Clock gating by unit and class from the power table of the run above
 POWER_TABLE=build/signoff/ds_mapper/power/instances.tsv
 step gating-table     make gating-table POWER_TABLE="$POWER_TABLE"
@@ -123,11 +137,21 @@ step held-alone-bad   make test-held-swap-alone
 # The control of the bench's removed-destination case
 step bench-control make bench-control
 
-# The bench's held-pair, held-restart and slot-loop checks must fail on their
-# bad copies
+# The bench's held-pair, held-restart, slot-loop and ID checks must fail on
+# their bad copies
 step bench-parking-bad  make test-bench-parking
 step bench-restart-bad  make test-bench-restart
 step slot-loop-bad      make test-slot-loop
+step bench-id-bad       make test-bench-id
+
+# ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+# The rehearsal of a change in the metal layers alone, on the final layout
+# above, with its own sign-off checks and clock report, and the stage's
+# failing forms: a wrong base hash and hold repair left on
+step rehearsal        make rehearsal THREADS="$THREADS"
+step metal-change-bad make test-metal-change THREADS="$THREADS"
 
 # ----------------------------------------------------------------------------
 # Summary
@@ -137,6 +161,8 @@ for name in "${failures[@]}"; do
     echo "failed: $name"
 done
 echo "sign-off verdict ds_mapper: ${verdicts[ds_mapper]:-not run}"
+rehearsal_verdict=$(grep -E '^SIGNOFF [A-Z]+' "$BUILD_LOG_DIR/rehearsal_signoff.log" 2>/dev/null | tail -1)
+echo "sign-off verdict rehearsal: ${rehearsal_verdict:-not run}"
 if [ "$open" -gt 0 ]; then
     echo "$passed passed, $failed failed, $open open (signoff: not signed off)"
 else
