@@ -78,10 +78,18 @@ module apb_regs #(
   logic        held_write;
   logic        acknowledge;
   logic        acknowledge_sync;
-  logic        core_reset_sync;
+  logic        rejoin_request;
+  logic        rejoin_acknowledge;
+  logic        rejoin_acknowledge_sync;
+  logic        reset_notice;
+  logic        reset_notice_sync;
+  logic        notice_seen;
+  logic        requests_open;
+  logic        requests_open_sync;
   logic        response_error;
   logic [31:0] response_data;
   logic        access;
+  logic        raise;
 
   cell_sync #(.WIDTH(1)) u_sync_acknowledge (
     .clk (pclk),
@@ -89,52 +97,71 @@ module apb_regs #(
     .q   (acknowledge_sync)
   );
 
-  cell_sync #(.WIDTH(1)) u_sync_core_reset (
+  cell_sync #(.WIDTH(1)) u_sync_rejoin_acknowledge (
     .clk (pclk),
-    .d   (rst_div4),
-    .q   (core_reset_sync)
+    .d   (rejoin_acknowledge),
+    .q   (rejoin_acknowledge_sync)
+  );
+
+  cell_sync #(.WIDTH(1)) u_sync_reset_notice (
+    .clk (pclk),
+    .d   (reset_notice),
+    .q   (reset_notice_sync)
+  );
+
+  cell_sync #(.WIDTH(1)) u_sync_requests_open (
+    .clk (pclk),
+    .d   (requests_open),
+    .q   (requests_open_sync)
   );
 
   assign access = psel & penable & ~pready;
+  assign raise  = access & ~request & ~acknowledge_sync & requests_open_sync
+                & ~rejoin_request & ~rejoin_acknowledge_sync;
 
-  // A new request is raised only when both handshake flops are low, which
-  // also holds PREADY low after an APB reset until the sides agree again.
+  // While requests are closed every access ends with PSLVERR and a raised
+  // request is dropped. The register side takes nothing in that time, so
+  // the refused access has no effect.
   always_ff @(posedge pclk) begin
     if (rst_apb) begin
-      request <= 1'b0;
-      pready  <= 1'b0;
-      pslverr <= 1'b0;
-      prdata  <= 32'd0;
+      request        <= 1'b0;
+      rejoin_request <= 1'b1;
+      pready         <= 1'b0;
+      pslverr        <= 1'b0;
+      prdata         <= 32'd0;
     end else begin
       pready <= 1'b0;
-      if (access && !request) begin
-        if (core_reset_sync) begin
-          pready  <= 1'b1;
-          pslverr <= 1'b1;
-          prdata  <= 32'd0;
-        end else if (!acknowledge_sync) begin
-          request <= 1'b1;
-        end
-      end else if (access && request) begin
-        if (acknowledge_sync) begin
-          request <= 1'b0;
-          pready  <= 1'b1;
-          pslverr <= response_error;
-          prdata  <= response_data;
-        end else if (core_reset_sync) begin
-          request <= 1'b0;
+      if (rejoin_acknowledge_sync) begin
+        rejoin_request <= 1'b0;
+      end
+      if (!requests_open_sync) begin
+        request <= 1'b0;
+        if (access) begin
           pready  <= 1'b1;
           pslverr <= 1'b1;
           prdata  <= 32'd0;
         end
+      end else if (access && request && acknowledge_sync) begin
+        request <= 1'b0;
+        pready  <= 1'b1;
+        pslverr <= response_error;
+        prdata  <= response_data;
+      end else if (raise) begin
+        request <= 1'b1;
       end
     end
+  end
+
+  // Third stage of the notice synchronizer, returned to clk_div4. It takes
+  // no reset, so presetn leaves a notice in progress alone.
+  always_ff @(posedge pclk) begin
+    notice_seen <= reset_notice_sync;
   end
 
   // The held access is never reset: the register side may still be reading
   // it when an APB reset clears the request.
   always_ff @(posedge pclk) begin
-    if (access && !request && !core_reset_sync && !acknowledge_sync) begin
+    if (raise) begin
       held_addr  <= paddr[11:2];
       held_wdata <= {pwdata[31], pwdata[21:0]};
       held_write <= pwrite;
@@ -145,7 +172,8 @@ module apb_regs #(
   // Handshake, register side (clk_div4)
   // --------------------------------------------------------------------------
   logic        request_sync;
-  logic        apb_reset_sync;
+  logic        rejoin_request_sync;
+  logic        notice_seen_sync;
   logic        command_valid;
   logic        map_reading;
   logic [11:2] command_addr;
@@ -158,10 +186,16 @@ module apb_regs #(
     .q   (request_sync)
   );
 
-  cell_sync #(.WIDTH(1)) u_sync_apb_reset (
+  cell_sync #(.WIDTH(1)) u_sync_rejoin_request (
     .clk (clk_div4),
-    .d   (rst_apb),
-    .q   (apb_reset_sync)
+    .d   (rejoin_request),
+    .q   (rejoin_request_sync)
+  );
+
+  cell_sync #(.WIDTH(1)) u_sync_notice_seen (
+    .clk (clk_div4),
+    .d   (notice_seen),
+    .q   (notice_seen_sync)
   );
 
   // --------------------------------------------------------------------------
@@ -236,53 +270,60 @@ module apb_regs #(
   // --------------------------------------------------------------------------
   // Handshake sequence
   // --------------------------------------------------------------------------
-  // During rst_n the acknowledge follows the synchronized request, so the
-  // access in flight is answered once, with an error if it was not done.
-  // A taken access whose request falls before it is done (APB reset) is
-  // still performed, but not acknowledged, so its answer cannot be taken as
-  // the answer to a later access.
+  // Each rst_n sets reset_notice until its echo from the APB side returns,
+  // and requests open only once the echo has fallen again. A pulse too short
+  // for the APB side to sample is still seen there, and a request raised
+  // before the APB side refused it is never taken.
   logic take;
-  logic request_dropped;
 
-  assign take = request_sync & ~acknowledge & ~command_valid & ~map_reading & ~apb_reset_sync;
+  assign take = request_sync & ~acknowledge & ~command_valid & ~map_reading & requests_open;
 
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
-      acknowledge     <= request_sync;
-      command_valid   <= 1'b0;
-      map_reading     <= 1'b0;
-      request_dropped <= 1'b0;
-      if (request_sync && !acknowledge) begin
-        response_error <= 1'b1;
-        response_data  <= 32'd0;
-      end
+      acknowledge   <= 1'b0;
+      command_valid <= 1'b0;
+      map_reading   <= 1'b0;
+      reset_notice  <= 1'b1;
+      requests_open <= 1'b0;
     end else begin
-      if (!request_sync && acknowledge) begin
+      if (!request_sync) begin
         acknowledge <= 1'b0;
       end
+      if (notice_seen_sync) begin
+        reset_notice <= 1'b0;
+      end
+      if (!reset_notice && !notice_seen_sync) begin
+        requests_open <= 1'b1;
+      end
       if (take) begin
-        command_valid   <= 1'b1;
-        request_dropped <= 1'b0;
-      end else if ((command_valid || map_reading) && !request_sync) begin
-        request_dropped <= 1'b1;
+        command_valid <= 1'b1;
       end
       if (command_done) begin
         command_valid <= 1'b0;
         if (command_map && !command_write) begin
           map_reading <= 1'b1;
         end else begin
-          acknowledge    <= request_sync & ~request_dropped;
+          acknowledge    <= 1'b1;
           response_error <= command_error;
           response_data  <= command_write ? 32'd0 : command_rdata;
         end
       end
       if (map_reading) begin
         map_reading    <= 1'b0;
-        acknowledge    <= request_sync & ~request_dropped;
+        acknowledge    <= 1'b1;
         response_error <= 1'b0;
         response_data  <= map_rd_data;
       end
     end
+  end
+
+  // After presetn the rejoin is answered once no command is left and the
+  // old request has fallen, so a command taken before presetn is performed
+  // once and never answered. rst_n clears every command, so the flag needs
+  // no reset of its own.
+  always_ff @(posedge clk_div4) begin
+    rejoin_acknowledge <= rejoin_request_sync
+                        & (rejoin_acknowledge | (~request_sync & ~command_valid & ~map_reading));
   end
 
   always_ff @(posedge clk_div4) begin

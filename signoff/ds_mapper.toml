@@ -80,19 +80,24 @@ to     = ["u_clock_reset.u_sync_apb.u_first", "u_clock_reset.u_sync_apb.u_second
 reason = "APB reset, asserted asynchronously and released through its own synchronizer"
 
 [[crossing]]
-scheme = "reset"
-from   = ["u_clock_reset.u_sync_apb.u_second", "u_clock_reset.u_sync_div4.u_second"]
-reason = "each side of the APB handshake sees the other side's reset through a synchronizer, so that it can start from the other side's state"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_apb_regs.request", "u_apb_regs.acknowledge"]
 reason = "four-phase request and acknowledge between pclk and clk_div4"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.reset_notice", "u_apb_regs.notice_seen", "u_apb_regs.requests_open"]
+reason = "reset notice of the clk_div4 side and its echo from pclk in a four-phase exchange, and the flag that opens requests after the echo has fallen; each level stays until the other side has answered it, so a reset pulse of any width is seen on both sides"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_regs.rejoin_request", "u_apb_regs.rejoin_acknowledge"]
+reason = "four-phase rejoin after presetn between pclk and clk_div4"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_apb_regs.held_addr", "u_apb_regs.held_wdata", "u_apb_regs.held_write"]
-reason = "held on the pclk side while the request is up, taken on the clk_div4 side after the synchronized request"
+reason = "held on the pclk side from one raise of the request to the next, which waits for the acknowledge, or for the rejoin after presetn, and taken on the clk_div4 side after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
