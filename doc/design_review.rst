@@ -74,12 +74,12 @@ Specification, section 11.
        not at all, accesses hung during rst_n, and presetn cleared the held
        address and data mid-request, which wrote 0 to address 0.
      - serious
-     - Four-phase handshake in which each side starts from the other's
-       synchronized state. presetn clears only the request flop. PREADY
-       stays low after presetn until the sides agree. During rst_n, PSLVERR
-       after at most two wait states without the handshake. Idempotent
-       writes.
-     - reset_apb, apb
+     - Four-phase handshake. rst_n holds a reset notice until the APB side
+       has returned it, and accesses end with PSLVERR until the returned
+       notice has fallen. presetn clears the request flop and starts a
+       rejoin exchange, and PREADY stays low until the sides agree.
+       Idempotent writes.
+     - reset_apb, apb, rst_pulse, presetn_pulse
    * - DR-8
      - Without a frame length, a map longer than the frame pushed the next
        frame start past 40 cycles, and cutting the frame dropped announced

@@ -808,22 +808,33 @@ All accesses have wait states. PREADY stays low while the request crosses to
 clk_div4 through two-flop synchronizers and the acknowledge crosses back, in
 a four-phase handshake. The number of wait states varies with the phase of
 pclk against clk_div4. PRDATA and PSLVERR are valid in the cycle in which
-PREADY is high.
+PREADY is high. PREADY, PRDATA and PSLVERR are driven from registers.
+
+rst_n closes the handshake until both sides have seen the reset. The clk_div4
+side holds a reset notice until the APB side has returned it, and takes no
+request until the returned notice has fallen again. While the APB side sees
+the handshake closed, an access ends with PSLVERR and has no effect. One whose
+request is not yet raised ends after one wait state, and one whose request is
+already up ends as soon as the APB side sees the closure. An access in flight
+when rst_n is asserted therefore ends with PSLVERR, or ends normally only if
+the clk_div4 side performed it before the reset, which then clears its
+effect. This holds for an rst_n pulse of any width and phase, including one
+that falls between two pclk edges. After the release of rst_n the handshake
+opens once the notice has made its round trip, so the APB side refuses
+accesses for several pclk cycles after the clk_div4 domain is released.
 
 presetn resets the APB side alone. It clears the request flop, never the held
-address and data, and after presetn PREADY stays low until the two sides
-agree. An access that the clk_div4 side had taken before presetn is performed
-exactly once, with its own address and data, and one that it had not taken is
-not performed. This holds also for a MAP read that waits while the scheduler
-reads the shadow page. The bus is ignored while presetn is low, so an access
-presented then has no effect. The clk_div4 side drops a request that it sees
-while a synchronized APB-reset flag is set.
-
-After rst_n alone, the clk_div4 side starts from the synchronized request
-state of the APB side, so a request in flight is neither repeated nor lost. An
-access while the clk_div4 side is in reset ends with PSLVERR after at most two
-wait states, without the handshake. PREADY, PRDATA and PSLVERR are driven from
-registers.
+address and data, and starts a rejoin exchange with the clk_div4 side. After
+presetn no request is raised, and PREADY stays low, until the clk_div4 side
+has answered the rejoin and its answer has fallen again. The clk_div4 side
+answers only when it holds no command and sees the old request low. An
+access that the clk_div4 side had taken before it saw the request fall is
+therefore performed exactly once, with its own address and data, and never
+answered, and one that it had not taken is not performed. This holds also
+for a MAP read that waits while the scheduler reads the shadow page. The
+next access gets its own answer, with the wait states of the rejoin added
+when it starts right after presetn. The bus is ignored while presetn is low,
+so an access presented then has no effect.
 
 An ID access takes the same handshake as any other register, although its
 value is constant. Its wait states are those of the other registers, and

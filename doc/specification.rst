@@ -252,8 +252,8 @@ and it is released in the order below.
 The clk_core ports open only when all logic behind them runs. Until then
 s_axis_tready and credit_valid are low, the east pins show idle, and
 fec_frame_sync may be ignored. A pulse after s_axis_tready has first risen is
-always taken. Until the clk_div4 domain runs, an APB access ends with PSLVERR
-after at most two wait states, without the handshake.
+always taken. From rst_n until the APB handshake has opened again, an APB
+access ends with PSLVERR and has no effect (section 4.8).
 
 presetn resets the APB side alone (rst_apb on pclk_root). The control and
 status registers live on the clk_div4 side, so presetn does not change them.
@@ -495,10 +495,88 @@ access and raises a request that crosses to clk_div4 through two-flop
 synchronizers. The clk_div4 side performs the access and returns an
 acknowledge the same way, and both sides return to idle in a four-phase
 handshake. The registers live on the clk_div4 side and are reset by rst_n,
-except ID, which is a constant. A synchronized copy of rst_div4 on the APB side lets an access during rst_n end
-with PSLVERR without the handshake. The drop counters add the increments of
+except ID, which is a constant. Each reset starts an exchange of its own
+before requests flow again, so that neither side acts on a state of the
+other side from before the reset. The drop counters add the increments of
 the ingress (clk_core) and of the write side (clk_div2). The reset rules of
 the handshake are part of the ds_mapper Interface, section 7.
+
+The handshake flags are listed below. Each crosses to the other clock
+through a two-flop synchronizer, and the other side reads only the
+synchronized copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - Flag
+     - Clock
+     - Set
+     - Cleared
+   * - request
+     - pclk
+     - for an access while requests are open, the rejoin is over and
+       acknowledge is low
+     - by the acknowledge, by presetn, and while requests are closed
+   * - acknowledge
+     - clk_div4
+     - when the command is done
+     - when request is low, and by rst_n
+   * - reset_notice
+     - clk_div4
+     - by rst_n
+     - when notice_seen is high
+   * - notice_seen
+     - pclk
+     - one edge after reset_notice is seen high
+     - one edge after reset_notice is seen low
+   * - requests_open
+     - clk_div4
+     - when reset_notice and notice_seen are both low
+     - by rst_n
+   * - rejoin_request
+     - pclk
+     - by presetn
+     - when rejoin_acknowledge is high
+   * - rejoin_acknowledge
+     - clk_div4
+     - while rejoin_request is high, no command is held and request is low
+     - when rejoin_request is low
+
+The APB side refuses every access with PSLVERR and drops a raised request
+while it sees requests_open low, and the clk_div4 side takes a command only
+while requests_open is high. An rst_n pulse of any width clears
+requests_open and sets reset_notice, and reset_notice stays set until
+notice_seen returns, so the APB side samples it even when no pclk edge falls
+inside the pulse. requests_open rises only after notice_seen has been seen
+high and then low, which takes two more crossings of the notice. It is
+therefore low for at least two pclk edges, the APB side sees it low and
+drops every request raised before, and each dropped request has fallen at
+the clk_div4 side before requests_open rises. An access whose request is
+taken after that rise was raised after the APB side saw requests_open high,
+so its setup phase started after the reset. An access in flight at the reset
+was therefore refused, or was performed before the reset cleared its effect.
+
+A second rst_n before requests_open has risen may find the previous echo
+still high and clear reset_notice at once. requests_open still waits for
+that echo to fall, and the APB side has refused accesses since the first
+pulse, because it has not seen requests_open high in between. A second rst_n
+after requests_open has risen finds notice_seen low, so it waits for an echo
+of its own. No step depends on the width of a pulse or on its phase against
+either clock.
+
+presetn drops request and sets rejoin_request at the first pclk edge that it
+holds, and rst_apb holds at least that edge, since its synchronizer asserts
+asynchronously. rejoin_acknowledge rises only when no command is held and
+request is seen low, and no request is raised again until
+rejoin_acknowledge has fallen. A command taken before presetn is therefore
+performed once, and its acknowledge is low before the next request, so the
+next access gets its own answer. The request has been high for at least one
+pclk period when presetn drops it, while rejoin_request rises at that edge.
+With a pclk period longer than two clk_div4 periods (10 ns against 7.53 ns)
+the rise of request has reached request_sync before rejoin_request_sync
+rises, so the clk_div4 side cannot answer the rejoin while the old request
+is still on its way to a take.
 
 The clk_div4 side decodes the word address of the held access, paddr[11:2],
 as listed below. Any other word ends with PSLVERR (ds_mapper Interface,
