@@ -214,8 +214,9 @@ the traffic manager for this port, and this is part of the interface.
 
 A cycle in which credit_valid is high returns one word credit of credit_dest.
 With credit_frame high in the same cycle it returns one frame slot as well. A
-word credit is returned once the last read of its queue word has passed. At
-most one credit is returned per core cycle.
+word credit is returned once the last read of its queue word has passed. How
+long after that read the credit leaves is not part of the interface. At most
+one credit is returned per core cycle.
 
 A frame slot is freed when the scheduler takes the frame's length, which it
 does when it commits the frame or earlier, when it reads the length ahead
@@ -415,7 +416,9 @@ DROP_BEATS and each bad frame in DROP_FRAMES. The violations are listed below.
    * - 2
      - the second beat of a unit has a different TDEST
      - the open frames of both destinations are marked bad, and the second
-       beat counts as a beat of its own TDEST
+       beat counts as a beat of its own TDEST. The slot count of the traffic
+       manager for the second destination can then be one low or one high
+       until rst_n.
    * - 3
      - TDEST of NUM_DEST or above
      - the beats of that TDEST are dropped and counted up to its TLAST beat,
@@ -452,7 +455,9 @@ seeds of the errors run (run r40).
 
 A dropped unit that held a word credit gets it back from the block. This is
 every dropped unit except a unit of violation 1 or 3. A bad frame with no
-written word returns its frame slot with the first of these credits. If its
+written word returns its frame slot with the first of these credits, and so
+does a frame of violation 6, for the slot that the traffic manager counted
+for it. If its
 first unit held no credit, the slot is not returned, and the traffic manager
 stays out of step until rst_n. A beat that uses a credit still waiting in the
 return queue of the block is not detected as violation 1. The ring has room
@@ -576,9 +581,10 @@ S(n) + size(n) - 1, where S(n) is the sum of the sizes of entries 0 to n - 1.
 Each word in allocation n is a header or payload word of the fragments of the
 destination of entry n, or an idle word.
 
-The map is clipped so that the last allocation ends at or before position
-FRAME_WORDS - 40. The allocation that would cross that position is shortened
-to end there, later entries are skipped, and STATUS.overrun is set. After the
+The map is clipped so that the last word of the last allocation is at
+position FRAME_WORDS - 41 or earlier. The allocation that would cross that
+position is shortened to end at position FRAME_WORDS - 41, later entries are
+skipped, and STATUS.overrun is set. After the
 last allocation, clipped or not, idle words follow until the next frame-start
 word. Only these idle words are ever cut by a frame start, so no fragment
 crosses into the next frame.
@@ -730,8 +736,9 @@ The fields are described below.
    * - STATUS.active page
      - The page that the scheduler walks, 0 after rst_n.
    * - STATUS.overrun
-     - Set when the map is clipped or a frame start cuts the walk. It stays
-       set until a write of 1 clears it.
+     - Set when the map is clipped or a frame start cuts the walk, at the
+       latest when the frame-start word of the next frame is on fec_data. It
+       stays set until a write of 1 clears it.
    * - DROP_BEATS, DROP_FRAMES
      - Saturate at 2^32 - 1. A write of any value clears them.
    * - ID
@@ -845,8 +852,10 @@ APB side running. The outcome of each reset is given below.
      - While asserted
      - After release
    * - rst_n
-     - s_axis_tready and credit_valid are low, the east pins show idle (type
-       0, data 0), fec_frame_sync and fec_take are ignored, APB accesses end
+     - s_axis_tready and credit_valid are low from the assertion, the east
+       pins show idle (type 0, data 0) from the first rising clk_core edge
+       after it (the second after power-up), fec_frame_sync and fec_take are
+       ignored, APB accesses end
        with PSLVERR (section 7), registers return to their reset values, and
        the queue contents and credits are discarded
      - The domains leave reset in the order phase counter, clk_div4,
@@ -901,12 +910,12 @@ frame 0 of a superframe. The east pins show idle until the first frame
 start.
 
 The APB side sees the release of the clk_div4 domain through a two-flop
-synchronizer on pclk. An access that the APB side first samples at one of the
-first two rising pclk edges after edge 5, or earlier, is refused with
-PSLVERR. From the third rising pclk edge after edge 5 on, 20 to 30 ns after
-it at 100 MHz, accesses are performed normally. presetn releases only the APB
-side, two rising pclk edges after it rises, and leaves the clk_core, clk_div2
-and clk_div4 domains running.
+synchronizer on pclk. An access whose first cycle with PENABLE high ends at
+one of the first two rising pclk edges after edge 5, or earlier, is refused
+with PSLVERR. From the third rising pclk edge after edge 5 on, 20 to 30 ns
+after it at 100 MHz, accesses are performed normally. presetn releases only
+the APB side, two rising pclk edges after it rises, and leaves the clk_core,
+clk_div2 and clk_div4 domains running.
 
 
 9 Requests that meet
@@ -1020,8 +1029,9 @@ PREADY is high.
        increment
      - The increment is counted after the clear. At the ports the order is
        free, because an increment reaches the register side a few
-       clk_div4 cycles after its beat, so beats dropped shortly before the
-       write may be counted after the clear.
+       clk_div4 cycles after its beat, so beats dropped up to 64 core cycles
+       before the setup phase of the write starts may be counted after the
+       clear.
      - errors, clears while beats are dropped, the count after within the
        bounds of the clear
    * - increments of DROP_BEATS or DROP_FRAMES from clk_core and clk_div2

@@ -1427,9 +1427,10 @@ The first descriptor of each frame carries frame_start. It is the first
 fragment of allocation 0, or a fill piece when the destination of entry 0 has
 nothing to send, in which case the frame-start word is idle.
 
-The scheduler clips the map so that the last allocation ends at or before
-position FRAME_WORDS - 40. The allocation that would cross that position is
-shortened to end there, later entries are skipped, and STATUS.overrun is set.
+The scheduler clips the map so that the last word of the last allocation is at
+position FRAME_WORDS - 41 or earlier. The allocation that would cross that
+position is shortened to end at position FRAME_WORDS - 41, later entries are
+skipped, and STATUS.overrun is set.
 The last descriptor of the map carries open_after, and idle words follow until
 the next frame start. Only these idle words are ever cut by a frame start, so
 no fragment crosses into the next frame. If fec_frame_sync arrives before the
