@@ -1,0 +1,2 @@
+-GNUM_DEST=48
+-f tb/bench.f
