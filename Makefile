@@ -1342,6 +1342,33 @@ test-slot-loop:
 	@echo "PASS test-slot-loop: every placement and delay failed with a bound of 0"
 
 # ----------------------------------------------------------------------------
+# Fill with long allocations
+# ----------------------------------------------------------------------------
+# The fill_long run at NUM_DEST 64 in both simulators and at NUM_DEST 48 in the
+# event-driven simulator, which alone runs that build. With every allocation
+# held to being filled whole, the run must fail on an idle word.
+FILL_LONG_DIR   := $(BUILD_DIR)/fill_long
+FILL_LONG_ERROR := fill_long: idle word at offset
+
+.PHONY: fill-long test-fill-long
+
+fill-long:
+	@scripts/run_bench.sh --design --out $(FILL_LONG_DIR)/dest64 fill_long
+	@scripts/run_bench.sh --event-only --design --files tb/bench_dest48.f --out $(FILL_LONG_DIR)/dest48 fill_long
+
+test-fill-long:
+	@rm -rf $(FILL_LONG_DIR)/whole
+	@mkdir -p $(FILL_LONG_DIR)/whole
+	@if scripts/run_bench.sh --verilator-only --design --out $(FILL_LONG_DIR)/whole --plusargs '+filled_whole=1' \
+	        fill_long > $(FILL_LONG_DIR)/whole.log 2>&1; then \
+	    echo "FAIL test-fill-long: the run passed with every allocation held to being filled whole"; exit 1; fi
+	@log=$(FILL_LONG_DIR)/whole/verilator_test=fill_long.log; \
+	    grep -q 'ERROR .*$(FILL_LONG_ERROR)' $$log || \
+	    { echo "FAIL test-fill-long: no failure on an idle word in $$log"; tail -3 $(FILL_LONG_DIR)/whole.log; exit 1; }; \
+	    echo "$$(grep -m 1 'BENCH FAIL' $$log), the first: $$(grep -m 1 'ERROR .*$(FILL_LONG_ERROR)' $$log)"
+	@echo "PASS test-fill-long: the run failed with every allocation held to being filled whole"
+
+# ----------------------------------------------------------------------------
 # ID register cases on bad copies
 # ----------------------------------------------------------------------------
 # With a model that expects metal revision 0xF, the ID reads of the workload

@@ -2,9 +2,9 @@
 # ----------------------------------------------------------------------------
 # run_bench.sh  Bench runs in both simulators with a pass summary
 # ----------------------------------------------------------------------------
-# Usage: scripts/run_bench.sh [--verilator-only|--EVENT-only] [--design] [--files LIST] [--out DIR] [--jobs N]
+# Usage: scripts/run_bench.sh [--verilator-only|--event-only] [--design] [--files LIST] [--out DIR] [--jobs N]
 #                             [--plusargs 'EXTRA'] [--seeds N] [TEST ...]
-# EVENT is the event-driven simulator that tools/simulators.sh names.
+# --event-only runs the event-driven simulator that tools/simulators.sh names.
 set -u
 cd "$(dirname "$0")/.."
 source tools/simulators.sh
@@ -23,7 +23,7 @@ BENCH_LIST=tb/bench.f
 while [ $# -gt 0 ]; do
   case "$1" in
     --verilator-only) SIMULATORS="verilator" ;;
-    --"$EVENT_SIMULATOR"-only) SIMULATORS="$EVENT_SIMULATOR" ;;
+    --"$EVENT_SIMULATOR"-only|--event-only) SIMULATORS="$EVENT_SIMULATOR" ;;
     --jobs)           shift; JOBS=$1 ;;
     --design)         DESIGN=1 ;;
     --plusargs)       shift; EXTRA="$1" ;;
