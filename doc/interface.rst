@@ -316,11 +316,12 @@ At the start of a PON frame the traffic manager can refill a destination
 only after its first word credit of that frame, because a freed slot leaves
 only with a credit of its own destination and none flows during the
 open-ended fill. A destination at the head of the map therefore starts its
-allocation with at most SLOTS frames in the block, Q = SLOTS x (1 + ceil(F /
-8)) words for F-byte frames (36 words for 64-byte frames), and idle words
-follow when these run out before the refilled frame reaches the scheduler.
-The bound below is derived from the pipeline, with the latencies read at the
-frame start in run r40.
+allocation with at most SLOTS frames in the block, whose W words section 4.4
+gives for F-byte frames. For 64-byte frames W is 36 when the destination's
+previous allocation ended at a frame end, and can be as low as 29 when that
+allocation left one lane of a frame. Idle words follow when these run out
+before the refilled frame reaches the scheduler. The bound below is derived
+from the pipeline, with the latencies read at the frame start in run r40.
 
 .. list-table::
    :header-rows: 1
@@ -337,17 +338,20 @@ frame start in run r40.
      - -1 + N + 16 at the latest
    * - fewer than 32 words in flight, so the scheduler may push fill for a
        destination without data
-     - Q - 31 at the earliest
+     - W - 31 at the earliest
 
 The scheduler pushes an 8-word fill piece in the first cycle in which the
 destination has no data in view and fewer than 32 words are in flight, and
 after it at most one piece in every 8 core cycles, since a piece lifts the
 words in flight by 8 and the output takes 8 in that time. With a gap of G =
-N + 16 - 1 - (Q - 31) core cycles, an allocation longer than Q therefore
-loses at most 8 x ceil(G / 8) words at its start, and none when G is not
-positive. For 64-byte frames G = N + 10, which allows 16 idle words up to a
-delay of 6 core cycles and 24 up to 14. The idle words are whole fill pieces,
-so the loss is counted in steps of 8 words.
+N + 16 - 1 - (W - 31) core cycles, an allocation longer than W therefore
+loses at most 8 x ceil(G / 8) words after its first W, and none when G is not
+positive. The idle words are whole fill pieces of 8 words, except that the
+last 9 words of an allocation are one piece (ds_mapper Specification,
+section 10.4), which adds one word where the loss reaches the end of the
+allocation. For 64-byte frames with W = 36, G = N + 10, which allows 16 idle
+words up to a delay of 6 core cycles and 24 up to 14. With W = 29, G = N +
+17, which allows 24 idle words up to a delay of 7.
 
 The single run measures the loss in run r34's map, a 1,200-word allocation of
 64-byte frames for destination 5 and two 36-word allocations for destinations
@@ -379,7 +383,7 @@ every placement to the bound of 16 words at both delays.
 
 The steps above count from the destination's own first credit, but the
 table times that credit from the frame-start word, as read with the
-destination at the head, and Q - 31 counts from the same word. The bound is
+destination at the head, and W - 31 counts from the same word. The bound is
 therefore derived for the head of the map only. For the middle and the end
 it was measured, not derived.
 
@@ -390,9 +394,11 @@ steps above, whatever the scheduler releases early. A traffic manager that
 needs full rate at the frame start for a destination at the head of the map
 keeps G at 0 or below, by a shorter credit-to-beat delay or larger frames.
 
-Other traffic was measured only in the workload run, with 64 destinations,
+Other traffic was measured in the workload run, with 64 destinations,
 frames of 64 to about 1500 bytes and the bench's credit-to-beat delay of 1
-core cycle. It filled 16,470 of 16,470 allocated words (run r12).
+core cycle. It filled 16,470 of 16,470 allocated words (run r12). Long
+allocations of many destinations lose words after their first W
+(section 4.4, run r62).
 
 3.3 Protocol violations
 -----------------------
@@ -594,12 +600,47 @@ FRAME_WORDS is too large, the walk stops after the fragment or fill piece in
 progress, and the rest of the map is skipped for that frame. STATUS.overrun is
 set, and the 40-cycle bound is not guaranteed for that frame.
 
-When every destination in the map is backlogged, every allocation is filled
-with header and payload words. The one exception is a frame still arriving
-with a single lane queued against 5 words of an allocation, which one more
-lane ends. One idle word then follows. The header of an aborted fragment
-without payload counts as an idle word, not as fill, and the word after it
-is idle when it is the last but one of its allocation.
+When every destination in the map is backlogged, an allocation is filled
+with header and payload words for as long as the frames that its destination
+had in the block at the allocation's start last. The traffic manager can
+refill a destination only after the first credit of its allocation, because
+each frame needs a returned frame slot and a freed slot leaves only with a
+credit of its own destination (section 3.2). A backlogged destination
+therefore starts its allocation with at most SLOTS frames in the block that
+hold their slots. The rest of a frame partly sent in its previous allocation
+can be one of them, or can come in addition when its slot has already
+returned.
+
+For F-byte frames let Q = SLOTS x (1 + ceil(F / 8)) words, 36 for 64-byte
+frames at NUM_DEST 64 and 45 at NUM_DEST 48. The words filled at the start of
+an allocation of a destination that has one allocation in the map are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Previous allocation of the destination
+     - Words filled at the start
+   * - ended at a frame end
+     - at least Q
+   * - left R lanes of a frame
+     - at least Q - ceil(F / 8) + R
+
+An allocation no longer than these words is filled whole. In a longer one,
+idle words can follow them until the frame that the allocation's first
+credit brings reaches the scheduler. No bound is given for their number in
+one allocation, except at the head of the map (section 3.2). The fill_long
+run holds every allocation to the table and measured up to 17 idle words in
+one allocation of 64-byte frames (run r62). For a destination with several
+allocations in one map the table was measured only for allocations that
+follow each other, which the single run fills whole (section 3.2).
+
+Within the filled words, a frame still arriving with a single lane queued
+against 5 words of an allocation, which one more lane ends, is followed by
+one idle word. The header of an aborted fragment without payload counts as
+an idle word, not as fill, and the word after it is idle when it is the last
+but one of its allocation.
 
 
 5 Map, superframe and swap

@@ -1387,9 +1387,13 @@ A fragment that holds back a lane under either rule is never replaced by a
 fill piece under section 10.6, because the fill would take the words that
 the held lane is to fill.
 
-With every destination backlogged, every allocation is filled with header and
-payload words. One case is left open. An open frame with a single lane
-available against 5 words cannot hold back a lane, and if that lane's
+With every destination backlogged, an allocation is filled with header and
+payload words for as long as the frames that its destination had in the
+block at its start last (ds_mapper Interface, section 4.4). Idle words can
+follow them in a longer allocation, because a freed frame slot returns only
+with a credit of its own destination. One case is left open within those
+words. An open frame with a single lane available against 5 words cannot
+hold back a lane, and if that lane's
 fragment is pushed and the frame then ends with one more lane, one idle word
 follows. An empty aborted fragment (section 10.9) is a header without
 payload, so it counts as idle, not as fill.
@@ -1751,6 +1755,13 @@ Design Review).
        offsets and back to back, each refused with its value kept, and ID
        accesses during rst_n
      - DR-5, DR-7
+   * - fill_long
+     - 16 destinations of 64-byte frames, backlogged, once each in a map of
+       40- to 60-word allocations, take always high, every idle word held to
+       the words filled at the start of its allocation (ds_mapper Interface,
+       section 4.4), with the idle words, their offsets and the most in one
+       allocation printed (run r62)
+     - none
 
 The workload prints two figures, whose goals are listed below.
 
