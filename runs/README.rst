@@ -661,3 +661,14 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,030.0
      - r61_release.rst
+   * - r62
+     - 68e91cf
+     - bench fill_long on release 2.2's RTL at NUM_DEST 64 and 48, bench
+       seeds 1 to 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r62_fill_long_allocations.rst
