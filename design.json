@@ -78,7 +78,8 @@
       "+test=apb +seed=3",
       "+test=rst_pulse",
       "+test=rst_pulse +pulse_write=swap",
-      "+test=presetn_pulse"
+      "+test=presetn_pulse",
+      "+test=fill_long"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1465,9 +1465,13 @@ A fragment that holds back a lane under either rule is never replaced by a
 fill piece under section 10.6, because the fill would take the words that
 the held lane is to fill.
 
-With every destination backlogged, every allocation is filled with header and
-payload words. One case is left open. An open frame with a single lane
-available against 5 words cannot hold back a lane, and if that lane's
+With every destination backlogged, an allocation is filled with header and
+payload words for as long as the frames that its destination had in the
+block at its start last (ds_mapper Interface, section 4.4). Idle words can
+follow them in a longer allocation, because a freed frame slot returns only
+with a credit of its own destination. One case is left open within those
+words. An open frame with a single lane available against 5 words cannot
+hold back a lane, and if that lane's
 fragment is pushed and the frame then ends with one more lane, one idle word
 follows. An empty aborted fragment (section 10.9) is a header without
 payload, so it counts as idle, not as fill.
@@ -1505,9 +1509,10 @@ The first descriptor of each frame carries frame_start. It is the first
 fragment of allocation 0, or a fill piece when the destination of entry 0 has
 nothing to send, in which case the frame-start word is idle.
 
-The scheduler clips the map so that the last allocation ends at or before
-position FRAME_WORDS - 40. The allocation that would cross that position is
-shortened to end there, later entries are skipped, and STATUS.overrun is set.
+The scheduler clips the map so that the last word of the last allocation is at
+position FRAME_WORDS - 41 or earlier. The allocation that would cross that
+position is shortened to end at position FRAME_WORDS - 41, later entries are
+skipped, and STATUS.overrun is set.
 The last descriptor of the map carries open_after, and idle words follow until
 the next frame start. Only these idle words are ever cut by a frame start, so
 no fragment crosses into the next frame. If fec_frame_sync arrives before the
@@ -1828,6 +1833,13 @@ Design Review).
        offsets and back to back, each refused with its value kept, and ID
        accesses during rst_n
      - DR-5, DR-7
+   * - fill_long
+     - 16 destinations of 64-byte frames, backlogged, once each in a map of
+       40- to 60-word allocations, take always high, every idle word held to
+       the words filled at the start of its allocation (ds_mapper Interface,
+       section 4.4), with the idle words, their offsets and the most in one
+       allocation printed (run r62)
+     - none
 
 The workload prints two figures, whose goals are listed below.
 
