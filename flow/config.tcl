@@ -85,6 +85,11 @@ set clock_layers        M4-M7
 # the north mouth of the middle channel by bank 4's read outputs. At 0.58
 # seeds 1 and 3 left 6 and 11 tracks, and at 0.55 seed 1 left 3.
 set place_density       0.55
+# Cell density at each queue channel's north mouth, in percent, from this far
+# below the bank tops to this far above them (um)
+set mouth_density       40
+set mouth_depth         10.0
+set mouth_rise          12.0
 set place_seed          1
 
 # ----------------------------------------------------------------------------

@@ -12,6 +12,14 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 file mkdir [file join $build_dir detail_place]
 
+# The channel mouths' partial blockages served global placement. Legal
+# placement takes them as covering the tap cells below them, so they end here.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Metal-revision ties
 # ----------------------------------------------------------------------------

@@ -187,6 +187,21 @@ foreach inst [concat $queue_banks $small_macros] {
     lappend keepouts [list [$inst getName] $x1 $y1 $x2 $y2]
 }
 
+# Channel mouths
+# The read outputs of both banks of a pair leave at the north end of their
+# channel, 256 nets into the dequeue's read muxes, and the placer packed those
+# muxes into the mouth up to the gcells' routing capacity. A partial blockage
+# caps the cell density there, so the muxes spread north over the band.
+foreach k {0 1 2} {
+    set west_box [[lindex $queue_banks $k] getBBox]
+    set east_box [[lindex $queue_banks [expr {$k + 3}]] getBBox]
+    set top [um [$west_box yMax]]
+    create_blockage -region [list \
+        [expr {[um [$west_box xMax]] + $macro_halo_x}] [expr {$top - $mouth_depth}] \
+        [expr {[um [$east_box xMin]] - $macro_halo_x}] [expr {$top + $mouth_rise}]] \
+        -max_density $mouth_density
+}
+
 # ----------------------------------------------------------------------------
 # Tap cells
 # ----------------------------------------------------------------------------

@@ -112,7 +112,7 @@ proc require_clock_arrivals {stage clock} {
 # ----------------------------------------------------------------------------
 # Cells that must keep their place are set side by side on free sites of one
 # or two rows near a point, and fixed there. A site is free when no fixed or
-# firm cell, macro or placement blockage covers it; cells that legalization
+# firm cell, macro or hard placement blockage covers it; cells that legalization
 # still moves do not count. The database calls DEF's FIXED status FIRM.
 proc fixed_spans {y1 y2} {
     set block [ord::get_db_block]
@@ -123,6 +123,7 @@ proc fixed_spans {y1 y2} {
         if {[$box yMin] < $y2 && [$box yMax] > $y1} { lappend spans [list [$box xMin] [$box xMax]] }
     }
     foreach blockage [$block getBlockages] {
+        if {[$blockage getMaxDensity] > 0} continue
         set box [$blockage getBBox]
         if {[$box yMin] < $y2 && [$box yMax] > $y1} { lappend spans [list [$box xMin] [$box xMax]] }
     }
