@@ -62,7 +62,8 @@ figures.
      - 17 / 9
    * - run time
      - 0.19 s Verilator, 0.4 to 0.6 s event-driven
-     - 0.4 s event-driven
+     - 0.4 s event-driven (Verilator as well once the model's queue arrays
+       were widened)
      - \-
 
 Every run passes. With ``+filled_whole=1``, which holds each allocation to
@@ -100,7 +101,16 @@ At NUM_DEST 48 every allocation with idle words followed a partly sent
 frame, and each began its idle words exactly after the rest and four whole
 frames (offsets 39 to 41). No allocation after a frame end lost a word.
 
-The 48-destination build fails every run in Verilator, first on empty beats
-from the model's destination queues and, with those read differently in a
-trial copy, with no word leaving the block. It runs in the event-driven
-simulator alone, where all runs pass. The cause was not found.
+The 48-destination build first failed every run in Verilator, on empty beats
+from the model's destination queues and then with no word leaving the block,
+while the event-driven simulator passed. The cause lies in Verilator 5.046:
+in an array of queues whose size is not a power of two (``[48][$]``), a
+method called through a variable index works on a cleared copy of the row,
+so ``pop_front`` returned a default beat and ``push_back`` kept only its last
+entry. Small stand-alone cases showed the same at sizes 48 and 40 and not at
+64 or 16; plain and struct arrays were not affected, and the RTL has no
+queues. The model's queue arrays now have one row for each of the 64 TDEST
+codes. With that, and the ``errors`` run's destinations, ring and slots
+taken from NUM_DEST, all 13 runs of the sign-off list pass at NUM_DEST 48 in
+both simulators, with equal cycle counts in each, and ``fill_long`` gives the
+figures above in Verilator too.
