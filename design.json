@@ -79,6 +79,7 @@
       "+test=rst_pulse",
       "+test=rst_pulse +pulse_write=swap",
       "+test=presetn_pulse",
+      "+test=rst_window",
       "+test=fill_long"
     ],
     "timescale": "1ns/1ps"
