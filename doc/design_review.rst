@@ -79,7 +79,7 @@ Specification, section 11.
        notice has fallen. presetn clears the request flop and starts a
        rejoin exchange, and PREADY stays low until the sides agree.
        Idempotent writes.
-     - reset_apb, apb, rst_pulse, presetn_pulse
+     - reset_apb, apb, rst_pulse, presetn_pulse, rst_window
    * - DR-8
      - Without a frame length, a map longer than the frame pushed the next
        frame start past 40 cycles, and cutting the frame dropped announced

@@ -1073,8 +1073,8 @@ any time without a running clock, and their release is synchronized inside.
 
 The release of rst_n is counted in rising clk_core edges from edge 0, the
 first at which rst_n is sampled high. Its sequence is listed below, as the
-ds_mapper Interface, section 8, states it and the reset_core bench run
-checks it.
+ds_mapper Interface, section 8, states it and the reset_core and rst_window
+bench runs check it.
 
 .. list-table::
    :header-rows: 1
@@ -1099,7 +1099,8 @@ checks it.
      - 12
      - s_axis_tready, fec_frame_sync
    * - APB accesses performed
-     - third pclk edge after edge 5
+     - eighth pclk edge after edge 5, tenth after an rst_n pulse shorter
+       than 30 ns
      - pready, pslverr
 
 A release of rst_n close to an edge can resolve one edge later in the first

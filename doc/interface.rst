@@ -808,9 +808,10 @@ The accesses that end with PSLVERR are listed below. Each has no effect.
      - not used
    * - ID write
      - not used
-   * - any access while the clk_div4 side is in reset (rst_n low or not yet
-       released)
-     - not used, the access ends without the handshake (section 7)
+   * - any access from the assertion of rst_n until the handshake opens
+       again after its release, except one that the clk_div4 side performed
+       before the reset (sections 7 and 8)
+     - 0, the APB side answers without the clk_div4 side (section 7)
 
 6.4 Identification
 ------------------
@@ -869,7 +870,8 @@ the clk_div4 side performed it before the reset, which then clears its
 effect. This holds for an rst_n pulse of any width and phase, including one
 that falls between two pclk edges. After the release of rst_n the handshake
 opens once the notice has made its round trip, so the APB side refuses
-accesses for several pclk cycles after the clk_div4 domain is released.
+accesses for several pclk cycles after the clk_div4 domain is released
+(section 8).
 
 presetn resets the APB side alone. It clears the request flop, never the held
 address and data, and starts a rejoin exchange with the clk_div4 side. After
@@ -961,13 +963,21 @@ pulse from that cycle on is always taken, and the first pulse taken starts
 frame 0 of a superframe. The east pins show idle until the first frame
 start.
 
-The APB side sees the release of the clk_div4 domain through a two-flop
-synchronizer on pclk. An access whose first cycle with PENABLE high ends at
-one of the first two rising pclk edges after edge 5, or earlier, is refused
-with PSLVERR. From the third rising pclk edge after edge 5 on, 20 to 30 ns
-after it at 100 MHz, accesses are performed normally. presetn releases only
-the APB side, two rising pclk edges after it rises, and leaves the clk_core,
-clk_div2 and clk_div4 domains running.
+The APB side accepts accesses again once the reset notice of section 7 has
+made its round trip. An access whose first cycle with PENABLE high ends at
+one of the first five rising pclk edges after edge 5, or earlier, is refused
+with PSLVERR. When rst_n has been low for at least 30 ns, accesses are
+performed normally from the eighth rising pclk edge after edge 5 on, 70 to
+80 ns after it at 100 MHz. After a shorter rst_n pulse the notice is still
+on its way at the release, and accesses are performed from the tenth edge
+on, 90 to 100 ns after edge 5. At the edges in between, the outcome
+depends on the phase of pclk against clk_core and, after a short pulse, on
+its width. These edges are exact in the RTL. In silicon each synchronizer
+of the exchange can resolve one cycle later, which can move the first
+performed access to a later pclk edge.
+
+presetn releases only the APB side, two rising pclk edges after it rises,
+and leaves the clk_core, clk_div2 and clk_div4 domains running.
 
 
 9 Requests that meet
@@ -1028,21 +1038,29 @@ PREADY is high.
        pending.
      - apb, SUPERFRAME from 1 to 4 and then 2 inside one superframe
    * - an APB access during rst_n
-     - PSLVERR after at most two wait states, without the handshake, no
-       effect.
-     - reset_apb and apb, and 8 rounds of back-to-back accesses in
-       reset_apb
-   * - an APB access in the first pclk cycle after the rst_n release
-     - PSLVERR until the release of the clk_div4 side has been seen on the
-       APB side, then performed normally. A refused access has no effect,
-       and after the first accepted access every access is accepted.
+     - PSLVERR, no effect. The APB side sees the handshake closed from the
+       third or fourth rising pclk edge after rst_n falls. An access whose
+       request is not yet raised by then ends after one wait state, and one
+       whose request is up is answered with PSLVERR at that edge, unless the
+       clk_div4 side performed it before the reset. No access
+       takes more than five wait states, except a MAP read that waits while
+       the scheduler reads the shadow page.
+     - reset_apb and apb, 8 rounds of back-to-back accesses in reset_apb,
+       and rst_pulse, pulses of 2 to 8 core cycles from the setup phase of
+       a write to 2.5 pclk cycles after it, with at most five wait states
+   * - an APB access after the rst_n release
+     - PSLVERR until the handshake has opened again (section 8), then
+       performed normally. A refused access has no effect, and after the
+       first accepted access every access is accepted.
      - reset_apb, 8 rounds of SUPERFRAME writes and reads across the
-       release, 4 of them started in its first pclk cycle
+       release, 4 of them started in its first pclk cycle, and rst_window,
+       a write at each pclk edge from 3 to 12 after edge 5 at 40 phases
+       of pclk and four rst_n widths
    * - an APB access in flight when rst_n is asserted
      - Performed at most once. It ends normally or with PSLVERR. Its effect
        on registers is cleared by the reset, and a MAP write may or may not
        have reached the shadow page.
-     - reset_apb
+     - reset_apb and rst_pulse
    * - a swap pending when rst_n is asserted
      - Cancelled. After release page 0 is active and the map is invalid.
      - reset_apb

@@ -201,8 +201,7 @@ The registers below keep their enable multiplexers.
        active_page_q, map_valid_q and lookahead_valid (6)
      - Single flags with an enable of their own (small sets).
    * - APB registers prdata (32), pslverr and the flags acknowledge,
-       request, request_dropped, command_valid, map_reading, overrun and
-       swap_pending
+       request, command_valid, map_reading, overrun and swap_pending
      - Flags with enables of their own, and a read word whose bits load under
        conditions of their own (small sets).
    * - ingress unit_valid, pending_valid, orphan; dequeue lane_index
@@ -211,6 +210,9 @@ The registers below keep their enable multiplexers.
 Of the 7,405 enabled register bits, 349 keep their multiplexers as listed
 above, and 7,056 are gated, with 15 bits whose load synthesis found to be an
 enable of the same kind (7,071 bits behind 747 gates, run r54's netlist).
+That netlist predates the reset notice and rejoin flags of the APB
+handshake (section 4.8). It does not show how they are gated, and its 349
+bits include request_dropped, a flag that the handshake no longer has.
 The ingress registers load in about half of the core cycles at the workload
 and are gated all the same: their gates add no skew that the clock report
 shows (section 12.2), and they save power.
@@ -1840,6 +1842,29 @@ Design Review).
        section 4.4), with the idle words, their offsets and the most in one
        allocation printed (run r62)
      - none
+   * - rst_pulse, rst_pulse ``+pulse_write=swap``
+     - an rst_n pulse of 2 to 8 core cycles under a FRAME_WORDS write, or a
+       CTRL.swap write, starting from its setup phase to 2.5 pclk cycles
+       after it in steps of 0.25 ns, 707 pulses. The write ends with PSLVERR,
+       or normally only if it was performed before the reset, within the
+       wait states of the ds_mapper Interface, section 9, and has no effect
+       after the pulse.
+     - DR-7
+   * - presetn_pulse
+     - 1,400 presetn pulses of 1 to 15 ns while a FRAME_WORDS write or read
+       has its request up, from pulses with no pclk edge inside to pulses
+       that hold two. The access in flight is performed at most once, and
+       once if it ended before presetn, and the SUPERFRAME read that starts
+       right after the pulse gets its own answer.
+     - DR-7
+   * - rst_window
+     - a FRAME_WORDS write at each pclk edge from 3 to 12 after edge 5 of
+       the rst_n release, at 40 phases of pclk and after rst_n low for 1, 4,
+       12 and 32 core cycles. Each write is held to the refusal window of
+       the ds_mapper Interface, section 8, refused with no effect up to its
+       last refused edge and performed from its first performed edge on. The
+       share performed at each edge is printed.
+     - DR-7
 
 The workload prints two figures, whose goals are listed below.
 
