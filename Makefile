@@ -1342,19 +1342,43 @@ test-slot-loop:
 	@echo "PASS test-slot-loop: every placement and delay failed with a bound of 0"
 
 # ----------------------------------------------------------------------------
+# 48-destination build
+# ----------------------------------------------------------------------------
+# The bench passes no parameter to the block, so the build takes a copy of the
+# RTL top whose NUM_DEST default is 48, and the bench's own NUM_DEST from the
+# file list.
+DEST48_DIR   := $(BUILD_DIR)/dest48
+DEST48_FILES := $(DEST48_DIR)/bench.f
+
+.PHONY: bench-dest48 fill-long test-fill-long
+
+$(DEST48_FILES): rtl/ds_mapper.sv $(RTL_LIST) tb/bench.f FORCE
+	@mkdir -p $(DEST48_DIR)
+	@sed -e 's/^\(  parameter int NUM_DEST = \)64$$/\148/' rtl/ds_mapper.sv > $(DEST48_DIR)/ds_mapper.sv
+	@grep -q '^  parameter int NUM_DEST = 48$$' $(DEST48_DIR)/ds_mapper.sv || \
+	    { echo "FAIL dest48: no NUM_DEST default of 64 in rtl/ds_mapper.sv"; exit 1; }
+	@{ echo '-GNUM_DEST=48'; \
+	   grep -v '^rtl/ds_mapper.sv$$' tb/bench.f | grep -v '^-f rtl/files.f$$'; \
+	   grep -v '^rtl/ds_mapper.sv$$' $(RTL_LIST); \
+	   echo '$(abspath $(DEST48_DIR))/ds_mapper.sv'; } > $@.new
+	@grep -q '^-f rtl/files.f$$' tb/bench.f || { echo "FAIL dest48: tb/bench.f does not list rtl/files.f"; exit 1; }
+	@mv $@.new $@
+
+# The design list at NUM_DEST 48 in both simulators
+bench-dest48: $(DEST48_FILES)
+	@scripts/run_bench.sh --design --files $(DEST48_FILES) --out $(DEST48_DIR)/runs
+
+# ----------------------------------------------------------------------------
 # Fill with long allocations
 # ----------------------------------------------------------------------------
-# The fill_long run at NUM_DEST 64 in both simulators and at NUM_DEST 48 in the
-# event-driven simulator, which alone runs that build. With every allocation
-# held to being filled whole, the run must fail on an idle word.
+# The fill_long run at NUM_DEST 64 and 48, in both simulators. With every
+# allocation held to being filled whole, the run must fail on an idle word.
 FILL_LONG_DIR   := $(BUILD_DIR)/fill_long
 FILL_LONG_ERROR := fill_long: idle word at offset
 
-.PHONY: fill-long test-fill-long
-
-fill-long:
+fill-long: $(DEST48_FILES)
 	@scripts/run_bench.sh --design --out $(FILL_LONG_DIR)/dest64 fill_long
-	@scripts/run_bench.sh --event-only --design --files tb/bench_dest48.f --out $(FILL_LONG_DIR)/dest48 fill_long
+	@scripts/run_bench.sh --design --files $(DEST48_FILES) --out $(FILL_LONG_DIR)/dest48 fill_long
 
 test-fill-long:
 	@rm -rf $(FILL_LONG_DIR)/whole
