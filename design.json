@@ -75,7 +75,10 @@
       "+test=single +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1",
       "+test=odd_sizes +seed=17",
       "+test=take_gaps",
-      "+test=apb +seed=3"
+      "+test=apb +seed=3",
+      "+test=sync_meet",
+      "+test=short_heads",
+      "+test=short_aborted"
     ],
     "timescale": "1ns/1ps"
   },
