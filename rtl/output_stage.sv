@@ -125,6 +125,12 @@ module output_stage (
   logic              take_word;
   logic              entry_done;
   logic              open_fill;
+  logic              start_hold;
+  logic              queue_shown;
+
+  // While the frame-start half waits at the head, the output shows idle as
+  // in open fill.
+  assign queue_shown = queue_empty | (start_hold & (head_type == TYPE_FRAME_START));
 
   always_comb begin
     head_data      = 64'd0;
@@ -147,7 +153,7 @@ module output_stage (
     end
   end
 
-  assign take_word  = take_registered & ~queue_empty;
+  assign take_word  = take_registered & ~queue_shown;
   assign entry_done = take_word & head_last_half;
   assign queue_pops = queue_read_ptr;
 
@@ -184,8 +190,8 @@ module output_stage (
       fec_data      <= 64'd0;
       fec_word_type <= TYPE_IDLE;
     end else if (take_registered) begin
-      fec_data      <= queue_empty ? 64'd0 : head_data;
-      fec_word_type <= queue_empty ? TYPE_IDLE : head_type;
+      fec_data      <= queue_shown ? 64'd0 : head_data;
+      fec_word_type <= queue_shown ? TYPE_IDLE : head_type;
     end
   end
 
@@ -204,6 +210,30 @@ module output_stage (
       open_fill <= 1'b1;
     end else if (take_word && head_type == TYPE_FRAME_START) begin
       open_fill <= 1'b0;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Frame-start hold
+  // --------------------------------------------------------------------------
+  // The frame-start word leaves START_HOLD cycles after the registered sync,
+  // 40 core cycles after fec_frame_sync, however early it arrives. The words
+  // that arrive behind it meanwhile carry the output over the clk_div4
+  // cycles in which the scheduler pushes fewer than 4 words.
+  localparam int START_HOLD = 38;
+
+  logic [5:0] sync_age;
+
+  always_ff @(posedge clk_core) begin
+    if (rst_core) begin
+      sync_age   <= 6'd0;
+      start_hold <= 1'b0;
+    end else if (sync_registered) begin
+      sync_age   <= 6'd1;
+      start_hold <= START_HOLD > 1;
+    end else if (start_hold) begin
+      sync_age   <= sync_age + 6'd1;
+      start_hold <= sync_age + 6'd1 < 6'(START_HOLD);
     end
   end
 

@@ -79,6 +79,7 @@ module scheduler #(
   localparam int LOOKAHEAD        = 6;
   localparam int QUEUE_ENTRIES    = 4;
   localparam int DESC_ENTRIES     = 8;
+  localparam int HOLD_COVER       = 35;
 
   // Counts are kept only as wide as their comparisons need: a frame's lanes
   // still to send always fit the ring, so lanes are counted modulo 128; word
@@ -189,6 +190,15 @@ module scheduler #(
   logic        return_generation;
   logic [7:0]  return_index;
 
+  // Restart of the walk at entry 0
+  logic        restart;
+  logic        restart_direct;
+  entry_t      restart_entry;
+  logic [18:0] restart_clipped;
+  logic        restart_final;
+  logic        restart_overrun;
+  logic [17:0] restart_alloc;
+
   // Entry queue
   entry_t      queue_entry [QUEUE_ENTRIES];
   logic [2:0]  queue_count;
@@ -273,7 +283,7 @@ module scheduler #(
     .park_valid  (park_valid),
     .park_dest   (park_dest),
     .park_data   (park_data),
-    .read_dest   (queue_head.dest),
+    .read_dest   (restart ? restart_entry.dest : queue_head.dest),
     .read_data   (context_read),
     .view_dest   (upcoming_dest),
     .view_data   (upcoming_view)
@@ -284,15 +294,21 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // Both views are registered every cycle from their own stage's destination.
   // In the cycle after a load the current stage takes the view that was made
-  // for it while it was the next stage.
+  // for it while it was the next stage. A restart clears the next stage, so
+  // its view is made for the restart entry instead, which may load straight
+  // into the current stage.
+  logic [5:0] view_next_dest;
+
+  assign view_next_dest = restart ? restart_entry.dest : next_dest;
+
   assign cur_written = cur_loaded ? next_written : cur_written_q;
   assign cur_closed  = cur_loaded ? next_closed : cur_closed_q;
 
   always_ff @(posedge clk) begin
     cur_written_q <= written_words[cur_dest*8 +: 6];
     cur_closed_q  <= closed_frames[cur_dest*4 +: 3];
-    next_written  <= written_words[next_dest*8 +: 6];
-    next_closed   <= closed_frames[next_dest*4 +: 3];
+    next_written  <= written_words[view_next_dest*8 +: 6];
+    next_closed   <= closed_frames[view_next_dest*4 +: 3];
   end
 
   // --------------------------------------------------------------------------
@@ -587,6 +603,7 @@ module scheduler #(
   // Issue decision
   // --------------------------------------------------------------------------
   logic [7:0]  in_flight;
+  logic [5:0]  hold_cover;
   logic [3:0]  desc_queued;
   logic        desc_backlog;
   logic        room;
@@ -636,9 +653,13 @@ module scheduler #(
   // scheduler waits for it while the words in flight cover the wait and the
   // 14 core cycles from a descriptor to the pins, rather than push fill in
   // front of data that is already in the block.
+  // The output holds the frame-start word until 40 core cycles after
+  // fec_frame_sync, at least HOLD_COVER core cycles after the clk_div4 edge
+  // that brings frame_sync_q. Until then the pins take nothing, so the
+  // remaining hold counts with the words in flight.
   assign length_arriving = request_valid[0] & (request_dest[0] == cur_dest) & (request_slot[0] == cur_slot);
   assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1)
-                         & (in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT)));
+                         & ((in_flight + 8'(hold_cover)) >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT)));
   assign issue        = room & (closing | (serve & ~wait_fill & ~wait_length));
   assign issue_frag   = issue & serve & use_frag;
   assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
@@ -707,7 +728,6 @@ module scheduler #(
   // Stage movement
   // --------------------------------------------------------------------------
   logic need_preload;
-  logic restart;
   logic drop_current;
   logic release_current;
   logic load_current;
@@ -719,6 +739,7 @@ module scheduler #(
   assign restart         = need_preload | tag_mismatch | (issue & closing);
   assign drop_current    = (issue & closing) | (tag_mismatch & cur_waiting);
   assign release_current = ~cur_valid | alloc_done | drop_current;
+  assign restart_direct  = restart & release_current;
   assign load_current    = release_current & next_valid & ~restart & (~expect_first | next_first);
   assign load_next       = (~next_valid | load_current) & (queue_count != 3'd0) & ~restart;
   assign queue_head      = queue_entry[0];
@@ -732,6 +753,7 @@ module scheduler #(
   always_ff @(posedge clk) begin
     if (rst) begin
       frame_sync_q        <= 1'b0;
+      hold_cover          <= 6'd0;
       start_pending       <= 1'b0;
       first_frame         <= 1'b1;
       frame_in_superframe <= 9'd0;
@@ -744,6 +766,11 @@ module scheduler #(
     end else begin
       frame_sync_q <= frame_sync_div4;
       swap_done_q  <= frame_sync_q & swap_next;
+      if (frame_sync_q) begin
+        hold_cover <= 6'(HOLD_COVER - 4);
+      end else begin
+        hold_cover <= (hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0;
+      end
       if (frame_sync_q) begin
         first_frame         <= 1'b0;
         frame_in_superframe <= boundary_next ? 9'd0 : (frame_in_superframe + 9'd1);
@@ -765,7 +792,8 @@ module scheduler #(
       end else if (issue && starting) begin
         preload_issued <= 1'b0;
       end
-      overrun_set <= (load_current & next_overrun) | (issue & closing) | (frame_sync_q & start_pending);
+      overrun_set <= (load_current & next_overrun) | (restart_direct & restart_overrun) | (issue & closing)
+                   | (frame_sync_q & start_pending);
     end
   end
 
@@ -776,7 +804,6 @@ module scheduler #(
   // --------------------------------------------------------------------------
   // Map fetch
   // --------------------------------------------------------------------------
-  entry_t restart_entry;
   entry_t return_entry;
   logic [22:0] restart_word;
 
@@ -795,6 +822,14 @@ module scheduler #(
       restart_entry.size      = 16'd1;
     end
   end
+
+  // Allocation 0 as the next stage would hold it, for a restart that loads
+  // it straight into the current stage
+  assign restart_clipped = (19'(restart_entry.size) > 19'(frame_limit)) ? 19'(frame_limit) : 19'(restart_entry.size);
+  assign restart_final   = restart_entry.final_map | restart_entry.idle | (19'(restart_entry.size) >= 19'(frame_limit));
+  assign restart_overrun = ~restart_entry.idle & ((19'(restart_entry.size) > 19'(frame_limit))
+                         | ((19'(restart_entry.size) == 19'(frame_limit)) & ~restart_entry.final_map));
+  assign restart_alloc   = restart_entry.idle ? 18'd1 : 18'(restart_clipped);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -817,10 +852,10 @@ module scheduler #(
         fetch_page       <= plan_page;
         fetch_map_valid  <= plan_valid;
         fetch_limit      <= frame_limit;
-        fetch_index      <= 8'd1;
+        fetch_index      <= restart_entry.final_map ? 8'd1 : 8'd2;
         fetch_reading    <= ~restart_entry.final_map;
         fetch_last_seen  <= restart_entry.final_map;
-        rd_valid         <= 1'b0;
+        rd_valid         <= ~restart_entry.final_map;
       end else begin
         rd_valid <= read_issue;
         if (read_issue) begin
@@ -834,12 +869,17 @@ module scheduler #(
           fetch_last_seen <= 1'b1;
         end
       end
-      read_generation <= fetch_generation;
+      read_generation <= restart ? ~fetch_generation : fetch_generation;
     end
   end
 
+  // Entry 1 is read in the restart cycle itself, so that it follows a short
+  // allocation 0 without a gap.
   always_ff @(posedge clk) begin
-    if (read_issue) begin
+    if (restart) begin
+      rd_entry <= 8'd1;
+      rd_page  <= plan_page;
+    end else if (read_issue) begin
       rd_entry <= fetch_index;
       rd_page  <= fetch_page;
     end
@@ -853,7 +893,7 @@ module scheduler #(
     if (rst) begin
       queue_count <= 3'd0;
     end else if (restart) begin
-      queue_count <= 3'd1;
+      queue_count <= restart_direct ? 3'd0 : 3'd1;
     end else begin
       queue_count <= queue_count - 3'(load_next) + 3'(push_return);
     end
@@ -893,6 +933,9 @@ module scheduler #(
       next_settled <= next_valid & ~load_next;
       if (restart) begin
         next_valid <= 1'b0;
+        if (restart_direct) begin
+          last_end <= 19'(restart_entry.size);
+        end
       end else if (load_next) begin
         next_valid <= 1'b1;
         last_end   <= head_end;
@@ -935,7 +978,19 @@ module scheduler #(
       cur_loaded   <= 1'b0;
       expect_first <= 1'b1;
     end else begin
-      if (load_current) begin
+      if (restart_direct) begin
+        cur_valid   <= 1'b1;
+        cur_dest    <= restart_entry.dest;
+        cur_waiting <= 1'b1;
+        cur_idle    <= restart_entry.idle;
+        cur_final   <= restart_final;
+        cur_left    <= restart_alloc;
+        if (writeback_valid && cur_dest == restart_entry.dest) begin
+          cur_context <= context_next;
+        end else begin
+          cur_context <= context_read;
+        end
+      end else if (load_current) begin
         cur_valid   <= 1'b1;
         cur_dest    <= next_dest;
         cur_waiting <= next_first;
@@ -959,9 +1014,9 @@ module scheduler #(
         end
         cur_context <= context_next;
       end
-      cur_loaded <= load_current;
+      cur_loaded <= load_current | restart_direct;
       if (restart) begin
-        expect_first <= 1'b1;
+        expect_first <= ~restart_direct | restart_final;
       end else if (load_current) begin
         expect_first <= next_final;
       end
