@@ -283,7 +283,7 @@ module scheduler #(
     .park_valid  (park_valid),
     .park_dest   (park_dest),
     .park_data   (park_data),
-    .read_dest   (restart ? restart_entry.dest : queue_head.dest),
+    .read_dest   (restart_direct ? restart_entry.dest : queue_head.dest),
     .read_data   (context_read),
     .view_dest   (upcoming_dest),
     .view_data   (upcoming_view)
@@ -295,11 +295,11 @@ module scheduler #(
   // Both views are registered every cycle from their own stage's destination.
   // In the cycle after a load the current stage takes the view that was made
   // for it while it was the next stage. A restart clears the next stage, so
-  // its view is made for the restart entry instead, which may load straight
-  // into the current stage.
+  // its view is made instead for an entry 0 that loads straight into the
+  // current stage.
   logic [5:0] view_next_dest;
 
-  assign view_next_dest = restart ? restart_entry.dest : next_dest;
+  assign view_next_dest = restart_direct ? restart_entry.dest : next_dest;
 
   assign cur_written = cur_loaded ? next_written : cur_written_q;
   assign cur_closed  = cur_loaded ? next_closed : cur_closed_q;
@@ -604,6 +604,9 @@ module scheduler #(
   // --------------------------------------------------------------------------
   logic [7:0]  in_flight;
   logic [5:0]  hold_cover;
+  logic [5:0]  hold_cover_next;
+  logic [7:0]  hold_base;
+  logic [7:0]  hold_margin;
   logic [3:0]  desc_queued;
   logic        desc_backlog;
   logic        room;
@@ -656,10 +659,15 @@ module scheduler #(
   // The output holds the frame-start word until 40 core cycles after
   // fec_frame_sync, at least HOLD_COVER core cycles after the clk_div4 edge
   // that brings frame_sync_q. Until then the pins take nothing, so the
-  // remaining hold counts with the words in flight.
+  // remaining hold counts with the words in flight. The taken count plus
+  // LENGTH_WAIT less the hold is registered a cycle ahead, so the issue path
+  // sees one subtraction and its sign. The words in flight stay below 66 and
+  // the hold below 32, so the difference never wraps.
+  assign hold_cover_next = frame_sync_q ? 6'(HOLD_COVER - 4) : ((hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0);
+  assign hold_margin     = issued_words - hold_base;
   assign length_arriving = request_valid[0] & (request_dest[0] == cur_dest) & (request_slot[0] == cur_slot);
   assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1)
-                         & ((in_flight + 8'(hold_cover)) >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT)));
+                         & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7]);
   assign issue        = room & (closing | (serve & ~wait_fill & ~wait_length));
   assign issue_frag   = issue & serve & use_frag;
   assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
@@ -739,7 +747,11 @@ module scheduler #(
   assign restart         = need_preload | tag_mismatch | (issue & closing);
   assign drop_current    = (issue & closing) | (tag_mismatch & cur_waiting);
   assign release_current = ~cur_valid | alloc_done | drop_current;
-  assign restart_direct  = restart & release_current;
+  // Only a restart that does not depend on the issue decision loads entry 0
+  // straight into the current stage, because its destination selects the
+  // context read. A restart by the closing piece of a cut walk passes the
+  // entry queue.
+  assign restart_direct  = (need_preload | tag_mismatch) & (~cur_valid | (tag_mismatch & cur_waiting));
   assign load_current    = release_current & next_valid & ~restart & (~expect_first | next_first);
   assign load_next       = (~next_valid | load_current) & (queue_count != 3'd0) & ~restart;
   assign queue_head      = queue_entry[0];
@@ -754,6 +766,7 @@ module scheduler #(
     if (rst) begin
       frame_sync_q        <= 1'b0;
       hold_cover          <= 6'd0;
+      hold_base           <= 8'(LENGTH_WAIT);
       start_pending       <= 1'b0;
       first_frame         <= 1'b1;
       frame_in_superframe <= 9'd0;
@@ -766,11 +779,8 @@ module scheduler #(
     end else begin
       frame_sync_q <= frame_sync_div4;
       swap_done_q  <= frame_sync_q & swap_next;
-      if (frame_sync_q) begin
-        hold_cover <= 6'(HOLD_COVER - 4);
-      end else begin
-        hold_cover <= (hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0;
-      end
+      hold_cover <= hold_cover_next;
+      hold_base  <= taken_words + 8'(LENGTH_WAIT) - 8'(hold_cover_next);
       if (frame_sync_q) begin
         first_frame         <= 1'b0;
         frame_in_superframe <= boundary_next ? 9'd0 : (frame_in_superframe + 9'd1);
