@@ -164,8 +164,13 @@ fixes above. Its cases and the fixes taken are listed below.
        allocation.
      - serious
      - Minimum allocation of 8 words. One descriptor in every clk_div4 cycle,
-       successive fragments of one destination included.
-     - min_alloc
+       successive fragments of one destination included. This holds the
+       rate while words are in flight. At the frame start nothing lies
+       ahead of the frame-start word, so the output holds that word until
+       40 core cycles after fec_frame_sync, and the words pushed behind it
+       cover the short descriptors of the first cycles (Specification,
+       section 8.3).
+     - min_alloc, short_heads, short_aborted
    * - R2-3
      - After reset the scheduler walked a map page that software had never
        written.

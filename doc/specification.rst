@@ -479,7 +479,12 @@ registered take drives about 70 flops and is buffered from one flop. fec_data
 and fec_word_type come straight from flops.
 
 A half that carries open_after sets the open-fill state, and a frame-start
-half clears it. The output shows idle whenever the queue is empty. An empty
+half clears it. The output shows idle whenever the queue is empty. The
+frame-start half waits at the head of the queue until 38 core cycles after
+the registered fec_frame_sync, which puts the frame-start word on fec_data
+40 core cycles after the pulse, and the output shows idle meanwhile, still
+in open fill. The words that arrive behind it carry the output over the
+first clk_div4 cycles of the frame (section 8.3). An empty
 queue outside open fill is a design error, which an RTL assertion reports.
 The stage counts the descriptor words taken at the pins (taken_words, modulo
 256) for the in-flight count of the scheduler. It also registers
@@ -1091,10 +1096,19 @@ slow corner with ideal clocks, is listed below.
 ---------------------
 
 The frame-start word must be on fec_data at most 40 core cycles after the
-cycle in which fec_frame_sync is high. The phase is the number of core cycles
-from the last clk_div4 edge to the edge at which the input register takes the
-pulse. Only the wait for the clk_div4 edge depends on it. The budget in core
-cycles is given below for each phase.
+cycle in which fec_frame_sync is high, at any phase of clk_div4. The output
+stage holds the frame-start word at the head of its queue and releases it
+exactly 40 core cycles after that cycle (section 4.7), so the bound holds
+whenever the word reaches the output queue no later. The phase is the number
+of core cycles from the last clk_div4 edge to the edge at which the input
+register takes the pulse. Only the wait for the clk_div4 edge depends on it.
+
+A swap request, a change of map validity or a FRAME_WORDS write performed in
+the clk_div4 cycle in which the frame start reaches the scheduler restarts
+the walk in that cycle (section 10.7). The restart loads entry 0 into the
+current allocation at the next edge, so the frame-start descriptor follows
+one clk_div4 cycle later. The arrival of the frame-start word in the output
+queue is planned below in core cycles for each phase.
 
 .. list-table::
    :header-rows: 1
@@ -1145,25 +1159,70 @@ cycles is given below for each phase.
      - 3
      - 3
      - 3
-   * - total
+   * - arrival
      - 28
      - 27
      - 26
      - 25
-   * - margin to 40
-     - 12
-     - 13
-     - 14
-     - 15
+   * - restart in the frame-start cycle, one clk_div4 cycle
+     - 4
+     - 4
+     - 4
+     - 4
+   * - arrival after such a restart
+     - 32
+     - 31
+     - 30
+     - 29
+   * - hold to the release at 40, after such a restart
+     - 8
+     - 9
+     - 10
+     - 11
 
 Each clk_div4 edge is also a clk_div2 edge, so no later stage waits for a
-phase. The budget assumes that the descriptor queue and the output queue hold
-nothing ahead of the frame-start word. The clip of the map 40 words before the
-frame's end (section 10.7) ensures this whenever FRAME_WORDS fits the frame.
+phase. The budget assumes that the descriptor queue and the output queue
+hold nothing ahead of the frame-start word. The clip of the map 40 words
+before the frame's end (section 10.7) ensures this whenever FRAME_WORDS fits
+the frame.
 
-The table is the plan. The bench runs measure 27 to 31 core cycles from
-fec_frame_sync to the frame-start word, up to three cycles more than planned
-and within the bound of 40.
+The measured arrival is one core cycle below the plan, 27, 26, 25 and 24
+core cycles at phases 0 to 3 without a restart. With CTRL.swap and
+FRAME_WORDS writes swept across the frame start, the latest arrivals were
+35, 34, 33 and 32 core cycles, one clk_div4 cycle more than planned for a
+restart. That extra cycle was seen in 1 to 3 of about 50 frames at each
+phase and has not been traced. The frame-start word left exactly 40 core
+cycles after fec_frame_sync in every frame of these sweeps (run r62).
+
+While the frame-start word is held, the words of the descriptors pushed
+behind it arrive in the output queue. Descriptor k, pushed k clk_div4 cycles
+after the frame-start descriptor, arrives 4k core cycles after it, and its
+first word is taken after the words of descriptors 0 to k - 1. With a hold
+of H core cycles between arrival and release, the output queue stays filled
+as long as these words add up to at least 4k - H for every k. A clk_div4
+cycle in which nothing is pushed counts as 0 words. The credit count of
+the dequeue keeps the output queue from overflowing meanwhile. The hold is
+13, 14, 15 and 16 core cycles at phases 0 to 3 without a restart, at least
+8 after a restart in the frame-start cycle by the plan, and 5 in the latest
+arrival measured.
+
+After a restart, entry 1 is read from the map SRAM in the restart cycle and
+reaches the current allocation five clk_div4 cycles after the restart, four
+after the frame-start descriptor. A short allocation 0 that is pushed in one descriptor, followed by three
+cycles without a push, falls behind by 8 words for an 8-word allocation
+and by less for a longer one. A run of short fragments after the frame
+start, such as the aborted fragments of violation 4 (ds_mapper Interface,
+section 3.3), falls behind by 1 to 3 words for each descriptor of 1 to 3
+words.
+
+The output queue can still run empty when the words pushed from the frame
+start on fall behind by more than the hold. This takes a run of descriptors
+of fewer than 4 words that is longer than the hold covers, or a restart
+that arrives as late as the longest one measured, behind a short allocation
+0. In steady state the words in flight, up to 48, are the cushion, and a
+long enough run of short descriptors empties the queue there too. The
+scheduler counts the rest of the hold with the words in flight when it
+waits for a length (section 10.12).
 
 
 9 Sizes
@@ -1208,6 +1267,11 @@ the scheduler's constants are listed below.
      - 32 words
      - words in flight needed for a short fragment, and below which fill is
        pushed
+   * - HOLD_COVER
+     - 35 core cycles
+     - frame-start hold left at the clk_div4 edge that brings the frame
+       start to the scheduler, counted with the words in flight while a
+       length is awaited
    * - MAX_FRAME
      - 16383 bytes
      - longest client frame
@@ -1427,6 +1491,18 @@ The first descriptor of each frame carries frame_start. It is the first
 fragment of allocation 0, or a fill piece when the destination of entry 0 has
 nothing to send, in which case the frame-start word is idle.
 
+Entry 0 of the next frame is preloaded when the walk loads its last
+allocation, under the plan of that frame: the page that the swap decision
+gives, the map's validity and the clip limit from FRAME_WORDS. A change of
+any of them before the frame start restarts the walk at entry 0. When the
+current allocation is free or holds the entry 0 of the old plan, the
+restart loads entry 0 from the entry-0 registers straight into it. Entry 1
+is read from the map SRAM in the restart cycle. A restart in the clk_div4
+cycle in which the frame start reaches the scheduler therefore delays the
+frame-start descriptor by one cycle (section 8.3). The restart by the
+closing piece of a cut walk passes entry 0 through the entry queue and the
+next allocation, two cycles more, because it depends on the issue decision.
+
 The scheduler clips the map so that the last allocation ends at or before
 position FRAME_WORDS - 40. The allocation that would cross that position is
 shortened to end there, later entries are skipped, and STATUS.overrun is set.
@@ -1609,7 +1685,10 @@ later (ds_mapper Interface, section 3.2). The words in flight must cover
 4 core cycles for each cycle of the wait and 18 more, so the scheduler waits
 while at least 26 words are in flight, or 22 when the length arrives in the
 next cycle. Below that it pushes a fill piece of at most 4 words (section
-10.4). The low mark of 32 words still governs fill while the destination has
+10.4). Until the frame-start word is released, the pins take nothing, so
+the rest of the hold counts as words in flight: 35 core cycles at the
+clk_div4 edge that brings the frame start to the scheduler, 4 fewer at each
+edge after it. The low mark of 32 words still governs fill while the destination has
 no data (section 10.4).
 
 Release 1.1 pushed fill for an awaited length below 32 words in flight, and
@@ -1740,6 +1819,23 @@ Design Review).
    * - take_gaps
      - a random take pattern (about 84% high) with random frames, byte exact
      - none
+   * - sync_meet
+     - CTRL.swap writes and FRAME_WORDS writes (1100 and 1090) with the
+       pulse 2 to 50 core cycles after their setup phase, at each of the
+       four phases, and CTRL.swap writes at the first frame start after
+       each of 196 rst_n releases, both pages alike. The frame-start
+       latency is counted by phase and printed as FIGURE lines.
+     - none
+   * - short_heads
+     - a swap meeting every frame start, allocation 0 of 8 to 12 words
+       followed by the rest of its destination's 20 words, byte exact with
+       word positions checked
+     - R2-2
+   * - short_aborted
+     - 16 destinations in allocations of 8 to 13 words, one frame in three
+       of 16, 24 or 40 bytes that ends in violation 4, byte exact with word
+       positions checked
+     - section 8.3
    * - apb
      - register access rules, reset values, all PSLVERR cases, repeated
        writes, MAP accesses swept across the preload and the swap, CTRL.swap
@@ -1769,6 +1865,10 @@ The workload prints two figures, whose goals are listed below.
      - the longest time from fec_frame_sync to the frame-start word in the
        run, in core cycles
      - at most 40
+
+The sync_meet run prints one more figure for each sweep and phase, such as
+sync_meet_swap_phase0_max, with the longest latency, the frames measured and
+the count of each latency seen. Its goal is also at most 40.
 
 An idle word of the case left open in section 10.5 counts against
 alloc_fill_pct, as does the header of an empty aborted fragment. The
