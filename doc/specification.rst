@@ -1897,9 +1897,17 @@ Every ID read is compared with the whole expected value, whose metal
 revision is one line of the model (METAL_REVISION). A metal-only change that
 alters the revision changes that line alone.
 
-Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
-swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
-at which faults of the scheduler were found and fixed.
+Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI),
+except two of the frame-start runs, which stay in as listed misses (run
+r62). short_heads fails at seeds 2, 14 and 15 on the output stage's
+assertion, and at seeds 3 and 4 on 4-word fill pieces pushed in allocation
+1 while a length was awaited. The trace of seed 2 shows a swap in the
+frame-start cycle behind an 8-word allocation 0 and a 2-word fragment of
+allocation 1, 10 words behind against a hold of 9 (section 8.3).
+short_aborted fails at seeds 15 and 16 on the assertion, not yet traced.
+The swap, odd_sizes and apb runs of the sign-off bench
+use the seeds 10, 17 and 3, at which faults of the scheduler were found and
+fixed.
 
 The held lookahead entries of section 10.10 are checked by a simulation of
 the block on rtl/ in both simulators, apart from the bench, and by the bench

@@ -108,3 +108,34 @@ commit 6567744 on 4 threads.
    * - short_aborted
      - 1.2 s
      - 1.1 s
+
+4 Bench seeds
+=============
+
+The whole bench list at bench seeds 1 to 20 in Verilator (make bench-seeds
+at commit 6567744) passed 293 of 300 runs. The seven misses are listed
+below.
+
+.. list-table:: Misses at bench seeds 1 to 20
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Run
+     - Seeds
+     - First failure
+   * - short_heads
+     - 2, 14, 15
+     - output_stage: output queue empty inside an allocation (12.489 us)
+   * - short_heads
+     - 3, 4
+     - underflow: 4 idle words in allocation 1 of destination 1 after a
+       frame end (frames 180 and 138)
+   * - short_aborted
+     - 15, 16
+     - output_stage: output queue empty inside an allocation (61.126 us and
+       35.666 us)
+
+A trial that also loaded an entry returning to an empty entry queue
+straight into the next allocation, one cycle sooner after a restart,
+failed 13 of these 40 runs, with more 4-word fill pieces in allocation 1,
+and was not kept.
