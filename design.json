@@ -80,7 +80,10 @@
       "+test=rst_pulse +pulse_write=swap",
       "+test=presetn_pulse",
       "+test=rst_window",
-      "+test=fill_long"
+      "+test=fill_long",
+      "+test=sync_meet",
+      "+test=short_heads",
+      "+test=short_aborted"
     ],
     "timescale": "1ns/1ps"
   },

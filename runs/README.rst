@@ -672,3 +672,14 @@ macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r62_fill_long_allocations.rst
+   * - r63
+     - 050185a
+     - bench sync_meet, short_heads and short_aborted before and after the
+       frame-start mend, bench seeds 1 to 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r63_frame_start.rst
