@@ -1007,6 +1007,15 @@ the west and east core edges, and any width above 142.3 um goes to the three
 channels. A row narrower than 14 um beside a macro would get no tap cells, so
 none is left. The band is 84 um tall, and signals cross it on M5 to M7.
 
+The 256 read outputs of a pair leave at the north end of its channel, into
+the dequeue's read multiplexers, and the placer packs those multiplexers into
+the channel's mouth. Global placement therefore sees a partial blockage of
+40% over each mouth, from 10 um below the bank tops to 12 um above them, and
+the blockages are removed before legal placement. Without them, the netlist
+of release 2.3 left 17 tracks of first global-route overflow at the middle
+channel's mouth, where 416 AO221 and AO32 cells stood at 51 to 57% cell
+density in 22 um by 12 um; with them it left 4 (run r64).
+
 7.3 Logic
 ---------
 

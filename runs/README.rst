@@ -683,3 +683,15 @@ macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r63_frame_start.rst
+   * - r64
+     - 4f39e9e, 1671928
+     - first layouts of release 2.3: channel-mouth blockages, whole sign-off
+       run on the APB mend (SIGNOFF FAIL: bench runs and parameter, port
+       skew), timing checks on both mends
+     - +86.7
+     - 0
+     - +11.4
+     - 4
+     - 0
+     - \-
+     - r64_first_pass.rst
