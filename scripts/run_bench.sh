@@ -49,11 +49,19 @@ if [ ${#PLUSARGS[@]} -eq 0 ]; then
     PLUSARGS+=("+test=$test")
   done
 fi
+# A name selects the run of that test list, or one test of a list, which
+# then runs alone with the run's other plusargs.
 if [ ${#SELECT[@]} -gt 0 ]; then
   CHOSEN=()
   for entry in "${PLUSARGS[@]}"; do
+    list=$(echo " $entry " | sed -n -e 's/.* +test=\([^ ]*\) .*/\1/p')
+    rest=$(echo " $entry " | sed -e 's/ +test=[^ ]*//' -e 's/^ *//' -e 's/ *$//')
     for name in "${SELECT[@]}"; do
-      case " $entry " in *"+test=$name "*) CHOSEN+=("$entry") ;; esac
+      if [ "$name" = "$list" ]; then
+        CHOSEN+=("$entry")
+      elif [[ ",$list," == *",$name,"* ]]; then
+        CHOSEN+=("$(echo "+test=$name $rest" | sed -e 's/ *$//')")
+      fi
     done
   done
   PLUSARGS=("${CHOSEN[@]}")
