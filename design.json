@@ -67,23 +67,15 @@
       "+test=workload",
       "+test=swap +seed=10",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb,rst_pulse,rst_pulse_swap,presetn_pulse,rst_window",
       "+test=errors",
       "+test=min_alloc +front_runs=1",
-      "+test=sparse",
+      "+test=fill_long,sparse,take_gaps",
       "+test=overrun",
       "+test=single +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1",
       "+test=odd_sizes +seed=17",
-      "+test=take_gaps",
-      "+test=apb +seed=3",
-      "+test=rst_pulse",
-      "+test=rst_pulse +pulse_write=swap",
-      "+test=presetn_pulse",
-      "+test=rst_window",
-      "+test=fill_long",
-      "+test=sync_meet",
-      "+test=short_heads",
-      "+test=short_aborted"
+      "+test=sync_meet,short_heads,short_aborted",
+      "+test=apb +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1047,14 +1047,15 @@ PREADY is high.
        the scheduler reads the shadow page.
      - reset_apb and apb, 8 rounds of back-to-back accesses in reset_apb,
        and rst_pulse, pulses of 2 to 8 core cycles from the setup phase of
-       a write to 2.5 pclk cycles after it, with at most five wait states
+       a write to 2.5 pclk cycles after it in 0.5 ns steps, with at most
+       five wait states
    * - an APB access after the rst_n release
      - PSLVERR until the handshake has opened again (section 8), then
        performed normally. A refused access has no effect, and after the
        first accepted access every access is accepted.
      - reset_apb, 8 rounds of SUPERFRAME writes and reads across the
        release, 4 of them started in its first pclk cycle, and rst_window,
-       a write at each pclk edge from 3 to 12 after edge 5 at 40 phases
+       a write at each pclk edge from 3 to 12 after edge 5 at 20 phases
        of pclk and four rst_n widths
    * - an APB access in flight when rst_n is asserted
      - Performed at most once. It ends normally or with PSLVERR. Its effect

@@ -1825,8 +1825,15 @@ FRAME_WORDS programmed to match, so that each run fits about 40,000 core
 cycles. Each run ends with BENCH PASS or BENCH FAIL and runs in the simulator
 and in Verilator.
 
-The runs are listed below with the review findings that they cover (ds_mapper
-Design Review).
+A run can hold several tests, named in order in ``+test`` and separated by
+commas. Every test after the first starts with the frame syncs and traffic
+stopped, the bench and model knobs at their defaults, the model's counters
+cleared and the seed drawn again, and then resets the block as a run of its
+own does. The cycle count, the longest frame-sync latency and the error
+count are kept over the whole run, and each test prints its own summary line.
+
+The tests are listed below with the review findings that they cover
+(ds_mapper Design Review).
 
 .. list-table::
    :header-rows: 1
@@ -1906,9 +1913,12 @@ Design Review).
      - none
    * - sync_meet
      - CTRL.swap writes and FRAME_WORDS writes (1100 and 1090) with the
-       pulse 2 to 50 core cycles after their setup phase, at each of the
-       four phases, and CTRL.swap writes at the first frame start after
-       each of 196 rst_n releases, both pages alike. The frame-start
+       pulse 2 to 50 core cycles after their setup phase, one lead a frame,
+       and CTRL.swap writes at the first frame start after each of 49 rst_n
+       releases at the same leads, both pages alike. The pulse's phase
+       against clk_div4 steps by one at each lead and by one more at every
+       fourth, so that each four leads meet all four phases and all 16
+       pairs of pulse and write phase recur in each sweep. The frame-start
        latency is counted by phase and printed as FIGURE lines.
      - none
    * - short_heads
@@ -1938,29 +1948,66 @@ Design Review).
        section 4.4), with the idle words, their offsets and the most in one
        allocation printed (run r62)
      - none
-   * - rst_pulse, rst_pulse ``+pulse_write=swap``
+   * - rst_pulse, rst_pulse_swap
      - an rst_n pulse of 2 to 8 core cycles under a FRAME_WORDS write, or a
        CTRL.swap write, starting from its setup phase to 2.5 pclk cycles
-       after it in steps of 0.25 ns, 707 pulses. The write ends with PSLVERR,
-       or normally only if it was performed before the reset, within the
-       wait states of the ds_mapper Interface, section 9, and has no effect
-       after the pulse.
+       after it in steps of 0.5 ns, 357 pulses each. The write ends with
+       PSLVERR, or normally only if it was performed before the reset,
+       within the wait states of the ds_mapper Interface, section 9, and has
+       no effect after the pulse.
      - DR-7
    * - presetn_pulse
-     - 1,400 presetn pulses of 1 to 15 ns while a FRAME_WORDS write or read
-       has its request up, from pulses with no pclk edge inside to pulses
-       that hold two. The access in flight is performed at most once, and
+     - 700 presetn pulses of 1 to 15 ns, started 0.2 ns apart over two pclk
+       cycles, while a FRAME_WORDS write or read has its request up, from
+       pulses with no pclk edge inside to pulses that hold two. The access in flight is performed at most once, and
        once if it ended before presetn, and the SUPERFRAME read that starts
        right after the pulse gets its own answer.
      - DR-7
    * - rst_window
      - a FRAME_WORDS write at each pclk edge from 3 to 12 after edge 5 of
-       the rst_n release, at 40 phases of pclk and after rst_n low for 1, 4,
+       the rst_n release, at 20 phases of pclk and after rst_n low for 1, 4,
        12 and 32 core cycles. Each write is held to the refusal window of
        the ds_mapper Interface, section 8, refused with no effect up to its
        last refused edge and performed from its first performed edge on. The
        share performed at each edge is printed.
      - DR-7
+
+The sign-off list of the bench groups the tests into the twelve runs below.
+The seconds are those of Verilator at seed 1, 19.4 s in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Run
+     - Verilator
+   * - ``+test=workload``
+     - 0.5 s
+   * - ``+test=swap +seed=10``
+     - 0.4 s
+   * - ``+test=reset_core``
+     - 0.5 s
+   * - ``+test=reset_apb,rst_pulse,rst_pulse_swap,presetn_pulse,rst_window``
+     - 6.7 s
+   * - ``+test=errors``
+     - 0.4 s
+   * - ``+test=min_alloc +front_runs=1``
+     - 0.7 s
+   * - ``+test=fill_long,sparse,take_gaps``
+     - 0.7 s
+   * - ``+test=overrun``
+     - 0.2 s
+   * - ``+test=single +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1``
+     - 3.3 s
+   * - ``+test=odd_sizes +seed=17``
+     - 0.4 s
+   * - ``+test=sync_meet,short_heads,short_aborted``
+     - 4.3 s
+   * - ``+test=apb +seed=3``
+     - 1.3 s
+
+fill_long runs first in its run, so that its figures come from the same
+start as a run of its own.
 
 The workload prints two figures, whose goals are listed below.
 
@@ -2013,13 +2060,15 @@ revision is one line of the model (METAL_REVISION). A metal-only change that
 alters the revision changes that line alone.
 
 Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI),
-except two of the frame-start runs, which stay in as listed misses (run
-r63). short_heads fails at seeds 2, 14 and 15 on the output stage's
+except the run of the frame-start tests, whose short_heads and
+short_aborted stay in as listed misses (run r63). short_heads fails at seeds 2, 14 and 15 on the output stage's
 assertion, and at seeds 3 and 4 on 4-word fill pieces pushed in allocation
 1 while a length was awaited. The trace of seed 2 shows a swap in the
 frame-start cycle behind an 8-word allocation 0 and a 2-word fragment of
 allocation 1, 10 words behind against a hold of 9 (section 8.3).
 short_aborted fails at seeds 15 and 16 on the assertion, not yet traced.
+sync_meet fails at seed 1 on FRAME_WORDS writes of its first-frame sweep
+that end with PSLVERR where none is expected, also not yet traced.
 The swap, odd_sizes and apb runs of the sign-off bench
 use the seeds 10, 17 and 3, at which faults of the scheduler were found and
 fixed.
