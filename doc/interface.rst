@@ -642,14 +642,6 @@ one idle word. The header of an aborted fragment without payload counts as
 an idle word, not as fill, and the word after it is idle when it is the last
 but one of its allocation.
 
-Idle words also follow a fragment inside the filled words while the output
-queue is short, that is while the words in flight and the rest of the
-frame-start hold cover fewer than 29 core cycles (ds_mapper Specification,
-section 10.13). When fewer than 8 words of the allocation were left at the
-fragment's header, they run to the allocation's end. Otherwise they follow
-only a fragment of fewer than 4 words that ends its frame, and fill it up to
-4 words.
-
 
 5 Map, superframe and swap
 ==========================

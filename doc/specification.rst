@@ -321,7 +321,7 @@ Each unit is one module in its own file. The units are listed below.
      - clk_div2
      - reads the word pairs of each descriptor, returns word credits and drop
        credits
-     - descriptor queue of 16, credit queue
+     - descriptor queue of 8, credit queue
    * - realigner
      - clk_div2
      - packs payload lanes behind the header slot into 128-bit words of two
@@ -437,15 +437,12 @@ and reads only the shadow page.
 4.5 Dequeue
 -----------
 
-The dequeue takes descriptors from its queue of 16 entries, which is
-written on clk_div4 and read on clk_div2. A fragment followed by idle words
-(section 10.13) takes two entries, the fragment and a fill entry of those
-words, written at the same edge. The dequeue returns the number of entries
-in use, which reaches the scheduler two clk_div4 cycles late. The scheduler
-adds the entries that it pushed in those two cycles and pushes only while
-the sum is below 15. Reads only lower the count, so the sum is never below
-the true occupancy. The same sum decides the short-fragment rule of section
-10.6. The
+The dequeue takes descriptors from its queue of 8, which is written on
+clk_div4 and read on clk_div2. It returns the number of entries in use,
+which reaches the scheduler two clk_div4 cycles late. The scheduler adds the
+descriptors that it pushed in those two cycles and pushes only while the sum
+is below 8. Reads only lower the count, so the sum is never below the true
+occupancy. The same sum decides the short-fragment rule of section 10.6. The
 dequeue requests one read pair per clk_div2 cycle and passes data and control to the realigner.
 It keeps no read state per destination, so a queue word split over two
 fragments is simply read twice.
@@ -884,7 +881,7 @@ each stage are those of the frame-sync budget in section 8.3.
      - context select, context, descriptor
    * - descriptor queue
      - clk_div4 to clk_div2
-     - 16 entries
+     - 8 entries
    * - queue read
      - clk_div2 and clk_core
      - request, macro output, read pair
@@ -1298,63 +1295,23 @@ the dequeue keeps the output queue from overflowing meanwhile. The hold is
 8 after a restart in the frame-start cycle by the plan, and 5 in the latest
 arrival measured.
 
-The dequeue plans at most one word of two halves per clk_div2 cycle, which
-is 4 words per clk_div4 cycle, the rate of the pins. The output queue
-therefore gains words only while the pins take none, during the hold and
-in take gaps. Inside a frame it stays filled only as long as the words
-pushed keep up with 4 per clk_div4 cycle, less the cushion that the hold
-and the words in flight give.
+After a restart, entry 1 is read from the map SRAM in the restart cycle and
+reaches the current allocation five clk_div4 cycles after the restart, four
+after the frame-start descriptor. A short allocation 0 that is pushed in one descriptor, followed by three
+cycles without a push, falls behind by 8 words for an 8-word allocation
+and by less for a longer one. A run of short fragments after the frame
+start, such as the aborted fragments of violation 4 (ds_mapper Interface,
+section 3.3), falls behind by 1 to 3 words for each descriptor of 1 to 3
+words.
 
-While the words in flight and the rest of the hold cover fewer than 29 core
-cycles (the short state), the scheduler pads its descriptors (section
-10.13). The bound of the short state rests on the words that each clk_div4
-cycle brings, listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 46 54
-
-   * - Cycle in the short state
-     - Words brought
-   * - fragment with fewer than 8 words of its allocation left
-     - the rest of the allocation, padded with idle words
-   * - fragment of fewer than 4 words that ends its frame, 8 or more left
-     - 4, padded with idle words
-   * - other fragment with 8 or more words left
-     - at least 4, or at least 5 when it leaves 1 to 3 words, which the next
-       descriptor takes (8 or more for the two)
-   * - fill piece
-     - at least 4, or the rest of the allocation when fewer than 8 words are
-       left
-   * - first descriptor after entry into the short state
-     - at least 1, when the descriptor before it left 1 to 3 words
-   * - frame-start descriptor
-     - not padded, covered by the hold
-   * - length wait after the hold
-     - 0, only with at least 26 words in flight
-   * - restart at the frame start
-     - 0, covered by the hold as planned above
-
-An allocation ends in a descriptor pushed at 8 or more words left only when
-the pair above adds up to 8 or more. After the hold, the short state is
-entered from 29 words in flight or more, by a length wait (4 words less) or
-by a descriptor of fewer than 4 words (at most 3 less). Its first descriptor
-can lose 3 more words, after which pushes of at least 4 words a cycle do not
-lower the words in flight. A wait needs 26 words in flight, so a second wait
-follows only after the descriptors have made up the first. The words in
-flight therefore stay at or above 19 after the hold, and no run of short
-descriptors lowers this floor. That 19 words in flight keep the
-output queue filled is measured (section 11), not derived cycle by cycle.
-
-At the frame start the hold covers the restart. After a restart, entry 1 is
-read from the map SRAM in the restart cycle and reaches the current
-allocation five clk_div4 cycles after the restart, four after the
-frame-start descriptor. A short allocation 0 that is pushed in one
-descriptor, followed by three cycles without a push, falls behind by 8 words
-for an 8-word allocation and by less for a longer one, against a hold of at
-least 8 by the plan and 5 in the latest arrival measured. The scheduler
-counts the rest of the hold with the words in flight when it waits for a
-length (section 10.12).
+The output queue can still run empty when the words pushed from the frame
+start on fall behind by more than the hold. This takes a run of descriptors
+of fewer than 4 words that is longer than the hold covers, or a restart
+that arrives as late as the longest one measured, behind a short allocation
+0. In steady state the words in flight, up to 48, are the cushion, and a
+long enough run of short descriptors empties the queue there too. The
+scheduler counts the rest of the hold with the words in flight when it
+waits for a length (section 10.12).
 
 
 9 Sizes
@@ -1612,7 +1569,8 @@ allocation. Sizes are in output words, the header included.
    * - 8 words or fewer
      - waits while 40 or more words are in flight
    * - shorter than 5 words
-     - also waits while the descriptor queue holds 4 entries or more
+     - also waits while the descriptor queue is at least half full (4 of 8
+       entries)
 
 Without these rules a destination whose data arrives slowly would be sent as a
 string of short fragments, each taking a descriptor cycle for few words, and a
@@ -1824,11 +1782,8 @@ next cycle. Below that it pushes a fill piece of at most 4 words (section
 10.4). Until the frame-start word is released, the pins take nothing, so
 the rest of the hold counts as words in flight: 35 core cycles at the
 clk_div4 edge that brings the frame start to the scheduler, 4 fewer at each
-edge after it. After the hold, in the short state of section 10.13, the
-scheduler waits only while at least 26 words are in flight, also when the
-length arrives in the next cycle, because nothing refills the output queue
-inside the frame (section 8.3). The low mark of 32 words still governs fill
-while the destination has no data (section 10.4).
+edge after it. The low mark of 32 words still governs fill while the destination has
+no data (section 10.4).
 
 Release 1.1 pushed fill for an awaited length below 32 words in flight, and
 read lengths in a fixed order: the first frames of the next and the waiting
@@ -1863,35 +1818,6 @@ above. In trial maps of 64 backlogged destinations with runs of 8-word and
 24- to 64-word allocations at the frame start, and with frames of 64 bytes
 or of 64 to 128 or 1500 bytes, release 1.2 left 983 underflow words in 48
 runs, and release 2.0 none in 360 runs (run r38).
-
-10.13 Short-queue padding
--------------------------
-
-The scheduler is in the short state while the words in flight and the rest
-of the frame-start hold cover fewer than 29 core cycles (SHORT_MARK). In
-that state its descriptors, except the frame-start descriptor, are padded
-with idle words as listed below, so that each clk_div4 cycle with a
-descriptor brings the 4 words that the pins take, or ends an allocation
-(section 8.3).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Descriptor in the short state
-     - Padding
-   * - fragment, fewer than 8 words of the allocation left
-     - idle words to the allocation's end
-   * - fragment of fewer than 4 words that ends its frame, 8 or more left
-     - idle words up to 4 words
-   * - fill piece, fewer than 8 words left
-     - the whole rest, also while a length is awaited
-
-A fragment that reaches the allocation's end with its own words is not
-padded. An open frame holds back no lane (section 10.5) while its fragment
-is padded to the allocation's end. The idle words follow the fragment in
-the same descriptor (desc_fill_words), and the dequeue writes them as a
-fill entry behind it. Outside the short state nothing is padded.
 
 
 11 Verification plan
@@ -2012,10 +1938,8 @@ The tests are listed below with the review findings that they cover
    * - short_aborted
      - 16 destinations in allocations of 8 to 13 words, one frame in three
        of 16, 24 or 40 bytes that ends in violation 4, byte exact with word
-       positions checked. With +short_all=1 every frame is such a frame, and
-       the fill pushed while a length is awaited is counted
-       (waiting_fill_words) instead of failed.
-     - sections 8.3 and 10.13
+       positions checked
+     - section 8.3
    * - apb
      - register access rules, reset values, all PSLVERR cases, repeated
        writes, MAP accesses swept across the preload and the swap, CTRL.swap
@@ -2144,20 +2068,17 @@ Every ID read is compared with the whole expected value, whose metal
 revision is one line of the model (METAL_REVISION). A metal-only change that
 alters the revision changes that line alone.
 
-Idle words that pad a fragment under section 10.13 are counted apart
-(idle words after short fragments) and judged by position only: they must
-follow a fragment and end at the allocation's end when fewer than 8 words
-were left at its header, or 4 words after the header of a fragment of
-fewer than 4 words that ends its frame. Every other idle word is judged as
-above.
-
 Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI),
-except short_heads, which stays in as a listed miss (run r65). It fails at
-seeds 4, 5, 9 and 15, and at 33 and 37 of seeds 21 to 40, on 4 or 6 idle
-words in allocation 1, pushed as fill while the length of the next frame
-was awaited in the short state after the hold. No run of these seeds
-empties the output queue. short_aborted with +short_all=1 passes at seeds
-1 to 40. The swap, odd_sizes and apb runs of the sign-off bench
+except the run of the frame-start tests, whose short_heads and
+short_aborted stay in as listed misses (run r63). short_heads fails at seeds 2, 14 and 15 on the output stage's
+assertion, and at seeds 3 and 4 on 4-word fill pieces pushed in allocation
+1 while a length was awaited. The trace of seed 2 shows a swap in the
+frame-start cycle behind an 8-word allocation 0 and a 2-word fragment of
+allocation 1, 10 words behind against a hold of 9 (section 8.3).
+short_aborted fails at seeds 15 and 16 on the assertion, not yet traced.
+sync_meet fails at seed 1 on FRAME_WORDS writes of its first-frame sweep
+that end with PSLVERR where none is expected, also not yet traced.
+The swap, odd_sizes and apb runs of the sign-off bench
 use the seeds 10, 17 and 3, at which faults of the scheduler were found and
 fixed.
 

@@ -14,7 +14,7 @@ module dequeue #(
 
   // Descriptors from the scheduler (clk_div4)
   input  logic        desc_valid,
-  output logic [4:0]  desc_used,
+  output logic [3:0]  desc_used,
   input  logic        desc_fill,
   input  logic [5:0]  desc_dest,
   input  logic [10:0] desc_start_word,
@@ -66,7 +66,7 @@ module dequeue #(
   localparam int DEPTH          = 2 * (768 / NUM_DEST);
   localparam int OFFSET_BITS    = $clog2(DEPTH);
   localparam int HALF_BITS      = $clog2(2 * DEPTH + 2);
-  localparam int FIFO_ENTRIES   = 16;
+  localparam int FIFO_ENTRIES   = 8;
   localparam int QUEUE_ENTRIES  = 8;
   localparam int FINISH_ENTRIES = NUM_DEST / 2 + 4;
   localparam int FINISH_BITS    = $clog2(FINISH_ENTRIES);
@@ -82,11 +82,10 @@ module dequeue #(
   // --------------------------------------------------------------------------
   // Descriptor queue write (clk_div4)
   // --------------------------------------------------------------------------
-  logic [4:0]             desc_write_ptr;
-  logic [4:0]             desc_read_ptr;
+  logic [3:0]             desc_write_ptr;
+  logic [3:0]             desc_read_ptr;
   logic                   desc_push;
-  logic                   pad_push;
-  logic [4:0]             fifo_used_after;
+  logic [3:0]             fifo_used_after;
 
   logic [OFFSET_BITS-1:0] ring_base;
   logic [OFFSET_BITS-1:0] ring_offset;
@@ -97,14 +96,10 @@ module dequeue #(
   logic [HALF_BITS-1:0]   push_halves;
 
   logic [ENTRY_BITS-1:0]  push_entry;
-  logic [ENTRY_BITS-1:0]  pad_entry;
   logic [ENTRY_BITS-1:0]  fifo_entry [FIFO_ENTRIES];
 
-  // A fragment with idle words behind it takes two entries, the fragment
-  // and a fill entry of those words.
   assign desc_push       = desc_valid;
-  assign pad_push        = desc_valid & ~desc_fill & (desc_fill_words != 4'd0);
-  assign fifo_used_after = desc_write_ptr + {4'd0, desc_push} + {4'd0, pad_push} - desc_read_ptr;
+  assign fifo_used_after = desc_write_ptr + {3'd0, desc_push} - desc_read_ptr;
 
   // Ring successor of the start word
   assign ring_base        = OFFSET_BITS'(desc_dest) * OFFSET_BITS'(DEPTH);
@@ -120,10 +115,10 @@ module dequeue #(
   // Queue count for the scheduler
   always_ff @(posedge clk_div4) begin
     if (rst_div4) begin
-      desc_write_ptr <= 5'd0;
-      desc_used      <= 5'd0;
+      desc_write_ptr <= 4'd0;
+      desc_used      <= 4'd0;
     end else begin
-      desc_write_ptr <= desc_write_ptr + {4'd0, desc_push} + {4'd0, pad_push};
+      desc_write_ptr <= desc_write_ptr + {3'd0, desc_push};
       desc_used      <= fifo_used_after;
     end
   end
@@ -131,23 +126,18 @@ module dequeue #(
   // Entry layout, finish_last lowest
   assign push_entry = {desc_fill, desc_dest, desc_start_word, push_start_next, push_next_to_end,
                        desc_start_lane, desc_bytes, desc_last, desc_aborted,
-                       desc_frame_start, desc_open_after & ~pad_push, push_halves, desc_finish_last};
-  assign pad_entry  = {1'b1, desc_dest, 11'd0, 11'd0, OFFSET_BITS'(0), 1'b0, 14'd0, 1'b0, 1'b0,
-                       1'b0, desc_open_after, HALF_BITS'(desc_fill_words), 1'b0};
+                       desc_frame_start, desc_open_after, push_halves, desc_finish_last};
 
   always_ff @(posedge clk_div4) begin
     if (desc_push) begin
-      fifo_entry[desc_write_ptr[3:0]] <= push_entry;
-    end
-    if (pad_push) begin
-      fifo_entry[4'(desc_write_ptr[3:0] + 4'd1)] <= pad_entry;
+      fifo_entry[desc_write_ptr[2:0]] <= push_entry;
     end
   end
 
   // Descriptor checks
   always_ff @(posedge clk_div4) begin
     if (!rst_div4 && desc_push) begin
-      assert (desc_write_ptr - desc_read_ptr + {4'd0, pad_push} < 5'(FIFO_ENTRIES))
+      assert (desc_write_ptr - desc_read_ptr < 4'(FIFO_ENTRIES))
         else $error("dequeue: descriptor queue overflow");
       assert (desc_fill || push_lanes <= 11'(2 * DEPTH))
         else $error("dequeue: fragment of %0d bytes is longer than its ring", desc_bytes);
@@ -163,7 +153,7 @@ module dequeue #(
   logic [FIFO_ENTRIES-1:0] next_select;
   logic [ENTRY_BITS-1:0]   head_entry;
   logic [ENTRY_BITS-2:0]   next_entry;
-  logic [4:0]              fifo_stored;
+  logic [3:0]              fifo_stored;
   logic                    head_present;
   logic                    next_present;
 
@@ -195,8 +185,8 @@ module dequeue #(
   logic [HALF_BITS-1:0]   next_halves;
 
   assign fifo_stored  = desc_write_ptr - desc_read_ptr;
-  assign head_present = (fifo_stored != 5'd0);
-  assign next_present = (fifo_stored > 5'd1);
+  assign head_present = (fifo_stored != 4'd0);
+  assign next_present = (fifo_stored > 4'd1);
 
   // One-hot entry selects
   assign next_select = {head_select[FIFO_ENTRIES-2:0], head_select[FIFO_ENTRIES-1]};
@@ -353,7 +343,7 @@ module dequeue #(
   // the wide lane pointer multiplexers.
   always_ff @(posedge clk_div2) begin
     if (rst_div2) begin
-      desc_read_ptr  <= 5'd0;
+      desc_read_ptr  <= 4'd0;
       head_select    <= FIFO_ENTRIES'(1);
       head_fresh     <= 1'b1;
       count_fresh    <= 1'b1;
@@ -363,7 +353,7 @@ module dequeue #(
     end else begin
       pops_seen <= queue_pops;
       if (plan_go) begin
-        desc_read_ptr  <= desc_read_ptr + {4'd0, head_done} + {4'd0, next_done};
+        desc_read_ptr  <= desc_read_ptr + {3'd0, head_done} + {3'd0, next_done};
         if (next_done) begin
           head_select <= {next_select[FIFO_ENTRIES-2:0], next_select[FIFO_ENTRIES-1]};
         end else if (head_done) begin

@@ -235,7 +235,7 @@ module ds_mapper #(
   logic [7:0]  taken_words;
   logic        frame_sync_div4;
   logic        desc_valid;
-  logic [4:0]  desc_used;
+  logic [3:0]  desc_used;
   logic        desc_fill;
   logic [5:0]  desc_dest;
   logic [10:0] desc_start_word;

@@ -36,7 +36,7 @@ module scheduler #(
 
   // Descriptors to dequeue
   output logic                  desc_valid,
-  input  logic [4:0]            desc_used,
+  input  logic [3:0]            desc_used,
   output logic                  desc_fill,
   output logic [5:0]            desc_dest,
   output logic [10:0]           desc_start_word,
@@ -78,10 +78,8 @@ module scheduler #(
   localparam int LENGTH_LATENCY   = 1;
   localparam int LOOKAHEAD        = 6;
   localparam int QUEUE_ENTRIES    = 4;
-  localparam int DESC_ENTRIES     = 16;
-  localparam int DESC_BACKLOG     = 4;
+  localparam int DESC_ENTRIES     = 8;
   localparam int HOLD_COVER       = 35;
-  localparam int SHORT_MARK       = 29;
 
   // Counts are kept only as wide as their comparisons need: a frame's lanes
   // still to send always fit the ring, so lanes are counted modulo 128; word
@@ -252,7 +250,8 @@ module scheduler #(
   // Issue accounting
   logic [7:0]  issued_words;
   logic [7:0]  taken_q;
-  logic        desc_pad;
+  logic [3:0]  desc_used_q;
+  logic        desc_valid_prior;
 
   // --------------------------------------------------------------------------
   // Context array
@@ -534,8 +533,6 @@ module scheduler #(
   logic [6:0] left_minus2;
   logic [6:0] left_minus4;
   logic       alloc_limited;
-  logic       pad_ready;
-  logic       pad_close;
   logic       hold_one;
   logic       hold_open;
   logic [6:0] frag_lanes;
@@ -555,14 +552,11 @@ module scheduler #(
   // A fragment of an open frame holds back one lane rather than leave exactly
   // 3 words, because the frame may end with one lane, and one lane against
   // 3 words leaves an idle word. A rest of 4 words against 2 lanes or more
-  // is always filled. An open frame holds back no lane while idle words follow
-  // its fragment to the allocation's end (pad_close), because those words
-  // would go unused by the frame either way.
+  // is always filled.
   always_comb begin
-    pad_close      = pad_ready & (left < 7'd8);
     alloc_limited  = avail >= left_minus1;
     hold_one       = ~alloc_limited & (avail == left_minus2) & (avail >= 7'd2);
-    hold_open      = ~alloc_limited & ~known & (left > 7'd4) & (avail == left_minus4) & (avail >= 7'd2) & ~pad_close;
+    hold_open      = ~alloc_limited & ~known & (left > 7'd4) & (avail == left_minus4) & (avail >= 7'd2);
     frag_lanes     = avail;
     frag_last      = known;
     frag_alloc_end = 1'b0;
@@ -596,9 +590,7 @@ module scheduler #(
   assign fill_cap = blocked ? 4'(FILL_PENDING) : 4'(FILL_MAX);
 
   always_comb begin
-    if (pad_close) begin
-      fill_words = left[3:0];
-    end else if (left > 7'(fill_cap) + 7'd1) begin
+    if (left > 7'(fill_cap) + 7'd1) begin
       fill_words = fill_cap;
     end else if (left == 7'(fill_cap) + 7'd1) begin
       fill_words = blocked ? fill_cap - 4'd1 : left[3:0];
@@ -615,14 +607,8 @@ module scheduler #(
   logic [5:0]  hold_cover_next;
   logic [7:0]  hold_base;
   logic [7:0]  hold_margin;
-  logic [7:0]  low_base;
-  logic [7:0]  low_margin;
-  logic [4:0]  queued_base;
-  logic [2:0]  queued_below;
-  logic [2:0]  queued_from;
+  logic [3:0]  desc_queued;
   logic        desc_backlog;
-  logic        pad;
-  logic [6:0]  pad_total;
   logic        room;
   logic        tag_mismatch;
   logic        closing;
@@ -641,15 +627,12 @@ module scheduler #(
   logic        open_after;
 
   // The queue count from the dequeue is two cycles old and misses the two
-  // descriptors pushed since, so their entries are added. Pops only lower the
-  // count, so the sum never understates the queue. The older of the two is
-  // added a cycle ahead, and the compares with the newer one's entries (0 to
-  // 2) are registered, so that room and the backlog are a flop and a mux.
-  assign queued_base  = desc_used + 5'(desc_valid) + 5'(desc_pad);
+  // descriptors pushed since, so they are added. Pops only lower the count,
+  // so the sum never understates the queue.
   assign in_flight    = issued_words - taken_q;
-  assign desc_backlog = desc_pad ? queued_from[2] : (desc_valid ? queued_from[1] : queued_from[0]);
-  assign room         = (in_flight < 8'(IN_FLIGHT_LIMIT))
-                      & (desc_pad ? queued_below[2] : (desc_valid ? queued_below[1] : queued_below[0]));
+  assign desc_queued  = desc_used_q + 4'(desc_valid) + 4'(desc_valid_prior);
+  assign desc_backlog = desc_queued >= 4'(DESC_ENTRIES / 2);
+  assign room         = (in_flight < 8'(IN_FLIGHT_LIMIT)) & (desc_queued < 4'(DESC_ENTRIES));
   assign tag_mismatch = preload_issued & ((fetch_page != plan_page) | (fetch_map_valid != plan_valid) | (fetch_limit != frame_limit));
   assign closing      = start_now & ~frame_open;
   assign starting     = start_now & frame_open & cur_valid & cur_waiting & preload_issued & ~tag_mismatch;
@@ -679,39 +662,17 @@ module scheduler #(
   // remaining hold counts with the words in flight. The taken count plus
   // LENGTH_WAIT less the hold is registered a cycle ahead, so the issue path
   // sees one subtraction and its sign. The words in flight stay below 66 and
-  // the hold below 32, so the difference never wraps. low_base does the same
-  // for SHORT_MARK.
+  // the hold below 32, so the difference never wraps.
   assign hold_cover_next = frame_sync_q ? 6'(HOLD_COVER - 4) : ((hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0);
   assign hold_margin     = issued_words - hold_base;
-  assign low_margin      = issued_words - low_base;
   assign length_arriving = request_valid[0] & (request_dest[0] == cur_dest) & (request_slot[0] == cur_slot);
-  // Once the hold is over and the queue is short (pad_ready), a wait takes
-  // LENGTH_WAIT words in flight even when the length arrives next cycle,
-  // because nothing refills the output queue inside the frame.
   assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1)
-                         & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7])
-                         & (~pad_ready | (hold_cover != 6'd0) | (in_flight >= 8'(LENGTH_WAIT)));
-
-  // Short-queue padding
-  // While the words in flight and the rest of the hold cover fewer than
-  // SHORT_MARK core cycles, a fragment other than the frame-start one is
-  // followed by idle words up to the allocation's end when fewer than 8
-  // words are left, and a fragment of fewer than 4 words that ends its frame
-  // by idle words up to 4 words otherwise. Every descriptor then brings at
-  // least the 4 words that the pins take in a clk_div4 cycle, or ends an
-  // allocation whose descriptors add up to 8 words or more. The idle words
-  // take a second entry of the descriptor queue. The allocation end leaves
-  // out alloc_limited, because a fragment that reaches the end ends the
-  // allocation anyway. The hold covers the frame-start descriptor, whose
-  // cycle does not count the hold yet.
-  assign pad_ready    = low_margin[7] & ~start_now;
-  assign pad          = ~alloc_limited & (pad_close | (pad_ready & known & (known_lanes < 7'd3)));
-  assign pad_total    = pad_close ? left : 7'd4;
+                         & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7]);
   assign issue        = room & (closing | (serve & ~wait_fill & ~wait_length));
   assign issue_frag   = issue & serve & use_frag;
-  assign issue_words  = issue_frag ? (pad ? pad_total : frag_words) : (closing ? 7'd1 : 7'(fill_words));
+  assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
   assign left_after   = cur_left - 18'(issue_words);
-  assign alloc_done   = issue & serve & (issue_frag ? (frag_alloc_end | pad_close) : (7'(fill_words) == left));
+  assign alloc_done   = issue & serve & (issue_frag ? frag_alloc_end : (7'(fill_words) == left));
   assign open_after   = closing | (alloc_done & cur_final);
 
   // --------------------------------------------------------------------------
@@ -806,7 +767,6 @@ module scheduler #(
       frame_sync_q        <= 1'b0;
       hold_cover          <= 6'd0;
       hold_base           <= 8'(LENGTH_WAIT);
-      low_base            <= 8'(SHORT_MARK);
       start_pending       <= 1'b0;
       first_frame         <= 1'b1;
       frame_in_superframe <= 9'd0;
@@ -821,7 +781,6 @@ module scheduler #(
       swap_done_q  <= frame_sync_q & swap_next;
       hold_cover <= hold_cover_next;
       hold_base  <= taken_words + 8'(LENGTH_WAIT) - 8'(hold_cover_next);
-      low_base   <= taken_words + 8'(SHORT_MARK) - 8'(hold_cover_next);
       if (frame_sync_q) begin
         first_frame         <= 1'b0;
         frame_in_superframe <= boundary_next ? 9'd0 : (frame_in_superframe + 9'd1);
@@ -1558,19 +1517,15 @@ module scheduler #(
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_valid       <= 1'b0;
-      queued_below     <= 3'b111;
-      queued_from      <= 3'b000;
-      desc_pad         <= 1'b0;
+      desc_used_q      <= 4'd0;
+      desc_valid_prior <= 1'b0;
       issued_words     <= 8'd0;
       taken_q          <= 8'd0;
       slot_freed_valid <= 1'b0;
     end else begin
       desc_valid       <= issue;
-      queued_below     <= {queued_base < 5'(DESC_ENTRIES - 3), queued_base < 5'(DESC_ENTRIES - 2),
-                           queued_base < 5'(DESC_ENTRIES - 1)};
-      queued_from      <= {queued_base >= 5'(DESC_BACKLOG - 2), queued_base >= 5'(DESC_BACKLOG - 1),
-                           queued_base >= 5'(DESC_BACKLOG)};
-      desc_pad         <= issue_frag & pad;
+      desc_used_q      <= desc_used;
+      desc_valid_prior <= desc_valid;
       taken_q          <= taken_words;
       slot_freed_valid <= release_at_commit | release_at_store;
       if (issue) begin
@@ -1590,7 +1545,7 @@ module scheduler #(
       desc_last          <= issue_frag & frag_last;
       desc_aborted       <= issue_frag & frag_last & known_aborted;
       desc_finish_last   <= issue_frag & finish_last;
-      desc_fill_words    <= issue_frag ? (pad ? 4'(pad_total - frag_words) : 4'd0) : 4'(issue_words);
+      desc_fill_words    <= issue_frag ? 4'd0 : 4'(issue_words);
       desc_frame_start   <= starting;
       desc_open_after    <= open_after;
     end

@@ -695,14 +695,3 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - \-
      - r64_first_pass.rst
-   * - r65
-     - ef92759
-     - bench short_aborted +short_all=1, short_aborted and short_heads at
-       seeds 1 to 40 before and after the short-queue padding
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - \-
-     - r65_short_padding.rst
