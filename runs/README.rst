@@ -695,3 +695,14 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - \-
      - r64_first_pass.rst
+   * - r65
+     - 1d0084d (trial branch)
+     - short-queue padding tried against runs of short descriptors, bench
+       seeds 1 to 40; not taken (starting utilization 54.7 %)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r65_short_padding.rst
