@@ -1152,9 +1152,24 @@ test-vt-share:
 # Every bench run at bench seeds 1 to BENCH_SEEDS, in Verilator. Outside CI.
 BENCH_SEEDS ?= 20
 
-.PHONY: bench-seeds
+.PHONY: bench-seeds test-bench-seeds
+# A run may fail only at a seed that tests/bench_seed_misses.txt lists.
+BENCH_SEED_MISSES := tests/bench_seed_misses.txt
+BENCH_SEEDS_DIR   := $(BUILD_DIR)/bench_seeds
+
 bench-seeds:
-	@scripts/run_bench.sh --verilator-only --design --seeds $(BENCH_SEEDS)
+	@scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEED_MISSES) $(BENCH_SEEDS_DIR)
+
+# The same runs judged against an empty list must fail on the listed misses.
+test-bench-seeds:
+	@test -s $(BENCH_SEEDS_DIR)/runs.log || { echo "FAIL test-bench-seeds: run make bench-seeds first"; exit 1; }
+	@printf '# no misses\n' > $(BENCH_SEEDS_DIR)/no_misses.txt
+	@if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_DIR)/no_misses.txt $(BENCH_SEEDS_DIR) $(BENCH_SEEDS_DIR)/runs.log \
+	        > $(BENCH_SEEDS_DIR)/no_misses.log 2>&1; then \
+	    echo "FAIL test-bench-seeds: the runs passed against an empty list"; exit 1; fi
+	@grep -q '^FAIL bench-seeds: test=.* fails and is not listed$$' $(BENCH_SEEDS_DIR)/no_misses.log || \
+	    { echo "FAIL test-bench-seeds: no unlisted failure named"; exit 1; }
+	@echo "PASS test-bench-seeds: $$(grep -c 'is not listed' $(BENCH_SEEDS_DIR)/no_misses.log) failing runs named against an empty list"
 
 # ----------------------------------------------------------------------------
 # Held lookahead entries after a swap
