@@ -706,3 +706,14 @@ macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r65_short_padding.rst
+   * - r66
+     - 3b65de1, 2d8fed2
+     - bench rst_pulse, rst_pulse_swap, presetn_pulse and rst_window before
+       and after the APB handshake mend
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r66_apb_reset_pulses.rst
