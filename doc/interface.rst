@@ -283,12 +283,13 @@ make the data path longer.
 
 The credit-to-beat delay counts from the cycle in which credit_valid returns
 a credit to the cycle in which the traffic manager presents the beat that
-uses it. Full rate holds for a credit-to-beat delay of at most 9 core cycles
+uses it. Full rate holds for a credit-to-beat delay of at most 13 core cycles
 with 64-byte frames to one destination. This was measured by the single run
 at bench seed 1, with one destination, 64-byte frames and take always high,
 first in one allocation of 1500 words in each PON frame and then in
 allocations of 40, 24 and 16 words, over 19 PON frames of 24,720 allocated
-words. The fill that it gives at each delay is listed below.
+words, at delays of 1, 8 to 16 and 20 core cycles (run r67). The fill that
+it gives at each delay is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -296,21 +297,22 @@ words. The fill that it gives at each delay is listed below.
 
    * - Delay (core cycles)
      - Fill
-   * - 0 to 9
+   * - 1 to 13
      - 100%
-   * - 10, 11
-     - 24,616 of 24,720 words (99.58%)
-   * - 12
-     - 24,528 of 24,720 words (99.22%)
+   * - 14, 15
+     - 24,552 of 24,720 words (99.32%)
+   * - 16
+     - 23,464 of 24,720 words (94.92%)
+   * - 20
+     - 16,712 of 24,720 words (67.61%)
 
 The sign-off bench runs the single run at a delay of 1 core cycle.
 
-Full rate up to a delay of 9 core cycles for one destination rests on the
-early release of frame slots. With early release turned off in a trial copy
-of the scheduler, the same single run loses fill from a delay of 1 core
-cycle (24,664 of 24,720 words, and 24,446 at 8 and 9). Where other
-destinations of 64-byte frames share the map, early release changed no fill
-at any delay from 1 to 20 (run r34).
+Full rate at these delays rests on the early release of frame slots. With
+early release turned off in a trial copy of release 1.2's scheduler, the
+same single run lost fill from a delay of 1 core cycle (24,664 of 24,720
+words). Where other destinations of 64-byte frames share the map, early
+release changed no fill at any delay from 1 to 20 (run r34).
 
 At the start of a PON frame the traffic manager can refill a destination
 only after its first word credit of that frame, because a freed slot leaves
@@ -320,8 +322,15 @@ allocation with at most SLOTS frames in the block, whose W words section 4.4
 gives for F-byte frames. For 64-byte frames W is 36 when the destination's
 previous allocation ended at a frame end, and can be as low as 29 when that
 allocation left one lane of a frame. Idle words follow when these run out
-before the refilled frame reaches the scheduler. The bound below is derived
-from the pipeline, with the latencies read at the frame start in run r40.
+before the refilled frame reaches the scheduler.
+
+The output stage holds the frame-start word at the head of its queue until
+it leaves, 40 core cycles after fec_frame_sync (section 4.4). Without the
+hold it would be on fec_data A core cycles after fec_frame_sync, the arrival
+of ds_mapper Specification, section 8.3, so the hold lasts H = 40 - A core
+cycles. The pins take nothing during the hold, while the destination's
+first queue word has already been read. The steps are listed below relative
+to the frame-start word on fec_data.
 
 .. list-table::
    :header-rows: 1
@@ -330,35 +339,70 @@ from the pipeline, with the latencies read at the frame start in run r40.
    * - Step
      - Core cycles, relative to the frame-start word on fec_data
    * - first word credit of the destination, with its slot
-     - -1 at the latest
+     - -1 - H at the latest
    * - first beat of the refilled frame
-     - -1 + N
+     - -1 - H + N
    * - that beat in the scheduler's view of written words (unit pairing,
        write side, published count, clk_div4 edge)
-     - -1 + N + 16 at the latest
+     - -1 - H + N + 16 at the latest
    * - fewer than 32 words in flight, so the scheduler may push fill for a
        destination without data
      - W - 31 at the earliest
 
+The first step was measured, the others follow from the pipeline. In the
+single run the first credit of a destination at the head of the map came 1
+to 3 core cycles before the arrival, and 10 to 19 core cycles before the
+frame-start word was on fec_data (run r67). Because the words
+in flight are counted against the words taken at the pins, the last step
+does not depend on the hold.
+
 The scheduler pushes an 8-word fill piece in the first cycle in which the
 destination has no data in view and fewer than 32 words are in flight, and
 after it at most one piece in every 8 core cycles, since a piece lifts the
-words in flight by 8 and the output takes 8 in that time. With a gap of G =
-N + 16 - 1 - (W - 31) core cycles, an allocation longer than W therefore
-loses at most 8 x ceil(G / 8) words after its first W, and none when G is not
+words in flight by 8 and the output takes 8 in that time. With a gap of
+G = N + 46 - H - W core cycles, an allocation longer than W therefore loses
+at most 8 x ceil(G / 8) words after its first W, and none when G is not
 positive. The idle words are whole fill pieces of 8 words, except that the
 last 9 words of an allocation are one piece (ds_mapper Specification,
 section 10.4), which adds one word where the loss reaches the end of the
-allocation. For 64-byte frames with W = 36, G = N + 10, which allows 16 idle
-words up to a delay of 6 core cycles and 24 up to 14. With W = 29, G = N +
-17, which allows 24 idle words up to a delay of 7.
+allocation.
+
+The bound rests on the arrival A, which is planned but not derived for
+every case (ds_mapper Specification, section 8.3). The arrivals measured and
+the gap that each gives for 64-byte frames with W = 36 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Case
+     - A
+     - H
+     - G
+   * - without a restart of the walk (sync_meet and the single run's slot
+       loop, runs r63 and r67)
+     - 24 to 27
+     - 13 to 16
+     - N - 3 at most
+   * - one-entry map of the single run's first part (run r67)
+     - 24 to 31
+     - 9 to 16
+     - N + 1 at most
+   * - latest arrival after a CTRL.swap or FRAME_WORDS write (run r63)
+     - 35
+     - 5
+     - N + 5
+
+Without a restart no idle word is lost up to a delay of 3 core cycles, and
+at most 8 up to 11. In the latest arrival measured, at most 8 are lost up to
+a delay of 3 and 16 up to 11. With W = 29 every gap is 7 cycles longer.
 
 The single run measures the loss in run r34's map, a 1,200-word allocation of
 64-byte frames for destination 5 and two 36-word allocations for destinations
 6 and 7, with destination 5 placed at the head, in the middle and at the end
 of the map. The idle words at each of six frame starts are listed below
-(run r47). At the head, release 1.1 gave the same (run r40). The bench holds
-every placement to the bound of 16 words at both delays.
+(run r67). Both simulators give the same figures. The bench holds every
+placement to a bound of 16 words at both delays.
 
 .. list-table::
    :header-rows: 1
@@ -370,26 +414,26 @@ every placement to the bound of 16 words at both delays.
      - Delay of 2 core cycles
    * - head
      - 5, 6, 7
-     - 8 at each
-     - 16 and 8, alternating
+     - 0 at each
+     - 0 at each
    * - middle
      - 6, 5, 7
+     - 8 at four, 0 at two
      - 8 at each
-     - 8 and 16, alternating
    * - end
      - 6, 7, 5
-     - 8 at each
-     - 16 and 8, alternating
+     - 8 at four, 0 at two
+     - 8 at four, 0 at two
 
-The steps above count from the destination's own first credit, but the
-table times that credit from the frame-start word, as read with the
-destination at the head, and W - 31 counts from the same word. The bound is
-therefore derived for the head of the map only. For the middle and the end
-it was measured, not derived.
+The steps above count from the destination's own first credit, and the
+hold counts from the frame-start word, so the bound is derived for the head
+of the map only. For the middle and the end it was measured, not derived.
+There the destination's first credit comes 29 to 32 core cycles (middle)
+and 65 to 68 core cycles (end) after the frame-start word, when the hold no
+longer covers the slot loop.
 
-No change of the scheduler within this credit protocol removes the loss. The
-first credit of a destination follows the read of its first queue word at
-the frame start, and the refilled frame cannot reach the pins before the
+The first credit of a destination follows the read of its first queue word
+at the frame start, and the refilled frame cannot reach the pins before the
 steps above, whatever the scheduler releases early. A traffic manager that
 needs full rate at the frame start for a destination at the head of the map
 keeps G at 0 or below, by a shorter credit-to-beat delay or larger frames.
@@ -398,7 +442,7 @@ Other traffic was measured in the workload run, with 64 destinations,
 frames of 64 to about 1500 bytes and the bench's credit-to-beat delay of 1
 core cycle. It filled 16,470 of 16,470 allocated words (run r12). Long
 allocations of many destinations lose words after their first W
-(section 4.4, run r62).
+(section 4.4, run r67).
 
 3.3 Protocol violations
 -----------------------
@@ -631,8 +675,9 @@ An allocation no longer than these words is filled whole. In a longer one,
 idle words can follow them until the frame that the allocation's first
 credit brings reaches the scheduler. No bound is given for their number in
 one allocation, except at the head of the map (section 3.2). The fill_long
-run holds every allocation to the table and measured up to 17 idle words in
-one allocation of 64-byte frames (run r62). For a destination with several
+run holds every allocation to the table. With 64-byte frames at NUM_DEST 64
+it measured up to 9 idle words in one allocation at bench seed 1 and up to
+17 over seeds 1 to 20, and none at NUM_DEST 48 (run r67). For a destination with several
 allocations in one map the table was measured only for allocations that
 follow each other, which the single run fills whole (section 3.2).
 
