@@ -1696,11 +1696,14 @@ cycle, the word credit leaves first and takes the slot.
 With 64-byte frames, the four frame slots of one destination cover 36 output
 words. In steady state the slot loop takes about 24 + N core cycles for a
 credit-to-beat delay of N, which the 36 words cover up to about N = 12. At the
-start of each PON frame, however, the destination has had no word credits
-during the open-ended fill, so its released slots cannot return until its
-data flows again. For one destination with 64-byte frames, full rate is
-measured to hold up to a delay of 9 core cycles. The figures are given in
-the ds_mapper Interface, section 3.2.
+start of each PON frame the destination has had no word credits during the
+open-ended fill, so its released slots cannot return until its data flows
+again. The hold of the frame-start word (section 4.7) lets that first credit
+leave 10 to 19 core cycles before the frame-start word is on fec_data, and
+in the single run the head of the map lost no word at delays of 1 and 2. For one destination with 64-byte
+frames, full rate is measured to hold up to a delay of 13 core cycles, and
+the fill falls to 99.32 % at 14 (run r67). The figures are given in the
+ds_mapper Interface, section 3.2.
 
 Release 1.1 kept such an entry held until the destination was served again.
 With two removed destinations holding lengths, one remaining destination of
