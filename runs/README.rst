@@ -706,3 +706,14 @@ macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r65_short_padding.rst
+   * - r67
+     - d7664d0
+     - bench credit-delay sweep, slot loop and fill_long at NUM_DEST 64 and
+       48 on the final RTL of release 2.3, bench seeds 1 to 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r67_rtl_figures.rst
