@@ -2041,8 +2041,8 @@ The workload prints two figures, whose goals are listed below.
      - at most 40
 
 The sync_meet run prints one more figure for each sweep and phase, such as
-sync_meet_swap_phase0_max, with the longest latency, the frames measured and
-the count of each latency seen. Its goal is also at most 40.
+sync_meet_swap_phase0_max, the longest latency, and a line with the frames
+measured and the count of each latency seen. Its goal is also at most 40.
 
 An idle word of the case left open in section 10.5 counts against
 alloc_fill_pct, as does the header of an empty aborted fragment. The
