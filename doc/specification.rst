@@ -2508,8 +2508,9 @@ layout and writes the changed layout to a folder of its own
 
 The stage starts only from the released layout. The final DEF must have the
 sha256 recorded in eco/base_layout.sha256, and the database must write that
-same DEF again. The hash recorded is that of release 2.2's layout,
-ea7b43a8..., the layout of the recorded sign-off run r59. Every cell, pin and net that the list names is
+same DEF again. The hash recorded is that of release 2.3's layout,
+aa22ef3b..., the layout of the recorded sign-off run r68. Every cell, pin
+and net that the list names is
 looked up before the first change is made, so a faulty list changes nothing.
 The base flow keeps spare cells, revision ties and their tie nets from
 repair. The stage lifts that only for the cells and nets that a change edits,

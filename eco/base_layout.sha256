@@ -1,1 +1,1 @@
-ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b  build/final/ds_mapper.def
+aa22ef3be9659ba9a31675a6c775ec2dbdf2c8392295d86cbe5380ec030973cd  build/final/ds_mapper.def

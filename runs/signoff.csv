@@ -1,20 +1,40 @@
 name,figure,value
 ds_mapper,bench_alloc_fill_pct,100
-ds_mapper,bench_cycles,48432
+ds_mapper,bench_cycles,48506
+ds_mapper,bench_fill_long_allocated_words,6552
+ds_mapper,bench_fill_long_first_idle_offset,30
+ds_mapper,bench_fill_long_idle_words,600
+ds_mapper,bench_fill_long_last_idle_offset,44
+ds_mapper,bench_fill_long_most_idle,9
 ds_mapper,bench_removed_fill_pct,100
-ds_mapper,bench_slot_loop_start_idle_delay1,8
-ds_mapper,bench_slot_loop_start_idle_delay2,16
-ds_mapper,bench_sync_latency_cycles,31
-ds_mapper,cell_area_um2,6428.8
+ds_mapper,bench_rst_pulse_longest_waits,5
+ds_mapper,bench_rst_pulse_swap_longest_waits,5
+ds_mapper,bench_rst_window_longest_refusal_waits,1
+ds_mapper,bench_slot_loop_start_idle_delay1,0
+ds_mapper,bench_slot_loop_start_idle_delay2,0
+ds_mapper,bench_sync_latency_cycles,40
+ds_mapper,bench_sync_meet_first_phase0_max,40
+ds_mapper,bench_sync_meet_first_phase1_max,40
+ds_mapper,bench_sync_meet_first_phase2_max,40
+ds_mapper,bench_sync_meet_first_phase3_max,40
+ds_mapper,bench_sync_meet_frame_words_phase0_max,40
+ds_mapper,bench_sync_meet_frame_words_phase1_max,40
+ds_mapper,bench_sync_meet_frame_words_phase2_max,40
+ds_mapper,bench_sync_meet_frame_words_phase3_max,40
+ds_mapper,bench_sync_meet_swap_phase0_max,40
+ds_mapper,bench_sync_meet_swap_phase1_max,40
+ds_mapper,bench_sync_meet_swap_phase2_max,40
+ds_mapper,bench_sync_meet_swap_phase3_max,40
+ds_mapper,cell_area_um2,6540.44
 ds_mapper,core_area_um2,27929.2
 ds_mapper,die_area_um2,29405.4
-ds_mapper,excepted_endpoints,192
+ds_mapper,excepted_endpoints,198
 ds_mapper,exceptions,18
-ds_mapper,hold_slack_ns,0.013271
+ds_mapper,hold_slack_ns,0.01136
 ds_mapper,max_delays_ns,14.7059
 ds_mapper,period_ns,0.941176
-ds_mapper,power_mw,56.42
-ds_mapper,setup_slack_ns,0.098912
-ds_mapper,synth_cells,33063
-ds_mapper,timed_endpoints,42547
-ds_mapper,wire_length_um,295251
+ds_mapper,power_mw,56.4186
+ds_mapper,setup_slack_ns,0.086726
+ds_mapper,synth_cells,33784
+ds_mapper,timed_endpoints,42675
+ds_mapper,wire_length_um,309781
