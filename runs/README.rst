@@ -728,3 +728,13 @@ macros included. A dash marks a figure that the run did not produce.
      - \-
      - \-
      - r67_rtl_figures.rst
+   * - r68
+     - 51bf0b7
+     - whole sign-off run of release 2.3, recorded (SIGNOFF PASS)
+     - +86.7
+     - 0
+     - +11.4 (both modes)
+     - 4
+     - 0
+     - 16,141.6
+     - r68_record_signoff.rst
