@@ -622,7 +622,7 @@ section 6.3).
      - MAP window, paddr[11:10] = 01, entry paddr[9:2] of the shadow page
 
 apb_regs builds ID from the block code 0x5D4D, NUM_DEST, the
-base revision (BASE_REVISION, 1) and four metal-revision nets,
+base revision (BASE_REVISION, 2) and four metal-revision nets,
 metal_revision[3:0]. Each of these nets is driven by its own tie wrapper,
 u_apb_regs.gen_metal_revision[i].u_tie, whose VALUE is bit i of
 METAL_REVISION (0 in the base). The read multiplexer selects ID like any
