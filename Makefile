@@ -1334,8 +1334,10 @@ test-bench-restart:
 	$(call bench_bad,restart,tests/cases/parking_position0.sed,$(RESTART_ERROR))
 
 # With the model's slot loop bound at zero, the single run's slot loop must
-# fail at each placement of destination 5 (allocation 0, 1 and 2 of the map)
-# and at both delays.
+# fail where destination 5 stands in the middle and at the end of the map
+# (allocations 1 and 2), at both delays. At the head of the map it loses no
+# word behind the held frame-start word (Interface 3.2), so a bound of 0
+# holds there.
 SLOT_LOOP_DIR := $(BUILD_DIR)/slot_loop_zero
 
 test-slot-loop:
@@ -1350,11 +1352,11 @@ test-slot-loop:
 	        --plusargs '+slot_loop=1 +errors_shown=400' single > $(SLOT_LOOP_DIR)/runs.log 2>&1; then \
 	    echo "FAIL test-slot-loop: the slot loop passed with a bound of 0"; exit 1; fi
 	@log=$(SLOT_LOOP_DIR)/runs/verilator_test=single.log; \
-	    for allocation in 0 1 2; do for delay in 1 2; do \
+	    for allocation in 1 2; do for delay in 1 2; do \
 	        grep -qE "ERROR .*slot loop: [0-9]+ idle words in frame [0-9]+ allocation $$allocation \(destination 5, 1200 words, 64-byte frames, credit-to-beat delay $$delay\)" $$log || \
 	        { echo "FAIL test-slot-loop: no failure at allocation $$allocation, delay $$delay"; exit 1; }; \
 	    done; done
-	@echo "PASS test-slot-loop: every placement and delay failed with a bound of 0"
+	@echo "PASS test-slot-loop: the middle and end placements failed at both delays with a bound of 0"
 
 # ----------------------------------------------------------------------------
 # 48-destination build
