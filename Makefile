@@ -1243,7 +1243,7 @@ held-swap-front:
 	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_DIR)/front --scenarios cascade --plusargs '+spacer=0'
 
 
-# A lone destination of 64-byte frames at a credit-to-beat delay of 9 cycles
+# A lone destination of 64-byte frames at a credit-to-beat delay of 13 cycles
 # right after two destinations left with released lengths must fill every
 # word at every phase. With parking turned off the two held entries block
 # early release, and each run must fail on fill at the pins.

@@ -2117,7 +2117,7 @@ control of the removed-destination case. The targets are listed below.
    * - held-swap-alone, test-held-swap-alone
      - the cascade scenario with ``+alone_fill``: one destination of
        64-byte frames alone in a 1,500-word allocation at a credit-to-beat
-       delay of 9 after two removals, on rtl/ and on a copy without parking
+       delay of 13 after two removals, on rtl/ and on a copy without parking
      - full fill on rtl/; every run of the copy fails on that fill
    * - bench-control
      - the single run with ``+removed=control``, the same pages and traffic

@@ -617,12 +617,12 @@ module held_swap_tb;
   // ==========================================================================
   // After 12 and 13 have left with released lengths (+alone_fill), 5 is the
   // only destination, in a 1,500-word allocation with 64-byte frames at a
-  // credit-to-beat delay of 9 cycles. Full rate at that delay needs its
+  // credit-to-beat delay of 13 cycles. Full rate at that delay needs its
   // slots released early, which two held entries of absent destinations
   // would block, so every idle word with data at the traffic manager fails.
   localparam int ALONE_DEST    = 5;
   localparam int ALONE_SIZE    = 1500;
-  localparam int ALONE_DELAY   = 9;
+  localparam int ALONE_DELAY   = 13;
   localparam int ALONE_MEASURE = 6;
 
   bit alone_fill;
