@@ -78,15 +78,15 @@ into build/handoff/, each from the routed layout.
 Both netlists are the one on the layout, with the scan chains stitched. The
 block is in functional mode while scan_mode and scan_en are held at 0, and in
 shift mode while both are at 1 (section 6). No netlist without scan is handed
-over, because none is on the layout. Both netlists hold the 747 clock gates
+over, because none is on the layout. Both netlists hold the 748 clock gates
 that synthesis infers (section 5.1). ``make equiv-handoff`` proves
 ds_mapper.v equal to the RTL in functional mode. With the gates the proof
 goes in two steps, through the same netlist built without gates, and reads
 each gate as the enable of its registers.
 
 ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
-platform's via resistances, as sign-off extracts it. For release 2.2's
-layout it equals the SS, TT and FF parasitics of sign-off run r59 line for
+platform's via resistances, as sign-off extracts it. For release 2.3's
+layout it equals the SS, TT and FF parasitics of sign-off run r68 line for
 line below the header. The kit's
 extraction rules have one corner, so the one file serves SS, TT and FF.
 
@@ -150,8 +150,8 @@ the block's sign-off keeps scan_clk alone.
 The clock gates that synthesis infers for register enables take scan_en as
 their test enable. The block's shift SDC holds scan_en at 1 at its port, which
 would hold these gates open in the same way. The shift files therefore hold
-scan_en at 1 at the test enable of each of the 9,771 scan flops instead, one
-``set_case_analysis`` for each, and leave the test enables of the 747 inferred
+scan_en at 1 at the test enable of each of the 9,802 scan flops instead, one
+``set_case_analysis`` for each, and leave the test enables of the 748 inferred
 gates free. The clock of the divider gate ahead then passes each inferred
 gate, and a path between two registers behind inferred gates gets the credit
 for the clock path that both share. With its port free, scan_en takes the
@@ -261,19 +261,20 @@ gates, because the source latencies stand in for that path.
      - +13.3
 
 The abstract read back as 150.012 um by 196.020 um with 263 pins, 68 of them
-on the east edge, and ds_mapper.lef is the same file as release 2.1's, byte
-for byte. ds_mapper.v holds 37,810 cells, counted as instances of kit cells
-and macros, and ds_mapper_pg.v 74,670 fill, decap and tap cells more (run
-r59's layout).
+on the east edge, and ``make pin-check`` finds every pin and the outline equal
+to release 2.1's pin table (section 3). ds_mapper.v holds 38,909 cells,
+counted as instances of kit cells and macros, and ds_mapper_pg.v 76,399 fill,
+decap and tap cells more (run r68's layout).
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for release 2.2's routed layout (run r59). The file equals release
-2.1's, so order and positions are unchanged. The order is that of releases
-1.1 and 2.0, and neighbouring pins are 1.488 um apart (section 12).
+them for release 2.3's routed layout (run r68). Every pin has the name,
+order and position that release 2.2's file gives (run r59). The order is
+that of releases 1.1 and 2.0, and neighbouring pins are 1.488 um apart
+(section 12).
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +498,7 @@ them for release 2.2's routed layout (run r59). The file equals release
 The outline is a rectangle with its long sides east and west. Its sizes are
 listed below, from the floorplan's outline report. The DEF of the routed
 layout gives the same die, and sign-off gives the same die and core areas
-(run r59). They are release 2.1's, which the flow's settings keep.
+(run r68). They are release 2.1's, which the flow's settings keep.
 
 .. list-table::
    :header-rows: 1
@@ -514,13 +515,13 @@ layout gives the same die, and sign-off gives the same die and core areas
      - 2.16 um on each side
 
 The signal pins lie on three edges as listed below, with counts from the
-routed DEF of run r59. Each pin is a shape of 0.084 um by 0.024 um at the die
+routed DEF of run r68. Each pin is a shape of 0.084 um by 0.024 um at the die
 edge. No pin lies on the south edge, where the queue memories sit. The
 floorplan places every pin at its layer, shape and position in release
 2.1's routed layout, from a pin table taken from that layout
 (flow/pins_release_2_1.tsv). ``make pin-check`` compares the pins and the
 outline of the hand-off abstract, and the die and core of the final DEF,
-with that table. On run r59's layout all 263 pins and the outline equal
+with that table. On run r68's layout all 263 pins and the outline equal
 release 2.1's.
 
 .. list-table::
@@ -566,14 +567,14 @@ ratio. The height then follows from a starting utilization of 53% of the
 gated netlist's 5,318.4 um2 of cells and 9,480.2 um2 of macros (53.0%, from
 the floorplan's outline report of run r54's layout). The outline was fixed in
 the flow's settings when clock gating was turned on, and is 7.83 um lower
-than release 2.0's. Release 2.2 keeps it. With the ID register and the spare
-cells the netlist has 5,429.5 um2 of cells and starts at 53.4% (floorplan's
-outline report of run r59's layout), within the 53% +- 1% that the floorplan
-accepts. Release 2.0's outline, which the same rule gave for its
-5,907.6 um2 of cells without gates (52.9%, run r39), would start the gated
-netlist at 50.9%, outside the 53% +- 1% that the floorplan accepts. The
+than release 2.0's. Releases 2.2 and 2.3 keep it. Release 2.3's netlist has
+5,512.7 um2 of cells and starts at 53.7% (floorplan's outline report of run
+r68's layout), within the 53% +- 1% that the floorplan accepts. Release
+2.0's outline, which the same rule gave for its 5,907.6 um2 of cells without
+gates (52.9%, run r39), would start the gated netlist at 50.9%, outside that
+range. The
 block's sign-off goal of a die area of at most 29,410 um2 holds this outline,
-and the die of 29,405 um2 meets it (runs r54 and r59).
+and the die of 29,405 um2 meets it (runs r54, r59 and r68).
 
 
 3.2 Eight instances
@@ -613,7 +614,7 @@ channel widths, which the chip's global route must confirm.
 The block has one supply net, VDD, and one ground net, VSS. Both come out as
 straps on M8 and M9, which are the supply pins of the abstract and the
 landing points of the chip grid. The straps are listed below, from the
-abstract that ``make handoff`` writes from run r59's layout. They are
+abstract that ``make handoff`` writes from run r68's layout. They are
 release 2.1's straps, unchanged. Positions are lower left edges.
 
 .. list-table::
@@ -680,7 +681,7 @@ rate, although their D pins are tied.
 The chip provides the three clocks listed below. clk_div2 and clk_div4 are
 made inside the block from clk_core by clock gates, and are defined as
 generated clocks at the gates' outputs, as listed in the second table with
-the gate cells of run r59's layout.
+the gate cells of run r68's layout.
 
 .. list-table::
    :header-rows: 1
@@ -711,18 +712,18 @@ the gate cells of run r59's layout.
      - Defined at
      - Edges of clk_core
    * - clk_div2
-     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx8DC_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx3_ASAP7_75t_L)
      - 1, 2, 5: every second rising edge
    * - clk_div4
-     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx5_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 302 ps of insertion delay at SS from its clock port to
-the latest sink of the synchronous clocks, the length memory on clk_core, and
-278.6 ps to 280.5 ps to their mean register. The figures are listed below,
-from ``make clock-report`` on release 2.2's routed layout, one mode and
-corner a session, with parasitics extracted from the routed wires (run r59's
-layout).
+The block adds about 306 ps of insertion delay at SS from its clock port to
+the latest sink of the synchronous clocks, queue memory bank 2 on clk_core,
+and 283.3 ps to 285.7 ps to their mean register. The figures are listed
+below, from ``make clock-report`` on release 2.3's routed layout, one mode
+and corner a session, with parasitics extracted from the routed wires (run
+r68's layout).
 The latest sink is taken over the registers and the memories of each clock,
 and the registers behind the inferred clock gates of section 5.1 are counted
 with the others.
@@ -740,48 +741,48 @@ with the others.
      - FF mean (ps)
      - FF latest (ps)
    * - clk_core
-     - 1899
-     - 280.5
-     - 302.3
-     - 204.6
-     - 221.9
-     - 162.0
-     - 176.8
+     - 1906
+     - 285.1
+     - 306.2
+     - 211.0
+     - 225.6
+     - 169.3
+     - 180.3
    * - clk_div2
      - 3903
-     - 278.6
-     - 285.8
-     - 203.5
-     - 209.4
-     - 161.8
-     - 167.4
-   * - clk_div4
-     - 3901
-     - 279.3
-     - 290.0
-     - 204.8
-     - 213.4
+     - 285.7
+     - 293.6
+     - 207.5
+     - 212.0
      - 163.3
-     - 170.8
+     - 167.3
+   * - clk_div4
+     - 3919
+     - 283.3
+     - 290.0
+     - 207.1
+     - 212.8
+     - 164.3
+     - 170.0
    * - pclk
-     - 78
-     - 285.8
-     - 287.4
-     - 197.3
-     - 198.7
-     - 148.4
-     - 149.8
+     - 84
+     - 286.4
+     - 289.2
+     - 197.9
+     - 200.2
+     - 149.0
+     - 150.9
 
-The memory clock pins are clocked between 2.1 ps and 21.8 ps after the
-mean register of their clock at SS. Skew within clk_core is 39.0 ps over its
-registers and 49.3 ps with its memories, at SS, against 80 ps.
+The memory clock pins are clocked between 5.5 ps and 21.0 ps after the
+mean register of their clock at SS. Skew within clk_core is 48.6 ps over its
+registers and 59.8 ps with its memories, at SS, against 80 ps.
 
 In shift mode scan_clk passes both root muxes and the inferred clock gates,
-and reaches all 9,781 registers and 9 memories. Its figures are listed
-below, from the same report (run r59's layout). Skew is held to 80 ps. The
-tree behind the pclk root mux holds 78 registers, and the tree behind the
+and reaches all 9,812 registers and 9 memories. Its figures are listed
+below, from the same report (run r68's layout). Skew is held to 80 ps. The
+tree behind the pclk root mux holds 84 registers, and the tree behind the
 core root mux holds the others and the memories. Their mean arrivals differ
-by 15.1 ps at SS and 10.6 ps at FF.
+by 5.6 ps at SS and 14.6 ps at FF.
 
 .. list-table::
    :header-rows: 1
@@ -792,21 +793,21 @@ by 15.1 ps at SS and 10.6 ps at FF.
      - TT (ps)
      - FF (ps)
    * - insertion, latest sink
-     - 329.7
-     - 238.2
-     - 187.1
+     - 335.4
+     - 242.1
+     - 189.5
    * - insertion, earliest sink
-     - 280.4
-     - 201.1
-     - 156.8
+     - 275.6
+     - 199.9
+     - 157.2
    * - mean register arrival
-     - 306.8
-     - 220.6
-     - 172.7
+     - 313.9
+     - 224.4
+     - 174.0
    * - skew, registers and memories
-     - 49.3
-     - 37.2
-     - 30.3
+     - 59.8
+     - 42.2
+     - 32.3
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
@@ -816,7 +817,7 @@ against those of the block.
 5.1 Register clock gates
 ------------------------
 
-Synthesis turns the load enables of the registers into 747 integrated clock
+Synthesis turns the load enables of the registers into 748 integrated clock
 gates of the kit, without a change of the RTL (ds_mapper Specification,
 section 2.4), and 7,071 registers of the layout lie behind them (``make
 gating-table`` on the power table of run r59). A gate
@@ -828,17 +829,18 @@ them, and those of pclk behind the pclk root mux.
 
 The clock tree builder hangs each gate on its tree in place of a leaf
 buffer, near the middle of its registers. A gate clocks up to 12 registers,
-10 at the median. In the hand-off netlist of run r59's layout 746 gates
-drive their registers directly, and clockgate$_18 drives its registers
+10 at the median. In the hand-off netlist of run r68's layout 747 gates
+drive their registers directly, and clockgate$_7 drives its registers
 through leaf buffers of its own. Synthesis maps every gate to ICGx2 RVT, and
 the layout resizes them, so that netlist holds them as 15 cell types from
-ICGx1 to ICGx8DC, 702 of them LVT and 45 RVT. The gates are listed by clock
+ICGx1 to ICGx8DC, 699 of them LVT and 49 RVT. The gates are listed by clock
 below, as measured on release 2.1's layout (run r54). The arrivals at their
 clock pins were read in a timing session of the clock report's kind, with
 the parasitics of ``make gating-report``, and no make target reports them.
-They were not measured again on release 2.2's layout. Release 2.2 adds the
-50 spare flip-flops to the registers without a gate: 20 on clk_core, 12 on
-clk_div2, 15 on clk_div4 and 3 on pclk (flow/spare_sites.tsv).
+They were not measured again on the layouts of releases 2.2 and 2.3.
+Releases 2.2 and 2.3 add the 50 spare flip-flops to the registers without a
+gate: 20 on clk_core, 12 on clk_div2, 15 on clk_div4 and 3 on pclk
+(flow/spare_sites.tsv).
 
 .. list-table::
    :header-rows: 1
@@ -889,9 +891,9 @@ clock through a gate whose test enable is held at 1 (section 6).
 The timer checks the enable pin of every gate against its clock pin, for
 setup and hold. ``make gating-report`` times these checks on the routed
 layout, one functional session a corner, and fails on a gate without both
-checks or on a slack below 0 ps. Every one of the 747 gates has both checks
+checks or on a slack below 0 ps. Every one of the 748 gates has both checks
 at SS, TT and FF, and the worst slacks are listed below (the report's script
-on run r59's layout).
+on run r68's layout).
 
 .. list-table::
    :header-rows: 1
@@ -902,18 +904,17 @@ on run r59's layout).
      - TT (ps)
      - FF (ps)
    * - setup, worst gate
-     - +172.1
-     - +414.9
-     - +550.8
+     - +233.8
+     - +467.1
+     - +588.9
    * - hold, worst gate
-     - +88.6
-     - +58.2
-     - +42.2
+     - +84.8
+     - +54.7
+     - +40.8
 
-The worst setup check at SS is that of clockgate$_18, enabled from
+The worst setup check at SS is that of clockgate$_6, enabled from
 u_ingress.read_pointer[1]. The worst hold check at SS is that of
-clockgate$_745, one of the three pclk gates, on a path from the penable
-port. The APB input budget of section 6 therefore holds at these gates as at
+clockgate$_747, a gate on pclk, on a path from the psel port. The APB input budget of section 6 therefore holds at these gates as at
 the registers.
 
 
@@ -1023,11 +1024,10 @@ each output, at every port.
 
 The traffic manager returns beats against the credits on credit_valid. For
 one destination with 64-byte frames the block runs at full rate for a
-credit-to-beat delay of at most 9 core cycles, from the cycle in which
+credit-to-beat delay of at most 13 core cycles, from the cycle in which
 credit_valid returns a credit to the cycle in which the beat that uses it is
-presented (ds_mapper Interface, section 3.2). At 12 cycles it fills 99.22%
-of that destination's allocation (run r40, on the scheduler that releases
-2.1 and 2.2 keep).
+presented (ds_mapper Interface, section 3.2). At 14 cycles it fills 99.32%
+of that destination's allocation (run r67, on release 2.3's RTL).
 
 The chip's SDC must keep the following rules for a flat run and for the
 block's registers:
@@ -1046,7 +1046,7 @@ block's registers:
   at 1 in shift mode. In shift mode a timer that passes no clock through a
   gate whose test enable is held at 1, as OpenSTA, needs scan_en held at the
   test enables of the scan flops rather than at its port, as the shift files
-  do (section 2.2). Held at the port, it stops scan_clk at the 747 inferred
+  do (section 2.2). Held at the port, it stops scan_clk at the 748 inferred
   gates.
 
 
@@ -1103,10 +1103,16 @@ bench runs check it.
        than 30 ns
      - pready, pslverr
 
-A release of rst_n close to an edge can resolve one edge later in the first
-synchronizer, which moves every row by one edge. presetn releases the APB
-side two rising pclk edges after it rises and leaves the other domains
-running.
+An access whose first cycle with PENABLE high ends at one of the first five
+rising pclk edges after edge 5, or earlier, is refused with PSLVERR. At the
+edges between the fifth and the first performed one, the outcome depends on
+the phase of pclk against clk_core and, after a short pulse, on its width. A
+release of rst_n
+close to an edge can resolve one edge later in the first synchronizer,
+which moves every row by one edge. presetn releases the APB side two rising
+pclk edges after it rises and leaves the other domains running. After
+presetn, PREADY stays low until the rejoin exchange with the clk_div4 side
+is over (ds_mapper Interface, section 7).
 
 While scan_mode is 1 the synchronized resets are held inactive, so neither
 reset disturbs a shift. What each reset does at the ports is given in the
@@ -1121,20 +1127,19 @@ from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
 Specification, section 8.1). scan_en enters through a port buffer of its
 own and drives a buffer tree inside the block, so the chip drives it as one
-pin, whose load is given in the timing models (1.44 fF at TT). It also
-drives the test enable of each of the 747 clock
-gates that synthesis infers, and the shift files time it there with the
+pin, whose load is given in the timing models (1.39 fF at TT). It also
+drives the test enable of each of the 748 clock gates that synthesis infers, and the shift files time it there with the
 budget of the scan inputs (section 2.2).
 
 The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths in release 2.2's layout (run
-r59) are listed below. The eight chains hold 9,771 scan flops, the 50
+build/scan_stitch/chains.txt. The lengths in release 2.3's layout (run
+r68) are listed below. The eight chains hold 9,802 scan flops, the 50
 spare flip-flops among them, in an order that the stitch stage takes from
 the placement, so the chip's scan patterns must be generated from release
-2.2's netlist (section 13).
+2.3's netlist (section 14).
 
 .. list-table::
    :header-rows: 1
@@ -1143,17 +1148,16 @@ the placement, so the chip's scan patterns must be generated from release
    * - Chains
      - Stages
      - scan_out against scan_in
-   * - 0, 1, 3, 4, 6
-     - 1221
+   * - 0, 1, 2, 4, 5, 6
+     - 1225
      - inverted
-   * - 2, 5, 7
-     - 1222
+   * - 3, 7
+     - 1226
      - same polarity
 
-Chains 2 and 5 inverted in release 2.1, and in release 2.2 they give at
-scan_out the value that entered at scan_in. ``make scan-shift`` shifts a
-pattern through every chain of release 2.2's final netlist in the simulator
-and finds these lengths and polarities.
+Against release 2.2, chains 2 and 5 invert again and chain 3 no longer
+inverts. ``make scan-shift`` shifts a pattern through every chain of the
+final netlist in the simulator and checks each length against chains.txt.
 
 
 9 Sign-off status
