@@ -204,10 +204,10 @@ read-back then lies below sign-off's worst shift setup slack, and the
 comparison with sign-off bears only on the shift hold slack and on the
 functional mode.
 
-The read-back of the views of release 2.2's layout is listed below beside the
-sign-off of that layout, in ps (run r59). In functional mode it equals the
-sign-off. In shift mode the hold slack lies 1.0 ps to 4.4 ps below the
-sign-off, and the setup slack 110.2 ps to 265.6 ps below it, because the
+The read-back of the views of release 2.3's layout is listed below beside the
+sign-off of that layout, in ps (run r68). In functional mode it equals the
+sign-off. In shift mode the hold slack lies 1.5 ps to 4.9 ps below the
+sign-off, and the setup slack 201.3 ps to 492.6 ps below it, because the
 read-back also times scan_en at the test enables of the inferred gates. A
 shift path between two divider gate clocks, or between a divider gate clock
 and scan_clk, gets no credit for the clock path that both share ahead of the
@@ -225,40 +225,40 @@ gates, because the source latencies stand in for that path.
      - Hold, sign-off
    * - func
      - SS
-     - +98.9
-     - +98.9
-     - +43.2
-     - +43.2
+     - +86.7
+     - +86.7
+     - +40.1
+     - +40.1
    * - func
      - TT
-     - +163.1
-     - +163.1
-     - +25.9
-     - +25.9
+     - +154.8
+     - +154.8
+     - +24.3
+     - +24.3
    * - func
      - FF
-     - +197.3
-     - +197.3
-     - +13.3
-     - +13.3
+     - +190.8
+     - +190.8
+     - +11.4
+     - +11.4
    * - shift
      - SS
-     - +3857.9
-     - +4123.5
-     - +34.3
-     - +35.3
+     - +3776.4
+     - +4269.0
+     - +31.5
+     - +34.8
    * - shift
      - TT
-     - +4137.7
-     - +4302.6
-     - +21.5
-     - +25.9
+     - +4091.6
+     - +4395.3
+     - +19.4
+     - +24.3
    * - shift
      - FF
-     - +4291.5
-     - +4401.7
-     - +11.0
-     - +13.3
+     - +4262.3
+     - +4463.6
+     - +9.9
+     - +11.4
 
 The abstract read back as 150.012 um by 196.020 um with 263 pins, 68 of them
 on the east edge, and ``make pin-check`` finds every pin and the outline equal
@@ -653,21 +653,23 @@ must budget the drop of its own grid to these straps on top of the block's
    * - IR-drop limit of the block, each rail
      - 3% of VDD
      - limit
-   * - block's own static drop, fed over all its M9 straps, worst rail (VSS)
-     - 1.15%
-     - r59
+   * - block's own static drop, fed over all its M9 straps, worst rail (VDD)
+     - 1.48%
+     - r68
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
      - 56.42 mW
-     - r59
+     - r68
 
-The drop on VDD is 1.07% (run r59).
+The drop on VSS is 1.41% (run r68). Both rails drop most at one buffer at
+the south edge of the core (x = 68.1 um), in the channel between queue
+memory banks 1 and 4.
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
-4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.2
+4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.3
 has a sign-off goal of at most 58.0 mW. Because the register clocks are
 gated, the flip-flop and clock power follow how often the registers load,
 so traffic that loads them more often than the workload draws more than
@@ -981,7 +983,7 @@ get what remains of each period.
      - scan_clk
 
 The mean arrivals from which sign-off counts the budgets are listed below
-(run r59). The handed-over SDC resolves each budget against the register
+(run r68). The handed-over SDC resolves each budget against the register
 closest to them (section 2.2).
 
 .. list-table::
@@ -995,29 +997,29 @@ closest to them (section 2.2).
      - FF (ps)
    * - clk_core
      - func
-     - 280.9
-     - 205.1
-     - 162.8
+     - 285.7
+     - 211.7
+     - 170.1
    * - clk_div2
      - func
-     - 279.8
-     - 204.5
-     - 162.7
+     - 285.6
+     - 207.6
+     - 163.6
    * - clk_div4
      - func
-     - 280.2
-     - 205.5
-     - 164.0
+     - 284.2
+     - 208.0
+     - 165.3
    * - pclk
      - func
-     - 284.3
-     - 196.1
-     - 147.7
+     - 285.4
+     - 197.2
+     - 148.5
    * - scan_clk
      - shift
-     - 306.2
-     - 220.5
-     - 173.0
+     - 310.9
+     - 223.0
+     - 173.3
 
 The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output, at every port.
