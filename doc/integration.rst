@@ -13,21 +13,24 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-These notes describe release 2.2, the base that the chip tapes out. It keeps
-release 2.1's function, ports, outline, pins and east pin order, and adds a
-read-only ID register at 0x018 (ds_mapper Interface, section 6.4, and
-ds_mapper Specification, section 4.8), 25 groups of spare cells fixed at
-sites taken from release 2.1's layout (ds_mapper Specification, section
-4.10) and a prepared stage that changes the metal
-layers alone (ds_mapper Specification, sections 12.4 and 12.5). Every pin
-stands at its release 2.1 position, so the chip keeps release 2.1's
-abstract. The figures come from the routed layout that the whole sign-off
-run r59 judged (final DEF with SHA-256 ea7b43a8...), and from the views that
-``make handoff`` writes from that layout. ``make signoff`` from a clean
-checkout of the release commit, 98a683a, and the release bars on that build
-end SIGNOFF PASS (runs r60 and r61, section 9). Each figure names the run or report that gave it.
-Section 13 lists what changed against release 2.1, and section 12 what
-release 2.1 changed against release 2.0.
+These notes describe release 2.3, the base that the chip tapes out. It keeps
+release 2.2's function, ports, registers, outline, pins and east pin order,
+and mends two faults that were seen at the ports of release 2.2. The APB
+handshake now holds after rst_n and presetn pulses of any width (ds_mapper
+Interface, sections 7 and 8, and ds_mapper Specification, section 4.8), and
+the frame-start word leaves exactly 40 core cycles after fec_frame_sync,
+also after a late CTRL.swap or FRAME_WORDS write (ds_mapper Specification,
+sections 8.3 and 10.7). The block is laid out again with every pin fixed at
+its release 2.1 position and every spare group at the site that it has in
+release 2.2 (flow/spare_sites.tsv). The figures come from the routed layout
+that the whole sign-off run r68 judged (final DEF with SHA-256
+aa22ef3b...), and from the views that ``make handoff`` writes from that
+layout. ``make signoff`` from a clean checkout of
+the release commit is run r69, and the release bars on that build are run
+r70 (section 9). The release commit is RELEASE_COMMIT. Each figure names the
+run or report that gave it. Section 14 lists what changed against release
+2.2, section 13 what release 2.2 changed against release 2.1, and section 12
+what release 2.1 changed against release 2.0.
 
 
 2 Views
@@ -1165,28 +1168,52 @@ final netlist in the simulator and checks each length against chains.txt.
 9 Sign-off status
 =================
 
-Release 2.2 is the current design. Its sign-off rests on the three runs
+Release 2.3 is the current design. Its sign-off rests on the three runs
 below.
 
-* The whole sign-off run on its layout, with ``--record`` at commit a4ec58b,
+* The whole sign-off run on its layout, with ``--record`` at commit 51bf0b7,
   ended SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt,
-  levels, faults and record not applicable (run r59).
+  levels, faults and record not applicable (run r68).
 * ``make signoff`` from a clean checkout of the release commit rebuilds the
   layout and the hand-off views, reads the views back, proves the hand-off
   netlist equal to the RTL, and runs the project's own checks, among them
   the gating report, the pin check, the spare and tie checks and the metal
-  rehearsal, and the sign-off command (run r60).
+  rehearsal, and the sign-off command (run r69).
 * ``signoff run --release`` on that build applies the release bars (run
-  r61).
+  r70).
 
-The goals of release 2.2 hold its outline and its power: a die area of at
-most 29,410 um2 against the 29,405 um2 of its die, and a power at the
-workload of at most 58.0 mW against 56.42 mW (run r59).
+The four goals of release 2.3 hold (run r68). They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Goal
+     - Limit
+     - Release 2.3
+   * - die area
+     - at most 29,410 um2
+     - 29,405 um2
+   * - power at the workload, TT
+     - at most 58.0 mW
+     - 56.42 mW
+   * - fill of allocated words in the bench (alloc_fill_pct)
+     - at least 100%
+     - 100%
+   * - longest time from fec_frame_sync to the frame-start word in the
+       bench
+     - at most 40 core cycles
+     - 40 core cycles
+
+Release 2.2 (commit 98a683a) stays signed off. Its whole sign-off run with
+``--record`` ends SIGNOFF PASS (run r59), as do ``make signoff`` from a clean
+checkout of its release commit (run r60) and the release run on that build
+(run r61). Section 14 lists what release 2.3 changed against it.
 
 Release 2.1 (commit 0871f37) stays signed off. Its whole sign-off run with
 ``--record`` ends SIGNOFF PASS (run r54), as do ``make signoff`` from a clean
 checkout of its release commit (run r56) and the release run on that build
-(run r57). Section 13 lists what changed against it.
+(run r57). Section 13 lists what release 2.2 changed against it.
 
 Release 2.0 (commit 77fe028) stays signed off. Its whole sign-off run with
 ``--record`` ends SIGNOFF PASS (run r48), as do ``make signoff`` from a clean
