@@ -14,8 +14,8 @@ connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
 These notes describe release 2.3, the base that the chip tapes out. It keeps
-release 2.2's function, ports, registers, outline, pins and east pin order,
-and mends two faults that were seen at the ports of release 2.2. The APB
+release 2.2's function, ports, register map, outline, pins and east pin
+order, and mends two faults that were seen at the ports of release 2.2. The APB
 handshake now holds after rst_n and presetn pulses of any width (ds_mapper
 Interface, sections 7 and 8, and ds_mapper Specification, section 4.8), and
 the frame-start word leaves exactly 40 core cycles after fec_frame_sync,
@@ -1966,12 +1966,10 @@ reach the 50 spare flip-flops. The goal of at most 58.0 mW holds.
      - 56.420
      - +0.253
 
-Base layout. The final DEF of release 2.2's layout has the SHA-256
-ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b, and that
-hash is recorded as the base of the metal-only stage. The stage checks the
-final DEF against it before it changes anything, and stops on any other
-layout, so a metal-only change starts from exactly the layout that run r59
-judged and that the hand-off views were made from.
+Base layout. Release 2.2 recorded the SHA-256 of its final DEF,
+ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b, as the
+base of the metal-only stage, the layout that run r59 judged. Release 2.3
+records its own layout in its place (section 14).
 
 Metal-only change. A fix after tape-out moves pins of the spare cells and
 the revision ties in the metal layers alone (ds_mapper Specification,
@@ -1992,3 +1990,219 @@ grow by six or seven stages each. Chains 2 and 5 now have an even number of
 stages and no longer invert at scan_out, and the stitch stage orders every
 chain by the new placement. The chip's scan patterns must be generated from
 release 2.2's netlist.
+
+
+14 Changes against release 2.2
+==============================
+
+Release 2.3 keeps release 2.2's function, ports, register map, outline,
+pins, east pin order, spare sites and supply grid. It mends the APB handshake at
+short resets and the frame start after a late change of the map plan, and
+is laid out again with every pin fixed at its release 2.1 position. The
+changes that a chip sees are listed below. Release 2.2's figures come from
+its layout of run r59 (final DEF with SHA-256 ea7b43a8...) and the hand-off
+views built from it, and release 2.3's from the layout of run r68 (final DEF
+with SHA-256 aa22ef3b...) and its hand-off views, unless a row names
+another source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - die
+     - 150.012 um by 196.020 um (29,405 um2)
+     - unchanged
+   * - core
+     - 145.692 um by 191.700 um (27,929 um2)
+     - unchanged
+   * - pins
+     - 263 pins, every pin at release 2.1's layer, shape and position
+       (``make pin-check``)
+     - unchanged, all 89 west, 104 north, 68 east and 2 supply pins equal
+       to release 2.1's (``make pin-check``)
+   * - abstract
+     - 150.012 um by 196.020 um, 263 pins, obstructions on M1 to M7, the
+       same ds_mapper.lef as release 2.1's
+     - 150.012 um by 196.020 um, 263 pins, obstructions on M1 to M7, not
+       compared with release 2.2's file
+   * - east pin order
+     - fec_data[63] at the north end to fec_frame_sync, 1.488 um apart
+     - unchanged, the same pins at the same positions in east_pins.txt
+   * - APB refusal after rst_n
+     - refused up to the second rising pclk edge after edge 5, performed
+       from the third; after an rst_n pulse shorter than about one pclk
+       period a refused write could still be performed (run r66)
+     - refused up to the fifth rising pclk edge after edge 5, performed from
+       the eighth, or the tenth after an rst_n pulse shorter than 30 ns
+       (ds_mapper Interface, section 8)
+   * - PREADY after presetn
+     - the APB side released two rising pclk edges after presetn rises;
+       after a presetn pulse without a pclk edge the next access could end
+       with the data of the access before it (run r66)
+     - low until the rejoin exchange with the clk_div4 side is over, and
+       every access gets its own answer (ds_mapper Interface, section 7)
+   * - frame-start word after fec_frame_sync
+     - 24 to 41 core cycles, 41 after a CTRL.swap or FRAME_WORDS write
+       just before the frame start (run r63)
+     - exactly 40 core cycles at every phase (runs r63 and r67)
+   * - fill_long, seed 1
+     - 963 idle of 6,032 allocated words at NUM_DEST 64, 90 at NUM_DEST 48
+       (run r62)
+     - 600 idle of 6,552 allocated words at NUM_DEST 64, none at NUM_DEST
+       48, on another map (run r67)
+   * - register map
+     - registers at 0x000 to 0x018, MAP at 0x400 to 0x7FC, ID
+       0x5D4D4010
+     - unchanged, ID still 0x5D4D4010 with base revision 1 (ds_mapper
+       Interface, section 6.4)
+   * - registers on the clock trees
+     - 9,781
+     - 9,812 (``make clock-report``)
+   * - inferred clock gates
+     - 747
+     - 748 (``make gating-report``)
+   * - scan chains
+     - chains 0, 1, 3, 4 and 6 of 1,221 flops, chains 2, 5 and 7 of 1,222
+     - chains 0, 1, 2, 4, 5 and 6 of 1,225 flops, chains 3 and 7 of 1,226
+   * - chains inverting at scan_out
+     - chains 0, 1, 3, 4 and 6
+     - chains 0, 1, 2, 4, 5 and 6
+   * - placed instances without fill
+     - 41,957
+     - 43,056 (``make count``)
+   * - power at the workload, TT
+     - 56.420 mW
+     - 56.419 mW
+   * - static IR drop, worst rail
+     - 1.15% (VSS)
+     - 1.48% (VDD)
+   * - scan_en load in the timing models, TT
+     - 1.44 fF
+     - 1.39 fF
+   * - hand-off netlist
+     - 37,810 cells, 74,670 fill, decap and tap cells more
+     - 38,909 cells, 76,399 fill, decap and tap cells more
+   * - hand-off constraints
+     - six files, scan_en held at the 9,771 scan flops
+     - six files, scan_en held at the 9,802 scan flops
+   * - read-back against sign-off
+     - equal in functional mode, shift hold 1.0 ps to 4.4 ps below, shift
+       setup 110.2 ps to 265.6 ps below
+     - equal in functional mode, shift hold 1.5 ps to 4.9 ps below, shift
+       setup 201.3 ps to 492.6 ps below
+   * - base of the metal-only stage
+     - final DEF of run r59, SHA-256 ea7b43a8...
+     - final DEF of run r68, SHA-256 aa22ef3b...
+
+The clock figures of both releases at SS are listed below, in ps.
+Insertion runs to the latest register or memory of each clock, and skew is
+taken over both. They come from ``make clock-report`` on the routed layouts
+of runs r59 and r68. The port arrival is the mean arrival from which sign-off
+counts the port budgets (section 6), from runs r59 and r68.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Insertion, 2.2
+     - Insertion, 2.3
+     - Skew, 2.2
+     - Skew, 2.3
+     - Port arrival, 2.2
+     - Port arrival, 2.3
+   * - clk_core
+     - 302.3
+     - 306.2
+     - 49.3
+     - 59.8
+     - 280.9
+     - 285.7
+   * - clk_div2
+     - 285.8
+     - 293.6
+     - 18.8
+     - 17.8
+     - 279.8
+     - 285.6
+   * - clk_div4
+     - 290.0
+     - 290.0
+     - 20.7
+     - 15.4
+     - 280.2
+     - 284.2
+   * - pclk
+     - 287.4
+     - 289.2
+     - 4.2
+     - 5.3
+     - 284.3
+     - 285.4
+   * - scan_clk, shift
+     - 329.7
+     - 335.4
+     - 49.3
+     - 59.8
+     - 306.2
+     - 310.9
+
+Pins and abstract. ``make pin-check`` compares the name, direction, layer,
+shape and position of every pin of the hand-off abstract, and its size, with
+the pin table of release 2.1's layout, and the die and core of the final DEF
+with the table's outline. On run r68's layout it reports all 263 pins, the
+abstract, the die and the core equal, and passes. Release 2.2's abstract was
+not rebuilt, so ds_mapper.lef was not compared with it byte for byte. Both
+abstracts hold every pin at release 2.1's position, so the chip's pin
+connections and routing channels planned for release 2.2 hold.
+
+APB after resets. After an rst_n release, accesses are performed from the
+eighth rising pclk edge after edge 5 on, 70 to 80 ns after it at 100 MHz,
+or from the tenth after an rst_n pulse shorter than 30 ns, where release
+2.2 performed them from the third (ds_mapper Interface, section 8).
+Software that starts right after rst_n must allow for the longer refusal.
+An access right after presetn also takes the wait states of the rejoin
+exchange. A short rst_n or presetn pulse no longer lets a refused write take
+effect, or an access end with the data of another (run r66).
+
+Frame start. The frame-start word leaves exactly 40 core cycles after
+fec_frame_sync, at every clk_div4 phase and also after a CTRL.swap or
+FRAME_WORDS write performed just before the frame start, where release 2.2
+took up to 41 core cycles (run r63). The output stage holds the word until
+then, so the FEC encoder sees one fixed latency. A traffic manager with a
+credit-to-beat delay of up to 13 core cycles gets full rate, against 9 in
+release 2.2 (runs r40 and r67).
+
+Clocks. At SS the three core clocks reach their mean register 4.0 ps to
+7.1 ps later than in release 2.2, and their port arrivals move 4.0 ps to
+5.8 ps later, that of pclk 1.1 ps later and that of scan_clk 4.7 ps later.
+The chip's registers that talk to the block must follow them. Insertion to the latest sink rises by up to 7.8 ps (clk_div2), within the
+limits of 350 ps and 420 ps, and the latest sink of clk_core is now queue
+memory bank 2, at 306.2 ps. Skew within clk_core rises to 59.8 ps with its
+memories, within 80 ps. The memory pins differ from the registers that
+drive and capture them by at most 21.8 ps (queue read data to clk_div2),
+against 23.7 ps. In shift mode the insertion of scan_clk rises by 5.7 ps
+and its skew by 10.5 ps.
+
+Supply. The strap layers, widths and positions are release 2.2's, as the
+abstract shows. The static drop rises to 1.48% on VDD and 1.41% on VSS,
+against 1.07% and 1.15% in release 2.2, within the limit of 3%. Both rails
+drop most at one buffer in the channel between queue memory banks 1 and 4
+(run r68).
+
+Base layout. The final DEF of release 2.3's layout has the SHA-256
+aa22ef3be9659ba9a31675a6c775ec2dbdf2c8392295d86cbe5380ec030973cd, and that
+hash is recorded as the base of the metal-only stage in place of release
+2.2's. The stage checks the final DEF against it before it changes anything,
+and stops on any other layout, so a metal-only change starts from exactly
+the layout that run r68 judged and that the hand-off views were made from.
+The metal-only change itself works as section 13 describes.
+
+Scan patterns. The chains grow by three to five stages each. Chains 2 and
+5 have an odd number of stages again and invert at scan_out, chain 3 has an
+even number and no longer inverts, and the stitch stage orders every chain
+by the new placement. The chip's scan patterns must be generated from
+release 2.3's netlist.
