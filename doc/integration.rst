@@ -14,23 +14,22 @@ connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
 These notes describe release 2.3, the base that the chip tapes out. It keeps
-release 2.2's function, ports, register map, outline, pins and east pin
-order, and mends two faults that were seen at the ports of release 2.2. The APB
+release 2.2's function, ports, register map, outline, pins and east pin order,
+and mends two faults that were seen at the ports of release 2.2. The APB
 handshake now holds after rst_n and presetn pulses of any width (ds_mapper
 Interface, sections 7 and 8, and ds_mapper Specification, section 4.8), and
-the frame-start word leaves exactly 40 core cycles after fec_frame_sync,
-also after a late CTRL.swap or FRAME_WORDS write (ds_mapper Specification,
-sections 8.3 and 10.7). The block is laid out again with every pin fixed at
-its release 2.1 position and every spare group at the site that it has in
-release 2.2 (flow/spare_sites.tsv). The figures come from the routed layout
-that the whole sign-off run r68 judged (final DEF with SHA-256
-aa22ef3b...), and from the views that ``make handoff`` writes from that
-layout. ``make signoff`` from a clean checkout of
-the release commit is run r69, and the release bars on that build are run
-r70 (section 9). The release commit is RELEASE_COMMIT. Each figure names the
-run or report that gave it. Section 14 lists what changed against release
-2.2, section 13 what release 2.2 changed against release 2.1, and section 12
-what release 2.1 changed against release 2.0.
+the frame-start word leaves exactly 40 core cycles after fec_frame_sync, also
+after a late CTRL.swap or FRAME_WORDS write (ds_mapper Specification, sections
+8.3 and 10.7). The block is laid out again with every pin fixed at its release
+2.1 position and every spare group at the site that it has in release 2.2
+(flow/spare_sites.tsv). The figures come from the routed layout that the whole
+sign-off run r68 judged (final DEF with SHA-256 aa22ef3b...), and from the
+views that ``make handoff`` writes from that layout. ``make signoff`` from a
+clean checkout of the release commit is run r69, and the release bars on that
+build are run r70 (section 9). The release commit is RELEASE_COMMIT. Each
+figure names the run or report that gave it. Section 14 lists what changed
+against release 2.2, section 13 what release 2.2 changed against release 2.1,
+and section 12 what release 2.1 changed against release 2.0.
 
 
 2 Views
@@ -824,8 +823,8 @@ against those of the block.
 
 Synthesis turns the load enables of the registers into 748 integrated clock
 gates of the kit, without a change of the RTL (ds_mapper Specification,
-section 2.4), and 7,071 registers of the layout lie behind them (``make
-gating-table`` on the power table of run r59). A gate
+section 2.4), and 7,078 registers of the layout lie behind them (``make
+gating-table`` on the power table of run r68). A gate
 passes its clock only in the cycles in which its registers load. The
 synchronous resets are terms of the enables, so the gates open in reset and
 the reset sequence of section 7 is unchanged. The divider gates of section 5
@@ -2062,8 +2061,9 @@ another source.
      - 9,781
      - 9,812 (``make clock-report``)
    * - inferred clock gates
-     - 747
-     - 748 (``make gating-report``)
+     - 747, 7,071 registers behind them
+     - 748, 7,078 registers behind them (``make gating-table`` on the power
+       table of run r68)
    * - scan chains
      - chains 0, 1, 3, 4 and 6 of 1,221 flops, chains 2, 5 and 7 of 1,222
      - chains 0, 1, 2, 4, 5 and 6 of 1,225 flops, chains 3 and 7 of 1,226
@@ -2073,6 +2073,9 @@ another source.
    * - placed instances without fill
      - 41,957
      - 43,056 (``make count``)
+   * - clock-tree buffers
+     - 326 (``make gating-table`` on the power table of run r59)
+     - 379 (``make gating-table`` on the power table of run r68)
    * - power at the workload, TT
      - 56.420 mW
      - 56.419 mW
@@ -2186,6 +2189,52 @@ memories, within 80 ps. The memory pins differ from the registers that
 drive and capture them by at most 21.8 ps (queue read data to clk_div2),
 against 23.7 ps. In shift mode the insertion of scan_clk rises by 5.7 ps
 and its skew by 10.5 ps.
+
+Power. The power at the workload stays at 56.42 mW. Its classes are listed
+below in mW at TT, from ``make gating-table`` with the power tables of runs
+r59 and r68. The clock trees hold 53 buffers more and draw 0.049 mW more,
+and the memories 0.042 mW less. The goal of at most 58.0 mW holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 2.2
+     - Release 2.3
+     - Change
+   * - memories, Liberty
+     - 22.889
+     - 22.847
+     - -0.042
+   * - memories, stated power
+     - 26.400
+     - 26.400
+     - 0
+   * - flip-flops
+     - 2.969
+     - 2.981
+     - +0.012
+   * - clock-tree buffers
+     - 2.140
+     - 2.189
+     - +0.049
+   * - clock gates, inferred
+     - 0.357
+     - 0.349
+     - -0.008
+   * - clock gates, divider
+     - 0.015
+     - 0.007
+     - -0.008
+   * - other logic
+     - 1.651
+     - 1.645
+     - -0.006
+   * - total
+     - 56.420
+     - 56.419
+     - -0.001
 
 Supply. The strap layers, widths and positions are release 2.2's, as the
 abstract shows. The static drop rises to 1.48% on VDD and 1.41% on VSS,
