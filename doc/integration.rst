@@ -918,8 +918,8 @@ on run r68's layout).
 
 The worst setup check at SS is that of clockgate$_6, enabled from
 u_ingress.read_pointer[1]. The worst hold check at SS is that of
-clockgate$_747, a gate on pclk, on a path from the psel port. The APB input budget of section 6 therefore holds at these gates as at
-the registers.
+clockgate$_747, a gate on pclk, on a path from the psel port. The APB input
+budget of section 6 therefore holds at these gates as at the registers.
 
 
 6 Constraints
@@ -1129,11 +1129,11 @@ ds_mapper Interface, section 8.
 The block has eight scan chains, each from scan_in[k] to scan_out[k] for k
 from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
-Specification, section 8.1). scan_en enters through a port buffer of its
-own and drives a buffer tree inside the block, so the chip drives it as one
-pin, whose load is given in the timing models (1.39 fF at TT). It also
-drives the test enable of each of the 748 clock gates that synthesis infers, and the shift files time it there with the
-budget of the scan inputs (section 2.2).
+Specification, section 8.1). scan_en enters through a port buffer of its own
+and drives a buffer tree inside the block, so the chip drives it as one pin,
+whose load is given in the timing models (1.39 fF at TT). It also drives the
+test enable of each of the 748 clock gates that synthesis infers, and the
+shift files time it there with the budget of the scan inputs (section 2.2).
 
 The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
@@ -1994,15 +1994,14 @@ release 2.2's netlist.
 14 Changes against release 2.2
 ==============================
 
-Release 2.3 keeps release 2.2's function, ports, register map, outline,
-pins, east pin order, spare sites and supply grid. It mends the APB handshake at
-short resets and the frame start after a late change of the map plan, and
-is laid out again with every pin fixed at its release 2.1 position. The
-changes that a chip sees are listed below. Release 2.2's figures come from
-its layout of run r59 (final DEF with SHA-256 ea7b43a8...) and the hand-off
-views built from it, and release 2.3's from the layout of run r68 (final DEF
-with SHA-256 aa22ef3b...) and its hand-off views, unless a row names
-another source.
+Release 2.3 keeps release 2.2's function, ports, register map, outline, pins,
+east pin order, spare sites and supply grid. It mends the APB handshake at
+short resets and the frame start after a late change of the map plan, and is
+laid out again with every pin fixed at its release 2.1 position. The changes
+that a chip sees are listed below. Release 2.2's figures come from its layout
+of run r59 (final DEF with SHA-256 ea7b43a8...) and the hand-off views built
+from it, and release 2.3's from the layout of run r68 (final DEF with SHA-256
+aa22ef3b...) and its hand-off views, unless a row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -2031,27 +2030,27 @@ another source.
      - fec_data[63] at the north end to fec_frame_sync, 1.488 um apart
      - unchanged, the same pins at the same positions in east_pins.txt
    * - APB refusal after rst_n
-     - refused up to the second rising pclk edge after edge 5, performed
-       from the third; after an rst_n pulse shorter than about one pclk
-       period a refused write could still be performed (run r66)
+     - refused up to the second rising pclk edge after edge 5 and performed
+       from the third, and after an rst_n pulse shorter than about one pclk
+       period a refused write could still take effect (run r66)
      - refused up to the fifth rising pclk edge after edge 5, performed from
        the eighth, or the tenth after an rst_n pulse shorter than 30 ns
        (ds_mapper Interface, section 8)
    * - PREADY after presetn
-     - the APB side released two rising pclk edges after presetn rises;
-       after a presetn pulse without a pclk edge the next access could end
-       with the data of the access before it (run r66)
+     - the APB side released two rising pclk edges after presetn rises,
+       and after a presetn pulse without a pclk edge the next access could
+       end with the data of the access before it (run r66)
      - low until the rejoin exchange with the clk_div4 side is over, and
        every access gets its own answer (ds_mapper Interface, section 7)
    * - frame-start word after fec_frame_sync
      - 24 to 41 core cycles, 41 after a CTRL.swap or FRAME_WORDS write
        just before the frame start (run r63)
-     - exactly 40 core cycles at every phase (runs r63 and r67)
+     - exactly 40 core cycles at every phase (runs r63, r67 and r68)
    * - fill_long, seed 1
-     - 963 idle of 6,032 allocated words at NUM_DEST 64, 90 at NUM_DEST 48
-       (run r62)
-     - 600 idle of 6,552 allocated words at NUM_DEST 64, none at NUM_DEST
-       48, on another map (run r67)
+     - 963 idle of 6,032 allocated words at NUM_DEST 64, 90 of 6,032 at
+       NUM_DEST 48 (run r62)
+     - 600 idle of 6,552 allocated words at NUM_DEST 64 (runs r67 and
+       r68), none at NUM_DEST 48 (run r67), on another map
    * - register map
      - registers at 0x000 to 0x018, MAP at 0x400 to 0x7FC, ID
        0x5D4D4010
@@ -2179,16 +2178,16 @@ then, so the FEC encoder sees one fixed latency. A traffic manager with a
 credit-to-beat delay of up to 13 core cycles gets full rate, against 9 in
 release 2.2 (runs r40 and r67).
 
-Clocks. At SS the three core clocks reach their mean register 4.0 ps to
-7.1 ps later than in release 2.2, and their port arrivals move 4.0 ps to
-5.8 ps later, that of pclk 1.1 ps later and that of scan_clk 4.7 ps later.
-The chip's registers that talk to the block must follow them. Insertion to the latest sink rises by up to 7.8 ps (clk_div2), within the
-limits of 350 ps and 420 ps, and the latest sink of clk_core is now queue
-memory bank 2, at 306.2 ps. Skew within clk_core rises to 59.8 ps with its
-memories, within 80 ps. The memory pins differ from the registers that
-drive and capture them by at most 21.8 ps (queue read data to clk_div2),
-against 23.7 ps. In shift mode the insertion of scan_clk rises by 5.7 ps
-and its skew by 10.5 ps.
+Clocks. At SS the three core clocks reach their mean register 4.0 ps to 7.1 ps
+later than in release 2.2, and their port arrivals move 4.0 ps to 5.8 ps
+later, that of pclk 1.1 ps later and that of scan_clk 4.7 ps later. The chip's
+registers that talk to the block must follow them. Insertion to the latest
+sink rises by up to 7.8 ps (clk_div2), within the limits of 350 ps and 420 ps,
+and the latest sink of clk_core is now queue memory bank 2, at 306.2 ps. Skew
+within clk_core rises to 59.8 ps with its memories, within 80 ps. The memory
+pins differ from the registers that drive and capture them by at most 21.8 ps
+(queue read data to clk_div2), against 23.7 ps. In shift mode the insertion of
+scan_clk rises by 5.7 ps and its skew by 10.5 ps.
 
 Power. The power at the workload stays at 56.42 mW. Its classes are listed
 below in mW at TT, from ``make gating-table`` with the power tables of runs
