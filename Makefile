@@ -1296,7 +1296,8 @@ bench-control:
 # rtl/ with faults of the parking condition. With lookahead entry 0 never
 # parked, the second of two destinations that keep lengths while 12 is out
 # of the map gets no early release (+held_pair). With queue position 0
-# misread in entry 5's test, a length held there at a preload is parked and
+# misread in entry 5's test, the length that 24 holds in entry 5 is parked
+# when a cut walk restarts with 24 alone at that position, and its slot is
 # released a second time (+held_restart). Each copy is made again on every
 # run.
 BENCH_BAD_DIR := $(BUILD_DIR)/bench_bad
