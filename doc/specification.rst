@@ -2147,7 +2147,7 @@ on a bad input. make signoff runs the targets listed below.
    * - test-slot-loop
      - the single run with the model's slot-loop bound lowered to 0, in
        the cycle-based simulator
-     - the slot loop fails at each placement and at both delays
+     - the slot loop fails at the middle and end placements at both delays
    * - test-bench-id
      - the workload and apb runs with the model's metal revision set to
        0xF, and the apb run on a copy of rtl/ whose ID writes end without
@@ -2166,14 +2166,17 @@ length in entry 0 and destination 24's in entry 5. That placement was seen
 only in a trace of the scheduler's internal signals, which the bench does
 not read.
 
-On release 2.0 the sign-off command's draw catches 28 of 30 mutants over
+On release 2.3 the sign-off command's draw catches 27 of 30 mutants over
 all modules and 19 of 20 in control logic, at the bars of 26 and 14 (run
-r48). Mutants 28 and 24, which survived the bench of runs r39 and r41, are
-caught by the single run (run r47). Three survive: 7 and 23 in the
-scheduler, which are proved unable to change an output from reset, and 92
-in the APB registers, which has neither a case nor a proof. The five
-survivors of the first landing are listed below with the rule that each
-breaks, if any, and the case or proof that holds it.
+r69, whose bench still held the swap request's held restart). Four survive
+there: 7 and 26 in the scheduler, which are proved unable to change an
+output from reset, 24, which the single run's reworked held restart now
+catches (make test-bench-restart), and 92 in the APB registers, which has
+neither a case nor a proof. Mutant 23 of this draw is caught by the
+frame-start run. make mutant-proofs also keeps the proof entry of release
+2.0's survivor 23 (the lookahead search of the current frame), which was not
+run on release 2.3's scheduler. The survivors and the cases that hold them are listed
+below with the rule that each breaks, if any.
 
 .. list-table::
    :header-rows: 1
@@ -2181,21 +2184,23 @@ breaks, if any, and the case or proof that holds it.
 
    * - Mutant
      - Reason and case
-   * - 28, scheduler: lookahead entry 0's held length never parks
-     - Caught by the single run (``+held_pair=1``). With the length of a
-       removed destination stuck in entry 0, the second of two
-       destinations with kept lengths gets no early release and holds 3
-       frame slots after its first 8-word allocation, where 4 are
-       expected. The copy without parking in any entry, which make
-       test-held-swap-alone uses, is a stronger fault and fails the single
-       run's fill as well.
-   * - 24, scheduler: destination bit 2 of queue position 0 held at 1 in
-       the parking test of lookahead entry 5
-     - Caught by the single run (``+held_restart=1``). A swap request's
-       preload leaves destination 24 alone at queue position 0 for one
-       cycle with its kept length in entry 5. The mutant parks it there, so
-       the length is read and its slot released a second time, and 24
-       holds 5 frame slots, above SLOTS.
+   * - 24, scheduler: destination bit 2 of the entry queue held at 1 in
+       the parking test
+     - Caught by the single run (``+held_restart=1``). The walk is cut while
+       destination 24 is the current allocation with its kept length in
+       lookahead entry 5, and the cut's closing piece restarts the walk with
+       a page that starts with 24, which leaves 24 alone at queue position 0
+       for one cycle. The mutant parks it there, so the length is read and
+       its slot released a second time, and 24 holds 5 frame slots, above
+       SLOTS. A restart by a swap request no longer passes queue position 0,
+       because it loads entry 0 straight into the current allocation
+       (section 10.7).
+   * - 26, scheduler: the constant of hold_cover_next's comparison, 4 read
+       as 6
+     - Proved (make mutant-proofs), not counted by the command. hold_cover
+       is loaded with 31 at each frame start and falls by 4 to 3 and then 0,
+       so it never holds 5 or 6, and the comparison with 6 gives the same
+       next value.
    * - 7, scheduler context: a context write wins over the reset of entry
        37
      - Proved (make mutant-proofs), not counted by the command. A context
@@ -2204,21 +2209,12 @@ breaks, if any, and the case or proof that holds it.
        the entry. The proof covers every reset sequence of that kind (run
        r47). Run r20 proved the same fault on another entry of release
        1.1's context array.
-   * - 23, scheduler: lookahead entry 5 never found by the current-frame
-       search
-     - Proved (make mutant-proofs), not counted by the command. That search
-       fills the current frame-length register only when the register is
-       empty while the length already stands in the lookahead. A length in
-       the lookahead is found by the next allocation's search when its
-       allocation loads, and one that returns later is taken from the
-       read's return. No case tried reached the searched path, and the
-       proof shows that no input sequence from reset can make it change a
-       scheduler output (run r47).
    * - 92, APB registers: the command address is reloaded from the held
        access in every cycle without a take
-     - Only the address is reloaded. It changes only after presetn has
-       dropped the request, so the redirected read is never answered, and
-       a read has no side effect. The remaining pclk phase window of about
+     - Only the address is reloaded. The held access changes only when a
+       request is raised, and after presetn no request is raised until the
+       register side holds no command (section 4.8), so the reloaded address
+       is that of the command in progress. The remaining pclk phase window of about
        0.1 ns (run r14) was not swept. The apb and reset_apb runs pass on
        the mutant. The equivalence checker finds a difference on the APB
        registers alone, but its trace needs one-cycle reset pulses, map_busy
@@ -2509,7 +2505,7 @@ layout and writes the changed layout to a folder of its own
 The stage starts only from the released layout. The final DEF must have the
 sha256 recorded in eco/base_layout.sha256, and the database must write that
 same DEF again. The hash recorded is that of release 2.3's layout,
-aa22ef3b..., the layout of the recorded sign-off run r68. Every cell, pin
+c92cdbe8..., the layout of the recorded sign-off run r69. Every cell, pin
 and net that the list names is
 looked up before the first change is made, so a faulty list changes nothing.
 The base flow keeps spare cells, revision ties and their tie nets from
