@@ -77,3 +77,8 @@ pin check PASS (263 pins and the outline equal to release 2.1's), spare
 report PASS (1.12 %, ties within 0.46 um), 43,056 placed instances without
 fill, hand-off read-back PASS (func equal to sign-off, shift hold 1.5 to
 4.9 ps below), SLVT share 0 %, gating table and entry power PASS (1.503 mW).
+
+This layout is not the release. Release 2.3 is a new base of every mask
+layer, and ID still read base revision 1, as on release 2.2, so the base
+revision was raised to 2 after this run (commit 37f9e5c), and run r69
+records the layout of that netlist.
