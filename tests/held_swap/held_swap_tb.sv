@@ -731,14 +731,19 @@ module held_swap_tb;
   //   neighbourQ  12 leaves the stages after its allocation at the frame
   //               start while 8, equal to 12 but for bit 2, is at queue
   //               position Q
-  //   only0       16 waits as entry 0 with a kept length, and a FRAME_WORDS
-  //               write makes the scheduler preload it again, so that for
-  //               one cycle queue position 0 is its only stage
+  //   only0       16 waits as entry 0 with a kept length behind a 192-byte
+  //               frame, and page A, whose second entry of 16 keeps it in
+  //               the next stage, is cut once with no swap pending. The
+  //               closing piece loads 16 into queue position 0, its only
+  //               stage until the next stage takes it. The long first frame
+  //               is not done after two 8-word allocations, so the length
+  //               is still kept when the swap to P removes 16
   //   only2       16 keeps its length as entry 0 and is at queue position 2,
   //               and in no view, behind 14 until the cut
   // Bit 2 of 16 is clear, and page P does not have it.
-  localparam int ENTRY_HELD = 13;
-  localparam int ONLY_DEST  = 16;
+  localparam int ENTRY_HELD       = 13;
+  localparam int ONLY_DEST        = 16;
+  localparam int ONLY_FIRST_BYTES = 192;
 
   string cut_variant = "";
   int    cut_number  = 0;
@@ -799,11 +804,15 @@ module held_swap_tb;
     if (stage == "only") begin
       map_add(ONLY_DEST, 8);
       map_add(14, 1900);
+      if (cut_number == 0) begin
+        map_add(ONLY_DEST, 8);
+        map_add(11, 100);
+        return;
+      end
       map_add(15, 8);
       map_add(8, 8);
       map_add(10, 8);
-      if (cut_number == 2)
-        map_add(ONLY_DEST, 8);
+      map_add(ONLY_DEST, 8);
       map_add(11, 100);
       return;
     end
@@ -824,7 +833,7 @@ module held_swap_tb;
   assign scheduler_preloaded = dut.u_scheduler.cur_valid & dut.u_scheduler.cur_waiting;
 
   // dest waits at the front of page A with a kept length.
-  task automatic cut_preload(int dest, int first_bytes, bit repeat_preload);
+  task automatic cut_preload(int dest, int first_bytes);
     bit seen;
     request_swap();
     while (!(scheduler_preloaded && dut.u_scheduler.cur_dest == 6'(dest)) && !sync_near(100))
@@ -835,8 +844,6 @@ module held_swap_tb;
       release_one(dest, 100, seen);
     if (!seen)
       $display("note cycle %0d: destination %0d has no released length before page A", model.cycle, dest);
-    if (repeat_preload)
-      apb_access(1, 12'h004, CUT_FRAME_WORDS + 4);
     wait_swapped();
   endtask
 
@@ -900,14 +907,16 @@ module held_swap_tb;
       request_swap();
       cut_stall((stage == "entry") ? cut_number : 0, PERIOD);
     end else if (stage == "entry") begin
-      cut_preload(ENTRY_HELD, 64, 0);
+      cut_preload(ENTRY_HELD, 64);
       request_swap();
       cut_stall(4, 300);
     end else if (stage == "only") begin
-      cut_preload(ONLY_DEST, 64, cut_number == 0);
+      cut_preload(ONLY_DEST, (cut_number == 0) ? ONLY_FIRST_BYTES : 64);
+      if (cut_number == 0)
+        wait_frame_start();
       request_swap();
     end else begin
-      cut_preload(CUT_DEST, 64, 0);
+      cut_preload(CUT_DEST, 64);
       request_swap();
     end
     wait_swapped();
