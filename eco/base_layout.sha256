@@ -1,1 +1,1 @@
-aa22ef3be9659ba9a31675a6c775ec2dbdf2c8392295d86cbe5380ec030973cd  build/final/ds_mapper.def
+c92cdbe8bf73755d31090b5e197436084cfa758df8b0a4fc94f71eec847541fe  build/final/ds_mapper.def

@@ -25,16 +25,16 @@ ds_mapper,bench_sync_meet_swap_phase0_max,40
 ds_mapper,bench_sync_meet_swap_phase1_max,40
 ds_mapper,bench_sync_meet_swap_phase2_max,40
 ds_mapper,bench_sync_meet_swap_phase3_max,40
-ds_mapper,cell_area_um2,6540.44
+ds_mapper,cell_area_um2,6558.05
 ds_mapper,core_area_um2,27929.2
 ds_mapper,die_area_um2,29405.4
 ds_mapper,excepted_endpoints,198
 ds_mapper,exceptions,18
-ds_mapper,hold_slack_ns,0.01136
+ds_mapper,hold_slack_ns,0.013362
 ds_mapper,max_delays_ns,14.7059
 ds_mapper,period_ns,0.941176
-ds_mapper,power_mw,56.4186
-ds_mapper,setup_slack_ns,0.086726
-ds_mapper,synth_cells,33784
+ds_mapper,power_mw,56.3022
+ds_mapper,setup_slack_ns,0.095684
+ds_mapper,synth_cells,33728
 ds_mapper,timed_endpoints,42675
-ds_mapper,wire_length_um,309781
+ds_mapper,wire_length_um,310035
