@@ -738,3 +738,14 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,141.6
      - r68_record_signoff.rst
+   * - r69
+     - 7cdd894
+     - whole sign-off run of release 2.3 with base revision 2, recorded
+       (SIGNOFF PASS)
+     - +95.7
+     - 0
+     - +13.4 (both modes)
+     - 3
+     - 0
+     - 16,159.2
+     - r69_record_signoff.rst
