@@ -20,13 +20,14 @@ handshake now holds after rst_n and presetn pulses of any width (ds_mapper
 Interface, sections 7 and 8, and ds_mapper Specification, section 4.8), and
 the frame-start word leaves exactly 40 core cycles after fec_frame_sync, also
 after a late CTRL.swap or FRAME_WORDS write (ds_mapper Specification, sections
-8.3 and 10.7). The block is laid out again with every pin fixed at its release
+8.3 and 10.7). ID reads 0x5D4D4020, with the base revision raised from 1 to
+2 (ds_mapper Interface, section 6.4). The block is laid out again with every pin fixed at its release
 2.1 position and every spare group at the site that it has in release 2.2
 (flow/spare_sites.tsv). The figures come from the routed layout that the whole
-sign-off run r68 judged (final DEF with SHA-256 aa22ef3b...), and from the
+sign-off run r69 judged (final DEF with SHA-256 c92cdbe8...), and from the
 views that ``make handoff`` writes from that layout. ``make signoff`` from a
-clean checkout of the release commit is run r69, and the release bars on that
-build are run r70 (section 9). The release commit is RELEASE_COMMIT. Each
+clean checkout of the release commit is run r70, and the release bars on that
+build are run r71 (section 9). The release commit is RELEASE_COMMIT. Each
 figure names the run or report that gave it. Section 14 lists what changed
 against release 2.2, section 13 what release 2.2 changed against release 2.1,
 and section 12 what release 2.1 changed against release 2.0.
@@ -88,7 +89,7 @@ each gate as the enable of its registers.
 
 ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
 platform's via resistances, as sign-off extracts it. For release 2.3's
-layout it equals the SS, TT and FF parasitics of sign-off run r68 line for
+layout it equals the SS, TT and FF parasitics of sign-off run r69 line for
 line below the header. The kit's
 extraction rules have one corner, so the one file serves SS, TT and FF.
 
@@ -207,9 +208,9 @@ comparison with sign-off bears only on the shift hold slack and on the
 functional mode.
 
 The read-back of the views of release 2.3's layout is listed below beside the
-sign-off of that layout, in ps (run r68). In functional mode it equals the
-sign-off. In shift mode the hold slack lies 1.5 ps to 4.9 ps below the
-sign-off, and the setup slack 201.3 ps to 492.6 ps below it, because the
+sign-off of that layout, in ps (run r69). In functional mode it equals the
+sign-off. In shift mode the hold slack lies 3.0 ps to 7.2 ps below the
+sign-off, and the setup slack 174.1 ps to 413.4 ps below it, because the
 read-back also times scan_en at the test enables of the inferred gates. A
 shift path between two divider gate clocks, or between a divider gate clock
 and scan_clk, gets no credit for the clock path that both share ahead of the
@@ -227,53 +228,53 @@ gates, because the source latencies stand in for that path.
      - Hold, sign-off
    * - func
      - SS
-     - +86.7
-     - +86.7
-     - +40.1
-     - +40.1
+     - +95.7
+     - +95.7
+     - +41.2
+     - +41.2
    * - func
      - TT
-     - +154.8
-     - +154.8
-     - +24.3
-     - +24.3
+     - +163.8
+     - +163.8
+     - +24.0
+     - +24.0
    * - func
      - FF
-     - +190.8
-     - +190.8
-     - +11.4
-     - +11.4
+     - +197.1
+     - +197.1
+     - +13.4
+     - +13.4
    * - shift
      - SS
-     - +3776.4
-     - +4269.0
-     - +31.5
-     - +34.8
+     - +3820.7
+     - +4234.1
+     - +21.0
+     - +28.2
    * - shift
      - TT
-     - +4091.6
-     - +4395.3
-     - +19.4
-     - +24.3
+     - +4112.4
+     - +4369.4
+     - +20.6
+     - +24.0
    * - shift
      - FF
-     - +4262.3
-     - +4463.6
-     - +9.9
-     - +11.4
+     - +4272.0
+     - +4446.1
+     - +10.4
+     - +13.4
 
 The abstract read back as 150.012 um by 196.020 um with 263 pins, 68 of them
 on the east edge, and ``make pin-check`` finds every pin and the outline equal
-to release 2.1's pin table (section 3). ds_mapper.v holds 38,909 cells,
-counted as instances of kit cells and macros, and ds_mapper_pg.v 76,399 fill,
-decap and tap cells more (run r68's layout).
+to release 2.1's pin table (section 3). ds_mapper.v holds 39,120 cells,
+counted as instances of kit cells and macros, and ds_mapper_pg.v 75,410 fill,
+decap and tap cells more (run r69's layout).
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for release 2.3's routed layout (run r68). Every pin has the name,
+them for release 2.3's routed layout (run r69). Every pin has the name,
 order and position that release 2.2's file gives (run r59). The order is
 that of releases 1.1 and 2.0, and neighbouring pins are 1.488 um apart
 (section 12).
@@ -500,7 +501,7 @@ that of releases 1.1 and 2.0, and neighbouring pins are 1.488 um apart
 The outline is a rectangle with its long sides east and west. Its sizes are
 listed below, from the floorplan's outline report. The DEF of the routed
 layout gives the same die, and sign-off gives the same die and core areas
-(run r68). They are release 2.1's, which the flow's settings keep.
+(run r69). They are release 2.1's, which the flow's settings keep.
 
 .. list-table::
    :header-rows: 1
@@ -517,13 +518,13 @@ layout gives the same die, and sign-off gives the same die and core areas
      - 2.16 um on each side
 
 The signal pins lie on three edges as listed below, with counts from the
-routed DEF of run r68. Each pin is a shape of 0.084 um by 0.024 um at the die
+routed DEF of run r69. Each pin is a shape of 0.084 um by 0.024 um at the die
 edge. No pin lies on the south edge, where the queue memories sit. The
 floorplan places every pin at its layer, shape and position in release
 2.1's routed layout, from a pin table taken from that layout
 (flow/pins_release_2_1.tsv). ``make pin-check`` compares the pins and the
 outline of the hand-off abstract, and the die and core of the final DEF,
-with that table. On run r68's layout all 263 pins and the outline equal
+with that table. On run r69's layout all 263 pins and the outline equal
 release 2.1's.
 
 .. list-table::
@@ -570,13 +571,13 @@ gated netlist's 5,318.4 um2 of cells and 9,480.2 um2 of macros (53.0%, from
 the floorplan's outline report of run r54's layout). The outline was fixed in
 the flow's settings when clock gating was turned on, and is 7.83 um lower
 than release 2.0's. Releases 2.2 and 2.3 keep it. Release 2.3's netlist has
-5,512.7 um2 of cells and starts at 53.7% (floorplan's outline report of run
-r68's layout), within the 53% +- 1% that the floorplan accepts. Release
+5,515.6 um2 of cells and starts at 53.7% (floorplan's outline report of run
+r69's layout), within the 53% +- 1% that the floorplan accepts. Release
 2.0's outline, which the same rule gave for its 5,907.6 um2 of cells without
 gates (52.9%, run r39), would start the gated netlist at 50.9%, outside that
 range. The
 block's sign-off goal of a die area of at most 29,410 um2 holds this outline,
-and the die of 29,405 um2 meets it (runs r54, r59 and r68).
+and the die of 29,405 um2 meets it (runs r54, r59 and r69).
 
 
 3.2 Eight instances
@@ -616,7 +617,7 @@ channel widths, which the chip's global route must confirm.
 The block has one supply net, VDD, and one ground net, VSS. Both come out as
 straps on M8 and M9, which are the supply pins of the abstract and the
 landing points of the chip grid. The straps are listed below, from the
-abstract that ``make handoff`` writes from run r68's layout. They are
+abstract that ``make handoff`` writes from run r69's layout. They are
 release 2.1's straps, unchanged. Positions are lower left edges.
 
 .. list-table::
@@ -655,18 +656,18 @@ must budget the drop of its own grid to these straps on top of the block's
    * - IR-drop limit of the block, each rail
      - 3% of VDD
      - limit
-   * - block's own static drop, fed over all its M9 straps, worst rail (VDD)
-     - 1.48%
-     - r68
+   * - block's own static drop, fed over all its M9 straps, worst rail (VSS)
+     - 1.10%
+     - r69
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 56.42 mW
-     - r68
+     - 56.30 mW
+     - r69
 
-The drop on VSS is 1.41% (run r68). Both rails drop most at one buffer at
-the south edge of the core (x = 68.1 um), in the channel between queue
+The drop on VDD is 1.03% (run r69). Both rails drop most at one buffer at
+the south edge of the core (x = 68.5 um), in the channel between queue
 memory banks 1 and 4.
 
 The power is that of the sign-off command's power check at TT, with the
@@ -685,7 +686,7 @@ rate, although their D pins are tied.
 The chip provides the three clocks listed below. clk_div2 and clk_div4 are
 made inside the block from clk_core by clock gates, and are defined as
 generated clocks at the gates' outputs, as listed in the second table with
-the gate cells of run r68's layout.
+the gate cells of run r69's layout.
 
 .. list-table::
    :header-rows: 1
@@ -716,18 +717,18 @@ the gate cells of run r68's layout.
      - Defined at
      - Edges of clk_core
    * - clk_div2
-     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx3_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx5_ASAP7_75t_L)
      - 1, 2, 5: every second rising edge
    * - clk_div4
-     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx4_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 306 ps of insertion delay at SS from its clock port to
-the latest sink of the synchronous clocks, queue memory bank 2 on clk_core,
-and 283.3 ps to 285.7 ps to their mean register. The figures are listed
-below, from ``make clock-report`` on release 2.3's routed layout, one mode
-and corner a session, with parasitics extracted from the routed wires (run
-r68's layout).
+The block adds about 281 ps of insertion delay at SS from its clock port to
+the latest sink of the synchronous clocks, queue memory banks 2 and 5 on
+clk_core, and 260.7 ps to 265.0 ps to their mean register. The figures are
+listed below, from ``make clock-report`` on release 2.3's routed layout, one
+mode and corner a session, with parasitics extracted from the routed wires
+(run r69's layout).
 The latest sink is taken over the registers and the memories of each clock,
 and the registers behind the inferred clock gates of section 5.1 are counted
 with the others.
@@ -746,47 +747,51 @@ with the others.
      - FF latest (ps)
    * - clk_core
      - 1906
-     - 285.1
-     - 306.2
-     - 211.0
-     - 225.6
-     - 169.3
-     - 180.3
+     - 265.0
+     - 281.4
+     - 194.6
+     - 207.1
+     - 155.4
+     - 166.0
    * - clk_div2
      - 3903
-     - 285.7
-     - 293.6
-     - 207.5
-     - 212.0
-     - 163.3
-     - 167.3
+     - 261.4
+     - 268.7
+     - 191.6
+     - 197.5
+     - 152.6
+     - 158.0
    * - clk_div4
      - 3919
-     - 283.3
-     - 290.0
-     - 207.1
-     - 212.8
-     - 164.3
-     - 170.0
+     - 260.7
+     - 268.5
+     - 191.9
+     - 198.9
+     - 153.3
+     - 160.1
    * - pclk
      - 84
-     - 286.4
-     - 289.2
-     - 197.9
-     - 200.2
-     - 149.0
-     - 150.9
+     - 293.0
+     - 295.1
+     - 202.1
+     - 203.5
+     - 152.0
+     - 153.0
 
-The memory clock pins are clocked between 5.5 ps and 21.0 ps after the
-mean register of their clock at SS. Skew within clk_core is 48.6 ps over its
-registers and 59.8 ps with its memories, at SS, against 80 ps.
+At SS the memory clock pins are clocked between 2.7 ps and 16.4 ps after the
+mean register of their clock, except that of map page 1, which is clocked
+29.5 ps before the mean register of clk_div4. At SS the skew within clk_core
+is 39.1 ps over its registers and 43.7 ps with its memories, and the skew
+within clk_div4 is 13.5 ps and 37.3 ps, against 80 ps.
 
 In shift mode scan_clk passes both root muxes and the inferred clock gates,
 and reaches all 9,812 registers and 9 memories. Its figures are listed
-below, from the same report (run r68's layout). Skew is held to 80 ps. The
+below, from the same report (run r69's layout). Skew is held to 80 ps. The
 tree behind the pclk root mux holds 84 registers, and the tree behind the
-core root mux holds the others and the memories. Their mean arrivals differ
-by 5.6 ps at SS and 14.6 ps at FF.
+core root mux holds the others and the memories. The mean arrival behind the
+pclk root mux lies 35.1 ps after that behind the core root mux at SS and
+2.0 ps before it at FF, and the latest sink at SS lies behind the pclk root
+mux.
 
 .. list-table::
    :header-rows: 1
@@ -797,21 +802,21 @@ by 5.6 ps at SS and 14.6 ps at FF.
      - TT (ps)
      - FF (ps)
    * - insertion, latest sink
-     - 335.4
-     - 242.1
-     - 189.5
+     - 346.6
+     - 235.0
+     - 182.9
    * - insertion, earliest sink
-     - 275.6
-     - 199.9
-     - 157.2
+     - 278.8
+     - 199.0
+     - 154.2
    * - mean register arrival
-     - 313.9
-     - 224.4
-     - 174.0
+     - 309.7
+     - 220.3
+     - 170.3
    * - skew, registers and memories
-     - 59.8
-     - 42.2
-     - 32.3
+     - 67.8
+     - 36.0
+     - 28.7
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
@@ -824,7 +829,7 @@ against those of the block.
 Synthesis turns the load enables of the registers into 748 integrated clock
 gates of the kit, without a change of the RTL (ds_mapper Specification,
 section 2.4), and 7,078 registers of the layout lie behind them (``make
-gating-table`` on the power table of run r68). A gate
+gating-table`` on the power table of run r69). A gate
 passes its clock only in the cycles in which its registers load. The
 synchronous resets are terms of the enables, so the gates open in reset and
 the reset sequence of section 7 is unchanged. The divider gates of section 5
@@ -833,11 +838,11 @@ them, and those of pclk behind the pclk root mux.
 
 The clock tree builder hangs each gate on its tree in place of a leaf
 buffer, near the middle of its registers. A gate clocks up to 12 registers,
-10 at the median. In the hand-off netlist of run r68's layout 747 gates
+10 at the median. In the hand-off netlist of run r69's layout 747 gates
 drive their registers directly, and clockgate$_7 drives its registers
 through leaf buffers of its own. Synthesis maps every gate to ICGx2 RVT, and
-the layout resizes them, so that netlist holds them as 15 cell types from
-ICGx1 to ICGx8DC, 699 of them LVT and 49 RVT. The gates are listed by clock
+the layout resizes them, so that netlist holds them as 13 cell types from
+ICGx1 to ICGx8DC, 675 of them LVT and 73 RVT. The gates are listed by clock
 below, as measured on release 2.1's layout (run r54). The arrivals at their
 clock pins were read in a timing session of the clock report's kind, with
 the parasitics of ``make gating-report``, and no make target reports them.
@@ -897,7 +902,7 @@ setup and hold. ``make gating-report`` times these checks on the routed
 layout, one functional session a corner, and fails on a gate without both
 checks or on a slack below 0 ps. Every one of the 748 gates has both checks
 at SS, TT and FF, and the worst slacks are listed below (the report's script
-on run r68's layout).
+on run r69's layout).
 
 .. list-table::
    :header-rows: 1
@@ -908,17 +913,17 @@ on run r68's layout).
      - TT (ps)
      - FF (ps)
    * - setup, worst gate
-     - +233.8
-     - +467.1
-     - +588.9
+     - +292.5
+     - +498.0
+     - +609.0
    * - hold, worst gate
-     - +84.8
-     - +54.7
-     - +40.8
+     - +95.5
+     - +63.2
+     - +47.2
 
-The worst setup check at SS is that of clockgate$_6, enabled from
-u_ingress.read_pointer[1]. The worst hold check at SS is that of
-clockgate$_747, a gate on pclk, on a path from the psel port. The APB input
+The worst setup check at SS is that of clockgate$_7, enabled from
+u_ingress.read_pointer[1]. On run r68's layout the worst hold check at SS
+was that of clockgate$_747, a gate on pclk, on a path from the psel port. The APB input
 budget of section 6 therefore holds at these gates as at the registers.
 
 
@@ -985,7 +990,7 @@ get what remains of each period.
      - scan_clk
 
 The mean arrivals from which sign-off counts the budgets are listed below
-(run r68). The handed-over SDC resolves each budget against the register
+(run r69). The handed-over SDC resolves each budget against the register
 closest to them (section 2.2).
 
 .. list-table::
@@ -999,29 +1004,29 @@ closest to them (section 2.2).
      - FF (ps)
    * - clk_core
      - func
-     - 285.7
-     - 211.7
-     - 170.1
+     - 267.6
+     - 196.8
+     - 157.4
    * - clk_div2
      - func
-     - 285.6
-     - 207.6
-     - 163.6
+     - 263.7
+     - 193.4
+     - 154.2
    * - clk_div4
      - func
-     - 284.2
-     - 208.0
-     - 165.3
+     - 262.4
+     - 193.3
+     - 154.7
    * - pclk
      - func
-     - 285.4
-     - 197.2
-     - 148.5
+     - 292.1
+     - 201.4
+     - 151.5
    * - scan_clk
      - shift
-     - 310.9
-     - 223.0
-     - 173.3
+     - 307.2
+     - 218.8
+     - 169.6
 
 The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output, at every port.
@@ -1131,7 +1136,7 @@ from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
 Specification, section 8.1). scan_en enters through a port buffer of its own
 and drives a buffer tree inside the block, so the chip drives it as one pin,
-whose load is given in the timing models (1.39 fF at TT). It also drives the
+whose load is given in the timing models (1.43 fF at TT). It also drives the
 test enable of each of the 748 clock gates that synthesis infers, and the
 shift files time it there with the budget of the scan inputs (section 2.2).
 
@@ -1140,7 +1145,7 @@ shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
 build/scan_stitch/chains.txt. The lengths in release 2.3's layout (run
-r68) are listed below. The eight chains hold 9,802 scan flops, the 50
+r69) are listed below. The eight chains hold 9,802 scan flops, the 50
 spare flip-flops among them, in an order that the stitch stage takes from
 the placement, so the chip's scan patterns must be generated from release
 2.3's netlist (section 14).
@@ -1170,18 +1175,18 @@ final netlist in the simulator and checks each length against chains.txt.
 Release 2.3 is the current design. Its sign-off rests on the three runs
 below.
 
-* The whole sign-off run on its layout, with ``--record`` at commit 51bf0b7,
+* The whole sign-off run on its layout, with ``--record`` at commit 7cdd894,
   ended SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt,
-  levels, faults and record not applicable (run r68).
+  levels, faults and record not applicable (run r69).
 * ``make signoff`` from a clean checkout of the release commit rebuilds the
   layout and the hand-off views, reads the views back, proves the hand-off
   netlist equal to the RTL, and runs the project's own checks, among them
   the gating report, the pin check, the spare and tie checks and the metal
-  rehearsal, and the sign-off command (run r69).
+  rehearsal, and the sign-off command (run r70).
 * ``signoff run --release`` on that build applies the release bars (run
-  r70).
+  r71).
 
-The four goals of release 2.3 hold (run r68). They are listed below.
+The four goals of release 2.3 hold (run r69). They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1195,7 +1200,7 @@ The four goals of release 2.3 hold (run r68). They are listed below.
      - 29,405 um2
    * - power at the workload, TT
      - at most 58.0 mW
-     - 56.42 mW
+     - 56.30 mW
    * - fill of allocated words in the bench (alloc_fill_pct)
      - at least 100%
      - 100%
@@ -1996,12 +2001,13 @@ release 2.2's netlist.
 
 Release 2.3 keeps release 2.2's function, ports, register map, outline, pins,
 east pin order, spare sites and supply grid. It mends the APB handshake at
-short resets and the frame start after a late change of the map plan, and is
-laid out again with every pin fixed at its release 2.1 position. The changes
+short resets and the frame start after a late change of the map plan, raises
+the base revision in ID from 1 to 2, and is laid out again with every pin
+fixed at its release 2.1 position. The changes
 that a chip sees are listed below. Release 2.2's figures come from its layout
 of run r59 (final DEF with SHA-256 ea7b43a8...) and the hand-off views built
-from it, and release 2.3's from the layout of run r68 (final DEF with SHA-256
-aa22ef3b...) and its hand-off views, unless a row names another source.
+from it, and release 2.3's from the layout of run r69 (final DEF with SHA-256
+c92cdbe8...) and its hand-off views, unless a row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -2045,24 +2051,24 @@ aa22ef3b...) and its hand-off views, unless a row names another source.
    * - frame-start word after fec_frame_sync
      - 24 to 41 core cycles, 41 after a CTRL.swap or FRAME_WORDS write
        just before the frame start (run r63)
-     - exactly 40 core cycles at every phase (runs r63, r67 and r68)
+     - exactly 40 core cycles at every phase (runs r63, r67 and r69)
    * - fill_long, seed 1
      - 963 idle of 6,032 allocated words at NUM_DEST 64, 90 of 6,032 at
        NUM_DEST 48 (run r62)
      - 600 idle of 6,552 allocated words at NUM_DEST 64 (runs r67 and
-       r68), none at NUM_DEST 48 (run r67), on another map
+       r69), none at NUM_DEST 48 (run r67), on another map
    * - register map
      - registers at 0x000 to 0x018, MAP at 0x400 to 0x7FC, ID
        0x5D4D4010
-     - unchanged, ID still 0x5D4D4010 with base revision 1 (ds_mapper
-       Interface, section 6.4)
+     - registers at the same addresses, ID 0x5D4D4020 with base revision 2
+       (ds_mapper Interface, section 6.4)
    * - registers on the clock trees
      - 9,781
      - 9,812 (``make clock-report``)
    * - inferred clock gates
      - 747, 7,071 registers behind them
      - 748, 7,078 registers behind them (``make gating-table`` on the power
-       table of run r68)
+       table of run r69)
    * - scan chains
      - chains 0, 1, 3, 4 and 6 of 1,221 flops, chains 2, 5 and 7 of 1,222
      - chains 0, 1, 2, 4, 5 and 6 of 1,225 flops, chains 3 and 7 of 1,226
@@ -2071,39 +2077,39 @@ aa22ef3b...) and its hand-off views, unless a row names another source.
      - chains 0, 1, 2, 4, 5 and 6
    * - placed instances without fill
      - 41,957
-     - 43,056 (``make count``)
+     - 43,267 (``make count``)
    * - clock-tree buffers
      - 326 (``make gating-table`` on the power table of run r59)
-     - 379 (``make gating-table`` on the power table of run r68)
+     - 313 (``make gating-table`` on the power table of run r69)
    * - power at the workload, TT
      - 56.420 mW
-     - 56.419 mW
+     - 56.302 mW
    * - static IR drop, worst rail
      - 1.15% (VSS)
-     - 1.48% (VDD)
+     - 1.10% (VSS)
    * - scan_en load in the timing models, TT
      - 1.44 fF
-     - 1.39 fF
+     - 1.43 fF
    * - hand-off netlist
      - 37,810 cells, 74,670 fill, decap and tap cells more
-     - 38,909 cells, 76,399 fill, decap and tap cells more
+     - 39,120 cells, 75,410 fill, decap and tap cells more
    * - hand-off constraints
      - six files, scan_en held at the 9,771 scan flops
      - six files, scan_en held at the 9,802 scan flops
    * - read-back against sign-off
      - equal in functional mode, shift hold 1.0 ps to 4.4 ps below, shift
        setup 110.2 ps to 265.6 ps below
-     - equal in functional mode, shift hold 1.5 ps to 4.9 ps below, shift
-       setup 201.3 ps to 492.6 ps below
+     - equal in functional mode, shift hold 3.0 ps to 7.2 ps below, shift
+       setup 174.1 ps to 413.4 ps below
    * - base of the metal-only stage
      - final DEF of run r59, SHA-256 ea7b43a8...
-     - final DEF of run r68, SHA-256 aa22ef3b...
+     - final DEF of run r69, SHA-256 c92cdbe8...
 
 The clock figures of both releases at SS are listed below, in ps.
 Insertion runs to the latest register or memory of each clock, and skew is
 taken over both. They come from ``make clock-report`` on the routed layouts
-of runs r59 and r68. The port arrival is the mean arrival from which sign-off
-counts the port budgets (section 6), from runs r59 and r68.
+of runs r59 and r69. The port arrival is the mean arrival from which sign-off
+counts the port budgets (section 6), from runs r59 and r69.
 
 .. list-table::
    :header-rows: 1
@@ -2118,44 +2124,44 @@ counts the port budgets (section 6), from runs r59 and r68.
      - Port arrival, 2.3
    * - clk_core
      - 302.3
-     - 306.2
+     - 281.4
      - 49.3
-     - 59.8
+     - 43.7
      - 280.9
-     - 285.7
+     - 267.6
    * - clk_div2
      - 285.8
-     - 293.6
+     - 268.7
      - 18.8
-     - 17.8
+     - 16.5
      - 279.8
-     - 285.6
+     - 263.7
    * - clk_div4
      - 290.0
-     - 290.0
+     - 268.5
      - 20.7
-     - 15.4
+     - 37.3
      - 280.2
-     - 284.2
+     - 262.4
    * - pclk
      - 287.4
-     - 289.2
+     - 295.1
      - 4.2
-     - 5.3
+     - 5.6
      - 284.3
-     - 285.4
+     - 292.1
    * - scan_clk, shift
      - 329.7
-     - 335.4
+     - 346.6
      - 49.3
-     - 59.8
+     - 67.8
      - 306.2
-     - 310.9
+     - 307.2
 
 Pins and abstract. ``make pin-check`` compares the name, direction, layer,
 shape and position of every pin of the hand-off abstract, and its size, with
 the pin table of release 2.1's layout, and the die and core of the final DEF
-with the table's outline. On run r68's layout it reports all 263 pins, the
+with the table's outline. On run r69's layout it reports all 263 pins, the
 abstract, the die and the core equal, and passes. Release 2.2's abstract was
 not rebuilt, so ds_mapper.lef was not compared with it byte for byte. Both
 abstracts hold every pin at release 2.1's position, so the chip's pin
@@ -2178,21 +2184,26 @@ then, so the FEC encoder sees one fixed latency. A traffic manager with a
 credit-to-beat delay of up to 13 core cycles gets full rate, against 9 in
 release 2.2 (runs r40 and r67).
 
-Clocks. At SS the three core clocks reach their mean register 4.0 ps to 7.1 ps
-later than in release 2.2, and their port arrivals move 4.0 ps to 5.8 ps
-later, that of pclk 1.1 ps later and that of scan_clk 4.7 ps later. The chip's
-registers that talk to the block must follow them. Insertion to the latest
-sink rises by up to 7.8 ps (clk_div2), within the limits of 350 ps and 420 ps,
-and the latest sink of clk_core is now queue memory bank 2, at 306.2 ps. Skew
-within clk_core rises to 59.8 ps with its memories, within 80 ps. The memory
-pins differ from the registers that drive and capture them by at most 21.8 ps
-(queue read data to clk_div2), against 23.7 ps. In shift mode the insertion of
-scan_clk rises by 5.7 ps and its skew by 10.5 ps.
+Clocks. At SS the port arrivals of the three core clocks move 13.3 ps to
+17.8 ps earlier than in release 2.2, that of pclk 7.8 ps later and that of
+scan_clk 1.0 ps later. The chip's registers that talk to the block must
+follow them. The change of the mean register arrivals against release 2.2
+was last measured on run r68's layout (4.0 ps to 7.1 ps later). Insertion to
+the latest sink falls by 17.1 ps to 21.5 ps on the core clocks and rises by
+7.7 ps on pclk, within the limits of 350 ps and 420 ps, and the latest sinks
+of clk_core are queue memory banks 2 and 5, at 281.4 ps. Skew within
+clk_core falls to 43.7 ps with its memories. Skew within clk_div4 rises to
+37.3 ps, within 80 ps, because map page 1 is clocked 29.5 ps ahead of the
+mean register of that clock. The memory pins differ from the registers that
+drive and capture them by at most 35.8 ps (map page read data to clk_div4),
+against 23.7 ps. In shift mode the insertion of scan_clk rises by 16.9 ps and
+its skew by 18.5 ps, within 80 ps.
 
-Power. The power at the workload stays at 56.42 mW. Its classes are listed
-below in mW at TT, from ``make gating-table`` with the power tables of runs
-r59 and r68. The clock trees hold 53 buffers more and draw 0.049 mW more,
-and the memories 0.042 mW less. The goal of at most 58.0 mW holds.
+Power. The power at the workload falls by 0.118 mW to 56.30 mW. Its classes
+are listed below in mW at TT, from ``make gating-table`` with the power tables
+of runs r59 and r69. The other logic draws 0.066 mW less and the memories
+0.027 mW less. The clock trees hold 13 buffers fewer and draw 0.012 mW less.
+The goal of at most 58.0 mW holds.
 
 .. list-table::
    :header-rows: 1
@@ -2204,49 +2215,49 @@ and the memories 0.042 mW less. The goal of at most 58.0 mW holds.
      - Change
    * - memories, Liberty
      - 22.889
-     - 22.847
-     - -0.042
+     - 22.862
+     - -0.027
    * - memories, stated power
      - 26.400
      - 26.400
      - 0
    * - flip-flops
      - 2.969
-     - 2.981
-     - +0.012
+     - 2.980
+     - +0.011
    * - clock-tree buffers
      - 2.140
-     - 2.189
-     - +0.049
+     - 2.128
+     - -0.012
    * - clock gates, inferred
      - 0.357
-     - 0.349
-     - -0.008
+     - 0.340
+     - -0.017
    * - clock gates, divider
      - 0.015
      - 0.007
      - -0.008
    * - other logic
      - 1.651
-     - 1.645
-     - -0.006
+     - 1.585
+     - -0.066
    * - total
      - 56.420
-     - 56.419
-     - -0.001
+     - 56.302
+     - -0.118
 
 Supply. The strap layers, widths and positions are release 2.2's, as the
-abstract shows. The static drop rises to 1.48% on VDD and 1.41% on VSS,
+abstract shows. The static drop falls to 1.03% on VDD and 1.10% on VSS,
 against 1.07% and 1.15% in release 2.2, within the limit of 3%. Both rails
 drop most at one buffer in the channel between queue memory banks 1 and 4
-(run r68).
+(run r69).
 
 Base layout. The final DEF of release 2.3's layout has the SHA-256
-aa22ef3be9659ba9a31675a6c775ec2dbdf2c8392295d86cbe5380ec030973cd, and that
+c92cdbe8bf73755d31090b5e197436084cfa758df8b0a4fc94f71eec847541fe, and that
 hash is recorded as the base of the metal-only stage in place of release
 2.2's. The stage checks the final DEF against it before it changes anything,
 and stops on any other layout, so a metal-only change starts from exactly
-the layout that run r68 judged and that the hand-off views were made from.
+the layout that run r69 judged and that the hand-off views were made from.
 The metal-only change itself works as section 13 describes.
 
 Scan patterns. The chains grow by three to five stages each. Chains 2 and
