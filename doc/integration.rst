@@ -27,7 +27,8 @@ after a late CTRL.swap or FRAME_WORDS write (ds_mapper Specification, sections
 sign-off run r69 judged (final DEF with SHA-256 c92cdbe8...), and from the
 views that ``make handoff`` writes from that layout. ``make signoff`` from a
 clean checkout of the release commit is run r70, and the release bars on that
-build are run r71 (section 9). The release commit is RELEASE_COMMIT. Each
+build are run r71 (section 9). The release commit is the first
+commit whose README states release 2.3 as signed off. Each
 figure names the run or report that gave it. Section 14 lists what changed
 against release 2.2, section 13 what release 2.2 changed against release 2.1,
 and section 12 what release 2.1 changed against release 2.0.

@@ -2603,9 +2603,11 @@ is needed.
    * - u_ao32_0
      - the product or the old next value, into D of response_data[3]
 
-The figures of the rehearsal on the layout of run r59 (final DEF
-ea7b43a8...) are given below, from make rehearsal on that layout. make
-signoff repeats it at the release commit (run r60).
+The figures of the metal-only stage in the rehearsal on the layout of run
+r69 (final DEF c92cdbe8...) are given below, from make rehearsal on that
+layout. The rehearsal's sign-off checks, clock report and worst slacks are
+those of make signoff at the release commit (run r70), and its record gives
+them.
 
 .. list-table::
    :header-rows: 1
@@ -2616,7 +2618,7 @@ signoff repeats it at the release commit (run r60).
    * - changes applied
      - 69 (4 tie, 14 net, 51 connect)
    * - cells compared with the base
-     - 112,480, 70,523 of them fill, none added, moved or changed
+     - 114,530, 71,263 of them fill, none added, moved or changed
    * - kept cells and nets released and kept again
      - 22 cells, 9 nets
    * - touched nets rerouted
@@ -2626,47 +2628,6 @@ signoff repeats it at the release commit (run r60).
    * - spare output nets removed
      - 14
    * - untouched nets with other wires
-     - 0 of 39,277
-   * - sign-off checks
-     - 14 passed (rtl, equiv, structure, bench, gatesim, frozen and the
-       timing group), none failed
-   * - clock report of the changed layout
-     - passes in both modes at SS, TT and FF, with the base's figures
-
-The worst slacks of the changed layout are given below in ps. They equal
-the base's but for shift hold at SS and shift setup at FF, which differ by
-less than 0.6 ps. The two new endpoints keep large margins, so
-no spare buffer is connected for hold.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 30 30
-
-   * - Mode
-     - Corner
-     - Worst setup
-     - Worst hold
-   * - func
-     - SS
-     - 98.9
-     - 43.2
-   * - func
-     - TT
-     - 163.1
-     - 25.9
-   * - func
-     - FF
-     - 197.3
-     - 13.3
-   * - shift
-     - SS
-     - 4,123.5
-     - 35.2
-   * - shift
-     - TT
-     - 4,302.6
-     - 25.9
-   * - shift
-     - FF
-     - 4,401.2
-     - 13.3
+     - 0 of 40,600
+   * - sign-off checks to pass
+     - rtl, equiv, structure, bench, gatesim, frozen and the timing group

@@ -1,6 +1,6 @@
-=====================================================================
+==========================================================================
 Run r65: short-queue padding against runs of short descriptors (not taken)
-=====================================================================
+==========================================================================
 
 The padding was tried on a branch of its own and is not in the design. It
 kept the output queue from running empty in every run below, but it needs
