@@ -27,8 +27,7 @@ after a late CTRL.swap or FRAME_WORDS write (ds_mapper Specification, sections
 sign-off run r69 judged (final DEF with SHA-256 c92cdbe8...), and from the
 views that ``make handoff`` writes from that layout. ``make signoff`` from a
 clean checkout of the release commit is run r70, and the release bars on that
-build are run r71 (section 9). The release commit is the first
-commit whose README states release 2.3 as signed off. Each
+build are run r71 (section 9). The release commit is bbb6bd5. Each
 figure names the run or report that gave it. Section 14 lists what changed
 against release 2.2, section 13 what release 2.2 changed against release 2.1,
 and section 12 what release 2.1 changed against release 2.0.
@@ -1183,9 +1182,11 @@ below.
   layout and the hand-off views, reads the views back, proves the hand-off
   netlist equal to the RTL, and runs the project's own checks, among them
   the gating report, the pin check, the spare and tie checks and the metal
-  rehearsal, and the sign-off command (run r70).
-* ``signoff run --release`` on that build applies the release bars (run
-  r71).
+  rehearsal, and the sign-off command. At the release commit bbb6bd5 it
+  ended SIGNOFF PASS with 29 checks passed and the record judged, and all
+  44 own steps passed (run r70).
+* ``signoff run --release`` on that build ended SIGNOFF PASS with 29 checks
+  passed (run r71).
 
 The four goals of release 2.3 hold (run r69). They are listed below.
 

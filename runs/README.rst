@@ -749,3 +749,25 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,159.2
      - r69_record_signoff.rst
+   * - r70
+     - bbb6bd5
+     - make signoff of release 2.3 at the release commit from a clean
+       checkout, record judged (SIGNOFF PASS, 44 own steps passing, the
+       rehearsal among them)
+     - +95.7
+     - 0
+     - +13.4 (both modes)
+     - 3
+     - 0
+     - 16,159.2
+     - r70_release_signoff.rst
+   * - r71
+     - bbb6bd5
+     - release bars on the r70 build (SIGNOFF PASS)
+     - +95.7
+     - 0
+     - +13.4 (both modes)
+     - 3
+     - 0
+     - 16,159.2
+     - r71_release.rst
