@@ -1152,9 +1152,24 @@ test-vt-share:
 # Every bench run at bench seeds 1 to BENCH_SEEDS, in Verilator. Outside CI.
 BENCH_SEEDS ?= 20
 
-.PHONY: bench-seeds
+.PHONY: bench-seeds test-bench-seeds
+# A run may fail only at a seed that tests/bench_seed_misses.txt lists.
+BENCH_SEED_MISSES := tests/bench_seed_misses.txt
+BENCH_SEEDS_DIR   := $(BUILD_DIR)/bench_seeds
+
 bench-seeds:
-	@scripts/run_bench.sh --verilator-only --design --seeds $(BENCH_SEEDS)
+	@scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEED_MISSES) $(BENCH_SEEDS_DIR)
+
+# The same runs judged against an empty list must fail on the listed misses.
+test-bench-seeds:
+	@test -s $(BENCH_SEEDS_DIR)/runs.log || { echo "FAIL test-bench-seeds: run make bench-seeds first"; exit 1; }
+	@printf '# no misses\n' > $(BENCH_SEEDS_DIR)/no_misses.txt
+	@if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_DIR)/no_misses.txt $(BENCH_SEEDS_DIR) $(BENCH_SEEDS_DIR)/runs.log \
+	        > $(BENCH_SEEDS_DIR)/no_misses.log 2>&1; then \
+	    echo "FAIL test-bench-seeds: the runs passed against an empty list"; exit 1; fi
+	@grep -q '^FAIL bench-seeds: test=.* fails and is not listed$$' $(BENCH_SEEDS_DIR)/no_misses.log || \
+	    { echo "FAIL test-bench-seeds: no unlisted failure named"; exit 1; }
+	@echo "PASS test-bench-seeds: $$(grep -c 'is not listed' $(BENCH_SEEDS_DIR)/no_misses.log) failing runs named against an empty list"
 
 # ----------------------------------------------------------------------------
 # Held lookahead entries after a swap
@@ -1228,7 +1243,7 @@ held-swap-front:
 	@scripts/held_swap.sh --rtl $(HELD_RTL) --out $(HELD_DIR)/front --scenarios cascade --plusargs '+spacer=0'
 
 
-# A lone destination of 64-byte frames at a credit-to-beat delay of 9 cycles
+# A lone destination of 64-byte frames at a credit-to-beat delay of 13 cycles
 # right after two destinations left with released lengths must fill every
 # word at every phase. With parking turned off the two held entries block
 # early release, and each run must fail on fill at the pins.
@@ -1281,7 +1296,8 @@ bench-control:
 # rtl/ with faults of the parking condition. With lookahead entry 0 never
 # parked, the second of two destinations that keep lengths while 12 is out
 # of the map gets no early release (+held_pair). With queue position 0
-# misread in entry 5's test, a length held there at a preload is parked and
+# misread in entry 5's test, the length that 24 holds in entry 5 is parked
+# when a cut walk restarts with 24 alone at that position, and its slot is
 # released a second time (+held_restart). Each copy is made again on every
 # run.
 BENCH_BAD_DIR := $(BUILD_DIR)/bench_bad
@@ -1319,8 +1335,10 @@ test-bench-restart:
 	$(call bench_bad,restart,tests/cases/parking_position0.sed,$(RESTART_ERROR))
 
 # With the model's slot loop bound at zero, the single run's slot loop must
-# fail at each placement of destination 5 (allocation 0, 1 and 2 of the map)
-# and at both delays.
+# fail where destination 5 stands in the middle and at the end of the map
+# (allocations 1 and 2), at both delays. At the head of the map it loses no
+# word behind the held frame-start word (Interface 3.2), so a bound of 0
+# holds there.
 SLOT_LOOP_DIR := $(BUILD_DIR)/slot_loop_zero
 
 test-slot-loop:
@@ -1335,11 +1353,62 @@ test-slot-loop:
 	        --plusargs '+slot_loop=1 +errors_shown=400' single > $(SLOT_LOOP_DIR)/runs.log 2>&1; then \
 	    echo "FAIL test-slot-loop: the slot loop passed with a bound of 0"; exit 1; fi
 	@log=$(SLOT_LOOP_DIR)/runs/verilator_test=single.log; \
-	    for allocation in 0 1 2; do for delay in 1 2; do \
+	    for allocation in 1 2; do for delay in 1 2; do \
 	        grep -qE "ERROR .*slot loop: [0-9]+ idle words in frame [0-9]+ allocation $$allocation \(destination 5, 1200 words, 64-byte frames, credit-to-beat delay $$delay\)" $$log || \
 	        { echo "FAIL test-slot-loop: no failure at allocation $$allocation, delay $$delay"; exit 1; }; \
 	    done; done
-	@echo "PASS test-slot-loop: every placement and delay failed with a bound of 0"
+	@echo "PASS test-slot-loop: the middle and end placements failed at both delays with a bound of 0"
+
+# ----------------------------------------------------------------------------
+# 48-destination build
+# ----------------------------------------------------------------------------
+# The bench passes no parameter to the block, so the build takes a copy of the
+# RTL top whose NUM_DEST default is 48, and the bench's own NUM_DEST from the
+# file list.
+DEST48_DIR   := $(BUILD_DIR)/dest48
+DEST48_FILES := $(DEST48_DIR)/bench.f
+
+.PHONY: bench-dest48 fill-long test-fill-long
+
+$(DEST48_FILES): rtl/ds_mapper.sv $(RTL_LIST) tb/bench.f FORCE
+	@mkdir -p $(DEST48_DIR)
+	@sed -e 's/^\(  parameter int NUM_DEST = \)64$$/\148/' rtl/ds_mapper.sv > $(DEST48_DIR)/ds_mapper.sv
+	@grep -q '^  parameter int NUM_DEST = 48$$' $(DEST48_DIR)/ds_mapper.sv || \
+	    { echo "FAIL dest48: no NUM_DEST default of 64 in rtl/ds_mapper.sv"; exit 1; }
+	@{ echo '-GNUM_DEST=48'; \
+	   grep -v '^rtl/ds_mapper.sv$$' tb/bench.f | grep -v '^-f rtl/files.f$$'; \
+	   grep -v '^rtl/ds_mapper.sv$$' $(RTL_LIST); \
+	   echo '$(abspath $(DEST48_DIR))/ds_mapper.sv'; } > $@.new
+	@grep -q '^-f rtl/files.f$$' tb/bench.f || { echo "FAIL dest48: tb/bench.f does not list rtl/files.f"; exit 1; }
+	@mv $@.new $@
+
+# The design list at NUM_DEST 48 in both simulators
+bench-dest48: $(DEST48_FILES)
+	@scripts/run_bench.sh --design --files $(DEST48_FILES) --out $(DEST48_DIR)/runs
+
+# ----------------------------------------------------------------------------
+# Fill with long allocations
+# ----------------------------------------------------------------------------
+# The fill_long run at NUM_DEST 64 and 48, in both simulators. With every
+# allocation held to being filled whole, the run must fail on an idle word.
+FILL_LONG_DIR   := $(BUILD_DIR)/fill_long
+FILL_LONG_ERROR := fill_long: idle word at offset
+
+fill-long: $(DEST48_FILES)
+	@scripts/run_bench.sh --design --out $(FILL_LONG_DIR)/dest64 fill_long
+	@scripts/run_bench.sh --design --files $(DEST48_FILES) --out $(FILL_LONG_DIR)/dest48 fill_long
+
+test-fill-long:
+	@rm -rf $(FILL_LONG_DIR)/whole
+	@mkdir -p $(FILL_LONG_DIR)/whole
+	@if scripts/run_bench.sh --verilator-only --design --out $(FILL_LONG_DIR)/whole --plusargs '+filled_whole=1' \
+	        fill_long > $(FILL_LONG_DIR)/whole.log 2>&1; then \
+	    echo "FAIL test-fill-long: the run passed with every allocation held to being filled whole"; exit 1; fi
+	@log=$(FILL_LONG_DIR)/whole/verilator_test=fill_long.log; \
+	    grep -q 'ERROR .*$(FILL_LONG_ERROR)' $$log || \
+	    { echo "FAIL test-fill-long: no failure on an idle word in $$log"; tail -3 $(FILL_LONG_DIR)/whole.log; exit 1; }; \
+	    echo "$$(grep -m 1 'BENCH FAIL' $$log), the first: $$(grep -m 1 'ERROR .*$(FILL_LONG_ERROR)' $$log)"
+	@echo "PASS test-fill-long: the run failed with every allocation held to being filled whole"
 
 # ----------------------------------------------------------------------------
 # ID register cases on bad copies
@@ -1350,8 +1419,8 @@ test-slot-loop:
 # the apb run must fail in both simulators on the write of ones. Each copy is
 # made again on every run.
 ID_BAD_DIR     := $(BUILD_DIR)/bench_id
-ID_LOAD_ERROR  := ID read under load: 5d4d4010 (pslverr 0), expected 5d4d401f
-ID_RESET_ERROR := ID read after the first rst_n: 5d4d4010 (pslverr 0), expected 5d4d401f
+ID_LOAD_ERROR  := ID read under load: 5d4d4020 (pslverr 0), expected 5d4d402f
+ID_RESET_ERROR := ID read after the first rst_n: 5d4d4020 (pslverr 0), expected 5d4d402f
 ID_WRITE_ERROR := APB write 018: pslverr 0, expected 1
 
 # $(call id_caught,LOG_PATTERN,ERROR): exit 1 unless both simulators' logs hold the error
@@ -1395,12 +1464,14 @@ test-bench-id:
 # the unit that holds it, with every output of the unit compared in every
 # cycle. An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
 # equivalence checker gave no answer on mutants 7 and 23 in 900 s, so Yosys
-# and ABC prove the scheduler's two, with the budget for each of their two
-# steps (proof, then a bounded search for a difference). Mutant 24 is left
-# out, because the single run's held restart catches it. Outside CI.
+# and ABC prove the scheduler's survivors, with the budget for each of their
+# two steps (proof, then a bounded search for a difference). Mutant 24 is
+# left out, because it parks a held length early and is a case for the
+# bench. Outside CI.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
 MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
                     23:abc:scheduler:rtl/scheduler.sv:tests/mutants/m23_lookahead_search.sed:1800 \
+                    26:abc:scheduler:rtl/scheduler.sv:tests/mutants/m26_hold_cover.sed:1800 \
                     92:checker:apb_regs:rtl/apb_regs.sv:tests/mutants/m92_command_address.sed:600
 
 # Mutants that the bench catches, each of which must be found different

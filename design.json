@@ -67,14 +67,14 @@
       "+test=workload",
       "+test=swap +seed=10",
       "+test=reset_core",
-      "+test=reset_apb",
+      "+test=reset_apb,rst_pulse,rst_pulse_swap,presetn_pulse,rst_window",
       "+test=errors",
       "+test=min_alloc +front_runs=1",
-      "+test=sparse",
+      "+test=fill_long,sparse,take_gaps",
       "+test=overrun",
       "+test=single +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1",
       "+test=odd_sizes +seed=17",
-      "+test=take_gaps",
+      "+test=sync_meet,short_heads,short_aborted +seed=2",
       "+test=apb +seed=3"
     ],
     "timescale": "1ns/1ps"

@@ -13,21 +13,24 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-These notes describe release 2.2, the base that the chip tapes out. It keeps
-release 2.1's function, ports, outline, pins and east pin order, and adds a
-read-only ID register at 0x018 (ds_mapper Interface, section 6.4, and
-ds_mapper Specification, section 4.8), 25 groups of spare cells fixed at
-sites taken from release 2.1's layout (ds_mapper Specification, section
-4.10) and a prepared stage that changes the metal
-layers alone (ds_mapper Specification, sections 12.4 and 12.5). Every pin
-stands at its release 2.1 position, so the chip keeps release 2.1's
-abstract. The figures come from the routed layout that the whole sign-off
-run r59 judged (final DEF with SHA-256 ea7b43a8...), and from the views that
-``make handoff`` writes from that layout. ``make signoff`` from a clean
-checkout of the release commit, 98a683a, and the release bars on that build
-end SIGNOFF PASS (runs r60 and r61, section 9). Each figure names the run or report that gave it.
-Section 13 lists what changed against release 2.1, and section 12 what
-release 2.1 changed against release 2.0.
+These notes describe release 2.3, the base that the chip tapes out. It keeps
+release 2.2's function, ports, register map, outline, pins and east pin order,
+and mends two faults that were seen at the ports of release 2.2. The APB
+handshake now holds after rst_n and presetn pulses of any width (ds_mapper
+Interface, sections 7 and 8, and ds_mapper Specification, section 4.8), and
+the frame-start word leaves exactly 40 core cycles after fec_frame_sync, also
+after a late CTRL.swap or FRAME_WORDS write (ds_mapper Specification, sections
+8.3 and 10.7). ID reads 0x5D4D4020, with the base revision raised from 1 to
+2 (ds_mapper Interface, section 6.4). The block is laid out again with every pin fixed at its release
+2.1 position and every spare group at the site that it has in release 2.2
+(flow/spare_sites.tsv). The figures come from the routed layout that the whole
+sign-off run r69 judged (final DEF with SHA-256 c92cdbe8...), and from the
+views that ``make handoff`` writes from that layout. ``make signoff`` from a
+clean checkout of the release commit is run r70, and the release bars on that
+build are run r71 (section 9). The release commit is bbb6bd5. Each
+figure names the run or report that gave it. Section 14 lists what changed
+against release 2.2, section 13 what release 2.2 changed against release 2.1,
+and section 12 what release 2.1 changed against release 2.0.
 
 
 2 Views
@@ -78,15 +81,15 @@ into build/handoff/, each from the routed layout.
 Both netlists are the one on the layout, with the scan chains stitched. The
 block is in functional mode while scan_mode and scan_en are held at 0, and in
 shift mode while both are at 1 (section 6). No netlist without scan is handed
-over, because none is on the layout. Both netlists hold the 747 clock gates
+over, because none is on the layout. Both netlists hold the 748 clock gates
 that synthesis infers (section 5.1). ``make equiv-handoff`` proves
 ds_mapper.v equal to the RTL in functional mode. With the gates the proof
 goes in two steps, through the same netlist built without gates, and reads
 each gate as the enable of its registers.
 
 ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
-platform's via resistances, as sign-off extracts it. For release 2.2's
-layout it equals the SS, TT and FF parasitics of sign-off run r59 line for
+platform's via resistances, as sign-off extracts it. For release 2.3's
+layout it equals the SS, TT and FF parasitics of sign-off run r69 line for
 line below the header. The kit's
 extraction rules have one corner, so the one file serves SS, TT and FF.
 
@@ -150,8 +153,8 @@ the block's sign-off keeps scan_clk alone.
 The clock gates that synthesis infers for register enables take scan_en as
 their test enable. The block's shift SDC holds scan_en at 1 at its port, which
 would hold these gates open in the same way. The shift files therefore hold
-scan_en at 1 at the test enable of each of the 9,771 scan flops instead, one
-``set_case_analysis`` for each, and leave the test enables of the 747 inferred
+scan_en at 1 at the test enable of each of the 9,802 scan flops instead, one
+``set_case_analysis`` for each, and leave the test enables of the 748 inferred
 gates free. The clock of the divider gate ahead then passes each inferred
 gate, and a path between two registers behind inferred gates gets the credit
 for the clock path that both share. With its port free, scan_en takes the
@@ -204,10 +207,10 @@ read-back then lies below sign-off's worst shift setup slack, and the
 comparison with sign-off bears only on the shift hold slack and on the
 functional mode.
 
-The read-back of the views of release 2.2's layout is listed below beside the
-sign-off of that layout, in ps (run r59). In functional mode it equals the
-sign-off. In shift mode the hold slack lies 1.0 ps to 4.4 ps below the
-sign-off, and the setup slack 110.2 ps to 265.6 ps below it, because the
+The read-back of the views of release 2.3's layout is listed below beside the
+sign-off of that layout, in ps (run r69). In functional mode it equals the
+sign-off. In shift mode the hold slack lies 3.0 ps to 7.2 ps below the
+sign-off, and the setup slack 174.1 ps to 413.4 ps below it, because the
 read-back also times scan_en at the test enables of the inferred gates. A
 shift path between two divider gate clocks, or between a divider gate clock
 and scan_clk, gets no credit for the clock path that both share ahead of the
@@ -225,55 +228,56 @@ gates, because the source latencies stand in for that path.
      - Hold, sign-off
    * - func
      - SS
-     - +98.9
-     - +98.9
-     - +43.2
-     - +43.2
+     - +95.7
+     - +95.7
+     - +41.2
+     - +41.2
    * - func
      - TT
-     - +163.1
-     - +163.1
-     - +25.9
-     - +25.9
+     - +163.8
+     - +163.8
+     - +24.0
+     - +24.0
    * - func
      - FF
-     - +197.3
-     - +197.3
-     - +13.3
-     - +13.3
+     - +197.1
+     - +197.1
+     - +13.4
+     - +13.4
    * - shift
      - SS
-     - +3857.9
-     - +4123.5
-     - +34.3
-     - +35.3
+     - +3820.7
+     - +4234.1
+     - +21.0
+     - +28.2
    * - shift
      - TT
-     - +4137.7
-     - +4302.6
-     - +21.5
-     - +25.9
+     - +4112.4
+     - +4369.4
+     - +20.6
+     - +24.0
    * - shift
      - FF
-     - +4291.5
-     - +4401.7
-     - +11.0
-     - +13.3
+     - +4272.0
+     - +4446.1
+     - +10.4
+     - +13.4
 
 The abstract read back as 150.012 um by 196.020 um with 263 pins, 68 of them
-on the east edge, and ds_mapper.lef is the same file as release 2.1's, byte
-for byte. ds_mapper.v holds 37,810 cells, counted as instances of kit cells
-and macros, and ds_mapper_pg.v 74,670 fill, decap and tap cells more (run
-r59's layout).
+on the east edge, and ``make pin-check`` finds every pin and the outline equal
+to release 2.1's pin table (section 3). ds_mapper.v holds 39,120 cells,
+counted as instances of kit cells and macros, and ds_mapper_pg.v 75,410 fill,
+decap and tap cells more (run r69's layout).
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for release 2.2's routed layout (run r59). The file equals release
-2.1's, so order and positions are unchanged. The order is that of releases
-1.1 and 2.0, and neighbouring pins are 1.488 um apart (section 12).
+them for release 2.3's routed layout (run r69). Every pin has the name,
+order and position that release 2.2's file gives (run r59). The order is
+that of releases 1.1 and 2.0, and neighbouring pins are 1.488 um apart
+(section 12).
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +501,7 @@ them for release 2.2's routed layout (run r59). The file equals release
 The outline is a rectangle with its long sides east and west. Its sizes are
 listed below, from the floorplan's outline report. The DEF of the routed
 layout gives the same die, and sign-off gives the same die and core areas
-(run r59). They are release 2.1's, which the flow's settings keep.
+(run r69). They are release 2.1's, which the flow's settings keep.
 
 .. list-table::
    :header-rows: 1
@@ -514,13 +518,13 @@ layout gives the same die, and sign-off gives the same die and core areas
      - 2.16 um on each side
 
 The signal pins lie on three edges as listed below, with counts from the
-routed DEF of run r59. Each pin is a shape of 0.084 um by 0.024 um at the die
+routed DEF of run r69. Each pin is a shape of 0.084 um by 0.024 um at the die
 edge. No pin lies on the south edge, where the queue memories sit. The
 floorplan places every pin at its layer, shape and position in release
 2.1's routed layout, from a pin table taken from that layout
 (flow/pins_release_2_1.tsv). ``make pin-check`` compares the pins and the
 outline of the hand-off abstract, and the die and core of the final DEF,
-with that table. On run r59's layout all 263 pins and the outline equal
+with that table. On run r69's layout all 263 pins and the outline equal
 release 2.1's.
 
 .. list-table::
@@ -566,14 +570,14 @@ ratio. The height then follows from a starting utilization of 53% of the
 gated netlist's 5,318.4 um2 of cells and 9,480.2 um2 of macros (53.0%, from
 the floorplan's outline report of run r54's layout). The outline was fixed in
 the flow's settings when clock gating was turned on, and is 7.83 um lower
-than release 2.0's. Release 2.2 keeps it. With the ID register and the spare
-cells the netlist has 5,429.5 um2 of cells and starts at 53.4% (floorplan's
-outline report of run r59's layout), within the 53% +- 1% that the floorplan
-accepts. Release 2.0's outline, which the same rule gave for its
-5,907.6 um2 of cells without gates (52.9%, run r39), would start the gated
-netlist at 50.9%, outside the 53% +- 1% that the floorplan accepts. The
+than release 2.0's. Releases 2.2 and 2.3 keep it. Release 2.3's netlist has
+5,515.6 um2 of cells and starts at 53.7% (floorplan's outline report of run
+r69's layout), within the 53% +- 1% that the floorplan accepts. Release
+2.0's outline, which the same rule gave for its 5,907.6 um2 of cells without
+gates (52.9%, run r39), would start the gated netlist at 50.9%, outside that
+range. The
 block's sign-off goal of a die area of at most 29,410 um2 holds this outline,
-and the die of 29,405 um2 meets it (runs r54 and r59).
+and the die of 29,405 um2 meets it (runs r54, r59 and r69).
 
 
 3.2 Eight instances
@@ -613,7 +617,7 @@ channel widths, which the chip's global route must confirm.
 The block has one supply net, VDD, and one ground net, VSS. Both come out as
 straps on M8 and M9, which are the supply pins of the abstract and the
 landing points of the chip grid. The straps are listed below, from the
-abstract that ``make handoff`` writes from run r59's layout. They are
+abstract that ``make handoff`` writes from run r69's layout. They are
 release 2.1's straps, unchanged. Positions are lower left edges.
 
 .. list-table::
@@ -653,20 +657,22 @@ must budget the drop of its own grid to these straps on top of the block's
      - 3% of VDD
      - limit
    * - block's own static drop, fed over all its M9 straps, worst rail (VSS)
-     - 1.15%
-     - r59
+     - 1.10%
+     - r69
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 56.42 mW
-     - r59
+     - 56.30 mW
+     - r69
 
-The drop on VDD is 1.07% (run r59).
+The drop on VDD is 1.03% (run r69). Both rails drop most at one buffer at
+the south edge of the core (x = 68.5 um), in the channel between queue
+memory banks 1 and 4.
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
-4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.2
+4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.3
 has a sign-off goal of at most 58.0 mW. Because the register clocks are
 gated, the flip-flop and clock power follow how often the registers load,
 so traffic that loads them more often than the workload draws more than
@@ -680,7 +686,7 @@ rate, although their D pins are tied.
 The chip provides the three clocks listed below. clk_div2 and clk_div4 are
 made inside the block from clk_core by clock gates, and are defined as
 generated clocks at the gates' outputs, as listed in the second table with
-the gate cells of run r59's layout.
+the gate cells of run r69's layout.
 
 .. list-table::
    :header-rows: 1
@@ -711,18 +717,18 @@ the gate cells of run r59's layout.
      - Defined at
      - Edges of clk_core
    * - clk_div2
-     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx8DC_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx5_ASAP7_75t_L)
      - 1, 2, 5: every second rising edge
    * - clk_div4
-     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx5_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx4_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 302 ps of insertion delay at SS from its clock port to
-the latest sink of the synchronous clocks, the length memory on clk_core, and
-278.6 ps to 280.5 ps to their mean register. The figures are listed below,
-from ``make clock-report`` on release 2.2's routed layout, one mode and
-corner a session, with parasitics extracted from the routed wires (run r59's
-layout).
+The block adds about 281 ps of insertion delay at SS from its clock port to
+the latest sink of the synchronous clocks, queue memory banks 2 and 5 on
+clk_core, and 260.7 ps to 265.0 ps to their mean register. The figures are
+listed below, from ``make clock-report`` on release 2.3's routed layout, one
+mode and corner a session, with parasitics extracted from the routed wires
+(run r69's layout).
 The latest sink is taken over the registers and the memories of each clock,
 and the registers behind the inferred clock gates of section 5.1 are counted
 with the others.
@@ -740,48 +746,52 @@ with the others.
      - FF mean (ps)
      - FF latest (ps)
    * - clk_core
-     - 1899
-     - 280.5
-     - 302.3
-     - 204.6
-     - 221.9
-     - 162.0
-     - 176.8
+     - 1906
+     - 265.0
+     - 281.4
+     - 194.6
+     - 207.1
+     - 155.4
+     - 166.0
    * - clk_div2
      - 3903
-     - 278.6
-     - 285.8
-     - 203.5
-     - 209.4
-     - 161.8
-     - 167.4
+     - 261.4
+     - 268.7
+     - 191.6
+     - 197.5
+     - 152.6
+     - 158.0
    * - clk_div4
-     - 3901
-     - 279.3
-     - 290.0
-     - 204.8
-     - 213.4
-     - 163.3
-     - 170.8
+     - 3919
+     - 260.7
+     - 268.5
+     - 191.9
+     - 198.9
+     - 153.3
+     - 160.1
    * - pclk
-     - 78
-     - 285.8
-     - 287.4
-     - 197.3
-     - 198.7
-     - 148.4
-     - 149.8
+     - 84
+     - 293.0
+     - 295.1
+     - 202.1
+     - 203.5
+     - 152.0
+     - 153.0
 
-The memory clock pins are clocked between 2.1 ps and 21.8 ps after the
-mean register of their clock at SS. Skew within clk_core is 39.0 ps over its
-registers and 49.3 ps with its memories, at SS, against 80 ps.
+At SS the memory clock pins are clocked between 2.7 ps and 16.4 ps after the
+mean register of their clock, except that of map page 1, which is clocked
+29.5 ps before the mean register of clk_div4. At SS the skew within clk_core
+is 39.1 ps over its registers and 43.7 ps with its memories, and the skew
+within clk_div4 is 13.5 ps and 37.3 ps, against 80 ps.
 
 In shift mode scan_clk passes both root muxes and the inferred clock gates,
-and reaches all 9,781 registers and 9 memories. Its figures are listed
-below, from the same report (run r59's layout). Skew is held to 80 ps. The
-tree behind the pclk root mux holds 78 registers, and the tree behind the
-core root mux holds the others and the memories. Their mean arrivals differ
-by 15.1 ps at SS and 10.6 ps at FF.
+and reaches all 9,812 registers and 9 memories. Its figures are listed
+below, from the same report (run r69's layout). Skew is held to 80 ps. The
+tree behind the pclk root mux holds 84 registers, and the tree behind the
+core root mux holds the others and the memories. The mean arrival behind the
+pclk root mux lies 35.1 ps after that behind the core root mux at SS and
+2.0 ps before it at FF, and the latest sink at SS lies behind the pclk root
+mux.
 
 .. list-table::
    :header-rows: 1
@@ -792,21 +802,21 @@ by 15.1 ps at SS and 10.6 ps at FF.
      - TT (ps)
      - FF (ps)
    * - insertion, latest sink
-     - 329.7
-     - 238.2
-     - 187.1
+     - 346.6
+     - 235.0
+     - 182.9
    * - insertion, earliest sink
-     - 280.4
-     - 201.1
-     - 156.8
+     - 278.8
+     - 199.0
+     - 154.2
    * - mean register arrival
-     - 306.8
-     - 220.6
-     - 172.7
+     - 309.7
+     - 220.3
+     - 170.3
    * - skew, registers and memories
-     - 49.3
-     - 37.2
-     - 30.3
+     - 67.8
+     - 36.0
+     - 28.7
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
@@ -816,10 +826,10 @@ against those of the block.
 5.1 Register clock gates
 ------------------------
 
-Synthesis turns the load enables of the registers into 747 integrated clock
+Synthesis turns the load enables of the registers into 748 integrated clock
 gates of the kit, without a change of the RTL (ds_mapper Specification,
-section 2.4), and 7,071 registers of the layout lie behind them (``make
-gating-table`` on the power table of run r59). A gate
+section 2.4), and 7,078 registers of the layout lie behind them (``make
+gating-table`` on the power table of run r69). A gate
 passes its clock only in the cycles in which its registers load. The
 synchronous resets are terms of the enables, so the gates open in reset and
 the reset sequence of section 7 is unchanged. The divider gates of section 5
@@ -828,17 +838,18 @@ them, and those of pclk behind the pclk root mux.
 
 The clock tree builder hangs each gate on its tree in place of a leaf
 buffer, near the middle of its registers. A gate clocks up to 12 registers,
-10 at the median. In the hand-off netlist of run r59's layout 746 gates
-drive their registers directly, and clockgate$_18 drives its registers
+10 at the median. In the hand-off netlist of run r69's layout 747 gates
+drive their registers directly, and clockgate$_7 drives its registers
 through leaf buffers of its own. Synthesis maps every gate to ICGx2 RVT, and
-the layout resizes them, so that netlist holds them as 15 cell types from
-ICGx1 to ICGx8DC, 702 of them LVT and 45 RVT. The gates are listed by clock
+the layout resizes them, so that netlist holds them as 13 cell types from
+ICGx1 to ICGx8DC, 675 of them LVT and 73 RVT. The gates are listed by clock
 below, as measured on release 2.1's layout (run r54). The arrivals at their
 clock pins were read in a timing session of the clock report's kind, with
 the parasitics of ``make gating-report``, and no make target reports them.
-They were not measured again on release 2.2's layout. Release 2.2 adds the
-50 spare flip-flops to the registers without a gate: 20 on clk_core, 12 on
-clk_div2, 15 on clk_div4 and 3 on pclk (flow/spare_sites.tsv).
+They were not measured again on the layouts of releases 2.2 and 2.3.
+Releases 2.2 and 2.3 add the 50 spare flip-flops to the registers without a
+gate: 20 on clk_core, 12 on clk_div2, 15 on clk_div4 and 3 on pclk
+(flow/spare_sites.tsv).
 
 .. list-table::
    :header-rows: 1
@@ -889,9 +900,9 @@ clock through a gate whose test enable is held at 1 (section 6).
 The timer checks the enable pin of every gate against its clock pin, for
 setup and hold. ``make gating-report`` times these checks on the routed
 layout, one functional session a corner, and fails on a gate without both
-checks or on a slack below 0 ps. Every one of the 747 gates has both checks
+checks or on a slack below 0 ps. Every one of the 748 gates has both checks
 at SS, TT and FF, and the worst slacks are listed below (the report's script
-on run r59's layout).
+on run r69's layout).
 
 .. list-table::
    :header-rows: 1
@@ -902,19 +913,18 @@ on run r59's layout).
      - TT (ps)
      - FF (ps)
    * - setup, worst gate
-     - +172.1
-     - +414.9
-     - +550.8
+     - +292.5
+     - +498.0
+     - +609.0
    * - hold, worst gate
-     - +88.6
-     - +58.2
-     - +42.2
+     - +95.5
+     - +63.2
+     - +47.2
 
-The worst setup check at SS is that of clockgate$_18, enabled from
-u_ingress.read_pointer[1]. The worst hold check at SS is that of
-clockgate$_745, one of the three pclk gates, on a path from the penable
-port. The APB input budget of section 6 therefore holds at these gates as at
-the registers.
+The worst setup check at SS is that of clockgate$_7, enabled from
+u_ingress.read_pointer[1]. On run r68's layout the worst hold check at SS
+was that of clockgate$_747, a gate on pclk, on a path from the psel port. The APB input
+budget of section 6 therefore holds at these gates as at the registers.
 
 
 6 Constraints
@@ -980,7 +990,7 @@ get what remains of each period.
      - scan_clk
 
 The mean arrivals from which sign-off counts the budgets are listed below
-(run r59). The handed-over SDC resolves each budget against the register
+(run r69). The handed-over SDC resolves each budget against the register
 closest to them (section 2.2).
 
 .. list-table::
@@ -994,40 +1004,39 @@ closest to them (section 2.2).
      - FF (ps)
    * - clk_core
      - func
-     - 280.9
-     - 205.1
-     - 162.8
+     - 267.6
+     - 196.8
+     - 157.4
    * - clk_div2
      - func
-     - 279.8
-     - 204.5
-     - 162.7
+     - 263.7
+     - 193.4
+     - 154.2
    * - clk_div4
      - func
-     - 280.2
-     - 205.5
-     - 164.0
+     - 262.4
+     - 193.3
+     - 154.7
    * - pclk
      - func
-     - 284.3
-     - 196.1
-     - 147.7
+     - 292.1
+     - 201.4
+     - 151.5
    * - scan_clk
      - shift
-     - 306.2
-     - 220.5
-     - 173.0
+     - 307.2
+     - 218.8
+     - 169.6
 
 The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output, at every port.
 
 The traffic manager returns beats against the credits on credit_valid. For
 one destination with 64-byte frames the block runs at full rate for a
-credit-to-beat delay of at most 9 core cycles, from the cycle in which
+credit-to-beat delay of at most 13 core cycles, from the cycle in which
 credit_valid returns a credit to the cycle in which the beat that uses it is
-presented (ds_mapper Interface, section 3.2). At 12 cycles it fills 99.22%
-of that destination's allocation (run r40, on the scheduler that releases
-2.1 and 2.2 keep).
+presented (ds_mapper Interface, section 3.2). At 14 cycles it fills 99.32%
+of that destination's allocation (run r67, on release 2.3's RTL).
 
 The chip's SDC must keep the following rules for a flat run and for the
 block's registers:
@@ -1046,7 +1055,7 @@ block's registers:
   at 1 in shift mode. In shift mode a timer that passes no clock through a
   gate whose test enable is held at 1, as OpenSTA, needs scan_en held at the
   test enables of the scan flops rather than at its port, as the shift files
-  do (section 2.2). Held at the port, it stops scan_clk at the 747 inferred
+  do (section 2.2). Held at the port, it stops scan_clk at the 748 inferred
   gates.
 
 
@@ -1073,8 +1082,8 @@ any time without a running clock, and their release is synchronized inside.
 
 The release of rst_n is counted in rising clk_core edges from edge 0, the
 first at which rst_n is sampled high. Its sequence is listed below, as the
-ds_mapper Interface, section 8, states it and the reset_core bench run
-checks it.
+ds_mapper Interface, section 8, states it and the reset_core and rst_window
+bench runs check it.
 
 .. list-table::
    :header-rows: 1
@@ -1099,13 +1108,20 @@ checks it.
      - 12
      - s_axis_tready, fec_frame_sync
    * - APB accesses performed
-     - third pclk edge after edge 5
+     - eighth pclk edge after edge 5, tenth after an rst_n pulse shorter
+       than 30 ns
      - pready, pslverr
 
-A release of rst_n close to an edge can resolve one edge later in the first
-synchronizer, which moves every row by one edge. presetn releases the APB
-side two rising pclk edges after it rises and leaves the other domains
-running.
+An access whose first cycle with PENABLE high ends at one of the first five
+rising pclk edges after edge 5, or earlier, is refused with PSLVERR. At the
+edges between the fifth and the first performed one, the outcome depends on
+the phase of pclk against clk_core and, after a short pulse, on its width. A
+release of rst_n
+close to an edge can resolve one edge later in the first synchronizer,
+which moves every row by one edge. presetn releases the APB side two rising
+pclk edges after it rises and leaves the other domains running. After
+presetn, PREADY stays low until the rejoin exchange with the clk_div4 side
+is over (ds_mapper Interface, section 7).
 
 While scan_mode is 1 the synchronized resets are held inactive, so neither
 reset disturbs a shift. What each reset does at the ports is given in the
@@ -1118,22 +1134,21 @@ ds_mapper Interface, section 8.
 The block has eight scan chains, each from scan_in[k] to scan_out[k] for k
 from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
-Specification, section 8.1). scan_en enters through a port buffer of its
-own and drives a buffer tree inside the block, so the chip drives it as one
-pin, whose load is given in the timing models (1.44 fF at TT). It also
-drives the test enable of each of the 747 clock
-gates that synthesis infers, and the shift files time it there with the
-budget of the scan inputs (section 2.2).
+Specification, section 8.1). scan_en enters through a port buffer of its own
+and drives a buffer tree inside the block, so the chip drives it as one pin,
+whose load is given in the timing models (1.43 fF at TT). It also drives the
+test enable of each of the 748 clock gates that synthesis infers, and the
+shift files time it there with the budget of the scan inputs (section 2.2).
 
 The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths in release 2.2's layout (run
-r59) are listed below. The eight chains hold 9,771 scan flops, the 50
+build/scan_stitch/chains.txt. The lengths in release 2.3's layout (run
+r69) are listed below. The eight chains hold 9,802 scan flops, the 50
 spare flip-flops among them, in an order that the stitch stage takes from
 the placement, so the chip's scan patterns must be generated from release
-2.2's netlist (section 13).
+2.3's netlist (section 14).
 
 .. list-table::
    :header-rows: 1
@@ -1142,44 +1157,69 @@ the placement, so the chip's scan patterns must be generated from release
    * - Chains
      - Stages
      - scan_out against scan_in
-   * - 0, 1, 3, 4, 6
-     - 1221
+   * - 0, 1, 2, 4, 5, 6
+     - 1225
      - inverted
-   * - 2, 5, 7
-     - 1222
+   * - 3, 7
+     - 1226
      - same polarity
 
-Chains 2 and 5 inverted in release 2.1, and in release 2.2 they give at
-scan_out the value that entered at scan_in. ``make scan-shift`` shifts a
-pattern through every chain of release 2.2's final netlist in the simulator
-and finds these lengths and polarities.
+Against release 2.2, chains 2 and 5 invert again and chain 3 no longer
+inverts. ``make scan-shift`` shifts a pattern through every chain of the
+final netlist in the simulator and checks each length against chains.txt.
 
 
 9 Sign-off status
 =================
 
-Release 2.2 is the current design. Its sign-off rests on the three runs
+Release 2.3 is the current design. Its sign-off rests on the three runs
 below.
 
-* The whole sign-off run on its layout, with ``--record`` at commit a4ec58b,
+* The whole sign-off run on its layout, with ``--record`` at commit 7cdd894,
   ended SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt,
-  levels, faults and record not applicable (run r59).
+  levels, faults and record not applicable (run r69).
 * ``make signoff`` from a clean checkout of the release commit rebuilds the
   layout and the hand-off views, reads the views back, proves the hand-off
   netlist equal to the RTL, and runs the project's own checks, among them
   the gating report, the pin check, the spare and tie checks and the metal
-  rehearsal, and the sign-off command (run r60).
-* ``signoff run --release`` on that build applies the release bars (run
-  r61).
+  rehearsal, and the sign-off command. At the release commit bbb6bd5 it
+  ended SIGNOFF PASS with 29 checks passed and the record judged, and all
+  44 own steps passed (run r70).
+* ``signoff run --release`` on that build ended SIGNOFF PASS with 29 checks
+  passed (run r71).
 
-The goals of release 2.2 hold its outline and its power: a die area of at
-most 29,410 um2 against the 29,405 um2 of its die, and a power at the
-workload of at most 58.0 mW against 56.42 mW (run r59).
+The four goals of release 2.3 hold (run r69). They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Goal
+     - Limit
+     - Release 2.3
+   * - die area
+     - at most 29,410 um2
+     - 29,405 um2
+   * - power at the workload, TT
+     - at most 58.0 mW
+     - 56.30 mW
+   * - fill of allocated words in the bench (alloc_fill_pct)
+     - at least 100%
+     - 100%
+   * - longest time from fec_frame_sync to the frame-start word in the
+       bench
+     - at most 40 core cycles
+     - 40 core cycles
+
+Release 2.2 (commit 98a683a) stays signed off. Its whole sign-off run with
+``--record`` ends SIGNOFF PASS (run r59), as do ``make signoff`` from a clean
+checkout of its release commit (run r60) and the release run on that build
+(run r61). Section 14 lists what release 2.3 changed against it.
 
 Release 2.1 (commit 0871f37) stays signed off. Its whole sign-off run with
 ``--record`` ends SIGNOFF PASS (run r54), as do ``make signoff`` from a clean
 checkout of its release commit (run r56) and the release run on that build
-(run r57). Section 13 lists what changed against it.
+(run r57). Section 13 lists what release 2.2 changed against it.
 
 Release 2.0 (commit 77fe028) stays signed off. Its whole sign-off run with
 ``--record`` ends SIGNOFF PASS (run r48), as do ``make signoff`` from a clean
@@ -1932,12 +1972,10 @@ reach the 50 spare flip-flops. The goal of at most 58.0 mW holds.
      - 56.420
      - +0.253
 
-Base layout. The final DEF of release 2.2's layout has the SHA-256
-ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b, and that
-hash is recorded as the base of the metal-only stage. The stage checks the
-final DEF against it before it changes anything, and stops on any other
-layout, so a metal-only change starts from exactly the layout that run r59
-judged and that the hand-off views were made from.
+Base layout. Release 2.2 recorded the SHA-256 of its final DEF,
+ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b, as the
+base of the metal-only stage, the layout that run r59 judged. Release 2.3
+records its own layout in its place (section 14).
 
 Metal-only change. A fix after tape-out moves pins of the spare cells and
 the revision ties in the metal layers alone (ds_mapper Specification,
@@ -1958,3 +1996,274 @@ grow by six or seven stages each. Chains 2 and 5 now have an even number of
 stages and no longer invert at scan_out, and the stitch stage orders every
 chain by the new placement. The chip's scan patterns must be generated from
 release 2.2's netlist.
+
+
+14 Changes against release 2.2
+==============================
+
+Release 2.3 keeps release 2.2's function, ports, register map, outline, pins,
+east pin order, spare sites and supply grid. It mends the APB handshake at
+short resets and the frame start after a late change of the map plan, raises
+the base revision in ID from 1 to 2, and is laid out again with every pin
+fixed at its release 2.1 position. The changes
+that a chip sees are listed below. Release 2.2's figures come from its layout
+of run r59 (final DEF with SHA-256 ea7b43a8...) and the hand-off views built
+from it, and release 2.3's from the layout of run r69 (final DEF with SHA-256
+c92cdbe8...) and its hand-off views, unless a row names another source.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.2
+     - Release 2.3
+   * - die
+     - 150.012 um by 196.020 um (29,405 um2)
+     - unchanged
+   * - core
+     - 145.692 um by 191.700 um (27,929 um2)
+     - unchanged
+   * - pins
+     - 263 pins, every pin at release 2.1's layer, shape and position
+       (``make pin-check``)
+     - unchanged, all 89 west, 104 north, 68 east and 2 supply pins equal
+       to release 2.1's (``make pin-check``)
+   * - abstract
+     - 150.012 um by 196.020 um, 263 pins, obstructions on M1 to M7, the
+       same ds_mapper.lef as release 2.1's
+     - 150.012 um by 196.020 um, 263 pins, obstructions on M1 to M7, not
+       compared with release 2.2's file
+   * - east pin order
+     - fec_data[63] at the north end to fec_frame_sync, 1.488 um apart
+     - unchanged, the same pins at the same positions in east_pins.txt
+   * - APB refusal after rst_n
+     - refused up to the second rising pclk edge after edge 5 and performed
+       from the third, and after an rst_n pulse shorter than about one pclk
+       period a refused write could still take effect (run r66)
+     - refused up to the fifth rising pclk edge after edge 5, performed from
+       the eighth, or the tenth after an rst_n pulse shorter than 30 ns
+       (ds_mapper Interface, section 8)
+   * - PREADY after presetn
+     - the APB side released two rising pclk edges after presetn rises,
+       and after a presetn pulse without a pclk edge the next access could
+       end with the data of the access before it (run r66)
+     - low until the rejoin exchange with the clk_div4 side is over, and
+       every access gets its own answer (ds_mapper Interface, section 7)
+   * - frame-start word after fec_frame_sync
+     - 24 to 41 core cycles, 41 after a CTRL.swap or FRAME_WORDS write
+       just before the frame start (run r63)
+     - exactly 40 core cycles at every phase (runs r63, r67 and r69)
+   * - fill_long, seed 1
+     - 963 idle of 6,032 allocated words at NUM_DEST 64, 90 of 6,032 at
+       NUM_DEST 48 (run r62)
+     - 600 idle of 6,552 allocated words at NUM_DEST 64 (runs r67 and
+       r69), none at NUM_DEST 48 (run r67), on another map
+   * - register map
+     - registers at 0x000 to 0x018, MAP at 0x400 to 0x7FC, ID
+       0x5D4D4010
+     - registers at the same addresses, ID 0x5D4D4020 with base revision 2
+       (ds_mapper Interface, section 6.4)
+   * - registers on the clock trees
+     - 9,781
+     - 9,812 (``make clock-report``)
+   * - inferred clock gates
+     - 747, 7,071 registers behind them
+     - 748, 7,078 registers behind them (``make gating-table`` on the power
+       table of run r69)
+   * - scan chains
+     - chains 0, 1, 3, 4 and 6 of 1,221 flops, chains 2, 5 and 7 of 1,222
+     - chains 0, 1, 2, 4, 5 and 6 of 1,225 flops, chains 3 and 7 of 1,226
+   * - chains inverting at scan_out
+     - chains 0, 1, 3, 4 and 6
+     - chains 0, 1, 2, 4, 5 and 6
+   * - placed instances without fill
+     - 41,957
+     - 43,267 (``make count``)
+   * - clock-tree buffers
+     - 326 (``make gating-table`` on the power table of run r59)
+     - 313 (``make gating-table`` on the power table of run r69)
+   * - power at the workload, TT
+     - 56.420 mW
+     - 56.302 mW
+   * - static IR drop, worst rail
+     - 1.15% (VSS)
+     - 1.10% (VSS)
+   * - scan_en load in the timing models, TT
+     - 1.44 fF
+     - 1.43 fF
+   * - hand-off netlist
+     - 37,810 cells, 74,670 fill, decap and tap cells more
+     - 39,120 cells, 75,410 fill, decap and tap cells more
+   * - hand-off constraints
+     - six files, scan_en held at the 9,771 scan flops
+     - six files, scan_en held at the 9,802 scan flops
+   * - read-back against sign-off
+     - equal in functional mode, shift hold 1.0 ps to 4.4 ps below, shift
+       setup 110.2 ps to 265.6 ps below
+     - equal in functional mode, shift hold 3.0 ps to 7.2 ps below, shift
+       setup 174.1 ps to 413.4 ps below
+   * - base of the metal-only stage
+     - final DEF of run r59, SHA-256 ea7b43a8...
+     - final DEF of run r69, SHA-256 c92cdbe8...
+
+The clock figures of both releases at SS are listed below, in ps.
+Insertion runs to the latest register or memory of each clock, and skew is
+taken over both. They come from ``make clock-report`` on the routed layouts
+of runs r59 and r69. The port arrival is the mean arrival from which sign-off
+counts the port budgets (section 6), from runs r59 and r69.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Insertion, 2.2
+     - Insertion, 2.3
+     - Skew, 2.2
+     - Skew, 2.3
+     - Port arrival, 2.2
+     - Port arrival, 2.3
+   * - clk_core
+     - 302.3
+     - 281.4
+     - 49.3
+     - 43.7
+     - 280.9
+     - 267.6
+   * - clk_div2
+     - 285.8
+     - 268.7
+     - 18.8
+     - 16.5
+     - 279.8
+     - 263.7
+   * - clk_div4
+     - 290.0
+     - 268.5
+     - 20.7
+     - 37.3
+     - 280.2
+     - 262.4
+   * - pclk
+     - 287.4
+     - 295.1
+     - 4.2
+     - 5.6
+     - 284.3
+     - 292.1
+   * - scan_clk, shift
+     - 329.7
+     - 346.6
+     - 49.3
+     - 67.8
+     - 306.2
+     - 307.2
+
+Pins and abstract. ``make pin-check`` compares the name, direction, layer,
+shape and position of every pin of the hand-off abstract, and its size, with
+the pin table of release 2.1's layout, and the die and core of the final DEF
+with the table's outline. On run r69's layout it reports all 263 pins, the
+abstract, the die and the core equal, and passes. Release 2.2's abstract was
+not rebuilt, so ds_mapper.lef was not compared with it byte for byte. Both
+abstracts hold every pin at release 2.1's position, so the chip's pin
+connections and routing channels planned for release 2.2 hold.
+
+APB after resets. After an rst_n release, accesses are performed from the
+eighth rising pclk edge after edge 5 on, 70 to 80 ns after it at 100 MHz,
+or from the tenth after an rst_n pulse shorter than 30 ns, where release
+2.2 performed them from the third (ds_mapper Interface, section 8).
+Software that starts right after rst_n must allow for the longer refusal.
+An access right after presetn also takes the wait states of the rejoin
+exchange. A short rst_n or presetn pulse no longer lets a refused write take
+effect, or an access end with the data of another (run r66).
+
+Frame start. The frame-start word leaves exactly 40 core cycles after
+fec_frame_sync, at every clk_div4 phase and also after a CTRL.swap or
+FRAME_WORDS write performed just before the frame start, where release 2.2
+took up to 41 core cycles (run r63). The output stage holds the word until
+then, so the FEC encoder sees one fixed latency. A traffic manager with a
+credit-to-beat delay of up to 13 core cycles gets full rate, against 9 in
+release 2.2 (runs r40 and r67).
+
+Clocks. At SS the port arrivals of the three core clocks move 13.3 ps to
+17.8 ps earlier than in release 2.2, that of pclk 7.8 ps later and that of
+scan_clk 1.0 ps later. The chip's registers that talk to the block must
+follow them. The change of the mean register arrivals against release 2.2
+was last measured on run r68's layout (4.0 ps to 7.1 ps later). Insertion to
+the latest sink falls by 17.1 ps to 21.5 ps on the core clocks and rises by
+7.7 ps on pclk, within the limits of 350 ps and 420 ps, and the latest sinks
+of clk_core are queue memory banks 2 and 5, at 281.4 ps. Skew within
+clk_core falls to 43.7 ps with its memories. Skew within clk_div4 rises to
+37.3 ps, within 80 ps, because map page 1 is clocked 29.5 ps ahead of the
+mean register of that clock. The memory pins differ from the registers that
+drive and capture them by at most 35.8 ps (map page read data to clk_div4),
+against 23.7 ps. In shift mode the insertion of scan_clk rises by 16.9 ps and
+its skew by 18.5 ps, within 80 ps.
+
+Power. The power at the workload falls by 0.118 mW to 56.30 mW. Its classes
+are listed below in mW at TT, from ``make gating-table`` with the power tables
+of runs r59 and r69. The other logic draws 0.066 mW less and the memories
+0.027 mW less. The clock trees hold 13 buffers fewer and draw 0.012 mW less.
+The goal of at most 58.0 mW holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 2.2
+     - Release 2.3
+     - Change
+   * - memories, Liberty
+     - 22.889
+     - 22.862
+     - -0.027
+   * - memories, stated power
+     - 26.400
+     - 26.400
+     - 0
+   * - flip-flops
+     - 2.969
+     - 2.980
+     - +0.011
+   * - clock-tree buffers
+     - 2.140
+     - 2.128
+     - -0.012
+   * - clock gates, inferred
+     - 0.357
+     - 0.340
+     - -0.017
+   * - clock gates, divider
+     - 0.015
+     - 0.007
+     - -0.008
+   * - other logic
+     - 1.651
+     - 1.585
+     - -0.066
+   * - total
+     - 56.420
+     - 56.302
+     - -0.118
+
+Supply. The strap layers, widths and positions are release 2.2's, as the
+abstract shows. The static drop falls to 1.03% on VDD and 1.10% on VSS,
+against 1.07% and 1.15% in release 2.2, within the limit of 3%. Both rails
+drop most at one buffer in the channel between queue memory banks 1 and 4
+(run r69).
+
+Base layout. The final DEF of release 2.3's layout has the SHA-256
+c92cdbe8bf73755d31090b5e197436084cfa758df8b0a4fc94f71eec847541fe, and that
+hash is recorded as the base of the metal-only stage in place of release
+2.2's. The stage checks the final DEF against it before it changes anything,
+and stops on any other layout, so a metal-only change starts from exactly
+the layout that run r69 judged and that the hand-off views were made from.
+The metal-only change itself works as section 13 describes.
+
+Scan patterns. The chains grow by three to five stages each. Chains 2 and
+5 have an odd number of stages again and invert at scan_out, chain 3 has an
+even number and no longer inverts, and the stitch stage orders every chain
+by the new placement. The chip's scan patterns must be generated from
+release 2.3's netlist.

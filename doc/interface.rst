@@ -214,8 +214,9 @@ the traffic manager for this port, and this is part of the interface.
 
 A cycle in which credit_valid is high returns one word credit of credit_dest.
 With credit_frame high in the same cycle it returns one frame slot as well. A
-word credit is returned once the last read of its queue word has passed. At
-most one credit is returned per core cycle.
+word credit is returned once the last read of its queue word has passed. How
+long after that read the credit leaves is not part of the interface. At most
+one credit is returned per core cycle.
 
 A frame slot is freed when the scheduler takes the frame's length, which it
 does when it commits the frame or earlier, when it reads the length ahead
@@ -282,12 +283,13 @@ make the data path longer.
 
 The credit-to-beat delay counts from the cycle in which credit_valid returns
 a credit to the cycle in which the traffic manager presents the beat that
-uses it. Full rate holds for a credit-to-beat delay of at most 9 core cycles
+uses it. Full rate holds for a credit-to-beat delay of at most 13 core cycles
 with 64-byte frames to one destination. This was measured by the single run
 at bench seed 1, with one destination, 64-byte frames and take always high,
 first in one allocation of 1500 words in each PON frame and then in
 allocations of 40, 24 and 16 words, over 19 PON frames of 24,720 allocated
-words. The fill that it gives at each delay is listed below.
+words, at delays of 1, 8 to 16 and 20 core cycles (run r67). The fill that
+it gives at each delay is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -295,31 +297,40 @@ words. The fill that it gives at each delay is listed below.
 
    * - Delay (core cycles)
      - Fill
-   * - 0 to 9
+   * - 1 to 13
      - 100%
-   * - 10, 11
-     - 24,616 of 24,720 words (99.58%)
-   * - 12
-     - 24,528 of 24,720 words (99.22%)
+   * - 14, 15
+     - 24,552 of 24,720 words (99.32%)
+   * - 16
+     - 23,464 of 24,720 words (94.92%)
+   * - 20
+     - 16,712 of 24,720 words (67.61%)
 
 The sign-off bench runs the single run at a delay of 1 core cycle.
 
-Full rate up to a delay of 9 core cycles for one destination rests on the
-early release of frame slots. With early release turned off in a trial copy
-of the scheduler, the same single run loses fill from a delay of 1 core
-cycle (24,664 of 24,720 words, and 24,446 at 8 and 9). Where other
-destinations of 64-byte frames share the map, early release changed no fill
-at any delay from 1 to 20 (run r34).
+Full rate at these delays rests on the early release of frame slots. With
+early release turned off in a trial copy of release 1.2's scheduler, the
+same single run lost fill from a delay of 1 core cycle (24,664 of 24,720
+words). Where other destinations of 64-byte frames share the map, early
+release changed no fill at any delay from 1 to 20 (run r34).
 
 At the start of a PON frame the traffic manager can refill a destination
 only after its first word credit of that frame, because a freed slot leaves
 only with a credit of its own destination and none flows during the
 open-ended fill. A destination at the head of the map therefore starts its
-allocation with at most SLOTS frames in the block, Q = SLOTS x (1 + ceil(F /
-8)) words for F-byte frames (36 words for 64-byte frames), and idle words
-follow when these run out before the refilled frame reaches the scheduler.
-The bound below is derived from the pipeline, with the latencies read at the
-frame start in run r40.
+allocation with at most SLOTS frames in the block, whose W words section 4.4
+gives for F-byte frames. For 64-byte frames W is 36 when the destination's
+previous allocation ended at a frame end, and can be as low as 29 when that
+allocation left one lane of a frame. Idle words follow when these run out
+before the refilled frame reaches the scheduler.
+
+The output stage holds the frame-start word at the head of its queue until
+it leaves, 40 core cycles after fec_frame_sync (section 4.4). Without the
+hold it would be on fec_data A core cycles after fec_frame_sync, the arrival
+of ds_mapper Specification, section 8.3, so the hold lasts H = 40 - A core
+cycles. The pins take nothing during the hold, while the destination's
+first queue word has already been read. The steps are listed below relative
+to the frame-start word on fec_data.
 
 .. list-table::
    :header-rows: 1
@@ -328,32 +339,70 @@ frame start in run r40.
    * - Step
      - Core cycles, relative to the frame-start word on fec_data
    * - first word credit of the destination, with its slot
-     - -1 at the latest
+     - -1 - H at the latest
    * - first beat of the refilled frame
-     - -1 + N
+     - -1 - H + N
    * - that beat in the scheduler's view of written words (unit pairing,
        write side, published count, clk_div4 edge)
-     - -1 + N + 16 at the latest
+     - -1 - H + N + 16 at the latest
    * - fewer than 32 words in flight, so the scheduler may push fill for a
        destination without data
-     - Q - 31 at the earliest
+     - W - 31 at the earliest
+
+The first step was measured, the others follow from the pipeline. In the
+single run the first credit of a destination at the head of the map came 1
+to 3 core cycles before the arrival, and 10 to 19 core cycles before the
+frame-start word was on fec_data (run r67). Because the words
+in flight are counted against the words taken at the pins, the last step
+does not depend on the hold.
 
 The scheduler pushes an 8-word fill piece in the first cycle in which the
 destination has no data in view and fewer than 32 words are in flight, and
 after it at most one piece in every 8 core cycles, since a piece lifts the
-words in flight by 8 and the output takes 8 in that time. With a gap of G =
-N + 16 - 1 - (Q - 31) core cycles, an allocation longer than Q therefore
-loses at most 8 x ceil(G / 8) words at its start, and none when G is not
-positive. For 64-byte frames G = N + 10, which allows 16 idle words up to a
-delay of 6 core cycles and 24 up to 14. The idle words are whole fill pieces,
-so the loss is counted in steps of 8 words.
+words in flight by 8 and the output takes 8 in that time. With a gap of
+G = N + 46 - H - W core cycles, an allocation longer than W therefore loses
+at most 8 x ceil(G / 8) words after its first W, and none when G is not
+positive. The idle words are whole fill pieces of 8 words, except that the
+last 9 words of an allocation are one piece (ds_mapper Specification,
+section 10.4), which adds one word where the loss reaches the end of the
+allocation.
+
+The bound rests on the arrival A, which is planned but not derived for
+every case (ds_mapper Specification, section 8.3). The arrivals measured and
+the gap that each gives for 64-byte frames with W = 36 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 28
+
+   * - Case
+     - A
+     - H
+     - G
+   * - without a restart of the walk (sync_meet and the single run's slot
+       loop, runs r63 and r67)
+     - 24 to 27
+     - 13 to 16
+     - N - 3 at most
+   * - one-entry map of the single run's first part (run r67)
+     - 24 to 31
+     - 9 to 16
+     - N + 1 at most
+   * - latest arrival after a CTRL.swap or FRAME_WORDS write (run r63)
+     - 35
+     - 5
+     - N + 5
+
+Without a restart no idle word is lost up to a delay of 3 core cycles, and
+at most 8 up to 11. In the latest arrival measured, at most 8 are lost up to
+a delay of 3 and 16 up to 11. With W = 29 every gap is 7 cycles longer.
 
 The single run measures the loss in run r34's map, a 1,200-word allocation of
 64-byte frames for destination 5 and two 36-word allocations for destinations
 6 and 7, with destination 5 placed at the head, in the middle and at the end
 of the map. The idle words at each of six frame starts are listed below
-(run r47). At the head, release 1.1 gave the same (run r40). The bench holds
-every placement to the bound of 16 words at both delays.
+(run r67). Both simulators give the same figures. The bench holds every
+placement to a bound of 16 words at both delays.
 
 .. list-table::
    :header-rows: 1
@@ -365,33 +414,35 @@ every placement to the bound of 16 words at both delays.
      - Delay of 2 core cycles
    * - head
      - 5, 6, 7
-     - 8 at each
-     - 16 and 8, alternating
+     - 0 at each
+     - 0 at each
    * - middle
      - 6, 5, 7
+     - 8 at four, 0 at two
      - 8 at each
-     - 8 and 16, alternating
    * - end
      - 6, 7, 5
-     - 8 at each
-     - 16 and 8, alternating
+     - 8 at four, 0 at two
+     - 8 at four, 0 at two
 
-The steps above count from the destination's own first credit, but the
-table times that credit from the frame-start word, as read with the
-destination at the head, and Q - 31 counts from the same word. The bound is
-therefore derived for the head of the map only. For the middle and the end
-it was measured, not derived.
+The steps above count from the destination's own first credit, and the
+hold counts from the frame-start word, so the bound is derived for the head
+of the map only. For the middle and the end it was measured, not derived.
+There the destination's first credit comes 29 to 32 core cycles (middle)
+and 65 to 68 core cycles (end) after the frame-start word, when the hold no
+longer covers the slot loop.
 
-No change of the scheduler within this credit protocol removes the loss. The
-first credit of a destination follows the read of its first queue word at
-the frame start, and the refilled frame cannot reach the pins before the
+The first credit of a destination follows the read of its first queue word
+at the frame start, and the refilled frame cannot reach the pins before the
 steps above, whatever the scheduler releases early. A traffic manager that
 needs full rate at the frame start for a destination at the head of the map
 keeps G at 0 or below, by a shorter credit-to-beat delay or larger frames.
 
-Other traffic was measured only in the workload run, with 64 destinations,
+Other traffic was measured in the workload run, with 64 destinations,
 frames of 64 to about 1500 bytes and the bench's credit-to-beat delay of 1
-core cycle. It filled 16,470 of 16,470 allocated words (run r12).
+core cycle. It filled 16,470 of 16,470 allocated words (run r12). Long
+allocations of many destinations lose words after their first W
+(section 4.4, run r67).
 
 3.3 Protocol violations
 -----------------------
@@ -415,7 +466,9 @@ DROP_BEATS and each bad frame in DROP_FRAMES. The violations are listed below.
    * - 2
      - the second beat of a unit has a different TDEST
      - the open frames of both destinations are marked bad, and the second
-       beat counts as a beat of its own TDEST
+       beat counts as a beat of its own TDEST. The slot count of the traffic
+       manager for the second destination can then be one low or one high
+       until rst_n.
    * - 3
      - TDEST of NUM_DEST or above
      - the beats of that TDEST are dropped and counted up to its TLAST beat,
@@ -452,7 +505,9 @@ seeds of the errors run (run r40).
 
 A dropped unit that held a word credit gets it back from the block. This is
 every dropped unit except a unit of violation 1 or 3. A bad frame with no
-written word returns its frame slot with the first of these credits. If its
+written word returns its frame slot with the first of these credits, and so
+does a frame of violation 6, for the slot that the traffic manager counted
+for it. If its
 first unit held no credit, the slot is not returned, and the traffic manager
 stays out of step until rst_n. A beat that uses a credit still waiting in the
 return queue of the block is not detected as violation 1. The ring has room
@@ -576,9 +631,10 @@ S(n) + size(n) - 1, where S(n) is the sum of the sizes of entries 0 to n - 1.
 Each word in allocation n is a header or payload word of the fragments of the
 destination of entry n, or an idle word.
 
-The map is clipped so that the last allocation ends at or before position
-FRAME_WORDS - 40. The allocation that would cross that position is shortened
-to end there, later entries are skipped, and STATUS.overrun is set. After the
+The map is clipped so that the last word of the last allocation is at
+position FRAME_WORDS - 41 or earlier. The allocation that would cross that
+position is shortened to end at position FRAME_WORDS - 41, later entries are
+skipped, and STATUS.overrun is set. After the
 last allocation, clipped or not, idle words follow until the next frame-start
 word. Only these idle words are ever cut by a frame start, so no fragment
 crosses into the next frame.
@@ -588,12 +644,48 @@ FRAME_WORDS is too large, the walk stops after the fragment or fill piece in
 progress, and the rest of the map is skipped for that frame. STATUS.overrun is
 set, and the 40-cycle bound is not guaranteed for that frame.
 
-When every destination in the map is backlogged, every allocation is filled
-with header and payload words. The one exception is a frame still arriving
-with a single lane queued against 5 words of an allocation, which one more
-lane ends. One idle word then follows. The header of an aborted fragment
-without payload counts as an idle word, not as fill, and the word after it
-is idle when it is the last but one of its allocation.
+When every destination in the map is backlogged, an allocation is filled
+with header and payload words for as long as the frames that its destination
+had in the block at the allocation's start last. The traffic manager can
+refill a destination only after the first credit of its allocation, because
+each frame needs a returned frame slot and a freed slot leaves only with a
+credit of its own destination (section 3.2). A backlogged destination
+therefore starts its allocation with at most SLOTS frames in the block that
+hold their slots. The rest of a frame partly sent in its previous allocation
+can be one of them, or can come in addition when its slot has already
+returned.
+
+For F-byte frames let Q = SLOTS x (1 + ceil(F / 8)) words, 36 for 64-byte
+frames at NUM_DEST 64 and 45 at NUM_DEST 48. The words filled at the start of
+an allocation of a destination that has one allocation in the map are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Previous allocation of the destination
+     - Words filled at the start
+   * - ended at a frame end
+     - at least Q
+   * - left R lanes of a frame
+     - at least Q - ceil(F / 8) + R
+
+An allocation no longer than these words is filled whole. In a longer one,
+idle words can follow them until the frame that the allocation's first
+credit brings reaches the scheduler. No bound is given for their number in
+one allocation, except at the head of the map (section 3.2). The fill_long
+run holds every allocation to the table. With 64-byte frames at NUM_DEST 64
+it measured up to 9 idle words in one allocation at bench seed 1 and up to
+17 over seeds 1 to 20, and none at NUM_DEST 48 (run r67). For a destination with several
+allocations in one map the table was measured only for allocations that
+follow each other, which the single run fills whole (section 3.2).
+
+Within the filled words, a frame still arriving with a single lane queued
+against 5 words of an allocation, which one more lane ends, is followed by
+one idle word. The header of an aborted fragment without payload counts as
+an idle word, not as fill, and the word after it is idle when it is the last
+but one of its allocation.
 
 
 5 Map, superframe and swap
@@ -694,7 +786,7 @@ that are not listed read as 0. The register map is given below.
    * - 0x018
      - ID
      - RO
-     - 0x5D4D4010
+     - 0x5D4D4020
      - [31:16] block code, [15:8] destinations, [7:4] base revision,
        [3:0] metal revision (section 6.4)
    * - 0x400 to 0x7FC
@@ -730,8 +822,9 @@ The fields are described below.
    * - STATUS.active page
      - The page that the scheduler walks, 0 after rst_n.
    * - STATUS.overrun
-     - Set when the map is clipped or a frame start cuts the walk. It stays
-       set until a write of 1 clears it.
+     - Set when the map is clipped or a frame start cuts the walk, at the
+       latest when the frame-start word of the next frame is on fec_data. It
+       stays set until a write of 1 clears it.
    * - DROP_BEATS, DROP_FRAMES
      - Saturate at 2^32 - 1. A write of any value clears them.
    * - ID
@@ -760,9 +853,10 @@ The accesses that end with PSLVERR are listed below. Each has no effect.
      - not used
    * - ID write
      - not used
-   * - any access while the clk_div4 side is in reset (rst_n low or not yet
-       released)
-     - not used, the access ends without the handshake (section 7)
+   * - any access from the assertion of rst_n until the handshake opens
+       again after its release, except one that the clk_div4 side performed
+       before the reset (sections 7 and 8)
+     - 0, the APB side answers without the clk_div4 side (section 7)
 
 6.4 Identification
 ------------------
@@ -788,8 +882,9 @@ made from. Its fields are listed below with their values in release 2.2.
      - NUM_DEST
    * - 7:4
      - base revision
-     - 1
-     - the revision of the base, all mask layers, 1 for release 2.2
+     - 2
+     - the revision of the base, all mask layers: 1 for release 2.2, 2 for
+       release 2.3
    * - 3:0
      - metal revision
      - 0
@@ -798,7 +893,8 @@ made from. Its fields are listed below with their values in release 2.2.
 The metal revision is 0 in the base. It changes only with a metal-only
 change, which leaves every base layer as it is and moves the bits of the
 field between tie cells that the base already holds (ds_mapper
-Specification, section 4.8). ID reads 0x5D4D4010 on the base of release 2.2.
+Specification, section 4.8). ID reads 0x5D4D4020 on the base of release 2.3
+(0x5D4D4010 on release 2.2).
 
 
 7 APB timing
@@ -808,22 +904,34 @@ All accesses have wait states. PREADY stays low while the request crosses to
 clk_div4 through two-flop synchronizers and the acknowledge crosses back, in
 a four-phase handshake. The number of wait states varies with the phase of
 pclk against clk_div4. PRDATA and PSLVERR are valid in the cycle in which
-PREADY is high.
+PREADY is high. PREADY, PRDATA and PSLVERR are driven from registers.
+
+rst_n closes the handshake until both sides have seen the reset. The clk_div4
+side holds a reset notice until the APB side has returned it, and takes no
+request until the returned notice has fallen again. While the APB side sees
+the handshake closed, an access ends with PSLVERR and has no effect. One whose
+request is not yet raised ends after one wait state, and one whose request is
+already up ends as soon as the APB side sees the closure. An access in flight
+when rst_n is asserted therefore ends with PSLVERR, or ends normally only if
+the clk_div4 side performed it before the reset, which then clears its
+effect. This holds for an rst_n pulse of any width and phase, including one
+that falls between two pclk edges. After the release of rst_n the handshake
+opens once the notice has made its round trip, so the APB side refuses
+accesses for several pclk cycles after the clk_div4 domain is released
+(section 8).
 
 presetn resets the APB side alone. It clears the request flop, never the held
-address and data, and after presetn PREADY stays low until the two sides
-agree. An access that the clk_div4 side had taken before presetn is performed
-exactly once, with its own address and data, and one that it had not taken is
-not performed. This holds also for a MAP read that waits while the scheduler
-reads the shadow page. The bus is ignored while presetn is low, so an access
-presented then has no effect. The clk_div4 side drops a request that it sees
-while a synchronized APB-reset flag is set.
-
-After rst_n alone, the clk_div4 side starts from the synchronized request
-state of the APB side, so a request in flight is neither repeated nor lost. An
-access while the clk_div4 side is in reset ends with PSLVERR after at most two
-wait states, without the handshake. PREADY, PRDATA and PSLVERR are driven from
-registers.
+address and data, and starts a rejoin exchange with the clk_div4 side. After
+presetn no request is raised, and PREADY stays low, until the clk_div4 side
+has answered the rejoin and its answer has fallen again. The clk_div4 side
+answers only when it holds no command and sees the old request low. An
+access that the clk_div4 side had taken before it saw the request fall is
+therefore performed exactly once, with its own address and data, and never
+answered, and one that it had not taken is not performed. This holds also
+for a MAP read that waits while the scheduler reads the shadow page. The
+next access gets its own answer, with the wait states of the rejoin added
+when it starts right after presetn. The bus is ignored while presetn is low,
+so an access presented then has no effect.
 
 An ID access takes the same handshake as any other register, although its
 value is constant. Its wait states are those of the other registers, and
@@ -845,8 +953,10 @@ APB side running. The outcome of each reset is given below.
      - While asserted
      - After release
    * - rst_n
-     - s_axis_tready and credit_valid are low, the east pins show idle (type
-       0, data 0), fec_frame_sync and fec_take are ignored, APB accesses end
+     - s_axis_tready and credit_valid are low from the assertion, the east
+       pins show idle (type 0, data 0) from the first rising clk_core edge
+       after it (the second after power-up), fec_frame_sync and fec_take are
+       ignored, APB accesses end
        with PSLVERR (section 7), registers return to their reset values, and
        the queue contents and credits are discarded
      - The domains leave reset in the order phase counter, clk_div4,
@@ -900,13 +1010,21 @@ pulse from that cycle on is always taken, and the first pulse taken starts
 frame 0 of a superframe. The east pins show idle until the first frame
 start.
 
-The APB side sees the release of the clk_div4 domain through a two-flop
-synchronizer on pclk. An access that the APB side first samples at one of the
-first two rising pclk edges after edge 5, or earlier, is refused with
-PSLVERR. From the third rising pclk edge after edge 5 on, 20 to 30 ns after
-it at 100 MHz, accesses are performed normally. presetn releases only the APB
-side, two rising pclk edges after it rises, and leaves the clk_core, clk_div2
-and clk_div4 domains running.
+The APB side accepts accesses again once the reset notice of section 7 has
+made its round trip. An access whose first cycle with PENABLE high ends at
+one of the first five rising pclk edges after edge 5, or earlier, is refused
+with PSLVERR. When rst_n has been low for at least 30 ns, accesses are
+performed normally from the eighth rising pclk edge after edge 5 on, 70 to
+80 ns after it at 100 MHz. After a shorter rst_n pulse the notice is still
+on its way at the release, and accesses are performed from the tenth edge
+on, 90 to 100 ns after edge 5. At the edges in between, the outcome
+depends on the phase of pclk against clk_core and, after a short pulse, on
+its width. These edges are exact in the RTL. In silicon each synchronizer
+of the exchange can resolve one cycle later, which can move the first
+performed access to a later pclk edge.
+
+presetn releases only the APB side, two rising pclk edges after it rises,
+and leaves the clk_core, clk_div2 and clk_div4 domains running.
 
 
 9 Requests that meet
@@ -967,21 +1085,30 @@ PREADY is high.
        pending.
      - apb, SUPERFRAME from 1 to 4 and then 2 inside one superframe
    * - an APB access during rst_n
-     - PSLVERR after at most two wait states, without the handshake, no
-       effect.
-     - reset_apb and apb, and 8 rounds of back-to-back accesses in
-       reset_apb
-   * - an APB access in the first pclk cycle after the rst_n release
-     - PSLVERR until the release of the clk_div4 side has been seen on the
-       APB side, then performed normally. A refused access has no effect,
-       and after the first accepted access every access is accepted.
+     - PSLVERR, no effect. The APB side sees the handshake closed from the
+       third or fourth rising pclk edge after rst_n falls. An access whose
+       request is not yet raised by then ends after one wait state, and one
+       whose request is up is answered with PSLVERR at that edge, unless the
+       clk_div4 side performed it before the reset. No access
+       takes more than five wait states, except a MAP read that waits while
+       the scheduler reads the shadow page.
+     - reset_apb and apb, 8 rounds of back-to-back accesses in reset_apb,
+       and rst_pulse, pulses of 2 to 8 core cycles from the setup phase of
+       a write to 2.5 pclk cycles after it in 0.5 ns steps, with at most
+       five wait states
+   * - an APB access after the rst_n release
+     - PSLVERR until the handshake has opened again (section 8), then
+       performed normally. A refused access has no effect, and after the
+       first accepted access every access is accepted.
      - reset_apb, 8 rounds of SUPERFRAME writes and reads across the
-       release, 4 of them started in its first pclk cycle
+       release, 4 of them started in its first pclk cycle, and rst_window,
+       a write at each pclk edge from 3 to 12 after edge 5 at 20 phases
+       of pclk and four rst_n widths
    * - an APB access in flight when rst_n is asserted
      - Performed at most once. It ends normally or with PSLVERR. Its effect
        on registers is cleared by the reset, and a MAP write may or may not
        have reached the shadow page.
-     - reset_apb
+     - reset_apb and rst_pulse
    * - a swap pending when rst_n is asserted
      - Cancelled. After release page 0 is active and the map is invalid.
      - reset_apb
@@ -1020,8 +1147,9 @@ PREADY is high.
        increment
      - The increment is counted after the clear. At the ports the order is
        free, because an increment reaches the register side a few
-       clk_div4 cycles after its beat, so beats dropped shortly before the
-       write may be counted after the clear.
+       clk_div4 cycles after its beat, so beats dropped up to 64 core cycles
+       before the setup phase of the write starts may be counted after the
+       clear.
      - errors, clears while beats are dropped, the count after within the
        bounds of the clear
    * - increments of DROP_BEATS or DROP_FRAMES from clk_core and clk_div2

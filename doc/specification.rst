@@ -201,8 +201,7 @@ The registers below keep their enable multiplexers.
        active_page_q, map_valid_q and lookahead_valid (6)
      - Single flags with an enable of their own (small sets).
    * - APB registers prdata (32), pslverr and the flags acknowledge,
-       request, request_dropped, command_valid, map_reading, overrun and
-       swap_pending
+       request, command_valid, map_reading, overrun and swap_pending
      - Flags with enables of their own, and a read word whose bits load under
        conditions of their own (small sets).
    * - ingress unit_valid, pending_valid, orphan; dequeue lane_index
@@ -211,6 +210,9 @@ The registers below keep their enable multiplexers.
 Of the 7,405 enabled register bits, 349 keep their multiplexers as listed
 above, and 7,056 are gated, with 15 bits whose load synthesis found to be an
 enable of the same kind (7,071 bits behind 747 gates, run r54's netlist).
+That netlist predates the reset notice and rejoin flags of the APB
+handshake (section 4.8). It does not show how they are gated, and its 349
+bits include request_dropped, a flag that the handshake no longer has.
 The ingress registers load in about half of the core cycles at the workload
 and are gated all the same: their gates add no skew that the clock report
 shows (section 12.2), and they save power.
@@ -252,8 +254,8 @@ and it is released in the order below.
 The clk_core ports open only when all logic behind them runs. Until then
 s_axis_tready and credit_valid are low, the east pins show idle, and
 fec_frame_sync may be ignored. A pulse after s_axis_tready has first risen is
-always taken. Until the clk_div4 domain runs, an APB access ends with PSLVERR
-after at most two wait states, without the handshake.
+always taken. From rst_n until the APB handshake has opened again, an APB
+access ends with PSLVERR and has no effect (section 4.8).
 
 presetn resets the APB side alone (rst_apb on pclk_root). The control and
 status registers live on the clk_div4 side, so presetn does not change them.
@@ -479,7 +481,12 @@ registered take drives about 70 flops and is buffered from one flop. fec_data
 and fec_word_type come straight from flops.
 
 A half that carries open_after sets the open-fill state, and a frame-start
-half clears it. The output shows idle whenever the queue is empty. An empty
+half clears it. The output shows idle whenever the queue is empty. The
+frame-start half waits at the head of the queue until 38 core cycles after
+the registered fec_frame_sync, which puts the frame-start word on fec_data
+40 core cycles after the pulse, and the output shows idle meanwhile, still
+in open fill. The words that arrive behind it carry the output over the
+first clk_div4 cycles of the frame (section 8.3). An empty
 queue outside open fill is a design error, which an RTL assertion reports.
 The stage counts the descriptor words taken at the pins (taken_words, modulo
 256) for the in-flight count of the scheduler. It also registers
@@ -495,10 +502,88 @@ access and raises a request that crosses to clk_div4 through two-flop
 synchronizers. The clk_div4 side performs the access and returns an
 acknowledge the same way, and both sides return to idle in a four-phase
 handshake. The registers live on the clk_div4 side and are reset by rst_n,
-except ID, which is a constant. A synchronized copy of rst_div4 on the APB side lets an access during rst_n end
-with PSLVERR without the handshake. The drop counters add the increments of
+except ID, which is a constant. Each reset starts an exchange of its own
+before requests flow again, so that neither side acts on a state of the
+other side from before the reset. The drop counters add the increments of
 the ingress (clk_core) and of the write side (clk_div2). The reset rules of
 the handshake are part of the ds_mapper Interface, section 7.
+
+The handshake flags are listed below. Each crosses to the other clock
+through a two-flop synchronizer, and the other side reads only the
+synchronized copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 33 33
+
+   * - Flag
+     - Clock
+     - Set
+     - Cleared
+   * - request
+     - pclk
+     - for an access while requests are open, the rejoin is over and
+       acknowledge is low
+     - by the acknowledge, by presetn, and while requests are closed
+   * - acknowledge
+     - clk_div4
+     - when the command is done
+     - when request is low, and by rst_n
+   * - reset_notice
+     - clk_div4
+     - by rst_n
+     - when notice_seen is high
+   * - notice_seen
+     - pclk
+     - one edge after reset_notice is seen high
+     - one edge after reset_notice is seen low
+   * - requests_open
+     - clk_div4
+     - when reset_notice and notice_seen are both low
+     - by rst_n
+   * - rejoin_request
+     - pclk
+     - by presetn
+     - when rejoin_acknowledge is high
+   * - rejoin_acknowledge
+     - clk_div4
+     - while rejoin_request is high, no command is held and request is low
+     - when rejoin_request is low
+
+The APB side refuses every access with PSLVERR and drops a raised request
+while it sees requests_open low, and the clk_div4 side takes a command only
+while requests_open is high. An rst_n pulse of any width clears
+requests_open and sets reset_notice, and reset_notice stays set until
+notice_seen returns, so the APB side samples it even when no pclk edge falls
+inside the pulse. requests_open rises only after notice_seen has been seen
+high and then low, which takes two more crossings of the notice. It is
+therefore low for at least two pclk edges, the APB side sees it low and
+drops every request raised before, and each dropped request has fallen at
+the clk_div4 side before requests_open rises. An access whose request is
+taken after that rise was raised after the APB side saw requests_open high,
+so its setup phase started after the reset. An access in flight at the reset
+was therefore refused, or was performed before the reset cleared its effect.
+
+A second rst_n before requests_open has risen may find the previous echo
+still high and clear reset_notice at once. requests_open still waits for
+that echo to fall, and the APB side has refused accesses since the first
+pulse, because it has not seen requests_open high in between. A second rst_n
+after requests_open has risen finds notice_seen low, so it waits for an echo
+of its own. No step depends on the width of a pulse or on its phase against
+either clock.
+
+presetn drops request and sets rejoin_request at the first pclk edge that it
+holds, and rst_apb holds at least that edge, since its synchronizer asserts
+asynchronously. rejoin_acknowledge rises only when no command is held and
+request is seen low, and no request is raised again until
+rejoin_acknowledge has fallen. A command taken before presetn is therefore
+performed once, and its acknowledge is low before the next request, so the
+next access gets its own answer. The request has been high for at least one
+pclk period when presetn drops it, while rejoin_request rises at that edge.
+With a pclk period longer than two clk_div4 periods (10 ns against 7.53 ns)
+the rise of request has reached request_sync before rejoin_request_sync
+rises, so the clk_div4 side cannot answer the rejoin while the old request
+is still on its way to a take.
 
 The clk_div4 side decodes the word address of the held access, paddr[11:2],
 as listed below. Any other word ends with PSLVERR (ds_mapper Interface,
@@ -537,7 +622,7 @@ section 6.3).
      - MAP window, paddr[11:10] = 01, entry paddr[9:2] of the shadow page
 
 apb_regs builds ID from the block code 0x5D4D, NUM_DEST, the
-base revision (BASE_REVISION, 1) and four metal-revision nets,
+base revision (BASE_REVISION, 2) and four metal-revision nets,
 metal_revision[3:0]. Each of these nets is driven by its own tie wrapper,
 u_apb_regs.gen_metal_revision[i].u_tie, whose VALUE is bit i of
 METAL_REVISION (0 in the base). The read multiplexer selects ID like any
@@ -922,6 +1007,15 @@ the west and east core edges, and any width above 142.3 um goes to the three
 channels. A row narrower than 14 um beside a macro would get no tap cells, so
 none is left. The band is 84 um tall, and signals cross it on M5 to M7.
 
+The 256 read outputs of a pair leave at the north end of its channel, into
+the dequeue's read multiplexers, and the placer packs those multiplexers into
+the channel's mouth. Global placement therefore sees a partial blockage of
+40% over each mouth, from 10 um below the bank tops to 12 um above them, and
+the blockages are removed before legal placement. Without them, the netlist
+of release 2.3 left 17 tracks of first global-route overflow at the middle
+channel's mouth, where 416 AO221 and AO32 cells stood at 51 to 57% cell
+density in 22 um by 12 um; with them it left 4 (run r64).
+
 7.3 Logic
 ---------
 
@@ -1091,10 +1185,19 @@ slow corner with ideal clocks, is listed below.
 ---------------------
 
 The frame-start word must be on fec_data at most 40 core cycles after the
-cycle in which fec_frame_sync is high. The phase is the number of core cycles
-from the last clk_div4 edge to the edge at which the input register takes the
-pulse. Only the wait for the clk_div4 edge depends on it. The budget in core
-cycles is given below for each phase.
+cycle in which fec_frame_sync is high, at any phase of clk_div4. The output
+stage holds the frame-start word at the head of its queue and releases it
+exactly 40 core cycles after that cycle (section 4.7), so the bound holds
+whenever the word reaches the output queue no later. The phase is the number
+of core cycles from the last clk_div4 edge to the edge at which the input
+register takes the pulse. Only the wait for the clk_div4 edge depends on it.
+
+A swap request, a change of map validity or a FRAME_WORDS write performed in
+the clk_div4 cycle in which the frame start reaches the scheduler restarts
+the walk in that cycle (section 10.7). The restart loads entry 0 into the
+current allocation at the next edge, so the frame-start descriptor follows
+one clk_div4 cycle later. The arrival of the frame-start word in the output
+queue is planned below in core cycles for each phase.
 
 .. list-table::
    :header-rows: 1
@@ -1145,25 +1248,70 @@ cycles is given below for each phase.
      - 3
      - 3
      - 3
-   * - total
+   * - arrival
      - 28
      - 27
      - 26
      - 25
-   * - margin to 40
-     - 12
-     - 13
-     - 14
-     - 15
+   * - restart in the frame-start cycle, one clk_div4 cycle
+     - 4
+     - 4
+     - 4
+     - 4
+   * - arrival after such a restart
+     - 32
+     - 31
+     - 30
+     - 29
+   * - hold to the release at 40, after such a restart
+     - 8
+     - 9
+     - 10
+     - 11
 
 Each clk_div4 edge is also a clk_div2 edge, so no later stage waits for a
-phase. The budget assumes that the descriptor queue and the output queue hold
-nothing ahead of the frame-start word. The clip of the map 40 words before the
-frame's end (section 10.7) ensures this whenever FRAME_WORDS fits the frame.
+phase. The budget assumes that the descriptor queue and the output queue
+hold nothing ahead of the frame-start word. The clip of the map 40 words
+before the frame's end (section 10.7) ensures this whenever FRAME_WORDS fits
+the frame.
 
-The table is the plan. The bench runs measure 27 to 31 core cycles from
-fec_frame_sync to the frame-start word, up to three cycles more than planned
-and within the bound of 40.
+The measured arrival is one core cycle below the plan, 27, 26, 25 and 24
+core cycles at phases 0 to 3 without a restart. With CTRL.swap and
+FRAME_WORDS writes swept across the frame start, the latest arrivals were
+35, 34, 33 and 32 core cycles, one clk_div4 cycle more than planned for a
+restart. That extra cycle was seen in 1 to 3 of about 50 frames at each
+phase and has not been traced. The frame-start word left exactly 40 core
+cycles after fec_frame_sync in every frame of these sweeps (run r63).
+
+While the frame-start word is held, the words of the descriptors pushed
+behind it arrive in the output queue. Descriptor k, pushed k clk_div4 cycles
+after the frame-start descriptor, arrives 4k core cycles after it, and its
+first word is taken after the words of descriptors 0 to k - 1. With a hold
+of H core cycles between arrival and release, the output queue stays filled
+as long as these words add up to at least 4k - H for every k. A clk_div4
+cycle in which nothing is pushed counts as 0 words. The credit count of
+the dequeue keeps the output queue from overflowing meanwhile. The hold is
+13, 14, 15 and 16 core cycles at phases 0 to 3 without a restart, at least
+8 after a restart in the frame-start cycle by the plan, and 5 in the latest
+arrival measured.
+
+After a restart, entry 1 is read from the map SRAM in the restart cycle and
+reaches the current allocation five clk_div4 cycles after the restart, four
+after the frame-start descriptor. A short allocation 0 that is pushed in one descriptor, followed by three
+cycles without a push, falls behind by 8 words for an 8-word allocation
+and by less for a longer one. A run of short fragments after the frame
+start, such as the aborted fragments of violation 4 (ds_mapper Interface,
+section 3.3), falls behind by 1 to 3 words for each descriptor of 1 to 3
+words.
+
+The output queue can still run empty when the words pushed from the frame
+start on fall behind by more than the hold. This takes a run of descriptors
+of fewer than 4 words that is longer than the hold covers, or a restart
+that arrives as late as the longest one measured, behind a short allocation
+0. In steady state the words in flight, up to 48, are the cushion, and a
+long enough run of short descriptors empties the queue there too. The
+scheduler counts the rest of the hold with the words in flight when it
+waits for a length (section 10.12).
 
 
 9 Sizes
@@ -1208,6 +1356,11 @@ the scheduler's constants are listed below.
      - 32 words
      - words in flight needed for a short fragment, and below which fill is
        pushed
+   * - HOLD_COVER
+     - 35 core cycles
+     - frame-start hold left at the clk_div4 edge that brings the frame
+       start to the scheduler, counted with the words in flight while a
+       length is awaited
    * - MAX_FRAME
      - 16383 bytes
      - longest client frame
@@ -1387,9 +1540,13 @@ A fragment that holds back a lane under either rule is never replaced by a
 fill piece under section 10.6, because the fill would take the words that
 the held lane is to fill.
 
-With every destination backlogged, every allocation is filled with header and
-payload words. One case is left open. An open frame with a single lane
-available against 5 words cannot hold back a lane, and if that lane's
+With every destination backlogged, an allocation is filled with header and
+payload words for as long as the frames that its destination had in the
+block at its start last (ds_mapper Interface, section 4.4). Idle words can
+follow them in a longer allocation, because a freed frame slot returns only
+with a credit of its own destination. One case is left open within those
+words. An open frame with a single lane available against 5 words cannot
+hold back a lane, and if that lane's
 fragment is pushed and the frame then ends with one more lane, one idle word
 follows. An empty aborted fragment (section 10.9) is a header without
 payload, so it counts as idle, not as fill.
@@ -1427,9 +1584,22 @@ The first descriptor of each frame carries frame_start. It is the first
 fragment of allocation 0, or a fill piece when the destination of entry 0 has
 nothing to send, in which case the frame-start word is idle.
 
-The scheduler clips the map so that the last allocation ends at or before
-position FRAME_WORDS - 40. The allocation that would cross that position is
-shortened to end there, later entries are skipped, and STATUS.overrun is set.
+Entry 0 of the next frame is preloaded when the walk loads its last
+allocation, under the plan of that frame: the page that the swap decision
+gives, the map's validity and the clip limit from FRAME_WORDS. A change of
+any of them before the frame start restarts the walk at entry 0. When the
+current allocation is free or holds the entry 0 of the old plan, the
+restart loads entry 0 from the entry-0 registers straight into it. Entry 1
+is read from the map SRAM in the restart cycle. A restart in the clk_div4
+cycle in which the frame start reaches the scheduler therefore delays the
+frame-start descriptor by one cycle (section 8.3). The restart by the
+closing piece of a cut walk passes entry 0 through the entry queue and the
+next allocation, two cycles more, because it depends on the issue decision.
+
+The scheduler clips the map so that the last word of the last allocation is at
+position FRAME_WORDS - 41 or earlier. The allocation that would cross that
+position is shortened to end at position FRAME_WORDS - 41, later entries are
+skipped, and STATUS.overrun is set.
 The last descriptor of the map carries open_after, and idle words follow until
 the next frame start. Only these idle words are ever cut by a frame start, so
 no fragment crosses into the next frame. If fec_frame_sync arrives before the
@@ -1526,11 +1696,14 @@ cycle, the word credit leaves first and takes the slot.
 With 64-byte frames, the four frame slots of one destination cover 36 output
 words. In steady state the slot loop takes about 24 + N core cycles for a
 credit-to-beat delay of N, which the 36 words cover up to about N = 12. At the
-start of each PON frame, however, the destination has had no word credits
-during the open-ended fill, so its released slots cannot return until its
-data flows again. For one destination with 64-byte frames, full rate is
-measured to hold up to a delay of 9 core cycles. The figures are given in
-the ds_mapper Interface, section 3.2.
+start of each PON frame the destination has had no word credits during the
+open-ended fill, so its released slots cannot return until its data flows
+again. The hold of the frame-start word (section 4.7) lets that first credit
+leave 10 to 19 core cycles before the frame-start word is on fec_data, and
+in the single run the head of the map lost no word at delays of 1 and 2. For one destination with 64-byte
+frames, full rate is measured to hold up to a delay of 13 core cycles, and
+the fill falls to 99.32 % at 14 (run r67). The figures are given in the
+ds_mapper Interface, section 3.2.
 
 Release 1.1 kept such an entry held until the destination was served again.
 With two removed destinations holding lengths, one remaining destination of
@@ -1609,7 +1782,10 @@ later (ds_mapper Interface, section 3.2). The words in flight must cover
 4 core cycles for each cycle of the wait and 18 more, so the scheduler waits
 while at least 26 words are in flight, or 22 when the length arrives in the
 next cycle. Below that it pushes a fill piece of at most 4 words (section
-10.4). The low mark of 32 words still governs fill while the destination has
+10.4). Until the frame-start word is released, the pins take nothing, so
+the rest of the hold counts as words in flight: 35 core cycles at the
+clk_div4 edge that brings the frame start to the scheduler, 4 fewer at each
+edge after it. The low mark of 32 words still governs fill while the destination has
 no data (section 10.4).
 
 Release 1.1 pushed fill for an awaited length below 32 words in flight, and
@@ -1661,8 +1837,15 @@ FRAME_WORDS programmed to match, so that each run fits about 40,000 core
 cycles. Each run ends with BENCH PASS or BENCH FAIL and runs in the simulator
 and in Verilator.
 
-The runs are listed below with the review findings that they cover (ds_mapper
-Design Review).
+A run can hold several tests, named in order in ``+test`` and separated by
+commas. Every test after the first starts with the frame syncs and traffic
+stopped, the bench and model knobs at their defaults, the model's counters
+cleared and the seed drawn again, and then resets the block as a run of its
+own does. The cycle count, the longest frame-sync latency and the error
+count are kept over the whole run, and each test prints its own summary line.
+
+The tests are listed below with the review findings that they cover
+(ds_mapper Design Review).
 
 .. list-table::
    :header-rows: 1
@@ -1740,6 +1923,26 @@ Design Review).
    * - take_gaps
      - a random take pattern (about 84% high) with random frames, byte exact
      - none
+   * - sync_meet
+     - CTRL.swap writes and FRAME_WORDS writes (1100 and 1090) with the
+       pulse 2 to 50 core cycles after their setup phase, one lead a frame,
+       and CTRL.swap writes at the first frame start after each of 49 rst_n
+       releases at the same leads, both pages alike. The pulse's phase
+       against clk_div4 steps by one at each lead and by one more at every
+       fourth, so that each four leads meet all four phases and all 16
+       pairs of pulse and write phase recur in each sweep. The frame-start
+       latency is counted by phase and printed as FIGURE lines.
+     - none
+   * - short_heads
+     - a swap meeting every frame start, allocation 0 of 8 to 12 words
+       followed by the rest of its destination's 20 words, byte exact with
+       word positions checked
+     - R2-2
+   * - short_aborted
+     - 16 destinations in allocations of 8 to 13 words, one frame in three
+       of 16, 24 or 40 bytes that ends in violation 4, byte exact with word
+       positions checked
+     - section 8.3
    * - apb
      - register access rules, reset values, all PSLVERR cases, repeated
        writes, MAP accesses swept across the preload and the swap, CTRL.swap
@@ -1750,6 +1953,73 @@ Design Review).
        offsets and back to back, each refused with its value kept, and ID
        accesses during rst_n
      - DR-5, DR-7
+   * - fill_long
+     - 16 destinations of 64-byte frames, backlogged, once each in a map of
+       40- to 60-word allocations, take always high, every idle word held to
+       the words filled at the start of its allocation (ds_mapper Interface,
+       section 4.4), with the idle words, their offsets and the most in one
+       allocation printed (run r62)
+     - none
+   * - rst_pulse, rst_pulse_swap
+     - an rst_n pulse of 2 to 8 core cycles under a FRAME_WORDS write, or a
+       CTRL.swap write, starting from its setup phase to 2.5 pclk cycles
+       after it in steps of 0.5 ns, 357 pulses each. The write ends with
+       PSLVERR, or normally only if it was performed before the reset,
+       within the wait states of the ds_mapper Interface, section 9, and has
+       no effect after the pulse.
+     - DR-7
+   * - presetn_pulse
+     - 700 presetn pulses of 1 to 15 ns, started 0.2 ns apart over two pclk
+       cycles, while a FRAME_WORDS write or read has its request up, from
+       pulses with no pclk edge inside to pulses that hold two. The access in flight is performed at most once, and
+       once if it ended before presetn, and the SUPERFRAME read that starts
+       right after the pulse gets its own answer.
+     - DR-7
+   * - rst_window
+     - a FRAME_WORDS write at each pclk edge from 3 to 12 after edge 5 of
+       the rst_n release, at 20 phases of pclk and after rst_n low for 1, 4,
+       12 and 32 core cycles. Each write is held to the refusal window of
+       the ds_mapper Interface, section 8, refused with no effect up to its
+       last refused edge and performed from its first performed edge on. The
+       share performed at each edge is printed.
+     - DR-7
+
+The sign-off list of the bench groups the tests into the twelve runs below.
+The seconds are those of Verilator at seed 1, 19.4 s in all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Run
+     - Verilator
+   * - ``+test=workload``
+     - 0.5 s
+   * - ``+test=swap +seed=10``
+     - 0.4 s
+   * - ``+test=reset_core``
+     - 0.5 s
+   * - ``+test=reset_apb,rst_pulse,rst_pulse_swap,presetn_pulse,rst_window``
+     - 6.7 s
+   * - ``+test=errors``
+     - 0.4 s
+   * - ``+test=min_alloc +front_runs=1``
+     - 0.7 s
+   * - ``+test=fill_long,sparse,take_gaps``
+     - 0.7 s
+   * - ``+test=overrun``
+     - 0.2 s
+   * - ``+test=single +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1``
+     - 3.3 s
+   * - ``+test=odd_sizes +seed=17``
+     - 0.4 s
+   * - ``+test=sync_meet,short_heads,short_aborted``
+     - 4.3 s
+   * - ``+test=apb +seed=3``
+     - 1.3 s
+
+fill_long runs first in its run, so that its figures come from the same
+start as a run of its own.
 
 The workload prints two figures, whose goals are listed below.
 
@@ -1769,6 +2039,10 @@ The workload prints two figures, whose goals are listed below.
      - the longest time from fec_frame_sync to the frame-start word in the
        run, in core cycles
      - at most 40
+
+The sync_meet run prints one more figure for each sweep and phase, such as
+sync_meet_swap_phase0_max, the longest latency, and a line with the frames
+measured and the count of each latency seen. Its goal is also at most 40.
 
 An idle word of the case left open in section 10.5 counts against
 alloc_fill_pct, as does the header of an empty aborted fragment. The
@@ -1797,9 +2071,19 @@ Every ID read is compared with the whole expected value, whose metal
 revision is one line of the model (METAL_REVISION). A metal-only change that
 alters the revision changes that line alone.
 
-Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI). The
-swap, odd_sizes and apb runs of the sign-off bench use the seeds 10, 17 and 3,
-at which faults of the scheduler were found and fixed.
+Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI),
+except the run of the frame-start tests, whose short_heads and
+short_aborted stay in as listed misses (run r63). short_heads fails at seeds 2, 14 and 15 on the output stage's
+assertion, and at seeds 3 and 4 on 4-word fill pieces pushed in allocation
+1 while a length was awaited. The trace of seed 2 shows a swap in the
+frame-start cycle behind an 8-word allocation 0 and a 2-word fragment of
+allocation 1, 10 words behind against a hold of 9 (section 8.3).
+short_aborted fails at seeds 15 and 16 on the assertion, not yet traced.
+sync_meet fails at seed 1 on FRAME_WORDS writes of its first-frame sweep
+that end with PSLVERR where none is expected, also not yet traced.
+The swap, odd_sizes and apb runs of the sign-off bench
+use the seeds 10, 17 and 3, at which faults of the scheduler were found and
+fixed.
 
 The held lookahead entries of section 10.10 are checked by a simulation of
 the block on rtl/ in both simulators, apart from the bench, and by the bench
@@ -1833,7 +2117,7 @@ control of the removed-destination case. The targets are listed below.
    * - held-swap-alone, test-held-swap-alone
      - the cascade scenario with ``+alone_fill``: one destination of
        64-byte frames alone in a 1,500-word allocation at a credit-to-beat
-       delay of 9 after two removals, on rtl/ and on a copy without parking
+       delay of 13 after two removals, on rtl/ and on a copy without parking
      - full fill on rtl/; every run of the copy fails on that fill
    * - bench-control
      - the single run with ``+removed=control``, the same pages and traffic
@@ -1863,7 +2147,7 @@ on a bad input. make signoff runs the targets listed below.
    * - test-slot-loop
      - the single run with the model's slot-loop bound lowered to 0, in
        the cycle-based simulator
-     - the slot loop fails at each placement and at both delays
+     - the slot loop fails at the middle and end placements at both delays
    * - test-bench-id
      - the workload and apb runs with the model's metal revision set to
        0xF, and the apb run on a copy of rtl/ whose ID writes end without
@@ -1882,14 +2166,17 @@ length in entry 0 and destination 24's in entry 5. That placement was seen
 only in a trace of the scheduler's internal signals, which the bench does
 not read.
 
-On release 2.0 the sign-off command's draw catches 28 of 30 mutants over
+On release 2.3 the sign-off command's draw catches 27 of 30 mutants over
 all modules and 19 of 20 in control logic, at the bars of 26 and 14 (run
-r48). Mutants 28 and 24, which survived the bench of runs r39 and r41, are
-caught by the single run (run r47). Three survive: 7 and 23 in the
-scheduler, which are proved unable to change an output from reset, and 92
-in the APB registers, which has neither a case nor a proof. The five
-survivors of the first landing are listed below with the rule that each
-breaks, if any, and the case or proof that holds it.
+r69, whose bench still held the swap request's held restart). Four survive
+there: 7 and 26 in the scheduler, which are proved unable to change an
+output from reset, 24, which the single run's reworked held restart now
+catches (make test-bench-restart), and 92 in the APB registers, which has
+neither a case nor a proof. Mutant 23 of this draw is caught by the
+frame-start run. make mutant-proofs also keeps the proof entry of release
+2.0's survivor 23 (the lookahead search of the current frame), which was not
+run on release 2.3's scheduler. The survivors and the cases that hold them are listed
+below with the rule that each breaks, if any.
 
 .. list-table::
    :header-rows: 1
@@ -1897,21 +2184,23 @@ breaks, if any, and the case or proof that holds it.
 
    * - Mutant
      - Reason and case
-   * - 28, scheduler: lookahead entry 0's held length never parks
-     - Caught by the single run (``+held_pair=1``). With the length of a
-       removed destination stuck in entry 0, the second of two
-       destinations with kept lengths gets no early release and holds 3
-       frame slots after its first 8-word allocation, where 4 are
-       expected. The copy without parking in any entry, which make
-       test-held-swap-alone uses, is a stronger fault and fails the single
-       run's fill as well.
-   * - 24, scheduler: destination bit 2 of queue position 0 held at 1 in
-       the parking test of lookahead entry 5
-     - Caught by the single run (``+held_restart=1``). A swap request's
-       preload leaves destination 24 alone at queue position 0 for one
-       cycle with its kept length in entry 5. The mutant parks it there, so
-       the length is read and its slot released a second time, and 24
-       holds 5 frame slots, above SLOTS.
+   * - 24, scheduler: destination bit 2 of the entry queue held at 1 in
+       the parking test
+     - Caught by the single run (``+held_restart=1``). The walk is cut while
+       destination 24 is the current allocation with its kept length in
+       lookahead entry 5, and the cut's closing piece restarts the walk with
+       a page that starts with 24, which leaves 24 alone at queue position 0
+       for one cycle. The mutant parks it there, so the length is read and
+       its slot released a second time, and 24 holds 5 frame slots, above
+       SLOTS. A restart by a swap request no longer passes queue position 0,
+       because it loads entry 0 straight into the current allocation
+       (section 10.7).
+   * - 26, scheduler: the constant of hold_cover_next's comparison, 4 read
+       as 6
+     - Proved (make mutant-proofs), not counted by the command. hold_cover
+       is loaded with 31 at each frame start and falls by 4 to 3 and then 0,
+       so it never holds 5 or 6, and the comparison with 6 gives the same
+       next value.
    * - 7, scheduler context: a context write wins over the reset of entry
        37
      - Proved (make mutant-proofs), not counted by the command. A context
@@ -1920,21 +2209,12 @@ breaks, if any, and the case or proof that holds it.
        the entry. The proof covers every reset sequence of that kind (run
        r47). Run r20 proved the same fault on another entry of release
        1.1's context array.
-   * - 23, scheduler: lookahead entry 5 never found by the current-frame
-       search
-     - Proved (make mutant-proofs), not counted by the command. That search
-       fills the current frame-length register only when the register is
-       empty while the length already stands in the lookahead. A length in
-       the lookahead is found by the next allocation's search when its
-       allocation loads, and one that returns later is taken from the
-       read's return. No case tried reached the searched path, and the
-       proof shows that no input sequence from reset can make it change a
-       scheduler output (run r47).
    * - 92, APB registers: the command address is reloaded from the held
        access in every cycle without a take
-     - Only the address is reloaded. It changes only after presetn has
-       dropped the request, so the redirected read is never answered, and
-       a read has no side effect. The remaining pclk phase window of about
+     - Only the address is reloaded. The held access changes only when a
+       request is raised, and after presetn no request is raised until the
+       register side holds no command (section 4.8), so the reloaded address
+       is that of the command in progress. The remaining pclk phase window of about
        0.1 ns (run r14) was not swept. The apb and reset_apb runs pass on
        the mutant. The equivalence checker finds a difference on the APB
        registers alone, but its trace needs one-cycle reset pulses, map_busy
@@ -2224,8 +2504,9 @@ layout and writes the changed layout to a folder of its own
 
 The stage starts only from the released layout. The final DEF must have the
 sha256 recorded in eco/base_layout.sha256, and the database must write that
-same DEF again. The hash recorded is that of release 2.2's layout,
-ea7b43a8..., the layout of the recorded sign-off run r59. Every cell, pin and net that the list names is
+same DEF again. The hash recorded is that of release 2.3's layout,
+c92cdbe8..., the layout of the recorded sign-off run r69. Every cell, pin
+and net that the list names is
 looked up before the first change is made, so a faulty list changes nothing.
 The base flow keeps spare cells, revision ties and their tie nets from
 repair. The stage lifts that only for the cells and nets that a change edits,
@@ -2322,9 +2603,11 @@ is needed.
    * - u_ao32_0
      - the product or the old next value, into D of response_data[3]
 
-The figures of the rehearsal on the layout of run r59 (final DEF
-ea7b43a8...) are given below, from make rehearsal on that layout. make
-signoff repeats it at the release commit (run r60).
+The figures of the metal-only stage in the rehearsal on the layout of run
+r69 (final DEF c92cdbe8...) are given below, from make rehearsal on that
+layout. The rehearsal's sign-off checks, clock report and worst slacks are
+those of make signoff at the release commit (run r70), and its record gives
+them.
 
 .. list-table::
    :header-rows: 1
@@ -2335,7 +2618,7 @@ signoff repeats it at the release commit (run r60).
    * - changes applied
      - 69 (4 tie, 14 net, 51 connect)
    * - cells compared with the base
-     - 112,480, 70,523 of them fill, none added, moved or changed
+     - 114,530, 71,263 of them fill, none added, moved or changed
    * - kept cells and nets released and kept again
      - 22 cells, 9 nets
    * - touched nets rerouted
@@ -2345,47 +2628,6 @@ signoff repeats it at the release commit (run r60).
    * - spare output nets removed
      - 14
    * - untouched nets with other wires
-     - 0 of 39,277
-   * - sign-off checks
-     - 14 passed (rtl, equiv, structure, bench, gatesim, frozen and the
-       timing group), none failed
-   * - clock report of the changed layout
-     - passes in both modes at SS, TT and FF, with the base's figures
-
-The worst slacks of the changed layout are given below in ps. They equal
-the base's but for shift hold at SS and shift setup at FF, which differ by
-less than 0.6 ps. The two new endpoints keep large margins, so
-no spare buffer is connected for hold.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 30 30
-
-   * - Mode
-     - Corner
-     - Worst setup
-     - Worst hold
-   * - func
-     - SS
-     - 98.9
-     - 43.2
-   * - func
-     - TT
-     - 163.1
-     - 25.9
-   * - func
-     - FF
-     - 197.3
-     - 13.3
-   * - shift
-     - SS
-     - 4,123.5
-     - 35.2
-   * - shift
-     - TT
-     - 4,302.6
-     - 25.9
-   * - shift
-     - FF
-     - 4,401.2
-     - 13.3
+     - 0 of 40,600
+   * - sign-off checks to pass
+     - rtl, equiv, structure, bench, gatesim, frozen and the timing group

@@ -1,1 +1,1 @@
-ea7b43a886b042de6e6deaa48a6c373e36450b1d8ab6e76dbd54d4d43c92ea9b  build/final/ds_mapper.def
+c92cdbe8bf73755d31090b5e197436084cfa758df8b0a4fc94f71eec847541fe  build/final/ds_mapper.def

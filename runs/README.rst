@@ -661,3 +661,113 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,030.0
      - r61_release.rst
+   * - r62
+     - 68e91cf
+     - bench fill_long on release 2.2's RTL at NUM_DEST 64 and 48, bench
+       seeds 1 to 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r62_fill_long_allocations.rst
+   * - r63
+     - 050185a
+     - bench sync_meet, short_heads and short_aborted before and after the
+       frame-start mend, bench seeds 1 to 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r63_frame_start.rst
+   * - r64
+     - 4f39e9e, 1671928
+     - first layouts of release 2.3: channel-mouth blockages, whole sign-off
+       run on the APB mend (SIGNOFF FAIL: bench runs and parameter, port
+       skew), timing checks on both mends
+     - +86.7
+     - 0
+     - +11.4
+     - 4
+     - 0
+     - \-
+     - r64_first_pass.rst
+   * - r65
+     - 1d0084d (trial branch)
+     - short-queue padding tried against runs of short descriptors, bench
+       seeds 1 to 40; not taken (starting utilization 54.7 %)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r65_short_padding.rst
+   * - r66
+     - 3b65de1, 2d8fed2
+     - bench rst_pulse, rst_pulse_swap, presetn_pulse and rst_window before
+       and after the APB handshake mend
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r66_apb_reset_pulses.rst
+   * - r67
+     - d7664d0
+     - bench credit-delay sweep, slot loop and fill_long at NUM_DEST 64 and
+       48 on the final RTL of release 2.3, bench seeds 1 to 20
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r67_rtl_figures.rst
+   * - r68
+     - 51bf0b7
+     - whole sign-off run of release 2.3, recorded (SIGNOFF PASS)
+     - +86.7
+     - 0
+     - +11.4 (both modes)
+     - 4
+     - 0
+     - 16,141.6
+     - r68_record_signoff.rst
+   * - r69
+     - 7cdd894
+     - whole sign-off run of release 2.3 with base revision 2, recorded
+       (SIGNOFF PASS)
+     - +95.7
+     - 0
+     - +13.4 (both modes)
+     - 3
+     - 0
+     - 16,159.2
+     - r69_record_signoff.rst
+   * - r70
+     - bbb6bd5
+     - make signoff of release 2.3 at the release commit from a clean
+       checkout, record judged (SIGNOFF PASS, 44 own steps passing, the
+       rehearsal among them)
+     - +95.7
+     - 0
+     - +13.4 (both modes)
+     - 3
+     - 0
+     - 16,159.2
+     - r70_release_signoff.rst
+   * - r71
+     - bbb6bd5
+     - release bars on the r70 build (SIGNOFF PASS)
+     - +95.7
+     - 0
+     - +13.4 (both modes)
+     - 3
+     - 0
+     - 16,159.2
+     - r71_release.rst

@@ -2,9 +2,9 @@
 # ----------------------------------------------------------------------------
 # run_bench.sh  Bench runs in both simulators with a pass summary
 # ----------------------------------------------------------------------------
-# Usage: scripts/run_bench.sh [--verilator-only|--EVENT-only] [--design] [--files LIST] [--out DIR] [--jobs N]
+# Usage: scripts/run_bench.sh [--verilator-only|--event-only] [--design] [--files LIST] [--out DIR] [--jobs N]
 #                             [--plusargs 'EXTRA'] [--seeds N] [TEST ...]
-# EVENT is the event-driven simulator that tools/simulators.sh names.
+# --event-only runs the event-driven simulator that tools/simulators.sh names.
 set -u
 cd "$(dirname "$0")/.."
 source tools/simulators.sh
@@ -23,7 +23,7 @@ BENCH_LIST=tb/bench.f
 while [ $# -gt 0 ]; do
   case "$1" in
     --verilator-only) SIMULATORS="verilator" ;;
-    --"$EVENT_SIMULATOR"-only) SIMULATORS="$EVENT_SIMULATOR" ;;
+    --"$EVENT_SIMULATOR"-only|--event-only) SIMULATORS="$EVENT_SIMULATOR" ;;
     --jobs)           shift; JOBS=$1 ;;
     --design)         DESIGN=1 ;;
     --plusargs)       shift; EXTRA="$1" ;;
@@ -49,11 +49,19 @@ if [ ${#PLUSARGS[@]} -eq 0 ]; then
     PLUSARGS+=("+test=$test")
   done
 fi
+# A name selects the run of that test list, or one test of a list, which
+# then runs alone with the run's other plusargs.
 if [ ${#SELECT[@]} -gt 0 ]; then
   CHOSEN=()
   for entry in "${PLUSARGS[@]}"; do
+    list=$(echo " $entry " | sed -n -e 's/.* +test=\([^ ]*\) .*/\1/p')
+    rest=$(echo " $entry " | sed -e 's/ +test=[^ ]*//' -e 's/^ *//' -e 's/ *$//')
     for name in "${SELECT[@]}"; do
-      case " $entry " in *"+test=$name "*) CHOSEN+=("$entry") ;; esac
+      if [ "$name" = "$list" ]; then
+        CHOSEN+=("$entry")
+      elif [[ ",$list," == *",$name,"* ]]; then
+        CHOSEN+=("$(echo "+test=$name $rest" | sed -e 's/ *$//')")
+      fi
     done
   done
   PLUSARGS=("${CHOSEN[@]}")
