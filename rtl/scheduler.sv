@@ -995,8 +995,14 @@ module scheduler #(
         cur_idle    <= restart_entry.idle;
         cur_final   <= restart_final;
         cur_left    <= restart_alloc;
+        // Entry 0 is in none of the walk's stages before this edge, so a
+        // held length of its destination may be parked at the same edge.
+        // The park is taken into the loaded copy, because the array read
+        // misses it and the copy's write-back would later erase it.
         if (writeback_valid && cur_dest == restart_entry.dest) begin
           cur_context <= context_next;
+        end else if (park_valid && park_dest == restart_entry.dest) begin
+          cur_context <= {park_data, context_read[CONTEXT_W-PARKED_W-1:0]};
         end else begin
           cur_context <= context_read;
         end
