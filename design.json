@@ -72,7 +72,7 @@
       "+test=min_alloc +front_runs=1",
       "+test=fill_long,sparse,take_gaps",
       "+test=overrun",
-      "+test=single +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1",
+      "+test=single,swap_one_entry +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1",
       "+test=odd_sizes +seed=17",
       "+test=sync_meet,short_heads,short_aborted +seed=2",
       "+test=apb +seed=3"
