@@ -1359,6 +1359,34 @@ test-slot-loop:
 	    done; done
 	@echo "PASS test-slot-loop: the middle and end placements failed at both delays with a bound of 0"
 
+# Release 2.3 returns a frame slot of destination 46 twice after a swap to a
+# one-entry page, and the swap_one_entry run must fail on it in both
+# simulators. That RTL is taken from the repository's history, so the check
+# fails in a checkout without commit b1f6ac2.
+SLOT_TWICE_RELEASE := b1f6ac2
+SLOT_TWICE_DIR     := $(BUILD_DIR)/slot_twice
+SLOT_TWICE_ERROR   := destination 46: frame slot [0-9]+ returned .* so a slot came back twice
+
+.PHONY: test-bench-slot-twice
+
+test-bench-slot-twice:
+	@rm -rf $(SLOT_TWICE_DIR)
+	@mkdir -p $(SLOT_TWICE_DIR)
+	@git archive -o $(SLOT_TWICE_DIR)/rtl.tar $(SLOT_TWICE_RELEASE) rtl && tar -xf $(SLOT_TWICE_DIR)/rtl.tar -C $(SLOT_TWICE_DIR) || \
+	    { echo "FAIL test-bench-slot-twice: no RTL of release 2.3 at commit $(SLOT_TWICE_RELEASE)"; exit 1; }
+	@test -f $(SLOT_TWICE_DIR)/rtl/files.f || { echo "FAIL test-bench-slot-twice: commit $(SLOT_TWICE_RELEASE) has no rtl/files.f"; exit 1; }
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(SLOT_TWICE_DIR)/rtl/#' $(SLOT_TWICE_DIR)/rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(SLOT_TWICE_DIR)/bench.f
+	@if scripts/run_bench.sh --design --files $(SLOT_TWICE_DIR)/bench.f --out $(SLOT_TWICE_DIR)/runs swap_one_entry \
+	        > $(SLOT_TWICE_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-bench-slot-twice: release 2.3's RTL passed the swap_one_entry run"; exit 1; fi
+	@runs=$$(ls $(SLOT_TWICE_DIR)/runs/*_test=swap_one_entry*.log 2>/dev/null | wc -l); \
+	    caught=$$(grep -lE 'ERROR .*$(SLOT_TWICE_ERROR)' $(SLOT_TWICE_DIR)/runs/*_test=swap_one_entry*.log 2>/dev/null | wc -l); \
+	    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
+	    { echo "FAIL test-bench-slot-twice: $$caught of $$runs runs failed on a frame slot returned twice, 2 expected"; \
+	      tail -3 $(SLOT_TWICE_DIR)/runs.log; exit 1; }
+	@echo "PASS test-bench-slot-twice: both simulators failed the swap_one_entry run on release 2.3's RTL with a frame slot returned twice"
+
 # ----------------------------------------------------------------------------
 # 48-destination build
 # ----------------------------------------------------------------------------
