@@ -53,16 +53,26 @@ fi
 # then runs alone with the run's other plusargs.
 if [ ${#SELECT[@]} -gt 0 ]; then
   CHOSEN=()
+  MATCHED=()
   for entry in "${PLUSARGS[@]}"; do
     list=$(echo " $entry " | sed -n -e 's/.* +test=\([^ ]*\) .*/\1/p')
     rest=$(echo " $entry " | sed -e 's/ +test=[^ ]*//' -e 's/^ *//' -e 's/ *$//')
     for name in "${SELECT[@]}"; do
       if [ "$name" = "$list" ]; then
         CHOSEN+=("$entry")
+        MATCHED+=("$name")
       elif [[ ",$list," == *",$name,"* ]]; then
         CHOSEN+=("$(echo "+test=$name $rest" | sed -e 's/ *$//')")
+        MATCHED+=("$name")
       fi
     done
+  done
+  # A name that selects nothing is an error, not an empty pass
+  for name in "${SELECT[@]}"; do
+    if [[ " ${MATCHED[*]:-} " != *" $name "* ]]; then
+      echo "FAIL run_bench: $name is not a run or test of the run list (add --design for the design list)"
+      exit 1
+    fi
   done
   PLUSARGS=("${CHOSEN[@]}")
 fi
