@@ -144,6 +144,10 @@ step bench-restart-bad  make test-bench-restart
 step slot-loop-bad      make test-slot-loop
 step bench-id-bad       make test-bench-id
 
+# The check of returned frame slots must fail on release 2.3's RTL, which
+# returned a slot twice after a direct restart
+step slot-twice-bad     make test-bench-slot-twice
+
 # Fill with long allocations at NUM_DEST 64 and 48, and its failing form
 step fill-long          make fill-long
 step fill-long-bad      make test-fill-long
