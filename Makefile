@@ -1362,7 +1362,7 @@ test-slot-loop:
 # Release 2.3 returns a frame slot of destination 46 twice after a swap to a
 # one-entry page, and the swap_one_entry run must fail on it in both
 # simulators. That RTL is taken from the repository's history, so the check
-# fails in a checkout without commit b1f6ac2.
+# fails in a checkout without commit bbb6bd5.
 SLOT_TWICE_RELEASE := bbb6bd5
 SLOT_TWICE_DIR     := $(BUILD_DIR)/slot_twice
 SLOT_TWICE_ERROR   := destination 46: frame slot [0-9]+ returned .* so a slot came back twice
