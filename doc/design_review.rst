@@ -170,7 +170,8 @@ fixes above. Its cases and the fixes taken are listed below.
        40 core cycles after fec_frame_sync, and the words pushed behind it
        cover the short descriptors of the first cycles (Specification,
        section 8.3).
-     - min_alloc, short_heads, short_aborted
+     - min_alloc, short_heads, short_aborted, swap_short_maps,
+       swap_aborted_maps
    * - R2-3
      - After reset the scheduler walked a map page that software had never
        written.
@@ -202,9 +203,9 @@ fixes above. Its cases and the fixes taken are listed below.
 3 Findings from the runs
 ========================
 
-The bench runs of the built design found the case below. It is stated in the
-ds_mapper Specification, section 10.10, and the ds_mapper Interface, section
-3.2.
+The bench runs of the built design found the cases below. Both are stated in
+the ds_mapper Specification, section 10.10, and the ds_mapper Interface,
+section 3.2.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +229,20 @@ ds_mapper Specification, section 10.10, and the ds_mapper Interface, section
        this case (ds_mapper Interface, section 3.2). The workload with 64
        destinations fills 16,470 of 16,470 allocated words (run r12).
      - single
+   * - F-2
+     - After a swap to a one-entry page whose allocation left in the
+       frame-start descriptor, the walk restarted at entry 0 and loaded it
+       straight into the current allocation at the edge at which a held
+       length of the same destination was parked. The loaded context
+       missed the park and its write-back erased it, so the length was
+       read again and its frame slot returned a second time, 47 slots for
+       46 ended frames of the destination. A traffic manager that uses
+       every slot then overruns the destination.
+     - serious
+     - A direct restart takes the park of its destination into the context
+       that it loads (release 2.4).
+     - swap_one_entry, the model's slot check in every test, make
+       test-bench-slot-twice
 
 
 4 Review of the first full pass

@@ -222,8 +222,11 @@ A frame slot is freed when the scheduler takes the frame's length, which it
 does when it commits the frame or earlier, when it reads the length ahead
 for a later allocation. The freed slot is returned with the first word credit
 or drop credit that the block sends for that destination after that. Slots
-return in frame order. The slot of a frame whose length is known before its
-first fragment is returned at the latest with the word credit of the frame's
+return in frame order. Each frame's slot is returned once, and never before
+the frame has ended at s_axis, at its TLAST beat or at a violation. The slots
+returned for a destination therefore never outnumber its ended frames,
+except as section 3.3 allows after violation 2. The slot of a frame whose
+length is known before its first fragment is returned at the latest with the word credit of the frame's
 own first queue word, and often several frames earlier. A frame that is sent
 while it is still open has its first queue word read before its commit, and
 its slot leaves with the first credit of its destination after the commit.

@@ -1671,6 +1671,18 @@ destination is in none of the stages, because one entry is parked a cycle
 and at most two are held. An assertion in the scheduler fails a simulation
 in which an entry stays ready to park for three cycles.
 
+The context array is written at the clk_div4 edge, so a length parked at an
+edge is in the array only after that edge. A restart that loads entry 0
+straight into the current allocation (section 10.7) can meet such a park,
+because entry 0 is in none of the stages before that edge. The restart takes
+the parked length into the context that it loads, in the same way as it
+takes the current allocation's write-back. The next allocation and the views
+load only destinations at the first three queue positions, which are never
+parked, and the current allocation takes the next allocation's context from
+its register, so these loads need no forwarding. Release 2.3 loaded the
+restart's context from the array alone, and a frame slot of the restarted
+destination was returned twice (swap_one_entry, section 11).
+
 A destination that a swap removes from the active page is out of the walk's
 stages once the old page's walk has ended and the new page is active. Either
 restart of the walk, by the swap request's preload or by the closing piece of
@@ -1844,6 +1856,17 @@ cleared and the seed drawn again, and then resets the block as a run of its
 own does. The cycle count, the longest frame-sync latency and the error
 count are kept over the whole run, and each test prints its own summary line.
 
+In every test the model holds the frame slots returned for each destination
+to the frames of that destination that have ended at s_axis. A frame ends at
+its TLAST beat, or at the first dropped beat of a bad frame, which is its
+violating beat. A bad frame with no written word counts only if its first
+unit held a word credit, because only then is its slot returned (ds_mapper
+Interface, section 3.3). After a second beat of another TDEST (violation 2)
+one more slot may come back for the destination of that beat. Each credit
+with credit_frame = 1 must leave the slots returned at or below this count, so a
+slot returned twice for one frame, or ahead of its frame's end, fails the run
+at the credit that carries it.
+
 The tests are listed below with the review findings that they cover
 (ds_mapper Design Review).
 
@@ -1916,6 +1939,19 @@ The tests are listed below with the review findings that they cover
        restart), each with its frame slots counted (section 10.10, runs
        r29, r40 and r47)
      - DR-2, F-1
+   * - swap_one_entry
+     - destination 46 backlogged with frames of 64 to 300 bytes in a map of
+       twelve allocations (134, 86, 40, 99, 164, 100, 171, 103, 40, 57,
+       177 and 23 words), FRAME_WORDS 1251, fec_frame_sync every 1254 core
+       cycles, SUPERFRAME 1. In the map's second frame the pages swap to one
+       12-word entry of 46, whose allocation leaves in the frame-start
+       descriptor, so the walk restarts at entry 0 while a held length of 46
+       can be parked (section 10.10). The pages then swap back and forth
+       at credit-to-beat delays of 0 to 4 core cycles, with frame sizes and
+       write times drawn from the seed. A second part shares the long map
+       with destination 20 under a FRAME_WORDS of 800 to 1000 that clips
+       it, the one-entry page holding either destination.
+     - F-2
    * - odd_sizes
      - odd allocation sizes, fragments that end in either half, last entries
        with odd word counts
@@ -1941,8 +1977,30 @@ The tests are listed below with the review findings that they cover
    * - short_aborted
      - 16 destinations in allocations of 8 to 13 words, one frame in three
        of 16, 24 or 40 bytes that ends in violation 4, byte exact with word
-       positions checked
+       positions checked. With ``+short_all=1``, a form outside the design
+       list, every frame is short and aborted.
      - section 8.3
+   * - swap_short_maps
+     - 16 destinations spread over the codes (0, 4 ... 60 at NUM_DEST 64,
+       0, 3 ... 45 at 48),
+       frames of 72, 88 or 104 bytes with idle cycles between and inside
+       units, a credit-to-beat delay of 0, take always high, fec_frame_sync
+       every 401 to 407 core cycles and FRAME_WORDS 20 below. Every ten
+       frames a new map holds each destination once in random order, in
+       allocations of 8 or 9 words, 25 maps in about 250 frames. Each
+       CTRL.swap write is aimed at the clk_div4 cycle in which the frame
+       start reaches the scheduler, which restarts the walk. The lead of
+       each fec_frame_sync phase moves one core cycle later after a swap
+       taken at that boundary and two earlier after one deferred to the
+       next, so most writes land just before that cycle, and every phase
+       must meet both outcomes. The model takes the page of such a swap
+       from the frame's first header. Byte exact with word positions
+       checked.
+     - R2-2
+   * - swap_aborted_maps
+     - as swap_short_maps, with allocations of 8 to 13 words and a quarter
+       of the frames 16, 24 or 40 bytes long, ending in violation 4
+     - R2-2
    * - apb
      - register access rules, reset values, all PSLVERR cases, repeated
        writes, MAP accesses swept across the preload and the swap, CTRL.swap
@@ -1985,7 +2043,7 @@ The tests are listed below with the review findings that they cover
      - DR-7
 
 The sign-off list of the bench groups the tests into the twelve runs below.
-The seconds are those of Verilator at seed 1, 19.4 s in all.
+The seconds are those of Verilator at seed 1, RUN-FIGURE s in all.
 
 .. list-table::
    :header-rows: 1
@@ -2009,12 +2067,12 @@ The seconds are those of Verilator at seed 1, 19.4 s in all.
      - 0.7 s
    * - ``+test=overrun``
      - 0.2 s
-   * - ``+test=single +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1``
-     - 3.3 s
+   * - ``+test=single,swap_one_entry +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1``
+     - RUN-FIGURE s
    * - ``+test=odd_sizes +seed=17``
      - 0.4 s
-   * - ``+test=sync_meet,short_heads,short_aborted``
-     - 4.3 s
+   * - ``+test=sync_meet,short_heads,short_aborted,swap_short_maps,swap_aborted_maps``
+     - RUN-FIGURE s
    * - ``+test=apb +seed=3``
      - 1.3 s
 
@@ -2071,19 +2129,26 @@ Every ID read is compared with the whole expected value, whose metal
 revision is one line of the model (METAL_REVISION). A metal-only change that
 alters the revision changes that line alone.
 
-Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI),
-except the run of the frame-start tests, whose short_heads and
-short_aborted stay in as listed misses (run r63). short_heads fails at seeds 2, 14 and 15 on the output stage's
-assertion, and at seeds 3 and 4 on 4-word fill pieces pushed in allocation
-1 while a length was awaited. The trace of seed 2 shows a swap in the
-frame-start cycle behind an 8-word allocation 0 and a 2-word fragment of
-allocation 1, 10 words behind against a hold of 9 (section 8.3).
-short_aborted fails at seeds 15 and 16 on the assertion, not yet traced.
-sync_meet fails at seed 1 on FRAME_WORDS writes of its first-frame sweep
-that end with PSLVERR where none is expected, also not yet traced.
-The swap, odd_sizes and apb runs of the sign-off bench
-use the seeds 10, 17 and 3, at which faults of the scheduler were found and
-fixed.
+Every run of the design list must pass at every bench seed, and no seed of
+any run is listed as allowed to fail. make bench-seeds runs the list at seeds
+1 to 20 in Verilator (BENCH_SEEDS sets another count), in CI, and make
+bench-dest48 runs it once, at its own seeds, in both simulators at NUM_DEST
+48. The frame-start run has no seed of its own in the sign-off list. Release
+2.3 kept that run's failing seeds in a list of misses and signed off at a
+seed at which it passed. The swap, odd_sizes and apb runs of the sign-off
+bench use the seeds 10, 17 and 3, at which faults of the scheduler were found
+and fixed. At the release, make bench-seeds passes RUN-FIGURE of RUN-FIGURE
+runs (run RUN-FIGURE).
+
+The runs added in release 2.4 fail on release 2.3's RTL. swap_one_entry
+fails at every seed tried, 40 of 40 in Verilator and 10 of 10 in both
+simulators at NUM_DEST 64 and at 48, each time on a slot of destination 46
+that came back 23 to 33 core cycles after fec_frame_sync with one slot more
+returned than frames ended. swap_short_maps and swap_aborted_maps fail at
+seeds 1 to 16 at NUM_DEST 64 and 48, on underflow at the swapped frame
+starts, on the output stage's assertion and on words outside their
+allocations. make test-bench-slot-twice keeps the first failure as a check
+(below), and no target repeats the other two.
 
 The held lookahead entries of section 10.10 are checked by a simulation of
 the block on rtl/ in both simulators, apart from the bench, and by the bench
@@ -2125,8 +2190,9 @@ control of the removed-destination case. The targets are listed below.
      - the run passes and prints its fill
 
 The single run's checks of the held pair, the held restart and the slot
-loop, and the ID checks of the workload and apb runs, are each seen to fail
-on a bad input. make signoff runs the targets listed below.
+loop, the slot check of swap_one_entry, and the ID checks of the workload
+and apb runs, are each seen to fail on a bad input. make signoff runs the
+targets listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2153,6 +2219,10 @@ on a bad input. make signoff runs the targets listed below.
        0xF, and the apb run on a copy of rtl/ whose ID writes end without
        PSLVERR, in both simulators
      - every run fails on its ID read or ID write
+   * - test-bench-slot-twice
+     - the swap_one_entry run on release 2.3's RTL, taken from commit
+       bbb6bd5, in both simulators
+     - both runs fail on a frame slot of destination 46 returned twice
 
 The held-pair and held-restart checks follow the read order of section
 10.11 and are therefore tighter than the ds_mapper Interface, which leaves
@@ -2445,10 +2515,11 @@ checks are listed below in the order in which make signoff runs them.
      - the control of the removed-destination case (section 11)
      - the run passes
    * - test-bench-parking, test-bench-restart, test-slot-loop,
-       test-bench-id
+       test-bench-id, test-bench-slot-twice
      - the single run on copies of rtl/ with mutants 28 and 24, and with a
-       slot-loop bound of 0, and the ID checks on a model and a copy of
-       rtl/ with an ID fault (section 11)
+       slot-loop bound of 0, the ID checks on a model and a copy of rtl/
+       with an ID fault, and swap_one_entry on release 2.3's RTL
+       (section 11)
      - every run fails on its own check
    * - rehearsal
      - the metal rehearsal on the final layout: the change, the sign-off
