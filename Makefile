@@ -1149,27 +1149,38 @@ test-vt-share:
 # ----------------------------------------------------------------------------
 # Bench seeds
 # ----------------------------------------------------------------------------
-# Every bench run at bench seeds 1 to BENCH_SEEDS, in Verilator. Outside CI.
+# Every bench run at bench seeds 1 to BENCH_SEEDS, in Verilator, must pass.
 BENCH_SEEDS ?= 20
 
 .PHONY: bench-seeds test-bench-seeds
-# A run may fail only at a seed that tests/bench_seed_misses.txt lists.
-BENCH_SEED_MISSES := tests/bench_seed_misses.txt
-BENCH_SEEDS_DIR   := $(BUILD_DIR)/bench_seeds
+BENCH_SEEDS_DIR := $(BUILD_DIR)/bench_seeds
+BENCH_SEEDS_BAD := $(BENCH_SEEDS_DIR)/bad
 
 bench-seeds:
-	@scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEED_MISSES) $(BENCH_SEEDS_DIR)
+	@scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_DIR)
 
-# The same runs judged against an empty list must fail on the listed misses.
+# Copies of the run log must fail: one with a passing run marked failed, and
+# one with that run missing.
 test-bench-seeds:
 	@test -s $(BENCH_SEEDS_DIR)/runs.log || { echo "FAIL test-bench-seeds: run make bench-seeds first"; exit 1; }
-	@printf '# no misses\n' > $(BENCH_SEEDS_DIR)/no_misses.txt
-	@if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_DIR)/no_misses.txt $(BENCH_SEEDS_DIR) $(BENCH_SEEDS_DIR)/runs.log \
-	        > $(BENCH_SEEDS_DIR)/no_misses.log 2>&1; then \
-	    echo "FAIL test-bench-seeds: the runs passed against an empty list"; exit 1; fi
-	@grep -q '^FAIL bench-seeds: test=.* fails and is not listed$$' $(BENCH_SEEDS_DIR)/no_misses.log || \
-	    { echo "FAIL test-bench-seeds: no unlisted failure named"; exit 1; }
-	@echo "PASS test-bench-seeds: $$(grep -c 'is not listed' $(BENCH_SEEDS_DIR)/no_misses.log) failing runs named against an empty list"
+	@mkdir -p $(BENCH_SEEDS_BAD)
+	@run=$$(awk '$$1 == "verilator" && $$2 ~ /^test=/ && $$3 == "pass" { print $$2; exit }' $(BENCH_SEEDS_DIR)/runs.log); \
+	    test -n "$$run" || { echo "FAIL test-bench-seeds: no passing run in the log"; exit 1; }; \
+	    awk -v run="$$run" '$$1 == "verilator" && $$2 == run { $$3 = "FAIL" } { print }' \
+	        $(BENCH_SEEDS_DIR)/runs.log > $(BENCH_SEEDS_BAD)/marked.log; \
+	    awk -v run="$$run" '!($$1 == "verilator" && $$2 == run)' \
+	        $(BENCH_SEEDS_DIR)/runs.log > $(BENCH_SEEDS_BAD)/missing.log; \
+	    if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_BAD) $(BENCH_SEEDS_BAD)/marked.log \
+	            > $(BENCH_SEEDS_BAD)/marked.out 2>&1; then \
+	        echo "FAIL test-bench-seeds: the log with $$run marked failed passed"; exit 1; fi; \
+	    grep -qx "FAIL bench-seeds: $$run fails" $(BENCH_SEEDS_BAD)/marked.out || \
+	        { echo "FAIL test-bench-seeds: $$run not named as failing"; cat $(BENCH_SEEDS_BAD)/marked.out; exit 1; }; \
+	    if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_BAD) $(BENCH_SEEDS_BAD)/missing.log \
+	            > $(BENCH_SEEDS_BAD)/missing.out 2>&1; then \
+	        echo "FAIL test-bench-seeds: the log without $$run passed"; exit 1; fi; \
+	    grep -q "^FAIL bench-seeds: .* runs judged, .* expected$$" $(BENCH_SEEDS_BAD)/missing.out || \
+	        { echo "FAIL test-bench-seeds: the missing run not reported"; cat $(BENCH_SEEDS_BAD)/missing.out; exit 1; }; \
+	    echo "PASS test-bench-seeds: the log failed with $$run marked failed and with it missing"
 
 # ----------------------------------------------------------------------------
 # Held lookahead entries after a swap

@@ -1,20 +1,17 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# bench_seeds.sh  Bench runs at many seeds against the listed misses
+# bench_seeds.sh  Every bench run of the design list at many seeds
 # ----------------------------------------------------------------------------
-# Usage: scripts/bench_seeds.sh SEEDS MISSES OUT [LOG]
+# Usage: scripts/bench_seeds.sh SEEDS OUT [LOG]
 # Without LOG every run of the design list is run at seeds 1 to SEEDS and
-# its output kept in OUT/runs.log. A run may fail only at a seed that MISSES
-# lists, and every listed run must still fail, so that a mended miss leaves
-# the list.
+# its output kept in OUT/runs.log. Every run must pass, and each run of the
+# list must be judged at each seed.
 set -u
 cd "$(dirname "$0")/.."
 seeds=$1
-misses=$2
-out=$3
-log=${4:-}
+out=$2
+log=${3:-}
 
-test -r "$misses" || { echo "FAIL bench-seeds: no list of misses $misses"; exit 1; }
 if [ -z "$log" ]; then
   mkdir -p "$out"
   log=$out/runs.log
@@ -22,24 +19,23 @@ if [ -z "$log" ]; then
 fi
 test -s "$log" || { echo "FAIL bench-seeds: no output in $log"; exit 1; }
 
-awk -F'\t' -v seeds="$seeds" '
-  FNR == NR {
-    if ($0 ~ /^#/ || $0 ~ /^[[:space:]]*$/) next
-    if (NF != 3 || $2 !~ /^[0-9]+$/) { print "FAIL bench-seeds: unread line in the list: " $0; bad = 1; next }
-    listed["test=" $1 ",seed=" $2] = $3
-    next
-  }
+# Runs expected: one line per entry of the design list and seed
+entries=$(python3 -c 'import json; print(len((json.load(open("design.json")).get("bench") or {}).get("plusargs") or []))') ||
+  { echo "FAIL bench-seeds: design.json unread"; exit 1; }
+expected=$((entries * seeds))
+
+awk -v seeds="$seeds" -v expected="$expected" '
   /^verilator build failed/ { print "FAIL bench-seeds: " $0; bad = 1 }
   $1 == "verilator" && $2 ~ /^test=/ {
     runs++
-    if ($3 == "FAIL" && !($2 in listed)) { print "FAIL bench-seeds: " $2 " fails and is not listed"; bad = 1 }
-    if ($3 == "pass" && ($2 in listed)) { print "FAIL bench-seeds: " $2 " passes, remove it from the list"; bad = 1 }
-    if ($3 == "FAIL" && ($2 in listed)) { print "listed miss: " $2 ": " listed[$2]; missed++ }
+    if ($3 == "FAIL") { print "FAIL bench-seeds: " $2 " fails"; bad = 1; failed++ }
+    else if ($3 != "pass") { print "FAIL bench-seeds: unread result of " $2 ": " $3; bad = 1 }
+    if ($2 in seen) { print "FAIL bench-seeds: " $2 " judged twice"; bad = 1 }
     seen[$2] = 1
   }
   END {
-    for (name in listed) if (!(name in seen)) { print "FAIL bench-seeds: listed " name " did not run"; bad = 1 }
-    if (runs == 0) { print "FAIL bench-seeds: no run judged"; bad = 1 }
-    if (!bad) printf "PASS bench-seeds: %d runs at seeds 1 to %d, %d of them listed misses\n", runs, seeds, missed
+    if (runs != expected) { printf "FAIL bench-seeds: %d runs judged, %d expected\n", runs, expected; bad = 1 }
+    if (bad) printf "FAIL bench-seeds: %d of %d runs at seeds 1 to %d failed\n", failed, runs, seeds
+    else printf "PASS bench-seeds: %d runs at seeds 1 to %d, all passed\n", runs, seeds
     exit bad
-  }' FS='\t' "$misses" FS=' ' "$log"
+  }' "$log"
