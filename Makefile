@@ -1149,27 +1149,67 @@ test-vt-share:
 # ----------------------------------------------------------------------------
 # Bench seeds
 # ----------------------------------------------------------------------------
-# Every bench run at bench seeds 1 to BENCH_SEEDS, in Verilator. Outside CI.
+# Every bench run at bench seeds 1 to BENCH_SEEDS, in Verilator, must pass.
 BENCH_SEEDS ?= 20
 
 .PHONY: bench-seeds test-bench-seeds
-# A run may fail only at a seed that tests/bench_seed_misses.txt lists.
-BENCH_SEED_MISSES := tests/bench_seed_misses.txt
-BENCH_SEEDS_DIR   := $(BUILD_DIR)/bench_seeds
+BENCH_SEEDS_DIR := $(BUILD_DIR)/bench_seeds
+BENCH_SEEDS_BAD := $(BENCH_SEEDS_DIR)/bad
 
 bench-seeds:
-	@scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEED_MISSES) $(BENCH_SEEDS_DIR)
+	@scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_DIR)
 
-# The same runs judged against an empty list must fail on the listed misses.
+# Copies of the run log must fail: one with a passing run marked failed, and
+# one with that run missing.
 test-bench-seeds:
 	@test -s $(BENCH_SEEDS_DIR)/runs.log || { echo "FAIL test-bench-seeds: run make bench-seeds first"; exit 1; }
-	@printf '# no misses\n' > $(BENCH_SEEDS_DIR)/no_misses.txt
-	@if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_DIR)/no_misses.txt $(BENCH_SEEDS_DIR) $(BENCH_SEEDS_DIR)/runs.log \
-	        > $(BENCH_SEEDS_DIR)/no_misses.log 2>&1; then \
-	    echo "FAIL test-bench-seeds: the runs passed against an empty list"; exit 1; fi
-	@grep -q '^FAIL bench-seeds: test=.* fails and is not listed$$' $(BENCH_SEEDS_DIR)/no_misses.log || \
-	    { echo "FAIL test-bench-seeds: no unlisted failure named"; exit 1; }
-	@echo "PASS test-bench-seeds: $$(grep -c 'is not listed' $(BENCH_SEEDS_DIR)/no_misses.log) failing runs named against an empty list"
+	@mkdir -p $(BENCH_SEEDS_BAD)
+	@run=$$(awk '$$1 == "verilator" && $$2 ~ /^test=/ && $$3 == "pass" { print $$2; exit }' $(BENCH_SEEDS_DIR)/runs.log); \
+	    test -n "$$run" || { echo "FAIL test-bench-seeds: no passing run in the log"; exit 1; }; \
+	    awk -v run="$$run" '$$1 == "verilator" && $$2 == run { $$3 = "FAIL" } { print }' \
+	        $(BENCH_SEEDS_DIR)/runs.log > $(BENCH_SEEDS_BAD)/marked.log; \
+	    awk -v run="$$run" '!($$1 == "verilator" && $$2 == run)' \
+	        $(BENCH_SEEDS_DIR)/runs.log > $(BENCH_SEEDS_BAD)/missing.log; \
+	    if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_BAD) $(BENCH_SEEDS_BAD)/marked.log \
+	            > $(BENCH_SEEDS_BAD)/marked.out 2>&1; then \
+	        echo "FAIL test-bench-seeds: the log with $$run marked failed passed"; exit 1; fi; \
+	    grep -qx "FAIL bench-seeds: $$run fails" $(BENCH_SEEDS_BAD)/marked.out || \
+	        { echo "FAIL test-bench-seeds: $$run not named as failing"; cat $(BENCH_SEEDS_BAD)/marked.out; exit 1; }; \
+	    if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_BAD) $(BENCH_SEEDS_BAD)/missing.log \
+	            > $(BENCH_SEEDS_BAD)/missing.out 2>&1; then \
+	        echo "FAIL test-bench-seeds: the log without $$run passed"; exit 1; fi; \
+	    grep -q "^FAIL bench-seeds: .* runs judged, .* expected$$" $(BENCH_SEEDS_BAD)/missing.out || \
+	        { echo "FAIL test-bench-seeds: the missing run not reported"; cat $(BENCH_SEEDS_BAD)/missing.out; exit 1; }; \
+	    echo "PASS test-bench-seeds: the log failed with $$run marked failed and with it missing"
+
+# ----------------------------------------------------------------------------
+# Padding rule of the model
+# ----------------------------------------------------------------------------
+# The model alone judges written word streams: five that the padding rule
+# accepts and five that it does not. With one more idle word after each
+# accepted padding, exactly the five accepted streams must fail.
+PADDING_DIR := $(BUILD_DIR)/padding_rule
+
+.PHONY: padding-rule test-padding-rule
+
+$(PADDING_DIR)/obj/padding_check: tb/ds_mapper_model.sv tb/padding_check.sv
+	@mkdir -p $(PADDING_DIR)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module padding_check \
+	    tb/ds_mapper_model.sv tb/padding_check.sv -Mdir $(PADDING_DIR)/obj -o padding_check -j 4 \
+	    > $(PADDING_DIR)/build.log 2>&1 || { echo "FAIL padding-rule: build failed, see $(PADDING_DIR)/build.log"; exit 1; }
+
+padding-rule: $(PADDING_DIR)/obj/padding_check
+	@timeout 60 $< > $(PADDING_DIR)/run.log 2>&1; \
+	    grep -q '^PASS padding-rule: 10 cases$$' $(PADDING_DIR)/run.log && ! grep -q '^FAIL' $(PADDING_DIR)/run.log || \
+	    { grep -E '^(FAIL|case)' $(PADDING_DIR)/run.log; echo "FAIL padding-rule: see $(PADDING_DIR)/run.log"; exit 1; }
+	@grep -E '^case' $(PADDING_DIR)/run.log
+	@grep '^PASS padding-rule' $(PADDING_DIR)/run.log
+
+test-padding-rule: $(PADDING_DIR)/obj/padding_check
+	@timeout 60 $< +extra_idle=1 > $(PADDING_DIR)/extra_idle.log 2>&1; \
+	    grep -q '^FAIL padding-rule: 5 of 10 cases$$' $(PADDING_DIR)/extra_idle.log || \
+	    { tail -3 $(PADDING_DIR)/extra_idle.log; echo "FAIL test-padding-rule: the five accepted streams did not fail with one more idle word"; exit 1; }
+	@echo "PASS test-padding-rule: $$(grep -c '^FAIL padding case' $(PADDING_DIR)/extra_idle.log) accepted streams failed with one more idle word"
 
 # ----------------------------------------------------------------------------
 # Held lookahead entries after a swap
