@@ -144,6 +144,11 @@ step bench-restart-bad  make test-bench-restart
 step slot-loop-bad      make test-slot-loop
 step bench-id-bad       make test-bench-id
 
+# The model's padding rule on written word streams, and its failing form
+# with one idle word more after each accepted padding
+step padding-rule       make padding-rule
+step padding-rule-bad   make test-padding-rule
+
 # The check of returned frame slots must fail on release 2.3's RTL, which
 # returned a slot twice after a direct restart
 step slot-twice-bad     make test-bench-slot-twice
