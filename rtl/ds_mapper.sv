@@ -232,6 +232,8 @@ module ds_mapper #(
   logic [31:0] rd_data;
   logic [31:0] entry0_active;
   logic [31:0] entry0_shadow;
+  logic [31:0] entry1_active;
+  logic [31:0] entry1_shadow;
   logic [7:0]  taken_words;
   logic        frame_sync_div4;
   logic        desc_valid;
@@ -277,6 +279,8 @@ module ds_mapper #(
     .rd_data            (rd_data),
     .entry0_active      (entry0_active),
     .entry0_shadow      (entry0_shadow),
+    .entry1_active      (entry1_active),
+    .entry1_shadow      (entry1_shadow),
     .taken_words        (taken_words),
     .frame_sync_div4    (frame_sync_div4),
     .desc_valid         (desc_valid),
@@ -319,6 +323,8 @@ module ds_mapper #(
     .rd_data       (rd_data),
     .entry0_active (entry0_active),
     .entry0_shadow (entry0_shadow),
+    .entry1_active (entry1_active),
+    .entry1_shadow (entry1_shadow),
     .map_wr_valid  (map_wr_valid),
     .map_wr_index  (map_wr_index),
     .map_wr_data   (map_wr_data),

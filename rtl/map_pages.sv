@@ -13,6 +13,8 @@ module map_pages (
   output logic [31:0] rd_data,
   output logic [31:0] entry0_active,
   output logic [31:0] entry0_shadow,
+  output logic [31:0] entry1_active,
+  output logic [31:0] entry1_shadow,
 
   // Register access to the shadow page
   input  logic        map_wr_valid,
@@ -81,23 +83,32 @@ module map_pages (
   assign map_rd_data = map_rd_page_q ? ram_rdata[1] : ram_rdata[0];
 
   // --------------------------------------------------------------------------
-  // Entry 0 copies
+  // Entry 0 and entry 1 copies
   // --------------------------------------------------------------------------
   // Only the last flag, destination and size are kept; the other bits of a
   // map entry are always written as 0.
   logic [22:0] entry0 [2];
+  logic [22:0] entry1 [2];
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 2; k++) begin
       if (rst) begin
         entry0[k] <= '0;
-      end else if (ram_we[k] && map_wr_index == 8'd0) begin
-        entry0[k] <= {map_wr_data[31], map_wr_data[21:0]};
+        entry1[k] <= '0;
+      end else if (ram_we[k]) begin
+        if (map_wr_index == 8'd0) begin
+          entry0[k] <= {map_wr_data[31], map_wr_data[21:0]};
+        end
+        if (map_wr_index == 8'd1) begin
+          entry1[k] <= {map_wr_data[31], map_wr_data[21:0]};
+        end
       end
     end
   end
 
   assign entry0_active = active_page ? {entry0[1][22], 9'd0, entry0[1][21:0]} : {entry0[0][22], 9'd0, entry0[0][21:0]};
   assign entry0_shadow = active_page ? {entry0[0][22], 9'd0, entry0[0][21:0]} : {entry0[1][22], 9'd0, entry0[1][21:0]};
+  assign entry1_active = active_page ? {entry1[1][22], 9'd0, entry1[1][21:0]} : {entry1[0][22], 9'd0, entry1[0][21:0]};
+  assign entry1_shadow = active_page ? {entry1[0][22], 9'd0, entry1[0][21:0]} : {entry1[1][22], 9'd0, entry1[1][21:0]};
 
 endmodule

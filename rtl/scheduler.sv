@@ -29,6 +29,8 @@ module scheduler #(
   input  logic [31:0]           rd_data,
   input  logic [31:0]           entry0_active,
   input  logic [31:0]           entry0_shadow,
+  input  logic [31:0]           entry1_active,
+  input  logic [31:0]           entry1_shadow,
 
   // Output side
   input  logic [7:0]            taken_words,
@@ -192,8 +194,13 @@ module scheduler #(
 
   // Restart of the walk at entry 0
   logic        restart;
+  logic        restart_planned;
   logic        restart_direct;
   entry_t      restart_entry;
+  entry_t      restart_second;
+  logic        restart_more;
+  logic        restart_through;
+  logic [2:0]  restart_count;
   logic [18:0] restart_clipped;
   logic        restart_final;
   logic        restart_overrun;
@@ -744,14 +751,15 @@ module scheduler #(
   logic read_issue;
 
   assign need_preload    = ~preload_issued & (frame_open | (cur_valid & cur_final & ~cur_waiting));
-  assign restart         = need_preload | tag_mismatch | (issue & closing);
+  assign restart_planned = need_preload | tag_mismatch;
+  assign restart         = restart_planned | (issue & closing);
   assign drop_current    = (issue & closing) | (tag_mismatch & cur_waiting);
   assign release_current = ~cur_valid | alloc_done | drop_current;
   // Only a restart that does not depend on the issue decision loads entry 0
   // straight into the current stage, because its destination selects the
   // context read. A restart by the closing piece of a cut walk passes the
   // entry queue.
-  assign restart_direct  = (need_preload | tag_mismatch) & (~cur_valid | (tag_mismatch & cur_waiting));
+  assign restart_direct  = restart_planned & (~cur_valid | (tag_mismatch & cur_waiting));
   assign load_current    = release_current & next_valid & ~restart & (~expect_first | next_first);
   assign load_next       = (~next_valid | load_current) & (queue_count != 3'd0) & ~restart;
   assign queue_head      = queue_entry[0];
@@ -816,9 +824,12 @@ module scheduler #(
   // --------------------------------------------------------------------------
   entry_t return_entry;
   logic [22:0] restart_word;
+  logic [22:0] second_word;
 
   assign restart_word = (plan_page == active_page_q) ? {entry0_active[31], entry0_active[21:0]}
                                                      : {entry0_shadow[31], entry0_shadow[21:0]};
+  assign second_word  = (plan_page == active_page_q) ? {entry1_active[31], entry1_active[21:0]}
+                                                     : {entry1_shadow[31], entry1_shadow[21:0]};
   assign return_entry        = map_entry(rd_data[31], rd_data[21:16], rd_data[15:0], return_index, 1'b0);
 
   always_comb begin
@@ -832,6 +843,14 @@ module scheduler #(
       restart_entry.size      = 16'd1;
     end
   end
+
+  // Entry 1 joins the entry queue at the restart, behind entry 0 unless
+  // entry 0 loads straight into the current stage, and the reads go on from
+  // entry 2.
+  assign restart_second  = map_entry(second_word[22], second_word[21:16], second_word[15:0], 8'd1, 1'b0);
+  assign restart_more    = ~restart_entry.final_map;
+  assign restart_through = restart_more & ~restart_second.final_map;
+  assign restart_count   = {2'd0, ~restart_direct} + {2'd0, restart_more};
 
   // Allocation 0 as the next stage would hold it, for a restart that loads
   // it straight into the current stage
@@ -862,10 +881,10 @@ module scheduler #(
         fetch_page       <= plan_page;
         fetch_map_valid  <= plan_valid;
         fetch_limit      <= frame_limit;
-        fetch_index      <= restart_entry.final_map ? 8'd1 : 8'd2;
-        fetch_reading    <= ~restart_entry.final_map;
-        fetch_last_seen  <= restart_entry.final_map;
-        rd_valid         <= ~restart_entry.final_map;
+        fetch_index      <= 8'd3;
+        fetch_reading    <= restart_through;
+        fetch_last_seen  <= ~restart_through;
+        rd_valid         <= restart_through;
       end else begin
         rd_valid <= read_issue;
         if (read_issue) begin
@@ -883,11 +902,9 @@ module scheduler #(
     end
   end
 
-  // Entry 1 is read in the restart cycle itself, so that it follows a short
-  // allocation 0 without a gap.
   always_ff @(posedge clk) begin
     if (restart) begin
-      rd_entry <= 8'd1;
+      rd_entry <= 8'd2;
       rd_page  <= plan_page;
     end else if (read_issue) begin
       rd_entry <= fetch_index;
@@ -903,7 +920,7 @@ module scheduler #(
     if (rst) begin
       queue_count <= 3'd0;
     end else if (restart) begin
-      queue_count <= restart_direct ? 3'd0 : 3'd1;
+      queue_count <= restart_count;
     end else begin
       queue_count <= queue_count - 3'(load_next) + 3'(push_return);
     end
@@ -911,7 +928,8 @@ module scheduler #(
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      queue_entry[0] <= restart_entry;
+      queue_entry[0] <= restart_direct ? restart_second : restart_entry;
+      queue_entry[1] <= restart_second;
     end else begin
       for (int i = 0; i < QUEUE_ENTRIES; i++) begin
         if (push_return && 3'(i) == queue_count - 3'(load_next)) begin
@@ -1075,8 +1093,11 @@ module scheduler #(
   // The first frames of the two allocations that wait at the front of the
   // entry queue are looked up early, because short allocations pass the next
   // stage faster than a length read. The views are taken from the entries that
-  // hold the front after this edge. A view is used only while no later stage
-  // holds its destination, so the context read from the array is current.
+  // hold the front after this edge, which after a restart are the entries
+  // from the registers. A view is used only while no later stage holds its
+  // destination, so the context read from the array is current. A view is
+  // not made for a destination whose length is parked at the same edge,
+  // because its read misses the park.
   entry_t             upcoming         [VIEWS];
   context_t           upcoming_context [VIEWS];
   logic [2:0]         upcoming_count;
@@ -1089,11 +1110,15 @@ module scheduler #(
   logic [VIEWS-1:0]   view_ok;
   logic [SLOT_W-1:0]  view_slot        [VIEWS];
 
-  assign upcoming_count = queue_count - 3'(load_next);
+  assign upcoming_count = restart_planned ? restart_count : (queue_count - 3'(load_next));
 
   always_comb begin
     for (int v = 0; v < VIEWS; v++) begin
-      upcoming[v]             = queue_entry[load_next ? v + 1 : v];
+      if (restart_planned) begin
+        upcoming[v] = (restart_direct || v == 1) ? restart_second : restart_entry;
+      end else begin
+        upcoming[v] = queue_entry[load_next ? v + 1 : v];
+      end
       upcoming_dest[6*v +: 6] = upcoming[v].dest;
       upcoming_context[v]     = upcoming_view[CONTEXT_W*v +: CONTEXT_W];
     end
@@ -1104,8 +1129,9 @@ module scheduler #(
       if (rst) begin
         view_valid[v] <= 1'b0;
       end else begin
-        view_valid[v] <= (upcoming_count > 3'(v)) & ~upcoming[v].idle & ~restart
-                       & ~(cur_valid & (cur_dest == upcoming[v].dest));
+        view_valid[v] <= (upcoming_count > 3'(v)) & ~upcoming[v].idle & (restart_planned | ~restart)
+                       & ~(cur_valid & (cur_dest == upcoming[v].dest))
+                       & ~(park_valid & (park_dest == upcoming[v].dest));
       end
     end
   end
