@@ -221,8 +221,10 @@ module scheduler #(
   logic [17:0] next_alloc;
   context_t    next_context;
   logic        next_settled;
+  logic        next_viewed;
   logic [5:0]  next_written;
   logic [2:0]  next_closed;
+  logic [2:0]  next_closed_view;
   logic [18:0] last_end;
 
   // Current allocation
@@ -434,17 +436,23 @@ module scheduler #(
   length_t closed_same;
   length_t closed_after;
   length_t closed_next;
+  length_t closed_restart;
   length_t length_same_read;
   length_t length_after_read;
   length_t length_next_read;
+  length_t length_restart;
+  length_t length_restart_read;
 
   assign closed_same  = find_closed(cur_dest, cur_context.committed, bypass_valid, bypass_dest, bypass_frame, bypass_length);
   assign closed_after = find_closed(cur_dest, cur_context.committed + 3'd1, bypass_valid, bypass_dest, bypass_frame, bypass_length);
   assign closed_next  = find_closed(next_dest, next_context.committed, bypass_valid, bypass_dest, bypass_frame, bypass_length);
+  assign closed_restart = find_closed(restart_entry.dest, context_read.committed, bypass_valid, bypass_dest, bypass_frame,
+                                      bypass_length);
 
   assign length_same  = closed_same.found ? closed_same : length_same_read;
   assign length_after = closed_after.found ? closed_after : length_after_read;
   assign length_next  = closed_next.found ? closed_next : length_next_read;
+  assign length_restart = closed_restart.found ? closed_restart : length_restart_read;
 
   function automatic length_t parked_length(context_t entry);
     length_t result;
@@ -457,9 +465,12 @@ module scheduler #(
 
   length_t length_same_found;
   length_t length_next_found;
+  length_t length_restart_found;
+  logic [SLOT_W-1:0] restart_slot;
 
   assign length_same_read  = cur_context.parked ? parked_length(cur_context) : length_same_found;
   assign length_next_read  = next_context.parked ? parked_length(next_context) : length_next_found;
+  assign length_restart_read = context_read.parked ? parked_length(context_read) : length_restart_found;
 
   assign length_same_found = find_length(cur_dest, cur_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
@@ -470,6 +481,13 @@ module scheduler #(
   assign length_next_found = find_length(next_dest, next_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
                                     lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
+  // Allocation 0 loaded straight into the current stage takes its length
+  // from the context read, so the frame-start descriptor can carry data.
+  assign restart_slot         = first_slot(context_read.committed, context_read.slot);
+  assign length_restart_found = find_length(restart_entry.dest, restart_slot, request_valid[LENGTH_LATENCY],
+                                    request_dest[LENGTH_LATENCY], request_slot[LENGTH_LATENCY], return_lanes, return_tail,
+                                    lr_data[14], lookahead_valid, lookahead_dest, lookahead_slot, lookahead_lanes,
+                                    lookahead_tail, lookahead_aborted);
 
   always_comb begin
     for (int i = 0; i < LOOKAHEAD; i++) begin
@@ -596,8 +614,12 @@ module scheduler #(
 
   assign fill_cap = blocked ? 4'(FILL_PENDING) : 4'(FILL_MAX);
 
+  // A frame-start piece whose length arrives in the next cycle is the
+  // frame-start word alone, so the data follows it at once.
   always_comb begin
-    if (left > 7'(fill_cap) + 7'd1) begin
+    if (starting && blocked && length_arriving) begin
+      fill_words = 4'd1;
+    end else if (left > 7'(fill_cap) + 7'd1) begin
       fill_words = fill_cap;
     end else if (left == 7'(fill_cap) + 7'd1) begin
       fill_words = blocked ? fill_cap - 4'd1 : left[3:0];
@@ -1055,16 +1077,20 @@ module scheduler #(
   // Current frame length register
   // --------------------------------------------------------------------------
   logic    keep_same;
+  logic    restart_same;
   length_t length_chosen;
 
-  assign keep_same = writeback_valid & (cur_dest == next_dest);
+  assign keep_same    = writeback_valid & (cur_dest == next_dest);
+  assign restart_same = writeback_valid & (cur_dest == restart_entry.dest);
 
   always_comb begin
     length_chosen.found   = cur_length_valid;
     length_chosen.lanes   = cur_length_lanes;
     length_chosen.tail    = cur_length_tail;
     length_chosen.aborted = cur_length_aborted;
-    if ((load_current && !keep_same) || (!load_current && release_current)) begin
+    if (restart_direct && !restart_same) begin
+      length_chosen = length_restart;
+    end else if (!restart_direct && ((load_current && !keep_same) || (!load_current && release_current))) begin
       length_chosen = load_current ? length_next : '0;
     end else if (commit) begin
       length_chosen = length_after;
@@ -1093,14 +1119,17 @@ module scheduler #(
   // The first frames of the two allocations that wait at the front of the
   // entry queue are looked up early, because short allocations pass the next
   // stage faster than a length read. The views are taken from the entries that
-  // hold the front after this edge, which after a restart are the entries
-  // from the registers. A view is used only while no later stage holds its
-  // destination, so the context read from the array is current. A view is
-  // not made for a destination whose length is parked at the same edge,
-  // because its read misses the park.
+  // hold the front after this edge, the entry pushed from the map memory
+  // included, and after a restart the entries from the registers. A view is
+  // used only while no later stage holds its destination, so the context read
+  // from the array is current. A view is not made for a destination whose
+  // length is parked at the same edge, because its read misses the park.
   entry_t             upcoming         [VIEWS];
   context_t           upcoming_context [VIEWS];
+  entry_t             upcoming_stay    [VIEWS];
+  entry_t             upcoming_load    [VIEWS];
   logic [2:0]         upcoming_count;
+  logic               upcoming_push;
   logic               view_valid       [VIEWS];
   logic [5:0]         view_dest        [VIEWS];
   logic [2:0]         view_committed   [VIEWS];
@@ -1110,15 +1139,25 @@ module scheduler #(
   logic [VIEWS-1:0]   view_ok;
   logic [SLOT_W-1:0]  view_slot        [VIEWS];
 
-  assign upcoming_count = restart_planned ? restart_count : (queue_count - 3'(load_next));
+  // Both fronts are formed ahead of load_next, which is late in the cycle.
+  assign upcoming_push  = return_valid & (return_generation == fetch_generation) & ~fetch_last_seen;
+  assign upcoming_count = restart_planned ? restart_count : (queue_count - 3'(load_next) + 3'(upcoming_push));
 
   always_comb begin
     for (int v = 0; v < VIEWS; v++) begin
       if (restart_planned) begin
-        upcoming[v] = (restart_direct || v == 1) ? restart_second : restart_entry;
+        upcoming_stay[v] = (restart_direct || v == 1) ? restart_second : restart_entry;
+      end else if (upcoming_push && queue_count == 3'(v)) begin
+        upcoming_stay[v] = return_entry;
       end else begin
-        upcoming[v] = queue_entry[load_next ? v + 1 : v];
+        upcoming_stay[v] = queue_entry[v];
       end
+      if (upcoming_push && queue_count == 3'(v + 1)) begin
+        upcoming_load[v] = return_entry;
+      end else begin
+        upcoming_load[v] = queue_entry[v + 1];
+      end
+      upcoming[v]             = load_next ? upcoming_load[v] : upcoming_stay[v];
       upcoming_dest[6*v +: 6] = upcoming[v].dest;
       upcoming_context[v]     = upcoming_view[CONTEXT_W*v +: CONTEXT_W];
     end
@@ -1153,6 +1192,21 @@ module scheduler #(
     end
   end
 
+  // The queue head is the entry of view 0, so in its first cycle in the next
+  // stage, while next_closed still follows the old destination, its reads
+  // take the view's closed count. An older count is never too high.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_viewed <= 1'b0;
+    end else begin
+      next_viewed <= load_next & view_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_closed_view <= view_closed[0];
+  end
+
   // --------------------------------------------------------------------------
   // Length reads
   // --------------------------------------------------------------------------
@@ -1170,8 +1224,19 @@ module scheduler #(
   logic              length_release;
   logic [2:0]        length_frame;
   logic [2:0]        next_ahead;
+  logic [2:0]        restart_closed;
+  logic              restart_read;
 
-  assign next_ahead = next_closed - next_context.committed;
+  assign next_ahead = (next_settled ? next_closed : next_closed_view) - next_context.committed;
+
+  // Allocation 0 loaded straight into the current stage reads its first
+  // frame's length in the restart cycle, ahead of the stages being cleared,
+  // so that the length is there for the first descriptor after the
+  // frame-start word.
+  assign restart_closed = closed_frames[restart_entry.dest*4 +: 3];
+  assign restart_read   = restart_direct & ~restart_entry.idle & (restart_closed != context_read.committed)
+                        & ~closed_restart.found & ~context_read.parked & ~length_restart_found.found
+                        & ~(request_valid[0] & (request_dest[0] == restart_entry.dest) & (request_slot[0] == restart_slot));
 
   logic [2:0] view_ahead [VIEWS];
 
@@ -1196,7 +1261,7 @@ module scheduler #(
     end
   end
 
-  assign cur_reach = cur_length_valid & ~second_unreached;
+  assign cur_reach = cur_length_valid ? ~second_unreached : length_arriving;
 
   // Candidates in the walk's order of need: the current destination's first
   // uncommitted frame, its second and third when the allocation reaches
@@ -1223,11 +1288,11 @@ module scheduler #(
     candidate_slot[2]  = cur_slot_third;
     // A close caught for the next allocation is kept only if that allocation
     // loads in the same cycle, so only then is its length read skipped.
-    candidate_valid[3] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0)
+    candidate_valid[3] = next_valid & (next_settled | next_viewed) & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0)
                        & ~(closed_next.found & load_current) & ~next_context.parked;
     candidate_dest[3]  = next_dest;
     candidate_slot[3]  = next_slot;
-    candidate_valid[4] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead > 3'd1);
+    candidate_valid[4] = next_valid & (next_settled | next_viewed) & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead > 3'd1);
     candidate_dest[4]  = next_dest;
     candidate_slot[4]  = next_slot_after;
     for (int v = 0; v < VIEWS; v++) begin
@@ -1286,6 +1351,13 @@ module scheduler #(
         length_release = candidate_release[c];
         length_frame   = candidate_frame[c];
       end
+    end
+    if (restart_read) begin
+      length_issue   = 1'b1;
+      length_dest    = restart_entry.dest;
+      length_slot    = restart_slot;
+      length_release = 1'b1;
+      length_frame   = context_read.committed;
     end
   end
 
@@ -1586,6 +1658,8 @@ module scheduler #(
         else $error("scheduler: map entry queue overflow");
       assert (!(issue && serve && 18'(issue_words) > cur_left))
         else $error("scheduler: descriptor exceeds its allocation");
+      assert (!(load_next && view_valid[0] && view_dest[0] != queue_head.dest))
+        else $error("scheduler: view 0 is not the queue head");
       // One held entry is parked a cycle and at most two are held, so an
       // entry may be outside the walk's stages for two cycles, never three.
       assert ((park_ready & $past(park_ready) & $past(park_ready, 2)) == '0)
