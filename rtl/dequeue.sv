@@ -73,8 +73,9 @@ module dequeue #(
   localparam int COUNT_BITS     = $clog2(FINISH_ENTRIES + 1);
   localparam int SLOTS          = 256 / NUM_DEST;
   localparam int PENDING_BITS   = $clog2(SLOTS + 1);
+  localparam int PAD_BITS       = 3;
   localparam int ENTRY_BITS     = 1 + 6 + 11 + 11 + OFFSET_BITS + 1 + 14 + 1 + 1 + 1 + 1
-                                + HALF_BITS + 1;
+                                + PAD_BITS + HALF_BITS + 1;
 
   localparam logic [OFFSET_BITS-1:0] LAST_OFFSET = OFFSET_BITS'(DEPTH - 1);
   localparam logic [10:0]            RING_BACK   = 11'(DEPTH - 1);
@@ -94,6 +95,7 @@ module dequeue #(
   logic [OFFSET_BITS-1:0] push_next_to_end;
   logic [10:0]            push_lanes;
   logic [HALF_BITS-1:0]   push_halves;
+  logic [PAD_BITS-1:0]    push_pad;
 
   logic [ENTRY_BITS-1:0]  push_entry;
   logic [ENTRY_BITS-1:0]  fifo_entry [FIFO_ENTRIES];
@@ -111,6 +113,7 @@ module dequeue #(
   // Output halves of the descriptor
   assign push_lanes  = desc_bytes[13:3] + {10'd0, |desc_bytes[2:0]};
   assign push_halves = desc_fill ? HALF_BITS'(desc_fill_words) : HALF_BITS'(push_lanes) + HALF_BITS'(1);
+  assign push_pad    = desc_fill ? '0 : PAD_BITS'(desc_fill_words);
 
   // Queue count for the scheduler
   always_ff @(posedge clk_div4) begin
@@ -126,7 +129,7 @@ module dequeue #(
   // Entry layout, finish_last lowest
   assign push_entry = {desc_fill, desc_dest, desc_start_word, push_start_next, push_next_to_end,
                        desc_start_lane, desc_bytes, desc_last, desc_aborted,
-                       desc_frame_start, desc_open_after, push_halves, desc_finish_last};
+                       desc_frame_start, desc_open_after, push_pad, push_halves, desc_finish_last};
 
   always_ff @(posedge clk_div4) begin
     if (desc_push) begin
@@ -143,6 +146,8 @@ module dequeue #(
         else $error("dequeue: fragment of %0d bytes is longer than its ring", desc_bytes);
       assert (!desc_fill || (desc_fill_words != 4'd0 && desc_fill_words <= 4'd9))
         else $error("dequeue: fill piece of %0d words", desc_fill_words);
+      assert (desc_fill || desc_fill_words <= 4'd6)
+        else $error("dequeue: fragment followed by %0d idle words", desc_fill_words);
     end
   end
 
@@ -169,6 +174,7 @@ module dequeue #(
   logic                   head_finish_last;
   logic                   head_frame_start;
   logic                   head_open_after;
+  logic [PAD_BITS-1:0]    head_pad;
   logic [HALF_BITS-1:0]   head_halves;
 
   logic                   next_fill;
@@ -182,6 +188,7 @@ module dequeue #(
   logic                   next_aborted;
   logic                   next_frame_start;
   logic                   next_open_after;
+  logic [PAD_BITS-1:0]    next_pad;
   logic [HALF_BITS-1:0]   next_halves;
 
   assign fifo_stored  = desc_write_ptr - desc_read_ptr;
@@ -202,17 +209,18 @@ module dequeue #(
 
   assign {head_fill, head_dest, head_start_word, head_start_next, head_next_to_end,
           head_start_lane, head_bytes, head_last, head_aborted,
-          head_frame_start, head_open_after, head_halves, head_finish_last} = head_entry;
+          head_frame_start, head_open_after, head_pad, head_halves, head_finish_last} = head_entry;
 
   assign {next_fill, next_dest, next_start_word, next_start_next, next_next_to_end,
           next_start_lane, next_bytes, next_last, next_aborted,
-          next_frame_start, next_open_after, next_halves} = next_entry;
+          next_frame_start, next_open_after, next_pad, next_halves} = next_entry;
 
   // --------------------------------------------------------------------------
   // Word planning (clk_div2)
   // --------------------------------------------------------------------------
   logic                   head_fresh;
   logic                   count_fresh;
+  logic                   head_padding;
   logic [HALF_BITS-1:0]   head_left;
   logic [10:0]            lane_word;
   logic [10:0]            lane_next;
@@ -226,7 +234,10 @@ module dequeue #(
   logic [HALF_BITS-1:0]   remaining;
   logic                   start_hold;
   logic                   plan_go;
+  logic                   head_idle;
+  logic                   padded;
   logic                   head_two;
+  logic                   lanes_end;
   logic                   head_done;
   logic                   take_next;
   logic                   next_done;
@@ -241,11 +252,16 @@ module dequeue #(
   assign start_hold = head_fresh & head_frame_start & ~head_open_after & ~next_present
                     & (head_halves < HALF_BITS'(8));
 
+  // A fragment's idle words follow its last lane as idle halves of the same
+  // entry (head_padding), and the next entry's halves follow them.
   assign plan_go    = head_present & queue_room & ~start_hold;
+  assign head_idle  = head_fill | head_padding;
+  assign padded     = ~head_idle & (head_pad != '0);
   assign head_two   = (remaining > HALF_BITS'(1));
-  assign head_done  = plan_go & (remaining < HALF_BITS'(3));
-  assign take_next  = plan_go & ~head_two & next_present;
-  assign next_done  = take_next & (next_halves == HALF_BITS'(1));
+  assign lanes_end  = plan_go & (remaining < HALF_BITS'(3));
+  assign head_done  = lanes_end & (~padded | (~head_two & (head_pad == PAD_BITS'(1))));
+  assign take_next  = plan_go & ~head_two & ~padded & next_present;
+  assign next_done  = take_next & (next_halves == HALF_BITS'(1)) & (next_pad == '0);
   assign next_stays = take_next & ~next_done;
 
   // Head lanes in this word
@@ -259,7 +275,7 @@ module dequeue #(
   logic [OFFSET_BITS-1:0] step_next_to_end;
 
   always_comb begin
-    if (head_fill) begin
+    if (head_idle) begin
       lanes_here = 2'd0;
     end else if (head_fresh) begin
       lanes_here = {1'b0, head_two};
@@ -288,8 +304,8 @@ module dequeue #(
 
   assign first_used    = (lanes_here != 2'd0);
   assign second_used   = (lanes_here == 2'd2);
-  assign first_last    = head_done & (lanes_here == 2'd1);
-  assign second_last   = head_done & second_used;
+  assign first_last    = lanes_end & (lanes_here == 2'd1);
+  assign second_last   = lanes_end & second_used;
   assign first_finish  = first_used & (first_last ? head_finish_last : base_index);
   assign second_finish = second_used & (second_last ? head_finish_last : ~base_index);
 
@@ -306,7 +322,7 @@ module dequeue #(
   logic [21:0] half1_fields;
 
   always_comb begin
-    if (head_fill) begin
+    if (head_idle) begin
       half0_type = (head_fresh & head_frame_start) ? 2'd3 : 2'd0;
     end else if (head_fresh) begin
       half0_type = head_frame_start ? 2'd3 : 2'd2;
@@ -317,12 +333,20 @@ module dequeue #(
 
   always_comb begin
     if (head_two) begin
-      half1_type   = head_fill ? 2'd0 : 2'd1;
-      half1_lane   = ~head_fill;
+      half1_type   = head_idle ? 2'd0 : 2'd1;
+      half1_lane   = ~head_idle;
       half1_header = 1'b0;
       half1_select = {1'b0, base_index} + {1'b0, ~head_fresh};
       half1_bytes  = (remaining == HALF_BITS'(2)) ? head_bytes[2:0] : 3'd0;
-      half1_open   = (remaining == HALF_BITS'(2)) & head_open_after;
+      half1_open   = (remaining == HALF_BITS'(2)) & head_open_after & ~padded;
+      half1_fields = {head_dest, head_last, head_aborted, head_bytes};
+    end else if (padded) begin
+      half1_type   = 2'd0;
+      half1_lane   = 1'b0;
+      half1_header = 1'b0;
+      half1_select = 2'd0;
+      half1_bytes  = 3'd0;
+      half1_open   = (head_pad == PAD_BITS'(1)) & head_open_after;
       half1_fields = {head_dest, head_last, head_aborted, head_bytes};
     end else begin
       half1_type   = next_frame_start ? 2'd3 : (next_fill ? 2'd0 : 2'd2);
@@ -330,12 +354,12 @@ module dequeue #(
       half1_header = ~next_fill;
       half1_select = 2'd0;
       half1_bytes  = 3'd0;
-      half1_open   = (next_halves == HALF_BITS'(1)) & next_open_after;
+      half1_open   = (next_halves == HALF_BITS'(1)) & (next_pad == '0) & next_open_after;
       half1_fields = {next_dest, next_last, next_aborted, next_bytes};
     end
   end
 
-  assign half1_valid  = head_two | next_present;
+  assign half1_valid  = head_two | padded | next_present;
   assign half0_fields = {head_dest, head_last, head_aborted, head_bytes};
 
   // Planner state. count_fresh is a copy of head_fresh that drives only the
@@ -347,6 +371,7 @@ module dequeue #(
       head_select    <= FIFO_ENTRIES'(1);
       head_fresh     <= 1'b1;
       count_fresh    <= 1'b1;
+      head_padding   <= 1'b0;
       head_left      <= '0;
       words_launched <= 4'd0;
       pops_seen      <= 4'd0;
@@ -363,14 +388,21 @@ module dequeue #(
         if (!head_done) begin
           head_fresh  <= 1'b0;
           count_fresh <= 1'b0;
-          head_left   <= remaining - HALF_BITS'(2);
+          if (lanes_end) begin
+            head_padding <= 1'b1;
+            head_left    <= head_two ? HALF_BITS'(head_pad) : HALF_BITS'(head_pad - PAD_BITS'(1));
+          end else begin
+            head_left    <= remaining - HALF_BITS'(2);
+          end
         end else if (next_stays) begin
-          head_fresh  <= 1'b0;
-          count_fresh <= 1'b0;
-          head_left   <= next_halves - HALF_BITS'(1);
+          head_fresh   <= 1'b0;
+          count_fresh  <= 1'b0;
+          head_padding <= (next_halves == HALF_BITS'(1));
+          head_left    <= (next_halves == HALF_BITS'(1)) ? HALF_BITS'(next_pad) : next_halves - HALF_BITS'(1);
         end else begin
-          head_fresh  <= 1'b1;
-          count_fresh <= 1'b1;
+          head_fresh   <= 1'b1;
+          count_fresh  <= 1'b1;
+          head_padding <= 1'b0;
         end
       end
     end
@@ -416,10 +448,10 @@ module dequeue #(
     plan_half_valid  <= {half1_valid, 1'b1};
     plan_half_type   <= {half1_type, half0_type};
     plan_half_header <= {half1_header, ~head_fill & head_fresh};
-    plan_half_lane   <= {half1_lane, ~head_fill & ~head_fresh};
+    plan_half_lane   <= {half1_lane, ~head_idle & ~head_fresh};
     plan_half_select <= {half1_select, 1'b0, base_index};
     plan_half_bytes  <= {half1_bytes, (remaining == HALF_BITS'(1)) ? head_bytes[2:0] : 3'd0};
-    plan_half_open   <= {half1_open, (remaining == HALF_BITS'(1)) & head_open_after};
+    plan_half_open   <= {half1_open, (remaining == HALF_BITS'(1)) & head_open_after & ~padded};
     plan_half_fields <= {half1_fields, half0_fields};
   end
 

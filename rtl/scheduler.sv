@@ -82,6 +82,9 @@ module scheduler #(
   localparam int QUEUE_ENTRIES    = 4;
   localparam int DESC_ENTRIES     = 8;
   localparam int HOLD_COVER       = 35;
+  localparam int SHORT_MARK       = 29;
+  localparam int PAD_END          = 8;
+  localparam int PAD_FRAME        = 4;
 
   // Counts are kept only as wide as their comparisons need: a frame's lanes
   // still to send always fit the ring, so lanes are counted modulo 128; word
@@ -307,8 +310,10 @@ module scheduler #(
   // its view is made instead for an entry 0 that loads straight into the
   // current stage.
   logic [5:0] view_next_dest;
+  logic [2:0] view_next_closed;
 
-  assign view_next_dest = restart_direct ? restart_entry.dest : next_dest;
+  assign view_next_dest   = restart_direct ? restart_entry.dest : next_dest;
+  assign view_next_closed = closed_frames[view_next_dest*4 +: 3];
 
   assign cur_written = cur_loaded ? next_written : cur_written_q;
   assign cur_closed  = cur_loaded ? next_closed : cur_closed_q;
@@ -317,7 +322,7 @@ module scheduler #(
     cur_written_q <= written_words[cur_dest*8 +: 6];
     cur_closed_q  <= closed_frames[cur_dest*4 +: 3];
     next_written  <= written_words[view_next_dest*8 +: 6];
-    next_closed   <= closed_frames[view_next_dest*4 +: 3];
+    next_closed   <= view_next_closed;
   end
 
   // --------------------------------------------------------------------------
@@ -558,6 +563,8 @@ module scheduler #(
   logic [6:0] left_minus2;
   logic [6:0] left_minus4;
   logic       alloc_limited;
+  logic       pad_ready;
+  logic       pad_close;
   logic       hold_one;
   logic       hold_open;
   logic [6:0] frag_lanes;
@@ -577,11 +584,14 @@ module scheduler #(
   // A fragment of an open frame holds back one lane rather than leave exactly
   // 3 words, because the frame may end with one lane, and one lane against
   // 3 words leaves an idle word. A rest of 4 words against 2 lanes or more
-  // is always filled.
+  // is always filled. Neither lane is held back while idle words follow the
+  // fragment to the allocation's end (pad_close), because the words it would
+  // keep for that lane go idle in any case.
   always_comb begin
+    pad_close      = pad_ready & (left < 7'(PAD_END));
     alloc_limited  = avail >= left_minus1;
-    hold_one       = ~alloc_limited & (avail == left_minus2) & (avail >= 7'd2);
-    hold_open      = ~alloc_limited & ~known & (left > 7'd4) & (avail == left_minus4) & (avail >= 7'd2);
+    hold_one       = ~alloc_limited & (avail == left_minus2) & (avail >= 7'd2) & ~pad_close;
+    hold_open      = ~alloc_limited & ~known & (left > 7'd4) & (avail == left_minus4) & (avail >= 7'd2) & ~pad_close;
     frag_lanes     = avail;
     frag_last      = known;
     frag_alloc_end = 1'b0;
@@ -617,7 +627,9 @@ module scheduler #(
   // A frame-start piece whose length arrives in the next cycle is the
   // frame-start word alone, so the data follows it at once.
   always_comb begin
-    if (starting && blocked && length_arriving) begin
+    if (pad_close) begin
+      fill_words = left[3:0];
+    end else if (starting && blocked && length_arriving) begin
       fill_words = 4'd1;
     end else if (left > 7'(fill_cap) + 7'd1) begin
       fill_words = fill_cap;
@@ -636,6 +648,8 @@ module scheduler #(
   logic [5:0]  hold_cover_next;
   logic [7:0]  hold_base;
   logic [7:0]  hold_margin;
+  logic [7:0]  short_base;
+  logic [7:0]  short_margin;
   logic [3:0]  desc_queued;
   logic        desc_backlog;
   logic        room;
@@ -648,6 +662,9 @@ module scheduler #(
   logic        wait_fill;
   logic        length_arriving;
   logic        wait_length;
+  logic        frame_follows;
+  logic        pad;
+  logic [6:0]  pad_total;
   logic        issue;
   logic        issue_frag;
   logic [6:0]  issue_words;
@@ -691,17 +708,41 @@ module scheduler #(
   // remaining hold counts with the words in flight. The taken count plus
   // LENGTH_WAIT less the hold is registered a cycle ahead, so the issue path
   // sees one subtraction and its sign. The words in flight stay below 66 and
-  // the hold below 32, so the difference never wraps.
+  // the hold below 32, so the difference never wraps. short_base does the
+  // same for SHORT_MARK.
   assign hold_cover_next = frame_sync_q ? 6'(HOLD_COVER - 4) : ((hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0);
   assign hold_margin     = issued_words - hold_base;
+  assign short_margin    = issued_words - short_base;
   assign length_arriving = request_valid[0] & (request_dest[0] == cur_dest) & (request_slot[0] == cur_slot);
-  assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1)
-                         & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7]);
+  // Once the hold is over and the output is short (pad_ready), a wait needs
+  // LENGTH_WAIT words in flight even when the length arrives next cycle,
+  // because nothing else refills the output queue inside the frame. With
+  // fewer than PAD_END words left the short state never waits, and fill
+  // covers the rest.
+  assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1) & ~pad_close
+                         & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7])
+                         & (~pad_ready | (hold_cover != 6'd0) | (in_flight >= 8'(LENGTH_WAIT)));
+
+  // Short-state padding
+  // While the words in flight and the rest of the hold cover fewer than
+  // SHORT_MARK core cycles, idle words follow a fragment in its own
+  // descriptor: up to the allocation's end when fewer than PAD_END words are
+  // left, or up to PAD_FRAME words for a shorter fragment that ends its
+  // frame. Every descriptor then brings the 4 words that the pins take in a
+  // clk_div4 cycle, or ends an allocation. A frame end is not padded when the
+  // next frame's known length gives the next fragment 7 words or more, which
+  // make up for the short one, so that a long allocation keeps its data. The frame-start cycle is left out, because it
+  // does not count the hold yet.
+  assign pad_ready    = short_margin[7] & ~start_now;
+  assign frame_follows = cur_context.known ? (cur_length_valid & (cur_length_lanes >= 7'(PAD_END - 2)))
+                                            : (length_after.found & (length_after.lanes >= 7'(PAD_END - 2)));
+  assign pad          = ~alloc_limited & (pad_close | (pad_ready & known & (known_lanes < 7'(PAD_FRAME - 1)) & ~frame_follows));
+  assign pad_total    = pad_close ? left : 7'(PAD_FRAME);
   assign issue        = room & (closing | (serve & ~wait_fill & ~wait_length));
   assign issue_frag   = issue & serve & use_frag;
-  assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
+  assign issue_words  = issue_frag ? (pad ? pad_total : frag_words) : (closing ? 7'd1 : 7'(fill_words));
   assign left_after   = cur_left - 18'(issue_words);
-  assign alloc_done   = issue & serve & (issue_frag ? frag_alloc_end : (7'(fill_words) == left));
+  assign alloc_done   = issue & serve & (issue_frag ? (frag_alloc_end | pad_close) : (7'(fill_words) == left));
   assign open_after   = closing | (alloc_done & cur_final);
 
   // --------------------------------------------------------------------------
@@ -797,6 +838,7 @@ module scheduler #(
       frame_sync_q        <= 1'b0;
       hold_cover          <= 6'd0;
       hold_base           <= 8'(LENGTH_WAIT);
+      short_base          <= 8'(SHORT_MARK);
       start_pending       <= 1'b0;
       first_frame         <= 1'b1;
       frame_in_superframe <= 9'd0;
@@ -811,6 +853,7 @@ module scheduler #(
       swap_done_q  <= frame_sync_q & swap_next;
       hold_cover <= hold_cover_next;
       hold_base  <= taken_words + 8'(LENGTH_WAIT) - 8'(hold_cover_next);
+      short_base <= taken_words + 8'(SHORT_MARK) - 8'(hold_cover_next);
       if (frame_sync_q) begin
         first_frame         <= 1'b0;
         frame_in_superframe <= boundary_next ? 9'd0 : (frame_in_superframe + 9'd1);
@@ -1233,7 +1276,7 @@ module scheduler #(
   // frame's length in the restart cycle, ahead of the stages being cleared,
   // so that the length is there for the first descriptor after the
   // frame-start word.
-  assign restart_closed = closed_frames[restart_entry.dest*4 +: 3];
+  assign restart_closed = view_next_closed;
   assign restart_read   = restart_direct & ~restart_entry.idle & (restart_closed != context_read.committed)
                         & ~closed_restart.found & ~context_read.parked & ~length_restart_found.found
                         & ~(request_valid[0] & (request_dest[0] == restart_entry.dest) & (request_slot[0] == restart_slot));
@@ -1643,7 +1686,7 @@ module scheduler #(
       desc_last          <= issue_frag & frag_last;
       desc_aborted       <= issue_frag & frag_last & known_aborted;
       desc_finish_last   <= issue_frag & finish_last;
-      desc_fill_words    <= issue_frag ? 4'd0 : 4'(issue_words);
+      desc_fill_words    <= issue_frag ? (pad ? 4'(pad_total - frag_words) : 4'd0) : 4'(issue_words);
       desc_frame_start   <= starting;
       desc_open_after    <= open_after;
     end
