@@ -138,6 +138,9 @@ set hold_margin         15
 # An east leaf whose registers come within this of the core mean (SS) goes one
 # more level up the tree.
 set east_lead           15
+# ... unless that would take its earliest east register further ahead of the
+# mean than this, which the port skew limit of 47 ps leaves room for.
+set east_early          35
 set setup_margin        10
 
 # ----------------------------------------------------------------------------

@@ -295,20 +295,36 @@ proc rise_arrival {pin clock} {
     error "cts: no rising clk_core edge at $pin"
 }
 
+# A move is left out when the parent it skips would take the leaf's earliest
+# east register more than east_early ahead of the mean: on one tree the level
+# above was the root net, and the moved registers came 55 ps ahead, over the
+# port skew limit.
 set core_mean  [mean_clock_arrival clk_core slow]
 set late_leaves {}
 foreach leaf [lsort -unique $east_leaves] {
-    set latest -inf
+    set latest   -inf
+    set earliest inf
     foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
         set register [$iterm getInst]
         if {$register ni $east_registers} continue
         set time [rise_arrival "[$register getName]/CLK" clk_core]
-        set latest [expr {max($latest, $time)}]
+        set latest   [expr {max($latest, $time)}]
+        set earliest [expr {min($earliest, $time)}]
     }
-    if {$latest > $core_mean - $east_lead} {
-        lappend late_leaves $leaf
-        puts [format "cts: east leaf %s at %.1f ps against the mean %.1f ps (SS)" [$leaf getName] $latest $core_mean]
+    if {$latest <= $core_mean - $east_lead} continue
+
+    set parent [[[single_input $leaf] getNet] getFirstOutput]
+    set upper  [single_input [$parent getInst]]
+    if {$upper eq "NULL"} continue
+    set skipped [expr {[rise_arrival "[[$parent getInst] getName]/[[$parent getMTerm] getName]" clk_core]
+                       - [rise_arrival "[[$upper getInst] getName]/[[$upper getMTerm] getName]" clk_core]}]
+    if {$earliest - $skipped < $core_mean - $east_early} {
+        puts [format "cts: east leaf %s stays at %.1f ps against the mean %.1f ps (SS), one level up would take it %.1f ps earlier" \
+            [$leaf getName] $latest $core_mean $skipped]
+        continue
     }
+    lappend late_leaves $leaf
+    puts [format "cts: east leaf %s at %.1f ps against the mean %.1f ps (SS)" [$leaf getName] $latest $core_mean]
 }
 set late_drivers {}
 set late_parents {}
