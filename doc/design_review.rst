@@ -167,11 +167,14 @@ fixes above. Its cases and the fixes taken are listed below.
        successive fragments of one destination included. This holds the
        rate while words are in flight. At the frame start nothing lies
        ahead of the frame-start word, so the output holds that word until
-       40 core cycles after fec_frame_sync, and the words pushed behind it
-       cover the short descriptors of the first cycles (Specification,
-       section 8.3).
+       40 core cycles after fec_frame_sync. Entries 0 and 1 of each page
+       are kept in registers, so entry 1 follows a restart's allocation 0
+       with at most one cycle without a push. While few words are in
+       flight, short fragments carry idle words in their own descriptor,
+       so that every descriptor brings the 4 words that the pins take or
+       ends its allocation (Specification, sections 8.3 and 10.13, and F-3).
      - min_alloc, short_heads, short_aborted, swap_short_maps,
-       swap_aborted_maps
+       swap_aborted_maps, sync_meet
    * - R2-3
      - After reset the scheduler walked a map page that software had never
        written.
@@ -203,9 +206,10 @@ fixes above. Its cases and the fixes taken are listed below.
 3 Findings from the runs
 ========================
 
-The bench runs of the built design found the cases below. Both are stated in
-the ds_mapper Specification, section 10.10, and the ds_mapper Interface,
-section 3.2.
+The bench runs of the built design found the cases below. F-1 and F-2 are
+stated in the ds_mapper Specification, section 10.10, and the ds_mapper
+Interface, section 3.2, and F-3 in the Specification, sections 8.3 and
+10.13, and the Interface, section 4.4.
 
 .. list-table::
    :header-rows: 1
@@ -243,6 +247,30 @@ section 3.2.
        that it loads (release 2.4).
      - swap_one_entry, the model's slot check in every test, make
        test-bench-slot-twice
+   * - F-3
+     - The output queue ran empty inside an allocation after a frame start,
+       and words left their allocations. After a swap written in the cycle
+       in which the frame start reached the scheduler, entry 1 came from
+       the map SRAM four clk_div4 cycles after the frame-start descriptor,
+       behind a short allocation 0. Each following descriptor of fewer
+       than 4 words (a one-lane rest, fill while a length was awaited, an
+       aborted fragment) brought fewer words than the pins took in its
+       cycle, and nothing bounded such a run, at the frame start or in
+       steady state. Release 2.3 kept the frame-start run's failing seeds
+       in a list of misses.
+     - serious
+     - Entries 0 and 1 of each page in registers. A direct restart loads
+       allocation 0's length and reads it in the restart cycle if needed.
+       In the short state (fewer than 29 core cycles of cover) a fragment
+       near its allocation's end, or a short frame end, is followed by idle
+       words in its own descriptor, and fill covers the last words below 8.
+       The descriptor queue stays at 8 entries. A trial with a 16-entry
+       queue filled the core beyond its range (run r65). The list of
+       misses and the chosen seed are gone (release 2.4).
+     - swap_short_maps, swap_aborted_maps, short_heads, short_aborted,
+       sync_meet at seeds 1 to 40 in both builds (commit 8bf3baf), make
+       padding-rule and test-padding-rule. short_aborted
+       ``+short_all=1`` still fails, on fill while a length is awaited.
 
 
 4 Review of the first full pass

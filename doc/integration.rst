@@ -572,12 +572,13 @@ the floorplan's outline report of run r54's layout). The outline was fixed in
 the flow's settings when clock gating was turned on, and is 7.83 um lower
 than release 2.0's. Releases 2.2 and 2.3 keep it. Release 2.3's netlist has
 5,515.6 um2 of cells and starts at 53.7% (floorplan's outline report of run
-r69's layout), within the 53% +- 1% that the floorplan accepts. Release
-2.0's outline, which the same rule gave for its 5,907.6 um2 of cells without
-gates (52.9%, run r39), would start the gated netlist at 50.9%, outside that
-range. The
-block's sign-off goal of a die area of at most 29,410 um2 holds this outline,
-and the die of 29,405 um2 meets it (runs r54, r59 and r69).
+r69's layout), within the 53% +- 1% that the floorplan accepts, and release
+2.4's has 5,581.2 um2 and starts at 53.9% (commit 8bf3baf, make synth
+floorplan). Release 2.0's outline, which the same rule gave for its 5,907.6
+um2 of cells without gates (52.9%, run r39), would start the gated netlist
+at 50.9%, outside that range. The block's sign-off goal of a die area of
+at most 29,410 um2 holds this outline, and the die of 29,405 um2 meets it
+(runs r54, r59 and r69).
 
 
 3.2 Eight instances
@@ -2267,3 +2268,50 @@ Scan patterns. The chains grow by three to five stages each. Chains 2 and
 even number and no longer inverts, and the stitch stage orders every chain
 by the new placement. The chip's scan patterns must be generated from
 release 2.3's netlist.
+
+
+15 Changes against release 2.3
+==============================
+
+Release 2.4 keeps release 2.3's ports, register map, outline, pins and east
+pin order. It mends two faults seen at the ports, a frame slot returned
+twice and an output that ran empty inside an allocation. The changes that a
+chip sees are listed below. Release 2.4's figures are those of commit
+8bf3baf until the release run gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 2.3
+     - Release 2.4
+   * - frame slots after a swap to a one-entry map
+     - one slot of a destination could return twice, one more than its
+       ended frames (swap_one_entry)
+     - each frame's slot returns once (ds_mapper Interface, section 3.2)
+   * - output after a frame start and in runs of short descriptors
+     - the output queue could run empty inside an allocation, and words
+       could leave their allocations
+     - no empty queue and no word outside its allocation in the frame-start
+       runs at seeds 1 to 40, at NUM_DEST 64 and 48, in Verilator
+   * - idle words inside an allocation
+     - the cases of the ds_mapper Interface, section 4.4
+     - also the padding of that section while few words are in flight, at
+       most 7 words at an allocation's end and 3 after a frame whose last
+       fragment carries 16 bytes or fewer
+   * - starting utilization of the outline
+     - 53.7% (run r69)
+     - 53.9% (section 3.1)
+   * - layout, power, clocks and scan chains
+     - run r69 (section 14)
+     - RUN-FIGURE
+
+Traffic manager. A traffic manager that uses every frame slot no longer
+overruns a destination after a swap to a short map. The credit protocol is
+unchanged.
+
+FEC encoder. The frame-start word still leaves exactly 40 core cycles after
+fec_frame_sync. Idle words can now also appear at the padding positions of
+the ds_mapper Interface, section 4.4, mainly in the first words of a PON
+frame and in runs of short or aborted frames.

@@ -368,6 +368,7 @@ at most 8 x ceil(G / 8) words after its first W, and none when G is not
 positive. The idle words are whole fill pieces of 8 words, except that the
 last 9 words of an allocation are one piece (ds_mapper Specification,
 section 10.4), which adds one word where the loss reaches the end of the
+allocation. The padding of section 4.4 can add idle words at the end of the
 allocation.
 
 The bound rests on the arrival A, which is planned but not derived for
@@ -404,8 +405,9 @@ The single run measures the loss in run r34's map, a 1,200-word allocation of
 64-byte frames for destination 5 and two 36-word allocations for destinations
 6 and 7, with destination 5 placed at the head, in the middle and at the end
 of the map. The idle words at each of six frame starts are listed below
-(run r67). Both simulators give the same figures. The bench holds every
-placement to a bound of 16 words at both delays.
+for release 2.3 (run r67). Both simulators give the same figures. The bench
+holds every placement to a bound of 16 words at both delays, which release
+2.4 meets at commit 8bf3baf. Its figures for the table are RUN-FIGURE.
 
 .. list-table::
    :header-rows: 1
@@ -690,6 +692,35 @@ one idle word. The header of an aborted fragment without payload counts as
 an idle word, not as fill, and the word after it is idle when it is the last
 but one of its allocation.
 
+While few words are in flight to the pins, the block pads short fragments
+with idle words so that the output does not run empty (ds_mapper
+Specification, section 10.13). This happens mainly in the first words of a
+PON frame and in runs of short frames or aborted fragments. Idle words of
+this kind appear only at the positions listed below, and can fall within the
+words that the table above gives as filled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Idle words
+   * - a
+     - after a fragment whose header had fewer than 8 words of its
+       allocation left, up to the allocation's end
+   * - b
+     - otherwise, after a fragment that ends its frame, aborted or not, and
+       is shorter than 4 words with its header, up to 4 words from its
+       header
+   * - c
+     - a fill piece that covers the rest of the allocation in its last 7
+       positions, at least 2 words long
+
+A destination loses at most 7 words to these cases at the end of each
+allocation (a or c), and at most 3 words after each frame whose last
+fragment carries 16 bytes or fewer (b). Outside these positions the rules
+above hold unchanged.
+
 
 5 Map, superframe and swap
 ==========================
@@ -721,9 +752,10 @@ window, and a read of the MAP window returns the shadow page.
 After rst_n page 0 is active, page 1 is the shadow page, and the map is
 invalid. While the map is invalid, each frame is one frame-start idle word
 followed by idle words. After rst_n the contents of both map pages are
-undefined, because the SRAM keeps what it held and the registers of entry 0
-are reset. Software writes the shadow page in full before it requests a swap,
-and a read of a MAP entry not written since rst_n returns undefined data.
+undefined, because the SRAM keeps what it held and the registers of entries
+0 and 1 are reset. Software writes the shadow page in full before it
+requests a swap, and a read of a MAP entry not written since rst_n returns
+undefined data.
 
 Writing 1 to CTRL.swap requests a swap. The request is pending until the next
 superframe boundary, where the pages exchange, the map becomes valid, and the

@@ -316,12 +316,12 @@ Each unit is one module in its own file. The units are listed below.
    * - map_pages
      - clk_div4
      - two 256x32 macros, active and shadow
-     - entry 0 of both pages in registers
+     - entries 0 and 1 of both pages in registers
    * - dequeue
      - clk_div2
      - reads the word pairs of each descriptor, returns word credits and drop
        credits
-     - descriptor queue of 8, credit queue
+     - descriptor queue of 8 with a pad count in each entry, credit queue
    * - realigner
      - clk_div2
      - packs payload lanes behind the header slot into 128-bit words of two
@@ -416,7 +416,8 @@ listed below.
      - the last queue word touched is finished by this fragment
    * - fill_words
      - 4
-     - 1 to 9 for a fill piece
+     - 1 to 9 for a fill piece, 0 to 6 idle words that follow a fragment
+       (section 10.13)
    * - frame_start
      - 1
      - the first word of this descriptor is the frame-start word
@@ -424,15 +425,17 @@ listed below.
      - 1
      - the output may idle after this descriptor until the next frame start
 
-A fragment descriptor gives 1 + ceil(bytes / 8) output words, and a fill
-descriptor gives fill_words words. All earlier queue words touched by a
-fragment are finished by it, so finish_last alone says whether the last one
-is.
+A fragment descriptor gives 1 + ceil(bytes / 8) + fill_words output words,
+and a fill descriptor gives fill_words words. A fragment's fill_words is 0
+except in the short state of section 10.13. All earlier queue words touched
+by a fragment are finished by it, so finish_last alone says whether the last
+one is.
 
-map_pages holds the two 256x32 map pages. Entry 0 of each page is also kept in
-registers, so a frame start needs no SRAM read. The scheduler requests entry n
-of the active page and gets it in the next clk_div4 cycle. The APB side writes
-and reads only the shadow page.
+map_pages holds the two 256x32 map pages. Entries 0 and 1 of each page are
+also kept in registers, so a restart of the walk takes both without an SRAM
+read and the reads go on from entry 2 (section 10.7). The scheduler requests
+entry n of the active page and gets it in the next clk_div4 cycle. The APB
+side writes and reads only the shadow page.
 
 4.5 Dequeue
 -----------
@@ -446,6 +449,15 @@ occupancy. The same sum decides the short-fragment rule of section 10.6. The
 dequeue requests one read pair per clk_div2 cycle and passes data and control to the realigner.
 It keeps no read state per destination, so a queue word split over two
 fragments is simply read twice.
+
+The idle words that follow a fragment (fill_words of a fragment descriptor,
+section 10.13) are kept in the fragment's own queue entry as a 3-bit pad
+count. The dequeue plans them as idle halves after the fragment's last lane,
+and the halves of the next entry follow them as they follow any entry. A
+fragment's open_after takes effect after its idle halves. The queue therefore
+stays at 8 entries. A trial that pushed the idle words as a fill entry of
+their own needed 16 entries, 491 registers more, and its netlist filled
+54.7% of the frozen core (run r65).
 
 The dequeue returns one word credit for each finished word, which waits in a
 queue of finished words, and merges the drop credits of the write side. A word
@@ -960,6 +972,10 @@ The same rule gives a core of 145.692 um by 191.700 um (27,929 um2) in a die of
 by the macro band. This outline is fixed in the flow's settings in the commit
 that turns gating on, and is the die-area goal of release 2.1 (29,410 um2).
 
+Releases 2.2 to 2.4 keep this outline. Release 2.4 adds entry 1 of each map
+page in registers and the short-state padding of section 10.13, and its
+netlist still fills the core within 53% +- 1% (section 9.3).
+
 7.2 Macros
 ----------
 
@@ -1195,9 +1211,10 @@ register takes the pulse. Only the wait for the clk_div4 edge depends on it.
 A swap request, a change of map validity or a FRAME_WORDS write performed in
 the clk_div4 cycle in which the frame start reaches the scheduler restarts
 the walk in that cycle (section 10.7). The restart loads entry 0 into the
-current allocation at the next edge, so the frame-start descriptor follows
-one clk_div4 cycle later. The arrival of the frame-start word in the output
-queue is planned below in core cycles for each phase.
+current allocation at the next edge, and entry 1 into the entry queue, both
+from registers, so the frame-start descriptor follows one clk_div4 cycle
+later. The arrival of the frame-start word in the output queue is planned
+below in core cycles for each phase.
 
 .. list-table::
    :header-rows: 1
@@ -1282,6 +1299,8 @@ FRAME_WORDS writes swept across the frame start, the latest arrivals were
 restart. That extra cycle was seen in 1 to 3 of about 50 frames at each
 phase and has not been traced. The frame-start word left exactly 40 core
 cycles after fec_frame_sync in every frame of these sweeps (run r63).
+Release 2.4 pushes the frame-start descriptor in the same cycle as release
+2.3, and its arrivals have not been measured again.
 
 While the frame-start word is held, the words of the descriptors pushed
 behind it arrive in the output queue. Descriptor k, pushed k clk_div4 cycles
@@ -1295,23 +1314,56 @@ the dequeue keeps the output queue from overflowing meanwhile. The hold is
 8 after a restart in the frame-start cycle by the plan, and 5 in the latest
 arrival measured.
 
-After a restart, entry 1 is read from the map SRAM in the restart cycle and
-reaches the current allocation five clk_div4 cycles after the restart, four
-after the frame-start descriptor. A short allocation 0 that is pushed in one descriptor, followed by three
-cycles without a push, falls behind by 8 words for an 8-word allocation
-and by less for a longer one. A run of short fragments after the frame
-start, such as the aborted fragments of violation 4 (ds_mapper Interface,
-section 3.3), falls behind by 1 to 3 words for each descriptor of 1 to 3
-words.
+After a restart, entry 1 enters the next allocation at the end of the
+frame-start descriptor's cycle and the current allocation one cycle later,
+when allocation 0 has left in that descriptor. At most one clk_div4 cycle
+without a push therefore follows the frame-start descriptor. The length of
+entry 1's first frame is read in the cycle after the restart, through the
+views, and is there when entry 1 becomes current. Release 2.3 read entry 1
+from the map SRAM in the restart cycle, so it became current four cycles
+after the frame-start descriptor, and an 8-word allocation 0 pushed in one
+descriptor fell 8 words behind.
 
-The output queue can still run empty when the words pushed from the frame
-start on fall behind by more than the hold. This takes a run of descriptors
-of fewer than 4 words that is longer than the hold covers, or a restart
-that arrives as late as the longest one measured, behind a short allocation
-0. In steady state the words in flight, up to 48, are the cushion, and a
-long enough run of short descriptors empties the queue there too. The
-scheduler counts the rest of the hold with the words in flight when it
-waits for a length (section 10.12).
+Later in the frame, and in steady state, a descriptor of fewer than 4 words
+brings less than the pins take in its cycle, because they take 4 words in each
+clk_div4 cycle and at most one descriptor is pushed in it. Such descriptors
+are a one-lane rest of a frame, fill of at most 4 words while a length is
+awaited, and the aborted fragments of violation 4 (ds_mapper Interface,
+section 3.3). The scheduler counts the words in flight and the rest of the
+hold as the cover of the output. Below SHORT_MARK core cycles of cover it is
+in the short state of section 10.13, and there every descriptor brings at
+least 4 words, ends its allocation, or ends a frame whose next fragment is
+known to bring 7 words or more. A descriptor that ends an allocation in the
+short state covers all of the last words below 8, so together with the
+descriptor before it, which had at least 8 words left, it brings at least 4
+words a cycle. The rules leave two kinds of cycle without a push in the short
+state: the one after a restart's allocation 0, and the waits for a length,
+which the words in flight must cover (section 10.12). A run of short
+descriptors therefore lowers the cover only down to the short state, and in it
+the words pushed keep up with the pins over each allocation.
+
+The output queue cannot run empty inside an allocation while the conditions
+below hold. They are argued from the rules and checked by the runs of section
+11, not proven.
+
+* The frame-start word reaches the output queue by the arrivals planned
+  above, on which the hold that the scheduler counts (HOLD_COVER, section
+  9.1) rests. In a frame that takes the untraced extra clk_div4 cycle the
+  real hold is 4 core cycles shorter than that count.
+* fec_take is high from the frame start on. A low take only lengthens the
+  cover.
+* The path from the descriptor queue to the output queue keeps its rate of
+  one read pair in each clk_div2 cycle (section 4.5).
+* A descriptor is pushed in each remaining clk_div4 cycle of the short state. A
+  full descriptor queue, or a fragment of 4 words that waits while the queue
+  is half full (section 10.6), would leave a cycle without a push. Neither
+  case has been examined for the short state.
+
+The frame-start runs of section 11 pass at every seed tried at both
+destination counts, with the output stage's assertion on and the
+frame-start word at 40 core cycles at every phase. The form of short_aborted
+in which every frame is short still fails, though not on an empty output
+queue.
 
 
 9 Sizes
@@ -1456,6 +1508,49 @@ planned 48,000 (run r49; run r39 before the banks were turned: 49,692).
 Release 2.1 has 40,421 (15,893.2 um2, utilization 0.569 of its smaller core;
 run r54's layout): the gates take some 7,400 enable multiplexers out.
 
+The synthesis of release 2.4 is compared with release 2.3 below, for the
+block and for the scheduler alone. Release 2.4's figures are those of commit
+8bf3baf (make synth floorplan and make unit-scheduler), and the release run
+replaces them (RUN-FIGURE). Release 2.3's block figures are those of run r69,
+and its scheduler figures are make unit-scheduler at its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Quantity
+     - Release 2.4
+     - Release 2.3
+   * - synthesized cells
+     - 34,272
+     - 33,729
+   * - registers
+     - 9,885
+     - not recorded
+   * - cell area without macros
+     - 5,581.2 um2
+     - 5,515.6 um2
+   * - utilization of the frozen core at floorplan
+     - 0.539
+     - 0.537
+   * - scheduler cells
+     - 15,696
+     - 15,281
+   * - scheduler registers
+     - 3,183
+     - 3,171
+   * - scheduler area
+     - 2,198.4 um2
+     - 2,149.2 um2
+   * - scheduler worst slack, unit synthesis
+     - -13.8 ps
+     - +2.2 ps
+
+map_pages adds 46 registers for the copies of entry 1, and the scheduler 12.
+The dequeue's pad count adds 3 bits to each of its 8 queue entries. The
+scheduler synthesized alone ends 13.8 ps short of its clock, and the slacks
+of the block after layout are RUN-FIGURE.
+
 
 10 Scheduler rules
 ==================
@@ -1509,7 +1604,8 @@ fill be taken at the next descriptor. The last 9 words of an allocation are
 one piece of 9 words, because a split into 7 and 2 would give an 11-word
 allocation that ends a frame with one lane three descriptors of fewer than 4
 words each (section 10.2), and a map of such allocations would drain the
-output queue (run r38).
+output queue (run r38). In the short state of section 10.13 a fill piece with
+fewer than 8 words of its allocation left covers the whole rest.
 
 When nothing can be sent, a fill piece waits while at least 32 words are in
 flight and is pushed once fewer are. Data that arrives meanwhile then leaves
@@ -1538,7 +1634,9 @@ rules of this section.
 
 A fragment that holds back a lane under either rule is never replaced by a
 fill piece under section 10.6, because the fill would take the words that
-the held lane is to fill.
+the held lane is to fill. Neither rule holds back a lane when idle words
+follow the fragment to the allocation's end (section 10.13), because the
+words kept for that lane would go idle in any case.
 
 With every destination backlogged, an allocation is filled with header and
 payload words for as long as the frames that its destination had in the
@@ -1589,12 +1687,26 @@ allocation, under the plan of that frame: the page that the swap decision
 gives, the map's validity and the clip limit from FRAME_WORDS. A change of
 any of them before the frame start restarts the walk at entry 0. When the
 current allocation is free or holds the entry 0 of the old plan, the
-restart loads entry 0 from the entry-0 registers straight into it. Entry 1
-is read from the map SRAM in the restart cycle. A restart in the clk_div4
-cycle in which the frame start reaches the scheduler therefore delays the
-frame-start descriptor by one cycle (section 8.3). The restart by the
-closing piece of a cut walk passes entry 0 through the entry queue and the
-next allocation, two cycles more, because it depends on the issue decision.
+restart loads entry 0 from its registers straight into it (a direct
+restart). Unless entry 0 is marked last or the map is invalid, entry 1 joins
+the entry queue from its registers at the same edge, behind entry 0 when
+entry 0 does not load straight in, and the SRAM reads go on from entry 2.
+The clip by FRAME_WORDS and STATUS.overrun are still taken for entry 1 in
+the next allocation. A restart in the clk_div4 cycle in which the frame
+start reaches the scheduler delays the frame-start descriptor by one cycle
+(section 8.3). The restart by the closing piece of a cut walk passes entry 0
+through the entry queue and the next allocation, two cycles more, because
+it depends on the issue decision.
+
+A direct restart loads the current allocation's length register from the
+context read and from the lengths in the lookahead and the closes of the
+write side, in the same way as a load from the next allocation. When the
+first frame's length is in none of them and the frame is closed, its read
+is issued in the restart cycle, ahead of every rank of section 10.11. A
+frame-start piece whose length arrives in the next cycle is the frame-start
+word alone, so that the data follows it at once. Release 2.3 cleared the
+length at a direct restart, and the frame-start descriptor was a 4-word fill
+even with the length in the lookahead.
 
 The scheduler clips the map so that the last word of the last allocation is at
 position FRAME_WORDS - 41 or earlier. The allocation that would cross that
@@ -1617,8 +1729,9 @@ no byte state of any destination, so a fragment in progress continues in the
 next allocation of its destination under the new map.
 
 The map pages are not cleared by rst_n. The SRAM keeps what it held and the
-entry-0 registers are reset, so the contents of both pages are undefined after
-rst_n. Software writes the shadow page in full before it requests a swap.
+registers of entries 0 and 1 are reset, so the contents of both pages are
+undefined after rst_n. Software writes the shadow page in full before it
+requests a swap.
 
 10.9 Aborted frames
 -------------------
@@ -1676,12 +1789,16 @@ edge is in the array only after that edge. A restart that loads entry 0
 straight into the current allocation (section 10.7) can meet such a park,
 because entry 0 is in none of the stages before that edge. The restart takes
 the parked length into the context that it loads, in the same way as it
-takes the current allocation's write-back. The next allocation and the views
-load only destinations at the first three queue positions, which are never
-parked, and the current allocation takes the next allocation's context from
-its register, so these loads need no forwarding. Release 2.3 loaded the
-restart's context from the array alone, and a frame slot of the restarted
-destination was returned twice (swap_one_entry, section 11).
+takes the current allocation's write-back. The next allocation loads only
+the destination at the head of the entry queue, which is never parked, and
+the current allocation takes the next allocation's context from its
+register, so these loads need no forwarding. A view can be made for an entry
+that joins the front at the same edge, from the map memory or, at a restart,
+from the registers of entries 0 and 1. No view is made for a destination
+whose length is parked at that edge, because its read misses the park.
+Release 2.3 loaded the restart's context from the array alone, and a frame
+slot of the restarted destination was returned twice (swap_one_entry,
+section 11).
 
 A destination that a swap removes from the active page is out of the walk's
 stages once the old page's walk has ended and the new page is active. Either
@@ -1767,7 +1884,8 @@ skipped while its length is in the lookahead or on its way.
      - the current destination's first uncommitted frame
    * - 2, 3
      - its second and third uncommitted frames, while the allocation reaches
-       the second (the first frame's known length leaves room)
+       the second (the first frame's known length leaves room) or while the
+       first frame's length is on its way
    * - 4, 5
      - the next allocation's first two frames
    * - 6 to 9
@@ -1775,6 +1893,14 @@ skipped while its length is in the lookahead or on its way.
    * - 10
      - the current destination's second and third frames when the
        allocation does not reach them
+
+The read of a direct restart's first frame (section 10.7) goes before all
+ranks. The views are formed from the entries that hold the front of the
+entry queue after the edge, the entry arriving from the map memory at that
+edge included, and after a restart from the registers of entries 0 and 1.
+An entry that loads into the next allocation from view 0 takes the view's
+count of closed frames for its reads in its first cycle there, so its reads
+do not wait a cycle for its own count.
 
 The six lookahead entries hold the lengths of the lowest ranks. A returned
 length replaces the entry of the highest rank if that rank is higher than
@@ -1799,6 +1925,12 @@ the rest of the hold counts as words in flight: 35 core cycles at the
 clk_div4 edge that brings the frame start to the scheduler, 4 fewer at each
 edge after it. The low mark of 32 words still governs fill while the destination has
 no data (section 10.4).
+
+In the short state of section 10.13 two rules change the wait. Once the hold
+is over, the lower count for a length that arrives in the next cycle does
+not apply, because no other descriptor refills the output queue
+meanwhile. With fewer than 8 words of the allocation left there is no wait,
+and a fill piece covers the rest.
 
 Release 1.1 pushed fill for an awaited length below 32 words in flight, and
 read lengths in a fixed order: the first frames of the next and the waiting
@@ -1833,6 +1965,65 @@ above. In trial maps of 64 backlogged destinations with runs of 8-word and
 24- to 64-word allocations at the frame start, and with frames of 64 bytes
 or of 64 to 128 or 1500 bytes, release 1.2 left 983 underflow words in 48
 runs, and release 2.0 none in 360 runs (run r38).
+
+10.13 Short-state padding
+-------------------------
+
+While the output has little cover, the scheduler follows short fragments
+with idle words in the fragment's own descriptor, so that each descriptor
+brings the 4 words that the pins take in a clk_div4 cycle (section 8.3). The
+constants are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Name
+     - Value
+     - Use
+   * - SHORT_MARK
+     - 29
+     - the short state holds while the words in flight and the rest of the
+       frame-start hold are below this count
+   * - PAD_END
+     - 8
+     - words of the allocation left below which idle words follow a
+       fragment to the allocation's end
+   * - PAD_FRAME
+     - 4
+     - words from its header up to which a short frame-ending fragment is
+       followed by idle words
+   * - LENGTH_WAIT
+     - 26
+     - words in flight that a wait for a length needs in the short state
+       once the hold is over (section 10.12)
+
+The count for the short state is registered one cycle ahead from the words
+taken at the pins, in the same way as the count for the length wait, and
+the short state does not hold until the frame-start descriptor is pushed,
+because in the frame-start cycle the count does not take in the hold yet.
+In the short state a fragment is followed by idle words in two cases only.
+
+* Its header is placed with fewer than 8 words of its allocation left, and
+  it does not fill the allocation. Idle words follow it to the allocation's
+  end, and no lane is held back under section 10.5.
+* Otherwise, it ends its frame, aborted or not, and is shorter than 4 words
+  with its header. Idle words follow it up to 4 words from its header. This
+  case does not apply when the next frame's known length gives the next
+  fragment 7 words or more, which make up for the short one, so that a long
+  allocation keeps its data.
+
+A fill piece pushed in the short state with fewer than 8 words left covers
+the rest of the allocation, and the scheduler does not wait for a length
+then. The idle words of a fragment are 0 to 6 and travel in its fill_words
+field (section 4.4). The dequeue sends them as idle halves after the last
+lane (section 4.5). The ds_mapper Interface, section 4.4, gives the
+positions at which these idle words can appear.
+
+The short state is reached mainly in the first clk_div4 cycles of a frame,
+when few descriptors lie ahead of the frame-start word, and in runs of short
+frames or aborted fragments. Outside the short state no idle word follows a
+fragment.
 
 
 11 Verification plan
@@ -1978,7 +2169,10 @@ The tests are listed below with the review findings that they cover
      - 16 destinations in allocations of 8 to 13 words, one frame in three
        of 16, 24 or 40 bytes that ends in violation 4, byte exact with word
        positions checked. With ``+short_all=1``, a form outside the design
-       list, every frame is short and aborted.
+       list, every frame is short and aborted. That form fails at every seed
+       at commit 8bf3baf, on fill pushed while a length is awaited, which
+       the model does not accept. The output stage's assertion does not
+       fire in it.
      - section 8.3
    * - swap_short_maps
      - 16 destinations spread over the codes (0, 4 ... 60 at NUM_DEST 64,
@@ -2125,6 +2319,28 @@ count of each case is given at the end of the run.
      - the header of the empty fragment, one word before the end, after
        which a single word can only be idle
 
+The model also accepts, by position, exactly the idle words of the padding
+rule of section 10.13, listed below. It does not know the short state, so it
+accepts them wherever they occur. Accepted words are counted apart, and the
+figure padding_words gives those whose destination had data waiting. Every
+other idle word is judged as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Idle words accepted
+   * - header near the end
+     - after a fragment whose header had fewer than 8 words of its
+       allocation left, up to the allocation's end
+   * - short frame end
+     - otherwise, after a fragment that ends its frame and is shorter than 4
+       words, up to 4 words from its header
+   * - fill of the rest
+     - a run of at least 2 idle words in the last 7 positions that reaches
+       the allocation's end
+
 Every ID read is compared with the whole expected value, whose metal
 revision is one line of the model (METAL_REVISION). A metal-only change that
 alters the revision changes that line alone.
@@ -2149,6 +2365,11 @@ seeds 1 to 16 at NUM_DEST 64 and 48, on underflow at the swapped frame
 starts, on the output stage's assertion and on words outside their
 allocations. make test-bench-slot-twice keeps the first failure as a check
 (below), and no target repeats the other two.
+
+At commit 8bf3baf, short_heads, short_aborted, sync_meet, swap_short_maps
+and swap_aborted_maps pass at seeds 1 to 40 in Verilator at NUM_DEST 64 and
+48, the design list passes in both simulators (24 of 24 runs), and fill_long
+passes at seeds 1 to 20 at both counts.
 
 The held lookahead entries of section 10.10 are checked by a simulation of
 the block on rtl/ in both simulators, apart from the bench, and by the bench
@@ -2223,6 +2444,15 @@ targets listed below.
      - the swap_one_entry run on release 2.3's RTL, taken from commit
        bbb6bd5, in both simulators
      - both runs fail on a frame slot of destination 46 returned twice
+   * - padding-rule
+     - the model alone on ten written word streams, five that the padding
+       rule accepts and five that it does not, every destination with data
+       waiting
+     - each stream gives its expected outcome and padding count
+   * - test-padding-rule
+     - the same streams with one more idle word after each accepted
+       padding
+     - exactly the five accepted streams fail
 
 The held-pair and held-restart checks follow the read order of section
 10.11 and are therefore tighter than the ds_mapper Interface, which leaves
