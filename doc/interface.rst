@@ -821,7 +821,7 @@ that are not listed read as 0. The register map is given below.
    * - 0x018
      - ID
      - RO
-     - 0x5D4D4020
+     - 0x5D4D4030
      - [31:16] block code, [15:8] destinations, [7:4] base revision,
        [3:0] metal revision (section 6.4)
    * - 0x400 to 0x7FC
@@ -917,9 +917,9 @@ made from. Its fields are listed below with their values in release 2.2.
      - NUM_DEST
    * - 7:4
      - base revision
-     - 2
+     - 3
      - the revision of the base, all mask layers: 1 for release 2.2, 2 for
-       release 2.3
+       release 2.3, 3 for release 2.4
    * - 3:0
      - metal revision
      - 0
@@ -928,8 +928,8 @@ made from. Its fields are listed below with their values in release 2.2.
 The metal revision is 0 in the base. It changes only with a metal-only
 change, which leaves every base layer as it is and moves the bits of the
 field between tie cells that the base already holds (ds_mapper
-Specification, section 4.8). ID reads 0x5D4D4020 on the base of release 2.3
-(0x5D4D4010 on release 2.2).
+Specification, section 4.8). ID reads 0x5D4D4030 on the base of release 2.4
+(0x5D4D4020 on release 2.3 and 0x5D4D4010 on release 2.2).
 
 
 7 APB timing

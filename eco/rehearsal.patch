@@ -28,13 +28,13 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 @@ -67,7 +68,7 @@
    // Identification
    localparam logic [15:0] BLOCK_CODE        = 16'h5D4D;
-   localparam logic [3:0]  BASE_REVISION     = 4'd2;
+   localparam logic [3:0]  BASE_REVISION     = 4'd3;
 -  localparam logic [3:0]  METAL_REVISION    = 4'h0;
 +  localparam logic [3:0]  METAL_REVISION    = 4'hF;
  
    // --------------------------------------------------------------------------
    // APB side (pclk)
-@@ -199,7 +200,7 @@
+@@ -233,7 +234,7 @@
        WORD_CTRL:        command_rdata = {31'd0, swap_pending};
        WORD_FRAME_WORDS: command_rdata = {14'd0, frame_words};
        WORD_SUPERFRAME:  command_rdata = {23'd0, superframe};
@@ -44,7 +44,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
        WORD_DROP_FRAMES: command_rdata = drop_frames;
        WORD_ID:          command_rdata = identification;
 diff -ruN a/rtl/cells/cell_spare_status.sv b/rtl/cells/cell_spare_status.sv
---- /dev/null
+--- a/rtl/cells/cell_spare_status.sv
 +++ b/rtl/cells/cell_spare_status.sv
 @@ -0,0 +1,66 @@
 +// ----------------------------------------------------------------------------
@@ -116,7 +116,7 @@ diff -ruN a/rtl/cells/cell_spare_status.sv b/rtl/cells/cell_spare_status.sv
 diff -ruN a/rtl/ds_mapper.sv b/rtl/ds_mapper.sv
 --- a/rtl/ds_mapper.sv
 +++ b/rtl/ds_mapper.sv
-@@ -254,6 +254,7 @@
+@@ -256,6 +256,7 @@
    logic        map_valid;
    logic        active_page;
    logic        overrun_set;
@@ -124,7 +124,7 @@ diff -ruN a/rtl/ds_mapper.sv b/rtl/ds_mapper.sv
  
    scheduler #(
      .NUM_DEST (NUM_DEST)
-@@ -362,6 +363,7 @@
+@@ -368,6 +369,7 @@
      .map_valid       (map_valid),
      .active_page     (active_page),
      .overrun_set     (overrun_set),
@@ -132,7 +132,7 @@ diff -ruN a/rtl/ds_mapper.sv b/rtl/ds_mapper.sv
      .map_wr_valid    (map_wr_valid),
      .map_wr_index    (map_wr_index),
      .map_wr_data     (map_wr_data),
-@@ -511,7 +513,8 @@
+@@ -517,7 +519,8 @@
    cell_spare_group spare_c11     (.clk_a (clk_div4),        .clk_b (clk_div2));
    cell_spare_group spare_c20     (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
    cell_spare_group spare_c21     (.clk_a (clk_core_gated),  .clk_b (clk_core_gated));
@@ -156,16 +156,16 @@ diff -ruN a/rtl/files.f b/rtl/files.f
 diff -ruN a/tb/ds_mapper_model.sv b/tb/ds_mapper_model.sv
 --- a/tb/ds_mapper_model.sv
 +++ b/tb/ds_mapper_model.sv
-@@ -59,7 +59,7 @@
+@@ -62,7 +62,7 @@
    // A metal-only change edits METAL_REVISION alone, to the value its ties give.
    localparam logic [15:0] BLOCK_CODE     = 16'h5D4D;
-   localparam logic [3:0]  BASE_REVISION  = 4'd2;
+   localparam logic [3:0]  BASE_REVISION  = 4'd3;
 -  localparam logic [3:0]  METAL_REVISION = 4'h0;
 +  localparam logic [3:0]  METAL_REVISION = 4'hF;
    localparam logic [31:0] ID_VALUE       = {BLOCK_CODE, 8'(NUM_DEST), BASE_REVISION, METAL_REVISION};
  
    // ==========================================================================
-@@ -1443,7 +1443,7 @@
+@@ -1764,7 +1764,7 @@
        12'h000: return {31'h0, swap_pending};
        12'h004: return frame_words;
        12'h008: return superframe;
@@ -177,7 +177,7 @@ diff -ruN a/tb/ds_mapper_model.sv b/tb/ds_mapper_model.sv
 diff -ruN a/tb/ds_mapper_tb.sv b/tb/ds_mapper_tb.sv
 --- a/tb/ds_mapper_tb.sv
 +++ b/tb/ds_mapper_tb.sv
-@@ -277,6 +277,18 @@
+@@ -281,6 +281,18 @@
        $display("ID read %s: %h", moment, read_data);
    endtask
  
@@ -196,7 +196,7 @@ diff -ruN a/tb/ds_mapper_tb.sv b/tb/ds_mapper_tb.sv
    task automatic check_all_registers();
      reg_check(12'h000);
      reg_check(12'h004);
-@@ -1094,7 +1106,9 @@
+@@ -1110,7 +1122,9 @@
      model.cycle_limit = 52000;
      model.unit_gap_pct = 30;
      bring_up();
@@ -204,5 +204,5 @@ diff -ruN a/tb/ds_mapper_tb.sv b/tb/ds_mapper_tb.sv
      configure(period - 4, 1);
 +    status_spare_check("after an odd FRAME_WORDS");
  
-     // map A leaves destinations 60 and 61 out
+     // map A leaves LEFT_OUT and the next destination out
      map_clear();
