@@ -1185,9 +1185,10 @@ test-bench-seeds:
 # ----------------------------------------------------------------------------
 # Padding rule of the model
 # ----------------------------------------------------------------------------
-# The model alone judges written word streams: five that the padding rule
-# accepts and five that it does not. With one more idle word after each
-# accepted padding, exactly the five accepted streams must fail.
+# The model alone judges written word streams: six that the padding rule or
+# the fill in front of a frame closed by a violation accepts, and six that
+# they do not. With one more idle word after each accepted run, exactly the
+# six accepted streams must fail.
 PADDING_DIR := $(BUILD_DIR)/padding_rule
 
 .PHONY: padding-rule test-padding-rule
@@ -1200,15 +1201,15 @@ $(PADDING_DIR)/obj/padding_check: tb/ds_mapper_model.sv tb/padding_check.sv
 
 padding-rule: $(PADDING_DIR)/obj/padding_check
 	@timeout 60 $< > $(PADDING_DIR)/run.log 2>&1; \
-	    grep -q '^PASS padding-rule: 10 cases$$' $(PADDING_DIR)/run.log && ! grep -q '^FAIL' $(PADDING_DIR)/run.log || \
+	    grep -q '^PASS padding-rule: 12 cases$$' $(PADDING_DIR)/run.log && ! grep -q '^FAIL' $(PADDING_DIR)/run.log || \
 	    { grep -E '^(FAIL|case)' $(PADDING_DIR)/run.log; echo "FAIL padding-rule: see $(PADDING_DIR)/run.log"; exit 1; }
 	@grep -E '^case' $(PADDING_DIR)/run.log
 	@grep '^PASS padding-rule' $(PADDING_DIR)/run.log
 
 test-padding-rule: $(PADDING_DIR)/obj/padding_check
 	@timeout 60 $< +extra_idle=1 > $(PADDING_DIR)/extra_idle.log 2>&1; \
-	    grep -q '^FAIL padding-rule: 5 of 10 cases$$' $(PADDING_DIR)/extra_idle.log || \
-	    { tail -3 $(PADDING_DIR)/extra_idle.log; echo "FAIL test-padding-rule: the five accepted streams did not fail with one more idle word"; exit 1; }
+	    grep -q '^FAIL padding-rule: 6 of 12 cases$$' $(PADDING_DIR)/extra_idle.log || \
+	    { tail -3 $(PADDING_DIR)/extra_idle.log; echo "FAIL test-padding-rule: the six accepted streams did not fail with one more idle word"; exit 1; }
 	@echo "PASS test-padding-rule: $$(grep -c '^FAIL padding case' $(PADDING_DIR)/extra_idle.log) accepted streams failed with one more idle word"
 
 # ----------------------------------------------------------------------------

@@ -90,17 +90,22 @@ module padding_check;
       word(TYPE_IDLE, 64'h0);
   endtask
 
-  // A frame of length bytes starts at the first fragment of a destination.
+  // A frame of length bytes starts at the first fragment of a destination,
+  // or earlier at queue_frame, so that idle words in front of it see it as
+  // the destination's next frame.
+  task automatic queue_frame(int dest, int length);
+    model.build_frame(dest, length, 0, 0, 0);
+    model.build_queue.delete();
+    frame_id[dest]   = model.expect_queue[dest][$].id;
+    frame_sent[dest] = 0;
+  endtask
+
   task automatic fragment(int dest, int length, int bytes, bit last, bit aborted = 0);
     logic [63:0] header;
     logic [63:0] payload;
     int          base;
-    if (frame_id[dest] < 0) begin
-      model.build_frame(dest, length, 0, 0, 0);
-      model.build_queue.delete();
-      frame_id[dest]   = model.expect_queue[dest][$].id;
-      frame_sent[dest] = 0;
-    end
+    if (frame_id[dest] < 0)
+      queue_frame(dest, length);
     header        = '0;
     header[63:58] = 6'(dest);
     header[57]    = last;
@@ -124,7 +129,7 @@ module padding_check;
   int failures;
   int cases;
 
-  task automatic case_end(string name, bit expect_pass, int expect_padding);
+  task automatic case_end(string name, bit expect_pass, int expect_padding, int expect_violation = 0);
     bit    passed;
     string outcome;
     if (expect_pass)
@@ -135,12 +140,15 @@ module padding_check;
     model.consume(TYPE_START, 64'h0);
     passed = model.errors == 0;
     cases++;
-    if (passed != expect_pass || (expect_pass && model.padding_words != expect_padding)) begin
+    if (passed != expect_pass ||
+        (expect_pass && (model.padding_words != expect_padding || model.violation_fill_words != expect_violation))) begin
       failures++;
-      $display("FAIL padding case %s: %0d errors, %0d padding words, expected %s with %0d", name, model.errors,
-               model.padding_words, outcome, expect_padding);
+      $display("FAIL padding case %s: %0d errors, %0d padding words, %0d violation fill words, expected %s with %0d and %0d",
+               name, model.errors, model.padding_words, model.violation_fill_words, outcome, expect_padding,
+               expect_violation);
     end else begin
-      $display("case %s: %0d errors, %0d padding words", name, model.errors, model.padding_words);
+      $display("case %s: %0d errors, %0d padding words, %0d violation fill words", name, model.errors,
+               model.padding_words, model.violation_fill_words);
     end
   endtask
 
@@ -201,6 +209,20 @@ module padding_check;
     fragment(2, 64, 56 - 8 * extra_idle, 0);
     case_end("fill of the last 6 words", 1, 6);
 
+    // Fill in front of a 40-byte frame closed by violation 4, which leaves
+    // 32 bytes and no padding. The extra idle word lies in front of the
+    // legal frame behind it.
+    case_start('{24, 8}, '{1, 2});
+    fragment(1, 64, 64, 1);
+    queue_frame(1, 40);
+    idle(4);
+    fragment(1, 40, 32, 1, 1);
+    queue_frame(1, 64);
+    idle(extra_idle);
+    fragment(1, 64, 40 - 8 * extra_idle, 0);
+    fragment(2, 64, 56, 0);
+    case_end("fill of 4 words in front of an aborted frame", 1, 0, 4);
+
     // Idle words outside the rule
     case_start('{9, 16, 8}, '{1, 1, 2});
     fragment(1, 72, 64, 0);
@@ -239,6 +261,15 @@ module padding_check;
     idle(1);
     fragment(2, 64, 56, 0);
     case_end("lone idle word at the end behind 15 words", 0, 0);
+
+    case_start('{24, 8}, '{1, 2});
+    fragment(1, 64, 64, 1);
+    queue_frame(1, 64);
+    idle(4);
+    fragment(1, 64, 64, 1);
+    fragment(1, 64, 8, 0);
+    fragment(2, 64, 56, 0);
+    case_end("fill of 4 words in front of a legal frame", 0, 0);
 
     if (failures == 0)
       $display("PASS padding-rule: %0d cases", cases);
