@@ -651,7 +651,12 @@ set, and the 40-cycle bound is not guaranteed for that frame.
 
 When every destination in the map is backlogged, an allocation is filled
 with header and payload words for as long as the frames that its destination
-had in the block at the allocation's start last. The traffic manager can
+had in the block at the allocation's start last. This holds for frames that
+keep the protocol. A frame closed by a violation (section 3.3) can be shorter
+than one clk_div4 cycle of output, and each such frame needs a length read of
+its own, at most one per clk_div4 cycle (ds_mapper Specification, section
+10.11), so a run of them can leave fill words in an allocation while a length
+is awaited. The traffic manager can
 refill a destination only after the first credit of its allocation, because
 each frame needs a returned frame slot and a freed slot leaves only with a
 credit of its own destination (section 3.2). A backlogged destination
