@@ -1532,15 +1532,13 @@ test-bench-id:
 # Each survivor of the sign-off draw is proved equal to rtl/ from reset, on
 # the unit that holds it, with every output of the unit compared in every
 # cycle. An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
-# equivalence checker gave no answer on mutants 7 and 23 in 900 s, so Yosys
+# equivalence checker gave no answer on two scheduler mutants in 900 s, so Yosys
 # and ABC prove the scheduler's survivors, with the budget for each of their
-# two steps (proof, then a bounded search for a difference). Mutant 24 is
-# left out, because it parks a held length early and is a case for the
-# bench. Outside CI.
+# two steps (proof, then a bounded search for a difference). Outside CI.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
 MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
-                    23:abc:scheduler:rtl/scheduler.sv:tests/mutants/m23_lookahead_search.sed:1800 \
-                    26:abc:scheduler:rtl/scheduler.sv:tests/mutants/m26_hold_cover.sed:1800 \
+                    23:abc:scheduler:rtl/scheduler.sv:tests/mutants/m23_restart_read.sed:1800 \
+                    27:abc:scheduler:rtl/scheduler.sv:tests/mutants/m27_hold_cover.sed:1800 \
                     92:checker:apb_regs:rtl/apb_regs.sv:tests/mutants/m92_command_address.sed:600
 
 # Mutants that the bench catches, each of which must be found different

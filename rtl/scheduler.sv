@@ -621,6 +621,8 @@ module scheduler #(
   // and 2 behind a one-lane fragment, an 11-word allocation would take three
   // descriptors, fewer than 4 words each, and the output would run dry.
   logic [3:0] fill_cap;
+  logic       starting;
+  logic       length_arriving;
 
   assign fill_cap = blocked ? 4'(FILL_PENDING) : 4'(FILL_MAX);
 
@@ -655,12 +657,10 @@ module scheduler #(
   logic        room;
   logic        tag_mismatch;
   logic        closing;
-  logic        starting;
   logic        walking;
   logic        serve;
   logic        use_frag;
   logic        wait_fill;
-  logic        length_arriving;
   logic        wait_length;
   logic        frame_follows;
   logic        pad;
