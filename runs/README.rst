@@ -771,3 +771,57 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,159.2
      - r71_release.rst
+   * - r72
+     - 8bf3baf, d81fc2a
+     - bench of the release 2.4 mends (frame slot returned twice, output
+       queue empty after short descriptors) at NUM_DEST 64 and 48, bench
+       seeds 1 to 40
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r72_frame_start_mends.rst
+   * - r73
+     - d81fc2a, 2929ff4
+     - first whole sign-off run of release 2.4 (SIGNOFF FAIL: clocks on port
+       skew, record), clock and slack checks after the clock tree change
+     - +119.4
+     - 0
+     - +8.3 (mode not recorded)
+     - 4
+     - 0
+     - \-
+     - r73_first_pass.rst
+   * - r74
+     - RUN-FIGURE
+     - whole sign-off run of release 2.4, recorded
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - r74_record_signoff.rst
+   * - r75
+     - RELEASE-COMMIT
+     - make signoff of release 2.4 at the release commit from a clean
+       checkout, record judged
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - r75_release_signoff.rst
+   * - r76
+     - RELEASE-COMMIT
+     - release bars on the r75 build
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - RUN-FIGURE
+     - r76_release.rst
