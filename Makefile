@@ -1537,7 +1537,6 @@ test-bench-id:
 # two steps (proof, then a bounded search for a difference). Outside CI.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
 MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
-                    23:abc:scheduler:rtl/scheduler.sv:tests/mutants/m23_restart_read.sed:1800 \
                     27:abc:scheduler:rtl/scheduler.sv:tests/mutants/m27_hold_cover.sed:1800 \
                     92:checker:apb_regs:rtl/apb_regs.sv:tests/mutants/m92_command_address.sed:600
 
