@@ -1529,7 +1529,8 @@ test-bench-id:
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
-# Each survivor of the sign-off draw is proved equal to rtl/ from reset, on
+# Each survivor of the sign-off draw but 23, which ABC finds different and
+# which stays open, is proved equal to rtl/ from reset, on
 # the unit that holds it, with every output of the unit compared in every
 # cycle. An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
 # equivalence checker gave no answer on two scheduler mutants in 900 s, so Yosys
