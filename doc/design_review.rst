@@ -269,8 +269,8 @@ Interface, section 3.2, and F-3 in the Specification, sections 8.3 and
        misses and the chosen seed are gone (release 2.4).
      - swap_short_maps, swap_aborted_maps, short_heads, short_aborted,
        sync_meet at seeds 1 to 40 in both builds (commit 8bf3baf), make
-       padding-rule and test-padding-rule. short_aborted
-       ``+short_all=1`` still fails, on fill while a length is awaited.
+       padding-rule and test-padding-rule. short_aborted_all at seeds 1 to
+       40 in both simulators and builds (commit 57a154b).
 
 
 4 Review of the first full pass

@@ -28,8 +28,10 @@ sign-off run r69 judged (final DEF with SHA-256 c92cdbe8...), and from the
 views that ``make handoff`` writes from that layout. ``make signoff`` from a
 clean checkout of the release commit is run r70, and the release bars on that
 build are run r71 (section 9). The release commit is bbb6bd5. Each
-figure names the run or report that gave it. Section 14 lists what changed
-against release 2.2, section 13 what release 2.2 changed against release 2.1,
+figure names the run or report that gave it. Section 15 lists what release
+2.4 changes against release 2.3. Release 2.4 reads ID 0x5D4D4030, with the
+base revision raised from 2 to 3 because every mask layer is new. Section
+14 lists what changed against release 2.2, section 13 what release 2.2 changed against release 2.1,
 and section 12 what release 2.1 changed against release 2.0.
 
 
@@ -2275,7 +2277,8 @@ release 2.3's netlist.
 
 Release 2.4 keeps release 2.3's ports, register map, outline, pins and east
 pin order. It mends two faults seen at the ports, a frame slot returned
-twice and an output that ran empty inside an allocation. The changes that a
+twice and an output that ran empty inside an allocation, raises the base
+revision in ID from 2 to 3, and is laid out again. The changes that a
 chip sees are listed below. Release 2.4's figures are those of commit
 8bf3baf until the release run gives them.
 
@@ -2303,15 +2306,23 @@ chip sees are listed below. Release 2.4's figures are those of commit
    * - starting utilization of the outline
      - 53.7% (run r69)
      - 53.9% (section 3.1)
+   * - ID
+     - 0x5D4D4020, base revision 2
+     - 0x5D4D4030, base revision 3 (ds_mapper Interface, section 6.4)
    * - layout, power, clocks and scan chains
      - run r69 (section 14)
      - RUN-FIGURE
 
 Traffic manager. A traffic manager that uses every frame slot no longer
 overruns a destination after a swap to a short map. The credit protocol is
-unchanged.
+unchanged. The ds_mapper Interface, section 3.3, now states that the slot of
+a frame ending in an empty aborted fragment leaves with the next credit of
+its destination that carries no slot. A frame after it may then get its own
+slot back only with a later credit than its own first word credit.
 
 FEC encoder. The frame-start word still leaves exactly 40 core cycles after
 fec_frame_sync. Idle words can now also appear at the padding positions of
 the ds_mapper Interface, section 4.4, mainly in the first words of a PON
-frame and in runs of short or aborted frames.
+frame and in runs of short or aborted frames. The fill guarantee of that
+section holds for frames that keep the protocol. A run of frames closed by
+a violation can leave fill words while a length is awaited.

@@ -227,7 +227,10 @@ the frame has ended at s_axis, at its TLAST beat or at a violation. The slots
 returned for a destination therefore never outnumber its ended frames,
 except as section 3.3 allows after violation 2. The slot of a frame whose
 length is known before its first fragment is returned at the latest with the word credit of the frame's
-own first queue word, and often several frames earlier. A frame that is sent
+own first queue word, and often several frames earlier. The exception is a
+frame behind an empty aborted fragment of its destination, whose slot can
+come back only with a later credit than its own first word credit (section
+3.3). A frame that is sent
 while it is still open has its first queue word read before its commit, and
 its slot leaves with the first credit of its destination after the commit.
 Which lengths are read ahead depends on the scheduler's timing, so the exact
@@ -501,12 +504,18 @@ the last fragment is empty, a header with length 0. A bad frame with no
 written word produces nothing at the east pins.
 
 A frame whose last fragment is empty has no queue word left to read when its
-slot is freed at the commit, so the slot leaves with the next credit of its
-destination (section 3.2). While the destination sends nothing more, that
-slot stays in the block, and the traffic manager holds SLOTS - 1 slots for
-it. The next frame of the destination brings it back with its first credit.
-Whether a frame ends so depends on timing: the bench met it in 3 of 20
-seeds of the errors run (run r40).
+slot is freed at the commit. Its slot leaves with the next credit of its
+destination that carries no slot, because a credit carries at most one slot.
+While the destination sends nothing more, that slot stays in the block, and
+the traffic manager holds SLOTS - 1 slots for it. When each later frame of
+the destination brings a single credit (a one-word frame, or the drop credit
+of a bad frame with no written word), each of these credits carries the slot
+of the frame before it, and the one slot stays behind along the chain. A
+frame after such an empty fragment may therefore get its slot back only with
+a later credit than its own first word credit. Whether a frame ends with an
+empty fragment depends on timing. The bench met it in 3 of 20 seeds of the
+errors run (run r40), and the chain of one-credit frames in the run
+short_aborted_all (seeds 10, 18 and 36 at NUM_DEST 64).
 
 A dropped unit that held a word credit gets it back from the block. This is
 every dropped unit except a unit of violation 1 or 3. A bad frame with no

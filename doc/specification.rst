@@ -634,7 +634,7 @@ section 6.3).
      - MAP window, paddr[11:10] = 01, entry paddr[9:2] of the shadow page
 
 apb_regs builds ID from the block code 0x5D4D, NUM_DEST, the
-base revision (BASE_REVISION, 2) and four metal-revision nets,
+base revision (BASE_REVISION, 3) and four metal-revision nets,
 metal_revision[3:0]. Each of these nets is driven by its own tie wrapper,
 u_apb_regs.gen_metal_revision[i].u_tie, whose VALUE is bit i of
 METAL_REVISION (0 in the base). The read multiplexer selects ID like any
@@ -1139,6 +1139,16 @@ the chip's tree balances the insertion delay of the block. On the east edge
 941 - 612 - 30 = 299 ps remain for the flop, a buffer and the wire. The east
 registers therefore sit at the pins with no logic between, and their clock
 arrival must be at or below the mean.
+
+The clock tree stage moves an east leaf whose latest register comes within
+east_lead (15 ps) of the core mean at SS one level up the tree, so that it
+arrives earlier. The move is left out when the level it skips would take
+the leaf's earliest east register more than east_early (35 ps) ahead of the
+mean, to keep the port registers within the port skew limit of 47.1 ps. On
+release 2.4's first layout the level above the nine late east leaves was
+the root net, and the moved registers came 55 ps ahead (port skew 54.8 ps at
+SS, run r73). With those leaves left in place the port skew is 42.5, 30.9
+and 24.6 ps at SS, TT and FF (commit 2929ff4).
 
 8.2 Crossings and internal paths
 --------------------------------
@@ -2058,6 +2068,15 @@ with credit_frame = 1 must leave the slots returned at or below this count, so a
 slot returned twice for one frame, or ahead of its frame's end, fails the run
 at the credit that carries it.
 
+At the end of a run every slot must be back, except one slot of a
+destination whose frame ended with an empty aborted fragment. That slot
+leaves with the next credit of the destination that carries no slot
+(ds_mapper Interface, section 3.3). It may stay in the block when every
+later credit of the destination already carried a slot, as in a chain of
+one-credit frames. The end check fails when a credit without a slot came in
+or after the 11th core cycle before the empty header, because that credit
+must have taken the slot.
+
 The tests are listed below with the review findings that they cover
 (ds_mapper Design Review).
 
@@ -2168,11 +2187,12 @@ The tests are listed below with the review findings that they cover
    * - short_aborted
      - 16 destinations in allocations of 8 to 13 words, one frame in three
        of 16, 24 or 40 bytes that ends in violation 4, byte exact with word
-       positions checked. With ``+short_all=1``, a form outside the design
-       list, every frame is short and aborted. That form fails at every seed
-       at commit 8bf3baf, on fill pushed while a length is awaited, which
-       the model does not accept. The output stage's assertion does not
-       fire in it.
+       positions checked
+     - section 8.3
+   * - short_aborted_all
+     - as short_aborted, with every frame short and ending in violation 4
+       (also short_aborted with ``+short_all=1``), so that runs of frames
+       closed by a violation each wait for a length read of their own
      - section 8.3
    * - swap_short_maps
      - 16 destinations spread over the codes (0, 4 ... 60 at NUM_DEST 64,
@@ -2265,7 +2285,7 @@ The seconds are those of Verilator at seed 1, RUN-FIGURE s in all.
      - RUN-FIGURE s
    * - ``+test=odd_sizes +seed=17``
      - 0.4 s
-   * - ``+test=sync_meet,short_heads,short_aborted,swap_short_maps,swap_aborted_maps``
+   * - ``+test=sync_meet,short_heads,short_aborted,short_aborted_all,swap_short_maps,swap_aborted_maps``
      - RUN-FIGURE s
    * - ``+test=apb +seed=3``
      - 1.3 s
@@ -2341,6 +2361,15 @@ other idle word is judged as before.
      - a run of at least 2 idle words in the last 7 positions that reaches
        the allocation's end
 
+The model also accepts the idle words of a fill piece, in its underflow and
+held-data checks, exactly when the next frame to be sent for the
+allocation's destination is a frame closed by a violation. Such a frame
+needs a length read of its own, at most one per clk_div4 cycle, for as few
+as one or two words, so a run of them can leave fill while a length is
+awaited (ds_mapper Interface, section 4.4). These words are counted apart
+and printed as FIGURE violation_fill_words. The same idle words in front of
+a frame that keeps the protocol still fail.
+
 Every ID read is compared with the whole expected value, whose metal
 revision is one line of the model (METAL_REVISION). A metal-only change that
 alters the revision changes that line alone.
@@ -2369,7 +2398,9 @@ allocations. make test-bench-slot-twice keeps the first failure as a check
 At commit 8bf3baf, short_heads, short_aborted, sync_meet, swap_short_maps
 and swap_aborted_maps pass at seeds 1 to 40 in Verilator at NUM_DEST 64 and
 48, the design list passes in both simulators (24 of 24 runs), and fill_long
-passes at seeds 1 to 20 at both counts.
+passes at seeds 1 to 20 at both counts. short_aborted_all passes at seeds 1
+to 40 in both simulators at NUM_DEST 64 and 48 (commit 57a154b), with 28 to
+1,809 violation fill words a run.
 
 The held lookahead entries of section 10.10 are checked by a simulation of
 the block on rtl/ in both simulators, apart from the bench, and by the bench
@@ -2445,14 +2476,17 @@ targets listed below.
        bbb6bd5, in both simulators
      - both runs fail on a frame slot of destination 46 returned twice
    * - padding-rule
-     - the model alone on ten written word streams, five that the padding
-       rule accepts and five that it does not, every destination with data
-       waiting
-     - each stream gives its expected outcome and padding count
+     - the model alone on twelve written word streams, six that it accepts
+       and six that it does not, every destination with data waiting. Two
+       of them put 4 words of fill in front of a 40-byte aborted frame
+       (accepted as violation fill words) and in front of a legal frame
+       (rejected)
+     - each stream gives its expected outcome, padding count and violation
+       fill count
    * - test-padding-rule
      - the same streams with one more idle word after each accepted
        padding
-     - exactly the five accepted streams fail
+     - exactly the six accepted streams fail (6 of 12)
 
 The held-pair and held-restart checks follow the read order of section
 10.11 and are therefore tighter than the ds_mapper Interface, which leaves
@@ -2466,17 +2500,21 @@ length in entry 0 and destination 24's in entry 5. That placement was seen
 only in a trace of the scheduler's internal signals, which the bench does
 not read.
 
-On release 2.3 the sign-off command's draw catches 27 of 30 mutants over
-all modules and 19 of 20 in control logic, at the bars of 26 and 14 (run
-r69, whose bench still held the swap request's held restart). Four survive
-there: 7 and 26 in the scheduler, which are proved unable to change an
-output from reset, 24, which the single run's reworked held restart now
-catches (make test-bench-restart), and 92 in the APB registers, which has
-neither a case nor a proof. Mutant 23 of this draw is caught by the
-frame-start run. make mutant-proofs also keeps the proof entry of release
-2.0's survivor 23 (the lookahead search of the current frame), which was not
-run on release 2.3's scheduler. The survivors and the cases that hold them are listed
-below with the rule that each breaks, if any.
+On release 2.4's RTL a mutants-only draw of the sign-off command catches 26
+of 30 mutants over all modules and 19 of 20 in control logic, at the bar of
+26 and above the bar of 14. The recorded run gives RUN-FIGURE of 30 and
+RUN-FIGURE of 20. Four survive: 7 and 27 in the scheduler, which are proved
+unable to change an output from reset, 23 in the scheduler, whose proof
+gives RUN-FIGURE, and 92 in the APB registers, which has neither a case nor
+a proof. Mutant 27 makes the change of release 2.3's survivor 26.
+
+On release 2.3 the draw caught 27 of 30 and 19 of 20 (run r69). Its
+survivor 24 is caught by the single run's reworked held restart (make
+test-bench-restart), and the lookahead search of the current frame (release
+2.0's survivor 23), whose proof entry release 2.3 still kept, is caught by
+the bench, so make mutant-proofs no longer holds it. The survivors of
+release 2.4 and the cases that hold them are listed below with the rule
+that each breaks, if any.
 
 .. list-table::
    :header-rows: 1
@@ -2484,19 +2522,15 @@ below with the rule that each breaks, if any.
 
    * - Mutant
      - Reason and case
-   * - 24, scheduler: destination bit 2 of the entry queue held at 1 in
-       the parking test
-     - Caught by the single run (``+held_restart=1``). The walk is cut while
-       destination 24 is the current allocation with its kept length in
-       lookahead entry 5, and the cut's closing piece restarts the walk with
-       a page that starts with 24, which leaves 24 alone at queue position 0
-       for one cycle. The mutant parks it there, so the length is read and
-       its slot released a second time, and 24 holds 5 frame slots, above
-       SLOTS. A restart by a swap request no longer passes queue position 0,
-       because it loads entry 0 straight into the current allocation
-       (section 10.7).
-   * - 26, scheduler: the constant of hold_cover_next's comparison, 4 read
-       as 6
+   * - 23, scheduler: the restart read's request match taken with the
+       request's valid bit held at 1
+       (tests/mutants/m23_restart_read.sed)
+     - Proof by make mutant-proofs: RUN-FIGURE. The restart read of
+       allocation 0's length (section 10.11) is left out whenever the last
+       request's destination and slot match that length, whether or not
+       that request was issued. The sign-off bench does not catch it.
+   * - 27, scheduler: the constant of hold_cover_next's comparison, 4 read
+       as 6 (tests/mutants/m27_hold_cover.sed)
      - Proved (make mutant-proofs), not counted by the command. hold_cover
        is loaded with 31 at each frame start and falls by 4 to 3 and then 0,
        so it never holds 5 or 6, and the comparison with 6 gives the same
@@ -2533,8 +2567,8 @@ block's two-stage reset synchronizer. Yosys writes both from a start of
 zeros, and ABC's sequential equivalence (dsec) proves them equal in about 5
 minutes each. The proofs do not cover power-up values other than zero in
 registers without reset, x values (set to 0 on both sides) or scan mode. The
-equivalence checker gave no answer on mutants 7, 23 and 24 within 900 s,
-although it proves an unchanged copy of the scheduler in 10 s.
+equivalence checker gave no answer on scheduler mutants of earlier draws
+within 900 s, although it proves an unchanged copy of the scheduler in 10 s.
 
 make mutant-proofs fails while mutant 92 is not proved, and stays in as a
 listed miss. It runs outside make signoff and CI. Its failing form, make

@@ -136,13 +136,52 @@ At seed 7 of the workload one idle word pads an allocation to its end, where
 release 2.3 held a lane back. The 4 idle words of fill_long at NUM_DEST 48
 lie within the padding rule.
 
-4 Failed or unchecked
+4 Frames closed by a violation
+==============================
+
+In short_aborted with ``+short_all=1``, every frame short and aborted, the
+run failed at every seed on 8bf3baf on fill pushed while the length of a
+frame closed by a violation was awaited. The output queue did not run empty.
+Each such frame needs a length read of its own, one per clk_div4 cycle, for
+as few as one or two words, so the fill guarantee of the ds_mapper
+Interface, section 4.4, now covers frames that keep the protocol only. The
+model accepts the idle words of a fill piece exactly when the destination's
+next frame is closed by a violation, and prints them as violation_fill_words
+(commit 260e585). The form joined the frame-start group as
+short_aborted_all.
+
+At seeds 1 to 40 in Verilator, short_aborted then passed 40 of 40 and
+short_aborted_all 37 of 40, with 28 to 1,809 violation fill words a run.
+Seeds 10, 18 and 36 at NUM_DEST 64 failed on frame slots missing at the end
+of the run (3 slots of 4 for destinations 31; 22, 23 and 61; 13 and 41). An
+empty aborted fragment left its slot pending, and each later frame of the
+destination brought one credit, which carried the slot of the frame before.
+The end check now fails only when a credit without a slot came in or after
+the 11th core cycle before the empty header (commit 57a154b).
+
+The table below gives short_aborted_all at bench seeds 1 to 40 before and
+after the change of the end check.
+
+.. list-table:: short_aborted_all, bench seeds 1 to 40
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Model
+     - Result
+   * - 260e585
+     - 37 of 40 in Verilator, seeds 10, 18 and 36 failing at NUM_DEST 64
+   * - 57a154b
+     - 40 of 40 in both simulators at NUM_DEST 64 and 48
+
+A copy of the dequeue that holds back one slot per destination fails the
+new check at seeds 1 to 10, with 154 destinations short by one slot.
+
+5 Failed or unchecked
 =====================
 
-short_aborted with ``+short_all=1``, in which every frame is short and
-aborted, fails at every seed on fill pushed while the length of a frame
-closed by a violation is awaited. The output queue does not run empty in it.
-The model does not accept that fill yet (the bench change is pending).
+The number of violation fill words in an allocation is not bounded by any
+check, and the end check of an empty aborted fragment's slot would also
+accept a slot lost in that case.
 
 The boundary between a swap taken at a frame start and one deferred to the
 next, on which swap_short_maps steers its writes, is inferred from the
