@@ -38,7 +38,7 @@ case "$scope" in
         ;;
     apb_regs)
         top=apb_regs_seen
-        units=(tests/mutants/apb_regs_seen.sv rtl/cells/cell_sync.sv rtl/apb_regs.sv)
+        units=(tests/mutants/apb_regs_seen.sv rtl/cells/cell_sync.sv rtl/cells/cell_tie_bit.sv rtl/apb_regs.sv)
         clocks="['pclk', 'clk_div4', 'clk_core', 'clk_div2']"
         reset="{rst_apb: 1, rst_div4: 1, rst_core: 1, rst_div2: 1}"
         ;;
