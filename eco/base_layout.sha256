@@ -1,1 +1,1 @@
-c92cdbe8bf73755d31090b5e197436084cfa758df8b0a4fc94f71eec847541fe  build/final/ds_mapper.def
+a7fd5a1c76779242ea665668dd2d5baae7f20859e069befdc6376c2e6e7c6137  build/final/ds_mapper.def

@@ -1,11 +1,12 @@
 name,figure,value
 ds_mapper,bench_alloc_fill_pct,100
-ds_mapper,bench_cycles,48506
+ds_mapper,bench_cycles,48570
 ds_mapper,bench_fill_long_allocated_words,6552
 ds_mapper,bench_fill_long_first_idle_offset,30
 ds_mapper,bench_fill_long_idle_words,600
 ds_mapper,bench_fill_long_last_idle_offset,44
 ds_mapper,bench_fill_long_most_idle,9
+ds_mapper,bench_padding_words,0
 ds_mapper,bench_removed_fill_pct,100
 ds_mapper,bench_rst_pulse_longest_waits,5
 ds_mapper,bench_rst_pulse_swap_longest_waits,5
@@ -25,16 +26,17 @@ ds_mapper,bench_sync_meet_swap_phase0_max,40
 ds_mapper,bench_sync_meet_swap_phase1_max,40
 ds_mapper,bench_sync_meet_swap_phase2_max,40
 ds_mapper,bench_sync_meet_swap_phase3_max,40
-ds_mapper,cell_area_um2,6558.05
+ds_mapper,bench_violation_fill_words,0
+ds_mapper,cell_area_um2,6601.18
 ds_mapper,core_area_um2,27929.2
 ds_mapper,die_area_um2,29405.4
 ds_mapper,excepted_endpoints,198
 ds_mapper,exceptions,18
-ds_mapper,hold_slack_ns,0.013362
+ds_mapper,hold_slack_ns,0.013116
 ds_mapper,max_delays_ns,14.7059
 ds_mapper,period_ns,0.941176
-ds_mapper,power_mw,56.3022
-ds_mapper,setup_slack_ns,0.095684
-ds_mapper,synth_cells,33728
-ds_mapper,timed_endpoints,42675
-ds_mapper,wire_length_um,310035
+ds_mapper,power_mw,56.1997
+ds_mapper,setup_slack_ns,0.087809
+ds_mapper,synth_cells,34024
+ds_mapper,timed_endpoints,43031
+ds_mapper,wire_length_um,307240
