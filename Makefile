@@ -1529,8 +1529,8 @@ test-bench-id:
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
-# Each survivor of the sign-off draw but 23, which ABC finds different and
-# which stays open, is proved equal to rtl/ from reset, on
+# Each survivor of the sign-off draw but 23 and 92, which are found
+# different and stay open, is proved equal to rtl/ from reset, on
 # the unit that holds it, with every output of the unit compared in every
 # cycle. An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
 # equivalence checker gave no answer on two scheduler mutants in 900 s, so Yosys
@@ -1538,8 +1538,7 @@ test-bench-id:
 # two steps (proof, then a bounded search for a difference). Outside CI.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
 MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
-                    27:abc:scheduler:rtl/scheduler.sv:tests/mutants/m27_hold_cover.sed:1800 \
-                    92:checker:apb_regs:rtl/apb_regs.sv:tests/mutants/m92_command_address.sed:600
+                    27:abc:scheduler:rtl/scheduler.sv:tests/mutants/m27_hold_cover.sed:1800
 
 # Mutants that the bench catches, each of which must be found different
 MUTANT_CAUGHT    := 90:abc:scheduler:rtl/scheduler.sv:tests/mutants/m90_plan_page.sed:1800 \
