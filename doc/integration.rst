@@ -2280,7 +2280,7 @@ pin order. It mends two faults seen at the ports, a frame slot returned
 twice and an output that ran empty inside an allocation, raises the base
 revision in ID from 2 to 3, and is laid out again. The changes that a
 chip sees are listed below. Release 2.4's figures are those of commit
-8bf3baf until the release run gives them.
+8bf3baf, and those of its layout come from the recorded run r74.
 
 .. list-table::
    :header-rows: 1
@@ -2311,7 +2311,9 @@ chip sees are listed below. Release 2.4's figures are those of commit
      - 0x5D4D4030, base revision 3 (ds_mapper Interface, section 6.4)
    * - layout, power, clocks and scan chains
      - run r69 (section 14)
-     - RUN-FIGURE
+     - run r74 (final DEF with SHA-256 a7fd5a1c...): 56.200 mW at the
+       workload, setup +87.8 ps at func SS, hold +13.1 ps at FF, clock
+       slew 25.7 ps, eight scan chains of 1,235 and 1,236 flip-flops
 
 Traffic manager. A traffic manager that uses every frame slot no longer
 overruns a destination after a swap to a short map. The credit protocol is

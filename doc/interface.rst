@@ -410,7 +410,8 @@ The single run measures the loss in run r34's map, a 1,200-word allocation of
 of the map. The idle words at each of six frame starts are listed below
 for release 2.3 (run r67). Both simulators give the same figures. The bench
 holds every placement to a bound of 16 words at both delays, which release
-2.4 meets at commit 8bf3baf. Its figures for the table are RUN-FIGURE.
+2.4 meets at commit 8bf3baf. Release 2.4 gives the same figures at every
+placement and delay (run r74's bench, Verilator).
 
 .. list-table::
    :header-rows: 1

@@ -1521,8 +1521,9 @@ run r54's layout): the gates take some 7,400 enable multiplexers out.
 The synthesis of release 2.4 is compared with release 2.3 below, for the
 block and for the scheduler alone. Release 2.4's figures are those of commit
 8bf3baf (make synth floorplan and make unit-scheduler), and the release run
-replaces them (RUN-FIGURE). Release 2.3's block figures are those of run r69,
-and its scheduler figures are make unit-scheduler at its RTL.
+replaces them (run r74: 34,024 synthesized cells, 9,895 registers). Release
+2.3's block figures are those of run r69, and its scheduler figures are make
+unit-scheduler at its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1559,7 +1560,8 @@ and its scheduler figures are make unit-scheduler at its RTL.
 map_pages adds 46 registers for the copies of entry 1, and the scheduler 12.
 The dequeue's pad count adds 3 bits to each of its 8 queue entries. The
 scheduler synthesized alone ends 13.8 ps short of its clock, and the slacks
-of the block after layout are RUN-FIGURE.
+of the block after layout are +87.8 ps setup at func SS and +13.1 ps hold
+at FF (run r74).
 
 
 10 Scheduler rules
@@ -2257,7 +2259,8 @@ The tests are listed below with the review findings that they cover
      - DR-7
 
 The sign-off list of the bench groups the tests into the twelve runs below.
-The seconds are those of Verilator at seed 1, RUN-FIGURE s in all.
+The seconds are those of Verilator at seed 1 in the bench check of run r74,
+which ran beside the other checks, 29.6 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -2266,29 +2269,29 @@ The seconds are those of Verilator at seed 1, RUN-FIGURE s in all.
    * - Run
      - Verilator
    * - ``+test=workload``
-     - 0.5 s
+     - 0.7 s
    * - ``+test=swap +seed=10``
      - 0.4 s
    * - ``+test=reset_core``
-     - 0.5 s
-   * - ``+test=reset_apb,rst_pulse,rst_pulse_swap,presetn_pulse,rst_window``
-     - 6.7 s
-   * - ``+test=errors``
-     - 0.4 s
-   * - ``+test=min_alloc +front_runs=1``
      - 0.7 s
+   * - ``+test=reset_apb,rst_pulse,rst_pulse_swap,presetn_pulse,rst_window``
+     - 9.0 s
+   * - ``+test=errors``
+     - 0.6 s
+   * - ``+test=min_alloc +front_runs=1``
+     - 1.7 s
    * - ``+test=fill_long,sparse,take_gaps``
      - 0.7 s
    * - ``+test=overrun``
-     - 0.2 s
+     - 0.4 s
    * - ``+test=single,swap_one_entry +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1``
-     - RUN-FIGURE s
+     - 3.4 s
    * - ``+test=odd_sizes +seed=17``
      - 0.4 s
    * - ``+test=sync_meet,short_heads,short_aborted,short_aborted_all,swap_short_maps,swap_aborted_maps``
-     - RUN-FIGURE s
+     - 10.9 s
    * - ``+test=apb +seed=3``
-     - 1.3 s
+     - 0.8 s
 
 fill_long runs first in its run, so that its figures come from the same
 start as a run of its own.
@@ -2502,10 +2505,11 @@ not read.
 
 On release 2.4's RTL a mutants-only draw of the sign-off command catches 26
 of 30 mutants over all modules and 19 of 20 in control logic, at the bar of
-26 and above the bar of 14. The recorded run gives RUN-FIGURE of 30 and
-RUN-FIGURE of 20. Four survive: 7 and 27 in the scheduler, which are proved
-unable to change an output from reset, 23 in the scheduler, whose proof
-gives RUN-FIGURE, and 92 in the APB registers, which has neither a case nor
+26 and above the bar of 14. The recorded run r74 catches 27 of 30 and 19 of
+20, because the command itself finds its mutant 24 equivalent. Four
+survive. 27 in the scheduler is proved unable to change an output from
+reset. 7 and 23 in the scheduler are found different by their proofs, and
+no bench case catches them. 92 in the APB registers has neither a case nor
 a proof. Mutant 27 makes the change of release 2.3's survivor 26.
 
 On release 2.3 the draw caught 27 of 30 and 19 of 20 (run r69). Its
@@ -2525,7 +2529,8 @@ that each breaks, if any.
    * - 23, scheduler: the restart read's request match taken with the
        request's valid bit held at 1
        (tests/mutants/m23_restart_read.sed)
-     - Proof by make mutant-proofs: RUN-FIGURE. The restart read of
+     - Not proved. The proof with ABC, outside make mutant-proofs, finds
+       the mutant different from the RTL (79 s). The restart read of
        allocation 0's length (section 10.11) is left out whenever the last
        request's destination and slot match that length, whether or not
        that request was issued. The sign-off bench does not catch it.
@@ -2537,12 +2542,13 @@ that each breaks, if any.
        next value.
    * - 7, scheduler context: a context write wins over the reset of entry
        37
-     - Proved (make mutant-proofs), not counted by the command. A context
-       write can fall only at the first clk_div4 edge of a reset, and
-       rst_div4 is held for at least two edges, so the next edge clears
-       the entry. The proof covers every reset sequence of that kind (run
-       r47). Run r20 proved the same fault on another entry of release
-       1.1's context array.
+     - Not proved on release 2.4's RTL. make mutant-proofs finds the
+       mutant different from the RTL (ABC, 208 s), and the difference has
+       not been traced. Run r47 proved it on an earlier RTL, on the
+       reasoning that a context write can fall only at the first clk_div4
+       edge of a reset and rst_div4 is held for at least two edges, so the
+       next edge clears the entry. Run r20 proved the same fault on another
+       entry of release 1.1's context array.
    * - 92, APB registers: the command address is reloaded from the held
        access in every cycle without a take
      - Only the address is reloaded. The held access changes only when a
@@ -2570,8 +2576,8 @@ registers without reset, x values (set to 0 on both sides) or scan mode. The
 equivalence checker gave no answer on scheduler mutants of earlier draws
 within 900 s, although it proves an unchanged copy of the scheduler in 10 s.
 
-make mutant-proofs fails while mutant 92 is not proved, and stays in as a
-listed miss. It runs outside make signoff and CI. Its failing form, make
+make mutant-proofs holds mutants 7 and 27. It fails while mutant 7 is not
+proved, and stays in as a listed miss. It runs outside make signoff and CI. Its failing form, make
 test-mutant-proofs, requires that the caught mutants 90 (with ABC) and 107
 (with the equivalence checker) are found different.
 

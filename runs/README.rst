@@ -795,14 +795,14 @@ macros included. A dash marks a figure that the run did not produce.
      - \-
      - r73_first_pass.rst
    * - r74
-     - RUN-FIGURE
-     - whole sign-off run of release 2.4, recorded
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
+     - 49046e7, b4ab73e
+     - whole sign-off run of release 2.4, recorded (SIGNOFF PASS)
+     - +87.8
+     - 0
+     - +13.1 (both modes)
+     - 6
+     - 0
+     - 16,202.3
      - r74_record_signoff.rst
    * - r75
      - RELEASE-COMMIT
