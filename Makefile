@@ -1529,8 +1529,10 @@ test-bench-id:
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
-# Each survivor of the sign-off draw but 23 and 92, which are found
-# different and stay open, is proved equal to rtl/ from reset, on
+# The survivors of the sign-off draw that earlier releases proved, 7 and
+# 27, must be proved equal to rtl/ from reset. On release 2.4's RTL mutant 7
+# is found different, so this target fails, a listed miss. Survivors 23 and
+# 92 are found different and stay open without a proof. Each proof runs on
 # the unit that holds it, with every output of the unit compared in every
 # cycle. An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
 # equivalence checker gave no answer on two scheduler mutants in 900 s, so Yosys
