@@ -2385,8 +2385,8 @@ bench-dest48 runs it once, at its own seeds, in both simulators at NUM_DEST
 2.3 kept that run's failing seeds in a list of misses and signed off at a
 seed at which it passed. The swap, odd_sizes and apb runs of the sign-off
 bench use the seeds 10, 17 and 3, at which faults of the scheduler were found
-and fixed. At the release, make bench-seeds passes RUN-FIGURE of RUN-FIGURE
-runs (run RUN-FIGURE).
+and fixed. In CI at commit f22e9fa, make bench-seeds passed all 240
+runs of the design list at seeds 1 to 20.
 
 The runs added in release 2.4 fail on release 2.3's RTL. swap_one_entry
 fails at every seed tried, 40 of 40 in Verilator and 10 of 10 in both

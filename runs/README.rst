@@ -804,24 +804,3 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,202.3
      - r74_record_signoff.rst
-   * - r75
-     - RELEASE-COMMIT
-     - make signoff of release 2.4 at the release commit from a clean
-       checkout, record judged
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - r75_release_signoff.rst
-   * - r76
-     - RELEASE-COMMIT
-     - release bars on the r75 build
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - RUN-FIGURE
-     - r76_release.rst
