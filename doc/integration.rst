@@ -13,26 +13,26 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-These notes describe release 2.3, the base that the chip tapes out. It keeps
-release 2.2's function, ports, register map, outline, pins and east pin order,
-and mends two faults that were seen at the ports of release 2.2. The APB
-handshake now holds after rst_n and presetn pulses of any width (ds_mapper
-Interface, sections 7 and 8, and ds_mapper Specification, section 4.8), and
-the frame-start word leaves exactly 40 core cycles after fec_frame_sync, also
-after a late CTRL.swap or FRAME_WORDS write (ds_mapper Specification, sections
-8.3 and 10.7). ID reads 0x5D4D4020, with the base revision raised from 1 to
-2 (ds_mapper Interface, section 6.4). The block is laid out again with every pin fixed at its release
-2.1 position and every spare group at the site that it has in release 2.2
-(flow/spare_sites.tsv). The figures come from the routed layout that the whole
-sign-off run r69 judged (final DEF with SHA-256 c92cdbe8...), and from the
-views that ``make handoff`` writes from that layout. ``make signoff`` from a
-clean checkout of the release commit is run r70, and the release bars on that
-build are run r71 (section 9). The release commit is bbb6bd5. Each
-figure names the run or report that gave it. Section 15 lists what release
-2.4 changes against release 2.3. Release 2.4 reads ID 0x5D4D4030, with the
-base revision raised from 2 to 3 because every mask layer is new. Section
-14 lists what changed against release 2.2, section 13 what release 2.2 changed against release 2.1,
-and section 12 what release 2.1 changed against release 2.0.
+These notes describe release 2.4, the base that the chip tapes out. It keeps
+release 2.3's function, ports, register map, outline, pins, east pin order and
+spare sites, and mends two faults that were seen at the ports of release 2.3:
+a frame slot returned twice after a restart of the walk (ds_mapper
+Specification, section 10.10), and an output queue that ran empty inside an
+allocation after runs of short descriptors (ds_mapper Specification, sections
+8.3 and 10.13). While few words are in flight the block now follows a short
+fragment with idle words inside its allocation, at the positions that the
+ds_mapper Interface, section 4.4, gives. ID reads 0x5D4D4030, with the base
+revision raised from 2 to 3 because every mask layer is new (ds_mapper
+Interface, section 6.4). The block is laid out again with every pin fixed at
+its release 2.1 position and every spare group at the site that it has in
+release 2.2 (flow/spare_sites.tsv). The whole sign-off run r74 judged the
+routed layout (final DEF with SHA-256 a7fd5a1c...). ``make signoff`` from a
+clean checkout of the release commit is run r75, and the release bars on that
+build are run r76. Section 15 lists what release 2.4 changes against release
+2.3, with its figures. Where a section below names run r69, its figure is
+release 2.3's. Section 14 lists what release 2.3 changed against release 2.2,
+section 13 what release 2.2 changed against release 2.1, and section 12 what
+release 2.1 changed against release 2.0.
 
 
 2 Views
