@@ -14,25 +14,28 @@ connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
 These notes describe release 2.4, the base that the chip tapes out. It keeps
-release 2.3's function, ports, register map, outline, pins, east pin order and
-spare sites, and mends two faults that were seen at the ports of release 2.3:
-a frame slot returned twice after a restart of the walk (ds_mapper
+release 2.3's function, ports, register map, outline, pins, east pin order
+and spare sites, and mends two faults that were seen at the ports of release
+2.3: a frame slot returned twice after a restart of the walk (ds_mapper
 Specification, section 10.10), and an output queue that ran empty inside an
-allocation after runs of short descriptors (ds_mapper Specification, sections
-8.3 and 10.13). While few words are in flight the block now follows a short
-fragment with idle words inside its allocation, at the positions that the
-ds_mapper Interface, section 4.4, gives. ID reads 0x5D4D4030, with the base
-revision raised from 2 to 3 because every mask layer is new (ds_mapper
-Interface, section 6.4). The block is laid out again with every pin fixed at
-its release 2.1 position and every spare group at the site that it has in
-release 2.2 (flow/spare_sites.tsv). The whole sign-off run r74 judged the
-routed layout (final DEF with SHA-256 a7fd5a1c...). ``make signoff`` from a
-clean checkout of the release commit is run r75, and the release bars on that
-build are run r76. Section 15 lists what release 2.4 changes against release
-2.3, with its figures. Where a section below names run r69, its figure is
-release 2.3's. Section 14 lists what release 2.3 changed against release 2.2,
-section 13 what release 2.2 changed against release 2.1, and section 12 what
-release 2.1 changed against release 2.0.
+allocation after runs of short descriptors (ds_mapper Specification,
+sections 8.3 and 10.13). While few words are in flight the block now follows
+a short fragment with idle words inside its allocation, at the positions
+that the ds_mapper Interface, section 4.4, gives. ID reads 0x5D4D4030, with
+the base revision raised from 2 to 3 because every mask layer is new
+(ds_mapper Interface, section 6.4). The block is laid out again with every
+pin fixed at its release 2.1 position and every spare group at the site that
+it has in release 2.2 (flow/spare_sites.tsv). The whole sign-off run r74
+judged the routed layout (final DEF with SHA-256 a7fd5a1c...). ``make
+signoff`` from a clean checkout of the release commit is run r75, and the
+release bars on that build are run r76. Section 15 lists what release 2.4
+changes against release 2.3, with its figures. The figures of release 2.4's
+layout come from run r74 and from the project's own checks on that layout.
+Where a section below names run r69 or an older run, its figure is release
+2.3's or older and was not measured again on release 2.4. Section 14 lists
+what release 2.3 changed against release 2.2, section 13 what release 2.2
+changed against release 2.1, and section 12 what release 2.1 changed against
+release 2.0.
 
 
 2 Views
@@ -83,16 +86,17 @@ into build/handoff/, each from the routed layout.
 Both netlists are the one on the layout, with the scan chains stitched. The
 block is in functional mode while scan_mode and scan_en are held at 0, and in
 shift mode while both are at 1 (section 6). No netlist without scan is handed
-over, because none is on the layout. Both netlists hold the 748 clock gates
+over, because none is on the layout. Both netlists hold the 760 clock gates
 that synthesis infers (section 5.1). ``make equiv-handoff`` proves
 ds_mapper.v equal to the RTL in functional mode. With the gates the proof
 goes in two steps, through the same netlist built without gates, and reads
 each gate as the enable of its registers.
 
 ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
-platform's via resistances, as sign-off extracts it. For release 2.3's
+platform's via resistances, as sign-off extracts it. On release 2.3's
 layout it equals the SS, TT and FF parasitics of sign-off run r69 line for
-line below the header. The kit's
+line below the header. That comparison has not been repeated on release
+2.4's layout. The kit's
 extraction rules have one corner, so the one file serves SS, TT and FF.
 
 Each timing model is written in a session with its corner alone loaded, from
@@ -155,8 +159,8 @@ the block's sign-off keeps scan_clk alone.
 The clock gates that synthesis infers for register enables take scan_en as
 their test enable. The block's shift SDC holds scan_en at 1 at its port, which
 would hold these gates open in the same way. The shift files therefore hold
-scan_en at 1 at the test enable of each of the 9,802 scan flops instead, one
-``set_case_analysis`` for each, and leave the test enables of the 748 inferred
+scan_en at 1 at the test enable of each of the 9,885 scan flops instead, one
+``set_case_analysis`` for each, and leave the test enables of the 760 inferred
 gates free. The clock of the divider gate ahead then passes each inferred
 gate, and a path between two registers behind inferred gates gets the credit
 for the clock path that both share. With its port free, scan_en takes the
@@ -197,11 +201,13 @@ are renewed together. ``make test-handoff`` shows each check failing on a bad
 copy of its input. Among the copies, shift constraints that hold the test
 enable of one inferred gate at 1 must leave unconstrained endpoints behind
 that gate and behind no other, and functional constraints without their
-clock uncertainty must read more than 2.0 ps above sign-off. On run r59's
-layout, shift constraints without one gate clock leave 2,875 endpoints
-unconstrained at SS, shift constraints that hold the test enable of
-clockgate$_1 at 1 leave 12, and functional constraints without their clock
-uncertainty read +128.9 ps of setup slack at SS, against +98.9 ps.
+clock uncertainty must read more than 2.0 ps above sign-off. On run r74's
+layout, shift constraints without one gate clock leave 2,890 endpoints
+unconstrained at SS, and shift constraints that hold the test enable of
+clockgate$_1 at 1 leave 12. Functional constraints without their clock
+uncertainty read +128.9 ps of setup slack at SS, against +98.9 ps, on
+release 2.1's layout (run r59). That figure was not printed for release
+2.4.
 
 In shift mode the worst setup slack of the read-back can fall on scan_en at
 the test enable of an inferred gate. Sign-off makes no such check, so the
@@ -209,10 +215,11 @@ read-back then lies below sign-off's worst shift setup slack, and the
 comparison with sign-off bears only on the shift hold slack and on the
 functional mode.
 
-The read-back of the views of release 2.3's layout is listed below beside the
-sign-off of that layout, in ps (run r69). In functional mode it equals the
-sign-off. In shift mode the hold slack lies 3.0 ps to 7.2 ps below the
-sign-off, and the setup slack 174.1 ps to 413.4 ps below it, because the
+The read-back of the views of release 2.4's layout is listed below beside the
+sign-off of that layout, in ps (``make handoff`` on run r74's layout, and
+run r74). In functional mode it equals the sign-off. In shift mode the hold
+slack lies 1.2 ps to 4.1 ps below the sign-off, and the setup slack 149.5 ps
+to 346.0 ps below it, because the
 read-back also times scan_en at the test enables of the inferred gates. A
 shift path between two divider gate clocks, or between a divider gate clock
 and scan_clk, gets no credit for the clock path that both share ahead of the
@@ -230,54 +237,62 @@ gates, because the source latencies stand in for that path.
      - Hold, sign-off
    * - func
      - SS
-     - +95.7
-     - +95.7
-     - +41.2
-     - +41.2
+     - +87.8
+     - +87.8
+     - +38.4
+     - +38.4
    * - func
      - TT
-     - +163.8
-     - +163.8
-     - +24.0
-     - +24.0
+     - +152.5
+     - +152.5
+     - +23.0
+     - +23.0
    * - func
      - FF
-     - +197.1
-     - +197.1
-     - +13.4
-     - +13.4
+     - +189.3
+     - +189.3
+     - +13.1
+     - +13.1
    * - shift
      - SS
-     - +3820.7
-     - +4234.1
-     - +21.0
-     - +28.2
+     - +3962.9
+     - +4308.9
+     - +22.7
+     - +23.9
    * - shift
      - TT
-     - +4112.4
-     - +4369.4
-     - +20.6
-     - +24.0
+     - +4208.3
+     - +4426.5
+     - +18.9
+     - +23.0
    * - shift
      - FF
-     - +4272.0
-     - +4446.1
-     - +10.4
-     - +13.4
+     - +4341.3
+     - +4490.8
+     - +11.0
+     - +13.1
+
+On run r74's layout ``make handoff`` ended with a failure after the
+read-back, because
+tests/cases/handoff_signoff_slack.txt still held release 2.3's slacks
+(+95.7 ps and +13.4 ps). The file now holds run r74's slacks, and ``make
+handoff`` has not been run again since, so the views of run r74's layout
+have not passed the comparison with the renewed file.
 
 The abstract read back as 150.012 um by 196.020 um with 263 pins, 68 of them
 on the east edge, and ``make pin-check`` finds every pin and the outline equal
-to release 2.1's pin table (section 3). ds_mapper.v holds 39,120 cells,
-counted as instances of kit cells and macros, and ds_mapper_pg.v 75,410 fill,
-decap and tap cells more (run r69's layout).
+to release 2.1's pin table (section 3). ds_mapper.v holds 39,347 cells,
+counted as instances of kit cells and macros, and ds_mapper_pg.v 76,160 fill,
+decap and tap cells more (run r74's layout).
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for release 2.3's routed layout (run r69). Every pin has the name,
-order and position that release 2.2's file gives (run r59). The order is
+them for release 2.4's routed layout (run r74). Every pin has the name,
+order and position that release 2.2's file gives (run r59) and release
+2.3's kept (run r69). The order is
 that of releases 1.1 and 2.0, and neighbouring pins are 1.488 um apart
 (section 12).
 
@@ -503,7 +518,7 @@ that of releases 1.1 and 2.0, and neighbouring pins are 1.488 um apart
 The outline is a rectangle with its long sides east and west. Its sizes are
 listed below, from the floorplan's outline report. The DEF of the routed
 layout gives the same die, and sign-off gives the same die and core areas
-(run r69). They are release 2.1's, which the flow's settings keep.
+(run r74). They are release 2.1's, which the flow's settings keep.
 
 .. list-table::
    :header-rows: 1
@@ -519,14 +534,14 @@ layout gives the same die, and sign-off gives the same die and core areas
    * - core inset
      - 2.16 um on each side
 
-The signal pins lie on three edges as listed below, with counts from the
-routed DEF of run r69. Each pin is a shape of 0.084 um by 0.024 um at the die
-edge. No pin lies on the south edge, where the queue memories sit. The
-floorplan places every pin at its layer, shape and position in release
-2.1's routed layout, from a pin table taken from that layout
+The signal pins lie on three edges as listed below, with counts from ``make
+pin-check`` on run r74's layout. Each pin is a shape of 0.084 um by 0.024 um
+at the die edge. No pin lies on the south edge, where the queue memories
+sit. The floorplan places every pin at its layer, shape and position in
+release 2.1's routed layout, from a pin table taken from that layout
 (flow/pins_release_2_1.tsv). ``make pin-check`` compares the pins and the
 outline of the hand-off abstract, and the die and core of the final DEF,
-with that table. On run r69's layout all 263 pins and the outline equal
+with that table. On run r74's layout all 263 pins and the outline equal
 release 2.1's.
 
 .. list-table::
@@ -570,17 +585,17 @@ queue memories along the south edge (6 x 16.72 um plus 3 x 14 um, with
 margin at least 143 um), which needs 145.680 um against 141.224 um from the
 ratio. The height then follows from a starting utilization of 53% of the
 gated netlist's 5,318.4 um2 of cells and 9,480.2 um2 of macros (53.0%, from
-the floorplan's outline report of run r54's layout). The outline was fixed in
-the flow's settings when clock gating was turned on, and is 7.83 um lower
+the floorplan's outline report of run r54's layout). The outline was fixed
+in the flow's settings when clock gating was turned on, and is 7.83 um lower
 than release 2.0's. Releases 2.2 and 2.3 keep it. Release 2.3's netlist has
 5,515.6 um2 of cells and starts at 53.7% (floorplan's outline report of run
 r69's layout), within the 53% +- 1% that the floorplan accepts, and release
-2.4's has 5,581.2 um2 and starts at 53.9% (commit 8bf3baf, make synth
-floorplan). Release 2.0's outline, which the same rule gave for its 5,907.6
-um2 of cells without gates (52.9%, run r39), would start the gated netlist
-at 50.9%, outside that range. The block's sign-off goal of a die area of
-at most 29,410 um2 holds this outline, and the die of 29,405 um2 meets it
-(runs r54, r59 and r69).
+2.4's has 5,581.2 um2 and starts at 53.9% (commit 8bf3baf, ``make synth
+floorplan``, run r72). Release 2.0's outline, which the same rule gave for
+its 5,907.6 um2 of cells without gates (52.9%, run r39), would start the
+gated netlist at 50.9%, outside that range. The block's sign-off goal of a
+die area of at most 29,410 um2 holds this outline, and the die of 29,405 um2
+meets it (runs r54, r59, r69 and r74).
 
 
 3.2 Eight instances
@@ -620,7 +635,7 @@ channel widths, which the chip's global route must confirm.
 The block has one supply net, VDD, and one ground net, VSS. Both come out as
 straps on M8 and M9, which are the supply pins of the abstract and the
 landing points of the chip grid. The straps are listed below, from the
-abstract that ``make handoff`` writes from run r69's layout. They are
+abstract that ``make handoff`` writes from run r74's layout. They are
 release 2.1's straps, unchanged. Positions are lower left edges.
 
 .. list-table::
@@ -660,22 +675,22 @@ must budget the drop of its own grid to these straps on top of the block's
      - 3% of VDD
      - limit
    * - block's own static drop, fed over all its M9 straps, worst rail (VSS)
-     - 1.10%
-     - r69
+     - 1.09%
+     - r74
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 56.30 mW
-     - r69
+     - 56.20 mW
+     - r74
 
-The drop on VDD is 1.03% (run r69). Both rails drop most at one buffer at
-the south edge of the core (x = 68.5 um), in the channel between queue
-memory banks 1 and 4.
+The drop on VDD is 1.01% (run r74). Both rails drop most at one memory
+clock buffer at the south edge of the core (x = 68.5 um), in the channel
+between queue memory banks 1 and 4.
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
-4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.3
+4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.4
 has a sign-off goal of at most 58.0 mW. Because the register clocks are
 gated, the flip-flop and clock power follow how often the registers load,
 so traffic that loads them more often than the workload draws more than
@@ -689,7 +704,7 @@ rate, although their D pins are tied.
 The chip provides the three clocks listed below. clk_div2 and clk_div4 are
 made inside the block from clk_core by clock gates, and are defined as
 generated clocks at the gates' outputs, as listed in the second table with
-the gate cells of run r69's layout.
+the gate cells of run r74's layout.
 
 .. list-table::
    :header-rows: 1
@@ -723,18 +738,17 @@ the gate cells of run r69's layout.
      - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx5_ASAP7_75t_L)
      - 1, 2, 5: every second rising edge
    * - clk_div4
-     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx4_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 281 ps of insertion delay at SS from its clock port to
-the latest sink of the synchronous clocks, queue memory banks 2 and 5 on
-clk_core, and 260.7 ps to 265.0 ps to their mean register. The figures are
-listed below, from ``make clock-report`` on release 2.3's routed layout, one
-mode and corner a session, with parasitics extracted from the routed wires
-(run r69's layout).
-The latest sink is taken over the registers and the memories of each clock,
-and the registers behind the inferred clock gates of section 5.1 are counted
-with the others.
+The block adds about 280 ps of insertion delay at SS from its clock port to
+the latest sink of the synchronous clocks, a register on clk_core, and
+260.6 ps to 265.8 ps to their mean register. The figures are listed below,
+from ``make clock-report`` on release 2.4's routed layout, one mode and
+corner a session, with parasitics extracted from the routed wires (run r74's
+layout). The latest sink is taken over the registers and the memories of
+each clock, and the registers behind the inferred clock gates of section 5.1
+are counted with the others.
 
 .. list-table::
    :header-rows: 1
@@ -750,50 +764,49 @@ with the others.
      - FF latest (ps)
    * - clk_core
      - 1906
-     - 265.0
-     - 281.4
-     - 194.6
-     - 207.1
-     - 155.4
-     - 166.0
+     - 265.8
+     - 280.4
+     - 194.8
+     - 207.0
+     - 155.1
+     - 166.5
    * - clk_div2
-     - 3903
-     - 261.4
-     - 268.7
-     - 191.6
-     - 197.5
-     - 152.6
-     - 158.0
+     - 3904
+     - 260.6
+     - 267.9
+     - 190.9
+     - 196.5
+     - 151.9
+     - 157.3
    * - clk_div4
-     - 3919
-     - 260.7
-     - 268.5
-     - 191.9
-     - 198.9
-     - 153.3
-     - 160.1
+     - 4001
+     - 261.7
+     - 271.0
+     - 192.4
+     - 200.3
+     - 153.5
+     - 160.7
    * - pclk
      - 84
-     - 293.0
-     - 295.1
-     - 202.1
-     - 203.5
-     - 152.0
-     - 153.0
+     - 286.2
+     - 288.0
+     - 197.6
+     - 199.1
+     - 148.8
+     - 150.1
 
-At SS the memory clock pins are clocked between 2.7 ps and 16.4 ps after the
-mean register of their clock, except that of map page 1, which is clocked
-29.5 ps before the mean register of clk_div4. At SS the skew within clk_core
-is 39.1 ps over its registers and 43.7 ps with its memories, and the skew
-within clk_div4 is 13.5 ps and 37.3 ps, against 80 ps.
+At SS the memory clock pins are clocked between 3.9 ps before and 10.9 ps
+after the mean register of their clock. Queue memory banks 1 and 4 are the
+two clocked before it. The skew within clk_core is 45.7 ps at SS, and that
+within clk_div4 18.7 ps, with and without the memories, against 80 ps.
 
 In shift mode scan_clk passes both root muxes and the inferred clock gates,
-and reaches all 9,812 registers and 9 memories. Its figures are listed
-below, from the same report (run r69's layout). Skew is held to 80 ps. The
+and reaches all 9,895 registers and 9 memories. Its figures are listed
+below, from the same report (run r74's layout). Skew is held to 80 ps. The
 tree behind the pclk root mux holds 84 registers, and the tree behind the
 core root mux holds the others and the memories. The mean arrival behind the
-pclk root mux lies 35.1 ps after that behind the core root mux at SS and
-2.0 ps before it at FF, and the latest sink at SS lies behind the pclk root
+pclk root mux lies 31.7 ps after that behind the core root mux at SS and
+1.2 ps before it at FF, and the latest sink at SS lies behind the pclk root
 mux.
 
 .. list-table::
@@ -805,21 +818,21 @@ mux.
      - TT (ps)
      - FF (ps)
    * - insertion, latest sink
-     - 346.6
-     - 235.0
-     - 182.9
+     - 319.4
+     - 219.5
+     - 172.9
    * - insertion, earliest sink
-     - 278.8
-     - 199.0
-     - 154.2
+     - 258.5
+     - 183.7
+     - 142.0
    * - mean register arrival
-     - 309.7
-     - 220.3
-     - 170.3
+     - 286.1
+     - 204.9
+     - 159.6
    * - skew, registers and memories
-     - 67.8
-     - 36.0
-     - 28.7
+     - 61.0
+     - 35.9
+     - 30.8
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
@@ -829,10 +842,10 @@ against those of the block.
 5.1 Register clock gates
 ------------------------
 
-Synthesis turns the load enables of the registers into 748 integrated clock
+Synthesis turns the load enables of the registers into 760 integrated clock
 gates of the kit, without a change of the RTL (ds_mapper Specification,
-section 2.4), and 7,078 registers of the layout lie behind them (``make
-gating-table`` on the power table of run r69). A gate
+section 2.4), and 7,148 registers of the layout lie behind them (``make
+gating-table`` on the power table of run r74). A gate
 passes its clock only in the cycles in which its registers load. The
 synchronous resets are terms of the enables, so the gates open in reset and
 the reset sequence of section 7 is unchanged. The divider gates of section 5
@@ -840,17 +853,19 @@ are not touched. The inferred gates of the three core clocks lie behind
 them, and those of pclk behind the pclk root mux.
 
 The clock tree builder hangs each gate on its tree in place of a leaf
-buffer, near the middle of its registers. A gate clocks up to 12 registers,
-10 at the median. In the hand-off netlist of run r69's layout 747 gates
-drive their registers directly, and clockgate$_7 drives its registers
-through leaf buffers of its own. Synthesis maps every gate to ICGx2 RVT, and
-the layout resizes them, so that netlist holds them as 13 cell types from
-ICGx1 to ICGx8DC, 675 of them LVT and 73 RVT. The gates are listed by clock
+buffer, near the middle of its registers. In release 2.3's layout a gate
+clocked up to 12 registers, 10 at the median, and in its hand-off netlist
+747 of the 748 gates drove their registers directly, while clockgate$_7
+drove its registers through leaf buffers of its own (run r69). These
+figures were not measured again on release 2.4's layout. Synthesis maps
+every gate to ICGx2 RVT, and the layout resizes them, so the hand-off
+netlist of run r74's layout holds the 760 gates as 13 cell types from ICGx1
+to ICGx8DC, 699 of them LVT and 61 RVT. The gates are listed by clock
 below, as measured on release 2.1's layout (run r54). The arrivals at their
 clock pins were read in a timing session of the clock report's kind, with
 the parasitics of ``make gating-report``, and no make target reports them.
-They were not measured again on the layouts of releases 2.2 and 2.3.
-Releases 2.2 and 2.3 add the 50 spare flip-flops to the registers without a
+They were not measured again on the layouts of releases 2.2, 2.3 and 2.4.
+Releases 2.2 to 2.4 add the 50 spare flip-flops to the registers without a
 gate: 20 on clk_core, 12 on clk_div2, 15 on clk_div4 and 3 on pclk
 (flow/spare_sites.tsv).
 
@@ -903,9 +918,9 @@ clock through a gate whose test enable is held at 1 (section 6).
 The timer checks the enable pin of every gate against its clock pin, for
 setup and hold. ``make gating-report`` times these checks on the routed
 layout, one functional session a corner, and fails on a gate without both
-checks or on a slack below 0 ps. Every one of the 748 gates has both checks
-at SS, TT and FF, and the worst slacks are listed below (the report's script
-on run r69's layout).
+checks or on a slack below 0 ps. Every one of the 760 gates has both checks
+at SS, TT and FF, and the worst slacks are listed below (``make
+gating-report`` on run r74's layout).
 
 .. list-table::
    :header-rows: 1
@@ -916,18 +931,19 @@ on run r69's layout).
      - TT (ps)
      - FF (ps)
    * - setup, worst gate
-     - +292.5
-     - +498.0
-     - +609.0
+     - +218.4
+     - +446.1
+     - +569.9
    * - hold, worst gate
-     - +95.5
-     - +63.2
-     - +47.2
+     - +104.5
+     - +72.1
+     - +51.5
 
-The worst setup check at SS is that of clockgate$_7, enabled from
-u_ingress.read_pointer[1]. On run r68's layout the worst hold check at SS
-was that of clockgate$_747, a gate on pclk, on a path from the psel port. The APB input
-budget of section 6 therefore holds at these gates as at the registers.
+The worst setup check at SS is that of clockgate$_5, enabled from
+u_ingress.read_pointer[1]. On run r68's layout, a layout of release 2.3's
+work, the worst hold check at SS was that of clockgate$_747, a gate on pclk,
+on a path from the psel port. The APB input budget of section 6 therefore
+holds at these gates as at the registers.
 
 
 6 Constraints
@@ -993,7 +1009,7 @@ get what remains of each period.
      - scan_clk
 
 The mean arrivals from which sign-off counts the budgets are listed below
-(run r69). The handed-over SDC resolves each budget against the register
+(run r74). The handed-over SDC resolves each budget against the register
 closest to them (section 2.2).
 
 .. list-table::
@@ -1007,29 +1023,29 @@ closest to them (section 2.2).
      - FF (ps)
    * - clk_core
      - func
-     - 267.6
-     - 196.8
-     - 157.4
+     - 267.4
+     - 196.2
+     - 156.6
    * - clk_div2
      - func
-     - 263.7
-     - 193.4
-     - 154.2
+     - 261.6
+     - 191.8
+     - 152.9
    * - clk_div4
      - func
-     - 262.4
-     - 193.3
-     - 154.7
+     - 263.3
+     - 193.7
+     - 154.8
    * - pclk
      - func
-     - 292.1
-     - 201.4
-     - 151.5
+     - 284.8
+     - 196.6
+     - 148.1
    * - scan_clk
      - shift
-     - 307.2
-     - 218.8
-     - 169.6
+     - 284.4
+     - 203.9
+     - 159.1
 
 The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output, at every port.
@@ -1039,7 +1055,8 @@ one destination with 64-byte frames the block runs at full rate for a
 credit-to-beat delay of at most 13 core cycles, from the cycle in which
 credit_valid returns a credit to the cycle in which the beat that uses it is
 presented (ds_mapper Interface, section 3.2). At 14 cycles it fills 99.32%
-of that destination's allocation (run r67, on release 2.3's RTL).
+of that destination's allocation. Both figures are release 2.3's (run r67,
+on release 2.3's RTL) and were not measured again on release 2.4.
 
 The chip's SDC must keep the following rules for a flat run and for the
 block's registers:
@@ -1058,7 +1075,7 @@ block's registers:
   at 1 in shift mode. In shift mode a timer that passes no clock through a
   gate whose test enable is held at 1, as OpenSTA, needs scan_en held at the
   test enables of the scan flops rather than at its port, as the shift files
-  do (section 2.2). Held at the port, it stops scan_clk at the 748 inferred
+  do (section 2.2). Held at the port, it stops scan_clk at the 760 inferred
   gates.
 
 
@@ -1139,19 +1156,20 @@ from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
 Specification, section 8.1). scan_en enters through a port buffer of its own
 and drives a buffer tree inside the block, so the chip drives it as one pin,
-whose load is given in the timing models (1.43 fF at TT). It also drives the
-test enable of each of the 748 clock gates that synthesis infers, and the
-shift files time it there with the budget of the scan inputs (section 2.2).
+whose load is given in the timing models (1.48 fF at TT, run r74's layout).
+It also drives the test enable of each of the 760 clock gates that synthesis
+infers, and the shift files time it there with the budget of the scan inputs
+(section 2.2).
 
 The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths in release 2.3's layout (run
-r69) are listed below. The eight chains hold 9,802 scan flops, the 50
-spare flip-flops among them, in an order that the stitch stage takes from
-the placement, so the chip's scan patterns must be generated from release
-2.3's netlist (section 14).
+build/scan_stitch/chains.txt. The lengths in release 2.4's layout are
+listed below, as ``make scan-shift`` found them on run r74's layout. The
+eight chains hold 9,885 scan flops, the 50 spare flip-flops among them, in
+an order that the stitch stage takes from the placement, so the chip's scan
+patterns must be generated from release 2.4's netlist (section 15).
 
 .. list-table::
    :header-rows: 1
@@ -1160,59 +1178,72 @@ the placement, so the chip's scan patterns must be generated from release
    * - Chains
      - Stages
      - scan_out against scan_in
-   * - 0, 1, 2, 4, 5, 6
-     - 1225
+   * - 0, 2, 5
+     - 1235
      - inverted
-   * - 3, 7
-     - 1226
+   * - 1, 3, 4, 6, 7
+     - 1236
      - same polarity
 
-Against release 2.2, chains 2 and 5 invert again and chain 3 no longer
-inverts. ``make scan-shift`` shifts a pattern through every chain of the
-final netlist in the simulator and checks each length against chains.txt.
+Against release 2.3, chains 1, 4 and 6 no longer invert. ``make scan-shift``
+shifts a pattern through every chain of the final netlist in the simulator
+and checks each length against chains.txt.
 
 
 9 Sign-off status
 =================
 
-Release 2.3 is the current design. Its sign-off rests on the three runs
+Release 2.4 is the current design. Its sign-off rests on the three runs
 below.
 
-* The whole sign-off run on its layout, with ``--record`` at commit 7cdd894,
-  ended SIGNOFF PASS with 28 checks passed, and frozen, antenna, rebuilt,
-  levels, faults and record not applicable (run r69).
-* ``make signoff`` from a clean checkout of the release commit rebuilds the
-  layout and the hand-off views, reads the views back, proves the hand-off
-  netlist equal to the RTL, and runs the project's own checks, among them
-  the gating report, the pin check, the spare and tie checks and the metal
-  rehearsal, and the sign-off command. At the release commit bbb6bd5 it
-  ended SIGNOFF PASS with 29 checks passed and the record judged, and all
-  44 own steps passed (run r70).
-* ``signoff run --release`` on that build ended SIGNOFF PASS with 29 checks
-  passed (run r71).
+* The whole sign-off run on its layout, with ``--record`` on a build of
+  commit 49046e7, ended SIGNOFF PASS with 28 checks passed, and frozen,
+  antenna, rebuilt, levels, faults and record not applicable (run r74).
+  Its record and the base layout hash of the metal-only stage (final DEF
+  with SHA-256 a7fd5a1c...) were committed ahead of the release commit.
+* ``make signoff`` from a clean checkout of the release commit 1f037c4
+  rebuilds the layout and the hand-off views, reads the views back, proves
+  the hand-off netlist equal to the RTL, runs the project's own checks and
+  the sign-off command, and judges the record (run r75).
+* ``signoff run --release`` on that build (run r76).
 
-The four goals of release 2.3 hold (run r69). They are listed below.
+These notes take no figure from runs r75 and r76.
+
+The four goals of release 2.4 hold (run r74). They are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Goal
      - Limit
+     - Release 2.4
      - Release 2.3
    * - die area
      - at most 29,410 um2
      - 29,405 um2
+     - 29,405 um2
    * - power at the workload, TT
      - at most 58.0 mW
+     - 56.20 mW
      - 56.30 mW
    * - fill of allocated words in the bench (alloc_fill_pct)
      - at least 100%
+     - 100%
      - 100%
    * - longest time from fec_frame_sync to the frame-start word in the
        bench
      - at most 40 core cycles
      - 40 core cycles
+     - 40 core cycles
+
+Release 2.3 (commit bbb6bd5) stays signed off. Its whole sign-off run with
+``--record`` at commit 7cdd894 ended SIGNOFF PASS with 28 checks passed
+(run r69), ``make signoff`` from a clean checkout of its release commit
+ended SIGNOFF PASS with 29 checks passed and all 44 own steps passed (run
+r70), and the release run on that build ended SIGNOFF PASS with 29 checks
+passed (run r71). Its goal figures in the table above are those of run r69.
+Section 15 lists what release 2.4 changed against it.
 
 Release 2.2 (commit 98a683a) stays signed off. Its whole sign-off run with
 ``--record`` ends SIGNOFF PASS (run r59), as do ``make signoff`` from a clean
@@ -2275,12 +2306,17 @@ release 2.3's netlist.
 15 Changes against release 2.3
 ==============================
 
-Release 2.4 keeps release 2.3's ports, register map, outline, pins and east
-pin order. It mends two faults seen at the ports, a frame slot returned
-twice and an output that ran empty inside an allocation, raises the base
-revision in ID from 2 to 3, and is laid out again. The changes that a
-chip sees are listed below. Release 2.4's figures are those of commit
-8bf3baf, and those of its layout come from the recorded run r74.
+Release 2.4 keeps release 2.3's ports, register map, outline, pins, east
+pin order, spare sites and supply grid. It mends two faults seen at the
+ports, a frame slot returned twice and an output that ran empty inside an
+allocation, raises the base revision in ID from 2 to 3, and is laid out
+again with every pin fixed at its release 2.1 position. The changes that a
+chip sees are listed below. Release 2.3's figures come from its layout of
+run r69 (final DEF with SHA-256 c92cdbe8...) and the hand-off views built
+from it. Release 2.4's come from its layout of run r74 (final DEF with
+SHA-256 a7fd5a1c..., built from commit 49046e7), the project's own checks
+and ``make handoff`` on that layout, and the bench runs of run r72, unless
+a row names another source.
 
 .. list-table::
    :header-rows: 1
@@ -2292,28 +2328,224 @@ chip sees are listed below. Release 2.4's figures are those of commit
    * - frame slots after a swap to a one-entry map
      - one slot of a destination could return twice, one more than its
        ended frames (swap_one_entry)
-     - each frame's slot returns once (ds_mapper Interface, section 3.2)
+     - each frame's slot returns once (ds_mapper Interface, section 3.2),
+       swap_one_entry passes at seeds 1 to 40 at NUM_DEST 64 and 48
    * - output after a frame start and in runs of short descriptors
      - the output queue could run empty inside an allocation, and words
        could leave their allocations
-     - no empty queue and no word outside its allocation in the frame-start
-       runs at seeds 1 to 40, at NUM_DEST 64 and 48, in Verilator
+     - no empty queue and no word outside its allocation in short_heads,
+       short_aborted, sync_meet, swap_short_maps and swap_aborted_maps at
+       seeds 1 to 40, at NUM_DEST 64 and 48
    * - idle words inside an allocation
      - the cases of the ds_mapper Interface, section 4.4
      - also the padding of that section while few words are in flight, at
        most 7 words at an allocation's end and 3 after a frame whose last
        fragment carries 16 bytes or fewer
-   * - starting utilization of the outline
-     - 53.7% (run r69)
-     - 53.9% (section 3.1)
+   * - frame-start word after fec_frame_sync
+     - exactly 40 core cycles at every phase (run r69)
+     - exactly 40 core cycles at every phase (run r74)
    * - ID
      - 0x5D4D4020, base revision 2
      - 0x5D4D4030, base revision 3 (ds_mapper Interface, section 6.4)
-   * - layout, power, clocks and scan chains
-     - run r69 (section 14)
-     - run r74 (final DEF with SHA-256 a7fd5a1c...): 56.200 mW at the
-       workload, setup +87.8 ps at func SS, hold +13.1 ps at FF, clock
-       slew 25.7 ps, eight scan chains of 1,235 and 1,236 flip-flops
+   * - die, core, pins, abstract and east pin order
+     - 150.012 um by 196.020 um, 263 pins at release 2.1's positions
+     - unchanged, all 263 pins and the outline equal to release 2.1's
+       (``make pin-check``), east_pins.txt equal
+   * - starting utilization of the outline
+     - 53.7%
+     - 53.9% (``make synth floorplan``, run r72)
+   * - setup slack, func SS
+     - +95.7 ps
+     - +87.8 ps
+   * - hold slack, func FF and shift FF
+     - +13.4 ps
+     - +13.1 ps
+   * - clock gating checks, worst setup at SS and hold at FF
+     - +292.5 ps, +47.2 ps
+     - +218.4 ps, +51.5 ps (``make gating-report``)
+   * - clock slew at the registers, TT
+     - 28.0 ps
+     - 25.7 ps
+   * - east registers ahead of the clk_core mean, SS/TT/FF
+     - 18.6 / 10.1 / 5.0 ps
+     - 15.4 / 7.9 / 3.4 ps (``make clock-report``)
+   * - divider gate of clk_div4
+     - ICGx4_ASAP7_75t_L
+     - ICGx3_ASAP7_75t_L
+   * - registers on the clock trees
+     - 9,812
+     - 9,895 (``make clock-report``)
+   * - inferred clock gates
+     - 748, 7,078 registers behind them
+     - 760, 7,148 registers behind them (``make gating-table`` on the power
+       table of run r74)
+   * - scan chains
+     - chains 0, 1, 2, 4, 5 and 6 of 1,225 flops, chains 3 and 7 of 1,226
+     - chains 0, 2 and 5 of 1,235 flops, chains 1, 3, 4, 6 and 7 of 1,236
+       (``make scan-shift``)
+   * - chains inverting at scan_out
+     - chains 0, 1, 2, 4, 5 and 6
+     - chains 0, 2 and 5
+   * - placed instances without fill
+     - 43,267
+     - 43,494 (``make count``)
+   * - clock-tree buffers
+     - 313
+     - 317 (``make gating-table`` on the power table of run r74)
+   * - power at the workload, TT
+     - 56.302 mW
+     - 56.200 mW
+   * - static IR drop, worst rail
+     - 1.10% (VSS)
+     - 1.09% (VSS)
+   * - scan_en load in the timing models, TT
+     - 1.43 fF
+     - 1.48 fF
+   * - hand-off netlist
+     - 39,120 cells, 75,410 fill, decap and tap cells more
+     - 39,347 cells, 76,160 fill, decap and tap cells more
+   * - hand-off constraints
+     - six files, scan_en held at the 9,802 scan flops
+     - six files, scan_en held at the 9,885 scan flops
+   * - read-back against sign-off
+     - equal in functional mode, shift hold 3.0 ps to 7.2 ps below, shift
+       setup 174.1 ps to 413.4 ps below
+     - equal in functional mode, shift hold 1.2 ps to 4.1 ps below, shift
+       setup 149.5 ps to 346.0 ps below
+   * - base of the metal-only stage
+     - final DEF of run r69, SHA-256 c92cdbe8...
+     - final DEF of run r74, SHA-256 a7fd5a1c...
+
+The clock figures of both releases at SS are listed below, in ps.
+Insertion runs to the latest register or memory of each clock, and skew is
+taken over both. They come from ``make clock-report`` on the routed layouts
+of runs r69 and r74. The port arrival is the mean arrival from which sign-off
+counts the port budgets (section 6), from runs r69 and r74.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - Insertion, 2.3
+     - Insertion, 2.4
+     - Skew, 2.3
+     - Skew, 2.4
+     - Port arrival, 2.3
+     - Port arrival, 2.4
+   * - clk_core
+     - 281.4
+     - 280.4
+     - 43.7
+     - 45.7
+     - 267.6
+     - 267.4
+   * - clk_div2
+     - 268.7
+     - 267.9
+     - 16.5
+     - 14.5
+     - 263.7
+     - 261.6
+   * - clk_div4
+     - 268.5
+     - 271.0
+     - 37.3
+     - 18.7
+     - 262.4
+     - 263.3
+   * - pclk
+     - 295.1
+     - 288.0
+     - 5.6
+     - 4.4
+     - 292.1
+     - 284.8
+   * - scan_clk, shift
+     - 346.6
+     - 319.4
+     - 67.8
+     - 61.0
+     - 307.2
+     - 284.4
+
+Clocks. At SS the port arrivals of the three core clocks move by 2.1 ps
+earlier to 0.9 ps later than in release 2.3, that of pclk 7.3 ps earlier and
+that of scan_clk 22.8 ps earlier. The chip's registers that talk to the
+block must follow them. The latest sink of clk_core is now a register, at
+280.4 ps. Skew within clk_div4 falls to 18.7 ps, because map page 1 is
+clocked 7.5 ps after the mean register of that clock, where it was 29.5 ps
+ahead of it. In shift mode
+the insertion of scan_clk falls by 27.2 ps and its skew by 6.8 ps.
+
+Power. The power at the workload falls by 0.102 mW to 56.200 mW. Its classes
+are listed below in mW at TT, from ``make gating-table`` with the power tables
+of runs r69 and r74. The goal of at most 58.0 mW holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Class
+     - Release 2.3
+     - Release 2.4
+     - Change
+   * - memories, Liberty
+     - 22.862
+     - 22.847
+     - -0.015
+   * - memories, stated power
+     - 26.400
+     - 26.400
+     - 0
+   * - flip-flops
+     - 2.980
+     - 2.918
+     - -0.062
+   * - clock-tree buffers
+     - 2.128
+     - 2.129
+     - +0.001
+   * - clock gates, inferred
+     - 0.340
+     - 0.355
+     - +0.015
+   * - clock gates, divider
+     - 0.007
+     - 0.007
+     - 0
+   * - other logic
+     - 1.585
+     - 1.544
+     - -0.041
+   * - total
+     - 56.302
+     - 56.200
+     - -0.102
+
+Supply. The strap layers, widths and positions are release 2.3's, as the
+abstract shows. The static drop falls to 1.01% on VDD and 1.09% on VSS,
+against 1.03% and 1.10% in release 2.3, within the limit of 3%. Both rails
+still drop most at one memory clock buffer at x = 68.5 um on the south edge
+of the core (run r74).
+
+Base layout. The final DEF of release 2.4's layout has the SHA-256
+a7fd5a1c76779242ea665668dd2d5baae7f20859e069befdc6376c2e6e7c6137, and that
+hash is recorded as the base of the metal-only stage in place of release
+2.3's, so a metal-only change starts from exactly the layout that run r74
+judged. The metal-only change itself works as section 13 describes.
+
+Hand-off views. The views of release 2.4 are those that ``make handoff``
+writes from run r74's layout. Their read-back is given in section 2.3. That
+run of ``make handoff`` failed its last step, the comparison with
+tests/cases/handoff_signoff_slack.txt, because the file still held release
+2.3's slacks, and it has not been run again since the file was renewed.
+
+Scan patterns. Chains 1, 4 and 6 grow by eleven stages and the others by
+ten, 83 flops in all. Chains 1, 4 and 6 now have an even number of stages
+and no longer invert at scan_out, and the stitch stage orders every chain by
+the new placement. The chip's scan patterns must be generated from release
+2.4's netlist.
 
 Traffic manager. A traffic manager that uses every frame slot no longer
 overruns a destination after a swap to a short map. The credit protocol is
