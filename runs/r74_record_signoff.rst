@@ -161,10 +161,10 @@ it ran:
 
     FAIL handoff: tests/cases/handoff_signoff_slack.txt gives worst setup 95.684 and hold 13.362 ps, the record 87.809 and 13.116 ps
 
-Commit 92e8203 then wrote r74's slacks into that file, but make handoff has
-not been run again. Because make stopped there, the layout picture
-(doc/layout.png) was not made again either, and it still shows release
-2.3's layout of run r69.
+Commit 92e8203 then wrote r74's slacks into that file, and make handoff
+layout-picture on the same layout passed ("PASS handoff: 6 read-back
+sessions none more than 2.0 ps above sign-off") and drew doc/layout.png,
+committed in 3104e49.
 
 4 Failed or unchecked
 =====================
