@@ -804,3 +804,25 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,202.3
      - r74_record_signoff.rst
+   * - r75
+     - 1f037c4
+     - make signoff of release 2.4 at the release commit from a clean
+       checkout, record judged (SIGNOFF PASS, all 47 own steps passing, the
+       rehearsal among them)
+     - +87.8
+     - 0
+     - +13.1 (both modes)
+     - 6
+     - 0
+     - 16,202.3
+     - r75_release_signoff.rst
+   * - r76
+     - 1f037c4
+     - release bars on the r75 build (SIGNOFF PASS)
+     - +87.8
+     - 0
+     - +13.1 (both modes)
+     - 6
+     - 0
+     - 16,202.3
+     - r76_release.rst
