@@ -1149,27 +1149,68 @@ test-vt-share:
 # ----------------------------------------------------------------------------
 # Bench seeds
 # ----------------------------------------------------------------------------
-# Every bench run at bench seeds 1 to BENCH_SEEDS, in Verilator. Outside CI.
+# Every bench run at bench seeds 1 to BENCH_SEEDS, in Verilator, must pass.
 BENCH_SEEDS ?= 20
 
 .PHONY: bench-seeds test-bench-seeds
-# A run may fail only at a seed that tests/bench_seed_misses.txt lists.
-BENCH_SEED_MISSES := tests/bench_seed_misses.txt
-BENCH_SEEDS_DIR   := $(BUILD_DIR)/bench_seeds
+BENCH_SEEDS_DIR := $(BUILD_DIR)/bench_seeds
+BENCH_SEEDS_BAD := $(BENCH_SEEDS_DIR)/bad
 
 bench-seeds:
-	@scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEED_MISSES) $(BENCH_SEEDS_DIR)
+	@scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_DIR)
 
-# The same runs judged against an empty list must fail on the listed misses.
+# Copies of the run log must fail: one with a passing run marked failed, and
+# one with that run missing.
 test-bench-seeds:
 	@test -s $(BENCH_SEEDS_DIR)/runs.log || { echo "FAIL test-bench-seeds: run make bench-seeds first"; exit 1; }
-	@printf '# no misses\n' > $(BENCH_SEEDS_DIR)/no_misses.txt
-	@if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_DIR)/no_misses.txt $(BENCH_SEEDS_DIR) $(BENCH_SEEDS_DIR)/runs.log \
-	        > $(BENCH_SEEDS_DIR)/no_misses.log 2>&1; then \
-	    echo "FAIL test-bench-seeds: the runs passed against an empty list"; exit 1; fi
-	@grep -q '^FAIL bench-seeds: test=.* fails and is not listed$$' $(BENCH_SEEDS_DIR)/no_misses.log || \
-	    { echo "FAIL test-bench-seeds: no unlisted failure named"; exit 1; }
-	@echo "PASS test-bench-seeds: $$(grep -c 'is not listed' $(BENCH_SEEDS_DIR)/no_misses.log) failing runs named against an empty list"
+	@mkdir -p $(BENCH_SEEDS_BAD)
+	@run=$$(awk '$$1 == "verilator" && $$2 ~ /^test=/ && $$3 == "pass" { print $$2; exit }' $(BENCH_SEEDS_DIR)/runs.log); \
+	    test -n "$$run" || { echo "FAIL test-bench-seeds: no passing run in the log"; exit 1; }; \
+	    awk -v run="$$run" '$$1 == "verilator" && $$2 == run { $$3 = "FAIL" } { print }' \
+	        $(BENCH_SEEDS_DIR)/runs.log > $(BENCH_SEEDS_BAD)/marked.log; \
+	    awk -v run="$$run" '!($$1 == "verilator" && $$2 == run)' \
+	        $(BENCH_SEEDS_DIR)/runs.log > $(BENCH_SEEDS_BAD)/missing.log; \
+	    if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_BAD) $(BENCH_SEEDS_BAD)/marked.log \
+	            > $(BENCH_SEEDS_BAD)/marked.out 2>&1; then \
+	        echo "FAIL test-bench-seeds: the log with $$run marked failed passed"; exit 1; fi; \
+	    grep -qx "FAIL bench-seeds: $$run fails" $(BENCH_SEEDS_BAD)/marked.out || \
+	        { echo "FAIL test-bench-seeds: $$run not named as failing"; cat $(BENCH_SEEDS_BAD)/marked.out; exit 1; }; \
+	    if scripts/bench_seeds.sh $(BENCH_SEEDS) $(BENCH_SEEDS_BAD) $(BENCH_SEEDS_BAD)/missing.log \
+	            > $(BENCH_SEEDS_BAD)/missing.out 2>&1; then \
+	        echo "FAIL test-bench-seeds: the log without $$run passed"; exit 1; fi; \
+	    grep -q "^FAIL bench-seeds: .* runs judged, .* expected$$" $(BENCH_SEEDS_BAD)/missing.out || \
+	        { echo "FAIL test-bench-seeds: the missing run not reported"; cat $(BENCH_SEEDS_BAD)/missing.out; exit 1; }; \
+	    echo "PASS test-bench-seeds: the log failed with $$run marked failed and with it missing"
+
+# ----------------------------------------------------------------------------
+# Padding rule of the model
+# ----------------------------------------------------------------------------
+# The model alone judges written word streams: six that the padding rule or
+# the fill in front of a frame closed by a violation accepts, and six that
+# they do not. With one more idle word after each accepted run, exactly the
+# six accepted streams must fail.
+PADDING_DIR := $(BUILD_DIR)/padding_rule
+
+.PHONY: padding-rule test-padding-rule
+
+$(PADDING_DIR)/obj/padding_check: tb/ds_mapper_model.sv tb/padding_check.sv
+	@mkdir -p $(PADDING_DIR)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module padding_check \
+	    tb/ds_mapper_model.sv tb/padding_check.sv -Mdir $(PADDING_DIR)/obj -o padding_check -j 4 \
+	    > $(PADDING_DIR)/build.log 2>&1 || { echo "FAIL padding-rule: build failed, see $(PADDING_DIR)/build.log"; exit 1; }
+
+padding-rule: $(PADDING_DIR)/obj/padding_check
+	@timeout 60 $< > $(PADDING_DIR)/run.log 2>&1; \
+	    grep -q '^PASS padding-rule: 12 cases$$' $(PADDING_DIR)/run.log && ! grep -q '^FAIL' $(PADDING_DIR)/run.log || \
+	    { grep -E '^(FAIL|case)' $(PADDING_DIR)/run.log; echo "FAIL padding-rule: see $(PADDING_DIR)/run.log"; exit 1; }
+	@grep -E '^case' $(PADDING_DIR)/run.log
+	@grep '^PASS padding-rule' $(PADDING_DIR)/run.log
+
+test-padding-rule: $(PADDING_DIR)/obj/padding_check
+	@timeout 60 $< +extra_idle=1 > $(PADDING_DIR)/extra_idle.log 2>&1; \
+	    grep -q '^FAIL padding-rule: 6 of 12 cases$$' $(PADDING_DIR)/extra_idle.log || \
+	    { tail -3 $(PADDING_DIR)/extra_idle.log; echo "FAIL test-padding-rule: the six accepted streams did not fail with one more idle word"; exit 1; }
+	@echo "PASS test-padding-rule: $$(grep -c '^FAIL padding case' $(PADDING_DIR)/extra_idle.log) accepted streams failed with one more idle word"
 
 # ----------------------------------------------------------------------------
 # Held lookahead entries after a swap
@@ -1359,6 +1400,34 @@ test-slot-loop:
 	    done; done
 	@echo "PASS test-slot-loop: the middle and end placements failed at both delays with a bound of 0"
 
+# Release 2.3 returns a frame slot of destination 46 twice after a swap to a
+# one-entry page, and the swap_one_entry run must fail on it in both
+# simulators. That RTL is taken from the repository's history, so the check
+# fails in a checkout without commit bbb6bd5.
+SLOT_TWICE_RELEASE := bbb6bd5
+SLOT_TWICE_DIR     := $(BUILD_DIR)/slot_twice
+SLOT_TWICE_ERROR   := destination 46: frame slot [0-9]+ returned .* so a slot came back twice
+
+.PHONY: test-bench-slot-twice
+
+test-bench-slot-twice:
+	@rm -rf $(SLOT_TWICE_DIR)
+	@mkdir -p $(SLOT_TWICE_DIR)
+	@git archive -o $(SLOT_TWICE_DIR)/rtl.tar $(SLOT_TWICE_RELEASE) rtl && tar -xf $(SLOT_TWICE_DIR)/rtl.tar -C $(SLOT_TWICE_DIR) || \
+	    { echo "FAIL test-bench-slot-twice: no RTL of release 2.3 at commit $(SLOT_TWICE_RELEASE)"; exit 1; }
+	@test -f $(SLOT_TWICE_DIR)/rtl/files.f || { echo "FAIL test-bench-slot-twice: commit $(SLOT_TWICE_RELEASE) has no rtl/files.f"; exit 1; }
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(SLOT_TWICE_DIR)/rtl/#' $(SLOT_TWICE_DIR)/rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(SLOT_TWICE_DIR)/bench.f
+	@if scripts/run_bench.sh --design --files $(SLOT_TWICE_DIR)/bench.f --out $(SLOT_TWICE_DIR)/runs swap_one_entry \
+	        > $(SLOT_TWICE_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-bench-slot-twice: release 2.3's RTL passed the swap_one_entry run"; exit 1; fi
+	@runs=$$(ls $(SLOT_TWICE_DIR)/runs/*_test=swap_one_entry*.log 2>/dev/null | wc -l); \
+	    caught=$$(grep -lE 'ERROR .*$(SLOT_TWICE_ERROR)' $(SLOT_TWICE_DIR)/runs/*_test=swap_one_entry*.log 2>/dev/null | wc -l); \
+	    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
+	    { echo "FAIL test-bench-slot-twice: $$caught of $$runs runs failed on a frame slot returned twice, 2 expected"; \
+	      tail -3 $(SLOT_TWICE_DIR)/runs.log; exit 1; }
+	@echo "PASS test-bench-slot-twice: both simulators failed the swap_one_entry run on release 2.3's RTL with a frame slot returned twice"
+
 # ----------------------------------------------------------------------------
 # 48-destination build
 # ----------------------------------------------------------------------------
@@ -1419,8 +1488,8 @@ test-fill-long:
 # the apb run must fail in both simulators on the write of ones. Each copy is
 # made again on every run.
 ID_BAD_DIR     := $(BUILD_DIR)/bench_id
-ID_LOAD_ERROR  := ID read under load: 5d4d4020 (pslverr 0), expected 5d4d402f
-ID_RESET_ERROR := ID read after the first rst_n: 5d4d4020 (pslverr 0), expected 5d4d402f
+ID_LOAD_ERROR  := ID read under load: 5d4d4030 (pslverr 0), expected 5d4d403f
+ID_RESET_ERROR := ID read after the first rst_n: 5d4d4030 (pslverr 0), expected 5d4d403f
 ID_WRITE_ERROR := APB write 018: pslverr 0, expected 1
 
 # $(call id_caught,LOG_PATTERN,ERROR): exit 1 unless both simulators' logs hold the error
@@ -1460,19 +1529,18 @@ test-bench-id:
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
-# Each survivor of the sign-off draw is proved equal to rtl/ from reset, on
+# The survivors of the sign-off draw that earlier releases proved, 7 and
+# 27, must be proved equal to rtl/ from reset. On release 2.4's RTL mutant 7
+# is found different, so this target fails, a listed miss. Survivors 23 and
+# 92 are found different and stay open without a proof. Each proof runs on
 # the unit that holds it, with every output of the unit compared in every
 # cycle. An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
-# equivalence checker gave no answer on mutants 7 and 23 in 900 s, so Yosys
+# equivalence checker gave no answer on two scheduler mutants in 900 s, so Yosys
 # and ABC prove the scheduler's survivors, with the budget for each of their
-# two steps (proof, then a bounded search for a difference). Mutant 24 is
-# left out, because it parks a held length early and is a case for the
-# bench. Outside CI.
+# two steps (proof, then a bounded search for a difference). Outside CI.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
 MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
-                    23:abc:scheduler:rtl/scheduler.sv:tests/mutants/m23_lookahead_search.sed:1800 \
-                    26:abc:scheduler:rtl/scheduler.sv:tests/mutants/m26_hold_cover.sed:1800 \
-                    92:checker:apb_regs:rtl/apb_regs.sv:tests/mutants/m92_command_address.sed:600
+                    27:abc:scheduler:rtl/scheduler.sv:tests/mutants/m27_hold_cover.sed:1800
 
 # Mutants that the bench catches, each of which must be found different
 MUTANT_CAUGHT    := 90:abc:scheduler:rtl/scheduler.sv:tests/mutants/m90_plan_page.sed:1800 \

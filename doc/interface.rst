@@ -222,9 +222,15 @@ A frame slot is freed when the scheduler takes the frame's length, which it
 does when it commits the frame or earlier, when it reads the length ahead
 for a later allocation. The freed slot is returned with the first word credit
 or drop credit that the block sends for that destination after that. Slots
-return in frame order. The slot of a frame whose length is known before its
-first fragment is returned at the latest with the word credit of the frame's
-own first queue word, and often several frames earlier. A frame that is sent
+return in frame order. Each frame's slot is returned once, and never before
+the frame has ended at s_axis, at its TLAST beat or at a violation. The slots
+returned for a destination therefore never outnumber its ended frames,
+except as section 3.3 allows after violation 2. The slot of a frame whose
+length is known before its first fragment is returned at the latest with the word credit of the frame's
+own first queue word, and often several frames earlier. The exception is a
+frame behind an empty aborted fragment of its destination, whose slot can
+come back only with a later credit than its own first word credit (section
+3.3). A frame that is sent
 while it is still open has its first queue word read before its commit, and
 its slot leaves with the first credit of its destination after the commit.
 Which lengths are read ahead depends on the scheduler's timing, so the exact
@@ -365,6 +371,7 @@ at most 8 x ceil(G / 8) words after its first W, and none when G is not
 positive. The idle words are whole fill pieces of 8 words, except that the
 last 9 words of an allocation are one piece (ds_mapper Specification,
 section 10.4), which adds one word where the loss reaches the end of the
+allocation. The padding of section 4.4 can add idle words at the end of the
 allocation.
 
 The bound rests on the arrival A, which is planned but not derived for
@@ -401,8 +408,10 @@ The single run measures the loss in run r34's map, a 1,200-word allocation of
 64-byte frames for destination 5 and two 36-word allocations for destinations
 6 and 7, with destination 5 placed at the head, in the middle and at the end
 of the map. The idle words at each of six frame starts are listed below
-(run r67). Both simulators give the same figures. The bench holds every
-placement to a bound of 16 words at both delays.
+for release 2.3 (run r67). Both simulators give the same figures. The bench
+holds every placement to a bound of 16 words at both delays, which release
+2.4 meets at commit 8bf3baf. Release 2.4 gives the same figures at every
+placement and delay (run r74's bench, Verilator).
 
 .. list-table::
    :header-rows: 1
@@ -496,12 +505,18 @@ the last fragment is empty, a header with length 0. A bad frame with no
 written word produces nothing at the east pins.
 
 A frame whose last fragment is empty has no queue word left to read when its
-slot is freed at the commit, so the slot leaves with the next credit of its
-destination (section 3.2). While the destination sends nothing more, that
-slot stays in the block, and the traffic manager holds SLOTS - 1 slots for
-it. The next frame of the destination brings it back with its first credit.
-Whether a frame ends so depends on timing: the bench met it in 3 of 20
-seeds of the errors run (run r40).
+slot is freed at the commit. Its slot leaves with the next credit of its
+destination that carries no slot, because a credit carries at most one slot.
+While the destination sends nothing more, that slot stays in the block, and
+the traffic manager holds SLOTS - 1 slots for it. When each later frame of
+the destination brings a single credit (a one-word frame, or the drop credit
+of a bad frame with no written word), each of these credits carries the slot
+of the frame before it, and the one slot stays behind along the chain. A
+frame after such an empty fragment may therefore get its slot back only with
+a later credit than its own first word credit. Whether a frame ends with an
+empty fragment depends on timing. The bench met it in 3 of 20 seeds of the
+errors run (run r40), and the chain of one-credit frames in the run
+short_aborted_all (seeds 10, 18 and 36 at NUM_DEST 64).
 
 A dropped unit that held a word credit gets it back from the block. This is
 every dropped unit except a unit of violation 1 or 3. A bad frame with no
@@ -646,7 +661,12 @@ set, and the 40-cycle bound is not guaranteed for that frame.
 
 When every destination in the map is backlogged, an allocation is filled
 with header and payload words for as long as the frames that its destination
-had in the block at the allocation's start last. The traffic manager can
+had in the block at the allocation's start last. This holds for frames that
+keep the protocol. A frame closed by a violation (section 3.3) can be shorter
+than one clk_div4 cycle of output, and each such frame needs a length read of
+its own, at most one per clk_div4 cycle (ds_mapper Specification, section
+10.11), so a run of them can leave fill words in an allocation while a length
+is awaited. The traffic manager can
 refill a destination only after the first credit of its allocation, because
 each frame needs a returned frame slot and a freed slot leaves only with a
 credit of its own destination (section 3.2). A backlogged destination
@@ -687,6 +707,35 @@ one idle word. The header of an aborted fragment without payload counts as
 an idle word, not as fill, and the word after it is idle when it is the last
 but one of its allocation.
 
+While few words are in flight to the pins, the block pads short fragments
+with idle words so that the output does not run empty (ds_mapper
+Specification, section 10.13). This happens mainly in the first words of a
+PON frame and in runs of short frames or aborted fragments. Idle words of
+this kind appear only at the positions listed below, and can fall within the
+words that the table above gives as filled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Case
+     - Idle words
+   * - a
+     - after a fragment whose header had fewer than 8 words of its
+       allocation left, up to the allocation's end
+   * - b
+     - otherwise, after a fragment that ends its frame, aborted or not, and
+       is shorter than 4 words with its header, up to 4 words from its
+       header
+   * - c
+     - a fill piece that covers the rest of the allocation in its last 7
+       positions, at least 2 words long
+
+A destination loses at most 7 words to these cases at the end of each
+allocation (a or c), and at most 3 words after each frame whose last
+fragment carries 16 bytes or fewer (b). Outside these positions the rules
+above hold unchanged.
+
 
 5 Map, superframe and swap
 ==========================
@@ -718,9 +767,10 @@ window, and a read of the MAP window returns the shadow page.
 After rst_n page 0 is active, page 1 is the shadow page, and the map is
 invalid. While the map is invalid, each frame is one frame-start idle word
 followed by idle words. After rst_n the contents of both map pages are
-undefined, because the SRAM keeps what it held and the registers of entry 0
-are reset. Software writes the shadow page in full before it requests a swap,
-and a read of a MAP entry not written since rst_n returns undefined data.
+undefined, because the SRAM keeps what it held and the registers of entries
+0 and 1 are reset. Software writes the shadow page in full before it
+requests a swap, and a read of a MAP entry not written since rst_n returns
+undefined data.
 
 Writing 1 to CTRL.swap requests a swap. The request is pending until the next
 superframe boundary, where the pages exchange, the map becomes valid, and the
@@ -786,7 +836,7 @@ that are not listed read as 0. The register map is given below.
    * - 0x018
      - ID
      - RO
-     - 0x5D4D4020
+     - 0x5D4D4030
      - [31:16] block code, [15:8] destinations, [7:4] base revision,
        [3:0] metal revision (section 6.4)
    * - 0x400 to 0x7FC
@@ -882,9 +932,9 @@ made from. Its fields are listed below with their values in release 2.2.
      - NUM_DEST
    * - 7:4
      - base revision
-     - 2
+     - 3
      - the revision of the base, all mask layers: 1 for release 2.2, 2 for
-       release 2.3
+       release 2.3, 3 for release 2.4
    * - 3:0
      - metal revision
      - 0
@@ -893,8 +943,8 @@ made from. Its fields are listed below with their values in release 2.2.
 The metal revision is 0 in the base. It changes only with a metal-only
 change, which leaves every base layer as it is and moves the bits of the
 field between tie cells that the base already holds (ds_mapper
-Specification, section 4.8). ID reads 0x5D4D4020 on the base of release 2.3
-(0x5D4D4010 on release 2.2).
+Specification, section 4.8). ID reads 0x5D4D4030 on the base of release 2.4
+(0x5D4D4020 on release 2.3 and 0x5D4D4010 on release 2.2).
 
 
 7 APB timing

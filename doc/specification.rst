@@ -316,12 +316,12 @@ Each unit is one module in its own file. The units are listed below.
    * - map_pages
      - clk_div4
      - two 256x32 macros, active and shadow
-     - entry 0 of both pages in registers
+     - entries 0 and 1 of both pages in registers
    * - dequeue
      - clk_div2
      - reads the word pairs of each descriptor, returns word credits and drop
        credits
-     - descriptor queue of 8, credit queue
+     - descriptor queue of 8 with a pad count in each entry, credit queue
    * - realigner
      - clk_div2
      - packs payload lanes behind the header slot into 128-bit words of two
@@ -416,7 +416,8 @@ listed below.
      - the last queue word touched is finished by this fragment
    * - fill_words
      - 4
-     - 1 to 9 for a fill piece
+     - 1 to 9 for a fill piece, 0 to 6 idle words that follow a fragment
+       (section 10.13)
    * - frame_start
      - 1
      - the first word of this descriptor is the frame-start word
@@ -424,15 +425,17 @@ listed below.
      - 1
      - the output may idle after this descriptor until the next frame start
 
-A fragment descriptor gives 1 + ceil(bytes / 8) output words, and a fill
-descriptor gives fill_words words. All earlier queue words touched by a
-fragment are finished by it, so finish_last alone says whether the last one
-is.
+A fragment descriptor gives 1 + ceil(bytes / 8) + fill_words output words,
+and a fill descriptor gives fill_words words. A fragment's fill_words is 0
+except in the short state of section 10.13. All earlier queue words touched
+by a fragment are finished by it, so finish_last alone says whether the last
+one is.
 
-map_pages holds the two 256x32 map pages. Entry 0 of each page is also kept in
-registers, so a frame start needs no SRAM read. The scheduler requests entry n
-of the active page and gets it in the next clk_div4 cycle. The APB side writes
-and reads only the shadow page.
+map_pages holds the two 256x32 map pages. Entries 0 and 1 of each page are
+also kept in registers, so a restart of the walk takes both without an SRAM
+read and the reads go on from entry 2 (section 10.7). The scheduler requests
+entry n of the active page and gets it in the next clk_div4 cycle. The APB
+side writes and reads only the shadow page.
 
 4.5 Dequeue
 -----------
@@ -446,6 +449,15 @@ occupancy. The same sum decides the short-fragment rule of section 10.6. The
 dequeue requests one read pair per clk_div2 cycle and passes data and control to the realigner.
 It keeps no read state per destination, so a queue word split over two
 fragments is simply read twice.
+
+The idle words that follow a fragment (fill_words of a fragment descriptor,
+section 10.13) are kept in the fragment's own queue entry as a 3-bit pad
+count. The dequeue plans them as idle halves after the fragment's last lane,
+and the halves of the next entry follow them as they follow any entry. A
+fragment's open_after takes effect after its idle halves. The queue therefore
+stays at 8 entries. A trial that pushed the idle words as a fill entry of
+their own needed 16 entries, 491 registers more, and its netlist filled
+54.7% of the frozen core (run r65).
 
 The dequeue returns one word credit for each finished word, which waits in a
 queue of finished words, and merges the drop credits of the write side. A word
@@ -622,7 +634,7 @@ section 6.3).
      - MAP window, paddr[11:10] = 01, entry paddr[9:2] of the shadow page
 
 apb_regs builds ID from the block code 0x5D4D, NUM_DEST, the
-base revision (BASE_REVISION, 2) and four metal-revision nets,
+base revision (BASE_REVISION, 3) and four metal-revision nets,
 metal_revision[3:0]. Each of these nets is driven by its own tie wrapper,
 u_apb_regs.gen_metal_revision[i].u_tie, whose VALUE is bit i of
 METAL_REVISION (0 in the base). The read multiplexer selects ID like any
@@ -960,6 +972,10 @@ The same rule gives a core of 145.692 um by 191.700 um (27,929 um2) in a die of
 by the macro band. This outline is fixed in the flow's settings in the commit
 that turns gating on, and is the die-area goal of release 2.1 (29,410 um2).
 
+Releases 2.2 to 2.4 keep this outline. Release 2.4 adds entry 1 of each map
+page in registers and the short-state padding of section 10.13, and its
+netlist still fills the core within 53% +- 1% (section 9.3).
+
 7.2 Macros
 ----------
 
@@ -1124,6 +1140,16 @@ the chip's tree balances the insertion delay of the block. On the east edge
 registers therefore sit at the pins with no logic between, and their clock
 arrival must be at or below the mean.
 
+The clock tree stage moves an east leaf whose latest register comes within
+east_lead (15 ps) of the core mean at SS one level up the tree, so that it
+arrives earlier. The move is left out when the level it skips would take
+the leaf's earliest east register more than east_early (35 ps) ahead of the
+mean, to keep the port registers within the port skew limit of 47.1 ps. On
+release 2.4's first layout the level above the nine late east leaves was
+the root net, and the moved registers came 55 ps ahead (port skew 54.8 ps at
+SS, run r73). With those leaves left in place the port skew is 42.5, 30.9
+and 24.6 ps at SS, TT and FF (commit 2929ff4).
+
 8.2 Crossings and internal paths
 --------------------------------
 
@@ -1195,9 +1221,10 @@ register takes the pulse. Only the wait for the clk_div4 edge depends on it.
 A swap request, a change of map validity or a FRAME_WORDS write performed in
 the clk_div4 cycle in which the frame start reaches the scheduler restarts
 the walk in that cycle (section 10.7). The restart loads entry 0 into the
-current allocation at the next edge, so the frame-start descriptor follows
-one clk_div4 cycle later. The arrival of the frame-start word in the output
-queue is planned below in core cycles for each phase.
+current allocation at the next edge, and entry 1 into the entry queue, both
+from registers, so the frame-start descriptor follows one clk_div4 cycle
+later. The arrival of the frame-start word in the output queue is planned
+below in core cycles for each phase.
 
 .. list-table::
    :header-rows: 1
@@ -1282,6 +1309,8 @@ FRAME_WORDS writes swept across the frame start, the latest arrivals were
 restart. That extra cycle was seen in 1 to 3 of about 50 frames at each
 phase and has not been traced. The frame-start word left exactly 40 core
 cycles after fec_frame_sync in every frame of these sweeps (run r63).
+Release 2.4 pushes the frame-start descriptor in the same cycle as release
+2.3, and its arrivals have not been measured again.
 
 While the frame-start word is held, the words of the descriptors pushed
 behind it arrive in the output queue. Descriptor k, pushed k clk_div4 cycles
@@ -1295,23 +1324,56 @@ the dequeue keeps the output queue from overflowing meanwhile. The hold is
 8 after a restart in the frame-start cycle by the plan, and 5 in the latest
 arrival measured.
 
-After a restart, entry 1 is read from the map SRAM in the restart cycle and
-reaches the current allocation five clk_div4 cycles after the restart, four
-after the frame-start descriptor. A short allocation 0 that is pushed in one descriptor, followed by three
-cycles without a push, falls behind by 8 words for an 8-word allocation
-and by less for a longer one. A run of short fragments after the frame
-start, such as the aborted fragments of violation 4 (ds_mapper Interface,
-section 3.3), falls behind by 1 to 3 words for each descriptor of 1 to 3
-words.
+After a restart, entry 1 enters the next allocation at the end of the
+frame-start descriptor's cycle and the current allocation one cycle later,
+when allocation 0 has left in that descriptor. At most one clk_div4 cycle
+without a push therefore follows the frame-start descriptor. The length of
+entry 1's first frame is read in the cycle after the restart, through the
+views, and is there when entry 1 becomes current. Release 2.3 read entry 1
+from the map SRAM in the restart cycle, so it became current four cycles
+after the frame-start descriptor, and an 8-word allocation 0 pushed in one
+descriptor fell 8 words behind.
 
-The output queue can still run empty when the words pushed from the frame
-start on fall behind by more than the hold. This takes a run of descriptors
-of fewer than 4 words that is longer than the hold covers, or a restart
-that arrives as late as the longest one measured, behind a short allocation
-0. In steady state the words in flight, up to 48, are the cushion, and a
-long enough run of short descriptors empties the queue there too. The
-scheduler counts the rest of the hold with the words in flight when it
-waits for a length (section 10.12).
+Later in the frame, and in steady state, a descriptor of fewer than 4 words
+brings less than the pins take in its cycle, because they take 4 words in each
+clk_div4 cycle and at most one descriptor is pushed in it. Such descriptors
+are a one-lane rest of a frame, fill of at most 4 words while a length is
+awaited, and the aborted fragments of violation 4 (ds_mapper Interface,
+section 3.3). The scheduler counts the words in flight and the rest of the
+hold as the cover of the output. Below SHORT_MARK core cycles of cover it is
+in the short state of section 10.13, and there every descriptor brings at
+least 4 words, ends its allocation, or ends a frame whose next fragment is
+known to bring 7 words or more. A descriptor that ends an allocation in the
+short state covers all of the last words below 8, so together with the
+descriptor before it, which had at least 8 words left, it brings at least 4
+words a cycle. The rules leave two kinds of cycle without a push in the short
+state: the one after a restart's allocation 0, and the waits for a length,
+which the words in flight must cover (section 10.12). A run of short
+descriptors therefore lowers the cover only down to the short state, and in it
+the words pushed keep up with the pins over each allocation.
+
+The output queue cannot run empty inside an allocation while the conditions
+below hold. They are argued from the rules and checked by the runs of section
+11, not proven.
+
+* The frame-start word reaches the output queue by the arrivals planned
+  above, on which the hold that the scheduler counts (HOLD_COVER, section
+  9.1) rests. In a frame that takes the untraced extra clk_div4 cycle the
+  real hold is 4 core cycles shorter than that count.
+* fec_take is high from the frame start on. A low take only lengthens the
+  cover.
+* The path from the descriptor queue to the output queue keeps its rate of
+  one read pair in each clk_div2 cycle (section 4.5).
+* A descriptor is pushed in each remaining clk_div4 cycle of the short state. A
+  full descriptor queue, or a fragment of 4 words that waits while the queue
+  is half full (section 10.6), would leave a cycle without a push. Neither
+  case has been examined for the short state.
+
+The frame-start runs of section 11 pass at every seed tried at both
+destination counts, with the output stage's assertion on and the
+frame-start word at 40 core cycles at every phase. The form of short_aborted
+in which every frame is short still fails, though not on an empty output
+queue.
 
 
 9 Sizes
@@ -1456,6 +1518,51 @@ planned 48,000 (run r49; run r39 before the banks were turned: 49,692).
 Release 2.1 has 40,421 (15,893.2 um2, utilization 0.569 of its smaller core;
 run r54's layout): the gates take some 7,400 enable multiplexers out.
 
+The synthesis of release 2.4 is compared with release 2.3 below, for the
+block and for the scheduler alone. Release 2.4's figures are those of commit
+8bf3baf (make synth floorplan and make unit-scheduler), and the release run
+replaces them (run r74: 34,024 synthesized cells, 9,895 registers). Release
+2.3's block figures are those of run r69, and its scheduler figures are make
+unit-scheduler at its RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Quantity
+     - Release 2.4
+     - Release 2.3
+   * - synthesized cells
+     - 34,272
+     - 33,729
+   * - registers
+     - 9,885
+     - not recorded
+   * - cell area without macros
+     - 5,581.2 um2
+     - 5,515.6 um2
+   * - utilization of the frozen core at floorplan
+     - 0.539
+     - 0.537
+   * - scheduler cells
+     - 15,696
+     - 15,281
+   * - scheduler registers
+     - 3,183
+     - 3,171
+   * - scheduler area
+     - 2,198.4 um2
+     - 2,149.2 um2
+   * - scheduler worst slack, unit synthesis
+     - -13.8 ps
+     - +2.2 ps
+
+map_pages adds 46 registers for the copies of entry 1, and the scheduler 12.
+The dequeue's pad count adds 3 bits to each of its 8 queue entries. The
+scheduler synthesized alone ends 13.8 ps short of its clock, and the slacks
+of the block after layout are +87.8 ps setup at func SS and +13.1 ps hold
+at FF (run r74).
+
 
 10 Scheduler rules
 ==================
@@ -1509,7 +1616,8 @@ fill be taken at the next descriptor. The last 9 words of an allocation are
 one piece of 9 words, because a split into 7 and 2 would give an 11-word
 allocation that ends a frame with one lane three descriptors of fewer than 4
 words each (section 10.2), and a map of such allocations would drain the
-output queue (run r38).
+output queue (run r38). In the short state of section 10.13 a fill piece with
+fewer than 8 words of its allocation left covers the whole rest.
 
 When nothing can be sent, a fill piece waits while at least 32 words are in
 flight and is pushed once fewer are. Data that arrives meanwhile then leaves
@@ -1538,7 +1646,9 @@ rules of this section.
 
 A fragment that holds back a lane under either rule is never replaced by a
 fill piece under section 10.6, because the fill would take the words that
-the held lane is to fill.
+the held lane is to fill. Neither rule holds back a lane when idle words
+follow the fragment to the allocation's end (section 10.13), because the
+words kept for that lane would go idle in any case.
 
 With every destination backlogged, an allocation is filled with header and
 payload words for as long as the frames that its destination had in the
@@ -1589,12 +1699,26 @@ allocation, under the plan of that frame: the page that the swap decision
 gives, the map's validity and the clip limit from FRAME_WORDS. A change of
 any of them before the frame start restarts the walk at entry 0. When the
 current allocation is free or holds the entry 0 of the old plan, the
-restart loads entry 0 from the entry-0 registers straight into it. Entry 1
-is read from the map SRAM in the restart cycle. A restart in the clk_div4
-cycle in which the frame start reaches the scheduler therefore delays the
-frame-start descriptor by one cycle (section 8.3). The restart by the
-closing piece of a cut walk passes entry 0 through the entry queue and the
-next allocation, two cycles more, because it depends on the issue decision.
+restart loads entry 0 from its registers straight into it (a direct
+restart). Unless entry 0 is marked last or the map is invalid, entry 1 joins
+the entry queue from its registers at the same edge, behind entry 0 when
+entry 0 does not load straight in, and the SRAM reads go on from entry 2.
+The clip by FRAME_WORDS and STATUS.overrun are still taken for entry 1 in
+the next allocation. A restart in the clk_div4 cycle in which the frame
+start reaches the scheduler delays the frame-start descriptor by one cycle
+(section 8.3). The restart by the closing piece of a cut walk passes entry 0
+through the entry queue and the next allocation, two cycles more, because
+it depends on the issue decision.
+
+A direct restart loads the current allocation's length register from the
+context read and from the lengths in the lookahead and the closes of the
+write side, in the same way as a load from the next allocation. When the
+first frame's length is in none of them and the frame is closed, its read
+is issued in the restart cycle, ahead of every rank of section 10.11. A
+frame-start piece whose length arrives in the next cycle is the frame-start
+word alone, so that the data follows it at once. Release 2.3 cleared the
+length at a direct restart, and the frame-start descriptor was a 4-word fill
+even with the length in the lookahead.
 
 The scheduler clips the map so that the last word of the last allocation is at
 position FRAME_WORDS - 41 or earlier. The allocation that would cross that
@@ -1617,8 +1741,9 @@ no byte state of any destination, so a fragment in progress continues in the
 next allocation of its destination under the new map.
 
 The map pages are not cleared by rst_n. The SRAM keeps what it held and the
-entry-0 registers are reset, so the contents of both pages are undefined after
-rst_n. Software writes the shadow page in full before it requests a swap.
+registers of entries 0 and 1 are reset, so the contents of both pages are
+undefined after rst_n. Software writes the shadow page in full before it
+requests a swap.
 
 10.9 Aborted frames
 -------------------
@@ -1670,6 +1795,22 @@ A held entry is parked by the end of the second clk_div4 cycle in which its
 destination is in none of the stages, because one entry is parked a cycle
 and at most two are held. An assertion in the scheduler fails a simulation
 in which an entry stays ready to park for three cycles.
+
+The context array is written at the clk_div4 edge, so a length parked at an
+edge is in the array only after that edge. A restart that loads entry 0
+straight into the current allocation (section 10.7) can meet such a park,
+because entry 0 is in none of the stages before that edge. The restart takes
+the parked length into the context that it loads, in the same way as it
+takes the current allocation's write-back. The next allocation loads only
+the destination at the head of the entry queue, which is never parked, and
+the current allocation takes the next allocation's context from its
+register, so these loads need no forwarding. A view can be made for an entry
+that joins the front at the same edge, from the map memory or, at a restart,
+from the registers of entries 0 and 1. No view is made for a destination
+whose length is parked at that edge, because its read misses the park.
+Release 2.3 loaded the restart's context from the array alone, and a frame
+slot of the restarted destination was returned twice (swap_one_entry,
+section 11).
 
 A destination that a swap removes from the active page is out of the walk's
 stages once the old page's walk has ended and the new page is active. Either
@@ -1755,7 +1896,8 @@ skipped while its length is in the lookahead or on its way.
      - the current destination's first uncommitted frame
    * - 2, 3
      - its second and third uncommitted frames, while the allocation reaches
-       the second (the first frame's known length leaves room)
+       the second (the first frame's known length leaves room) or while the
+       first frame's length is on its way
    * - 4, 5
      - the next allocation's first two frames
    * - 6 to 9
@@ -1763,6 +1905,14 @@ skipped while its length is in the lookahead or on its way.
    * - 10
      - the current destination's second and third frames when the
        allocation does not reach them
+
+The read of a direct restart's first frame (section 10.7) goes before all
+ranks. The views are formed from the entries that hold the front of the
+entry queue after the edge, the entry arriving from the map memory at that
+edge included, and after a restart from the registers of entries 0 and 1.
+An entry that loads into the next allocation from view 0 takes the view's
+count of closed frames for its reads in its first cycle there, so its reads
+do not wait a cycle for its own count.
 
 The six lookahead entries hold the lengths of the lowest ranks. A returned
 length replaces the entry of the highest rank if that rank is higher than
@@ -1787,6 +1937,12 @@ the rest of the hold counts as words in flight: 35 core cycles at the
 clk_div4 edge that brings the frame start to the scheduler, 4 fewer at each
 edge after it. The low mark of 32 words still governs fill while the destination has
 no data (section 10.4).
+
+In the short state of section 10.13 two rules change the wait. Once the hold
+is over, the lower count for a length that arrives in the next cycle does
+not apply, because no other descriptor refills the output queue
+meanwhile. With fewer than 8 words of the allocation left there is no wait,
+and a fill piece covers the rest.
 
 Release 1.1 pushed fill for an awaited length below 32 words in flight, and
 read lengths in a fixed order: the first frames of the next and the waiting
@@ -1822,6 +1978,65 @@ above. In trial maps of 64 backlogged destinations with runs of 8-word and
 or of 64 to 128 or 1500 bytes, release 1.2 left 983 underflow words in 48
 runs, and release 2.0 none in 360 runs (run r38).
 
+10.13 Short-state padding
+-------------------------
+
+While the output has little cover, the scheduler follows short fragments
+with idle words in the fragment's own descriptor, so that each descriptor
+brings the 4 words that the pins take in a clk_div4 cycle (section 8.3). The
+constants are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Name
+     - Value
+     - Use
+   * - SHORT_MARK
+     - 29
+     - the short state holds while the words in flight and the rest of the
+       frame-start hold are below this count
+   * - PAD_END
+     - 8
+     - words of the allocation left below which idle words follow a
+       fragment to the allocation's end
+   * - PAD_FRAME
+     - 4
+     - words from its header up to which a short frame-ending fragment is
+       followed by idle words
+   * - LENGTH_WAIT
+     - 26
+     - words in flight that a wait for a length needs in the short state
+       once the hold is over (section 10.12)
+
+The count for the short state is registered one cycle ahead from the words
+taken at the pins, in the same way as the count for the length wait, and
+the short state does not hold until the frame-start descriptor is pushed,
+because in the frame-start cycle the count does not take in the hold yet.
+In the short state a fragment is followed by idle words in two cases only.
+
+* Its header is placed with fewer than 8 words of its allocation left, and
+  it does not fill the allocation. Idle words follow it to the allocation's
+  end, and no lane is held back under section 10.5.
+* Otherwise, it ends its frame, aborted or not, and is shorter than 4 words
+  with its header. Idle words follow it up to 4 words from its header. This
+  case does not apply when the next frame's known length gives the next
+  fragment 7 words or more, which make up for the short one, so that a long
+  allocation keeps its data.
+
+A fill piece pushed in the short state with fewer than 8 words left covers
+the rest of the allocation, and the scheduler does not wait for a length
+then. The idle words of a fragment are 0 to 6 and travel in its fill_words
+field (section 4.4). The dequeue sends them as idle halves after the last
+lane (section 4.5). The ds_mapper Interface, section 4.4, gives the
+positions at which these idle words can appear.
+
+The short state is reached mainly in the first clk_div4 cycles of a frame,
+when few descriptors lie ahead of the frame-start word, and in runs of short
+frames or aborted fragments. Outside the short state no idle word follows a
+fragment.
+
 
 11 Verification plan
 ====================
@@ -1843,6 +2058,26 @@ stopped, the bench and model knobs at their defaults, the model's counters
 cleared and the seed drawn again, and then resets the block as a run of its
 own does. The cycle count, the longest frame-sync latency and the error
 count are kept over the whole run, and each test prints its own summary line.
+
+In every test the model holds the frame slots returned for each destination
+to the frames of that destination that have ended at s_axis. A frame ends at
+its TLAST beat, or at the first dropped beat of a bad frame, which is its
+violating beat. A bad frame with no written word counts only if its first
+unit held a word credit, because only then is its slot returned (ds_mapper
+Interface, section 3.3). After a second beat of another TDEST (violation 2)
+one more slot may come back for the destination of that beat. Each credit
+with credit_frame = 1 must leave the slots returned at or below this count, so a
+slot returned twice for one frame, or ahead of its frame's end, fails the run
+at the credit that carries it.
+
+At the end of a run every slot must be back, except one slot of a
+destination whose frame ended with an empty aborted fragment. That slot
+leaves with the next credit of the destination that carries no slot
+(ds_mapper Interface, section 3.3). It may stay in the block when every
+later credit of the destination already carried a slot, as in a chain of
+one-credit frames. The end check fails when a credit without a slot came in
+or after the 11th core cycle before the empty header, because that credit
+must have taken the slot.
 
 The tests are listed below with the review findings that they cover
 (ds_mapper Design Review).
@@ -1916,6 +2151,19 @@ The tests are listed below with the review findings that they cover
        restart), each with its frame slots counted (section 10.10, runs
        r29, r40 and r47)
      - DR-2, F-1
+   * - swap_one_entry
+     - destination 46 backlogged with frames of 64 to 300 bytes in a map of
+       twelve allocations (134, 86, 40, 99, 164, 100, 171, 103, 40, 57,
+       177 and 23 words), FRAME_WORDS 1251, fec_frame_sync every 1254 core
+       cycles, SUPERFRAME 1. In the map's second frame the pages swap to one
+       12-word entry of 46, whose allocation leaves in the frame-start
+       descriptor, so the walk restarts at entry 0 while a held length of 46
+       can be parked (section 10.10). The pages then swap back and forth
+       at credit-to-beat delays of 0 to 4 core cycles, with frame sizes and
+       write times drawn from the seed. A second part shares the long map
+       with destination 20 under a FRAME_WORDS of 800 to 1000 that clips
+       it, the one-entry page holding either destination.
+     - F-2
    * - odd_sizes
      - odd allocation sizes, fragments that end in either half, last entries
        with odd word counts
@@ -1943,6 +2191,32 @@ The tests are listed below with the review findings that they cover
        of 16, 24 or 40 bytes that ends in violation 4, byte exact with word
        positions checked
      - section 8.3
+   * - short_aborted_all
+     - as short_aborted, with every frame short and ending in violation 4
+       (also short_aborted with ``+short_all=1``), so that runs of frames
+       closed by a violation each wait for a length read of their own
+     - section 8.3
+   * - swap_short_maps
+     - 16 destinations spread over the codes (0, 4 ... 60 at NUM_DEST 64,
+       0, 3 ... 45 at 48),
+       frames of 72, 88 or 104 bytes with idle cycles between and inside
+       units, a credit-to-beat delay of 0, take always high, fec_frame_sync
+       every 401 to 407 core cycles and FRAME_WORDS 20 below. Every ten
+       frames a new map holds each destination once in random order, in
+       allocations of 8 or 9 words, 25 maps in about 250 frames. Each
+       CTRL.swap write is aimed at the clk_div4 cycle in which the frame
+       start reaches the scheduler, which restarts the walk. The lead of
+       each fec_frame_sync phase moves one core cycle later after a swap
+       taken at that boundary and two earlier after one deferred to the
+       next, so most writes land just before that cycle, and every phase
+       must meet both outcomes. The model takes the page of such a swap
+       from the frame's first header. Byte exact with word positions
+       checked.
+     - R2-2
+   * - swap_aborted_maps
+     - as swap_short_maps, with allocations of 8 to 13 words and a quarter
+       of the frames 16, 24 or 40 bytes long, ending in violation 4
+     - R2-2
    * - apb
      - register access rules, reset values, all PSLVERR cases, repeated
        writes, MAP accesses swept across the preload and the swap, CTRL.swap
@@ -1985,7 +2259,8 @@ The tests are listed below with the review findings that they cover
      - DR-7
 
 The sign-off list of the bench groups the tests into the twelve runs below.
-The seconds are those of Verilator at seed 1, 19.4 s in all.
+The seconds are those of Verilator at seed 1 in the bench check of run r74,
+which ran beside the other checks, 29.6 s in all.
 
 .. list-table::
    :header-rows: 1
@@ -1994,29 +2269,29 @@ The seconds are those of Verilator at seed 1, 19.4 s in all.
    * - Run
      - Verilator
    * - ``+test=workload``
-     - 0.5 s
+     - 0.7 s
    * - ``+test=swap +seed=10``
      - 0.4 s
    * - ``+test=reset_core``
-     - 0.5 s
-   * - ``+test=reset_apb,rst_pulse,rst_pulse_swap,presetn_pulse,rst_window``
-     - 6.7 s
-   * - ``+test=errors``
-     - 0.4 s
-   * - ``+test=min_alloc +front_runs=1``
      - 0.7 s
+   * - ``+test=reset_apb,rst_pulse,rst_pulse_swap,presetn_pulse,rst_window``
+     - 9.0 s
+   * - ``+test=errors``
+     - 0.6 s
+   * - ``+test=min_alloc +front_runs=1``
+     - 1.7 s
    * - ``+test=fill_long,sparse,take_gaps``
      - 0.7 s
    * - ``+test=overrun``
-     - 0.2 s
-   * - ``+test=single +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1``
-     - 3.3 s
+     - 0.4 s
+   * - ``+test=single,swap_one_entry +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1``
+     - 3.4 s
    * - ``+test=odd_sizes +seed=17``
      - 0.4 s
-   * - ``+test=sync_meet,short_heads,short_aborted``
-     - 4.3 s
+   * - ``+test=sync_meet,short_heads,short_aborted,short_aborted_all,swap_short_maps,swap_aborted_maps``
+     - 10.9 s
    * - ``+test=apb +seed=3``
-     - 1.3 s
+     - 0.8 s
 
 fill_long runs first in its run, so that its figures come from the same
 start as a run of its own.
@@ -2067,23 +2342,68 @@ count of each case is given at the end of the run.
      - the header of the empty fragment, one word before the end, after
        which a single word can only be idle
 
+The model also accepts, by position, exactly the idle words of the padding
+rule of section 10.13, listed below. It does not know the short state, so it
+accepts them wherever they occur. Accepted words are counted apart, and the
+figure padding_words gives those whose destination had data waiting. Every
+other idle word is judged as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Idle words accepted
+   * - header near the end
+     - after a fragment whose header had fewer than 8 words of its
+       allocation left, up to the allocation's end
+   * - short frame end
+     - otherwise, after a fragment that ends its frame and is shorter than 4
+       words, up to 4 words from its header
+   * - fill of the rest
+     - a run of at least 2 idle words in the last 7 positions that reaches
+       the allocation's end
+
+The model also accepts the idle words of a fill piece, in its underflow and
+held-data checks, exactly when the next frame to be sent for the
+allocation's destination is a frame closed by a violation. Such a frame
+needs a length read of its own, at most one per clk_div4 cycle, for as few
+as one or two words, so a run of them can leave fill while a length is
+awaited (ds_mapper Interface, section 4.4). These words are counted apart
+and printed as FIGURE violation_fill_words. The same idle words in front of
+a frame that keeps the protocol still fail.
+
 Every ID read is compared with the whole expected value, whose metal
 revision is one line of the model (METAL_REVISION). A metal-only change that
 alters the revision changes that line alone.
 
-Each run also passes at bench seeds 1 to 20 (make bench-seeds, in CI),
-except the run of the frame-start tests, whose short_heads and
-short_aborted stay in as listed misses (run r63). short_heads fails at seeds 2, 14 and 15 on the output stage's
-assertion, and at seeds 3 and 4 on 4-word fill pieces pushed in allocation
-1 while a length was awaited. The trace of seed 2 shows a swap in the
-frame-start cycle behind an 8-word allocation 0 and a 2-word fragment of
-allocation 1, 10 words behind against a hold of 9 (section 8.3).
-short_aborted fails at seeds 15 and 16 on the assertion, not yet traced.
-sync_meet fails at seed 1 on FRAME_WORDS writes of its first-frame sweep
-that end with PSLVERR where none is expected, also not yet traced.
-The swap, odd_sizes and apb runs of the sign-off bench
-use the seeds 10, 17 and 3, at which faults of the scheduler were found and
-fixed.
+Every run of the design list must pass at every bench seed, and no seed of
+any run is listed as allowed to fail. make bench-seeds runs the list at seeds
+1 to 20 in Verilator (BENCH_SEEDS sets another count), in CI, and make
+bench-dest48 runs it once, at its own seeds, in both simulators at NUM_DEST
+48. The frame-start run has no seed of its own in the sign-off list. Release
+2.3 kept that run's failing seeds in a list of misses and signed off at a
+seed at which it passed. The swap, odd_sizes and apb runs of the sign-off
+bench use the seeds 10, 17 and 3, at which faults of the scheduler were found
+and fixed. In CI at commit f22e9fa, make bench-seeds passed all 240
+runs of the design list at seeds 1 to 20.
+
+The runs added in release 2.4 fail on release 2.3's RTL. swap_one_entry
+fails at every seed tried, 40 of 40 in Verilator and 10 of 10 in both
+simulators at NUM_DEST 64 and at 48, each time on a slot of destination 46
+that came back 23 to 33 core cycles after fec_frame_sync with one slot more
+returned than frames ended. swap_short_maps and swap_aborted_maps fail at
+seeds 1 to 16 at NUM_DEST 64 and 48, on underflow at the swapped frame
+starts, on the output stage's assertion and on words outside their
+allocations. make test-bench-slot-twice keeps the first failure as a check
+(below), and no target repeats the other two.
+
+At commit 8bf3baf, short_heads, short_aborted, sync_meet, swap_short_maps
+and swap_aborted_maps pass at seeds 1 to 40 in Verilator at NUM_DEST 64 and
+48, the design list passes in both simulators (24 of 24 runs), and fill_long
+passes at seeds 1 to 20 at both counts. short_aborted_all passes at seeds 1
+to 40 in both simulators at NUM_DEST 64 and 48 (commit 57a154b), with 28 to
+1,809 violation fill words a run.
 
 The held lookahead entries of section 10.10 are checked by a simulation of
 the block on rtl/ in both simulators, apart from the bench, and by the bench
@@ -2125,8 +2445,9 @@ control of the removed-destination case. The targets are listed below.
      - the run passes and prints its fill
 
 The single run's checks of the held pair, the held restart and the slot
-loop, and the ID checks of the workload and apb runs, are each seen to fail
-on a bad input. make signoff runs the targets listed below.
+loop, the slot check of swap_one_entry, and the ID checks of the workload
+and apb runs, are each seen to fail on a bad input. make signoff runs the
+targets listed below.
 
 .. list-table::
    :header-rows: 1
@@ -2153,6 +2474,22 @@ on a bad input. make signoff runs the targets listed below.
        0xF, and the apb run on a copy of rtl/ whose ID writes end without
        PSLVERR, in both simulators
      - every run fails on its ID read or ID write
+   * - test-bench-slot-twice
+     - the swap_one_entry run on release 2.3's RTL, taken from commit
+       bbb6bd5, in both simulators
+     - both runs fail on a frame slot of destination 46 returned twice
+   * - padding-rule
+     - the model alone on twelve written word streams, six that it accepts
+       and six that it does not, every destination with data waiting. Two
+       of them put 4 words of fill in front of a 40-byte aborted frame
+       (accepted as violation fill words) and in front of a legal frame
+       (rejected)
+     - each stream gives its expected outcome, padding count and violation
+       fill count
+   * - test-padding-rule
+     - the same streams with one more idle word after each accepted
+       padding
+     - exactly the six accepted streams fail (6 of 12)
 
 The held-pair and held-restart checks follow the read order of section
 10.11 and are therefore tighter than the ds_mapper Interface, which leaves
@@ -2166,17 +2503,22 @@ length in entry 0 and destination 24's in entry 5. That placement was seen
 only in a trace of the scheduler's internal signals, which the bench does
 not read.
 
-On release 2.3 the sign-off command's draw catches 27 of 30 mutants over
-all modules and 19 of 20 in control logic, at the bars of 26 and 14 (run
-r69, whose bench still held the swap request's held restart). Four survive
-there: 7 and 26 in the scheduler, which are proved unable to change an
-output from reset, 24, which the single run's reworked held restart now
-catches (make test-bench-restart), and 92 in the APB registers, which has
-neither a case nor a proof. Mutant 23 of this draw is caught by the
-frame-start run. make mutant-proofs also keeps the proof entry of release
-2.0's survivor 23 (the lookahead search of the current frame), which was not
-run on release 2.3's scheduler. The survivors and the cases that hold them are listed
-below with the rule that each breaks, if any.
+On release 2.4's RTL a mutants-only draw of the sign-off command catches 26
+of 30 mutants over all modules and 19 of 20 in control logic, at the bar of
+26 and above the bar of 14. The recorded run r74 catches 27 of 30 and 19 of
+20, because the command itself finds its mutant 24 equivalent. Four
+survive. 27 in the scheduler is proved unable to change an output from
+reset. 7 and 23 in the scheduler are found different by their proofs, and
+no bench case catches them. 92 in the APB registers has neither a case nor
+a proof. Mutant 27 makes the change of release 2.3's survivor 26.
+
+On release 2.3 the draw caught 27 of 30 and 19 of 20 (run r69). Its
+survivor 24 is caught by the single run's reworked held restart (make
+test-bench-restart), and the lookahead search of the current frame (release
+2.0's survivor 23), whose proof entry release 2.3 still kept, is caught by
+the bench, so make mutant-proofs no longer holds it. The survivors of
+release 2.4 and the cases that hold them are listed below with the rule
+that each breaks, if any.
 
 .. list-table::
    :header-rows: 1
@@ -2184,31 +2526,29 @@ below with the rule that each breaks, if any.
 
    * - Mutant
      - Reason and case
-   * - 24, scheduler: destination bit 2 of the entry queue held at 1 in
-       the parking test
-     - Caught by the single run (``+held_restart=1``). The walk is cut while
-       destination 24 is the current allocation with its kept length in
-       lookahead entry 5, and the cut's closing piece restarts the walk with
-       a page that starts with 24, which leaves 24 alone at queue position 0
-       for one cycle. The mutant parks it there, so the length is read and
-       its slot released a second time, and 24 holds 5 frame slots, above
-       SLOTS. A restart by a swap request no longer passes queue position 0,
-       because it loads entry 0 straight into the current allocation
-       (section 10.7).
-   * - 26, scheduler: the constant of hold_cover_next's comparison, 4 read
-       as 6
+   * - 23, scheduler: the restart read's request match taken with the
+       request's valid bit held at 1
+       (tests/mutants/m23_restart_read.sed)
+     - Not proved. The proof with ABC, outside make mutant-proofs, finds
+       the mutant different from the RTL (79 s). The restart read of
+       allocation 0's length (section 10.11) is left out whenever the last
+       request's destination and slot match that length, whether or not
+       that request was issued. The sign-off bench does not catch it.
+   * - 27, scheduler: the constant of hold_cover_next's comparison, 4 read
+       as 6 (tests/mutants/m27_hold_cover.sed)
      - Proved (make mutant-proofs), not counted by the command. hold_cover
        is loaded with 31 at each frame start and falls by 4 to 3 and then 0,
        so it never holds 5 or 6, and the comparison with 6 gives the same
        next value.
    * - 7, scheduler context: a context write wins over the reset of entry
        37
-     - Proved (make mutant-proofs), not counted by the command. A context
-       write can fall only at the first clk_div4 edge of a reset, and
-       rst_div4 is held for at least two edges, so the next edge clears
-       the entry. The proof covers every reset sequence of that kind (run
-       r47). Run r20 proved the same fault on another entry of release
-       1.1's context array.
+     - Not proved on release 2.4's RTL. make mutant-proofs finds the
+       mutant different from the RTL (ABC, 208 s), and the difference has
+       not been traced. Run r47 proved it on an earlier RTL, on the
+       reasoning that a context write can fall only at the first clk_div4
+       edge of a reset and rst_div4 is held for at least two edges, so the
+       next edge clears the entry. Run r20 proved the same fault on another
+       entry of release 1.1's context array.
    * - 92, APB registers: the command address is reloaded from the held
        access in every cycle without a take
      - Only the address is reloaded. The held access changes only when a
@@ -2233,11 +2573,11 @@ block's two-stage reset synchronizer. Yosys writes both from a start of
 zeros, and ABC's sequential equivalence (dsec) proves them equal in about 5
 minutes each. The proofs do not cover power-up values other than zero in
 registers without reset, x values (set to 0 on both sides) or scan mode. The
-equivalence checker gave no answer on mutants 7, 23 and 24 within 900 s,
-although it proves an unchanged copy of the scheduler in 10 s.
+equivalence checker gave no answer on scheduler mutants of earlier draws
+within 900 s, although it proves an unchanged copy of the scheduler in 10 s.
 
-make mutant-proofs fails while mutant 92 is not proved, and stays in as a
-listed miss. It runs outside make signoff and CI. Its failing form, make
+make mutant-proofs holds mutants 7 and 27. It fails while mutant 7 is not
+proved, and stays in as a listed miss. It runs outside make signoff and CI. Its failing form, make
 test-mutant-proofs, requires that the caught mutants 90 (with ABC) and 107
 (with the equivalence checker) are found different.
 
@@ -2445,10 +2785,11 @@ checks are listed below in the order in which make signoff runs them.
      - the control of the removed-destination case (section 11)
      - the run passes
    * - test-bench-parking, test-bench-restart, test-slot-loop,
-       test-bench-id
+       test-bench-id, test-bench-slot-twice
      - the single run on copies of rtl/ with mutants 28 and 24, and with a
-       slot-loop bound of 0, and the ID checks on a model and a copy of
-       rtl/ with an ID fault (section 11)
+       slot-loop bound of 0, the ID checks on a model and a copy of rtl/
+       with an ID fault, and swap_one_entry on release 2.3's RTL
+       (section 11)
      - every run fails on its own check
    * - rehearsal
      - the metal rehearsal on the final layout: the change, the sign-off

@@ -29,6 +29,8 @@ module scheduler #(
   input  logic [31:0]           rd_data,
   input  logic [31:0]           entry0_active,
   input  logic [31:0]           entry0_shadow,
+  input  logic [31:0]           entry1_active,
+  input  logic [31:0]           entry1_shadow,
 
   // Output side
   input  logic [7:0]            taken_words,
@@ -80,6 +82,9 @@ module scheduler #(
   localparam int QUEUE_ENTRIES    = 4;
   localparam int DESC_ENTRIES     = 8;
   localparam int HOLD_COVER       = 35;
+  localparam int SHORT_MARK       = 29;
+  localparam int PAD_END          = 8;
+  localparam int PAD_FRAME        = 4;
 
   // Counts are kept only as wide as their comparisons need: a frame's lanes
   // still to send always fit the ring, so lanes are counted modulo 128; word
@@ -192,8 +197,13 @@ module scheduler #(
 
   // Restart of the walk at entry 0
   logic        restart;
+  logic        restart_planned;
   logic        restart_direct;
   entry_t      restart_entry;
+  entry_t      restart_second;
+  logic        restart_more;
+  logic        restart_through;
+  logic [2:0]  restart_count;
   logic [18:0] restart_clipped;
   logic        restart_final;
   logic        restart_overrun;
@@ -214,8 +224,10 @@ module scheduler #(
   logic [17:0] next_alloc;
   context_t    next_context;
   logic        next_settled;
+  logic        next_viewed;
   logic [5:0]  next_written;
   logic [2:0]  next_closed;
+  logic [2:0]  next_closed_view;
   logic [18:0] last_end;
 
   // Current allocation
@@ -298,8 +310,10 @@ module scheduler #(
   // its view is made instead for an entry 0 that loads straight into the
   // current stage.
   logic [5:0] view_next_dest;
+  logic [2:0] view_next_closed;
 
-  assign view_next_dest = restart_direct ? restart_entry.dest : next_dest;
+  assign view_next_dest   = restart_direct ? restart_entry.dest : next_dest;
+  assign view_next_closed = closed_frames[view_next_dest*4 +: 3];
 
   assign cur_written = cur_loaded ? next_written : cur_written_q;
   assign cur_closed  = cur_loaded ? next_closed : cur_closed_q;
@@ -308,7 +322,7 @@ module scheduler #(
     cur_written_q <= written_words[cur_dest*8 +: 6];
     cur_closed_q  <= closed_frames[cur_dest*4 +: 3];
     next_written  <= written_words[view_next_dest*8 +: 6];
-    next_closed   <= closed_frames[view_next_dest*4 +: 3];
+    next_closed   <= view_next_closed;
   end
 
   // --------------------------------------------------------------------------
@@ -427,17 +441,23 @@ module scheduler #(
   length_t closed_same;
   length_t closed_after;
   length_t closed_next;
+  length_t closed_restart;
   length_t length_same_read;
   length_t length_after_read;
   length_t length_next_read;
+  length_t length_restart;
+  length_t length_restart_read;
 
   assign closed_same  = find_closed(cur_dest, cur_context.committed, bypass_valid, bypass_dest, bypass_frame, bypass_length);
   assign closed_after = find_closed(cur_dest, cur_context.committed + 3'd1, bypass_valid, bypass_dest, bypass_frame, bypass_length);
   assign closed_next  = find_closed(next_dest, next_context.committed, bypass_valid, bypass_dest, bypass_frame, bypass_length);
+  assign closed_restart = find_closed(restart_entry.dest, context_read.committed, bypass_valid, bypass_dest, bypass_frame,
+                                      bypass_length);
 
   assign length_same  = closed_same.found ? closed_same : length_same_read;
   assign length_after = closed_after.found ? closed_after : length_after_read;
   assign length_next  = closed_next.found ? closed_next : length_next_read;
+  assign length_restart = closed_restart.found ? closed_restart : length_restart_read;
 
   function automatic length_t parked_length(context_t entry);
     length_t result;
@@ -450,9 +470,12 @@ module scheduler #(
 
   length_t length_same_found;
   length_t length_next_found;
+  length_t length_restart_found;
+  logic [SLOT_W-1:0] restart_slot;
 
   assign length_same_read  = cur_context.parked ? parked_length(cur_context) : length_same_found;
   assign length_next_read  = next_context.parked ? parked_length(next_context) : length_next_found;
+  assign length_restart_read = context_read.parked ? parked_length(context_read) : length_restart_found;
 
   assign length_same_found = find_length(cur_dest, cur_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
@@ -463,6 +486,13 @@ module scheduler #(
   assign length_next_found = find_length(next_dest, next_slot, request_valid[LENGTH_LATENCY], request_dest[LENGTH_LATENCY],
                                     request_slot[LENGTH_LATENCY], return_lanes, return_tail, lr_data[14], lookahead_valid, lookahead_dest,
                                     lookahead_slot, lookahead_lanes, lookahead_tail, lookahead_aborted);
+  // Allocation 0 loaded straight into the current stage takes its length
+  // from the context read, so the frame-start descriptor can carry data.
+  assign restart_slot         = first_slot(context_read.committed, context_read.slot);
+  assign length_restart_found = find_length(restart_entry.dest, restart_slot, request_valid[LENGTH_LATENCY],
+                                    request_dest[LENGTH_LATENCY], request_slot[LENGTH_LATENCY], return_lanes, return_tail,
+                                    lr_data[14], lookahead_valid, lookahead_dest, lookahead_slot, lookahead_lanes,
+                                    lookahead_tail, lookahead_aborted);
 
   always_comb begin
     for (int i = 0; i < LOOKAHEAD; i++) begin
@@ -533,6 +563,8 @@ module scheduler #(
   logic [6:0] left_minus2;
   logic [6:0] left_minus4;
   logic       alloc_limited;
+  logic       pad_ready;
+  logic       pad_close;
   logic       hold_one;
   logic       hold_open;
   logic [6:0] frag_lanes;
@@ -552,11 +584,14 @@ module scheduler #(
   // A fragment of an open frame holds back one lane rather than leave exactly
   // 3 words, because the frame may end with one lane, and one lane against
   // 3 words leaves an idle word. A rest of 4 words against 2 lanes or more
-  // is always filled.
+  // is always filled. Neither lane is held back while idle words follow the
+  // fragment to the allocation's end (pad_close), because the words it would
+  // keep for that lane go idle in any case.
   always_comb begin
+    pad_close      = pad_ready & (left < 7'(PAD_END));
     alloc_limited  = avail >= left_minus1;
-    hold_one       = ~alloc_limited & (avail == left_minus2) & (avail >= 7'd2);
-    hold_open      = ~alloc_limited & ~known & (left > 7'd4) & (avail == left_minus4) & (avail >= 7'd2);
+    hold_one       = ~alloc_limited & (avail == left_minus2) & (avail >= 7'd2) & ~pad_close;
+    hold_open      = ~alloc_limited & ~known & (left > 7'd4) & (avail == left_minus4) & (avail >= 7'd2) & ~pad_close;
     frag_lanes     = avail;
     frag_last      = known;
     frag_alloc_end = 1'b0;
@@ -586,11 +621,19 @@ module scheduler #(
   // and 2 behind a one-lane fragment, an 11-word allocation would take three
   // descriptors, fewer than 4 words each, and the output would run dry.
   logic [3:0] fill_cap;
+  logic       starting;
+  logic       length_arriving;
 
   assign fill_cap = blocked ? 4'(FILL_PENDING) : 4'(FILL_MAX);
 
+  // A frame-start piece whose length arrives in the next cycle is the
+  // frame-start word alone, so the data follows it at once.
   always_comb begin
-    if (left > 7'(fill_cap) + 7'd1) begin
+    if (pad_close) begin
+      fill_words = left[3:0];
+    end else if (starting && blocked && length_arriving) begin
+      fill_words = 4'd1;
+    end else if (left > 7'(fill_cap) + 7'd1) begin
       fill_words = fill_cap;
     end else if (left == 7'(fill_cap) + 7'd1) begin
       fill_words = blocked ? fill_cap - 4'd1 : left[3:0];
@@ -607,18 +650,21 @@ module scheduler #(
   logic [5:0]  hold_cover_next;
   logic [7:0]  hold_base;
   logic [7:0]  hold_margin;
+  logic [7:0]  short_base;
+  logic [7:0]  short_margin;
   logic [3:0]  desc_queued;
   logic        desc_backlog;
   logic        room;
   logic        tag_mismatch;
   logic        closing;
-  logic        starting;
   logic        walking;
   logic        serve;
   logic        use_frag;
   logic        wait_fill;
-  logic        length_arriving;
   logic        wait_length;
+  logic        frame_follows;
+  logic        pad;
+  logic [6:0]  pad_total;
   logic        issue;
   logic        issue_frag;
   logic [6:0]  issue_words;
@@ -662,17 +708,41 @@ module scheduler #(
   // remaining hold counts with the words in flight. The taken count plus
   // LENGTH_WAIT less the hold is registered a cycle ahead, so the issue path
   // sees one subtraction and its sign. The words in flight stay below 66 and
-  // the hold below 32, so the difference never wraps.
+  // the hold below 32, so the difference never wraps. short_base does the
+  // same for SHORT_MARK.
   assign hold_cover_next = frame_sync_q ? 6'(HOLD_COVER - 4) : ((hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0);
   assign hold_margin     = issued_words - hold_base;
+  assign short_margin    = issued_words - short_base;
   assign length_arriving = request_valid[0] & (request_dest[0] == cur_dest) & (request_slot[0] == cur_slot);
-  assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1)
-                         & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7]);
+  // Once the hold is over and the output is short (pad_ready), a wait needs
+  // LENGTH_WAIT words in flight even when the length arrives next cycle,
+  // because nothing else refills the output queue inside the frame. With
+  // fewer than PAD_END words left the short state never waits, and fill
+  // covers the rest.
+  assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1) & ~pad_close
+                         & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7])
+                         & (~pad_ready | (hold_cover != 6'd0) | (in_flight >= 8'(LENGTH_WAIT)));
+
+  // Short-state padding
+  // While the words in flight and the rest of the hold cover fewer than
+  // SHORT_MARK core cycles, idle words follow a fragment in its own
+  // descriptor: up to the allocation's end when fewer than PAD_END words are
+  // left, or up to PAD_FRAME words for a shorter fragment that ends its
+  // frame. Every descriptor then brings the 4 words that the pins take in a
+  // clk_div4 cycle, or ends an allocation. A frame end is not padded when the
+  // next frame's known length gives the next fragment 7 words or more, which
+  // make up for the short one, so that a long allocation keeps its data. The frame-start cycle is left out, because it
+  // does not count the hold yet.
+  assign pad_ready    = short_margin[7] & ~start_now;
+  assign frame_follows = cur_context.known ? (cur_length_valid & (cur_length_lanes >= 7'(PAD_END - 2)))
+                                            : (length_after.found & (length_after.lanes >= 7'(PAD_END - 2)));
+  assign pad          = ~alloc_limited & (pad_close | (pad_ready & known & (known_lanes < 7'(PAD_FRAME - 1)) & ~frame_follows));
+  assign pad_total    = pad_close ? left : 7'(PAD_FRAME);
   assign issue        = room & (closing | (serve & ~wait_fill & ~wait_length));
   assign issue_frag   = issue & serve & use_frag;
-  assign issue_words  = issue_frag ? frag_words : (closing ? 7'd1 : 7'(fill_words));
+  assign issue_words  = issue_frag ? (pad ? pad_total : frag_words) : (closing ? 7'd1 : 7'(fill_words));
   assign left_after   = cur_left - 18'(issue_words);
-  assign alloc_done   = issue & serve & (issue_frag ? frag_alloc_end : (7'(fill_words) == left));
+  assign alloc_done   = issue & serve & (issue_frag ? (frag_alloc_end | pad_close) : (7'(fill_words) == left));
   assign open_after   = closing | (alloc_done & cur_final);
 
   // --------------------------------------------------------------------------
@@ -744,14 +814,15 @@ module scheduler #(
   logic read_issue;
 
   assign need_preload    = ~preload_issued & (frame_open | (cur_valid & cur_final & ~cur_waiting));
-  assign restart         = need_preload | tag_mismatch | (issue & closing);
+  assign restart_planned = need_preload | tag_mismatch;
+  assign restart         = restart_planned | (issue & closing);
   assign drop_current    = (issue & closing) | (tag_mismatch & cur_waiting);
   assign release_current = ~cur_valid | alloc_done | drop_current;
   // Only a restart that does not depend on the issue decision loads entry 0
   // straight into the current stage, because its destination selects the
   // context read. A restart by the closing piece of a cut walk passes the
   // entry queue.
-  assign restart_direct  = (need_preload | tag_mismatch) & (~cur_valid | (tag_mismatch & cur_waiting));
+  assign restart_direct  = restart_planned & (~cur_valid | (tag_mismatch & cur_waiting));
   assign load_current    = release_current & next_valid & ~restart & (~expect_first | next_first);
   assign load_next       = (~next_valid | load_current) & (queue_count != 3'd0) & ~restart;
   assign queue_head      = queue_entry[0];
@@ -767,6 +838,7 @@ module scheduler #(
       frame_sync_q        <= 1'b0;
       hold_cover          <= 6'd0;
       hold_base           <= 8'(LENGTH_WAIT);
+      short_base          <= 8'(SHORT_MARK);
       start_pending       <= 1'b0;
       first_frame         <= 1'b1;
       frame_in_superframe <= 9'd0;
@@ -781,6 +853,7 @@ module scheduler #(
       swap_done_q  <= frame_sync_q & swap_next;
       hold_cover <= hold_cover_next;
       hold_base  <= taken_words + 8'(LENGTH_WAIT) - 8'(hold_cover_next);
+      short_base <= taken_words + 8'(SHORT_MARK) - 8'(hold_cover_next);
       if (frame_sync_q) begin
         first_frame         <= 1'b0;
         frame_in_superframe <= boundary_next ? 9'd0 : (frame_in_superframe + 9'd1);
@@ -816,9 +889,12 @@ module scheduler #(
   // --------------------------------------------------------------------------
   entry_t return_entry;
   logic [22:0] restart_word;
+  logic [22:0] second_word;
 
   assign restart_word = (plan_page == active_page_q) ? {entry0_active[31], entry0_active[21:0]}
                                                      : {entry0_shadow[31], entry0_shadow[21:0]};
+  assign second_word  = (plan_page == active_page_q) ? {entry1_active[31], entry1_active[21:0]}
+                                                     : {entry1_shadow[31], entry1_shadow[21:0]};
   assign return_entry        = map_entry(rd_data[31], rd_data[21:16], rd_data[15:0], return_index, 1'b0);
 
   always_comb begin
@@ -832,6 +908,14 @@ module scheduler #(
       restart_entry.size      = 16'd1;
     end
   end
+
+  // Entry 1 joins the entry queue at the restart, behind entry 0 unless
+  // entry 0 loads straight into the current stage, and the reads go on from
+  // entry 2.
+  assign restart_second  = map_entry(second_word[22], second_word[21:16], second_word[15:0], 8'd1, 1'b0);
+  assign restart_more    = ~restart_entry.final_map;
+  assign restart_through = restart_more & ~restart_second.final_map;
+  assign restart_count   = {2'd0, ~restart_direct} + {2'd0, restart_more};
 
   // Allocation 0 as the next stage would hold it, for a restart that loads
   // it straight into the current stage
@@ -862,10 +946,10 @@ module scheduler #(
         fetch_page       <= plan_page;
         fetch_map_valid  <= plan_valid;
         fetch_limit      <= frame_limit;
-        fetch_index      <= restart_entry.final_map ? 8'd1 : 8'd2;
-        fetch_reading    <= ~restart_entry.final_map;
-        fetch_last_seen  <= restart_entry.final_map;
-        rd_valid         <= ~restart_entry.final_map;
+        fetch_index      <= 8'd3;
+        fetch_reading    <= restart_through;
+        fetch_last_seen  <= ~restart_through;
+        rd_valid         <= restart_through;
       end else begin
         rd_valid <= read_issue;
         if (read_issue) begin
@@ -883,11 +967,9 @@ module scheduler #(
     end
   end
 
-  // Entry 1 is read in the restart cycle itself, so that it follows a short
-  // allocation 0 without a gap.
   always_ff @(posedge clk) begin
     if (restart) begin
-      rd_entry <= 8'd1;
+      rd_entry <= 8'd2;
       rd_page  <= plan_page;
     end else if (read_issue) begin
       rd_entry <= fetch_index;
@@ -903,7 +985,7 @@ module scheduler #(
     if (rst) begin
       queue_count <= 3'd0;
     end else if (restart) begin
-      queue_count <= restart_direct ? 3'd0 : 3'd1;
+      queue_count <= restart_count;
     end else begin
       queue_count <= queue_count - 3'(load_next) + 3'(push_return);
     end
@@ -911,7 +993,8 @@ module scheduler #(
 
   always_ff @(posedge clk) begin
     if (restart) begin
-      queue_entry[0] <= restart_entry;
+      queue_entry[0] <= restart_direct ? restart_second : restart_entry;
+      queue_entry[1] <= restart_second;
     end else begin
       for (int i = 0; i < QUEUE_ENTRIES; i++) begin
         if (push_return && 3'(i) == queue_count - 3'(load_next)) begin
@@ -995,8 +1078,14 @@ module scheduler #(
         cur_idle    <= restart_entry.idle;
         cur_final   <= restart_final;
         cur_left    <= restart_alloc;
+        // Entry 0 is in none of the walk's stages before this edge, so a
+        // held length of its destination may be parked at the same edge.
+        // The park is taken into the loaded copy, because the array read
+        // misses it and the copy's write-back would later erase it.
         if (writeback_valid && cur_dest == restart_entry.dest) begin
           cur_context <= context_next;
+        end else if (park_valid && park_dest == restart_entry.dest) begin
+          cur_context <= {park_data, context_read[CONTEXT_W-PARKED_W-1:0]};
         end else begin
           cur_context <= context_read;
         end
@@ -1037,16 +1126,20 @@ module scheduler #(
   // Current frame length register
   // --------------------------------------------------------------------------
   logic    keep_same;
+  logic    restart_same;
   length_t length_chosen;
 
-  assign keep_same = writeback_valid & (cur_dest == next_dest);
+  assign keep_same    = writeback_valid & (cur_dest == next_dest);
+  assign restart_same = writeback_valid & (cur_dest == restart_entry.dest);
 
   always_comb begin
     length_chosen.found   = cur_length_valid;
     length_chosen.lanes   = cur_length_lanes;
     length_chosen.tail    = cur_length_tail;
     length_chosen.aborted = cur_length_aborted;
-    if ((load_current && !keep_same) || (!load_current && release_current)) begin
+    if (restart_direct && !restart_same) begin
+      length_chosen = length_restart;
+    end else if (!restart_direct && ((load_current && !keep_same) || (!load_current && release_current))) begin
       length_chosen = load_current ? length_next : '0;
     end else if (commit) begin
       length_chosen = length_after;
@@ -1075,11 +1168,17 @@ module scheduler #(
   // The first frames of the two allocations that wait at the front of the
   // entry queue are looked up early, because short allocations pass the next
   // stage faster than a length read. The views are taken from the entries that
-  // hold the front after this edge. A view is used only while no later stage
-  // holds its destination, so the context read from the array is current.
+  // hold the front after this edge, the entry pushed from the map memory
+  // included, and after a restart the entries from the registers. A view is
+  // used only while no later stage holds its destination, so the context read
+  // from the array is current. A view is not made for a destination whose
+  // length is parked at the same edge, because its read misses the park.
   entry_t             upcoming         [VIEWS];
   context_t           upcoming_context [VIEWS];
+  entry_t             upcoming_stay    [VIEWS];
+  entry_t             upcoming_load    [VIEWS];
   logic [2:0]         upcoming_count;
+  logic               upcoming_push;
   logic               view_valid       [VIEWS];
   logic [5:0]         view_dest        [VIEWS];
   logic [2:0]         view_committed   [VIEWS];
@@ -1089,11 +1188,25 @@ module scheduler #(
   logic [VIEWS-1:0]   view_ok;
   logic [SLOT_W-1:0]  view_slot        [VIEWS];
 
-  assign upcoming_count = queue_count - 3'(load_next);
+  // Both fronts are formed ahead of load_next, which is late in the cycle.
+  assign upcoming_push  = return_valid & (return_generation == fetch_generation) & ~fetch_last_seen;
+  assign upcoming_count = restart_planned ? restart_count : (queue_count - 3'(load_next) + 3'(upcoming_push));
 
   always_comb begin
     for (int v = 0; v < VIEWS; v++) begin
-      upcoming[v]             = queue_entry[load_next ? v + 1 : v];
+      if (restart_planned) begin
+        upcoming_stay[v] = (restart_direct || v == 1) ? restart_second : restart_entry;
+      end else if (upcoming_push && queue_count == 3'(v)) begin
+        upcoming_stay[v] = return_entry;
+      end else begin
+        upcoming_stay[v] = queue_entry[v];
+      end
+      if (upcoming_push && queue_count == 3'(v + 1)) begin
+        upcoming_load[v] = return_entry;
+      end else begin
+        upcoming_load[v] = queue_entry[v + 1];
+      end
+      upcoming[v]             = load_next ? upcoming_load[v] : upcoming_stay[v];
       upcoming_dest[6*v +: 6] = upcoming[v].dest;
       upcoming_context[v]     = upcoming_view[CONTEXT_W*v +: CONTEXT_W];
     end
@@ -1104,8 +1217,9 @@ module scheduler #(
       if (rst) begin
         view_valid[v] <= 1'b0;
       end else begin
-        view_valid[v] <= (upcoming_count > 3'(v)) & ~upcoming[v].idle & ~restart
-                       & ~(cur_valid & (cur_dest == upcoming[v].dest));
+        view_valid[v] <= (upcoming_count > 3'(v)) & ~upcoming[v].idle & (restart_planned | ~restart)
+                       & ~(cur_valid & (cur_dest == upcoming[v].dest))
+                       & ~(park_valid & (park_dest == upcoming[v].dest));
       end
     end
   end
@@ -1127,6 +1241,21 @@ module scheduler #(
     end
   end
 
+  // The queue head is the entry of view 0, so in its first cycle in the next
+  // stage, while next_closed still follows the old destination, its reads
+  // take the view's closed count. An older count is never too high.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      next_viewed <= 1'b0;
+    end else begin
+      next_viewed <= load_next & view_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    next_closed_view <= view_closed[0];
+  end
+
   // --------------------------------------------------------------------------
   // Length reads
   // --------------------------------------------------------------------------
@@ -1144,8 +1273,19 @@ module scheduler #(
   logic              length_release;
   logic [2:0]        length_frame;
   logic [2:0]        next_ahead;
+  logic [2:0]        restart_closed;
+  logic              restart_read;
 
-  assign next_ahead = next_closed - next_context.committed;
+  assign next_ahead = (next_settled ? next_closed : next_closed_view) - next_context.committed;
+
+  // Allocation 0 loaded straight into the current stage reads its first
+  // frame's length in the restart cycle, ahead of the stages being cleared,
+  // so that the length is there for the first descriptor after the
+  // frame-start word.
+  assign restart_closed = view_next_closed;
+  assign restart_read   = restart_direct & ~restart_entry.idle & (restart_closed != context_read.committed)
+                        & ~closed_restart.found & ~context_read.parked & ~length_restart_found.found
+                        & ~(request_valid[0] & (request_dest[0] == restart_entry.dest) & (request_slot[0] == restart_slot));
 
   logic [2:0] view_ahead [VIEWS];
 
@@ -1170,7 +1310,7 @@ module scheduler #(
     end
   end
 
-  assign cur_reach = cur_length_valid & ~second_unreached;
+  assign cur_reach = cur_length_valid ? ~second_unreached : length_arriving;
 
   // Candidates in the walk's order of need: the current destination's first
   // uncommitted frame, its second and third when the allocation reaches
@@ -1197,11 +1337,11 @@ module scheduler #(
     candidate_slot[2]  = cur_slot_third;
     // A close caught for the next allocation is kept only if that allocation
     // loads in the same cycle, so only then is its length read skipped.
-    candidate_valid[3] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0)
+    candidate_valid[3] = next_valid & (next_settled | next_viewed) & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead != 3'd0)
                        & ~(closed_next.found & load_current) & ~next_context.parked;
     candidate_dest[3]  = next_dest;
     candidate_slot[3]  = next_slot;
-    candidate_valid[4] = next_valid & next_settled & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead > 3'd1);
+    candidate_valid[4] = next_valid & (next_settled | next_viewed) & ~(cur_valid & (cur_dest == next_dest)) & (next_ahead > 3'd1);
     candidate_dest[4]  = next_dest;
     candidate_slot[4]  = next_slot_after;
     for (int v = 0; v < VIEWS; v++) begin
@@ -1260,6 +1400,13 @@ module scheduler #(
         length_release = candidate_release[c];
         length_frame   = candidate_frame[c];
       end
+    end
+    if (restart_read) begin
+      length_issue   = 1'b1;
+      length_dest    = restart_entry.dest;
+      length_slot    = restart_slot;
+      length_release = 1'b1;
+      length_frame   = context_read.committed;
     end
   end
 
@@ -1545,7 +1692,7 @@ module scheduler #(
       desc_last          <= issue_frag & frag_last;
       desc_aborted       <= issue_frag & frag_last & known_aborted;
       desc_finish_last   <= issue_frag & finish_last;
-      desc_fill_words    <= issue_frag ? 4'd0 : 4'(issue_words);
+      desc_fill_words    <= issue_frag ? (pad ? 4'(pad_total - frag_words) : 4'd0) : 4'(issue_words);
       desc_frame_start   <= starting;
       desc_open_after    <= open_after;
     end
@@ -1560,6 +1707,8 @@ module scheduler #(
         else $error("scheduler: map entry queue overflow");
       assert (!(issue && serve && 18'(issue_words) > cur_left))
         else $error("scheduler: descriptor exceeds its allocation");
+      assert (!(load_next && view_valid[0] && view_dest[0] != queue_head.dest))
+        else $error("scheduler: view 0 is not the queue head");
       // One held entry is parked a cycle and at most two are held, so an
       // entry may be outside the walk's stages for two cycles, never three.
       assert ((park_ready & $past(park_ready) & $past(park_ready, 2)) == '0)
