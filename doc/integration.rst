@@ -2202,7 +2202,8 @@ connections and routing channels planned for release 2.2 hold.
 
 APB after resets. After an rst_n release, accesses are performed from the
 eighth rising pclk edge after edge 5 on, 70 to 80 ns after it at 100 MHz,
-or from the tenth after an rst_n pulse shorter than 30 ns, where release
+or from the tenth after an rst_n pulse shorter than 30 ns or one during
+which clk_core was stopped, where release
 2.2 performed them from the third (ds_mapper Interface, section 8).
 Software that starts right after rst_n must allow for the longer refusal.
 An access right after presetn also takes the wait states of the rejoin

@@ -1063,11 +1063,14 @@ start.
 The APB side accepts accesses again once the reset notice of section 7 has
 made its round trip. An access whose first cycle with PENABLE high ends at
 one of the first five rising pclk edges after edge 5, or earlier, is refused
-with PSLVERR. When rst_n has been low for at least 30 ns, accesses are
-performed normally from the eighth rising pclk edge after edge 5 on, 70 to
-80 ns after it at 100 MHz. After a shorter rst_n pulse the notice is still
-on its way at the release, and accesses are performed from the tenth edge
-on, 90 to 100 ns after edge 5. At the edges in between, the outcome
+with PSLVERR. When rst_n has been low for at least 30 ns with clk_core
+running, accesses are performed normally from the eighth rising pclk edge
+after edge 5 on, 70 to 80 ns after it at 100 MHz. After a shorter rst_n
+pulse, or one during which clk_core was stopped, the notice is still on its
+way at the release, and accesses are performed from the tenth edge on, 90 to
+100 ns after edge 5. The clk_div4 domain takes the notice only at its clock
+edges, so with clk_core stopped the exchange starts when clk_core runs
+again. At the edges in between, the outcome
 depends on the phase of pclk against clk_core and, after a short pulse, on
 its width. These edges are exact in the RTL. In silicon each synchronizer
 of the exchange can resolve one cycle later, which can move the first
@@ -1135,13 +1138,15 @@ PREADY is high.
        pending.
      - apb, SUPERFRAME from 1 to 4 and then 2 inside one superframe
    * - an APB access during rst_n
-     - PSLVERR, no effect. The APB side sees the handshake closed from the
-       third or fourth rising pclk edge after rst_n falls. An access whose
+     - PSLVERR, no effect. While clk_core runs, the APB side sees the
+       handshake closed from the third or fourth rising pclk edge after
+       rst_n falls. With clk_core stopped it sees the closure only once
+       clk_core runs again, and an access waits until then. An access whose
        request is not yet raised by then ends after one wait state, and one
        whose request is up is answered with PSLVERR at that edge, unless the
-       clk_div4 side performed it before the reset. No access
-       takes more than five wait states, except a MAP read that waits while
-       the scheduler reads the shadow page.
+       clk_div4 side performed it before the reset. While clk_core runs,
+       no access takes more than five wait states, except a MAP read that
+       waits while the scheduler reads the shadow page.
      - reset_apb and apb, 8 rounds of back-to-back accesses in reset_apb,
        and rst_pulse, pulses of 2 to 8 core cycles from the setup phase of
        a write to 2.5 pclk cycles after it in 0.5 ns steps, with at most

@@ -1371,9 +1371,7 @@ below hold. They are argued from the rules and checked by the runs of section
 
 The frame-start runs of section 11 pass at every seed tried at both
 destination counts, with the output stage's assertion on and the
-frame-start word at 40 core cycles at every phase. The form of short_aborted
-in which every frame is short still fails, though not on an empty output
-queue.
+frame-start word at 40 core cycles at every phase.
 
 
 9 Sizes
