@@ -85,6 +85,7 @@ module scheduler #(
   localparam int SHORT_MARK       = 29;
   localparam int PAD_END          = 8;
   localparam int PAD_FRAME        = 4;
+  localparam int COVER_FLOOR      = 22;
 
   // Counts are kept only as wide as their comparisons need: a frame's lanes
   // still to send always fit the ring, so lanes are counted modulo 128; word
@@ -564,7 +565,9 @@ module scheduler #(
   logic [6:0] left_minus4;
   logic       alloc_limited;
   logic       pad_ready;
+  logic       short_close;
   logic       pad_close;
+  logic       fill_close;
   logic       hold_one;
   logic       hold_open;
   logic [6:0] frag_lanes;
@@ -586,9 +589,13 @@ module scheduler #(
   // 3 words leaves an idle word. A rest of 4 words against 2 lanes or more
   // is always filled. Neither lane is held back while idle words follow the
   // fragment to the allocation's end (pad_close), because the words it would
-  // keep for that lane go idle in any case.
+  // keep for that lane go idle in any case. A fill piece with a length
+  // awaited covers the rest of a short allocation (fill_close) whenever the
+  // short state does not wait for the length.
   always_comb begin
-    pad_close      = pad_ready & (left < 7'(PAD_END));
+    short_close    = pad_ready & (left < 7'(PAD_END));
+    pad_close      = short_close & end_margin[7];
+    fill_close     = short_close & (end_margin[7] | blocked);
     alloc_limited  = avail >= left_minus1;
     hold_one       = ~alloc_limited & (avail == left_minus2) & (avail >= 7'd2) & ~pad_close;
     hold_open      = ~alloc_limited & ~known & (left > 7'd4) & (avail == left_minus4) & (avail >= 7'd2) & ~pad_close;
@@ -629,7 +636,7 @@ module scheduler #(
   // A frame-start piece whose length arrives in the next cycle is the
   // frame-start word alone, so the data follows it at once.
   always_comb begin
-    if (pad_close) begin
+    if (fill_close) begin
       fill_words = left[3:0];
     end else if (starting && blocked && length_arriving) begin
       fill_words = 4'd1;
@@ -648,14 +655,24 @@ module scheduler #(
   logic [7:0]  in_flight;
   logic [5:0]  hold_cover;
   logic [5:0]  hold_cover_next;
+  logic [7:0]  old_end;
+  logic [7:0]  old_end_next;
+  logic [7:0]  old_ahead;
+  logic [7:0]  old_left;
+  logic [5:0]  hold_left;
+  logic [5:0]  hold_left_next;
   logic [7:0]  hold_base;
   logic [7:0]  hold_margin;
   logic [7:0]  short_base;
   logic [7:0]  short_margin;
+  logic [7:0]  end_base;
+  logic [7:0]  end_margin;
   logic [3:0]  desc_queued;
   logic        desc_backlog;
   logic        room;
   logic        tag_mismatch;
+  logic        cut_now;
+  logic        close_due;
   logic        closing;
   logic        walking;
   logic        serve;
@@ -680,8 +697,12 @@ module scheduler #(
   assign desc_backlog = desc_queued >= 4'(DESC_ENTRIES / 2);
   assign room         = (in_flight < 8'(IN_FLIGHT_LIMIT)) & (desc_queued < 4'(DESC_ENTRIES));
   assign tag_mismatch = preload_issued & ((fetch_page != plan_page) | (fetch_map_valid != plan_valid) | (fetch_limit != frame_limit));
-  assign closing      = start_now & ~frame_open;
-  assign starting     = start_now & frame_open & cur_valid & cur_waiting & preload_issued & ~tag_mismatch;
+  // A frame start that finds the walk in progress cuts it. The walk restarts
+  // at once, and the closing piece that ends the old frame is owed until
+  // there is room for it.
+  assign cut_now      = start_now & ~frame_open;
+  assign closing      = cut_now | close_due;
+  assign starting     = start_now & frame_open & ~close_due & cur_valid & cur_waiting & preload_issued & ~tag_mismatch;
   assign walking      = cur_valid & ~cur_waiting;
   assign serve        = ~closing & (starting | walking);
   assign use_frag     = ~cur_idle & frag_ok & (~frag_short | hold_one | hold_open | (in_flight >= 8'(IN_FLIGHT_LOW)));
@@ -711,8 +732,19 @@ module scheduler #(
   // the hold below 32, so the difference never wraps. short_base does the
   // same for SHORT_MARK.
   assign hold_cover_next = frame_sync_q ? 6'(HOLD_COVER - 4) : ((hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0);
+
+  // Words of the old frame still in flight at a frame start leave during
+  // the hold, so only the part of the hold that outlasts them covers the new
+  // frame. old_end is the issued count at the end of the old frame, the
+  // closing piece of a cut walk included. The count is read only while the
+  // hold lasts, when it lies within 66 words of the taken count.
+  assign old_end_next    = start_now ? (issued_words + 8'(closing & room)) : old_end;
+  assign old_ahead       = old_end_next - taken_words;
+  assign old_left        = old_ahead[7] ? 8'd0 : old_ahead;
+  assign hold_left_next  = (old_left >= 8'(hold_cover_next)) ? 6'd0 : (hold_cover_next - 6'(old_left));
   assign hold_margin     = issued_words - hold_base;
   assign short_margin    = issued_words - short_base;
+  assign end_margin      = issued_words + 8'(left[2:0]) - end_base;
   assign length_arriving = request_valid[0] & (request_dest[0] == cur_dest) & (request_slot[0] == cur_slot);
   // Once the hold is over and the output is short (pad_ready), a wait needs
   // LENGTH_WAIT words in flight even when the length arrives next cycle,
@@ -721,22 +753,24 @@ module scheduler #(
   // covers the rest.
   assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1) & ~pad_close
                          & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7])
-                         & (~pad_ready | (hold_cover != 6'd0) | (in_flight >= 8'(LENGTH_WAIT)));
+                         & (~pad_ready | (hold_left != 6'd0) | (in_flight >= 8'(LENGTH_WAIT)));
 
   // Short-state padding
   // While the words in flight and the rest of the hold cover fewer than
   // SHORT_MARK core cycles, idle words follow a fragment in its own
-  // descriptor: up to the allocation's end when fewer than PAD_END words are
-  // left, or up to PAD_FRAME words for a shorter fragment that ends its
-  // frame. Every descriptor then brings the 4 words that the pins take in a
-  // clk_div4 cycle, or ends an allocation. A frame end is not padded when the
+  // descriptor: up to PAD_FRAME words for a shorter fragment that ends its
+  // frame, and up to the allocation's end when fewer than PAD_END words are
+  // left. The allocation's end is padded only while the cover and the words
+  // left stay below COVER_FLOOR + PAD_END: otherwise the rest can take two
+  // descriptors and still leave COVER_FLOOR core cycles of cover, so its
+  // data is sent as without padding. A frame end is not padded when the
   // next frame's known length gives the next fragment 7 words or more, which
-  // make up for the short one, so that a long allocation keeps its data. The frame-start cycle is left out, because it
+  // make up for the short one. The frame-start cycle is left out, because it
   // does not count the hold yet.
   assign pad_ready    = short_margin[7] & ~start_now;
   assign frame_follows = cur_context.known ? (cur_length_valid & (cur_length_lanes >= 7'(PAD_END - 2)))
                                             : (length_after.found & (length_after.lanes >= 7'(PAD_END - 2)));
-  assign pad          = ~alloc_limited & (pad_close | (pad_ready & known & (known_lanes < 7'(PAD_FRAME - 1)) & ~frame_follows));
+  assign pad          = ~alloc_limited & (pad_close | (pad_ready & ~short_close & known & (known_lanes < 7'(PAD_FRAME - 1)) & ~frame_follows));
   assign pad_total    = pad_close ? left : 7'(PAD_FRAME);
   assign issue        = room & (closing | (serve & ~wait_fill & ~wait_length));
   assign issue_frag   = issue & serve & use_frag;
@@ -815,14 +849,13 @@ module scheduler #(
 
   assign need_preload    = ~preload_issued & (frame_open | (cur_valid & cur_final & ~cur_waiting));
   assign restart_planned = need_preload | tag_mismatch;
-  assign restart         = restart_planned | (issue & closing);
-  assign drop_current    = (issue & closing) | (tag_mismatch & cur_waiting);
+  assign restart         = restart_planned | cut_now;
+  assign drop_current    = cut_now | (tag_mismatch & cur_waiting);
   assign release_current = ~cur_valid | alloc_done | drop_current;
-  // Only a restart that does not depend on the issue decision loads entry 0
-  // straight into the current stage, because its destination selects the
-  // context read. A restart by the closing piece of a cut walk passes the
-  // entry queue.
-  assign restart_direct  = restart_planned & (~cur_valid | (tag_mismatch & cur_waiting));
+  // Entry 0 loads straight into the current stage when that stage is free,
+  // waits with the old plan's entry 0, or is cut from its walk. Each case is
+  // known from registers, because the destination selects the context read.
+  assign restart_direct  = (restart_planned & (~cur_valid | (tag_mismatch & cur_waiting))) | cut_now;
   assign load_current    = release_current & next_valid & ~restart & (~expect_first | next_first);
   assign load_next       = (~next_valid | load_current) & (queue_count != 3'd0) & ~restart;
   assign queue_head      = queue_entry[0];
@@ -837,8 +870,12 @@ module scheduler #(
     if (rst) begin
       frame_sync_q        <= 1'b0;
       hold_cover          <= 6'd0;
+      hold_left           <= 6'd0;
+      old_end             <= 8'd0;
+      close_due           <= 1'b0;
       hold_base           <= 8'(LENGTH_WAIT);
       short_base          <= 8'(SHORT_MARK);
+      end_base            <= 8'(COVER_FLOOR + PAD_END);
       start_pending       <= 1'b0;
       first_frame         <= 1'b1;
       frame_in_superframe <= 9'd0;
@@ -852,8 +889,12 @@ module scheduler #(
       frame_sync_q <= frame_sync_div4;
       swap_done_q  <= frame_sync_q & swap_next;
       hold_cover <= hold_cover_next;
-      hold_base  <= taken_words + 8'(LENGTH_WAIT) - 8'(hold_cover_next);
-      short_base <= taken_words + 8'(SHORT_MARK) - 8'(hold_cover_next);
+      hold_left  <= hold_left_next;
+      old_end    <= old_end_next;
+      close_due  <= closing & ~issue;
+      hold_base  <= taken_words + 8'(LENGTH_WAIT) - 8'(hold_left_next);
+      short_base <= taken_words + 8'(SHORT_MARK) - 8'(hold_left_next);
+      end_base   <= taken_words + 8'(COVER_FLOOR + PAD_END) - 8'(hold_left_next);
       if (frame_sync_q) begin
         first_frame         <= 1'b0;
         frame_in_superframe <= boundary_next ? 9'd0 : (frame_in_superframe + 9'd1);
@@ -863,19 +904,17 @@ module scheduler #(
         end
       end
       start_pending <= start_now & ~(issue & starting);
-      if (issue) begin
-        if (open_after) begin
-          frame_open <= 1'b1;
-        end else if (starting) begin
-          frame_open <= 1'b0;
-        end
+      if (cut_now || (issue && open_after)) begin
+        frame_open <= 1'b1;
+      end else if (issue && starting) begin
+        frame_open <= 1'b0;
       end
       if (restart) begin
         preload_issued <= 1'b1;
       end else if (issue && starting) begin
         preload_issued <= 1'b0;
       end
-      overrun_set <= (load_current & next_overrun) | (restart_direct & restart_overrun) | (issue & closing)
+      overrun_set <= (load_current & next_overrun) | (restart_direct & restart_overrun) | cut_now
                    | (frame_sync_q & start_pending);
     end
   end
