@@ -1488,8 +1488,8 @@ test-fill-long:
 # the apb run must fail in both simulators on the write of ones. Each copy is
 # made again on every run.
 ID_BAD_DIR     := $(BUILD_DIR)/bench_id
-ID_LOAD_ERROR  := ID read under load: 5d4d4030 (pslverr 0), expected 5d4d403f
-ID_RESET_ERROR := ID read after the first rst_n: 5d4d4030 (pslverr 0), expected 5d4d403f
+ID_LOAD_ERROR  := ID read under load: 5d4d4040 (pslverr 0), expected 5d4d404f
+ID_RESET_ERROR := ID read after the first rst_n: 5d4d4040 (pslverr 0), expected 5d4d404f
 ID_WRITE_ERROR := APB write 018: pslverr 0, expected 1
 
 # $(call id_caught,LOG_PATTERN,ERROR): exit 1 unless both simulators' logs hold the error

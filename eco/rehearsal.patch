@@ -28,7 +28,7 @@ diff -ruN a/rtl/apb_regs.sv b/rtl/apb_regs.sv
 @@ -67,7 +68,7 @@
    // Identification
    localparam logic [15:0] BLOCK_CODE        = 16'h5D4D;
-   localparam logic [3:0]  BASE_REVISION     = 4'd3;
+   localparam logic [3:0]  BASE_REVISION     = 4'd4;
 -  localparam logic [3:0]  METAL_REVISION    = 4'h0;
 +  localparam logic [3:0]  METAL_REVISION    = 4'hF;
  
@@ -159,7 +159,7 @@ diff -ruN a/tb/ds_mapper_model.sv b/tb/ds_mapper_model.sv
 @@ -62,7 +62,7 @@
    // A metal-only change edits METAL_REVISION alone, to the value its ties give.
    localparam logic [15:0] BLOCK_CODE     = 16'h5D4D;
-   localparam logic [3:0]  BASE_REVISION  = 4'd3;
+   localparam logic [3:0]  BASE_REVISION  = 4'd4;
 -  localparam logic [3:0]  METAL_REVISION = 4'h0;
 +  localparam logic [3:0]  METAL_REVISION = 4'hF;
    localparam logic [31:0] ID_VALUE       = {BLOCK_CODE, 8'(NUM_DEST), BASE_REVISION, METAL_REVISION};

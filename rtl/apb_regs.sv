@@ -66,7 +66,7 @@ module apb_regs #(
 
   // Identification
   localparam logic [15:0] BLOCK_CODE        = 16'h5D4D;
-  localparam logic [3:0]  BASE_REVISION     = 4'd3;
+  localparam logic [3:0]  BASE_REVISION     = 4'd4;
   localparam logic [3:0]  METAL_REVISION    = 4'h0;
 
   // --------------------------------------------------------------------------
