@@ -109,7 +109,10 @@ read_sdc -read_dir /opt/signoff $sdc_file
 if {$clock_gating} {
     set_clock_gating -cells $clock_gate_cell -except $ungated_registers
 }
-synthesize -stages [file join $out_dir stages]
+# High effort keeps the better of two builds, which keeps the netlist inside
+# the outline's utilization band. Unknown values are kept at every step, as
+# at the default effort, for the equivalence proofs.
+synthesize -effort high -unknowns keep -stages [file join $out_dir stages]
 if {$views} {
     write_hints [file join $out_dir stages]
 }
