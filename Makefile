@@ -1428,6 +1428,40 @@ test-bench-slot-twice:
 	      tail -3 $(SLOT_TWICE_DIR)/runs.log; exit 1; }
 	@echo "PASS test-bench-slot-twice: both simulators failed the swap_one_entry run on release 2.3's RTL with a frame slot returned twice"
 
+# Release 2.4 lets the output queue run empty in allocation 0 of the frame
+# after a walk that fec_frame_sync cuts, and the cut_walks run must fail on it
+# at bench seed CUT_WALK_SEED in both simulators. That RTL is taken from the
+# repository's history, so the check fails in a checkout without commit
+# 1f037c4.
+CUT_WALK_RELEASE := 1f037c4
+CUT_WALK_SEED    := 7
+CUT_WALK_DIR     := $(BUILD_DIR)/cut_walk
+CUT_WALK_ERROR   := output_stage: output queue empty inside an allocation
+
+.PHONY: test-bench-cut-walk
+
+test-bench-cut-walk:
+	@rm -rf $(CUT_WALK_DIR)
+	@mkdir -p $(CUT_WALK_DIR)
+	@git archive -o $(CUT_WALK_DIR)/rtl.tar $(CUT_WALK_RELEASE) rtl && tar -xf $(CUT_WALK_DIR)/rtl.tar -C $(CUT_WALK_DIR) || \
+	    { echo "FAIL test-bench-cut-walk: no RTL of release 2.4 at commit $(CUT_WALK_RELEASE)"; exit 1; }
+	@test -f $(CUT_WALK_DIR)/rtl/files.f || { echo "FAIL test-bench-cut-walk: commit $(CUT_WALK_RELEASE) has no rtl/files.f"; exit 1; }
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(CUT_WALK_DIR)/rtl/#' $(CUT_WALK_DIR)/rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(CUT_WALK_DIR)/bench.f
+	@if scripts/run_bench.sh --design --files $(CUT_WALK_DIR)/bench.f --out $(CUT_WALK_DIR)/runs \
+	        --plusargs '+seed=$(CUT_WALK_SEED)' cut_walks > $(CUT_WALK_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-bench-cut-walk: release 2.4's RTL passed the cut_walks run at seed $(CUT_WALK_SEED)"; exit 1; fi
+	@runs=0; caught=0; \
+	    for log in $(CUT_WALK_DIR)/runs/*_test=cut_walks*.log; do \
+	        [ -f "$$log" ] || continue; \
+	        runs=$$((runs + 1)); \
+	        grep -m 1 -E '^ERROR|%Error' "$$log" | grep -q '$(CUT_WALK_ERROR)' && caught=$$((caught + 1)); \
+	    done; \
+	    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
+	    { echo "FAIL test-bench-cut-walk: $$caught of $$runs runs failed first on the output queue running empty, 2 expected"; \
+	      tail -3 $(CUT_WALK_DIR)/runs.log; exit 1; }
+	@echo "PASS test-bench-cut-walk: both simulators failed the cut_walks run at seed $(CUT_WALK_SEED) on release 2.4's RTL with the output queue empty inside an allocation"
+
 # ----------------------------------------------------------------------------
 # 48-destination build
 # ----------------------------------------------------------------------------

@@ -2217,6 +2217,22 @@ The tests are listed below with the review findings that they cover
      - as swap_short_maps, with allocations of 8 to 13 words and a quarter
        of the frames 16, 24 or 40 bytes long, ending in violation 4
      - R2-2
+   * - cut_walks
+     - FRAME_WORDS 200 to 800 words above a frame of 1,000 to 3,000 core
+       cycles and maps of 8- to 40-word allocations that total more than
+       FRAME_WORDS, so that fec_frame_sync cuts every walk. Four or eight
+       destinations spread over the codes (0, 16, 32 and 48 or 0, 8 ... 56
+       at NUM_DEST 64, 0, 12, 24 and 36 or 0, 6 ... 42 at 48) send frames
+       of 64 to 200 bytes with tvalid low at one unit boundary in five and
+       a gap inside one unit in eight, at a credit-to-beat delay of 0 to 14
+       core cycles drawn for each map, take always high. A new map is
+       swapped in as soon as it is written, every five to seven frames,
+       over 200 frames. Every frame must end with its walk cut and
+       STATUS.overrun must be set again under each map. The frame-start
+       latency and the fill are not held to their bounds (ds_mapper
+       Interface, section 4.4), and the longest latency is printed. Byte
+       exact with word positions checked.
+     - section 10.7
    * - apb
      - register access rules, reset values, all PSLVERR cases, repeated
        writes, MAP accesses swept across the preload and the swap, CTRL.swap
@@ -2288,13 +2304,14 @@ which ran beside the other checks, 29.6 s in all.
      - 3.4 s
    * - ``+test=odd_sizes +seed=17``
      - 0.4 s
-   * - ``+test=sync_meet,short_heads,short_aborted,short_aborted_all,swap_short_maps,swap_aborted_maps``
+   * - ``+test=sync_meet,short_heads,short_aborted,short_aborted_all,swap_short_maps,swap_aborted_maps,cut_walks``
      - 10.9 s
    * - ``+test=apb +seed=3``
      - 0.8 s
 
 fill_long runs first in its run, so that its figures come from the same
-start as a run of its own.
+start as a run of its own. cut_walks joined the frame-start run after run
+r74, so its seconds do not include that test.
 
 The workload prints two figures, whose goals are listed below.
 
@@ -2478,6 +2495,11 @@ targets listed below.
      - the swap_one_entry run on release 2.3's RTL, taken from commit
        bbb6bd5, in both simulators
      - both runs fail on a frame slot of destination 46 returned twice
+   * - test-bench-cut-walk
+     - the cut_walks run at bench seed 7 on release 2.4's RTL, taken from
+       commit 1f037c4, in both simulators
+     - the first error of both runs is the output stage's assertion of an
+       empty output queue inside an allocation
    * - padding-rule
      - the model alone on twelve written word streams, six that it accepts
        and six that it does not, every destination with data waiting. Two
@@ -2785,11 +2807,11 @@ checks are listed below in the order in which make signoff runs them.
      - the control of the removed-destination case (section 11)
      - the run passes
    * - test-bench-parking, test-bench-restart, test-slot-loop,
-       test-bench-id, test-bench-slot-twice
+       test-bench-id, test-bench-slot-twice, test-bench-cut-walk
      - the single run on copies of rtl/ with mutants 28 and 24, and with a
        slot-loop bound of 0, the ID checks on a model and a copy of rtl/
-       with an ID fault, and swap_one_entry on release 2.3's RTL
-       (section 11)
+       with an ID fault, swap_one_entry on release 2.3's RTL and cut_walks
+       on release 2.4's RTL (section 11)
      - every run fails on its own check
    * - rehearsal
      - the metal rehearsal on the final layout: the change, the sign-off

@@ -153,6 +153,10 @@ step padding-rule-bad   make test-padding-rule
 # returned a slot twice after a direct restart
 step slot-twice-bad     make test-bench-slot-twice
 
+# The cut_walks run must fail on release 2.4's RTL, whose output queue ran
+# empty in the frame after a walk cut by fec_frame_sync
+step cut-walk-bad       make test-bench-cut-walk
+
 # Fill with long allocations at NUM_DEST 64 and 48, and its failing form
 step fill-long          make fill-long
 step fill-long-bad      make test-fill-long
