@@ -1480,6 +1480,43 @@ test-fill-long:
 	@echo "PASS test-fill-long: the run failed with every allocation held to being filled whole"
 
 # ----------------------------------------------------------------------------
+# Fill with long allocations at many seeds
+# ----------------------------------------------------------------------------
+# fill_long with 9 measured frames at bench seeds 1 to FILL_SEEDS, in
+# Verilator at NUM_DEST 48 and 64, on FILL_RTL (a folder laid out like rtl/,
+# or a commit) and on release 2.3's RTL from the repository's history. At 48
+# no run may leave an idle word inside an allocation, and at 64 no run may
+# leave more than release 2.3 at its seed. Release 2.4's RTL must fail it.
+FILL_SEEDS          ?= 24
+FILL_RTL            ?= rtl
+FILL_SEEDS_RELEASE  := bbb6bd5
+FILL_SEEDS_BAD      := 1f037c4
+FILL_SEEDS_DIR      := $(BUILD_DIR)/fill_long_seeds
+FILL_SEEDS_CAUGHT   := ^FAIL fill-long-seeds: NUM_DEST (48 seed [0-9]+: [0-9]+ idle words inside allocations|64 seed [0-9]+: ([0-9]+ idle words|fill [0-9.]+ %) on .*, (more than|below) )
+FILL_SEEDS_VERDICT  := ^FAIL fill-long-seeds: [0-9]+ checks failed on
+
+.PHONY: fill-long-seeds test-fill-long-seeds
+
+fill-long-seeds:
+	@scripts/fill_long_seeds.sh $(FILL_SEEDS) $(FILL_RTL) $(FILL_SEEDS_RELEASE) $(FILL_SEEDS_DIR)/check
+
+test-fill-long-seeds:
+	@rm -rf $(FILL_SEEDS_DIR)/bad $(FILL_SEEDS_DIR)/bad.log
+	@mkdir -p $(FILL_SEEDS_DIR)
+	@if scripts/fill_long_seeds.sh $(FILL_SEEDS) $(FILL_SEEDS_BAD) $(FILL_SEEDS_RELEASE) $(FILL_SEEDS_DIR)/bad \
+	        > $(FILL_SEEDS_DIR)/bad.log 2>&1; then \
+	    echo "FAIL test-fill-long-seeds: release 2.4's RTL passed"; exit 1; fi
+	@log=$(FILL_SEEDS_DIR)/bad.log; \
+	    caught=$$(grep -cE '$(FILL_SEEDS_CAUGHT)' $$log); \
+	    other=$$(grep '^FAIL' $$log | grep -vE '$(FILL_SEEDS_CAUGHT)' | grep -vcE '$(FILL_SEEDS_VERDICT)'); \
+	    [ "$$caught" -gt 0 ] && [ "$$other" -eq 0 ] && grep -qE '$(FILL_SEEDS_VERDICT)' $$log || \
+	    { echo "FAIL test-fill-long-seeds: $$caught failures on idle words and $$other others in $$log"; \
+	      grep '^FAIL' $$log | head -5; exit 1; }; \
+	    echo "$$caught runs failed on idle words, $$(grep -cE '^FAIL fill-long-seeds: NUM_DEST 48 ' $$log) at NUM_DEST 48 and $$(grep -cE '^FAIL fill-long-seeds: NUM_DEST 64 ' $$log) at 64"; \
+	    grep '^FIGURE' $$log
+	@echo "PASS test-fill-long-seeds: release 2.4's RTL failed on idle words inside allocations"
+
+# ----------------------------------------------------------------------------
 # ID register cases on bad copies
 # ----------------------------------------------------------------------------
 # With a model that expects metal revision 0xF, the ID reads of the workload
