@@ -2478,6 +2478,13 @@ targets listed below.
      - the swap_one_entry run on release 2.3's RTL, taken from commit
        bbb6bd5, in both simulators
      - both runs fail on a frame slot of destination 46 returned twice
+   * - fill-long-seeds, test-fill-long-seeds
+     - fill_long with 9 measured frames at bench seeds 1 to 24, in
+       Verilator at NUM_DEST 48 and 64, on rtl/ and on release 2.3's RTL,
+       taken from commit bbb6bd5. The failing form takes release 2.4's RTL
+       from commit 1f037c4 in place of rtl/.
+     - no idle word inside an allocation at 48, and at 64 no more idle
+       words than release 2.3 at each seed. Release 2.4's RTL fails.
    * - padding-rule
      - the model alone on twelve written word streams, six that it accepts
        and six that it does not, every destination with data waiting. Two

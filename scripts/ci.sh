@@ -30,6 +30,9 @@ step function signoff run signoff/ds_mapper.toml --only lock,design,bench,covera
 # Every bench run at bench seeds 1 to 20
 step bench-seeds make bench-seeds
 
+# Idle words of fill_long at bench seeds 1 to 24 against release 2.3's RTL
+step fill-long-seeds make fill-long-seeds
+
 # Held-entry simulation with held lengths at the map's front, both simulators
 step held-swap-front make held-swap-front
 

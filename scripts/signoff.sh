@@ -157,6 +157,11 @@ step slot-twice-bad     make test-bench-slot-twice
 step fill-long          make fill-long
 step fill-long-bad      make test-fill-long
 
+# Fill with long allocations at bench seeds 1 to 24 against release 2.3's
+# RTL, and its failing form on release 2.4's RTL
+step fill-long-seeds     make fill-long-seeds
+step fill-long-seeds-bad make test-fill-long-seeds
+
 # ----------------------------------------------------------------------------
 # Metal-only change
 # ----------------------------------------------------------------------------
