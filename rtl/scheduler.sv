@@ -85,7 +85,6 @@ module scheduler #(
   localparam int SHORT_MARK       = 29;
   localparam int PAD_END          = 8;
   localparam int PAD_FRAME        = 4;
-  localparam int COVER_FLOOR      = 22;
 
   // Counts are kept only as wide as their comparisons need: a frame's lanes
   // still to send always fit the ring, so lanes are counted modulo 128; word
@@ -655,17 +654,11 @@ module scheduler #(
   logic [7:0]  in_flight;
   logic [5:0]  hold_cover;
   logic [5:0]  hold_cover_next;
-  logic [7:0]  old_end;
-  logic [7:0]  old_end_next;
-  logic [7:0]  old_ahead;
-  logic [7:0]  old_left;
-  logic [5:0]  hold_left;
-  logic [5:0]  hold_left_next;
+  logic [7:0]  old_words;
   logic [7:0]  hold_base;
   logic [7:0]  hold_margin;
   logic [7:0]  short_base;
   logic [7:0]  short_margin;
-  logic [7:0]  end_base;
   logic [7:0]  end_margin;
   logic [3:0]  desc_queued;
   logic        desc_backlog;
@@ -731,20 +724,16 @@ module scheduler #(
   // sees one subtraction and its sign. The words in flight stay below 66 and
   // the hold below 32, so the difference never wraps. short_base does the
   // same for SHORT_MARK.
-  assign hold_cover_next = frame_sync_q ? 6'(HOLD_COVER - 4) : ((hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0);
-
-  // Words of the old frame still in flight at a frame start leave during
-  // the hold, so only the part of the hold that outlasts them covers the new
-  // frame. old_end is the issued count at the end of the old frame, the
-  // closing piece of a cut walk included. The count is read only while the
-  // hold lasts, when it lies within 66 words of the taken count.
-  assign old_end_next    = start_now ? (issued_words + 8'(closing & room)) : old_end;
-  assign old_ahead       = old_end_next - taken_words;
-  assign old_left        = old_ahead[7] ? 8'd0 : old_ahead;
-  assign hold_left_next  = (old_left >= 8'(hold_cover_next)) ? 6'd0 : (hold_cover_next - 6'(old_left));
+  // Words of the old frame still in flight at the frame start, the closing
+  // piece of a cut walk included, leave during the hold, so the hold counts
+  // only beyond them. Its rest then falls by 4 a cycle, which undercounts
+  // the cover while old words remain and never overcounts it.
+  assign old_words       = issued_words + 8'(closing & room) - taken_words;
+  assign hold_cover_next = frame_sync_q ? ((old_words >= 8'(HOLD_COVER - 4)) ? 6'd0 : 6'(8'(HOLD_COVER - 4) - old_words))
+                                        : ((hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0);
   assign hold_margin     = issued_words - hold_base;
   assign short_margin    = issued_words - short_base;
-  assign end_margin      = issued_words + 8'(left[2:0]) - end_base;
+  assign end_margin      = short_margin + 8'(left_minus1[2:0]);
   assign length_arriving = request_valid[0] & (request_dest[0] == cur_dest) & (request_slot[0] == cur_slot);
   // Once the hold is over and the output is short (pad_ready), a wait needs
   // LENGTH_WAIT words in flight even when the length arrives next cycle,
@@ -753,7 +742,7 @@ module scheduler #(
   // covers the rest.
   assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1) & ~pad_close
                          & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7])
-                         & (~pad_ready | (hold_left != 6'd0) | (in_flight >= 8'(LENGTH_WAIT)));
+                         & (~pad_ready | (hold_cover != 6'd0) | (in_flight >= 8'(LENGTH_WAIT)));
 
   // Short-state padding
   // While the words in flight and the rest of the hold cover fewer than
@@ -761,9 +750,9 @@ module scheduler #(
   // descriptor: up to PAD_FRAME words for a shorter fragment that ends its
   // frame, and up to the allocation's end when fewer than PAD_END words are
   // left. The allocation's end is padded only while the cover and the words
-  // left stay below COVER_FLOOR + PAD_END: otherwise the rest can take two
-  // descriptors and still leave COVER_FLOOR core cycles of cover, so its
-  // data is sent as without padding. A frame end is not padded when the
+  // left together are at most SHORT_MARK: otherwise the rest can take two
+  // descriptors and still leave 22 core cycles of cover, so its data is sent
+  // as without padding. A frame end is not padded when the
   // next frame's known length gives the next fragment 7 words or more, which
   // make up for the short one. The frame-start cycle is left out, because it
   // does not count the hold yet.
@@ -870,12 +859,9 @@ module scheduler #(
     if (rst) begin
       frame_sync_q        <= 1'b0;
       hold_cover          <= 6'd0;
-      hold_left           <= 6'd0;
-      old_end             <= 8'd0;
       close_due           <= 1'b0;
       hold_base           <= 8'(LENGTH_WAIT);
       short_base          <= 8'(SHORT_MARK);
-      end_base            <= 8'(COVER_FLOOR + PAD_END);
       start_pending       <= 1'b0;
       first_frame         <= 1'b1;
       frame_in_superframe <= 9'd0;
@@ -889,12 +875,9 @@ module scheduler #(
       frame_sync_q <= frame_sync_div4;
       swap_done_q  <= frame_sync_q & swap_next;
       hold_cover <= hold_cover_next;
-      hold_left  <= hold_left_next;
-      old_end    <= old_end_next;
       close_due  <= closing & ~issue;
-      hold_base  <= taken_words + 8'(LENGTH_WAIT) - 8'(hold_left_next);
-      short_base <= taken_words + 8'(SHORT_MARK) - 8'(hold_left_next);
-      end_base   <= taken_words + 8'(COVER_FLOOR + PAD_END) - 8'(hold_left_next);
+      hold_base  <= taken_words + 8'(LENGTH_WAIT) - 8'(hold_cover_next);
+      short_base <= taken_words + 8'(SHORT_MARK) - 8'(hold_cover_next);
       if (frame_sync_q) begin
         first_frame         <= 1'b0;
         frame_in_superframe <= boundary_next ? 9'd0 : (frame_in_superframe + 9'd1);
