@@ -564,6 +564,7 @@ module scheduler #(
   logic [6:0] left_minus4;
   logic       alloc_limited;
   logic       pad_ready;
+  logic [7:0] end_margin;
   logic       short_close;
   logic       pad_close;
   logic       fill_close;
@@ -659,7 +660,6 @@ module scheduler #(
   logic [7:0]  hold_margin;
   logic [7:0]  short_base;
   logic [7:0]  short_margin;
-  logic [7:0]  end_margin;
   logic [3:0]  desc_queued;
   logic        desc_backlog;
   logic        room;
