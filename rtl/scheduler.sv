@@ -656,6 +656,7 @@ module scheduler #(
   logic [5:0]  hold_cover;
   logic [5:0]  hold_cover_next;
   logic [7:0]  old_words;
+  logic [5:0]  hold_step;
   logic [7:0]  hold_base;
   logic [7:0]  hold_margin;
   logic [7:0]  short_base;
@@ -724,13 +725,14 @@ module scheduler #(
   // sees one subtraction and its sign. The words in flight stay below 66 and
   // the hold below 32, so the difference never wraps. short_base does the
   // same for SHORT_MARK.
-  // Words of the old frame still in flight at the frame start, the closing
-  // piece of a cut walk included, leave during the hold, so the hold counts
-  // only beyond them. Its rest then falls by 4 a cycle, which undercounts
-  // the cover while old words remain and never overcounts it.
+  // Words of the old frame still in flight at the frame start leave during
+  // the hold, so the hold counts only beyond them. A closing piece pushed
+  // later takes its word off too. The rest then falls by 4 a cycle, which
+  // undercounts the cover while old words remain and never overcounts it.
   assign old_words       = issued_words + 8'(closing & room) - taken_words;
+  assign hold_step       = 6'd4 + 6'(close_due & room);
   assign hold_cover_next = frame_sync_q ? ((old_words >= 8'(HOLD_COVER - 4)) ? 6'd0 : 6'(8'(HOLD_COVER - 4) - old_words))
-                                        : ((hold_cover > 6'd4) ? hold_cover - 6'd4 : 6'd0);
+                                        : ((hold_cover > hold_step) ? hold_cover - hold_step : 6'd0);
   assign hold_margin     = issued_words - hold_base;
   assign short_margin    = issued_words - short_base;
   assign end_margin      = short_margin + 8'(left_minus1[2:0]);
@@ -738,8 +740,8 @@ module scheduler #(
   // Once the hold is over and the output is short (pad_ready), a wait needs
   // LENGTH_WAIT words in flight even when the length arrives next cycle,
   // because nothing else refills the output queue inside the frame. With
-  // fewer than PAD_END words left the short state never waits, and fill
-  // covers the rest.
+  // fewer than PAD_END words left the short state waits only while the end
+  // is not padded (pad_close), and fill covers the rest otherwise.
   assign wait_length     = walking & ~cur_idle & blocked & (left > 7'd1) & ~pad_close
                          & ((in_flight >= (length_arriving ? 8'(LENGTH_WAIT_NEXT) : 8'(LENGTH_WAIT))) | ~hold_margin[7])
                          & (~pad_ready | (hold_cover != 6'd0) | (in_flight >= 8'(LENGTH_WAIT)));
