@@ -710,9 +710,11 @@ but one of its allocation.
 While few words are in flight to the pins, the block pads short fragments
 with idle words so that the output does not run empty (ds_mapper
 Specification, section 10.13). This happens mainly in the first words of a
-PON frame and in runs of short frames or aborted fragments. Idle words of
-this kind appear only at the positions listed below, and can fall within the
-words that the table above gives as filled.
+PON frame and in runs of short frames or aborted fragments. The end of an
+allocation is padded only when its last words could not follow in two more
+descriptors with the output still covered, and otherwise carries its data as
+without padding. Idle words of this kind appear only at the positions listed
+below, and can fall within the words that the table above gives as filled.
 
 .. list-table::
    :header-rows: 1

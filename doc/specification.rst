@@ -1302,6 +1302,18 @@ hold nothing ahead of the frame-start word. The clip of the map 40 words
 before the frame's end (section 10.7) ensures this whenever FRAME_WORDS fits
 the frame.
 
+A frame start that finds the walk in progress cuts it (section 10.7). The
+cut is known from registers, so entry 0 loads straight into the current
+allocation at that edge, and the frame-start descriptor follows one clk_div4
+cycle later, as after a restart in the frame-start cycle. When the closing
+piece of the old frame has no room in the frame-start cycle, it is pushed
+first and the frame-start descriptor one cycle after it. The old frame's
+words still in flight lie ahead of the frame-start word and leave the pins
+first, against the assumption of the budget, so no 40-cycle bound is given
+for the frame after a cut walk (ds_mapper Interface, section 4.4). In the
+cut_walks test the frame-start word left up to 77 core cycles after
+fec_frame_sync (FIGURE cut_walks_sync_latency_max, run r77).
+
 The measured arrival is one core cycle below the plan, 27, 26, 25 and 24
 core cycles at phases 0 to 3 without a restart. With CTRL.swap and
 FRAME_WORDS writes swept across the frame start, the latest arrivals were
@@ -1309,8 +1321,9 @@ FRAME_WORDS writes swept across the frame start, the latest arrivals were
 restart. That extra cycle was seen in 1 to 3 of about 50 frames at each
 phase and has not been traced. The frame-start word left exactly 40 core
 cycles after fec_frame_sync in every frame of these sweeps (run r63).
-Release 2.4 pushes the frame-start descriptor in the same cycle as release
-2.3, and its arrivals have not been measured again.
+After a walk that has ended, the frame-start descriptor is pushed in the
+same cycle as in release 2.3, and the arrivals have not been measured
+again.
 
 While the frame-start word is held, the words of the descriptors pushed
 behind it arrive in the output queue. Descriptor k, pushed k clk_div4 cycles
@@ -1322,7 +1335,9 @@ cycle in which nothing is pushed counts as 0 words. The credit count of
 the dequeue keeps the output queue from overflowing meanwhile. The hold is
 13, 14, 15 and 16 core cycles at phases 0 to 3 without a restart, at least
 8 after a restart in the frame-start cycle by the plan, and 5 in the latest
-arrival measured.
+arrival measured. After a cut walk the old frame's words in flight leave the
+pins during the hold, and only the part of the hold beyond them covers the
+new frame. The scheduler counts the hold in that way (section 10.12).
 
 After a restart, entry 1 enters the next allocation at the end of the
 frame-start descriptor's cycle and the current allocation one cycle later,
@@ -1341,16 +1356,26 @@ are a one-lane rest of a frame, fill of at most 4 words while a length is
 awaited, and the aborted fragments of violation 4 (ds_mapper Interface,
 section 3.3). The scheduler counts the words in flight and the rest of the
 hold as the cover of the output. Below SHORT_MARK core cycles of cover it is
-in the short state of section 10.13, and there every descriptor brings at
-least 4 words, ends its allocation, or ends a frame whose next fragment is
-known to bring 7 words or more. A descriptor that ends an allocation in the
-short state covers all of the last words below 8, so together with the
+in the short state of section 10.13. There, while 8 or more words of the
+allocation are left, every descriptor brings at least 4 words or ends a
+frame whose next fragment is known to bring 7 words or more.
+
+With fewer than 8 words left, the end of the allocation is padded while the
+cover and the words left together come to at most SHORT_MARK. The
+descriptor then covers all of the last words, so together with the
 descriptor before it, which had at least 8 words left, it brings at least 4
-words a cycle. The rules leave two kinds of cycle without a push in the short
-state: the one after a restart's allocation 0, and the waits for a length,
-which the words in flight must cover (section 10.12). A run of short
-descriptors therefore lowers the cover only down to the short state, and in it
-the words pushed keep up with the pins over each allocation.
+words a cycle. With a larger sum the last words can take two descriptors
+and still leave at least 22 core cycles of cover, 30 less the 8 core cycles
+that the pins take in two clk_div4 cycles. That covers the next descriptor,
+which needs 18 core cycles from its push to the pins and one clk_div4
+cycle, so these words are sent as outside the short state.
+
+The rules leave two kinds of cycle without a push in the short state: the
+one after a restart's allocation 0, and the waits for a length, which the
+words in flight must cover (section 10.12). A run of short descriptors
+therefore lowers the cover only down to the short state, and in it the words
+pushed keep up with the pins over each allocation or leave the cover that
+the next descriptor needs.
 
 The output queue cannot run empty inside an allocation while the conditions
 below hold. They are argued from the rules and checked by the runs of section
@@ -1358,8 +1383,10 @@ below hold. They are argued from the rules and checked by the runs of section
 
 * The frame-start word reaches the output queue by the arrivals planned
   above, on which the hold that the scheduler counts (HOLD_COVER, section
-  9.1) rests. In a frame that takes the untraced extra clk_div4 cycle the
-  real hold is 4 core cycles shorter than that count.
+  9.1) rests. After a cut walk it reaches the queue behind the old frame's
+  words in flight, and the count takes in only the hold beyond those words
+  (section 10.12). In a frame that takes the untraced extra clk_div4 cycle
+  the real hold is 4 core cycles shorter than that count.
 * fec_take is high from the frame start on. A low take only lengthens the
   cover.
 * The path from the descriptor queue to the output queue keeps its rate of
@@ -1369,9 +1396,11 @@ below hold. They are argued from the rules and checked by the runs of section
   is half full (section 10.6), would leave a cycle without a push. Neither
   case has been examined for the short state.
 
-The frame-start runs of section 11 pass at every seed tried at both
-destination counts, with the output stage's assertion on and the
-frame-start word at 40 core cycles at every phase.
+The frame-start run of section 11, cut_walks included, passes at bench
+seeds 1 to 40 at NUM_DEST 64 and 48 in the cycle-based simulator and at
+seeds 1 to 8 in the event-driven simulator, with the output stage's
+assertion on and the frame-start word at 40 core cycles at every phase in
+every frame whose walk was not cut (run r77).
 
 
 9 Sizes
@@ -1419,8 +1448,9 @@ the scheduler's constants are listed below.
    * - HOLD_COVER
      - 35 core cycles
      - frame-start hold left at the clk_div4 edge that brings the frame
-       start to the scheduler, counted with the words in flight while a
-       length is awaited
+       start to the scheduler, counted beyond the old frame's words in
+       flight as cover in the length wait and the short state (section
+       10.12)
    * - MAX_FRAME
      - 16383 bytes
      - longest client frame
@@ -1704,9 +1734,7 @@ entry 0 does not load straight in, and the SRAM reads go on from entry 2.
 The clip by FRAME_WORDS and STATUS.overrun are still taken for entry 1 in
 the next allocation. A restart in the clk_div4 cycle in which the frame
 start reaches the scheduler delays the frame-start descriptor by one cycle
-(section 8.3). The restart by the closing piece of a cut walk passes entry 0
-through the entry queue and the next allocation, two cycles more, because
-it depends on the issue decision.
+(section 8.3).
 
 A direct restart loads the current allocation's length register from the
 context read and from the lengths in the lookahead and the closes of the
@@ -1724,9 +1752,17 @@ position is shortened to end at position FRAME_WORDS - 41, later entries are
 skipped, and STATUS.overrun is set.
 The last descriptor of the map carries open_after, and idle words follow until
 the next frame start. Only these idle words are ever cut by a frame start, so
-no fragment crosses into the next frame. If fec_frame_sync arrives before the
-walk has finished, the walk stops after the descriptor in progress, the rest
-of the map is skipped for that frame, and STATUS.overrun is set.
+no fragment crosses into the next frame.
+
+If fec_frame_sync arrives before the walk has finished, the frame start cuts
+the walk. The walk stops after the descriptor in progress, the rest of the
+map is skipped for that frame, and STATUS.overrun is set. The cut is known
+from registers, so the walk restarts at that clk_div4 edge as a direct
+restart, and the frame-start descriptor follows one cycle later. The old
+frame ends with a closing piece, one idle word that carries open_after. It
+is pushed in the frame-start cycle when the in-flight limit and the
+descriptor queue leave room, and is otherwise owed and pushed ahead of the
+frame-start descriptor as soon as there is room.
 
 10.8 Map validity and swap
 --------------------------
@@ -1812,16 +1848,14 @@ section 11).
 
 A destination that a swap removes from the active page is out of the walk's
 stages once the old page's walk has ended and the new page is active. Either
-restart of the walk, by the swap request's preload or by the closing piece of
-a walk that fec_frame_sync cuts (section 10.7), loads only the new page's
-first entry and clears the next allocation, the views and the current
-allocation. No held entry of an old destination is added after that, because
-a length is kept only for a destination in one of the stages when its read
-returns. The held entry of a removed destination is therefore parked within
+restart of the walk, by the swap request's preload or at a walk that
+fec_frame_sync cuts (section 10.7), loads only the new page's first entry
+and clears the next allocation, the views and the current allocation. No
+held entry of an old destination is added after that, because a length is
+kept only for a destination in one of the stages when its read returns. The held entry of a removed destination is therefore parked within
 the first two clk_div4 cycles in which the new page is active and the old
-page's walk has ended. The bound counts from the walk's end and not from the
-frame start, because the closing piece of a cut walk waits for room under the
-in-flight limit and in the descriptor queue. After any sequence of swaps,
+page's walk has ended. A cut walk ends at the frame start, because its
+restart does not wait for the closing piece. After any sequence of swaps,
 held entries of destinations outside the active page keep no destination in
 the map from early release or from the lookahead entries. Release 1.1 kept
 such an entry held until the destination was served again, and while two
@@ -1930,17 +1964,32 @@ later (ds_mapper Interface, section 3.2). The words in flight must cover
 4 core cycles for each cycle of the wait and 18 more, so the scheduler waits
 while at least 26 words are in flight, or 22 when the length arrives in the
 next cycle. Below that it pushes a fill piece of at most 4 words (section
-10.4). Until the frame-start word is released, the pins take nothing, so
-the rest of the hold counts as words in flight: 35 core cycles at the
-clk_div4 edge that brings the frame start to the scheduler, 4 fewer at each
-edge after it. The low mark of 32 words still governs fill while the destination has
-no data (section 10.4).
+10.4). The low mark of 32 words still governs fill while the destination
+has no data (section 10.4).
+
+Until the frame-start word is released, the pins take only the old frame's
+words still in flight, so the part of the hold beyond those words counts as
+words in flight. The hold is 35 core cycles (HOLD_COVER) at the clk_div4
+edge that brings the frame start to the scheduler and 31 at the next edge.
+The count loaded at that next edge is 31 less the old frame's words pushed
+and not yet taken, the closing piece of a cut walk included when it is
+pushed in the frame-start cycle, and not below 0. It falls by 4 at each
+later edge. While old words remain, the pins take them during the hold, so
+the part of the hold beyond them stays the same while the count falls. The
+count therefore undercounts the cover and never overcounts it. After a walk
+that has ended no old word is in flight when FRAME_WORDS fits the frame,
+because the clip ends the map 40 words before the frame's end (section
+10.7), and the count is the whole hold. The same count serves the short
+state (section 10.13).
 
 In the short state of section 10.13 two rules change the wait. Once the hold
 is over, the lower count for a length that arrives in the next cycle does
 not apply, because no other descriptor refills the output queue
-meanwhile. With fewer than 8 words of the allocation left there is no wait,
-and a fill piece covers the rest.
+meanwhile. With fewer than 8 words of the allocation left, there is no wait
+while the end of the allocation is padded, and a fill piece covers the
+rest. With a larger sum of cover and words left the scheduler waits as
+above, and a fill piece pushed when it does not wait still covers the rest
+of the allocation.
 
 Release 1.1 pushed fill for an awaited length below 32 words in flight, and
 read lengths in a fixed order: the first frames of the next and the waiting
@@ -1993,12 +2042,13 @@ constants are listed below.
      - Use
    * - SHORT_MARK
      - 29
-     - the short state holds while the words in flight and the rest of the
-       frame-start hold are below this count
+     - the short state holds while the words in flight and the counted rest
+       of the frame-start hold (section 10.12) are below this count, and an
+       allocation's end is padded while they and the words left come to at
+       most this count
    * - PAD_END
      - 8
-     - words of the allocation left below which idle words follow a
-       fragment to the allocation's end
+     - words of the allocation left below which its end can be padded
    * - PAD_FRAME
      - 4
      - words from its header up to which a short frame-ending fragment is
@@ -2014,18 +2064,26 @@ the short state does not hold until the frame-start descriptor is pushed,
 because in the frame-start cycle the count does not take in the hold yet.
 In the short state a fragment is followed by idle words in two cases only.
 
-* Its header is placed with fewer than 8 words of its allocation left, and
-  it does not fill the allocation. Idle words follow it to the allocation's
-  end, and no lane is held back under section 10.5.
-* Otherwise, it ends its frame, aborted or not, and is shorter than 4 words
-  with its header. Idle words follow it up to 4 words from its header. This
-  case does not apply when the next frame's known length gives the next
-  fragment 7 words or more, which make up for the short one, so that a long
-  allocation keeps its data.
+* Its header is placed with fewer than 8 words of its allocation left, the
+  cover and the words left come to at most SHORT_MARK, and it does not fill
+  the allocation. Idle words follow it to the allocation's end, and no lane
+  is held back under section 10.5.
+* Its header is placed with 8 or more words of its allocation left, it ends
+  its frame, aborted or not, and it is shorter than 4 words with its header.
+  Idle words follow it up to 4 words from its header. This case does not
+  apply when the next frame's known length gives the next fragment 7 words
+  or more, which make up for the short one, so that a long allocation keeps
+  its data.
+
+With fewer than 8 words left and a larger sum, the last words can take two
+descriptors with cover to spare (section 8.3). They are sent as outside the
+short state, without idle words, and lanes are held back under section
+10.5.
 
 A fill piece pushed in the short state with fewer than 8 words left covers
-the rest of the allocation, and the scheduler does not wait for a length
-then. The idle words of a fragment are 0 to 6 and travel in its fill_words
+the rest of the allocation, also when a length is awaited, and the
+scheduler does not wait for a length while the end is padded (section
+10.12). The idle words of a fragment are 0 to 6 and travel in its fill_words
 field (section 4.4). The dequeue sends them as idle halves after the last
 lane (section 4.5). The ds_mapper Interface, section 4.4, gives the
 positions at which these idle words can appear.
@@ -2413,12 +2471,35 @@ starts, on the output stage's assertion and on words outside their
 allocations. make test-bench-slot-twice keeps the first failure as a check
 (below), and no target repeats the other two.
 
-At commit 8bf3baf, short_heads, short_aborted, sync_meet, swap_short_maps
-and swap_aborted_maps pass at seeds 1 to 40 in Verilator at NUM_DEST 64 and
-48, the design list passes in both simulators (24 of 24 runs), and fill_long
-passes at seeds 1 to 20 at both counts. short_aborted_all passes at seeds 1
-to 40 in both simulators at NUM_DEST 64 and 48 (commit 57a154b), with 28 to
-1,809 violation fill words a run.
+cut_walks fails on release 2.4's RTL at 30 of 32 runs of bench seeds 1 to
+8, in both simulators at NUM_DEST 64 and 48, on the output stage's
+assertion of an empty output queue inside an allocation (run r77). make
+test-bench-cut-walk keeps seed 7 as a check (below).
+
+The results of run r77 on release 2.5's RTL are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Runs
+     - Result
+   * - design list
+     - passes in both simulators at NUM_DEST 64 and 48, 24 of 24 runs at
+       each count
+   * - frame-start run (sync_meet, short_heads, short_aborted,
+       short_aborted_all, swap_short_maps, swap_aborted_maps, cut_walks)
+     - passes at bench seeds 1 to 40 in the cycle-based simulator and 1 to
+       8 in the event-driven simulator, at NUM_DEST 64 and 48. The
+       frame-start word left 40 core cycles after fec_frame_sync in every
+       frame whose walk was not cut, and up to 77 core cycles after it in
+       frames after a cut walk (FIGURE cut_walks_sync_latency_max).
+   * - fill_long, 9 measured frames, bench seeds 1 to 24 (make
+       fill-long-seeds)
+     - no idle word inside an allocation at NUM_DEST 48. At NUM_DEST 64,
+       14,499 idle words of 174,078 allocated (91.67 % filled), equal to
+       release 2.3 at every seed. Release 2.4's RTL leaves 14 idle words in
+       9 of the 24 runs at 48, and 14,903 at 64 (91.44 %).
 
 The held lookahead entries of section 10.10 are checked by a simulation of
 the block on rtl/ in both simulators, apart from the bench, and by the bench
@@ -2563,10 +2644,12 @@ that each breaks, if any.
        that request was issued. The sign-off bench does not catch it.
    * - 27, scheduler: the constant of hold_cover_next's comparison, 4 read
        as 6 (tests/mutants/m27_hold_cover.sed)
-     - Proved (make mutant-proofs), not counted by the command. hold_cover
-       is loaded with 31 at each frame start and falls by 4 to 3 and then 0,
-       so it never holds 5 or 6, and the comparison with 6 gives the same
-       next value.
+     - Proved on release 2.4's RTL (make mutant-proofs), not counted by the
+       command. There hold_cover was loaded with 31 at each frame start and
+       fell by 4 to 3 and then 0, so it never held 5 or 6, and the
+       comparison with 6 gave the same next value. Release 2.5 loads it
+       with 31 less the old frame's words in flight (section 10.12), so it
+       can hold 5 or 6 and this reasoning no longer applies.
    * - 7, scheduler context: a context write wins over the reset of entry
        37
      - Not proved on release 2.4's RTL. make mutant-proofs finds the
