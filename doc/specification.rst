@@ -1852,8 +1852,9 @@ restart of the walk, by the swap request's preload or at a walk that
 fec_frame_sync cuts (section 10.7), loads only the new page's first entry
 and clears the next allocation, the views and the current allocation. No
 held entry of an old destination is added after that, because a length is
-kept only for a destination in one of the stages when its read returns. The held entry of a removed destination is therefore parked within
-the first two clk_div4 cycles in which the new page is active and the old
+kept only for a destination in one of the stages when its read returns.
+The held entry of a removed destination is therefore parked within the
+first two clk_div4 cycles in which the new page is active and the old
 page's walk has ended. A cut walk ends at the frame start, because its
 restart does not wait for the closing piece. After any sequence of swaps,
 held entries of destinations outside the active page keep no destination in
@@ -1974,7 +1975,8 @@ edge that brings the frame start to the scheduler and 31 at the next edge.
 The count loaded at that next edge is 31 less the old frame's words pushed
 and not yet taken, the closing piece of a cut walk included when it is
 pushed in the frame-start cycle, and not below 0. It falls by 4 at each
-later edge. While old words remain, the pins take them during the hold, so
+later edge, and by 5 at the edge after an owed closing piece is pushed.
+While old words remain, the pins take them during the hold, so
 the part of the hold beyond them stays the same while the count falls. The
 count therefore undercounts the cover and never overcounts it. After a walk
 that has ended no old word is in flight when FRAME_WORDS fits the frame,
