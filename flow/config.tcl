@@ -139,8 +139,10 @@ set hold_margin         15
 # more level up the tree.
 set east_lead           15
 # ... unless that would take its earliest east register further ahead of the
-# mean than this, which the port skew limit of 47 ps leaves room for.
-set east_early          35
+# mean than this, which the port skew limit of 47 ps leaves room for. A leaf
+# held back at 36.3 ps left its latest east register 1.1 ps after the mean
+# at FF, so the guard keeps 10 ps from the limit rather than 12.
+set east_early          37
 set setup_margin        10
 
 # ----------------------------------------------------------------------------
