@@ -1462,6 +1462,37 @@ test-bench-cut-walk:
 	      tail -3 $(CUT_WALK_DIR)/runs.log; exit 1; }
 	@echo "PASS test-bench-cut-walk: both simulators failed the cut_walks run at seed $(CUT_WALK_SEED) on release 2.4's RTL with the output queue empty inside an allocation"
 
+# Mutant 23 of the sign-off draw skips the length read of a cut walk's
+# restart whenever the last request's destination and slot match entry 0,
+# valid or not. The frame-start piece is then a 4-word fill, and the
+# cut_restart case must fail on it in Verilator. The event-driven simulator
+# draws other maps at the same seed and meets no such restart, so it is not
+# run. The copy is made again on every run.
+MUTANT_BENCH_DIR := $(BUILD_DIR)/bench_mutants
+MUTANT_23_DIR    := $(MUTANT_BENCH_DIR)/23
+MUTANT_23_ERROR  := frame start: destination [0-9]+ had a frame closed before fec_frame_sync
+
+.PHONY: test-bench-mutant-23
+
+test-bench-mutant-23:
+	@rm -rf $(MUTANT_23_DIR)
+	@mkdir -p $(MUTANT_23_DIR)
+	@cp -R rtl $(MUTANT_23_DIR)/rtl
+	@sed -i -f tests/mutants/m23_restart_request.sed $(MUTANT_23_DIR)/rtl/scheduler.sv
+	@if cmp -s rtl/scheduler.sv $(MUTANT_23_DIR)/rtl/scheduler.sv; then \
+	    echo "FAIL test-bench-mutant-23: tests/mutants/m23_restart_request.sed changed nothing in the copy"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(MUTANT_23_DIR)/rtl/#' rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(MUTANT_23_DIR)/bench.f
+	@if scripts/run_bench.sh --verilator-only --design --files $(MUTANT_23_DIR)/bench.f --out $(MUTANT_23_DIR)/runs cut_restart \
+	        > $(MUTANT_23_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-bench-mutant-23: the cut_restart run passed on the copy"; exit 1; fi
+	@runs=$$(ls $(MUTANT_23_DIR)/runs/*_test=cut_restart*.log 2>/dev/null | wc -l); \
+	    caught=$$(grep -lE 'ERROR .*$(MUTANT_23_ERROR)' $(MUTANT_23_DIR)/runs/*_test=cut_restart*.log 2>/dev/null | wc -l); \
+	    [ "$$runs" -eq 1 ] && [ "$$caught" -eq 1 ] || \
+	    { echo "FAIL test-bench-mutant-23: $$caught of $$runs runs failed on an idle word after the frame-start word, 1 expected"; \
+	      tail -3 $(MUTANT_23_DIR)/runs.log; exit 1; }
+	@echo "PASS test-bench-mutant-23: Verilator failed the cut_restart run with an idle word after the frame-start word"
+
 # ----------------------------------------------------------------------------
 # 48-destination build
 # ----------------------------------------------------------------------------

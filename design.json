@@ -74,7 +74,7 @@
       "+test=overrun",
       "+test=single,swap_one_entry +removed=1 +slot_loop=1 +held_pair=1 +held_restart=1",
       "+test=odd_sizes +seed=17",
-      "+test=sync_meet,short_heads,short_aborted,short_aborted_all,swap_short_maps,swap_aborted_maps,cut_walks",
+      "+test=sync_meet,short_heads,short_aborted,short_aborted_all,swap_short_maps,swap_aborted_maps,cut_walks,cut_restart",
       "+test=apb +seed=3"
     ],
     "timescale": "1ns/1ps"

@@ -2291,6 +2291,14 @@ The tests are listed below with the review findings that they cover
        Interface, section 4.4), and the longest latency is printed. Byte
        exact with word positions checked.
      - section 10.7
+   * - cut_restart
+     - the walks of cut_walks at bench seed 3 whatever the run's seed, over
+       100 frames. After every cut walk whose allocation 0 goes to a
+       destination with a frame closed 4 core cycles before fec_frame_sync
+       and no frame partly sent, the word after an idle frame-start word
+       must not be idle, because that frame's length is read in the
+       restart cycle.
+     - section 10.7
    * - apb
      - register access rules, reset values, all PSLVERR cases, repeated
        writes, MAP accesses swept across the preload and the swap, CTRL.swap
@@ -2362,14 +2370,14 @@ which ran beside the other checks, 29.6 s in all.
      - 3.4 s
    * - ``+test=odd_sizes +seed=17``
      - 0.4 s
-   * - ``+test=sync_meet,short_heads,short_aborted,short_aborted_all,swap_short_maps,swap_aborted_maps,cut_walks``
+   * - ``+test=sync_meet,short_heads,short_aborted,short_aborted_all,swap_short_maps,swap_aborted_maps,cut_walks,cut_restart``
      - 10.9 s
    * - ``+test=apb +seed=3``
      - 0.8 s
 
 fill_long runs first in its run, so that its figures come from the same
-start as a run of its own. cut_walks joined the frame-start run after run
-r74, so its seconds do not include that test.
+start as a run of its own. cut_walks and cut_restart joined the frame-start
+run after run r74, so its seconds include neither test.
 
 The workload prints two figures, whose goals are listed below.
 
@@ -2581,6 +2589,12 @@ targets listed below.
        commit 1f037c4, in both simulators
      - the first error of both runs is the output stage's assertion of an
        empty output queue inside an allocation
+   * - test-bench-mutant-23
+     - the cut_restart run on a copy of rtl/ whose restart skips its length
+       read whenever the last request's destination and slot match entry
+       0, valid or not, in Verilator. The event-driven simulator draws other
+       maps at the same seed and met no such restart at bench seeds 1 to 60.
+     - the run fails on an idle word after the frame-start word
    * - fill-long-seeds, test-fill-long-seeds
      - fill_long with 9 measured frames at bench seeds 1 to 24, in
        Verilator at NUM_DEST 48 and 64, on rtl/ and on release 2.3's RTL,
@@ -2897,7 +2911,8 @@ checks are listed below in the order in which make signoff runs them.
      - the control of the removed-destination case (section 11)
      - the run passes
    * - test-bench-parking, test-bench-restart, test-slot-loop,
-       test-bench-id, test-bench-slot-twice, test-bench-cut-walk
+       test-bench-id, test-bench-slot-twice, test-bench-cut-walk,
+       test-bench-mutant-23
      - the single run on copies of rtl/ with mutants 28 and 24, and with a
        slot-loop bound of 0, the ID checks on a model and a copy of rtl/
        with an ID fault, swap_one_entry on release 2.3's RTL and cut_walks

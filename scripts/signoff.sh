@@ -157,6 +157,10 @@ step slot-twice-bad     make test-bench-slot-twice
 # empty in the frame after a walk cut by fec_frame_sync
 step cut-walk-bad       make test-bench-cut-walk
 
+# The cut_restart run must fail on a copy of the RTL whose cut-walk restart
+# skips its length read on a stale request
+step mutant-23-bad      make test-bench-mutant-23
+
 # Fill with long allocations at NUM_DEST 64 and 48, and its failing form
 step fill-long          make fill-long
 step fill-long-bad      make test-fill-long
