@@ -1214,11 +1214,11 @@ module scheduler #(
 
   // Both fronts are formed ahead of load_next, which is late in the cycle.
   assign upcoming_push  = return_valid & (return_generation == fetch_generation) & ~fetch_last_seen;
-  assign upcoming_count = restart ? restart_count : (queue_count - 3'(load_next) + 3'(upcoming_push));
+  assign upcoming_count = restart_planned ? restart_count : (queue_count - 3'(load_next) + 3'(upcoming_push));
 
   always_comb begin
     for (int v = 0; v < VIEWS; v++) begin
-      if (restart) begin
+      if (restart_planned) begin
         upcoming_stay[v] = (restart_direct || v == 1) ? restart_second : restart_entry;
       end else if (upcoming_push && queue_count == 3'(v)) begin
         upcoming_stay[v] = return_entry;
@@ -1241,7 +1241,7 @@ module scheduler #(
       if (rst) begin
         view_valid[v] <= 1'b0;
       end else begin
-        view_valid[v] <= (upcoming_count > 3'(v)) & ~upcoming[v].idle
+        view_valid[v] <= (upcoming_count > 3'(v)) & ~upcoming[v].idle & (restart_planned | ~restart)
                        & ~(cur_valid & (cur_dest == upcoming[v].dest))
                        & ~(park_valid & (park_dest == upcoming[v].dest));
       end
