@@ -1344,7 +1344,10 @@ frame-start descriptor's cycle and the current allocation one cycle later,
 when allocation 0 has left in that descriptor. At most one clk_div4 cycle
 without a push therefore follows the frame-start descriptor. The length of
 entry 1's first frame is read in the cycle after the restart, through the
-views, and is there when entry 1 becomes current. Release 2.3 read entry 1
+views, and is there when entry 1 becomes current. After a cut walk's
+restart the views are made one cycle later, from the entry queue, so that
+read can come a cycle later and a wait for its length covered by the words
+in flight can follow (section 10.12). Release 2.3 read entry 1
 from the map SRAM in the restart cycle, so it became current four cycles
 after the frame-start descriptor, and an 8-word allocation 0 pushed in one
 descriptor fell 8 words behind.
@@ -1943,7 +1946,8 @@ The read of a direct restart's first frame (section 10.7) goes before all
 ranks. The views are formed from the entries that hold the front of the
 entry queue after the edge, the entry arriving from the map memory at that
 edge included, and after a restart from the registers of entries 0 and 1.
-An entry that loads into the next allocation from view 0 takes the view's
+At a cut walk's restart no view is made in that cycle, and the views are
+formed from the entry queue at the next edge. An entry that loads into the next allocation from view 0 takes the view's
 count of closed frames for its reads in its first cycle there, so its reads
 do not wait a cycle for its own count.
 
