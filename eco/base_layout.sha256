@@ -1,1 +1,1 @@
-a7fd5a1c76779242ea665668dd2d5baae7f20859e069befdc6376c2e6e7c6137  build/final/ds_mapper.def
+5d82190ce7197429baeee65246dd780a4e32423af4877e00853b1148ccedbfa4  build/final/ds_mapper.def
