@@ -1631,18 +1631,18 @@ test-bench-id:
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
-# The survivors of the sign-off draw that earlier releases proved, 7 and
-# 27, must be proved equal to rtl/ from reset. On release 2.4's RTL mutant 7
-# is found different, so this target fails, a listed miss. Survivors 23 and
-# 92 are found different and stay open without a proof. Each proof runs on
-# the unit that holds it, with every output of the unit compared in every
-# cycle. An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
-# equivalence checker gave no answer on two scheduler mutants in 900 s, so Yosys
-# and ABC prove the scheduler's survivors, with the budget for each of their
-# two steps (proof, then a bounded search for a difference). Outside CI.
+# The survivor of the sign-off draw that an earlier release proved, 7, must
+# be proved equal to rtl/ from reset. On the RTL since release 2.4 it is found
+# different, so this target fails, a listed miss. Survivors 23 and 92 are
+# found different and stay open without a proof. Each proof runs on the
+# unit that holds it, with every output of the unit compared in every cycle.
+# An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
+# equivalence checker gave no answer on two scheduler mutants in 900 s, so
+# Yosys and ABC prove the scheduler's survivors, with the budget for each of
+# their two steps (proof, then a bounded search for a difference). Outside
+# CI.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
-MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
-                    27:abc:scheduler:rtl/scheduler.sv:tests/mutants/m27_hold_cover.sed:1800
+MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800
 
 # Mutants that the bench catches, each of which must be found different
 MUTANT_CAUGHT    := 90:abc:scheduler:rtl/scheduler.sv:tests/mutants/m90_plan_page.sed:1800 \

@@ -2631,22 +2631,14 @@ length in entry 0 and destination 24's in entry 5. That placement was seen
 only in a trace of the scheduler's internal signals, which the bench does
 not read.
 
-On release 2.4's RTL a mutants-only draw of the sign-off command catches 26
-of 30 mutants over all modules and 19 of 20 in control logic, at the bar of
-26 and above the bar of 14. The recorded run r74 catches 27 of 30 and 19 of
-20, because the command itself finds its mutant 24 equivalent. Four
-survive. 27 in the scheduler is proved unable to change an output from
-reset. 7 and 23 in the scheduler are found different by their proofs, and
-no bench case catches them. 92 in the APB registers has neither a case nor
-a proof. Mutant 27 makes the change of release 2.3's survivor 26.
-
-On release 2.3 the draw caught 27 of 30 and 19 of 20 (run r69). Its
-survivor 24 is caught by the single run's reworked held restart (make
-test-bench-restart), and the lookahead search of the current frame (release
-2.0's survivor 23), whose proof entry release 2.3 still kept, is caught by
-the bench, so make mutant-proofs no longer holds it. The survivors of
-release 2.4 and the cases that hold them are listed below with the rule
-that each breaks, if any.
+The recorded run r80 of release 2.5 catches 28 of 30 mutants over all
+modules and 19 of 20 in control logic, above the bars of 26 and 14, and
+the command finds one more equivalent. Its survivor 25 of the run before
+(run r78), the destination bit of an entry-queue position in the parking
+test, is caught by the single run's held restart, which now reaches queue
+position 0 through a page whose entry 1 is the cut allocation's
+destination (make test-bench-restart). Three survive, listed below with
+the rule that each breaks, if any.
 
 .. list-table::
    :header-rows: 1
@@ -2656,23 +2648,17 @@ that each breaks, if any.
      - Reason and case
    * - 23, scheduler: the restart read's request match taken with the
        request's valid bit held at 1
-       (tests/mutants/m23_restart_read.sed)
-     - Not proved. The proof with ABC, outside make mutant-proofs, finds
-       the mutant different from the RTL (79 s). The restart read of
-       allocation 0's length (section 10.11) is left out whenever the last
-       request's destination and slot match that length, whether or not
-       that request was issued. The sign-off bench does not catch it.
-   * - 27, scheduler: the constant of hold_cover_next's comparison, 4 read
-       as 6 (tests/mutants/m27_hold_cover.sed)
-     - Proved on release 2.4's RTL (make mutant-proofs), not counted by the
-       command. There hold_cover was loaded with 31 at each frame start and
-       fell by 4 to 3 and then 0, so it never held 5 or 6, and the
-       comparison with 6 gave the same next value. Release 2.5 loads it
-       with 31 less the old frame's words in flight (section 10.12), so it
-       can hold 5 or 6 and this reasoning no longer applies.
+       (tests/mutants/m23_restart_request.sed)
+     - The restart read of allocation 0's length (section 10.7) is left
+       out whenever the last request's destination and slot match that
+       length, whether or not that request was issued. cut_restart catches
+       it in Verilator at NUM_DEST 64 (make test-bench-mutant-23), where
+       the frame-start piece becomes a 4-word fill in front of a closed
+       frame. The sign-off command's bench does not meet that restart, and
+       the event-driven simulator draws other maps at the same seed.
    * - 7, scheduler context: a context write wins over the reset of entry
        37
-     - Not proved on release 2.4's RTL. make mutant-proofs finds the
+     - Not proved since release 2.4. make mutant-proofs finds the
        mutant different from the RTL (ABC, 208 s), and the difference has
        not been traced. Run r47 proved it on an earlier RTL, on the
        reasoning that a context write can fall only at the first clk_div4
@@ -2706,8 +2692,9 @@ registers without reset, x values (set to 0 on both sides) or scan mode. The
 equivalence checker gave no answer on scheduler mutants of earlier draws
 within 900 s, although it proves an unchanged copy of the scheduler in 10 s.
 
-make mutant-proofs holds mutants 7 and 27. It fails while mutant 7 is not
-proved, and stays in as a listed miss. It runs outside make signoff and CI. Its failing form, make
+make mutant-proofs holds mutant 7. It fails while mutant 7 is not proved,
+and stays in as a listed miss. It runs outside make signoff and CI. Its
+failing form, make
 test-mutant-proofs, requires that the caught mutants 90 (with ABC) and 107
 (with the equivalence checker) are found different.
 
