@@ -826,3 +826,47 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,202.3
      - r76_release.rst
+   * - r77
+     - 52f813b, 1bf6545
+     - bench of the release 2.5 mends (output queue empty after a cut walk,
+       idle words of the short-state padding) at NUM_DEST 64 and 48, bench
+       seeds 1 to 40, fill_long at seeds 1 to 24
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r77_cut_walk_and_padding_mends.rst
+   * - r78
+     - 8db2e6e
+     - first whole sign-off run of release 2.5 (SIGNOFF FAIL: record, on the
+       new bench figures and the wire length)
+     - +74.2
+     - 0
+     - +13.0 (both modes)
+     - 3
+     - 0
+     - \-
+     - r78_first_passes.rst
+   * - r79
+     - acdbf0a
+     - whole sign-off run with the lock judged (SIGNOFF FAIL: record, on the
+       new bench figures); the clock report's east check failed at FF
+     - +87.2
+     - 0
+     - +12.4 (both modes)
+     - 1
+     - 0
+     - 16,164.3
+     - r78_first_passes.rst
+   * - r80
+     - 5d0843c, 5dc24df
+     - whole sign-off run of release 2.5, recorded (SIGNOFF PASS)
+     - +87.3
+     - 0
+     - +13.2 (both modes)
+     - 2
+     - 0
+     - 16,170.5
+     - r80_record_signoff.rst
