@@ -1455,10 +1455,10 @@ test-bench-cut-walk:
 	    for log in $(CUT_WALK_DIR)/runs/*_test=cut_walks*.log; do \
 	        [ -f "$$log" ] || continue; \
 	        runs=$$((runs + 1)); \
-	        grep -m 1 -E '^ERROR|%Error' "$$log" | grep -q '$(CUT_WALK_ERROR)' && caught=$$((caught + 1)); \
+	        grep -E '^ERROR|%Error' "$$log" | grep -q '$(CUT_WALK_ERROR)' && caught=$$((caught + 1)); \
 	    done; \
 	    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
-	    { echo "FAIL test-bench-cut-walk: $$caught of $$runs runs failed first on the output queue running empty, 2 expected"; \
+	    { echo "FAIL test-bench-cut-walk: $$caught of $$runs runs failed on the output queue running empty, 2 expected"; \
 	      tail -3 $(CUT_WALK_DIR)/runs.log; exit 1; }
 	@echo "PASS test-bench-cut-walk: both simulators failed the cut_walks run at seed $(CUT_WALK_SEED) on release 2.4's RTL with the output queue empty inside an allocation"
 

@@ -2591,7 +2591,7 @@ targets listed below.
    * - test-bench-cut-walk
      - the cut_walks run at bench seed 7 on release 2.4's RTL, taken from
        commit 1f037c4, in both simulators
-     - the first error of both runs is the output stage's assertion of an
+     - both runs fail on the output stage's assertion of an
        empty output queue inside an allocation
    * - test-bench-mutant-23
      - the cut_restart run on a copy of rtl/ whose restart skips its length

@@ -66,8 +66,11 @@ destination 56 at position 27, in the allocation of destination 32:
 In the frame-start run of the design list, cut_walks also passes at seeds 1
 to 40 in Verilator at both counts (section 3).
 
-``make test-bench-cut-walk`` requires the run at seed 7 to fail first on
-the assertion in both simulators on release 2.4's RTL:
+``make test-bench-cut-walk`` requires the run at seed 7 to fail on the
+assertion in both simulators on release 2.4's RTL. With the model's check
+behind the frame-start word of a cut walk (section 3), that check now fails
+first on release 2.4's RTL, so the target looks for the assertion among the
+errors:
 
 ::
 
