@@ -13,29 +13,28 @@ on the north edge. These notes give what a chip needs to place, supply,
 connect and time the block. The ports and registers are defined in the
 ds_mapper Interface, and the design in the ds_mapper Specification.
 
-These notes describe release 2.4, the base that the chip tapes out. It keeps
-release 2.3's function, ports, register map, outline, pins, east pin order
-and spare sites, and mends two faults that were seen at the ports of release
-2.3: a frame slot returned twice after a restart of the walk (ds_mapper
-Specification, section 10.10), and an output queue that ran empty inside an
-allocation after runs of short descriptors (ds_mapper Specification,
-sections 8.3 and 10.13). While few words are in flight the block now follows
-a short fragment with idle words inside its allocation, at the positions
-that the ds_mapper Interface, section 4.4, gives. ID reads 0x5D4D4030, with
-the base revision raised from 2 to 3 because every mask layer is new
-(ds_mapper Interface, section 6.4). The block is laid out again with every
-pin fixed at its release 2.1 position and every spare group at the site that
-it has in release 2.2 (flow/spare_sites.tsv). The whole sign-off run r74
-judged the routed layout (final DEF with SHA-256 a7fd5a1c...). ``make
-signoff`` from a clean checkout of the release commit is run r75, and the
-release bars on that build are run r76. Section 15 lists what release 2.4
-changes against release 2.3, with its figures. The figures of release 2.4's
-layout come from run r74 and from the project's own checks on that layout.
-Where a section below names run r69 or an older run, its figure is release
-2.3's or older and was not measured again on release 2.4. Section 14 lists
-what release 2.3 changed against release 2.2, section 13 what release 2.2
-changed against release 2.1, and section 12 what release 2.1 changed against
-release 2.0.
+These notes describe release 2.5, the base that the chip tapes out. It keeps
+release 2.4's ports, register map, outline, pins, east pin order, spare sites
+and supply grid, and mends two faults of the scheduler that were seen at the
+ports of release 2.4: an output queue that ran empty inside allocation 0
+after a walk cut by fec_frame_sync (ds_mapper Specification, sections 8.3,
+10.7 and 10.12), and idle words of the short-state padding where release
+2.3 sent data (ds_mapper Specification, section 10.13). ID reads
+0x5D4D4040, with the base revision raised from 3 to 4 because every mask
+layer is new (ds_mapper Interface, section 6.4). The block is laid out again
+from commit 5d0843c with every pin fixed at its release 2.1 position and
+every spare group at the site that it has in release 2.2
+(flow/spare_sites.tsv). The whole sign-off run r80 judged the routed layout
+(final DEF with SHA-256 5d82190c...). ``make signoff`` from a clean checkout
+of the release commit is run r81, and the release bars on that build are
+run r82.
+
+The figures of release 2.5's layout come from run r80 and from the
+project's own checks on that layout, and those of its bench from run r77.
+Where a section below names run r74 or an older run, its figure is release
+2.4's or older and was not measured again on release 2.5. Section 16 lists
+what release 2.5 changes against release 2.4. Sections 11 to 15 keep the
+changes of the earlier releases, each against the release before it.
 
 
 2 Views
@@ -95,9 +94,9 @@ each gate as the enable of its registers.
 ds_mapper.spef is extracted in OpenROAD from the routed DEF, with the
 platform's via resistances, as sign-off extracts it. On release 2.3's
 layout it equals the SS, TT and FF parasitics of sign-off run r69 line for
-line below the header. That comparison has not been repeated on release
-2.4's layout. The kit's
-extraction rules have one corner, so the one file serves SS, TT and FF.
+line below the header. That comparison has not been repeated on the layouts
+of releases 2.4 and 2.5. The kit's extraction rules have one corner, so the
+one file serves SS, TT and FF.
 
 Each timing model is written in a session with its corner alone loaded, from
 the routed layout, ds_mapper.spef and that corner's functional SDC of section
@@ -159,7 +158,7 @@ the block's sign-off keeps scan_clk alone.
 The clock gates that synthesis infers for register enables take scan_en as
 their test enable. The block's shift SDC holds scan_en at 1 at its port, which
 would hold these gates open in the same way. The shift files therefore hold
-scan_en at 1 at the test enable of each of the 9,885 scan flops instead, one
+scan_en at 1 at the test enable of each of the 9,886 scan flops instead, one
 ``set_case_analysis`` for each, and leave the test enables of the 760 inferred
 gates free. The clock of the divider gate ahead then passes each inferred
 gate, and a path between two registers behind inferred gates gets the credit
@@ -201,13 +200,13 @@ are renewed together. ``make test-handoff`` shows each check failing on a bad
 copy of its input. Among the copies, shift constraints that hold the test
 enable of one inferred gate at 1 must leave unconstrained endpoints behind
 that gate and behind no other, and functional constraints without their
-clock uncertainty must read more than 2.0 ps above sign-off. On run r74's
+clock uncertainty must read more than 2.0 ps above sign-off. On run r80's
 layout, shift constraints without one gate clock leave 2,890 endpoints
 unconstrained at SS, and shift constraints that hold the test enable of
-clockgate$_1 at 1 leave 12. Functional constraints without their clock
-uncertainty read +128.9 ps of setup slack at SS, against +98.9 ps, on
-release 2.1's layout (run r59). That figure was not printed for release
-2.4.
+clockgate$_1 at 1 leave 12, 5 of them behind that gate. Functional
+constraints without their clock uncertainty read +128.9 ps of setup slack
+at SS, against +98.9 ps, on release 2.1's layout (run r59). That figure was
+not printed for releases 2.4 and 2.5.
 
 In shift mode the worst setup slack of the read-back can fall on scan_en at
 the test enable of an inferred gate. Sign-off makes no such check, so the
@@ -215,12 +214,12 @@ read-back then lies below sign-off's worst shift setup slack, and the
 comparison with sign-off bears only on the shift hold slack and on the
 functional mode.
 
-The read-back of the views of release 2.4's layout is listed below beside the
-sign-off of that layout, in ps (``make handoff`` on run r74's layout, and
-run r74). In functional mode it equals the sign-off. In shift mode the hold
-slack lies 1.2 ps to 4.1 ps below the sign-off, and the setup slack 149.5 ps
-to 346.0 ps below it, because the
-read-back also times scan_en at the test enables of the inferred gates. A
+The read-back of the views of release 2.5's layout is listed below beside the
+sign-off of that layout, in ps (``make handoff`` on run r80's layout, and
+run r80). In functional mode it equals the sign-off. In shift mode the hold
+slack lies between 1.3 ps below and 0.9 ps above the sign-off, and the setup
+slack 114.1 ps to 250.0 ps below it, because the read-back also times
+scan_en at the test enables of the inferred gates. A
 shift path between two divider gate clocks, or between a divider gate clock
 and scan_clk, gets no credit for the clock path that both share ahead of the
 gates, because the source latencies stand in for that path.
@@ -237,61 +236,60 @@ gates, because the source latencies stand in for that path.
      - Hold, sign-off
    * - func
      - SS
-     - +87.8
-     - +87.8
-     - +38.4
-     - +38.4
+     - +87.3
+     - +87.3
+     - +37.4
+     - +37.4
    * - func
      - TT
-     - +152.5
-     - +152.5
-     - +23.0
-     - +23.0
+     - +154.4
+     - +154.4
+     - +22.7
+     - +22.7
    * - func
      - FF
-     - +189.3
-     - +189.3
-     - +13.1
-     - +13.1
+     - +186.2
+     - +186.2
+     - +13.2
+     - +13.2
    * - shift
      - SS
-     - +3962.9
-     - +4308.9
-     - +22.7
-     - +23.9
+     - +3987.7
+     - +4237.7
+     - +22.8
+     - +22.5
    * - shift
      - TT
-     - +4208.3
-     - +4426.5
-     - +18.9
-     - +23.0
+     - +4220.8
+     - +4372.6
+     - +20.7
+     - +19.8
    * - shift
      - FF
-     - +4341.3
-     - +4490.8
-     - +11.0
-     - +13.1
+     - +4333.9
+     - +4448.0
+     - +11.9
+     - +13.2
 
-With tests/cases/handoff_signoff_slack.txt renewed from run r74's report,
-``make handoff`` on run r74's layout passes the comparison: no read-back
+With tests/cases/handoff_signoff_slack.txt renewed from run r80's report,
+``make handoff`` on run r80's layout passes the comparison: no read-back
 session is more than 2.0 ps above sign-off.
 
 The abstract read back as 150.012 um by 196.020 um with 263 pins, 68 of them
 on the east edge, and ``make pin-check`` finds every pin and the outline equal
-to release 2.1's pin table (section 3). ds_mapper.v holds 39,347 cells,
-counted as instances of kit cells and macros, and ds_mapper_pg.v 76,160 fill,
-decap and tap cells more (run r74's layout).
+to release 2.1's pin table (section 3). ds_mapper.v holds 38,667 cells,
+counted as instances of kit cells and macros, and ds_mapper_pg.v 75,890 fill,
+decap and tap cells more (run r80's layout).
 
 
 2.4 East pin order
 ------------------
 
 The east pins are listed below from north to south, as east_pins.txt gives
-them for release 2.4's routed layout (run r74). Every pin has the name,
-order and position that release 2.2's file gives (run r59) and release
-2.3's kept (run r69). The order is
-that of releases 1.1 and 2.0, and neighbouring pins are 1.488 um apart
-(section 12).
+them for release 2.5's routed layout (run r80). Every pin has the name,
+order and position that release 2.2's file gives (run r59) and releases 2.3
+and 2.4 kept (runs r69 and r74). The order is that of releases 1.1 and 2.0,
+and neighbouring pins are 1.488 um apart (section 12).
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +513,7 @@ that of releases 1.1 and 2.0, and neighbouring pins are 1.488 um apart
 The outline is a rectangle with its long sides east and west. Its sizes are
 listed below, from the floorplan's outline report. The DEF of the routed
 layout gives the same die, and sign-off gives the same die and core areas
-(run r74). They are release 2.1's, which the flow's settings keep.
+(run r80). They are release 2.1's, which the flow's settings keep.
 
 .. list-table::
    :header-rows: 1
@@ -532,13 +530,13 @@ layout gives the same die, and sign-off gives the same die and core areas
      - 2.16 um on each side
 
 The signal pins lie on three edges as listed below, with counts from ``make
-pin-check`` on run r74's layout. Each pin is a shape of 0.084 um by 0.024 um
+pin-check`` on run r80's layout. Each pin is a shape of 0.084 um by 0.024 um
 at the die edge. No pin lies on the south edge, where the queue memories
 sit. The floorplan places every pin at its layer, shape and position in
 release 2.1's routed layout, from a pin table taken from that layout
 (flow/pins_release_2_1.tsv). ``make pin-check`` compares the pins and the
 outline of the hand-off abstract, and the die and core of the final DEF,
-with that table. On run r74's layout all 263 pins and the outline equal
+with that table. On run r80's layout all 263 pins and the outline equal
 release 2.1's.
 
 .. list-table::
@@ -584,15 +582,17 @@ ratio. The height then follows from a starting utilization of 53% of the
 gated netlist's 5,318.4 um2 of cells and 9,480.2 um2 of macros (53.0%, from
 the floorplan's outline report of run r54's layout). The outline was fixed
 in the flow's settings when clock gating was turned on, and is 7.83 um lower
-than release 2.0's. Releases 2.2 and 2.3 keep it. Release 2.3's netlist has
+than release 2.0's. Releases 2.2 to 2.5 keep it. Release 2.3's netlist has
 5,515.6 um2 of cells and starts at 53.7% (floorplan's outline report of run
 r69's layout), within the 53% +- 1% that the floorplan accepts, and release
 2.4's has 5,581.2 um2 and starts at 53.9% (commit 8bf3baf, ``make synth
-floorplan``, run r72). Release 2.0's outline, which the same rule gave for
+floorplan``, run r72). Release 2.5's netlist also starts at 53.9% (``make
+synth floorplan``, run r77), but only with synthesis at high effort, since
+at the default effort it filled 54.1% of the core. Release 2.0's outline, which the same rule gave for
 its 5,907.6 um2 of cells without gates (52.9%, run r39), would start the
 gated netlist at 50.9%, outside that range. The block's sign-off goal of a
 die area of at most 29,410 um2 holds this outline, and the die of 29,405 um2
-meets it (runs r54, r59, r69 and r74).
+meets it (runs r54, r59, r69, r74 and r80).
 
 
 3.2 Eight instances
@@ -632,7 +632,7 @@ channel widths, which the chip's global route must confirm.
 The block has one supply net, VDD, and one ground net, VSS. Both come out as
 straps on M8 and M9, which are the supply pins of the abstract and the
 landing points of the chip grid. The straps are listed below, from the
-abstract that ``make handoff`` writes from run r74's layout. They are
+abstract that ``make handoff`` writes from run r80's layout. They are
 release 2.1's straps, unchanged. Positions are lower left edges.
 
 .. list-table::
@@ -671,23 +671,24 @@ must budget the drop of its own grid to these straps on top of the block's
    * - IR-drop limit of the block, each rail
      - 3% of VDD
      - limit
-   * - block's own static drop, fed over all its M9 straps, worst rail (VSS)
-     - 1.09%
-     - r74
+   * - block's own static drop, fed over all its M9 straps, worst rail (VDD)
+     - 1.04%
+     - r80
    * - share of the chip's drop limit left for the chip's grid
      - chip limit less 3%
      - limit
    * - power at the workload, TT
-     - 56.20 mW
-     - r74
+     - 56.18 mW
+     - r80
 
-The drop on VDD is 1.01% (run r74). Both rails drop most at one memory
-clock buffer at the south edge of the core (x = 68.5 um), in the channel
-between queue memory banks 1 and 4.
+The drop on VSS is 0.99% (run r80). Both rails drop most at the south edge
+of the core, VDD at a hold buffer in the channel between queue memory banks
+1 and 4 (x = 68.4 um) and VSS at a cell in the channel between banks 0 and
+3 (x = 32.9 um).
 
 The power is that of the sign-off command's power check at TT, with the
 activity of the bench's workload run on the final netlist, memories at
-4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.4
+4 mW for each 256x128 macro and 0.8 mW for each 256x32 macro. Release 2.5
 has a sign-off goal of at most 58.0 mW. Because the register clocks are
 gated, the flip-flop and clock power follow how often the registers load,
 so traffic that loads them more often than the workload draws more than
@@ -701,7 +702,7 @@ rate, although their D pins are tied.
 The chip provides the three clocks listed below. clk_div2 and clk_div4 are
 made inside the block from clk_core by clock gates, and are defined as
 generated clocks at the gates' outputs, as listed in the second table with
-the gate cells of run r74's layout.
+the gate cells of run r80's layout.
 
 .. list-table::
    :header-rows: 1
@@ -732,18 +733,18 @@ the gate cells of run r74's layout.
      - Defined at
      - Edges of clk_core
    * - clk_div2
-     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx5_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div2.u_icg/GCLK (ICGx3_ASAP7_75t_L)
      - 1, 2, 5: every second rising edge
    * - clk_div4
-     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx3_ASAP7_75t_L)
+     - u_clock_reset.u_gate_div4.u_icg/GCLK (ICGx5_ASAP7_75t_L)
      - 1, 2, 9: every fourth rising edge
 
-The block adds about 280 ps of insertion delay at SS from its clock port to
-the latest sink of the synchronous clocks, a register on clk_core, and
-260.6 ps to 265.8 ps to their mean register. The figures are listed below,
-from ``make clock-report`` on release 2.4's routed layout, one mode and
-corner a session, with parasitics extracted from the routed wires (run r74's
-layout). The latest sink is taken over the registers and the memories of
+The block adds about 293 ps of insertion delay at SS from its clock port to
+the latest sink of the synchronous clocks, queue memory bank 4 on clk_core,
+and 263.9 ps to 270.8 ps to their mean register. The figures are listed
+below, from ``make clock-report`` on release 2.5's routed layout, one mode
+and corner a session, with parasitics extracted from the routed wires (run
+r80's layout). The latest sink is taken over the registers and the memories of
 each clock, and the registers behind the inferred clock gates of section 5.1
 are counted with the others.
 
@@ -761,49 +762,52 @@ are counted with the others.
      - FF latest (ps)
    * - clk_core
      - 1906
-     - 265.8
-     - 280.4
-     - 194.8
-     - 207.0
-     - 155.1
-     - 166.5
+     - 270.8
+     - 292.7
+     - 198.5
+     - 218.3
+     - 158.0
+     - 176.8
    * - clk_div2
      - 3904
-     - 260.6
-     - 267.9
-     - 190.9
-     - 196.5
-     - 151.9
-     - 157.3
+     - 263.9
+     - 271.3
+     - 193.6
+     - 199.3
+     - 154.2
+     - 158.9
    * - clk_div4
-     - 4001
-     - 261.7
-     - 271.0
-     - 192.4
-     - 200.3
-     - 153.5
-     - 160.7
+     - 4002
+     - 265.9
+     - 274.8
+     - 196.3
+     - 203.6
+     - 157.1
+     - 164.2
    * - pclk
      - 84
-     - 286.2
-     - 288.0
-     - 197.6
-     - 199.1
-     - 148.8
-     - 150.1
+     - 282.4
+     - 285.2
+     - 195.1
+     - 197.3
+     - 147.0
+     - 148.9
 
-At SS the memory clock pins are clocked between 3.9 ps before and 10.9 ps
-after the mean register of their clock. Queue memory banks 1 and 4 are the
-two clocked before it. The skew within clk_core is 45.7 ps at SS, and that
-within clk_div4 18.7 ps, with and without the memories, against 80 ps.
+At SS the memory clock pins are clocked between 22.6 ps before and 21.9 ps
+after the mean register of their clock. Queue memory banks 0 and 3 are the
+two clocked before it. The skew within clk_core is 53.4 ps at SS with the
+memories and 49.0 ps without them, and that within clk_div4 17.1 ps with
+and without them, against 80 ps. The 67 east port registers are clocked
+ahead of the clk_core mean, the latest by 24.0, 15.6 and 10.8 ps and the
+earliest by 31.5, 23.6 and 19.3 ps at SS, TT and FF.
 
 In shift mode scan_clk passes both root muxes and the inferred clock gates,
-and reaches all 9,895 registers and 9 memories. Its figures are listed
-below, from the same report (run r74's layout). Skew is held to 80 ps. The
+and reaches all 9,896 registers and 9 memories. Its figures are listed
+below, from the same report (run r80's layout). Skew is held to 80 ps. The
 tree behind the pclk root mux holds 84 registers, and the tree behind the
 core root mux holds the others and the memories. The mean arrival behind the
-pclk root mux lies 31.7 ps after that behind the core root mux at SS and
-1.2 ps before it at FF, and the latest sink at SS lies behind the pclk root
+pclk root mux lies 25.7 ps after that behind the core root mux at SS and
+5.4 ps before it at FF, and the latest sink at SS lies behind the pclk root
 mux.
 
 .. list-table::
@@ -815,21 +819,21 @@ mux.
      - TT (ps)
      - FF (ps)
    * - insertion, latest sink
-     - 319.4
-     - 219.5
-     - 172.9
+     - 313.3
+     - 228.9
+     - 182.8
    * - insertion, earliest sink
-     - 258.5
-     - 183.7
-     - 142.0
+     - 258.0
+     - 185.5
+     - 144.8
    * - mean register arrival
-     - 286.1
-     - 204.9
-     - 159.6
+     - 285.0
+     - 206.2
+     - 162.1
    * - skew, registers and memories
-     - 61.0
-     - 35.9
-     - 30.8
+     - 55.2
+     - 43.4
+     - 38.1
 
 The timing models carry the shortest and longest clock tree paths of clk_core
 and pclk, so that the chip's tree builder can balance its own registers
@@ -842,7 +846,7 @@ against those of the block.
 Synthesis turns the load enables of the registers into 760 integrated clock
 gates of the kit, without a change of the RTL (ds_mapper Specification,
 section 2.4), and 7,148 registers of the layout lie behind them (``make
-gating-table`` on the power table of run r74). A gate
+gating-table`` on the power table of run r80). A gate
 passes its clock only in the cycles in which its registers load. The
 synchronous resets are terms of the enables, so the gates open in reset and
 the reset sequence of section 7 is unchanged. The divider gates of section 5
@@ -854,15 +858,15 @@ buffer, near the middle of its registers. In release 2.3's layout a gate
 clocked up to 12 registers, 10 at the median, and in its hand-off netlist
 747 of the 748 gates drove their registers directly, while clockgate$_7
 drove its registers through leaf buffers of its own (run r69). These
-figures were not measured again on release 2.4's layout. Synthesis maps
-every gate to ICGx2 RVT, and the layout resizes them, so the hand-off
-netlist of run r74's layout holds the 760 gates as 13 cell types from ICGx1
-to ICGx8DC, 699 of them LVT and 61 RVT. The gates are listed by clock
+figures were not measured again on the layouts of releases 2.4 and 2.5.
+Synthesis maps every gate to ICGx2 RVT, and the layout resizes them, so the
+hand-off netlist of run r80's layout holds the 760 gates as 14 kit cells
+from ICGx1 to ICGx8DC, 738 of them LVT and 22 RVT. The gates are listed by clock
 below, as measured on release 2.1's layout (run r54). The arrivals at their
 clock pins were read in a timing session of the clock report's kind, with
 the parasitics of ``make gating-report``, and no make target reports them.
-They were not measured again on the layouts of releases 2.2, 2.3 and 2.4.
-Releases 2.2 to 2.4 add the 50 spare flip-flops to the registers without a
+They were not measured again on the layouts of releases 2.2 to 2.5.
+Releases 2.2 to 2.5 add the 50 spare flip-flops to the registers without a
 gate: 20 on clk_core, 12 on clk_div2, 15 on clk_div4 and 3 on pclk
 (flow/spare_sites.tsv).
 
@@ -917,7 +921,7 @@ setup and hold. ``make gating-report`` times these checks on the routed
 layout, one functional session a corner, and fails on a gate without both
 checks or on a slack below 0 ps. Every one of the 760 gates has both checks
 at SS, TT and FF, and the worst slacks are listed below (``make
-gating-report`` on run r74's layout).
+gating-report`` on run r80's layout).
 
 .. list-table::
    :header-rows: 1
@@ -928,16 +932,16 @@ gating-report`` on run r74's layout).
      - TT (ps)
      - FF (ps)
    * - setup, worst gate
-     - +218.4
-     - +446.1
-     - +569.9
+     - +291.9
+     - +493.6
+     - +603.9
    * - hold, worst gate
-     - +104.5
-     - +72.1
-     - +51.5
+     - +96.3
+     - +65.8
+     - +46.2
 
-The worst setup check at SS is that of clockgate$_5, enabled from
-u_ingress.read_pointer[1]. On run r68's layout, a layout of release 2.3's
+The worst setup check at SS is that of clockgate$_18, enabled from
+u_ingress.read_pointer[0]. On run r68's layout, a layout of release 2.3's
 work, the worst hold check at SS was that of clockgate$_747, a gate on pclk,
 on a path from the psel port. The APB input budget of section 6 therefore
 holds at these gates as at the registers.
@@ -1006,7 +1010,7 @@ get what remains of each period.
      - scan_clk
 
 The mean arrivals from which sign-off counts the budgets are listed below
-(run r74). The handed-over SDC resolves each budget against the register
+(run r80). The handed-over SDC resolves each budget against the register
 closest to them (section 2.2).
 
 .. list-table::
@@ -1020,29 +1024,29 @@ closest to them (section 2.2).
      - FF (ps)
    * - clk_core
      - func
-     - 267.4
-     - 196.2
-     - 156.6
+     - 271.6
+     - 199.1
+     - 158.6
    * - clk_div2
      - func
-     - 261.6
-     - 191.8
-     - 152.9
+     - 264.9
+     - 194.1
+     - 154.6
    * - clk_div4
      - func
-     - 263.3
-     - 193.7
-     - 154.8
+     - 267.2
+     - 197.1
+     - 157.7
    * - pclk
      - func
-     - 284.8
-     - 196.6
-     - 148.1
+     - 281.2
+     - 194.2
+     - 146.4
    * - scan_clk
      - shift
-     - 284.4
-     - 203.9
-     - 159.1
+     - 284.5
+     - 206.0
+     - 162.1
 
 The block is timed with BUFx2_ASAP7_75t_R driving each input and 5 fF on
 each output, at every port.
@@ -1053,7 +1057,7 @@ credit-to-beat delay of at most 13 core cycles, from the cycle in which
 credit_valid returns a credit to the cycle in which the beat that uses it is
 presented (ds_mapper Interface, section 3.2). At 14 cycles it fills 99.32%
 of that destination's allocation. Both figures are release 2.3's (run r67,
-on release 2.3's RTL) and were not measured again on release 2.4.
+on release 2.3's RTL) and were not measured again on releases 2.4 and 2.5.
 
 The chip's SDC must keep the following rules for a flat run and for the
 block's registers:
@@ -1126,15 +1130,15 @@ bench runs check it.
      - s_axis_tready, fec_frame_sync
    * - APB accesses performed
      - eighth pclk edge after edge 5, tenth after an rst_n pulse shorter
-       than 30 ns
+       than 30 ns or one during which clk_core was stopped
      - pready, pslverr
 
 An access whose first cycle with PENABLE high ends at one of the first five
 rising pclk edges after edge 5, or earlier, is refused with PSLVERR. At the
 edges between the fifth and the first performed one, the outcome depends on
-the phase of pclk against clk_core and, after a short pulse, on its width. A
-release of rst_n
-close to an edge can resolve one edge later in the first synchronizer,
+the phase of pclk against clk_core and, after a short pulse, on its width.
+With clk_core stopped during rst_n, the exchange with the clk_div4 side
+starts only when clk_core runs again. A release of rst_n close to an edge can resolve one edge later in the first synchronizer,
 which moves every row by one edge. presetn releases the APB side two rising
 pclk edges after it rises and leaves the other domains running. After
 presetn, PREADY stays low until the rejoin exchange with the clk_div4 side
@@ -1153,7 +1157,7 @@ from 0 to 7. They shift on scan_clk with scan_mode and scan_en at 1. Outside
 the block, half a scan_clk period is left for each scan port (ds_mapper
 Specification, section 8.1). scan_en enters through a port buffer of its own
 and drives a buffer tree inside the block, so the chip drives it as one pin,
-whose load is given in the timing models (1.48 fF at TT, run r74's layout).
+whose load is given in the timing models (1.45 fF at TT, run r80's layout).
 It also drives the test enable of each of the 760 clock gates that synthesis
 infers, and the shift files time it there with the budget of the scan inputs
 (section 2.2).
@@ -1162,11 +1166,11 @@ The scan flops have an inverting output only, so every stage inverts the
 shifted bit. A chain with an odd number of stages gives at scan_out the
 complement of what entered at scan_in, and a chain with an even number gives
 the same value. The stitch stage records the length of each chain in
-build/scan_stitch/chains.txt. The lengths in release 2.4's layout are
-listed below, as ``make scan-shift`` found them on run r74's layout. The
-eight chains hold 9,885 scan flops, the 50 spare flip-flops among them, in
+build/scan_stitch/chains.txt. The lengths in release 2.5's layout are
+listed below, as ``make scan-shift`` found them on run r80's layout. The
+eight chains hold 9,886 scan flops, the 50 spare flip-flops among them, in
 an order that the stitch stage takes from the placement, so the chip's scan
-patterns must be generated from release 2.4's netlist (section 15).
+patterns must be generated from release 2.5's netlist (section 16).
 
 .. list-table::
    :header-rows: 1
@@ -1175,38 +1179,38 @@ patterns must be generated from release 2.4's netlist (section 15).
    * - Chains
      - Stages
      - scan_out against scan_in
-   * - 0, 2, 5
+   * - 0, 4
      - 1235
      - inverted
-   * - 1, 3, 4, 6, 7
+   * - 1, 2, 3, 5, 6, 7
      - 1236
      - same polarity
 
-Against release 2.3, chains 1, 4 and 6 no longer invert. ``make scan-shift``
-shifts a pattern through every chain of the final netlist in the simulator
-and checks each length against chains.txt.
+Against release 2.4, chains 2 and 5 no longer invert and chain 4 now does.
+``make scan-shift`` shifts a pattern through every chain of the final
+netlist in the simulator and checks each length against chains.txt.
 
 
 9 Sign-off status
 =================
 
-Release 2.4 is the current design. Its sign-off rests on the three runs
+Release 2.5 is the current design. Its sign-off rests on the three runs
 below.
 
 * The whole sign-off run on its layout, with ``--record`` on a build of
-  commit 49046e7, ended SIGNOFF PASS with 28 checks passed, and frozen,
-  antenna, rebuilt, levels, faults and record not applicable (run r74).
+  commit 5d0843c, ended SIGNOFF PASS with 28 checks passed, and frozen,
+  antenna, rebuilt, levels, faults and record not applicable (run r80).
   Its record and the base layout hash of the metal-only stage (final DEF
-  with SHA-256 a7fd5a1c...) were committed ahead of the release commit.
-* ``make signoff`` from a clean checkout of the release commit 1f037c4
-  rebuilds the layout and the hand-off views, reads the views back, proves
-  the hand-off netlist equal to the RTL, runs the project's own checks and
-  the sign-off command, and judges the record (run r75).
-* ``signoff run --release`` on that build (run r76).
+  with SHA-256 5d82190c...) were committed ahead of the release commit.
+* ``make signoff`` from a clean checkout of the release commit rebuilds the
+  layout and the hand-off views, reads the views back, proves the hand-off
+  netlist equal to the RTL, runs the project's own checks, the metal
+  rehearsal and the sign-off command, and judges the record (run r81).
+* ``signoff run --release`` on that build (run r82).
 
-These notes take no figure from runs r75 and r76.
+These notes take no figure from runs r81 and r82.
 
-The four goals of release 2.4 hold (run r74). They are listed below.
+The four goals of release 2.5 hold (run r80). They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1214,16 +1218,16 @@ The four goals of release 2.4 hold (run r74). They are listed below.
 
    * - Goal
      - Limit
+     - Release 2.5
      - Release 2.4
-     - Release 2.3
    * - die area
      - at most 29,410 um2
      - 29,405 um2
      - 29,405 um2
    * - power at the workload, TT
      - at most 58.0 mW
+     - 56.18 mW
      - 56.20 mW
-     - 56.30 mW
    * - fill of allocated words in the bench (alloc_fill_pct)
      - at least 100%
      - 100%
@@ -1234,13 +1238,24 @@ The four goals of release 2.4 hold (run r74). They are listed below.
      - 40 core cycles
      - 40 core cycles
 
+The frame-start goal is measured in the runs whose walks end. The
+cut_walks and cut_restart runs cut every walk, and the ds_mapper Interface,
+section 4.4, gives no bound for those frames (section 16).
+
+Release 2.4 (commit 1f037c4) stays signed off. Its whole sign-off run with
+``--record`` at commit 49046e7 ended SIGNOFF PASS with 28 checks passed
+(run r74), ``make signoff`` from a clean checkout of its release commit
+ended SIGNOFF PASS with 28 checks passed and all 47 own steps passed (run
+r75), and the release run on that build ended SIGNOFF PASS with 29 checks
+passed (run r76). Its goal figures in the table above are those of run r74.
+Section 16 lists what release 2.5 changed against it.
+
 Release 2.3 (commit bbb6bd5) stays signed off. Its whole sign-off run with
 ``--record`` at commit 7cdd894 ended SIGNOFF PASS with 28 checks passed
 (run r69), ``make signoff`` from a clean checkout of its release commit
 ended SIGNOFF PASS with 29 checks passed and all 44 own steps passed (run
 r70), and the release run on that build ended SIGNOFF PASS with 29 checks
-passed (run r71). Its goal figures in the table above are those of run r69.
-Section 15 lists what release 2.4 changed against it.
+passed (run r71). Section 15 lists what release 2.4 changed against it.
 
 Release 2.2 (commit 98a683a) stays signed off. Its whole sign-off run with
 ``--record`` ends SIGNOFF PASS (run r59), as do ``make signoff`` from a clean
@@ -2304,255 +2319,321 @@ release 2.3's netlist.
 15 Changes against release 2.3
 ==============================
 
-Release 2.4 keeps release 2.3's ports, register map, outline, pins, east
-pin order, spare sites and supply grid. It mends two faults seen at the
-ports, a frame slot returned twice and an output that ran empty inside an
-allocation, raises the base revision in ID from 2 to 3, and is laid out
-again with every pin fixed at its release 2.1 position. The changes that a
-chip sees are listed below. Release 2.3's figures come from its layout of
-run r69 (final DEF with SHA-256 c92cdbe8...) and the hand-off views built
-from it. Release 2.4's come from its layout of run r74 (final DEF with
-SHA-256 a7fd5a1c..., built from commit 49046e7), the project's own checks
-and ``make handoff`` on that layout, and the bench runs of run r72, unless
-a row names another source.
+Release 2.4 kept release 2.3's ports, register map, outline, pins, east pin
+order, spare sites and supply grid, raised the base revision in ID from 2
+to 3 (0x5D4D4030), and was laid out again (run r74, final DEF with SHA-256
+a7fd5a1c...). Its layout figures stand beside release 2.5's in section 16.
+The changes below still hold in release 2.5.
+
+* Frame slots. After a swap to a one-entry map, one frame slot of a
+  destination could return twice in release 2.3. Each frame's slot now
+  returns once (ds_mapper Interface, section 3.2), and swap_one_entry passes
+  at seeds 1 to 40 at NUM_DEST 64 and 48 (run r72). A traffic manager that
+  uses every frame slot no longer overruns a destination after a swap to a
+  short map. The credit protocol is unchanged. The ds_mapper Interface,
+  section 3.3, states that the slot of a frame ending in an empty aborted
+  fragment leaves with the next credit of its destination that carries no
+  slot, so a frame after it may get its own slot back only with a later
+  credit than its own first word credit.
+* Output in runs of short descriptors. The output queue could run empty
+  inside an allocation after a frame start or in runs of short descriptors,
+  and words could leave their allocations. While few words are in flight,
+  the block now pads a short fragment with idle words inside its
+  allocation, at the padding positions of the ds_mapper Interface, section
+  4.4, mainly in the first words of a PON frame and in runs of short or
+  aborted frames. Release 2.5 narrows the padding at an allocation's end
+  (section 16). The fill guarantee of that section holds for frames that
+  keep the protocol, and a run of frames closed by a violation can leave
+  fill words while a length is awaited.
+
+
+16 Changes against release 2.4
+==============================
+
+Release 2.5 keeps release 2.4's ports, register map, outline, pins, east
+pin order, spare sites and supply grid. It mends two faults of the
+scheduler seen at the ports, an output queue that ran empty after a cut
+walk and idle words of the short-state padding, raises the base revision in
+ID from 3 to 4, and is laid out again with every pin fixed at its release
+2.1 position. The changes that a chip sees are listed below. Release 2.4's
+figures come from its layout of run r74 (final DEF with SHA-256
+a7fd5a1c...) and the hand-off views built from it, and its bench figures
+from run r72. Release 2.5's come from its layout of run r80 (final DEF with
+SHA-256 5d82190c..., built from commit 5d0843c), the project's own checks
+and ``make handoff`` on that layout, and the bench runs of run r77, unless a
+row names another source.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 37 37
 
    * - Item
-     - Release 2.3
      - Release 2.4
-   * - frame slots after a swap to a one-entry map
-     - one slot of a destination could return twice, one more than its
-       ended frames (swap_one_entry)
-     - each frame's slot returns once (ds_mapper Interface, section 3.2),
-       swap_one_entry passes at seeds 1 to 40 at NUM_DEST 64 and 48
-   * - output after a frame start and in runs of short descriptors
-     - the output queue could run empty inside an allocation, and words
-       could leave their allocations
-     - no empty queue and no word outside its allocation in short_heads,
-       short_aborted, sync_meet, swap_short_maps and swap_aborted_maps at
-       seeds 1 to 40, at NUM_DEST 64 and 48
-   * - idle words inside an allocation
-     - the cases of the ds_mapper Interface, section 4.4
-     - also the padding of that section while few words are in flight, at
-       most 7 words at an allocation's end and 3 after a frame whose last
-       fragment carries 16 bytes or fewer
+     - Release 2.5
+   * - output after a walk cut by fec_frame_sync
+     - the output queue could run empty inside allocation 0, and cut_walks
+       failed at 30 of 32 seed runs
+     - no empty queue, cut_walks passes at seeds 1 to 40 at NUM_DEST 64
+       and 48
    * - frame-start word after fec_frame_sync
-     - exactly 40 core cycles at every phase (run r69)
-     - exactly 40 core cycles at every phase (run r74)
+     - exactly 40 core cycles at every phase in every frame whose walk
+       ended (run r72)
+     - exactly 40 core cycles at every phase in every frame whose walk
+       ended, after a cut walk up to 77 core cycles in cut_walks, with no
+       bound (ds_mapper Interface, section 4.4)
+   * - padding at an allocation's end
+     - every end with fewer than 8 words left, in the short state
+     - only while the cover and the words left come to at most SHORT_MARK
+       (29 words)
+   * - fill_long, idle words at bench seeds 1 to 24 (``make
+       fill-long-seeds``)
+     - 14,903 at NUM_DEST 64, 14 at NUM_DEST 48
+     - 14,499 at NUM_DEST 64, release 2.3's at every seed, none at NUM_DEST
+       48
+   * - fill_long, seed 1
+     - 600 idle of 6,552 allocated words at NUM_DEST 64, 4 at NUM_DEST 48
+     - 600 idle of 6,552 at NUM_DEST 64, none at NUM_DEST 48
+   * - workload fill, bench seeds 1 to 20
+     - 100% but seed 7 (99.99%, one word of padding)
+     - 100% at every seed, no padding word
    * - ID
-     - 0x5D4D4020, base revision 2
-     - 0x5D4D4030, base revision 3 (ds_mapper Interface, section 6.4)
+     - 0x5D4D4030, base revision 3
+     - 0x5D4D4040, base revision 4 (ds_mapper Interface, section 6.4)
    * - die, core, pins, abstract and east pin order
      - 150.012 um by 196.020 um, 263 pins at release 2.1's positions
      - unchanged, all 263 pins and the outline equal to release 2.1's
        (``make pin-check``), east_pins.txt equal
+   * - synthesis
+     - 34,024 cells, 9,885 registers
+     - 33,940 cells, 9,886 registers, at high effort
    * - starting utilization of the outline
-     - 53.7%
-     - 53.9% (``make synth floorplan``, run r72)
+     - 53.9% (run r72)
+     - 53.9% (``make synth floorplan``, run r77)
    * - setup slack, func SS
-     - +95.7 ps
      - +87.8 ps
+     - +87.3 ps
    * - hold slack, func FF and shift FF
-     - +13.4 ps
      - +13.1 ps
+     - +13.2 ps
    * - clock gating checks, worst setup at SS and hold at FF
-     - +292.5 ps, +47.2 ps
-     - +218.4 ps, +51.5 ps (``make gating-report``)
+     - +218.4 ps, +51.5 ps
+     - +291.9 ps, +46.2 ps (``make gating-report``)
    * - clock slew at the registers, TT
-     - 28.0 ps
      - 25.7 ps
-   * - east registers ahead of the clk_core mean, SS/TT/FF
-     - 18.6 / 10.1 / 5.0 ps
-     - 15.4 / 7.9 / 3.4 ps (``make clock-report``)
-   * - divider gate of clk_div4
-     - ICGx4_ASAP7_75t_L
-     - ICGx3_ASAP7_75t_L
+     - 29.6 ps
+   * - port skew of clk_core, SS
+     - 42.5 ps
+     - 30.5 ps, earliest port register fec_data[7]
+   * - east registers ahead of the clk_core mean, latest, SS/TT/FF
+     - 15.4 / 7.9 / 3.4 ps
+     - 24.0 / 15.6 / 10.8 ps (``make clock-report``)
+   * - divider gates of clk_div2 and clk_div4
+     - ICGx5_ASAP7_75t_L and ICGx3_ASAP7_75t_L
+     - ICGx3_ASAP7_75t_L and ICGx5_ASAP7_75t_L
    * - registers on the clock trees
-     - 9,812
-     - 9,895 (``make clock-report``)
+     - 9,895
+     - 9,896 (``make clock-report``)
    * - inferred clock gates
-     - 748, 7,078 registers behind them
-     - 760, 7,148 registers behind them (``make gating-table`` on the power
-       table of run r74)
+     - 760, 7,148 registers behind them
+     - unchanged (``make gating-table`` on the power table of run r80)
    * - scan chains
-     - chains 0, 1, 2, 4, 5 and 6 of 1,225 flops, chains 3 and 7 of 1,226
      - chains 0, 2 and 5 of 1,235 flops, chains 1, 3, 4, 6 and 7 of 1,236
+     - chains 0 and 4 of 1,235 flops, chains 1, 2, 3, 5, 6 and 7 of 1,236
        (``make scan-shift``)
    * - chains inverting at scan_out
-     - chains 0, 1, 2, 4, 5 and 6
      - chains 0, 2 and 5
+     - chains 0 and 4
    * - placed instances without fill
-     - 43,267
-     - 43,494 (``make count``)
+     - 43,494
+     - 42,814, 16,170.5 um2 (``make count``)
    * - clock-tree buffers
-     - 313
-     - 317 (``make gating-table`` on the power table of run r74)
+     - 317
+     - 302 (``make gating-table`` on the power table of run r80)
+   * - spare cells
+     - 25 groups of 31 cells, 73.3 um2, 1.11%
+     - 25 groups of 31 cells, 73.3 um2, 1.12% (``make spare-report``)
    * - power at the workload, TT
-     - 56.302 mW
      - 56.200 mW
-   * - static IR drop, worst rail
-     - 1.10% (VSS)
-     - 1.09% (VSS)
+     - 56.184 mW
+   * - static IR drop
+     - 1.01% (VDD), 1.09% (VSS)
+     - 1.04% (VDD), 0.99% (VSS)
    * - scan_en load in the timing models, TT
-     - 1.43 fF
      - 1.48 fF
+     - 1.45 fF
    * - hand-off netlist
-     - 39,120 cells, 75,410 fill, decap and tap cells more
      - 39,347 cells, 76,160 fill, decap and tap cells more
+     - 38,667 cells, 75,890 fill, decap and tap cells more
    * - hand-off constraints
-     - six files, scan_en held at the 9,802 scan flops
      - six files, scan_en held at the 9,885 scan flops
+     - six files, scan_en held at the 9,886 scan flops
    * - read-back against sign-off
-     - equal in functional mode, shift hold 3.0 ps to 7.2 ps below, shift
-       setup 174.1 ps to 413.4 ps below
      - equal in functional mode, shift hold 1.2 ps to 4.1 ps below, shift
        setup 149.5 ps to 346.0 ps below
+     - equal in functional mode, shift hold 1.3 ps below to 0.9 ps above,
+       shift setup 114.1 ps to 250.0 ps below
+   * - metal-only change, rehearsal
+     - 69 changes, 36 nets rerouted, 1 of 40,879 untouched nets with other
+       wires, no cell or fill changed
+     - 69 changes, 36 nets rerouted, 0 of 40,143 untouched nets with other
+       wires, cells and fill as in the base (``make rehearsal``)
    * - base of the metal-only stage
-     - final DEF of run r69, SHA-256 c92cdbe8...
      - final DEF of run r74, SHA-256 a7fd5a1c...
+     - final DEF of run r80, SHA-256 5d82190c...
 
 The clock figures of both releases at SS are listed below, in ps.
 Insertion runs to the latest register or memory of each clock, and skew is
 taken over both. They come from ``make clock-report`` on the routed layouts
-of runs r69 and r74. The port arrival is the mean arrival from which sign-off
-counts the port budgets (section 6), from runs r69 and r74.
+of runs r74 and r80. The port arrival is the mean arrival from which sign-off
+counts the port budgets (section 6), from runs r74 and r80.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
    * - Clock
-     - Insertion, 2.3
      - Insertion, 2.4
-     - Skew, 2.3
+     - Insertion, 2.5
      - Skew, 2.4
-     - Port arrival, 2.3
+     - Skew, 2.5
      - Port arrival, 2.4
+     - Port arrival, 2.5
    * - clk_core
-     - 281.4
      - 280.4
-     - 43.7
+     - 292.7
      - 45.7
-     - 267.6
+     - 53.4
      - 267.4
+     - 271.6
    * - clk_div2
-     - 268.7
      - 267.9
-     - 16.5
+     - 271.3
      - 14.5
-     - 263.7
+     - 15.0
      - 261.6
+     - 264.9
    * - clk_div4
-     - 268.5
      - 271.0
-     - 37.3
+     - 274.8
      - 18.7
-     - 262.4
+     - 17.1
      - 263.3
+     - 267.2
    * - pclk
-     - 295.1
      - 288.0
-     - 5.6
+     - 285.2
      - 4.4
-     - 292.1
+     - 5.0
      - 284.8
+     - 281.2
    * - scan_clk, shift
-     - 346.6
      - 319.4
-     - 67.8
+     - 313.3
      - 61.0
-     - 307.2
+     - 55.2
      - 284.4
+     - 284.5
 
-Clocks. At SS the port arrivals of the three core clocks move by 2.1 ps
-earlier to 0.9 ps later than in release 2.3, that of pclk 7.3 ps earlier and
-that of scan_clk 22.8 ps earlier. The chip's registers that talk to the
-block must follow them. The latest sink of clk_core is now a register, at
-280.4 ps. Skew within clk_div4 falls to 18.7 ps, because map page 1 is
-clocked 7.5 ps after the mean register of that clock, where it was 29.5 ps
-ahead of it. In shift mode
-the insertion of scan_clk falls by 27.2 ps and its skew by 6.8 ps.
+Clocks. At SS the port arrivals of the three core clocks move 3.3 ps to
+4.2 ps later than in release 2.4, that of pclk 3.6 ps earlier and that of
+scan_clk 0.1 ps later. The chip's registers that talk to the block must
+follow them. The latest sink of clk_core is now queue memory bank 4, at
+292.7 ps against the limit of 350 ps, and the skew within clk_core rises to
+53.4 ps with its memories, within 80 ps. The largest differences at
+crossing register pairs are 29.7 ps (clk_core and clk_div2), 12.8 ps
+(clk_div2 and clk_div4) and 28.4 ps (clk_core and clk_div4), and the memory
+pins differ from the registers that drive and capture them by at most
+36.3 ps (queue read data to clk_div2), against 20.4 ps. The clock tree stage
+now moves a late east leaf up while its earliest east register stays within
+37 ps of the core mean, where the guard was 35 ps (run r79), so the east
+registers stand further ahead of the mean. In shift mode the insertion of
+scan_clk falls by 6.1 ps and its skew by 5.8 ps.
 
-Power. The power at the workload falls by 0.102 mW to 56.200 mW. Its classes
+Power. The power at the workload falls by 0.016 mW to 56.184 mW. Its classes
 are listed below in mW at TT, from ``make gating-table`` with the power tables
-of runs r69 and r74. The goal of at most 58.0 mW holds.
+of runs r74 and r80. The goal of at most 58.0 mW holds.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 22 22 22
 
    * - Class
-     - Release 2.3
      - Release 2.4
+     - Release 2.5
      - Change
    * - memories, Liberty
-     - 22.862
      - 22.847
-     - -0.015
+     - 22.840
+     - -0.007
    * - memories, stated power
      - 26.400
      - 26.400
      - 0
    * - flip-flops
-     - 2.980
      - 2.918
-     - -0.062
+     - 2.925
+     - +0.007
    * - clock-tree buffers
-     - 2.128
      - 2.129
-     - +0.001
+     - 2.098
+     - -0.031
    * - clock gates, inferred
-     - 0.340
      - 0.355
-     - +0.015
+     - 0.359
+     - +0.004
    * - clock gates, divider
      - 0.007
      - 0.007
      - 0
    * - other logic
-     - 1.585
      - 1.544
-     - -0.041
+     - 1.555
+     - +0.011
    * - total
-     - 56.302
      - 56.200
-     - -0.102
+     - 56.184
+     - -0.016
 
-Supply. The strap layers, widths and positions are release 2.3's, as the
-abstract shows. The static drop falls to 1.01% on VDD and 1.09% on VSS,
-against 1.03% and 1.10% in release 2.3, within the limit of 3%. Both rails
-still drop most at one memory clock buffer at x = 68.5 um on the south edge
-of the core (run r74).
+Supply. The strap layers, widths and positions are release 2.4's, as the
+abstract shows. The static drop is 1.04% on VDD and 0.99% on VSS, against
+1.01% and 1.09% in release 2.4, within the limit of 3%, so VDD is now the
+worst rail (run r80). Section 4 gives where each rail drops most.
 
-Base layout. The final DEF of release 2.4's layout has the SHA-256
-a7fd5a1c76779242ea665668dd2d5baae7f20859e069befdc6376c2e6e7c6137, and that
+Base layout. The final DEF of release 2.5's layout has the SHA-256
+5d82190ce7197429baeee65246dd780a4e32423af4877e00853b1148ccedbfa4, and that
 hash is recorded as the base of the metal-only stage in place of release
-2.3's, so a metal-only change starts from exactly the layout that run r74
-judged. The metal-only change itself works as section 13 describes.
+2.4's, so a metal-only change starts from exactly the layout that run r80
+judged. The metal-only change itself works as section 13 describes. On run
+r80's layout the stage of ``make rehearsal`` applies its 69 changes as the
+table gives. The rehearsal's sign-off checks are part of run r81 and are
+not reported here.
 
-Hand-off views. The views of release 2.4 are those that ``make handoff``
-writes from run r74's layout. Their read-back is given in section 2.3, and
-``make handoff`` passes its comparison with run r74's slacks.
+Hand-off views. The views of release 2.5 are those that ``make handoff``
+writes from run r80's layout. Their read-back is given in section 2.3, and
+``make handoff`` passes its comparison with run r80's slacks.
 
-Scan patterns. Chains 1, 4 and 6 grow by eleven stages and the others by
-ten, 83 flops in all. Chains 1, 4 and 6 now have an even number of stages
-and no longer invert at scan_out, and the stitch stage orders every chain by
-the new placement. The chip's scan patterns must be generated from release
-2.4's netlist.
-
-Traffic manager. A traffic manager that uses every frame slot no longer
-overruns a destination after a swap to a short map. The credit protocol is
-unchanged. The ds_mapper Interface, section 3.3, now states that the slot of
-a frame ending in an empty aborted fragment leaves with the next credit of
-its destination that carries no slot. A frame after it may then get its own
-slot back only with a later credit than its own first word credit.
+Scan patterns. The scheduler has one register more, so chains 2 and 5 grow
+by one stage and chain 4 loses one, 9,886 flops in all. Chains 2 and 5 now
+have an even number of stages and no longer invert at scan_out, chain 4 has
+an odd number and inverts, and the stitch stage orders every chain by the
+new placement. The chip's scan patterns must be generated from release
+2.5's netlist.
 
 FEC encoder. The frame-start word still leaves exactly 40 core cycles after
-fec_frame_sync. Idle words can now also appear at the padding positions of
-the ds_mapper Interface, section 4.4, mainly in the first words of a PON
-frame and in runs of short or aborted frames. The fill guarantee of that
-section holds for frames that keep the protocol. A run of frames closed by
-a violation can leave fill words while a length is awaited.
+fec_frame_sync in every frame whose walk ended. When FRAME_WORDS is larger
+than the words that the encoder takes in a frame, fec_frame_sync cuts the
+walk and sets STATUS.overrun. The frame-start word of the next frame then
+leaves once the old frame's words in flight have left, up to 77 core cycles
+after the pulse in cut_walks (run r77), and the ds_mapper Interface, section
+4.4, gives no bound for that frame. In release 2.4 the output queue could
+then run empty inside allocation 0. Fewer idle words appear at the ends of
+allocations, because an end is padded only when its last words could not
+follow in two more descriptors with the output still covered (ds_mapper
+Interface, section 4.4).
+
+Traffic manager. The credit protocol and the credit pins are unchanged.
+
+Software. ID reads 0x5D4D4040. The APB window after rst_n is unchanged in
+the RTL, and the ds_mapper Interface, section 8, now states that accesses
+are performed from the tenth rising pclk edge after edge 5 also after an
+rst_n during which clk_core was stopped, as section 7 gives.
