@@ -30,7 +30,7 @@ module held_swap_check #(
   input  logic [7:0]             length_slot,
   input  logic                   frame_open,
   input  logic                   start_pending,
-  input  logic                   closing_issue,
+  input  logic                   walk_cut,
   input  logic                   cur_valid,
   input  logic [5:0]             cur_dest,
   input  logic                   next_valid,
@@ -134,8 +134,10 @@ module held_swap_check #(
 
   localparam int NEVER = -1000;
 
-  // Walk stages of the held entries in the last cycle that pushed a
-  // closing piece, the cycle before the old page leaves the stages
+  // Walk stages of the held entries in the cycle in which a frame start
+  // drops the current allocation from its walk, the cycle before the old
+  // page leaves the stages: the closing piece's cycle where the restart
+  // waits for it, the cut itself where the cut restarts the walk at once
   localparam int STAGE_NONE    = 0;
   localparam int STAGE_QUEUE   = 1;
   localparam int STAGE_VIEW    = 2;
@@ -433,7 +435,7 @@ module held_swap_check #(
           held_seen_valid[entry_dest[6*i +: 6]][entry_slot[2*i +: 2]] = 1'b1;
         end
       end
-      if (closing_issue) begin
+      if (walk_cut) begin
         take_cut();
         if (swaps > 0 && swap_end_div4[swaps-1] < 0)
           attach_cut(swaps - 1);

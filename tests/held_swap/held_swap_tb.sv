@@ -189,7 +189,7 @@ module held_swap_tb;
     .return_dest      (dut.u_scheduler.return_dest),
     .frame_open       (dut.u_scheduler.frame_open),
     .start_pending    (dut.u_scheduler.start_pending),
-    .closing_issue    (dut.u_scheduler.closing & dut.u_scheduler.issue),
+    .walk_cut         (dut.u_scheduler.drop_current & ~dut.u_scheduler.cur_waiting),
     .cur_valid        (dut.u_scheduler.cur_valid),
     .cur_dest         (dut.u_scheduler.cur_dest),
     .next_valid       (dut.u_scheduler.next_valid),
