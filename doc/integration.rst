@@ -26,8 +26,8 @@ from commit 5d0843c with every pin fixed at its release 2.1 position and
 every spare group at the site that it has in release 2.2
 (flow/spare_sites.tsv). The whole sign-off run r80 judged the routed layout
 (final DEF with SHA-256 5d82190c...). ``make signoff`` from a clean checkout
-of the release commit is run r81, and the release bars on that build are
-run r82.
+of the release commit 78ce0fa ends SIGNOFF PASS (run r81), and the release
+bars on that build end SIGNOFF PASS with the lock judged (run r82).
 
 The figures of release 2.5's layout come from run r80 and from the
 project's own checks on that layout, and those of its bench from run r77.
@@ -1205,10 +1205,15 @@ below.
 * ``make signoff`` from a clean checkout of the release commit rebuilds the
   layout and the hand-off views, reads the views back, proves the hand-off
   netlist equal to the RTL, runs the project's own checks, the metal
-  rehearsal and the sign-off command, and judges the record (run r81).
-* ``signoff run --release`` on that build (run r82).
+  rehearsal and the sign-off command, and judges the record (run r81). It
+  ended SIGNOFF PASS, with the rebuilt final DEF at the recorded hash, and
+  50 of its 51 own steps passed. The held-entry simulation failed on
+  scenarios that the direct restart of a cut walk no longer reaches; its
+  only0 scenario stays a listed miss of the project (README).
+* ``signoff run --release`` on that build ended SIGNOFF PASS with 29 checks
+  passed and the lock judged (run r82).
 
-These notes take no figure from runs r81 and r82.
+These notes take no other figure from runs r81 and r82.
 
 The four goals of release 2.5 hold (run r80). They are listed below.
 

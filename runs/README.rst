@@ -870,3 +870,26 @@ macros included. A dash marks a figure that the run did not produce.
      - 0
      - 16,170.5
      - r80_record_signoff.rst
+   * - r81
+     - 78ce0fa
+     - make signoff of release 2.5 at the release commit from a clean
+       checkout, record judged (SIGNOFF PASS; 50 of 51 own steps passing,
+       held-swap failing on scenarios that the new restart no longer
+       reaches)
+     - +87.3
+     - 0
+     - +13.2 (both modes)
+     - 2
+     - 0
+     - 16,170.5
+     - r81_release_signoff.rst
+   * - r82
+     - 78ce0fa
+     - release bars on the r81 build (SIGNOFF PASS)
+     - +87.3
+     - 0
+     - +13.2 (both modes)
+     - 2
+     - 0
+     - 16,170.5
+     - r81_release_signoff.rst
