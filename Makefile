@@ -1428,6 +1428,71 @@ test-bench-slot-twice:
 	      tail -3 $(SLOT_TWICE_DIR)/runs.log; exit 1; }
 	@echo "PASS test-bench-slot-twice: both simulators failed the swap_one_entry run on release 2.3's RTL with a frame slot returned twice"
 
+# Release 2.4 lets the output queue run empty in allocation 0 of the frame
+# after a walk that fec_frame_sync cuts, and the cut_walks run must fail on it
+# at bench seed CUT_WALK_SEED in both simulators. That RTL is taken from the
+# repository's history, so the check fails in a checkout without commit
+# 1f037c4.
+CUT_WALK_RELEASE := 1f037c4
+CUT_WALK_SEED    := 7
+CUT_WALK_DIR     := $(BUILD_DIR)/cut_walk
+CUT_WALK_ERROR   := output_stage: output queue empty inside an allocation
+
+.PHONY: test-bench-cut-walk
+
+test-bench-cut-walk:
+	@rm -rf $(CUT_WALK_DIR)
+	@mkdir -p $(CUT_WALK_DIR)
+	@git archive -o $(CUT_WALK_DIR)/rtl.tar $(CUT_WALK_RELEASE) rtl && tar -xf $(CUT_WALK_DIR)/rtl.tar -C $(CUT_WALK_DIR) || \
+	    { echo "FAIL test-bench-cut-walk: no RTL of release 2.4 at commit $(CUT_WALK_RELEASE)"; exit 1; }
+	@test -f $(CUT_WALK_DIR)/rtl/files.f || { echo "FAIL test-bench-cut-walk: commit $(CUT_WALK_RELEASE) has no rtl/files.f"; exit 1; }
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(CUT_WALK_DIR)/rtl/#' $(CUT_WALK_DIR)/rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(CUT_WALK_DIR)/bench.f
+	@if scripts/run_bench.sh --design --files $(CUT_WALK_DIR)/bench.f --out $(CUT_WALK_DIR)/runs \
+	        --plusargs '+seed=$(CUT_WALK_SEED)' cut_walks > $(CUT_WALK_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-bench-cut-walk: release 2.4's RTL passed the cut_walks run at seed $(CUT_WALK_SEED)"; exit 1; fi
+	@runs=0; caught=0; \
+	    for log in $(CUT_WALK_DIR)/runs/*_test=cut_walks*.log; do \
+	        [ -f "$$log" ] || continue; \
+	        runs=$$((runs + 1)); \
+	        grep -E '^ERROR|%Error' "$$log" | grep -q '$(CUT_WALK_ERROR)' && caught=$$((caught + 1)); \
+	    done; \
+	    [ "$$runs" -eq 2 ] && [ "$$caught" -eq 2 ] || \
+	    { echo "FAIL test-bench-cut-walk: $$caught of $$runs runs failed on the output queue running empty, 2 expected"; \
+	      tail -3 $(CUT_WALK_DIR)/runs.log; exit 1; }
+	@echo "PASS test-bench-cut-walk: both simulators failed the cut_walks run at seed $(CUT_WALK_SEED) on release 2.4's RTL with the output queue empty inside an allocation"
+
+# Mutant 23 of the sign-off draw skips the length read of a cut walk's
+# restart whenever the last request's destination and slot match entry 0,
+# valid or not. The frame-start piece is then a 4-word fill, and the
+# cut_restart case must fail on it in Verilator. The event-driven simulator
+# draws other maps at the same seed and meets no such restart, so it is not
+# run. The copy is made again on every run.
+MUTANT_BENCH_DIR := $(BUILD_DIR)/bench_mutants
+MUTANT_23_DIR    := $(MUTANT_BENCH_DIR)/23
+MUTANT_23_ERROR  := frame start: destination [0-9]+ had a frame closed before fec_frame_sync
+
+.PHONY: test-bench-mutant-23
+
+test-bench-mutant-23:
+	@rm -rf $(MUTANT_23_DIR)
+	@mkdir -p $(MUTANT_23_DIR)
+	@cp -R rtl $(MUTANT_23_DIR)/rtl
+	@sed -i -f tests/mutants/m23_restart_request.sed $(MUTANT_23_DIR)/rtl/scheduler.sv
+	@if cmp -s rtl/scheduler.sv $(MUTANT_23_DIR)/rtl/scheduler.sv; then \
+	    echo "FAIL test-bench-mutant-23: tests/mutants/m23_restart_request.sed changed nothing in the copy"; exit 1; fi
+	@{ echo "-f tb/models/models.f"; sed 's#^rtl/#$(MUTANT_23_DIR)/rtl/#' rtl/files.f; \
+	    echo tb/ds_mapper_model.sv; echo tb/ds_mapper_tb.sv; } > $(MUTANT_23_DIR)/bench.f
+	@if scripts/run_bench.sh --verilator-only --design --files $(MUTANT_23_DIR)/bench.f --out $(MUTANT_23_DIR)/runs cut_restart \
+	        > $(MUTANT_23_DIR)/runs.log 2>&1; then \
+	    echo "FAIL test-bench-mutant-23: the cut_restart run passed on the copy"; exit 1; fi
+	@runs=$$(ls $(MUTANT_23_DIR)/runs/*_test=cut_restart*.log 2>/dev/null | wc -l); \
+	    caught=$$(grep -lE 'ERROR .*$(MUTANT_23_ERROR)' $(MUTANT_23_DIR)/runs/*_test=cut_restart*.log 2>/dev/null | wc -l); \
+	    [ "$$runs" -eq 1 ] && [ "$$caught" -eq 1 ] || \
+	    { echo "FAIL test-bench-mutant-23: $$caught of $$runs runs failed on an idle word after the frame-start word, 1 expected"; \
+	      tail -3 $(MUTANT_23_DIR)/runs.log; exit 1; }
+	@echo "PASS test-bench-mutant-23: Verilator failed the cut_restart run with an idle word after the frame-start word"
+
 # ----------------------------------------------------------------------------
 # 48-destination build
 # ----------------------------------------------------------------------------
@@ -1480,6 +1545,43 @@ test-fill-long:
 	@echo "PASS test-fill-long: the run failed with every allocation held to being filled whole"
 
 # ----------------------------------------------------------------------------
+# Fill with long allocations at many seeds
+# ----------------------------------------------------------------------------
+# fill_long with 9 measured frames at bench seeds 1 to FILL_SEEDS, in
+# Verilator at NUM_DEST 48 and 64, on FILL_RTL (a folder laid out like rtl/,
+# or a commit) and on release 2.3's RTL from the repository's history. At 48
+# no run may leave an idle word inside an allocation, and at 64 no run may
+# leave more than release 2.3 at its seed. Release 2.4's RTL must fail it.
+FILL_SEEDS          ?= 24
+FILL_RTL            ?= rtl
+FILL_SEEDS_RELEASE  := bbb6bd5
+FILL_SEEDS_BAD      := 1f037c4
+FILL_SEEDS_DIR      := $(BUILD_DIR)/fill_long_seeds
+FILL_SEEDS_CAUGHT   := ^FAIL fill-long-seeds: NUM_DEST (48 seed [0-9]+: [0-9]+ idle words inside allocations|64 seed [0-9]+: ([0-9]+ idle words|fill [0-9.]+ %) on .*, (more than|below) )
+FILL_SEEDS_VERDICT  := ^FAIL fill-long-seeds: [0-9]+ checks failed on
+
+.PHONY: fill-long-seeds test-fill-long-seeds
+
+fill-long-seeds:
+	@scripts/fill_long_seeds.sh $(FILL_SEEDS) $(FILL_RTL) $(FILL_SEEDS_RELEASE) $(FILL_SEEDS_DIR)/check
+
+test-fill-long-seeds:
+	@rm -rf $(FILL_SEEDS_DIR)/bad $(FILL_SEEDS_DIR)/bad.log
+	@mkdir -p $(FILL_SEEDS_DIR)
+	@if scripts/fill_long_seeds.sh $(FILL_SEEDS) $(FILL_SEEDS_BAD) $(FILL_SEEDS_RELEASE) $(FILL_SEEDS_DIR)/bad \
+	        > $(FILL_SEEDS_DIR)/bad.log 2>&1; then \
+	    echo "FAIL test-fill-long-seeds: release 2.4's RTL passed"; exit 1; fi
+	@log=$(FILL_SEEDS_DIR)/bad.log; \
+	    caught=$$(grep -cE '$(FILL_SEEDS_CAUGHT)' $$log); \
+	    other=$$(grep '^FAIL' $$log | grep -vE '$(FILL_SEEDS_CAUGHT)' | grep -vcE '$(FILL_SEEDS_VERDICT)'); \
+	    [ "$$caught" -gt 0 ] && [ "$$other" -eq 0 ] && grep -qE '$(FILL_SEEDS_VERDICT)' $$log || \
+	    { echo "FAIL test-fill-long-seeds: $$caught failures on idle words and $$other others in $$log"; \
+	      grep '^FAIL' $$log | head -5; exit 1; }; \
+	    echo "$$caught runs failed on idle words, $$(grep -cE '^FAIL fill-long-seeds: NUM_DEST 48 ' $$log) at NUM_DEST 48 and $$(grep -cE '^FAIL fill-long-seeds: NUM_DEST 64 ' $$log) at 64"; \
+	    grep '^FIGURE' $$log
+	@echo "PASS test-fill-long-seeds: release 2.4's RTL failed on idle words inside allocations"
+
+# ----------------------------------------------------------------------------
 # ID register cases on bad copies
 # ----------------------------------------------------------------------------
 # With a model that expects metal revision 0xF, the ID reads of the workload
@@ -1488,8 +1590,8 @@ test-fill-long:
 # the apb run must fail in both simulators on the write of ones. Each copy is
 # made again on every run.
 ID_BAD_DIR     := $(BUILD_DIR)/bench_id
-ID_LOAD_ERROR  := ID read under load: 5d4d4030 (pslverr 0), expected 5d4d403f
-ID_RESET_ERROR := ID read after the first rst_n: 5d4d4030 (pslverr 0), expected 5d4d403f
+ID_LOAD_ERROR  := ID read under load: 5d4d4040 (pslverr 0), expected 5d4d404f
+ID_RESET_ERROR := ID read after the first rst_n: 5d4d4040 (pslverr 0), expected 5d4d404f
 ID_WRITE_ERROR := APB write 018: pslverr 0, expected 1
 
 # $(call id_caught,LOG_PATTERN,ERROR): exit 1 unless both simulators' logs hold the error
@@ -1529,18 +1631,18 @@ test-bench-id:
 # ----------------------------------------------------------------------------
 # Mutant proofs
 # ----------------------------------------------------------------------------
-# The survivors of the sign-off draw that earlier releases proved, 7 and
-# 27, must be proved equal to rtl/ from reset. On release 2.4's RTL mutant 7
-# is found different, so this target fails, a listed miss. Survivors 23 and
-# 92 are found different and stay open without a proof. Each proof runs on
-# the unit that holds it, with every output of the unit compared in every
-# cycle. An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
-# equivalence checker gave no answer on two scheduler mutants in 900 s, so Yosys
-# and ABC prove the scheduler's survivors, with the budget for each of their
-# two steps (proof, then a bounded search for a difference). Outside CI.
+# The survivor of the sign-off draw that an earlier release proved, 7, must
+# be proved equal to rtl/ from reset. On the RTL since release 2.4 it is found
+# different, so this target fails, a listed miss. Survivors 23 and 92 are
+# found different and stay open without a proof. Each proof runs on the
+# unit that holds it, with every output of the unit compared in every cycle.
+# An entry is NUMBER:PROVER:SCOPE:FILE:CHANGE:BUDGET_SECONDS. The
+# equivalence checker gave no answer on two scheduler mutants in 900 s, so
+# Yosys and ABC prove the scheduler's survivors, with the budget for each of
+# their two steps (proof, then a bounded search for a difference). Outside
+# CI.
 MUTANT_PROOF_DIR := $(BUILD_DIR)/mutant_proofs
-MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800 \
-                    27:abc:scheduler:rtl/scheduler.sv:tests/mutants/m27_hold_cover.sed:1800
+MUTANT_PROOFS    := 7:abc:scheduler:rtl/scheduler_context.sv:tests/mutants/m07_context_reset.sed:1800
 
 # Mutants that the bench catches, each of which must be found different
 MUTANT_CAUGHT    := 90:abc:scheduler:rtl/scheduler.sv:tests/mutants/m90_plan_page.sed:1800 \

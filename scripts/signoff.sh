@@ -153,9 +153,22 @@ step padding-rule-bad   make test-padding-rule
 # returned a slot twice after a direct restart
 step slot-twice-bad     make test-bench-slot-twice
 
+# The cut_walks run must fail on release 2.4's RTL, whose output queue ran
+# empty in the frame after a walk cut by fec_frame_sync
+step cut-walk-bad       make test-bench-cut-walk
+
+# The cut_restart run must fail on a copy of the RTL whose cut-walk restart
+# skips its length read on a stale request
+step mutant-23-bad      make test-bench-mutant-23
+
 # Fill with long allocations at NUM_DEST 64 and 48, and its failing form
 step fill-long          make fill-long
 step fill-long-bad      make test-fill-long
+
+# Fill with long allocations at bench seeds 1 to 24 against release 2.3's
+# RTL, and its failing form on release 2.4's RTL
+step fill-long-seeds     make fill-long-seeds
+step fill-long-seeds-bad make test-fill-long-seeds
 
 # ----------------------------------------------------------------------------
 # Metal-only change
